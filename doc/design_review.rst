@@ -1,0 +1,80 @@
+==============================================================================
+Tacna-CIE design review
+==============================================================================
+
+.. Review findings, fixes and covering runs
+
+1. Method
+=========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (ordinary
+operation, limits, errors and mode changes, and the budgets) and reported
+faults that they could show with a failing case. A second reading of the plan
+against the requirements added three cases (S1 to S3), and the implementation
+added two (D1 and D2). The plan was corrected for each, and table 1 keeps the
+result. Bench runs are named by their ``+test`` argument.
+
+2. Findings
+===========
+
+Table 1 lists every finding with its fix and the test or run that covers it.
+
+.. table:: Table 1. Findings
+
+   ====  ===========================================================  ========  ==================================================  ==========================
+   ID    Failing case                                                 Severity  Fix                                                 Covered by
+   ====  ===========================================================  ========  ==================================================  ==========================
+   R1    With a plain valid/ready link across registered ports the    serious   Credit-based drain link: a destructive read only    workload, backpressure
+         partition sees ready a cycle late, retires a word the top              for a held credit                                   (every word and cycle
+         did not take, and the read has already zeroed the cell                                                                     against the model)
+   R2    Only the first sample of an epoch is marked, so after N      serious   Samples-per-epoch register; run ends on the         workload, narrow, finish
+         epochs with the stream stopped nothing ends epoch N                    closing sample of epoch N-1 or the strobe of
+                                                                                epoch N (short-epoch flag)
+   R3    rst_reg_n during a register write: resetting the held        serious   Held fields and read data have no reset and load    reset_reg
+         fields can make the core write a mixed address                         only while idle; an access may complete without
+                                                                                an acknowledge and the host repeats it
+   R4    rst_core_n while an acknowledge is in flight raises          serious   The clk_reg side holds a synchronized core-reset    reset_core
+         reg_ack with data from a register being reset                          flag that blocks reg_ack; the pending request is
+                                                                                performed after the core leaves reset (see S1)
+   R5    Abort collides with in-flight updates and a running          serious   Abort in run flushes before the clear; abort in     abort
+         drain: one write lost, a frame without rd_last                         drain takes effect after rd_last
+   R6    The top grid does not reach the nav-bit SRAM's Metal4        serious   Metal5 straps over the SRAM crossing its supply     floorplan check, sign-off
+         supply pins                                                            pins, joined to the column's TopMetal1 straps       grid and ir at the top
+   R7    The SRAM read margin is 0.95 ns, not 1.1 ns; a capture       serious   Capture flip-flops within about 100 um of the       placed timing of the read
+         flip-flop clocked early within the skew limit leaves                   pins; strip clock 0 to 0.2 ns ahead of its          path; strip-to-capture
+         nothing                                                                capture flip-flops                                  clock offset report
+   R8    A dropped first sample of a channel makes that channel       minor     Superseded by S2: epoch markers step every          contention
+         miss its epoch step for the rest of the integration                    channel in sample order; a dropped sample keeps
+                                                                                its steps pending
+   R9    rst_core_n during a nav-bit write can corrupt another word   minor     Nav-bit memory contents are undefined after         reset_core (memory written
+         inside the SRAM's hold window                                          rst_core_n; the host writes them again              again before the next run)
+   S1    rst_core_n clearing reg_ack asynchronously changes it as     serious   reg_ack is a clk_reg register, never reset by       reset_core, and the
+         the host samples it, or hides an acknowledge of a                      rst_core_n; a two-stage core-reset flag blocks      bench's check that reg_ack
+         finished transfer                                                      it synchronously. A request level held after        moves only after clk_reg
+                                                                                reg_ack starts a new transfer, so none hangs        edges
+   S2    A short epoch in which some channels get no sample leaves    serious   An epoch marker goes to every partition with each   contention, narrow
+         their NCOs a step behind for the rest of the integration;              strobe; every channel of a partition steps
+         a tag that wraps escapes the flag                                      together in sample order; pending steps saturate
+                                                                                at 7 with the missed-step flag
+   S3    A short final epoch never ends the integration when no       serious   FINISH command: run goes through flush to drain,    finish
+         further strobe arrives, and abort erases the sums                      keeping the sums, short-epoch flag set
+   D1    Four-word buffers per partition cannot cover a credit        minor     One eight-word buffer shared by the partitions,     workload, backpressure
+         round trip of about six cycles, so rd_valid drops in                   which are drained in turn; rd_valid stays high
+         every drain and readout timing depends on internal delays              from the first to the last word
+   D2    The latency and epoch time that the sustained run must       minor     LATENCY and EPOCH_TIME registers measured by the    workload
+         report arise inside the partition, where the bench may                 design on each epoch's closing sample
+         not probe
+   ====  ===========================================================  ========  ==================================================  ==========================
+
+3. Checked and held
+===================
+
+The reviewers also worked through, and found sound: one sample a cycle and
+one update a cycle per partition, the 13-edge latency against the 14-cycle
+limit, the two-cycle accumulate loop against the four-update recurrence, the
+cell, bank and word widths at C = 3, 4 and 5, the nav-bit refill margin, the
+partition outline at 1.3:1 and 52%, pin counts against tracks, the 40 um
+channels, the top die of about 2.13 x 4.82 mm, the saturating add path, hold
+into the SRAM pins at both corners, the insertion split, the IR split, the
+cell estimates and the nine scan chains.

@@ -1,0 +1,511 @@
+==============================================================================
+Tacna-CIE interface
+==============================================================================
+
+.. Ports, registers and their cycle behaviour
+
+1. Design
+=========
+
+Tacna-CIE integrates correlator outputs coherently for an assisted GNSS
+receiver. It takes one complex 1 ms correlator output per ``clk_core`` cycle,
+derotates it against four Doppler hypotheses of its channel, strips the
+predicted navigation bit and adds the result into 32-bit saturating I and Q
+accumulator cells. At the end of an integration of N epochs the cells are
+drained through the readout port. The block holds four identical partitions
+of C = 4 channels each. Channel ``ch`` is served by partition ``ch mod 4`` as
+local channel ``ch div 4``.
+
+Everything below is stated for C = 4 and 64 taps a channel. Widths that
+follow C are marked.
+
+This document gives every number and rule that verification needs. Cycle
+numbers count ``clk_core`` rising edges. An input value that is stable before
+edge t is said to be sampled at edge t, and a register loaded at edge t shows
+its new value in the cycle that follows edge t.
+
+2. Ports
+========
+
+Table 1 lists the ports of ``tacna_cie``.
+
+.. table:: Table 1. Top-level ports
+
+   ================  =====  =====  ==========  =========================================
+   Port              Dir    Width  Clock       Function
+   ================  =====  =====  ==========  =========================================
+   clk_core          in     1      --          core clock, 117.5 MHz
+   rst_core_n        in     1      async       core reset, active low
+   corr_valid        in     1      clk_core    sample valid
+   corr_i            in     12     clk_core    in-phase correlator output, two's complement
+   corr_q            in     12     clk_core    quadrature output, two's complement
+   corr_channel      in     4      clk_core    channel 0 to 4C-1 (width follows C)
+   corr_tap          in     6      clk_core    tap 0 to 63 (width follows C)
+   corr_epoch        in     1      clk_core    first sample of an epoch
+   rd_valid          out    1      clk_core    readout word valid
+   rd_data           out    64     clk_core    I in 63:32, Q in 31:0
+   rd_last           out    1      clk_core    last word of a drain
+   rd_ready          in     1      clk_core    readout word taken
+   clk_reg           in     1      --          register port clock, 40 MHz
+   rst_reg_n         in     1      async       register port reset, active low
+   reg_req           in     1      clk_reg     transfer request
+   reg_write         in     1      clk_reg     1 write, 0 read
+   reg_addr          in     16     clk_reg     word address
+   reg_wdata         in     32     clk_reg     write data
+   reg_ack           out    1      clk_reg     transfer done, one cycle
+   reg_rdata         out    32     clk_reg     read data, valid with reg_ack
+   scan_en           in     1      --          scan shift enable, 0 in function
+   scan_mode         in     1      --          test mode, 0 in function
+   scan_in           in     9      --          chains 0 to 7 on clk_core, 8 on clk_reg
+   scan_out          out    9      --          chain outputs
+   ================  =====  =====  ==========  =========================================
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+``clk_core`` (8.51 ns) and ``clk_reg`` (25 ns) are asynchronous. The only
+logic on ``clk_reg`` is the host side of the register port. Both clocks run
+at 40 ns in scan shift.
+
+3.2 Reset of the core
+---------------------
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk_core``. It clears every register of the core domain,
+all four partitions and the core side of the register port. While it is
+asserted, and during the two release cycles of its synchronizer:
+
+* samples on the correlator input are ignored and not counted,
+* ``rd_valid`` is 0,
+* a register request is not performed; it stays pending and is performed
+  after the core has left reset (section 9.3).
+
+After release the core clears all accumulator cells (state CLEAR, section 7)
+before it accepts a START. The contents of the nav-bit memory are undefined
+after ``rst_core_n`` and must be written again by the host.
+
+The ``clk_reg`` side holds a two-stage synchronizer of ``rst_core_n`` (the
+core-reset flag). While that flag is set, ``reg_ack`` is held at 0 and no
+transfer is completed. ``reg_ack`` therefore changes only on ``clk_reg``
+edges, and ``rst_core_n`` never acts on it asynchronously.
+
+3.3 Reset of the register port
+------------------------------
+
+``rst_reg_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk_reg``. It clears the ``clk_reg`` side of the register
+port, including ``reg_ack`` and the request level that crosses to the core.
+The core keeps integrating and draining. The held address, write data and
+write flag on the ``clk_reg`` side, and the held read data on the core side,
+have no reset and are loaded only while their side is idle. A transfer that
+was raised before ``rst_reg_n`` may therefore still be performed by the core,
+without an acknowledge, and the host repeats it. Because of this every
+register access is idempotent: no register has a read side effect.
+
+3.4 Minimum reset lengths
+-------------------------
+
+Table 2 gives the shortest assertion that the design is specified for. Each
+length covers the synchronizers and the handshake that the reset clears.
+
+.. table:: Table 2. Minimum reset assertion
+
+   ============  ===================  ==============================================
+   Reset         Minimum low time     Derivation
+   ============  ===================  ==============================================
+   rst_core_n    3 clk_reg periods    the core-reset flag on clk_reg must see it at
+                 (75 ns)              two edges; far more than the 2 clk_core cycles
+                                      of the core synchronizer
+   rst_reg_n     2 clk_reg periods    the clk_reg reset synchronizer; the core side
+                 (50 ns)              returns its acknowledge level to 0 within 3
+                                      clk_core cycles of the request level falling
+   ============  ===================  ==============================================
+
+Both resets may be asserted together, in any order and overlap. In scan mode
+(``scan_mode`` = 1) both synchronizers are bypassed and both resets are held
+inactive.
+
+4. Correlator input
+===================
+
+4.1 Sampling and acceptance
+---------------------------
+
+The input register samples ``corr_*`` at edge t when ``corr_valid`` is 1.
+There is no backpressure. A sample is accepted or dropped according to the
+sequencer state (section 7) and the epoch counts at that time.
+
+* ARMED: a sample with ``corr_epoch`` = 1 is accepted as the first sample of
+  epoch 0, and the state becomes RUN. Any other sample is dropped.
+* RUN, sample with ``corr_epoch`` = 1: the current epoch ends. If it was the
+  last epoch of the integration (epoch index N-1) the sample is dropped and
+  the integration ends (section 7.2). Otherwise the sample is accepted as the
+  first sample of the next epoch and an epoch marker is sent to every
+  partition with it. If SPE is not 0 and the ending epoch held fewer than SPE
+  samples, the short-epoch flag is set.
+* RUN, sample with ``corr_epoch`` = 0: accepted unless the current epoch
+  already holds SPE samples, in which case it is dropped. When the accepted
+  sample is the SPE-th of epoch N-1, the integration ends with it. This holds
+  for the sample that opens epoch 0 as well.
+* any other state: dropped.
+* in any state, a sample with ``corr_channel`` >= 4C or ``corr_tap`` >= taps
+  is dropped before the checks above. With C = 4 and 64 taps no such value
+  exists.
+
+SPE is the samples-per-epoch register and N the epoch-count register, both
+copied when an integration is loaded. The sample that makes an epoch's count
+reach SPE is called the epoch's closing sample. Every dropped sample adds one
+to the drop counter.
+
+4.2 Path to a partition
+-----------------------
+
+An accepted sample sampled at edge t is loaded into the distribution register
+of its partition at edge t+1, with its navigation bit (section 6.4), its
+epoch marker, its closing flag and its local channel, and into the partition
+port register at edge t+2. The epoch marker goes to all four partitions in
+that cycle, with or without a sample.
+
+5. Processing
+=============
+
+5.1 Cell map
+------------
+
+A partition holds 1024 complex cells. Cell
+
+    cell = (local_channel x 64 + tap) x 4 + h
+
+holds the I and Q sums of hypothesis h (0 to 3) of that channel and tap. Bit
+0 of the cell selects the bank and bits 9:1 the word of that bank. A bank
+holds an I strip and a Q strip of 512 words of 32 bits.
+
+5.2 Channel NCO
+---------------
+
+Each channel c of a partition has a phase P(c) and a frequency F(c); the
+partition has one hypothesis offset A. P and F are 32-bit, in units of 2^-32
+turn and 2^-32 turn per epoch. A is 33-bit, in units of 2^-32 turn per epoch
+times epochs. When an integration is loaded:
+
+    P(c) = 0,   F(c) = (D(ch) + K) mod 2^32,   A = 0
+
+where D is the channel's Doppler register, K the clock-drift register and ch
+the channel's global number. At each epoch step every channel of the
+partition moves together:
+
+    P(c) = (P(c) + F(c)) mod 2^32
+    F(c) = (F(c) + R(ch)) mod 2^32
+    A    = (A + S) mod 2^33
+
+with R the Doppler-rate register and S the bin-spacing register (unsigned).
+
+5.3 Hypothesis phase and table
+------------------------------
+
+The phase of hypothesis h, in units of 2^-33 turn, is
+
+    theta(h) = (2 x P(c) + (2h - 3) x A) mod 2^33
+
+so that hypothesis h runs (2h - 3) x S / 2 away from the channel's frequency.
+The table index is p = theta[32:23], ten bits. The quarter-wave table has 256
+entries:
+
+    T[k] = floor(2047 x sin(pi x (2k + 1) / 1024) + 0.5),   k = 0 to 255
+
+and, with q = p[9:8] and k = p[7:0]:
+
+.. table:: Table 3. Sine and cosine by quadrant
+
+   ====  ============  ============
+   q     sin           cos
+   ====  ============  ============
+   0     T[k]          T[255-k]
+   1     T[255-k]      -T[k]
+   2     -T[k]         -T[255-k]
+   3     -T[255-k]     T[k]
+   ====  ============  ============
+
+5.4 Derotation, rounding and bit strip
+--------------------------------------
+
+For a sample (I, Q) and the hypothesis's (sin, cos):
+
+    X = I x cos + Q x sin
+    Y = Q x cos - I x sin
+    x = floor((X + 64) / 128),   y = floor((Y + 64) / 128)
+
+x and y fit in 18 bits. When the sample's navigation bit is 1 both are
+negated. The increments are added to the cell's I and Q sums with 32-bit
+two's complement saturation (the sum is clamped to -2^31 or 2^31-1). Each
+clamped addition sets the saturation flag.
+
+5.5 Update order
+----------------
+
+The four hypotheses of a sample are applied in the order h = 0, 1, 2, 3 in
+four consecutive cycles. The NCO state that a sample uses is the state after
+every epoch step taken before its hypothesis 0 was issued (section 6.2). In a
+conforming stream hypothesis h of a sample sampled at edge t is written at
+edge t+10+h.
+
+6. Partition scheduling
+=======================
+
+6.1 Queue and slot
+------------------
+
+A partition has a port register, a queue of four waiting samples and a slot
+that issues one hypothesis a cycle. A sample in the port register after edge
+a leaves it at edge a+1:
+
+* into the slot, as hypothesis 0, when the queue is empty and the slot is
+  free at edge a+1,
+* else into the queue, when the queue holds fewer than four samples after
+  any sample leaves it at edge a+1,
+* else it is dropped and counted.
+
+The slot is free at edge e when it issued no hypothesis at edge e-1 or issued
+hypothesis 3 there. At a free edge the slot takes the oldest waiting sample,
+from the queue before the port register. A sample therefore issues its
+hypotheses at four consecutive edges, and a conforming stream (one sample
+every fourth cycle at most, per partition) never waits.
+
+6.2 Epoch markers and steps
+---------------------------
+
+Markers are counted in arrival order into a pending count of 0 to 7. A
+sample that moves into the slot or the queue takes the pending count, plus
+the marker that arrived with it, as its step count, and the pending count
+returns to 0. A dropped sample leaves its step count in the pending count. A
+count that would pass 7 stays at 7 and sets the missed-step flag.
+
+When the slot takes a sample at a free edge:
+
+* with step count 0, it issues hypothesis 0 at that edge,
+* with step count 1, the NCO takes one step at that edge and the sample
+  issues hypothesis 0 at that edge,
+* with a larger count, the NCO takes one step at that edge, the count falls
+  by one, and the slot issues nothing; the next edge is free again.
+
+A step taken at edge e is seen by every hypothesis issued at edge e or later.
+Pending steps left at the end of an integration are discarded.
+
+6.3 Write-back and hazards
+--------------------------
+
+The read of a cell is presented to the SRAM 5 edges after its hypothesis is
+issued and the sum is written 7 edges after it. A cell is updated again no
+sooner than four updates later, so a read never meets an outstanding write
+of the same cell.
+
+6.4 Navigation bit
+------------------
+
+Each channel has a bit pointer register (section 10). Its field B (bits 12:0)
+is the address of the first bit and its field E (bits 20:16) the epochs that
+have already passed within that bit. The navigation bit of the channel in
+epoch e of the integration is found by stepping a five-bit counter, which
+starts at E, once per epoch: a step from 19 goes to 0 and advances the bit
+address by one, and a step from any other value adds one (modulo 32, so a
+start above 19 counts up to 31 and wraps to 0 without advancing). Bit j of
+memory word w is bit address 32w + j, and addresses wrap modulo 8192.
+
+7. Sequencer
+============
+
+7.1 States
+----------
+
+Table 4 lists the states as STATUS shows them.
+
+.. table:: Table 4. Sequencer states
+
+   =====  =======  ==============================================================
+   Code   State    Meaning
+   =====  =======  ==============================================================
+   0      CLEAR    partitions write zero to every cell (512 cycles)
+   1      IDLE     waiting for START
+   2      LOAD     parameters and navigation words copied into the partitions
+   3      ARMED    waiting for the first epoch strobe
+   4      RUN      integrating
+   5      FLUSH    waiting until every queue and pipeline is empty
+   6      DRAIN    cells streamed to the readout port
+   =====  =======  ==============================================================
+
+7.2 Transitions
+---------------
+
+* Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
+* START in IDLE leads to LOAD. LOAD copies N, SPE, S, K, D, R and the bit
+  pointers, reads two navigation words for each channel, clears the flags,
+  the drop counter and the timing monitors, and leads to ARMED.
+* ARMED leads to RUN on the first epoch strobe (section 4.1).
+* RUN leads to FLUSH when the integration ends: the closing sample of epoch
+  N-1 is accepted, or an epoch strobe arrives in epoch N-1.
+* FINISH in ARMED or RUN leads to FLUSH, keeping the sums, and sets the
+  short-epoch flag.
+* ABORT in LOAD, ARMED or RUN leads to FLUSH with the abort mark set. ABORT
+  in FLUSH sets the mark. ABORT in DRAIN sets the mark, which takes effect
+  after the word with ``rd_last`` has been accepted.
+* FLUSH ends when the top's input and distribution registers and every
+  partition are empty. It leads to CLEAR with the abort mark, else to DRAIN.
+* DRAIN leads to IDLE, or to CLEAR with the abort mark, in the cycle after
+  the word with ``rd_last`` is accepted.
+
+START in any state but IDLE, and FINISH or ABORT where not listed, are
+ignored. The flags, the drop counter and the monitors keep their values
+until the next LOAD, so that the host reads them after the drain.
+
+8. Readout
+==========
+
+A drain sends 4096 words: partition 0 cells 0 to 1023, then partitions 1, 2
+and 3 in the same order. ``rd_data`` holds the cell's I sum in 63:32 and Q
+sum in 31:0, and ``rd_last`` is 1 with word 4095 only. Each cell is zero
+after it has been read, so every integration starts from zero.
+
+The port follows the usual valid/ready rules: a word is transferred in a
+cycle in which both ``rd_valid`` and ``rd_ready`` are 1, and ``rd_valid``
+never waits for ``rd_ready``. ``rd_data`` and ``rd_last`` are held while
+``rd_valid`` is 1 and ``rd_ready`` is 0. Once ``rd_valid`` has risen in a
+drain it stays 1 until the word with ``rd_last`` is transferred, whatever
+``rd_ready`` does.
+
+The first word is valid in the cycle after edge T_first, with
+
+    T_first = max(W + D_wb, F + D_flush)
+
+where W is the edge of the last accumulator write of the integration, F the
+edge at which FLUSH was entered, and D_wb and D_flush the constants of table
+5.
+
+.. table:: Table 5. Drain start
+
+   =========  =====  ==========================================================
+   Constant   Value  Path
+   =========  =====  ==========================================================
+   D_wb       TBD    last write, partition busy flag, FLUSH exit, first credit,
+                     strip read, capture, output register
+   D_flush    TBD    same path when the partitions were already empty
+   =========  =====  ==========================================================
+
+9. Register port
+================
+
+9.1 Transfer
+------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until it samples ``reg_ack`` = 1. The
+block raises ``reg_ack`` for exactly one ``clk_reg`` cycle, with
+``reg_rdata`` valid in that cycle for a read. The host lowers ``reg_req`` in
+the cycle after ``reg_ack``, or raises the next request at once; a request
+that stays high after ``reg_ack`` is taken as a new transfer once the block
+is idle again.
+
+9.2 Crossing
+------------
+
+The ``clk_reg`` side loads the held fields and raises its request level when
+it is idle, its reset has been released, ``reg_req`` is 1 and the
+acknowledge level it sees from the core is 0. The core side performs the
+access two to three ``clk_core`` cycles after the request level rises,
+loads the held read data and raises its acknowledge level. The ``clk_reg``
+side raises ``reg_ack`` two to three ``clk_reg`` cycles later, drops its
+request level, and the core drops its acknowledge level in turn. A transfer
+takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
+nav-bit memory is free.
+
+9.3 Transfers and resets
+------------------------
+
+* ``rst_core_n`` during a transfer: the core side forgets it. If the
+  ``clk_reg`` side has not yet raised ``reg_ack``, its request level stays
+  high and the core performs the access again after it leaves reset. No
+  ``reg_ack`` is raised while the core-reset flag is set.
+* ``rst_reg_n`` during a transfer: ``reg_ack`` is not raised for it. The
+  access may or may not have been performed, and only the addressed
+  location may have changed, to its old or its new value.
+
+10. Register map
+================
+
+Registers are 32-bit words at 16-bit word addresses. An unmapped address is
+acknowledged, a write to it is ignored and a read returns 0. Parameter
+writes take effect at the next LOAD.
+
+.. table:: Table 6. Register map
+
+   ===============  ===========  ======  ======  ==========================================
+   Address          Name         Access  Reset   Fields
+   ===============  ===========  ======  ======  ==========================================
+   0x0000           CONTROL      W       --      bit 0 START, bit 1 ABORT, bit 2 FINISH;
+                                                 reads 0
+   0x0001           STATUS       R       0       2:0 state, 8 short epoch, 9 saturation,
+                                                 10 missed step, 11 abort mark (cleared
+                                                 on entering CLEAR)
+   0x0002           EPOCHS       RW      1       15:0 N (0 counts as 65536)
+   0x0003           SPE          RW      1024    10:0 samples per epoch (0: no limit)
+   0x0004           SPACING      RW      0       S, 2^-32 turn per epoch
+   0x0005           DRIFT        RW      0       K, 2^-32 turn per epoch
+   0x0006           DROPS        R       0       15:0 dropped samples, saturating
+   0x0007           LATENCY      R       0       7:0 largest latency of a closing sample
+   0x0008           EPOCH_TIME   R       0       15:0 cycles between the last two epoch
+                                                 write-backs
+   0x0100 + 4ch     DOPPLER(ch)  RW      0       D, 2^-32 turn per epoch
+   0x0101 + 4ch     RATE(ch)     RW      0       R, 2^-32 turn per epoch squared
+   0x0102 + 4ch     BITPTR(ch)   RW      0       12:0 B, 20:16 E (section 6.4)
+   0x1000 + w       NAV(w)       RW      --      navigation word w, 0 to 255
+   ===============  ===========  ======  ======  ==========================================
+
+Unused bits read 0. Address 0x0103 + 4ch is unmapped.
+
+LATENCY is the largest number of edges, over the closing samples of the
+integration, from the edge that sampled the sample to the edge that wrote
+its hypothesis 3. EPOCH_TIME is the number of edges between the writes of
+hypothesis 3 of the last two closing samples. Both are measured by the
+design and cleared at LOAD. A closing sample that is dropped at a full
+queue is not measured.
+
+11. Nav-bit memory
+==================
+
+The memory is a single-port 256 x 32 SRAM shared by register accesses and
+the refill of the channels' bit words. Each channel holds its current and
+next word in registers. LOAD reads both for every channel. When a channel's
+bit address moves from bit 31 of its current word to the next word, the next
+word becomes current and a refill reads the word after it. A refill has
+priority: a register access to NAV waits for the first cycle without a
+refill request. A word lasts at least 640 epochs, so refills complete long
+before they are needed.
+
+12. Requests that meet
+======================
+
+Table 7 gives the outcome wherever two requests meet on one address or
+resource.
+
+.. table:: Table 7. Collisions and their outcome
+
+   ==========================================  ==============================================
+   Case                                        Outcome
+   ==========================================  ==============================================
+   register access and refill, same cycle      refill first; the access waits one cycle or more
+   host writes NAV(w) while a refill reads w   the refill returns the old or the new word; the
+                                               order is free. Write NAV outside RUN.
+   parameter write during an integration       takes effect at the next LOAD
+   START outside IDLE                          ignored
+   ABORT in RUN                                stops acceptance, flushes, then CLEAR
+   ABORT in DRAIN                              drain completes, then CLEAR
+   FINISH in RUN                               flushes and drains the sums, short-epoch flag
+   epoch strobe in epoch N-1                   integration ends; the sample is dropped
+   sample beyond SPE in an epoch               dropped and counted
+   sample at a full partition queue            dropped and counted; its epoch steps are kept
+   rst_core_n during a register transfer       section 9.3
+   rst_reg_n during a register transfer        section 9.3
+   several drops in one cycle                  each is counted
+   ==========================================  ==============================================

@@ -1,0 +1,335 @@
+==============================================================================
+Tacna-CIE specification
+==============================================================================
+
+.. Structure, floorplan, clocking and budgets
+
+1. Design
+=========
+
+Tacna-CIE is the long coherent integration engine of an assisted
+high-sensitivity GNSS receiver. The correlator bank replays a stored IF
+snapshot about a hundred times faster than real time and hands the engine one
+complex 1 ms correlator output per cycle. The engine derotates each output
+against four Doppler hypotheses of its channel, strips the predicted
+navigation bit and adds the result into 32-bit saturating I and Q cells held
+in SRAM. After N epochs the cells are drained to the peak-search neighbour.
+
+The block is built on IHP SG13G2 at 117.5 MHz. The top level ``tacna_cie``
+holds four copies of one hardened partition, ``cie_partition``, and 17 SRAM
+macros. The behaviour at the ports and registers is given in the interface
+document (Tacna-CIE interface); this document gives the structure and the
+physical plan that the implementation follows.
+
+2. Levels and sizing
+====================
+
+The design has two levels. Table 1 lists them.
+
+.. table:: Table 1. Levels
+
+   ===============  ================================  ===========  ===========
+   Level            Instances                         Cells, plan  SRAM macros
+   ===============  ================================  ===========  ===========
+   tacna_cie        1                                 13,000       1
+   cie_partition    u_partition_0 to u_partition_3    15,000       4 each
+   ===============  ================================  ===========  ===========
+
+The sizing parameter C, channels per partition, is 4. It may be set from 3 to
+5 after synthesis. Taps per channel are floor(1024 / 4C), so that a
+partition's grid stays within 1024 cells and an epoch of 4C x taps samples
+takes at most 1024 cycles at one sample a cycle.
+
+.. table:: Table 2. Sizing by C
+
+   ===  ====  ================  =====================
+   C    Taps  Cells per grid    Samples per epoch
+   ===  ====  ================  =====================
+   3    85    1020              1020
+   4    64    1024              1024
+   5    51    1020              1020
+   ===  ====  ================  =====================
+
+3. Clocks, resets and modes
+===========================
+
+Table 3 gives the clocks in each mode.
+
+.. table:: Table 3. Clocks
+
+   =========  =========  ===========  ======================================
+   Clock      func       shift        Domain
+   =========  =========  ===========  ======================================
+   clk_core   8.51 ns    40 ns        datapath, partitions, nav-bit SRAM
+   clk_reg    25 ns      40 ns        host side of the register port
+   =========  =========  ===========  ======================================
+
+The clocks are asynchronous. The only crossings are the register port's
+request and acknowledge levels, its held fields, and the core-reset flag on
+the ``clk_reg`` side. Each crossing level passes a two-stage synchronizer
+(``cie_sync``), and the held fields are sampled only while the level that
+qualifies them is stable. Uncertainty is 255 ps for setup and 50 ps for hold,
+with 5% on-chip variation early and late.
+
+Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1 and runs both clocks at 40 ns. Every flip-flop is a scan flip-flop.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cie_clock_gate``, with the
+test enable on ``scan_en``. ``scan_mode`` bypasses the reset synchronizers and
+holds both resets inactive.
+
+4. Data flow and pipeline
+=========================
+
+A sample enters at the west pins and reaches its partition two edges later.
+Table 4 gives the pipeline, counted from the edge that samples the input.
+
+.. table:: Table 4. Pipeline
+
+   ========  =========  ========================================================
+   Edge      Level      Stage
+   ========  =========  ========================================================
+   0         top        input register at the west pins
+   1         top        distribution register beside the partition, nav bit
+   2         partition  port register at the partition's west edge
+   3         partition  slot: queue head, hypothesis 0 issued, epoch step
+   4         partition  hypothesis phase
+   5, 6      partition  sine and cosine table
+   7, 8      partition  complex multiply, rounding and bit strip; read address
+                        taken by port A at edge 8
+   9         partition  read data registered at the SRAM pins
+   10        partition  bank select, saturating add, write on port B
+   ========  =========  ========================================================
+
+Hypothesis 0 is written at edge 10 and hypothesis 3 at edge 13, within the
+limit of 14 cycles. The spare cycle is kept for the distribution wire, should
+the placed top show that it does not fit in one cycle.
+
+The accumulate loop (read at edge r, read data registered at r+1, write at
+r+2) spans two cycles. A cell is updated again no sooner than four updates
+later, because every sample updates four different cells and the next sample
+of the same partition starts four cycles later. No forwarding path is
+therefore built, and an assertion in ``cie_accumulator`` checks on every read
+that no write to the same cell is outstanding. A loop longer than three
+cycles would need forwarding.
+
+5. Units
+========
+
+Table 5 lists the partition's units and table 6 the top's.
+
+.. table:: Table 5. Partition units
+
+   ================  ==========================================================
+   Unit              Function
+   ================  ==========================================================
+   cie_slot          port register, queue, pending epoch steps, hypothesis
+                     sequencer, drop and missed-step events
+   cie_nco           per-channel phase and frequency, hypothesis offset,
+                     hypothesis phase
+   cie_sincos        quarter-wave sine and cosine table in logic
+   cie_rotator       12-bit complex multiplier, rounding, bit strip
+   cie_accumulator   four SRAM strips, read-data registers, bank select,
+                     saturating add, clear and drain reads
+   cie_drain         drain cell counter and output registers
+   cie_sram_2p       two-port SRAM wrapper
+   ================  ==========================================================
+
+.. table:: Table 6. Top units
+
+   ====================  ======================================================
+   Unit                  Function
+   ====================  ======================================================
+   cie_ingress           input register, range check, acceptance, partition
+                         decode, distribution registers
+   cie_regport_reg       register port, clk_reg side
+   cie_regport_core      register port, core side
+   cie_registers         register map, status, drop counter, timing monitors
+   cie_navbits           nav-bit SRAM, per-channel bit words, refill,
+                         arbitration with register accesses
+   cie_sequencer         clear, idle, load, armed, run, flush, drain
+   cie_readout           partition drain in turn, shared buffer, output
+                         register
+   cie_sram_1p           single-port SRAM wrapper
+   cie_sync              two-stage synchronizer
+   cie_reset_sync        reset synchronizer with scan bypass
+   cie_clock_gate        clock gate with test enable
+   ====================  ======================================================
+
+5.1 Drain link
+--------------
+
+The link from a partition to ``cie_readout`` crosses registered ports, so it
+uses credits rather than a combinational ready. The readout sends one credit
+pulse for each word that it can take, and a partition makes a destructive
+drain read only for a credit it holds. The partitions are drained in turn,
+so the readout keeps one buffer of eight words shared by all four. Eight
+words cover the credit round trip, which keeps ``rd_valid`` high from the
+first to the last word of a drain.
+
+6. Memories
+===========
+
+Table 7 lists the macros.
+
+.. table:: Table 7. SRAM macros
+
+   ====================  ==================================  =====  ==============
+   Use                   Macro                               Count  Size (um)
+   ====================  ==================================  =====  ==============
+   accumulator strips    RM_IHPSG13_2P_512x32_c2_bm_bist     16     685.49 x 219.77
+   nav-bit memory        RM_IHPSG13_1P_256x32_c2_bm_bist     1      416.64 x 118.78
+   ====================  ==================================  =====  ==============
+
+A partition's 1024 cells of 64 bits lie in two banks of 512 words. Each bank is
+an I strip and a Q strip. Bit 0 of the cell address is the bank and bits 9:1
+the word. Port A of every strip reads and port B writes, both on ``clk_core``.
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are off.
+
+The release withdrew the two-port 1024 x 32 macro that the earlier banking
+used. The technology set-up makes a run-time copy of the kit's views without
+it, and every stage that reads or writes a view or netlist fails if the name
+appears.
+
+6.1 Read margin
+---------------
+
+At the slow corner the 512 x 32 read takes at most 6.67 ns from clock to
+data. With 5% derate that is 7.00 ns. With a 0.31 ns scan flip-flop setup and
+255 ps uncertainty, 8.51 - 7.00 - 0.31 - 0.255 = 0.945 ns is left for wire
+and clock skew. The read data are therefore captured by flip-flops within
+about 100 um of the output pins, and each strip's ``A_CLK`` arrives no later
+than the clock of its 32 capture flip-flops and no more than 0.2 ns earlier.
+The data and address hold of 1.03 ns (0.40 ns at the fast corner) is met
+with hold buffers, for which the -0.92 ns setup of the data pins leaves room.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition outline is 1.3:1 landscape at 52% utilization, counted as
+cells and macros over the core. With the plan's 330,000 um2 of cells and
+602,600 um2 of strips:
+
+    core area = (330,000 + 602,600) / 0.52 = 1,793,500 um2
+    width     = sqrt(1.3 x 1,793,500) = 1527 um
+    height    = 1,793,500 / 1527 = 1175 um
+
+The north row holds bank 0, I strip at the west and Q strip at the east, in
+R0 with the pins facing south. The south row holds bank 1 in MX with the
+pins facing north. The strips sit flush with the core edges, so every pin
+edge faces one central band of 1175 - 2 x 219.77 = 735 um height. The I
+datapath lies in the west half of the band and the Q datapath in the east
+half, so each bank select spans the band once. The final outline follows
+from the synthesized cell area by the same formula.
+
+Samples, parameters, commands, events and scan enter on the west edge, with
+``clk_core`` at its middle. The drain port lies on the east edge.
+
+7.2 Top
+-------
+
+The top stacks the four partitions in one column, ``u_partition_0`` at the
+south, all in R0 and 40 um apart. A west column about 480 um wide holds the
+input register and distribution, the nav-bit SRAM at mid height with its pins
+facing south, and the register port logic at the north end below the
+register pins. An east column about 120 um wide holds the readout, with the
+readout pins at mid height. Each partition takes its inputs on its west edge
+and drives its drain port on its east edge, so every partition is reached
+over the same short span.
+
+    die width  = 480 + 1527 + 120 = 2127 um
+    die height = 4 x 1175 + 3 x 40 = 4820 um
+
+Table 8 gives the pin edges.
+
+.. table:: Table 8. Pin edges
+
+   ===============  =======  =========================================================
+   Level            Edge     Pins
+   ===============  =======  =========================================================
+   tacna_cie        west     clk_core (middle), rst_core_n, corr_*
+   tacna_cie        east     rd_* (middle)
+   tacna_cie        north    clk_reg, rst_reg_n, reg_*
+   tacna_cie        south    scan_*
+   cie_partition    west     clk_core (middle), rst_core_n, in_*, cfg_*, cmd_*, busy,
+                             ev_*, scan_*
+   cie_partition    east     drain_valid, drain_data, drain_credit
+   ===============  =======  =========================================================
+
+8. Power
+========
+
+Table 9 gives the grid of each level.
+
+.. table:: Table 9. Power grid
+
+   ===============  =============  ==============================================  ==============
+   Level            Signal layers  Grid                                            Power pins
+   ===============  =============  ==============================================  ==============
+   cie_partition    Metal1-Metal5  Metal1 rails, Metal5 straps (also over the      TopMetal1
+                                   strips, crossing their Metal4 supply pins),
+                                   TopMetal1 straps
+   tacna_cie        Metal1-        Metal1 rails and TopMetal1 straps in the        TopMetal2
+                    TopMetal1      columns, Metal5 straps over the nav-bit SRAM,
+                                   TopMetal2 straps over the die joined to the
+                                   partitions' TopMetal1 pins
+   ===============  =============  ==============================================  ==============
+
+The static drop limit of 3% a rail is shared out as 2.0% inside a partition
+and 1.0% at the top, since the drops of the two levels add.
+
+9. Clock distribution
+=====================
+
+The ``clk_core`` pin lies at the middle of the top's west edge, and each
+partition's clock pin at the middle of its west edge. The insertion limit of
+5.1 ns is shared out as table 10 gives. Top-level registers are balanced to
+the partitions' latency, so that skew across every register and SRAM clock
+pin, measured flat, stays within 0.7 ns.
+
+.. table:: Table 10. Clock insertion budget
+
+   ===================================  ========
+   Segment                              Budget
+   ===================================  ========
+   top pin to partition clock pin       2.0 ns
+   partition clock pin to sinks         2.6 ns
+   reserve                              0.5 ns
+   total                                5.1 ns
+   ===================================  ========
+
+10. Test
+========
+
+Each partition has two scan chains on ``clk_core`` (``scan_in[1:0]`` to
+``scan_out[1:0]``). The top builds eight ``clk_core`` chains, each a segment
+of top registers followed by one partition chain, and a ninth chain for the
+``clk_reg`` domain. No chain ends on the first stage of a synchronizer. The
+chains are stitched by location after the first global placement.
+
+11. Budgets
+===========
+
+Table 11 collects the budgets.
+
+.. table:: Table 11. Budgets
+
+   ====================================  ==================================================
+   Item                                  Budget
+   ====================================  ==================================================
+   latency, input to fourth write-back   at most 14 cycles, planned 13
+   epoch at full rate                    at most 1024 cycles between epoch completions
+   partition boundary                    every port registered on the partition side, half
+                                         a period (4.255 ns) each side of the pin
+   correlator input                      input delay 3.4 ns
+   readout                               output delay and rd_ready input delay 4.25 ns
+   register port                         11.25 ns both ways
+   SRAM read to capture flip-flop        0.945 ns for wire and skew; strip clock 0 to
+                                         0.2 ns ahead of its capture flip-flops
+   static IR drop                        2.0% partition, 1.0% top
+   clock insertion                       2.0 ns top, 2.6 ns partition, 0.5 ns reserve
+   clock skew                            0.7 ns, flat
+   cells                                 15,000 a partition, 13,000 top
+   ====================================  ==================================================

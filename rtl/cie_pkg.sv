@@ -1,0 +1,25 @@
+// ============================================================================
+// cie_pkg.sv
+// Sizing constants shared by both levels
+// ============================================================================
+
+package cie_pkg;
+
+  // channels per partition, 3 to 5
+  localparam int CHANNELS = 4;
+
+  localparam int PARTITIONS = 4;
+  localparam int CELLS = 1024;
+  localparam int HYPOTHESES = 4;
+  localparam int TAPS = CELLS / (HYPOTHESES * CHANNELS);
+  localparam int SAMPLES_PER_EPOCH = PARTITIONS * CHANNELS * TAPS;
+
+  // port widths
+  localparam int CHANNEL_BITS = $clog2(PARTITIONS * CHANNELS);
+  localparam int LOCAL_BITS = $clog2(CHANNELS);
+  localparam int TAP_BITS = $clog2(TAPS);
+  localparam int SAMPLE_BITS = 12;
+  localparam int SUM_BITS = 32;
+  localparam int INCREMENT_BITS = 18;
+
+endpackage
