@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equiv.sh
+# eqcheck of a level's netlist against its RTL reference
+# ============================================================================
+
+set -euo pipefail
+
+if [ $# -lt 5 ]; then
+    echo "usage: equiv.sh LEVEL SYNTH_DIR NETLIST KIT CLOCK... [-- LIBERTY...]" >&2
+    exit 2
+fi
+level=$1
+synth=$2
+netlist=$3
+kit=$4
+shift 4
+
+clocks=()
+libs=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do clocks+=("$1"); shift; done
+[ $# -gt 0 ] && shift
+libs=("$@")
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+work=$(readlink -f "$synth")/equiv
+kit=$(readlink -f "$kit")
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$work/in/"
+cp "$netlist" "$work/in/netlist.v"
+cp -r "$synth/stages" "$work/in/stages"
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+# An x, an undriven net or a full or parallel case in the RTL leaves the
+# netlist free there (golden_x: dont_care), as synthesis was.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$synth/reference.findings"; then
+    golden_x=dont_care
+fi
+
+quote_list() {
+    local first=1 item
+    printf '['
+    for item in "$@"; do
+        [ $first -eq 1 ] || printf ', '
+        printf "'%s'" "$item"
+        first=0
+    done
+    printf ']'
+}
+
+liberty=("$kit/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+         "$kit/sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+         "$kit/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib")
+for lib in "${libs[@]+"${libs[@]}"}"; do liberty+=("$(readlink -f "$lib")"); done
+
+{
+    echo "input_paths:"
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    echo "liberty_files: $(quote_list "${liberty[@]}")"
+    echo "mode: replace"
+    echo "golden_x: $golden_x"
+    echo "coarse_cells: true"
+    echo "clock: $(quote_list "${clocks[@]}")"
+    # Functional mode only: scan is compared by the shift simulation
+    echo "constants: {scan_en: 0, scan_mode: 0}"
+    # Two asynchronous clocks: the pulse guard does not judge crossings
+    if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
+    echo "hints: ['in/stages']"
+    echo "threads: ${EQUIV_THREADS:-4}"
+    echo "budget_wall_s: ${EQUIV_SECONDS:-1800}"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+# Only exit 0 is a proof; 2 is no answer and fails like a difference.
+cd "$work"
+status=0
+"${EQUIV:-eqcheck}" --config job.yaml > run.log 2>&1 || status=$?
+grep -h "Verdict" run.log || tail -n 20 run.log
+echo "equiv.sh: $level exit $status"
+exit "$status"

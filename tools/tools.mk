@@ -1,0 +1,44 @@
+# ============================================================================
+# tools.mk
+# Tool commands behind each flow step
+# ============================================================================
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+OPENROAD_EXE := $(or $(shell command -v laypnr),$(error laypnr is not on PATH))
+SIM          := poppy
+EQUIV        := eqcheck
+OPENROAD     := openroad
+STA          := sta
+
+# The ORFS flow falls back to its own binary where OPENROAD_EXE is unset.
+export OPENROAD_EXE EQUIV
+
+SYNTH_THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,LEVEL,OUT,SDC,WORDS) runs tools/synth.tcl for one level.
+# WORDS are further key and value pairs of the script (blackboxes, resets,
+# macro_libs). The run fails when the SDC holds a command that synthesis
+# could not run (SDC-002), since its constraints would then be incomplete.
+define synthesize
+	mkdir -p $(2)
+	$(SYNTH) $(SYNTH_SCRIPT) level $(1) out $(2) kit $(KIT) sdc $(3) \
+	    threads $(SYNTH_THREADS) rtl "$(RTL_FILES)" $(4) > $(2)/synth.log 2>&1 \
+	    || { tail -n 20 $(2)/synth.log; exit 1; }
+	! grep -n "SDC-002" $(2)/synth.log
+	grep -h "FLOW-040" $(2)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence checking
+# ----------------------------------------------------------------------------
+# $(call equivalence,LEVEL,SYNTH_DIR,NETLIST,CLOCKS) proves NETLIST against
+# the RTL reference and stages that synthesis wrote into SYNTH_DIR.
+define equivalence
+	tools/equiv.sh $(1) $(2) $(3) $(KIT) $(4) > $(2)/equiv.txt 2>&1 \
+	    || { cat $(2)/equiv.txt; exit 1; }
+	cat $(2)/equiv.txt
+endef
