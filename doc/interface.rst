@@ -388,9 +388,9 @@ edge at which FLUSH was entered, and D_wb and D_flush the constants of table
    =========  =====  ==========================================================
    Constant   Value  Path
    =========  =====  ==========================================================
-   D_wb       TBD    last write, partition busy flag, FLUSH exit, first credit,
+   D_wb       10     last write, partition busy flag, FLUSH exit, first credit,
                      strip read, capture, output register
-   D_flush    TBD    same path when the partitions were already empty
+   D_flush    9      same path when the partitions were already empty
    =========  =====  ==========================================================
 
 9. Register port
