@@ -42,3 +42,18 @@ define equivalence
 	    || { cat $(2)/equiv.txt; exit 1; }
 	cat $(2)/equiv.txt
 endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,TOP,FILES,INCLUDES,PLUSARGS,LOG) runs one bench run. The
+# SRAM models need FUNCTIONAL. The run passes when the bench's last line is
+# BENCH PASS.
+SIM_THREADS ?= 3
+
+define simulate
+	$(SIM) sim $(2) $(addprefix -I,$(3)) -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+	    --top $(1) --seed 1 --threads $(SIM_THREADS) $(4) > $(5) 2>&1 \
+	    || { tail -n 20 $(5); exit 1; }
+	test "$$(tail -n 1 $(5))" = "BENCH PASS" || { tail -n 20 $(5); exit 1; }
+endef
