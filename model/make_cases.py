@@ -1,0 +1,774 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Writes the bench's test cases from the reference model
+# ============================================================================
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import re
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
+                       EPOCHS, FINISH, IDLE, Integration, LATENCY, MASK32, NAV_WORDS, PARAMETERS,
+                       PARTITIONS, RUN, RegisterFile, SPACING, SPE, START, STATUS, TAPS, WORDS,
+                       accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
+                       rate_address)
+from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
+                        RELATIVE, RUN_CASE, RUN_PROCEDURE, WRITE, encode_ready, encode_sample,
+                        program_line, write_run)
+
+ALL_CHANNELS = PARTITIONS * CHANNELS
+
+# clk_core period of the bench (its +period_ns default), for reset timing
+CORE_PERIOD_PS = 8510
+
+# Edges from the cycle at which the bench starts a command write to the
+# edge at which the core can have acted on it: up to two clk_reg cycles to
+# raise the request level, two or three clk_core cycles to synchronize it
+# and a few to reach the sequencer.
+COMMAND_WINDOW = (1, 24)
+
+# bench procedures, numbered as in the bench
+PROCEDURES = {
+    "core_reset_write": 1,
+    "core_reset_read": 2,
+    "core_reset_nav": 3,
+    "reg_reset_write": 4,
+    "reg_reset_read": 5,
+    "reg_reset_nav": 6,
+    "both_resets": 7,
+}
+
+
+# ----------------------------------------------------------------------------
+# Case
+# ----------------------------------------------------------------------------
+
+class Case:
+
+    def __init__(self, description):
+        self.description = description
+        self.setup = []
+        self.stream = None
+        self.stream_lines = []
+        self.ready_lines = []
+        self.actions = []
+        self.status = []
+        self.drain_mode = NO_DRAIN
+        self.anchor_low = 0
+        self.anchor_high = 0
+        self.words = []
+        self.edges = []
+        self.watchdog = 0
+
+
+class Run:
+    """A bench run: cases and bench procedures in order, over one model state."""
+
+    def __init__(self, name):
+        self.name = name
+        self.registers = RegisterFile()
+        self.cases = []
+        self.steps = []
+
+    # register programs
+    def program(self, operations):
+        lines = []
+        for operation in operations:
+            kind = operation[0]
+            if kind == "write":
+                _, address, data = operation
+                self.registers.write(address, data)
+                lines.append(program_line(WRITE, 0, address, data))
+            elif kind == "read":
+                address = operation[1]
+                value = self.registers.read(address)
+                lines.append(program_line(READ, 0, address, value, value))
+            elif kind == "expect":
+                _, address, low, high, mask = operation
+                lines.append(program_line(READ, 0, address, low, high, mask))
+            else:
+                raise ValueError(kind)
+        return lines
+
+    def procedure(self, name):
+        self.steps.append((RUN_PROCEDURE, PROCEDURES[name], name))
+        # the procedures leave parameters and nav words that the model does not follow
+        self.registers.reset_core()
+        self.registers.forget()
+
+    def case(self, description, setup=(), stream=None, ready=None, relative=False,
+             actions=(), command=None, core_reset=None, reg_resets=(), extra_status=(),
+             figures=False, after_start=()):
+        """Adds one case and runs the model over it.
+
+        actions: (cycle, operation) register accesses during the stream.
+        command: (FINISH or ABORT, cycle) written in ARMED or RUN.
+        core_reset: (cycle, offset_ps, length_ps) of rst_core_n during the stream.
+        reg_resets: list of the same for rst_reg_n.
+        after_start: accesses right after START, while LOAD reads the nav words.
+        """
+        case = Case(description)
+        number = len(self.cases) + 1
+        self.steps.append((RUN_CASE, number, description))
+        self.cases.append(case)
+        case.setup = self.program(setup)
+        if stream is None:
+            case.status = self.program(extra_status)
+            case.watchdog = 20000
+            return case
+
+        case.setup.append(program_line(WRITE, 0, CONTROL, START))
+        case.setup += self.program(after_start)
+        case.stream = stream
+        samples = stream.expand()
+        case.stream_lines = stream.lines(encode_sample)
+        ready = ready or Pattern().drive(1, 1)
+        case.ready_lines = ready.lines(encode_ready)
+        ready_values = ready.expand()
+
+        # integration for every edge at which a command may act
+        snapshot = RegisterFile()
+        snapshot.values = dict(self.registers.values)
+        snapshot.nav = list(self.registers.nav)
+        if command is None:
+            effects = [None]
+        else:
+            effects = list(range(command[1] + COMMAND_WINDOW[0], command[1] + COMMAND_WINDOW[1] + 1))
+        outcomes = []
+        for effect in effects:
+            integration = Integration(snapshot)
+            integration.run(samples, command[0] if command else None, effect)
+            outcomes.append(integration)
+        first = outcomes[0]
+
+        # register accesses during the stream
+        for cycle, operation in actions:
+            kind = operation[0]
+            if kind == "write":
+                _, address, data = operation
+                if address != CONTROL:
+                    self.check_nav_write(outcomes, snapshot, address, data)
+                    self.registers.write(address, data)
+                line = program_line(WRITE, cycle, address, data)
+            elif kind == "read":
+                value = self.registers.read(operation[1])
+                line = program_line(READ, cycle, operation[1], value, value)
+            elif kind == "expect":
+                _, address, low, high, mask = operation
+                line = program_line(READ, cycle, address, low, high, mask)
+            else:
+                raise ValueError(kind)
+            case.actions.append(line)
+        if command is not None:
+            case.actions.append(program_line(WRITE, command[1], CONTROL, command[0]))
+        for cycle, offset, length in reg_resets:
+            case.actions.append(program_line(REG_RESET, cycle, 0, offset, length))
+        case.actions.sort(key=lambda line: int(line.split("_")[1], 16))
+
+        # readout
+        drains = all(outcome.ended and not (command and command[0] == ABORT and outcome.command_taken)
+                     for outcome in outcomes)
+        if core_reset is not None:
+            cycle, offset, length = core_reset
+            case.actions.append(program_line(CORE_RESET, cycle, 0, offset, length))
+            case.actions.sort(key=lambda line: int(line.split("_")[1], 16))
+            if not first.ended or first.first_edge + 1 > cycle:
+                drains = False
+        if drains:
+            case.words = first.words()
+            for outcome in outcomes[1:]:
+                if outcome.words() != case.words:
+                    raise ValueError(f"{description}: drained sums depend on when the command acts")
+            anchors = [outcome.first_edge + 1 for outcome in outcomes]
+            if relative:
+                case.drain_mode = RELATIVE
+                case.anchor_low, case.anchor_high = min(anchors), max(anchors)
+                case.edges = accept_edges(0, ready_values)
+            else:
+                if len(set(anchors)) != 1:
+                    raise ValueError(f"{description}: an absolute drain needs a fixed start")
+                case.drain_mode = CUT if core_reset is not None else ABSOLUTE
+                case.anchor_low = case.anchor_high = anchors[0]
+                case.edges = accept_edges(anchors[0], ready_values)
+            end = max(case.edges) + (case.anchor_high if relative else 0)
+        else:
+            end = len(samples)
+        case.watchdog = max(end, len(samples)) + 30000
+
+        # status after the drain, or after the clear that a reset or an abort leads to
+        if core_reset is not None:
+            self.registers.reset_core()
+            cycle, offset, length = core_reset
+            low, high = self.drops_after_reset(samples, cycle, offset, length)
+            status = [
+                ("expect", STATUS, IDLE, IDLE, MASK32),
+                ("expect", DROPS, low, high, MASK32),
+                ("expect", LATENCY, 0, 0, MASK32),
+                ("expect", EPOCH_TIME, 0, 0, MASK32),
+            ]
+            status += [("read", address) for address in sorted(PARAMETERS)]
+            case.status = self.program(status + list(extra_status))
+            self.registers.status = {STATUS: IDLE, DROPS: None, LATENCY: 0, EPOCH_TIME: 0}
+            return case
+        ranges = {}
+        for name, values in (("status", [IDLE | outcome.flags for outcome in outcomes]),
+                             ("drops", [outcome.drops for outcome in outcomes]),
+                             ("latency", [outcome.latency for outcome in outcomes]),
+                             ("epoch_time", [outcome.epoch_time for outcome in outcomes])):
+            ranges[name] = (min(values), max(values))
+        if ranges["status"][0] != ranges["status"][1]:
+            raise ValueError(f"{description}: STATUS depends on when the command acts")
+        status = [("expect", STATUS, *ranges["status"], MASK32),
+                  ("expect", DROPS, *ranges["drops"], MASK32)]
+        case.status = self.program(status)
+        kind = FIGURE if figures else READ
+        case.status.append(program_line(kind, 0, LATENCY, *ranges["latency"]))
+        case.status.append(program_line(kind, 0, EPOCH_TIME, *ranges["epoch_time"]))
+        case.status += self.program(extra_status)
+        self.registers.status = {
+            STATUS: ranges["status"][0],
+            DROPS: ranges["drops"][0] if ranges["drops"][0] == ranges["drops"][1] else None,
+            LATENCY: ranges["latency"][0] if ranges["latency"][0] == ranges["latency"][1] else None,
+            EPOCH_TIME: ranges["epoch_time"][0] if ranges["epoch_time"][0] == ranges["epoch_time"][1] else None,
+        }
+        case.model = first
+        return case
+
+    def check_nav_write(self, outcomes, snapshot, address, data):
+        if not 0x1000 <= address < 0x1000 + NAV_WORDS:
+            return
+        word = address - 0x1000
+        for outcome in outcomes:
+            if word in outcome.nav.words_read() and snapshot.nav[word] != data:
+                raise ValueError(f"NAV({word}) changed while the integration may read it")
+
+    @staticmethod
+    def drops_after_reset(samples, cycle, offset, length):
+        # The bench asserts the reset offset ps after the falling clk_core edge
+        # that follows edge `cycle`.  Samples of the two synchronizer release
+        # cycles are not counted; one edge either way is allowed for where the
+        # count is taken.
+        release = cycle + (CORE_PERIOD_PS / 2 + offset + length) / CORE_PERIOD_PS
+        first = math.floor(release) + 1
+        counted = lambda start: sum(1 for edge in range(start, len(samples)) if samples[edge] is not None)
+        return counted(first + 3), counted(first + 1)
+
+
+# ----------------------------------------------------------------------------
+# Stimulus helpers
+# ----------------------------------------------------------------------------
+
+def clip12(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+class Signal:
+    """Correlator outputs with a peak at a channel's code tap, a carrier
+    residual and noise, so that the sums and the toggling look like a real
+    integration."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.peak = [self.random.randrange(8, 56) for _ in range(ALL_CHANNELS)]
+        self.amplitude = [self.random.uniform(200, 900) for _ in range(ALL_CHANNELS)]
+        self.residual = [self.random.uniform(-0.3, 0.3) for _ in range(ALL_CHANNELS)]
+
+    def sample(self, channel, tap, epoch, strobe=False):
+        distance = abs(tap - self.peak[channel])
+        gain = max(0.0, 1.0 - distance / 2.0)
+        angle = self.residual[channel] * epoch + 0.7 * channel
+        signal_i = self.amplitude[channel] * gain * math.cos(angle)
+        signal_q = self.amplitude[channel] * gain * math.sin(angle)
+        noise_i = self.random.gauss(0, 400)
+        noise_q = self.random.gauss(0, 400)
+        return (int(strobe), channel, tap, clip12(signal_i + noise_i), clip12(signal_q + noise_q))
+
+
+def grid_epoch(stream, signal, epoch, channels=None, taps=range(TAPS), count=None):
+    """One epoch at one sample a cycle, channels interleaved so that each
+    partition gets every fourth sample."""
+    channels = list(channels if channels is not None else range(ALL_CHANNELS))
+    order = [(channel, tap) for tap in taps for channel in channels]
+    if count is not None:
+        order = (order * (count // len(order) + 1))[:count]
+    for index, (channel, tap) in enumerate(order):
+        stream.drive(signal.sample(channel, tap, epoch, strobe=index == 0))
+    return stream
+
+
+def drain_anchor(run, setup, stream):
+    """First edge with rd_valid for an integration that `setup` would load."""
+    registers = RegisterFile()
+    registers.values = dict(run.registers.values)
+    registers.values.update({address: data for _, address, data in setup if address in PARAMETERS})
+    registers.nav = [0] * NAV_WORDS
+    return Integration(registers).run(stream.expand()).first_edge + 1
+
+
+def stalled_ready(anchor, generator, toggled, stalls):
+    """rd_ready random before the drain, toggling for its first `toggled`
+    words, then held low for stalls[word] cycles before the listed words."""
+    ready = random_ready(Pattern(), generator, anchor, 0.5)
+    for word in range(WORDS):
+        if word < toggled:
+            ready.drive(1).drive(0)
+            continue
+        ready.drive(0, stalls.get(word, 0)).drive(1)
+    return ready
+
+
+def grid_stream(signal, epochs, counts=None, **options):
+    """Epochs 0 to epochs-1 of grid_epoch, with counts[epoch] samples where given."""
+    stream = Pattern()
+    for epoch in range(epochs):
+        grid_epoch(stream, signal, epoch, count=(counts or {}).get(epoch, options.get("count")),
+                   **{key: value for key, value in options.items() if key != "count"})
+    return stream
+
+
+def random_ready(pattern, generator, cycles, probability):
+    for _ in range(cycles):
+        pattern.drive(int(generator.random() < probability))
+    return pattern
+
+
+def parameters(generator, epochs, spe, bitptrs=None, spacing=None, drift=None):
+    """Writes for every parameter of an integration."""
+    writes = [("write", EPOCHS, epochs), ("write", SPE, spe),
+              ("write", SPACING, spacing if spacing is not None else generator.randrange(1 << 22, 1 << 26)),
+              ("write", DRIFT, drift if drift is not None else generator.randrange(-(1 << 25), 1 << 25) & MASK32)]
+    for channel in range(ALL_CHANNELS):
+        doppler = generator.randrange(-(1 << 27), 1 << 27) & MASK32
+        rate = generator.randrange(-(1 << 20), 1 << 20) & MASK32
+        if bitptrs is None:
+            bitptr = (generator.randrange(20) << 16) | generator.randrange(8192)
+        else:
+            bitptr = bitptrs[channel]
+        writes += [("write", doppler_address(channel), doppler),
+                   ("write", rate_address(channel), rate),
+                   ("write", bitptr_address(channel), bitptr)]
+    return writes
+
+
+def nav_words_for(writes, epochs):
+    """Nav words that LOAD and the refills of the bit pointers among
+    `writes` read within `epochs`."""
+    pointers = {address: data for kind, address, data in writes if kind == "write"}
+    words = set()
+    for channel in range(ALL_CHANNELS):
+        for address in bit_addresses(pointers.get(bitptr_address(channel), 0), epochs + 1):
+            words.add(address >> 5)
+            words.add(((address >> 5) + 1) % NAV_WORDS)
+    return sorted(words)
+
+
+def nav_writes(generator, words):
+    return [("write", nav_address(word), generator.getrandbits(32)) for word in words]
+
+
+def full_setup(generator, epochs, spe, **options):
+    writes = parameters(generator, epochs, spe, **options)
+    return nav_writes(generator, nav_words_for(writes, epochs)) + writes
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def workload():
+    run = Run("workload")
+    generator = random.Random(11)
+    signal = Signal(12)
+    epochs = 4
+    bitptrs = []
+    for channel in range(ALL_CHANNELS):
+        if channel % 4 == 0:
+            # bit 31 of a word in its last epoch: a refill at epoch 1
+            bitptrs.append((19 << 16) | (32 * generator.randrange(256) + 31))
+        else:
+            bitptrs.append((generator.randrange(17, 20) << 16) | generator.randrange(8192))
+    setup = full_setup(generator, epochs, 1024, bitptrs=bitptrs)
+    stream = grid_stream(signal, epochs)
+    ready = random_ready(Pattern(), generator, 4 * 1024 + 40 + 4096 * 2, 0.7)
+    run.case("sustained run: four full-rate epochs, drain under random rd_ready",
+             setup, stream, ready, figures=True)
+    return run
+
+
+def narrow():
+    run = Run("narrow")
+    generator = random.Random(21)
+    signal = Signal(22)
+
+    # one channel a partition at tap 0: every cell recurs four updates later
+    epochs = 64
+    bitptrs = [(generator.choice((0, 7, 19)) << 16) | (32 * generator.randrange(256) + 30 + channel % 2)
+               for channel in range(ALL_CHANNELS)]
+    setup = full_setup(generator, epochs, 4, bitptrs=bitptrs)
+    stream = grid_stream(signal, epochs, channels=range(4), taps=[0])
+    run.case("four channels at tap 0, epochs of four samples, refills", setup, stream)
+
+    # two taps of all channels, one epoch cut short and one overfull
+    epochs = 24
+    setup = full_setup(generator, epochs, 32)
+    stream = grid_stream(signal, epochs, {5: 20, 9: 35}, taps=[0, 1], count=32)
+    ready = random_ready(Pattern(), generator, 6000, 0.5)
+    run.case("two taps of sixteen channels, a short epoch and an overfull one",
+             setup, stream, ready)
+    return run
+
+
+def contention():
+    run = Run("contention")
+    generator = random.Random(31)
+    signal = Signal(32)
+    epochs = 14
+    spe = 16
+    setup = full_setup(generator, epochs, spe)
+    stream = Pattern()
+
+    def epoch_of(epoch, channels, taps, gap=0, extra=0, first=None):
+        order = [(channel, tap) for tap in taps for channel in channels]
+        order = ([first] if first else []) + order
+        order = order[:spe + extra]
+        for index, (channel, tap) in enumerate(order):
+            stream.drive(signal.sample(channel, tap, epoch, strobe=index == 0))
+        stream.drive(None, gap)
+
+    # epoch 0: conforming
+    epoch_of(0, range(16), [3], gap=8)
+    # epoch 1: partition 0 back to back, so its queue is full at the end
+    epoch_of(1, [0, 4, 8, 12], range(4), first=(1, 0))
+    # epoch 2: the strobe sample meets that full queue and is dropped with its
+    # marker; partition 0 keeps overflowing while the samples beyond SPE are
+    # dropped at the input in the same cycles
+    epoch_of(2, [0, 4, 8, 12], range(4, 9), extra=4, gap=30)
+    # epochs 3 and 4: nothing for partition 2, whose steps wait in its pending count
+    for epoch in (3, 4):
+        epoch_of(epoch, [0, 1, 3, 4, 5, 7, 8, 9, 11, 12, 13, 15], [9, 10], gap=6)
+    # epochs 5 to 12: nothing for partition 3, whose pending count saturates
+    for epoch in range(5, 13):
+        epoch_of(epoch, [2, 0, 1, 6, 4, 5, 10, 8, 9, 14, 12, 13], [11, 12], gap=4)
+    # epoch 13: every partition again, two samples of partition 1 back to back
+    epoch_of(13, [3, 7, 2, 5, 9, 11, 15, 0, 1, 4, 6, 8, 10, 12, 13, 14], [20], gap=0)
+    ready = random_ready(Pattern(), generator, 9000, 0.6)
+    run.case("bursts, queue overflow, a dropped strobe sample and saturated pending steps",
+             setup, stream, ready)
+    return run
+
+
+def saturation():
+    run = Run("saturation")
+    generator = random.Random(41)
+    # epoch 1 puts every channel at 1/8 turn and the hypotheses a quarter turn apart
+    bitptrs = [(5 << 16) | (32 * 7 + channel) for channel in range(ALL_CHANNELS)]
+    setup = [("write", nav_address(7), 0x0000_0002)]
+    setup += parameters(generator, 2, 0, bitptrs=bitptrs, spacing=1 << 31, drift=0)
+    setup += [("write", doppler_address(channel), 1 << 29) for channel in range(4)]
+    setup += [("write", rate_address(channel), 0) for channel in range(4)]
+    stream = Pattern()
+    stream.drive((1, 0, 0, 100, -100))
+    stream.drive(None, 7)
+    stream.drive((1, 0, 0, 2047, 2047))
+    body = Pattern()
+    for channel, sample_i, sample_q in ((1, -2048, -2048), (2, 2047, -2048), (3, -2048, 2047), (0, 2047, 2047)):
+        body.drive((0, channel, 0, sample_i, sample_q))
+    stream.loop(47000, body)
+    # partition 0 comes back off the rails
+    body = Pattern()
+    body.drive((0, 0, 0, -2048, -2048))
+    body.drive(None, 3)
+    stream.loop(6, body)
+    stream.drive(None, 4)
+    stream.drive((1, 5, 0, 1, 1))
+    run.case("positive and negative saturation, SPE 0, end by the strobe of epoch N",
+             setup, stream)
+    return run
+
+
+def backpressure():
+    run = Run("backpressure")
+    generator = random.Random(51)
+    signal = Signal(52)
+    setup = full_setup(generator, 1, 1024)
+    stream = grid_epoch(Pattern(), signal, 0)
+
+    # the stalls are placed on words of the drain, which starts at a known edge
+    anchor = drain_anchor(run, setup, stream)
+    stalls = {1500: 300, 1600: 300, 2047: 500, 2048: 1, 2600: 1000, 3071: 400, 3072: 2, 4095: 600}
+    stalls.update({word: 7 for word in range(3500, 3520)})
+    ready = stalled_ready(anchor, generator, 1100, stalls)
+    run.case("rd_ready toggling every cycle, then held low for long stretches", setup, stream, ready)
+    return run
+
+
+def registers():
+    run = Run("registers")
+    generator = random.Random(61)
+    signal = Signal(62)
+
+    # reset values, every register written and read, unmapped addresses
+    program = [("read", address) for address in sorted(PARAMETERS)]
+    program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
+    unmapped = [0x0009, 0x00FF, 0x0103, 0x0107, 0x013F, 0x0140, 0x0FFF, 0x1100, 0x2000, 0x8000, 0xFFFF]
+    for pattern in (0xFFFFFFFF, 0xA5A55A5A, 0x00000000, 0x5A5AA5A5):
+        for address in sorted(PARAMETERS):
+            program.append(("write", address, pattern ^ (address * 0x01010101)))
+        for address in sorted(PARAMETERS):
+            program.append(("read", address))
+    for word in range(NAV_WORDS):
+        program.append(("write", nav_address(word), generator.getrandbits(32)))
+    for address in unmapped + [STATUS, DROPS, LATENCY, EPOCH_TIME]:
+        program.append(("write", address, 0xFFFFFFFF))
+    program += [("read", address) for address in unmapped]
+    program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
+    program += [("read", nav_address(word)) for word in range(NAV_WORDS)]
+    program += [("read", address) for address in sorted(PARAMETERS)]
+    # FINISH and ABORT in IDLE are ignored
+    program += [("write", CONTROL, FINISH), ("write", CONTROL, ABORT), ("read", STATUS)]
+    run.case("reset values, every register written and read back, unmapped addresses", program)
+
+    # Every channel's bit address leaves its word at epochs 1 and 641, so
+    # sixteen refills queue up at each, and the host reads and writes NAV
+    # around them and while LOAD reads the first words.
+    epochs = 650
+    bitptrs = [(19 << 16) | (32 * (8 * channel + 3) + 31) for channel in range(ALL_CHANNELS)]
+    setup = parameters(generator, epochs, 4, bitptrs=bitptrs)
+    used = nav_words_for(setup, epochs)
+    spare = sorted(set(range(NAV_WORDS)) - set(used))
+    nav = nav_writes(generator, used)
+    current = {address - 0x1000: data for _, address, data in nav}
+    setup = nav + setup
+    stream = grid_stream(signal, epochs, channels=range(4), taps=[0])
+    after_start = [("read", nav_address(word)) for word in used[:6]]
+
+    def nav_traffic(cycle, first):
+        operations = []
+        for index in range(first, first + 4):
+            word = used[(5 * index) % len(used)]
+            operations += [(cycle, ("read", nav_address(word))),
+                           (cycle, ("write", nav_address(word), current[word])),
+                           (cycle, ("write", nav_address(spare[index]), generator.getrandbits(32))),
+                           (cycle, ("read", nav_address(spare[index])))]
+        return operations
+
+    actions = nav_traffic(0, 0)
+
+    # parameter writes during the run take effect at the next LOAD; START is ignored
+    next_bitptrs = [(19 << 16) | (32 * spare[20 + channel] + 31) for channel in range(ALL_CHANNELS)]
+    for _, address, data in parameters(generator, 2, 64, bitptrs=next_bitptrs):
+        actions.append((400, ("write", address, data)))
+    for address in (EPOCHS, SPE, SPACING, DRIFT, doppler_address(9), rate_address(4), bitptr_address(15)):
+        actions.append((400, ("read", address)))
+    actions.append((400, ("write", CONTROL, START)))
+    actions.append((2400, ("expect", STATUS, RUN, RUN, 0x7)))
+    actions += nav_traffic(2500, 4)
+    ready = random_ready(Pattern(), generator, 8000, 0.8)
+    run.case("NAV reads and writes meeting LOAD and refills, parameter writes during RUN",
+             setup, stream, ready, actions=actions, after_start=after_start)
+
+    # the next integration takes the values written during the last one
+    stream = grid_stream(signal, 2, taps=range(4))
+    run.case("parameters written during the previous integration", [], stream)
+    return run
+
+
+def abort():
+    run = Run("abort")
+    generator = random.Random(71)
+    signal = Signal(72)
+
+    # ABORT in RUN while partition 1's queue is full
+    setup = full_setup(generator, 2, 1024)
+    stream = grid_epoch(Pattern(), signal, 0, count=300)
+    for index in range(120):
+        stream.drive(signal.sample(1 + 4 * (index % 4), 20 + index % 8, 0))
+    run.case("ABORT in RUN mid-epoch with a full queue", setup, stream,
+             command=(ABORT, 330))
+
+    # ABORT in ARMED
+    run.case("ABORT in ARMED", [], Pattern().drive(None, 40), command=(ABORT, 2))
+
+    # from zero after the abort; ABORT in DRAIN with rd_ready held low
+    setup = full_setup(generator, 1, 1024)
+    stream = grid_epoch(Pattern(), signal, 0)
+    anchor = drain_anchor(run, setup, stream)
+    ready = Pattern().drive(1, anchor + 500).drive(0, 4000).drive(1, 1)
+    stall = anchor + 700
+    actions = [
+        (stall, ("write", CONTROL, ABORT)),
+        (stall, ("expect", STATUS, DRAIN | ABORT_MARK_BIT, DRAIN | ABORT_MARK_BIT, 0xF07)),
+        (stall, ("write", CONTROL, START)),
+        (stall, ("write", CONTROL, FINISH)),
+        (stall, ("expect", STATUS, DRAIN | ABORT_MARK_BIT, DRAIN | ABORT_MARK_BIT, 0xF07)),
+    ]
+    run.case("from zero after an abort; ABORT, START and FINISH in a stalled drain",
+             setup, stream, ready, actions=actions)
+
+    # from zero after the abort in drain
+    setup = full_setup(generator, 2, 64)
+    stream = grid_stream(signal, 2, taps=range(4))
+    run.case("from zero after the abort in drain", setup, stream)
+    return run
+
+
+def finish():
+    run = Run("finish")
+    generator = random.Random(81)
+    signal = Signal(82)
+
+    # the snapshot ends half way through its second epoch
+    setup = full_setup(generator, 4, 1024)
+    stream = grid_stream(signal, 2, {1: 512})
+    stream.drive(None, 30)
+    ready = random_ready(Pattern(), generator, 6000, 0.75)
+    run.case("FINISH in RUN after a snapshot whose last epoch is short",
+             setup, stream, ready, relative=True, command=(FINISH, 1536 + 20))
+
+    # FINISH before any sample
+    run.case("FINISH in ARMED", [], Pattern().drive(None, 30), relative=True,
+             command=(FINISH, 2))
+
+    # the strobe of epoch N ends an integration whose last epoch is short
+    setup = full_setup(generator, 3, 64)
+    stream = Pattern()
+    for epoch, count in ((0, 64), (1, 64), (2, 40)):
+        grid_epoch(stream, signal, epoch, taps=range(4), count=count)
+    # the strobe comes after the last write-back, so FLUSH starts the drain
+    stream.drive(None, 40)
+    stream.drive(signal.sample(3, 2, 3, strobe=True))
+    stream.drive(None, 10)
+    stream.drive(signal.sample(4, 2, 3))
+    run.case("end by the strobe of epoch N after a short last epoch", setup, stream)
+    return run
+
+
+def reset_run(name, core, reg, seed):
+    run = Run(name)
+    generator = random.Random(seed)
+    signal = Signal(seed + 1)
+
+    def traffic(epochs, spe, count):
+        setup = full_setup(generator, epochs, spe)
+        return setup, grid_stream(signal, epochs, count=count)
+
+    core_length = 75000
+    reg_length = 50000
+
+    # a reset in mid-RUN
+    setup, stream = traffic(2, 1024, 1024)
+    cycle = generator.randrange(300, 900)
+    offset = generator.randrange(0, 8000)
+    if core:
+        resets = [(cycle + 40, generator.randrange(0, 8000), reg_length)] if reg else []
+        run.case(f"rst_core_n{' and rst_reg_n' if reg else ''} in mid-RUN", setup, stream,
+                 core_reset=(cycle, offset, core_length), reg_resets=resets)
+    else:
+        ready = random_ready(Pattern(), generator, 14000, 0.6)
+        resets = [(cycle, offset, reg_length)]
+        resets += [(2300 + 800 * index, generator.randrange(0, 8000), reg_length) for index in range(4)]
+        actions = [(cycle - 100 + 60 * index, ("read", doppler_address(index % 16))) for index in range(60)]
+        run.case("rst_reg_n in RUN and in DRAIN, with register traffic", setup, stream, ready,
+                 actions=actions, reg_resets=resets)
+
+    # resets in every clk_reg cycle of a register transfer
+    if core and not reg:
+        for procedure in ("core_reset_write", "core_reset_read", "core_reset_nav"):
+            run.procedure(procedure)
+    elif reg and not core:
+        for procedure in ("reg_reset_write", "reg_reset_read", "reg_reset_nav"):
+            run.procedure(procedure)
+    else:
+        run.procedure("both_resets")
+
+    # a reset in mid-DRAIN
+    if core:
+        setup, stream = traffic(1, 256, 256)
+        ready = random_ready(Pattern(), generator, 3000, 0.5)
+        cycle = 256 + 1500 + generator.randrange(0, 1000)
+        resets = [(cycle + 3, generator.randrange(0, 8000), reg_length)] if reg else []
+        run.case(f"rst_core_n{' and rst_reg_n' if reg else ''} in mid-DRAIN", setup, stream, ready,
+                 core_reset=(cycle, generator.randrange(0, 8000), core_length), reg_resets=resets)
+
+    # the nav-bit memory written again, then an integration from zero
+    setup, stream = traffic(2, 128, 128)
+    ready = random_ready(Pattern(), generator, 6000, 0.7)
+    run.case("nav-bit memory written again, then an integration from zero", setup, stream, ready)
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "narrow": narrow,
+    "contention": contention,
+    "saturation": saturation,
+    "backpressure": backpressure,
+    "registers": registers,
+    "abort": abort,
+    "finish": finish,
+    "reset_core": lambda: reset_run("reset_core", True, False, 91),
+    "reset_reg": lambda: reset_run("reset_reg", False, True, 101),
+    "reset_both": lambda: reset_run("reset_both", True, True, 111),
+}
+
+
+def compare(written, committed, names):
+    """Differences between freshly written cases and the committed ones."""
+    differences = []
+    for name in names:
+        entries = {f"{name}.hex"} | {entry for entry in os.listdir(committed)
+                                     if re.fullmatch(rf"{name}_\d+", entry)}
+        entries |= {entry for entry in os.listdir(written) if entry == f"{name}.hex" or re.fullmatch(rf"{name}_\d+", entry)}
+        for entry in sorted(entries):
+            fresh = os.path.join(written, entry)
+            old = os.path.join(committed, entry)
+            if os.path.isdir(fresh) or os.path.isdir(old):
+                comparison = filecmp.dircmp(fresh, old) if os.path.isdir(fresh) and os.path.isdir(old) else None
+                if comparison is None:
+                    differences.append(f"{entry}: only {'written' if os.path.isdir(fresh) else 'committed'}")
+                    continue
+                for file in comparison.left_only + comparison.right_only:
+                    differences.append(f"{entry}/{file}: in one set only")
+                for file in comparison.common_files:
+                    if not filecmp.cmp(os.path.join(fresh, file), os.path.join(old, file), shallow=False):
+                        differences.append(f"{entry}/{file}: differs")
+            elif not (os.path.exists(fresh) and os.path.exists(old) and filecmp.cmp(fresh, old, shallow=False)):
+                differences.append(f"{entry}: differs or is missing")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench's test cases from the reference model.")
+    parser.add_argument("--out", default="tests/cases", help="folder for the cases")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a temporary folder and compare with --out instead")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = scratch if arguments.check else arguments.out
+        os.makedirs(folder, exist_ok=True)
+        for name in names:
+            run = RUNS[name]()
+            write_run(folder, run)
+            print(f"{name}: {len(run.cases)} cases, {len(run.steps)} steps")
+        if arguments.check:
+            differences = compare(scratch, arguments.out, names)
+            for line in differences:
+                print(f"case mismatch: {line}")
+            if differences:
+                print(f"FAIL: {len(differences)} case files differ from the model")
+                sys.exit(1)
+            print("PASS: the committed cases equal the model's")
+
+
+if __name__ == "__main__":
+    main()
