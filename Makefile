@@ -81,3 +81,33 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 check: check-kit
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Reference model cases and testbench
+# ----------------------------------------------------------------------------
+# The cases are written by the reference model. check-cases writes them again
+# into a scratch folder and fails on any difference from tests/cases.
+BENCH_RUNS  := workload narrow contention saturation backpressure registers \
+               abort finish reset_core reset_reg reset_both
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
+               2P_512x32_c2_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v \
+               1P_256x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
+BENCH_FILES := $(RTL_FILES) $(SRAM_MODELS) tb/sg13g2_slgcp_1.v tb/tacna_cie_tb.sv
+BENCH_OUT   := $(BUILD)/verif/bench
+
+.PHONY: cases check-cases bench
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+check-cases:
+	python3 model/make_cases.py --out tests/cases --check
+
+check: check-cases
+
+bench: $(foreach run,$(BENCH_RUNS),$(BENCH_OUT)/$(run).pass)
+
+$(BENCH_OUT)/%.pass: FORCE
+	mkdir -p $(@D)
+	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=8.51,$(BENCH_OUT)/$*.log)
+	touch $@

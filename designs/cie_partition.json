@@ -1,0 +1,87 @@
+{
+  "top": "cie_partition",
+  "files": [
+    "rtl/cie_pkg.sv",
+    "rtl/cie_clock_gate.sv",
+    "rtl/cie_sram_2p.sv",
+    "rtl/cie_accumulator.sv",
+    "rtl/cie_slot.sv",
+    "rtl/cie_nco.sv",
+    "rtl/cie_sincos.sv",
+    "rtl/cie_rotator.sv",
+    "rtl/cie_drain.sv",
+    "rtl/cie_partition.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tacna_cie_tb",
+    "files": [
+      "rtl/cie_sync.sv",
+      "rtl/cie_reset_sync.sv",
+      "rtl/cie_regport_reg.sv",
+      "rtl/cie_regport_core.sv",
+      "rtl/cie_registers.sv",
+      "rtl/cie_sram_1p.sv",
+      "rtl/cie_navbits.sv",
+      "rtl/cie_ingress.sv",
+      "rtl/cie_sequencer.sv",
+      "rtl/cie_readout.sv",
+      "rtl/tacna_cie.sv",
+      "tb/tacna_cie_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=narrow",
+      "+test=contention",
+      "+test=saturation",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=abort",
+      "+test=finish",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cie_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cie_partition/config.mk",
+    "sdc": [
+      "constraints/cie_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
