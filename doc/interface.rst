@@ -238,7 +238,7 @@ For a sample (I, Q) and the hypothesis's (sin, cos):
     Y = Q x cos - I x sin
     x = floor((X + 64) / 128),   y = floor((Y + 64) / 128)
 
-x and y fit in 18 bits. When the sample's navigation bit is 1 both are
+x and y are carried in 18 bits (their values need 17). When the sample's navigation bit is 1 both are
 negated. The increments are added to the cell's I and Q sums with 32-bit
 two's complement saturation (the sum is clamped to -2^31 or 2^31-1). Each
 clamped addition sets the saturation flag.
@@ -280,16 +280,20 @@ every fourth cycle at most, per partition) never waits.
 Markers are counted in arrival order into a pending count of 0 to 7. A
 sample that moves into the slot or the queue takes the pending count, plus
 the marker that arrived with it, as its step count, and the pending count
-returns to 0. A dropped sample leaves its step count in the pending count. A
-count that would pass 7 stays at 7 and sets the missed-step flag.
+returns to 0. A marker that arrives without a sample adds one to the pending
+count. A dropped sample leaves its step count in the pending count. A
+pending or step count that would pass 7 stays at 7 and sets the missed-step
+flag.
 
 When the slot takes a sample at a free edge:
 
 * with step count 0, it issues hypothesis 0 at that edge,
 * with step count 1, the NCO takes one step at that edge and the sample
   issues hypothesis 0 at that edge,
-* with a larger count, the NCO takes one step at that edge, the count falls
-  by one, and the slot issues nothing; the next edge is free again.
+* with a larger count, the sample leaves the queue or the port register at
+  that edge and stays in the slot, the NCO takes one step at each edge, and
+  the sample issues hypothesis 0 at the edge of its last step. The queue
+  does not move meanwhile, so a sample arriving then may find it full.
 
 A step taken at edge e is seen by every hypothesis issued at edge e or later.
 Pending steps left at the end of an integration are discarded.
@@ -340,10 +344,13 @@ Table 4 lists the states as STATUS shows them.
 ---------------
 
 * Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
-* START in IDLE leads to LOAD. LOAD copies N, SPE, S, K, D, R and the bit
-  pointers, reads two navigation words for each channel, clears the flags,
-  the drop counter and the timing monitors, and leads to ARMED.
-* ARMED leads to RUN on the first epoch strobe (section 4.1).
+* START in IDLE leads to LOAD, and clears the flags, the drop counter and
+  the timing monitors at the edge that takes the START write. LOAD copies N,
+  SPE, S, K, D, R and the bit pointers, reads two navigation words for each
+  channel, and leads to ARMED after 35 cycles. A register access to NAV waits
+  while LOAD reads the memory.
+* ARMED leads to RUN on the first epoch strobe (section 4.1), or straight to
+  FLUSH when that sample already ends the integration (SPE = 1, N = 1).
 * RUN leads to FLUSH when the integration ends: the closing sample of epoch
   N-1 is accepted, or an epoch strobe arrives in epoch N-1.
 * FINISH in ARMED or RUN leads to FLUSH, keeping the sums, and sets the
@@ -357,8 +364,9 @@ Table 4 lists the states as STATUS shows them.
   the word with ``rd_last`` is accepted.
 
 START in any state but IDLE, and FINISH or ABORT where not listed, are
-ignored. The flags, the drop counter and the monitors keep their values
-until the next LOAD, so that the host reads them after the drain.
+ignored. An ABORT taken at the edge that leaves FLUSH or transfers the word
+with ``rd_last`` leads to CLEAR. The flags, the drop counter and the monitors keep their values
+until the next START, so that the host reads them after the drain.
 
 8. Readout
 ==========
@@ -468,8 +476,9 @@ LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
 its hypothesis 3. EPOCH_TIME is the number of edges between the writes of
 hypothesis 3 of the last two closing samples. Both are measured by the
-design and cleared at LOAD. A closing sample that is dropped at a full
-queue is not measured.
+design and cleared when START is taken. A closing sample that is dropped at
+a full queue is not measured. EPOCH_TIME reads 0 when two closing samples
+are written at one edge, and stays at 65535 when the interval is longer.
 
 11. Nav-bit memory
 ==================
