@@ -57,3 +57,10 @@ define simulate
 	    || { tail -n 20 $(5); exit 1; }
 	test "$$(tail -n 1 $(5))" = "BENCH PASS" || { tail -n 20 $(5); exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The project's own check scripts run their testbenches through SIM_CHECK,
+# from a file list, with cell timing off so that netlists run from X.
+SIM_CHECK := tools/sim_check.sh
