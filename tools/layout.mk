@@ -1,0 +1,9 @@
+# ============================================================================
+# layout.mk
+# Commands for layout scripts, checks and pictures
+# ============================================================================
+
+# A Tcl script in the place-and-route program, which also writes DEF and
+# timing views, and one in the layout viewer, which draws off screen.
+LAYOUT_TCL := $(OPENROAD_EXE) -exit -no_init
+VIEWER_TCL := QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
