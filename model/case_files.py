@@ -87,8 +87,9 @@ def encode_sample(sample, length=None):
         return f"0_0_0_00_{length:06x}"
     if sample is None:
         return "0_0_0_00_000000"
-    strobe, channel, tap, sample_i, sample_q = sample
-    return f"1_{strobe:x}_{channel:x}_{tap:02x}_{sample_i & 0xFFF:03x}{sample_q & 0xFFF:03x}"
+    valid = int(sample[0] != "idle")
+    strobe, channel, tap, sample_i, sample_q = sample[-5:]
+    return f"{valid}_{strobe:x}_{channel:x}_{tap:02x}_{sample_i & 0xFFF:03x}{sample_q & 0xFFF:03x}"
 
 
 def encode_ready(value, length=None):

@@ -128,7 +128,7 @@ class Run:
         case.setup.append(program_line(WRITE, 0, CONTROL, START))
         case.setup += self.program(after_start)
         case.stream = stream
-        samples = stream.expand()
+        samples = [None if sample and sample[0] == "idle" else sample for sample in stream.expand()]
         case.stream_lines = stream.lines(encode_sample)
         ready = ready or Pattern().drive(1, 1)
         case.ready_lines = ready.lines(encode_ready)
@@ -334,6 +334,14 @@ def grid_stream(signal, epochs, counts=None, **options):
     return stream
 
 
+def idle_noise(stream, generator, cycles):
+    """Idle cycles whose other correlator inputs toggle at random."""
+    for _ in range(cycles):
+        stream.drive(("idle", generator.randrange(2), generator.randrange(16), generator.randrange(64),
+                      generator.randrange(-2048, 2048), generator.randrange(-2048, 2048)))
+    return stream
+
+
 def random_ready(pattern, generator, cycles, probability):
     for _ in range(cycles):
         pattern.drive(int(generator.random() < probability))
@@ -441,7 +449,7 @@ def contention():
         order = order[:spe + extra]
         for index, (channel, tap) in enumerate(order):
             stream.drive(signal.sample(channel, tap, epoch, strobe=index == 0))
-        stream.drive(None, gap)
+        idle_noise(stream, generator, gap)
 
     # epoch 0: conforming
     epoch_of(0, range(16), [3], gap=8)
@@ -639,15 +647,22 @@ def finish():
 
     # the strobe of epoch N ends an integration whose last epoch is short
     setup = full_setup(generator, 3, 64)
-    stream = Pattern()
-    for epoch, count in ((0, 64), (1, 64), (2, 40)):
-        grid_epoch(stream, signal, epoch, taps=range(4), count=count)
+    stream = grid_stream(signal, 3, {2: 40}, taps=range(4), count=64)
     # the strobe comes after the last write-back, so FLUSH starts the drain
-    stream.drive(None, 40)
+    idle_noise(stream, generator, 40)
     stream.drive(signal.sample(3, 2, 3, strobe=True))
-    stream.drive(None, 10)
+    idle_noise(stream, generator, 10)
     stream.drive(signal.sample(4, 2, 3))
     run.case("end by the strobe of epoch N after a short last epoch", setup, stream)
+
+    # EPOCHS 0 stands for 65536, so only FINISH ends this one; the samples
+    # after it saturate DROPS
+    setup = full_setup(generator, 0, 16)
+    stream = grid_stream(signal, 5, taps=[9])
+    stream.drive(None, 60)
+    stream.loop(66000, Pattern().drive(signal.sample(6, 1, 0)))
+    run.case("EPOCHS 0 ended by FINISH, DROPS saturating", setup, stream, relative=True,
+             command=(FINISH, 90))
     return run
 
 
