@@ -111,3 +111,143 @@ $(BENCH_OUT)/%.pass: FORCE
 	mkdir -p $(@D)
 	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=8.51,$(BENCH_OUT)/$*.log)
 	touch $@
+
+# ============================================================================
+# Layout through global placement
+# ============================================================================
+# Each level runs the ORFS flow in its own folder, on the synthesized netlist
+# and the functional constraints. A level is rerun from its netlist when the
+# netlist, its constraints or its layout scripts change.
+
+include tools/layout.mk
+
+FLOOR          := $(BUILD)/floor
+LAYOUT_THREADS ?= 4
+LAYOUT_NETLIST_cie_partition ?= $(INFRA)/cie_partition/netlist.v
+LAYOUT_NETLIST_tacna_cie     ?= $(INFRA)/tacna_cie/netlist.v
+
+layout_results = $(FLOOR)/$(1)/results/ihp-sg13g2/$(1)/base
+layout_files   = constraints/$(1).sdc $(wildcard flow/$(1)/*) $(wildcard flow/common/*) flow/layout_inputs.sh
+
+# $(call layout_flow,LEVEL,ORFS_TARGET)
+define layout_flow
+	flow/layout_inputs.sh $(call layout_results,$(1)) $(LAYOUT_NETLIST_$(1)) constraints/$(1).func.sdc \
+	    $(call layout_files,$(1)) $(LAYOUT_EXTRA_$(1))
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/$(FLOOR)/$(1) KIT_DIR=$(CURDIR)/$(KIT) NUM_CORES=$(LAYOUT_THREADS) \
+	    -o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.v \
+	    -o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.sdc $(2)
+endef
+
+.PHONY: floorplan-cie_partition place-cie_partition floorplan-tacna_cie place-tacna_cie
+
+# $(call layout_def,LEVEL) writes the placed DEF from the database.
+define layout_def
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOOR)/$(1)/write_def.log
+	flow/kit/check_withdrawn.sh $@
+endef
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+floorplan-cie_partition: $(KIT)/kit.key $(LAYOUT_NETLIST_cie_partition)
+	$(call layout_flow,cie_partition,floorplan)
+
+place-cie_partition: $(call layout_results,cie_partition)/3_place.def
+
+$(call layout_results,cie_partition)/3_place.odb: $(KIT)/kit.key $(LAYOUT_NETLIST_cie_partition) FORCE
+	$(call layout_flow,cie_partition,place)
+
+$(call layout_results,cie_partition)/3_place.def: $(call layout_results,cie_partition)/3_place.odb
+	$(call layout_def,cie_partition)
+
+# The partition's abstract LEF and one Liberty view per corner, written from
+# its placed database, each corner in a session of its own.
+PARTITION_VIEWS := $(FLOOR)/cie_partition/abstract
+PARTITION_ABSTRACT := $(PARTITION_VIEWS)/cie_partition.lef \
+                      $(foreach corner,slow fast typ,$(PARTITION_VIEWS)/cie_partition_$(corner).lib)
+
+abstract_libs_slow = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+abstract_libs_fast = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+abstract_libs_typ  = $(KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+$(PARTITION_VIEWS)/cie_partition_%.lib: $(call layout_results,cie_partition)/3_place.odb flow/cie_partition/abstract.tcl
+	mkdir -p $(PARTITION_VIEWS)
+	ABSTRACT_LIBS="$(abstract_libs_$*)" ABSTRACT_DB=$< ABSTRACT_SDC=constraints/cie_partition.func.sdc \
+	    ABSTRACT_CORNER=$* PLATFORM_DIR=$(KIT)/platform LIB_OUT=$@ \
+	    $(if $(filter slow,$*),LEF_OUT=$(PARTITION_VIEWS)/cie_partition.lef) \
+	    $(LAYOUT_TCL) flow/cie_partition/abstract.tcl > $(PARTITION_VIEWS)/$*.log
+
+$(PARTITION_VIEWS)/cie_partition.lef: $(PARTITION_VIEWS)/cie_partition_slow.lib
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+LAYOUT_EXTRA_tacna_cie = $(PARTITION_ABSTRACT)
+TOP_VIEWS = PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS)
+
+floorplan-tacna_cie: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie) $(PARTITION_ABSTRACT)
+	$(call layout_flow,tacna_cie,floorplan) $(TOP_VIEWS)
+
+place-tacna_cie: $(call layout_results,tacna_cie)/3_place.def
+
+$(call layout_results,tacna_cie)/3_place.odb: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie) $(PARTITION_ABSTRACT) FORCE
+	$(call layout_flow,tacna_cie,place) $(TOP_VIEWS)
+
+$(call layout_results,tacna_cie)/3_place.def: $(call layout_results,tacna_cie)/3_place.odb
+	$(call layout_def,tacna_cie)
+
+# ----------------------------------------------------------------------------
+# Floorplan check and pictures
+# ----------------------------------------------------------------------------
+# The check reads the placed database, so that it sees the core box; its
+# test plants faults into the partition's DEF, which has none.
+
+LAYOUT_LEFS_cie_partition = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
+                            $(KIT)/sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LAYOUT_LEFS_tacna_cie     = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
+                            $(KIT)/sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PARTITION_VIEWS)/cie_partition.lef
+
+# Each picture stays under 300 kB. The top's TopMetal2 straps would hide
+# its columns, and its density map takes coarser bins.
+IMAGE_WIDTH_cie_partition  = 480
+IMAGE_WIDTH_tacna_cie      = 320
+IMAGE_BIN_cie_partition    = 20
+IMAGE_BIN_tacna_cie        = 40
+IMAGE_HIDDEN_cie_partition =
+IMAGE_HIDDEN_tacna_cie     = TopMetal2
+
+.PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan layout-images
+
+check-floorplan: check-floorplan-cie_partition check-floorplan-tacna_cie
+
+# $(call layout_checks,LEVEL) gives a level its check and picture rules.
+define layout_checks
+check-floorplan-$(1): $(FLOOR)/$(1)/check_floorplan.txt
+	@tail -n 1 $$<
+
+$(FLOOR)/$(1)/check_floorplan.txt: $(call layout_results,$(1))/3_place.def scripts/check_floorplan.tcl \
+                                   scripts/check_floorplan_$(1).tcl scripts/check_scan.tcl flow/$(1)/config.mk
+	LEVEL=$(1) DB_FILE=$(call layout_results,$(1))/3_place.odb CONFIG=flow/$(1)/config.mk CHAINS=stitched \
+	    $(LAYOUT_TCL) scripts/check_floorplan.tcl > $$@.log 2>&1 || { grep FAIL $$@.log; exit 1; }
+	mv $$@.log $$@
+
+doc/images/$(1)_placed.png: $(call layout_results,$(1))/3_place.def scripts/layout_image.tcl
+	mkdir -p $$(@D)
+	LEF_FILES="$(LAYOUT_LEFS_$(1))" DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
+	    IMAGE_BIN=$(IMAGE_BIN_$(1)) IMAGE_HIDDEN="$(IMAGE_HIDDEN_$(1))" \
+	    $(VIEWER_TCL) scripts/layout_image.tcl > $(FLOOR)/$(1)/image.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
+
+test-check-floorplan: $(call layout_results,cie_partition)/3_place.def
+	LEVEL=cie_partition LEF_FILES="$(LAYOUT_LEFS_cie_partition)" CHAINS=stitched \
+	    tests/floorplan/test_check_floorplan.sh "$(LAYOUT_TCL) scripts/check_floorplan.tcl" \
+	    $< flow/cie_partition/config.mk $(FLOOR)/tests
+
+check: check-floorplan-cie_partition test-check-floorplan
+
+layout-images: doc/images/cie_partition_placed.png doc/images/tacna_cie_placed.png

@@ -1,0 +1,28 @@
+# ============================================================================
+# abstract.tcl
+# Partition LEF and one corner's Liberty from the placed database
+# ============================================================================
+
+# Inputs from the environment: ABSTRACT_LIBS (one corner's Liberty files),
+# ABSTRACT_DB, ABSTRACT_SDC, ABSTRACT_CORNER, LIB_OUT, and LEF_OUT for the
+# session that also writes the LEF. Each corner runs in a session of its
+# own, because with several corners loaded every view took the slow
+# corner's clock-to-output.
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+
+# The views leave out the port driver, which would be counted into every arc.
+set ::sdc_for_views 1
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The source latency belongs to the top's clock, not to the block.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name cie_partition_$::env(ABSTRACT_CORNER) $::env(LIB_OUT)
+
+if {[info exists ::env(LEF_OUT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+}

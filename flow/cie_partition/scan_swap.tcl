@@ -1,0 +1,10 @@
+# ============================================================================
+# scan_swap.tcl
+# Partition flip-flops to scan flip-flops
+# ============================================================================
+
+# Runs on the floorplan, ahead of the power grid: swapping cells once the
+# grid is built has crashed on this kit.
+source [file join $::env(FLOW_COMMON) scan.tcl]
+
+scan_swap_flops scan_en

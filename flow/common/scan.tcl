@@ -1,0 +1,293 @@
+# ============================================================================
+# scan.tcl
+# Scan swap and stitch procedures on the database
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc scan_block {} {
+  return [ord::get_db_block]
+}
+
+proc is_flip_flop {master_name} {
+  return [regexp {^sg13g2_s?df} $master_name]
+}
+
+proc is_scan_flip_flop {master_name} {
+  return [regexp {^sg13g2_sdf} $master_name]
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[scan_block] getInsts] {
+    if {[is_scan_flip_flop [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc port_net {name} {
+  set bterm [[scan_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 901 "Port $name is missing."
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [scan_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Clock gates and clock buffers are passed through, so every flop resolves
+# to the port that clocks it.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A first synchronizer stage samples a flop of another clock or a constant
+# (reset synchronizer) through no logic.
+proc is_first_sync_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set own_clock [clock_root $inst]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master_name]} {
+      return 1
+    }
+    if {[is_flip_flop $master_name] && [clock_root $driver] ne $own_clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+proc scan_swap_flops {enable_port} {
+  set block [scan_block]
+  set db [ord::get_db]
+  set enable_net [port_net $enable_port]
+  set swapped 0
+  set unmapped {}
+
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![is_flip_flop $master_name] || [is_scan_flip_flop $master_name]} {
+      continue
+    }
+    if {![dict exists $::scan_twin $master_name]} {
+      lappend unmapped "[$inst getName] ($master_name)"
+      continue
+    }
+    set twin [$db findMaster [dict get $::scan_twin $master_name]]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set orient [$inst getOrient]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+
+    $inst rename "${name}__plain"
+    set scan_inst [odb::dbInst_create $block $twin $name]
+    odb::dbInst_destroy $inst
+    foreach {pin net} $connections {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $enable_net
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+    incr swapped
+  }
+
+  if {[llength $unmapped] > 0} {
+    utl::error FLW 902 "Flip-flops without a scan twin: [join [lrange $unmapped 0 9] {, }]"
+  }
+  utl::info FLW 903 "Scan swap: $swapped flip-flops replaced by their scan twins."
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# Serpentine order: the group runs east along its lower half and returns
+# west along its upper half, in columns of the given width, so that the
+# chain starts and ends on the west side.
+proc serpentine {flops column_width} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list $inst {*}[inst_center $inst]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set lower [lrange $keyed 0 [expr {$half - 1}]]
+  set upper [lrange $keyed $half end]
+
+  set order {}
+  foreach {part direction} [list $lower increasing $upper decreasing] {
+    set columns [dict create]
+    foreach entry $part {
+      dict lappend columns [expr {[lindex $entry 1] / $column_width}] $entry
+    }
+    set column_keys [lsort -integer -$direction [dict keys $columns]]
+    set upward 1
+    foreach key $column_keys {
+      set members [lsort -integer -index 2 [dict get $columns $key]]
+      if {!$upward} {
+        set members [lreverse $members]
+      }
+      foreach entry $members {
+        lappend order [lindex $entry 0]
+      }
+      set upward [expr {!$upward}]
+    }
+  }
+  return $order
+}
+
+# The last flop of a segment drives a port or a partition pin, so it must
+# not be a first synchronizer stage. Such a flop moves one place back.
+proc keep_sync_off_end {order} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![is_first_sync_stage [lindex $order $index]]} {
+      break
+    }
+  }
+  if {$index == $last} {
+    return $order
+  }
+  if {$index == 0 && [is_first_sync_stage [lindex $order 0]]} {
+    utl::error FLW 904 "A scan segment holds only first synchronizer stages."
+  }
+  set tail [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $tail
+  return $order
+}
+
+proc detach_iterm {iterm} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+}
+
+# Connects the scan data inputs of the flops in order, from the given net,
+# and returns the net of the last output.
+proc stitch_segment {source_net order} {
+  set net $source_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SCD]
+    detach_iterm $scan_input
+    $scan_input connect $net
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [scan_block] "[$inst getName]__scan_q"]
+      $output connect $net
+    }
+  }
+  return $net
+}
+
+# The scan output port is taken off whatever the netlist tied it to and
+# joined to the chain's last net.
+proc drive_port {port_name net} {
+  set block [scan_block]
+  set bterm [$block findBTerm $port_name]
+  set old_net [$bterm getNet]
+  if {$old_net eq $net} {
+    return
+  }
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    set drivers {}
+    set others 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    # A net may carry one port only, so a buffer beside the chain's last
+    # driver separates the chain net from the port.
+    regsub -all {\[(\d+)\]} $port_name {_\1} stem
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${stem}__scan_buffer"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${stem}__scan"]
+    [$buffer findITerm X] connect $net
+  }
+  $bterm connect $net
+}
+
+proc report_chain {name order} {
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  utl::info FLW 905 "Scan chain $name: [llength $order] flops, [$first getName] to [$last getName]."
+}

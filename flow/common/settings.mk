@@ -1,0 +1,39 @@
+# ============================================================================
+# settings.mk
+# Layout settings shared by both levels
+# ============================================================================
+
+export PLATFORM    = ihp-sg13g2
+export FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The kit copy lacks the withdrawn macro; KIT_DIR comes from the Makefile.
+export PLATFORM_DIR = $(KIT_DIR)/platform
+SRAM_VIEWS          = $(KIT_DIR)/sram
+export CORNERS      = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Each level's pins script stands as the footprint, so the flow places no
+# pins of its own and loads no pad views.
+export PRE_FLOORPLAN_TCL     = $(LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS           = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL         = $(FLOW_COMMON)/fastroute.tcl
+export FOOTPRINT_TCL         = $(LEVEL_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL    = $(LEVEL_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(LEVEL_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO      = 0 0
+export TAPCELL_TCL           = $(FLOW_COMMON)/rows.tcl
+export MACRO_ROWS_HALO_X     = 10.0
+export PDN_TCL               = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER     = Metal2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl

@@ -1,0 +1,14 @@
+# ============================================================================
+# tracks.tcl
+# Routing tracks on the standard-cell grid
+# ============================================================================
+
+# Metal1 to Metal5 follow the site width (0.48 um) across and the row
+# pitch (3.78 um = 9 x 0.42 um) along the rows, so that every cell pin
+# lies on a track. The platform's own pitches miss the cell grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -1,0 +1,79 @@
+# ============================================================================
+# scan_stitch.tcl
+# Top scan segments and partition chains by location
+# ============================================================================
+
+source [file join $::env(FLOW_COMMON) scan.tcl]
+source [file join $::env(FLOW_COMMON) query.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {60 * $dbu}]
+
+# ----------------------------------------------------------------------------
+# Flops by clock
+# ----------------------------------------------------------------------------
+
+set core_flops {}
+set register_flops {}
+foreach inst [scan_flops] {
+  switch [clock_root $inst] {
+    clk_core { lappend core_flops [list $inst [lindex [inst_center $inst] 1]] }
+    clk_reg  { lappend register_flops $inst }
+    default  { utl::error FLW 906 "[$inst getName] has no clock port behind it." }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains 0 to 7: a top segment, then a partition chain
+# ----------------------------------------------------------------------------
+
+# Chain 2p+j feeds scan_in[j] of u_partition_p. The clk_core flops are cut
+# into eight bands from south to north, so each segment ends beside the
+# partition that it feeds. A segment takes its east-column flops first and
+# ends in the west column, next to the partition's scan pins.
+set core_flops [lsort -integer -index 1 $core_flops]
+set count [llength $core_flops]
+set partition_x [[[find_instance cie_partition u_partition_0] getBBox] xMin]
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set first [expr {$chain * $count / 8}]
+  set last [expr {($chain + 1) * $count / 8 - 1}]
+  set west {}
+  set east {}
+  foreach entry [lrange $core_flops $first $last] {
+    set inst [lindex $entry 0]
+    if {[lindex [inst_center $inst] 0] > $partition_x} {
+      lappend east $inst
+    } else {
+      lappend west $inst
+    }
+  }
+  set order [keep_sync_off_end [concat [serpentine $east $column_width] [serpentine $west $column_width]]]
+  set segment_net [stitch_segment [port_net "scan_in\[$chain\]"] $order]
+
+  set partition [find_instance cie_partition u_partition_[expr {$chain / 2}]]
+  set bit [expr {$chain % 2}]
+  set partition_input [$partition findITerm "scan_in\[$bit\]"]
+  detach_iterm $partition_input
+  $partition_input connect $segment_net
+
+  set partition_output [$partition findITerm "scan_out\[$bit\]"]
+  set chain_net [$partition_output getNet]
+  if {$chain_net eq "NULL"} {
+    set chain_net [odb::dbNet_create $block "[$partition getName]__scan_out_$bit"]
+    $partition_output connect $chain_net
+  }
+  drive_port "scan_out\[$chain\]" $chain_net
+  report_chain $chain $order
+}
+
+# ----------------------------------------------------------------------------
+# Chain 8: clk_reg
+# ----------------------------------------------------------------------------
+
+set order [keep_sync_off_end [serpentine $register_flops $column_width]]
+drive_port "scan_out\[8\]" [stitch_segment [port_net "scan_in\[8\]"] $order]
+report_chain 8 $order
+
+global_connect

@@ -1,0 +1,93 @@
+# ============================================================================
+# check_floorplan_tacna_cie.tcl
+# Partition column, side columns and nav-bit SRAM
+# ============================================================================
+
+# Sourced by check_floorplan.tcl. Widths and channels in um.
+set channel_goal     40.0
+set channel_limit    50.0
+set west_column_goal 480.0
+set east_column_goal 120.0
+set column_slack     0.1
+
+# ----------------------------------------------------------------------------
+# Partition column
+# ----------------------------------------------------------------------------
+
+set partitions {}
+for {set index 0} {$index < 4} {incr index} {
+  set found [find_instances cie_partition u_partition_$index]
+  judge [expr {[llength $found] == 1}] "partition u_partition_$index" "[llength $found] instances"
+  if {[llength $found] == 1} {
+    lappend partitions [lindex $found 0]
+  }
+}
+
+if {[llength $partitions] == 4} {
+  set first [[lindex $partitions 0] getBBox]
+  set last [[lindex $partitions 3] getBBox]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    judge [expr {[$inst getOrient] eq "R0" && [$box xMin] == [$first xMin]}] "column [plain_path $inst]" \
+      [format "%s at x %.2f um, column at x %.2f um" [$inst getOrient] [um [$box xMin]] [um [$first xMin]]]
+  }
+  for {set index 1} {$index < 4} {incr index} {
+    set below [[lindex $partitions [expr {$index - 1}]] getBBox]
+    set above [[lindex $partitions $index] getBBox]
+    set channel [um [expr {[$above yMin] - [$below yMax]}]]
+    judge [expr {abs($channel - $channel_goal) <= 1.0 && $channel <= $channel_limit}] "channel below u_partition_$index" \
+      [format "%.2f um, target %.0f um, limit %.0f um" $channel $channel_goal $channel_limit]
+  }
+  # The core height is whole rows, so the column may end up to a row short
+  # of the core's north edge.
+  judge [expr {abs([um [expr {[$first yMin] - [$core yMin]}]]) <= $flush_tolerance &&
+               [$core yMax] >= [$last yMax] && [um [expr {[$core yMax] - [$last yMax]}]] <= 3.78}] "column ends" \
+    [format "u_partition_0 %.2f um above the core bottom, u_partition_3 %.2f um below its top" \
+      [um [expr {[$first yMin] - [$core yMin]}]] [um [expr {[$core yMax] - [$last yMax]}]]]
+
+  set west_column [um [expr {[$first xMin] - [$core xMin]}]]
+  set east_column [um [expr {[$core xMax] - [$first xMax]}]]
+  judge [expr {abs($west_column - $west_column_goal) <= $column_slack * $west_column_goal}] "west column" \
+    [format "%.1f um wide, about %.0f um" $west_column $west_column_goal]
+  judge [expr {abs($east_column - $east_column_goal) <= $column_slack * $east_column_goal}] "east column" \
+    [format "%.1f um wide, about %.0f um" $east_column $east_column_goal]
+
+  # ----------------------------------------------------------------------------
+  # Nav-bit SRAM and register port
+  # ----------------------------------------------------------------------------
+
+  set memory [find_instances $navbits u_navbits/u_memory/u_macro]
+  if {[llength $memory] == 1} {
+    set box [[lindex $memory 0] getBBox]
+    set height_offset [um [expr {([$box yMin] + [$box yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2}]]
+    judge [expr {[$box xMax] <= [$first xMin] && abs($height_offset) <= 0.1 * [um [$die dy]]}] "nav-bit SRAM" \
+      [format "in the west column, %.1f um from mid height" $height_offset]
+  }
+
+  # The clk_reg side of the register port under its pins, in the north quarter of
+  # the west column; readout logic in the east column.
+  foreach {item prefixes x_min x_max y_min} [list \
+    "register port" {u_regport_reg u_reg_reset} [$die xMin] [$first xMin] [expr {[$die yMin] + 0.75 * [$die dy]}] \
+    "readout" {u_readout} [$first xMax] [$die xMax] [$die yMin]] {
+    set members 0
+    set outside 0
+    foreach inst [$block getInsts] {
+      set name [plain_path $inst]
+      set member 0
+      foreach prefix $prefixes {
+        if {[string match "$prefix/*" $name]} {
+          set member 1
+        }
+      }
+      if {!$member || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr members
+      set box [$inst getBBox]
+      if {[$box xMin] < $x_min || [$box xMax] > $x_max || [$box yMin] < $y_min} {
+        incr outside
+      }
+    }
+    judge [expr {$members > 0 && $outside == 0}] $item "$outside of $members cells outside their column"
+  }
+}
