@@ -342,11 +342,6 @@ class Partition:
                     self.held = candidate
                     self.step_only_edges += 1
 
-        # Section 6.2 does not say whether a sample that is still taking steps
-        # keeps its queue entry, so stimulus must not depend on it.
-        if self.held is not None and len(self.queue) >= QUEUE_DEPTH - 1 and self.port is not None and not taken:
-            raise ValueError("a stepping sample meets a nearly full queue; section 6.2 leaves the outcome open")
-
         # port register leaves
         if self.port is not None and not taken:
             if len(self.queue) < QUEUE_DEPTH:
@@ -477,14 +472,11 @@ class Integration:
         self.drops = min(0xFFFF, ingress_drops + sum(unit.drops for unit in self.partitions))
         closings = sorted(entry for unit in self.partitions for entry in unit.closings)
         writes = [write for write, _ in closings]
-        if len(set(writes)) != len(writes):
-            raise ValueError("two closing samples write back at one edge; EPOCH_TIME is ambiguous")
         self.latency = max([latency for _, latency in closings] + [0])
         if self.latency > 0xFF:
-            raise ValueError("LATENCY above its field")
-        self.epoch_time = writes[-1] - writes[-2] if len(writes) >= 2 else 0
-        if self.epoch_time > 0xFFFF:
-            raise ValueError("EPOCH_TIME above its field")
+            raise ValueError("LATENCY above its field, which section 10 does not bound")
+        self.epoch_time = min(0xFFFF, writes[-1] - writes[-2]) if len(writes) >= 2 else 0
+        self.simultaneous_closings = len(writes) - len(set(writes))
         flags = 0
         if short:
             flags |= SHORT_EPOCH_BIT

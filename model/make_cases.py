@@ -462,14 +462,30 @@ def contention():
     # epochs 3 and 4: nothing for partition 2, whose steps wait in its pending count
     for epoch in (3, 4):
         epoch_of(epoch, [0, 1, 3, 4, 5, 7, 8, 9, 11, 12, 13, 15], [9, 10], gap=6)
-    # epochs 5 to 12: nothing for partition 3, whose pending count saturates
-    for epoch in range(5, 13):
+    # epochs 5 to 8: partitions 0 and 1 only; partition 3's pending count
+    # starts to fill as well
+    for epoch in range(5, 9):
+        epoch_of(epoch, [0, 1, 4, 5, 8, 9, 12, 13], [11, 12], gap=4)
+    # epoch 9: partition 2's opening sample takes seven steps, while six more
+    # arrive back to back, fill its queue and are dropped behind it
+    epoch_of(9, [2, 6, 10, 14, 2, 6, 10, 0, 1, 4, 5, 8, 9, 12, 13, 14], [13], gap=16)
+    # epochs 10 to 12: nothing for partition 3, whose pending count saturates
+    for epoch in range(10, 13):
         epoch_of(epoch, [2, 0, 1, 6, 4, 5, 10, 8, 9, 14, 12, 13], [11, 12], gap=4)
     # epoch 13: every partition again, two samples of partition 1 back to back
     epoch_of(13, [3, 7, 2, 5, 9, 11, 15, 0, 1, 4, 6, 8, 10, 12, 13, 14], [20], gap=0)
     ready = random_ready(Pattern(), generator, 9000, 0.6)
     run.case("bursts, queue overflow, a dropped strobe sample and saturated pending steps",
              setup, stream, ready)
+
+    # one-sample epochs: partition 0's third sample waits in its queue and
+    # partition 1's sample takes four steps, so both close at one edge
+    setup = full_setup(generator, 4, 1)
+    stream = Pattern()
+    for channel in (0, 0, 0, 1):
+        stream.drive(signal.sample(channel, 30, 0, strobe=True))
+        idle_noise(stream, generator, 1)
+    run.case("two closing samples written back at one edge", setup, stream)
     return run
 
 
@@ -655,14 +671,16 @@ def finish():
     stream.drive(signal.sample(4, 2, 3))
     run.case("end by the strobe of epoch N after a short last epoch", setup, stream)
 
-    # EPOCHS 0 stands for 65536, so only FINISH ends this one; the samples
-    # after it saturate DROPS
+    # EPOCHS 0 stands for 65536, so only FINISH ends this one. The samples
+    # beyond SPE in epoch 3 saturate DROPS and hold back epoch 4, whose
+    # closing sample then saturates EPOCH_TIME.
     setup = full_setup(generator, 0, 16)
-    stream = grid_stream(signal, 5, taps=[9])
-    stream.drive(None, 60)
-    stream.loop(66000, Pattern().drive(signal.sample(6, 1, 0)))
-    run.case("EPOCHS 0 ended by FINISH, DROPS saturating", setup, stream, relative=True,
-             command=(FINISH, 90))
+    stream = grid_stream(signal, 4, taps=[9])
+    stream.loop(66000, Pattern().drive(signal.sample(6, 1, 3)))
+    grid_epoch(stream, signal, 4, taps=[10])
+    stream.drive(None, 20)
+    run.case("EPOCHS 0 ended by FINISH, DROPS and EPOCH_TIME saturating", setup, stream,
+             relative=True, command=(FINISH, 66000 + 80 + 10))
     return run
 
 
