@@ -251,3 +251,70 @@ test-check-floorplan: $(call layout_results,cie_partition)/3_place.def
 check: check-floorplan-cie_partition test-check-floorplan
 
 layout-images: doc/images/cie_partition_placed.png doc/images/tacna_cie_placed.png
+
+# ============================================================================
+# Own checks: four-state reset and scan shift
+# ============================================================================
+# Sign-off runs neither. Both simulate with the kit's cell models and the
+# SRAM models through SIM_CHECK and write into build/checks.
+
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CELL_MODELS   := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+CHECK_ENV     := SIM_CHECK=$(SIM_CHECK) SIM_THREADS=$(CHECK_THREADS) CHECK_MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
+
+.PHONY: xcheck scan-shift scan-shift-cie_partition scan-shift-tacna_cie test-xcheck test-scan-shift
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# Each level on its RTL and on its synthesized netlist. The top's netlist
+# takes the partition's netlist beside it.
+xcheck_rtl_cie_partition     = $(RTL_FILES) $(RTL_HEADERS)
+xcheck_rtl_tacna_cie         = $(RTL_FILES) $(RTL_HEADERS)
+xcheck_netlist_cie_partition = $(INFRA)/cie_partition/netlist.v
+xcheck_netlist_tacna_cie     = $(INFRA)/tacna_cie/netlist.v $(INFRA)/cie_partition/netlist.v
+
+# $(call xcheck_run,LEVEL,VIEW)
+define xcheck_run
+.PHONY: xcheck-$(1)-$(2)
+xcheck-$(1)-$(2): $$(filter %.v,$$(xcheck_$(2)_$(1)))
+	$$(CHECK_ENV) scripts/xcheck/xcheck.sh $(1) $$(CHECKS)/xcheck/$(1)/$(2) $$(xcheck_$(2)_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(foreach view,rtl netlist,$(eval $(call xcheck_run,$(level),$(view)))))
+
+xcheck: $(foreach level,$(LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist)
+
+test-xcheck:
+	$(CHECK_ENV) tests/xcheck/test_xcheck.sh $(CHECKS)/tests/xcheck $(RTL_FILES) $(RTL_HEADERS)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Chains exist from the first global placement on, so a level's netlist is
+# written from its latest placed database. Until the top has one, its
+# synthesized netlist stands in. Its chains then pass through the partitions
+# alone, and the check fails on the top's own flops.
+SCAN_STAGES   := 6_final 5_route 4_cts 3_place
+scan_database  = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BUILD)/floor/$(1)/results/ihp-sg13g2/$(1)/base/$(stage).odb)))
+
+SCAN_NETLIST_cie_partition := $(CHECKS)/scan_shift/cie_partition/netlist.v
+SCAN_NETLIST_tacna_cie     := $(if $(call scan_database,tacna_cie),$(CHECKS)/scan_shift/tacna_cie/netlist.v,$(INFRA)/tacna_cie/netlist.v)
+
+$(CHECKS)/scan_shift/%/netlist.v: FORCE
+	@test -n "$(call scan_database,$*)" || { echo "scan-shift $*: FAIL, no placed database"; exit 1; }
+	mkdir -p $(@D)
+	ODB_FILE=$(call scan_database,$*) NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 \
+	    scripts/scan_shift/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+scan-shift: scan-shift-cie_partition scan-shift-tacna_cie
+
+scan-shift-cie_partition: $(SCAN_NETLIST_cie_partition)
+	$(CHECK_ENV) scripts/scan_shift/scan_shift.sh cie_partition $(CHECKS)/scan_shift/cie_partition/run $^
+
+scan-shift-tacna_cie: $(SCAN_NETLIST_tacna_cie) $(SCAN_NETLIST_cie_partition)
+	$(CHECK_ENV) scripts/scan_shift/scan_shift.sh tacna_cie $(CHECKS)/scan_shift/tacna_cie/run $^
+
+test-scan-shift: $(SCAN_NETLIST_cie_partition)
+	$(CHECK_ENV) tests/scan_shift/test_scan_shift.sh $< $(CHECKS)/tests/scan_shift
