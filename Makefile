@@ -200,7 +200,7 @@ $(call layout_results,tacna_cie)/3_place.def: $(call layout_results,tacna_cie)/3
 	$(call layout_def,tacna_cie)
 
 # ----------------------------------------------------------------------------
-# Floorplan check and pictures
+# Floorplan check, placement report and pictures
 # ----------------------------------------------------------------------------
 # The check reads the placed database, so that it sees the core box; its
 # test plants faults into the partition's DEF, which has none.
@@ -209,6 +209,16 @@ LAYOUT_LEFS_cie_partition = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/
                             $(KIT)/sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 LAYOUT_LEFS_tacna_cie     = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
                             $(KIT)/sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PARTITION_VIEWS)/cie_partition.lef
+
+# Liberty for the placement report, by corner: cells and the level's macros.
+report_libs_slow_cie_partition = $(abstract_libs_slow)
+report_libs_fast_cie_partition = $(abstract_libs_fast)
+report_libs_slow_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                 $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                                 $(PARTITION_VIEWS)/cie_partition_slow.lib
+report_libs_fast_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                 $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                                 $(PARTITION_VIEWS)/cie_partition_fast.lib
 
 # Each picture stays under 300 kB. The top's TopMetal2 straps would hide
 # its columns, and its density map takes coarser bins.
@@ -219,7 +229,8 @@ IMAGE_BIN_tacna_cie        = 40
 IMAGE_HIDDEN_cie_partition =
 IMAGE_HIDDEN_tacna_cie     = TopMetal2
 
-.PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan layout-images
+.PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan layout-images \
+        report-place-cie_partition report-place-tacna_cie
 
 check-floorplan: check-floorplan-cie_partition check-floorplan-tacna_cie
 
@@ -232,6 +243,15 @@ $(FLOOR)/$(1)/check_floorplan.txt: $(call layout_results,$(1))/3_place.def scrip
                                    scripts/check_floorplan_$(1).tcl scripts/check_scan.tcl flow/$(1)/config.mk
 	LEVEL=$(1) DB_FILE=$(call layout_results,$(1))/3_place.odb CONFIG=flow/$(1)/config.mk CHAINS=stitched \
 	    $(LAYOUT_TCL) scripts/check_floorplan.tcl > $$@.log 2>&1 || { grep FAIL $$@.log; exit 1; }
+	mv $$@.log $$@
+
+report-place-$(1): $(FLOOR)/$(1)/place_report.txt
+	@head -n 6 $$<
+
+$(FLOOR)/$(1)/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/report_placed.tcl
+	SLOW_LIBS="$(report_libs_slow_$(1))" FAST_LIBS="$(report_libs_fast_$(1))" \
+	    DB_FILE=$(call layout_results,$(1))/3_place.odb SDC_FILE=$(call layout_results,$(1))/3_place.sdc \
+	    PLATFORM_DIR=$(KIT)/platform $(LAYOUT_TCL) scripts/report_placed.tcl > $$@.log 2>&1
 	mv $$@.log $$@
 
 doc/images/$(1)_placed.png: $(call layout_results,$(1))/3_place.def scripts/layout_image.tcl

@@ -7,4 +7,4 @@
 # grid is built has crashed on this kit.
 source [file join $::env(FLOW_COMMON) scan.tcl]
 
-scan_swap_flops scan_en
+scan_swap_flops scan_en $::env(RESULTS_DIR)/1_synth.sdc

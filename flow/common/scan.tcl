@@ -106,7 +106,7 @@ proc inst_center {inst} {
 # Swap
 # ----------------------------------------------------------------------------
 
-proc scan_swap_flops {enable_port} {
+proc scan_swap_flops {enable_port constraints} {
   set block [scan_block]
   set db [ord::get_db]
   set enable_net [port_net $enable_port]
@@ -151,6 +151,10 @@ proc scan_swap_flops {enable_port} {
     utl::error FLW 902 "Flip-flops without a scan twin: [join [lrange $unmapped 0 9] {, }]"
   }
   utl::info FLW 903 "Scan swap: $swapped flip-flops replaced by their scan twins."
+
+  # The twins are new instances, and the timer drops every exception that
+  # named the old ones, so the constraints are read again.
+  read_sdc $constraints
   return $swapped
 }
 
