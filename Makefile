@@ -317,7 +317,7 @@ test-xcheck:
 # synthesized netlist stands in. Its chains then pass through the partitions
 # alone, and the check fails on the top's own flops.
 SCAN_STAGES   := 6_final 5_route 4_cts 3_place
-scan_database  = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BUILD)/floor/$(1)/results/ihp-sg13g2/$(1)/base/$(stage).odb)))
+scan_database  = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(call layout_results,$(1))/$(stage).odb)))
 
 SCAN_NETLIST_cie_partition := $(CHECKS)/scan_shift/cie_partition/netlist.v
 SCAN_NETLIST_tacna_cie     := $(if $(call scan_database,tacna_cie),$(CHECKS)/scan_shift/tacna_cie/netlist.v,$(INFRA)/tacna_cie/netlist.v)
@@ -325,7 +325,7 @@ SCAN_NETLIST_tacna_cie     := $(if $(call scan_database,tacna_cie),$(CHECKS)/sca
 $(CHECKS)/scan_shift/%/netlist.v: FORCE
 	@test -n "$(call scan_database,$*)" || { echo "scan-shift $*: FAIL, no placed database"; exit 1; }
 	mkdir -p $(@D)
-	ODB_FILE=$(call scan_database,$*) NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 \
+	ODB_FILE=$(call scan_database,$*) NETLIST_FILE=$@ $(LAYOUT_TCL) -threads 1 \
 	    scripts/scan_shift/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 scan-shift: scan-shift-cie_partition scan-shift-tacna_cie
