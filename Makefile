@@ -246,7 +246,7 @@ $(FLOOR)/$(1)/check_floorplan.txt: $(call layout_results,$(1))/3_place.def scrip
 	mv $$@.log $$@
 
 report-place-$(1): $(FLOOR)/$(1)/place_report.txt
-	@head -n 6 $$<
+	@grep -E '^(area|setup|hold)' $$<
 
 $(FLOOR)/$(1)/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/report_placed.tcl
 	SLOW_LIBS="$(report_libs_slow_$(1))" FAST_LIBS="$(report_libs_fast_$(1))" \

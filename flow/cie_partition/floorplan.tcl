@@ -43,11 +43,15 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($aspect * $core_area) / $::site_width) * $::site_width}]
 set core_height [expr {round($core_area / $core_width / $::row_height) * $::row_height}]
 
-# Each row holds an I and a Q strip side by side.
+# Each row holds an I and a Q strip side by side. A netlist too small for
+# them at 52% gets a core just wide enough, at the same ratio, and the
+# floorplan check then reports the lower utilization.
 set strip [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set row_length [expr {2.0 * [$strip getWidth] / $dbu}]
+set row_length [expr {ceil(2.0 * [$strip getWidth] / $dbu / $::site_width) * $::site_width}]
 if {$core_width < $row_length} {
-  utl::error FLW 911 [format "Core width %.2f um is less than two strips (%.2f um)." $core_width $row_length]
+  utl::warn FLW 911 [format "Core widened from %.2f um to two strips, %.2f um." $core_width $row_length]
+  set core_width $row_length
+  set core_height [expr {ceil($core_width / $aspect / $::row_height) * $::row_height}]
 }
 
 set outline [set_outline $core_width $core_height]
