@@ -1,0 +1,215 @@
+==============================================================================
+Tacna-CIE layout through global placement
+==============================================================================
+
+.. Floorplan, grid, scan and placement as the flow builds them
+
+1. Design
+=========
+
+Both levels run the ORFS flow with the project's own hooks (``flow/``), from
+the synthesized netlist and the functional constraints, to global and
+detailed placement. The partition is placed first. Its placed database then
+gives the abstract LEF and one Liberty view per corner, each written in a
+session of its own, and the top reads the partition through them. Sizes in
+this document follow from the specification's floorplan (Tacna-CIE
+specification, section 7) and from the netlists, and the figures in the
+tables were measured on the placed databases of runs floor_partition_2 and
+floor_top_6.
+
+.. figure:: images/cie_partition_placed.png
+
+   Placed partition: strips, capture bands along their pin edges, placement
+   density and the TopMetal1 supply straps.
+
+2. Partition
+============
+
+2.1 Outline
+-----------
+
+The outline is computed from the netlist before the floorplan is made. Every
+flip-flop counts with the area of its scan twin, because the swap follows in
+the same step. The core area is the cell area plus the strip area divided by
+0.52, the width is the square root of 1.3 times that area, rounded to whole
+sites, and the height is the area over the width, rounded to whole rows. One
+row of margin (3.84 um across, 3.78 um along the rows) keeps the edge rails
+inside the die. A core narrower than two strips is widened to them at the
+same ratio. Table 1 gives the result for the synthesized partition.
+
+.. table:: Table 1. Partition outline
+
+   ==============================  ======================
+   Figure                          Value
+   ==============================  ======================
+   Cells after the scan swap       160,393 um2
+   Strips                          602,601 um2
+   Core                            1380.96 x 1062.18 um
+   Die                             1388.64 x 1069.74 um
+   Band between the pin edges      622.6 um high
+   Utilization after placement     53.0%
+   ==============================  ======================
+
+2.2 Strips and keep-outs
+------------------------
+
+The strips are found by master and path and placed flush with the core's
+corners as table 2 gives, so that every pin edge faces the band. Each strip
+carries a placement blockage 17.5 um deep beyond its pin edge and 10 um wide
+beyond its inner end, and rows are cut to the same distances. Beyond the pin
+keep-out, a band 30 um deep holds the strip's 32 read-data capture flops and
+no other cell.
+
+.. table:: Table 2. Strip placement
+
+   ===============================  =====  ======  ===========  =========
+   Instance                         Row    Column  Orientation  Pins face
+   ===============================  =====  ======  ===========  =========
+   u_accumulator/u_bank0_i/u_macro  north  west    R0           south
+   u_accumulator/u_bank0_q/u_macro  north  east    R0           south
+   u_accumulator/u_bank1_i/u_macro  south  west    MX           north
+   u_accumulator/u_bank1_q/u_macro  south  east    MX           north
+   ===============================  =====  ======  ===========  =========
+
+2.3 Pins
+--------
+
+Signal pins lie on Metal3, 1.2 x 0.24 um, 4.2 um apart. ``clk_core`` takes
+the middle of the west edge. The samples and commands run north from it, and
+the reset, parameters, events and scan run south. The drain port is centred
+on the east edge.
+
+3. Top
+======
+
+3.1 Outline
+-----------
+
+The die follows from the partition's abstract, as table 3 gives. Its height
+is four partitions and three 40 um channels, rounded up to whole rows, and
+its width is the 480 um west column, the partition and the 120 um east
+column. The specification's 2.13 x 4.82 mm rested on the plan's larger
+partition.
+
+.. table:: Table 3. Top outline
+
+   ==============================  ======================
+   Figure                          Value
+   ==============================  ======================
+   Partition abstract              1388.64 x 1069.74 um
+   Core                            1988.64 x 4399.92 um
+   Die                             1996.32 x 4407.48 um
+   ==============================  ======================
+
+.. figure:: images/tacna_cie_placed.png
+
+   Placed top: partition column, nav-bit SRAM at mid height and the density
+   of the west and east columns.
+
+3.2 Placement
+-------------
+
+The partitions stand in R0 at the core's west column edge, ``u_partition_0``
+at the south, with 10 um keep-outs at their west and east edges and the
+channels closed to cells. The nav-bit SRAM stands in R0 at mid height
+against the east side of the west column, so that the correlator pins at the
+middle of the west edge keep a strip for the input registers. The clk_reg
+side of the register port (``u_regport_reg``, ``u_reg_reset`` and the gates
+that feed only them) is held in a region 300 um deep at the north end of the
+west column. The readout finds the east column through its pins and the
+partitions' drain pins, without a region, because a region also shuts out
+the port and repair buffers that belong beside it.
+
+3.3 Pins
+--------
+
+West and east pins lie on Metal3, 4.2 um apart, and north and south pins on
+Metal4, 4.8 um apart. ``clk_core`` takes the middle of the west edge with the
+correlator inputs beside it, and the readout is centred on the east edge. The
+register port pins run along the north edge over the west column, and the
+scan pins along the south edge.
+
+4. Power grid
+=============
+
+Table 4 gives the grid of each level. Every SRAM has a macro grid of Metal5
+straps, 2 um wide, that cross its upright Metal4 supply pins and join the
+TopMetal1 straps above. The partition band has no Metal5 straps (run
+floor_partition_grid).
+
+.. table:: Table 4. Grid
+
+   =============  ============================  ===============================
+   Level          Straps                        Supply pins
+   =============  ============================  ===============================
+   cie_partition  Metal1 rails 0.44 um;         TopMetal1
+                  TopMetal1 3.6 um every
+                  50.16 um; Metal5 over strips
+                  every 30 um
+   tacna_cie      Metal1 rails and TopMetal1    TopMetal2
+                  in the columns;
+                  TopMetal2 5 um every 60 um;
+                  Metal5 over the nav-bit SRAM
+                  every 20 um
+   =============  ============================  ===============================
+
+5. Scan
+=======
+
+After the floorplan and before the grid, every flip-flop is replaced by its
+scan twin (``sg13g2_dfrbp`` and ``sg13g2_dfrbpq`` by ``sg13g2_sdfrbp`` and
+``sg13g2_sdfrbpq``) with its test enable on ``scan_en``, and the constraints
+are read again so that their exceptions bind to the new instances. After
+global placement the chains are stitched by location, as table 5 gives. A
+chain is ordered along a serpentine that runs east through its lower half
+and back west through its upper half, and a first synchronizer stage never
+ends a segment.
+
+.. table:: Table 5. Scan chains
+
+   =============  ======  =========================================  ===========
+   Level          Chains  Order                                      Flops
+   =============  ======  =========================================  ===========
+   cie_partition  2       chain 0 south half, chain 1 north half     739 each
+   tacna_cie      8       clk_core flops in eight bands from south   537 or 538,
+                          to north, east column first, each then     then the
+                          feeding u_partition_p scan_in[j]           partition's
+   tacna_cie      1       clk_reg flops                              89
+   =============  ======  =========================================  ===========
+
+6. Check
+========
+
+``make check-floorplan`` holds each placed database and its settings to the
+rules of ``scripts/check_floorplan.tcl``: utilization (partition 52% within
+3 points), outline ratio (1.3 within 0.02), macro orientation, flush edges
+within 0.5 um, pins facing the logic, keep-outs of at least 10 um past each
+pin edge and free of cells, Metal5 straps over every SRAM, pin edges and the
+middle pins within 250 um, signal and supply layers, capture flops within
+100 um of their strip's pins, the partition column, channels, columns and
+register port of the top, and every chain traced from ``scan_in`` to
+``scan_out``. ``make test-check-floorplan`` plants a turned strip, a pin on
+the wrong edge and a cell in a keep-out into the partition's DEF and requires
+the check to fail on each.
+
+7. Results and open items
+=========================
+
+Table 6 gives the timing of the placed levels at 8.51 ns, with placement
+parasitics, ideal clocks, scan flops, clock gates, 5% derates and the
+specification's uncertainties.
+
+.. table:: Table 6. Placed levels
+
+   =============  ==========  ===========  ===========  ============
+   Level          Cells       Setup, slow  Hold, fast   Utilization
+   =============  ==========  ===========  ===========  ============
+   cie_partition  10,340      +0.82 ns     -0.09 ns     53.0%
+   tacna_cie      21,057      +0.23 ns     +0.145 ns    73.3% (with
+                                                        partitions)
+   =============  ==========  ===========  ===========  ============
+
+The partition's hold misses lie on strip address pins and are left to the
+clock tree step. Clock tree, routing, drop analysis and flat timing across
+the levels have not been run, and the top's figures rest on the placed
+partition's abstract.
