@@ -184,11 +184,12 @@ ends a segment.
 rules of ``scripts/check_floorplan.tcl``: utilization (partition 52% within
 3 points), outline ratio (1.3 within 0.02), macro orientation, flush edges
 within 0.5 um, pins facing the logic, keep-outs of at least 10 um past each
-pin edge and free of cells, Metal5 straps over every SRAM, pin edges and the
-middle pins within 250 um, signal and supply layers, capture flops within
-100 um of their strip's pins, the partition column, channels, columns and
-register port of the top, and every chain traced from ``scan_in`` to
-``scan_out``. ``make test-check-floorplan`` plants a turned strip, a pin on
+pin edge and free of cells, Metal5 straps over every SRAM, macros inside the
+die, on the manufacturing grid and apart, every supply pin connected, pin
+edges and the middle pins within 250 um, signal and supply layers, capture
+flops within 100 um of their strip's pins, the partition column, channels,
+columns and register port of the top, the test enable of every flop and
+clock gate, and every chain traced from ``scan_in`` to ``scan_out``. ``make test-check-floorplan`` plants a turned strip, a pin on
 the wrong edge and a cell in a keep-out into the partition's DEF and requires
 the check to fail on each.
 

@@ -395,6 +395,33 @@ foreach {path master facing flush orient} $macro_rules {
   judge [expr {$problem eq ""}] "keep-out $path" [expr {$problem eq "" ? "at least $keepout_margin um past the pin edge, free of cells" : $problem}]
 }
 
+# Every macro inside the die, on the manufacturing grid, clear of the others.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[plain_path $inst] leaves the die"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    lappend illegal "[plain_path $inst] off the manufacturing grid"
+  }
+  foreach other $macros {
+    set area [$other getBBox]
+    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+      lappend illegal "[plain_path $inst] overlaps [plain_path $other]"
+    }
+  }
+  lappend macros $inst
+}
+judge [expr {[llength $illegal] == 0}] "macro legality" \
+  [expr {[llength $illegal] == 0 ? "[llength $macros] macros inside the die, on grid, apart" : [join [lrange $illegal 0 3] {; }]}]
+
 # ----------------------------------------------------------------------------
 # Pin edges
 # ----------------------------------------------------------------------------
@@ -502,6 +529,18 @@ foreach net_name {VDD VSS} {
   set pin_layers [lsort -unique $pin_layers]
   judge [expr {$pin_layers eq $top_supply_layer}] "supply pins $net_name" "on [expr {$pin_layers eq {} ? {none} : $pin_layers}], target $top_supply_layer"
 }
+
+# Every supply pin of every instance on a supply net.
+set loose_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose_supplies "[plain_path $inst]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+judge [expr {[llength $loose_supplies] == 0}] "supply connections" \
+  [expr {[llength $loose_supplies] == 0 ? "every supply pin on VDD or VSS" : "[llength $loose_supplies] open: [join [lrange $loose_supplies 0 3] {, }]"}]
 
 # ----------------------------------------------------------------------------
 # Level rules

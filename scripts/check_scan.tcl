@@ -22,10 +22,19 @@ foreach inst [$block getInsts] {
     lappend loose_enables [$inst getName]
   }
 }
+# Clock gates take their test enable from scan_en too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} {
+      lappend loose_enables [$inst getName]
+    }
+  }
+}
 judge [expr {[llength $plain] == 0}] "scan flops" \
   [expr {[llength $plain] == 0 ? "[llength $scan_flops] flops, all scan" : "[llength $plain] without scan: [join [lrange $plain 0 3] {, }]"}]
 judge [expr {[llength $loose_enables] == 0}] "scan enable" \
-  [expr {[llength $loose_enables] == 0 ? "every SCE from scan_en" : "[llength $loose_enables] not from scan_en: [join [lrange $loose_enables 0 3] {, }]"}]
+  [expr {[llength $loose_enables] == 0 ? "every flop and clock gate SCE from scan_en" : "[llength $loose_enables] not from scan_en: [join [lrange $loose_enables 0 3] {, }]"}]
 
 # The next element of a chain after a net: a flop whose SCD it drives, a
 # partition scan_in pin, or a scan_out port, through buffers and inverters.
