@@ -220,6 +220,10 @@ report_libs_fast_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m
                                  $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                                  $(PARTITION_VIEWS)/cie_partition_fast.lib
 
+# Top signal layer of each level's route trial, as its config.mk sets it.
+ROUTE_TOP_cie_partition = Metal5
+ROUTE_TOP_tacna_cie     = TopMetal1
+
 # Each picture stays under 300 kB. The top's TopMetal2 straps would hide
 # its columns, and its density map takes coarser bins.
 IMAGE_WIDTH_cie_partition  = 480
@@ -230,7 +234,7 @@ IMAGE_HIDDEN_cie_partition =
 IMAGE_HIDDEN_tacna_cie     = TopMetal2
 
 .PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan layout-images \
-        report-place-cie_partition report-place-tacna_cie
+        report-place-cie_partition report-place-tacna_cie route-trial-cie_partition route-trial-tacna_cie
 
 check-floorplan: check-floorplan-cie_partition check-floorplan-tacna_cie
 
@@ -252,6 +256,17 @@ $(FLOOR)/$(1)/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/
 	SLOW_LIBS="$(report_libs_slow_$(1))" FAST_LIBS="$(report_libs_fast_$(1))" \
 	    DB_FILE=$(call layout_results,$(1))/3_place.odb SDC_FILE=$(call layout_results,$(1))/3_place.sdc \
 	    PLATFORM_DIR=$(KIT)/platform $(LAYOUT_TCL) scripts/report_placed.tcl > $$@.log 2>&1
+	mv $$@.log $$@
+
+# A global route of the placed database, for its congestion; it fails
+# where the router cannot finish.
+route-trial-$(1): $(FLOOR)/$(1)/route_trial.txt
+	@grep -E 'GRT-(9010|0116|1285)' $$< || echo "route-trial $(1): no edge over its adjusted capacity"
+
+$(FLOOR)/$(1)/route_trial.txt: $(call layout_results,$(1))/3_place.def flow/common/route_trial.tcl
+	DB_FILE=$(call layout_results,$(1))/3_place.odb CONGESTION_FILE=$(FLOOR)/$(1)/congestion.rpt \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTE_TOP_$(1)) \
+	    $(LAYOUT_TCL_THREADED) flow/common/route_trial.tcl > $$@.log 2>&1 || { grep GRT $$@.log; exit 1; }
 	mv $$@.log $$@
 
 doc/images/$(1)_placed.png: $(call layout_results,$(1))/3_place.def scripts/layout_image.tcl

@@ -87,9 +87,12 @@ on the east edge.
 
 The die follows from the partition's abstract, as table 3 gives. Its height
 is four partitions and three 40 um channels, rounded up to whole rows, and
-its width is the 480 um west column, the partition and the 120 um east
-column. The specification's 2.13 x 4.82 mm rested on the plan's larger
-partition.
+its width is the west column, the partition and the 120 um east column. The
+west column is 540 um wide, 60 um more than planned: the nav-bit SRAM fills
+417 um of it, and at 480 um the routes between the north and south halves of
+the column did not fit past it (run floor_top_7). The specification's
+2.13 x 4.82 mm rested on the plan's larger partition, so the die still comes
+out narrower than planned.
 
 .. table:: Table 3. Top outline
 
@@ -97,8 +100,8 @@ partition.
    Figure                          Value
    ==============================  ======================
    Partition abstract              1388.64 x 1069.74 um
-   Core                            1988.64 x 4399.92 um
-   Die                             1996.32 x 4407.48 um
+   Core                            2049.12 x 4399.92 um
+   Die                             2056.80 x 4407.48 um
    ==============================  ======================
 
 .. figure:: images/tacna_cie_placed.png
@@ -111,9 +114,11 @@ partition.
 
 The partitions stand in R0 at the core's west column edge, ``u_partition_0``
 at the south, with 10 um keep-outs at their west and east edges and the
-channels closed to cells. The nav-bit SRAM stands in R0 at mid height
-against the east side of the west column, so that the correlator pins at the
-middle of the west edge keep a strip for the input registers. The clk_reg
+channels closed to cells. The nav-bit SRAM stands in R0 against the east
+side of the west column, with its top 20 um below the middle channel, whose
+mouth lies at the die's mid height. The correlator pins at the middle of the
+west edge thus keep a strip for the input registers, and the channel stays
+open. The clk_reg
 side of the register port (``u_regport_reg``, ``u_reg_reset`` and the gates
 that feed only them) is held in a region 300 um deep at the north end of the
 west column. The readout finds the east column through its pins and the
@@ -206,11 +211,16 @@ specification's uncertainties.
    Level          Cells       Setup, slow  Hold, fast   Utilization
    =============  ==========  ===========  ===========  ============
    cie_partition  10,340      +0.82 ns     -0.09 ns     53.0%
-   tacna_cie      21,057      +0.23 ns     +0.145 ns    73.3% (with
+   tacna_cie      21,027      +0.18 ns     +0.145 ns    71.2% (with
                                                         partitions)
    =============  ==========  ===========  ===========  ============
 
+A trial global route of each placed database (``make route-trial-LEVEL``)
+finished. The partition has no edge over its adjusted capacity. At the top,
+535 edges exceed their adjusted capacity by 740 tracks in all, with free
+tracks left on each, mostly beside the nav-bit SRAM.
+
 The partition's hold misses lie on strip address pins and are left to the
-clock tree step. Clock tree, routing, drop analysis and flat timing across
-the levels have not been run, and the top's figures rest on the placed
+clock tree step. Clock tree, detailed routing, drop analysis and flat timing
+across the levels have not been run, and the top's figures rest on the placed
 partition's abstract.

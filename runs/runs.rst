@@ -6,23 +6,26 @@ Tacna-CIE runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow
 corner in mode func, hold is the worst hold slack at the fast corner, and
-overflow is the global router's total overflow. Area is the level's own
-standard-cell area, macros and partitions left out. A dash marks a figure
-that the stage does not give or that was not measured. Runs that decided
-something have a record in this folder, named after the run.
+overflow is the global router's total overflow (in a trial route, the tracks
+over the adjusted capacity). Area is the level's own standard-cell area,
+macros and partitions left out. A dash marks a figure that the stage does not
+give or that was not measured. Runs that decided something have a record in
+this folder, named after the run.
 
 .. table:: Table 1. Runs
 
-   ====================  =============  =========  ========  =========  =========  ========  ===  ==========
-   Run                   Level          Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
-   ====================  =============  =========  ========  =========  =========  ========  ===  ==========
-   floor_partition_grid  cie_partition  floorplan  -         -          -          -         -    278,763
-   floor_partition_1     cie_partition  placement  0.83      0.00       -          -         -    177,116
-   floor_partition_2     cie_partition  placement  0.82      0.00       -0.09      -         -    175,436
-   floor_top_1           tacna_cie      placement  -10.38    -6652.41   -          -         -    547,540
-   floor_top_2           tacna_cie      placement  -21.40    -14693.08  -          -         -    441,813
-   floor_top_3           tacna_cie      placement  -4.04     -3516.61   -          -         -    434,234
-   floor_top_4           tacna_cie      placement  -6.17     -4840.85   -          -         -    444,948
-   floor_top_5           tacna_cie      placement  -5.63     -4632.17   -          -         -    436,544
-   floor_top_6           tacna_cie      placement  0.23      0.00       0.145      -         -    425,413
-   ====================  =============  =========  ========  =========  =========  ========  ===  ==========
+   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
+   Run                   Level          Stage        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
+   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
+   floor_partition_grid  cie_partition  floorplan    -         -          -          -         -    278,763
+   floor_partition_1     cie_partition  placement    0.83      0.00       -          -         -    177,116
+   floor_partition_2     cie_partition  trial route  0.82      0.00       -0.09      0         -    175,436
+   floor_top_1           tacna_cie      placement    -10.38    -6652.41   -          -         -    547,540
+   floor_top_2           tacna_cie      placement    -21.40    -14693.08  -          -         -    441,813
+   floor_top_3           tacna_cie      placement    -4.04     -3516.61   -          -         -    434,234
+   floor_top_4           tacna_cie      placement    -6.17     -4840.85   -          -         -    444,948
+   floor_top_5           tacna_cie      placement    -5.63     -4632.17   -          -         -    436,544
+   floor_top_6           tacna_cie      trial route  0.23      0.00       0.145      failed    -    425,413
+   floor_top_7           tacna_cie      trial route  0.24      0.00       0.146      failed    -    425,646
+   floor_top_8           tacna_cie      trial route  0.18      0.00       0.145      740       -    425,235
+   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========

@@ -3,10 +3,12 @@
 # Partition column, side columns and nav-bit SRAM
 # ============================================================================
 
-# Sourced by check_floorplan.tcl. Widths and channels in um.
+# Sourced by check_floorplan.tcl. Widths and channels in um. The west
+# column is held to 540 um, 60 um wider than planned, since the routes past
+# the nav-bit SRAM did not fit in 480 um.
 set channel_goal     40.0
 set channel_limit    50.0
-set west_column_goal 480.0
+set west_column_goal 540.0
 set east_column_goal 120.0
 set column_slack     0.1
 

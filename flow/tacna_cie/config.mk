@@ -27,7 +27,13 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_VIEWS)/lib/$(NAVBITS)_typ_1p20V_25C.lib $(
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Rows stop 20 um from the partitions, which clears the 40 um channels.
+# Column widths and channel height in um. The west column is 60 um wider
+# than planned, so that the vertical routes past the nav-bit SRAM fit
+# (run floor_top_7). Rows stop 20 um from the partitions, which clears the
+# channels.
+export WEST_COLUMN           = 540.0
+export EAST_COLUMN           = 120.0
+export CHANNEL               = 40.0
 export MACRO_ROWS_HALO_Y     = 20.0
 export MAX_ROUTING_LAYER     = TopMetal1
 

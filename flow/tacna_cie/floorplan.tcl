@@ -16,9 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The west column holds the input and distribution registers, the nav-bit
 # SRAM and the register port; the east column holds the readout. Four
 # partitions stack between them with a routing channel between each pair.
-set west_column 480.0
-set east_column 120.0
-set channel     40.0
+set west_column $::env(WEST_COLUMN)
+set east_column $::env(EAST_COLUMN)
+set channel     $::env(CHANNEL)
 
 set partition [$db findMaster cie_partition]
 if {$partition eq "NULL"} {

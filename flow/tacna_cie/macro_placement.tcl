@@ -9,14 +9,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-set west_column 480.0
-set channel     40.0
+set west_column $::env(WEST_COLUMN)
+set channel     $::env(CHANNEL)
 
 # Keep-outs in um: beside the partitions' pin edges, and below the SRAM's
 # pin edge and round its other sides.
 set partition_keepout 10.0
 set memory_pin_keepout 17.5
 set memory_keepout 5.0
+
+# Distance in um kept free between the SRAM and the middle channel's mouth.
+set memory_mouth 20.0
 
 proc microns {value} {
   return [expr {round($value * $::dbu)}]
@@ -49,14 +52,16 @@ for {set index 0} {$index < 4} {incr index} {
 # Nav-bit SRAM
 # ----------------------------------------------------------------------------
 
-# At mid height against the east side of the west column, pins facing
-# south (R0), so that the correlator pins at the middle of the west edge
-# keep a strip for the input registers beside it.
+# Just below the middle channel, against the east side of the west column,
+# pins facing south (R0). Centred on the die's mid height it would close the
+# channel's mouth, and against the east side it leaves the correlator pins at
+# the middle of the west edge a strip for the input registers.
 set memory [find_instance RM_IHPSG13_1P_256x32_c2_bm_bist u_navbits/u_memory/u_macro]
 set width [[$memory getMaster] getWidth]
 set height [[$memory getMaster] getHeight]
 set x [expr {$column_x - [microns $partition_keepout] - [microns $memory_keepout] - $width}]
-set y [expr {([$core yMin] + [$core yMax] - $height) / 2}]
+set middle_channel [expr {[$core yMin] + 2 * ([[[find_instance cie_partition u_partition_0] getMaster] getHeight] + [microns $channel]) - [microns $channel]}]
+set y [expr {$middle_channel - [microns $memory_mouth] - $height}]
 $memory setOrient R0
 $memory setLocation $x $y
 $memory setPlacementStatus LOCKED
