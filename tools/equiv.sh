@@ -33,12 +33,45 @@ cp "$netlist" "$work/in/netlist.v"
 cp -r "$synth/stages" "$work/in/stages"
 
 # ----------------------------------------------------------------------------
+# Ports that layout added
+# ----------------------------------------------------------------------------
+# A netlist with stitched scan chains drives scan_out, which the RTL ties low.
+# With REMOVE_PORTS set, the reference is written again from RTL_FILES
+# without those outputs, and the netlist's copy turns them into wires.
+if [ -n "${REMOVE_PORTS:-}" ]; then
+    ref_options=(--top "$level" -I rtl --findings "$work/in/reference.findings" -o "$work/in/reference.v")
+    for lib in "$kit/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+               "$kit/sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+               "$kit/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"; do
+        ref_options+=(--lib "$lib")
+    done
+    for port in $REMOVE_PORTS; do ref_options+=(--remove-port "$port"); done
+    gatesyn ref "${ref_options[@]}" $RTL_FILES > "$work/reference.log" 2>&1 \
+        || { tail -n 5 "$work/reference.log"; exit 2; }
+    python3 - "$work/in/netlist.v" "$level" $REMOVE_PORTS <<'PYTHON'
+import re, sys
+path, top, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(path).read()
+header = re.search(r'module\s+' + re.escape(top) + r'\s*\((.*?)\);', text, re.S)
+kept = [p.strip() for p in header.group(1).split(',') if p.strip() not in ports]
+text = text[:header.start(1)] + ', '.join(kept) + text[header.end(1):]
+for port in ports:
+    text, count = re.subn(r'\boutput\s+(\[\d+:\d+\]\s*)?' + re.escape(port) + r'\s*;',
+                          lambda m: 'wire ' + (m.group(1) or '') + port + ';', text, count=1)
+    if count != 1:
+        sys.exit('equiv.sh: output ' + port + ' not found in the netlist')
+open(path, 'w').write(text)
+PYTHON
+fi
+
+# ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 # An x, an undriven net or a full or parallel case in the RTL leaves the
 # netlist free there (golden_x: dont_care), as synthesis was.
 golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$synth/reference.findings"; then
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" 2>/dev/null \
+   || grep -q -E '^(x|undriven|full_case|parallel_case) ' "$synth/reference.findings"; then
     golden_x=dont_care
 fi
 
