@@ -353,3 +353,62 @@ scan-shift-tacna_cie: $(SCAN_NETLIST_tacna_cie) $(SCAN_NETLIST_cie_partition)
 
 test-scan-shift: $(SCAN_NETLIST_cie_partition)
 	$(CHECK_ENV) tests/scan_shift/test_scan_shift.sh $< $(CHECKS)/tests/scan_shift
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The function checks of both levels, the partition through global placement
+# with its constraint, floorplan and equivalence checks, and the early
+# sign-off of both levels (the partition on its placed DEF, the top on its
+# synthesized netlist). Each sign-off run has a folder of its own.
+
+CI       := $(BUILD)/ci
+PLACED   := $(call layout_results,cie_partition)
+SIGNOFF  := signoff
+
+.PHONY: ci ci-function ci-early check-constraints-cie_partition test-check-constraints equiv-place-cie_partition
+
+ci: ci-function check-kit check-cases check-floorplan-cie_partition test-check-floorplan \
+    check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/tacna_cie.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_tacna_cie
+	$(SIGNOFF) run signoff/cie_partition.toml --only lock,design,bench --out $(CI)/function_cie_partition
+
+ci-early: $(PLACED)/3_place.def $(INFRA)/tacna_cie/netlist.v
+	$(SIGNOFF) run signoff/cie_partition.toml --early $(PLACED)/3_place.def --out $(CI)/early_cie_partition
+	$(SIGNOFF) run signoff/tacna_cie.toml --early $(INFRA)/tacna_cie/netlist.v --out $(CI)/early_tacna_cie
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed partition
+# ----------------------------------------------------------------------------
+CONSTRAINT_ENV := DB_FILE=$(PLACED)/3_place.odb LIB_FILES="$(abstract_libs_slow)"
+
+check-constraints-cie_partition: $(PLACED)/3_place.def scripts/check_constraints.tcl
+	mkdir -p $(CI)
+	for mode in func shift; do \
+	    $(CONSTRAINT_ENV) MODE=$$mode SDC_FILE=constraints/cie_partition.sdc \
+	        $(LAYOUT_TCL) scripts/check_constraints.tcl > $(CI)/constraints_$$mode.log 2>&1 \
+	        || { cat $(CI)/constraints_$$mode.log; exit 1; }; \
+	    tail -n 1 $(CI)/constraints_$$mode.log; \
+	done
+
+test-check-constraints: $(PLACED)/3_place.def scripts/check_constraints.tcl
+	$(CONSTRAINT_ENV) MODE=func tests/constraints/test_check_constraints.sh \
+	    "$(LAYOUT_TCL) scripts/check_constraints.tcl" constraints/cie_partition.sdc $(CI)/tests/constraints
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+# ----------------------------------------------------------------------------
+# The placed netlist holds the stitched chains, so scan_out is taken off
+# both sides and the proof holds scan_en and scan_mode at 0.
+$(PLACED)/3_place.v: $(PLACED)/3_place.def scripts/scan_shift/write_netlist.tcl
+	ODB_FILE=$(PLACED)/3_place.odb NETLIST_FILE=$@ $(LAYOUT_TCL) -threads 1 \
+	    scripts/scan_shift/write_netlist.tcl > $(PLACED)/write_netlist.log 2>&1
+
+equiv-place-cie_partition: $(PLACED)/3_place.v
+	mkdir -p $(CI)/equiv_place
+	cp -r $(INFRA)/cie_partition/stages $(INFRA)/cie_partition/reference.v \
+	    $(INFRA)/cie_partition/reference.v.boxes $(INFRA)/cie_partition/reference.findings $(CI)/equiv_place/
+	REMOVE_PORTS=scan_out RTL_FILES="$(RTL_FILES)" \
+	    $(call equivalence,cie_partition,$(CI)/equiv_place,$<,clk_core)
