@@ -269,6 +269,7 @@ class Partition:
         self.pending = 0
         self.drops = 0
         self.saturated = False
+        self.first_clamp = None
         self.missed_step = False
         self.last_write = None
         self.closings = []
@@ -301,8 +302,9 @@ class Partition:
         cell = (sample.local * TAPS + sample.tap) * HYPOTHESES + hypothesis
         self.cells_i[cell], clamped_i = saturating_add(self.cells_i[cell], x)
         self.cells_q[cell], clamped_q = saturating_add(self.cells_q[cell], y)
-        if clamped_i or clamped_q:
+        if (clamped_i or clamped_q) and not self.saturated:
             self.saturated = True
+            self.first_clamp = edge
         write = edge + 7
         self.last_write = write
         if hypothesis == 3 and sample.closing:

@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
                        EPOCHS, FINISH, IDLE, Integration, LATENCY, MASK32, NAV_WORDS, PARAMETERS,
-                       PARTITIONS, RUN, RegisterFile, SPACING, SPE, START, STATUS, TAPS, WORDS,
+                       PARTITIONS, RUN, RegisterFile, SATURATION_BIT, SPACING, SPE, START, STATUS, TAPS, WORDS,
                        accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
                        rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
@@ -253,13 +253,12 @@ class Run:
     @staticmethod
     def drops_after_reset(samples, cycle, offset, length):
         # The bench asserts the reset offset ps after the falling clk_core edge
-        # that follows edge `cycle`.  Samples of the two synchronizer release
-        # cycles are not counted; one edge either way is allowed for where the
-        # count is taken.
+        # that follows edge `cycle`. Samples at the two synchronizer edges
+        # after the release are not counted.
         release = cycle + (CORE_PERIOD_PS / 2 + offset + length) / CORE_PERIOD_PS
         first = math.floor(release) + 1
-        counted = lambda start: sum(1 for edge in range(start, len(samples)) if samples[edge] is not None)
-        return counted(first + 3), counted(first + 1)
+        counted = sum(1 for edge in range(first + 2, len(samples)) if samples[edge] is not None)
+        return counted, counted
 
 
 # ----------------------------------------------------------------------------
@@ -421,13 +420,13 @@ def narrow():
     bitptrs = [(generator.choice((0, 7, 19)) << 16) | (32 * generator.randrange(256) + 30 + channel % 2)
                for channel in range(ALL_CHANNELS)]
     setup = full_setup(generator, epochs, 4, bitptrs=bitptrs)
-    stream = grid_stream(signal, epochs, channels=range(4), taps=[0])
+    stream = grid_stream(signal, epochs, channels=[1, 2, 3, 0], taps=[0])
     run.case("four channels at tap 0, epochs of four samples, refills", setup, stream)
 
     # two taps of all channels, one epoch cut short and one overfull
     epochs = 24
     setup = full_setup(generator, epochs, 32)
-    stream = grid_stream(signal, epochs, {5: 20, 9: 35}, taps=[0, 1], count=32)
+    stream = grid_stream(signal, epochs, {5: 20, 9: 35}, channels=[14, 15, *range(14)], taps=[0, 1], count=32)
     ready = random_ready(Pattern(), generator, 6000, 0.5)
     run.case("two taps of sixteen channels, a short epoch and an overfull one",
              setup, stream, ready)
@@ -438,7 +437,7 @@ def contention():
     run = Run("contention")
     generator = random.Random(31)
     signal = Signal(32)
-    epochs = 14
+    epochs = 16
     spe = 16
     setup = full_setup(generator, epochs, spe)
     stream = Pattern()
@@ -466,14 +465,19 @@ def contention():
     # starts to fill as well
     for epoch in range(5, 9):
         epoch_of(epoch, [0, 1, 4, 5, 8, 9, 12, 13], [11, 12], gap=4)
-    # epoch 9: partition 2's opening sample takes seven steps, while six more
-    # arrive back to back, fill its queue and are dropped behind it
-    epoch_of(9, [2, 6, 10, 14, 2, 6, 10, 0, 1, 4, 5, 8, 9, 12, 13, 14], [13], gap=16)
+    # epoch 9: partition 2's opening sample takes seven steps, while the rest
+    # arrive back to back, fill its queue and are dropped behind it, the
+    # closing sample among them
+    epoch_of(9, [2, 6, 10, 14], range(13, 17), gap=16)
     # epochs 10 to 12: nothing for partition 3, whose pending count saturates
     for epoch in range(10, 13):
         epoch_of(epoch, [2, 0, 1, 6, 4, 5, 10, 8, 9, 14, 12, 13], [11, 12], gap=4)
-    # epoch 13: every partition again, two samples of partition 1 back to back
-    epoch_of(13, [3, 7, 2, 5, 9, 11, 15, 0, 1, 4, 6, 8, 10, 12, 13, 14], [20], gap=0)
+    # epoch 13: partition 3 again, back to back, so that its closing sample
+    # is dropped too
+    epoch_of(13, [3, 7, 11, 15], range(20, 24), gap=20)
+    # epochs 14 and 15: every partition, closing in partitions 3 and 2
+    epoch_of(14, [3, 7, 2, 5, 9, 11, 0, 1, 4, 6, 8, 10, 12, 13, 14, 15], [25], gap=2)
+    epoch_of(15, [3, 7, 2, 5, 9, 11, 15, 0, 1, 4, 8, 10, 12, 13, 14, 6], [26])
     ready = random_ready(Pattern(), generator, 9000, 0.6)
     run.case("bursts, queue overflow, a dropped strobe sample and saturated pending steps",
              setup, stream, ready)
@@ -502,10 +506,15 @@ def saturation():
     stream.drive((1, 0, 0, 100, -100))
     stream.drive(None, 7)
     stream.drive((1, 0, 0, 2047, 2047))
+
+    # partition 0 starts 2000 samples ahead, so it alone is saturated for a while
+    lead = 2000
+    stream.loop(lead, Pattern().drive((0, 0, 0, 2047, 2047)).drive(None, 3))
     body = Pattern()
     for channel, sample_i, sample_q in ((1, -2048, -2048), (2, 2047, -2048), (3, -2048, 2047), (0, 2047, 2047)):
         body.drive((0, channel, 0, sample_i, sample_q))
     stream.loop(47000, body)
+
     # partition 0 comes back off the rails
     body = Pattern()
     body.drive((0, 0, 0, -2048, -2048))
@@ -513,8 +522,21 @@ def saturation():
     stream.loop(6, body)
     stream.drive(None, 4)
     stream.drive((1, 5, 0, 1, 1))
+
+    # STATUS shows the flag once the first cell of partition 0 is clamped
+    registers = RegisterFile()
+    registers.values = dict(run.registers.values)
+    registers.nav = list(run.registers.nav)
+    for _, address, data in setup:
+        registers.write(address, data)
+    partitions = Integration(registers).run(stream.expand()).partitions
+    first = partitions[0].first_clamp
+    if min(unit.first_clamp for unit in partitions[1:]) < first + 4 * lead - 2000:
+        raise ValueError("partition 0 does not saturate alone")
+    actions = [(first - 1000, ("expect", STATUS, 0, 0, SATURATION_BIT)),
+               (first + 200, ("expect", STATUS, SATURATION_BIT, SATURATION_BIT, SATURATION_BIT))]
     run.case("positive and negative saturation, SPE 0, end by the strobe of epoch N",
-             setup, stream)
+             setup, stream, actions=actions)
     return run
 
 
@@ -562,16 +584,18 @@ def registers():
 
     # Every channel's bit address leaves its word at epochs 1 and 641, so
     # sixteen refills queue up at each, and the host reads and writes NAV
-    # around them and while LOAD reads the first words.
+    # around them and while LOAD reads the first words. The long integration
+    # also brings out the low bits of every channel's Doppler and rate.
     epochs = 650
+    spe = 16
     bitptrs = [(19 << 16) | (32 * (8 * channel + 3) + 31) for channel in range(ALL_CHANNELS)]
-    setup = parameters(generator, epochs, 4, bitptrs=bitptrs)
+    setup = parameters(generator, epochs, spe, bitptrs=bitptrs)
     used = nav_words_for(setup, epochs)
     spare = sorted(set(range(NAV_WORDS)) - set(used))
     nav = nav_writes(generator, used)
     current = {address - 0x1000: data for _, address, data in nav}
     setup = nav + setup
-    stream = grid_stream(signal, epochs, channels=range(4), taps=[0])
+    stream = grid_stream(signal, epochs, channels=[*range(1, 16), 0], taps=[0])
     after_start = [("read", nav_address(word)) for word in used[:6]]
 
     def nav_traffic(cycle, first):
@@ -593,8 +617,8 @@ def registers():
     for address in (EPOCHS, SPE, SPACING, DRIFT, doppler_address(9), rate_address(4), bitptr_address(15)):
         actions.append((400, ("read", address)))
     actions.append((400, ("write", CONTROL, START)))
-    actions.append((2400, ("expect", STATUS, RUN, RUN, 0x7)))
-    actions += nav_traffic(2500, 4)
+    actions.append((8000, ("expect", STATUS, RUN, RUN, 0x7)))
+    actions += nav_traffic(640 * spe, 4)
     ready = random_ready(Pattern(), generator, 8000, 0.8)
     run.case("NAV reads and writes meeting LOAD and refills, parameter writes during RUN",
              setup, stream, ready, actions=actions, after_start=after_start)
@@ -663,7 +687,7 @@ def finish():
 
     # the strobe of epoch N ends an integration whose last epoch is short
     setup = full_setup(generator, 3, 64)
-    stream = grid_stream(signal, 3, {2: 40}, taps=range(4), count=64)
+    stream = grid_stream(signal, 3, {2: 40}, channels=[*range(3, 16), 0, 1, 2], taps=range(4), count=64)
     # the strobe comes after the last write-back, so FLUSH starts the drain
     idle_noise(stream, generator, 40)
     stream.drive(signal.sample(3, 2, 3, strobe=True))
