@@ -6,8 +6,15 @@
 include = "signoff/cie_partition.limits.toml"
 design = "designs/cie_partition.json"
 
+[vars]
+layout = "build/cie_partition/results/ihp-sg13g2/cie_partition/base"
+
+# The synthesized netlist has no scan, which the layout adds (see
+# [[inserted]]). Sign-off reads a DEF written from the final database.
 [files]
 synth = "build/infra/cie_partition/netlist.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -25,6 +32,15 @@ sdc = ["constraints/cie_partition.shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The partition is tested where it stands, in the top's bench, whose nav-bit
+# memory needs its model too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The bench tests the partition inside the top, which holds the nav-bit SRAM.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -46,3 +62,12 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
