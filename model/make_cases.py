@@ -585,11 +585,18 @@ def registers():
     # Every channel's bit address leaves its word at epochs 1 and 641, so
     # sixteen refills queue up at each, and the host reads and writes NAV
     # around them and while LOAD reads the first words. The long integration
-    # also brings out the low bits of every channel's Doppler and rate.
+    # also brings out the low bits of every channel's frequency and rate,
+    # which are therefore set to ones.
     epochs = 650
     spe = 16
     bitptrs = [(19 << 16) | (32 * (8 * channel + 3) + 31) for channel in range(ALL_CHANNELS)]
-    setup = parameters(generator, epochs, spe, bitptrs=bitptrs)
+    drift = generator.getrandbits(32)
+    setup = parameters(generator, epochs, spe, bitptrs=bitptrs, drift=drift,
+                       spacing=generator.randrange(1 << 22, 1 << 26) | 0xFFFF)
+    for channel in range(ALL_CHANNELS):
+        frequency = generator.randrange(-(1 << 27), 1 << 27) | 0xFFFF
+        setup += [("write", doppler_address(channel), (frequency - drift) & MASK32),
+                  ("write", rate_address(channel), (generator.randrange(-(1 << 20), 1 << 20) | 0xFFFF) & MASK32)]
     used = nav_words_for(setup, epochs)
     spare = sorted(set(range(NAV_WORDS)) - set(used))
     nav = nav_writes(generator, used)
