@@ -222,7 +222,13 @@ pins facing north. The strips sit flush with the core edges, so every pin
 edge faces one central band of 1175 - 2 x 219.77 = 735 um height. The I
 datapath lies in the west half of the band and the Q datapath in the east
 half, so each bank select spans the band once. The final outline follows
-from the synthesized cell area by the same formula.
+from the synthesized cell area, with every flip-flop counted at the area of
+its scan twin, by the same formula. The synthesized partition has 160,393
+um2 of cells after the scan swap, about half the plan's estimate, so its
+1.3:1 core at 52% would be narrower than two strips side by side. The core
+is then widened to the strips at the same ratio. The first placement gave a
+core of 1380.96 x 1062.18 um, a die of 1388.64 x 1069.74 um and 53.0%
+utilization (run floor_partition_2).
 
 Samples, parameters, commands, events and scan enter on the west edge, with
 ``clk_core`` at its middle. The drain port lies on the east edge.
@@ -231,16 +237,23 @@ Samples, parameters, commands, events and scan enter on the west edge, with
 -------
 
 The top stacks the four partitions in one column, ``u_partition_0`` at the
-south, all in R0 and 40 um apart. A west column about 480 um wide holds the
-input register and distribution, the nav-bit SRAM at mid height with its pins
+south, all in R0 and 40 um apart. A west column 540 um wide holds the input
+register and distribution, the nav-bit SRAM at mid height with its pins
 facing south, and the register port logic at the north end below the
-register pins. An east column about 120 um wide holds the readout, with the
+register pins. The column is 60 um wider than first planned, and the SRAM's
+top edge lies 20 um below the middle channel, because a global route at 480
+um could not pass the 389 nets that run beside the SRAM over its 342 tracks
+(run floor_top_7). An east column about 120 um wide holds the readout, with the
 readout pins at mid height. Each partition takes its inputs on its west edge
 and drives its drain port on its east edge, so every partition is reached
 over the same short span.
 
-    die width  = 480 + 1527 + 120 = 2127 um
-    die height = 4 x 1175 + 3 x 40 = 4820 um
+    die width  = 540 + partition width + 120
+    die height = 4 x partition height + 3 x 40
+
+With the partition of the first placement (1388.64 x 1069.74 um) this gives a
+die of 2056.80 x 4407.48 um, against 2127 x 4820 um for the plan's partition
+estimate.
 
 Table 8 gives the pin edges.
 
