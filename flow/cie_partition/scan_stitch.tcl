@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Two clk_core chains of equal length, chain 0 in the south half of the
 # band and chain 1 in the north half. Both start and end on the west edge,
-# next to their scan pins.
+# next to their scan pins, and each ends on a flop with a reset.
 set flops {}
 foreach inst [scan_flops] {
   lappend flops [list $inst [lindex [inst_center $inst] 1]]
@@ -25,7 +25,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
   foreach entry [lindex $groups $chain] {
     lappend members [lindex $entry 0]
   }
-  set order [keep_sync_off_end [serpentine $members $column_width]]
+  set order [settle_end [serpentine $members $column_width]]
   set last_net [stitch_segment [port_net "scan_in\[$chain\]"] $order]
   drive_port "scan_out\[$chain\]" $last_net
   report_chain $chain $order

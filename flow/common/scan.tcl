@@ -97,6 +97,20 @@ proc is_first_sync_stage {inst} {
   return 0
 }
 
+# A flop without a reset has its RESET_B on a tie cell.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return [expr {[llength [[$pin getNet] getBTerms]] > 0}]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -218,6 +232,25 @@ proc keep_sync_off_end {order} {
   set tail [lindex $order $index]
   set order [lreplace $order $index $index]
   lappend order $tail
+  return $order
+}
+
+# The last flop of a segment drives a scan port or a partition pin. It must
+# have a reset, so that the port is known after reset in function mode, and
+# must not be a first synchronizer stage. The nearest such flop from the end
+# moves to the end.
+proc settle_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[has_reset $inst] && ![is_first_sync_stage $inst]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 907 "No flop with a reset can end the scan segment of [[lindex $order 0] getName]."
+  }
+  set order [lreplace $order $index $index]
+  lappend order $inst
   return $order
 }
 
