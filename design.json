@@ -79,7 +79,8 @@
   "model": "model/cie_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "cie_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
