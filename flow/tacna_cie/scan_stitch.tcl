@@ -49,7 +49,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend west $inst
     }
   }
-  set order [keep_sync_off_end [concat [serpentine $east $column_width] [serpentine $west $column_width]]]
+  set order [settle_end [concat [serpentine $east $column_width] [serpentine $west $column_width]]]
   set segment_net [stitch_segment [port_net "scan_in\[$chain\]"] $order]
 
   set partition [find_instance cie_partition u_partition_[expr {$chain / 2}]]
@@ -72,7 +72,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Chain 8: clk_reg
 # ----------------------------------------------------------------------------
 
-set order [keep_sync_off_end [serpentine $register_flops $column_width]]
+# Without the end rule this chain ended on u_regport_reg/held_address[2],
+# which has no reset, and scan_out[8] was unknown after reset.
+set order [settle_end [serpentine $register_flops $column_width]]
 drive_port "scan_out\[8\]" [stitch_segment [port_net "scan_in\[8\]"] $order]
 report_chain 8 $order
 
