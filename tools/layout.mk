@@ -10,3 +10,8 @@ VIEWER_TCL := QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # The same with the layout's thread count, for steps that use threads.
 LAYOUT_TCL_THREADED = $(LAYOUT_TCL) -threads $(LAYOUT_THREADS)
+
+# Options of the ORFS flow that only laypnr has. Its tree builder spends
+# skew on timing unless -max_skew bounds it; the bound itself is a level's
+# setting (CTS_MAX_SKEW in its config.mk), which the flow's make expands.
+LAYOUT_FLOW_ARGS := 'CTS_SKEW_ARGS=-max_skew $$(CTS_MAX_SKEW)'
