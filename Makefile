@@ -375,9 +375,12 @@ ci-function:
 	$(SIGNOFF) run signoff/tacna_cie.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_tacna_cie
 	$(SIGNOFF) run signoff/cie_partition.toml --only lock,design,bench --out $(CI)/function_cie_partition
 
-ci-early: $(PLACED)/3_place.def $(INFRA)/tacna_cie/netlist.v
+# The top reads the partition through the abstract and timing views of the
+# placed partition, since CI does not route it.
+ci-early: $(PLACED)/3_place.def $(INFRA)/tacna_cie/netlist.v $(PARTITION_ABSTRACT)
 	$(SIGNOFF) run signoff/cie_partition.toml --early $(PLACED)/3_place.def --out $(CI)/early_cie_partition
-	$(SIGNOFF) run signoff/tacna_cie.toml --early $(INFRA)/tacna_cie/netlist.v --out $(CI)/early_tacna_cie
+	$(SIGNOFF) run signoff/tacna_cie.toml --early $(INFRA)/tacna_cie/netlist.v -D partition=$(PARTITION_VIEWS) \
+	    --out $(CI)/early_tacna_cie
 
 # ----------------------------------------------------------------------------
 # Constraints on the placed partition
