@@ -78,7 +78,9 @@ synchronizer on ``clk_core``. It clears every register of the core domain,
 all four partitions and the core side of the register port. While it is
 asserted, and during the two release cycles of its synchronizer:
 
-* samples on the correlator input are ignored and not counted,
+* samples on the correlator input are ignored and not counted (samples are
+  counted as drops again from the third ``clk_core`` edge after
+  ``rst_core_n`` rises, in CLEAR),
 * ``rd_valid`` is 0,
 * a register request is not performed; it stays pending and is performed
   after the core has left reset (section 9.3).
@@ -140,12 +142,12 @@ sequencer state (section 7) and the epoch counts at that time.
 
 * ARMED: a sample with ``corr_epoch`` = 1 is accepted as the first sample of
   epoch 0, and the state becomes RUN. Any other sample is dropped.
-* RUN, sample with ``corr_epoch`` = 1: the current epoch ends. If it was the
-  last epoch of the integration (epoch index N-1) the sample is dropped and
-  the integration ends (section 7.2). Otherwise the sample is accepted as the
-  first sample of the next epoch and an epoch marker is sent to every
-  partition with it. If SPE is not 0 and the ending epoch held fewer than SPE
-  samples, the short-epoch flag is set.
+* RUN, sample with ``corr_epoch`` = 1: the current epoch ends. If SPE is not
+  0 and the ending epoch held fewer than SPE samples, the short-epoch flag is
+  set. If it was the last epoch of the integration (epoch index N-1) the
+  sample is dropped and the integration ends (section 7.2). Otherwise the
+  sample is accepted as the first sample of the next epoch and an epoch
+  marker is sent to every partition with it.
 * RUN, sample with ``corr_epoch`` = 0: accepted unless the current epoch
   already holds SPE samples, in which case it is dropped. When the accepted
   sample is the SPE-th of epoch N-1, the integration ends with it. This holds
@@ -389,7 +391,8 @@ The first word is valid in the cycle after edge T_first, with
 
 where W is the edge of the last accumulator write of the integration, F the
 edge at which FLUSH was entered, and D_wb and D_flush the constants of table
-5.
+5. When a sample sampled at edge t ends the integration, F is t+1; after
+FINISH or ABORT, F is the edge after the core performs the CONTROL write.
 
 .. table:: Table 5. Drain start
 
@@ -426,7 +429,9 @@ loads the held read data and raises its acknowledge level. The ``clk_reg``
 side raises ``reg_ack`` two to three ``clk_reg`` cycles later, drops its
 request level, and the core drops its acknowledge level in turn. A transfer
 takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
-nav-bit memory is free.
+nav-bit memory is free, counted from the ``clk_reg`` edge that first
+samples ``reg_req`` at 1 to the edge that raises ``reg_ack``. ``reg_rdata``
+holds the data of the last read until the next read completes.
 
 9.3 Transfers and resets
 ------------------------
@@ -470,14 +475,18 @@ writes take effect at the next LOAD.
    0x1000 + w       NAV(w)       RW      --      navigation word w, 0 to 255
    ===============  ===========  ======  ======  ==========================================
 
-Unused bits read 0. Address 0x0103 + 4ch is unmapped.
+Unused bits read 0. Address 0x0103 + 4ch is unmapped. Writes to the
+read-only registers are ignored. With several command bits in one CONTROL
+write, ABORT takes precedence over FINISH, and START acts only in IDLE,
+where ABORT and FINISH are ignored.
 
 LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
 its hypothesis 3. EPOCH_TIME is the number of edges between the writes of
 hypothesis 3 of the last two closing samples. Both are measured by the
 design and cleared when START is taken. A closing sample that is dropped at
-a full queue is not measured. EPOCH_TIME reads 0 when two closing samples
+a full queue is not measured. A latency above 255 reads modulo 256.
+EPOCH_TIME reads 0 when two closing samples
 are written at one edge, and stays at 65535 when the interval is longer.
 
 11. Nav-bit memory
