@@ -431,7 +431,8 @@ request level, and the core drops its acknowledge level in turn. A transfer
 takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
 nav-bit memory is free, counted from the ``clk_reg`` edge that first
 samples ``reg_req`` at 1 to the edge that raises ``reg_ack``. ``reg_rdata``
-holds the data of the last read until the next read completes.
+changes only with ``reg_ack`` and holds its value between acknowledges; after
+a write it holds no defined value.
 
 9.3 Transfers and resets
 ------------------------
