@@ -65,8 +65,8 @@ outstanding, and that each register-port acknowledge lasts one cycle.
 
 The workload run gave ``FIGURE latency_cycles 13`` and ``FIGURE
 epoch_cycles 1024``, read from the design's LATENCY and EPOCH_TIME registers
-and checked against the model (run ``ci`` of the commit that added this
-document, ``build/ci/function_tacna_cie``).
+and checked against the model (CI run of commit 8e88a69,
+``build/ci/function_tacna_cie``).
 
 3. Coverage and mutants
 =======================
