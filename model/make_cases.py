@@ -365,6 +365,29 @@ def parameters(generator, epochs, spe, bitptrs=None, spacing=None, drift=None):
     return writes
 
 
+def boundary_parameters(generator, epochs, spe, bitptrs=None):
+    """Parameters whose table indices sit on a step in epoch 2, so that every
+    bit of every channel's start frequency F = D + K changes some sum.
+
+    In epoch 2, P = 2F + R and A = 2S, so theta(1) = 4F + 2R - 2S and
+    theta(2) = theta(1) + 4S. R = S - 2F (mod 2^22) puts theta(1) exactly on
+    a multiple of 2^23, and S = -1 (mod 2^21) puts theta(2) four units below
+    one. A start-frequency bit b below 21 moves both by 4 x 2^b: a cleared
+    bit takes theta(1) under its step, a set bit takes theta(2) over its
+    step. Bits 21 to 30 move the index in epoch 2, and bit 31 in epoch 1.
+    """
+    spacing = generator.randrange(2, 32) * (1 << 21) - 1
+    drift = generator.getrandbits(32)
+    writes = parameters(generator, epochs, spe, bitptrs=bitptrs, spacing=spacing, drift=drift)
+    values = {}
+    for channel in range(ALL_CHANNELS):
+        frequency = generator.getrandbits(32)
+        rate = (spacing - 2 * frequency + (1 << 21)) % (1 << 22) - (1 << 21)
+        values[doppler_address(channel)] = (frequency - drift) & MASK32
+        values[rate_address(channel)] = rate & MASK32
+    return [(kind, address, values.get(address, data)) for kind, address, data in writes]
+
+
 def nav_words_for(writes, epochs):
     """Nav words that LOAD and the refills of the bit pointers among
     `writes` read within `epochs`."""
@@ -381,8 +404,8 @@ def nav_writes(generator, words):
     return [("write", nav_address(word), generator.getrandbits(32)) for word in words]
 
 
-def full_setup(generator, epochs, spe, **options):
-    writes = parameters(generator, epochs, spe, **options)
+def full_setup(generator, epochs, spe, writer=parameters, **options):
+    writes = writer(generator, epochs, spe, **options)
     return nav_writes(generator, nav_words_for(writes, epochs)) + writes
 
 
@@ -402,7 +425,7 @@ def workload():
             bitptrs.append((19 << 16) | (32 * generator.randrange(256) + 31))
         else:
             bitptrs.append((generator.randrange(17, 20) << 16) | generator.randrange(8192))
-    setup = full_setup(generator, epochs, 1024, bitptrs=bitptrs)
+    setup = full_setup(generator, epochs, 1024, writer=boundary_parameters, bitptrs=bitptrs)
     stream = grid_stream(signal, epochs)
     ready = random_ready(Pattern(), generator, 4 * 1024 + 40 + 4096 * 2, 0.7)
     run.case("sustained run: four full-rate epochs, drain under random rd_ready",
