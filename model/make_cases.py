@@ -735,6 +735,16 @@ def finish():
     stream.drive(None, 20)
     run.case("EPOCHS 0 ended by FINISH, DROPS and EPOCH_TIME saturating", setup, stream,
              relative=True, command=(FINISH, 66000 + 80 + 10))
+
+    # A closing sample that arrives after every partition has gone idle is
+    # all that FLUSH has to wait for, first in a distribution register and
+    # then in its partition. One case for each partition.
+    for channel in (1, 6, 11, 12):
+        stream = Pattern().drive(signal.sample((channel + 5) % ALL_CHANNELS, 7, 0, strobe=True))
+        stream.drive(None, 30)
+        stream.drive(signal.sample(channel, 40, 0))
+        run.case(f"closing sample alone in partition {channel % PARTITIONS}",
+                 [("write", EPOCHS, 1), ("write", SPE, 2)], stream)
     return run
 
 
