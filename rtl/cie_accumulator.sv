@@ -267,14 +267,14 @@ module cie_accumulator
   // ==========================================================================
 
   // a cell is never read while its own write is still to come
-  read_after_write : assert property (@(posedge clk)
+  read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
     !((|(read_enable & middle_enable) && read_word == middle_word)
       || (|(read_enable & write_enable) && read_word == write_word)));
 
-  drain_during_update : assert property (@(posedge clk)
+  drain_during_update : assert property (@(posedge clk) disable iff (!rst_n)
     !(update_valid && drain_read));
 
-  clear_during_update : assert property (@(posedge clk)
+  clear_during_update : assert property (@(posedge clk) disable iff (!rst_n)
     !(clear_active && |middle_enable));
 
 endmodule

@@ -274,7 +274,7 @@ module cie_navbits
                                               current_word[1];
 
     // a word lasts 640 epochs, far longer than any refill takes
-    refill_in_time : assert property (@(posedge clk)
+    refill_in_time : assert property (@(posedge clk) disable iff (!rst_n)
       !(advance && word_done && refill_wanted));
   end
 

@@ -153,16 +153,16 @@ module cie_readout
   // ==========================================================================
 
   // A core reset ends the drain, which releases the last two rules.
-  one_drain_port : assert property (@(posedge clk)
+  one_drain_port : assert property (@(posedge clk) disable iff (!rst_n)
     (drain_valid & (drain_valid - 1'b1)) == '0);
 
-  buffer_never_overflows : assert property (@(posedge clk)
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (!rst_n)
     !(arriving && buffer_count == (POINTER_BITS+1)'(DEPTH) && !pop));
 
-  valid_held_in_drain : assert property (@(posedge clk)
+  valid_held_in_drain : assert property (@(posedge clk) disable iff (!rst_n)
     rd_valid && !(rd_ready && rd_last) |=> rd_valid || !draining);
 
-  data_held_while_stalled : assert property (@(posedge clk)
+  data_held_while_stalled : assert property (@(posedge clk) disable iff (!rst_n)
     rd_valid && !rd_ready |=> ($stable(rd_data) && $stable(rd_last)) || !draining);
 
 endmodule

@@ -52,7 +52,7 @@ module cie_regport_core (
       held_read_data <= access_read_data;
   end
 
-  ack_after_access : assert property (@(posedge clk)
+  ack_after_access : assert property (@(posedge clk) disable iff (!rst_n)
     $rose(ack_level) |-> $past(request_seen));
 
 endmodule

@@ -87,13 +87,13 @@ module cie_regport_reg (
   // Handshake rules
   // ==========================================================================
 
-  ack_one_cycle : assert property (@(posedge clk)
+  ack_one_cycle : assert property (@(posedge clk) disable iff (!rst_n)
     reg_ack |=> !reg_ack);
 
-  ack_needs_core : assert property (@(posedge clk)
+  ack_needs_core : assert property (@(posedge clk) disable iff (!rst_n)
     reg_ack |-> $past(core_running));
 
-  fields_held : assert property (@(posedge clk)
+  fields_held : assert property (@(posedge clk) disable iff (!rst_n)
     request_level |=> $stable(held_address) && $stable(held_write_data) && $stable(held_write));
 
 endmodule
