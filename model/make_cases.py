@@ -15,7 +15,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
+from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CLEAR, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
                        EPOCHS, FINISH, IDLE, Integration, LATENCY, MASK32, NAV_WORDS, PARAMETERS,
                        PARTITIONS, RUN, RegisterFile, SATURATION_BIT, SPACING, SPE, START, STATUS, TAPS, WORDS,
                        accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
@@ -695,6 +695,11 @@ def abort():
     setup = full_setup(generator, 2, 64)
     stream = grid_stream(signal, 2, taps=range(4))
     run.case("from zero after the abort in drain", setup, stream)
+
+    # START and ABORT back to back: the chained ABORT is performed well within
+    # the 35 cycles of LOAD, and the sequencer goes on to CLEAR
+    run.case("ABORT in LOAD", [("write", CONTROL, START), ("write", CONTROL, ABORT),
+                               ("expect", STATUS, CLEAR, CLEAR, 0xF07)])
     return run
 
 
