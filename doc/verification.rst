@@ -197,5 +197,5 @@ word, cannot be timed from the bench through the asynchronous register port
 and are not tested. The abandoned transfers of section 2.2 reach the core
 after the next ``clk_reg`` edge only in a narrow phase band, which the 32
 steps hit once for a write to the same location and once for a neighbour in
-each of the three sweeps. Gate-level runs of the bench are sign-off's gatesim check, which has not yet
-run on a routed netlist.
+each of the three sweeps. Gate-level runs of the bench are sign-off's
+gatesim check, which has not yet run on a routed netlist.
