@@ -432,7 +432,7 @@ takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
 nav-bit memory is free, counted from the ``clk_reg`` edge that first
 samples ``reg_req`` at 1 to the edge that raises ``reg_ack``. ``reg_rdata``
 changes only with ``reg_ack`` and holds its value between acknowledges; after
-a write it holds no defined value.
+a write it holds no defined value. ``rst_reg_n`` clears it to 0.
 
 9.3 Transfers and resets
 ------------------------
