@@ -117,7 +117,9 @@ $(BENCH_OUT)/%.pass: FORCE
 # ============================================================================
 # Each level runs the ORFS flow in its own folder, on the synthesized netlist
 # and the functional constraints. A level is rerun from its netlist when the
-# netlist, its constraints or its layout scripts change.
+# netlist, its constraints or its layout scripts through placement change.
+# The partition runs on to GDS in build/cie_partition, the top so far to
+# placement in build/floor.
 
 include tools/layout.mk
 
@@ -125,17 +127,31 @@ FLOOR          := $(BUILD)/floor
 LAYOUT_THREADS ?= 4
 LAYOUT_NETLIST_cie_partition ?= $(INFRA)/cie_partition/netlist.v
 LAYOUT_NETLIST_tacna_cie     ?= $(INFRA)/tacna_cie/netlist.v
+LAYOUT_HOME_cie_partition    := $(BUILD)/cie_partition
+LAYOUT_HOME_tacna_cie        := $(FLOOR)/tacna_cie
 
-layout_results = $(FLOOR)/$(1)/results/ihp-sg13g2/$(1)/base
-layout_files   = constraints/$(1).sdc $(wildcard flow/$(1)/*) $(wildcard flow/common/*) flow/layout_inputs.sh
+# Hooks of the stages after placement, by ORFS stage number. A change of
+# one reruns the flow from its stage, and never from the netlist.
+STAGE_FILES_cie_partition_4 := flow/common/scan_enable.tcl flow/cie_partition/strip_clocks.tcl \
+                               flow/common/repair_after_tree.tcl
+STAGE_FILES_cie_partition_5 := flow/common/global_route.tcl flow/common/antennas.tcl
+
+# Scripts that only read a level's databases, such as its views.
+READ_FILES_cie_partition    := flow/cie_partition/abstract.tcl
+
+layout_home    = $(LAYOUT_HOME_$(1))
+layout_results = $(call layout_home,$(1))/results/ihp-sg13g2/$(1)/base
+late_files     = $(foreach stage,4 5 6,$(STAGE_FILES_$(1)_$(stage))) $(READ_FILES_$(1))
+layout_files   = constraints/$(1).sdc $(filter-out $(call late_files,$(1)),$(wildcard flow/$(1)/*) $(wildcard flow/common/*)) \
+                 flow/layout_inputs.sh
 
 # $(call layout_flow,LEVEL,ORFS_TARGET)
 define layout_flow
 	flow/layout_inputs.sh $(call layout_results,$(1)) $(LAYOUT_NETLIST_$(1)) constraints/$(1).func.sdc \
 	    $(call layout_files,$(1)) $(LAYOUT_EXTRA_$(1))
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	    WORK_HOME=$(CURDIR)/$(FLOOR)/$(1) KIT_DIR=$(CURDIR)/$(KIT) NUM_CORES=$(LAYOUT_THREADS) \
-	    -o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.v \
+	    WORK_HOME=$(CURDIR)/$(call layout_home,$(1)) KIT_DIR=$(CURDIR)/$(KIT) NUM_CORES=$(LAYOUT_THREADS) \
+	    $(LAYOUT_FLOW_ARGS) -o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.v \
 	    -o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.sdc $(2)
 endef
 
@@ -143,7 +159,7 @@ endef
 
 # $(call layout_def,LEVEL) writes the placed DEF from the database.
 define layout_def
-	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOOR)/$(1)/write_def.log
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl > $(call layout_home,$(1))/write_def.log
 	flow/kit/check_withdrawn.sh $@
 endef
 
@@ -164,7 +180,7 @@ $(call layout_results,cie_partition)/3_place.def: $(call layout_results,cie_part
 
 # The partition's abstract LEF and one Liberty view per corner, written from
 # its placed database, each corner in a session of its own.
-PARTITION_VIEWS := $(FLOOR)/cie_partition/abstract
+PARTITION_VIEWS := $(call layout_home,cie_partition)/abstract
 PARTITION_ABSTRACT := $(PARTITION_VIEWS)/cie_partition.lef \
                       $(foreach corner,slow fast typ,$(PARTITION_VIEWS)/cie_partition_$(corner).lib)
 
@@ -180,6 +196,129 @@ $(PARTITION_VIEWS)/cie_partition_%.lib: $(call layout_results,cie_partition)/3_p
 	    $(LAYOUT_TCL) flow/cie_partition/abstract.tcl > $(PARTITION_VIEWS)/$*.log
 
 $(PARTITION_VIEWS)/cie_partition.lef: $(PARTITION_VIEWS)/cie_partition_slow.lib
+
+# ----------------------------------------------------------------------------
+# Partition clock tree, routing and final database
+# ----------------------------------------------------------------------------
+# Each stage restarts when its own hooks change and, by date, when an
+# earlier stage was redone. The final stage writes the GDS and a DEF of
+# the final database, which sign-off reads.
+
+PARTITION_RESULTS := $(call layout_results,cie_partition)
+
+# $(call layout_stage,LEVEL,STAGE,ORFS_TARGET)
+define layout_stage
+	flow/stage_inputs.sh $(call layout_results,$(1)) $(2) $(STAGE_FILES_$(1)_$(2))
+	$(call layout_flow,$(1),$(3))
+endef
+
+.PHONY: cts-cie_partition route-cie_partition final-cie_partition
+
+cts-cie_partition: $(PARTITION_RESULTS)/4_cts.odb
+route-cie_partition: $(PARTITION_RESULTS)/5_route.odb
+final-cie_partition: $(PARTITION_RESULTS)/6_final.def
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb FORCE
+	$(call layout_stage,cie_partition,4,cts)
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/4_cts.odb FORCE
+	$(call layout_stage,cie_partition,5,route)
+
+# The flow merges the GDS again on every call through a phony check of its
+# viewer, and each merge differs in its date stamp, so the check counts as
+# done.
+$(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb FORCE
+	$(call layout_flow,cie_partition,-o check-klayout finish)
+	flow/kit/check_withdrawn.sh $(PARTITION_RESULTS)/6_final.v
+	flow/kit/check_withdrawn.sh $@
+
+# ----------------------------------------------------------------------------
+# Partition hand-off views
+# ----------------------------------------------------------------------------
+# The routed partition's LEF abstract, Liberty and SPEF at each corner, the
+# netlist, the GDS and the constraints, which the top's layout reads. The
+# kit's extraction rules are nominal, so the slow and fast SPEF take the
+# capacitance 12% higher and lower through their unit, the spread of the
+# kit's other rule sets. Each Liberty view is written in a session of its
+# own, from constraints without the port driver.
+
+HANDOFF       := $(call layout_home,cie_partition)/views
+HANDOFF_FILES := cie_partition.lef cie_partition.v cie_partition.gds \
+                 $(foreach corner,slow typ fast,cie_partition_$(corner).lib cie_partition_$(corner).spef) \
+                 $(notdir $(wildcard constraints/cie_partition*.sdc))
+
+spef_scale_slow = 1.12
+spef_scale_typ  = 1
+spef_scale_fast = 0.88
+
+.PHONY: views-cie_partition
+
+views-cie_partition: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+$(HANDOFF)/cie_partition_%.spef: $(PARTITION_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(spef_scale_$*) PF/' $(PARTITION_RESULTS)/6_final.spef > $@
+	grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@
+
+$(HANDOFF)/cie_partition_%.lib: $(HANDOFF)/cie_partition_%.spef flow/cie_partition/abstract.tcl
+	ABSTRACT_LIBS="$(abstract_libs_$*)" ABSTRACT_DB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_SPEF=$< \
+	    ABSTRACT_SDC=constraints/cie_partition.func.sdc ABSTRACT_CORNER=$* PLATFORM_DIR=$(KIT)/platform LIB_OUT=$@ \
+	    $(if $(filter slow,$*),LEF_OUT=$(HANDOFF)/cie_partition.lef) \
+	    $(LAYOUT_TCL) flow/cie_partition/abstract.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -n 20 $(HANDOFF)/$*.log; exit 1; }
+
+$(HANDOFF)/cie_partition.lef: $(HANDOFF)/cie_partition_slow.lib
+
+$(HANDOFF)/cie_partition.v: $(PARTITION_RESULTS)/6_final.def
+	cp $(PARTITION_RESULTS)/6_final.v $@
+
+$(HANDOFF)/cie_partition.gds: $(PARTITION_RESULTS)/6_final.def
+	cp $(PARTITION_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Clock insertion, register skew and each strip's lead over its capture
+# flops, on the final database with the hand-off SPEF of each corner.
+.PHONY: check-clock-tree-cie_partition test-check-clock-tree
+
+check-clock-tree-cie_partition: $(foreach corner,slow fast,$(call layout_home,cie_partition)/clock_tree_$(corner).txt)
+
+$(call layout_home,cie_partition)/clock_tree_%.txt: $(HANDOFF)/cie_partition_%.spef scripts/check_clock_tree.tcl \
+                                                  flow/cie_partition/strips.tcl
+	CORNER=$* LIB_FILES="$(abstract_libs_$*)" DB_FILE=$(PARTITION_RESULTS)/6_final.odb SPEF_FILE=$< \
+	    SDC_FILE=constraints/cie_partition.func.sdc $(LAYOUT_TCL) scripts/check_clock_tree.tcl > $@.log 2>&1 \
+	    || { grep -E 'FAIL|rror' $@.log; exit 1; }
+	mv $@.log $@
+	grep -E '^(PASS|FAIL)' $@
+
+# ----------------------------------------------------------------------------
+# Partition sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off of the routed partition takes tens of minutes. Its
+# report goes where the top's sign-off looks for the partition's verdict.
+
+SIGNOFF_THREADS             ?= 8
+SIGNOFF_OUT_cie_partition   ?= $(BUILD)/signoff/cie_partition
+
+.PHONY: signoff-cie_partition
+
+signoff-cie_partition: $(PARTITION_RESULTS)/6_final.def
+	$(SIGNOFF) run signoff/cie_partition.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_cie_partition)
+
+# The routed partition's picture, with its wires. The TopMetal1 straps
+# would hide them, and it stays under 300 kB.
+doc/images/cie_partition_routed.png: $(PARTITION_RESULTS)/6_final.def scripts/layout_image.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(LAYOUT_LEFS_cie_partition)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_cie_partition) \
+	    IMAGE_BIN=$(IMAGE_BIN_cie_partition) IMAGE_HIDDEN="TopMetal1 TopMetal2" IMAGE_ROUTES=1 \
+	    $(VIEWER_TCL) scripts/layout_image.tcl > $(call layout_home,cie_partition)/image_routed.log 2>&1
+
+test-check-clock-tree: $(HANDOFF)/cie_partition_slow.spef
+	CORNER=slow LIB_FILES="$(abstract_libs_slow)" SPEF_FILE=$< SDC_FILE=constraints/cie_partition.func.sdc \
+	    tests/clock_tree/test_check_clock_tree.sh "$(LAYOUT_TCL) scripts/check_clock_tree.tcl" "$(LAYOUT_TCL)" \
+	    $(PARTITION_RESULTS)/6_final.odb $(call layout_home,cie_partition)/tests/clock_tree
+
 
 # ----------------------------------------------------------------------------
 # Top
@@ -240,19 +379,19 @@ check-floorplan: check-floorplan-cie_partition check-floorplan-tacna_cie
 
 # $(call layout_checks,LEVEL) gives a level its check and picture rules.
 define layout_checks
-check-floorplan-$(1): $(FLOOR)/$(1)/check_floorplan.txt
+check-floorplan-$(1): $(call layout_home,$(1))/check_floorplan.txt
 	@tail -n 1 $$<
 
-$(FLOOR)/$(1)/check_floorplan.txt: $(call layout_results,$(1))/3_place.def scripts/check_floorplan.tcl \
+$(call layout_home,$(1))/check_floorplan.txt: $(call layout_results,$(1))/3_place.def scripts/check_floorplan.tcl \
                                    scripts/check_floorplan_$(1).tcl scripts/check_scan.tcl flow/$(1)/config.mk
 	LEVEL=$(1) DB_FILE=$(call layout_results,$(1))/3_place.odb CONFIG=flow/$(1)/config.mk CHAINS=stitched \
 	    $(LAYOUT_TCL) scripts/check_floorplan.tcl > $$@.log 2>&1 || { grep FAIL $$@.log; exit 1; }
 	mv $$@.log $$@
 
-report-place-$(1): $(FLOOR)/$(1)/place_report.txt
+report-place-$(1): $(call layout_home,$(1))/place_report.txt
 	@grep -E '^(area|setup|hold)' $$<
 
-$(FLOOR)/$(1)/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/report_placed.tcl
+$(call layout_home,$(1))/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/report_placed.tcl
 	SLOW_LIBS="$(report_libs_slow_$(1))" FAST_LIBS="$(report_libs_fast_$(1))" \
 	    DB_FILE=$(call layout_results,$(1))/3_place.odb SDC_FILE=$(call layout_results,$(1))/3_place.sdc \
 	    PLATFORM_DIR=$(KIT)/platform $(LAYOUT_TCL) scripts/report_placed.tcl > $$@.log 2>&1
@@ -260,11 +399,11 @@ $(FLOOR)/$(1)/place_report.txt: $(call layout_results,$(1))/3_place.def scripts/
 
 # A global route of the placed database, for its congestion; it fails
 # where the router cannot finish.
-route-trial-$(1): $(FLOOR)/$(1)/route_trial.txt
+route-trial-$(1): $(call layout_home,$(1))/route_trial.txt
 	@grep -E 'GRT-(9010|0116|1285)' $$< || echo "route-trial $(1): no edge over its adjusted capacity"
 
-$(FLOOR)/$(1)/route_trial.txt: $(call layout_results,$(1))/3_place.def flow/common/route_trial.tcl
-	DB_FILE=$(call layout_results,$(1))/3_place.odb CONGESTION_FILE=$(FLOOR)/$(1)/congestion.rpt \
+$(call layout_home,$(1))/route_trial.txt: $(call layout_results,$(1))/3_place.def flow/common/route_trial.tcl
+	DB_FILE=$(call layout_results,$(1))/3_place.odb CONGESTION_FILE=$(call layout_home,$(1))/congestion.rpt \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(ROUTE_TOP_$(1)) \
 	    $(LAYOUT_TCL_THREADED) flow/common/route_trial.tcl > $$@.log 2>&1 || { grep GRT $$@.log; exit 1; }
 	mv $$@.log $$@
@@ -273,7 +412,7 @@ doc/images/$(1)_placed.png: $(call layout_results,$(1))/3_place.def scripts/layo
 	mkdir -p $$(@D)
 	LEF_FILES="$(LAYOUT_LEFS_$(1))" DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
 	    IMAGE_BIN=$(IMAGE_BIN_$(1)) IMAGE_HIDDEN="$(IMAGE_HIDDEN_$(1))" \
-	    $(VIEWER_TCL) scripts/layout_image.tcl > $(FLOOR)/$(1)/image.log 2>&1
+	    $(VIEWER_TCL) scripts/layout_image.tcl > $(call layout_home,$(1))/image.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))

@@ -1,11 +1,12 @@
 # ============================================================================
 # layout_image.tcl
-# Picture of a placed layout from its DEF
+# Picture of a placed or routed layout from its DEF
 # ============================================================================
 
 # Inputs from the environment: LEF_FILES (technology first), DEF_FILE,
-# IMAGE_FILE, IMAGE_WIDTH in pixels, IMAGE_HIDDEN (layers left out) and
-# IMAGE_BIN, the side of a density bin in um.
+# IMAGE_FILE, IMAGE_WIDTH in pixels, IMAGE_HIDDEN (layers left out),
+# IMAGE_BIN, the side of a density bin in um, and IMAGE_ROUTES, set to 1
+# for the wires of a routed layout in place of the density.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -23,14 +24,19 @@ proc draw_layout {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # Signal nets would cover everything at this scale; the supply straps,
-  # macros, keep-outs and pins show the floorplan.
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Layers/Metal1" visible false
   foreach layer $::env(IMAGE_HIDDEN) {
     gui::set_display_controls "Layers/$layer" visible false
   }
+  if {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)} {
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+    return
+  }
+
+  # Signal nets would cover everything at this scale; the supply straps,
+  # macros, keep-outs and pins show the floorplan.
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
 
   # Standard cells are too small to see at this scale; their density
   # shows where the logic lies.

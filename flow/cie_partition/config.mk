@@ -1,6 +1,6 @@
 # ============================================================================
 # config.mk
-# Partition layout settings through global placement
+# Partition layout settings
 # ============================================================================
 
 export DESIGN_NAME     = cie_partition
@@ -36,3 +36,54 @@ export MAX_ROUTING_LAYER     = Metal5
 # The logic fills about a quarter of the band, so a target density of half
 # keeps it close to the strip pins and the port edges.
 export PLACE_DENSITY         = 0.50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# IHP's Liberty limits fanout to 8 on the clock too. Buffers on the tree
+# may stand 500 um apart: at 150 um the tree was 20 levels deep with 2.0 ns
+# of insertion, at 500 um 6 levels with 1.05 ns. The tree builder's skew
+# bound comes in through CTS_SKEW_ARGS (tools/layout.mk).
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 500
+export CTS_MAX_SKEW           = 0.15
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_SKEW_ARGS)
+
+# The scan enable gets a tree of its own ahead of the clock tree. Timing is
+# repaired in the hook after it, once the strip clocks are set and the
+# constraints are read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_COMMON)/scan_enable.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LEVEL_DIR)/strip_clocks.tcl
+export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIGN_NAME).func.sdc)
+
+# Hold into the strips' address and data pins needs a margin at the fast
+# corner: 0.1 ns left 24 ps at sign-off on a write address pin, 0.15 ns
+# leaves 63 ps for 120 more hold buffers.
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity left on each layer for the global router; the placer keeps the
+# flat adjustment of fastroute.tcl.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/global_route.tcl
+export LAYER_ADJUSTMENTS      = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Antennas are repaired once after global routing, with a margin, in place
+# of the flow's own repair without one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON)/antennas.tcl
+export ANTENNA_DIODE          = sg13g2_antennanp
+export ANTENNA_MARGIN         = 30
+
+# The detailed router may use Metal1 to Metal5 for signals.
+export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+# Decap cells break rule M1.b of the kit's deck, so rows are filled with
+# plain fill cells alone.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

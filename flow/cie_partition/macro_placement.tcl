@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join $::env(FLOW_COMMON) query.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +25,7 @@ set pin_halo   17.5
 set inner_halo 10.0
 
 foreach {name row column orient} $placement {
-  set inst [find_instance RM_IHPSG13_2P_512x32_c2_bm_bist u_accumulator/$name/u_macro]
+  set inst [strip_instance $name]
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -59,24 +60,8 @@ foreach {name row column orient} $placement {
 # past the keep-out. The placer keeps other cells out of the band.
 set capture_depth 30.0
 
-proc capture_flops {strip} {
-  set flops {}
-  foreach iterm [$strip getITerms] {
-    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-        lappend flops $inst
-      }
-    }
-  }
-  return $flops
-}
-
 foreach {name row column orient} $placement {
-  set strip [find_instance RM_IHPSG13_2P_512x32_c2_bm_bist u_accumulator/$name/u_macro]
+  set strip [strip_instance $name]
   set flops [capture_flops $strip]
   if {[llength $flops] != 32} {
     utl::error FLW 926 "[$strip getName] drives [llength $flops] capture flops, not 32."

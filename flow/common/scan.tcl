@@ -279,7 +279,7 @@ proc stitch_segment {source_net order} {
 }
 
 # The scan output port is taken off whatever the netlist tied it to and
-# joined to the chain's last net.
+# driven from the chain's last net.
 proc drive_port {port_name net} {
   set block [scan_block]
   set bterm [$block findBTerm $port_name]
@@ -305,22 +305,18 @@ proc drive_port {port_name net} {
       odb::dbNet_destroy $old_net
     }
   }
-  if {[llength [$net getBTerms]] > 0} {
-    # A net may carry one port only, so a buffer beside the chain's last
-    # driver separates the chain net from the port.
-    regsub -all {\[(\d+)\]} $port_name {_\1} stem
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${stem}__scan_buffer"]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-      }
-    }
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${stem}__scan"]
-    [$buffer findITerm X] connect $net
-  }
-  $bterm connect $net
+  # The port gets a buffer of its own beside its pin, as placement gave
+  # every other port before the chains existed. The chain's last net may
+  # also carry logic or another port.
+  regsub -all {\[(\d+)\]} $port_name {_\1} stem
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${stem}__scan_buffer"]
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "${stem}__scan"]
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
 }
 
 proc report_chain {name order} {
