@@ -5,14 +5,15 @@
 
 # scan_en is held constant in both modes, so placement repair only keeps
 # its fanout within the limit, in a deep and uneven chain of buffers. The
-# chain goes and the net is built again as a tree: loads are taken in bands
-# of rows and along each band in groups of the fanout limit, each group
-# behind a buffer at its centre, level by level up to the port.
+# chain goes and the net is built again as a tree: loads are split in
+# halves across their longer side until each group fits the fanout limit,
+# each group behind a buffer at its centre, level by level up to the port.
+# Splitting by place keeps a group on one side of a macro, where the top's
+# bands of rows would join its west and east columns.
 
 set block [ord::get_db_block]
 set enable_port scan_en
 set fanout      8
-set band_height [expr {8 * 3.78}]
 
 # ----------------------------------------------------------------------------
 # Repair chain
@@ -67,8 +68,23 @@ foreach inst $chain {
 # Tree
 # ----------------------------------------------------------------------------
 
-set dbu [$block getDbUnitsPerMicron]
-set band [expr {round($band_height * $dbu)}]
+# Groups of the full fanout but the last: each split keeps whole groups
+# on its first side.
+proc split_groups {loads fanout} {
+  set count [llength $loads]
+  if {$count <= $fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first [expr {$fanout * ((($count + $fanout - 1) / $fanout + 1) / 2)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+    [split_groups [lrange $sorted $first end] $fanout]]
+}
+
 set leaf_master  [[ord::get_db] findMaster sg13g2_buf_2]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_4]
 set tree {}
@@ -82,23 +98,19 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    # Bands run east and west in turn, so a group never spans two far ends.
-    set row [expr {$y / $band}]
-    lappend loads [list $iterm [expr {$row % 2 ? -$x : $x}] $row $x $y]
+    lappend loads [list $iterm $x $y]
   }
-  set loads [lsort -integer -index 1 $loads]
-  set loads [lsort -integer -index 2 $loads]
 
   set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set name "${enable_port}_tree_${level}_[expr {$first / $fanout}]"
-    set buffer [odb::dbInst_create $block $master $name]
+  set index 0
+  foreach group [split_groups $loads $fanout] {
+    set name "${enable_port}_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set group_net [odb::dbNet_create $block $name]
     set sum_x 0
     set sum_y 0
     foreach load $group {
-      lassign $load iterm - - x y
+      lassign $load iterm x y
       $iterm disconnect
       $iterm connect $group_net
       incr sum_x $x
@@ -109,6 +121,7 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
     [$buffer findITerm X] connect $group_net
     [$buffer findITerm A] connect $port_net
     lappend tree $buffer
+    incr index
   }
 }
 utl::info FLW 961 "$enable_port: [llength $chain] repair cells replaced by a tree of [llength $tree] buffers in $level levels."
