@@ -40,7 +40,7 @@ foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
   }
   if {[llength [$root_net getITerms]] > 2} {
     set parent_net [[$root findITerm A] getNet]
-    set root [odb::dbInst_create $block $root_master ${name}_strip_clock]
+    set root [odb::dbInst_create $block $root_master ${name}_strip_clock_buffer]
     $root setLocation {*}[[[driver_iterm $root_net] getInst] getLocation]
     $root setPlacementStatus PLACED
     set root_net [odb::dbNet_create $block ${name}_strip_clock]
@@ -62,7 +62,7 @@ foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
   set leaves {}
   for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
     set leaf_name "${name}_capture_clock_[expr {$first / $group_size}]"
-    set leaf [odb::dbInst_create $block $leaf_master $leaf_name]
+    set leaf [odb::dbInst_create $block $leaf_master ${leaf_name}_buffer]
     set leaf_net [odb::dbNet_create $block $leaf_name]
     $leaf_net setSigType CLOCK
     set sum_x 0
