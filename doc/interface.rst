@@ -82,7 +82,7 @@ asserted, and during the two release cycles of its synchronizer:
   counted as drops again from the third ``clk_core`` edge after
   ``rst_core_n`` rises, in CLEAR),
 * ``rd_valid`` is 0,
-* a register request is not performed; it stays pending and is performed
+* a register request is not performed. It stays pending and is performed
   after the core has left reset (section 9.3).
 
 After release the core clears all accumulator cells (state CLEAR, section 7)
@@ -188,7 +188,7 @@ holds an I strip and a Q strip of 512 words of 32 bits.
 5.2 Channel NCO
 ---------------
 
-Each channel c of a partition has a phase P(c) and a frequency F(c); the
+Each channel c of a partition has a phase P(c) and a frequency F(c), and the
 partition has one hypothesis offset A. P and F are 32-bit, in units of 2^-32
 turn and 2^-32 turn per epoch. A is 33-bit, in units of 2^-32 turn per epoch
 times epochs. When an integration is loaded:
@@ -391,7 +391,7 @@ The first word is valid in the cycle after edge T_first, with
 
 where W is the edge of the last accumulator write of the integration, F the
 edge at which FLUSH was entered, and D_wb and D_flush the constants of table
-5. When a sample sampled at edge t ends the integration, F is t+1; after
+5. When a sample sampled at edge t ends the integration, F is t+1. After
 FINISH or ABORT, F is the edge after the core performs the CONTROL write.
 
 .. table:: Table 5. Drain start
@@ -414,7 +414,7 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until it samples ``reg_ack`` = 1. The
 block raises ``reg_ack`` for exactly one ``clk_reg`` cycle, with
 ``reg_rdata`` valid in that cycle for a read. The host lowers ``reg_req`` in
-the cycle after ``reg_ack``, or raises the next request at once; a request
+the cycle after ``reg_ack``, or raises the next request at once. A request
 that stays high after ``reg_ack`` is taken as a new transfer once the block
 is idle again.
 
@@ -431,7 +431,7 @@ request level, and the core drops its acknowledge level in turn. A transfer
 takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
 nav-bit memory is free, counted from the ``clk_reg`` edge that first
 samples ``reg_req`` at 1 to the edge that raises ``reg_ack``. ``reg_rdata``
-changes only with ``reg_ack`` and holds its value between acknowledges; after
+changes only with ``reg_ack`` and holds its value between acknowledges. After
 a write it holds no defined value. ``rst_reg_n`` clears it to 0.
 
 9.3 Transfers and resets

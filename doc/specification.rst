@@ -18,7 +18,7 @@ in SRAM. After N epochs the cells are drained to the peak-search neighbour.
 The block is built on IHP SG13G2 at 117.5 MHz. The top level ``tacna_cie``
 holds four copies of one hardened partition, ``cie_partition``, and 17 SRAM
 macros. The behaviour at the ports and registers is given in the interface
-document (Tacna-CIE interface); this document gives the structure and the
+document (Tacna-CIE interface). This document gives the structure and the
 physical plan that the implementation follows.
 
 2. Levels and sizing
