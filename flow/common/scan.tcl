@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_cells.tcl]
+source [file join [file dirname [info script]] dangling.tcl]
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -289,21 +290,7 @@ proc drive_port {port_name net} {
   }
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    set drivers {}
-    set others 0
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr others
-      }
-    }
-    if {$others == 0 && [llength [$old_net getBTerms]] == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
-      }
-      odb::dbNet_destroy $old_net
-    }
+    remove_dangling $old_net
   }
   # The port gets a buffer of its own beside its pin, as placement gave
   # every other port before the chains existed. The chain's last net may

@@ -37,3 +37,18 @@ export MIN_ROUTING_LAYER     = Metal2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+# Antennas are repaired once after global routing, with a margin, in place
+# of the flow's own repair without one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON)/antennas.tcl
+export ANTENNA_DIODE          = sg13g2_antennanp
+export ANTENNA_MARGIN         = 30
+
+# Decap cells break rule M1.b of the kit's deck, so rows are filled with
+# plain fill cells alone.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
