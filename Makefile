@@ -118,8 +118,8 @@ $(BENCH_OUT)/%.pass: FORCE
 # Each level runs the ORFS flow in its own folder, on the synthesized netlist
 # and the functional constraints. A level is rerun from its netlist when the
 # netlist, its constraints or its layout scripts through placement change.
-# The partition runs on to GDS in build/cie_partition, the top so far to
-# placement in build/floor.
+# The partition runs on to GDS in build/cie_partition and the top in
+# build/tacna_cie.
 
 include tools/layout.mk
 
@@ -128,7 +128,7 @@ LAYOUT_THREADS ?= 4
 LAYOUT_NETLIST_cie_partition ?= $(INFRA)/cie_partition/netlist.v
 LAYOUT_NETLIST_tacna_cie     ?= $(INFRA)/tacna_cie/netlist.v
 LAYOUT_HOME_cie_partition    := $(BUILD)/cie_partition
-LAYOUT_HOME_tacna_cie        := $(FLOOR)/tacna_cie
+LAYOUT_HOME_tacna_cie        := $(BUILD)/tacna_cie
 
 # Hooks of the stages after placement, by ORFS stage number. A change of
 # one reruns the flow from its stage, and never from the netlist.
@@ -319,24 +319,137 @@ test-check-clock-tree: $(HANDOFF)/cie_partition_slow.spef
 	    tests/clock_tree/test_check_clock_tree.sh "$(LAYOUT_TCL) scripts/check_clock_tree.tcl" "$(LAYOUT_TCL)" \
 	    $(PARTITION_RESULTS)/6_final.odb $(call layout_home,cie_partition)/tests/clock_tree
 
-
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
-LAYOUT_EXTRA_tacna_cie = $(PARTITION_ABSTRACT)
-TOP_VIEWS = PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS)
+# The top reads the routed partition's views once its layout has written
+# them, else the placed partition's abstract. Every top figure then rests
+# on that abstract and is an estimate. The views are no prerequisite,
+# since their rules rerun the partition's flow: they enter the top's
+# restart stamp, and the stamp fails where one is missing.
+PARTITION_FINAL     := $(call layout_home,cie_partition)/views
+TOP_PARTITION       := $(if $(wildcard $(PARTITION_FINAL)/cie_partition.lef),$(PARTITION_FINAL),$(PARTITION_VIEWS))
+TOP_PARTITION_VIEWS := $(TOP_PARTITION)/cie_partition.lef \
+                       $(foreach corner,slow fast typ,$(TOP_PARTITION)/cie_partition_$(corner).lib) \
+                       $(wildcard $(TOP_PARTITION)/cie_partition.gds)
 
-floorplan-tacna_cie: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie) $(PARTITION_ABSTRACT)
+LAYOUT_EXTRA_tacna_cie = $(TOP_PARTITION_VIEWS)
+TOP_VIEWS = PARTITION_VIEWS=$(CURDIR)/$(TOP_PARTITION)
+TOP_RESULTS := $(call layout_results,tacna_cie)
+
+floorplan-tacna_cie: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie)
 	$(call layout_flow,tacna_cie,floorplan) $(TOP_VIEWS)
 
-place-tacna_cie: $(call layout_results,tacna_cie)/3_place.def
+place-tacna_cie: $(TOP_RESULTS)/3_place.def
 
-$(call layout_results,tacna_cie)/3_place.odb: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie) $(PARTITION_ABSTRACT) FORCE
+$(TOP_RESULTS)/3_place.odb: $(KIT)/kit.key $(LAYOUT_NETLIST_tacna_cie) FORCE
 	$(call layout_flow,tacna_cie,place) $(TOP_VIEWS)
 
-$(call layout_results,tacna_cie)/3_place.def: $(call layout_results,tacna_cie)/3_place.odb
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
 	$(call layout_def,tacna_cie)
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final database
+# ----------------------------------------------------------------------------
+# As for the partition, each stage restarts when its own hooks change. The
+# final stage merges the partition's GDS where one exists.
+
+STAGE_FILES_tacna_cie_4 := flow/common/scan_enable.tcl flow/tacna_cie/post_cts.tcl \
+                           flow/common/repair_after_tree.tcl
+STAGE_FILES_tacna_cie_5 := flow/tacna_cie/global_route.tcl flow/common/global_route.tcl flow/common/antennas.tcl
+
+.PHONY: cts-tacna_cie route-tacna_cie final-tacna_cie
+
+cts-tacna_cie: $(TOP_RESULTS)/4_cts.odb
+route-tacna_cie: $(TOP_RESULTS)/5_route.odb
+final-tacna_cie: $(TOP_RESULTS)/6_final.def
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call layout_stage,tacna_cie,4,cts) $(TOP_VIEWS)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call layout_stage,tacna_cie,5,route) $(TOP_VIEWS)
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call layout_flow,tacna_cie,finish) $(TOP_VIEWS)
+	flow/kit/check_withdrawn.sh $(TOP_RESULTS)/6_final.v
+	flow/kit/check_withdrawn.sh $@
+
+# ----------------------------------------------------------------------------
+# Top views, sign-off and hand-off
+# ----------------------------------------------------------------------------
+# The top's LEF abstract, Liberty and SPEF at each corner, the netlist, the
+# GDS and the constraints, as for the partition and with the same SPEF
+# scales. The Liberty views read the partition's view of their corner.
+
+TOP_HANDOFF       := $(call layout_home,tacna_cie)/views
+TOP_HANDOFF_FILES := tacna_cie.lef tacna_cie.v tacna_cie.gds \
+                     $(foreach corner,slow typ fast,tacna_cie_$(corner).lib tacna_cie_$(corner).spef) \
+                     $(notdir $(wildcard constraints/tacna_cie*.sdc))
+
+top_libs_slow = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PARTITION)/cie_partition_slow.lib
+top_libs_fast = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PARTITION)/cie_partition_fast.lib
+top_libs_typ  = $(KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(TOP_PARTITION)/cie_partition_typ.lib
+
+.PHONY: views-tacna_cie signoff-tacna_cie handoff
+
+views-tacna_cie: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
+
+$(TOP_HANDOFF)/tacna_cie_%.spef: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(spef_scale_$*) PF/' $(TOP_RESULTS)/6_final.spef > $@
+	grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@
+
+$(TOP_HANDOFF)/tacna_cie_%.lib: $(TOP_HANDOFF)/tacna_cie_%.spef flow/tacna_cie/abstract.tcl
+	ABSTRACT_LIBS="$(top_libs_$*)" ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$< \
+	    ABSTRACT_SDC=constraints/tacna_cie.func.sdc ABSTRACT_CORNER=$* LIB_OUT=$@ \
+	    $(if $(filter slow,$*),LEF_OUT=$(TOP_HANDOFF)/tacna_cie.lef) \
+	    $(LAYOUT_TCL) flow/tacna_cie/abstract.tcl > $(TOP_HANDOFF)/$*.log 2>&1 || { tail -n 20 $(TOP_HANDOFF)/$*.log; exit 1; }
+
+$(TOP_HANDOFF)/tacna_cie.lef: $(TOP_HANDOFF)/tacna_cie_slow.lib
+
+$(TOP_HANDOFF)/tacna_cie.v: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.v $@
+
+$(TOP_HANDOFF)/tacna_cie.gds: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The top's sign-off finds the partition's verdict in its report folder,
+# so the partition's run goes first (make signoff).
+SIGNOFF_OUT_tacna_cie ?= $(BUILD)/signoff/tacna_cie
+
+signoff-tacna_cie: $(TOP_RESULTS)/6_final.def
+	$(SIGNOFF) run signoff/tacna_cie.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_tacna_cie)
+
+# Both levels' views in one folder for chip integration. The partition's
+# are taken as its layout left them, since their rules rerun its flow:
+# make views-cie_partition comes first.
+HANDOFF_OUT := $(BUILD)/handoff
+
+handoff: views-tacna_cie
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/cie_partition $(HANDOFF_OUT)/tacna_cie
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_OUT)/cie_partition/
+	cp $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $(HANDOFF_OUT)/tacna_cie/
+	flow/kit/check_withdrawn.sh $(HANDOFF_OUT)
+	ls $(HANDOFF_OUT)/*
+
+# The routed top's picture with its wires, without the TopMetal2 straps
+doc/images/tacna_cie_routed.png: $(TOP_RESULTS)/6_final.def scripts/layout_image.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(LAYOUT_LEFS_tacna_cie)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_tacna_cie) \
+	    IMAGE_BIN=$(IMAGE_BIN_tacna_cie) IMAGE_HIDDEN="TopMetal2" IMAGE_ROUTES=1 \
+	    $(VIEWER_TCL) scripts/layout_image.tcl > $(call layout_home,tacna_cie)/image_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Floorplan check, placement report and pictures
@@ -347,17 +460,17 @@ $(call layout_results,tacna_cie)/3_place.def: $(call layout_results,tacna_cie)/3
 LAYOUT_LEFS_cie_partition = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
                             $(KIT)/sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 LAYOUT_LEFS_tacna_cie     = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef \
-                            $(KIT)/sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PARTITION_VIEWS)/cie_partition.lef
+                            $(KIT)/sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(TOP_PARTITION)/cie_partition.lef
 
 # Liberty for the placement report, by corner: cells and the level's macros.
 report_libs_slow_cie_partition = $(abstract_libs_slow)
 report_libs_fast_cie_partition = $(abstract_libs_fast)
 report_libs_slow_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                                  $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                                 $(PARTITION_VIEWS)/cie_partition_slow.lib
+                                 $(TOP_PARTITION)/cie_partition_slow.lib
 report_libs_fast_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                                  $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-                                 $(PARTITION_VIEWS)/cie_partition_fast.lib
+                                 $(TOP_PARTITION)/cie_partition_fast.lib
 
 # Top signal layer of each level's route trial, as its config.mk sets it.
 ROUTE_TOP_cie_partition = Metal5
@@ -554,3 +667,97 @@ equiv-place-cie_partition: $(PLACED)/3_place.v
 	    $(INFRA)/cie_partition/reference.v.boxes $(INFRA)/cie_partition/reference.findings $(CI)/equiv_place/
 	REMOVE_PORTS=scan_out RTL_FILES="$(RTL_FILES)" \
 	    $(call equivalence,cie_partition,$(CI)/equiv_place,$<,clk_core)
+
+# ============================================================================
+# Flat checks across the levels and sign-off
+# ============================================================================
+# Sign-off times the top with the partition as its Liberty view. These
+# checks read both levels' hand-off views: the top's netlist with four
+# copies of the partition's netlist, each with its own parasitics, in both
+# modes at the slow and fast corners. They write into build/tacna_cie/flat.
+
+FLAT := $(call layout_home,tacna_cie)/flat
+
+# The specification's limits
+FLAT_INSERTION_NS := 5.1
+PARTITION_PIN_NS  := 2.0
+FLAT_SKEW_NS      := 0.7
+STRIP_OFFSET_NS   := 0 0.2
+CHANNEL_UM        := 50
+IR_TOTAL_PCT      := 3.0
+IR_PCT_tacna_cie     := 1.0
+IR_PCT_cie_partition := 2.0
+
+flat_libs_slow = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(addprefix $(KIT)/sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib)
+flat_libs_fast = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(addprefix $(KIT)/sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib)
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+FLAT_JUDGE    := scripts/flat/judge_flat.py --insertion $(FLAT_INSERTION_NS) --pin $(PARTITION_PIN_NS) --skew $(FLAT_SKEW_NS) \
+                 --offset $(STRIP_OFFSET_NS)
+FLAT_CHANNELS := scripts/flat/check_channels.py --limit $(CHANNEL_UM)
+FLAT_IR       := scripts/flat/check_ir.py --total $(IR_TOTAL_PCT)
+
+.PHONY: flat-checks flat-timing flat-channels flat-ir test-flat signoff
+
+flat-checks: flat-timing flat-channels flat-ir
+
+# ----------------------------------------------------------------------------
+# Flat timing, clock insertion and skew, strip offsets
+# ----------------------------------------------------------------------------
+
+flat-timing: $(FLAT)/flat_timing.txt
+	@tail -n 1 $<
+
+$(FLAT)/flat_timing.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).figures) scripts/flat/judge_flat.py
+	$(FLAT_JUDGE) $(filter %.figures,$^) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# $(FLAT)/MODE_CORNER.figures
+$(FLAT)/%.figures: $(addprefix $(TOP_HANDOFF)/,tacna_cie.v tacna_cie_slow.spef tacna_cie_fast.spef) \
+                   scripts/flat/flat_timing.tcl
+	mkdir -p $(@D)
+	LIBS="$(flat_libs_$(lastword $(subst _, ,$*)))" MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	    TOP_NETLIST=$(TOP_HANDOFF)/tacna_cie.v TOP_SPEF=$(TOP_HANDOFF)/tacna_cie_$(lastword $(subst _, ,$*)).spef \
+	    PARTITION_NETLIST=$(HANDOFF)/cie_partition.v \
+	    PARTITION_SPEF=$(HANDOFF)/cie_partition_$(lastword $(subst _, ,$*)).spef \
+	    SDC=constraints/tacna_cie.$(firstword $(subst _, ,$*)).sdc FIGURES=$@.tmp ARRIVALS=$(FLAT)/$*.arrivals \
+	    $(LAYOUT_TCL_THREADED) scripts/flat/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
+	    || { tail -n 20 $(FLAT)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Channels and static drop
+# ----------------------------------------------------------------------------
+
+flat-channels: $(TOP_RESULTS)/6_final.def scripts/flat/check_channels.py
+	mkdir -p $(FLAT)
+	$(FLAT_CHANNELS) $< $(TOP_PARTITION)/cie_partition.lef > $(FLAT)/channels.txt 2>&1 \
+	    || { cat $(FLAT)/channels.txt; exit 1; }
+	tail -n 1 $(FLAT)/channels.txt
+
+# The drops come from each level's sign-off report.
+flat-ir: scripts/flat/check_ir.py
+	mkdir -p $(FLAT)
+	$(FLAT_IR) $(foreach level,tacna_cie cie_partition,--level $(level) $(SIGNOFF_OUT_$(level))/report.json \
+	    $(IR_PCT_$(level))) > $(FLAT)/ir_split.txt 2>&1 || { cat $(FLAT)/ir_split.txt; exit 1; }
+	tail -n 1 $(FLAT)/ir_split.txt
+
+test-flat:
+	FLAT_JUDGE="$(FLAT_JUDGE)" FLAT_CHANNELS="$(FLAT_CHANNELS)" FLAT_IR="$(FLAT_IR)" \
+	    IR_PCT_TOP=$(IR_PCT_tacna_cie) IR_PCT_PARTITION=$(IR_PCT_cie_partition) tests/flat/test_flat.sh $(FLAT)/tests
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS, its views and its sign-off run, then the flat and
+# own checks. Each step runs even when an earlier one failed, and the
+# target fails if any did.
+SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
+                 flat-checks test-flat xcheck scan-shift
+
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status

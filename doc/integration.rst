@@ -67,7 +67,32 @@ addresses 0x1000 to 0x10FF.
 4. Hand-off views
 =================
 
-``make handoff`` writes, for the top and the partition, the GDS, the LEF
-abstract, Liberty at the slow, typical and fast corners, the netlist, the
-parasitics (SPEF) and the constraints of each mode into ``build/handoff/``.
-The partition's views serve all four instances.
+``make handoff`` collects the views of both levels into ``build/handoff/``,
+one folder a level, as table 2 lists them. The partition's views serve all
+four instances. They are taken as the partition's layout wrote them, so
+``make views-cie_partition`` must come first, and ``make signoff`` runs
+both in that order.
+
+.. table:: Table 2. Hand-off views of a level
+
+   ==============================  ==============================================
+   File                            Contents
+   ==============================  ==============================================
+   ``LEVEL.gds``                   merged GDS (the top's holds the partition's)
+   ``LEVEL.lef``                   abstract with pins, supply pins and
+                                   obstructions
+   ``LEVEL_slow.lib``,             timing views at 1.08 V 125 C, 1.20 V 25 C and
+   ``LEVEL_typ.lib``,              1.32 V -40 C, each written in a session of its
+   ``LEVEL_fast.lib``              own and without the port driver
+   ``LEVEL.v``                     final netlist, physical cells left out
+   ``LEVEL_slow.spef``,            parasitics of the final layout; the slow and
+   ``LEVEL_typ.spef``,             fast files scale the nominal capacitance by
+   ``LEVEL_fast.spef``             1.12 and 0.88
+   ``LEVEL.sdc``,                  constraints of both modes and the shared file
+   ``LEVEL.func.sdc``,             that they source
+   ``LEVEL.shift.sdc``
+   ==============================  ==============================================
+
+The top's Liberty views model the top with its partitions, so the chip
+needs no partition view to time the block. The top's supply pins are its
+TopMetal2 straps, which the chip's grid joins from above.

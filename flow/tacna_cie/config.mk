@@ -1,6 +1,6 @@
 # ============================================================================
 # config.mk
-# Top layout settings through global placement
+# Top layout settings
 # ============================================================================
 
 export DESIGN_NAME     = tacna_cie
@@ -44,3 +44,51 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # The top's logic sits in two narrow columns, so the target density is
 # that of a full block.
 export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the clock tree too. The tree is built
+# without the partitions' inner latency, which the hook adds by balancing
+# after it has given each partition a clock trunk of its own. The hook
+# then reads the constraints again over the built tree and repairs timing.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 150
+export CTS_MAX_SKEW           = 0.3
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_SKEW_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_COMMON)/scan_enable.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
+export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIGN_NAME).func.sdc)
+
+# Hold into the nav-bit SRAM and the partitions' registered inputs needs a
+# margin at the fast corner.
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Diodes at the partitions' pins go in before the global route. The
+# columns are narrow, so the lower layers keep more of their tracks than
+# in the partition.
+export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
+export LAYER_ADJUSTMENTS      = Metal2 0.45 Metal3 0.35 Metal4 0.25 Metal5 0.15 TopMetal1 0.15
+
+# Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply alone.
+export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The partition's GDS joins the merge once its layout has one. Until then
+# its cell stays empty in the top's GDS, which the decks cannot pass. The
+# platform's own list of empty SRAM cells is kept.
+export ADDITIONAL_GDS        += $(wildcard $(PARTITION_VIEWS)/cie_partition.gds)
+ifeq ($(wildcard $(PARTITION_VIEWS)/cie_partition.gds),)
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_.*BITKIT.*|cie_partition
+endif

@@ -1,0 +1,219 @@
+==============================================================================
+Tacna-CIE top clock tree, routing and hand-off
+==============================================================================
+
+.. Top level from its placed database to GDS, views and flat checks
+
+1. Design
+=========
+
+The top runs the ORFS flow in ``build/tacna_cie`` from its netlist to the
+merged GDS. Floorplan, grid, scan and placement are those of the layout
+document (Tacna-CIE layout, sections 3 to 5). This document covers the
+stages after global placement, the views handed to chip integration and
+the project's own checks across both levels. Table 1 lists the hooks of
+the later stages, which restart the flow from their own stage when they
+change.
+
+.. table:: Table 1. Hooks after global placement
+
+   ===================  =====================================  ===================================
+   Stage                Hook                                   Work
+   ===================  =====================================  ===================================
+   clock tree, before   ``flow/common/scan_enable.tcl``        scan enable tree
+   clock tree, after    ``flow/tacna_cie/post_cts.tcl``        partition clock trunks, balancing,
+                                                               constraints on the tree, repair
+   global route,        ``flow/tacna_cie/global_route.tcl``    diodes at the partitions' pins,
+   before                                                      capacity by layer
+   global route, after  ``flow/common/antennas.tcl``           antenna repair with a 30% margin
+   detailed route       ``DETAILED_ROUTE_ARGS``                Metal1 to TopMetal1
+   fill                 ``FILL_CELLS``                         plain fill cells, no decaps
+   final                ``flow/tacna_cie/abstract.tcl``        LEF and Liberty of each corner
+   ===================  =====================================  ===================================
+
+The top reads the partition through its hand-off views. Once the routed
+partition has written them, they replace the placed partition's abstract,
+and the top's layout restarts from its netlist.
+
+2. Scan
+=======
+
+Each of the eight ``clk_core`` chains is a segment of top flops followed by
+one partition chain, and chain 8 holds the 89 ``clk_reg`` flops. The last
+flop of a top segment is the nearest one to the end that has a reset and
+is not a first synchronizer stage, so that ``scan_out[8]`` is known after
+reset in function mode. Chain 8 now ends on ``u_reg_reset/second_stage``.
+
+``scan_en`` has no timing in either mode, and placement repair keeps its
+fanout within 8 by a chain of buffers up to 24 deep. Before the clock tree
+that chain is removed and the 4,473 loads (4,389 flops, 80 clock gates and
+the four partitions' pins) are split in halves across their longer side
+until each group holds eight. The tree then has 560 leaf buffers
+(``sg13g2_buf_2``) and 81 above them (``sg13g2_buf_4``) in 4 levels. Halving
+keeps every leaf group within one column, where bands of rows across the
+die had joined the west and east columns in 96 groups.
+
+3. Clock tree
+=============
+
+3.1 Budget
+----------
+
+The specification's insertion limit of 5.1 ns is shared out as 2.0 ns from
+the ``clk_core`` pin to a partition's clock pin, 2.6 ns inside a partition
+and 0.5 ns in reserve, and the skew across every register and SRAM clock
+pin of both levels stays within 0.7 ns (Tacna-CIE specification, section
+9). The top's registers must therefore arrive within the partitions'
+registers' window. The partition's slow view gives that window as its
+minimum and maximum clock tree path, 0.955 to 1.201 ns for the routed
+partition of run top_route_6.
+
+3.2 Tree and trunks
+-------------------
+
+The tree builder, given the partitions' inner latency, hung their clock
+pins as deep as the top's registers and put both up to 3.7 ns from the pin
+(run top_route_5), beyond the top's 2.0 ns share. The tree is therefore
+built with ``-no_insertion_delay``, at most 8 sinks to a cluster, 150 um
+between buffers and a skew bound of 0.3 ns. Each partition's clock pin then
+leaves the tree for a trunk of its own from the clock port, east along the
+port's row to 30 um short of the partition column and then north or south,
+with an ``sg13g2_buf_8`` every 250 um (8 buffers for ``u_partition_0`` and
+``u_partition_3``, 4 for the middle two).
+
+3.3 Balance
+-----------
+
+Balancing follows in the same hook, at the slow corner on placement
+parasitics. A branch of the tree is a partition pin, with the view's
+window behind it, or the highest tree pin with no partition below. Within
+each top branch, a leaf that arrives more than 0.08 ns ahead of the
+branch's 90th percentile gets delay cells in front of its driver. Each
+branch then gets delay cells in front of its pin until the centre of its
+window comes nearest to the latest centre. The cells are
+``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``,
+chosen by the delay that each adds at the pin, and they are kept from
+later repairs. Table 2 gives the branches of run top_route_6.
+
+.. table:: Table 2. Clock branches at the slow corner, placement parasitics
+
+   ==========================  =========  ================  ================
+   Branch                      Sinks      Centre before     Centre after
+                                          (ns)              (ns)
+   ==========================  =========  ================  ================
+   ``clkbuf_1_1_0`` (top)      1,541      1.983             2.704
+   ``clkbuf_1_2_0`` (top)      2,759      2.094             2.758
+   ``clkbuf_1_0_0`` (top)      1          1.243             2.534
+   ``u_partition_0``           1,486      2.532             2.532
+   ``u_partition_1``           1,486      1.908             2.576
+   ``u_partition_2``           1,486      1.907             2.576
+   ``u_partition_3``           1,486      2.531             2.531
+   ==========================  =========  ================  ================
+
+The balance took 915 cells, most of them in 606 lifts of the top's
+leaves. The constraints are then read again over
+the built tree, so that the port budgets count from the registers' mean
+arrival, and setup and hold are repaired at the slow and fast corners with
+a hold margin of 0.1 ns.
+
+4. Routing
+==========
+
+The partition's abstract states no antenna areas for the gates behind its
+inputs, so an ``sg13g2_antennanp`` is placed beside each partition input pin
+and beside each top gate that a partition output drives, 623 in all,
+before the global route. Table 3 gives the share of each layer's tracks
+that the global router keeps back. The columns are narrow, so the lower
+layers keep more of their tracks than inside the partition.
+
+.. table:: Table 3. Global routing adjustment by layer
+
+   ==========  ==========
+   Layer       Adjustment
+   ==========  ==========
+   Metal2      0.45
+   Metal3      0.35
+   Metal4      0.25
+   Metal5      0.15
+   TopMetal1   0.15
+   ==========  ==========
+
+Signals route on Metal1 to TopMetal1. TopMetal2 carries the supply alone,
+and its straps join the partitions' TopMetal1 supply pins where they cross
+(layout document, section 4). Antennas are repaired once after the global
+route with a 30% margin, and the detailed router leaves none.
+
+5. Finishing and hand-off
+=========================
+
+The rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8``, since decap
+cells break rule M1.b of the kit's deck. The GDS is merged with the
+partition's GDS. Where the partition has no GDS yet, its cell stays empty
+and the decks cannot pass.
+
+``make views-tacna_cie`` writes the top's LEF, the Liberty of each corner in
+a session of its own and without the port driver, the netlist, the GDS,
+the SPEF of each corner and the constraints into ``build/tacna_cie/views``.
+``make handoff`` collects them with the partition's views (Tacna-CIE
+integration notes, section 4).
+
+6. Flat checks
+==============
+
+Sign-off times the top with the partition as its Liberty view, and judges
+clock latency and skew on the top's own registers only. The checks of
+table 4 read the hand-off views of both levels instead: the top's netlist
+with four copies of the partition's netlist, each with its own
+parasitics. Every limit is the specification's, and the Makefile gives it
+to the checks.
+
+.. table:: Table 4. Flat checks
+
+   =================  ============================================  =========================
+   Target             Rule                                          Reads
+   =================  ============================================  =========================
+   ``flat-timing``    setup and hold slack not negative; clk_core   both levels' netlists and
+                      insertion at every register and SRAM clock    SPEF, func and shift, slow
+                      pin, insertion at the partition pins, skew    and fast corners
+                      over all those pins, each strip's capture
+                      flops 0 to 0.2 ns after its ``A_CLK``
+   ``flat-channels``  each channel between neighbouring             top DEF, partition LEF
+                      partitions open and no wider than the limit
+   ``flat-ir``        each rail's static drop within its level's    both levels' sign-off
+                      share, and the sum within 3%                  reports
+   ``test-flat``      every planted fault of ``tests/cases/flat``   the cases
+                      fails its check, and the clean cases pass
+   =================  ============================================  =========================
+
+Skew is the spread of the late rising arrival, so that the derates do not
+count in it. ``make signoff`` runs both levels' layouts, views and sign-off,
+then these checks, ``make xcheck`` and ``make scan-shift``.
+
+7. Results
+==========
+
+Table 5 gives the flat figures of run top_route_6, with the routed
+partition's views of that run.
+
+.. table:: Table 5. Flat checks of run top_route_6
+
+   ===============================  ===========  ===========
+   Figure                           Slow         Fast
+   ===============================  ===========  ===========
+   setup slack, func                +0.974 ns    +2.788 ns
+   hold slack, func and shift       +0.138 ns    +0.058 ns
+   clk_core insertion               3.057 ns     1.201 ns
+   insertion at a partition pin     1.595 ns     0.635 ns
+   skew, every register and SRAM    0.584 ns     0.226 ns
+   strip capture offset             in 0 to 0.2  in 0 to 0.2
+   channels between partitions      40 um        -
+   ===============================  ===========  ===========
+
+The top holds 24,518 placed cells (624 of them diodes) with 468,090 um2 of
+cell area, beside the four partitions and the nav-bit SRAM, at 72%
+utilization. The global route ends with 287 tracks of overflow, and the
+detailed router with no violation.
+
+The sign-off run and its open items are recorded in ``runs/`` and listed
+in ``signoff/pending``. The partition's layout has moved on since these
+views were taken, so the top must be run again on its final views.

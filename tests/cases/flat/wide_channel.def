@@ -1,0 +1,14 @@
+# u_partition_2 and u_partition_3 moved 20 um north: a 60 um channel.
+# expect: FAIL channel u_partition_1 to u_partition_2: 60.00 um
+VERSION 5.8 ;
+DESIGN tacna_cie ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2056800 4407480 ) ;
+COMPONENTS 5 ;
+- u_partition_0 cie_partition + FIXED ( 543840 3780 ) N ;
+- u_partition_1 cie_partition + FIXED ( 543840 1113520 ) N ;
+- u_partition_2 cie_partition + FIXED ( 543840 2243260 ) N ;
+- u_partition_3 cie_partition + FIXED ( 543840 3353000 ) N ;
+- u_navbits/u_memory/u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 112200 2044480 ) N ;
+END COMPONENTS
+END DESIGN
