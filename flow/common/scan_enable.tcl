@@ -85,8 +85,11 @@ proc split_groups {loads fanout} {
     [split_groups [lrange $sorted $first end] $fanout]]
 }
 
-set leaf_master  [[ord::get_db] findMaster sg13g2_buf_2]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_4]
+# Repair leaves the nets of a port under case analysis alone, so the tree
+# must keep the slew limit by itself: sg13g2_buf_2 leaves reached 1.06 ns
+# at the top's slow corner.
+set leaf_master  [[ord::get_db] findMaster sg13g2_buf_4]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tree {}
 
 for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
@@ -126,9 +129,11 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
 }
 utl::info FLW 961 "$enable_port: [llength $chain] repair cells replaced by a tree of [llength $tree] buffers in $level levels."
 
-# Later repairs would turn the tree back into a chain.
+# Later repairs would turn the tree back into a chain, or hang inverter
+# pairs on its nets.
 foreach buffer $tree {
   set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 global_connect
 detailed_placement
