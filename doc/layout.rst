@@ -1,8 +1,8 @@
 ==============================================================================
-Tacna-CIE layout through global placement
+Tacna-CIE layout
 ==============================================================================
 
-.. Floorplan, grid, scan and placement as the flow builds them
+.. Floorplan, grid, scan, placement and the partition's back end as the flow builds them
 
 1. Design
 =========
@@ -11,7 +11,10 @@ Both levels run the ORFS flow with the project's own hooks (``flow/``), from
 the synthesized netlist and the functional constraints, to global and
 detailed placement. The partition is placed first. Its placed database then
 gives the abstract LEF and one Liberty view per corner, each written in a
-session of its own, and the top reads the partition through them. Sizes in
+session of its own, and the top reads the partition through them. The
+partition goes on through the clock tree and routing to its GDS and
+hand-off views (sections 7 and 8), which replace the placed abstract at the
+top once they exist. Sizes in
 this document follow from the specification's floorplan (Tacna-CIE
 specification, section 7) and from the netlists, and the figures in the
 tables were measured on the placed databases of runs floor_partition_2 and
@@ -167,8 +170,11 @@ scan twin (``sg13g2_dfrbp`` and ``sg13g2_dfrbpq`` by ``sg13g2_sdfrbp`` and
 are read again so that their exceptions bind to the new instances. After
 global placement the chains are stitched by location, as table 5 gives. A
 chain is ordered along a serpentine that runs east through its lower half
-and back west through its upper half, and a first synchronizer stage never
-ends a segment.
+and back west through its upper half. The last flop of a segment is the
+nearest one to its end that has a reset and is not a first synchronizer
+stage, so that a scan output is known after reset in function mode. Each
+scan output port is driven through a buffer of its own beside its pin,
+because placement buffered the other ports before the chains existed.
 
 .. table:: Table 5. Scan chains
 
@@ -198,7 +204,135 @@ clock gate, and every chain traced from ``scan_in`` to ``scan_out``. ``make test
 the wrong edge and a cell in a keep-out into the partition's DEF and requires
 the check to fail on each.
 
-7. Results and open items
+7. Partition clock tree and routing
+===================================
+
+7.1 Scan enable
+---------------
+
+``scan_en`` is held constant in both modes, so placement repair only keeps
+its fanout within the limit of 8, in a chain up to 12 buffers deep. Ahead
+of the clock tree the chain is removed and the net is built again as a
+tree of 214 buffers in 3 levels. Its 1,493 loads (1,478 flops and 15 clock
+gates) are taken in bands eight rows high, along each band in groups of
+eight, each group behind an ``sg13g2_buf_2`` at its centre, with
+``sg13g2_buf_4`` above. The buffers are kept from later repairs, and
+repair at global routing only adds repeaters on long branches.
+
+7.2 Clock tree
+--------------
+
+Table 7 lists the tree's settings. The skew bound and the timing repair
+follow the tree, after the constraints are read again on it, so that the
+port budgets count from the registers' mean clock arrival.
+
+.. table:: Table 7. Clock tree settings
+
+   ===========================  ============  ===================================
+   Setting                      Value         Reason
+   ===========================  ============  ===================================
+   ``CTS_CLUSTER_SIZE``         8             the kit's fanout limit
+   ``CTS_BUF_DISTANCE``         500 um        6 levels; 150 um gave 17 to 20
+                                              levels and 2.0 ns (back_partition_8)
+   ``CTS_MAX_SKEW``             0.15 ns       bounds the skew that the builder
+                                              would spend on timing
+   ``SKIP_CTS_REPAIR_TIMING``   1             repair after the strip clocks and
+                                              the constraints on the tree
+   ``HOLD_SLACK_MARGIN``        0.15 ns       0.1 ns left 24 ps at sign-off on
+                                              a write address pin
+   ===========================  ============  ===================================
+
+7.3 Strip clocks
+----------------
+
+Each strip's ``A_CLK`` must arrive 0 to 0.2 ns ahead of its 32 read-data
+capture flops (Tacna-CIE specification, section 6.1). The tree balances
+the strip clock pins against the registers, so after it each strip's
+capture flops move behind the buffer that drives its ``A_CLK``. That
+buffer, an ``sg13g2_buf_8``, drives ``A_CLK`` and four ``sg13g2_buf_8``
+leaves of eight capture flops each, in a row along the strip, and all of
+them stand in the strip's capture band. ``A_CLK`` thus leads its flops by
+one leaf buffer at every corner (run record back_partition_5). ``B_CLK``
+stays where the tree puts it.
+
+7.4 Routing and fill
+--------------------
+
+The global router keeps the share of each layer's tracks that table 8
+gives free, set before global routing so that the placer keeps its flat
+0.3. Antennas are repaired once on the global routes with diodes
+(``sg13g2_antennanp``) and 30% margin below the allowed ratios, in place
+of the flow's repair without margin. The detailed router uses Metal1 to
+Metal5. Rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone,
+since decap cells break rule M1.b of the kit's deck.
+
+.. table:: Table 8. Global routing adjustment by layer
+
+   ==========  ==========
+   Layer       Adjustment
+   ==========  ==========
+   Metal2      0.65
+   Metal3      0.50
+   Metal4      0.15
+   Metal5      0.15
+   ==========  ==========
+
+7.5 Restarts
+------------
+
+The partition runs in ``build/cie_partition``. Each stage after placement
+restarts when the content of its own hooks changes
+(``flow/stage_inputs.sh``), and every later stage follows by date. A change
+of the settings in ``config.mk`` or of a placement script reruns the flow
+from the netlist. Table 9 gives the targets.
+
+.. table:: Table 9. Partition targets after placement
+
+   ==========================================  =========================================
+   Target                                      Result
+   ==========================================  =========================================
+   ``make cts-cie_partition``                  ``4_cts.odb``
+   ``make route-cie_partition``                ``5_route.odb``, filled
+   ``make final-cie_partition``                ``6_final.odb``, ``.def``, ``.v``,
+                                               ``.spef``, ``.gds``
+   ``make views-cie_partition``                hand-off views (section 8)
+   ``make check-clock-tree-cie_partition``     insertion, skew and strip leads at the
+                                               slow and fast corners
+   ``make test-check-clock-tree``              the same check on a planted late
+                                               strip clock, which must fail
+   ``make signoff-cie_partition``              the whole sign-off of the routed
+                                               partition
+   ==========================================  =========================================
+
+8. Partition hand-off views
+===========================
+
+``make views-cie_partition`` writes the views that the top reads into
+``build/cie_partition/views``, as table 10 lists. The kit's extraction
+rules are nominal, so the slow and fast SPEF take the capacitance 12%
+higher and lower, the spread that sign-off gives the kit's other rule
+sets. Each Liberty view is written in a session with that corner alone,
+from the routed database and its SPEF, with propagated clocks and without
+the port driver.
+
+.. table:: Table 10. Hand-off views
+
+   ==========================================  =============================================
+   File                                        Contents
+   ==========================================  =============================================
+   ``cie_partition.lef``                       abstract, every used layer blocked over the
+                                               die, pins and TopMetal1 supply pins
+   ``cie_partition_slow.lib``, ``_typ``,       timing model of the corner
+   ``_fast``
+   ``cie_partition_slow.spef``, ``_typ``,      parasitics of the corner
+   ``_fast``
+   ``cie_partition.v``                         routed netlist
+   ``cie_partition.gds``                       merged GDS with the strips
+   ``cie_partition.sdc``, ``.func.sdc``,       the partition's constraints
+   ``.shift.sdc``
+   ==========================================  =============================================
+
+9. Results and open items
 =========================
 
 Table 6 gives the timing of the placed levels at 8.51 ns, with placement
@@ -220,7 +354,34 @@ finished. The partition has no edge over its adjusted capacity. At the top,
 535 edges exceed their adjusted capacity by 740 tracks in all, with free
 tracks left on each, mostly beside the nav-bit SRAM.
 
-The partition's hold misses lie on strip address pins and are left to the
-clock tree step. Clock tree, detailed routing, drop analysis and flat timing
-across the levels have not been run, and the top's figures rest on the placed
+The partition's hold misses on the strip address pins were repaired after
+the clock tree. Table 11 gives the routed partition of run
+back_partition_9, as sign-off measured it on the extracted layout, and the
+clock figures of ``make check-clock-tree-cie_partition``.
+
+.. table:: Table 11. Routed partition
+
+   ========================================  ======================  ==============
+   Figure                                    Value                   Limit
+   ========================================  ======================  ==============
+   Cells after routing, fill left out        10,932                  30,000
+   Standard-cell area                        184,664 um2
+   Utilization, cells and strips over core   53.7%                   52% planned
+   Setup slack, slow corner                  +1.086 ns               0
+   Hold slack, fast corner                   +0.058 ns               0
+   Clock insertion, slow corner              1.27 ns                 2.6 ns
+   Register skew, slow corner                0.25 ns                 0.7 ns, flat
+   Strip lead, slow corner                   0.150 to 0.154 ns       0 to 0.2 ns
+   Strip lead, fast corner                   0.060 to 0.062 ns       0 to 0.2 ns
+   Global routing overflow                   0
+   Router violations                         0
+   Static drop                               0.017%                  2.0%
+   Power of the workload                     14.6 mW
+   Wire length                               615,573 um
+   ========================================  ======================  ==============
+
+Sign-off's own utilization figure (97.3%) counts only the rows, which are
+cut under the strips and their keep-outs. Its drop is taken with ideal
+supplies on the partition's TopMetal1 pins, so the top's share of the
+drop comes on top. The top's figures in table 6 rest on the placed
 partition's abstract.

@@ -7,8 +7,10 @@ Tacna-CIE runs
 Each row is one run of the flow. WNS and TNS are setup slack at the slow
 corner in mode func, hold is the worst hold slack at the fast corner, and
 overflow is the global router's total overflow (in a trial route, the tracks
-over the adjusted capacity). Area is the level's own standard-cell area,
-macros and partitions left out. A dash marks a figure that the stage does not
+over the adjusted capacity). From back_partition_2 on, WNS, TNS and hold are
+sign-off's figures on the extracted layout, and DRC is the router's count of
+violations. Area is the level's own standard-cell area, macros and
+partitions left out. A dash marks a figure that the stage does not
 give or that was not measured. Runs that decided something have a record in
 this folder, named after the run.
 
@@ -28,4 +30,13 @@ this folder, named after the run.
    floor_top_6           tacna_cie      trial route  0.23      0.00       0.145      failed    -    425,413
    floor_top_7           tacna_cie      trial route  0.24      0.00       0.146      failed    -    425,646
    floor_top_8           tacna_cie      trial route  0.18      0.00       0.145      740       -    425,235
+   back_partition_1      cie_partition  GDS          0.76      0.00       -          0         0    -
+   back_partition_2      cie_partition  GDS          0.88      0.00       0.036      0         0    -
+   back_partition_3      cie_partition  GDS          -         -          -          -         -    -
+   back_partition_4      cie_partition  GDS          -         -          -          -         -    -
+   back_partition_5      cie_partition  GDS          0.98      0.00       0.025      -         -    -
+   back_partition_6      cie_partition  GDS          0.67      0.00       0.055      -         -    -
+   back_partition_7      cie_partition  GDS          1.00      0.00       0.024      -         -    -
+   back_partition_8      cie_partition  GDS          1.00      0.00       0.063      -         -    -
+   back_partition_9      cie_partition  sign-off     1.09      0.00       0.058      0         0    184,664
    ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
