@@ -215,27 +215,6 @@ proc serpentine {flops column_width} {
   return $order
 }
 
-# The last flop of a segment drives a port or a partition pin, so it must
-# not be a first synchronizer stage. Such a flop moves one place back.
-proc keep_sync_off_end {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![is_first_sync_stage [lindex $order $index]]} {
-      break
-    }
-  }
-  if {$index == $last} {
-    return $order
-  }
-  if {$index == 0 && [is_first_sync_stage [lindex $order 0]]} {
-    utl::error FLW 904 "A scan segment holds only first synchronizer stages."
-  }
-  set tail [lindex $order $index]
-  set order [lreplace $order $index $index]
-  lappend order $tail
-  return $order
-}
-
 # The last flop of a segment drives a scan port or a partition pin. It must
 # have a reset, so that the port is known after reset in function mode, and
 # must not be a first synchronizer stage. The nearest such flop from the end
