@@ -14,12 +14,17 @@
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
+# The scan enable tree's nets are kept from repair, so the hold is lifted
+# while a diode joins one.
 proc add_diode {net x y} {
   set name "partition_diode_[incr ::diode_count]"
   set diode [odb::dbInst_create $::block $::diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 set ::block $block
