@@ -69,20 +69,22 @@ foreach inst $chain {
 # ----------------------------------------------------------------------------
 
 # Groups of the full fanout but the last: each split keeps whole groups
-# on its first side.
-proc split_groups {loads fanout} {
+# on its first side. A group wider than the span (dbu) is halved again, so
+# that no leaf joins loads of the top's two columns; such a wire left the
+# partitions' scan_en pins at 1.5 ns of slew.
+proc split_groups {loads fanout span} {
   set count [llength $loads]
-  if {$count <= $fanout} {
-    return [list $loads]
-  }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $fanout && max($width, $height) <= $span)} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set first [expr {$fanout * ((($count + $fanout - 1) / $fanout + 1) / 2)}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
-    [split_groups [lrange $sorted $first end] $fanout]]
+  set first [expr {$count <= $fanout ? $count / 2 : $fanout * ((($count + $fanout - 1) / $fanout + 1) / 2)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout $span] \
+    [split_groups [lrange $sorted $first end] $fanout $span]]
 }
 
 # Repair leaves the nets of a port under case analysis alone, so the tree
@@ -104,9 +106,11 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
     lappend loads [list $iterm $x $y]
   }
 
+  # Leaf groups stay within 200 um; the trunk levels span the die.
   set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+  set span [expr {$level == 0 ? 200 * [$block getDbUnitsPerMicron] : 1 << 40}]
   set index 0
-  foreach group [split_groups $loads $fanout] {
+  foreach group [split_groups $loads $fanout $span] {
     set name "${enable_port}_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set group_net [odb::dbNet_create $block $name]
