@@ -213,11 +213,13 @@ the check to fail on each.
 ``scan_en`` is held constant in both modes, so placement repair only keeps
 its fanout within the limit of 8, in a chain up to 12 buffers deep. Ahead
 of the clock tree the chain is removed and the net is built again as a
-tree of 214 buffers in 3 levels. Its 1,493 loads (1,478 flops and 15 clock
-gates) are taken in bands eight rows high, along each band in groups of
-eight, each group behind an ``sg13g2_buf_2`` at its centre, with
-``sg13g2_buf_4`` above. The buffers are kept from later repairs, and
-repair at global routing only adds repeaters on long branches.
+tree of 214 buffers in 3 levels (``flow/common/scan_enable.tcl``, which
+the top uses too). Its 1,493 loads (1,478 flops and 15 clock gates) are
+halved across their longer side until each group fits the fanout limit,
+and each group is driven by a buffer at its centre, ``sg13g2_buf_4`` at
+the leaves and ``sg13g2_buf_8`` above. The buffers and their nets are kept
+from later repairs, because repair leaves the nets of a port under case
+analysis alone and the tree must keep the slew limit by itself.
 
 7.2 Clock tree
 --------------
@@ -260,19 +262,21 @@ stays where the tree puts it.
 
 The global router keeps the share of each layer's tracks that table 8
 gives free, set before global routing so that the placer keeps its flat
-0.3. Antennas are repaired once on the global routes with diodes
-(``sg13g2_antennanp``) and 30% margin below the allowed ratios, in place
-of the flow's repair without margin. The detailed router uses Metal1 to
-Metal5. Rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone,
-since decap cells break rule M1.b of the kit's deck.
+0.3. With 0.65 on Metal2 and 0.5 on Metal3, one Metal3 edge stayed a track
+over its adjusted capacity (run record back_partition_11). Antennas are
+repaired once on the global routes with diodes (``sg13g2_antennanp``) and
+30% margin below the allowed ratios, in place of the flow's repair without
+margin. The detailed router uses Metal1 to Metal5. Rows are filled with
+``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone, since decap cells break rule
+M1.b of the kit's deck.
 
 .. table:: Table 8. Global routing adjustment by layer
 
    ==========  ==========
    Layer       Adjustment
    ==========  ==========
-   Metal2      0.65
-   Metal3      0.50
+   Metal2      0.60
+   Metal3      0.45
    Metal4      0.15
    Metal5      0.15
    ==========  ==========
@@ -356,7 +360,7 @@ tracks left on each, mostly beside the nav-bit SRAM.
 
 The partition's hold misses on the strip address pins were repaired after
 the clock tree. Table 11 gives the routed partition of run
-back_partition_9, as sign-off measured it on the extracted layout, and the
+back_partition_11, as sign-off measured it on the extracted layout, and the
 clock figures of ``make check-clock-tree-cie_partition``.
 
 .. table:: Table 11. Routed partition
@@ -364,23 +368,23 @@ clock figures of ``make check-clock-tree-cie_partition``.
    ========================================  ======================  ==============
    Figure                                    Value                   Limit
    ========================================  ======================  ==============
-   Cells after routing, fill left out        10,932                  30,000
-   Standard-cell area                        184,664 um2
-   Utilization, cells and strips over core   53.7%                   52% planned
-   Setup slack, slow corner                  +1.086 ns               0
-   Hold slack, fast corner                   +0.058 ns               0
-   Clock insertion, slow corner              1.27 ns                 2.6 ns
-   Register skew, slow corner                0.25 ns                 0.7 ns, flat
+   Cells after routing, fill left out        10,955                  30,000
+   Standard-cell area                        187,574 um2
+   Utilization, cells and strips over core   53.9%                   52% planned
+   Setup slack, slow corner                  +1.003 ns               0
+   Hold slack, fast corner                   +0.089 ns               0
+   Clock insertion, slow corner              1.14 ns                 2.6 ns
+   Register skew, slow corner                0.24 ns                 0.7 ns, flat
    Strip lead, slow corner                   0.150 to 0.154 ns       0 to 0.2 ns
    Strip lead, fast corner                   0.060 to 0.062 ns       0 to 0.2 ns
    Global routing overflow                   0
    Router violations                         0
-   Static drop                               0.017%                  2.0%
-   Power of the workload                     14.6 mW
-   Wire length                               615,573 um
+   Static drop                               0.019%                  2.0%
+   Power of the workload                     14.8 mW
+   Wire length                               614,313 um
    ========================================  ======================  ==============
 
-Sign-off's own utilization figure (97.3%) counts only the rows, which are
+Sign-off's own utilization figure (97.7%) counts only the rows, which are
 cut under the strips and their keep-outs. Its drop is taken with ideal
 supplies on the partition's TopMetal1 pins, so the top's share of the
 drop comes on top. The top's figures in table 6 rest on the placed

@@ -2,59 +2,70 @@
 Routed partition and its sign-off
 ==============================================================================
 
-.. Run back_partition_9: the partition to GDS as the layout document gives it, and the whole sign-off
+.. Runs back_partition_9 to back_partition_11: the partition to GDS as the layout document gives it, and the whole sign-off
 
-1. Run
-======
+1. Runs
+=======
 
-back_partition_9 took the synthesized partition from its netlist to GDS in
+Each run took the synthesized partition from its netlist to GDS in
 ``build/cie_partition`` with the settings of sections 7 and 8 of the
-layout document. Next to back_partition_8, the detailed router may use
-Metal1 and the rows take fill cells up to ``sg13g2_fill_8``. The whole
-sign-off then ran on its DEF and GDS (``signoff run
-signoff/cie_partition.toml --record``), and the project's clock tree check
-on the hand-off SPEF.
+layout document, and the whole sign-off then ran on its DEF and GDS. Next
+to back_partition_8, the detailed router may use Metal1 and the rows take
+fill cells up to ``sg13g2_fill_8``. back_partition_10 took the scan enable
+tree on ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` trunks, with its nets
+kept from repair, which the top needed for its slew. back_partition_11
+leaves more of Metal2 and Metal3 to the global router.
 
-2. Sign-off
-===========
+2. Sign-off of back_partition_9
+===============================
 
-The first whole run on this layout stopped in every check that reads the
-final netlist::
+The first whole run stopped in every check that reads the final netlist::
 
     ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the same name was already created
 
-The scan enable and strip clock buffers had the names of the nets that they
-drive. They now take a suffix of their own, and the layout came out the
-same otherwise. The second run passed every check but ``record``, because
-``runs/signoff.csv`` had no row for the partition. The third run, with
-``--record``, wrote that row and ended::
+The scan enable and strip clock buffers had the names of the nets that
+they drive. They now take a suffix of their own, and the layout came out
+the same otherwise. The next run passed every check but ``record``,
+because ``runs/signoff.csv`` had no row for the partition, and a run with
+``--record`` gave SIGNOFF PASS.
 
-    PASS  slack        36 of 36 items passed, 98 s
-    PASS  drc          3 of 3 items passed, 1050 s
+3. Global routing of back_partition_10
+======================================
+
+The new scan enable tree moved the clock tree and the logic a little, and
+global routing ended with one Metal3 edge a track over its adjusted
+capacity, with free tracks left on it. Detailed routing was clean, but the flow routes in detail only without
+overflow. With 0.6 of Metal2 and 0.45 of Metal3 kept free, in place of
+0.65 and 0.5, back_partition_11 routed without overflow. Its whole
+sign-off with ``--record`` ended::
+
+    PASS  slack        36 of 36 items passed, 253 s
+    PASS  drc          3 of 3 items passed, 1037 s
     SIGNOFF PASS cie_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 The summary lines are in ``signoff_cie_partition.txt``.
 
-3. Before and after
+4. Before and after
 ===================
 
-Table 1 compares the first layout to GDS with this one.
+Table 1 compares the first layout to GDS with the last.
 
-.. table:: Table 1. First and final partition layouts
+.. table:: Table 1. First and last partition layouts
 
    ======================================  ==================  ==================
-   Figure                                  back_partition_1    back_partition_9
+   Figure                                  back_partition_1    back_partition_11
    ======================================  ==================  ==================
-   Clock buffers, tree levels              489, 19             281, 7
-   Clock insertion, slow (ns)              1.86                1.27
+   Clock buffers, tree levels              489, 19             247, 6
+   Clock insertion, slow (ns)              1.86                1.14
    Strip lead, slow (ns)                   0.059 to 0.211,     0.150 to 0.154
                                            two strips judged
    Strip lead, fast (ns)                   0.022 to 0.077      0.060 to 0.062
    scan_en levels                          12                  3
-   Hold buffers (tree, global route)       119, 134            202, 79
-   Setup slack, slow (ns)                  0.76 (flow)         1.086
-   Hold slack, fast (ns)                   not measured        0.058
-   Static drop                             passed              0.017%
+   Hold buffers (tree, global route)       119, 134            278, 67
+   Global routing overflow                 0                   0
+   Setup slack, slow (ns)                  0.76 (flow)         1.003
+   Hold slack, fast (ns)                   not measured        0.089
+   Static drop                             passed              0.019%
    Sign-off                                all but gatesim,    PASS
                                            DRC cut short
    ======================================  ==================  ==================
@@ -62,10 +73,10 @@ Table 1 compares the first layout to GDS with this one.
 The whole sign-off on back_partition_1 failed gate simulation on an
 assertion of the top's register port that fired before reset had acted, in
 the synthesized netlist as in the routed one. The RTL has disabled its
-assertions in reset since, and gate simulation passes here. Its DRC was
-stopped after the extra rules had run for over an hour.
+assertions in reset since, and gate simulation passes from back_partition_9
+on. Its DRC was stopped after the extra rules had run for over an hour.
 
-4. Not checked
+5. Not checked
 ==============
 
 Sign-off treats the strips as black boxes in DRC and LVS and did not check

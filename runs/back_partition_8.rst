@@ -71,5 +71,5 @@ Table 2 compares it with back_partition_8, whose margin is 0.15 ns.
 ==============
 
 These runs were not taken through the whole sign-off. Drop and LVS were
-judged on back_partition_1 and back_partition_9, and DRC with every rule
-deck on back_partition_9 alone.
+judged on back_partition_1, back_partition_9 and back_partition_11, and DRC
+with every rule deck on the last two alone.
