@@ -213,13 +213,14 @@ the check to fail on each.
 ``scan_en`` is held constant in both modes, so placement repair only keeps
 its fanout within the limit of 8, in a chain up to 12 buffers deep. Ahead
 of the clock tree the chain is removed and the net is built again as a
-tree of 214 buffers in 3 levels (``flow/common/scan_enable.tcl``, which
+tree of 234 buffers in 3 levels (``flow/common/scan_enable.tcl``, which
 the top uses too). Its 1,493 loads (1,478 flops and 15 clock gates) are
 halved across their longer side until each group fits the fanout limit,
-and each group is driven by a buffer at its centre, ``sg13g2_buf_4`` at
-the leaves and ``sg13g2_buf_8`` above. The buffers and their nets are kept
-from later repairs, because repair leaves the nets of a port under case
-analysis alone and the tree must keep the slew limit by itself.
+and each leaf group spans at most 200 um. Each group is driven by a
+buffer at its centre, ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8``
+above. The buffers and their nets are kept from later repairs, because
+repair leaves the nets of a port under case analysis alone and the tree
+must keep the slew limit by itself.
 
 7.2 Clock tree
 --------------
@@ -360,7 +361,7 @@ tracks left on each, mostly beside the nav-bit SRAM.
 
 The partition's hold misses on the strip address pins were repaired after
 the clock tree. Table 11 gives the routed partition of run
-back_partition_11, as sign-off measured it on the extracted layout, and the
+back_partition_12, as sign-off measured it on the extracted layout, and the
 clock figures of ``make check-clock-tree-cie_partition``.
 
 .. table:: Table 11. Routed partition
@@ -368,23 +369,23 @@ clock figures of ``make check-clock-tree-cie_partition``.
    ========================================  ======================  ==============
    Figure                                    Value                   Limit
    ========================================  ======================  ==============
-   Cells after routing, fill left out        10,955                  30,000
-   Standard-cell area                        187,574 um2
-   Utilization, cells and strips over core   53.9%                   52% planned
-   Setup slack, slow corner                  +1.003 ns               0
-   Hold slack, fast corner                   +0.089 ns               0
-   Clock insertion, slow corner              1.14 ns                 2.6 ns
-   Register skew, slow corner                0.24 ns                 0.7 ns, flat
-   Strip lead, slow corner                   0.150 to 0.154 ns       0 to 0.2 ns
+   Cells after routing, fill left out        10,907                  30,000
+   Standard-cell area                        187,184 um2
+   Utilization, cells and strips over core   53.8%                   52% planned
+   Setup slack, slow corner                  +1.007 ns               0
+   Hold slack, fast corner                   +0.060 ns               0
+   Clock insertion, slow corner              1.17 ns                 2.6 ns
+   Register skew, slow corner                0.23 ns                 0.7 ns, flat
+   Strip lead, slow corner                   0.150 to 0.156 ns       0 to 0.2 ns
    Strip lead, fast corner                   0.060 to 0.062 ns       0 to 0.2 ns
    Global routing overflow                   0
    Router violations                         0
-   Static drop                               0.019%                  2.0%
+   Static drop                               0.021%                  2.0%
    Power of the workload                     14.8 mW
-   Wire length                               614,313 um
+   Wire length                               612,925 um
    ========================================  ======================  ==============
 
-Sign-off's own utilization figure (97.7%) counts only the rows, which are
+Sign-off's own utilization figure (97.6%) counts only the rows, which are
 cut under the strips and their keep-outs. Its drop is taken with ideal
 supplies on the partition's TopMetal1 pins, so the top's share of the
 drop comes on top. The top's figures in table 6 rest on the placed

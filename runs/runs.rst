@@ -41,4 +41,5 @@ this folder, named after the run.
    back_partition_9      cie_partition  sign-off     1.09      0.00       0.058      0         0    184,664
    back_partition_10     cie_partition  GDS          -         -          -          1         0    187,613
    back_partition_11     cie_partition  sign-off     1.00      0.00       0.089      0         0    187,574
+   back_partition_12     cie_partition  sign-off     1.01      0.00       0.060      0         0    187,184
    ====================  =============  ===========  ========  =========  =========  ========  ===  ==========

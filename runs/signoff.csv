@@ -1,15 +1,15 @@
 name,figure,value
 cie_partition,bench_epoch_cycles,1024
 cie_partition,bench_latency_cycles,13
-cie_partition,cell_area_um2,187574
+cie_partition,cell_area_um2,187184
 cie_partition,core_area_um2,809104
 cie_partition,die_area_um2,1.48548e+06
 cie_partition,excepted_endpoints,0
 cie_partition,exceptions,2
-cie_partition,hold_slack_ns,0.088722
+cie_partition,hold_slack_ns,0.060075
 cie_partition,period_ns,8.51
-cie_partition,power_mw,14.7843
-cie_partition,setup_slack_ns,1.00269
+cie_partition,power_mw,14.7568
+cie_partition,setup_slack_ns,1.00676
 cie_partition,synth_cells,8238
 cie_partition,timed_endpoints,6570
-cie_partition,wire_length_um,614313
+cie_partition,wire_length_um,612925
