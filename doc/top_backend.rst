@@ -48,10 +48,17 @@ reset in function mode. Chain 8 now ends on ``u_reg_reset/second_stage``.
 fanout within 8 by a chain of buffers up to 24 deep. Before the clock tree
 that chain is removed and the 4,473 loads (4,389 flops, 80 clock gates and
 the four partitions' pins) are split in halves across their longer side
-until each group holds eight. The tree then has 560 leaf buffers
-(``sg13g2_buf_2``) and 81 above them (``sg13g2_buf_4``) in 4 levels. Halving
-keeps every leaf group within one column, where bands of rows across the
-die had joined the west and east columns in 96 groups.
+until each group holds eight and spans no more than 200 um. The tree then
+has 587 leaf buffers (``sg13g2_buf_4``) and 86 above them (``sg13g2_buf_8``)
+in 4 levels. Bands of rows across the die, as the tree was first grouped, had
+joined the west and east columns in 96 leaf groups.
+
+Repair leaves the nets of a port under case analysis alone, so the tree
+keeps the slew limit by itself, and its cells and nets are kept from later
+repairs. With ``sg13g2_buf_2`` leaves and repair's inverter pairs on its
+nets, 11 scan enable pins reached up to 1.14 ns at the slow corner (run
+back_top_6), and a leaf that joined the east column with a partition's pin
+left that pin at 1.52 ns against its limit of 0.945 ns (run back_top_7).
 
 3. Clock tree
 =============
@@ -66,14 +73,14 @@ pin of both levels stays within 0.7 ns (Tacna-CIE specification, section
 9). The top's registers must therefore arrive within the partitions'
 registers' window. The partition's slow view gives that window as its
 minimum and maximum clock tree path, 0.955 to 1.201 ns for the routed
-partition of run top_route_6.
+partition of run back_top_8.
 
 3.2 Tree and trunks
 -------------------
 
 The tree builder, given the partitions' inner latency, hung their clock
 pins as deep as the top's registers and put both up to 3.7 ns from the pin
-(run top_route_5), beyond the top's 2.0 ns share. The tree is therefore
+(run back_top_5), beyond the top's 2.0 ns share. The tree is therefore
 built with ``-no_insertion_delay``, at most 8 sinks to a cluster, 150 um
 between buffers and a skew bound of 0.3 ns. Each partition's clock pin then
 leaves the tree for a trunk of its own from the clock port, east along the
@@ -93,7 +100,7 @@ branch then gets delay cells in front of its pin until the centre of its
 window comes nearest to the latest centre. The cells are
 ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``,
 chosen by the delay that each adds at the pin, and they are kept from
-later repairs. Table 2 gives the branches of run top_route_6.
+later repairs. Table 2 gives the branches of run back_top_8.
 
 .. table:: Table 2. Clock branches at the slow corner, placement parasitics
 
@@ -101,17 +108,16 @@ later repairs. Table 2 gives the branches of run top_route_6.
    Branch                      Sinks      Centre before     Centre after
                                           (ns)              (ns)
    ==========================  =========  ================  ================
-   ``clkbuf_1_1_0`` (top)      1,541      1.983             2.704
-   ``clkbuf_1_2_0`` (top)      2,759      2.094             2.758
-   ``clkbuf_1_0_0`` (top)      1          1.243             2.534
-   ``u_partition_0``           1,486      2.532             2.532
-   ``u_partition_1``           1,486      1.908             2.576
-   ``u_partition_2``           1,486      1.907             2.576
-   ``u_partition_3``           1,486      2.531             2.531
+   ``clkbuf_0`` (top)          4,301      1.956             2.642
+   ``u_partition_0``           1,486      2.462             2.462
+   ``u_partition_1``           1,486      1.837             2.506
+   ``u_partition_2``           1,486      1.837             2.505
+   ``u_partition_3``           1,486      2.460             2.460
    ==========================  =========  ================  ================
 
-The balance took 915 cells, most of them in 606 lifts of the top's
-leaves. The constraints are then read again over
+The balance took 825 cells (259 ``sg13g2_dlygate4sd3_1``, 473
+``sg13g2_dlygate4sd1_1`` and 93 ``sg13g2_buf_2``, about 11,900 um2), most
+of them in front of 529 of the top's 663 leaves. The constraints are then read again over
 the built tree, so that the port budgets count from the registers' mean
 arrival, and setup and hold are repaired at the slow and fast corners with
 a hold margin of 0.1 ns.
@@ -121,7 +127,7 @@ a hold margin of 0.1 ns.
 
 The partition's abstract states no antenna areas for the gates behind its
 inputs, so an ``sg13g2_antennanp`` is placed beside each partition input pin
-and beside each top gate that a partition output drives, 623 in all,
+and beside each top gate that a partition output drives, 624 in all,
 before the global route. Table 3 gives the share of each layer's tracks
 that the global router keeps back. The columns are narrow, so the lower
 layers keep more of their tracks than inside the partition.
@@ -192,28 +198,28 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures of run top_route_6, with the routed
+Table 5 gives the flat figures of run back_top_8, with the routed
 partition's views of that run.
 
-.. table:: Table 5. Flat checks of run top_route_6
+.. table:: Table 5. Flat checks of run back_top_8
 
    ===============================  ===========  ===========
    Figure                           Slow         Fast
    ===============================  ===========  ===========
-   setup slack, func                +0.974 ns    +2.788 ns
-   hold slack, func and shift       +0.138 ns    +0.058 ns
-   clk_core insertion               3.057 ns     1.201 ns
-   insertion at a partition pin     1.595 ns     0.635 ns
-   skew, every register and SRAM    0.584 ns     0.226 ns
+   setup slack, func                +0.770 ns    +2.789 ns
+   hold slack, func and shift       +0.217 ns    +0.058 ns
+   clk_core insertion               2.981 ns     1.193 ns
+   insertion at a partition pin     1.469 ns     0.594 ns
+   skew, every register and SRAM    0.611 ns     0.254 ns
    strip capture offset             in 0 to 0.2  in 0 to 0.2
    channels between partitions      40 um        -
    ===============================  ===========  ===========
 
-The top holds 24,518 placed cells (624 of them diodes) with 468,090 um2 of
+The top holds 23,500 placed cells (627 of them diodes) with 464,321 um2 of
 cell area, beside the four partitions and the nav-bit SRAM, at 72%
-utilization. The global route ends with 287 tracks of overflow, and the
+utilization. The global route ends with 170 tracks of overflow, and the
 detailed router with no violation.
 
-The sign-off run and its open items are recorded in ``runs/`` and listed
-in ``signoff/pending``. The partition's layout has moved on since these
-views were taken, so the top must be run again on its final views.
+The sign-off runs and their open items are recorded in ``runs/`` and
+listed in ``signoff/pending``. The partition's layout has moved on since
+these views were taken, so the top must be run again on its final views.

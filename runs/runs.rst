@@ -30,6 +30,14 @@ this folder, named after the run.
    floor_top_6           tacna_cie      trial route  0.23      0.00       0.145      failed    -    425,413
    floor_top_7           tacna_cie      trial route  0.24      0.00       0.146      failed    -    425,646
    floor_top_8           tacna_cie      trial route  0.18      0.00       0.145      740       -    425,235
+   back_top_1            tacna_cie      GDS          0.76      0.00       -          183       0    446,497
+   back_top_2            tacna_cie      GDS          0.76      0.00       -0.051     21        0    452,691
+   back_top_3            tacna_cie      GDS          0.40      0.00       -0.071     -         0    -
+   back_top_4            tacna_cie      GDS          0.97      0.00       0.067      -         0    -
+   back_top_5            tacna_cie      GDS          0.82      0.00       0.058      -         0    -
+   back_top_6            tacna_cie      sign-off     1.01      0.00       0.066      287       0    468,090
+   back_top_7            tacna_cie      sign-off     0.59      0.00       0.067      208       0    465,270
+   back_top_8            tacna_cie      GDS          0.77      0.00       0.058      170       0    464,321
    back_partition_1      cie_partition  GDS          0.76      0.00       -          0         0    -
    back_partition_2      cie_partition  GDS          0.88      0.00       0.036      0         0    -
    back_partition_3      cie_partition  GDS          -         -          -          -         -    -
@@ -43,3 +51,7 @@ this folder, named after the run.
    back_partition_11     cie_partition  sign-off     1.00      0.00       0.089      0         0    187,574
    back_partition_12     cie_partition  sign-off     1.01      0.00       0.060      0         0    187,184
    ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
+
+The back_top rows give the flat figures of both levels (``make
+flat-timing``) up to back_top_5 and for back_top_8, and sign-off's figures
+of the top for back_top_6 and back_top_7.
