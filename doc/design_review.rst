@@ -39,11 +39,13 @@ Table 1 lists every finding with its fix and the test or run that covers it.
                                                                                 performed after the core leaves reset (see S1)
    R5    Abort collides with in-flight updates and a running          serious   Abort in run flushes before the clear; abort in     abort
          drain: one write lost, a frame without rd_last                         drain takes effect after rd_last
-   R6    The top grid does not reach the nav-bit SRAM's Metal4        serious   Metal5 straps over the SRAM crossing its supply     floorplan check, sign-off
-         supply pins                                                            pins, joined to the column's TopMetal1 straps       grid and ir at the top
-   R7    The SRAM read margin is 0.95 ns, not 1.1 ns; a capture       serious   Capture flip-flops within about 100 um of the       placed timing of the read
-         flip-flop clocked early within the skew limit leaves                   pins; strip clock 0 to 0.2 ns ahead of its          path; strip-to-capture
-         nothing                                                                capture flip-flops                                  clock offset report
+   R6    The top grid does not reach the nav-bit SRAM's Metal4        serious   Metal5 straps over the SRAM crossing its supply     floorplan check (macro
+         supply pins                                                            pins, joined to the column's TopMetal1 straps       grid), sign-off grid, macros
+                                                                                                                                    and ir of tacna_cie
+   R7    The SRAM read margin is 0.95 ns, not 1.1 ns; a capture       serious   Capture flip-flops within about 100 um of the       sign-off slack of
+         flip-flop clocked early within the skew limit leaves                   pins; strip clock 0 to 0.2 ns ahead of its          cie_partition; clock tree
+         nothing                                                                capture flip-flops                                  check and flat timing
+                                                                                                                                    (strip offsets)
    R8    A dropped first sample of a channel makes that channel       minor     Superseded by S2: epoch markers step every          contention
          miss its epoch step for the rest of the integration                    channel in sample order; a dropped sample keeps
                                                                                 its steps pending
