@@ -228,7 +228,10 @@ um2 of cells after the scan swap, about half the plan's estimate, so its
 1.3:1 core at 52% would be narrower than two strips side by side. The core
 is then widened to the strips at the same ratio. The first placement gave a
 core of 1380.96 x 1062.18 um, a die of 1388.64 x 1069.74 um and 53.0%
-utilization (run floor_partition_2).
+utilization (run floor_partition_2). The frozen netlist (RTL freeze at commit
+9c41e6e) keeps that outline: a die of 1388.64 x 1069.74 um, or 1.4855 mm2,
+with 53.8% of the core in cells and strips after routing (run
+back_partition_12).
 
 Samples, parameters, commands, events and scan enter on the west edge, with
 ``clk_core`` at its middle. The drain port lies on the east edge.
