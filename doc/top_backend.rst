@@ -43,6 +43,10 @@ one partition chain, and chain 8 holds the 89 ``clk_reg`` flops. The last
 flop of a top segment is the nearest one to the end that has a reset and
 is not a first synchronizer stage, so that ``scan_out[8]`` is known after
 reset in function mode. Chain 8 now ends on ``u_reg_reset/second_stage``.
+On the routed netlists of run back_top_8 with the partition's, the
+four-state reset check (``scripts/xcheck/xcheck.sh``) saw no unknown
+``scan_out`` bit in 1,000 cycles after reset, and ``make scan-shift``
+shifted all nine chains with no mismatch.
 
 ``scan_en`` has no timing in either mode, and placement repair keeps its
 fanout within 8 by a chain of buffers up to 24 deep. Before the clock tree
