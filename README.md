@@ -25,8 +25,8 @@ the kit's DRC deck had not finished on the 9 mm2 merged GDS after 58
 minutes. The RTL is frozen at commit `9c41e6e`; `rtl/` has not changed
 since.
 
-The figures below were read at commit `6aead20` and later from the runs
-named beside them (records in `runs/`, report excerpts in
+The figures below were read at commit `8cdd7c4` from the runs named beside
+them (records in `runs/`, report excerpts in
 `runs/signoff_*.txt`).
 
 | Target | Limit | Measured | Run |
@@ -34,16 +34,16 @@ named beside them (records in `runs/`, report excerpts in
 | Latency, input to fourth write-back | at most 14 cycles | 13 | bench `+test=workload`, sign-off of both levels |
 | Epoch at full rate | at most 1024 cycles | 1024 | bench `+test=workload` |
 | Readout against the reference model | every word and cycle | 11 of 11 runs match, RTL and gate level | sign-off bench and gatesim |
-| clk_core setup, slow corner, OCV | 8.51 ns | partition +1.007 ns; top +0.587 ns; flat +0.974 ns | back_partition_12; back_top_7; back_top_8 flat |
-| Hold, fast corner | 0 ns | partition +0.060 ns; top +0.067 ns; flat +0.058 ns | back_partition_12; back_top_7; back_top_8 flat |
-| clk_core insertion, flat | 5.1 ns (2.0 top, 2.6 partition) | 3.06 ns; pin to partition 1.60 ns; partition 1.07 ns | back_top_8 flat; back_partition_12 |
-| clk_core skew, flat | 0.7 ns | 0.58 ns over 10,245 clock pins | back_top_8 flat |
+| clk_core setup, slow corner, OCV | 8.51 ns | partition +1.007 ns; top +0.809 ns; flat +0.770 ns | back_partition_12; back_top_8 (partial run); back_top_8 flat |
+| Hold, fast corner | 0 ns | partition +0.060 ns; top +0.087 ns; flat +0.058 ns | back_partition_12; back_top_8 (partial run); back_top_8 flat |
+| clk_core insertion, flat | 5.1 ns (2.0 top, 2.6 partition) | 2.98 ns; pin to partition 1.47 ns; partition 1.07 ns | back_top_8 flat; back_partition_12 |
+| clk_core skew, flat | 0.7 ns | 0.61 ns over every register and SRAM clock pin | back_top_8 flat |
 | Strip clock ahead of capture flops | 0 to 0.2 ns | 0.150 to 0.156 ns, all 16 strips | back_partition_12, back_top_8 flat |
 | Static IR drop | 2.0% partition, 1.0% top | 0.021% partition, 0.064% top | back_partition_12, back_top_7 |
 | Partition outline and utilization | 1.3:1, 52% | 1.298:1, 53.8% after routing | back_partition_12 |
 | Channels between partitions | at most 50 um | 40 um | back_top_8 |
 | Withdrawn two-port 1024 x 32 macro | absent | absent from kit copy, netlists, DEFs and views | `make check-kit`, flow guards |
-| Cells, partition / top | plan 15,000 / 13,000 | 8,238 / 16,718 synthesized; 10,907 partition after routing | trial_synthesis, back_partition_12 |
+| Cells, partition / top | plan 15,000 / 13,000 | 8,238 / 16,718 synthesized; 10,907 / 23,500 after routing | trial_synthesis, back_partition_12, back_top_8 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | top sign-off, back_top_7 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | bench2 run on commit 0779f89 |
 | Sign-off | SIGNOFF PASS at every level | partition PASS; top open | see above |
