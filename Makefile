@@ -299,12 +299,14 @@ $(call layout_home,cie_partition)/clock_tree_%.txt: $(HANDOFF)/cie_partition_%.s
 # report goes where the top's sign-off looks for the partition's verdict.
 
 SIGNOFF_THREADS             ?= 8
+# A whole run writes its figures to runs/signoff.csv, which is committed.
+SIGNOFF_RECORD              ?= --record
 SIGNOFF_OUT_cie_partition   ?= $(BUILD)/signoff/cie_partition
 
 .PHONY: signoff-cie_partition
 
 signoff-cie_partition: $(PARTITION_RESULTS)/6_final.def
-	$(SIGNOFF) run signoff/cie_partition.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_cie_partition)
+	$(SIGNOFF) run signoff/cie_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT_cie_partition)
 
 # The routed partition's picture, with its wires. The TopMetal1 straps
 # would hide them, and it stays under 300 kB.
@@ -429,7 +431,7 @@ $(TOP_HANDOFF)/%.sdc: constraints/%.sdc
 SIGNOFF_OUT_tacna_cie ?= $(BUILD)/signoff/tacna_cie
 
 signoff-tacna_cie: $(TOP_RESULTS)/6_final.def
-	$(SIGNOFF) run signoff/tacna_cie.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_tacna_cie)
+	$(SIGNOFF) run signoff/tacna_cie.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT_tacna_cie)
 
 # Both levels' views in one folder for chip integration. The partition's
 # are taken as its layout left them, since their rules rerun its flow:

@@ -1,6 +1,10 @@
 include = "signoff/tacna_cie.limits.toml"
 design = "design.json"
 
+# The kit's decks run on the merged GDS of 9 mm2, which holds the four
+# partitions' cells: every tool's time-out is taken three times over.
+patience = 3
+
 # The partition's views: the routed partition's by default, or the placed
 # partition's abstract with -D partition=build/floor/cie_partition/abstract
 [vars]
