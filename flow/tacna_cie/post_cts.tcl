@@ -108,6 +108,19 @@ proc centre {handle} {
   return [expr {[arrival $iterm] + ($early + $late) / 2.0}]
 }
 
+# Delay cells go in front of the handle's pin, or in front of the pin that
+# a fifth entry names: a partition's branch takes them ahead of the last
+# buffer of its trunk, so that the partition's clock pin keeps the sharp
+# edge at which its view's clock tree path is read. A delay cell driving
+# the pin itself gave the partition a slow edge, and its inner tree ran
+# 0.13 ns later than the view's figure (back_top_9).
+proc insert_pin {handle} {
+  if {[llength $handle] > 4} {
+    return [lindex $handle 4]
+  }
+  return [lindex $handle 0]
+}
+
 # Tree cells below a pin and the register and SRAM clock pins that each
 # drives directly, with a count of the partition pins below.
 proc walk {iterm} {
@@ -169,7 +182,7 @@ proc put_in {cell name location} {
 # The delay that each cell adds in front of the handle's pin, in ns.
 proc cell_delays {handle} {
   set block [ord::get_db_block]
-  set name [pin_name [lindex $handle 0]]
+  set name [pin_name [insert_pin $handle]]
   set before [centre $handle]
   set delays {}
   foreach cell $::delay_cells {
@@ -183,29 +196,52 @@ proc cell_delays {handle} {
 
 proc location {handle} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[lindex $handle 0] getAvgXY] found x y
+  lassign [[insert_pin $handle] getAvgXY] found x y
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Cells whose delays, from the given table, bring a gap nearest to zero.
+# Cells whose delays, from the given table, bring a gap nearest to zero:
+# every mix of up to 12 cells is tried, and of two mixes equally near the
+# one with fewer cells wins. Taking the nearest cell first, and then the
+# nearest to what was left, put two partitions' branches 0.14 ns past
+# their target (back_top_9).
 proc plan {gap delays} {
-  set cells {}
-  for {set step 0} {$step < 12} {incr step} {
-    set best ""
-    set best_gap [expr {abs($gap) - 0.005}]
-    foreach {cell delay} $delays {
-      if {abs($gap - $delay) < $best_gap} {
-        set best $cell
-        set best_gap [expr {abs($gap - $delay)}]
-      }
+  set names [dict keys $delays]
+  set best {}
+  set best_gap [expr {abs($gap) - 0.005}]
+  set best_count 0
+  set counts [lrepeat [llength $names] 0]
+  while {1} {
+    set sum 0.0
+    set total 0
+    foreach name $names count $counts {
+      set sum [expr {$sum + $count * [dict get $delays $name]}]
+      incr total $count
     }
-    if {$best eq ""} {
+    set left [expr {abs($gap - $sum)}]
+    if {$total > 0 && ($left < $best_gap - 0.001 || (abs($left - $best_gap) <= 0.001 && $total < $best_count))} {
+      set best {}
+      foreach name $names count $counts {
+        lappend best {*}[lrepeat $count $name]
+      }
+      set best_gap $left
+      set best_count $total
+    }
+    # next mix, counting up with at most 12 cells in all
+    set index 0
+    while {$index < [llength $names]} {
+      lset counts $index [expr {[lindex $counts $index] + 1}]
+      if {[tcl::mathop::+ {*}$counts] <= 12} {
+        break
+      }
+      lset counts $index 0
+      incr index
+    }
+    if {$index == [llength $names]} {
       break
     }
-    lappend cells $best
-    set gap [expr {$gap - [dict get $delays $best]}]
   }
-  return $cells
+  return $best
 }
 
 # Puts the planned cells in one by one and stops at the first that takes
@@ -214,7 +250,7 @@ proc delay_by {handle target cells} {
   set block [ord::get_db_block]
   foreach cell $cells {
     set gap [expr {abs($target - [centre $handle])}]
-    set delay [put_in $cell [pin_name [lindex $handle 0]] [location $handle]]
+    set delay [put_in $cell [pin_name [insert_pin $handle]] [location $handle]]
     if {abs($target - [centre $handle]) >= $gap} {
       take_out [$block findInst $delay]
       estimate_parasitics -placement
@@ -305,11 +341,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 set branches {}
+set ::freed {}
 set pending [loads_of [[$block findBTerm clk_core] getNet]]
 while {[llength $pending] > 0} {
   set pending [lassign $pending iterm]
   if {[is_partition $iterm]} {
-    lappend branches [list $iterm partition $latency(min) $latency(max)]
+    # The trunk's last buffer is freed while delay cells go in front of it.
+    set last_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    unset_dont_touch [get_cells [$last_buffer getName]]
+    lappend ::freed [$last_buffer getName]
+    lappend branches [list $iterm partition $latency(min) $latency(max) [$last_buffer findITerm A]]
     continue
   }
   lassign [walk $iterm] drivers partitions
@@ -372,6 +413,9 @@ foreach branch $branches {
   delay_to $branch $target
   utl::info FLW 973 [format "Branch %s (%s): window %.3f to %.3f ns, centre %.3f ns, now %.3f ns." \
     [pin_name [lindex $branch 0]] [lindex $branch 1] [lindex $branch 2] [lindex $branch 3] $before [centre $branch]]
+}
+foreach name $::freed {
+  set_dont_touch [get_cells $name]
 }
 utl::info FLW 974 "Clock balance: $::added cells."
 
