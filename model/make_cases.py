@@ -17,9 +17,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CLEAR, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
                        EPOCHS, FINISH, IDLE, Integration, LATENCY, MASK32, NAV_WORDS, PARAMETERS,
-                       PARTITIONS, RUN, RegisterFile, SATURATION_BIT, SPACING, SPE, START, STATUS, TAPS, WORDS,
-                       accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
-                       rate_address)
+                       Partition, PARTITIONS, RUN, RegisterFile, SATURATION_BIT, SPACING, SPE, START,
+                       STATUS, TAPS, WORDS, accept_edges, bit_addresses, bitptr_address, doppler_address,
+                       nav_address, rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
                         RELATIVE, RUN_CASE, RUN_PROCEDURE, WRITE, encode_ready, encode_sample,
                         program_line, write_run)
@@ -388,6 +388,39 @@ def boundary_parameters(generator, epochs, spe, bitptrs=None):
     return [(kind, address, values.get(address, data)) for kind, address, data in writes]
 
 
+def carry_parameters(generator, epochs, spe, bitptrs=None, channel=0):
+    """Random parameters, except that hypothesis 2 of `channel` in epoch 1
+    and hypothesis 3 in epoch 3 have phases whose low 23 bits are all ones,
+    so that one unit more carries into the table index.
+
+    In epoch e, P = eF + e(e-1)/2 R and A = eS, so the two phases are
+    2F + S and 6(F + R) + 9S. With S odd, F = (-1 - S) / 2 and
+    F + R = (-1 - 9S) / 6 (mod 2^22) bring both to -1 (mod 2^23).
+    """
+    writes = parameters(generator, epochs, spe, bitptrs=bitptrs)
+    values = {address: data for _, address, data in writes}
+    low = (1 << 22) - 1
+    spacing = values[SPACING] | 1
+    drift = values[DRIFT]
+    frequency = ((values[doppler_address(channel)] + drift) & ~low & MASK32) | ((-1 - spacing) // 2 & low)
+    total = (-1 - 9 * spacing) // 2 * pow(3, -1, 1 << 22)
+    rate = (total - frequency + (1 << 21)) % (1 << 22) - (1 << 21)
+
+    # the phases as the model's NCO steps them
+    partition = Partition([frequency] * CHANNELS, [rate & MASK32] * CHANNELS, spacing)
+    for epoch, hypothesis in ((1, 2), (3, 3)):
+        while partition.offset != epoch * spacing:
+            partition.step()
+        theta = 2 * partition.phase[0] + (2 * hypothesis - 3) * partition.offset
+        if theta % (1 << 23) != (1 << 23) - 1:
+            raise ValueError(f"channel {channel}: no carry for hypothesis {hypothesis} in epoch {epoch}")
+
+    values[SPACING] = spacing
+    values[doppler_address(channel)] = (frequency - drift) & MASK32
+    values[rate_address(channel)] = rate & MASK32
+    return [(kind, address, values[address]) for kind, address, _ in writes]
+
+
 def nav_words_for(writes, epochs):
     """Nav words that LOAD and the refills of the bit pointers among
     `writes` read within `epochs`."""
@@ -442,9 +475,10 @@ def narrow():
     epochs = 64
     bitptrs = [(generator.choice((0, 7, 19)) << 16) | (32 * generator.randrange(256) + 30 + channel % 2)
                for channel in range(ALL_CHANNELS)]
-    setup = full_setup(generator, epochs, 4, bitptrs=bitptrs)
+    setup = full_setup(generator, epochs, 4, writer=carry_parameters, bitptrs=bitptrs)
     stream = grid_stream(signal, epochs, channels=[1, 2, 3, 0], taps=[0])
-    run.case("four channels at tap 0, epochs of four samples, refills", setup, stream)
+    run.case("four channels at tap 0, epochs of four samples, refills, channel 0 on a carry into "
+             "its table index", setup, stream)
 
     # two taps of all channels, one epoch cut short and one overfull
     epochs = 24
