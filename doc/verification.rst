@@ -37,7 +37,8 @@ pass in the project's simulator (``make bench``).
                  drain under random ``rd_ready``; prints the latency and epoch
                  figures
    narrow        one tap, so that a cell recurs every four updates, over 64 short
-                 epochs; a short epoch and an overfull one
+                 epochs, with a carry into channel 0's table index (section
+                 2.1); a short epoch and an overfull one
    contention    bursts into one partition, queue overflow, an epoch's first
                  sample dropped, starved partitions, a sample with seven pending
                  steps, the missed-step flag, dropped closing samples
@@ -94,6 +95,18 @@ of each of the 16 start frequencies inverted in turn. With random parameters
 in the same stream, 265 of those 512 inversions left every drained word
 unchanged.
 
+The lowest bit of a phase sum moves the index only where the low 23 bits of
+theta are all ones. The first narrow case therefore gives channel 0 (local
+channel 0 of partition 0) an odd spacing S and
+
+    F = (-1 - S) / 2,   F + R = (-1 - 9S) / 6   (mod 2^22)
+
+so that theta(2) = 2F + S in epoch 1 and theta(3) = 6(F + R) + 9S in epoch 3
+are both -1 (mod 2^23). The generator steps the model's NCO to confirm both
+and stops on a miss. With one unit added to the phase of hypotheses 2 and 3
+the model drains different sums in words 2 and 3, the cells of those
+hypotheses at tap 0, and every other word is unchanged.
+
 2.2 Abandoned transfers
 -----------------------
 
@@ -115,35 +128,42 @@ and four neighbours before it makes that later write.
 
 The workload run gave ``FIGURE latency_cycles 13`` and ``FIGURE
 epoch_cycles 1024``, read from the design's LATENCY and EPOCH_TIME registers
-and checked against the model. The eleven runs took 8.2 s of simulation
-together, against a budget of 40 s (sign-off's bench check on commit
-0779f89, ``build/bench2/so_bench``).
+and checked against the model. The eleven runs took 10.4 s of simulation
+together, against a budget of 40 s (the partition's bench check on commit
+ef99a46, ``build/mutp/so_bench``).
 
 3. Coverage and mutants
 =======================
 
-Table 2 gives the figures of sign-off's coverage and mutant checks on the
-top's configuration, from ``signoff run signoff/tacna_cie.toml --only
-mutants,coverage`` on commit 0779f89 (``build/bench2/so_mut``).
+Sign-off's coverage and mutant checks ran on commit ef99a46 for the top
+(``signoff run signoff/tacna_cie.toml --only mutants,coverage``, in
+``build/mutp/so_mut_top``) and for the partition (the same with
+``signoff/cie_partition.toml``, in ``build/mutp/so_mut``). The partition is
+judged inside the top's bench, as ``u_partition_0``. Table 2 gives the
+figures.
 
 .. table:: Table 2. Coverage and mutants
 
-   ==============================  ======================  =============
-   Figure                          Measured                Limit
-   ==============================  ======================  =============
-   RTL lines covered               99.8% (993 of 995)      90%
-   RTL branches covered            99.8% (572 of 573)      90%
-   Mutants caught, all modules     29 of 30, 1 equivalent  26 of 30
-   Mutants caught, control logic   20 of 20, 1 equivalent  14 of 20
-   ==============================  ======================  =============
+   ==============================  ========================  ========================  =======
+   Figure                          Top                       Partition                 Limit
+   ==============================  ========================  ========================  =======
+   RTL lines covered               99.8% (993 of 995)        100% (482 of 482)         90%
+   RTL branches covered            99.8% (572 of 573)        100% (326 of 326)         90%
+   Mutants caught, all modules     29 of 30, 1 equivalent    30 of 30                  85%
+   Mutants caught, control logic   20 of 20, 1 equivalent    15 of 20, 1 equivalent    70%
+   ==============================  ========================  ========================  =======
 
-The one uncovered branch is the default arm of the state case in
-``cie_sequencer``, which no state code reaches. The equivalent mutants are
-a first synchronizer stage without reset and one partition's rate register
-loading without ``cfg_valid``. The parameter address rests on that register
-only in the LOAD cycle that writes it, or after ABORT in LOAD has stopped the
-sequence there, and every later integration starts with a LOAD that writes
-it again.
+3.1 Top
+-------
+
+The figures equal those of the run on commit 0779f89
+(``build/bench2/so_mut``), whose mutants were drawn the same way. The one
+uncovered branch is the default arm of the state case in ``cie_sequencer``,
+which no state code reaches. The equivalent mutants are a first synchronizer
+stage without reset and one partition's rate register loading without
+``cfg_valid``. The parameter address rests on that register only in the LOAD
+cycle that writes it, or after ABORT in LOAD has stopped the sequence there,
+and every later integration starts with a LOAD that writes it again.
 
 One mutant survives: the reset of an accumulator write enable removed (in
 ``u_partition_1``). No effect at the ports exists. The enable's inputs are
@@ -152,6 +172,79 @@ first ``clk_core`` edge in reset and none later. Every ``rst_core_n`` leads
 to CLEAR, which writes zero to all 1024 cells before a START is taken
 (interface, section 7.2), and a cell reaches the readout only in the drain of
 a later integration.
+
+3.2 Partition
+-------------
+
+The mutant that adds one unit to the phase of hypotheses 2 and 3
+(``cie_nco.sv`` line 127, ``!issue_hypothesis[1]`` stuck at 1) is caught by
+the narrow run since that run places a carry into the table index (section
+2.1). The proved equivalent mutant is ``read_done`` without reset. Five
+mutants in control logic survive, because sign-off's proof does not decide
+them within its time. Table 3 lists them. None of them changes what the
+ports show under the reset rules of the interface (interface, section
+3.4), for the reasons below.
+
+.. table:: Table 3. Surviving mutants of the partition
+
+   ======  =================================  ================================================
+   Mutant  Place                              Change
+   ======  =================================  ================================================
+   90      ``cie_accumulator.sv`` line 78     ``middle_drain`` without reset
+   94      ``cie_accumulator.sv`` line 135    ``~clear_active`` stuck at 1 in ``write_update``
+   95      ``cie_slot.sv`` line 63            ``port_valid`` without reset
+   102     ``cie_partition.sv`` line 82       ``clear_request`` without reset
+   109     ``cie_partition.sv`` line 182      ``track_valid`` without reset
+   ======  =================================  ================================================
+
+A register without its reset loads its input at every ``clk_core`` edge,
+in reset or not. The inputs of the four registers concerned are cleared by
+``rst_core_n`` themselves: ``read_drain``, the top's distribution valid,
+the sequencer's ``cmd_clear`` and, over three stages, ``issue_valid``. Each
+register is therefore 0 from the first ``clk_core`` edge in reset (the third
+for the last stage of ``track_valid``), and a reset of the minimum 75 ns
+spans at least eight edges. Before that edge a stale 1 reaches only
+registers that are held in reset, and data registers that are loaded again
+before they are used:
+
+* ``middle_drain`` drives ``write_update`` and ``write_drain`` alone.
+* ``port_valid`` drives the slot's take, push and drop terms. They feed the
+  queue and issue registers, and the slot's sample register, which is loaded
+  again before a hypothesis issues from it. The NCO does not step, because
+  the step count comes from ``pending`` and ``port_marker``, both cleared.
+* ``clear_request`` drives the clear sequence registers and ``busy``.
+* ``track_valid`` drives the read stage registers, ``busy`` and
+  ``read_word``, a data register loaded with every request.
+
+The state after the reset equals the design's, so these four are
+equivalent under the interface. They differ only for a reset shorter than
+one ``clk_core`` cycle, which the interface does not allow.
+
+Mutant 94 changes ``write_update`` only while ``clear_active`` is 1 and
+``middle_enable`` is not 0. ``clear_active`` follows ``cmd_clear``, which the
+sequencer sends on entering CLEAR. CLEAR is entered after a reset, which
+empties the pipeline, from FLUSH once ``busy`` (which covers every stage up
+to the write) has been low, or from DRAIN after the word with ``rd_last``,
+when the 4096 credited reads are done. In CLEAR no sample is accepted and no
+credit is issued, and CLEAR ends only when the clear has finished. The two
+never meet, so the mutant is equivalent under the interface. The RTL
+assertion ``clear_during_update`` checks this in every run.
+
+Simulation agrees. The reset_core run asserts ``rst_core_n`` once each while
+``middle_drain``, ``port_valid`` and ``track_valid`` of ``u_partition_0``
+are 1, and reset_both once while ``track_valid`` is 1. Those three mutants
+pass both runs. No run asserts the reset while ``clear_request`` is 1, and
+in no run are ``clear_active`` and ``middle_enable`` set together. A copy of
+the bench outside the repository then asserted ``rst_core_n`` for 75 ns in a
+cycle in which each register was 1, in two runs a register (workload and
+finish for ``middle_drain``, workload and contention for ``port_valid``,
+abort and registers for ``clear_request``, workload and saturation for
+``track_valid``), on the RTL and on a copy without that reset. The two logs
+of each pair were equal, including the mismatches that the unplanned reset
+caused. Note that the bench reports at most 20 mismatches, so later words of
+those runs were not compared. A copy that instead held ``middle_drain``
+through reset drained a stray word and failed RTL assertions in the same
+test, so such a comparison does see a change of that kind.
 
 4. Checks seen to fail
 ======================
@@ -165,9 +258,9 @@ short-epoch flag) each made a run fail. ``make check-cases`` fails on an
 edited or stale case file.
 
 Copies of the RTL, changed outside the repository, showed the later checks
-fail. Table 3 lists them.
+fail. Table 4 lists them.
 
-.. table:: Table 3. Changed copies of the RTL
+.. table:: Table 4. Changed copies of the RTL
 
    ===============================================  ============  ==========================
    Change                                           Run           First report
@@ -187,6 +280,8 @@ fail. Table 3 lists them.
    cleared                                                        differs
    bit 0 of partition 0's start frequency 2 set     workload      drained word 514 differs
    ABORT in LOAD ignored                            abort         STATUS reads ARMED
+   one unit added to the phase of hypotheses 2      narrow        word 2 is fffefbc3ffff216e,
+   and 3 (``!issue_hypothesis[1]`` taken as 1)                    expected fffefbcaffff217e
    ===============================================  ============  ==========================
 
 5. Not covered
