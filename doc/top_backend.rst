@@ -42,11 +42,13 @@ Each of the eight ``clk_core`` chains is a segment of top flops followed by
 one partition chain, and chain 8 holds the 89 ``clk_reg`` flops. The last
 flop of a top segment is the nearest one to the end that has a reset and
 is not a first synchronizer stage, so that ``scan_out[8]`` is known after
-reset in function mode. Chain 8 now ends on ``u_reg_reset/second_stage``.
-On the routed netlists of run back_top_8 with the partition's, the
-four-state reset check (``scripts/xcheck/xcheck.sh``) saw no unknown
-``scan_out`` bit in 1,000 cycles after reset, and ``make scan-shift``
-shifted all nine chains with no mismatch.
+reset in function mode. In run back_top_10 chain 8 ends on
+``u_regport_reg/request_level``. On the routed netlists of run back_top_8
+with the partition's, the four-state reset check
+(``scripts/xcheck/xcheck.sh``) saw no unknown ``scan_out`` bit in 1,000
+cycles after reset. ``make scan-shift`` shifted all nine chains of run
+back_top_10 with no mismatch (chains 0 to 7 of 1,276 or 1,277 flops, and
+89 in chain 8).
 
 ``scan_en`` has no timing in either mode, and placement repair keeps its
 fanout within 8 by a chain of buffers up to 24 deep. Before the clock tree
@@ -76,8 +78,9 @@ and 0.5 ns in reserve, and the skew across every register and SRAM clock
 pin of both levels stays within 0.7 ns (Tacna-CIE specification, section
 9). The top's registers must therefore arrive within the partitions'
 registers' window. The partition's slow view gives that window as its
-minimum and maximum clock tree path, 0.955 to 1.201 ns for the routed
-partition of run back_top_8.
+minimum and maximum clock tree path, 0.799 to 1.043 ns for the signed-off
+partition of run back_partition_12. The view gives that path at the
+sharpest clock edge, so every partition pin is driven by a strong buffer.
 
 3.2 Tree and trunks
 -------------------
@@ -101,10 +104,13 @@ window behind it, or the highest tree pin with no partition below. Within
 each top branch, a leaf that arrives more than 0.08 ns ahead of the
 branch's 90th percentile gets delay cells in front of its driver. Each
 branch then gets delay cells in front of its pin until the centre of its
-window comes nearest to the latest centre. The cells are
-``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``,
-chosen by the delay that each adds at the pin, and they are kept from
-later repairs. Table 2 gives the branches of run back_top_8.
+window comes nearest to the latest centre. A partition's cells go in
+front of the last buffer of its trunk, so that its pin keeps that
+buffer's edge. The cells are ``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``. Each branch measures the
+delay that each adds in front of its pin, the mix of up to 12 cells that
+comes nearest to the gap is put in, and the cells are kept from later
+repairs. Table 2 gives the branches of run back_top_10.
 
 .. table:: Table 2. Clock branches at the slow corner, placement parasitics
 
@@ -112,16 +118,18 @@ later repairs. Table 2 gives the branches of run back_top_8.
    Branch                      Sinks      Centre before     Centre after
                                           (ns)              (ns)
    ==========================  =========  ================  ================
-   ``clkbuf_0`` (top)          4,301      1.956             2.642
-   ``u_partition_0``           1,486      2.462             2.462
-   ``u_partition_1``           1,486      1.837             2.506
-   ``u_partition_2``           1,486      1.837             2.505
-   ``u_partition_3``           1,486      2.460             2.460
+   ``clkbuf_0`` (top)          4,301      1.933             2.301
+   ``u_partition_0``           1,486      2.326             2.326
+   ``u_partition_1``           1,486      1.701             2.279
+   ``u_partition_2``           1,486      1.700             2.279
+   ``u_partition_3``           1,486      2.325             2.325
    ==========================  =========  ================  ================
 
-The balance took 825 cells (259 ``sg13g2_dlygate4sd3_1``, 473
-``sg13g2_dlygate4sd1_1`` and 93 ``sg13g2_buf_2``, about 11,900 um2), most
-of them in front of 529 of the top's 663 leaves. The constraints are then read again over
+The balance took 1,290 cells (146 ``sg13g2_dlygate4sd3_1``, 315
+``sg13g2_dlygate4sd1_1`` and 829 ``sg13g2_buf_2``), and lifted 485 of the
+top's 686 leaves. With one delay cell driving a partition's pin, and the
+cells taken nearest first, the flat skew had been 0.818 ns at the slow
+corner (run back_top_9). The constraints are then read again over
 the built tree, so that the port budgets count from the registers' mean
 arrival, and setup and hold are repaired at the slow and fast corners with
 a hold margin of 0.1 ns.
@@ -202,28 +210,28 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures of run back_top_8, with the routed
-partition's views of that run.
+Table 5 gives the flat figures of run back_top_10, with the views of the
+signed-off partition (back_partition_12).
 
-.. table:: Table 5. Flat checks of run back_top_8
+.. table:: Table 5. Flat checks of run back_top_10
 
    ===============================  ===========  ===========
    Figure                           Slow         Fast
    ===============================  ===========  ===========
-   setup slack, func                +0.770 ns    +2.789 ns
-   hold slack, func and shift       +0.217 ns    +0.058 ns
-   clk_core insertion               2.981 ns     1.193 ns
-   insertion at a partition pin     1.469 ns     0.594 ns
-   skew, every register and SRAM    0.611 ns     0.254 ns
+   setup slack, func                +0.953 ns    +2.824 ns
+   hold slack, func and shift       +0.250 ns    +0.064 ns
+   clk_core insertion               2.633 ns     1.059 ns
+   insertion at a partition pin     1.480 ns     0.586 ns
+   skew, every register and SRAM    0.434 ns     0.196 ns
    strip capture offset             in 0 to 0.2  in 0 to 0.2
    channels between partitions      40 um        -
    ===============================  ===========  ===========
 
-The top holds 23,500 placed cells (627 of them diodes) with 464,321 um2 of
+The top holds 24,173 placed cells (622 of them diodes) with 464,040 um2 of
 cell area, beside the four partitions and the nav-bit SRAM, at 72%
-utilization. The global route ends with 170 tracks of overflow, and the
-detailed router with no violation.
+utilization with the macros counted. The global route ends with 135 tracks
+of overflow on 132 gcell edges, which the detailed router clears, and it
+ends with no violation.
 
-The sign-off runs and their open items are recorded in ``runs/`` and
-listed in ``signoff/pending``. The partition's layout has moved on since
-these views were taken, so the top must be run again on its final views.
+The sign-off runs are recorded in ``runs/``, and ``signoff/pending``
+lists what is open.
