@@ -627,7 +627,7 @@ ci: ci-function check-kit check-cases check-floorplan-cie_partition test-check-f
 
 ci-function:
 	$(SIGNOFF) run signoff/tacna_cie.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_tacna_cie
-	$(SIGNOFF) run signoff/cie_partition.toml --only lock,design,bench --out $(CI)/function_cie_partition
+	$(SIGNOFF) run signoff/cie_partition.toml --only lock,design,bench,coverage --out $(CI)/function_cie_partition
 
 # The top reads the partition through the abstract and timing views of the
 # placed partition, since CI does not route it.
