@@ -19,6 +19,10 @@ result. Bench runs are named by their ``+test`` argument.
 ===========
 
 Table 1 lists every finding with its fix and the test or run that covers it.
+The bench runs named there pass on the RTL and on the netlists of both
+levels in their whole sign-off runs on layouts back_partition_12 and
+back_top_10, which also hold the sign-off checks named for R6 and R7. The
+clock tree check and the flat timing named for R7 ran on the same layouts.
 
 .. table:: Table 1. Findings
 

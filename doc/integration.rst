@@ -96,3 +96,7 @@ both in that order.
 The top's Liberty views model the top with its partitions, so the chip
 needs no partition view to time the block. The top's supply pins are its
 TopMetal2 straps, which the chip's grid joins from above.
+
+The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
+deck without its density rules and without its extra rules, so the chip
+must add fill and run the density and extra rules on the assembled chip.

@@ -38,6 +38,8 @@ this folder, named after the run.
    back_top_6            tacna_cie      sign-off     1.01      0.00       0.066      287       0    468,090
    back_top_7            tacna_cie      sign-off     0.59      0.00       0.067      208       0    465,270
    back_top_8            tacna_cie      GDS          0.77      0.00       0.058      170       0    464,321
+   back_top_9            tacna_cie      sign-off     0.75      0.00       0.087      -         0    464,040
+   back_top_10           tacna_cie      sign-off     1.04      0.00       0.081      135       0    468,444
    back_partition_1      cie_partition  GDS          0.76      0.00       -          0         0    -
    back_partition_2      cie_partition  GDS          0.88      0.00       0.036      0         0    -
    back_partition_3      cie_partition  GDS          -         -          -          -         -    -
@@ -54,4 +56,6 @@ this folder, named after the run.
 
 The back_top rows give the flat figures of both levels (``make
 flat-timing``) up to back_top_5 and for back_top_8, and sign-off's figures
-of the top for back_top_6 and back_top_7.
+of the top for back_top_6, back_top_7, back_top_9 and back_top_10. From
+back_top_9 on the top reads the views of the signed-off partition
+(back_partition_12).
