@@ -227,7 +227,7 @@ signed-off partition (back_partition_12).
    channels between partitions      40 um        -
    ===============================  ===========  ===========
 
-The top holds 24,173 placed cells (622 of them diodes) with 464,040 um2 of
+The top holds 24,173 placed cells (622 of them diodes) with 468,444 um2 of
 cell area, beside the four partitions and the nav-bit SRAM, at 72%
 utilization with the macros counted. The global route ends with 135 tracks
 of overflow on 132 gcell edges, which the detailed router clears, and it
