@@ -6,7 +6,7 @@
 package cie_pkg;
 
   // channels per partition, 3 to 5
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = 5;
 
   localparam int PARTITIONS = 4;
   localparam int CELLS = 1024;
