@@ -38,10 +38,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The bench tests the partition inside the top, which holds the nav-bit SRAM.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
