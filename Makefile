@@ -236,29 +236,26 @@ $(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb FORCE
 # Partition hand-off views
 # ----------------------------------------------------------------------------
 # The routed partition's LEF abstract, Liberty and SPEF at each corner, the
-# netlist, the GDS and the constraints, which the top's layout reads. The
-# kit's extraction rules are nominal, so the slow and fast SPEF take the
-# capacitance 12% higher and lower through their unit, the spread of the
-# kit's other rule sets. Each Liberty view is written in a session of its
-# own, from constraints without the port driver.
+# netlist, the GDS and the constraints, which the top's layout reads. Each
+# corner's SPEF is extracted from the final DEF with the flow's rules, and
+# the extractor scales resistance and capacitance for the slow and fast
+# corners (flow/common/extract_corner.tcl). Each Liberty view is written in
+# a session of its own, from constraints without the port driver.
 
 HANDOFF       := $(call layout_home,cie_partition)/views
 HANDOFF_FILES := cie_partition.lef cie_partition.v cie_partition.gds \
                  $(foreach corner,slow typ fast,cie_partition_$(corner).lib cie_partition_$(corner).spef) \
-                 $(notdir $(wildcard constraints/cie_partition*.sdc))
-
-spef_scale_slow = 1.12
-spef_scale_typ  = 1
-spef_scale_fast = 0.88
+                 $(foreach mode,func shift,cie_partition.$(mode).sdc)
 
 .PHONY: views-cie_partition
 
 views-cie_partition: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-$(HANDOFF)/cie_partition_%.spef: $(PARTITION_RESULTS)/6_final.def
+$(HANDOFF)/cie_partition_%.spef: $(PARTITION_RESULTS)/6_final.def flow/common/extract_corner.tcl
 	mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(spef_scale_$*) PF/' $(PARTITION_RESULTS)/6_final.spef > $@
-	grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@
+	LEF_FILES="$(LAYOUT_LEFS_cie_partition)" DEF_FILE=$< RULES_FILE=$(KIT)/platform/rcx_patterns.rules CORNER=$* \
+	    SPEF_FILE=$@ $(EXTRACT_TCL) flow/common/extract_corner.tcl > $(HANDOFF)/extract_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/extract_$*.log; exit 1; }
 
 $(HANDOFF)/cie_partition_%.lib: $(HANDOFF)/cie_partition_%.spef flow/cie_partition/abstract.tcl
 	ABSTRACT_LIBS="$(abstract_libs_$*)" ABSTRACT_DB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_SPEF=$< \
@@ -269,14 +266,48 @@ $(HANDOFF)/cie_partition_%.lib: $(HANDOFF)/cie_partition_%.spef flow/cie_partiti
 $(HANDOFF)/cie_partition.lef: $(HANDOFF)/cie_partition_slow.lib
 
 $(HANDOFF)/cie_partition.v: $(PARTITION_RESULTS)/6_final.def
+	mkdir -p $(@D)
 	cp $(PARTITION_RESULTS)/6_final.v $@
 
 $(HANDOFF)/cie_partition.gds: $(PARTITION_RESULTS)/6_final.def
 	cp $(PARTITION_RESULTS)/6_final.gds $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The level's constraints source the port-budget helper of the sign-off
+# installation, which chip integration does not have. Each mode's file is
+# therefore written from the final database with the port budgets resolved
+# against their reference registers, and then read without the helper. It
+# must read without a message and give the slack of the level's own
+# constraints at the slow and fast corners.
+handoff_sdc_env = LIB_FILES="$(4)" NETLIST_FILES="$(3)" TOP=$(1) SPEF_FILE=$(6)/$(1)_$(5).spef
+
+# $(call check_handoff_sdc,LEVEL,MODE,NETLISTS,LIBS,CORNER,VIEWS) checks
+# VIEWS/LEVEL.MODE.sdc.tmp at one corner.
+define check_handoff_sdc
+	$(handoff_sdc_env) SDC_FILE=constraints/$(1).$(2).sdc FIGURES_FILE=$(6)/sdc_$(2)_$(5).figures \
+	    $(TIMING_TCL) scripts/check_handoff_sdc.tcl > $(6)/sdc_$(2)_$(5)_own.log 2>&1 \
+	    || { tail -n 20 $(6)/sdc_$(2)_$(5)_own.log; exit 1; }
+	$(handoff_sdc_env) SDC_FILE=$(6)/$(1).$(2).sdc.tmp REFERENCE_FILE=$(6)/sdc_$(2)_$(5).figures \
+	    $(TIMING_TCL) scripts/check_handoff_sdc.tcl > $(6)/sdc_$(2)_$(5).log 2>&1 \
+	    || { grep -E 'FAIL|rror' $(6)/sdc_$(2)_$(5).log; exit 1; }
+	tail -n 1 $(6)/sdc_$(2)_$(5).log
+endef
+
+$(HANDOFF)/cie_partition.%.sdc: constraints/cie_partition.%.sdc constraints/cie_partition.sdc \
+                                $(addprefix $(HANDOFF)/,cie_partition.v cie_partition_slow.spef cie_partition_fast.spef) \
+                                flow/common/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+	LIB_FILES="$(abstract_libs_slow)" DB_FILE=$(PARTITION_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/cie_partition_slow.spef \
+	    SDC_FILE=$< SDC_OUT=$@.tmp $(LAYOUT_TCL) flow/common/handoff_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/sdc_$*.log; exit 1; }
+	$(call check_handoff_sdc,cie_partition,$*,$(HANDOFF)/cie_partition.v,$(abstract_libs_slow),slow,$(HANDOFF))
+	$(call check_handoff_sdc,cie_partition,$*,$(HANDOFF)/cie_partition.v,$(abstract_libs_fast),fast,$(HANDOFF))
+	mv $@.tmp $@
+
+.PHONY: test-check-handoff-sdc
+
+test-check-handoff-sdc: $(HANDOFF)/cie_partition.func.sdc
+	$(call handoff_sdc_env,cie_partition,func,$(HANDOFF)/cie_partition.v,$(abstract_libs_slow),slow,$(HANDOFF)) \
+	    tests/handoff/test_check_handoff_sdc.sh "$(TIMING_TCL) scripts/check_handoff_sdc.tcl" $< \
+	    $(HANDOFF)/sdc_func_slow.figures $(call layout_home,cie_partition)/tests/handoff_sdc
 
 # Clock insertion, register skew and each strip's lead over its capture
 # flops, on the final database with the hand-off SPEF of each corner.
@@ -382,13 +413,13 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb FORCE
 # Top views, sign-off and hand-off
 # ----------------------------------------------------------------------------
 # The top's LEF abstract, Liberty and SPEF at each corner, the netlist, the
-# GDS and the constraints, as for the partition and with the same SPEF
-# scales. The Liberty views read the partition's view of their corner.
+# GDS and the constraints, made as for the partition. The Liberty views
+# read the partition's view of their corner.
 
 TOP_HANDOFF       := $(call layout_home,tacna_cie)/views
 TOP_HANDOFF_FILES := tacna_cie.lef tacna_cie.v tacna_cie.gds \
                      $(foreach corner,slow typ fast,tacna_cie_$(corner).lib tacna_cie_$(corner).spef) \
-                     $(notdir $(wildcard constraints/tacna_cie*.sdc))
+                     $(foreach mode,func shift,tacna_cie.$(mode).sdc)
 
 top_libs_slow = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PARTITION)/cie_partition_slow.lib
@@ -401,10 +432,11 @@ top_libs_typ  = $(KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 views-tacna_cie: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
 
-$(TOP_HANDOFF)/tacna_cie_%.spef: $(TOP_RESULTS)/6_final.def
+$(TOP_HANDOFF)/tacna_cie_%.spef: $(TOP_RESULTS)/6_final.def flow/common/extract_corner.tcl
 	mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(spef_scale_$*) PF/' $(TOP_RESULTS)/6_final.spef > $@
-	grep -q '^\*C_UNIT $(spef_scale_$*) PF$$' $@
+	LEF_FILES="$(LAYOUT_LEFS_tacna_cie)" DEF_FILE=$< RULES_FILE=$(KIT)/platform/rcx_patterns.rules CORNER=$* \
+	    SPEF_FILE=$@ $(EXTRACT_TCL) flow/common/extract_corner.tcl > $(TOP_HANDOFF)/extract_$*.log 2>&1 \
+	    || { tail -n 20 $(TOP_HANDOFF)/extract_$*.log; exit 1; }
 
 $(TOP_HANDOFF)/tacna_cie_%.lib: $(TOP_HANDOFF)/tacna_cie_%.spef flow/tacna_cie/abstract.tcl
 	ABSTRACT_LIBS="$(top_libs_$*)" ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$< \
@@ -422,9 +454,15 @@ $(TOP_HANDOFF)/tacna_cie.gds: $(TOP_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-$(TOP_HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(TOP_HANDOFF)/tacna_cie.%.sdc: constraints/tacna_cie.%.sdc constraints/tacna_cie.sdc \
+                                $(addprefix $(TOP_HANDOFF)/,tacna_cie.v tacna_cie_slow.spef tacna_cie_fast.spef) \
+                                flow/common/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+	LIB_FILES="$(top_libs_slow)" DB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_HANDOFF)/tacna_cie_slow.spef \
+	    SDC_FILE=$< SDC_OUT=$@.tmp $(LAYOUT_TCL) flow/common/handoff_sdc.tcl > $(TOP_HANDOFF)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(TOP_HANDOFF)/sdc_$*.log; exit 1; }
+	$(call check_handoff_sdc,tacna_cie,$*,$(TOP_HANDOFF)/tacna_cie.v,$(top_libs_slow),slow,$(TOP_HANDOFF))
+	$(call check_handoff_sdc,tacna_cie,$*,$(TOP_HANDOFF)/tacna_cie.v,$(top_libs_fast),fast,$(TOP_HANDOFF))
+	mv $@.tmp $@
 
 # The top's sign-off finds the partition's verdict in its report folder,
 # so the partition's run goes first (make signoff).
