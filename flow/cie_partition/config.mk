@@ -33,9 +33,12 @@ export MAX_ROUTING_LAYER     = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-# The logic fills about a quarter of the band, so a target density of half
-# keeps it close to the strip pins and the port edges.
-export PLACE_DENSITY         = 0.50
+# The logic fills about a quarter of the band, so a target density just
+# under half keeps it close to the strip pins and the port edges. At 0.50
+# the sine and cosine logic packed under a TopMetal1 strap, whose via
+# stacks take half of the Metal2 tracks there, and one edge kept a track of
+# overflow (back_partition_13).
+export PLACE_DENSITY         = 0.46
 
 # ----------------------------------------------------------------------------
 # Clock tree
