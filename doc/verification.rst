@@ -10,48 +10,78 @@ Tacna-CIE verification
 The RTL is checked against a reference model written from the interface
 document (Tacna-CIE interface). The model is exact to the bit and, at the
 readout port, to the cycle for a given ``rd_ready`` pattern: it follows the
-acceptance rules, each partition's queue, slot and pending epoch steps, the
-NCO and table arithmetic, the navigation bits, the sequencer and the drain.
-It writes every case of the top-level testbench into ``tests/cases/``. The
-testbench was written from the interface document by an author other than
-the RTL's. It reads the cases, drives the correlator stream, the register
-port and ``rd_ready``, and compares every readout word and the edge at which
-it is taken, and the status registers after each case.
+range check and acceptance rules, each partition's queue, slot and pending
+epoch steps, the NCO and table arithmetic, the navigation bits, the
+sequencer and the drain. It writes every case of the top-level testbench
+into ``tests/cases/``. The testbench was written from the interface document
+by an author other than the RTL's. It reads the cases, drives the correlator
+stream, the register port and ``rd_ready``, and compares every readout word
+and the edge at which it is taken, and the status registers after each case.
+
+The model and the bench take their sizes from the RTL's sizing package
+(``rtl/cie_pkg.sv``), so the three cannot drift apart. The model reads the
+channels per partition C, the partition count, the cell count and the
+hypothesis count from the package's localparams, and stops on any
+localparam line that it cannot parse. It derives the rest as table 1 shows.
+The bench imports the package for its port widths and the SPE reset value.
+
+.. table:: Table 1. Sizes derived in the model at C = 5
+
+   ============================  ========================  =====
+   Size                          Formula                   Value
+   ============================  ========================  =====
+   channels                      4 x C                     20
+   taps a channel                1024 div (4 x C)          51
+   cells in use a partition      4 x C x taps              1020
+   SPE reset, samples an epoch   4 x C x taps              1020
+   LOAD cycles                   8 x C + 3                 43
+   ``corr_channel`` width        bits for 4 x C - 1        5
+   ``corr_tap`` width            bits for taps - 1         6
+   ============================  ========================  =====
+
+Local channel l of partition p is channel 4 x l + p. Cells 1020 to 1023 of
+every partition are never updated and are compared as zero in every drain.
 
 2. Bench runs
 =============
 
-Sign-off runs the bench in Verilator, once for each run of table 1. The
+Sign-off runs the bench in Verilator, once for each run of table 2. The
 partition is tested where it stands, in all four instances. The same runs
-pass in the project's simulator (``make bench``).
+pass in the project's simulator (``make bench``). Channels 16 to 19, the
+fifth local channel of each partition, carry samples in every run.
 
-.. table:: Table 1. Bench runs
+.. table:: Table 2. Bench runs
 
    ============  ===================================================================
    Run           Contents
    ============  ===================================================================
-   workload      four full-rate epochs of all 16 channels and 64 taps, Doppler,
-                 rate and spacing that place every channel's table indices on a
-                 step in epoch 2 (section 2.1), random drift and bit pointers,
-                 bit-word refills, the stream stopped after the last epoch, a
-                 drain under random ``rd_ready``; prints the latency and epoch
-                 figures
-   narrow        one tap, so that a cell recurs every four updates, over 64 short
-                 epochs, with a carry into channel 0's table index (section
-                 2.1); a short epoch and an overfull one
+   workload      four full-rate epochs of all 20 channels and 51 taps, a different
+                 Doppler in every channel, with Doppler, rate and spacing that
+                 place every channel's table indices on a step in epoch 2
+                 (section 2.1), random drift and bit pointers, bit-word refills,
+                 the stream stopped after the last epoch, a drain under random
+                 ``rd_ready``; prints the latency and epoch figures
+   narrow        channels 16 to 19 at tap 50, the last cells in use, so that a
+                 cell recurs every four updates, over 64 short epochs, with a
+                 carry into channel 16's table index (section 2.1); two taps of
+                 all 20 channels with a short epoch and an overfull one
    contention    bursts into one partition, queue overflow, an epoch's first
                  sample dropped, starved partitions, a sample with seven pending
-                 steps, the missed-step flag, dropped closing samples
-   saturation    positive and negative clamps, one partition saturating alone,
-                 SPE 0 ended by a strobe
+                 steps, the missed-step flag, dropped closing samples; channel
+                 values 20 to 31 and tap values 51 to 63 (section 2.4)
+   saturation    positive and negative clamps on channels 16 to 19, one
+                 partition saturating alone, SPE 0 ended by a strobe
    backpressure  ``rd_ready`` toggling every cycle, long stalls at partition
                  boundaries and before ``rd_last``
-   registers     every register and NAV word written and read, unmapped and
-                 read-only addresses, NAV traffic against LOAD and refills,
+   registers     every register and NAV word written and read, those of channels
+                 16 to 19 at 0x0140 to 0x014E included, unmapped and read-only
+                 addresses (section 2.5), NAV traffic against LOAD and refills,
+                 refilled words that only the right refill address gives, and
                  parameter writes during RUN
    abort         ABORT in RUN with a full queue, in ARMED, and during a stalled
                  drain; the next integrations from zero; ABORT written straight
-                 after START, so that it lands in LOAD
+                 after START, so that it lands in LOAD; the length of LOAD
+                 (section 2.3)
    finish        FINISH in RUN and ARMED, the end by the strobe of epoch N,
                  EPOCHS 0 ended by FINISH with saturating counters; in each
                  partition, a closing sample that arrives after every partition
@@ -60,7 +90,8 @@ pass in the project's simulator (``make bench``).
                  write, a read and a NAV write, and in mid-traffic
    reset_reg     ``rst_reg_n`` likewise, and transfers abandoned at the reset in
                  every phase of ``clk_reg`` against ``clk_core`` (section 2.2)
-   reset_both    both resets in three orders in each cycle of a write
+   reset_both    both resets in three orders in each cycle of a write to
+                 channel 19's Doppler
    ============  ===================================================================
 
 In every run the bench also checks the valid/ready rules, that ``reg_ack``
@@ -90,22 +121,29 @@ both phases by 4 x 2^b. Cleared, it takes theta(1) below its step, and set,
 it takes theta(2) over its step. Bits 21 to 30 change the index in epoch 2
 and bit 31 in epoch 1. Every bit of every channel's start frequency, set or
 cleared, therefore changes some index and the sums of that channel. The
-reference model confirmed this on the workload case, with each of the 32 bits
-of each of the 16 start frequencies inverted in turn. With random parameters
-in the same stream, 265 of those 512 inversions left every drained word
-unchanged.
+reference model confirmed this on the workload case at C = 5, with each of
+the 32 bits of each of the 20 start frequencies inverted in turn: none of the
+640 inversions left the drained words unchanged. With random parameters in
+the same stream, 352 of them did.
+
+The 20 Doppler values of the workload are all different, and the generator
+stops otherwise. It also runs the model once more with each channel given
+the Doppler of the next channel, and stops unless the cells of every channel
+change. A channel whose parameters reach the wrong partition or local channel
+(a map of C x l + p in place of 4 x l + p, say) therefore shows in the
+drained words.
 
 The lowest bit of a phase sum moves the index only where the low 23 bits of
-theta are all ones. The first narrow case therefore gives channel 0 (local
-channel 0 of partition 0) an odd spacing S and
+theta are all ones. The first narrow case therefore gives channel 16 (local
+channel 4 of partition 0) an odd spacing S and
 
     F = (-1 - S) / 2,   F + R = (-1 - 9S) / 6   (mod 2^22)
 
 so that theta(2) = 2F + S in epoch 1 and theta(3) = 6(F + R) + 9S in epoch 3
 are both -1 (mod 2^23). The generator steps the model's NCO to confirm both
 and stops on a miss. With one unit added to the phase of hypotheses 2 and 3
-the model drains different sums in words 2 and 3, the cells of those
-hypotheses at tap 0, and every other word is unchanged.
+the model drains different sums in words 1018 and 1019, the cells of those
+hypotheses at tap 50, and every other word is unchanged.
 
 2.2 Abandoned transfers
 -----------------------
@@ -123,55 +161,108 @@ a later write are driven, to the same location in even steps and to a
 neighbouring one in odd steps. The bench then reads the addressed location
 and four neighbours before it makes that later write.
 
-2.3 Figures
+2.3 Length of LOAD
+------------------
+
+LOAD lasts 43 cycles at C = 5, and the bench cannot see its edges through the
+asynchronous register port. The last abort case therefore counts them. Its
+stream starts in IDLE with an in-range epoch strobe of zero value in every
+cycle, and START is written during the stream. Every sample from the one
+before the START edge to the last cycle of LOAD is dropped and counted, and
+the first sample in ARMED opens the integration, which runs with EPOCHS 0 and
+SPE 0 until FINISH. DROPS then reads LOAD's length plus one, 44, wherever the
+START edge falls. The strobes stop once ARMED is certain. Zero Doppler, rate,
+drift and spacing and zero nav bits leave the sums of the samples with data
+that follow independent of the START edge. The model takes that edge at each
+of the 24 edges that a command can reach the core in, and writes the case
+only if all of them give the same status and words.
+
+2.4 Out-of-range channel and tap values
+---------------------------------------
+
+The third contention case holds every channel value from 20 to 31 and every
+tap value from 51 to 63, once with ``corr_epoch`` = 1 and once without, 52
+samples in all. The tap values go with channels 16 to 19, whose cells would
+reach 1020 and beyond without the range check. They are placed in ARMED ahead
+of the first strobe, right after an opening sample, just before a closing
+sample, between a closing sample and the next strobe, at random within the
+epochs, and after the integration has ended. Every epoch of the case holds
+exactly SPE samples in range. DROPS must read 52, STATUS must show no
+short-epoch flag, and every word and the drain start must match the model.
+
+2.5 Register addresses
+----------------------
+
+The first registers case reads every register at its reset value, writes four
+patterns to every parameter and reads them back, those of channels 16 to 19
+at 0x0140 to 0x014E included. It then writes twice and reads back 0 at the
+unmapped addresses, among them 0x0143, 0x0147, 0x014B and 0x014F, 0x0150 to
+0x0154 where a channel 20 would sit, 0x0160, 0x0170, 0x017F, 0x0180 and
+0x01FC to 0x01FF. Afterwards it reads every parameter and all 256 NAV words, which
+must hold what was last written to them. A decode that folds the channel
+number, or lets 0x0150 reach a channel, fails there.
+
+In the second registers case every channel's first refill brings in the word
+whose bits 0 to 4 the channel uses from epoch 641 on. There the bits hold a
+code of that channel's own, and every other NAV word holds 0 in them, so a
+refill from any other address changes that channel's sums.
+
+2.6 Figures
 -----------
 
 The workload run gave ``FIGURE latency_cycles 13`` and ``FIGURE
-epoch_cycles 1024``, read from the design's LATENCY and EPOCH_TIME registers
-and checked against the model. The eleven runs took 10.4 s of simulation
-together, against a budget of 40 s (the partition's bench check on commit
-ef99a46, ``build/mutp/so_bench``).
+epoch_cycles 1020``, read from the design's LATENCY and EPOCH_TIME registers
+and checked against the model. The latency is within the 14 cycles of the
+specification, and the epoch of 1020 samples takes 1020 cycles at one sample
+a cycle. Sign-off takes the activity for power from this run. The eleven runs
+took 12.5 s of simulation together, against a budget of 40 s (the top's
+bench check, ``build/ci_helper_a/function_tacna_cie``).
 
 3. Coverage and mutants
 =======================
 
-Sign-off's coverage and mutant checks ran on commit ef99a46 for the top
-(``signoff run signoff/tacna_cie.toml --only mutants,coverage``, in
-``build/mutp/so_mut_top``) and for the partition (the same with
-``signoff/cie_partition.toml``, in ``build/mutp/so_mut``). The partition is
-judged inside the top's bench, as ``u_partition_0``. Table 2 gives the
-figures.
+Sign-off's coverage and mutant checks ran at C = 5 on the work tree with the
+cases of this document, for the top (``signoff run signoff/tacna_cie.toml
+--only lock,design,bench,coverage,mutants``, in
+``build/ci_helper_a/function_tacna_cie``) and for the partition (the same
+with ``signoff/cie_partition.toml``, in
+``build/ci_helper_a/function_cie_partition``). Both runs ended in SIGNOFF
+PARTIAL, since the other checks were left out, with every check that ran
+passed. The partition is judged inside the top's bench, as
+``u_partition_0``. Table 3 gives the figures.
 
-.. table:: Table 2. Coverage and mutants
+.. table:: Table 3. Coverage and mutants
 
    ==============================  ========================  ========================  =======
    Figure                          Top                       Partition                 Limit
    ==============================  ========================  ========================  =======
    RTL lines covered               99.8% (993 of 995)        100% (482 of 482)         90%
    RTL branches covered            99.8% (572 of 573)        100% (326 of 326)         90%
-   Mutants caught, all modules     29 of 30, 1 equivalent    30 of 30                  85%
-   Mutants caught, control logic   20 of 20, 1 equivalent    15 of 20, 1 equivalent    70%
+   Mutants caught, all modules     30 of 30, 1 equivalent    30 of 30                  26 of 30
+   Mutants caught, control logic   20 of 20, 1 set aside     15 of 20, 1 equivalent    14 of 20
    ==============================  ========================  ========================  =======
 
 3.1 Top
 -------
 
-The figures equal those of the run on commit 0779f89
-(``build/bench2/so_mut``), whose mutants were drawn the same way. The one
-uncovered branch is the default arm of the state case in ``cie_sequencer``,
-which no state code reaches. The equivalent mutants are a first synchronizer
-stage without reset and one partition's rate register loading without
-``cfg_valid``. The parameter address rests on that register only in the LOAD
-cycle that writes it, or after ABORT in LOAD has stopped the sequence there,
-and every later integration starts with a LOAD that writes it again.
+The one uncovered branch is the default arm of the state case in
+``cie_sequencer``, which no state code reaches. The equivalent mutant is a
+first synchronizer stage without reset. Sign-off set aside mutant 108
+(``cfg_valid`` stuck at 1 at one of partition 1's NCO parameter gates) by its
+rule for clock gates and idle RAM pins, and drew another in its place.
 
-One mutant survives: the reset of an accumulator write enable removed (in
-``u_partition_1``). No effect at the ports exists. The enable's inputs are
-cleared by ``rst_core_n``, so the enable can write one stray cell at the
-first ``clk_core`` edge in reset and none later. Every ``rst_core_n`` leads
-to CLEAR, which writes zero to all 1024 cells before a START is taken
-(interface, section 7.2), and a cell reaches the readout only in the drain of
-a later integration.
+The first run on the five-channel cases left mutant 96 alive: channel 18's
+refill pointer (``next_pointer`` in ``cie_navbits.sv``) loaded in every cycle
+but the one that issues its next word. The channel then refills from the
+address after the last memory access. In the second registers case the wrong
+word and the right one happened to hold the same bit in the one bit that the
+channel used from it. The case was sharpened so that the refilled word alone
+holds the bit pattern that its channel uses. A first version set only bit 0
+of every refilled word, which caught mutant 96 but let mutant 0 go, a refill
+that takes another channel's pointer and so reads another refilled word.
+Each channel now uses five bits of its refilled word over 100 epochs, with a
+code of its own, as section 2.5 says. Both mutants fail the registers run in
+the project's simulator, and the final sign-off run caught every mutant.
 
 3.2 Partition
 -------------
@@ -181,11 +272,14 @@ The mutant that adds one unit to the phase of hypotheses 2 and 3
 the narrow run since that run places a carry into the table index (section
 2.1). The proved equivalent mutant is ``read_done`` without reset. Five
 mutants in control logic survive, because sign-off's proof does not decide
-them within its time. Table 3 lists them. None of them changes what the
+them within its time. Table 4 lists them. They are the five, with the same
+numbers and places, that survived at C = 4. None of them changes what the
 ports show under the reset rules of the interface (interface, section
-3.4), for the reasons below.
+3.4), for the reasons below, and none of the reasons rests on C. The
+registers and their inputs are the same at five channels, and CLEAR still
+writes all 1024 cells of a partition, the four unused ones included.
 
-.. table:: Table 3. Surviving mutants of the partition
+.. table:: Table 4. Surviving mutants of the partition
 
    ======  =================================  ================================================
    Mutant  Place                              Change
@@ -230,12 +324,18 @@ credit is issued, and CLEAR ends only when the clear has finished. The two
 never meet, so the mutant is equivalent under the interface. The RTL
 assertion ``clear_during_update`` checks this in every run.
 
-Simulation agrees. The reset_core run asserts ``rst_core_n`` once each while
-``middle_drain``, ``port_valid`` and ``track_valid`` of ``u_partition_0``
-are 1, and reset_both once while ``track_valid`` is 1. Those three mutants
-pass both runs. No run asserts the reset while ``clear_request`` is 1, and
-in no run are ``clear_active`` and ``middle_enable`` set together. A copy of
-the bench outside the repository then asserted ``rst_core_n`` for 75 ns in a
+Simulation agrees. A copy of the bench outside the repository printed these
+registers of all four partitions at every fall of ``rst_core_n`` in the
+eleven runs on the five-channel cases. In reset_core the reset falls once
+while ``track_valid`` is 1 in every partition and ``port_valid`` in
+partition 1, and once while ``middle_drain`` of partition 0 is 1. In
+reset_both it falls while ``track_valid`` is 1 in every partition and
+``port_valid`` in partition 3. Those three mutants pass both runs. No run
+asserts the reset while ``clear_request`` is 1, and in no run are
+``clear_active`` and ``middle_enable`` of partition 0 set together.
+
+At C = 4 a copy of the bench outside the repository also asserted
+``rst_core_n`` for 75 ns in a
 cycle in which each register was 1, in two runs a register (workload and
 finish for ``middle_drain``, workload and contention for ``port_valid``,
 abort and registers for ``clear_request``, workload and saturation for
@@ -244,12 +344,13 @@ of each pair were equal, including the mismatches that the unplanned reset
 caused. Note that the bench reports at most 20 mismatches, so later words of
 those runs were not compared. A copy that instead held ``middle_drain``
 through reset drained a stray word and failed RTL assertions in the same
-test, so such a comparison does see a change of that kind.
+test, so such a comparison does see a change of that kind. That comparison
+was not repeated at C = 5.
 
 4. Checks seen to fail
 ======================
 
-Each check of the bench was made to fire once. A wrapper around the design
+Each check of the bench was made to fire once at C = 4. A wrapper around the design
 planted a mid-cycle ``reg_ack`` glitch, a flipped data bit, ``rd_valid``
 dropped in a drain, ``reg_ack`` during core reset, ``rd_valid`` during reset
 and a two-cycle ``reg_ack``. Changes to the model (queue depth 3, unsaturated
@@ -258,9 +359,10 @@ short-epoch flag) each made a run fail. ``make check-cases`` fails on an
 edited or stale case file.
 
 Copies of the RTL, changed outside the repository, showed the later checks
-fail. Table 4 lists them.
+fail. Table 5 lists those made at C = 4, on the four-channel cases. They were
+not repeated at C = 5.
 
-.. table:: Table 4. Changed copies of the RTL
+.. table:: Table 5. Changed copies of the RTL at four channels
 
    ===============================================  ============  ==========================
    Change                                           Run           First report
@@ -284,6 +386,35 @@ fail. Table 4 lists them.
    and 3 (``!issue_hypothesis[1]`` taken as 1)                    expected fffefbcaffff217e
    ===============================================  ============  ==========================
 
+The checks that the five-channel cases added were made to fail the same way,
+with copies of the RTL or of the model outside the repository, each run on
+the current cases in the project's simulator. A changed model wrote its own
+cases for the run concerned. Table 6 lists them.
+
+.. table:: Table 6. Changed copies at five channels
+
+   ===============================================  ============  ==========================
+   Change                                           Run           First report
+   ===============================================  ============  ==========================
+   model maps local channel l of partition p to     workload      word 204 is
+   channel C x l + p                                              fffff4c2ffffec31,
+                                                                  expected 00005d90000040d7
+   model takes LOAD as 35 cycles                    abort         DROPS reads 0x2c,
+                                                                  expected 0x24
+   no range check at the input                      contention    first ``rd_valid`` at
+                                                                  edge 32, expected 193
+   range check on the channel alone                 contention    first ``rd_valid`` at
+                                                                  edge 49, expected 193
+   range check on acceptance, not on the strobe     contention    first ``rd_valid`` at
+   rules                                                          edge 32, expected 193
+   channel decoded from address bits 6:2            registers     0x0180 reads 5a5a5bda,
+                                                                  expected 0
+   channel 18's refill pointer loaded in every      registers     word 2864 differs
+   cycle but its own refill (mutant 96)
+   refill pointer taken from the channel with bit   registers     word 0 differs
+   1 set (mutant 0)
+   ===============================================  ============  ==========================
+
 5. Not covered
 ==============
 
@@ -293,4 +424,10 @@ and are not tested. The abandoned transfers of section 2.2 reach the core
 after the next ``clk_reg`` edge only in a narrow phase band, which the 32
 steps hit once for a write to the same location and once for a neighbour in
 each of the three sweeps. Gate-level runs of the bench are sign-off's
-gatesim check, which has not yet run on a routed netlist.
+gatesim check, which has not yet run on a routed netlist, nor on a
+five-channel netlist.
+
+The length of LOAD is checked through DROPS (section 2.3), which counts its
+cycles, and not by the edge at which STATUS shows ARMED. The bench's reset
+procedures address channels 5 to 7 and the NAV memory, and only the sweep of
+both resets writes a register of channels 16 to 19.

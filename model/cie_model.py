@@ -4,21 +4,57 @@
 # ============================================================================
 
 import math
+import os
+import re
 from collections import deque
 
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
 
-CHANNELS = 4
-PARTITIONS = 4
-TAPS = 64
-HYPOTHESES = 4
-CELLS = 1024
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "cie_pkg.sv")
+PACKAGE_NAMES = ("CHANNELS", "PARTITIONS", "CELLS", "HYPOTHESES")
+
+
+def package_sizes(path=PACKAGE):
+    """The plain integer localparams of the RTL's sizing package."""
+    with open(path) as handle:
+        text = handle.read()
+    sizes = {}
+    for number, line in enumerate(text.splitlines(), start=1):
+        if "localparam" not in line:
+            continue
+        match = re.fullmatch(r"\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);\s*(//.*)?", line)
+        if match is None:
+            raise ValueError(f"{path} line {number}: localparam not understood: {line.strip()}")
+        name, value = match[1], match[2].strip()
+        if name in PACKAGE_NAMES:
+            if not re.fullmatch(r"\d+", value):
+                raise ValueError(f"{path} line {number}: {name} is not a plain number: {value}")
+            sizes[name] = int(value)
+    missing = [name for name in PACKAGE_NAMES if name not in sizes]
+    if missing:
+        raise ValueError(f"{path}: no localparam for {', '.join(missing)}")
+    return sizes
+
+
+_SIZES = package_sizes()
+CHANNELS = _SIZES["CHANNELS"]
+PARTITIONS = _SIZES["PARTITIONS"]
+CELLS = _SIZES["CELLS"]
+HYPOTHESES = _SIZES["HYPOTHESES"]
+TAPS = CELLS // (HYPOTHESES * CHANNELS)
+ALL_CHANNELS = PARTITIONS * CHANNELS
+SAMPLES_PER_EPOCH = ALL_CHANNELS * TAPS
+CHANNEL_BITS = (ALL_CHANNELS - 1).bit_length()
+TAP_BITS = (TAPS - 1).bit_length()
 WORDS = PARTITIONS * CELLS
 QUEUE_DEPTH = 4
 PENDING_MAX = 7
 NAV_WORDS = 256
+
+# LOAD reads two nav words for every channel, then takes three more cycles
+LOAD_CYCLES = 2 * ALL_CHANNELS + 3
 
 # drain start constants, interface table 5
 D_WB = 10
@@ -73,11 +109,11 @@ def nav_address(word):
 # address: (field mask, reset value); read-only entries have mask None
 PARAMETERS = {
     EPOCHS: (0x0000FFFF, 1),
-    SPE: (0x000007FF, 1024),
+    SPE: (0x000007FF, SAMPLES_PER_EPOCH),
     SPACING: (MASK32, 0),
     DRIFT: (MASK32, 0),
 }
-for _channel in range(PARTITIONS * CHANNELS):
+for _channel in range(ALL_CHANNELS):
     PARAMETERS[doppler_address(_channel)] = (MASK32, 0)
     PARAMETERS[rate_address(_channel)] = (MASK32, 0)
     PARAMETERS[bitptr_address(_channel)] = (0x001F1FFF, 0)
@@ -379,7 +415,8 @@ class Integration:
     stream: list indexed by edge of None or (strobe, channel, tap, i, q),
     edge 0 being the first edge after ARMED at which the bench drives the
     stream.  command_edge: edge from which FINISH or ABORT stops acceptance,
-    or None.
+    or None.  start_edge: where the stream starts in IDLE instead, the edge
+    at which the core takes START.
     """
 
     def __init__(self, registers):
@@ -389,14 +426,20 @@ class Integration:
         drift = registers.parameter(DRIFT)
         self.partitions = []
         for partition in range(PARTITIONS):
-            channels = [CHANNELS * local + partition for local in range(CHANNELS)]
+            channels = [PARTITIONS * local + partition for local in range(CHANNELS)]
             frequencies = [(registers.parameter(doppler_address(ch)) + drift) & MASK32 for ch in channels]
             rates = [registers.parameter(rate_address(ch)) for ch in channels]
             self.partitions.append(Partition(frequencies, rates, spacing))
-        bitptrs = [registers.parameter(bitptr_address(ch)) for ch in range(PARTITIONS * CHANNELS)]
+        bitptrs = [registers.parameter(bitptr_address(ch)) for ch in range(ALL_CHANNELS)]
         self.nav = NavBits(list(registers.nav), bitptrs)
 
-    def run(self, stream, command=None, command_edge=None):
+    def run(self, stream, command=None, command_edge=None, start_edge=None):
+        if start_edge is None:
+            armed_edge = 0
+        else:
+            armed_edge = start_edge + LOAD_CYCLES
+            if command_edge is not None and command_edge < armed_edge:
+                raise ValueError("a command before ARMED is not modelled with a stream")
         state = ARMED
         epoch = 0
         count = 0
@@ -412,10 +455,23 @@ class Integration:
             if sample is None:
                 continue
             strobe, channel, tap, sample_i, sample_q = sample
+
+            # START clears the drop counter; the sample before it is counted in IDLE
+            if edge < armed_edge:
+                if edge >= start_edge - 1:
+                    ingress_drops += 1
+                continue
+
             if command_edge is not None and edge >= command_edge and state in (ARMED, RUN):
                 state = FLUSH
                 end_edge = command_edge
                 command_taken = True
+
+            # the range check comes ahead of every acceptance rule, strobe included
+            if channel >= ALL_CHANNELS or tap >= TAPS:
+                ingress_drops += 1
+                continue
+
             accepted = False
             marker = False
             if state == ARMED:

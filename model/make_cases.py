@@ -15,16 +15,18 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cie_model import (ABORT, ABORT_MARK_BIT, CHANNELS, CLEAR, CONTROL, DRAIN, DRIFT, DROPS, EPOCH_TIME,
-                       EPOCHS, FINISH, IDLE, Integration, LATENCY, MASK32, NAV_WORDS, PARAMETERS,
-                       Partition, PARTITIONS, RUN, RegisterFile, SATURATION_BIT, SPACING, SPE, START,
-                       STATUS, TAPS, WORDS, accept_edges, bit_addresses, bitptr_address, doppler_address,
-                       nav_address, rate_address)
+from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
+                       DRAIN, DRIFT, DROPS, EPOCH_TIME, EPOCHS, FINISH, HYPOTHESES, IDLE, Integration,
+                       LATENCY, LOAD_CYCLES, MASK32, NAV_WORDS, PARAMETERS, Partition, PARTITIONS, RUN,
+                       RegisterFile, SAMPLES_PER_EPOCH, SATURATION_BIT, SPACING, SPE, START, STATUS, TAP_BITS,
+                       TAPS, WORDS, accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
+                       rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
                         RELATIVE, RUN_CASE, RUN_PROCEDURE, WRITE, encode_ready, encode_sample,
                         program_line, write_run)
 
-ALL_CHANNELS = PARTITIONS * CHANNELS
+# global channels of the highest local channel, one in each partition
+TOP_LOCAL = [PARTITIONS * (CHANNELS - 1) + partition for partition in range(PARTITIONS)]
 
 # clk_core period of the bench (its +period_ns default), for reset timing
 CORE_PERIOD_PS = 8510
@@ -67,6 +69,7 @@ class Case:
         self.words = []
         self.edges = []
         self.watchdog = 0
+        self.free_start = False
 
 
 class Run:
@@ -106,11 +109,14 @@ class Run:
 
     def case(self, description, setup=(), stream=None, ready=None, relative=False,
              actions=(), command=None, core_reset=None, reg_resets=(), extra_status=(),
-             figures=False, after_start=()):
+             figures=False, after_start=(), start=None):
         """Adds one case and runs the model over it.
 
         actions: (cycle, operation) register accesses during the stream.
         command: (FINISH or ABORT, cycle) written in ARMED or RUN.
+        start: cycle at which START is written during the stream, which then
+        starts in IDLE; by default setup ends with START and the stream
+        starts in ARMED.
         core_reset: (cycle, offset_ps, length_ps) of rst_core_n during the stream.
         reg_resets: list of the same for rst_reg_n.
         after_start: accesses right after START, while LOAD reads the nav words.
@@ -125,7 +131,10 @@ class Run:
             case.watchdog = 20000
             return case
 
-        case.setup.append(program_line(WRITE, 0, CONTROL, START))
+        if start is None:
+            case.setup.append(program_line(WRITE, 0, CONTROL, START))
+        else:
+            case.free_start = True
         case.setup += self.program(after_start)
         case.stream = stream
         samples = [None if sample and sample[0] == "idle" else sample for sample in stream.expand()]
@@ -142,11 +151,16 @@ class Run:
             effects = [None]
         else:
             effects = list(range(command[1] + COMMAND_WINDOW[0], command[1] + COMMAND_WINDOW[1] + 1))
+        if start is None:
+            starts = [None]
+        else:
+            starts = list(range(start + COMMAND_WINDOW[0], start + COMMAND_WINDOW[1] + 1))
         outcomes = []
-        for effect in effects:
-            integration = Integration(snapshot)
-            integration.run(samples, command[0] if command else None, effect)
-            outcomes.append(integration)
+        for start_edge in starts:
+            for effect in effects:
+                integration = Integration(snapshot)
+                integration.run(samples, command[0] if command else None, effect, start_edge)
+                outcomes.append(integration)
         first = outcomes[0]
 
         # register accesses during the stream
@@ -167,6 +181,8 @@ class Run:
             else:
                 raise ValueError(kind)
             case.actions.append(line)
+        if start is not None:
+            case.actions.append(program_line(WRITE, start, CONTROL, START))
         if command is not None:
             case.actions.append(program_line(WRITE, command[1], CONTROL, command[0]))
         for cycle, offset, length in reg_resets:
@@ -186,7 +202,7 @@ class Run:
             case.words = first.words()
             for outcome in outcomes[1:]:
                 if outcome.words() != case.words:
-                    raise ValueError(f"{description}: drained sums depend on when the command acts")
+                    raise ValueError(f"{description}: drained sums depend on when a command acts")
             anchors = [outcome.first_edge + 1 for outcome in outcomes]
             if relative:
                 case.drain_mode = RELATIVE
@@ -225,7 +241,7 @@ class Run:
                              ("epoch_time", [outcome.epoch_time for outcome in outcomes])):
             ranges[name] = (min(values), max(values))
         if ranges["status"][0] != ranges["status"][1]:
-            raise ValueError(f"{description}: STATUS depends on when the command acts")
+            raise ValueError(f"{description}: STATUS depends on when a command acts")
         status = [("expect", STATUS, *ranges["status"], MASK32),
                   ("expect", DROPS, *ranges["drops"], MASK32)]
         case.status = self.program(status)
@@ -276,7 +292,7 @@ class Signal:
 
     def __init__(self, seed):
         self.random = random.Random(seed)
-        self.peak = [self.random.randrange(8, 56) for _ in range(ALL_CHANNELS)]
+        self.peak = [self.random.randrange(4, TAPS - 4) for _ in range(ALL_CHANNELS)]
         self.amplitude = [self.random.uniform(200, 900) for _ in range(ALL_CHANNELS)]
         self.residual = [self.random.uniform(-0.3, 0.3) for _ in range(ALL_CHANNELS)]
 
@@ -336,7 +352,8 @@ def grid_stream(signal, epochs, counts=None, **options):
 def idle_noise(stream, generator, cycles):
     """Idle cycles whose other correlator inputs toggle at random."""
     for _ in range(cycles):
-        stream.drive(("idle", generator.randrange(2), generator.randrange(16), generator.randrange(64),
+        stream.drive(("idle", generator.randrange(2), generator.randrange(1 << CHANNEL_BITS),
+                      generator.randrange(1 << TAP_BITS),
                       generator.randrange(-2048, 2048), generator.randrange(-2048, 2048)))
     return stream
 
@@ -446,6 +463,26 @@ def full_setup(generator, epochs, spe, writer=parameters, **options):
 # Runs
 # ----------------------------------------------------------------------------
 
+def rotation_changes_every_channel(run, setup, stream):
+    """Whether handing each channel the Doppler of the next one changes the
+    drained cells of every channel."""
+    registers = RegisterFile()
+    registers.values = dict(run.registers.values)
+    for _, address, data in setup:
+        registers.write(address, data)
+    words = Integration(registers).run(stream.expand()).words()
+    dopplers = [registers.values[doppler_address(channel)] for channel in range(ALL_CHANNELS)]
+    for channel in range(ALL_CHANNELS):
+        registers.values[doppler_address(channel)] = dopplers[(channel + 1) % ALL_CHANNELS]
+    rotated = Integration(registers).run(stream.expand()).words()
+    for channel in range(ALL_CHANNELS):
+        first = (channel % PARTITIONS) * CELLS + (channel // PARTITIONS) * TAPS * HYPOTHESES
+        cells = slice(first, first + TAPS * HYPOTHESES)
+        if words[cells] == rotated[cells]:
+            return False
+    return True
+
+
 def workload():
     run = Run("workload")
     generator = random.Random(11)
@@ -453,16 +490,21 @@ def workload():
     epochs = 4
     bitptrs = []
     for channel in range(ALL_CHANNELS):
-        if channel % 4 == 0:
+        if channel % PARTITIONS == 0:
             # bit 31 of a word in its last epoch: a refill at epoch 1
             bitptrs.append((19 << 16) | (32 * generator.randrange(256) + 31))
         else:
             bitptrs.append((generator.randrange(17, 20) << 16) | generator.randrange(8192))
-    setup = full_setup(generator, epochs, 1024, writer=boundary_parameters, bitptrs=bitptrs)
+    setup = full_setup(generator, epochs, SAMPLES_PER_EPOCH, writer=boundary_parameters, bitptrs=bitptrs)
+    dopplers = {data for _, address, data in setup if address in map(doppler_address, range(ALL_CHANNELS))}
+    if len(dopplers) != ALL_CHANNELS:
+        raise ValueError("two channels of the workload share a Doppler")
     stream = grid_stream(signal, epochs)
-    ready = random_ready(Pattern(), generator, 4 * 1024 + 40 + 4096 * 2, 0.7)
-    run.case("sustained run: four full-rate epochs, drain under random rd_ready",
-             setup, stream, ready, figures=True)
+    if not rotation_changes_every_channel(run, setup, stream):
+        raise ValueError("the workload's sums do not tell every channel's Doppler apart")
+    ready = random_ready(Pattern(), generator, epochs * SAMPLES_PER_EPOCH + 40 + WORDS * 2, 0.7)
+    run.case(f"sustained run: four full-rate epochs of {ALL_CHANNELS} channels and {TAPS} taps, "
+             "drain under random rd_ready", setup, stream, ready, figures=True)
     return run
 
 
@@ -471,21 +513,25 @@ def narrow():
     generator = random.Random(21)
     signal = Signal(22)
 
-    # one channel a partition at tap 0: every cell recurs four updates later
+    # The highest local channel of each partition at its last tap, the last
+    # cells of the grid: every cell recurs four updates later.
     epochs = 64
     bitptrs = [(generator.choice((0, 7, 19)) << 16) | (32 * generator.randrange(256) + 30 + channel % 2)
                for channel in range(ALL_CHANNELS)]
-    setup = full_setup(generator, epochs, 4, writer=carry_parameters, bitptrs=bitptrs)
-    stream = grid_stream(signal, epochs, channels=[1, 2, 3, 0], taps=[0])
-    run.case("four channels at tap 0, epochs of four samples, refills, channel 0 on a carry into "
-             "its table index", setup, stream)
+    setup = full_setup(generator, epochs, PARTITIONS, writer=carry_parameters, bitptrs=bitptrs,
+                       channel=TOP_LOCAL[0])
+    stream = grid_stream(signal, epochs, channels=TOP_LOCAL[1:] + TOP_LOCAL[:1], taps=[TAPS - 1])
+    run.case(f"channels {TOP_LOCAL[0]} to {TOP_LOCAL[-1]} at tap {TAPS - 1}, epochs of four samples, "
+             f"refills, channel {TOP_LOCAL[0]} on a carry into its table index", setup, stream)
 
     # two taps of all channels, one epoch cut short and one overfull
     epochs = 24
-    setup = full_setup(generator, epochs, 32)
-    stream = grid_stream(signal, epochs, {5: 20, 9: 35}, channels=[14, 15, *range(14)], taps=[0, 1], count=32)
+    spe = 2 * ALL_CHANNELS
+    setup = full_setup(generator, epochs, spe)
+    order = [*range(ALL_CHANNELS - 2, ALL_CHANNELS), *range(ALL_CHANNELS - 2)]
+    stream = grid_stream(signal, epochs, {5: spe - 15, 9: spe + 4}, channels=order, taps=[0, 1], count=spe)
     ready = random_ready(Pattern(), generator, 6000, 0.5)
-    run.case("two taps of sixteen channels, a short epoch and an overfull one",
+    run.case(f"two taps of all {ALL_CHANNELS} channels, a short epoch and an overfull one",
              setup, stream, ready)
     return run
 
@@ -500,6 +546,8 @@ def contention():
     stream = Pattern()
 
     def epoch_of(epoch, channels, taps, gap=0, extra=0, first=None):
+        if max(channels) >= ALL_CHANNELS:
+            raise ValueError("the contention stream names a channel that does not exist")
         order = [(channel, tap) for tap in taps for channel in channels]
         order = ([first] if first else []) + order
         order = order[:spe + extra]
@@ -508,33 +556,33 @@ def contention():
         idle_noise(stream, generator, gap)
 
     # epoch 0: conforming
-    epoch_of(0, range(16), [3], gap=8)
+    epoch_of(0, range(4, 20), [3], gap=8)
     # epoch 1: partition 0 back to back, so its queue is full at the end
-    epoch_of(1, [0, 4, 8, 12], range(4), first=(1, 0))
+    epoch_of(1, [0, 4, 16, 12], range(4), first=(1, 0))
     # epoch 2: the strobe sample meets that full queue and is dropped with its
     # marker; partition 0 keeps overflowing while the samples beyond SPE are
     # dropped at the input in the same cycles
-    epoch_of(2, [0, 4, 8, 12], range(4, 9), extra=4, gap=30)
+    epoch_of(2, [16, 4, 8, 12], range(4, 9), extra=4, gap=30)
     # epochs 3 and 4: nothing for partition 2, whose steps wait in its pending count
     for epoch in (3, 4):
-        epoch_of(epoch, [0, 1, 3, 4, 5, 7, 8, 9, 11, 12, 13, 15], [9, 10], gap=6)
+        epoch_of(epoch, [0, 1, 3, 16, 17, 19, 8, 9, 11, 12, 13, 15], [9, 10], gap=6)
     # epochs 5 to 8: partitions 0 and 1 only; partition 3's pending count
     # starts to fill as well
     for epoch in range(5, 9):
-        epoch_of(epoch, [0, 1, 4, 5, 8, 9, 12, 13], [11, 12], gap=4)
+        epoch_of(epoch, [16, 17, 4, 5, 8, 9, 12, 13], [11, 12], gap=4)
     # epoch 9: partition 2's opening sample takes seven steps, while the rest
     # arrive back to back, fill its queue and are dropped behind it, the
     # closing sample among them
-    epoch_of(9, [2, 6, 10, 14], range(13, 17), gap=16)
+    epoch_of(9, [18, 6, 10, 14], range(13, 17), gap=16)
     # epochs 10 to 12: nothing for partition 3, whose pending count saturates
     for epoch in range(10, 13):
-        epoch_of(epoch, [2, 0, 1, 6, 4, 5, 10, 8, 9, 14, 12, 13], [11, 12], gap=4)
+        epoch_of(epoch, [18, 16, 17, 6, 4, 5, 10, 8, 9, 14, 12, 13], [11, 12], gap=4)
     # epoch 13: partition 3 again, back to back, so that its closing sample
     # is dropped too
-    epoch_of(13, [3, 7, 11, 15], range(20, 24), gap=20)
+    epoch_of(13, [19, 7, 11, 15], range(20, 24), gap=20)
     # epochs 14 and 15: every partition, closing in partitions 3 and 2
-    epoch_of(14, [3, 7, 2, 5, 9, 11, 0, 1, 4, 6, 8, 10, 12, 13, 14, 15], [25], gap=2)
-    epoch_of(15, [3, 7, 2, 5, 9, 11, 15, 0, 1, 4, 8, 10, 12, 13, 14, 6], [26])
+    epoch_of(14, [19, 7, 18, 5, 9, 11, 16, 17, 4, 6, 8, 10, 12, 13, 14, 15], [25], gap=2)
+    epoch_of(15, [19, 7, 18, 5, 9, 11, 15, 16, 17, 4, 8, 10, 12, 13, 14, 6], [26])
     ready = random_ready(Pattern(), generator, 9000, 0.6)
     run.case("bursts, queue overflow, a dropped strobe sample and saturated pending steps",
              setup, stream, ready)
@@ -543,38 +591,93 @@ def contention():
     # partition 1's sample takes four steps, so both close at one edge
     setup = full_setup(generator, 4, 1)
     stream = Pattern()
-    for channel in (0, 0, 0, 1):
+    for channel in (0, 16, 0, 17):
         stream.drive(signal.sample(channel, 30, 0, strobe=True))
         idle_noise(stream, generator, 1)
     run.case("two closing samples written back at one edge", setup, stream)
+
+    out_of_range(run, generator, signal)
     return run
+
+
+def out_of_range(run, generator, signal):
+    """Every channel value above the last channel and every tap value above
+    the last tap, each with and without a strobe. They are dropped and
+    counted in any state, ahead of the acceptance rules, so none of them
+    opens, ends, shortens or steps an epoch, and every epoch here is full."""
+    epochs = 3
+    spe = 2 * ALL_CHANNELS
+    setup = full_setup(generator, epochs, spe)
+    pairs = [(channel, generator.randrange(TAPS)) for channel in range(ALL_CHANNELS, 1 << CHANNEL_BITS)]
+    pairs += [(generator.choice(TOP_LOCAL), tap) for tap in range(TAPS, 1 << TAP_BITS)]
+    pairs.append(((1 << CHANNEL_BITS) - 1, (1 << TAP_BITS) - 1))
+    strobed = [(1, channel, tap) for channel, tap in pairs]
+    plain = [(0, channel, tap) for channel, tap in pairs]
+    generator.shuffle(strobed)
+    generator.shuffle(plain)
+
+    # strays placed ahead of real sample k; strobes where an epoch could open or end
+    real = [(epoch, index, channel, tap) for epoch in range(epochs)
+            for index, (channel, tap) in enumerate((channel, tap) for tap in (0, TAPS - 1)
+                                                   for channel in range(ALL_CHANNELS))]
+    ahead = {0: [strobed.pop(), plain.pop(), strobed.pop(), plain.pop(), strobed.pop(), plain.pop()]}
+    for epoch in range(epochs):
+        first = epoch * spe
+        ahead.setdefault(first + 1, []).append(strobed.pop())
+        ahead.setdefault(first + spe - 1, []).extend([strobed.pop(), plain.pop()])
+        if epoch < epochs - 1:
+            ahead.setdefault(first + spe, []).extend([plain.pop(), strobed.pop()])
+    rest = strobed + plain
+    generator.shuffle(rest)
+    tail = [rest.pop(), rest.pop()]
+    for stray in rest:
+        ahead.setdefault(generator.randrange(1, len(real)), []).append(stray)
+
+    stream = Pattern()
+    for position, (epoch, index, channel, tap) in enumerate(real):
+        for strobe, stray_channel, stray_tap in ahead.get(position, []):
+            stream.drive((strobe, stray_channel, stray_tap, generator.randrange(-2048, 2048),
+                          generator.randrange(-2048, 2048)))
+        stream.drive(signal.sample(channel, tap, epoch, strobe=index == 0))
+    for strobe, stray_channel, stray_tap in tail:
+        stream.drive((strobe, stray_channel, stray_tap, 0x7FF, -0x800))
+    stray_count = 2 * len(pairs)
+    case = run.case(f"channel values {ALL_CHANNELS} to {(1 << CHANNEL_BITS) - 1} and tap values {TAPS} to "
+                    f"{(1 << TAP_BITS) - 1}, with and without a strobe, in ARMED and RUN, around "
+                    "opening and closing samples", setup, stream)
+    if case.model.drops != stray_count or case.model.flags != 0:
+        raise ValueError("the out-of-range samples reached the acceptance rules")
 
 
 def saturation():
     run = Run("saturation")
     generator = random.Random(41)
-    # epoch 1 puts every channel at 1/8 turn and the hypotheses a quarter turn apart
+    # Epoch 1 puts the highest local channel of every partition at 1/8 turn
+    # and the hypotheses a quarter turn apart. The nav bit of partition 1's
+    # channel is 1.
+    first, second, third, last = TOP_LOCAL
     bitptrs = [(5 << 16) | (32 * 7 + channel) for channel in range(ALL_CHANNELS)]
-    setup = [("write", nav_address(7), 0x0000_0002)]
+    setup = [("write", nav_address(7), 1 << second)]
     setup += parameters(generator, 2, 0, bitptrs=bitptrs, spacing=1 << 31, drift=0)
-    setup += [("write", doppler_address(channel), 1 << 29) for channel in range(4)]
-    setup += [("write", rate_address(channel), 0) for channel in range(4)]
+    setup += [("write", doppler_address(channel), 1 << 29) for channel in TOP_LOCAL]
+    setup += [("write", rate_address(channel), 0) for channel in TOP_LOCAL]
     stream = Pattern()
-    stream.drive((1, 0, 0, 100, -100))
+    stream.drive((1, first, 0, 100, -100))
     stream.drive(None, 7)
-    stream.drive((1, 0, 0, 2047, 2047))
+    stream.drive((1, first, 0, 2047, 2047))
 
     # partition 0 starts 2000 samples ahead, so it alone is saturated for a while
     lead = 2000
-    stream.loop(lead, Pattern().drive((0, 0, 0, 2047, 2047)).drive(None, 3))
+    stream.loop(lead, Pattern().drive((0, first, 0, 2047, 2047)).drive(None, 3))
     body = Pattern()
-    for channel, sample_i, sample_q in ((1, -2048, -2048), (2, 2047, -2048), (3, -2048, 2047), (0, 2047, 2047)):
+    for channel, sample_i, sample_q in ((second, -2048, -2048), (third, 2047, -2048), (last, -2048, 2047),
+                                        (first, 2047, 2047)):
         body.drive((0, channel, 0, sample_i, sample_q))
     stream.loop(47000, body)
 
     # partition 0 comes back off the rails
     body = Pattern()
-    body.drive((0, 0, 0, -2048, -2048))
+    body.drive((0, first, 0, -2048, -2048))
     body.drive(None, 3)
     stream.loop(6, body)
     stream.drive(None, 4)
@@ -587,11 +690,11 @@ def saturation():
     for _, address, data in setup:
         registers.write(address, data)
     partitions = Integration(registers).run(stream.expand()).partitions
-    first = partitions[0].first_clamp
-    if min(unit.first_clamp for unit in partitions[1:]) < first + 4 * lead - 2000:
+    clamp = partitions[0].first_clamp
+    if min(unit.first_clamp for unit in partitions[1:]) < clamp + 4 * lead - 2000:
         raise ValueError("partition 0 does not saturate alone")
-    actions = [(first - 1000, ("expect", STATUS, 0, 0, SATURATION_BIT)),
-               (first + 200, ("expect", STATUS, SATURATION_BIT, SATURATION_BIT, SATURATION_BIT))]
+    actions = [(clamp - 1000, ("expect", STATUS, 0, 0, SATURATION_BIT)),
+               (clamp + 200, ("expect", STATUS, SATURATION_BIT, SATURATION_BIT, SATURATION_BIT))]
     run.case("positive and negative saturation, SPE 0, end by the strobe of epoch N",
              setup, stream, actions=actions)
     return run
@@ -601,7 +704,7 @@ def backpressure():
     run = Run("backpressure")
     generator = random.Random(51)
     signal = Signal(52)
-    setup = full_setup(generator, 1, 1024)
+    setup = full_setup(generator, 1, SAMPLES_PER_EPOCH)
     stream = grid_epoch(Pattern(), signal, 0)
 
     # the stalls are placed on words of the drain, which starts at a known edge
@@ -618,10 +721,20 @@ def registers():
     generator = random.Random(61)
     signal = Signal(62)
 
-    # reset values, every register written and read, unmapped addresses
+    # Reset values, every register written and read, unmapped addresses. The
+    # unmapped ones include the gap word of the highest channels and the
+    # channel words past the last channel, which the per-channel decode
+    # must not fold onto a channel that exists.
     program = [("read", address) for address in sorted(PARAMETERS)]
     program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
-    unmapped = [0x0009, 0x00FF, 0x0103, 0x0107, 0x013F, 0x0140, 0x0FFF, 0x1100, 0x2000, 0x8000, 0xFFFF]
+    beyond = doppler_address(ALL_CHANNELS)
+    unmapped = [0x0009, 0x000F, 0x00FF, 0x0103, 0x0107]
+    unmapped += [doppler_address(channel) + 3 for channel in TOP_LOCAL]
+    unmapped += [beyond, beyond + 1, beyond + 2, beyond + 3, beyond + 4, beyond + 0x10, beyond + 0x20,
+                 0x017F, 0x0180, 0x01FC, 0x01FD, 0x01FE, 0x01FF, 0x0200, 0x0FFF, 0x1100, 0x2000, 0x8000, 0xFFFF]
+    for address in unmapped:
+        if address in PARAMETERS or address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME):
+            raise ValueError(f"0x{address:04x} is mapped")
     for pattern in (0xFFFFFFFF, 0xA5A55A5A, 0x00000000, 0x5A5AA5A5):
         for address in sorted(PARAMETERS):
             program.append(("write", address, pattern ^ (address * 0x01010101)))
@@ -631,6 +744,8 @@ def registers():
         program.append(("write", nav_address(word), generator.getrandbits(32)))
     for address in unmapped + [STATUS, DROPS, LATENCY, EPOCH_TIME]:
         program.append(("write", address, 0xFFFFFFFF))
+    for address in unmapped:
+        program.append(("write", address, 0x5A5A5A5A ^ address))
     program += [("read", address) for address in unmapped]
     program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
     program += [("read", nav_address(word)) for word in range(NAV_WORDS)]
@@ -640,12 +755,12 @@ def registers():
     run.case("reset values, every register written and read back, unmapped addresses", program)
 
     # Every channel's bit address leaves its word at epochs 1 and 641, so
-    # sixteen refills queue up at each, and the host reads and writes NAV
+    # a refill of every channel queues up at each, and the host reads and writes NAV
     # around them and while LOAD reads the first words. The long integration
     # also brings out the low bits of every channel's frequency and rate,
     # which are therefore set to ones.
-    epochs = 650
-    spe = 16
+    epochs = 741
+    spe = ALL_CHANNELS
     bitptrs = [(19 << 16) | (32 * (8 * channel + 3) + 31) for channel in range(ALL_CHANNELS)]
     drift = generator.getrandbits(32)
     setup = parameters(generator, epochs, spe, bitptrs=bitptrs, drift=drift,
@@ -656,10 +771,17 @@ def registers():
                   ("write", rate_address(channel), (generator.randrange(-(1 << 20), 1 << 20) | 0xFFFF) & MASK32)]
     used = nav_words_for(setup, epochs)
     spare = sorted(set(range(NAV_WORDS)) - set(used))
-    nav = nav_writes(generator, used)
+
+    # Each channel's first refill brings in the word whose bits 0 to 4 it
+    # uses from epoch 641 on. There they hold a code of that channel's own,
+    # and they are 0 in every other word of the memory, so a refill from any
+    # other address changes some of that channel's nav bits.
+    brought = {bit_addresses(bitptr, epochs)[-1] >> 5: channel + 1 for channel, bitptr in enumerate(bitptrs)}
+    nav = [("write", nav_address(word), (generator.getrandbits(32) & ~0x1F) | brought.get(word, 0))
+           for word in range(NAV_WORDS)]
     current = {address - 0x1000: data for _, address, data in nav}
     setup = nav + setup
-    stream = grid_stream(signal, epochs, channels=[*range(1, 16), 0], taps=[0])
+    stream = grid_stream(signal, epochs, channels=[*range(1, ALL_CHANNELS), 0], taps=[0])
     after_start = [("read", nav_address(word)) for word in used[:6]]
 
     def nav_traffic(cycle, first):
@@ -668,7 +790,7 @@ def registers():
             word = used[(5 * index) % len(used)]
             operations += [(cycle, ("read", nav_address(word))),
                            (cycle, ("write", nav_address(word), current[word])),
-                           (cycle, ("write", nav_address(spare[index]), generator.getrandbits(32))),
+                           (cycle, ("write", nav_address(spare[index]), generator.getrandbits(32) & ~0x1F)),
                            (cycle, ("read", nav_address(spare[index])))]
         return operations
 
@@ -676,9 +798,11 @@ def registers():
 
     # parameter writes during the run take effect at the next LOAD; START is ignored
     next_bitptrs = [(19 << 16) | (32 * spare[20 + channel] + 31) for channel in range(ALL_CHANNELS)]
-    for _, address, data in parameters(generator, 2, 64, bitptrs=next_bitptrs):
+    next_spe = 4 * ALL_CHANNELS
+    for _, address, data in parameters(generator, 2, next_spe, bitptrs=next_bitptrs):
         actions.append((400, ("write", address, data)))
-    for address in (EPOCHS, SPE, SPACING, DRIFT, doppler_address(9), rate_address(4), bitptr_address(15)):
+    for address in (EPOCHS, SPE, SPACING, DRIFT, doppler_address(9), rate_address(4), bitptr_address(15),
+                    doppler_address(ALL_CHANNELS - 1), bitptr_address(ALL_CHANNELS - 2)):
         actions.append((400, ("read", address)))
     actions.append((400, ("write", CONTROL, START)))
     actions.append((8000, ("expect", STATUS, RUN, RUN, 0x7)))
@@ -699,10 +823,10 @@ def abort():
     signal = Signal(72)
 
     # ABORT in RUN while partition 1's queue is full
-    setup = full_setup(generator, 2, 1024)
+    setup = full_setup(generator, 2, SAMPLES_PER_EPOCH)
     stream = grid_epoch(Pattern(), signal, 0, count=300)
     for index in range(120):
-        stream.drive(signal.sample(1 + 4 * (index % 4), 20 + index % 8, 0))
+        stream.drive(signal.sample(1 + PARTITIONS * (index % CHANNELS), 20 + index % 8, 0))
     run.case("ABORT in RUN mid-epoch with a full queue", setup, stream,
              command=(ABORT, 330))
 
@@ -710,7 +834,7 @@ def abort():
     run.case("ABORT in ARMED", [], Pattern().drive(None, 40), command=(ABORT, 2))
 
     # from zero after the abort; ABORT in DRAIN with rd_ready held low
-    setup = full_setup(generator, 1, 1024)
+    setup = full_setup(generator, 1, SAMPLES_PER_EPOCH)
     stream = grid_epoch(Pattern(), signal, 0)
     anchor = drain_anchor(run, setup, stream)
     ready = Pattern().drive(1, anchor + 500).drive(0, 4000).drive(1, 1)
@@ -726,15 +850,48 @@ def abort():
              setup, stream, ready, actions=actions)
 
     # from zero after the abort in drain
-    setup = full_setup(generator, 2, 64)
+    setup = full_setup(generator, 2, 4 * ALL_CHANNELS)
     stream = grid_stream(signal, 2, taps=range(4))
     run.case("from zero after the abort in drain", setup, stream)
 
     # START and ABORT back to back: the chained ABORT is performed well within
-    # the 35 cycles of LOAD, and the sequencer goes on to CLEAR
+    # the cycles of LOAD, and the sequencer goes on to CLEAR
     run.case("ABORT in LOAD", [("write", CONTROL, START), ("write", CONTROL, ABORT),
                                ("expect", STATUS, CLEAR, CLEAR, 0xF07)])
+
+    load_time(run, generator, signal)
     return run
+
+
+def load_time(run, generator, signal):
+    """START written while the stream already carries an epoch strobe in
+    every cycle. Every sample from the one before the START edge to the last
+    cycle of LOAD is dropped and counted, and the first one in ARMED opens
+    the integration, so DROPS gives the length of LOAD wherever START lands.
+    The strobes stop once ARMED is certain, and the partitions work off the
+    epoch steps of the strobes that were accepted before the samples with
+    data arrive. Zero strobe samples, and zero NCO values and nav bits,
+    leave the sums independent of the START edge too."""
+    start = 40
+    setup = [("write", nav_address(0), 0), ("write", nav_address(1), 0),
+             ("write", EPOCHS, 0), ("write", SPE, 0), ("write", SPACING, 0), ("write", DRIFT, 0)]
+    for channel in range(ALL_CHANNELS):
+        setup += [("write", doppler_address(channel), 0), ("write", rate_address(channel), 0),
+                  ("write", bitptr_address(channel), 0)]
+    stream = Pattern()
+    for cycle in range(start + COMMAND_WINDOW[1] + LOAD_CYCLES + 1):
+        stream.drive((1, cycle % ALL_CHANNELS, generator.randrange(TAPS), 0, 0))
+    stream.drive(None, 40)
+    for tap in (0, TAPS - 1):
+        for channel in range(ALL_CHANNELS):
+            stream.drive(signal.sample(channel, tap, 0))
+    stream.drive(None, 30)
+    ready = random_ready(Pattern(), generator, 3000, 0.8)
+    case = run.case(f"START during an epoch strobe in every cycle: DROPS counts the {LOAD_CYCLES} cycles "
+                    "of LOAD and the cycle before", setup, stream, ready, relative=True, start=start,
+                    command=(FINISH, len(stream.expand()) + 10))
+    if case.status[1] != program_line(READ, 0, DROPS, LOAD_CYCLES + 1, LOAD_CYCLES + 1):
+        raise ValueError("DROPS after the LOAD case is not the length of LOAD")
 
 
 def finish():
@@ -743,20 +900,23 @@ def finish():
     signal = Signal(82)
 
     # the snapshot ends half way through its second epoch
-    setup = full_setup(generator, 4, 1024)
-    stream = grid_stream(signal, 2, {1: 512})
+    setup = full_setup(generator, 4, SAMPLES_PER_EPOCH)
+    half = SAMPLES_PER_EPOCH // 2
+    stream = grid_stream(signal, 2, {1: half})
     stream.drive(None, 30)
     ready = random_ready(Pattern(), generator, 6000, 0.75)
     run.case("FINISH in RUN after a snapshot whose last epoch is short",
-             setup, stream, ready, relative=True, command=(FINISH, 1536 + 20))
+             setup, stream, ready, relative=True, command=(FINISH, SAMPLES_PER_EPOCH + half + 20))
 
     # FINISH before any sample
     run.case("FINISH in ARMED", [], Pattern().drive(None, 30), relative=True,
              command=(FINISH, 2))
 
     # the strobe of epoch N ends an integration whose last epoch is short
-    setup = full_setup(generator, 3, 64)
-    stream = grid_stream(signal, 3, {2: 40}, channels=[*range(3, 16), 0, 1, 2], taps=range(4), count=64)
+    spe = 4 * ALL_CHANNELS
+    setup = full_setup(generator, 3, spe)
+    stream = grid_stream(signal, 3, {2: spe - 24}, channels=[*range(3, ALL_CHANNELS), 0, 1, 2], taps=range(4),
+                         count=spe)
     # the strobe comes after the last write-back, so FLUSH starts the drain
     idle_noise(stream, generator, 40)
     stream.drive(signal.sample(3, 2, 3, strobe=True))
@@ -767,18 +927,18 @@ def finish():
     # EPOCHS 0 stands for 65536, so only FINISH ends this one. The samples
     # beyond SPE in epoch 3 saturate DROPS and hold back epoch 4, whose
     # closing sample then saturates EPOCH_TIME.
-    setup = full_setup(generator, 0, 16)
+    setup = full_setup(generator, 0, ALL_CHANNELS)
     stream = grid_stream(signal, 4, taps=[9])
     stream.loop(66000, Pattern().drive(signal.sample(6, 1, 3)))
     grid_epoch(stream, signal, 4, taps=[10])
     stream.drive(None, 20)
     run.case("EPOCHS 0 ended by FINISH, DROPS and EPOCH_TIME saturating", setup, stream,
-             relative=True, command=(FINISH, 66000 + 80 + 10))
+             relative=True, command=(FINISH, 66000 + 5 * ALL_CHANNELS + 10))
 
     # A closing sample that arrives after every partition has gone idle is
     # all that FLUSH has to wait for, first in a distribution register and
     # then in its partition. One case for each partition.
-    for channel in (1, 6, 11, 12):
+    for channel in (17, 6, 11, 16):
         stream = Pattern().drive(signal.sample((channel + 5) % ALL_CHANNELS, 7, 0, strobe=True))
         stream.drive(None, 30)
         stream.drive(signal.sample(channel, 40, 0))
@@ -800,7 +960,7 @@ def reset_run(name, core, reg, seed):
     reg_length = 50000
 
     # a reset in mid-RUN
-    setup, stream = traffic(2, 1024, 1024)
+    setup, stream = traffic(2, SAMPLES_PER_EPOCH, SAMPLES_PER_EPOCH)
     cycle = generator.randrange(300, 900)
     offset = generator.randrange(0, 8000)
     if core:
@@ -811,7 +971,7 @@ def reset_run(name, core, reg, seed):
         ready = random_ready(Pattern(), generator, 14000, 0.6)
         resets = [(cycle, offset, reg_length)]
         resets += [(2300 + 800 * index, generator.randrange(0, 8000), reg_length) for index in range(4)]
-        actions = [(cycle - 100 + 60 * index, ("read", doppler_address(index % 16))) for index in range(60)]
+        actions = [(cycle - 100 + 60 * index, ("read", doppler_address(index % ALL_CHANNELS))) for index in range(60)]
         run.case("rst_reg_n in RUN and in DRAIN, with register traffic", setup, stream, ready,
                  actions=actions, reg_resets=resets)
 
