@@ -21,12 +21,12 @@ A normal integration runs as follows.
 
 1. Release ``rst_core_n`` and ``rst_reg_n`` (each held for at least its
    minimum length, interface section 3.4).
-2. Poll STATUS until the state reads IDLE (code 1). The clear takes about
-   520 ``clk_core`` cycles.
+2. Poll STATUS until the state reads IDLE (code 1).
 3. Write the navigation words NAV(0) to NAV(255). Their contents are
    undefined after every ``rst_core_n``.
-4. Write EPOCHS, SPE, SPACING, DRIFT, and DOPPLER, RATE and BITPTR of every
-   channel.
+4. Write EPOCHS, SPE, SPACING and DRIFT, and DOPPLER, RATE and BITPTR of
+   each of the 20 channels (0x0100 to 0x014F). SPE resets to one full epoch
+   of 1020 samples and needs a write only for a narrowed window.
 5. Write START to CONTROL and poll STATUS until it reads ARMED (code 3).
 6. Start the correlator replay. The first sample with ``corr_epoch`` = 1
    opens epoch 0.
@@ -34,19 +34,39 @@ A normal integration runs as follows.
 8. Read STATUS, DROPS, LATENCY and EPOCH_TIME. They keep their values until
    the next START.
 
-If the replay ends before the last epoch is complete, write FINISH: the sums
-are drained and the short-epoch flag is set. ABORT discards the sums and
-returns to IDLE through a clear. A register access that got no acknowledge
-because of ``rst_reg_n`` is repeated. Every access is idempotent, so a
-repeated one is harmless.
+Table 1 gives the time that each step takes in the block.
+
+.. table:: Table 1. Host sequence timing
+
+   ==============================  ============================================================
+   Step                            Time
+   ==============================  ============================================================
+   reset assertion                 at least 75 ns for ``rst_core_n``, 50 ns for ``rst_reg_n``
+   clear after reset or ABORT      about 520 ``clk_core`` cycles
+   register transfer               5 to 8 ``clk_reg`` cycles, NAV longer while LOAD or a
+                                   refill holds the memory (interface section 9.2)
+   parameter writes                up to 64 transfers (four common, three a channel)
+   navigation words                256 transfers
+   LOAD                            43 ``clk_core`` cycles from the START write
+   epoch at full rate              1020 ``clk_core`` cycles
+   drain                           4096 words, one a cycle while ``rd_ready`` is 1
+   ==============================  ============================================================
+
+A stream whose epochs hold more samples than SPE loses the excess samples as
+drops. One whose epochs hold fewer sets the short-epoch flag, and its last
+epoch ends only at FINISH or at a further strobe. If the replay ends before
+the last epoch is complete, write FINISH: the sums are drained and the
+short-epoch flag is set. ABORT discards the sums and returns to IDLE through
+a clear. A register access that got no acknowledge because of ``rst_reg_n``
+is repeated. Every access is idempotent, so a repeated one is harmless.
 
 3. Rebanked memory map
 ======================
 
-Each partition holds its 1024 cells in four two-port 512 x 32 strips, which
-replace the withdrawn two-port 1024 x 32 macro. Table 1 gives the strips.
+Each partition holds its 1,024 cells in four two-port 512 x 32 strips, which
+replace the withdrawn two-port 1024 x 32 macro. Table 2 gives the strips.
 
-.. table:: Table 1. Accumulator strips in each partition
+.. table:: Table 2. Accumulator strips in each partition
 
    =======================================  ====  ======  =============  ==============================
    Instance (in u_partition_p)              Bank  Half    Cells          Placement
@@ -57,23 +77,53 @@ replace the withdrawn two-port 1024 x 32 macro. Table 1 gives the strips.
    u_accumulator/u_bank1_q/u_macro          1     Q sum   odd cells      south row, east, MX
    =======================================  ====  ======  =============  ==============================
 
-Cell ``(local_channel x 64 + tap) x 4 + h`` of partition ``p`` belongs to
-global channel ``4 x local_channel + p``. Its bank is ``h mod 2`` and its
-word is ``(local_channel x 64 + tap) x 2 + h div 2``. The drain sends the
-cell as word ``1024 p + cell`` of the 4096. The nav-bit memory is
-``u_navbits/u_memory/u_macro``, a single-port 256 x 32 macro, at register
-addresses 0x1000 to 0x10FF.
+Cell ``(local x 51 + tap) x 4 + h`` of partition ``p`` holds hypothesis
+``h`` of that tap of global channel ``4 x local + p`` (interface section
+5.1). Its bank is ``h mod 2`` and its word in the bank is
+``(local x 51 + tap) x 2 + h div 2``. The drain sends the cell as word
+``1024 x p + cell`` of the 4096, so the peak search decodes drain word ``w``
+as table 3 gives.
+
+.. table:: Table 3. Drain word decode
+
+   ==================  ==========================  ==========
+   Field               Value                       Range
+   ==================  ==========================  ==========
+   partition p         w div 1024                  0 to 3
+   cell                w mod 1024                  0 to 1023
+   hypothesis h        cell mod 4                  0 to 3
+   tap                 (cell div 4) mod 51         0 to 50
+   local channel       cell div 204                0 to 4
+   global channel      4 x local + p               0 to 19
+   ==================  ==========================  ==========
+
+Cells 1020 to 1023 of every partition (local channel 5 by the decode) belong
+to no channel and are drained as zero. Table 4 gives the register address
+ranges. Every other address is acknowledged, a write to it is ignored and a
+read returns 0.
+
+.. table:: Table 4. Register address ranges
+
+   ================  ===============================================================
+   Addresses         Contents
+   ================  ===============================================================
+   0x0000 to 0x0008  control, status, integration parameters and monitors
+   0x0100 to 0x014F  DOPPLER, RATE and BITPTR of channel ch (0 to 19) at 0x0100 + 4ch
+                     to 0x0102 + 4ch
+   0x1000 to 0x10FF  nav-bit memory ``u_navbits/u_memory/u_macro``, a single-port
+                     256 x 32 macro
+   ================  ===============================================================
 
 4. Hand-off views
 =================
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``,
-one folder a level, as table 2 lists them. The partition's views serve all
+one folder a level, as table 5 lists them. The partition's views serve all
 four instances. They are taken as the partition's layout wrote them, so
 ``make views-cie_partition`` must come first, and ``make signoff`` runs
 both in that order.
 
-.. table:: Table 2. Hand-off views of a level
+.. table:: Table 5. Hand-off views of a level
 
    ==============================  ==============================================
    File                            Contents

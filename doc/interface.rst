@@ -13,11 +13,13 @@ derotates it against four Doppler hypotheses of its channel, strips the
 predicted navigation bit and adds the result into 32-bit saturating I and Q
 accumulator cells. At the end of an integration of N epochs the cells are
 drained through the readout port. The block holds four identical partitions
-of C = 4 channels each. Channel ``ch`` is served by partition ``ch mod 4`` as
-local channel ``ch div 4``.
+of C = 5 channels each, 20 channels of 51 taps in all (Tacna-CIE
+specification, section 2). Channel ``ch`` is served by partition ``ch mod 4``
+as local channel ``ch div 4``, so local channel ``l`` of partition ``p`` is
+channel ``4 x l + p``.
 
-Everything below is stated for C = 4 and 64 taps a channel. Widths that
-follow C are marked.
+Everything below is stated for C = 5, and a figure that follows C is given
+with its formula.
 
 This document gives every number and rule that verification needs. Cycle
 numbers count ``clk_core`` rising edges. An input value that is stable before
@@ -39,8 +41,8 @@ Table 1 lists the ports of ``tacna_cie``.
    corr_valid        in     1      clk_core    sample valid
    corr_i            in     12     clk_core    in-phase correlator output, two's complement
    corr_q            in     12     clk_core    quadrature output, two's complement
-   corr_channel      in     4      clk_core    channel 0 to 4C-1 (width follows C)
-   corr_tap          in     6      clk_core    tap 0 to 63 (width follows C)
+   corr_channel      in     5      clk_core    channel 0 to 19
+   corr_tap          in     6      clk_core    tap 0 to 50
    corr_epoch        in     1      clk_core    first sample of an epoch
    rd_valid          out    1      clk_core    readout word valid
    rd_data           out    64     clk_core    I in 63:32, Q in 31:0
@@ -59,6 +61,11 @@ Table 1 lists the ports of ``tacna_cie``.
    scan_in           in     9      --          chains 0 to 7 on clk_core, 8 on clk_reg
    scan_out          out    9      --          chain outputs
    ================  =====  =====  ==========  =========================================
+
+The channel and tap ports are as wide as the channel and tap numbers need:
+``corr_channel[4:0]`` for channels 0 to 4 x C - 1 = 19, and ``corr_tap[5:0]``
+for taps 0 to taps - 1 = 50. A sample with a channel value of 20 to 31 or a
+tap value of 51 to 63 is dropped (section 4.1).
 
 3. Clocks and resets
 ====================
@@ -153,14 +160,16 @@ sequencer state (section 7) and the epoch counts at that time.
   sample is the SPE-th of epoch N-1, the integration ends with it. This holds
   for the sample that opens epoch 0 as well.
 * any other state: dropped.
-* in any state, a sample with ``corr_channel`` >= 4C or ``corr_tap`` >= taps
-  is dropped before the checks above. With C = 4 and 64 taps no such value
-  exists.
+* in any state, a sample with ``corr_channel`` 20 to 31 or ``corr_tap`` 51
+  to 63 is dropped before the checks above, and ``corr_epoch`` is ignored
+  with it. Such a strobe does not open epoch 0 in ARMED, and in RUN it ends
+  neither an epoch nor the integration. It sends no epoch marker, sets
+  no short-epoch flag and does not count toward the epoch's SPE samples.
 
 SPE is the samples-per-epoch register and N the epoch-count register, both
 copied when an integration is loaded. The sample that makes an epoch's count
-reach SPE is called the epoch's closing sample. Every dropped sample adds one
-to the drop counter.
+reach SPE is called the epoch's closing sample. Every dropped sample, an
+out-of-range one included, adds one to the drop counter (DROPS).
 
 4.2 Path to a partition
 -----------------------
@@ -177,13 +186,16 @@ that cycle, with or without a sample.
 5.1 Cell map
 ------------
 
-A partition holds 1024 complex cells. Cell
+A partition holds 1,024 complex cells. Cell
 
-    cell = (local_channel x 64 + tap) x 4 + h
+    cell = (local_channel x taps + tap) x 4 + h
+         = (local_channel x 51 + tap) x 4 + h
 
 holds the I and Q sums of hypothesis h (0 to 3) of that channel and tap. Bit
 0 of the cell selects the bank and bits 9:1 the word of that bank. A bank
-holds an I strip and a Q strip of 512 words of 32 bits.
+holds an I strip and a Q strip of 512 words of 32 bits. Local channels 0 to
+4 and taps 0 to 50 use cells 0 to 1019. Cells 1020 to 1023 are never updated
+and are zero in every drain.
 
 5.2 Channel NCO
 ---------------
@@ -196,8 +208,8 @@ times epochs. When an integration is loaded:
     P(c) = 0,   F(c) = (D(ch) + K) mod 2^32,   A = 0
 
 where D is the channel's Doppler register, K the clock-drift register and ch
-the channel's global number. At each epoch step every channel of the
-partition moves together:
+the channel's global number (ch = 4 x c + p in partition p). At each epoch
+step every channel of the partition moves together:
 
     P(c) = (P(c) + F(c)) mod 2^32
     F(c) = (F(c) + R(ch)) mod 2^32
@@ -348,9 +360,11 @@ Table 4 lists the states as STATUS shows them.
 * Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
 * START in IDLE leads to LOAD, and clears the flags, the drop counter and
   the timing monitors at the edge that takes the START write. LOAD copies N,
-  SPE, S, K, D, R and the bit pointers, reads two navigation words for each
-  channel, and leads to ARMED after 35 cycles. A register access to NAV waits
-  while LOAD reads the memory.
+  SPE, S, K, D, R and the bit pointers and reads two navigation words for
+  each of the 4 x C channels, one a cycle. With three more cycles for the
+  last word to land and the state to change, LOAD lasts 8 x C + 3 = 43
+  cycles: ARMED is entered at the 43rd edge after the edge that takes the
+  START write. A register access to NAV waits while LOAD reads the memory.
 * ARMED leads to RUN on the first epoch strobe (section 4.1), or straight to
   FLUSH when that sample already ends the integration (SPE = 1, N = 1).
 * RUN leads to FLUSH when the integration ends: the closing sample of epoch
@@ -374,9 +388,10 @@ until the next START, so that the host reads them after the drain.
 ==========
 
 A drain sends 4096 words: partition 0 cells 0 to 1023, then partitions 1, 2
-and 3 in the same order. ``rd_data`` holds the cell's I sum in 63:32 and Q
-sum in 31:0, and ``rd_last`` is 1 with word 4095 only. Each cell is zero
-after it has been read, so every integration starts from zero.
+and 3 in the same order, unused cells included (section 5.1). ``rd_data``
+holds the cell's I sum in 63:32 and Q sum in 31:0, and ``rd_last`` is 1 with
+word 4095 only. Each cell is zero after it has been read, so every
+integration starts from zero.
 
 The port follows the usual valid/ready rules: a word is transferred in a
 cycle in which both ``rd_valid`` and ``rd_ready`` are 1, and ``rd_valid``
@@ -463,7 +478,7 @@ writes take effect at the next LOAD.
                                                  10 missed step, 11 abort mark (cleared
                                                  on entering CLEAR)
    0x0002           EPOCHS       RW      1       15:0 N (0 counts as 65536)
-   0x0003           SPE          RW      1024    10:0 samples per epoch (0: no limit)
+   0x0003           SPE          RW      1020    10:0 samples per epoch (0: no limit)
    0x0004           SPACING      RW      0       S, 2^-32 turn per epoch
    0x0005           DRIFT        RW      0       K, 2^-32 turn per epoch
    0x0006           DROPS        R       0       15:0 dropped samples, saturating
@@ -476,10 +491,13 @@ writes take effect at the next LOAD.
    0x1000 + w       NAV(w)       RW      --      navigation word w, 0 to 255
    ===============  ===========  ======  ======  ==========================================
 
-Unused bits read 0. Address 0x0103 + 4ch is unmapped. Writes to the
-read-only registers are ignored. With several command bits in one CONTROL
-write, ABORT takes precedence over FINISH, and START acts only in IDLE,
-where ABORT and FINISH are ignored.
+The reset value of SPE is one full epoch, 4 x C x taps = 1020 samples. The
+per-channel registers of channels 0 to 19 take the addresses 0x0100 to
+0x0100 + 16 x C - 1 = 0x014F. Address 0x0103 + 4ch is unmapped, and so are
+0x0150 to 0x01FF. Unused bits read 0. Writes to the read-only registers are
+ignored. With several command bits in one CONTROL write, ABORT takes
+precedence over FINISH, and START acts only in IDLE, where ABORT and FINISH
+are ignored.
 
 LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
@@ -523,6 +541,8 @@ resource.
    FINISH in RUN                               flushes and drains the sums, short-epoch flag
    epoch strobe in epoch N-1                   integration ends; the sample is dropped
    sample beyond SPE in an epoch               dropped and counted
+   sample with an unused channel or tap        dropped and counted, its epoch strobe
+                                               ignored (section 4.1)
    sample at a full partition queue            dropped and counted; its epoch steps are kept
    rst_core_n during a register transfer       section 9.3
    rst_reg_n during a register transfer        section 9.3

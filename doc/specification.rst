@@ -17,38 +17,59 @@ in SRAM. After N epochs the cells are drained to the peak-search neighbour.
 
 The block is built on IHP SG13G2 at 117.5 MHz. The top level ``tacna_cie``
 holds four copies of one hardened partition, ``cie_partition``, and 17 SRAM
-macros. The behaviour at the ports and registers is given in the interface
-document (Tacna-CIE interface). This document gives the structure and the
-physical plan that the implementation follows.
+macros. Each partition serves five of the block's 20 channels, with 51 taps
+a channel (section 2). The behaviour at the ports and registers is given in
+the interface document (Tacna-CIE interface). This document gives the
+structure and the physical plan that the implementation follows.
 
 2. Levels and sizing
 ====================
 
-The design has two levels. Table 1 lists them.
+The design has two levels. Table 1 gives them with the cell counts of the
+plan and of synthesis at C = 5.
 
 .. table:: Table 1. Levels
 
-   ===============  ================================  ===========  ===========
-   Level            Instances                         Cells, plan  SRAM macros
-   ===============  ================================  ===========  ===========
-   tacna_cie        1                                 13,000       1
-   cie_partition    u_partition_0 to u_partition_3    15,000       4 each
-   ===============  ================================  ===========  ===========
+   ===============  ================================  ===========  ================  =============  ===========
+   Level            Instances                         Cells, plan  Cells, synthesis  Cells, placed  SRAM macros
+   ===============  ================================  ===========  ================  =============  ===========
+   tacna_cie        1                                 27,500       19,047            27,561         1
+   cie_partition    u_partition_0 to u_partition_3    11,700       8,831             11,809         4 each
+   ===============  ================================  ===========  ================  =============  ===========
 
-The sizing parameter C, channels per partition, is 4. It may be set from 3 to
-5 after synthesis. Taps per channel are floor(1024 / 4C), so that a
-partition's grid stays within 1024 cells and an epoch of 4C x taps samples
-takes at most 1024 cycles at one sample a cycle.
+Placed cells are sign-off's count on the routed layout, fill and tap cells
+left out (runs back_partition_15 and back_top_19). The placed design holds
+4 x 11,809 + 27,561 = 74,797 cells.
 
-.. table:: Table 2. Sizing by C
+The sizing parameter C, channels per partition, is 5. It may take the values
+3 to 5, and 5 was chosen after both levels had been synthesized at each
+value, because it comes nearest the block's size of about 73,000 placed
+cells. At C = 4 the placed design held 4 x 10,907 + 24,173 = 67,801 cells,
+7% under that size. Scaled by each level's growth from synthesis to
+placement at C = 4 (10,907 / 8,242 for the partition and 24,173 / 16,718 for
+the top), the counts at C = 5 give about 4 x 11,690 + 27,540 = 74,300 cells,
+within 2%. The planned counts of table 1 are these estimates, rounded. The
+partition's logic came out smaller and the top's register file larger than
+first estimated, and neither level is padded or cut to restore the split.
 
-   ===  ====  ================  =====================
-   C    Taps  Cells per grid    Samples per epoch
-   ===  ====  ================  =====================
-   3    85    1020              1020
-   4    64    1024              1024
-   5    51    1020              1020
-   ===  ====  ================  =====================
+The grid of a partition holds four hypotheses of each tap of its C channels in
+at most 1,024 cells, and an epoch brings one sample of each tap of the
+4 x C channels at one sample a cycle. Table 2 gives the figures that follow
+from C.
+
+.. table:: Table 2. Sizing
+
+   ===============================  =========================  ==============
+   Figure                           Formula                    Value at C = 5
+   ===============================  =========================  ==============
+   channels                         4 x C                      20
+   taps per channel                 floor(1,024 / (4 x C))     51
+   cells in use in a partition      4 x C x taps               1,020 of 1,024
+   samples per epoch                4 x C x taps               1,020
+   ===============================  =========================  ==============
+
+An epoch at full rate therefore takes 1,020 cycles, within the 1,024 cycles
+that the budget allows (section 11).
 
 3. Clocks, resets and modes
 ===========================
@@ -180,10 +201,12 @@ Table 7 lists the macros.
    nav-bit memory        RM_IHPSG13_1P_256x32_c2_bm_bist     1      416.64 x 118.78
    ====================  ==================================  =====  ==============
 
-A partition's 1024 cells of 64 bits lie in two banks of 512 words. Each bank is
-an I strip and a Q strip. Bit 0 of the cell address is the bank and bits 9:1
-the word. Port A of every strip reads and port B writes, both on ``clk_core``.
-``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are off.
+A partition's 1,024 cells of 64 bits lie in two banks of 512 words. Each bank
+is an I strip and a Q strip. Bit 0 of the cell address is the bank and bits
+9:1 the word. The cell map and the unused cells are given in the interface
+document (Tacna-CIE interface, section 5.1). Port A of every strip reads and
+port B writes, both on ``clk_core``. ``A_DLY`` and ``B_DLY`` are tied to 1
+and the BIST inputs are off.
 
 The release withdrew the two-port 1024 x 32 macro that the earlier banking
 used. The technology set-up makes a run-time copy of the kit's views without
@@ -221,17 +244,16 @@ R0 with the pins facing south. The south row holds bank 1 in MX with the
 pins facing north. The strips sit flush with the core edges, so every pin
 edge faces one central band of 1175 - 2 x 219.77 = 735 um height. The I
 datapath lies in the west half of the band and the Q datapath in the east
-half, so each bank select spans the band once. The final outline follows
-from the synthesized cell area, with every flip-flop counted at the area of
-its scan twin, by the same formula. The synthesized partition has 160,393
-um2 of cells after the scan swap, about half the plan's estimate, so its
-1.3:1 core at 52% would be narrower than two strips side by side. The core
-is then widened to the strips at the same ratio. The first placement gave a
-core of 1380.96 x 1062.18 um, a die of 1388.64 x 1069.74 um and 53.0%
-utilization (run floor_partition_2). The frozen netlist (RTL freeze at commit
-9c41e6e) keeps that outline: a die of 1388.64 x 1069.74 um, or 1.4855 mm2,
-with 53.8% of the core in cells and strips after routing (run
-back_partition_12).
+half, so each bank select spans the band once.
+
+The final outline follows from the synthesized netlist by the same formula,
+with every flip-flop counted at the area of its scan twin, the width rounded
+to whole sites and the height to whole rows. A core narrower than two strips
+side by side (1,371 um) is widened to them at the same ratio. The netlist at
+C = 5 gives a core of 1392.96 x 1069.74 um, wide enough for the strips. One
+row of margin (3.84 um at the sides, 3.78 um at the top and bottom) makes a
+die of 1400.64 x 1077.30 um, or 1.5089 mm2 (run back_partition_13). The band
+between the pin edges is 1069.74 - 2 x 219.77 = 630.20 um high.
 
 Samples, parameters, commands, events and scan enter on the west edge, with
 ``clk_core`` at its middle. The drain port lies on the east edge.
@@ -251,12 +273,14 @@ readout pins at mid height. Each partition takes its inputs on its west edge
 and drives its drain port on its east edge, so every partition is reached
 over the same short span.
 
-    die width  = 540 + partition width + 120
-    die height = 4 x partition height + 3 x 40
+    core width  = 540 + partition width + 120
+    core height = 4 x partition height + 3 x 40
 
-With the partition of the first placement (1388.64 x 1069.74 um) this gives a
-die of 2056.80 x 4407.48 um, against 2127 x 4820 um for the plan's partition
-estimate.
+Both are rounded up to whole sites and rows, and the die adds the same
+margin as the partition's. With the partition die of 1400.64 x 1077.30 um
+the formula gives a core of 2060.64 x 4429.20 um before rounding, against
+2127 x 4820 um for the plan's partition estimate. The top has not yet been
+laid out on the partition at C = 5.
 
 Table 8 gives the pin edges.
 
@@ -336,7 +360,7 @@ Table 11 collects the budgets.
    Item                                  Budget
    ====================================  ==================================================
    latency, input to fourth write-back   at most 14 cycles, planned 13
-   epoch at full rate                    at most 1024 cycles between epoch completions
+   epoch at full rate                    at most 1,024 cycles between epoch completions
    partition boundary                    every port registered on the partition side, half
                                          a period (4.255 ns) each side of the pin
    correlator input                      input delay 3.4 ns
@@ -347,5 +371,6 @@ Table 11 collects the budgets.
    static IR drop                        2.0% partition, 1.0% top
    clock insertion                       2.0 ns top, 2.6 ns partition, 0.5 ns reserve
    clock skew                            0.7 ns, flat
-   cells                                 15,000 a partition, 13,000 top
+   cells                                 about 73,000 placed in all, planned as
+                                         4 x 11,700 + 27,500 = 74,300
    ====================================  ==================================================
