@@ -219,7 +219,7 @@ if {$level eq "cie_partition"} {
   set top_supply_layer  TopMetal2
   set chain_count       9
   set macro_rules [list \
-    u_navbits/u_memory/u_macro $navbits south {} R0]
+    u_navbits/u_memory/u_macro $navbits north {south west} MX]
   set pin_rules {
     west  {clk_core rst_core_n corr_*}
     east  {rd_*}

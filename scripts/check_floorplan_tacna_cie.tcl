@@ -5,7 +5,8 @@
 
 # Sourced by check_floorplan.tcl. Widths and channels in um. The west
 # column is held to 540 um, 60 um wider than planned, since the routes past
-# the nav-bit SRAM did not fit in 480 um.
+# the nav-bit SRAM did not fit in 480 um while it stood at mid height. The
+# SRAM now fills the column's south-west corner, pins facing north.
 set channel_goal     40.0
 set channel_limit    50.0
 set west_column_goal 540.0
@@ -61,9 +62,10 @@ if {[llength $partitions] == 4} {
   set memory [find_instances $navbits u_navbits/u_memory/u_macro]
   if {[llength $memory] == 1} {
     set box [[lindex $memory 0] getBBox]
-    set height_offset [um [expr {([$box yMin] + [$box yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2}]]
-    judge [expr {[$box xMax] <= [$first xMin] && abs($height_offset) <= 0.1 * [um [$die dy]]}] "nav-bit SRAM" \
-      [format "in the west column, %.1f um from mid height" $height_offset]
+    set orient [[lindex $memory 0] getOrient]
+    judge [expr {$orient eq "MX" && [$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}] "nav-bit SRAM" \
+      [format "%s at (%.2f, %.2f) um, core corner at (%.2f, %.2f) um" $orient [um [$box xMin]] [um [$box yMin]] \
+        [um [$core xMin]] [um [$core yMin]]]
   }
 
   # The clk_reg side of the register port under its pins, in the north quarter of

@@ -27,11 +27,11 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_VIEWS)/lib/$(NAVBITS)_typ_1p20V_25C.lib $(
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Column widths and channel height in um. The west column is 60 um wider
-# than planned, so that the vertical routes past the nav-bit SRAM fit
-# (run floor_top_7). Rows stop 20 um from the partitions, which clears the
-# channels.
-export WEST_COLUMN           = 540.0
+# Column widths and channel height in um. The west column is 100 um wider
+# than planned, for the north-south routes of its logic at five channels
+# (runs floor_top_7 and back_top_11). Rows stop 20 um from the partitions,
+# which clears the channels.
+export WEST_COLUMN           = 580.0
 export EAST_COLUMN           = 120.0
 export CHANNEL               = 40.0
 export MACRO_ROWS_HALO_Y     = 20.0
@@ -74,9 +74,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 # Diodes at the partitions' pins go in before the global route. The
 # columns are narrow, so the lower layers keep more of their tracks than
-# in the partition.
+# in the partition. Metal2 and Metal4 carry the west column's north-south
+# routes. At 0.45 and 0.25 one to three of their edges kept a track of
+# overflow, in a different place from run to run, and lower reserves left
+# one or two (back_top_19 to back_top_24).
 export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
-export LAYER_ADJUSTMENTS      = Metal2 0.45 Metal3 0.35 Metal4 0.25 Metal5 0.15 TopMetal1 0.15
+export LAYER_ADJUSTMENTS      = Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 # Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply alone.
 export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1

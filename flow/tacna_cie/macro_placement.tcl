@@ -12,14 +12,11 @@ set core [$block getCoreArea]
 set west_column $::env(WEST_COLUMN)
 set channel     $::env(CHANNEL)
 
-# Keep-outs in um: beside the partitions' pin edges, and below the SRAM's
+# Keep-outs in um: beside the partitions' pin edges, and above the SRAM's
 # pin edge and round its other sides.
 set partition_keepout 10.0
 set memory_pin_keepout 17.5
 set memory_keepout 5.0
-
-# Distance in um kept free between the SRAM and the middle channel's mouth.
-set memory_mouth 20.0
 
 proc microns {value} {
   return [expr {round($value * $::dbu)}]
@@ -52,25 +49,22 @@ for {set index 0} {$index < 4} {incr index} {
 # Nav-bit SRAM
 # ----------------------------------------------------------------------------
 
-# Just below the middle channel, against the east side of the west column,
-# pins facing south (R0). Centred on the die's mid height it would close the
-# channel's mouth, and against the east side it leaves the correlator pins at
-# the middle of the west edge a strip for the input registers.
+# At the south end of the west column, flush with the core's west and
+# south edges, pins facing north (MX). The column's logic gathers round its
+# mid height, where over 600 nets cross it from north to south; an SRAM
+# there leaves them only the strips beside it, and every global route
+# overflowed round its corners. At the south end fewer than 200 nets cross.
 set memory [find_instance RM_IHPSG13_1P_256x32_c2_bm_bist u_navbits/u_memory/u_macro]
-set width [[$memory getMaster] getWidth]
-set height [[$memory getMaster] getHeight]
-set x [expr {$column_x - [microns $partition_keepout] - [microns $memory_keepout] - $width}]
-set middle_channel [expr {[$core yMin] + 2 * ([[[find_instance cie_partition u_partition_0] getMaster] getHeight] + [microns $channel]) - [microns $channel]}]
-set y [expr {$middle_channel - [microns $memory_mouth] - $height}]
-$memory setOrient R0
-$memory setLocation $x $y
+$memory setOrient MX
+$memory setLocation [$core xMin] [$core yMin]
 $memory setPlacementStatus LOCKED
 
 set box [$memory getBBox]
 odb::dbBlockage_create $block [expr {[$box xMin] - [microns $memory_keepout]}] \
-  [expr {[$box yMin] - [microns $memory_pin_keepout]}] [expr {[$box xMax] + [microns $memory_keepout]}] \
-  [expr {[$box yMax] + [microns $memory_keepout]}]
-utl::info FLW 923 [format "[$memory getName] at (%.2f, %.2f) R0" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  [expr {[$box yMin] - [microns $memory_keepout]}] [expr {[$box xMax] + [microns $memory_keepout]}] \
+  [expr {[$box yMax] + [microns $memory_pin_keepout]}]
+utl::info FLW 923 [format "[$memory getName] at (%.2f, %.2f) MX" [expr {double([$box xMin]) / $dbu}] \
+  [expr {double([$box yMin]) / $dbu}]]
 
 # ----------------------------------------------------------------------------
 # Regions

@@ -44,6 +44,10 @@ place_pin_row [ports_matching {clk_reg rst_reg_n reg_req reg_write reg_ack reg_a
 # South edge: scan, below the west column
 # ----------------------------------------------------------------------------
 
-place_pin_row [ports_matching {scan_en scan_mode scan_in* scan_out*}] south Metal4 $column_start $column_pitch
+# The nav-bit SRAM fills the column's south-west corner and blocks Metal4
+# over its width, so the row starts 20 um east of it.
+set memory_width [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth]) / $dbu}]
+set scan_start [expr {[$core xMin] / double($dbu) + $memory_width + 20.0}]
+place_pin_row [ports_matching {scan_en scan_mode scan_in* scan_out*}] south Metal4 $scan_start $column_pitch
 
 check_pins_placed

@@ -28,6 +28,27 @@ foreach inst [scan_flops] {
 # Chains 0 to 7: a top segment, then a partition chain
 # ----------------------------------------------------------------------------
 
+# The scan inputs got their port buffers at the floorplan, when they still
+# drove the partitions. A chain starts behind that buffer, since a flop on
+# the port's own net fails the port-buffer rule where no repair buffer
+# happens to come between.
+proc chain_source {port_name} {
+  set net [port_net $port_name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      set buffered [$output getNet]
+      if {$buffered eq "NULL"} {
+        set buffered [odb::dbNet_create [ord::get_db_block] "${port_name}__buffered"]
+        $output connect $buffered
+      }
+      return $buffered
+    }
+  }
+  return $net
+}
+
 # Chain 2p+j feeds scan_in[j] of u_partition_p. The clk_core flops are cut
 # into eight bands from south to north, so each segment ends beside the
 # partition that it feeds. A segment takes its east-column flops first and
@@ -50,7 +71,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   set order [settle_end [concat [serpentine $east $column_width] [serpentine $west $column_width]]]
-  set segment_net [stitch_segment [port_net "scan_in\[$chain\]"] $order]
+  set segment_net [stitch_segment [chain_source "scan_in\[$chain\]"] $order]
 
   set partition [find_instance cie_partition u_partition_[expr {$chain / 2}]]
   set bit [expr {$chain % 2}]
@@ -75,7 +96,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Without the end rule this chain ended on u_regport_reg/held_address[2],
 # which has no reset, and scan_out[8] was unknown after reset.
 set order [settle_end [serpentine $register_flops $column_width]]
-drive_port "scan_out\[8\]" [stitch_segment [port_net "scan_in\[8\]"] $order]
+drive_port "scan_out\[8\]" [stitch_segment [chain_source "scan_in\[8\]"] $order]
 report_chain 8 $order
 
 global_connect
