@@ -4,12 +4,12 @@
 # ============================================================================
 
 # Sourced by check_floorplan.tcl. Widths and channels in um. The west
-# column is held to 540 um, 60 um wider than planned, since the routes past
-# the nav-bit SRAM did not fit in 480 um while it stood at mid height. The
-# SRAM now fills the column's south-west corner, pins facing north.
+# column is held to 580 um, 100 um wider than planned, for the north-south
+# routes of its logic at five channels. The nav-bit SRAM fills the
+# column's south-west corner, pins facing north.
 set channel_goal     40.0
 set channel_limit    50.0
-set west_column_goal 540.0
+set west_column_goal 580.0
 set east_column_goal 120.0
 set column_slack     0.1
 

@@ -262,9 +262,19 @@ proc delay_by {handle target cells} {
 }
 
 # A branch measures its own delays, since the load behind its pin differs
-# from branch to branch.
+# from branch to branch. A cell put in front of another delay cell drives a
+# lighter load than the branch, so a planned mix falls short of the sum of
+# its measured delays: the branch is measured and planned again until the
+# gap stops shrinking. In one round the top's branches stopped 0.1 to
+# 0.4 ns short of the target (back_top_24).
 proc delay_to {handle target} {
-  delay_by $handle $target [plan [expr {$target - [centre $handle]}] [cell_delays $handle]]
+  for {set round 0} {$round < 4} {incr round} {
+    set gap [expr {abs($target - [centre $handle])}]
+    delay_by $handle $target [plan [expr {$target - [centre $handle]}] [cell_delays $handle]]
+    if {abs($target - [centre $handle]) > $gap - 0.01} {
+      return
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
