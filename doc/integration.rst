@@ -135,12 +135,13 @@ both in that order.
    ``LEVEL_typ.lib``,              1.32 V -40 C, each written in a session of its
    ``LEVEL_fast.lib``              own and without the port driver
    ``LEVEL.v``                     final netlist, physical cells left out
-   ``LEVEL_slow.spef``,            parasitics of the final layout; the slow and
-   ``LEVEL_typ.spef``,             fast files scale the nominal capacitance by
-   ``LEVEL_fast.spef``             1.12 and 0.88
-   ``LEVEL.sdc``,                  constraints of both modes and the shared file
-   ``LEVEL.func.sdc``,             that they source
-   ``LEVEL.shift.sdc``
+   ``LEVEL_slow.spef``,            parasitics of the final layout, extracted at
+   ``LEVEL_typ.spef``,             each corner with resistance and capacitance
+   ``LEVEL_fast.spef``             scaled together by 1.12, 1.00 and 0.88
+   ``LEVEL.func.sdc``,             self-contained constraints of each mode,
+   ``LEVEL.shift.sdc``             written from the final timing session with
+                                   the port budgets resolved to their reference
+                                   pins
    ==============================  ==============================================
 
 The top's Liberty views model the top with its partitions, so the chip

@@ -262,25 +262,26 @@ Samples, parameters, commands, events and scan enter on the west edge, with
 -------
 
 The top stacks the four partitions in one column, ``u_partition_0`` at the
-south, all in R0 and 40 um apart. A west column 540 um wide holds the input
-register and distribution, the nav-bit SRAM at mid height with its pins
-facing south, and the register port logic at the north end below the
-register pins. The column is 60 um wider than first planned, and the SRAM's
-top edge lies 20 um below the middle channel, because a global route at 480
-um could not pass the 389 nets that run beside the SRAM over its 342 tracks
-(run floor_top_7). An east column about 120 um wide holds the readout, with the
-readout pins at mid height. Each partition takes its inputs on its west edge
-and drives its drain port on its east edge, so every partition is reached
-over the same short span.
+south, all in R0 and 40 um apart. A west column 580 um wide holds the input
+register and distribution, the register port logic at the north end below
+the register pins, and the nav-bit SRAM flush with the core's south-west
+corner in MX, its pins facing north. At five channels about 640 nets cross
+the column from north to south at mid height, where the SRAM first stood,
+and the global route overflowed beside it (run back_top_11). At the south
+end fewer than 200 nets cross, and the column is 100 um wider than first
+planned for the rest of its north-south routes. The scan pins on the south
+edge start 20 um east of the SRAM. An east column about 120 um wide holds
+the readout, with the readout pins at mid height. Each partition takes its
+inputs on its west edge and drives its drain port on its east edge, so
+every partition is reached over the same short span.
 
-    core width  = 540 + partition width + 120
+    core width  = 580 + partition width + 120
     core height = 4 x partition height + 3 x 40
 
 Both are rounded up to whole sites and rows, and the die adds the same
 margin as the partition's. With the partition die of 1400.64 x 1077.30 um
-the formula gives a core of 2060.64 x 4429.20 um before rounding, against
-2127 x 4820 um for the plan's partition estimate. The top has not yet been
-laid out on the partition at C = 5.
+this gives a core of 2100.96 x 4430.16 um and a die of 2108.64 x 4437.72
+um (9.358 mm2, run back_top_24).
 
 Table 8 gives the pin edges.
 

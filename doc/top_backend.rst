@@ -8,12 +8,13 @@ Tacna-CIE top clock tree, routing and hand-off
 =========
 
 The top runs the ORFS flow in ``build/tacna_cie`` from its netlist to the
-merged GDS. Floorplan, grid, scan and placement are those of the layout
-document (Tacna-CIE layout, sections 3 to 5). This document covers the
-stages after global placement, the views handed to chip integration and
-the project's own checks across both levels. Table 1 lists the hooks of
-the later stages, which restart the flow from their own stage when they
-change.
+merged GDS, at five channels in each of the four partitions. Floorplan,
+grid, scan and placement are those of the layout document (Tacna-CIE layout,
+sections 3 to 5), with the 580 um west column and the nav-bit SRAM in the
+column's south-west corner. This document covers the stages after global
+placement, the views handed to chip integration and the project's own checks
+across both levels. Table 1 lists the hooks of the later stages, which
+restart the flow from their own stage when they change.
 
 .. table:: Table 1. Hooks after global placement
 
@@ -39,10 +40,12 @@ and the top's layout restarts from its netlist.
 =======
 
 Each of the eight ``clk_core`` chains is a segment of top flops followed by
-one partition chain, and chain 8 holds the 89 ``clk_reg`` flops. The last
-flop of a top segment is the nearest one to the end that has a reset and
-is not a first synchronizer stage, so that ``scan_out[8]`` is known after
-reset in function mode. In run back_top_10 chain 8 ends on
+one partition chain, and chain 8 holds the ``clk_reg`` flops. Each chain
+starts behind the buffer of its scan input port (Tacna-CIE layout, section
+5). The last flop of a top segment is the nearest one to the end that has a
+reset and is not a first synchronizer stage, so that ``scan_out[8]`` is
+known after reset in function mode. The chain figures that follow were
+measured at four channels. In run back_top_10 chain 8 ends on
 ``u_regport_reg/request_level``. On the routed netlists of run back_top_8
 with the partition's, the four-state reset check
 (``scripts/xcheck/xcheck.sh``) saw no unknown ``scan_out`` bit in 1,000
@@ -51,12 +54,14 @@ back_top_10 with no mismatch (chains 0 to 7 of 1,276 or 1,277 flops, and
 89 in chain 8).
 
 ``scan_en`` has no timing in either mode, and placement repair keeps its
-fanout within 8 by a chain of buffers up to 24 deep. Before the clock tree
-that chain is removed and the 4,473 loads (4,389 flops, 80 clock gates and
-the four partitions' pins) are split in halves across their longer side
-until each group holds eight and spans no more than 200 um. The tree then
-has 587 leaf buffers (``sg13g2_buf_4``) and 86 above them (``sg13g2_buf_8``)
-in 4 levels. Bands of rows across the die, as the tree was first grouped, had
+fanout within 8 by a chain of buffers. Before the clock tree that chain is
+removed, and the loads (the flops, the clock gates and the four
+partitions' pins) are split in halves across their longer side until each
+group holds eight and spans no more than 200 um. At four channels the
+repair chain was up to 24 buffers deep, and in run back_top_10 the tree took
+4,473 loads (4,389 flops, 80 clock gates and the partitions' pins) with 587
+leaf buffers (``sg13g2_buf_4``) and 86 above them (``sg13g2_buf_8``) in 4
+levels. Bands of rows across the die, as the tree was first grouped, had
 joined the west and east columns in 96 leaf groups.
 
 Repair leaves the nets of a port under case analysis alone, so the tree
@@ -74,13 +79,14 @@ left that pin at 1.52 ns against its limit of 0.945 ns (run back_top_7).
 
 The specification's insertion limit of 5.1 ns is shared out as 2.0 ns from
 the ``clk_core`` pin to a partition's clock pin, 2.6 ns inside a partition
-and 0.5 ns in reserve, and the skew across every register and SRAM clock
-pin of both levels stays within 0.7 ns (Tacna-CIE specification, section
-9). The top's registers must therefore arrive within the partitions'
-registers' window. The partition's slow view gives that window as its
-minimum and maximum clock tree path, 0.799 to 1.043 ns for the signed-off
-partition of run back_partition_12. The view gives that path at the
-sharpest clock edge, so every partition pin is driven by a strong buffer.
+and 0.5 ns in reserve, and the skew across every register and SRAM clock pin
+of both levels stays within 0.7 ns (Tacna-CIE specification, section 9). The
+top's registers must therefore arrive within the partitions' registers'
+window. The partition's slow view gives that window as its minimum and
+maximum clock tree path, which was 0.799 to 1.043 ns for the signed-off
+partition at four channels (run back_partition_12). The view gives that path
+at the sharpest clock edge, so every partition pin is driven by a strong
+buffer.
 
 3.2 Tree and trunks
 -------------------
@@ -92,8 +98,9 @@ built with ``-no_insertion_delay``, at most 8 sinks to a cluster, 150 um
 between buffers and a skew bound of 0.3 ns. Each partition's clock pin then
 leaves the tree for a trunk of its own from the clock port, east along the
 port's row to 30 um short of the partition column and then north or south,
-with an ``sg13g2_buf_8`` every 250 um (8 buffers for ``u_partition_0`` and
-``u_partition_3``, 4 for the middle two).
+with an ``sg13g2_buf_8`` every 250 um. At four channels, in run back_top_10,
+that gave 8 buffers for ``u_partition_0`` and ``u_partition_3`` and 4 for
+the middle two.
 
 3.3 Balance
 -----------
@@ -110,9 +117,10 @@ buffer's edge. The cells are ``sg13g2_dlygate4sd3_1``,
 ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``. Each branch measures the
 delay that each adds in front of its pin, the mix of up to 12 cells that
 comes nearest to the gap is put in, and the cells are kept from later
-repairs. Table 2 gives the branches of run back_top_10.
+repairs. Table 2 gives the branches of run back_top_10, which was measured
+at four channels on the partition of run back_partition_12.
 
-.. table:: Table 2. Clock branches at the slow corner, placement parasitics
+.. table:: Table 2. Clock branches of run back_top_10 at four channels, slow corner, placement parasitics
 
    ==========================  =========  ================  ================
    Branch                      Sinks      Centre before     Centre after
@@ -125,9 +133,9 @@ repairs. Table 2 gives the branches of run back_top_10.
    ``u_partition_3``           1,486      2.325             2.325
    ==========================  =========  ================  ================
 
-The balance took 1,290 cells (146 ``sg13g2_dlygate4sd3_1``, 315
-``sg13g2_dlygate4sd1_1`` and 829 ``sg13g2_buf_2``), and lifted 485 of the
-top's 686 leaves. With one delay cell driving a partition's pin, and the
+In back_top_10 the balance took 1,290 cells (146 ``sg13g2_dlygate4sd3_1``,
+315 ``sg13g2_dlygate4sd1_1`` and 829 ``sg13g2_buf_2``), and lifted 485 of
+the top's 686 leaves. With one delay cell driving a partition's pin, and the
 cells taken nearest first, the flat skew had been 0.818 ns at the slow
 corner (run back_top_9). The constraints are then read again over
 the built tree, so that the port budgets count from the registers' mean
@@ -139,26 +147,32 @@ a hold margin of 0.1 ns.
 
 The partition's abstract states no antenna areas for the gates behind its
 inputs, so an ``sg13g2_antennanp`` is placed beside each partition input pin
-and beside each top gate that a partition output drives, 624 in all,
-before the global route. Table 3 gives the share of each layer's tracks
-that the global router keeps back. The columns are narrow, so the lower
-layers keep more of their tracks than inside the partition.
+and beside each top gate that a partition output drives before the global
+route, 624 in all in run back_top_10 at four channels. Table 3 gives the
+share of each layer's tracks that the global router keeps back. The columns
+are narrow, so the lower layers keep more of their tracks than inside the
+partition. Metal2 and Metal4 carry the west column's north-south routes. At
+five channels, with 0.45 on Metal2 and 0.20 or 0.25 on Metal4, one to three
+of their edges kept a track of overflow, on a different edge in every run
+(Tacna-CIE layout, section 3.1). The overflow is the column's general load
+rather than one spot, so both reserves were lowered to the values of table
+3.
 
 .. table:: Table 3. Global routing adjustment by layer
 
    ==========  ==========
    Layer       Adjustment
    ==========  ==========
-   Metal2      0.45
+   Metal2      0.40
    Metal3      0.35
-   Metal4      0.25
+   Metal4      0.15
    Metal5      0.15
    TopMetal1   0.15
    ==========  ==========
 
 Signals route on Metal1 to TopMetal1. TopMetal2 carries the supply alone,
 and its straps join the partitions' TopMetal1 supply pins where they cross
-(layout document, section 4). Antennas are repaired once after the global
+(Tacna-CIE layout, section 4). Antennas are repaired once after the global
 route with a 30% margin, and the detailed router leaves none.
 
 5. Finishing and hand-off
@@ -210,10 +224,39 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures of run back_top_10, with the views of the
-signed-off partition (back_partition_12).
+Table 5 gives the flat figures at five channels, from run back_top_25
+(``make flat-timing``), whose clock balance plans each branch in rounds.
+Run back_top_24, balanced in one round, had a skew of 0.708 ns at the slow
+corner and an output hold of -0.100 ns on ``rd_data``, because its top
+registers stood 0.35 ns ahead of the partitions' (run record of back_top_11).
 
-.. table:: Table 5. Flat checks of run back_top_10
+.. table:: Table 5. Flat checks at five channels, back_top_25
+
+   ==============================  ============  ============  ============  ============  ==========
+   Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
+   ==============================  ============  ============  ============  ============  ==========
+   Setup slack                     +0.270 ns     +2.472 ns     +17.158 ns    +18.717 ns    0
+   Hold slack                      +0.213 ns     +0.033 ns     +0.213 ns     +0.033 ns     0
+   clk_core insertion              3.054 ns      1.254 ns      3.054 ns      1.254 ns      5.1 ns
+   Insertion at a partition pin    1.657 ns      0.674 ns      1.657 ns      0.674 ns      2.0 ns
+   Skew over 11,449 clock pins     0.498 ns      0.204 ns      0.498 ns      0.204 ns      0.7 ns
+   Strip lead over capture flops   0.163 to      0.064 to      0.163 to      0.064 to      0 to
+                                   0.168 ns      0.068 ns      0.168 ns      0.068 ns      0.2 ns
+   ==============================  ============  ============  ============  ============  ==========
+
+At five channels the global route of the top still ends with one or two
+tracks of overflow on one or two edges, one track on one edge in run
+back_top_25. They lie at the pin cluster on a partition's west edge, where
+the parameter bus, the partition clock's balance cells and the scan enable
+tree meet, and they move from edge to edge at any change of the reserves.
+The detailed router clears them and ends with no violation. The overflow
+stays open.
+
+Table 6 gives the flat figures of run back_top_10, which were measured at
+four channels with the views of the signed-off partition of that time
+(run back_partition_12).
+
+.. table:: Table 6. Flat checks of run back_top_10 at four channels
 
    ===============================  ===========  ===========
    Figure                           Slow         Fast
@@ -227,11 +270,11 @@ signed-off partition (back_partition_12).
    channels between partitions      40 um        -
    ===============================  ===========  ===========
 
-The top holds 24,173 placed cells (622 of them diodes) with 468,444 um2 of
-cell area, beside the four partitions and the nav-bit SRAM, at 72%
-utilization with the macros counted. The global route ends with 135 tracks
-of overflow on 132 gcell edges, which the detailed router clears, and it
-ends with no violation.
+At four channels the top of back_top_10 held 24,173 placed cells (622 of
+them diodes) with 468,444 um2 of cell area, beside the four partitions and
+the nav-bit SRAM, at 72% utilization with the macros counted. Its global
+route ended with 135 tracks of overflow on 132 gcell edges, which the
+detailed router cleared, and it ended with no violation.
 
-The sign-off runs are recorded in ``runs/``, and ``signoff/pending``
-lists what is open.
+The sign-off runs are listed in Tacna-CIE runs, table 1, and the items that
+stay open are kept on sign-off's pending list.
