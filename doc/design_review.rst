@@ -11,8 +11,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits, errors and mode changes, and the budgets) and reported
 faults that they could show with a failing case. A second reading of the plan
-against the requirements added three cases (S1 to S3), and the implementation
-added two (D1 and D2). The plan was corrected for each, and table 1 keeps the
+against the requirements added three cases (S1 to S3), the implementation
+added two (D1 and D2), and the change to five channels a partition five more
+(C1 to C5). The plan was corrected for each, and table 1 keeps the
 result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
@@ -20,9 +21,10 @@ result. Bench runs are named by their ``+test`` argument.
 
 Table 1 lists every finding with its fix and the test or run that covers it.
 The bench runs named there pass on the RTL and on the netlists of both
-levels in their whole sign-off runs on layouts back_partition_12 and
-back_top_10, which also hold the sign-off checks named for R6 and R7. The
-clock tree check and the flat timing named for R7 ran on the same layouts.
+levels in their whole sign-off runs on layouts back_partition_15 and
+back_top_25, at five channels a partition, which also hold the sign-off
+checks named for R6 and R7 and the outline goal named for C5. The clock
+tree check and the flat timing named for R7 ran on the same layouts.
 
 .. table:: Table 1. Findings
 
@@ -71,6 +73,16 @@ clock tree check and the flat timing named for R7 ran on the same layouts.
    D2    The latency and epoch time that the sustained run must       minor     LATENCY and EPOCH_TIME registers measured by the    workload
          report arise inside the partition, where the bench may                 design on each epoch's closing sample
          not probe
+   C1    The model maps local channel to global channel as            serious   Global channel 4 x local + p in the model; the      workload (20 Dopplers,
+         C x local + p and accepts channel values 20 to 31 and tap              range check ahead of the acceptance rules; C,       all differing), contention
+         values 51 to 63, which the RTL drops and counts                        taps and SPE reset read from the sizing package     (out-of-range values)
+   C2    Bench and cases sized for C = 4: SPE written as 1024, a      serious   Bench widths from the sizing package, a 5-bit       every run (channels 16 to
+         4-bit channel, registers 0x0140 to 0x014F never accessed               channel in the case format, SPE as 4 x C x taps     19), contention, registers
+   C3    Interface and integration notes give C = 4 values (SPE       serious   Both documents restated at C = 5, with each         registers (reset values),
+         1024, cell = (local x 64 + tap) x 4 + h)                               C-dependent figure as formula and value             workload (drain decode)
+   C4    LOAD stated as 35 cycles; at C = 5 it takes 8 x C + 3 = 43   minor     8 x C + 3 cycles in the interface                   abort (START to ARMED)
+   C5    README, specification, verification and trial synthesis      minor     Restated after the rerun, the choice of C on        floorplan check, outline
+         still say 16 channels of 64 taps and the C = 4 outline                 placed cells (trial synthesis record)               goal in sign-off
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

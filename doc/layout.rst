@@ -14,16 +14,17 @@ gives the abstract LEF and one Liberty view per corner, each written in a
 session of its own, and the top reads the partition through them. The
 partition goes on through the clock tree and routing to its GDS and
 hand-off views (sections 7 and 8), which replace the placed abstract at the
-top once they exist. Sizes in
-this document follow from the specification's floorplan (Tacna-CIE
-specification, section 7) and from the netlists, and the figures in the
-tables were measured on the placed databases of runs floor_partition_2 and
-floor_top_6.
+top once they exist. The design has five channels in each of its four
+partitions, 20 channels of 51 taps in all. Sizes in this document follow
+from the specification's floorplan (Tacna-CIE specification, section 7) and
+from the netlists at five channels, and each measured figure names the run
+that it comes from.
 
 .. figure:: images/cie_partition_placed.png
 
-   Placed partition: strips, capture bands along their pin edges, placement
-   density and the TopMetal1 supply straps.
+   Placed partition at five channels (run back_partition_15), with the
+   strips, the capture bands along their pin edges, the placement density
+   and the TopMetal1 supply straps.
 
 2. Partition
 ============
@@ -34,23 +35,35 @@ floor_top_6.
 The outline is computed from the netlist before the floorplan is made. Every
 flip-flop counts with the area of its scan twin, because the swap follows in
 the same step. The core area is the cell area plus the strip area divided by
-0.52, the width is the square root of 1.3 times that area, rounded to whole
-sites, and the height is the area over the width, rounded to whole rows. One
-row of margin (3.84 um across, 3.78 um along the rows) keeps the edge rails
-inside the die. A core narrower than two strips is widened to them at the
-same ratio. Table 1 gives the result for the synthesized partition.
+0.52. The width is the square root of 1.3 times that area, rounded to whole
+sites of 0.48 um, and the height is the area over the width, rounded to
+whole rows of 3.78 um. One row of margin (3.84 um across, 3.78 um along the
+rows) keeps the edge rails inside the die. A core narrower than two strips
+side by side is widened to them at the same ratio.
 
-.. table:: Table 1. Partition outline
+For the netlist of run back_partition_15 the core area comes to
+(173,571 + 602,601) / 0.52 = 1,492,638 um2. The width is
+sqrt(1.3 x 1,492,638) = 1,392.99 um, which rounds to 2,902 sites or
+1,392.96 um, and the height is 1,492,638 / 1,392.96 = 1,071.56 um, which
+rounds to 283 rows or 1,069.74 um. Two strips side by side take
+2 x 685.49 = 1,370.98 um, so the core is 21.98 um wider than they are and is
+not widened. Each strip is 219.77 um high, which leaves a band of
+1,069.74 - 2 x 219.77 = 630.20 um between the pin edges. Table 1 gives the
+outline.
+
+.. table:: Table 1. Partition outline, run back_partition_15
 
    ==============================  ======================
    Figure                          Value
    ==============================  ======================
-   Cells after the scan swap       160,393 um2
+   Cells after the scan swap       173,571 um2
    Strips                          602,601 um2
-   Core                            1380.96 x 1062.18 um
-   Die                             1388.64 x 1069.74 um
-   Band between the pin edges      622.6 um high
-   Utilization after placement     53.0%
+   Core                            1,392.96 x 1,069.74 um
+   Core ratio                      1.302:1
+   Die                             1,400.64 x 1,077.30 um
+   Die area                        1.5089 mm2
+   Die area goal of sign-off       1.48 to 1.54 mm2
+   Band between the pin edges      630.20 um high
    ==============================  ======================
 
 2.2 Strips and keep-outs
@@ -82,70 +95,137 @@ the middle of the west edge. The samples and commands run north from it, and
 the reset, parameters, events and scan run south. The drain port is centred
 on the east edge.
 
+2.4 Placement
+-------------
+
+The partition is placed at a target density of 0.46. Its logic fills about
+a quarter of the band, so a density a little under one half keeps it near
+the strip pins and the port edges. At 0.50, the setting of four channels,
+the placer packed the sine and cosine logic of the NCOs under the TopMetal1
+strap at x = 818.4 um. The strap's via stacks down to the Metal1 rails take
+about half of the Metal2 tracks in that gcell, and the global route ended
+with one Metal2 edge a track over its adjusted capacity (run
+back_partition_13). A Metal2 adjustment of 0.55 in place of 0.60 left the
+same edge over (run back_partition_14), since the via stacks set its
+capacity. At 0.46 the logic spreads a little further over the band, and the
+global route ends without overflow (run back_partition_15).
+
 3. Top
 ======
 
 3.1 Outline
 -----------
 
-The die follows from the partition's abstract, as table 3 gives. Its height
-is four partitions and three 40 um channels, rounded up to whole rows, and
-its width is the west column, the partition and the 120 um east column. The
-west column is 540 um wide, 60 um more than planned: the nav-bit SRAM fills
-417 um of it, and at 480 um the routes between the north and south halves of
-the column did not fit past it (run floor_top_7). The specification's
-2.13 x 4.82 mm rested on the plan's larger partition, so the die still comes
-out narrower than planned.
+The die follows from the partition's abstract and the widths of the two
+side columns, as table 3 gives. Its height is four partitions and three
+40 um channels, rounded up to whole rows, and its width is the west column,
+the partition and the 120 um east column, rounded up to whole sites. The
+margin round the core is the partition's. At five channels this gives::
 
-.. table:: Table 3. Top outline
+    core width  = 580 + 1,400.64 + 120 = 2,100.64 um  ->  4,377 sites = 2,100.96 um
+    core height = 4 x 1,077.30 + 3 x 40 = 4,429.20 um  ->  1,172 rows  = 4,430.16 um
+
+and a die of 2,108.64 x 4,437.72 um. The specification's 2.13 x 4.82 mm
+rested on the plan's larger partition, so the die still comes out smaller
+than planned.
+
+.. table:: Table 3. Top outline at five channels
 
    ==============================  ======================
    Figure                          Value
    ==============================  ======================
-   Partition abstract              1388.64 x 1069.74 um
-   Core                            2049.12 x 4399.92 um
-   Die                             2056.80 x 4407.48 um
+   Partition abstract              1,400.64 x 1,077.30 um
+   West column                     580 um
+   East column                     120 um
+   Channels between partitions     40 um
+   Core                            2,100.96 x 4,430.16 um
+   Die                             2,108.64 x 4,437.72 um
    ==============================  ======================
+
+The west column is 580 um wide, 100 um more than first planned.
+At four channels it was widened to 540 um, since the routes between the
+north and south halves of the column did not pass the nav-bit SRAM at 480 um
+(run floor_top_7). At five channels the column's logic talks to the
+partitions north and south of it, and about 640 nets cross the column at the
+height where the SRAM then stood, just below the middle channel. The SRAM
+blocked Metal1 to Metal4 over 417 um of the 540 um there, and the global
+route of run back_top_11 ended with 398 tracks of overflow on 260 edges,
+every one of them beside the SRAM. Table 4 gives the runs that settled the
+column. The SRAM was moved to the column's south-west corner, where fewer
+than 200 nets cross, and the scan pins were moved east of it (section 3.3).
+The overflow that was left fell on a different edge in every run, so it is
+the column's general load. The column therefore keeps 580 um, and the
+router keeps less of Metal2 and Metal4 in reserve (Tacna-CIE top clock tree,
+routing and hand-off, section 4).
+
+.. table:: Table 4. West-column runs at five channels
+
+   ============  =======  ===============================  ===================  ================
+   Run           Column   Nav-bit SRAM                     Adjustment, Metal2   Overflow, tracks
+                                                           and Metal4           on edges
+   ============  =======  ===============================  ===================  ================
+   back_top_11   540 um   east side, below middle channel  0.45 and 0.25        398 on 260
+   back_top_12   580 um   east side, below middle channel  0.45 and 0.25        8 on 8
+   back_top_15   580 um   as back_top_12, partition views  0.45 and 0.25        134 on 121
+                          of back_partition_15
+   back_top_17   540 um   south-west corner, MX            0.45 and 0.25        3 on 2
+   back_top_19   540 um   as back_top_17, scan pins east   0.45 and 0.25        1 on 1
+                          of it
+   back_top_20   540 um   as back_top_19                   0.45 and 0.20        1 on 1
+   back_top_21   580 um   as back_top_19                   0.45 and 0.20        0
+   back_top_22   580 um   as back_top_21, scan chains      0.45 and 0.20        2 on 2
+                          behind the port buffers
+   ============  =======  ===============================  ===================  ================
 
 .. figure:: images/tacna_cie_placed.png
 
-   Placed top: partition column, nav-bit SRAM at mid height and the density
-   of the west and east columns.
+   Placed top at five channels (run back_top_25), with the 580 um west
+   column, the nav-bit SRAM in its south-west corner and the density of the
+   west and east columns.
 
 3.2 Placement
 -------------
 
 The partitions stand in R0 at the core's west column edge, ``u_partition_0``
 at the south, with 10 um keep-outs at their west and east edges and the
-channels closed to cells. The nav-bit SRAM stands in R0 against the east
-side of the west column, with its top 20 um below the middle channel, whose
-mouth lies at the die's mid height. The correlator pins at the middle of the
-west edge thus keep a strip for the input registers, and the channel stays
-open. The clk_reg
-side of the register port (``u_regport_reg``, ``u_reg_reset`` and the gates
-that feed only them) is held in a region 300 um deep at the north end of the
-west column. The readout finds the east column through its pins and the
-partitions' drain pins, without a region, because a region also shuts out
-the port and repair buffers that belong beside it.
+channels closed to cells. The nav-bit SRAM stands in MX, flush with the
+core's west and south edges, so that its pins face north into the column.
+It carries a placement blockage 17.5 um deep beyond its pin edge and 5 um
+wide round its other sides. The SRAM is 416.64 x 118.78 um, so with its
+keep-outs it takes the column's south end up to 136.28 um above the core's
+south edge, and 580 - 416.64 - 5 - 10 = 148.36 um of the column are left
+between its keep-out and the partitions' keep-out.
+
+The clk_reg side of the register port (``u_regport_reg``, ``u_reg_reset``
+and the gates that feed only them) is held in a region 300 um deep at the
+north end of the west column. The readout finds the east column through
+its pins and the partitions' drain pins, without a region, because a region
+also shuts out the port and repair buffers that belong beside it. The top's
+logic sits in two narrow columns, so it is placed at a target density of
+0.60, that of a full block.
 
 3.3 Pins
 --------
 
 West and east pins lie on Metal3, 4.2 um apart, and north and south pins on
 Metal4, 4.8 um apart. ``clk_core`` takes the middle of the west edge with the
-correlator inputs beside it, and the readout is centred on the east edge. The
-register port pins run along the north edge over the west column, and the
-scan pins along the south edge.
+correlator inputs beside it, and the readout is centred on the east edge.
+The register port pins run along the north edge over the west column,
+starting 10 um from the core's west edge. The scan pins run along the south
+edge and start 20 um east of the nav-bit SRAM, 416.64 + 20 = 436.64 um from
+the core's west edge. The SRAM blocks Metal4 over its width, and while the
+scan pins lay along its south side their routes left three tracks of
+overflow over it (run back_top_17).
 
 4. Power grid
 =============
 
-Table 4 gives the grid of each level. Every SRAM has a macro grid of Metal5
+Table 5 gives the grid of each level. Every SRAM has a macro grid of Metal5
 straps, 2 um wide, that cross its upright Metal4 supply pins and join the
 TopMetal1 straps above. The partition band has no Metal5 straps (run
 floor_partition_grid).
 
-.. table:: Table 4. Grid
+.. table:: Table 5. Grid
 
    =============  ============================  ===============================
    Level          Straps                        Supply pins
@@ -168,41 +248,51 @@ After the floorplan and before the grid, every flip-flop is replaced by its
 scan twin (``sg13g2_dfrbp`` and ``sg13g2_dfrbpq`` by ``sg13g2_sdfrbp`` and
 ``sg13g2_sdfrbpq``) with its test enable on ``scan_en``, and the constraints
 are read again so that their exceptions bind to the new instances. After
-global placement the chains are stitched by location, as table 5 gives. A
+global placement the chains are stitched by location, as table 6 gives. A
 chain is ordered along a serpentine that runs east through its lower half
 and back west through its upper half. The last flop of a segment is the
 nearest one to its end that has a reset and is not a first synchronizer
 stage, so that a scan output is known after reset in function mode. Each
 scan output port is driven through a buffer of its own beside its pin,
-because placement buffered the other ports before the chains existed.
+because placement buffered the other ports before the chains existed. The
+top's scan inputs get their port buffers at the floorplan, while they still
+drive the partitions, so each top chain starts behind that buffer. A flop
+on the port's own net fails sign-off's port-buffer rule wherever no repair
+buffer happens to come between, as the chain on ``scan_in[0]`` did in run
+back_top_19.
 
-.. table:: Table 5. Scan chains
+.. table:: Table 6. Scan chains
 
-   =============  ======  =========================================  ===========
-   Level          Chains  Order                                      Flops
-   =============  ======  =========================================  ===========
-   cie_partition  2       chain 0 south half, chain 1 north half     739 each
-   tacna_cie      8       clk_core flops in eight bands from south   537 or 538,
-                          to north, east column first, each then     then the
-                          feeding u_partition_p scan_in[j]           partition's
-   tacna_cie      1       clk_reg flops                              89
-   =============  ======  =========================================  ===========
+   =============  ======  ==================================================
+   Level          Chains  Order
+   =============  ======  ==================================================
+   cie_partition  2       chain 0 south half, chain 1 north half
+   tacna_cie      8       clk_core flops in eight bands from south to north,
+                          east column first, each then feeding
+                          u_partition_p scan_in[j]
+   tacna_cie      1       clk_reg flops
+   =============  ======  ==================================================
 
 6. Check
 ========
 
 ``make check-floorplan`` holds each placed database and its settings to the
-rules of ``scripts/check_floorplan.tcl``: utilization (partition 52% within
-3 points), outline ratio (1.3 within 0.02), macro orientation, flush edges
-within 0.5 um, pins facing the logic, keep-outs of at least 10 um past each
-pin edge and free of cells, Metal5 straps over every SRAM, macros inside the
-die, on the manufacturing grid and apart, every supply pin connected, pin
-edges and the middle pins within 250 um, signal and supply layers, capture
-flops within 100 um of their strip's pins, the partition column, channels,
-columns and register port of the top, the test enable of every flop and
-clock gate, and every chain traced from ``scan_in`` to ``scan_out``. ``make test-check-floorplan`` plants a turned strip, a pin on
-the wrong edge and a cell in a keep-out into the partition's DEF and requires
-the check to fail on each.
+rules of ``scripts/check_floorplan.tcl``. The partition's utilization must
+lie within 3 points of 52% and its outline ratio within 0.02 of 1.3. Each
+macro must have its orientation, its flush edges within 0.5 um of the core
+edges and its pins facing the logic, with a keep-out of at least 10 um past
+the pin edge that is free of cells and Metal5 straps across it. The macros
+must lie inside the die, on the manufacturing grid and apart, and every
+supply pin must be connected. Pins must lie on their edges, the middle pins
+within 250 um of the middle, and signals and supplies on their layers. Each
+strip's capture flops must lie within 100 um of its pins. At the top the
+check holds the partition column, the channels, the side columns and the
+register port, and it requires the nav-bit SRAM in MX with its lower left
+corner on the core's south-west corner. Every flop and clock gate must take
+its test enable from ``scan_en``, and every chain is traced from
+``scan_in`` to ``scan_out``. ``make test-check-floorplan`` plants a turned
+strip, a pin on the wrong edge and a cell in a keep-out into the partition's
+DEF and requires the check to fail on each.
 
 7. Partition clock tree and routing
 ===================================
@@ -211,16 +301,17 @@ the check to fail on each.
 ---------------
 
 ``scan_en`` is held constant in both modes, so placement repair only keeps
-its fanout within the limit of 8, in a chain up to 12 buffers deep. Ahead
-of the clock tree the chain is removed and the net is built again as a
-tree of 234 buffers in 3 levels (``flow/common/scan_enable.tcl``, which
-the top uses too). Its 1,493 loads (1,478 flops and 15 clock gates) are
-halved across their longer side until each group fits the fanout limit,
-and each leaf group spans at most 200 um. Each group is driven by a
-buffer at its centre, ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8``
-above. The buffers and their nets are kept from later repairs, because
-repair leaves the nets of a port under case analysis alone and the tree
-must keep the slew limit by itself.
+its fanout within the limit of 8, in a chain up to 12 buffers deep. Ahead of
+the clock tree the chain is removed and the net is built again as a tree
+(``flow/common/scan_enable.tcl``, which the top uses too). Its loads, the
+flops and the clock gates, are halved across their longer side until each
+group fits the fanout limit, and each leaf group spans at most 200 um. At
+four channels, in run back_partition_12, the tree had 234 buffers in 3
+levels for 1,493 loads (1,478 flops and 15 clock gates). Each group is
+driven by a buffer at its centre, ``sg13g2_buf_4`` at the leaves and
+``sg13g2_buf_8`` above. The buffers and their nets are kept from later
+repairs, because repair leaves the nets of a port under case analysis alone
+and the tree must keep the slew limit by itself.
 
 7.2 Clock tree
 --------------
@@ -314,9 +405,11 @@ from the netlist. Table 9 gives the targets.
 
 ``make views-cie_partition`` writes the views that the top reads into
 ``build/cie_partition/views``, as table 10 lists. The kit's extraction
-rules are nominal, so the slow and fast SPEF take the capacitance 12%
-higher and lower, the spread that sign-off gives the kit's other rule
-sets. Each Liberty view is written in a session with that corner alone,
+rules hold the nominal model alone, so each corner's SPEF is extracted
+from the final DEF with resistance and capacitance scaled together by 1.12
+at the slow corner and 0.88 at the fast one. Sign-off's own slow corner
+scales the capacitance alone, so the hand-off views and the flat checks
+are 12% more pessimistic in resistance. Each Liberty view is written in a session with that corner alone,
 from the routed database and its SPEF, with propagated clocks and without
 the port driver.
 
@@ -340,53 +433,73 @@ the port driver.
 9. Results and open items
 =========================
 
-Table 6 gives the timing of the placed levels at 8.51 ns, with placement
-parasitics, ideal clocks, scan flops, clock gates, 5% derates and the
-specification's uncertainties.
-
-.. table:: Table 6. Placed levels
-
-   =============  ==========  ===========  ===========  ============
-   Level          Cells       Setup, slow  Hold, fast   Utilization
-   =============  ==========  ===========  ===========  ============
-   cie_partition  10,340      +0.82 ns     -0.09 ns     53.0%
-   tacna_cie      21,027      +0.18 ns     +0.145 ns    71.2% (with
-                                                        partitions)
-   =============  ==========  ===========  ===========  ============
-
-A trial global route of each placed database (``make route-trial-LEVEL``)
-finished. The partition has no edge over its adjusted capacity. At the top,
-535 edges exceed their adjusted capacity by 740 tracks in all, with free
-tracks left on each, mostly beside the nav-bit SRAM.
-
-The partition's hold misses on the strip address pins were repaired after
-the clock tree. Table 11 gives the routed partition of run
-back_partition_12, as sign-off measured it on the extracted layout, and the
-clock figures of ``make check-clock-tree-cie_partition``.
+The partition's hold misses on the strip address pins are repaired after
+the clock tree. Table 11 gives the routed partition at five channels (run
+back_partition_15) beside the partition at four channels (run
+back_partition_12), as sign-off measured them on the extracted layouts,
+with the clock figures of ``make check-clock-tree-cie_partition``. The
+utilization counts the cells and the strips over the core, so that at five
+channels it is (203,640 + 602,601) / (1,392.96 x 1,069.74) = 54.1%. A
+dash marks a figure that is not recorded for the run. The clock figures
+of back_partition_15 come from the extracted SPEF of each corner, whose
+resistance is scaled with the capacitance.
 
 .. table:: Table 11. Routed partition
 
-   ========================================  ======================  ==============
-   Figure                                    Value                   Limit
-   ========================================  ======================  ==============
-   Cells after routing, fill left out        10,907                  30,000
-   Standard-cell area                        187,184 um2
-   Utilization, cells and strips over core   53.8%                   52% planned
-   Setup slack, slow corner                  +1.007 ns               0
-   Hold slack, fast corner                   +0.060 ns               0
-   Clock insertion, slow corner              1.17 ns                 2.6 ns
-   Register skew, slow corner                0.23 ns                 0.7 ns, flat
-   Strip lead, slow corner                   0.150 to 0.156 ns       0 to 0.2 ns
-   Strip lead, fast corner                   0.060 to 0.062 ns       0 to 0.2 ns
-   Global routing overflow                   0
-   Router violations                         0
-   Static drop                               0.021%                  2.0%
-   Power of the workload                     14.8 mW
-   Wire length                               612,925 um
-   ========================================  ======================  ==============
+   ========================================  ==================  ==================  ==============
+   Figure                                    back_partition_15   back_partition_12   Limit
+                                             (five channels)     (four channels)
+   ========================================  ==================  ==================  ==============
+   Cells after routing, fill left out        11,809              10,907              30,000
+   Standard-cell area                        203,640 um2         187,184 um2
+   Utilization, cells and strips over core   54.1%               53.8%               52% planned
+   Setup slack, slow corner                  +1.135 ns           +1.007 ns           0
+   Hold slack, fast corner                   +0.033 ns           +0.060 ns           0
+   Clock insertion, slow corner              1.365 ns            1.17 ns             2.6 ns
+   Register skew, slow corner                0.235 ns            0.23 ns             0.7 ns, flat
+   Strip lead, slow corner                   0.155 to 0.160 ns   0.150 to 0.156 ns   0 to 0.2 ns
+   Strip lead, fast corner                   0.061 to 0.065 ns   0.060 to 0.062 ns   0 to 0.2 ns
+   Global routing overflow                   0                   0
+   Router violations                         0                   0
+   Static drop, VDD and VSS                  0.019% and 0.018%   0.021%              2.0%
+   Power of the workload                     14.59 mW            14.8 mW
+   Wire length                               681,630 um          612,925 um
+   ========================================  ==================  ==================  ==============
 
-Sign-off's own utilization figure (97.6%) counts only the rows, which are
-cut under the strips and their keep-outs. Its drop is taken with ideal
-supplies on the partition's TopMetal1 pins, so the top's share of the
-drop comes on top. The top's figures in table 6 rest on the placed
-partition's abstract.
+The whole sign-off of back_partition_15 passes its 29 checks, the clock
+checks and the outline goal among them. Sign-off's own utilization figure
+counts only the rows, which are cut under the strips and their keep-outs,
+so it is not the figure of table 11. Its drop is taken with ideal supplies
+on the partition's TopMetal1 pins, so the top's share of the drop comes on
+top.
+
+The top's sign-off at five channels follows. Its routing, and the
+global-route overflow that stays open, are described in Tacna-CIE top
+clock tree, routing and hand-off, section 7.
+
+Table 12 gives the top's whole sign-off at five channels (run
+back_top_25), which passes all 30 checks with the partition's views of
+back_partition_15.
+
+.. table:: Table 12. Routed top
+
+   ========================================  ==================  ==============
+   Figure                                    back_top_25         Limit
+   ========================================  ==================  ==============
+   Die                                       2,108.64 x          -
+                                             4,437.72 um
+   Cells after routing, fill left out        27,891              26,000 synthesized
+   Standard-cell area                        534,140 um2         -
+   Setup slack, slow corner                  +0.256 ns           0
+   Hold slack, fast corner                   +0.068 ns           0
+   Static drop, VDD and VSS                  0.051% and 0.046%   1.0%
+   Power of the workload                     77.0 mW             -
+   Wire length                               2,446,700 um        -
+   Global-route overflow                     1 track, 1 edge     0 (open)
+   Router violations                         0                   0
+   ========================================  ==================  ==============
+
+The worst setup path runs from ``rd_ready``, budgeted at half the period,
+through its fanout tree to the ``rd_data`` registers of the east column.
+The cell limit applies to the synthesized netlist (19,042 cells by
+sign-off's count).

@@ -144,8 +144,8 @@ and back_top_25 passes every flat check.
    West column                         540 um           580 um           580 um
    Global-route overflow               398 / 260        2 / 2            1 / 1
    Die (mm2)                           9.181            9.358            9.358
-   Setup, sign-off, slow               +0.866 ns [1]    +0.299 ns        see run table
-   Hold, sign-off, fast                +0.081 ns [1]    +0.087 ns        see run table
+   Setup, sign-off, slow               +0.866 ns [1]    +0.299 ns        +0.256 ns
+   Hold, sign-off, fast                +0.081 ns [1]    +0.087 ns        +0.068 ns
    Flat skew, slow                     -                0.708 ns         0.498 ns
    Flat hold, fast / slow              -                -0.047 / -0.100  +0.033 / +0.213
    Flat setup, slow                    -                -0.000 ns        +0.270 ns

@@ -40,6 +40,21 @@ this folder, named after the run.
    back_top_8            tacna_cie      GDS          0.77      0.00       0.058      170       0    464,321
    back_top_9            tacna_cie      sign-off     0.75      0.00       0.087      -         0    464,040
    back_top_10           tacna_cie      sign-off     1.04      0.00       0.081      135       0    468,444
+   back_top_11           tacna_cie      GDS          -         -          -          398       0    -
+   back_top_12           tacna_cie      GDS          -         -          -          8         -    -
+   back_top_13           tacna_cie      GDS          -         -          -          85        -    -
+   back_top_14           tacna_cie      GDS          -         -          -          382       -    -
+   back_top_15           tacna_cie      GDS          -         -          -          134       -    -
+   back_top_16           tacna_cie      GDS          -         -          -          12        -    -
+   back_top_17           tacna_cie      GDS          -         -          -          3         -    -
+   back_top_18           tacna_cie      GDS          -         -          -          21        -    -
+   back_top_19           tacna_cie      sign-off     0.87      0.00       0.081      1         0    532,720
+   back_top_20           tacna_cie      GDS          -         -          -          1         0    -
+   back_top_21           tacna_cie      GDS          -         -          -          0         0    -
+   back_top_22           tacna_cie      GDS          -         -          -          2         0    -
+   back_top_23           tacna_cie      GDS          -         -          -          1         0    -
+   back_top_24           tacna_cie      sign-off     0.30      0.00       0.087      2         0    533,753
+   back_top_25           tacna_cie      sign-off     0.26      0.00       0.068      1         0    534,140
    back_partition_1      cie_partition  GDS          0.76      0.00       -          0         0    -
    back_partition_2      cie_partition  GDS          0.88      0.00       0.036      0         0    -
    back_partition_3      cie_partition  GDS          -         -          -          -         -    -
@@ -52,10 +67,18 @@ this folder, named after the run.
    back_partition_10     cie_partition  GDS          -         -          -          1         0    187,613
    back_partition_11     cie_partition  sign-off     1.00      0.00       0.089      0         0    187,574
    back_partition_12     cie_partition  sign-off     1.01      0.00       0.060      0         0    187,184
+   back_partition_13     cie_partition  GDS          -         -          -          1         0    -
+   back_partition_14     cie_partition  route        -         -          -          1         -    -
+   back_partition_15     cie_partition  sign-off     1.14      0.00       0.033      0         0    203,640
    ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
 flat-timing``) up to back_top_5 and for back_top_8, and sign-off's figures
 of the top for back_top_6, back_top_7, back_top_9 and back_top_10. From
 back_top_9 on the top reads the views of the signed-off partition
-(back_partition_12).
+(back_partition_12). From back_partition_13 and back_top_11 on the design
+has five channels a partition, and from back_top_19 on the top reads the
+views of back_partition_15, whose parasitics are extracted at each corner.
+back_top_19 was signed off in a partial run, without DRC, LVS and the
+function checks. Runs without a sign-off give the global route and the
+router's violations alone.

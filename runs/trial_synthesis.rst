@@ -60,11 +60,11 @@ C was set to 5. The layouts at C = 5 placed:
    Partition, synthesized   8,242          8,831          make synth
    Partition, placed        10,907         11,809         back_partition_15
    Top, synthesized         16,718         19,047         make synth
-   Top, placed              24,173         27,561         back_top_19
-   Block, placed            67,801         74,797         -
+   Top, placed              24,173         27,891         back_top_25
+   Block, placed            67,801         75,127         -
    =======================  =============  =============  =================
 
-The placed block at C = 5 is 2.5% over the specification's size.
+The placed block at C = 5 is 2.9% over the specification's size.
 
 The partition's outline is set by the netlist at 1.3:1 and 52%. At C = 5
 the floorplan step gives a core of 1,392.96 x 1,069.74 um and a die of
