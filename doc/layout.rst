@@ -187,13 +187,16 @@ routing and hand-off, section 4).
 -------------
 
 The partitions stand in R0 at the core's west column edge, ``u_partition_0``
-at the south, with 10 um keep-outs at their west and east edges and the
-channels closed to cells. The nav-bit SRAM stands in MX, flush with the
+at the south, with a keep-out 20 um wide at their west edges and 10 um
+wide at their east edges, and the channels closed to cells. The nets from
+the west column to the partitions' pins run north and south along the
+partitions' west edges, and with a 10 um keep-out their last gcells kept a
+track of overflow. The nav-bit SRAM stands in MX, flush with the
 core's west and south edges, so that its pins face north into the column.
 It carries a placement blockage 17.5 um deep beyond its pin edge and 5 um
 wide round its other sides. The SRAM is 416.64 x 118.78 um, so with its
 keep-outs it takes the column's south end up to 136.28 um above the core's
-south edge, and 580 - 416.64 - 5 - 10 = 148.36 um of the column are left
+south edge, and 580 - 416.64 - 5 - 20 = 138.36 um of the column are left
 between its keep-out and the partitions' keep-out.
 
 The clk_reg side of the register port (``u_regport_reg``, ``u_reg_reset``

@@ -16,61 +16,64 @@ this folder, named after the run.
 
 .. table:: Table 1. Runs
 
-   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
-   Run                   Level          Stage        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
-   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
-   floor_partition_grid  cie_partition  floorplan    -         -          -          -         -    278,763
-   floor_partition_1     cie_partition  placement    0.83      0.00       -          -         -    177,116
-   floor_partition_2     cie_partition  trial route  0.82      0.00       -0.09      0         -    175,436
-   floor_top_1           tacna_cie      placement    -10.38    -6652.41   -          -         -    547,540
-   floor_top_2           tacna_cie      placement    -21.40    -14693.08  -          -         -    441,813
-   floor_top_3           tacna_cie      placement    -4.04     -3516.61   -          -         -    434,234
-   floor_top_4           tacna_cie      placement    -6.17     -4840.85   -          -         -    444,948
-   floor_top_5           tacna_cie      placement    -5.63     -4632.17   -          -         -    436,544
-   floor_top_6           tacna_cie      trial route  0.23      0.00       0.145      failed    -    425,413
-   floor_top_7           tacna_cie      trial route  0.24      0.00       0.146      failed    -    425,646
-   floor_top_8           tacna_cie      trial route  0.18      0.00       0.145      740       -    425,235
-   back_top_1            tacna_cie      GDS          0.76      0.00       -          183       0    446,497
-   back_top_2            tacna_cie      GDS          0.76      0.00       -0.051     21        0    452,691
-   back_top_3            tacna_cie      GDS          0.40      0.00       -0.071     -         0    -
-   back_top_4            tacna_cie      GDS          0.97      0.00       0.067      -         0    -
-   back_top_5            tacna_cie      GDS          0.82      0.00       0.058      -         0    -
-   back_top_6            tacna_cie      sign-off     1.01      0.00       0.066      287       0    468,090
-   back_top_7            tacna_cie      sign-off     0.59      0.00       0.067      208       0    465,270
-   back_top_8            tacna_cie      GDS          0.77      0.00       0.058      170       0    464,321
-   back_top_9            tacna_cie      sign-off     0.75      0.00       0.087      -         0    464,040
-   back_top_10           tacna_cie      sign-off     1.04      0.00       0.081      135       0    468,444
-   back_top_11           tacna_cie      GDS          -         -          -          398       0    -
-   back_top_12           tacna_cie      GDS          -         -          -          8         -    -
-   back_top_13           tacna_cie      GDS          -         -          -          85        -    -
-   back_top_14           tacna_cie      GDS          -         -          -          382       -    -
-   back_top_15           tacna_cie      GDS          -         -          -          134       -    -
-   back_top_16           tacna_cie      GDS          -         -          -          12        -    -
-   back_top_17           tacna_cie      GDS          -         -          -          3         -    -
-   back_top_18           tacna_cie      GDS          -         -          -          21        -    -
-   back_top_19           tacna_cie      sign-off     0.87      0.00       0.081      1         0    532,720
-   back_top_20           tacna_cie      GDS          -         -          -          1         0    -
-   back_top_21           tacna_cie      GDS          -         -          -          0         0    -
-   back_top_22           tacna_cie      GDS          -         -          -          2         0    -
-   back_top_23           tacna_cie      GDS          -         -          -          1         0    -
-   back_top_24           tacna_cie      sign-off     0.30      0.00       0.087      2         0    533,753
-   back_top_25           tacna_cie      sign-off     0.26      0.00       0.068      1         0    534,140
-   back_partition_1      cie_partition  GDS          0.76      0.00       -          0         0    -
-   back_partition_2      cie_partition  GDS          0.88      0.00       0.036      0         0    -
-   back_partition_3      cie_partition  GDS          -         -          -          -         -    -
-   back_partition_4      cie_partition  GDS          -         -          -          -         -    -
-   back_partition_5      cie_partition  GDS          0.98      0.00       0.025      -         -    -
-   back_partition_6      cie_partition  GDS          0.67      0.00       0.055      -         -    -
-   back_partition_7      cie_partition  GDS          1.00      0.00       0.024      -         -    -
-   back_partition_8      cie_partition  GDS          1.00      0.00       0.063      -         -    -
-   back_partition_9      cie_partition  sign-off     1.09      0.00       0.058      0         0    184,664
-   back_partition_10     cie_partition  GDS          -         -          -          1         0    187,613
-   back_partition_11     cie_partition  sign-off     1.00      0.00       0.089      0         0    187,574
-   back_partition_12     cie_partition  sign-off     1.01      0.00       0.060      0         0    187,184
-   back_partition_13     cie_partition  GDS          -         -          -          1         0    -
-   back_partition_14     cie_partition  route        -         -          -          1         -    -
-   back_partition_15     cie_partition  sign-off     1.14      0.00       0.033      0         0    203,640
-   ====================  =============  ===========  ========  =========  =========  ========  ===  ==========
+   ====================  =============  ============  ========  =========  =========  ========  ===  ==========
+   Run                   Level          Stage         WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
+   ====================  =============  ============  ========  =========  =========  ========  ===  ==========
+   floor_partition_grid  cie_partition  floorplan     -         -          -          -         -    278,763
+   floor_partition_1     cie_partition  placement     0.83      0.00       -          -         -    177,116
+   floor_partition_2     cie_partition  trial route   0.82      0.00       -0.09      0         -    175,436
+   floor_top_1           tacna_cie      placement     -10.38    -6652.41   -          -         -    547,540
+   floor_top_2           tacna_cie      placement     -21.40    -14693.08  -          -         -    441,813
+   floor_top_3           tacna_cie      placement     -4.04     -3516.61   -          -         -    434,234
+   floor_top_4           tacna_cie      placement     -6.17     -4840.85   -          -         -    444,948
+   floor_top_5           tacna_cie      placement     -5.63     -4632.17   -          -         -    436,544
+   floor_top_6           tacna_cie      trial route   0.23      0.00       0.145      failed    -    425,413
+   floor_top_7           tacna_cie      trial route   0.24      0.00       0.146      failed    -    425,646
+   floor_top_8           tacna_cie      trial route   0.18      0.00       0.145      740       -    425,235
+   back_top_1            tacna_cie      GDS           0.76      0.00       -          183       0    446,497
+   back_top_2            tacna_cie      GDS           0.76      0.00       -0.051     21        0    452,691
+   back_top_3            tacna_cie      GDS           0.40      0.00       -0.071     -         0    -
+   back_top_4            tacna_cie      GDS           0.97      0.00       0.067      -         0    -
+   back_top_5            tacna_cie      GDS           0.82      0.00       0.058      -         0    -
+   back_top_6            tacna_cie      sign-off      1.01      0.00       0.066      287       0    468,090
+   back_top_7            tacna_cie      sign-off      0.59      0.00       0.067      208       0    465,270
+   back_top_8            tacna_cie      GDS           0.77      0.00       0.058      170       0    464,321
+   back_top_9            tacna_cie      sign-off      0.75      0.00       0.087      -         0    464,040
+   back_top_10           tacna_cie      sign-off      1.04      0.00       0.081      135       0    468,444
+   back_top_11           tacna_cie      GDS           -         -          -          398       0    -
+   back_top_12           tacna_cie      GDS           -         -          -          8         -    -
+   back_top_13           tacna_cie      GDS           -         -          -          85        -    -
+   back_top_14           tacna_cie      GDS           -         -          -          382       -    -
+   back_top_15           tacna_cie      GDS           -         -          -          134       -    -
+   back_top_16           tacna_cie      GDS           -         -          -          12        -    -
+   back_top_17           tacna_cie      GDS           -         -          -          3         -    -
+   back_top_18           tacna_cie      GDS           -         -          -          21        -    -
+   back_top_19           tacna_cie      sign-off      0.87      0.00       0.081      1         0    532,720
+   back_top_20           tacna_cie      GDS           -         -          -          1         0    -
+   back_top_21           tacna_cie      GDS           -         -          -          0         0    -
+   back_top_22           tacna_cie      GDS           -         -          -          2         0    -
+   back_top_23           tacna_cie      GDS           -         -          -          1         0    -
+   back_top_24           tacna_cie      sign-off      0.30      0.00       0.087      2         0    533,753
+   back_top_25           tacna_cie      sign-off      0.26      0.00       0.068      1         0    534,140
+   back_top_26           tacna_cie      sign-off      0.74      0.00       0.080      0         0    529,475
+   back_top_27           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
+   back_top_28           tacna_cie      global route  0.56      0.00       -          1         -    -
+   back_partition_1      cie_partition  GDS           0.76      0.00       -          0         0    -
+   back_partition_2      cie_partition  GDS           0.88      0.00       0.036      0         0    -
+   back_partition_3      cie_partition  GDS           -         -          -          -         -    -
+   back_partition_4      cie_partition  GDS           -         -          -          -         -    -
+   back_partition_5      cie_partition  GDS           0.98      0.00       0.025      -         -    -
+   back_partition_6      cie_partition  GDS           0.67      0.00       0.055      -         -    -
+   back_partition_7      cie_partition  GDS           1.00      0.00       0.024      -         -    -
+   back_partition_8      cie_partition  GDS           1.00      0.00       0.063      -         -    -
+   back_partition_9      cie_partition  sign-off      1.09      0.00       0.058      0         0    184,664
+   back_partition_10     cie_partition  GDS           -         -          -          1         0    187,613
+   back_partition_11     cie_partition  sign-off      1.00      0.00       0.089      0         0    187,574
+   back_partition_12     cie_partition  sign-off      1.01      0.00       0.060      0         0    187,184
+   back_partition_13     cie_partition  GDS           -         -          -          1         0    -
+   back_partition_14     cie_partition  route         -         -          -          1         -    -
+   back_partition_15     cie_partition  sign-off      1.14      0.00       0.033      0         0    203,640
+   ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
 flat-timing``) up to back_top_5 and for back_top_8, and sign-off's figures
@@ -80,5 +83,7 @@ back_top_9 on the top reads the views of the signed-off partition
 has five channels a partition, and from back_top_19 on the top reads the
 views of back_partition_15, whose parasitics are extracted at each corner.
 back_top_19 was signed off in a partial run, without DRC, LVS and the
-function checks. Runs without a sign-off give the global route and the
+function checks. back_top_26 and back_top_27 were signed off in whole runs
+in checkouts of their own, where the lock check has no locked copy to
+compare. Runs without a sign-off give the global route and the
 router's violations alone.

@@ -13,8 +13,12 @@ set west_column $::env(WEST_COLUMN)
 set channel     $::env(CHANNEL)
 
 # Keep-outs in um: beside the partitions' pin edges, and above the SRAM's
-# pin edge and round its other sides.
-set partition_keepout 10.0
+# pin edge and round its other sides. The west keep-out is 20 um, because
+# the column's nets to the partitions' pins run north and south along
+# their west edges, and at 10 um its last gcells overflowed
+# (back_top_25 and back_top_27).
+set partition_west_keepout 20.0
+set partition_east_keepout 10.0
 set memory_pin_keepout 17.5
 set memory_keepout 5.0
 
@@ -39,8 +43,8 @@ for {set index 0} {$index < 4} {incr index} {
 
   set box [$inst getBBox]
   set below [expr {$index == 0 ? [$box yMin] : [$box yMin] - [microns $channel]}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - [microns $partition_keepout]}] $below \
-    [expr {[$box xMax] + [microns $partition_keepout]}] [$box yMax]
+  odb::dbBlockage_create $block [expr {[$box xMin] - [microns $partition_west_keepout]}] $below \
+    [expr {[$box xMax] + [microns $partition_east_keepout]}] [$box yMax]
   utl::info FLW 922 [format "u_partition_%d at (%.2f, %.2f) R0" $index \
     [expr {double($column_x) / $dbu}] [expr {double($y) / $dbu}]]
 }
@@ -148,6 +152,6 @@ proc fence {name box prefixes} {
 }
 
 set register_port_height 300.0
-set column_edge [expr {$column_x - [microns $partition_keepout]}]
+set column_edge [expr {$column_x - [microns $partition_west_keepout]}]
 fence register_port [list [$core xMin] [expr {[$core yMax] - [microns $register_port_height]}] $column_edge [$core yMax]] \
   {u_regport_reg u_reg_reset}
