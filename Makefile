@@ -484,6 +484,66 @@ handoff: views-tacna_cie
 	flow/kit/check_withdrawn.sh $(HANDOFF_OUT)
 	ls $(HANDOFF_OUT)/*
 
+# ----------------------------------------------------------------------------
+# Hand-off read back
+# ----------------------------------------------------------------------------
+# The top's views as chip integration reads them. The LEF and Liberty view
+# go under a one-instance wrapper with the hand-off constraints, and each
+# data port's slack must match the top's netlist on its parasitics at the
+# same boundary within READ_TOLERANCE_NS, the error allowed to the view's
+# table interpolation. Each level's GDS must hold its LEF's outline and
+# every pin, with its label.
+
+READ_OUT          := $(HANDOFF_OUT)/read
+READ_TOLERANCE_NS := 0.05
+READ_CORNERS      := slow fast
+read_lefs          = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef
+
+.PHONY: read-handoff test-read-handoff
+
+read-handoff: $(foreach corner,$(READ_CORNERS),$(READ_OUT)/func_$(corner).compare) \
+              $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
+	cat $(foreach corner,$(READ_CORNERS),$(READ_OUT)/func_$(corner).compare) | grep -v "^not judged"
+	tail -q -n 1 $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
+
+$(READ_OUT)/func_%.compare: $(READ_OUT)/model_func_%.slacks $(READ_OUT)/netlist_func_%.slacks scripts/handoff/compare_slacks.py
+	scripts/handoff/compare_slacks.py --tolerance $(READ_TOLERANCE_NS) --label func/$* $(filter %.slacks,$^) > $@.tmp \
+	    || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(READ_OUT)/model_func_%.slacks: handoff scripts/handoff/read_timing.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(read_lefs) $(HANDOFF_OUT)/tacna_cie/tacna_cie.lef" \
+	    LIB_FILES="$(word 1,$(top_libs_$*)) $(HANDOFF_OUT)/tacna_cie/tacna_cie_$*.lib" \
+	    NETLIST_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.v SDC_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.func.sdc \
+	    BOUNDARY_SDC=$(READ_OUT)/model_func_$*.sdc SLACKS_FILE=$@.tmp \
+	    $(EXTRACT_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/model_func_$*.log 2>&1 \
+	    || { tail -n 20 $(READ_OUT)/model_func_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(READ_OUT)/netlist_func_%.slacks: handoff scripts/handoff/read_timing.tcl
+	mkdir -p $(@D)
+	LIB_FILES="$(top_libs_$*)" NETLIST_FILES=$(HANDOFF_OUT)/tacna_cie/tacna_cie.v TOP=tacna_cie \
+	    SPEF_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie_$*.spef SDC_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.func.sdc \
+	    BOUNDARY_SDC=$(READ_OUT)/netlist_func_$*.sdc SLACKS_FILE=$@.tmp \
+	    $(TIMING_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/netlist_func_$*.log 2>&1 \
+	    || { tail -n 20 $(READ_OUT)/netlist_func_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(READ_OUT)/gds_lef_%.txt: handoff scripts/handoff/check_gds_lef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/handoff/check_gds_lef.py --map $(KIT)/platform/sg13g2.map --top $* \
+	    --lef $(HANDOFF_OUT)/$*/$*.lef --gds $(HANDOFF_OUT)/$*/$*.gds --out $@.tmp \
+	    > $(READ_OUT)/gds_lef_$*.log 2>&1 || { tail -n 20 $(READ_OUT)/gds_lef_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# Faults planted in copies of the partition's LEF, and a slack moved
+# beyond the tolerance.
+test-read-handoff: views-cie_partition scripts/handoff/check_gds_lef.py scripts/handoff/compare_slacks.py
+	tests/handoff/test_gds_lef.sh $(HANDOFF)/cie_partition.lef $(HANDOFF)/cie_partition.gds cie_partition \
+	    $(KIT)/platform/sg13g2.map $(READ_OUT)/tests
+	tests/handoff/test_compare_slacks.sh $(READ_OUT)/tests
+
 # The routed top's picture with its wires, without the TopMetal2 straps
 doc/images/tacna_cie_routed.png: $(TOP_RESULTS)/6_final.def scripts/layout_image.tcl
 	mkdir -p $(@D)
@@ -734,7 +794,14 @@ flat_libs_slow = $(KIT)/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 flat_libs_fast = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(addprefix $(KIT)/sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                  RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib)
-FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+flat_libs_typ  = $(KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(addprefix $(KIT)/sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib)
+
+# Both modes at the slow and fast corners, and the functional mode at the
+# typical corner too, for the clock insertion that the integration notes
+# give at each corner.
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner))) func_typ
 
 FLAT_JUDGE    := scripts/flat/judge_flat.py --insertion $(FLAT_INSERTION_NS) --pin $(PARTITION_PIN_NS) --skew $(FLAT_SKEW_NS) \
                  --offset $(STRIP_OFFSET_NS)
@@ -757,7 +824,7 @@ $(FLAT)/flat_timing.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).figures) scri
 	mv $@.log $@
 
 # $(FLAT)/MODE_CORNER.figures
-$(FLAT)/%.figures: $(addprefix $(TOP_HANDOFF)/,tacna_cie.v tacna_cie_slow.spef tacna_cie_fast.spef) \
+$(FLAT)/%.figures: $(addprefix $(TOP_HANDOFF)/,tacna_cie.v tacna_cie_slow.spef tacna_cie_typ.spef tacna_cie_fast.spef) \
                    scripts/flat/flat_timing.tcl
 	mkdir -p $(@D)
 	LIBS="$(flat_libs_$(lastword $(subst _, ,$*)))" MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
@@ -797,7 +864,7 @@ test-flat:
 # own checks. Each step runs even when an earlier one failed, and the
 # target fails if any did.
 SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
-                 flat-checks test-flat xcheck scan-shift
+                 flat-checks test-flat xcheck scan-shift read-handoff test-read-handoff
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status

@@ -145,9 +145,101 @@ both in that order.
    ==============================  ==============================================
 
 The top's Liberty views model the top with its partitions, so the chip
-needs no partition view to time the block. The top's supply pins are its
-TopMetal2 straps, which the chip's grid joins from above.
+needs no partition view to time the block. ``make read-handoff`` reads the
+top's views back as the chip would (section 5.5).
+
+5. Connection at the chip
+=========================
+
+5.1 Pins
+--------
+
+Every signal pin lies on the die's edge, on Metal3 at the west and east
+edges and on Metal4 at the north and south edges. Table 6 gives the groups
+and their spans, measured along the edge from the die's south-west corner.
+
+.. table:: Table 6. Pin sides
+
+   ==========================================  =====  =======  ===================
+   Pins                                        Edge   Layer    Span (um)
+   ==========================================  =====  =======  ===================
+   ``corr_*``, ``clk_core``, ``rst_core_n``    west   Metal3   2,113.9 to 2,273.5
+   ``rd_*``                                    east   Metal3   2,080.3 to 2,357.5
+   ``reg_*``, ``clk_reg``, ``rst_reg_n``       north  Metal4   13.9 to 417.1
+   ``scan_*``                                  south  Metal4   440.6 to 531.8
+   ==========================================  =====  =======  ===================
+
+The correlator pins and the clock sit at the height of the middle channel,
+where the sample bus enters between the second and third partition.
+
+5.2 Clocks
+----------
+
+Both clocks enter at the pins of table 6, without a clock gate at the top.
+The chip balances its shared ``clk_core`` root, which also clocks the
+correlator bank and the peak search, against the block's insertion delay.
+Table 7 gives the insertion from the clock pin to the clock pins of every
+register and SRAM of both levels, from flat timing of both levels' netlists
+on parasitics extracted at each corner. The port budgets of the hand-off
+constraints refer to a register's clock inside the block, so they hold
+when the chip's launching and capturing registers are clocked at the
+block's insertion.
+
+.. table:: Table 7. Clock insertion delay (flat timing, back_top_25)
+
+   ===========  =======================  ==========================  ==========================
+   Corner       ``clk_core``, earliest   ``clk_core``, latest        ``clk_reg``, earliest to
+                                                                     latest
+   ===========  =======================  ==========================  ==========================
+   slow         2.555 ns                 3.054 ns                    0.450 to 0.460 ns
+   typical      1.585 ns                 1.896 ns                    0.281 to 0.290 ns
+   fast         1.051 ns                 1.254 ns                    0.183 to 0.192 ns
+   ===========  =======================  ==========================  ==========================
+
+``clk_core`` reaches each partition's clock pin 1.657 ns after the block's
+pin at the slow corner, and 0.674 ns at the fast corner.
+
+5.3 Resets
+----------
+
+``rst_core_n`` must stay low for at least 75 ns (three ``clk_reg``
+periods), and ``rst_reg_n`` for at least 50 ns (two periods). Both are
+asserted asynchronously and released through synchronizers inside the
+block, so the chip may drive them from any reset tree and in either order
+(interface section 3.4).
+
+5.4 Supply
+----------
+
+The block's supply pins are its TopMetal2 straps, east-west across the
+whole die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0
+um apart. Each net has 222 pin shapes in the LEF. The chip's grid joins
+them from above, and no supply pin lies on a lower layer. The block draws
+77.0 mW at the typical corner in the sustained workload (sign-off of the
+top, back_top_25), and its static drop is 0.051% at the top and 0.019%
+inside a partition, with every TopMetal2 strap taken as a supply point.
+The drop at the chip's bumps comes on top of these figures.
+
+5.5 Views read back
+-------------------
+
+``make read-handoff`` reads the top's LEF and Liberty view at the slow and
+fast corners under a one-instance wrapper, with the hand-off constraints of
+the functional mode, and times every port. The same constraints on the
+top's netlist and its parasitics give the reference. The budgets are taken
+against the clock at the block's pin in both sessions, because their
+reference registers lie inside the block. The run also checks the GDS
+against the LEF's outline and pins. The result is recorded in the run
+record of the hand-off read (``runs/handoff_read.rst``).
+
+6. Not run
+==========
 
 The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
-deck without its density rules and without its extra rules, so the chip
-must add fill and run the density and extra rules on the assembled chip.
+deck without its density rules, which need the fill, and without its extra
+rules, which run on a single core for over an hour on the top's 9 mm2. The
+chip must add fill and run the density and extra rules on the assembled
+chip. Nets that cross a partition's edge get a diode beside each
+partition pin at the top, because the partition's abstract states no
+antenna areas. A stricter antenna check than the kit's deck, which counts
+such nets across the hierarchy, was not run on the merged GDS.

@@ -83,6 +83,7 @@ set earliest [lindex $arrivals 0]
 set latest [lindex $arrivals end]
 figure clock_sinks [llength $arrivals]
 figure clock_insertion_ns [format %.3f [lindex $latest 1]]
+figure clock_insertion_min_ns [format %.3f [lindex $earliest 1]]
 figure clock_skew_ns [format %.3f [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
 figure clock_earliest [lindex $earliest 0]
 figure clock_latest [lindex $latest 0]
@@ -93,6 +94,25 @@ foreach partition $partitions {
   lappend pin_arrivals [get_property [get_pins [get_full_name $partition]/clk_core] arrival_max_rise]
 }
 figure partition_pin_ns [format %.3f [tcl::mathfunc::max {*}$pin_arrivals]]
+
+# clk_reg: the earliest and latest late rising arrival at its register
+# clock pins, for the chip's balance of the register port's clock.
+set reg_arrivals {}
+foreach pin $sink_pins {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_reg"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && ![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+    lappend reg_arrivals $arrival
+  }
+}
+if {[llength $reg_arrivals] > 0} {
+  figure reg_clock_sinks [llength $reg_arrivals]
+  figure reg_clock_insertion_min_ns [format %.3f [tcl::mathfunc::min {*}$reg_arrivals]]
+  figure reg_clock_insertion_ns [format %.3f [tcl::mathfunc::max {*}$reg_arrivals]]
+}
 
 set output [open $::env(ARRIVALS) w]
 foreach entry $arrivals {
