@@ -64,3 +64,4 @@ endef
 # The project's own check scripts run their testbenches through SIM_CHECK,
 # from a file list, with cell timing off so that netlists run from X.
 SIM_CHECK := tools/sim_check.sh
+SIM_BENCH := tools/sim_bench.sh
