@@ -485,6 +485,22 @@ handoff: views-tacna_cie
 	ls $(HANDOFF_OUT)/*
 
 # ----------------------------------------------------------------------------
+# Flat gate simulation
+# ----------------------------------------------------------------------------
+# The top's testbench on the final netlists of both levels together, one
+# run for each of BENCH_RUNS. Sign-off's gate runs of the top take the
+# partition's RTL.
+GATESIM_NETLISTS := $(TOP_HANDOFF)/tacna_cie.v $(HANDOFF)/cie_partition.v
+
+.PHONY: gatesim-flat test-gatesim-flat
+
+gatesim-flat: $(GATESIM_NETLISTS)
+	$(CHECK_ENV) scripts/gatesim/gatesim_flat.sh $(CHECKS)/gatesim_flat $^ -- $(addprefix +test=,$(BENCH_RUNS))
+
+test-gatesim-flat: $(GATESIM_NETLISTS)
+	$(CHECK_ENV) tests/gatesim/test_gatesim_flat.sh $(CHECKS)/tests/gatesim_flat $^
+
+# ----------------------------------------------------------------------------
 # Hand-off read back
 # ----------------------------------------------------------------------------
 # The top's views as chip integration reads them. The LEF and Liberty view
@@ -648,7 +664,8 @@ layout-images: doc/images/cie_partition_placed.png doc/images/tacna_cie_placed.p
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 3
 CELL_MODELS   := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-CHECK_ENV     := SIM_CHECK=$(SIM_CHECK) SIM_THREADS=$(CHECK_THREADS) CHECK_MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
+CHECK_ENV     := SIM_CHECK=$(SIM_CHECK) SIM_BENCH=$(SIM_BENCH) SIM_THREADS=$(CHECK_THREADS) \
+                 CHECK_MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
 
 .PHONY: xcheck scan-shift scan-shift-cie_partition scan-shift-tacna_cie test-xcheck test-scan-shift
 
@@ -864,7 +881,8 @@ test-flat:
 # own checks. Each step runs even when an earlier one failed, and the
 # target fails if any did.
 SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
-                 flat-checks test-flat xcheck scan-shift read-handoff test-read-handoff
+                 flat-checks test-flat xcheck scan-shift gatesim-flat test-gatesim-flat read-handoff \
+                 test-read-handoff
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
