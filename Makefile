@@ -516,6 +516,7 @@ READ_CORNERS      := slow fast
 read_lefs          = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef
 
 .PHONY: read-handoff test-read-handoff
+.SECONDARY: $(foreach corner,$(READ_CORNERS),$(foreach view,model netlist,$(READ_OUT)/$(view)_func_$(corner).slacks))
 
 read-handoff: $(foreach corner,$(READ_CORNERS),$(READ_OUT)/func_$(corner).compare) \
               $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
@@ -885,4 +886,4 @@ SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views
                  test-read-handoff
 
 signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; exit $$status
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status
