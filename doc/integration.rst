@@ -185,19 +185,20 @@ constraints refer to a register's clock inside the block, so they hold
 when the chip's launching and capturing registers are clocked at the
 block's insertion.
 
-.. table:: Table 7. Clock insertion delay (flat timing, back_top_25)
+.. table:: Table 7. Clock insertion delay (flat timing, release 1.0 run)
 
    ===========  =======================  ==========================  ==========================
    Corner       ``clk_core``, earliest   ``clk_core``, latest        ``clk_reg``, earliest to
                                                                      latest
    ===========  =======================  ==========================  ==========================
-   slow         2.555 ns                 3.054 ns                    0.450 to 0.460 ns
-   typical      1.585 ns                 1.896 ns                    0.281 to 0.290 ns
-   fast         1.051 ns                 1.254 ns                    0.183 to 0.192 ns
+   slow         2.580 ns                 3.035 ns                    0.411 to 0.425 ns
+   typical      1.601 ns                 1.876 ns                    0.261 to 0.270 ns
+   fast         1.055 ns                 1.244 ns                    0.172 to 0.180 ns
    ===========  =======================  ==========================  ==========================
 
-``clk_core`` reaches each partition's clock pin 1.657 ns after the block's
-pin at the slow corner, and 0.674 ns at the fast corner.
+``clk_core`` reaches the partitions' clock pins at most 1.624 ns after the
+block's pin at the slow corner, 1.004 ns at the typical corner and 0.665 ns
+at the fast corner.
 
 5.3 Resets
 ----------
@@ -216,7 +217,7 @@ whole die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0
 um apart. Each net has 222 pin shapes in the LEF. The chip's grid joins
 them from above, and no supply pin lies on a lower layer. The block draws
 77.0 mW at the typical corner in the sustained workload (sign-off of the
-top, back_top_25), and its static drop is 0.051% at the top and 0.019%
+top in the release 1.0 run), and its static drop is 0.053% at the top and 0.019%
 inside a partition, with every TopMetal2 strap taken as a supply point.
 The drop at the chip's bumps comes on top of these figures.
 
@@ -228,9 +229,17 @@ fast corners under a one-instance wrapper, with the hand-off constraints of
 the functional mode, and times every port. The same constraints on the
 top's netlist and its parasitics give the reference. The budgets are taken
 against the clock at the block's pin in both sessions, because their
-reference registers lie inside the block. The run also checks the GDS
-against the LEF's outline and pins. The result is recorded in the run
-record of the hand-off read (``runs/handoff_read.rst``).
+reference registers lie inside the block. The run also checks each
+level's GDS against its LEF's outline and pins.
+
+In the release 1.0 run both GDS files match their LEF, and the LEF,
+Liberty view and netlist of the top hold the same 211 signal pins. At the
+fast corner every data port's slack from the view agrees with the
+netlist's within 0.029 ns. At the slow corner 206 of the 207 data ports
+agree within 0.042 ns, but the view's hold slack at ``corr_valid`` is
+0.061 ns below the netlist's, against a tolerance of 0.05 ns. The view is
+pessimistic there, and the item stays open in the sign-off list. The run
+record of the hand-off read (``runs/handoff_read.rst``) gives the details.
 
 6. Not run
 ==========

@@ -218,6 +218,36 @@ a cycle. Sign-off takes the activity for power from this run. The eleven runs
 took 12.5 s of simulation together, against a budget of 40 s (the top's
 bench check, ``build/ci_helper_a/function_tacna_cie``).
 
+2.7 Gate level
+--------------
+
+The eleven runs also pass on gate netlists, with the kit's cell and SRAM
+models and without cell delays. Table 3 lists the three sets. Sign-off runs
+every run on the level's synthesized and final netlists, from three random
+starts and from all ones, but at the top it takes the partition's RTL
+inside the top's netlist. ``make gatesim-flat`` therefore runs the top's
+testbench on the final netlists of both levels together.
+
+.. table:: Table 3. Gate-level runs in the release run
+
+   ==============================  ======================================  ========
+   Netlists                        Check                                   Runs
+   ==============================  ======================================  ========
+   partition, synthesized and      sign-off gatesim of ``cie_partition``   22 of 22
+   final
+   top, synthesized and final,     sign-off gatesim of ``tacna_cie``       22 of 22
+   with the partition's RTL
+   top and partition, final        ``make gatesim-flat``                   11 of 11
+   ==============================  ======================================  ========
+
+Each run compares the readout with the model's cases word for word and
+cycle for cycle, so the final netlists of both levels drain exactly the
+model's words at the model's edges. The workload run on the final netlists
+gives the same figures as on the RTL (latency 13, epoch 1020).
+``make test-gatesim-flat`` swaps the data and scan inputs of one drain
+register in a copy of the partition's netlist, and the workload run then
+fails on 20 readout words.
+
 3. Coverage and mutants
 =======================
 
@@ -229,9 +259,9 @@ with ``signoff/cie_partition.toml``, in
 ``build/ci_helper_a/function_cie_partition``). Both runs ended in SIGNOFF
 PARTIAL, since the other checks were left out, with every check that ran
 passed. The partition is judged inside the top's bench, as
-``u_partition_0``. Table 3 gives the figures.
+``u_partition_0``. Table 4 gives the figures.
 
-.. table:: Table 3. Coverage and mutants
+.. table:: Table 4. Coverage and mutants
 
    ==============================  ========================  ========================  =======
    Figure                          Top                       Partition                 Limit
@@ -272,14 +302,14 @@ The mutant that adds one unit to the phase of hypotheses 2 and 3
 the narrow run since that run places a carry into the table index (section
 2.1). The proved equivalent mutant is ``read_done`` without reset. Five
 mutants in control logic survive, because sign-off's proof does not decide
-them within its time. Table 4 lists them. They are the five, with the same
+them within its time. Table 5 lists them. They are the five, with the same
 numbers and places, that survived at C = 4. None of them changes what the
 ports show under the reset rules of the interface (interface, section
 3.4), for the reasons below, and none of the reasons rests on C. The
 registers and their inputs are the same at five channels, and CLEAR still
 writes all 1024 cells of a partition, the four unused ones included.
 
-.. table:: Table 4. Surviving mutants of the partition
+.. table:: Table 5. Surviving mutants of the partition
 
    ======  =================================  ================================================
    Mutant  Place                              Change
@@ -359,10 +389,10 @@ short-epoch flag) each made a run fail. ``make check-cases`` fails on an
 edited or stale case file.
 
 Copies of the RTL, changed outside the repository, showed the later checks
-fail. Table 5 lists those made at C = 4, on the four-channel cases. They were
+fail. Table 6 lists those made at C = 4, on the four-channel cases. They were
 not repeated at C = 5.
 
-.. table:: Table 5. Changed copies of the RTL at four channels
+.. table:: Table 6. Changed copies of the RTL at four channels
 
    ===============================================  ============  ==========================
    Change                                           Run           First report
@@ -389,9 +419,9 @@ not repeated at C = 5.
 The checks that the five-channel cases added were made to fail the same way,
 with copies of the RTL or of the model outside the repository, each run on
 the current cases in the project's simulator. A changed model wrote its own
-cases for the run concerned. Table 6 lists them.
+cases for the run concerned. Table 7 lists them.
 
-.. table:: Table 6. Changed copies at five channels
+.. table:: Table 7. Changed copies at five channels
 
    ===============================================  ============  ==========================
    Change                                           Run           First report
@@ -423,9 +453,8 @@ word, cannot be timed from the bench through the asynchronous register port
 and are not tested. The abandoned transfers of section 2.2 reach the core
 after the next ``clk_reg`` edge only in a narrow phase band, which the 32
 steps hit once for a write to the same location and once for a neighbour in
-each of the three sweeps. Gate-level runs of the bench are sign-off's
-gatesim check, which has not yet run on a routed netlist, nor on a
-five-channel netlist.
+each of the three sweeps. The gate-level runs have no cell delays, so they
+show no glitch or hold behaviour, which static timing covers.
 
 The length of LOAD is checked through DROPS (section 2.3), which counts its
 cycles, and not by the edge at which STATUS shows ARMED. The bench's reset
