@@ -179,7 +179,7 @@ routing and hand-off, section 4).
 
 .. figure:: images/tacna_cie_placed.png
 
-   Placed top at five channels (run back_top_25), with the 580 um west
+   Placed top at five channels (release 1.0 run, the layout of back_top_27), with the 580 um west
    column, the nav-bit SRAM in its south-west corner and the density of the
    west and east columns.
 
@@ -476,29 +476,28 @@ so it is not the figure of table 11. Its drop is taken with ideal supplies
 on the partition's TopMetal1 pins, so the top's share of the drop comes on
 top.
 
-The top's sign-off at five channels follows. Its routing, and the
-global-route overflow that stays open, are described in Tacna-CIE top
-clock tree, routing and hand-off, section 7.
+The top's sign-off at five channels follows. Its routing is described in
+Tacna-CIE top clock tree, routing and hand-off, section 7.
 
-Table 12 gives the top's whole sign-off at five channels (run
-back_top_25), which passes all 30 checks with the partition's views of
-back_partition_15.
+Table 12 gives the top's whole sign-off in the release 1.0 run, whose
+layout is that of back_top_27. It passes all 30 checks with the
+partition's views of back_partition_15, and with ``--release`` too.
 
 .. table:: Table 12. Routed top
 
    ========================================  ==================  ==============
-   Figure                                    back_top_25         Limit
+   Figure                                    back_top_27         Limit
    ========================================  ==================  ==============
    Die                                       2,108.64 x          -
                                              4,437.72 um
-   Cells after routing, fill left out        27,891              26,000 synthesized
-   Standard-cell area                        534,140 um2         -
-   Setup slack, slow corner                  +0.256 ns           0
-   Hold slack, fast corner                   +0.068 ns           0
-   Static drop, VDD and VSS                  0.051% and 0.046%   1.0%
+   Cells after routing, fill left out        26,914              26,000 synthesized
+   Standard-cell area                        526,904 um2         -
+   Setup slack, slow corner                  +0.885 ns           0
+   Hold slack, fast corner                   +0.075 ns           0
+   Static drop, VDD and VSS                  0.053% and 0.053%   1.0%
    Power of the workload                     77.0 mW             -
-   Wire length                               2,446,700 um        -
-   Global-route overflow                     1 track, 1 edge     0 (open)
+   Wire length                               2,416,867 um        -
+   Global-route overflow                     0                   0
    Router violations                         0                   0
    ========================================  ==================  ==============
 

@@ -224,33 +224,33 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures at five channels, from run back_top_25
-(``make flat-timing``), whose clock balance plans each branch in rounds.
+Table 5 gives the flat figures at five channels, from the release 1.0 run
+(``make flat-timing``), whose layout is that of back_top_27. The clock
+balance plans each branch in rounds.
 Run back_top_24, balanced in one round, had a skew of 0.708 ns at the slow
 corner and an output hold of -0.100 ns on ``rd_data``, because its top
 registers stood 0.35 ns ahead of the partitions' (run record of back_top_11).
 
-.. table:: Table 5. Flat checks at five channels, back_top_25
+.. table:: Table 5. Flat checks at five channels, release 1.0 run
 
    ==============================  ============  ============  ============  ============  ==========
    Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
    ==============================  ============  ============  ============  ============  ==========
-   Setup slack                     +0.270 ns     +2.472 ns     +17.158 ns    +18.717 ns    0
+   Setup slack                     +0.988 ns     +2.822 ns     +17.286 ns    +18.779 ns    0
    Hold slack                      +0.213 ns     +0.033 ns     +0.213 ns     +0.033 ns     0
-   clk_core insertion              3.054 ns      1.254 ns      3.054 ns      1.254 ns      5.1 ns
-   Insertion at a partition pin    1.657 ns      0.674 ns      1.657 ns      0.674 ns      2.0 ns
-   Skew over 11,449 clock pins     0.498 ns      0.204 ns      0.498 ns      0.204 ns      0.7 ns
+   clk_core insertion              3.035 ns      1.244 ns      3.035 ns      1.244 ns      5.1 ns
+   Insertion at a partition pin    1.624 ns      0.665 ns      1.624 ns      0.665 ns      2.0 ns
+   Skew over 11,449 clock pins     0.455 ns      0.189 ns      0.455 ns      0.189 ns      0.7 ns
    Strip lead over capture flops   0.163 to      0.064 to      0.163 to      0.064 to      0 to
                                    0.168 ns      0.068 ns      0.168 ns      0.068 ns      0.2 ns
    ==============================  ============  ============  ============  ============  ==========
 
-At five channels the global route of the top still ends with one or two
-tracks of overflow on one or two edges, one track on one edge in run
-back_top_25. They lie at the pin cluster on a partition's west edge, where
-the parameter bus, the partition clock's balance cells and the scan enable
-tree meet, and they move from edge to edge at any change of the reserves.
-The detailed router clears them and ends with no violation. The overflow
-stays open.
+Up to run back_top_25 the top's global route ended with one or two tracks
+of overflow, on the gcells just west of a partition's keep-out, where the
+column's nets to the partitions' pins and the clock branches with their
+balance cells run north and south. A west keep-out of 20 um in place of
+10 um ends it without overflow (run record of back_top_27), and the clock
+balance then needs 906 cells in place of 1,247.
 
 Table 6 gives the flat figures of run back_top_10, which were measured at
 four channels with the views of the signed-off partition of that time

@@ -73,6 +73,8 @@ this folder, named after the run.
    back_partition_13     cie_partition  GDS           -         -          -          1         0    -
    back_partition_14     cie_partition  route         -         -          -          1         -    -
    back_partition_15     cie_partition  sign-off      1.14      0.00       0.033      0         0    203,640
+   release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
+   release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -85,5 +87,7 @@ views of back_partition_15, whose parasitics are extracted at each corner.
 back_top_19 was signed off in a partial run, without DRC, LVS and the
 function checks. back_top_26 and back_top_27 were signed off in whole runs
 in checkouts of their own, where the lock check has no locked copy to
-compare. Runs without a sign-off give the global route and the
+compare. release_1.0 is the release run from a clean checkout, whose
+layouts equal those of back_partition_15 and back_top_27 (run record of
+release 1.0). Runs without a sign-off give the global route and the
 router's violations alone.
