@@ -14,7 +14,7 @@ partition), sixteen two-port 512 x 32 accumulator strips and one single-port
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Both levels give **SIGNOFF PASS** with
+Release 1.0 is commit `24dfbde` (tag `v1.0`). Both levels give **SIGNOFF PASS** with
 `signoff run --release`. Every own check of the project passes but one,
 the hand-off read back, which stands open in `signoff/pending`: the top's
 Liberty view reads back 0.061 ns pessimistic in hold at one port.
