@@ -17,6 +17,10 @@ LAYOUT_TCL_THREADED = $(LAYOUT_TCL) -threads $(LAYOUT_THREADS)
 EXTRACT_TCL := $(OPENROAD) -no_init -exit -threads 1
 TIMING_TCL  := $(STA) -no_init -no_splash -exit -threads 1
 
+# Settings of the view writer, which each level's abstract.tcl sources
+# after its database is read.
+export VIEW_SETTINGS := tools/view_settings.tcl
+
 # Options of the ORFS flow that only laypnr has. Its tree builder spends
 # skew on timing unless -max_skew bounds it; the bound itself is a level's
 # setting (CTS_MAX_SKEW in its config.mk), which the flow's make expands.
