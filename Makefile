@@ -138,6 +138,7 @@ STAGE_FILES_cie_partition_5 := flow/common/global_route.tcl flow/common/antennas
 
 # Scripts that only read a level's databases, such as its views.
 READ_FILES_cie_partition    := flow/cie_partition/abstract.tcl
+READ_FILES_tacna_cie        := flow/tacna_cie/abstract.tcl
 
 layout_home    = $(LAYOUT_HOME_$(1))
 layout_results = $(call layout_home,$(1))/results/ihp-sg13g2/$(1)/base
@@ -503,48 +504,68 @@ test-gatesim-flat: $(GATESIM_NETLISTS)
 # ----------------------------------------------------------------------------
 # Hand-off read back
 # ----------------------------------------------------------------------------
-# The top's views as chip integration reads them. The LEF and Liberty view
-# go under a one-instance wrapper with the hand-off constraints, and each
-# data port's slack must match the top's netlist on its parasitics at the
-# same boundary within READ_TOLERANCE_NS, the error allowed to the view's
-# table interpolation. Each level's GDS must hold its LEF's outline and
-# every pin, with its label.
+# Each level's views as chip integration reads them. The LEF and Liberty
+# view of a corner go under a one-instance wrapper with the hand-off
+# constraints of a mode, and each data port's setup and hold slack is
+# compared with the level's netlist on its parasitics at the same boundary.
+# The view may read at most READ_OPTIMISTIC_NS above the netlist and
+# READ_PESSIMISTIC_NS below it, the sums of its timer, port drive and table
+# terms (Hand-off views read back, section 4). Each level's GDS must hold
+# its LEF's outline and every pin, with its label.
 
-READ_OUT          := $(HANDOFF_OUT)/read
-READ_TOLERANCE_NS := 0.05
-READ_CORNERS      := slow fast
-read_lefs          = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef
+READ_OUT            := $(HANDOFF_OUT)/read
+READ_OPTIMISTIC_NS  := 0.039
+READ_PESSIMISTIC_NS := 0.048
+READ_CORNERS        := slow typ fast
+READ_MODES          := func shift
+READ_CASES          := $(foreach level,$(LEVELS),$(foreach mode,$(READ_MODES),\
+                           $(foreach corner,$(READ_CORNERS),$(level).$(mode).$(corner))))
+read_lefs            = $(KIT)/platform/lef/sg13g2_tech.lef $(KIT)/platform/lef/sg13g2_stdcell.lef
+read_compare         = scripts/handoff/compare_slacks.py --optimistic $(READ_OPTIMISTIC_NS) \
+                       --pessimistic $(READ_PESSIMISTIC_NS) --label $*
+
+# Level, mode and corner of the case in a rule's stem (LEVEL.MODE.CORNER)
+read_level  = $(word 1,$(subst ., ,$*))
+read_mode   = $(word 2,$(subst ., ,$*))
+read_corner = $(word 3,$(subst ., ,$*))
+read_views  = $(HANDOFF_OUT)/$(read_level)/$(read_level)
+
+# Liberty of the netlist's cells and macros, and of the wrapper's driver
+read_libs_tacna_cie     = $(top_libs_$(read_corner))
+read_libs_cie_partition = $(abstract_libs_$(read_corner))
+read_cell_lib           = $(word 1,$(abstract_libs_$(read_corner)))
+
+# Files of a view read
+read_model_env = LEF_FILES="$(read_lefs) $(read_views).lef" NETLIST_FILE=$(read_views).v \
+                 SDC_FILE=$(read_views).$(read_mode).sdc
 
 .PHONY: read-handoff test-read-handoff
-.SECONDARY: $(foreach corner,$(READ_CORNERS),$(foreach view,model netlist,$(READ_OUT)/$(view)_func_$(corner).slacks))
+.SECONDARY: $(foreach case,$(READ_CASES),$(foreach view,model netlist,$(READ_OUT)/$(view).$(case).slacks))
 
-read-handoff: $(foreach corner,$(READ_CORNERS),$(READ_OUT)/func_$(corner).compare) \
+read-handoff: $(foreach case,$(READ_CASES),$(READ_OUT)/$(case).compare) \
               $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
-	cat $(foreach corner,$(READ_CORNERS),$(READ_OUT)/func_$(corner).compare) | grep -v "^not judged"
-	tail -q -n 1 $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
+	grep -h -v "^not judged" $(filter %.compare,$^)
+	tail -q -n 1 $(filter %.txt,$^)
 
-$(READ_OUT)/func_%.compare: $(READ_OUT)/model_func_%.slacks $(READ_OUT)/netlist_func_%.slacks scripts/handoff/compare_slacks.py
-	scripts/handoff/compare_slacks.py --tolerance $(READ_TOLERANCE_NS) --label func/$* $(filter %.slacks,$^) > $@.tmp \
-	    || { cat $@.tmp; exit 1; }
+$(READ_OUT)/%.compare: $(READ_OUT)/model.%.slacks $(READ_OUT)/netlist.%.slacks scripts/handoff/compare_slacks.py
+	$(read_compare) $(filter %.slacks,$^) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-$(READ_OUT)/model_func_%.slacks: handoff scripts/handoff/read_timing.tcl
+$(READ_OUT)/model.%.slacks: handoff scripts/handoff/read_timing.tcl
 	mkdir -p $(@D)
-	LEF_FILES="$(read_lefs) $(HANDOFF_OUT)/tacna_cie/tacna_cie.lef" \
-	    LIB_FILES="$(word 1,$(top_libs_$*)) $(HANDOFF_OUT)/tacna_cie/tacna_cie_$*.lib" \
-	    NETLIST_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.v SDC_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.func.sdc \
-	    BOUNDARY_SDC=$(READ_OUT)/model_func_$*.sdc SLACKS_FILE=$@.tmp \
-	    $(EXTRACT_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/model_func_$*.log 2>&1 \
-	    || { tail -n 20 $(READ_OUT)/model_func_$*.log; exit 1; }
+	$(read_model_env) LIB_FILES="$(read_cell_lib) $(read_views)_$(read_corner).lib" \
+	    BOUNDARY_SDC=$(READ_OUT)/model.$*.sdc SLACKS_FILE=$@.tmp \
+	    $(EXTRACT_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/model.$*.log 2>&1 \
+	    || { tail -n 20 $(READ_OUT)/model.$*.log; exit 1; }
 	mv $@.tmp $@
 
-$(READ_OUT)/netlist_func_%.slacks: handoff scripts/handoff/read_timing.tcl
+$(READ_OUT)/netlist.%.slacks: handoff scripts/handoff/read_timing.tcl
 	mkdir -p $(@D)
-	LIB_FILES="$(top_libs_$*)" NETLIST_FILES=$(HANDOFF_OUT)/tacna_cie/tacna_cie.v TOP=tacna_cie \
-	    SPEF_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie_$*.spef SDC_FILE=$(HANDOFF_OUT)/tacna_cie/tacna_cie.func.sdc \
-	    BOUNDARY_SDC=$(READ_OUT)/netlist_func_$*.sdc SLACKS_FILE=$@.tmp \
-	    $(TIMING_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/netlist_func_$*.log 2>&1 \
-	    || { tail -n 20 $(READ_OUT)/netlist_func_$*.log; exit 1; }
+	LIB_FILES="$(read_libs_$(read_level))" NETLIST_FILES=$(read_views).v TOP=$(read_level) \
+	    SPEF_FILE=$(read_views)_$(read_corner).spef SDC_FILE=$(read_views).$(read_mode).sdc \
+	    BOUNDARY_SDC=$(READ_OUT)/netlist.$*.sdc SLACKS_FILE=$@.tmp \
+	    $(TIMING_TCL) scripts/handoff/read_timing.tcl > $(READ_OUT)/netlist.$*.log 2>&1 \
+	    || { tail -n 20 $(READ_OUT)/netlist.$*.log; exit 1; }
 	mv $@.tmp $@
 
 $(READ_OUT)/gds_lef_%.txt: handoff scripts/handoff/check_gds_lef.py
@@ -554,12 +575,35 @@ $(READ_OUT)/gds_lef_%.txt: handoff scripts/handoff/check_gds_lef.py
 	    > $(READ_OUT)/gds_lef_$*.log 2>&1 || { tail -n 20 $(READ_OUT)/gds_lef_$*.log; exit 1; }
 	mv $@.tmp $@
 
-# Faults planted in copies of the partition's LEF, and a slack moved
-# beyond the tolerance.
-test-read-handoff: views-cie_partition scripts/handoff/check_gds_lef.py scripts/handoff/compare_slacks.py
+# The views also follow the view writer's settings.
+$(foreach corner,slow typ fast,$(PARTITION_VIEWS)/cie_partition_$(corner).lib $(HANDOFF)/cie_partition_$(corner).lib \
+    $(TOP_HANDOFF)/tacna_cie_$(corner).lib): $(VIEW_SETTINGS)
+
+# Faults planted in copies of the partition's LEF, slacks moved beyond each
+# bound, and in every case a copy of the view with one input's check moved
+# by READ_FAULT_NS: hold up in func mode, so that the view reads
+# pessimistic, and setup down in shift mode, so that it reads optimistic.
+READ_FAULT_NS                 := 0.1
+read_fault_port_tacna_cie     := corr_valid
+read_fault_port_cie_partition := in_valid
+read_fault_func               := hold $(READ_FAULT_NS)
+read_fault_shift              := setup -$(READ_FAULT_NS)
+
+test-read-handoff: views-cie_partition scripts/handoff/check_gds_lef.py scripts/handoff/compare_slacks.py \
+                   $(foreach case,$(READ_CASES),$(READ_OUT)/tests/$(case).fault)
 	tests/handoff/test_gds_lef.sh $(HANDOFF)/cie_partition.lef $(HANDOFF)/cie_partition.gds cie_partition \
 	    $(KIT)/platform/sg13g2.map $(READ_OUT)/tests
-	tests/handoff/test_compare_slacks.sh $(READ_OUT)/tests
+	tests/handoff/test_compare_slacks.sh $(READ_OUT)/tests $(READ_OPTIMISTIC_NS) $(READ_PESSIMISTIC_NS)
+	cat $(filter %.fault,$^)
+
+$(READ_OUT)/tests/%.fault: $(READ_OUT)/netlist.%.slacks scripts/handoff/read_timing.tcl scripts/handoff/compare_slacks.py \
+                           tests/handoff/test_view_fault.sh tests/handoff/plant_view_fault.py
+	mkdir -p $(@D)
+	$(read_model_env) CELL_LIB=$(read_cell_lib) tests/handoff/test_view_fault.sh \
+	    "$(EXTRACT_TCL) scripts/handoff/read_timing.tcl" "$(read_compare)" $(read_views)_$(read_corner).lib \
+	    $(read_fault_port_$(read_level)) $(read_fault_$(read_mode)) $< $(READ_OUT)/tests/$* > $@.tmp \
+	    || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # The routed top's picture with its wires, without the TopMetal2 straps
 doc/images/tacna_cie_routed.png: $(TOP_RESULTS)/6_final.def scripts/layout_image.tcl

@@ -145,8 +145,8 @@ both in that order.
    ==============================  ==============================================
 
 The top's Liberty views model the top with its partitions, so the chip
-needs no partition view to time the block. ``make read-handoff`` reads the
-top's views back as the chip would (section 5.5).
+needs no partition view to time the block. ``make read-handoff`` reads
+both levels' views back as the chip would (section 5.5).
 
 5. Connection at the chip
 =========================
@@ -224,22 +224,26 @@ The drop at the chip's bumps comes on top of these figures.
 5.5 Views read back
 -------------------
 
-``make read-handoff`` reads the top's LEF and Liberty view at the slow and
-fast corners under a one-instance wrapper, with the hand-off constraints of
-the functional mode, and times every port. The same constraints on the
-top's netlist and its parasitics give the reference. The budgets are taken
-against the clock at the block's pin in both sessions, because their
-reference registers lie inside the block. The run also checks each
-level's GDS against its LEF's outline and pins.
+``make read-handoff`` reads each level's LEF and Liberty view at the slow,
+typical and fast corners under a one-instance wrapper, with the hand-off
+constraints of the func and the shift mode, and times every port. The same
+constraints on the level's netlist and its parasitics give the reference.
+The budgets are taken against the clock at the block's pin in both
+sessions, because their reference registers lie inside the block. A view
+may give a data port at most 0.039 ns more slack than the netlist and at
+most 0.048 ns less, in setup and in hold. The run also checks each level's
+GDS against its LEF's outline and pins.
 
-In the release 1.0 run both GDS files match their LEF, and the LEF,
-Liberty view and netlist of the top hold the same 211 signal pins. At the
-fast corner every data port's slack from the view agrees with the
-netlist's within 0.029 ns. At the slow corner 206 of the 207 data ports
-agree within 0.042 ns, but the view's hold slack at ``corr_valid`` is
-0.061 ns below the netlist's, against a tolerance of 0.05 ns. The view is
-pessimistic there, and the item stays open in the sign-off list. The run
-record of the hand-off read (``runs/handoff_read.rst``) gives the details.
+On the release 1.0 build, with its Liberty views written again, every one
+of the twelve comparisons passes, and both GDS files match their LEF. The
+top's views read at most 0.032 ns optimistic (hold at the scan outputs) and
+0.042 ns pessimistic (setup at the scan outputs, slow corner), and the
+partition's at most 0.016 and 0.019 ns. The views are written with early
+delays timed one input at a time, as sign-off times them. Written
+otherwise, the top's slow view had given ``corr_valid`` a hold slack 0.061
+ns below the netlist's. The run record of the hand-off read
+(``runs/handoff_read.rst``) gives the details and the derivation of both
+bounds.
 
 6. Not run
 ==========

@@ -5,13 +5,15 @@
 
 # Inputs from the environment: ABSTRACT_LIBS (one corner's Liberty files),
 # ABSTRACT_DB, ABSTRACT_SDC, ABSTRACT_CORNER, LIB_OUT, LEF_OUT for the
-# session that also writes the LEF, and ABSTRACT_SPEF for a routed
-# database. Each corner runs in a session of its own, because with several
-# corners loaded every view took the slow corner's clock-to-output.
+# session that also writes the LEF, ABSTRACT_SPEF for a routed database, and
+# VIEW_SETTINGS (the view writer's own settings). Each corner runs in a
+# session of its own, because with several corners loaded every view took
+# the slow corner's clock-to-output.
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
+source $::env(VIEW_SETTINGS)
 
 # The views leave out the port driver, which would be counted into every
 # arc. A routed database has its tree, so its clock is propagated.

@@ -3,12 +3,13 @@
 # compare_slacks.py
 # Port slacks of the timing view against the netlist
 # ============================================================================
-"""usage: compare_slacks.py --tolerance NS --label TEXT MODEL NETLIST
+"""usage: compare_slacks.py --optimistic NS --pessimistic NS --label TEXT MODEL NETLIST
 
 MODEL and NETLIST are slack files of read_timing.tcl (port, setup, hold).
 Every data port must be in both, timed in both, and its setup and hold
-slack must agree within the tolerance. Clock ports and resets are listed
-with their difference and not judged."""
+slack from the view may lie at most the optimistic bound above the
+netlist's and at most the pessimistic bound below it. Clock ports and
+resets are listed with their difference and not judged."""
 
 import argparse
 import sys
@@ -16,6 +17,8 @@ import sys
 # Clock pins carry no data budget, and a reset's release is timed inside
 # the block, where its exceptions name the block's own registers.
 UNJUDGED = ("clk_", "rst_")
+
+CHECKS = ("setup", "hold")
 
 
 def read_slacks(path):
@@ -26,14 +29,21 @@ def read_slacks(path):
             if len(fields) != 3:
                 raise ValueError(f"{path} line {number} is not 'port setup hold'")
             port, setup, hold = fields
-            slacks[port] = (value(setup), value(hold))
+            if port in slacks:
+                raise ValueError(f"{path} line {number} repeats port {port}")
+            slacks[port] = (value(setup, path, number), value(hold, path, number))
+    if not slacks:
+        raise ValueError(f"{path} holds no port")
     return slacks
 
 
-def value(text):
-    if text in ("-", "inf"):
+def value(text, path, number):
+    if text == "-":
         return None
-    return float(text)
+    try:
+        return float(text)
+    except ValueError:
+        raise ValueError(f"{path} line {number} has '{text}' for a slack") from None
 
 
 def difference(model, netlist):
@@ -44,9 +54,15 @@ def difference(model, netlist):
     return model - netlist
 
 
+def extreme_text(extreme):
+    gap, port = extreme
+    return "none" if port == "-" else f"{gap:+.3f} ns at {port}"
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--optimistic", type=float, required=True)
+    parser.add_argument("--pessimistic", type=float, required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("model")
     parser.add_argument("netlist")
@@ -60,36 +76,50 @@ def main():
         return 1
 
     failures = []
-    worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
+    optimistic = {check: (0.0, "-") for check in CHECKS}
+    pessimistic = {check: (0.0, "-") for check in CHECKS}
+    judged = 0
     for port in sorted(set(model) | set(netlist)):
         if port not in model or port not in netlist:
             failures.append(f"{port} is in one view only")
             continue
-        for index, check in enumerate(("setup", "hold")):
-            gap = difference(model[port][index], netlist[port][index])
-            if port.startswith(UNJUDGED):
+        if port.startswith(UNJUDGED):
+            for index, check in enumerate(CHECKS):
+                gap = difference(model[port][index], netlist[port][index])
                 shown = "untimed in one" if gap is None else f"{gap:+.3f} ns"
                 print(f"not judged {options.label} {port} {check}: {shown}")
-                continue
-            if index == 0 and model[port][0] is None:
-                failures.append(f"{port} has no timed path")
-                continue
+            continue
+        judged += 1
+        if model[port][0] is None:
+            failures.append(f"{port} has no timed path")
+            continue
+        for index, check in enumerate(CHECKS):
+            gap = difference(model[port][index], netlist[port][index])
             if gap is None:
                 failures.append(f"{port} {check} is timed in one view only")
-            elif abs(gap) > options.tolerance:
-                failures.append(f"{port} {check} differs by {gap:+.3f} ns")
-            elif abs(gap) > abs(worst[check][0]):
-                worst[check] = (gap, port)
+                continue
+            if gap > options.optimistic:
+                failures.append(f"{port} {check} is {gap:.3f} ns optimistic, beyond {options.optimistic} ns")
+            elif -gap > options.pessimistic:
+                failures.append(f"{port} {check} is {-gap:.3f} ns pessimistic, beyond {options.pessimistic} ns")
+            if gap > optimistic[check][0]:
+                optimistic[check] = (gap, port)
+            if gap < pessimistic[check][0]:
+                pessimistic[check] = (gap, port)
 
+    if judged == 0:
+        failures.append("no data port to judge")
     for failure in failures:
         print(f"compare_slacks: FAIL {options.label}: {failure}")
-    for check, (gap, port) in worst.items():
-        print(f"{options.label} {check}: largest difference {gap:+.3f} ns at {port}")
-    judged = sum(1 for port in model if not port.startswith(UNJUDGED))
-    verdict = "FAIL" if failures else "PASS"
-    print(f"compare_slacks: {verdict} {options.label}, {judged} data ports within {options.tolerance} ns"
-          + (f", {len(failures)} failed" if failures else ""))
-    return 1 if failures else 0
+    for check in CHECKS:
+        print(f"{options.label} {check}: most optimistic {extreme_text(optimistic[check])},"
+              f" most pessimistic {extreme_text(pessimistic[check])}")
+    bounds = f"+{options.optimistic} and -{options.pessimistic} ns"
+    if failures:
+        print(f"compare_slacks: FAIL {options.label}, {judged} data ports against {bounds}, {len(failures)} failed")
+        return 1
+    print(f"compare_slacks: PASS {options.label}, {judged} data ports within {bounds}")
+    return 0
 
 
 if __name__ == "__main__":
