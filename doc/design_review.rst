@@ -12,8 +12,10 @@ requirements and the plan. They worked concrete cases through it (ordinary
 operation, limits, errors and mode changes, and the budgets) and reported
 faults that they could show with a failing case. A second reading of the plan
 against the requirements added three cases (S1 to S3), the implementation
-added two (D1 and D2), and the change to five channels a partition five more
-(C1 to C5). The plan was corrected for each, and table 1 keeps the
+added two (D1 and D2), the change to five channels a partition five more
+(C1 to C5), and the replanned top floorplan (specification, section 7.2)
+five (T1 to T5), from one reviewer who had only the specification and the
+requirements. The plan was corrected for each, and table 1 keeps the
 result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
@@ -83,6 +85,22 @@ tree check and the flat timing named for R7 ran on the same layouts.
    C4    LOAD stated as 35 cycles; at C = 5 it takes 8 x C + 3 = 43   minor     8 x C + 3 cycles in the interface                   abort (START to ARMED)
    C5    README, specification, verification and trial synthesis      minor     Restated after the rerun, the choice of C on        floorplan check, outline
          still say 16 channels of 64 taps and the C = 4 outline                 placed cells (trial synthesis record)               goal in sign-off
+   T1    The replanned top's port delays name no clock reference:     serious   Stated: port delays are taken against the mean      sign-off slack and ports
+         from an ideal edge, rd_data would need to arrive 4.0 ns                clock arrival at the level's registers, as the      of tacna_cie, both modes
+         after the edge while the port registers clock at about                 constraints already set them (specification,
+         4.6 ns                                                                 table 12)
+   T2    The 440 x 88 um columns and the 40 um channels put the       minor     Columns in whole sites (440.16 and 87.84 um, then   sign-off drc, lvs and
+         partitions off the top's site and row grid, so 150 to 240              500.16 um); the 40 um channel of the plan is        routing of tacna_cie;
+         partition pins lie off the top's tracks                                kept and the router reaches the pins off-track      router's violation count
+   T3    The 8.593 mm2 die leaves 7,154 um2 under the goal, less      minor     The margin is stated; the replanned top could not   die_area_um2 goal in
+         than one row across the die                                            meet the goal and stands at 8.859 mm2 (layout,      sign-off (listed open)
+                                                                                section 3.1)
+   T4    The channels carry no rails, so a buffer placed in one has   minor     The channels stay closed to cells; the nets that    sign-off electrical
+         no supply, and the clock and control nets cross 1,430 um               cross them are driven from the columns and held     (slew, capacitance) of
+         unbuffered                                                             to the slew limit                                   tacna_cie; flat timing
+   T5    The moved scan pins have no port budget in the budget        minor     Budget rows added: half a period of each chain's    sign-off slack in shift
+         table, and their routes are long                                       clock on either side of the pin, as the             mode; the CI check for
+                                                                                constraints set it                                  unconstrained endpoints
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held
@@ -96,3 +114,11 @@ partition outline at 1.3:1 and 52%, pin counts against tracks, the 40 um
 channels, the top die of about 2.13 x 4.82 mm, the saturating add path, hold
 into the SRAM pins at both corners, the insertion split, the IR split, the
 cell estimates and the nine scan chains.
+
+The review of the replanned top also found sound: the core and die
+arithmetic, the pin counts on each edge against the edge lengths and
+pitches (the scan pins take 72.96 um of the east column's south edge), the
+nav-bit SRAM's fit in MX, the nav-bit lookup from the input register to
+the farthest slice and back within one cycle, the rd_ready path to the
+output register and the credit registers, and the drain from the far
+partitions within its half period.

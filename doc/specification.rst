@@ -262,30 +262,80 @@ Samples, parameters, commands, events and scan enter on the west edge, with
 -------
 
 The top stacks the four partitions in one column, ``u_partition_0`` at the
-south, all in R0 and 40 um apart. A west column 580 um wide holds the input
-register and distribution, the register port logic at the north end below
-the register pins, and the nav-bit SRAM flush with the core's south-west
-corner in MX, its pins facing north. At five channels about 640 nets cross
-the column from north to south at mid height, where the SRAM first stood,
-and the global route overflowed beside it (run back_top_11). At the south
-end fewer than 200 nets cross, and the column is 100 um wider than first
-planned for the rest of its north-south routes. The scan pins on the south
-edge start 20 um east of the SRAM. An east column about 120 um wide holds
-the readout, with the readout pins at mid height. Each partition takes its
-inputs on its west edge and drives its drain port on its east edge, so
-every partition is reached over the same short span.
+south, all in R0 and 40 um apart. Each partition takes samples, parameters,
+commands and scan on its west edge, with its pins in one cluster about the
+middle of that edge, and drives its drain port from the middle of its east
+edge. The top's logic lies in a west and an east column beside the partition
+column, and is placed by where its data goes:
 
-    core width  = 580 + partition width + 120
+- Each partition's distribution, command and event registers form one
+  slice for each partition, placed in the west column beside its
+  partition's pin cluster, so that the registered nets of each partition
+  port run only across the column.
+- The shared logic (input register, acceptance and partition decode,
+  sequencer, register map and per-channel state, read-back, the register
+  port's core side) is spread along the column at a low density, so that
+  no part of the column is crowded. The nets that run the column's length
+  are the shared ones: the samples, the register write data and address,
+  the nav-bit landing word and the read-back and lookup results.
+- The register port's ``clk_reg`` side and its synchronizers lie at the
+  north end of the west column, under the register pins.
+- The nav-bit SRAM lies flush with the core's south-west corner in MX, its
+  pins facing north, with its address and landing logic above it.
+- The east column holds the readout buffer and output register at mid
+  height beside the readout pins, where the drain ports of the partitions
+  meet.
+
+Table 8 gives the side columns. The west column's floor is set by the
+nav-bit SRAM in MX (416.64 um wide) and the 20 um keep-out in front of the
+partitions' west edges, 436.64 um in all. The SRAM's LEF also allows R90,
+which would free the column's width but turn its Metal4 supply stripes
+parallel to the Metal5 straps of its macro grid. The grid would then need
+TopMetal1 straps with stacked vias to every stripe. MX keeps the grid of
+table 10 and the register pins at their 4.8 um pitch, which span 13.9 to
+417.1 um of the north edge.
+
+The goal for the die was 8.6 mm2, which with the partition column leaves
+528 um for both side columns (440.16 and 87.84 um, a die of 8.593 mm2 with
+7,154 um2 to spare). About 650 to 700 nets cross the west column at mid
+height in every plan that was placed, because the register port's write
+data and address reach the 3,300 per-channel registers and the read-back,
+lookup, reset, scan enable and gated clock trees reach them all. At 440 um
+the global route overflowed, so the goal is not met. The west column is
+500.16 um, the narrowest width at which the router kept 5% in hand (Tacna-CIE
+layout, section 3.1).
+
+.. table:: Table 8. Side columns of the top
+
+   ============  =========  ============================================================
+   Column        Width      Holds
+   ============  =========  ============================================================
+   west          500.16 um  nav-bit SRAM (416.64 um) at the south end; four partition
+                            slices; shared logic spread along the column; register
+                            port at the north end; 20 um keep-out at the partitions
+   east          87.84 um   readout at mid height, drain credits, scan pins at the south
+                            end; 10 um keep-out at the partitions' east edges
+   ============  =========  ============================================================
+
+The core follows from the columns::
+
+    core width  = 500.16 + partition width + 87.84
     core height = 4 x partition height + 3 x 40
 
-Both are rounded up to whole sites and rows, and the die adds the same
-margin as the partition's. With the partition die of 1400.64 x 1077.30 um
-this gives a core of 2100.96 x 4430.16 um and a die of 2108.64 x 4437.72
-um (9.358 mm2, run back_top_24).
+Both are whole sites and rounded up to whole rows, and the die adds the
+same margin as the partition's. With the partition die of 1400.64 x
+1077.30 um this gives a core of 1988.64 x 4430.16 um and a die of 1996.32
+x 4437.72 um (8.859 mm2, run back_top_37). The die's margins above and
+below the partition column are closed to routing.
 
-Table 8 gives the pin edges.
+The scan pins move from the south edge of the west column, which the SRAM
+fills, to the south edge of the east column, at a pitch of 3.84 um. Each
+chain then enters its segment's east-column registers first, and its
+routes to the west column take the channels.
 
-.. table:: Table 8. Pin edges
+Table 9 gives the pin edges.
+
+.. table:: Table 9. Pin edges
 
    ===============  =======  =========================================================
    Level            Edge     Pins
@@ -302,9 +352,9 @@ Table 8 gives the pin edges.
 8. Power
 ========
 
-Table 9 gives the grid of each level.
+Table 10 gives the grid of each level.
 
-.. table:: Table 9. Power grid
+.. table:: Table 10. Power grid
 
    ===============  =============  ==============================================  ==============
    Level            Signal layers  Grid                                            Power pins
@@ -326,11 +376,11 @@ and 1.0% at the top, since the drops of the two levels add.
 
 The ``clk_core`` pin lies at the middle of the top's west edge, and each
 partition's clock pin at the middle of its west edge. The insertion limit of
-5.1 ns is shared out as table 10 gives. Top-level registers are balanced to
+5.1 ns is shared out as table 11 gives. Top-level registers are balanced to
 the partitions' latency, so that skew across every register and SRAM clock
 pin, measured flat, stays within 0.7 ns.
 
-.. table:: Table 10. Clock insertion budget
+.. table:: Table 11. Clock insertion budget
 
    ===================================  ========
    Segment                              Budget
@@ -353,9 +403,9 @@ chains are stitched by location after the first global placement.
 11. Budgets
 ===========
 
-Table 11 collects the budgets.
+Table 12 collects the budgets.
 
-.. table:: Table 11. Budgets
+.. table:: Table 12. Budgets
 
    ====================================  ==================================================
    Item                                  Budget
@@ -364,9 +414,14 @@ Table 11 collects the budgets.
    epoch at full rate                    at most 1,024 cycles between epoch completions
    partition boundary                    every port registered on the partition side, half
                                          a period (4.255 ns) each side of the pin
+   port delays                           taken against the mean clock arrival at the
+                                         level's registers, which the neighbours share
    correlator input                      input delay 3.4 ns
    readout                               output delay and rd_ready input delay 4.25 ns
    register port                         11.25 ns both ways
+   scan ports                            half a period of the chain's clock each side of
+                                         the pin, chains 0 to 7 on clk_core and chain 8
+                                         on clk_reg
    SRAM read to capture flip-flop        0.945 ns for wire and skew; strip clock 0 to
                                          0.2 ns ahead of its capture flip-flops
    static IR drop                        2.0% partition, 1.0% top
