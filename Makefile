@@ -633,6 +633,17 @@ report_libs_fast_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m
                                  $(KIT)/sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                                  $(TOP_PARTITION)/cie_partition_fast.lib
 
+# Nets across the top's side columns by height, from the placed database
+# (Tacna-CIE layout, section 3.1).
+.PHONY: report-crossings
+report-crossings: $(call layout_home,tacna_cie)/crossings.tsv
+	tail -n 2 $<
+
+$(call layout_home,tacna_cie)/crossings.tsv: $(TOP_RESULTS)/3_place.odb scripts/report_crossings.tcl
+	DB_FILE=$< OUT_FILE=$@.tmp $(LAYOUT_TCL) scripts/report_crossings.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+	mv $@.tmp $@
+
 # Top signal layer of each level's route trial, as its config.mk sets it.
 ROUTE_TOP_cie_partition = Metal5
 ROUTE_TOP_tacna_cie     = TopMetal1
@@ -646,7 +657,7 @@ IMAGE_BIN_tacna_cie        = 40
 IMAGE_HIDDEN_cie_partition =
 IMAGE_HIDDEN_tacna_cie     = TopMetal2
 
-.PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan layout-images \
+.PHONY: check-floorplan check-floorplan-cie_partition check-floorplan-tacna_cie test-check-floorplan test-check-floorplan-top layout-images \
         report-place-cie_partition report-place-tacna_cie route-trial-cie_partition route-trial-tacna_cie
 
 check-floorplan: check-floorplan-cie_partition check-floorplan-tacna_cie
@@ -695,6 +706,11 @@ test-check-floorplan: $(call layout_results,cie_partition)/3_place.def
 	LEVEL=cie_partition LEF_FILES="$(LAYOUT_LEFS_cie_partition)" CHAINS=stitched \
 	    tests/floorplan/test_check_floorplan.sh "$(LAYOUT_TCL) scripts/check_floorplan.tcl" \
 	    $< flow/cie_partition/config.mk $(FLOOR)/tests
+
+# A port register of partition 0 moved beside partition 3 in a copy of the
+# placed top.
+test-check-floorplan-top: $(TOP_RESULTS)/3_place.odb scripts/check_floorplan.tcl scripts/check_floorplan_tacna_cie.tcl
+	tests/floorplan/test_slices.sh "$(LAYOUT_TCL)" $(CURDIR)/$< flow/tacna_cie/config.mk $(CURDIR)/$(FLOOR)/tests_top
 
 check: check-floorplan-cie_partition test-check-floorplan
 
@@ -926,8 +942,8 @@ test-flat:
 # own checks. Each step runs even when an earlier one failed, and the
 # target fails if any did.
 SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
-                 flat-checks test-flat xcheck scan-shift gatesim-flat test-gatesim-flat read-handoff \
-                 test-read-handoff
+                 check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
+                 gatesim-flat test-gatesim-flat read-handoff test-read-handoff
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status

@@ -119,116 +119,153 @@ global route ends without overflow (run back_partition_15).
 The die follows from the partition's abstract and the widths of the two
 side columns, as table 3 gives. Its height is four partitions and three
 40 um channels, rounded up to whole rows, and its width is the west column,
-the partition and the 120 um east column, rounded up to whole sites. The
-margin round the core is the partition's. At five channels this gives::
+the partition and the east column, each a whole number of sites. The margin
+round the core is the partition's::
 
-    core width  = 580 + 1,400.64 + 120 = 2,100.64 um  ->  4,377 sites = 2,100.96 um
-    core height = 4 x 1,077.30 + 3 x 40 = 4,429.20 um  ->  1,172 rows  = 4,430.16 um
+    core width  = 500.16 + 1,400.64 + 87.84 = 1,988.64 um  =  4,143 sites
+    core height = 4 x 1,077.30 + 3 x 40 = 4,429.20 um  ->  1,172 rows = 4,430.16 um
 
-and a die of 2,108.64 x 4,437.72 um. The specification's 2.13 x 4.82 mm
-rested on the plan's larger partition, so the die still comes out smaller
-than planned.
+and a die of 1,996.32 x 4,437.72 um, or 8.859 mm2, 5.3% under release 1.0
+(2,108.64 x 4,437.72 um).
 
-.. table:: Table 3. Top outline at five channels
+.. table:: Table 3. Top outline
 
-   ==============================  ======================
-   Figure                          Value
-   ==============================  ======================
-   Partition abstract              1,400.64 x 1,077.30 um
-   West column                     580 um
-   East column                     120 um
-   Channels between partitions     40 um
-   Core                            2,100.96 x 4,430.16 um
-   Die                             2,108.64 x 4,437.72 um
-   ==============================  ======================
+   ==============================  ======================  ======================
+   Figure                          Release 1.0             Release 1.1
+   ==============================  ======================  ======================
+   Partition abstract              1,400.64 x 1,077.30 um  1,400.64 x 1,077.30 um
+   West column                     580 um                  500.16 um
+   East column                     120 um                  87.84 um
+   Channels between partitions     40 um                   40 um
+   Core                            2,100.96 x 4,430.16 um  1,988.64 x 4,430.16 um
+   Die                             2,108.64 x 4,437.72 um  1,996.32 x 4,437.72 um
+   Die area                        9.358 mm2               8.859 mm2
+   ==============================  ======================  ======================
 
-The west column is 580 um wide, 100 um more than first planned.
-At four channels it was widened to 540 um, since the routes between the
-north and south halves of the column did not pass the nav-bit SRAM at 480 um
-(run floor_top_7). At five channels the column's logic talks to the
-partitions north and south of it, and about 640 nets cross the column at the
-height where the SRAM then stood, just below the middle channel. The SRAM
-blocked Metal1 to Metal4 over 417 um of the 540 um there, and the global
-route of run back_top_11 ended with 398 tracks of overflow on 260 edges,
-every one of them beside the SRAM. Table 4 gives the runs that settled the
-column. The SRAM was moved to the column's south-west corner, where fewer
-than 200 nets cross, and the scan pins were moved east of it (section 3.3).
-The overflow that was left fell on a different edge in every run, so it is
-the column's general load. The column therefore keeps 580 um, and the
-router keeps less of Metal2 and Metal4 in reserve (Tacna-CIE top clock tree,
-routing and hand-off, section 4).
+The east column holds the readout (about 60,000 um2 of cells) and the
+scan pins, which take 20 x 3.84 = 76.8 um of its south edge, so 87.84 um
+(183 sites, 77.84 um clear of the keep-out) is its floor. The west column's
+floor is the nav-bit SRAM in MX with the partition keep-out, 416.64 + 20 =
+436.64 um, and its width is set by the routes that cross it from north to
+south.
 
-.. table:: Table 4. West-column runs at five channels
+Those routes are counted on the placed database as the nets whose pins in
+the column span a horizontal line (``scripts/report_crossings.tcl``,
+every 100 um). The usable vertical tracks are the column's width over the
+pitch of Metal2 (0.48 um), Metal4 (0.48 um) and TopMetal1 (2.28 um), less
+the global router's reserves of 0.40, 0.15 and 0.15, which is 3.394 tracks
+per um. The peak count over those tracks is the column's average load at
+its busiest height. The router's load is higher where the routes gather,
+and the ratio of its tightest area to that average calibrates one against
+the other. On the runs that routed it came out as table 4 gives.
 
-   ============  =======  ===============================  ===================  ================
-   Run           Column   Nav-bit SRAM                     Adjustment, Metal2   Overflow, tracks
-                                                           and Metal4           on edges
-   ============  =======  ===============================  ===================  ================
-   back_top_11   540 um   east side, below middle channel  0.45 and 0.25        398 on 260
-   back_top_12   580 um   east side, below middle channel  0.45 and 0.25        8 on 8
-   back_top_15   580 um   as back_top_12, partition views  0.45 and 0.25        134 on 121
-                          of back_partition_15
-   back_top_17   540 um   south-west corner, MX            0.45 and 0.25        3 on 2
-   back_top_19   540 um   as back_top_17, scan pins east   0.45 and 0.25        1 on 1
-                          of it
-   back_top_20   540 um   as back_top_19                   0.45 and 0.20        1 on 1
-   back_top_21   580 um   as back_top_19                   0.45 and 0.20        0
-   back_top_22   580 um   as back_top_21, scan chains      0.45 and 0.20        2 on 2
-                          behind the port buffers
-   ============  =======  ===============================  ===================  ================
+.. table:: Table 4. Router load against crossings
+
+   ============  ==========  =========  ==============  ==========  ======
+   Run           West (um)   Peak nets  Average load    Tightest    Ratio
+   ============  ==========  =========  ==============  ==========  ======
+   back_top_27   580.00      712        36.2%           99%         2.74
+   back_top_32   440.16      686        45.9%           106%        2.31
+   back_top_36   460.32      645        41.3%           98%         2.37
+   back_top_35   480.00      658        40.4%           98%         2.43
+   back_top_37   500.16      673        39.6%           93%         2.35
+   ============  ==========  =========  ==============  ==========  ======
+
+The goal of 8.6 mm2 leaves 440.16 um for the west column. No placement of
+the top's logic brought its peak under about 650 nets (runs back_top_29 to
+back_top_32), since the register port's write data and address, the
+read-back and lookup muxes and the reset, scan enable and gated clock trees
+reach the 3,300 per-channel registers wherever they stand. At 440.16 um
+that is an average load of 46%, which by release 1.0's ratio of 2.74 is
+126% at the tightest area, and the global route of back_top_32 ended with
+99 tracks of overflow at 106%. The goal is therefore not met, and it stands
+open in sign-off's list with its best figure.
+
+The replanned placement spreads the column's logic without the block round
+the correlator pins, and its own ratio is 2.31 to 2.43, lower than
+release 1.0's. The width was taken from its global routes: at 460.32 and
+480 um the tightest area was 98% and whether one track overflowed changed
+from run to run, and at 500.16 um it was 93%. The column is 500.16 um, the
+narrowest width with 5% of the router's capacity in hand. By release 1.0's
+ratio with the same margin it would have been
+673 x 2.74 x 1.05 / 3.394 = 571 um, so this width rests on the replanned
+runs' routes and not on that ratio. Table 5 gives the runs.
+
+.. table:: Table 5. West column width
+
+   ============  ==========  ==========  =========  ==================  ==========
+   Run           West (um)   Die (mm2)   Peak nets  Global route        Tightest
+   ============  ==========  ==========  =========  ==================  ==========
+   back_top_32   440.16      8.593       686        99 tracks           106%
+   back_top_36   460.32      8.682       645        0                   98%
+   back_top_35   480.00      8.770       658        1 track             98%
+   back_top_37   500.16      8.859       673        0                   93%
+   ============  ==========  ==========  =========  ==================  ==========
 
 .. figure:: images/tacna_cie_placed.png
 
-   Placed top at five channels (release 1.0 run, the layout of back_top_27), with the 580 um west
-   column, the nav-bit SRAM in its south-west corner and the density of the
-   west and east columns.
+   Placed top (release 1.1 run), with the 500.16 um west column, the
+   nav-bit SRAM in its south-west corner and the density of the west and
+   east columns.
 
 3.2 Placement
 -------------
 
 The partitions stand in R0 at the core's west column edge, ``u_partition_0``
 at the south, with a keep-out 20 um wide at their west edges and 10 um
-wide at their east edges, and the channels closed to cells. The nets from
-the west column to the partitions' pins run north and south along the
-partitions' west edges, and with a 10 um keep-out their last gcells kept a
-track of overflow. The nav-bit SRAM stands in MX, flush with the
-core's west and south edges, so that its pins face north into the column.
-It carries a placement blockage 17.5 um deep beyond its pin edge and 5 um
-wide round its other sides. The SRAM is 416.64 x 118.78 um, so with its
-keep-outs it takes the column's south end up to 136.28 um above the core's
-south edge, and 580 - 416.64 - 5 - 20 = 138.36 um of the column are left
-between its keep-out and the partitions' keep-out.
+wide at their east edges, and the channels closed to cells. The die's
+3.78 um margins above and below the partition column are closed to routing,
+because the scan routes from the south-east pins crowded the margin under
+``u_partition_0`` (run back_top_33). The nav-bit SRAM stands in MX, flush
+with the core's west and south edges, so that its pins face north into the
+column. It carries a placement blockage 17.5 um deep beyond its pin edge
+and 5 um wide round its other sides.
 
-The clk_reg side of the register port (``u_regport_reg``, ``u_reg_reset``
-and the gates that feed only them) is held in a region 300 um deep at the
-north end of the west column. The readout finds the east column through
-its pins and the partitions' drain pins, without a region, because a region
-also shuts out the port and repair buffers that belong beside it. The top's
-logic sits in two narrow columns, so it is placed at a target density of
-0.60, that of a full block.
+Three kinds of region hold the top's logic where its data goes:
+
+- ``register_port``: the ``clk_reg`` side of the register port
+  (``u_regport_reg``, ``u_reg_reset`` and the gates that feed only them),
+  across the column under the register pins.
+- ``slice_0`` to ``slice_3``: each partition's distribution, command and
+  event registers and the gates that feed only them, 120 um wide, 30 um
+  clear of the partition keep-out and centred 30 um south of the
+  partition's middle, where its west pins gather.
+- Each region is sized to its cells at a density of 0.35 (0.25 for a
+  slice).
+
+The legalizer keeps every cell outside a region's group out of the
+region, which would push the repair, clock and port buffers that belong
+inside it out. Before each legalization (``flow/tacna_cie/regions.tcl``),
+a cell that belongs to no group and lies in a region joins that region's
+group. The rest of the column's logic is placed at a target density of
+0.28, so that it spreads along the column instead of gathering round the
+correlator pins at 0.60 as in release 1.0. That costs wire (3.95 m against
+2.99 m in back_top_27) and relieves the column's busiest heights. A
+region for the register map and the per-channel state under the register
+port (run back_top_31) and per-partition regions for the per-channel state
+(back_top_29) both raised the crossings (runs/back_top_29.rst).
 
 3.3 Pins
 --------
 
-West and east pins lie on Metal3, 4.2 um apart, and north and south pins on
-Metal4, 4.8 um apart. ``clk_core`` takes the middle of the west edge with the
+West and east pins lie on Metal3, 4.2 um apart, and north pins on Metal4,
+4.8 um apart. ``clk_core`` takes the middle of the west edge with the
 correlator inputs beside it, and the readout is centred on the east edge.
 The register port pins run along the north edge over the west column,
-starting 10 um from the core's west edge. The scan pins run along the south
-edge and start 20 um east of the nav-bit SRAM, 416.64 + 20 = 436.64 um from
-the core's west edge. The SRAM blocks Metal4 over its width, and while the
-scan pins lay along its south side their routes left three tracks of
-overflow over it (run back_top_17).
+starting 10 um from the core's west edge. The nav-bit SRAM fills the west
+column's south edge and blocks Metal4 over its width, so the scan pins run
+along the south edge of the east column, on Metal4 3.84 um apart, starting
+10 um east of the partitions.
 
 4. Power grid
 =============
 
-Table 5 gives the grid of each level. Every SRAM has a macro grid of Metal5
+Table 6 gives the grid of each level. Every SRAM has a macro grid of Metal5
 straps, 2 um wide, that cross its upright Metal4 supply pins and join the
 TopMetal1 straps above. The partition band has no Metal5 straps (run
 floor_partition_grid).
 
-.. table:: Table 5. Grid
+.. table:: Table 6. Grid
 
    =============  ============================  ===============================
    Level          Straps                        Supply pins
@@ -251,7 +288,7 @@ After the floorplan and before the grid, every flip-flop is replaced by its
 scan twin (``sg13g2_dfrbp`` and ``sg13g2_dfrbpq`` by ``sg13g2_sdfrbp`` and
 ``sg13g2_sdfrbpq``) with its test enable on ``scan_en``, and the constraints
 are read again so that their exceptions bind to the new instances. After
-global placement the chains are stitched by location, as table 6 gives. A
+global placement the chains are stitched by location, as table 7 gives. A
 chain is ordered along a serpentine that runs east through its lower half
 and back west through its upper half. The last flop of a segment is the
 nearest one to its end that has a reset and is not a first synchronizer
@@ -264,7 +301,7 @@ on the port's own net fails sign-off's port-buffer rule wherever no repair
 buffer happens to come between, as the chain on ``scan_in[0]`` did in run
 back_top_19.
 
-.. table:: Table 6. Scan chains
+.. table:: Table 7. Scan chains
 
    =============  ======  ==================================================
    Level          Chains  Order
@@ -319,11 +356,11 @@ and the tree must keep the slew limit by itself.
 7.2 Clock tree
 --------------
 
-Table 7 lists the tree's settings. The skew bound and the timing repair
+Table 8 lists the tree's settings. The skew bound and the timing repair
 follow the tree, after the constraints are read again on it, so that the
 port budgets count from the registers' mean clock arrival.
 
-.. table:: Table 7. Clock tree settings
+.. table:: Table 8. Clock tree settings
 
    ===========================  ============  ===================================
    Setting                      Value         Reason
@@ -355,7 +392,7 @@ stays where the tree puts it.
 7.4 Routing and fill
 --------------------
 
-The global router keeps the share of each layer's tracks that table 8
+The global router keeps the share of each layer's tracks that table 9
 gives free, set before global routing so that the placer keeps its flat
 0.3. With 0.65 on Metal2 and 0.5 on Metal3, one Metal3 edge stayed a track
 over its adjusted capacity (run record back_partition_11). Antennas are
@@ -365,7 +402,7 @@ margin. The detailed router uses Metal1 to Metal5. Rows are filled with
 ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone, since decap cells break rule
 M1.b of the kit's deck.
 
-.. table:: Table 8. Global routing adjustment by layer
+.. table:: Table 9. Global routing adjustment by layer
 
    ==========  ==========
    Layer       Adjustment
@@ -383,9 +420,9 @@ The partition runs in ``build/cie_partition``. Each stage after placement
 restarts when the content of its own hooks changes
 (``flow/stage_inputs.sh``), and every later stage follows by date. A change
 of the settings in ``config.mk`` or of a placement script reruns the flow
-from the netlist. Table 9 gives the targets.
+from the netlist. Table 10 gives the targets.
 
-.. table:: Table 9. Partition targets after placement
+.. table:: Table 10. Partition targets after placement
 
    ==========================================  =========================================
    Target                                      Result
@@ -407,7 +444,7 @@ from the netlist. Table 9 gives the targets.
 ===========================
 
 ``make views-cie_partition`` writes the views that the top reads into
-``build/cie_partition/views``, as table 10 lists. The kit's extraction
+``build/cie_partition/views``, as table 11 lists. The kit's extraction
 rules hold the nominal model alone, so each corner's SPEF is extracted
 from the final DEF with resistance and capacitance scaled together by 1.12
 at the slow corner and 0.88 at the fast one. Sign-off's own slow corner
@@ -416,7 +453,7 @@ are 12% more pessimistic in resistance. Each Liberty view is written in a sessio
 from the routed database and its SPEF, with propagated clocks and without
 the port driver.
 
-.. table:: Table 10. Hand-off views
+.. table:: Table 11. Hand-off views
 
    ==========================================  =============================================
    File                                        Contents
@@ -437,7 +474,7 @@ the port driver.
 =========================
 
 The partition's hold misses on the strip address pins are repaired after
-the clock tree. Table 11 gives the routed partition at five channels (run
+the clock tree. Table 12 gives the routed partition at five channels (run
 back_partition_15) beside the partition at four channels (run
 back_partition_12), as sign-off measured them on the extracted layouts,
 with the clock figures of ``make check-clock-tree-cie_partition``. The
@@ -447,7 +484,7 @@ dash marks a figure that is not recorded for the run. The clock figures
 of back_partition_15 come from the extracted SPEF of each corner, whose
 resistance is scaled with the capacitance.
 
-.. table:: Table 11. Routed partition
+.. table:: Table 12. Routed partition
 
    ========================================  ==================  ==================  ==============
    Figure                                    back_partition_15   back_partition_12   Limit
@@ -472,18 +509,18 @@ resistance is scaled with the capacitance.
 The whole sign-off of back_partition_15 passes its 29 checks, the clock
 checks and the outline goal among them. Sign-off's own utilization figure
 counts only the rows, which are cut under the strips and their keep-outs,
-so it is not the figure of table 11. Its drop is taken with ideal supplies
+so it is not the figure of table 12. Its drop is taken with ideal supplies
 on the partition's TopMetal1 pins, so the top's share of the drop comes on
 top.
 
 The top's sign-off at five channels follows. Its routing is described in
 Tacna-CIE top clock tree, routing and hand-off, section 7.
 
-Table 12 gives the top's whole sign-off in the release 1.0 run, whose
+Table 13 gives the top's whole sign-off in the release 1.0 run, whose
 layout is that of back_top_27. It passes all 30 checks with the
 partition's views of back_partition_15, and with ``--release`` too.
 
-.. table:: Table 12. Routed top
+.. table:: Table 13. Routed top
 
    ========================================  ==================  ==============
    Figure                                    back_top_27         Limit

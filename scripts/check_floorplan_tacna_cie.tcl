@@ -3,15 +3,16 @@
 # Partition column, side columns and nav-bit SRAM
 # ============================================================================
 
-# Sourced by check_floorplan.tcl. Widths and channels in um. The west
-# column is held to 580 um, 100 um wider than planned, for the north-south
-# routes of its logic at five channels. The nav-bit SRAM fills the
-# column's south-west corner, pins facing north.
+# Sourced by check_floorplan.tcl. Widths and channels in um. The nav-bit
+# SRAM fills the west column's south-west corner, pins facing north, and
+# sets the column's width with the partition keep-out.
+source [file join [file dirname [info script]] .. flow tacna_cie slices.tcl]
+
 set channel_goal     40.0
 set channel_limit    50.0
-set west_column_goal 580.0
-set east_column_goal 120.0
-set column_slack     0.1
+set west_column_goal 500.16
+set east_column_goal 87.84
+set column_slack     0.02
 
 # ----------------------------------------------------------------------------
 # Partition column
@@ -93,5 +94,36 @@ if {[llength $partitions] == 4} {
       }
     }
     judge [expr {$members > 0 && $outside == 0}] $item "$outside of $members cells outside their column"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Partition slices
+  # ----------------------------------------------------------------------------
+
+  # Each register of a partition's slice lies in the west column, level with
+  # that partition and no further than half a channel beyond it.
+  set slice_counts [dict create 0 0 1 0 2 0 3 0]
+  set slice_outside [dict create 0 0 1 0 2 0 3 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set index [slice_of [plain_path $inst]]
+    if {$index < 0} {
+      continue
+    }
+    dict incr slice_counts $index
+    set box [$inst getBBox]
+    set band [[lindex $partitions $index] getBBox]
+    set half_channel [expr {round($channel_goal / 2 * $dbu)}]
+    if {[$box xMax] > [$first xMin] || [$box yMin] < [$band yMin] - $half_channel ||
+        [$box yMax] > [$band yMax] + $half_channel} {
+      dict incr slice_outside $index
+    }
+  }
+  for {set index 0} {$index < 4} {incr index} {
+    set count [dict get $slice_counts $index]
+    judge [expr {$count > 0 && [dict get $slice_outside $index] == 0}] "slice of u_partition_$index" \
+      "[dict get $slice_outside $index] of $count registers outside the partition's band"
   }
 }

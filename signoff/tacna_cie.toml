@@ -22,6 +22,16 @@ gds = "$layout/6_final.gds"
 extra_rules = false
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Die area of the replanned top, 8.1% under release 1.0. The column widths
+# that it allows are derived in the Tacna-CIE layout, section 3.1.
+[[goal]]
+figure = "die_area_um2"
+max = 8600000
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

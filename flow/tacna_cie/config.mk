@@ -27,12 +27,12 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_VIEWS)/lib/$(NAVBITS)_typ_1p20V_25C.lib $(
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Column widths and channel height in um. The west column is 100 um wider
-# than planned, for the north-south routes of its logic at five channels
-# (runs floor_top_7 and back_top_11). Rows stop 20 um from the partitions,
-# which clears the channels.
-export WEST_COLUMN           = 580.0
-export EAST_COLUMN           = 120.0
+# Column widths and channel height in um, in whole sites. The nav-bit SRAM
+# and the partition keep-out set the west column, and the die stays under
+# 8.6 mm2 (layout document, section 3.1). Rows stop 20 um from the
+# partitions, which clears the channels.
+export WEST_COLUMN           = 500.16
+export EAST_COLUMN           = 87.84
 export CHANNEL               = 40.0
 export MACRO_ROWS_HALO_Y     = 20.0
 export MAX_ROUTING_LAYER     = TopMetal1
@@ -43,7 +43,8 @@ export MAX_ROUTING_LAYER     = TopMetal1
 
 # The top's logic sits in two narrow columns, so the target density is
 # that of a full block.
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.28
+export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/regions.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -60,7 +61,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_i
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_COMMON)/scan_enable.tcl
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIGN_NAME).func.sdc)
 

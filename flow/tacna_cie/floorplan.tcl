@@ -31,8 +31,9 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 # Outline
 # ----------------------------------------------------------------------------
 
-set core_width [expr {ceil(($west_column + $partition_width + $east_column) / $::site_width) * $::site_width}]
-set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $::row_height) * $::row_height}]
+# Sums that are whole sites or rows in decimal stay so despite rounding.
+set core_width [expr {ceil(($west_column + $partition_width + $east_column) / $::site_width - 1e-6) * $::site_width}]
+set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $::row_height - 1e-6) * $::row_height}]
 
 set outline [set_outline $core_width $core_height]
 utl::info FLW 913 [format "Partition %.2f x %.2f um, %s." $partition_width $partition_height $outline]

@@ -11,6 +11,8 @@
 # the gates behind its inputs or the driver behind its outputs. A diode
 # stands beside each partition input pin and beside each top gate that a
 # partition output drives.
+source [file join [file dirname [info script]] regions.tcl]
+
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join $::env(FLOW_COMMON) query.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,6 +50,19 @@ for {set index 0} {$index < 4} {incr index} {
     [expr {double($column_x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# The die's margin above and below the column holds a few tracks only. The
+# scan routes from the south-east pins crowded the margin under
+# u_partition_0 in the global route, so both margins are closed to
+# routing and the routes take the channels.
+set column_box [[find_instance cie_partition u_partition_0] getBBox]
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$column_box xMin] [$die yMin] [$column_box xMax] [$core yMin]
+  odb::dbObstruction_create $block $layer [$column_box xMin] [$core yMax] [$column_box xMax] [$die yMax]
+}
+
 # ----------------------------------------------------------------------------
 # Nav-bit SRAM
 # ----------------------------------------------------------------------------
@@ -74,11 +88,10 @@ utl::info FLW 923 [format "[$memory getName] at (%.2f, %.2f) MX" [expr {double([
 # Regions
 # ----------------------------------------------------------------------------
 
-# The clk_reg side of the register port sits at the north end of the west
-# column, under its pins. The placer keeps other cells out of the region. Synthesis names registers by their
-# module but not the gates, so a gate joins a region when every load it
-# drives already belongs to it; the cones that feed only that logic come
-# along with it.
+# A region shuts out every cell outside its group, the port and repair
+# buffers too, so each one is sized to its own cells. Synthesis names
+# registers by their module but not the gates, so a gate joins a group
+# when every load it drives already belongs to it.
 proc output_loads {inst} {
   set loads {}
   foreach iterm [$inst getITerms] {
@@ -97,61 +110,133 @@ proc output_loads {inst} {
   return $loads
 }
 
-proc fence {name box prefixes} {
-  set members [dict create]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+proc input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach prefix $prefixes {
-      if {[string match "$prefix/*" [plain_path $inst]]} {
-        dict set members $inst 1
-        break
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [$driver getInst]
       }
     }
   }
-  if {[dict size $members] == 0} {
-    utl::error FLW 924 "No cell lies under [join $prefixes {, }] for region $name."
-  }
-  set named [dict size $members]
+  return $drivers
+}
 
-  set grown 1
-  while {$grown} {
-    set grown 0
+# With forward set, a gate also joins when every cell that drives it is a
+# member, so that the muxes reading the members come along.
+proc grow_cones {members levels {forward 0}} {
+  for {set level 0} {$levels < 0 || $level < $levels} {incr level} {
+    set joined {}
     foreach inst [$::block getInsts] {
       set master [$inst getMaster]
-      if {[dict exists $members $inst] || [$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} {
+      if {[dict exists $members $inst] || [$master isBlock] || [regexp {^sg13g2_(s?df|tie)} [$master getName]]} {
         continue
       }
-      set loads [output_loads $inst]
-      if {[llength $loads] == 0} {
-        continue
-      }
-      set inside 1
-      foreach load $loads {
-        if {![dict exists $members $load]} {
-          set inside 0
+      foreach neighbours [list [output_loads $inst] [expr {$forward ? [input_drivers $inst] : {}}]] {
+        if {[llength $neighbours] == 0} {
+          continue
+        }
+        set inside 1
+        foreach neighbour $neighbours {
+          if {![dict exists $members $neighbour] && ![regexp {^sg13g2_tie} [[$neighbour getMaster] getName]]} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          lappend joined $inst
           break
         }
       }
-      if {$inside} {
-        dict set members $inst 1
-        set grown 1
-      }
+    }
+    if {[llength $joined] == 0} {
+      break
+    }
+    foreach inst $joined {
+      dict set members $inst 1
     }
   }
+  return $members
+}
 
+proc cell_area {members} {
+  set area 0.0
+  foreach inst [dict keys $members] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+  }
+  return $area
+}
+
+# Region of the given width in um, as high as its cells need at the given
+# density, centred at y_center in database units.
+proc fence {name members x_min width y_center density} {
+  set height [expr {[cell_area $members] / $density / $width}]
+  set y_min [expr {$y_center - [microns [expr {$height / 2}]]}]
+  set y_max [expr {$y_center + [microns [expr {$height / 2}]]}]
   set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region {*}$box
+  odb::dbBox_create $region $x_min $y_min [expr {$x_min + [microns $width]}] $y_max
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst [dict keys $members] {
     $group addInst $inst
   }
-  utl::info FLW 925 "Region $name holds $named named cells and [expr {[dict size $members] - $named}] gates of their cones."
+  set ::region_boxes($name) [list $x_min $y_min [expr {$x_min + [microns $width]}] $y_max]
+  utl::info FLW 925 [format "Region %s: %d cells, %.0f um2, %.0f x %.0f um at (%.1f, %.1f) um." $name \
+    [dict size $members] [cell_area $members] $width $height [expr {double($x_min) / $::dbu}] \
+    [expr {double($y_min) / $::dbu}]]
 }
 
-set register_port_height 300.0
 set column_edge [expr {$column_x - [microns $partition_west_keepout]}]
-fence register_port [list [$core xMin] [expr {[$core yMax] - [microns $register_port_height]}] $column_edge [$core yMax]] \
-  {u_regport_reg u_reg_reset}
+set column_width [expr {double($column_edge - [$core xMin]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+
+# The clk_reg side of the register port and its synchronizers, across the
+# column under the register pins.
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(regport_reg|reg_reset)/} [plain_path $inst]]} {
+    dict set members $inst 1
+  }
+}
+set members [grow_cones $members -1]
+set height [expr {[cell_area $members] / 0.35 / $column_width}]
+fence register_port $members [$core xMin] $column_width [expr {[$core yMax] - [microns [expr {$height / 2}]]}] 0.35
+
+# ----------------------------------------------------------------------------
+# Partition slices
+# ----------------------------------------------------------------------------
+
+# Each partition's distribution, parameter, command and event registers
+# stand beside its pin cluster, 30 um clear of the partition keep-out for
+# the pin diodes and port buffers, with the gates that feed only them.
+# The cluster reaches further south of the partition's middle than north.
+set slices [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set partition [slice_of [plain_path $inst]]
+  if {$partition >= 0} {
+    dict set slices $partition $inst 1
+  }
+}
+
+set slice_width 120.0
+set slice_x [expr {$column_edge - [microns [expr {30.0 + $slice_width}]]}]
+for {set index 0} {$index < 4} {incr index} {
+  set box [[find_instance cie_partition u_partition_$index] getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2 - [microns 30.0]}]
+  fence slice_$index [grow_cones [dict get $slices $index] 1] $slice_x $slice_width $middle 0.25
+}
+

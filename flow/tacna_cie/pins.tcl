@@ -41,13 +41,14 @@ place_pin_row [ports_matching {clk_reg rst_reg_n reg_req reg_write reg_ack reg_a
   north Metal4 $column_start $column_pitch
 
 # ----------------------------------------------------------------------------
-# South edge: scan, below the west column
+# South edge: scan, below the east column
 # ----------------------------------------------------------------------------
 
-# The nav-bit SRAM fills the column's south-west corner and blocks Metal4
-# over its width, so the row starts 20 um east of it.
-set memory_width [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth]) / $dbu}]
-set scan_start [expr {[$core xMin] / double($dbu) + $memory_width + 20.0}]
-place_pin_row [ports_matching {scan_en scan_mode scan_in* scan_out*}] south Metal4 $scan_start $column_pitch
+# The nav-bit SRAM fills the west column's south end and blocks Metal4 over
+# its width, so the scan pins lie below the east column, 10 um east of the
+# partitions, at eight tracks a pin to fit its width.
+set partition_width [expr {double([[[ord::get_db] findMaster cie_partition] getWidth]) / $dbu}]
+set scan_start [expr {[$core xMin] / double($dbu) + $::env(WEST_COLUMN) + $partition_width + 10.0}]
+place_pin_row [ports_matching {scan_en scan_mode scan_in* scan_out*}] south Metal4 $scan_start 3.84
 
 check_pins_placed

@@ -57,12 +57,47 @@ set core_flops [lsort -integer -index 1 $core_flops]
 set count [llength $core_flops]
 set partition_x [[[find_instance cie_partition u_partition_0] getBBox] xMin]
 
+set bands {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set first [expr {$chain * $count / 8}]
-  set last [expr {($chain + 1) * $count / 8 - 1}]
+  lappend bands [lrange $core_flops [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+}
+
+# A segment must end on a flop with a reset. The nav-bit words have none,
+# and where they fill a whole band, the band takes the nearest flop with a
+# reset from the band below.
+proc can_end {entry} {
+  set inst [lindex $entry 0]
+  return [expr {[has_reset $inst] && ![is_first_sync_stage $inst]}]
+}
+proc band_can_end {band} {
+  foreach entry $band {
+    if {[can_end $entry]} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set chain 1} {$chain < 8} {incr chain} {
+  if {[band_can_end [lindex $bands $chain]]} {
+    continue
+  }
+  set below [lindex $bands [expr {$chain - 1}]]
+  for {set index [expr {[llength $below] - 1}]} {$index >= 0} {incr index -1} {
+    if {[can_end [lindex $below $index]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 909 "Scan bands $chain and [expr {$chain - 1}] hold no flop with a reset."
+  }
+  lset bands $chain [linsert [lindex $bands $chain] 0 [lindex $below $index]]
+  lset bands [expr {$chain - 1}] [lreplace $below $index $index]
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
   set west {}
   set east {}
-  foreach entry [lrange $core_flops $first $last] {
+  foreach entry [lindex $bands $chain] {
     set inst [lindex $entry 0]
     if {[lindex [inst_center $inst] 0] > $partition_x} {
       lappend east $inst
