@@ -200,7 +200,12 @@ runs' routes and not on that ratio. Table 5 gives the runs.
    back_top_36   460.32      8.682       645        0                   98%
    back_top_35   480.00      8.770       658        1 track             98%
    back_top_37   500.16      8.859       673        0                   93%
+   back_top_38   500.16      8.859       674        0                   95%
    ============  ==========  ==========  =========  ==================  ==========
+
+back_top_38 is back_top_37 with repair's slew margin of 20% (the top's
+``SLEW_MARGIN``), which sign-off's slow corner asked for at the
+partitions' ``scan_mode`` pins, and it is the layout of release 1.1.
 
 .. figure:: images/tacna_cie_placed.png
 

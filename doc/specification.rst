@@ -325,7 +325,7 @@ The core follows from the columns::
 Both are whole sites and rounded up to whole rows, and the die adds the
 same margin as the partition's. With the partition die of 1400.64 x
 1077.30 um this gives a core of 1988.64 x 4430.16 um and a die of 1996.32
-x 4437.72 um (8.859 mm2, run back_top_37). The die's margins above and
+x 4437.72 um (8.859 mm2, run back_top_38). The die's margins above and
 below the partition column are closed to routing.
 
 The scan pins move from the south edge of the west column, which the SRAM

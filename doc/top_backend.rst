@@ -10,8 +10,8 @@ Tacna-CIE top clock tree, routing and hand-off
 The top runs the ORFS flow in ``build/tacna_cie`` from its netlist to the
 merged GDS, at five channels in each of the four partitions. Floorplan,
 grid, scan and placement are those of the layout document (Tacna-CIE layout,
-sections 3 to 5), with the 580 um west column and the nav-bit SRAM in the
-column's south-west corner. This document covers the stages after global
+sections 3 to 5), with the 500.16 um west column and the nav-bit SRAM in
+the column's south-west corner. This document covers the stages after global
 placement, the views handed to chip integration and the project's own checks
 across both levels. Table 1 lists the hooks of the later stages, which
 restart the flow from their own stage when they change.
@@ -21,7 +21,9 @@ restart the flow from their own stage when they change.
    ===================  =====================================  ===================================
    Stage                Hook                                   Work
    ===================  =====================================  ===================================
-   clock tree, before   ``flow/common/scan_enable.tcl``        scan enable tree
+   detailed placement,  ``flow/tacna_cie/regions.tcl``         regions take in the cells placed
+   before                                                      inside them
+   clock tree, before   ``flow/tacna_cie/pre_cts.tcl``         regions as above, scan enable tree
    clock tree, after    ``flow/tacna_cie/post_cts.tcl``        partition clock trunks, balancing,
                                                                constraints on the tree, repair
    global route,        ``flow/tacna_cie/global_route.tcl``    diodes at the partitions' pins,

@@ -2,7 +2,7 @@
 Top replanned by data flow on a smaller outline
 ==============================================================================
 
-.. Runs back_top_29 to back_top_37
+.. Runs back_top_29 to back_top_38
 
 1. Starting point
 =================
@@ -107,8 +107,25 @@ tightest areas lay in the margin under ``u_partition_0``. Setup "met" is the
 flow's final report (no negative slack at the slow corner). At 460 and 480
 um the column sits at 98% of what detailed routing can fill, and whether a
 track overflows changes with the smallest change of placement. At 500.16
-um the tightest area is 93%, and that width is kept (section 4 of the
-layout document gives the derivation).
+um the tightest area is 93%, and that width is kept (Tacna-CIE layout,
+section 3.1, gives the derivation).
+
+back_top_37 passed sign-off but for one item: the slew at the partitions'
+``scan_mode`` pins and on its repair buffers, 1.034 ns against 0.996 ns at
+the slow corner. Repair had buffered the net as a chain of small cells to
+the flow's own estimate, and sign-off's slow corner scales wire
+capacitance by 1.12. Repair now keeps slews 20% under their limits
+(``SLEW_MARGIN``). back_top_38 ends its global route without overflow at
+95% in its tightest area, with 3.90 m of wire, and is the layout of
+release 1.1.
+
+::
+
+    back_top_37, sign-off:
+    FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst u_partition_2/scan_mode 1.034 ns (at most 0.9961)
+    back_top_38, 5_1_grt:
+    [INFO GRT-9011] Tightest area (374.4, 3240.0) (403.2, 3268.8) um: 95% of what detailed routing can fill
 
 4. Ratio of local load to crossings
 ===================================

@@ -73,6 +73,16 @@ this folder, named after the run.
    back_partition_13     cie_partition  GDS           -         -          -          1         0    -
    back_partition_14     cie_partition  route         -         -          -          1         -    -
    back_partition_15     cie_partition  sign-off      1.14      0.00       0.033      0         0    203,640
+   back_top_29           tacna_cie      placement     -         -          -          -         -    -
+   back_top_30           tacna_cie      placement     -         -          -          -         -    -
+   back_top_31           tacna_cie      global route  -         -          -          2404      -    -
+   back_top_32           tacna_cie      global route  -         -          -          99        -    -
+   back_top_33           tacna_cie      routed        0.47      0.00       -          1         0    -
+   back_top_34           tacna_cie      routed        0.62      0.00       -          0         0    -
+   back_top_35           tacna_cie      routed        -         -          -          1         0    -
+   back_top_36           tacna_cie      routed        0.70      0.00       -          0         0    -
+   back_top_37           tacna_cie      routed        0.80      0.00       -          0         0    -
+   back_top_38           tacna_cie      routed        0.90      0.00       -          0         0    -
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
@@ -90,4 +100,7 @@ in checkouts of their own, where the lock check has no locked copy to
 compare. release_1.0 is the release run from a clean checkout, whose
 layouts equal those of back_partition_15 and back_top_27 (run record of
 release 1.0). Runs without a sign-off give the global route and the
-router's violations alone.
+router's violations alone. back_top_29 to back_top_38 replan the top by
+data flow on narrower west columns (run record of back_top_29); their WNS
+is the flow's at global route, and back_top_29 and back_top_30 were judged
+by their crossing counts at placement.

@@ -41,8 +41,9 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # Placement
 # ----------------------------------------------------------------------------
 
-# The top's logic sits in two narrow columns, so the target density is
-# that of a full block.
+# The column's logic spreads along its length instead of gathering round
+# the correlator pins, where 0.60 crowded the router (layout document,
+# section 3.2). Regions take in new cells before each legalization.
 export PLACE_DENSITY         = 0.28
 export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/regions.tcl
 
@@ -68,6 +69,12 @@ export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIG
 # Hold into the nav-bit SRAM and the partitions' registered inputs needs a
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Repair keeps slews 20% under their limits. Sign-off's slow corner scales
+# wire capacitance by 1.12 over the flow's estimate, and the scan_mode net
+# to the partitions ended at 1.034 ns against 0.996 ns at a partition pin
+# (run back_top_37).
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -3,6 +3,8 @@
 # Partition pin diodes, then capacity by layer
 # ============================================================================
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # ----------------------------------------------------------------------------
 # Diodes at the partitions
 # ----------------------------------------------------------------------------
@@ -11,8 +13,6 @@
 # the gates behind its inputs or the driver behind its outputs. A diode
 # stands beside each partition input pin and beside each top gate that a
 # partition output drives.
-source [file join [file dirname [info script]] regions.tcl]
-
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
