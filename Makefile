@@ -936,6 +936,36 @@ test-flat:
 	    IR_PCT_TOP=$(IR_PCT_tacna_cie) IR_PCT_PARTITION=$(IR_PCT_cie_partition) tests/flat/test_flat.sh $(FLAT)/tests
 
 # ----------------------------------------------------------------------------
+# Stricter antenna check
+# ----------------------------------------------------------------------------
+# Sign-off's antenna check stops at the partition's edge, and the kit's deck
+# lets a driver that only a higher metal joins protect the layers below it.
+# The stricter copy of the deck counts each layer until a diffusion joins.
+# It reads the hand-off GDS, the merged file with the partitions and SRAMs
+# that chip integration receives. A ratio up to 220 against Ant.b's 200
+# may stand, so the margin is 10% of each limit. The whole top took 12 to
+# 14 minutes and 2.8 GB, on three threads as on four.
+ANTENNA              := $(call layout_home,tacna_cie)/antenna
+ANTENNA_LIMIT_MARGIN := 10
+ANTENNA_THREADS      ?= 4
+ANTENNA_TIMEOUT      ?= 3600
+ANTENNA_ENV          := ANTENNA_LIMIT_MARGIN=$(ANTENNA_LIMIT_MARGIN) ANTENNA_THREADS=$(ANTENNA_THREADS) \
+                        ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT)
+
+# The test removes the diode of a partition input whose net passes the bar
+# without it (696 in the build of b554e36) and reads a window around it.
+ANTENNA_TEST_PIN     ?= u_partition_0/cfg_addr[0]
+
+.PHONY: antenna-strict test-antenna-strict
+
+antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
+	$(ANTENNA_ENV) scripts/antenna/strict_antenna.sh $< tacna_cie $(ANTENNA)
+
+test-antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
+	$(ANTENNA_ENV) tests/antenna/test_strict_antenna.sh $< $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.def \
+	    '$(ANTENNA_TEST_PIN)' $(ANTENNA)/tests
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS, its views and its sign-off run, then the flat and
@@ -943,7 +973,7 @@ test-flat:
 # target fails if any did.
 SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
                  check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
-                 gatesim-flat test-gatesim-flat read-handoff test-read-handoff
+                 gatesim-flat test-gatesim-flat read-handoff test-read-handoff antenna-strict test-antenna-strict
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status
