@@ -23,8 +23,8 @@ result. Bench runs are named by their ``+test`` argument.
 
 Table 1 lists every finding with its fix and the test or run that covers it.
 The bench runs named there pass on the RTL and on the netlists of both
-levels in their whole sign-off runs of the release 1.0 run (the layouts of
-back_partition_15 and back_top_27), at five channels a partition, which also hold the sign-off
+levels in their whole sign-off runs of the release 1.1 run (the layouts of
+back_partition_15 and back_top_38), at five channels a partition, which also hold the sign-off
 checks named for R6 and R7 and the outline goal named for C5. The clock
 tree check and the flat timing named for R7 ran on the same layouts.
 

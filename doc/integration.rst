@@ -166,7 +166,7 @@ and their spans, measured along the edge from the die's south-west corner.
    ``corr_*``, ``clk_core``, ``rst_core_n``    west   Metal3   2,113.9 to 2,273.5
    ``rd_*``                                    east   Metal3   2,080.3 to 2,357.5
    ``reg_*``, ``clk_reg``, ``rst_reg_n``       north  Metal4   13.9 to 417.1
-   ``scan_*``                                  south  Metal4   440.6 to 531.8
+   ``scan_*``                                  south  Metal4   1,914.7 to 1,987.7
    ==========================================  =====  =======  ===================
 
 The correlator pins and the clock sit at the height of the middle channel,
@@ -185,19 +185,19 @@ constraints refer to a register's clock inside the block, so they hold
 when the chip's launching and capturing registers are clocked at the
 block's insertion.
 
-.. table:: Table 7. Clock insertion delay (flat timing, release 1.0 run)
+.. table:: Table 7. Clock insertion delay (flat timing, release 1.1 run)
 
    ===========  =======================  ==========================  ==========================
    Corner       ``clk_core``, earliest   ``clk_core``, latest        ``clk_reg``, earliest to
                                                                      latest
    ===========  =======================  ==========================  ==========================
-   slow         2.580 ns                 3.035 ns                    0.411 to 0.425 ns
-   typical      1.601 ns                 1.876 ns                    0.261 to 0.270 ns
-   fast         1.055 ns                 1.244 ns                    0.172 to 0.180 ns
+   slow         2.410 ns                 2.873 ns                    0.407 to 0.425 ns
+   typical      1.502 ns                 1.786 ns                    0.253 to 0.270 ns
+   fast         0.980 ns                 1.182 ns                    0.166 to 0.181 ns
    ===========  =======================  ==========================  ==========================
 
-``clk_core`` reaches the partitions' clock pins at most 1.624 ns after the
-block's pin at the slow corner, 1.004 ns at the typical corner and 0.665 ns
+``clk_core`` reaches the partitions' clock pins at most 1.486 ns after the
+block's pin at the slow corner, 0.918 ns at the typical corner and 0.606 ns
 at the fast corner.
 
 5.3 Resets
@@ -216,9 +216,9 @@ The block's supply pins are its TopMetal2 straps, east-west across the
 whole die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0
 um apart. Each net has 222 pin shapes in the LEF. The chip's grid joins
 them from above, and no supply pin lies on a lower layer. The block draws
-77.0 mW at the typical corner in the sustained workload (sign-off of the
-top in the release 1.0 run), and its static drop is 0.053% at the top and 0.019%
-inside a partition, with every TopMetal2 strap taken as a supply point.
+79.3 mW at the typical corner in the sustained workload (sign-off of the
+top in the release 1.1 run), and its static drop is 0.051% at the top and
+0.019% inside a partition, with every TopMetal2 strap taken as a supply point.
 The drop at the chip's bumps comes on top of these figures.
 
 5.5 Views read back
@@ -235,7 +235,9 @@ most 0.048 ns less, in setup and in hold. The run also checks each level's
 GDS against its LEF's outline and pins.
 
 On the release 1.0 build, with its Liberty views written again, every one
-of the twelve comparisons passes, and both GDS files match their LEF. The
+of the twelve comparisons passes, and both GDS files match their LEF.
+The release 1.1 run repeats the read back on its own views (run record
+of release 1.1). The
 top's views read at most 0.032 ns optimistic (hold at the scan outputs) and
 0.042 ns pessimistic (setup at the scan outputs, slow corner), and the
 partition's at most 0.016 and 0.019 ns. The views are written with early
@@ -250,9 +252,18 @@ bounds.
 
 The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
 deck without its density rules, which need the fill, and without its extra
-rules, which run on a single core for over an hour on the top's 9 mm2. The
+rules, which run on a single core for over an hour on the top's 8.9 mm2. The
 chip must add fill and run the density and extra rules on the assembled
-chip. Nets that cross a partition's edge get a diode beside each
-partition pin at the top, because the partition's abstract states no
-antenna areas. A stricter antenna check than the kit's deck, which counts
-such nets across the hierarchy, was not run on the merged GDS.
+chip.
+
+Nets that cross a partition's edge get a diode beside each partition pin
+at the top, because the partition's placed abstract states no antenna
+areas. Sign-off's antenna check does not follow them into the partition,
+and the kit's deck counts a driver that only a higher metal joins. ``make
+antenna-strict`` therefore runs a stricter copy of the kit's deck on the
+merged hand-off GDS, which counts each layer's area only while no diffusion
+is joined through that layer or a lower one. A ratio up to 10% over the
+rule's limit may stand (220 against 200 for metal), and any ratio beyond
+fails, as does a deck that does not finish or a report that cannot be read.
+The check's own test plants its fault in a window of the GDS around one
+partition input, not in the whole top (run record antenna_strict).

@@ -244,8 +244,9 @@ inside it out. Before each legalization (``flow/tacna_cie/regions.tcl``),
 a cell that belongs to no group and lies in a region joins that region's
 group. The rest of the column's logic is placed at a target density of
 0.28, so that it spreads along the column instead of gathering round the
-correlator pins at 0.60 as in release 1.0. That costs wire (3.95 m against
-2.99 m in back_top_27) and relieves the column's busiest heights. A
+correlator pins at 0.60 as in release 1.0. That costs wire (3.90 m against
+2.99 m at global route in back_top_27) and relieves the column's busiest
+heights. A
 region for the register map and the per-channel state under the register
 port (run back_top_31) and per-partition regions for the per-channel state
 (back_top_29) both raised the crossings (runs/back_top_29.rst).
@@ -521,24 +522,25 @@ top.
 The top's sign-off at five channels follows. Its routing is described in
 Tacna-CIE top clock tree, routing and hand-off, section 7.
 
-Table 13 gives the top's whole sign-off in the release 1.0 run, whose
-layout is that of back_top_27. It passes all 30 checks with the
-partition's views of back_partition_15, and with ``--release`` too.
+Table 13 gives the top's whole sign-off in the release 1.1 run, whose
+layout is that of back_top_38. It passes every check but the die-area
+goal of 8.6 mm2 (section 3.1) with the partition's views of
+back_partition_15, and with ``--release`` too.
 
 .. table:: Table 13. Routed top
 
    ========================================  ==================  ==============
-   Figure                                    back_top_27         Limit
+   Figure                                    back_top_38         Limit
    ========================================  ==================  ==============
-   Die                                       2,108.64 x          -
+   Die                                       1,996.32 x          8.6 mm2 (open)
                                              4,437.72 um
-   Cells after routing, fill left out        26,914              26,000 synthesized
-   Standard-cell area                        526,904 um2         -
-   Setup slack, slow corner                  +0.885 ns           0
-   Hold slack, fast corner                   +0.075 ns           0
-   Static drop, VDD and VSS                  0.053% and 0.053%   1.0%
-   Power of the workload                     77.0 mW             -
-   Wire length                               2,416,867 um        -
+   Cells after routing, fill left out        29,469              26,000 synthesized
+   Standard-cell area                        555,767 um2         -
+   Setup slack, slow corner                  +0.820 ns           0
+   Hold slack, fast corner                   +0.048 ns           0
+   Static drop, VDD and VSS                  0.042% and 0.051%   1.0%
+   Power of the workload                     79.3 mW             -
+   Wire length                               3,251,816 um        -
    Global-route overflow                     0                   0
    Router violations                         0                   0
    ========================================  ==================  ==============

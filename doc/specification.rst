@@ -33,13 +33,13 @@ plan and of synthesis at C = 5.
    ===============  ================================  ===========  ================  =============  ===========
    Level            Instances                         Cells, plan  Cells, synthesis  Cells, placed  SRAM macros
    ===============  ================================  ===========  ================  =============  ===========
-   tacna_cie        1                                 27,500       19,047            26,914         1
+   tacna_cie        1                                 27,500       19,047            29,469         1
    cie_partition    u_partition_0 to u_partition_3    11,700       8,831             11,809         4 each
    ===============  ================================  ===========  ================  =============  ===========
 
 Placed cells are sign-off's count on the routed layout, fill and tap cells
-left out (release 1.0 run, with the layouts of back_partition_15 and
-back_top_27). The placed design holds 4 x 11,809 + 26,914 = 74,150 cells.
+left out (release 1.1 run, with the layouts of back_partition_15 and
+back_top_38). The placed design holds 4 x 11,809 + 29,469 = 76,705 cells.
 
 The sizing parameter C, channels per partition, is 5. It may take the values
 3 to 5, and 5 was chosen after both levels had been synthesized at each

@@ -226,26 +226,29 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures at five channels, from the release 1.0 run
-(``make flat-timing``), whose layout is that of back_top_27. The clock
+Table 5 gives the flat figures at five channels, from the release 1.1 run
+(``make flat-timing``), whose layout is that of back_top_38. The clock
 balance plans each branch in rounds.
 Run back_top_24, balanced in one round, had a skew of 0.708 ns at the slow
 corner and an output hold of -0.100 ns on ``rd_data``, because its top
 registers stood 0.35 ns ahead of the partitions' (run record of back_top_11).
 
-.. table:: Table 5. Flat checks at five channels, release 1.0 run
+.. table:: Table 5. Flat checks at five channels, release 1.1 run
 
    ==============================  ============  ============  ============  ============  ==========
    Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
    ==============================  ============  ============  ============  ============  ==========
-   Setup slack                     +0.988 ns     +2.822 ns     +17.286 ns    +18.779 ns    0
+   Setup slack                     +0.745 ns     +2.707 ns     +16.297 ns    +18.462 ns    0
    Hold slack                      +0.213 ns     +0.033 ns     +0.213 ns     +0.033 ns     0
-   clk_core insertion              3.035 ns      1.244 ns      3.035 ns      1.244 ns      5.1 ns
-   Insertion at a partition pin    1.624 ns      0.665 ns      1.624 ns      0.665 ns      2.0 ns
-   Skew over 11,449 clock pins     0.455 ns      0.189 ns      0.455 ns      0.189 ns      0.7 ns
+   clk_core insertion              2.873 ns      1.182 ns      2.873 ns      1.182 ns      5.1 ns
+   Insertion at a partition pin    1.486 ns      0.606 ns      1.486 ns      0.606 ns      2.0 ns
+   Skew over 11,449 clock pins     0.463 ns      0.202 ns      0.463 ns      0.202 ns      0.7 ns
    Strip lead over capture flops   0.163 to      0.064 to      0.163 to      0.064 to      0 to
                                    0.168 ns      0.068 ns      0.168 ns      0.068 ns      0.2 ns
    ==============================  ============  ============  ============  ============  ==========
+
+Release 1.0 (back_top_27, 580 um west column) had +0.988 ns of flat setup,
+3.035 ns of insertion and 0.455 ns of skew at the slow corner.
 
 Up to run back_top_25 the top's global route ended with one or two tracks
 of overflow, on the gcells just west of a partition's keep-out, where the

@@ -216,7 +216,7 @@ and checked against the model. The latency is within the 14 cycles of the
 specification, and the epoch of 1020 samples takes 1020 cycles at one sample
 a cycle. Sign-off takes the activity for power from this run. The eleven runs
 took 12.5 s of simulation together, against a budget of 40 s (the top's
-bench check, ``build/ci_helper_a/function_tacna_cie``).
+bench check in a run of sign-off's function checks).
 
 2.7 Gate level
 --------------
@@ -253,10 +253,8 @@ fails on 20 readout words.
 
 Sign-off's coverage and mutant checks ran at C = 5 on the work tree with the
 cases of this document, for the top (``signoff run signoff/tacna_cie.toml
---only lock,design,bench,coverage,mutants``, in
-``build/ci_helper_a/function_tacna_cie``) and for the partition (the same
-with ``signoff/cie_partition.toml``, in
-``build/ci_helper_a/function_cie_partition``). Both runs ended in SIGNOFF
+--only lock,design,bench,coverage,mutants``) and for the partition (the
+same with ``signoff/cie_partition.toml``). Both runs ended in SIGNOFF
 PARTIAL, since the other checks were left out, with every check that ran
 passed. The partition is judged inside the top's bench, as
 ``u_partition_0``. Table 4 gives the figures.
