@@ -540,7 +540,7 @@ read_model_env = LEF_FILES="$(read_lefs) $(read_views).lef" NETLIST_FILE=$(read_
                  SDC_FILE=$(read_views).$(read_mode).sdc
 
 .PHONY: read-handoff test-read-handoff
-.SECONDARY: $(foreach case,$(READ_CASES),$(foreach view,model netlist,$(READ_OUT)/$(view).$(case).slacks))
+.SECONDARY: $(foreach case,$(READ_CASES),$(foreach view,model netlist,$(READ_OUT)/$(view).$(case).slacks) $(READ_OUT)/$(case).compare)
 
 read-handoff: $(foreach case,$(READ_CASES),$(READ_OUT)/$(case).compare) \
               $(foreach level,$(LEVELS),$(READ_OUT)/gds_lef_$(level).txt)
@@ -953,8 +953,9 @@ ANTENNA_ENV          := ANTENNA_LIMIT_MARGIN=$(ANTENNA_LIMIT_MARGIN) ANTENNA_THR
                         ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT)
 
 # The test removes the diode of a partition input whose net passes the bar
-# without it (696 in the build of b554e36) and reads a window around it.
-ANTENNA_TEST_PIN     ?= u_partition_0/cfg_addr[0]
+# without it (377.50 in the release 1.1 layout) from a copy of the whole
+# top, and reads the record of antenna-strict as the clean case.
+ANTENNA_TEST_PIN     ?= u_partition_1/scan_in[0]
 
 .PHONY: antenna-strict test-antenna-strict
 
@@ -963,7 +964,7 @@ antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
 
 test-antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
 	$(ANTENNA_ENV) tests/antenna/test_strict_antenna.sh $< $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.def \
-	    '$(ANTENNA_TEST_PIN)' $(ANTENNA)/tests
+	    '$(ANTENNA_TEST_PIN)' $(ANTENNA)/antenna_strict.txt $(ANTENNA)/tests
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

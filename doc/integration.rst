@@ -265,5 +265,6 @@ merged hand-off GDS, which counts each layer's area only while no diffusion
 is joined through that layer or a lower one. A ratio up to 10% over the
 rule's limit may stand (220 against 200 for metal), and any ratio beyond
 fails, as does a deck that does not finish or a report that cannot be read.
-The check's own test plants its fault in a window of the GDS around one
-partition input, not in the whole top (run record antenna_strict).
+The check's own test removes the diode of one partition input from a copy
+of the whole top, whose net then passes the bar (run record
+antenna_strict). On the release 1.1 layout no net is over 200.

@@ -91,10 +91,10 @@ in ``flow/tacna_cie/global_route.tcl`` or to the partition's flow is
 proposed. The diodes are needed, as section 2 shows, and each must reach
 its pin through layers no higher than the pin's own (Metal3).
 
-4. Planted fault
-================
+4. Planted fault on the release 1.0 layout
+==========================================
 
-``make test-antenna-strict`` deletes ``partition_diode_2`` from a copy of
+On that layout ``make test-antenna-strict`` deleted ``partition_diode_2`` from a copy of
 the GDS and checks the net of ``u_partition_0/cfg_addr[0]``. The whole deck
 takes over ten minutes, so both copies are cut to a flat window that holds
 the net's wires at the top and inside the partition, widened by 10 um,
@@ -124,3 +124,31 @@ merged top, and the partition's GDS was not checked alone. Neither
 build's stamps hold another folder's paths and make would run the layout
 again. Both scripts ran directly on the build's files with the Makefile's
 settings.
+
+6. Release 1.1 layout
+=====================
+
+On the replanned top of back_top_38 the check passes again: no net over
+200, 983 s in a working build and 844 s in the release run. With all 624
+partition diodes removed, 38 nets pass 200 and 35 pass 220, the largest
+750.41 on Metal2 at (1925.40, 1049.03) um in the east column, where a
+partition's drain output drives a readout gate.
+
+The test's pin of the release 1.0 layout no longer serves. The parameter
+registers now stand elsewhere in the west column, so the net of
+``u_partition_0/cfg_addr[0]`` stays under the bar without its diode, and
+the window around it cut other nets whose drivers it left out (up to
+1216.93 with the diode in place). In the release run ``make
+test-antenna-strict`` therefore failed two of its nine cases. The test
+now removes the diode of ``u_partition_1/scan_in[0]`` (``partition_diode_309``)
+from a copy of the whole top and runs the whole deck on it, with the
+record of ``make antenna-strict`` as the clean case. That net passes the
+bar without its diode in the whole top:
+
+::
+
+    largest  377.50 (Ant.b, limit 200) at (531.57, 1387.68) in tacna_cie
+    count    1 over the limit, 1 over the bar, 0 items of rules without a ratio
+    antenna-strict: FAIL, 1 nets over the bar, 0 other items
+
+The test takes as long as the check itself, about 14 minutes.

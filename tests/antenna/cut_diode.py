@@ -4,12 +4,13 @@
 # Copies of the top's GDS without one pin diode
 # ============================================================================
 """usage: cut_diode.py --gds GDS --top CELL --def DEF --partition-def DEF --pin INSTANCE/PIN
-                    --margin UM --clean OUT --fault OUT
+                    --fault OUT [--margin UM --clean OUT]
 
 Finds the diode on the net of a partition pin in the top's DEF and deletes
-its cell instance at that place in a copy of the GDS. Both copies are flat
-cuts of a window that holds the net's wires at the top and inside the
-partition, widened by the margin."""
+its cell instance at that place in a copy of the GDS. Without --clean the
+copy is the whole layout. With it, both copies are flat cuts of a window
+that holds the net's wires at the top and inside the partition, widened
+by the margin."""
 
 import argparse
 import re
@@ -82,8 +83,8 @@ def main():
     parser.add_argument("--def", dest="top_def", required=True)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--margin", type=float, required=True)
-    parser.add_argument("--clean", required=True)
+    parser.add_argument("--margin", type=float, default=10.0)
+    parser.add_argument("--clean")
     parser.add_argument("--fault", required=True)
     options = parser.parse_args()
 
@@ -148,6 +149,12 @@ def main():
     print(f"diode    {diode} at ({x:.2f}, {y:.2f}) {orient}")
     print(f"window   {bounds.left:.2f} {bounds.bottom:.2f} {bounds.right:.2f} {bounds.top:.2f}, "
           f"{window.area() * UNIT * UNIT:.0f} um2")
+
+    if options.clean is None:
+        found[0].delete()
+        layout.write(options.fault)
+        print(f"copy     {options.fault}, whole layout without {diode}")
+        return 0
 
     # ------------------------------------------------------------------------
     # Flat copies of the window

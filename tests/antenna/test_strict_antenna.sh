@@ -3,23 +3,24 @@
 # test_strict_antenna.sh
 # Stricter antenna check against a removed pin diode
 # ============================================================================
-# usage: test_strict_antenna.sh GDS TOP_DEF PARTITION_DEF PIN SCRATCH
-# The whole deck takes over ten minutes on the top, so both runs read a
-# window that holds the wires of PIN's net at the top and inside the
-# partition. The window with the diode must pass, and without it must fail
-# on a net that the window with the diode does not list.
+# usage: test_strict_antenna.sh GDS TOP_DEF PARTITION_DEF PIN CLEAN_RECORD SCRATCH
+# CLEAN_RECORD is the check's record of GDS, which must pass. A copy of the
+# whole GDS without the diode on PIN's net must fail on a net over the bar.
+# The check's reader and runner must also fail on reports and runs that
+# they cannot finish.
 
 set -uo pipefail
 
-if [ $# -ne 5 ]; then
-    echo "usage: test_strict_antenna.sh GDS TOP_DEF PARTITION_DEF PIN SCRATCH" >&2
+if [ $# -ne 6 ]; then
+    echo "usage: test_strict_antenna.sh GDS TOP_DEF PARTITION_DEF PIN CLEAN_RECORD SCRATCH" >&2
     exit 2
 fi
 gds=$1
 top_def=$2
 partition_def=$3
 pin=$4
-scratch=$5
+clean_record=$5
+scratch=$6
 here=$(cd "$(dirname "$0")" && pwd)
 check=$here/../../scripts/antenna/strict_antenna.sh
 reader=$here/../../scripts/antenna/read_antenna.py
@@ -31,35 +32,31 @@ mkdir -p "$scratch"
 margin=${ANTENNA_LIMIT_MARGIN:-10}
 
 # ----------------------------------------------------------------------------
-# Window with and without the diode
+# Whole top with and without the diode
 # ----------------------------------------------------------------------------
 
+if grep -q "^antenna-strict: PASS" "$clean_record" 2>/dev/null; then
+    verdict ok "top with every diode passes: $(grep '^count' "$clean_record" | head -n 1)"
+else
+    verdict fail "top with every diode: no passing record in $clean_record"
+fi
+
 "$PYTHON_EXE" "$here/cut_diode.py" --gds "$gds" --top tacna_cie --def "$top_def" \
-    --partition-def "$partition_def" --pin "$pin" --margin "${ANTENNA_TEST_MARGIN:-10}" \
-    --clean "$scratch/clean.gds" --fault "$scratch/fault.gds" > "$scratch/cut.log" 2>&1
+    --partition-def "$partition_def" --pin "$pin" --fault "$scratch/fault.gds" > "$scratch/cut.log" 2>&1
 status=$?
 cat "$scratch/cut.log"
 if [ $status -ne 0 ]; then
-    verdict fail "no window for $pin, see $scratch/cut.log"
+    verdict fail "no copy without the diode of $pin, see $scratch/cut.log"
     summary test_strict_antenna
     exit 1
 fi
 
-"$check" "$scratch/clean.gds" tacna_cie "$scratch/clean" > "$scratch/clean.log" 2>&1
-expect_pass "window with the diode" "antenna-strict: PASS" "$scratch/clean.log" $?
-
 "$check" "$scratch/fault.gds" tacna_cie "$scratch/fault" > "$scratch/fault.log" 2>&1
 status=$?
-
-# Nets over the bar, by place, in each record
-over_bar() {
-    awk '/^Ant\./ && $4 > $3 {print $8, $9}' "$1" 2>/dev/null | sort
-}
-planted=$(comm -13 <(over_bar "$scratch/clean/antenna_strict.txt") <(over_bar "$scratch/fault/antenna_strict.txt"))
-if [ $status -ne 0 ] && grep -qE "FAIL, [1-9][0-9]* nets over the bar" "$scratch/fault.log" && [ -n "$planted" ]; then
-    verdict ok "window without the diode fails: $(grep '^largest' "$scratch/fault.log" | head -n 1)"
+if [ $status -ne 0 ] && grep -qE "FAIL, [1-9][0-9]* nets? over the bar, 0 other items" "$scratch/fault.log"; then
+    verdict ok "top without the diode of $pin fails: $(grep '^largest' "$scratch/fault.log" | head -n 1)"
 else
-    verdict fail "window without the diode: exit $status, no new net over the bar, see $scratch/fault.log"
+    verdict fail "top without the diode of $pin: exit $status, see $scratch/fault.log"
 fi
 
 # ----------------------------------------------------------------------------
