@@ -85,6 +85,8 @@ this folder, named after the run.
    back_top_38           tacna_cie      routed        0.90      0.00       -          0         0    -
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
+   release_1.1           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
+   release_1.1           tacna_cie      sign-off      0.82      0.00       0.048      0         0    555,767
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -99,7 +101,8 @@ function checks. back_top_26 and back_top_27 were signed off in whole runs
 in checkouts of their own, where the lock check has no locked copy to
 compare. release_1.0 is the release run from a clean checkout, whose
 layouts equal those of back_partition_15 and back_top_27 (run record of
-release 1.0). Runs without a sign-off give the global route and the
+release 1.0), and release_1.1 the same for back_partition_15 and back_top_38
+(run record of release 1.1). Runs without a sign-off give the global route and the
 router's violations alone. back_top_29 to back_top_38 replan the top by
 data flow on narrower west columns (run record of back_top_29); their WNS
 is the flow's at global route, and back_top_29 and back_top_30 were judged
