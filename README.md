@@ -14,8 +14,9 @@ partition), sixteen two-port 512 x 32 accumulator strips and one single-port
 
 ## Release 1.1
 
-Release 1.1 replans the top by data flow on a smaller outline and reads
-every hand-off view back within derived bounds. The partition, the RTL (frozen at `a26e81e`) and the testbench are
+Release 1.1 is commit `da9c617`. It replans the top by data flow on
+a smaller outline and reads every hand-off view back within derived
+bounds. The partition, the RTL (frozen at `a26e81e`) and the testbench are
 those of release 1.0.
 
 - `cie_partition` gives **SIGNOFF PASS** with `signoff run --release`.
