@@ -15,7 +15,11 @@ against the requirements added three cases (S1 to S3), the implementation
 added two (D1 and D2), the change to five channels a partition five more
 (C1 to C5), and the replanned top floorplan (specification, section 7.2)
 five (T1 to T5), from one reviewer who had only the specification and the
-requirements. The plan was corrected for each, and table 1 keeps the
+requirements. The plan of the channel groups of release 1.2
+(specification, sections 5.2 and 7.2) carried five findings (B1 to B5)
+into the specification, one reviewer with only the specification and the
+requirements added ten (G1 to G10), and F1 to F3 are findings on the
+release 1.1 record. The plan was corrected for each, and table 1 keeps the
 result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
@@ -101,6 +105,57 @@ tree check and the flat timing named for R7 ran on the same layouts.
    T5    The moved scan pins have no port budget in the budget        minor     Budget rows added: half a period of each chain's    sign-off slack in shift
          table, and their routes are long                                       clock on either side of the pin, as the             mode; the CI check for
                                                                                 constraints set it                                  unconstrained endpoints
+   B1    One refill request bit per group cannot keep the lowest-     serious   Each group offers its lowest pending local index    equiv-frozen (paired); its
+         channel grant order: with channels 1 and 4 pending, group              with its pointer and bit offset; the last stage     test plants the group-
+         order grants 4 first                                                   takes the smallest index, the lowest group on a     order grant and fails
+                                                                                tie (specification, section 5.2)
+   B2    The nets that still cross the column also include drift,     minor     Table 6a lists every net of a group, and section    report-crossings on the
+         spacing, the refill offers and grant, the landing controls             7.2 the shared nets; the crossing count is          release run's placement
+         and the events, about 140 more than a first list                       measured
+   B3    A column narrower than the goal needs the SRAM in R90 and    minor     The plan takes 440.16 um with the SRAM in MX and    floorplan check (column
+         new register pins and overfills the span beside                        the register pins unchanged (section 7.2)           width, SRAM orientation,
+         u_partition_0                                                                                                              pin spans)
+   B4    The verdicts of the fallback, should the goal still be       minor     SIGNOFF OPEN in make signoff and SIGNOFF FAIL with  release 1.2 run record
+         missed, were not stated                                                --release on the area goal alone; the item stays
+                                                                                in the pending list
+   B5    The review must come before the RTL change and its freeze    minor     The specification change was reviewed (G1 to G10)   commit order of the change
+                                                                                and corrected before the RTL was committed
+   G1    The grant that clears a group's request must reach the       serious   The issued access goes back in the same cycle; the  equiv-frozen (paired);
+         group in the same cycle, or a channel is read twice; that              grant round trip is listed as a long path (section  sign-off setup of
+         round trip was not among the long paths                                7.2)                                                tacna_cie
+   G2    During the nav-bit load no rule named the group whose offer  serious   The load counter's channel bits 1:0 pick the group  equiv-frozen; bench
+         is taken, so 15 channels would load another channel's                  during the load, and only valid offers enter the    workload and registers
+         pointer; invalid offers could win the smallest-index rule              refill rule (section 5.2)
+   G3    The read-back starts at a clk_reg held field, yet was given  serious   Section 3 states the crossing bound of one core     sign-off setup of
+         one clk_core cycle and no exception                                    period for the held fields, and the read-back path  tacna_cie; crossings
+                                                                                rests on it
+   G4    No read timing was given for the nav-bit SRAM, where long    minor     Read margin added (5.44 ns, about 2.2 ns left);     sign-off setup of
+         paths start and end                                                    the read data are captured beside the pins          tacna_cie
+                                                                                (section 6.1)
+   G5    The column-width rule was not written as an inequality and   minor     Written as an inequality over 440.16 um;            layout document, section
+         not shown to reject the runs that overflowed; no step was              back_top_32 needed 1,664 of 1,494 tracks; a         3.1; release 1.2 run
+         given for a failure                                                    failure widens the column and keeps the goal open   record
+   G6    Reads past channel 19 and word 3 were undefined in a group,  minor     A group compares all of bits 7:4 and returns 0; a   bench registers; equiv-
+         and the group's use of spacing was not stated                          channel above 19 is no parameter address; spacing   frozen
+                                                                                feeds cfg_data in the spacing phase
+   G7    436.64 um is 436.80 um in whole sites, not 440.16 um         minor     Stated: the column takes the whole 440.16 um that   floorplan check (column
+                                                                                the goal leaves                                     width)
+   G8    The lookup's return through a selection across the groups    minor     Partition g's distribution register takes group     equiv-frozen (paired);
+         is a long path that carries no bit a partition uses                    g's bit, since it loads only for partition g's      bench workload
+                                                                                samples
+   G9    cfg_valid and cfg_addr run the column's length within the    minor     Both stand in the partition slices with the other   floorplan check (slices);
+         partition's half period                                                port registers                                      sign-off ports of
+                                                                                                                                    tacna_cie
+   G10   The claim that scan behaviour is unchanged conflicts with    minor     The claim is limited to functional behaviour; the   scan-shift through all
+         stitching by location                                                  chains are stitched again and the shift simulation  nine chains
+                                                                                runs through them
+   F1    The release 1.1 run was of d65c5f3 and its make signoff      serious   The release 1.2 run is one make signoff of the      release 1.2 run record
+         ended with a failing step, run again outside that run                  release commit from a clean checkout and an empty
+                                                                                build
+   F2    The replanned top raised wire, power and placed cells        minor     README table of the top at releases 1.0, 1.1 and    README; release 1.2 run
+         without an account                                                     1.2, with the changes explained                     record
+   F3    The 500.16 um column rested on its own runs' ratios, not on  minor     The ratio that release 1.2 uses is stated with its  layout document, section
+         the stated 2.74                                                        runs and margin                                     3.1
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

@@ -89,7 +89,10 @@ The clocks are asynchronous. The only crossings are the register port's
 request and acknowledge levels, its held fields, and the core-reset flag on
 the ``clk_reg`` side. Each crossing level passes a two-stage synchronizer
 (``cie_sync``), and the held fields are sampled only while the level that
-qualifies them is stable. Uncertainty is 255 ps for setup and 50 ps for hold,
+qualifies them is stable. Paths from the held fields into ``clk_core``, and
+from the held read data back into ``clk_reg``, are bounded to one core
+period (8.51 ns) by a maximum delay and carry no hold check, because each
+held word is stable for two synchronizer stages before it is read. Uncertainty is 255 ps for setup and 50 ps for hold,
 with 5% on-chip variation early and late.
 
 Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
@@ -164,9 +167,16 @@ Table 5 lists the partition's units and table 6 the top's.
                          decode, distribution registers
    cie_regport_reg       register port, clk_reg side
    cie_regport_core      register port, core side
-   cie_registers         register map, status, drop counter, timing monitors
-   cie_navbits           nav-bit SRAM, per-channel bit words, refill,
-                         arbitration with register accesses
+   cie_registers         register map decode, common parameters, status,
+                         drop counter, timing monitors, read-back across the
+                         groups
+   cie_channels          one channel group: the per-channel parameter and
+                         nav-bit state of one partition's channels, and the
+                         data side of that partition's parameter load
+                         (section 5.2)
+   cie_navbits           nav-bit SRAM, load sequence, selection across the
+                         groups' refill offers, arbitration with register
+                         accesses, landing registers, lookup across the groups
    cie_sequencer         clear, idle, load, armed, run, flush, drain
    cie_readout           partition drain in turn, shared buffer, output
                          register
@@ -186,6 +196,112 @@ drain read only for a credit it holds. The partitions are drained in turn,
 so the readout keeps one buffer of eight words shared by all four. Eight
 words cover the credit round trip, which keeps ``rd_valid`` high from the
 first to the last word of a drain.
+
+5.2 Channel groups
+------------------
+
+The per-channel state of the top is held in four channel groups,
+``u_channels_0`` to ``u_channels_3`` (unit ``cie_channels``). Channel c,
+0 to 19, lies in group c mod 4 at local index c / 4 (0 to 4), the same
+split as the partitions', so group g holds the five channels that
+partition g integrates. The reason for the change after the RTL freeze is
+the crossing record of run back_top_29: the register map, the nav-bit
+state and the parameter load indexed the channels by their number, whose
+low two bits name the partition, so the read-back, refill, bit-pointer and
+lookup muxes mixed all four partitions in their first gates, and 1,280
+Doppler and rate bits ran from the register map to the parameter load.
+About 650 to 890 nets then crossed the west column at every height, and
+the die missed its goal (section 7.2).
+
+A group holds, for each of its five channels, the Doppler, rate and
+bit-pointer registers with their three clock gates, the nav-bit current
+and next words with their two clock gates, the epoch and bit counters, the
+refill pointer and the refill request. It also holds the data side of its
+partition's parameter load: the register ``cfg_data`` of partition g, the
+selection of the Doppler or rate of the local channel being loaded, and
+the addition of the drift. The load's control side (phase, local counter,
+``cfg_valid``, ``cfg_addr``) stays in ``cie_sequencer``.
+
+Every selection over the 20 channels is made inside the groups first and
+across the four groups last:
+
+- Register write decode: each group matches the parameter write strobe,
+  its group number against address bits 3:2 and the local index against
+  all of address bits 7:4, and gates its own registers' clocks.
+- Register read-back: each group selects the word of its local channel
+  (all of address bits 7:4) and word (bits 1:0), and ``cie_registers``
+  selects the group by address bits 3:2. A local index above 4 or word 3
+  gives 0, and a channel above 19 is no parameter address, so it reads 0
+  as the interface document gives. A read returns the same word in the
+  same cycle as before.
+- Refill grant: a channel's request is set when its current word is used
+  up and the next word takes its place, and the read of a new next word
+  serves it. The grant goes
+  to the lowest pending channel number, as before. Since channel c is local
+  index c / 4 of group c mod 4, one request bit per group cannot give that
+  order: with channels 1 and 4 pending in one cycle the lowest number is 1,
+  but a grant by group order would take 4 (group 0) first. Each group
+  therefore offers its lowest pending local index, with that channel's
+  refill pointer and bit offset, and ``cie_navbits`` takes, among the
+  valid offers, the one with the smallest local index, the lowest group on
+  a tie, which is the lowest channel number. With no valid offer it takes
+  group 0's, which then carries local channel 0, so the memory address and
+  the issued bit offset are those of channel 0, as before. The grant goes
+  back to the groups in the same cycle as the issued access (its kind and
+  channel), so the granted channel clears its request and advances its
+  refill pointer at the edge at which the SRAM takes the address, as
+  before.
+- Bit-pointer select: during the reads of the nav-bit load (the load
+  counter of ``cie_navbits``, two reads for each channel from channel 0
+  to 19) every group's offer carries the bit pointer of its channel at the
+  counter's local index (counter channel bits 4:2), and ``cie_navbits``
+  takes the offer of the group given by the counter channel's bits 1:0.
+- Bit lookup: each group selects the bit of its local channel (bits 4:2 of
+  ``lookup_channel``) for this epoch or, on an epoch step, for the next.
+  The distribution register of partition g loads only for samples of
+  partition g, whose channel is in group g, so it takes group g's bit
+  directly and no selection across the groups is needed.
+
+The access that ``cie_navbits`` issues (its kind and channel), the landing
+word with its kind, channel and bit offset, and ``epoch_step`` go back to
+every group, and each group updates its own channels from them: a group
+shifts the landing word by the bit offset itself, and a channel whose
+next word is read takes the read address into its refill pointer from its
+own pointer. During the parameter load, group g forms ``cfg_data`` of
+partition g from the load's phase and local channel as the sequencer did:
+the channel's Doppler plus ``drift``, its rate, or ``spacing``. No port,
+register, cycle or reset value changes, and every register keeps its scan
+flip-flop, so functional behaviour is that of the frozen RTL. The new top
+is proven equivalent to it with its registers paired one to one
+(Tacna-CIE verification, section 5). The scan chains are stitched again
+by location after placement, so their order and lengths change and the
+shift simulation runs through them again.
+
+Table 6a gives the nets between the groups and the shared logic. Those
+that reach every group run the west column's length.
+
+.. table:: Table 6a. Nets of a channel group
+
+   ========================================  =====  ===========================
+   Net                                       Bits   Direction
+   ========================================  =====  ===========================
+   register write data                       32     to every group
+   register address bits 7:0                 8      to every group
+   parameter write strobe                    1      to every group
+   ``drift``, ``spacing``                    64     to every group
+   load phase and local channel              5      to every group
+   issued access: kind and channel           7      to every group
+   load reading and load local channel       4      to every group
+   landing word, kind, channel, bit offset   44     to every group
+   ``epoch_step``, ``lookup_channel`` 4:2    4      to every group
+   load start                                1      to every group
+   read word                                 32     from each group
+   refill offer: valid, local index,         17     from each group
+   pointer, bit offset
+   lookup bit                                1      group g to partition g's
+                                                    distribution register
+   ``cfg_data``                              32     group g to partition g
+   ========================================  =====  ===========================
 
 6. Memories
 ===========
@@ -224,6 +340,11 @@ about 100 um of the output pins, and each strip's ``A_CLK`` arrives no later
 than the clock of its 32 capture flip-flops and no more than 0.2 ns earlier.
 The data and address hold of 1.03 ns (0.40 ns at the fast corner) is met
 with hold buffers, for which the -0.92 ns setup of the data pins leaves room.
+
+The nav-bit SRAM's read takes at most 5.44 ns from clock to data at the
+slow corner (5.71 ns with 5% derate), which leaves about 2.2 ns for wire
+and skew. Its read data are captured in ``landing_word`` beside its pins,
+and every path onward to the channel groups starts at that register.
 
 7. Floorplan
 ============
@@ -268,16 +389,25 @@ middle of that edge, and drives its drain port from the middle of its east
 edge. The top's logic lies in a west and an east column beside the partition
 column, and is placed by where its data goes:
 
-- Each partition's distribution, command and event registers form one
-  slice for each partition, placed in the west column beside its
+- Each partition's distribution, command, parameter-load control
+  (``cfg_valid``, ``cfg_addr``) and event registers form one slice for
+  each partition, placed in the west column beside its
   partition's pin cluster, so that the registered nets of each partition
-  port run only across the column.
+  port run only across the column. Channel group g (section 5.2) stands in
+  the slice of partition g, so that its parameter load reaches its
+  partition's ``cfg_data`` pins across the column alone.
 - The shared logic (input register, acceptance and partition decode,
-  sequencer, register map and per-channel state, read-back, the register
-  port's core side) is spread along the column at a low density, so that
-  no part of the column is crowded. The nets that run the column's length
-  are the shared ones: the samples, the register write data and address,
-  the nav-bit landing word and the read-back and lookup results.
+  sequencer, register map decode and common parameters, read-back and
+  lookup across the groups, the nav-bit load, refill selection and landing
+  registers, the register port's core side) is spread along the column at
+  a low density, so that no part of the column is crowded. The nets that
+  run the column's length are the shared ones: the register write bus and
+  its decode, ``drift`` and ``spacing``, the nav-bit landing word with its
+  kind, channel and bit offset, each group's read word and refill offer,
+  the issued access back to the groups, ``lookup_channel`` and
+  ``epoch_step``, the load controls, the sample distribution, the events
+  and busy flags, and the reset, scan enable and clock trunks, about 330
+  nets at mid height by table 6a and the ports.
 - The register port's ``clk_reg`` side and its synchronizers lie at the
   north end of the west column, under the register pins.
 - The nav-bit SRAM lies flush with the core's south-west corner in MX, its
@@ -288,44 +418,80 @@ column, and is placed by where its data goes:
 
 Table 8 gives the side columns. The west column's floor is set by the
 nav-bit SRAM in MX (416.64 um wide) and the 20 um keep-out in front of the
-partitions' west edges, 436.64 um in all. The SRAM's LEF also allows R90,
-which would free the column's width but turn its Metal4 supply stripes
-parallel to the Metal5 straps of its macro grid. The grid would then need
-TopMetal1 straps with stacked vias to every stripe. MX keeps the grid of
-table 10 and the register pins at their 4.8 um pitch, which span 13.9 to
-417.1 um of the north edge.
+partitions' west edges, 436.64 um in all, or 436.80 um in whole sites. The
+column takes the 440.16 um that the area goal leaves it (528 um less the
+east column's 87.84 um), which gives the SRAM's address and landing logic
+3.36 um more. The
+SRAM's LEF also allows R90, which would free the column's width but turn
+its Metal4 supply stripes parallel to the Metal5 straps of its macro grid,
+need new register pin positions (the register pins, at their 4.8 um pitch,
+span 13.9 to 417.1 um of the north edge) and crowd the span beside
+``u_partition_0``, where group 0's slice stands, with the SRAM's 416.64 um
+length. A column narrower than
+440.16 um is therefore not part of this plan.
 
-The goal for the die was 8.6 mm2, which with the partition column leaves
-528 um for both side columns (440.16 and 87.84 um, a die of 8.593 mm2 with
-7,154 um2 to spare). About 650 to 700 nets cross the west column at mid
-height in every plan that was placed, because the register port's write
-data and address reach the 3,300 per-channel registers and the read-back,
-lookup, reset, scan enable and gated clock trees reach them all. At 440 um
-the global route overflowed, so the goal is not met. The west column is
-500.16 um, the narrowest width at which the router kept 5% in hand (Tacna-CIE
-layout, section 3.1).
+The goal for the die is 8.6 mm2, which with the partition column leaves
+528 um for both side columns: 440.16 and 87.84 um, a die of 8.593 mm2
+with 7,154 um2 to spare. Before the channel groups, about 650 to 700 nets
+crossed the west column at mid height in every plan that was placed
+(runs back_top_29 to back_top_32), the global route at 440 um overflowed,
+and release 1.1 took a 500.16 um column. With the groups, the width is
+checked by the rule of the layout document (Tacna-CIE layout, section
+3.1)::
+
+    peak crossing nets x ratio x 1.05 <= 3.394 tracks/um x 440.16 um = 1,494
+
+where the ratio is that of the router's tightest load to the average load.
+By this rule back_top_32 (686 nets, ratio 2.31) needed 1,664 tracks and
+overflowed, as its global route did. The global route must also end
+without overflow with its tightest area at most 95% before detailed
+routing. Should the rule or the route fail at 440.16 um, the column is
+widened to the narrowest width that passes, and the area goal stays open
+with that figure.
+
+Four paths of the groups span the column:
+
+- the read-back from ``held_address`` on the ``clk_reg`` side at the north
+  end to group 0 at the south and back to the read data capture
+  (``held_read_data`` in the register port's core side), about 8.8 mm
+  there and back, bounded to one core period by the crossing's maximum
+  delay (section 3);
+- the refill offers from the groups to the nav-bit SRAM's address at the
+  south end, in one ``clk_core`` cycle of 8.51 ns;
+- the refill grant round trip, from a group's requests through the
+  selection beside the SRAM and back to that group's request and pointer
+  registers (about 7.5 mm for group 3), in one cycle;
+- the landing word from the landing registers above the SRAM to group 3
+  at the north, in one cycle.
+
+The SRAM's read data are captured in the landing registers beside its
+pins, so no long wire follows the macro's clock-to-output. The paths are
+read in the placed timing first, and a shortfall is mended at its cause
+(placement of the register port's core side, buffering or layers). None
+carries an exception beyond the crossing bound of section 3.
 
 .. table:: Table 8. Side columns of the top
 
    ============  =========  ============================================================
    Column        Width      Holds
    ============  =========  ============================================================
-   west          500.16 um  nav-bit SRAM (416.64 um) at the south end; four partition
-                            slices; shared logic spread along the column; register
-                            port at the north end; 20 um keep-out at the partitions
+   west          440.16 um  nav-bit SRAM (416.64 um, MX) at the south end; four partition
+                            slices, each with its channel group; shared logic spread
+                            along the column; register port at the north end; 20 um
+                            keep-out at the partitions
    east          87.84 um   readout at mid height, drain credits, scan pins at the south
                             end; 10 um keep-out at the partitions' east edges
    ============  =========  ============================================================
 
 The core follows from the columns::
 
-    core width  = 500.16 + partition width + 87.84
+    core width  = 440.16 + partition width + 87.84
     core height = 4 x partition height + 3 x 40
 
 Both are whole sites and rounded up to whole rows, and the die adds the
 same margin as the partition's. With the partition die of 1400.64 x
-1077.30 um this gives a core of 1988.64 x 4430.16 um and a die of 1996.32
-x 4437.72 um (8.859 mm2, run back_top_38). The die's margins above and
+1077.30 um this gives a core of 1928.64 x 4430.16 um and a die of 1936.32
+x 4437.72 um (8.593 mm2). The die's margins above and
 below the partition column are closed to routing.
 
 The scan pins move from the south edge of the west column, which the SRAM
