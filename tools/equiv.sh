@@ -24,7 +24,7 @@ libs=("$@")
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
-work=$(readlink -f "$synth")/equiv
+work=${EQUIV_WORK:-$(readlink -f "$synth")/equiv}
 kit=$(readlink -f "$kit")
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -65,12 +65,31 @@ PYTHON
 fi
 
 # ----------------------------------------------------------------------------
+# Netlist against netlist
+# ----------------------------------------------------------------------------
+# With GOLDEN_NETLIST set, the golden is that netlist (synthesized from an
+# earlier RTL and proven against it on its own), and every register of the
+# netlist must pair with one of the golden. Both hold the same flip-flops for
+# registers that reset to 1 (a reset flip-flop keeping the complement), which
+# a word-level golden would not pair.
+golden=in/reference.v
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    [ -f "$GOLDEN_NETLIST" ] || { echo "equiv.sh: golden netlist $GOLDEN_NETLIST not found" >&2; exit 2; }
+    cp "$GOLDEN_NETLIST" "$work/in/golden.v"
+    [ -f "${GOLDEN_BOXES:-}" ] && cmp -s "$GOLDEN_BOXES" "$work/in/reference.v.boxes" \
+        || { echo "equiv.sh: the golden's black boxes differ from the netlist's" >&2; exit 2; }
+    golden=in/golden.v
+fi
+
+# ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 # An x, an undriven net or a full or parallel case in the RTL leaves the
 # netlist free there (golden_x: dont_care), as synthesis was.
 golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" 2>/dev/null \
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    :
+elif grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" 2>/dev/null \
    || grep -q -E '^(x|undriven|full_case|parallel_case) ' "$synth/reference.findings"; then
     golden_x=dont_care
 fi
@@ -93,20 +112,27 @@ for lib in "${libs[@]+"${libs[@]}"}"; do liberty+=("$(readlink -f "$lib")"); don
 
 {
     echo "input_paths:"
-    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['$golden', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
     echo "verilog_design1_top: '$level'"
     echo "verilog_design2_top: '$level'"
     echo "liberty_files: $(quote_list "${liberty[@]}")"
-    echo "mode: replace"
-    echo "golden_x: $golden_x"
-    echo "coarse_cells: true"
+    if [ -n "${GOLDEN_NETLIST:-}" ]; then
+        # One register of the netlist for each of the golden, all pins
+        # equal, compared from the first frame
+        echo "registers: paired"
+        echo "coarse_cells: false"
+    else
+        echo "mode: replace"
+        echo "golden_x: $golden_x"
+        echo "coarse_cells: true"
+    fi
     echo "clock: $(quote_list "${clocks[@]}")"
     # Functional mode only: scan is compared by the shift simulation
     echo "constants: {scan_en: 0, scan_mode: 0}"
     # Two asynchronous clocks: the pulse guard does not judge crossings
     if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
-    echo "hints: ['in/stages']"
+    if [ -n "${GOLDEN_NETLIST:-}" ]; then echo "hints: []"; else echo "hints: ['in/stages']"; fi
     echo "threads: ${EQUIV_THREADS:-4}"
     echo "budget_wall_s: ${EQUIV_SECONDS:-1800}"
     echo "report_json: report.json"

@@ -32,6 +32,15 @@ define synthesize
 	grep -h "FLOW-040" $(2)/synth.log
 endef
 
+# $(call synthesize_files,LEVEL,OUT,SDC,FILES,WORDS) synthesizes sources
+# other than rtl/, with their own folder for includes.
+define synthesize_files
+	mkdir -p $(2)
+	$(SYNTH) $(SYNTH_SCRIPT) level $(1) out $(2) kit $(KIT) sdc $(3) \
+	    threads $(SYNTH_THREADS) rtl "$(4)" include $(dir $(firstword $(4))) $(5) > $(2)/synth.log 2>&1 \
+	    || { tail -n 20 $(2)/synth.log; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence checking
 # ----------------------------------------------------------------------------
@@ -41,6 +50,19 @@ define equivalence
 	tools/equiv.sh $(1) $(2) $(3) $(KIT) $(4) > $(2)/equiv.txt 2>&1 \
 	    || { cat $(2)/equiv.txt; exit 1; }
 	cat $(2)/equiv.txt
+endef
+
+# $(call equivalence_netlists,LEVEL,SYNTH_DIR,NETLIST,CLOCKS,GOLDEN_DIR,WORK,OUT)
+# proves NETLIST against the netlist that synthesis wrote into GOLDEN_DIR,
+# with registers paired one to one and the same black boxes in both. Exit 1
+# (a difference) and 2 (no answer) both fail.
+define equivalence_netlists
+	mkdir -p $(6)
+	GOLDEN_NETLIST=$(5)/netlist.v GOLDEN_BOXES=$(5)/reference.v.boxes \
+	EQUIV_WORK=$$(readlink -f $(6)) \
+	    tools/equiv.sh $(1) $(2) $(3) $(KIT) $(4) > $(7) 2>&1 \
+	    || { cat $(7); exit 1; }
+	cat $(7)
 endef
 
 # ----------------------------------------------------------------------------
