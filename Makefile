@@ -76,6 +76,55 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 	$(call equivalence,tacna_cie,$(INFRA)/tacna_cie,$<,clk_core clk_reg)
 
 # ----------------------------------------------------------------------------
+# Equivalence with the frozen RTL
+# ----------------------------------------------------------------------------
+# The top's channel groups came after the RTL freeze at FROZEN_COMMIT. That
+# RTL, taken from the repository's history, is synthesized and proven against
+# its own netlist, and the top's netlist is then proven against that netlist
+# with every register paired one to one.
+FROZEN_COMMIT := a26e81e
+FROZEN        := $(INFRA)/frozen
+FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
+                 $(filter-out %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv))
+TOP_SYNTH_WORDS := resets "rst_core_n rst_reg_n" blackboxes cie_partition
+
+.PHONY: equiv-frozen test-equiv-frozen equiv-frozen-plant
+
+$(FROZEN)/rtl/cie_pkg.sv:
+	rm -rf $(FROZEN) && mkdir -p $(FROZEN)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN)
+	test -f $@
+
+$(FROZEN)/synth/netlist.v: $(FROZEN)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/kit.key
+	$(call synthesize_files,tacna_cie,$(FROZEN)/synth,constraints/tacna_cie.func.sdc,$(FROZEN_RTL),$(TOP_SYNTH_WORDS))
+
+$(FROZEN)/synth/equiv.txt: $(FROZEN)/synth/netlist.v tools/equiv.sh
+	$(call equivalence,tacna_cie,$(FROZEN)/synth,$<,clk_core clk_reg)
+
+equiv-frozen: $(INFRA)/tacna_cie/equiv_frozen.txt
+
+$(INFRA)/tacna_cie/equiv_frozen.txt: $(INFRA)/tacna_cie/netlist.v $(FROZEN)/synth/equiv.txt tools/equiv.sh
+	$(call equivalence_netlists,tacna_cie,$(INFRA)/tacna_cie,$<,clk_core clk_reg,$(FROZEN)/synth,\
+	    $(INFRA)/tacna_cie/equiv_frozen,$@.tmp)
+	mv $@.tmp $@
+
+# A netlist whose refill grant follows group order must fail the proof.
+PLANT := $(INFRA)/tests/equiv_frozen
+
+test-equiv-frozen: $(FROZEN)/synth/equiv.txt tests/equiv/plant_group_order.py tests/equiv/expect_difference.sh
+	rm -rf $(PLANT) && mkdir -p $(PLANT)/rtl
+	cp rtl/* $(PLANT)/rtl/
+	python3 tests/equiv/plant_group_order.py $(PLANT)/rtl/cie_navbits.sv
+	$(call synthesize_files,tacna_cie,$(PLANT)/synth,constraints/tacna_cie.func.sdc,\
+	    $(patsubst rtl/%,$(PLANT)/rtl/%,$(RTL_FILES)),$(TOP_SYNTH_WORDS))
+	tests/equiv/expect_difference.sh $(PLANT)/verdict.txt $(PLANT)/equiv/report.json \
+	    $(MAKE) --no-print-directory equiv-frozen-plant
+
+equiv-frozen-plant:
+	$(call equivalence_netlists,tacna_cie,$(PLANT)/synth,$(PLANT)/synth/netlist.v,clk_core clk_reg,\
+	    $(FROZEN)/synth,$(PLANT)/equiv,$(PLANT)/equiv.txt)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check: check-kit

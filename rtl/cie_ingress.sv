@@ -30,7 +30,7 @@ module cie_ingress
   // navigation bit
   output logic [CHANNEL_BITS-1:0]                lookup_channel,
   output logic                                   epoch_step,
-  input  logic                                   lookup_bit,
+  input  logic [PARTITIONS-1:0]                  lookup_bit,
 
   // events
   output logic                                   epoch_short,
@@ -223,7 +223,7 @@ module cie_ingress
       dist_last   <= selected & {PARTITIONS{closing}};
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         if (selected[partition]) begin
-          dist_bit[partition]     <= lookup_bit;
+          dist_bit[partition]     <= lookup_bit[partition];
           dist_channel[partition] <= local_channel;
           dist_tap[partition]     <= input_tap;
           dist_i[partition]       <= input_i;

@@ -22,4 +22,18 @@ package cie_pkg;
   localparam int SUM_BITS = 32;
   localparam int INCREMENT_BITS = 18;
 
+  // parameter load phases and nav-bit memory accesses
+  typedef enum logic [1:0] {
+    PHASE_FREQUENCY,
+    PHASE_RATE,
+    PHASE_SPACING,
+    PHASE_DONE
+  } load_phase_t;
+
+  typedef enum logic [1:0] {
+    KIND_NONE,
+    KIND_CURRENT,
+    KIND_NEXT
+  } access_kind_t;
+
 endpackage

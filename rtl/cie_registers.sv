@@ -8,7 +8,6 @@ module cie_registers
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
-  input  logic                                    scan_en,
 
   // register port
   input  logic                                    access_request,
@@ -36,10 +35,10 @@ module cie_registers
   output logic [10:0]                             samples_per_epoch,
   output logic [31:0]                             spacing,
   output logic [31:0]                             drift,
-  output logic [PARTITIONS*CHANNELS-1:0][31:0]    doppler,
-  output logic [PARTITIONS*CHANNELS-1:0][31:0]    rate,
-  output logic [PARTITIONS*CHANNELS-1:0][12:0]    bit_address,
-  output logic [PARTITIONS*CHANNELS-1:0][4:0]     bit_epoch,
+
+  // channel groups
+  output logic                                    parameter_write,
+  input  logic [PARTITIONS-1:0][31:0]             group_read_word,
 
   // status sources
   input  logic [2:0]                              state,
@@ -69,10 +68,6 @@ module cie_registers
   localparam logic [3:0] LATENCY_ADDR    = 4'h7;
   localparam logic [3:0] EPOCH_TIME_ADDR = 4'h8;
 
-  localparam logic [1:0] DOPPLER_WORD = 2'd0;
-  localparam logic [1:0] RATE_WORD    = 2'd1;
-  localparam logic [1:0] POINTER_WORD = 2'd2;
-
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -81,13 +76,10 @@ module cie_registers
   logic       parameter_select;
   logic       nav_select;
   logic [5:0] parameter_channel;
-  logic [1:0] parameter_word;
   logic       write_strobe;
   logic       control_write;
-  logic       parameter_write;
 
   assign parameter_channel = held_address[7:2];
-  assign parameter_word    = held_address[1:0];
 
   assign control_select   = held_address[15:4] == '0;
   assign parameter_select = held_address[15:8] == 8'h01 && parameter_channel < 6'(TOTAL_CHANNELS);
@@ -128,73 +120,6 @@ module cie_registers
         default:      ;
       endcase
     end
-  end
-
-  // ==========================================================================
-  // Per-channel parameters
-  // ==========================================================================
-
-  for (genvar channel = 0; channel < TOTAL_CHANNELS; channel++) begin : g_channel
-    logic        channel_write;
-    logic        doppler_clk;
-    logic        rate_clk;
-    logic        pointer_clk;
-    logic [31:0] doppler_value;
-    logic [31:0] rate_value;
-    logic [12:0] address_value;
-    logic [4:0]  epoch_value;
-
-    assign channel_write = parameter_write && parameter_channel == 6'(channel);
-
-    cie_clock_gate u_doppler_gate (
-      .clk         (clk),
-      .enable      (channel_write && parameter_word == DOPPLER_WORD),
-      .test_enable (scan_en),
-      .gated_clk   (doppler_clk)
-    );
-
-    cie_clock_gate u_rate_gate (
-      .clk         (clk),
-      .enable      (channel_write && parameter_word == RATE_WORD),
-      .test_enable (scan_en),
-      .gated_clk   (rate_clk)
-    );
-
-    cie_clock_gate u_pointer_gate (
-      .clk         (clk),
-      .enable      (channel_write && parameter_word == POINTER_WORD),
-      .test_enable (scan_en),
-      .gated_clk   (pointer_clk)
-    );
-
-    always_ff @(posedge doppler_clk or negedge rst_n) begin
-      if (!rst_n)
-        doppler_value <= '0;
-      else
-        doppler_value <= held_write_data;
-    end
-
-    always_ff @(posedge rate_clk or negedge rst_n) begin
-      if (!rst_n)
-        rate_value <= '0;
-      else
-        rate_value <= held_write_data;
-    end
-
-    always_ff @(posedge pointer_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        address_value <= '0;
-        epoch_value   <= '0;
-      end else begin
-        address_value <= held_write_data[12:0];
-        epoch_value   <= held_write_data[20:16];
-      end
-    end
-
-    assign doppler[channel]     = doppler_value;
-    assign rate[channel]        = rate_value;
-    assign bit_address[channel] = address_value;
-    assign bit_epoch[channel]   = epoch_value;
   end
 
   // ==========================================================================
@@ -436,19 +361,8 @@ module cie_registers
     endcase
   end
 
-  always_comb begin
-    parameter_read_data = '0;
-    for (int channel = 0; channel < TOTAL_CHANNELS; channel++) begin
-      if (parameter_channel == 6'(channel)) begin
-        case (parameter_word)
-          DOPPLER_WORD: parameter_read_data = doppler[channel];
-          RATE_WORD:    parameter_read_data = rate[channel];
-          POINTER_WORD: parameter_read_data = {11'b0, bit_epoch[channel], 3'b0, bit_address[channel]};
-          default:      parameter_read_data = '0;
-        endcase
-      end
-    end
-  end
+  // the group holds channel bits 1:0, and its word is chosen inside it
+  assign parameter_read_data = group_read_word[parameter_channel[1:0]];
 
   always_comb begin
     if (control_select)

@@ -19,19 +19,14 @@ module cie_sequencer
   input  logic                                 integration_end,
   input  logic                                 in_flight,
 
-  // integration parameters
-  input  logic [31:0]                          spacing,
-  input  logic [31:0]                          drift,
-  input  logic [PARTITIONS*CHANNELS-1:0][31:0] doppler,
-  input  logic [PARTITIONS*CHANNELS-1:0][31:0] rate,
-
   // partitions
   input  logic [PARTITIONS-1:0]                busy,
   output logic [PARTITIONS-1:0]                cmd_clear,
   output logic [PARTITIONS-1:0]                cmd_start,
   output logic [PARTITIONS-1:0]                cfg_valid,
   output logic [PARTITIONS-1:0][3:0]           cfg_addr,
-  output logic [PARTITIONS-1:0][31:0]          cfg_data,
+  output load_phase_t                          load_phase,
+  output logic [LOCAL_BITS-1:0]                load_local,
 
   // nav-bit load and readout
   input  logic                                 nav_loading,
@@ -56,13 +51,6 @@ module cie_sequencer
     FLUSH = 3'd5,
     DRAIN = 3'd6
   } state_t;
-
-  typedef enum logic [1:0] {
-    PHASE_FREQUENCY,
-    PHASE_RATE,
-    PHASE_SPACING,
-    PHASE_DONE
-  } phase_t;
 
   localparam logic [3:0] RATE_BASE    = 4'd8;
   localparam logic [3:0] SPACING_ADDR = 4'd15;
@@ -122,8 +110,7 @@ module cie_sequencer
   // Parameter load
   // ==========================================================================
 
-  phase_t                   phase;
-  logic [LOCAL_BITS-1:0]    load_local;
+  load_phase_t              phase;
   logic                     load_emit;
   logic                     load_done;
 
@@ -141,7 +128,7 @@ module cie_sequencer
       if (phase == PHASE_SPACING) begin
         phase <= PHASE_DONE;
       end else if (load_local == LOCAL_BITS'(CHANNELS - 1)) begin
-        phase      <= phase_t'(phase + 1'b1);
+        phase      <= load_phase_t'(phase + 1'b1);
         load_local <= '0;
       end else begin
         load_local <= load_local + 1'b1;
@@ -149,23 +136,8 @@ module cie_sequencer
     end
   end
 
-  // F0 = D + K of the channel's global number, local channel times four
-  // plus the partition
-  logic [PARTITIONS-1:0][31:0] selected_doppler;
-  logic [PARTITIONS-1:0][31:0] selected_rate;
-
-  always_comb begin
-    selected_doppler = '0;
-    selected_rate    = '0;
-    for (int partition = 0; partition < PARTITIONS; partition++) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (load_local == LOCAL_BITS'(channel)) begin
-          selected_doppler[partition] = doppler[channel * PARTITIONS + partition];
-          selected_rate[partition]    = rate[channel * PARTITIONS + partition];
-        end
-      end
-    end
-  end
+  // the channel groups form cfg_data from the same phase and local channel
+  assign load_phase = phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -177,18 +149,9 @@ module cie_sequencer
   always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       case (phase)
-        PHASE_FREQUENCY: begin
-          cfg_addr[partition] <= 4'(load_local);
-          cfg_data[partition] <= selected_doppler[partition] + drift;
-        end
-        PHASE_RATE: begin
-          cfg_addr[partition] <= RATE_BASE + 4'(load_local);
-          cfg_data[partition] <= selected_rate[partition];
-        end
-        default: begin
-          cfg_addr[partition] <= SPACING_ADDR;
-          cfg_data[partition] <= spacing;
-        end
+        PHASE_FREQUENCY: cfg_addr[partition] <= 4'(load_local);
+        PHASE_RATE:      cfg_addr[partition] <= RATE_BASE + 4'(load_local);
+        default:         cfg_addr[partition] <= SPACING_ADDR;
       endcase
     end
   end

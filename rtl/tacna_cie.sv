@@ -122,10 +122,8 @@ module tacna_cie
   logic [10:0]                        samples_per_epoch;
   logic [31:0]                        spacing;
   logic [31:0]                        drift;
-  logic [TOTAL_CHANNELS-1:0][31:0]    doppler;
-  logic [TOTAL_CHANNELS-1:0][31:0]    rate;
-  logic [TOTAL_CHANNELS-1:0][12:0]    bit_address;
-  logic [TOTAL_CHANNELS-1:0][4:0]     bit_epoch;
+  logic                               parameter_write;
+  logic [PARTITIONS-1:0][31:0]        group_read_word;
   logic [2:0]                         state_code;
   logic                               abort_mark;
   logic                               load_enter;
@@ -159,7 +157,6 @@ module tacna_cie
   cie_registers u_registers (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
     .access_request    (access_request),
     .held_write        (held_write),
     .held_address      (held_address),
@@ -179,10 +176,8 @@ module tacna_cie
     .samples_per_epoch (samples_per_epoch),
     .spacing           (spacing),
     .drift             (drift),
-    .doppler           (doppler),
-    .rate              (rate),
-    .bit_address       (bit_address),
-    .bit_epoch         (bit_epoch),
+    .parameter_write   (parameter_write),
+    .group_read_word   (group_read_word),
     .state             (state_code),
     .abort_mark        (abort_mark),
     .load_enter        (load_enter),
@@ -208,6 +203,8 @@ module tacna_cie
   logic nav_loading;
   logic draining;
   logic last_taken;
+  load_phase_t           load_phase;
+  logic [LOCAL_BITS-1:0] load_local;
 
   cie_sequencer u_sequencer (
     .clk             (clk_core),
@@ -218,16 +215,13 @@ module tacna_cie
     .run_start       (run_start),
     .integration_end (integration_end),
     .in_flight       (in_flight),
-    .spacing         (spacing),
-    .drift           (drift),
-    .doppler         (doppler),
-    .rate            (rate),
     .busy            (busy),
     .cmd_clear       (cmd_clear),
     .cmd_start       (cmd_start),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
-    .cfg_data        (cfg_data),
+    .load_phase      (load_phase),
+    .load_local      (load_local),
     .nav_loading     (nav_loading),
     .draining        (draining),
     .last_taken      (last_taken),
@@ -245,7 +239,7 @@ module tacna_cie
 
   logic [CHANNEL_BITS-1:0] lookup_channel;
   logic                    epoch_step;
-  logic                    lookup_bit;
+  logic [PARTITIONS-1:0]   lookup_bit;
 
   cie_ingress u_ingress (
     .clk               (clk_core),
@@ -279,23 +273,173 @@ module tacna_cie
     .dist_q            (dist_q)
   );
 
+  logic                                  load_reading;
+  logic [LOCAL_BITS-1:0]                 load_channel_local;
+  access_kind_t                          access_kind;
+  logic [CHANNEL_BITS-1:0]               access_channel;
+  logic [PARTITIONS-1:0]                 offer_valid;
+  logic [PARTITIONS-1:0][LOCAL_BITS-1:0] offer_local;
+  logic [PARTITIONS-1:0][7:0]            offer_pointer;
+  logic [PARTITIONS-1:0][4:0]            offer_shift;
+  access_kind_t                          landing_kind;
+  logic [CHANNEL_BITS-1:0]               landing_channel;
+  logic [4:0]                            landing_shift;
+  logic [31:0]                           landing_word;
+
   cie_navbits u_navbits (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .bit_address    (bit_address),
-    .bit_epoch      (bit_epoch),
-    .load_start     (load_enter),
-    .loading        (nav_loading),
-    .lookup_channel (lookup_channel),
-    .epoch_step     (epoch_step),
-    .lookup_bit     (lookup_bit),
-    .nav_request    (nav_request),
-    .nav_write      (nav_write),
-    .nav_address    (nav_address),
-    .nav_write_data (nav_write_data),
-    .nav_grant      (nav_grant),
-    .nav_read_data  (nav_read_data)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .load_start         (load_enter),
+    .loading            (nav_loading),
+    .nav_request        (nav_request),
+    .nav_write          (nav_write),
+    .nav_address        (nav_address),
+    .nav_write_data     (nav_write_data),
+    .nav_grant          (nav_grant),
+    .nav_read_data      (nav_read_data),
+    .load_reading       (load_reading),
+    .load_channel_local (load_channel_local),
+    .access_kind        (access_kind),
+    .access_channel     (access_channel),
+    .offer_valid        (offer_valid),
+    .offer_local        (offer_local),
+    .offer_pointer      (offer_pointer),
+    .offer_shift        (offer_shift),
+    .landing_kind       (landing_kind),
+    .landing_channel    (landing_channel),
+    .landing_shift      (landing_shift),
+    .landing_word       (landing_word)
+  );
+
+  // ==========================================================================
+  // Channel groups
+  // ==========================================================================
+
+  // Group g holds the channels of partition g and gives the nav bit of
+  // that partition's samples.
+
+  cie_channels #(.GROUP(0)) u_channels_0 (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .parameter_write    (parameter_write),
+    .parameter_address  (held_address[7:0]),
+    .write_data         (held_write_data),
+    .read_word          (group_read_word[0]),
+    .load_phase         (load_phase),
+    .load_local         (load_local),
+    .drift              (drift),
+    .spacing            (spacing),
+    .cfg_data           (cfg_data[0]),
+    .load_start         (load_enter),
+    .load_reading       (load_reading),
+    .load_channel_local (load_channel_local),
+    .access_kind        (access_kind),
+    .access_channel     (access_channel),
+    .offer_valid        (offer_valid[0]),
+    .offer_local        (offer_local[0]),
+    .offer_pointer      (offer_pointer[0]),
+    .offer_shift        (offer_shift[0]),
+    .landing_kind       (landing_kind),
+    .landing_channel    (landing_channel),
+    .landing_shift      (landing_shift),
+    .landing_word       (landing_word),
+    .epoch_step         (epoch_step),
+    .lookup_local       (lookup_channel[CHANNEL_BITS-1:2]),
+    .lookup_bit         (lookup_bit[0])
+  );
+
+  cie_channels #(.GROUP(1)) u_channels_1 (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .parameter_write    (parameter_write),
+    .parameter_address  (held_address[7:0]),
+    .write_data         (held_write_data),
+    .read_word          (group_read_word[1]),
+    .load_phase         (load_phase),
+    .load_local         (load_local),
+    .drift              (drift),
+    .spacing            (spacing),
+    .cfg_data           (cfg_data[1]),
+    .load_start         (load_enter),
+    .load_reading       (load_reading),
+    .load_channel_local (load_channel_local),
+    .access_kind        (access_kind),
+    .access_channel     (access_channel),
+    .offer_valid        (offer_valid[1]),
+    .offer_local        (offer_local[1]),
+    .offer_pointer      (offer_pointer[1]),
+    .offer_shift        (offer_shift[1]),
+    .landing_kind       (landing_kind),
+    .landing_channel    (landing_channel),
+    .landing_shift      (landing_shift),
+    .landing_word       (landing_word),
+    .epoch_step         (epoch_step),
+    .lookup_local       (lookup_channel[CHANNEL_BITS-1:2]),
+    .lookup_bit         (lookup_bit[1])
+  );
+
+  cie_channels #(.GROUP(2)) u_channels_2 (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .parameter_write    (parameter_write),
+    .parameter_address  (held_address[7:0]),
+    .write_data         (held_write_data),
+    .read_word          (group_read_word[2]),
+    .load_phase         (load_phase),
+    .load_local         (load_local),
+    .drift              (drift),
+    .spacing            (spacing),
+    .cfg_data           (cfg_data[2]),
+    .load_start         (load_enter),
+    .load_reading       (load_reading),
+    .load_channel_local (load_channel_local),
+    .access_kind        (access_kind),
+    .access_channel     (access_channel),
+    .offer_valid        (offer_valid[2]),
+    .offer_local        (offer_local[2]),
+    .offer_pointer      (offer_pointer[2]),
+    .offer_shift        (offer_shift[2]),
+    .landing_kind       (landing_kind),
+    .landing_channel    (landing_channel),
+    .landing_shift      (landing_shift),
+    .landing_word       (landing_word),
+    .epoch_step         (epoch_step),
+    .lookup_local       (lookup_channel[CHANNEL_BITS-1:2]),
+    .lookup_bit         (lookup_bit[2])
+  );
+
+  cie_channels #(.GROUP(3)) u_channels_3 (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .parameter_write    (parameter_write),
+    .parameter_address  (held_address[7:0]),
+    .write_data         (held_write_data),
+    .read_word          (group_read_word[3]),
+    .load_phase         (load_phase),
+    .load_local         (load_local),
+    .drift              (drift),
+    .spacing            (spacing),
+    .cfg_data           (cfg_data[3]),
+    .load_start         (load_enter),
+    .load_reading       (load_reading),
+    .load_channel_local (load_channel_local),
+    .access_kind        (access_kind),
+    .access_channel     (access_channel),
+    .offer_valid        (offer_valid[3]),
+    .offer_local        (offer_local[3]),
+    .offer_pointer      (offer_pointer[3]),
+    .offer_shift        (offer_shift[3]),
+    .landing_kind       (landing_kind),
+    .landing_channel    (landing_channel),
+    .landing_shift      (landing_shift),
+    .landing_word       (landing_word),
+    .epoch_step         (epoch_step),
+    .lookup_local       (lookup_channel[CHANNEL_BITS-1:2]),
+    .lookup_bit         (lookup_bit[3])
   );
 
   // ==========================================================================
