@@ -58,7 +58,7 @@ endef
 # (a difference) and 2 (no answer) both fail.
 define equivalence_netlists
 	mkdir -p $(6)
-	GOLDEN_NETLIST=$(5)/netlist.v GOLDEN_BOXES=$(5)/reference.v.boxes \
+	GOLDEN_NETLIST=$(strip $(5))/netlist.v GOLDEN_BOXES=$(strip $(5))/reference.v.boxes \
 	EQUIV_WORK=$$(readlink -f $(6)) \
 	    tools/equiv.sh $(1) $(2) $(3) $(KIT) $(4) > $(7) 2>&1 \
 	    || { cat $(7); exit 1; }
