@@ -13,6 +13,7 @@ set option [dict create \
     threads    4 \
     blackboxes "" \
     resets     "" \
+    keep       "" \
     macro_libs ""]
 foreach {key value} $argv {
     if {![dict exists $option $key]} { error "synth.tcl: unknown key $key" }
@@ -72,6 +73,10 @@ set_design_rules -same_polarity -keep_tap_names
 set_flatten_separator /
 if {[dict get $option resets] ne ""} { set_reset_inputs [dict get $option resets] }
 
+# Kept modules share no logic with their neighbours, and the flat netlist
+# names every cell in them by the module's path.
+if {[dict get $option keep] ne ""} { set_keep_hierarchy {*}[dict get $option keep] }
+
 # Only the clock gates that the RTL instantiates
 set_clock_gating -off
 
@@ -100,7 +105,11 @@ read_sdc -read_dir /opt/signoff [dict get $option sdc]
 # ----------------------------------------------------------------------------
 synthesize -stages $out/stages
 
-write_netlist $out/netlist.v
+if {[dict get $option keep] ne ""} {
+    write_netlist -flat -paths $out/netlist.v
+} else {
+    write_netlist $out/netlist.v
+}
 write_register_record $out/registers.tsv
 write_reference -findings $out/reference.findings $out/reference.v
 
