@@ -57,7 +57,7 @@ $(INFRA)/tacna_cie/inputs.sha: FORCE $(KIT)/kit.key
 
 $(INFRA)/tacna_cie/netlist.v: $(INFRA)/tacna_cie/inputs.sha
 	$(call synthesize,tacna_cie,$(INFRA)/tacna_cie,constraints/tacna_cie.func.sdc,\
-	    resets "rst_core_n rst_reg_n" \
+	    resets "rst_core_n rst_reg_n" keep cie_channels \
 	    $(if $(PARTITION_LIB),macro_libs $(PARTITION_LIB),blackboxes cie_partition))
 	flow/kit/check_withdrawn.sh $@
 
@@ -80,10 +80,12 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 # ----------------------------------------------------------------------------
 # The top's channel groups came after the RTL freeze at FROZEN_COMMIT. That
 # RTL, taken from the repository's history, is synthesized and proven against
-# its own netlist, and the top's netlist is then proven against that netlist
-# with every register paired one to one.
+# its own netlist. A flat netlist of the current RTL is proven against it
+# with every register paired one to one, and the top's netlist, which keeps
+# the groups apart, against that flat netlist in the same way.
 FROZEN_COMMIT := a26e81e
 FROZEN        := $(INFRA)/frozen
+FLAT_TOP      := $(INFRA)/tacna_cie_flat
 FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
                  $(filter-out %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv))
 TOP_SYNTH_WORDS := resets "rst_core_n rst_reg_n" blackboxes cie_partition
@@ -101,14 +103,22 @@ $(FROZEN)/synth/netlist.v: $(FROZEN)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.
 $(FROZEN)/synth/equiv.txt: $(FROZEN)/synth/netlist.v tools/equiv.sh
 	$(call equivalence,tacna_cie,$(FROZEN)/synth,$<,clk_core clk_reg)
 
+$(FLAT_TOP)/netlist.v: $(INFRA)/tacna_cie/inputs.sha
+	$(call synthesize_files,tacna_cie,$(FLAT_TOP),constraints/tacna_cie.func.sdc,$(RTL_FILES),$(TOP_SYNTH_WORDS))
+
+$(FLAT_TOP)/equiv_frozen.txt: $(FLAT_TOP)/netlist.v $(FROZEN)/synth/equiv.txt tools/equiv.sh
+	$(call equivalence_netlists,tacna_cie,$(FLAT_TOP),$<,clk_core clk_reg,$(FROZEN)/synth,$(FLAT_TOP)/equiv,$@.tmp)
+	mv $@.tmp $@
+
 equiv-frozen: $(INFRA)/tacna_cie/equiv_frozen.txt
 
-$(INFRA)/tacna_cie/equiv_frozen.txt: $(INFRA)/tacna_cie/netlist.v $(FROZEN)/synth/equiv.txt tools/equiv.sh
-	$(call equivalence_netlists,tacna_cie,$(INFRA)/tacna_cie,$<,clk_core clk_reg,$(FROZEN)/synth,\
+$(INFRA)/tacna_cie/equiv_frozen.txt: $(INFRA)/tacna_cie/netlist.v $(FLAT_TOP)/equiv_frozen.txt tools/equiv.sh
+	$(call equivalence_netlists,tacna_cie,$(INFRA)/tacna_cie,$<,clk_core clk_reg,$(FLAT_TOP),\
 	    $(INFRA)/tacna_cie/equiv_frozen,$@.tmp)
 	mv $@.tmp $@
 
-# A netlist whose refill grant follows group order must fail the proof.
+# A flat netlist whose refill grant follows group order must fail the proof
+# against the frozen netlist.
 PLANT := $(INFRA)/tests/equiv_frozen
 
 test-equiv-frozen: $(FROZEN)/synth/equiv.txt tests/equiv/plant_group_order.py tests/equiv/expect_difference.sh
@@ -686,7 +696,7 @@ report_libs_fast_tacna_cie     = $(KIT)/platform/lib/sg13g2_stdcell_fast_1p32V_m
 # (Tacna-CIE layout, section 3.1).
 .PHONY: report-crossings
 report-crossings: $(call layout_home,tacna_cie)/crossings.tsv
-	tail -n 2 $<
+	grep '^# \(peak\|west\| \)' $<
 
 $(call layout_home,tacna_cie)/crossings.tsv: $(TOP_RESULTS)/3_place.odb scripts/report_crossings.tcl
 	DB_FILE=$< OUT_FILE=$@.tmp $(LAYOUT_TCL) scripts/report_crossings.tcl > $@.log 2>&1 \

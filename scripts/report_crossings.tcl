@@ -5,8 +5,9 @@
 
 # A net crosses a column at height y when the pins that it has in the
 # column, the partitions' pins on the column's edge included, lie both
-# above and below y. Inputs from the environment: DB_FILE, OUT_FILE and
-# optionally STEP_UM (default 100).
+# above and below y. The west column's nets are also counted by kind at
+# the peak and at mid height. Inputs from the environment: DB_FILE,
+# OUT_FILE and optionally STEP_UM (default 100).
 read_db $::env(DB_FILE)
 
 set block [ord::get_db_block]
@@ -98,7 +99,7 @@ foreach net [$block getNets] {
   dict for {column span} $columns {
     lassign $span y_low y_high
     if {$y_high > $y_low} {
-      dict lappend spans $column $span
+      dict lappend spans $column [list $y_low $y_high $net]
     }
   }
   incr counted
@@ -132,8 +133,91 @@ for {set y_um $step} {$y_um * $dbu < [$core yMax]} {set y_um [expr {$y_um + $ste
   }
   puts $out [join $row "\t"]
 }
+
+# ----------------------------------------------------------------------------
+# West column nets by kind
+# ----------------------------------------------------------------------------
+
+# A net's kind follows its source, traced back through buffers and
+# inverters: the register, port, partition pin or gate that drives it.
+proc net_source {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$depth < 40 && [regexp {^sg13g2_(buf|inv|dly)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [net_source [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+    return [list [$inst getName] $master]
+  }
+  foreach bterm [$net getBTerms] {
+    return [list "port [$bterm getName]" port]
+  }
+  return [list "" none]
+}
+
+proc net_kind {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return "clock trees"
+  }
+  lassign [net_source $net 0] name master
+  set name [string map {\\ ""} $name]
+  foreach {pattern kind} {
+    {^port (scan_en|scan_mode)$}                        "scan enable and mode"
+    {^port (rst_core_n|rst_reg_n)$}                     "reset ports"
+    {^port }                                            "other ports"
+    {^u_(core|reg)_reset/}                              "reset trees"
+    {^u_regport_reg/held_(write_data|address|write)}    "register write bus"
+    {^u_registers/(drift|spacing)}                      "drift and spacing"
+    {^u_navbits/landing_}                               "landing word, kind, channel, shift"
+    {^u_navbits/}                                       "nav-bit load and access"
+    {^u_sequencer/}                                     "sequencer and load controls"
+    {^u_ingress/}                                       "sample distribution"
+    {^u_channels_[0-9]/}                                "group registers"
+    {^u_(registers|regport_core|regport_reg|readout)/}  "other top registers"
+  } {
+    if {[regexp $pattern $name]} {
+      return $kind
+    }
+  }
+  if {$master eq "cie_partition"} {
+    return "partition outputs"
+  }
+  return "gates (decode, read words, offers, muxes)"
+}
+
+proc kinds_at {y_um} {
+  set y [expr {round($y_um * $::dbu)}]
+  set kinds [dict create]
+  foreach span [dict get $::spans west] {
+    lassign $span y_low y_high net
+    if {$y_low < $y && $y < $y_high} {
+      dict incr kinds [net_kind $net]
+    }
+  }
+  return $kinds
+}
+
 foreach column {west east} {
   lassign [dict get $peak $column] count y_um
   puts $out [format "# peak %s: %d nets at y = %.0f um" $column $count $y_um]
+}
+set middle_um [expr {round(double([$core yMin] + [$core yMax]) / 2 / $dbu / $step) * $step}]
+foreach {label y_um} [list peak [lindex [dict get $peak west] 1] middle $middle_um] {
+  set kinds [kinds_at $y_um]
+  set total 0
+  foreach {kind count} $kinds {
+    incr total $count
+  }
+  puts $out [format "# west column by kind at the %s, y = %.0f um: %d nets" $label $y_um $total]
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+    puts $out [format "#   %5d  %s" $count $kind]
+  }
 }
 close $out
