@@ -10,9 +10,9 @@ source [file join [file dirname [info script]] .. flow tacna_cie slices.tcl]
 
 set channel_goal     40.0
 set channel_limit    50.0
-set west_column_goal 500.16
+set west_column_goal 440.16
 set east_column_goal 87.84
-set column_slack     0.02
+set column_slack     0.005
 
 # ----------------------------------------------------------------------------
 # Partition column
@@ -51,10 +51,10 @@ if {[llength $partitions] == 4} {
 
   set west_column [um [expr {[$first xMin] - [$core xMin]}]]
   set east_column [um [expr {[$core xMax] - [$first xMax]}]]
-  judge [expr {abs($west_column - $west_column_goal) <= $column_slack * $west_column_goal}] "west column" \
-    [format "%.1f um wide, about %.0f um" $west_column $west_column_goal]
-  judge [expr {abs($east_column - $east_column_goal) <= $column_slack * $east_column_goal}] "east column" \
-    [format "%.1f um wide, about %.0f um" $east_column $east_column_goal]
+  judge [expr {abs($west_column - $west_column_goal) <= $column_slack}] "west column" \
+    [format "%.2f um wide, target %.2f um" $west_column $west_column_goal]
+  judge [expr {abs($east_column - $east_column_goal) <= $column_slack}] "east column" \
+    [format "%.2f um wide, target %.2f um" $east_column $east_column_goal]
 
   # ----------------------------------------------------------------------------
   # Nav-bit SRAM and register port
@@ -126,4 +126,61 @@ if {[llength $partitions] == 4} {
     judge [expr {$count > 0 && [dict get $slice_outside $index] == 0}] "slice of u_partition_$index" \
       "[dict get $slice_outside $index] of $count registers outside the partition's band"
   }
+
+  # ----------------------------------------------------------------------------
+  # Channel groups
+  # ----------------------------------------------------------------------------
+
+  # Every register and clock gate of a channel group lies in the west
+  # column, level with its own partition and no further than half a
+  # channel beyond it.
+  set group_counts [dict create 0 0 1 0 2 0 3 0]
+  set group_outside [dict create 0 0 1 0 2 0 3 0]
+  foreach inst [$block getInsts] {
+    set index [group_of [plain_path $inst]]
+    if {$index < 0 || ![regexp {^sg13g2_(s?df|slgcp)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict incr group_counts $index
+    set box [$inst getBBox]
+    set band [[lindex $partitions $index] getBBox]
+    set half_channel [expr {round($channel_goal / 2 * $dbu)}]
+    if {[$box xMax] > [$first xMin] || [$box yMin] < [$band yMin] - $half_channel ||
+        [$box yMax] > [$band yMax] + $half_channel} {
+      dict incr group_outside $index
+    }
+  }
+  for {set index 0} {$index < 4} {incr index} {
+    set count [dict get $group_counts $index]
+    judge [expr {$count > 0 && [dict get $group_outside $index] == 0}] "group of u_partition_$index" \
+      "[dict get $group_outside $index] of $count registers and clock gates of u_channels_$index outside the partition's band"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Register pins
+  # ----------------------------------------------------------------------------
+
+  # The register port's pins keep their span of the north edge over the
+  # west column, 13.9 to 417.1 um from the die's west edge.
+  set span_min 13.9
+  set span_max 417.1
+  set register_pins 0
+  set astray {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(reg_|clk_reg$|rst_reg_n$)} [$bterm getName]]} {
+      continue
+    }
+    incr register_pins
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x_low [um [expr {[$box xMin] - [$die xMin]}]]
+        set x_high [um [expr {[$box xMax] - [$die xMin]}]]
+        if {$x_low < $span_min - 0.5 || $x_high > $span_max + 0.5 || [$box yMax] != [$die yMax]} {
+          lappend astray [format "%s at %.1f um" [$bterm getName] $x_low]
+        }
+      }
+    }
+  }
+  judge [expr {$register_pins > 0 && [llength $astray] == 0}] "register pin span" \
+    [expr {[llength $astray] == 0 ? [format "%d pins within %.1f to %.1f um of the north edge" $register_pins $span_min $span_max] : [join [lrange $astray 0 5] {; }]}]
 }

@@ -240,3 +240,26 @@ for {set index 0} {$index < 4} {incr index} {
   fence slice_$index [grow_cones [dict get $slices $index] 1] $slice_x $slice_width $middle 0.25
 }
 
+# ----------------------------------------------------------------------------
+# Channel groups
+# ----------------------------------------------------------------------------
+
+# Each partition's channel group stands west of its slice, level with it,
+# with the gates whose loads all lie in the group (write decode, landing
+# shift) and those that read only the group (its part of the read word,
+# offer and lookup).
+set group_gap 10.0
+set group_width [expr {double($slice_x - [$core xMin]) / $dbu - $group_gap}]
+set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst [$block getInsts] {
+  set index [group_of [plain_path $inst]]
+  if {$index >= 0} {
+    dict set groups $index $inst 1
+  }
+}
+for {set index 0} {$index < 4} {incr index} {
+  set box [[find_instance cie_partition u_partition_$index] getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  fence group_$index [grow_cones [dict get $groups $index] -1 1] [$core xMin] $group_width $middle \
+    $::env(GROUP_DENSITY)
+}

@@ -1,7 +1,8 @@
 # ============================================================================
 # pre_cts.tcl
-# Region groups and scan enable tree before the clock tree
+# Region groups, scan enable and reset trees before the clock tree
 # ============================================================================
 
 source [file join [file dirname [info script]] regions.tcl]
 source [file join $::env(FLOW_COMMON) scan_enable.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
