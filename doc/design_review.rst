@@ -30,7 +30,12 @@ The bench runs named there pass on the RTL and on the netlists of both
 levels in their whole sign-off runs of the release 1.1 run (the layouts of
 back_partition_15 and back_top_38), at five channels a partition, which also hold the sign-off
 checks named for R6 and R7 and the outline goal named for C5. The clock
-tree check and the flat timing named for R7 ran on the same layouts.
+tree check and the flat timing named for R7 ran on the same layouts. Of the
+checks named for B1 to B5, G1 to G10 and F1 to F3, ``make equiv-frozen``
+with its planted-fault test, the bench on the RTL, the crossing count and
+the floorplan check with its test have run on the channel groups (commit
+c8270e8, run record of back_top_39). The sign-off, flat timing, scan shift
+and release-run items have not yet run on them.
 
 .. table:: Table 1. Findings
 

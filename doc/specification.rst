@@ -262,6 +262,11 @@ across the four groups last:
   partition g, whose channel is in group g, so it takes group g's bit
   directly and no selection across the groups is needed.
 
+Synthesis keeps ``cie_channels`` apart from its neighbours, so that no
+decode or mux is shared across groups and every cell of a group carries
+the group's instance path in the flat netlist, which the floorplan uses to
+place it.
+
 The access that ``cie_navbits`` issues (its kind and channel), the landing
 word with its kind, channel and bit offset, and ``epoch_step`` go back to
 every group, and each group updates its own channels from them: a group

@@ -443,7 +443,45 @@ cases for the run concerned. Table 7 lists them.
    1 set (mutant 0)
    ===============================================  ============  ==========================
 
-5. Not covered
+5. Equivalence with the frozen RTL
+==================================
+
+The channel groups (Tacna-CIE specification, section 5.2) changed the top's
+RTL after the freeze of commit a26e81e, and must change no port, register,
+cycle or reset value. ``make equiv-frozen`` proves it in three steps, each
+of which must end in a proof; a difference, no answer or a missing golden
+fails the target. Table 8 gives them.
+
+.. table:: Table 8. Steps of make equiv-frozen
+
+   ==========================================  ======================  ==========================
+   Golden and candidate                        Registers               Verdict (commit b210932)
+   ==========================================  ======================  ==========================
+   RTL of a26e81e (from the repository's       free, as for every      EQUIVALENT
+   history) against its synthesized netlist    synthesis
+   that netlist against a flat netlist of      paired one to one       EQUIVALENT
+   the current RTL                             (5,057 flip-flops)
+   the flat netlist against the top's          paired one to one,      EQUIVALENT
+   netlist, which keeps the groups apart       by name
+   ==========================================  ======================  ==========================
+
+The netlists stand between the RTLs because a word-level golden cannot pair
+the 11 register bits that reset to 1: synthesis keeps each as the
+complement on a reset flip-flop, and the key that allows a complement asks
+for plain reset controls, which the reset synchronizers' scan bypass does
+not give. Every step holds ``scan_en`` and ``scan_mode`` at 0 (scan is
+covered by the shift simulation) and turns the pulse guard off, since the
+design has two asynchronous clocks. The partitions and SRAMs are compared
+at their pins.
+
+``make test-equiv-frozen`` plants the refill grant by group order into a
+copy of the RTL, synthesizes it flat and runs the second step. The checker
+then finds no partner for the refill registers and reports 16 compare
+points that differ, the nav-bit SRAM's address among them, and the target
+fails. The test passes on that failure with those differing points, and
+fails if the planted copy is proven equivalent.
+
+6. Not covered
 ==============
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last

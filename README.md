@@ -12,6 +12,29 @@ partition), sixteen two-port 512 x 32 accumulator strips and one single-port
 
 <img src="doc/images/tacna_cie_routed.png" width="160" alt="Routed top level: four partitions in one column between the west and east columns, the nav-bit SRAM in the south-west corner">
 
+## After release 1.1: channel groups (in progress)
+
+The head of `main` is not a release. After release 1.1 the top's RTL was
+changed to place each partition's channel state in one channel group
+beside it (Tacna-CIE specification, section 5.2), which is the new RTL
+freeze (commit `af02784`), and the top's floorplan is being moved to the
+440.16 um west column that the 8.6 mm2 goal allows. What stands at the head:
+
+- `make equiv-frozen` proves the top's netlist equivalent to the frozen
+  RTL of `a26e81e` with every register paired one to one, and its test
+  catches a planted refill grant by group order (Tacna-CIE verification,
+  section 5). The bench passes 11 of 11 on the RTL.
+- At 440.16 um the west column's peak of crossing nets fell from 817 to
+  618 once synthesis kept the groups apart, and the global route from 101
+  to 3 tracks of overflow (tightest area 106%), but it does not yet end
+  clean (`runs/back_top_39.rst`). The top at the head has not been taken
+  to sign-off, and the figures below are release 1.1's.
+- Open: the top's area goal (`signoff/pending`), the global route at
+  440.16 um, and the release 1.2 run. The specification's review findings
+  for the change are in the review table (B1 to B5, G1 to G10, F1 to F3).
+
+To rebuild release 1.1, check out `da9c617` (below).
+
 ## Release 1.1
 
 Release 1.1 is commit `da9c617`. It replans the top by data flow on
