@@ -36,6 +36,7 @@
       "rtl/cie_regport_core.sv",
       "rtl/cie_registers.sv",
       "rtl/cie_sram_1p.sv",
+      "rtl/cie_channels.sv",
       "rtl/cie_navbits.sv",
       "rtl/cie_ingress.sv",
       "rtl/cie_sequencer.sv",
