@@ -49,8 +49,12 @@ with a ratio of 2.31 (back_top_32) under 616.
   618 nets at y = 2,800 um and 491 at mid height. The global route ended
   with 3 tracks of overflow, tightest 106% at (230, 3,067) um, beside
   group 2's region.
-- back_top_44: as back_top_43 at a group density of 0.35. Its global route
-  had not ended when the session's time ran out.
+- back_top_43 was repeated from the committed flow (commit 29a1b83) and
+  gave the same global route.
+- back_top_44: as back_top_43 at a group density of 0.35. The regions grow
+  to 878 um, the peak stays at 620 nets (524 at mid height), and the global
+  route ends with 2 tracks of overflow, tightest 102% at (187, 3,053) um.
+  The flow takes this density.
 
 Table 1 gives the figures. Peaks are from ``make report-crossings`` on the
 placed database.
@@ -65,7 +69,7 @@ placed database.
    back_top_41   flat, cones      0.45     790        not run             -
    back_top_42   flat, cones      0.35     826        12 tracks           107%
    back_top_43   groups kept      0.45     618        3 tracks            106%
-   back_top_44   groups kept      0.35     -          not finished        -
+   back_top_44   groups kept      0.35     620        2 tracks            102%
    ============  ===============  =======  =========  ==================  ==========
 
 Table 2 gives back_top_43's crossing nets by kind.
@@ -100,5 +104,7 @@ average load is 106% / (618 / 1,494) = 2.56, so by its own ratio the peak
 must fall to about 556 nets, and by release 1.0's to 519. The group
 registers and gates that still cross at the peak are the group's own nets
 inside its 683 um tall region, which sits beside the column's through
-nets. The top is not yet at its goal, and the area item stays open in the
+nets. At a density of 0.35 the tightest area fell to 102% with the peak
+unchanged, so spreading the groups relieves the router where the
+crossing count does not show it. The top is not yet at its goal, and the area item stays open in the
 pending list with release 1.1's figure. No run here was taken to sign-off.

@@ -30,7 +30,7 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_VIEWS)/lib/$(NAVBITS)_typ_1p20V_25C.lib $(
 # Column widths and channel height in um, in whole sites. The nav-bit SRAM
 # and the partition keep-out set the west column, and the die stays under
 # 8.6 mm2 (layout document, section 3.1). At 440.16 um the global route
-# still overflows by a few tracks (back_top_43). Rows stop 20 um from the
+# still overflows by a few tracks (back_top_44). Rows stop 20 um from the
 # partitions, which clears the channels.
 export WEST_COLUMN           = 440.16
 export EAST_COLUMN           = 87.84
@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # section 3.2). Regions take in new cells before each legalization. The
 # channel groups stand in regions of their own, beside their partitions.
 export PLACE_DENSITY         = 0.28
-export GROUP_DENSITY         = 0.45
+export GROUP_DENSITY         = 0.35
 export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/regions.tcl
 
 # ----------------------------------------------------------------------------

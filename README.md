@@ -25,9 +25,9 @@ freeze (commit `af02784`), and the top's floorplan is being moved to the
   catches a planted refill grant by group order (Tacna-CIE verification,
   section 5). The bench passes 11 of 11 on the RTL.
 - At 440.16 um the west column's peak of crossing nets fell from 817 to
-  618 once synthesis kept the groups apart, and the global route from 101
-  to 3 tracks of overflow (tightest area 106%), but it does not yet end
-  clean (`runs/back_top_39.rst`). The top at the head has not been taken
+  about 620 once synthesis kept the groups apart, and the global route
+  from 101 to 2 tracks of overflow (tightest area 102%, back_top_44), but
+  it does not yet end clean (`runs/back_top_39.rst`). The top at the head has not been taken
   to sign-off, and the figures below are release 1.1's.
 - Open: the top's area goal (`signoff/pending`), the global route at
   440.16 um, and the release 1.2 run. The specification's review findings
