@@ -2,7 +2,7 @@
 Channel groups at the 440.16 um west column
 ==============================================================================
 
-.. Runs back_top_39 to back_top_44
+.. Runs back_top_39 to back_top_45
 
 1. Starting point
 =================
@@ -55,6 +55,9 @@ with a ratio of 2.31 (back_top_32) under 616.
   to 878 um, the peak stays at 620 nets (524 at mid height), and the global
   route ends with 2 tracks of overflow, tightest 102% at (187, 3,053) um.
   The flow takes this density.
+- back_top_45: as back_top_44 at a group density of 0.30 (regions of
+  1,025 um). The global route ends with 3 tracks, tightest 102% at
+  (230, 2,117) um, so the density no longer helps.
 
 Table 1 gives the figures. Peaks are from ``make report-crossings`` on the
 placed database.
@@ -70,6 +73,7 @@ placed database.
    back_top_42   flat, cones      0.35     826        12 tracks           107%
    back_top_43   groups kept      0.45     618        3 tracks            106%
    back_top_44   groups kept      0.35     620        2 tracks            102%
+   back_top_45   groups kept      0.30     -          3 tracks            102%
    ============  ===============  =======  =========  ==================  ==========
 
 Table 2 gives back_top_43's crossing nets by kind.
@@ -106,5 +110,6 @@ registers and gates that still cross at the peak are the group's own nets
 inside its 683 um tall region, which sits beside the column's through
 nets. At a density of 0.35 the tightest area fell to 102% with the peak
 unchanged, so spreading the groups relieves the router where the
-crossing count does not show it. The top is not yet at its goal, and the area item stays open in the
+crossing count does not show it, but 0.30 gave no more. The remaining
+step has to come from the crossing count itself. The top is not yet at its goal, and the area item stays open in the
 pending list with release 1.1's figure. No run here was taken to sign-off.

@@ -89,6 +89,7 @@ this folder, named after the run.
    back_top_42           tacna_cie      global route  -         -          -          12        -    -
    back_top_43           tacna_cie      global route  -         -          -          3         -    -
    back_top_44           tacna_cie      global route  -         -          -          2         -    -
+   back_top_45           tacna_cie      global route  -         -          -          3         -    -
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    release_1.1           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
@@ -112,7 +113,7 @@ release 1.0), and release_1.1 the same for back_partition_15 and back_top_38
 router's violations alone. back_top_29 to back_top_38 replan the top by
 data flow on narrower west columns (run record of back_top_29); their WNS
 is the flow's at global route, and back_top_29 and back_top_30 were judged
-by their crossing counts at placement. back_top_39 to back_top_44 place
+by their crossing counts at placement. back_top_39 to back_top_45 place
 the channel groups at the 440.16 um west column (run record of
 back_top_39); back_top_39's WNS is the flow's after routing, and the others
 were judged at placement or global route.
