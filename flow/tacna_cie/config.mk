@@ -30,7 +30,8 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_VIEWS)/lib/$(NAVBITS)_typ_1p20V_25C.lib $(
 # Column widths and channel height in um, in whole sites. The nav-bit SRAM
 # and the partition keep-out set the west column, and the die stays under
 # 8.6 mm2 (layout document, section 3.1). At 440.16 um the global route
-# still overflows by a few tracks (back_top_44). Rows stop 20 um from the
+# ends without overflow once the channel groups' regions are given up
+# before the clock tree (back_top_49). Rows stop 20 um from the
 # partitions, which clears the channels.
 export WEST_COLUMN           = 440.16
 export EAST_COLUMN           = 87.84
@@ -45,7 +46,8 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # The column's logic spreads along its length instead of gathering round
 # the correlator pins, where 0.60 crowded the router (layout document,
 # section 3.2). Regions take in new cells before each legalization. The
-# channel groups stand in regions of their own, beside their partitions.
+# channel groups stand in regions of their own, beside their partitions,
+# during placement only.
 export PLACE_DENSITY         = 0.28
 export GROUP_DENSITY         = 0.35
 export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/regions.tcl

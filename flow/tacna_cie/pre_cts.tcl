@@ -4,5 +4,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] regions.tcl]
+release_group_regions
 source [file join $::env(FLOW_COMMON) scan_enable.tcl]
 source [file join [file dirname [info script]] reset_tree.tcl]

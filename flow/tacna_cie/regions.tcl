@@ -44,3 +44,26 @@ if {[info commands ::legalize_in_regions] eq ""} {
     ::legalize_in_regions {*}$args
   }
 }
+
+# The channel groups' regions shape the global placement only. Cells that
+# the clock tree, the balancing and repair add for a group's registers
+# belong to no group, and a legalizer keeps them out of its region, so
+# they stood in a line along the region's east edge: 1,665 cells in a
+# strip 12 um wide after the clock tree, whose nets overflowed the vertical
+# layers there (back_top_44). The groups' regions are given up before the
+# clock tree; their cells stay where placement put them.
+proc release_group_regions {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    if {![string match group_* [$region getName]]} {
+      continue
+    }
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  utl::info FLW 928 "Released $released channel group regions."
+}
