@@ -89,9 +89,16 @@ proc split_groups {loads fanout span} {
 
 # Repair leaves the nets of a port under case analysis alone, so the tree
 # must keep the slew limit by itself: sg13g2_buf_2 leaves reached 1.06 ns
-# at the top's slow corner.
+# at the top's slow corner. A level may name a stronger trunk cell in
+# SCAN_ENABLE_TRUNK_CELL: on the top, a trunk sg13g2_buf_8 drove eight
+# buffers over 2.8 mm of the west column with 1.026 ns of slew at sign-off's
+# slow corner (run back_top_49).
+set trunk_cell sg13g2_buf_8
+if {[info exists ::env(SCAN_ENABLE_TRUNK_CELL)]} {
+  set trunk_cell $::env(SCAN_ENABLE_TRUNK_CELL)
+}
 set leaf_master  [[ord::get_db] findMaster sg13g2_buf_4]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set tree {}
 
 for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {

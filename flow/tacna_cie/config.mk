@@ -71,6 +71,11 @@ export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIGN_NAME).func.sdc)
 
+# The scan enable tree's trunk nets run the column's length, and a trunk
+# of sg13g2_buf_8 left 1.026 ns of slew at sign-off's slow corner
+# (back_top_49), so the trunk takes sg13g2_buf_16.
+export SCAN_ENABLE_TRUNK_CELL = sg13g2_buf_16
+
 # Hold into the nav-bit SRAM and the partitions' registered inputs needs a
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN      = 0.1
