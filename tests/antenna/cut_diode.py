@@ -3,14 +3,15 @@
 # cut_diode.py
 # Copies of the top's GDS without one pin diode
 # ============================================================================
-"""usage: cut_diode.py --gds GDS --top CELL --def DEF --partition-def DEF --pin INSTANCE/PIN
+"""usage: cut_diode.py --gds GDS --top CELL --def DEF --partition-def DEF --pin INSTANCE/PIN|all
                     --fault OUT [--margin UM --clean OUT]
 
 Finds the diode on the net of a partition pin in the top's DEF and deletes
 its cell instance at that place in a copy of the GDS. Without --clean the
 copy is the whole layout. With it, both copies are flat cuts of a window
 that holds the net's wires at the top and inside the partition, widened
-by the margin."""
+by the margin. With --pin all every partition pin diode is deleted from a
+copy of the whole layout."""
 
 import argparse
 import re
@@ -76,6 +77,40 @@ def read_def(path):
     return text, units
 
 
+def diode_transform(top_text, top_units, diode):
+    _, x, y, orient = placement(top_text, top_units, diode)
+    rotation, dx, dy = ORIENTATIONS[orient](*DIODE_SIZE)
+    return str(db.DCplxTrans(db.DTrans(rotation, db.DVector(x + dx, y + dy))))
+
+
+def cut_all(options, top_text, top_units):
+    """Deletes every partition pin diode from a copy of the whole layout."""
+    diodes = re.findall(r"^\s+- (partition_diode_\d+) " + DIODE + r" ", top_text, re.M)
+    if not diodes:
+        sys.exit("cut_diode: no partition diodes in the DEF")
+    layout = db.Layout(True)
+    layout.read(options.gds)
+    top = layout.cell(options.top)
+    master = layout.cell(DIODE)
+    if top is None or master is None:
+        sys.exit(f"cut_diode: no cell {options.top} or {DIODE} in {options.gds}")
+    if abs(layout.dbu - UNIT) > 1e-9:
+        sys.exit(f"cut_diode: database unit {layout.dbu}, {UNIT} expected")
+    placed = {}
+    for inst in top.each_inst():
+        if inst.cell_index == master.cell_index():
+            placed.setdefault(str(inst.dcplx_trans), []).append(inst)
+    for diode in diodes:
+        found = placed.get(diode_transform(top_text, top_units, diode), [])
+        if len(found) != 1:
+            sys.exit(f"cut_diode: {len(found)} instances of {DIODE} for {diode}, one expected")
+        found[0].delete()
+    layout.write(options.fault)
+    print(f"diodes   {len(diodes)} partition pin diodes")
+    print(f"copy     {options.fault}, whole layout without them")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--gds", required=True)
@@ -88,10 +123,15 @@ def main():
     parser.add_argument("--fault", required=True)
     options = parser.parse_args()
 
+    top_text, top_units = read_def(options.top_def)
+    if options.pin == "all":
+        if options.clean is not None:
+            sys.exit("cut_diode: --pin all takes no --clean")
+        return cut_all(options, top_text, top_units)
+
     # ------------------------------------------------------------------------
     # Net, diode and partition pin in the top's DEF
     # ------------------------------------------------------------------------
-    top_text, top_units = read_def(options.top_def)
     partition, pin = options.pin.split("/", 1)
     net, entry = net_entry(top_text, rf"\S+ [^;]*?\( {re.escape(partition)} {re.escape(pin)} \)")
     connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])

@@ -5,7 +5,8 @@
 # ============================================================================
 # usage: test_strict_antenna.sh GDS TOP_DEF PARTITION_DEF PIN CLEAN_RECORD SCRATCH
 # CLEAN_RECORD is the check's record of GDS, which must pass. A copy of the
-# whole GDS without the diode on PIN's net must fail on a net over the bar.
+# whole GDS without the diode on PIN's net, or without every partition pin
+# diode when PIN is all, must fail on a net over the bar.
 # The check's reader and runner must also fail on reports and runs that
 # they cannot finish.
 
@@ -46,7 +47,7 @@ fi
 status=$?
 cat "$scratch/cut.log"
 if [ $status -ne 0 ]; then
-    verdict fail "no copy without the diode of $pin, see $scratch/cut.log"
+    verdict fail "no copy without the diodes of $pin, see $scratch/cut.log"
     summary test_strict_antenna
     exit 1
 fi
@@ -54,9 +55,9 @@ fi
 "$check" "$scratch/fault.gds" tacna_cie "$scratch/fault" > "$scratch/fault.log" 2>&1
 status=$?
 if [ $status -ne 0 ] && grep -qE "FAIL, [1-9][0-9]* nets? over the bar, 0 other items" "$scratch/fault.log"; then
-    verdict ok "top without the diode of $pin fails: $(grep '^largest' "$scratch/fault.log" | head -n 1)"
+    verdict ok "top without the diodes of $pin fails: $(grep '^largest' "$scratch/fault.log" | head -n 1)"
 else
-    verdict fail "top without the diode of $pin: exit $status, see $scratch/fault.log"
+    verdict fail "top without the diodes of $pin: exit $status, see $scratch/fault.log"
 fi
 
 # ----------------------------------------------------------------------------
