@@ -703,6 +703,19 @@ $(call layout_home,tacna_cie)/crossings.tsv: $(TOP_RESULTS)/3_place.odb scripts/
 	    || { tail -n 20 $@.log; exit 1; }
 	mv $@.tmp $@
 
+# The channel groups' paths that span the west column, in the placed
+# timing (Tacna-CIE specification, section 7.2). Fails when one is not
+# found.
+.PHONY: report-long-paths
+report-long-paths: $(call layout_home,tacna_cie)/long_paths.txt
+	cat $<
+
+$(call layout_home,tacna_cie)/long_paths.txt: $(TOP_RESULTS)/3_place.odb scripts/report_long_paths.tcl
+	SLOW_LIBS="$(report_libs_slow_tacna_cie)" DB_FILE=$< SDC_FILE=$(TOP_RESULTS)/3_place.sdc \
+	    PLATFORM_DIR=$(KIT)/platform OUT_FILE=$@.tmp $(LAYOUT_TCL) scripts/report_long_paths.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+	mv $@.tmp $@
+
 # Top signal layer of each level's route trial, as its config.mk sets it.
 ROUTE_TOP_cie_partition = Metal5
 ROUTE_TOP_tacna_cie     = TopMetal1
@@ -1011,10 +1024,12 @@ ANTENNA_TIMEOUT      ?= 3600
 ANTENNA_ENV          := ANTENNA_LIMIT_MARGIN=$(ANTENNA_LIMIT_MARGIN) ANTENNA_THREADS=$(ANTENNA_THREADS) \
                         ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT)
 
-# The test removes the diode of a partition input whose net passes the bar
-# without it (377.50 in the release 1.1 layout) from a copy of the whole
-# top, and reads the record of antenna-strict as the clean case.
-ANTENNA_TEST_PIN     ?= u_partition_1/scan_in[0]
+# The test removes every partition pin diode from a copy of the whole top,
+# and reads the record of antenna-strict as the clean case. A single pin's
+# net passed the bar without its diode in one layout and not in the next
+# (u_partition_1/scan_in[0]: 377.50 in release 1.1, under the bar in the
+# first layout of release 1.2), so the test no longer rests on one net.
+ANTENNA_TEST_PIN     ?= all
 
 .PHONY: antenna-strict test-antenna-strict
 
@@ -1028,10 +1043,12 @@ test-antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, its views and its sign-off run, then the flat and
-# own checks. Each step runs even when an earlier one failed, and the
-# target fails if any did.
-SIGNOFF_STEPS := signoff-cie_partition views-cie_partition final-tacna_cie views-tacna_cie signoff-tacna_cie \
+# The equivalence with the frozen RTL and its test, every level to GDS, its
+# views, the hand-off folder and its sign-off run, then the top's crossing
+# and long-path reports, the flat and own checks. Each step runs even when
+# an earlier one failed, and the target fails if any did.
+SIGNOFF_STEPS := equiv-frozen test-equiv-frozen signoff-cie_partition views-cie_partition final-tacna_cie \
+                 views-tacna_cie handoff signoff-tacna_cie report-crossings report-long-paths \
                  check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
                  gatesim-flat test-gatesim-flat read-handoff test-read-handoff antenna-strict test-antenna-strict
 
