@@ -77,6 +77,19 @@ def read_def(path):
     return text, units
 
 
+def read_layout(options):
+    """The GDS, its top cell and the diode's cell, in an editable layout."""
+    layout = db.Layout(True)
+    layout.read(options.gds)
+    top = layout.cell(options.top)
+    master = layout.cell(DIODE)
+    if top is None or master is None:
+        sys.exit(f"cut_diode: no cell {options.top} or {DIODE} in {options.gds}")
+    if abs(layout.dbu - UNIT) > 1e-9:
+        sys.exit(f"cut_diode: database unit {layout.dbu}, {UNIT} expected")
+    return layout, top, master
+
+
 def diode_transform(top_text, top_units, diode):
     _, x, y, orient = placement(top_text, top_units, diode)
     rotation, dx, dy = ORIENTATIONS[orient](*DIODE_SIZE)
@@ -88,14 +101,7 @@ def cut_all(options, top_text, top_units):
     diodes = re.findall(r"^\s+- (partition_diode_\d+) " + DIODE + r" ", top_text, re.M)
     if not diodes:
         sys.exit("cut_diode: no partition diodes in the DEF")
-    layout = db.Layout(True)
-    layout.read(options.gds)
-    top = layout.cell(options.top)
-    master = layout.cell(DIODE)
-    if top is None or master is None:
-        sys.exit(f"cut_diode: no cell {options.top} or {DIODE} in {options.gds}")
-    if abs(layout.dbu - UNIT) > 1e-9:
-        sys.exit(f"cut_diode: database unit {layout.dbu}, {UNIT} expected")
+    layout, top, master = read_layout(options)
     placed = {}
     for inst in top.each_inst():
         if inst.cell_index == master.cell_index():
@@ -167,14 +173,7 @@ def main():
     # ------------------------------------------------------------------------
     # Diode instance in the GDS
     # ------------------------------------------------------------------------
-    layout = db.Layout()
-    layout.read(options.gds)
-    top = layout.cell(options.top)
-    master = layout.cell(DIODE)
-    if top is None or master is None:
-        sys.exit(f"cut_diode: no cell {options.top} or {DIODE} in {options.gds}")
-    if abs(layout.dbu - UNIT) > 1e-9:
-        sys.exit(f"cut_diode: database unit {layout.dbu}, {UNIT} expected")
+    layout, top, master = read_layout(options)
     _, x, y, orient = placement(top_text, top_units, diode)
     rotation, dx, dy = ORIENTATIONS[orient](*DIODE_SIZE)
     expected = db.DCplxTrans(db.DTrans(rotation, db.DVector(x + dx, y + dy)))
