@@ -27,15 +27,18 @@ result. Bench runs are named by their ``+test`` argument.
 
 Table 1 lists every finding with its fix and the test or run that covers it.
 The bench runs named there pass on the RTL and on the netlists of both
-levels in their whole sign-off runs of the release 1.1 run (the layouts of
-back_partition_15 and back_top_38), at five channels a partition, which also hold the sign-off
+levels in their whole sign-off runs of the release 1.2 run (the layouts of
+back_partition_15 and back_top_52), at five channels a partition, which also hold the sign-off
 checks named for R6 and R7 and the outline goal named for C5. The clock
-tree check and the flat timing named for R7 ran on the same layouts. Of the
-checks named for B1 to B5, G1 to G10 and F1 to F3, ``make equiv-frozen``
-with its planted-fault test, the bench on the RTL, the crossing count and
-the floorplan check with its test have run on the channel groups (commit
-c8270e8, run record of back_top_39). The sign-off, flat timing, scan shift
-and release-run items have not yet run on them.
+tree check and the flat timing named for R7 ran on the same layouts (the
+clock tree check on the release build after the run). Of the
+checks named for B1 to B5, G1 to G10 and F1 to F3, every one ran on the
+channel groups in the release 1.2 run (clean checkout of f9a8c0c, run
+record of release 1.2): ``make equiv-frozen`` with its planted-fault test,
+both sign-offs with ``--release``, the crossing count and the long-path
+report, the floorplan check with its test, the scan shift through all nine
+chains, and the README and layout document items of F2 and F3. B4's
+fallback verdicts were not needed, since the top met its area goal.
 
 .. table:: Table 1. Findings
 

@@ -154,9 +154,15 @@ both levels' views back as the chip would (section 5.5).
 5.1 Pins
 --------
 
-Every signal pin lies on the die's edge, on Metal3 at the west and east
+The block's outline is 1,936.32 x 4,437.72 um (8.593 mm2) from release
+1.2 on, 60 um narrower than release 1.1's, with the same height. The
+nav-bit SRAM stands in its south-west corner in MX, pins facing north, and
+the four partitions in one column east of it (Tacna-CIE layout, section
+3). Every signal pin lies on the die's edge, on Metal3 at the west and east
 edges and on Metal4 at the north and south edges. Table 6 gives the groups
 and their spans, measured along the edge from the die's south-west corner.
+Against release 1.1 the east pins keep their heights and the scan pins
+move 60 um west with the die's east edge.
 
 .. table:: Table 6. Pin sides
 
@@ -166,7 +172,7 @@ and their spans, measured along the edge from the die's south-west corner.
    ``corr_*``, ``clk_core``, ``rst_core_n``    west   Metal3   2,113.9 to 2,273.5
    ``rd_*``                                    east   Metal3   2,080.3 to 2,357.5
    ``reg_*``, ``clk_reg``, ``rst_reg_n``       north  Metal4   13.9 to 417.1
-   ``scan_*``                                  south  Metal4   1,914.7 to 1,987.7
+   ``scan_*``                                  south  Metal4   1,854.7 to 1,927.7
    ==========================================  =====  =======  ===================
 
 The correlator pins and the clock sit at the height of the middle channel,
@@ -185,19 +191,19 @@ constraints refer to a register's clock inside the block, so they hold
 when the chip's launching and capturing registers are clocked at the
 block's insertion.
 
-.. table:: Table 7. Clock insertion delay (flat timing, release 1.1 run)
+.. table:: Table 7. Clock insertion delay (flat timing, release 1.2 run)
 
    ===========  =======================  ==========================  ==========================
    Corner       ``clk_core``, earliest   ``clk_core``, latest        ``clk_reg``, earliest to
                                                                      latest
    ===========  =======================  ==========================  ==========================
-   slow         2.410 ns                 2.873 ns                    0.407 to 0.425 ns
-   typical      1.502 ns                 1.786 ns                    0.253 to 0.270 ns
-   fast         0.980 ns                 1.182 ns                    0.166 to 0.181 ns
+   slow         2.517 ns                 2.953 ns                    0.405 to 0.414 ns
+   typical      1.566 ns                 1.842 ns                    0.256 to 0.262 ns
+   fast         1.024 ns                 1.225 ns                    0.167 to 0.173 ns
    ===========  =======================  ==========================  ==========================
 
-``clk_core`` reaches the partitions' clock pins at most 1.486 ns after the
-block's pin at the slow corner, 0.918 ns at the typical corner and 0.606 ns
+``clk_core`` reaches the partitions' clock pins at most 1.571 ns after the
+block's pin at the slow corner, 0.978 ns at the typical corner and 0.651 ns
 at the fast corner.
 
 5.3 Resets
@@ -216,8 +222,8 @@ The block's supply pins are its TopMetal2 straps, east-west across the
 whole die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0
 um apart. Each net has 222 pin shapes in the LEF. The chip's grid joins
 them from above, and no supply pin lies on a lower layer. The block draws
-79.3 mW at the typical corner in the sustained workload (sign-off of the
-top in the release 1.1 run), and its static drop is 0.051% at the top and
+80.8 mW at the typical corner in the sustained workload (sign-off of the
+top in the release 1.2 run), and its static drop is 0.056% at the top and
 0.019% inside a partition, with every TopMetal2 strap taken as a supply point.
 The drop at the chip's bumps comes on top of these figures.
 
@@ -236,11 +242,16 @@ GDS against its LEF's outline and pins.
 
 On the release 1.0 build, with its Liberty views written again, every one
 of the twelve comparisons passes, and both GDS files match their LEF.
-The release 1.1 run repeats the read back on its own views (run record
-of release 1.1). The
-top's views read at most 0.032 ns optimistic (hold at the scan outputs) and
-0.042 ns pessimistic (setup at the scan outputs, slow corner), and the
-partition's at most 0.016 and 0.019 ns. The views are written with early
+The release 1.1 and 1.2 runs repeat the read back on their own views (run
+records of releases 1.1 and 1.2). In release 1.2 the top's views read at
+most 0.020 ns optimistic (hold at ``scan_out[5]``) and 0.032 ns
+pessimistic (setup at ``scan_out[2]``, slow corner), and the partition's
+at most 0.016 and 0.019 ns. The bounds were derived on release 1.1's
+views and not measured again for release 1.2. Each partition output that
+runs through buffers to a scan output drives a buffer beside its pin:
+where the first load stood 200 um away, the view writer's timer read
+that arc 0.05 ns slower than sta, and ``scan_out[3]`` left the bounds
+(Tacna-CIE top clock tree, routing and hand-off, section 4). The views are written with early
 delays timed one input at a time, as sign-off times them. Written
 otherwise, the top's slow view had given ``corr_valid`` a hold slack 0.061
 ns below the netlist's. The run record of the hand-off read
@@ -252,7 +263,7 @@ bounds.
 
 The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
 deck without its density rules, which need the fill, and without its extra
-rules, which run on a single core for over an hour on the top's 8.9 mm2. The
+rules, which run on a single core for over an hour on the top's 8.6 mm2. The
 chip must add fill and run the density and extra rules on the assembled
 chip.
 
@@ -265,6 +276,9 @@ merged hand-off GDS, which counts each layer's area only while no diffusion
 is joined through that layer or a lower one. A ratio up to 10% over the
 rule's limit may stand (220 against 200 for metal), and any ratio beyond
 fails, as does a deck that does not finish or a report that cannot be read.
-The check's own test removes the diode of one partition input from a copy
-of the whole top, whose net then passes the bar (run record
-antenna_strict). On the release 1.1 layout no net is over 200.
+The check's own test removes the partition pin diodes from a copy
+of the whole top, whose nets then pass the bar (run record
+antenna_strict). On the release 1.1 and 1.2 layouts no net is over 200.
+From release 1.2 the test removes every partition pin diode, since the
+net of the single pin it had used no longer passed the bar without its
+diode in the new layout.

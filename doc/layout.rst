@@ -122,42 +122,48 @@ side columns, as table 3 gives. Its height is four partitions and three
 the partition and the east column, each a whole number of sites. The margin
 round the core is the partition's::
 
-    core width  = 500.16 + 1,400.64 + 87.84 = 1,988.64 um  =  4,143 sites
+    core width  = 440.16 + 1,400.64 + 87.84 = 1,928.64 um  =  4,018 sites
     core height = 4 x 1,077.30 + 3 x 40 = 4,429.20 um  ->  1,172 rows = 4,430.16 um
 
-and a die of 1,996.32 x 4,437.72 um, or 8.859 mm2, 5.3% under release 1.0
-(2,108.64 x 4,437.72 um).
+and a die of 1,936.32 x 4,437.72 um, or 8.593 mm2, under the goal of
+8.6 mm2, 3.0% under release 1.1 and 8.2% under release 1.0.
 
 .. table:: Table 3. Top outline
 
-   ==============================  ======================  ======================
-   Figure                          Release 1.0             Release 1.1
-   ==============================  ======================  ======================
-   Partition abstract              1,400.64 x 1,077.30 um  1,400.64 x 1,077.30 um
-   West column                     580 um                  500.16 um
-   East column                     120 um                  87.84 um
-   Channels between partitions     40 um                   40 um
-   Core                            2,100.96 x 4,430.16 um  1,988.64 x 4,430.16 um
-   Die                             2,108.64 x 4,437.72 um  1,996.32 x 4,437.72 um
-   Die area                        9.358 mm2               8.859 mm2
-   ==============================  ======================  ======================
+   ============================  ======================  ======================  ======================
+   Figure                        Release 1.0             Release 1.1             Release 1.2
+   ============================  ======================  ======================  ======================
+   Partition abstract            1,400.64 x 1,077.30 um  1,400.64 x 1,077.30 um  1,400.64 x 1,077.30 um
+   West column                   580 um                  500.16 um               440.16 um
+   East column                   120 um                  87.84 um                87.84 um
+   Channels between partitions   40 um                   40 um                   40 um
+   Core                          2,100.96 x 4,430.16 um  1,988.64 x 4,430.16 um  1,928.64 x 4,430.16 um
+   Die                           2,108.64 x 4,437.72 um  1,996.32 x 4,437.72 um  1,936.32 x 4,437.72 um
+   Die area                      9.358 mm2               8.859 mm2               8.593 mm2
+   ============================  ======================  ======================  ======================
 
 The east column holds the readout (about 60,000 um2 of cells) and the
 scan pins, which take 20 x 3.84 = 76.8 um of its south edge, so 87.84 um
 (183 sites, 77.84 um clear of the keep-out) is its floor. The west column's
 floor is the nav-bit SRAM in MX with the partition keep-out, 416.64 + 20 =
 436.64 um, and its width is set by the routes that cross it from north to
-south.
+south. 440.16 um (917 sites) is the widest column that the goal allows.
 
 Those routes are counted on the placed database as the nets whose pins in
 the column span a horizontal line (``scripts/report_crossings.tcl``,
-every 100 um). The usable vertical tracks are the column's width over the
-pitch of Metal2 (0.48 um), Metal4 (0.48 um) and TopMetal1 (2.28 um), less
-the global router's reserves of 0.40, 0.15 and 0.15, which is 3.394 tracks
-per um. The peak count over those tracks is the column's average load at
-its busiest height. The router's load is higher where the routes gather,
-and the ratio of its tightest area to that average calibrates one against
-the other. On the runs that routed it came out as table 4 gives.
+every 100 um, ``make report-crossings``). The usable vertical tracks are
+the column's width over the pitch of Metal2 (0.48 um), Metal4 (0.48 um)
+and TopMetal1 (2.28 um), less the global router's reserves of 0.40, 0.15
+and 0.15, which is 3.394 tracks per um, or 1,494 at 440.16 um. The peak
+count over those tracks is the column's average load at its busiest
+height. The router's load is higher where the routes gather, and the ratio
+of its tightest area to that average calibrates one against the other.
+The rule for a width is
+
+    peak x ratio x 1.05  <=  3.394 x width
+
+with a 5% margin. On the runs that routed the ratio came out as table 4
+gives.
 
 .. table:: Table 4. Router load against crossings
 
@@ -169,27 +175,33 @@ the other. On the runs that routed it came out as table 4 gives.
    back_top_36   460.32      645        41.3%           98%         2.37
    back_top_35   480.00      658        40.4%           98%         2.43
    back_top_37   500.16      673        39.6%           93%         2.35
+   back_top_49   440.16      620        41.5%           91%         2.19
+   release 1.2   440.16      620        41.5%           92%         2.22
    ============  ==========  =========  ==============  ==========  ======
 
-The goal of 8.6 mm2 leaves 440.16 um for the west column. No placement of
-the top's logic brought its peak under about 650 nets (runs back_top_29 to
-back_top_32), since the register port's write data and address, the
-read-back and lookup muxes and the reset, scan enable and gated clock trees
-reach the 3,300 per-channel registers wherever they stand. At 440.16 um
-that is an average load of 46%, which by release 1.0's ratio of 2.74 is
-126% at the tightest area, and the global route of back_top_32 ended with
-99 tracks of overflow at 106%. The goal is therefore not met, and it stands
-open in sign-off's list with its best figure.
+Release 1.0's ratio of 2.74 came from a plan that gathered the column's
+logic round the correlator pins. Release 1.1 spread that logic along the
+column and took its width, 500.16 um, from its own global routes (ratios
+2.31 to 2.43); by 2.74 it would have needed 571 um. Its peak stayed
+at about 650 nets or more wherever the logic stood, because the register
+map, the nav-bit state and the parameter load indexed the channels by
+channel number, so that their first gates mixed all four partitions
+(runs back_top_29 to back_top_38).
 
-The replanned placement spreads the column's logic without the block round
-the correlator pins, and its own ratio is 2.31 to 2.43, lower than
-release 1.0's. The width was taken from its global routes: at 460.32 and
-480 um the tightest area was 98% and whether one track overflowed changed
-from run to run, and at 500.16 um it was 93%. The column is 500.16 um, the
-narrowest width with 5% of the router's capacity in hand. By release 1.0's
-ratio with the same margin it would have been
-673 x 2.74 x 1.05 / 3.394 = 571 um, so this width rests on the replanned
-runs' routes and not on that ratio. Table 5 gives the runs.
+Release 1.2 keeps each partition's channel state in a channel group beside
+it (Tacna-CIE specification, section 5.2). With synthesis keeping the
+groups apart the peak fell to 620 nets at y = 2,000 um (524 at mid
+height), and with the groups' regions given up before the clock tree
+(section 3.2) the global route ends without overflow at 91% (back_top_49)
+and 92% (back_top_52 and the release 1.2 run, whose layout is the same).
+The ratio that release 1.2 uses is the largest of these global routes of
+its plan, 2.22 from the release 1.2 run: the peak then needs
+620 x 2.22 x 1.05 = 1,445 of the 1,494 tracks, 3.3% in hand beyond the
+5% margin. By release 1.0's ratio of 2.74 it would need 1,784, so this
+width rests on the plan's own global routes, as release 1.1's did, and on
+the global route ending at most 95% full before detailed routing. Table 5 gives the runs
+that set the width; the run record of back_top_39 has the crossings by
+kind.
 
 .. table:: Table 5. West column width
 
@@ -197,19 +209,22 @@ runs' routes and not on that ratio. Table 5 gives the runs.
    Run           West (um)   Die (mm2)   Peak nets  Global route        Tightest
    ============  ==========  ==========  =========  ==================  ==========
    back_top_32   440.16      8.593       686        99 tracks           106%
-   back_top_36   460.32      8.682       645        0                   98%
-   back_top_35   480.00      8.770       658        1 track             98%
    back_top_37   500.16      8.859       673        0                   93%
    back_top_38   500.16      8.859       674        0                   95%
+   back_top_44   440.16      8.593       620        2 tracks            102%
+   back_top_48   460.32      8.682       597        1 track             101%
+   back_top_49   440.16      8.593       620        0                   91%
+   release 1.2   440.16      8.593       620        0                   92%
    ============  ==========  ==========  =========  ==================  ==========
 
-back_top_38 is back_top_37 with repair's slew margin of 20% (the top's
-``SLEW_MARGIN``), which sign-off's slow corner asked for at the
-partitions' ``scan_mode`` pins, and it is the layout of release 1.1.
+back_top_38 is the layout of release 1.1. back_top_49 is the plan of
+release 1.2, whose layout adds the scan enable trunk and partition output
+buffers of back_top_52 (Tacna-CIE top clock tree, routing and hand-off,
+sections 2 and 4).
 
 .. figure:: images/tacna_cie_placed.png
 
-   Placed top (release 1.1 run), with the 500.16 um west column, the
+   Placed top (release 1.2 run), with the 440.16 um west column, the
    nav-bit SRAM in its south-west corner and the density of the west and
    east columns.
 
@@ -226,7 +241,7 @@ with the core's west and south edges, so that its pins face north into the
 column. It carries a placement blockage 17.5 um deep beyond its pin edge
 and 5 um wide round its other sides.
 
-Three kinds of region hold the top's logic where its data goes:
+Four kinds of region hold the top's logic where its data goes:
 
 - ``register_port``: the ``clk_reg`` side of the register port
   (``u_regport_reg``, ``u_reg_reset`` and the gates that feed only them),
@@ -235,21 +250,30 @@ Three kinds of region hold the top's logic where its data goes:
   event registers and the gates that feed only them, 120 um wide, 30 um
   clear of the partition keep-out and centred 30 um south of the
   partition's middle, where its west pins gather.
+- ``group_0`` to ``group_3``: each channel group (``u_channels_p``) with
+  the gates whose loads all lie in the group and those that read only the
+  group, from the core's west edge to 10 um short of the slice, centred
+  on its partition's middle.
 - Each region is sized to its cells at a density of 0.35 (0.25 for a
-  slice).
+  slice, ``GROUP_DENSITY`` for a group, 0.35 in this release).
 
 The legalizer keeps every cell outside a region's group out of the
 region, which would push the repair, clock and port buffers that belong
 inside it out. Before each legalization (``flow/tacna_cie/regions.tcl``),
 a cell that belongs to no group and lies in a region joins that region's
-group. The rest of the column's logic is placed at a target density of
-0.28, so that it spreads along the column instead of gathering round the
-correlator pins at 0.60 as in release 1.0. That costs wire (3.90 m against
-2.99 m at global route in back_top_27) and relieves the column's busiest
-heights. A
-region for the register map and the per-channel state under the register
-port (run back_top_31) and per-partition regions for the per-channel state
-(back_top_29) both raised the crossings (runs/back_top_29.rst).
+group. The channel groups' regions shape the global placement only and
+are given up before the clock tree: with them kept, the clock tree's
+buffers, its balance cells and the hold cells of the groups' registers,
+placed beside those registers, were moved to the nearest site outside the
+region, and 1,665 of them stood in the 12 um strip along the regions'
+east edges, where the global route overflowed (back_top_44; run record of
+back_top_39, section 4). The rest of the column's logic is placed at a
+target density of 0.28, so that it spreads along the column instead of
+gathering round the correlator pins at 0.60 as in release 1.0. A core
+reset tree of three levels (``flow/tacna_cie/reset_tree.tcl``) takes the
+core reset to the groups before the clock tree, in place of the chain of
+about 60 buffers that repair had strung along the column and that missed
+recovery by 0.72 ns (back_top_39).
 
 3.3 Pins
 --------
@@ -522,30 +546,33 @@ top.
 The top's sign-off at five channels follows. Its routing is described in
 Tacna-CIE top clock tree, routing and hand-off, section 7.
 
-Table 13 gives the top's whole sign-off in the release 1.1 run, whose
-layout is that of back_top_38. It passes every check but the die-area
-goal of 8.6 mm2 (section 3.1) with the partition's views of
-back_partition_15, and with ``--release`` too.
+Table 13 gives the top's whole sign-off in the release 1.2 run, whose
+layout is that of back_top_52, beside release 1.1's (back_top_38). It
+passes every check with the partition's views of back_partition_15, with
+``--release`` too, and nothing stays pending.
 
 .. table:: Table 13. Routed top
 
-   ========================================  ==================  ==============
-   Figure                                    back_top_38         Limit
-   ========================================  ==================  ==============
-   Die                                       1,996.32 x          8.6 mm2 (open)
-                                             4,437.72 um
-   Cells after routing, fill left out        29,469              26,000 synthesized
-   Standard-cell area                        555,767 um2         -
-   Setup slack, slow corner                  +0.820 ns           0
-   Hold slack, fast corner                   +0.048 ns           0
-   Static drop, VDD and VSS                  0.042% and 0.051%   1.0%
-   Power of the workload                     79.3 mW             -
-   Wire length                               3,251,816 um        -
-   Global-route overflow                     0                   0
-   Router violations                         0                   0
-   ========================================  ==================  ==============
+   ========================================  ==================  ==================  ==============
+   Figure                                    Release 1.2         Release 1.1         Limit
+                                             (back_top_52)       (back_top_38)
+   ========================================  ==================  ==================  ==============
+   Die                                       1,936.32 x          1,996.32 x          8.6 mm2
+                                             4,437.72 um         4,437.72 um
+   Die area                                  8.593 mm2           8.859 mm2           8.6 mm2
+   Cells after routing, fill left out        29,623              29,469              -
+   Standard-cell area                        571,188 um2         555,767 um2         -
+   Setup slack, slow corner                  +0.589 ns           +0.820 ns           0
+   Hold slack, fast corner                   +0.086 ns           +0.048 ns           0
+   Static drop, VDD and VSS                  0.044% and 0.056%   0.042% and 0.051%   1.0%
+   Power of the workload                     80.8 mW             79.3 mW             -
+   Wire length                               3,223,266 um        3,251,816 um        -
+   Global-route overflow, tightest area      0, 92%              0, 95%              0, 95%
+   Router violations                         0                   0                   0
+   ========================================  ==================  ==================  ==============
 
-The worst setup path runs from ``rd_ready``, budgeted at half the period,
-through its fanout tree to the ``rd_data`` registers of the east column.
-The cell limit applies to the synthesized netlist (19,042 cells by
-sign-off's count).
+The worst setup path runs from ``rd_ready``, whose budget refers to a
+register clocked 2.69 ns after the port, through its fanout tree to the
+readout's word count in the east column. The cell limit of 39,000 applies
+to the synthesized netlist's logic cells (18,769 of 20,683 cells by
+sign-off's count, buffers and ties aside).

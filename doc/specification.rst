@@ -33,13 +33,16 @@ plan and of synthesis at C = 5.
    ===============  ================================  ===========  ================  =============  ===========
    Level            Instances                         Cells, plan  Cells, synthesis  Cells, placed  SRAM macros
    ===============  ================================  ===========  ================  =============  ===========
-   tacna_cie        1                                 27,500       19,047            29,469         1
-   cie_partition    u_partition_0 to u_partition_3    11,700       8,831             11,809         4 each
+   tacna_cie        1                                 27,500       20,683            29,623         1
+   cie_partition    u_partition_0 to u_partition_3    11,700       8,827             11,809         4 each
    ===============  ================================  ===========  ================  =============  ===========
 
-Placed cells are sign-off's count on the routed layout, fill and tap cells
-left out (release 1.1 run, with the layouts of back_partition_15 and
-back_top_38). The placed design holds 4 x 11,809 + 29,469 = 76,705 cells.
+Both counts are sign-off's: synthesized cells in the synthesized netlist,
+placed cells on the routed layout, fill and tap cells left out (release 1.2
+run, with the partition's layout of back_partition_15 and the top's of
+back_top_52). The placed design holds 4 x 11,809 + 29,623 = 76,859 cells.
+The top's synthesized count rose from 19,042 at release 1.1 with the
+channel groups (section 5.2), which synthesis keeps apart.
 
 The sizing parameter C, channels per partition, is 5. It may take the values
 3 to 5, and 5 was chosen after both levels had been synthesized at each
@@ -211,7 +214,10 @@ low two bits name the partition, so the read-back, refill, bit-pointer and
 lookup muxes mixed all four partitions in their first gates, and 1,280
 Doppler and rate bits ran from the register map to the parameter load.
 About 650 to 890 nets then crossed the west column at every height, and
-the die missed its goal (section 7.2).
+the die missed its goal (section 7.2). The RTL freeze moved with this change from
+commit a26e81e to commit af02784, and ``make equiv-frozen`` proves the
+new top equivalent to the frozen RTL with every register paired
+(Tacna-CIE verification, section 5).
 
 A group holds, for each of its five channels, the Doppler, rate and
 bit-pointer registers with their three clock gates, the nav-bit current
@@ -398,9 +404,10 @@ column, and is placed by where its data goes:
   (``cfg_valid``, ``cfg_addr``) and event registers form one slice for
   each partition, placed in the west column beside its
   partition's pin cluster, so that the registered nets of each partition
-  port run only across the column. Channel group g (section 5.2) stands in
-  the slice of partition g, so that its parameter load reaches its
-  partition's ``cfg_data`` pins across the column alone.
+  port run only across the column. Channel group g (section 5.2) stands
+  west of the slice of partition g, level with its partition, so that its
+  parameter load reaches its partition's ``cfg_data`` pins across the
+  column alone.
 - The shared logic (input register, acceptance and partition decode,
   sequencer, register map decode and common parameters, read-back and
   lookup across the groups, the nav-bit load, refill selection and landing
@@ -454,6 +461,40 @@ routing. Should the rule or the route fail at 440.16 um, the column is
 widened to the narrowest width that passes, and the area goal stays open
 with that figure.
 
+Table 8a gives the nets that cross the column in the placed top of run
+back_top_49, by kind, from ``make report-crossings``. The peak is 620 nets
+at y = 2,000 um, in the north part of group 1's placement, and 524 at
+mid height. The shared kinds at mid height (write bus, ``drift`` and
+``spacing``, landing, sample distribution, load controls, events, ports
+and trunks) come to 312 nets against the estimate of about 330; the read
+words and offers of the groups are counted among the gates. With the
+largest ratio of the plan's global routes, 2.22 (92% tightest over
+620 / 1,494 average, release 1.2 run), the rule gives
+620 x 2.22 x 1.05 = 1,445 <= 1,494, and the global route ends without
+overflow. By release 1.0's ratio of 2.74 the rule would
+not hold (1,784 tracks); the layout document (section 3.1) states why
+the width rests on the plan's own routes.
+
+.. table:: Table 8a. West column nets by kind, run back_top_49, placed
+
+   ==========================================  ==============  ==============
+   Kind (source through buffers)               y = 2,000 um    y = 2,200 um
+   ==========================================  ==============  ==============
+   group registers                             182             56
+   gates (read words, offers, decode, muxes)   108             156
+   register write bus                          63              71
+   ``drift`` and ``spacing``                   65              70
+   landing word, kind, channel, shift          56              58
+   sample distribution                         48              39
+   other ports                                 30              18
+   other top registers                         27              22
+   scan enable and mode                        20              11
+   sequencer and load controls                 14              16
+   partition outputs                           4               4
+   nav-bit load and access                     3               3
+   total                                       620             524
+   ==========================================  ==============  ==============
+
 Four paths of the groups span the column:
 
 - the read-back from ``held_address`` on the ``clk_reg`` side at the north
@@ -474,6 +515,12 @@ pins, so no long wire follows the macro's clock-to-output. The paths are
 read in the placed timing first, and a shortfall is mended at its cause
 (placement of the register port's core side, buffering or layers). None
 carries an exception beyond the crossing bound of section 3.
+``make report-long-paths`` reads the four in the placed timing (slow
+corner, ideal clocks, placement parasitics). In run back_top_49 their
+worst slacks were +0.200 ns for the read-back (against the crossing's
+bound of one core period), +0.597 ns for the offers to the SRAM address,
++1.163 ns for the grant round trip of group 3 and +0.649 ns for the
+landing word to group 3, so none needed a fix.
 
 .. table:: Table 8. Side columns of the top
 

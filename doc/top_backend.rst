@@ -10,8 +10,8 @@ Tacna-CIE top clock tree, routing and hand-off
 The top runs the ORFS flow in ``build/tacna_cie`` from its netlist to the
 merged GDS, at five channels in each of the four partitions. Floorplan,
 grid, scan and placement are those of the layout document (Tacna-CIE layout,
-sections 3 to 5), with the 500.16 um west column and the nav-bit SRAM in
-the column's south-west corner. This document covers the stages after global
+sections 3 to 5), with the 440.16 um west column, the channel groups beside
+their partitions and the nav-bit SRAM in the column's south-west corner. This document covers the stages after global
 placement, the views handed to chip integration and the project's own checks
 across both levels. Table 1 lists the hooks of the later stages, which
 restart the flow from their own stage when they change.
@@ -23,7 +23,9 @@ restart the flow from their own stage when they change.
    ===================  =====================================  ===================================
    detailed placement,  ``flow/tacna_cie/regions.tcl``         regions take in the cells placed
    before                                                      inside them
-   clock tree, before   ``flow/tacna_cie/pre_cts.tcl``         regions as above, scan enable tree
+   clock tree, before   ``flow/tacna_cie/pre_cts.tcl``         channel group regions given up,
+                                                               partition output buffers, scan
+                                                               enable tree, core reset tree
    clock tree, after    ``flow/tacna_cie/post_cts.tcl``        partition clock trunks, balancing,
                                                                constraints on the tree, repair
    global route,        ``flow/tacna_cie/global_route.tcl``    diodes at the partitions' pins,
@@ -68,7 +70,12 @@ joined the west and east columns in 96 leaf groups.
 
 Repair leaves the nets of a port under case analysis alone, so the tree
 keeps the slew limit by itself, and its cells and nets are kept from later
-repairs. With ``sg13g2_buf_2`` leaves and repair's inverter pairs on its
+repairs. From release 1.2 the top's trunk levels take ``sg13g2_buf_16``
+(``SCAN_ENABLE_TRUNK_CELL``): with the channel groups along the 440.16 um
+column, one ``sg13g2_buf_8`` of the trunk drove eight buffers over 2.8 mm
+and left 1.026 ns of slew at the slow corner (run back_top_49). Halving
+the trunk by count, or keeping its nets within 1,500 um, moved the miss
+elsewhere (back_top_50 and back_top_51, run record of back_top_39). With ``sg13g2_buf_2`` leaves and repair's inverter pairs on its
 nets, 11 scan enable pins reached up to 1.14 ns at the slow corner (run
 back_top_6), and a leaf that joined the east column with a partition's pin
 left that pin at 1.52 ns against its limit of 0.945 ns (run back_top_7).
@@ -177,6 +184,15 @@ and its straps join the partitions' TopMetal1 supply pins where they cross
 (Tacna-CIE layout, section 4). Antennas are repaired once after the global
 route with a 30% margin, and the detailed router leaves none.
 
+Each partition output that runs through buffers alone to a top output
+port, the eight scan chain ends, drives one ``sg13g2_buf_4`` placed beside
+its pin before the clock tree, and repair may neither move nor remove it
+(``flow/tacna_cie/partition_outputs.tcl``). Where repair had put such a
+net's first load 200 um from the pin, the view writer's timer read the
+partition's output arc 0.05 ns slower than sta, which takes the net's
+load as an effective capacitance, and the top's view of ``scan_out[3]``
+left the read-back bounds (run back_top_49).
+
 5. Finishing and hand-off
 =========================
 
@@ -226,29 +242,30 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 5 gives the flat figures at five channels, from the release 1.1 run
-(``make flat-timing``), whose layout is that of back_top_38. The clock
+Table 5 gives the flat figures at five channels, from the release 1.2 run
+(``make flat-timing``), whose layout is that of back_top_52. The clock
 balance plans each branch in rounds.
 Run back_top_24, balanced in one round, had a skew of 0.708 ns at the slow
 corner and an output hold of -0.100 ns on ``rd_data``, because its top
 registers stood 0.35 ns ahead of the partitions' (run record of back_top_11).
 
-.. table:: Table 5. Flat checks at five channels, release 1.1 run
+.. table:: Table 5. Flat checks at five channels, release 1.2 run
 
    ==============================  ============  ============  ============  ============  ==========
    Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
    ==============================  ============  ============  ============  ============  ==========
-   Setup slack                     +0.745 ns     +2.707 ns     +16.297 ns    +18.462 ns    0
-   Hold slack                      +0.213 ns     +0.033 ns     +0.213 ns     +0.033 ns     0
-   clk_core insertion              2.873 ns      1.182 ns      2.873 ns      1.182 ns      5.1 ns
-   Insertion at a partition pin    1.486 ns      0.606 ns      1.486 ns      0.606 ns      2.0 ns
-   Skew over 11,449 clock pins     0.463 ns      0.202 ns      0.463 ns      0.202 ns      0.7 ns
+   Setup slack                     +0.673 ns     +2.626 ns     +16.331 ns    +18.449 ns    0
+   Hold slack                      +0.184 ns     +0.033 ns     +0.184 ns     +0.033 ns     0
+   clk_core insertion              2.953 ns      1.225 ns      2.953 ns      1.225 ns      5.1 ns
+   Insertion at a partition pin    1.571 ns      0.651 ns      1.571 ns      0.651 ns      2.0 ns
+   Skew over 11,449 clock pins     0.436 ns      0.201 ns      0.436 ns      0.201 ns      0.7 ns
    Strip lead over capture flops   0.163 to      0.064 to      0.163 to      0.064 to      0 to
                                    0.168 ns      0.068 ns      0.168 ns      0.068 ns      0.2 ns
    ==============================  ============  ============  ============  ============  ==========
 
 Release 1.0 (back_top_27, 580 um west column) had +0.988 ns of flat setup,
-3.035 ns of insertion and 0.455 ns of skew at the slow corner.
+3.035 ns of insertion and 0.455 ns of skew at the slow corner, and release
+1.1 (back_top_38, 500.16 um) +0.745 ns, 2.873 ns and 0.463 ns.
 
 Up to run back_top_25 the top's global route ended with one or two tracks
 of overflow, on the gcells just west of a partition's keep-out, where the

@@ -455,7 +455,7 @@ fails the target. Table 8 gives them.
 .. table:: Table 8. Steps of make equiv-frozen
 
    ==========================================  ======================  ==========================
-   Golden and candidate                        Registers               Verdict (commit b210932)
+   Golden and candidate                        Registers               Verdict (release 1.2 run)
    ==========================================  ======================  ==========================
    RTL of a26e81e (from the repository's       free, as for every      EQUIVALENT
    history) against its synthesized netlist    synthesis

@@ -90,10 +90,19 @@ this folder, named after the run.
    back_top_43           tacna_cie      global route  -         -          -          3         -    -
    back_top_44           tacna_cie      global route  -         -          -          2         -    -
    back_top_45           tacna_cie      global route  -         -          -          3         -    -
+   back_top_46           tacna_cie      global route  -         -          -          88        -    -
+   back_top_47           tacna_cie      global route  -         -          -          5         -    -
+   back_top_48           tacna_cie      global route  -         -          -          1         -    -
+   back_top_49           tacna_cie      sign-off      0.79      0.00       0.075      0         0    571,500
+   back_top_50           tacna_cie      sign-off      -         -          -          0         0    -
+   back_top_51           tacna_cie      sign-off      0.82      0.00       0.066      0         0    574,030
+   back_top_52           tacna_cie      sign-off      0.59      0.00       0.086      0         0    571,190
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    release_1.1           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.1           tacna_cie      sign-off      0.82      0.00       0.048      0         0    555,767
+   release_1.2           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
+   release_1.2           tacna_cie      sign-off      0.59      0.00       0.086      0         0    571,188
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -109,11 +118,17 @@ in checkouts of their own, where the lock check has no locked copy to
 compare. release_1.0 is the release run from a clean checkout, whose
 layouts equal those of back_partition_15 and back_top_27 (run record of
 release 1.0), and release_1.1 the same for back_partition_15 and back_top_38
-(run record of release 1.1). Runs without a sign-off give the global route and the
+(run record of release 1.1), and release_1.2 the same for back_partition_15 and
+back_top_52 (run record of release 1.2). Runs without a sign-off give the global route and the
 router's violations alone. back_top_29 to back_top_38 replan the top by
 data flow on narrower west columns (run record of back_top_29); their WNS
 is the flow's at global route, and back_top_29 and back_top_30 were judged
-by their crossing counts at placement. back_top_39 to back_top_45 place
-the channel groups at the 440.16 um west column (run record of
-back_top_39); back_top_39's WNS is the flow's after routing, and the others
-were judged at placement or global route.
+by their crossing counts at placement. back_top_39 to back_top_52 place
+the channel groups at the 440.16 um west column, back_top_47 and
+back_top_48 at 450.24 and 460.32 um (run record of back_top_39);
+back_top_39's WNS is the flow's after routing, back_top_40 to back_top_48
+were judged at placement or global route, and back_top_49 to back_top_52
+were signed off (back_top_50 to back_top_52 in a scratch checkout, whose
+top read the partition's sign-off record of back_top_49; back_top_50's
+sign-off was stopped after its electrical check had failed, and its
+figures were not kept).

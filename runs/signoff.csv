@@ -15,16 +15,16 @@ cie_partition,timed_endpoints,7110
 cie_partition,wire_length_um,681630
 tacna_cie,bench_epoch_cycles,1020
 tacna_cie,bench_latency_cycles,13
-tacna_cie,cell_area_um2,555767
-tacna_cie,core_area_um2,8.80999e+06
-tacna_cie,die_area_um2,8.85911e+06
-tacna_cie,excepted_endpoints,9148
+tacna_cie,cell_area_um2,571188
+tacna_cie,core_area_um2,8.54418e+06
+tacna_cie,die_area_um2,8.59285e+06
+tacna_cie,excepted_endpoints,8508
 tacna_cie,exceptions,8
-tacna_cie,hold_slack_ns,0.047727
+tacna_cie,hold_slack_ns,0.08622
 tacna_cie,max_delays_ns,48.51
 tacna_cie,period_ns,8.51
-tacna_cie,power_mw,79.3388
-tacna_cie,setup_slack_ns,0.819576
-tacna_cie,synth_cells,19042
+tacna_cie,power_mw,80.7885
+tacna_cie,setup_slack_ns,0.588711
+tacna_cie,synth_cells,20683
 tacna_cie,timed_endpoints,24061
-tacna_cie,wire_length_um,3.25182e+06
+tacna_cie,wire_length_um,3.22327e+06
