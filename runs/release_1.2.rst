@@ -151,6 +151,14 @@ the whole top, found 35 nets over the limit and 32 over the bar (largest
 489.47) in 865 s, and its reader and runner failed on each unreadable
 report and run: 9 of 9.
 
+The same run was repeated from a clean checkout of the release commit
+7dffaa3, whose design, constraint, layout and sign-off files are those of
+f9a8c0c: ``make signoff`` ended with exit 0 in 63 min 18 s, its sign-off
+figures lines were the same, the top's and the partition's final DEF and
+the top's hand-off netlist were the same files, and ``signoff run
+--release`` gave the same two verdicts (SIGNOFF PASS cie_partition, 30
+passed; SIGNOFF PASS tacna_cie, 31 passed).
+
 4. Unchecked
 ============
 
