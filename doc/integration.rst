@@ -258,7 +258,44 @@ ns below the netlist's. The run record of the hand-off read
 (``runs/handoff_read.rst``) gives the details and the derivation of both
 bounds.
 
-6. Not run
+6. Revision and changes
+=======================
+
+6.1 Revision word
+-----------------
+
+REVISION (address 0x0009) tells the host which layout it talks to. Bits
+23:16 and 15:8 give the base release, which is built on all layers, and
+bits 7:0 the metal revision, which starts at 0 and goes up by one at each
+metal-only change. Release 1.3 reads 0x0001_0300. The bits are tie cells
+in the layout, so a metal-only change sets them with the rest of its
+wiring (Tacna-CIE specification, section 12.1).
+
+6.2 Spare cells
+---------------
+
+Each partition holds 15 spare clusters and the top 43, on a grid in
+which every logic row site lies within 250 um (x plus y) of a cluster.
+A cluster holds two scan flip-flops with reset (``sg13g2_sdfrbp_1``),
+a mux, two NAND, two NOR, an XOR, an AOI, an OAI, two inverters, a
+buffer of drive 4 and two antenna diodes, with tie cells on every
+input. The spare flip-flops are clocked from a leaf of the local clock
+tree and are never reset, and they are in no scan chain. Every spare
+name begins with ``spare_`` (Tacna-CIE specification, section 12.2).
+
+6.3 Engineering change orders
+-----------------------------
+
+A fix on the metal and via masks alone is made as an ECO on a released
+layout. The release is rebuilt from its commit with ``make``, and the
+ECO's folder under ``eco/`` holds the patch of the RTL, model and tests,
+the edit of the routed database and the ECO's own sign-off configuration
+(Tacna-CIE specification, section 12.3). The ECO build is signed off in
+full against the same limits, with its base layers held to the release's
+final layout. An ECO that changes the function also sets the next metal
+revision.
+
+7. Not run
 ==========
 
 The GDS of either level holds no metal fill. Sign-off ran the kit's DRC

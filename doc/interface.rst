@@ -485,11 +485,17 @@ writes take effect at the next LOAD.
    0x0007           LATENCY      R       0       7:0 largest latency of a closing sample
    0x0008           EPOCH_TIME   R       0       15:0 cycles between the last two epoch
                                                  write-backs
+   0x0009           REVISION     R       (1)     23:16 base release major, 15:8 base
+                                                 release minor, 7:0 metal revision
    0x0100 + 4ch     DOPPLER(ch)  RW      0       D, 2^-32 turn per epoch
    0x0101 + 4ch     RATE(ch)     RW      0       R, 2^-32 turn per epoch squared
    0x0102 + 4ch     BITPTR(ch)   RW      0       12:0 B, 20:16 E (section 6.4)
    0x1000 + w       NAV(w)       RW      --      navigation word w, 0 to 255
    ===============  ===========  ======  ======  ==========================================
+
+(1) REVISION is a constant of the layout and does not depend on reset.
+Release 1.3 reads 0x0001_0300, and a metal-only change moves bits 7:0 on
+(Tacna-CIE specification, section 12.1).
 
 The reset value of SPE is one full epoch, 4 x C x taps = 1020 samples. The
 per-channel registers of channels 0 to 19 take the addresses 0x0100 to

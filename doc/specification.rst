@@ -616,7 +616,8 @@ Each partition has two scan chains on ``clk_core`` (``scan_in[1:0]`` to
 ``scan_out[1:0]``). The top builds eight ``clk_core`` chains, each a segment
 of top registers followed by one partition chain, and a ninth chain for the
 ``clk_reg`` domain. No chain ends on the first stage of a synchronizer. The
-chains are stitched by location after the first global placement.
+chains are stitched by location after the first global placement. The
+spare flip-flops (section 12.2) are in no chain.
 
 11. Budgets
 ===========
@@ -647,4 +648,153 @@ Table 12 collects the budgets.
    clock skew                            0.7 ns, flat
    cells                                 about 73,000 placed in all, planned as
                                          4 x 11,700 + 27,500 = 74,300
+   spare cells                           2 to 3% of each level's placed cells, every
+                                         logic row site within 250 um of a cluster
    ====================================  ==================================================
+
+12. Revision and engineering changes
+====================================
+
+From release 1.3 the base layers carry what a late fix on the metal and
+via masks needs: a revision word whose bits are set by metal alone, and
+spare cells at both levels. A change on those masks alone is an
+engineering change order (ECO) on the released layout.
+
+12.1 Revision word
+------------------
+
+REVISION at address 0x0009 is read-only (Tacna-CIE interface, section 10).
+Table 13 gives its fields. A release that is built anew on all layers sets
+its major and minor number and a metal revision of 0. Release 1.3 reads
+0x0001_0300.
+
+.. table:: Table 13. REVISION fields
+
+   =======  ===================  =============================================
+   Bits     Field                Set by
+   =======  ===================  =============================================
+   31:24    zero                 the read decode
+   23:16    base release, major  tie cells, at a release on all layers
+   15:8     base release, minor  tie cells, at a release on all layers
+   7:0      metal revision       tie cells, one more at each metal-only change
+   =======  ===================  =============================================
+
+The 24 programmable bits come from unit ``cie_revision`` (instance
+``u_registers/u_revision``), which holds one ``sg13g2_tiehi`` and one
+``sg13g2_tielo`` for each bit. The bit's net is driven by the tie of the
+bit's value, and the other tie stands beside it with its output open. The
+instance names do not depend on the value, so a metal-only change that
+moves the metal revision from m to m + 1 cuts each bit net whose value
+changes from its tie and joins it to the other tie of its pair, on Metal1
+and Metal2 within a few sites. The value is also written in the RTL
+package (``REVISION`` in ``cie_pkg``), from which the reference model
+takes it, so an ECO changes the package and the layout together.
+
+Synthesis keeps ``cie_revision`` as a module of its own with its ports, so
+no constant crosses its edge into the read decode, and keeps the 48 ties,
+the open ones too. The layout sets every tie of the unit and its 24 nets
+as not to be touched before the floorplan removes dead logic and rebuilds
+the tie cells, and places each pair side by side. A check after synthesis
+and after routing finds the 48 ties, each bit net driven by its own tie
+and read by the read decode, and the second tie of each pair within 10 um
+of the first.
+
+12.2 Spare cells
+----------------
+
+Spare cells stand in clusters. Every spare instance and net name begins
+with ``spare_``. Table 14 gives the contents of one cluster.
+
+.. table:: Table 14. Spare cluster
+
+   ===================  =====  ===============================================
+   Cell                 Count  Pins
+   ===================  =====  ===============================================
+   ``sg13g2_sdfrbp_1``  2      CLK to a clock leaf, RESET_B high, D, SCD and
+                                SCE low, Q and Q_N open
+   ``sg13g2_mux2_1``    1      inputs low, output open
+   ``sg13g2_nand2_1``   2      inputs low, output open
+   ``sg13g2_nor2_1``    2      inputs low, output open
+   ``sg13g2_xor2_1``    1      inputs low, output open
+   ``sg13g2_a21oi_1``   1      inputs low, output open
+   ``sg13g2_o21ai_1``   1      inputs low, output open
+   ``sg13g2_inv_1``     2      input low, output open
+   ``sg13g2_buf_4``     1      input low, output open
+   ``sg13g2_antennanp`` 2      diode pin low
+   ``sg13g2_tielo``     4      each drives at most 8 of the 30 low pins
+   ``sg13g2_tiehi``     1      drives the two RESET_B pins
+   ===================  =====  ===============================================
+
+Every input is held through a tie cell and never joined to a rail, so an
+ECO cuts a Metal1 or Metal2 wire and no rail. The two diodes serve a net
+that an ECO lengthens past the antenna rule, since a metal-only change
+cannot add a diode.
+
+The clusters stand on a grid over the rows that hold logic: the band
+between the strips' pin edges in the partition (1,392.96 x 630.20 um) and
+both side columns of the top (440.16 and 87.84 um wide, 4,430.16 um high).
+No row site of these areas lies more than 250 um, counted along x plus y,
+from the centre of a cluster, so that a spare gate joins a net with a wire
+of at most that length. Table 15 gives the grid of each level. The
+partition's clusters stand between the TopMetal1 straps, off the Metal2
+tracks that the straps' via stacks crowd (section 7.1).
+
+.. table:: Table 15. Spare grids
+
+   ==============  ==================  ========  ==============================
+   Level           Area                Clusters  Grid
+   ==============  ==================  ========  ==============================
+   cie_partition   band                15        3 rows x 5 columns
+   tacna_cie       west column         32        2 columns x 16 rows
+   tacna_cie       east column         11        1 column x 11 rows
+   ==============  ==================  ========  ==============================
+
+At 20 cells a cluster this is 300 cells in each partition (2.5% of its
+placed cells) and 860 at the top (2.9%).
+
+The logic cells, diodes and ties of the clusters are placed after the
+first global placement and are set as not to be touched at once, so
+repair, sizing and dead-logic removal leave them. The spare flip-flops
+enter after the clock tree and before timing repair: a flip-flop that may
+not be touched stops the tree builder, and a free flip-flop whose output
+is open is removed. Each one is set as not to be touched as it is placed.
+Its CLK joins the nearest leaf net of the local clock (``clk_core`` in the
+partition, the clock of the nearest leaf at the top) that drives fewer
+than 8 sinks and whose sinks' arrival lies near the clock's mean, so the
+flip-flop is a balanced sink of the tree. An ECO then uses it without a
+new leaf buffer, which the fanout limit of 8 and hold balance would
+otherwise need. RESET_B is held high, so the flip-flop is never reset
+until an ECO joins it to a reset net. SCE and SCD are held low, so D is
+the functional input, and the flip-flop is in no scan chain. The chains
+are stitched before the tree, so their lengths stay those of section 10,
+and the placed database holds no spare flip-flop.
+
+The project's checks of scan flip-flops and clocked registers pass over
+the spare prefix. A spare report reads each level's final DEF, counts the
+spare cells by type and by cluster, and checks the 250 um rule and the
+counts of table 15.
+
+12.3 Engineering change orders
+------------------------------
+
+An ECO is made on a released layout, whose RTL and scripts stay as they
+are, so that ``make`` rebuilds its database. Each ECO lives in a folder of
+its own under ``eco/`` and holds:
+
+- a patch of the project's files for any RTL, model or test change, which
+  ``make`` applies to a copy of the project;
+- an edit script for the routed database: spare cells joined, ties moved,
+  nets cut and joined;
+- its own sign-off configuration, which takes the same locked limits, a
+  ``[frozen]`` table that names the base release's final layout and lets
+  only metal and via layers change, and its own figures (cells added and
+  moved, nets rerouted).
+
+The ECO stage reads the routed database, runs the edit script, takes the
+wires off each net whose pins changed, routes those nets again, fills the
+rows and writes the DEF, GDS and netlist. The router also moves
+neighbouring wires, and clock trunks among them, so an ECO build is signed
+off in full, and its record names the nets whose wires moved beyond the
+changed ones. A metal-only change keeps every cell in its place, so no
+spare cell may be resized and no cell may be added; a change that needs
+more than the spares is a release on all layers.
