@@ -19,7 +19,11 @@ requirements. The plan of the channel groups of release 1.2
 (specification, sections 5.2 and 7.2) carried five findings (B1 to B5)
 into the specification, one reviewer with only the specification and the
 requirements added ten (G1 to G10), and F1 to F3 are findings on the
-release 1.1 record. The plan was corrected for each, and table 1 keeps the
+release 1.1 record. The revision word and spare cells of release 1.3
+(specification, section 12) carried nine findings (H1 to H9) into the
+specification, E1 to E3 are findings on the release 1.2 record, and one
+reviewer with only the specification and the requirements added seven
+(V1 to V7). The plan was corrected for each, and table 1 keeps the
 result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
@@ -164,6 +168,51 @@ fallback verdicts were not needed, since the top met its area goal.
          without an account                                                     1.2, with the changes explained                     record
    F3    The 500.16 um column rested on its own runs' ratios, not on  minor     The ratio that release 1.2 uses is stated with its  layout document, section
          the stated 2.74                                                        runs and margin                                     3.1
+   H1    The registers case probes 0x0009 as unmapped, so REVISION    serious   The model takes REVISION from the RTL package; the  bench registers; planted
+         there fails the locked bench                                           registers case reads it and its first unmapped      revision bit test
+                                                                                probe moves to 0x000A
+   H2    Synthesis folds constants into kept modules unless they are  serious   ``cie_revision`` is kept with its ports and its 48  revision check after
+         kept with their ports, and removes unread cells; the layout            ties; the layout sets the ties and nets as not to   synthesis and after
+         removes dead logic and rebuilds ties                                   be touched before the floorplan (section 12.1)      routing, with its test
+   H3    A spare flip-flop that may not be touched stops the clock    serious   Spare flip-flops enter after the tree, before       top and partition flows;
+         tree builder, and a free one is removed                                repair, and are set so at once (section 12.2)       spare report
+   H4    Spares with tied scan pins and in no chain fail the          moderate  The checks pass over unused spares; spare flip-     CI floorplan, constraint
+         project's scan and constraint checks, and the stitcher                 flops enter after the tree, so the placed database  and scan checks; scan
+         stops on an unclocked scan flip-flop                                   that CI checks holds none                           shift
+   H5    A spare flip-flop with a tied clock cannot join a leaf in    moderate  CLK joins an ungated ``clk_core`` leaf with room,   spare report; flat skew
+         an ECO within the fanout limit of 8 without unbalancing                as a balanced sink (section 12.2)                   and hold
+         hold
+   H6    Clusters add tied Metal2 pins where the partition's          minor     The partition's clusters stand between the          partition global route
+         tightest global-route area (96%) lies                                  TopMetal1 straps                                    (tightest area recorded)
+   H7    The router moves neighbouring wires and clock trunks in an   moderate  An ECO build is signed off in full and its record   dry runs (runs record of
+         ECO, not only the changed nets                                         names the moved nets (section 12.3)                 the ECO dry runs)
+   H8    A metal-only ECO cannot add an antenna diode                 minor     Two diodes in each cluster                          spare report
+   H9    A separately synthesized zero-revision variant proves        serious   ``make equiv-frozen`` edits a copy of the shipped   equiv-frozen with its
+         nothing of the shipped netlist                                         netlist, every revision bit moved to its 0 tie      test
+   E1    The read-back bounds were derived on release 1.1's views     moderate  Derived again on release 1.3's views with the view  derivation of the bounds
+         and not measured again after the scan pins moved and eight             writer's settings                                   (hand-off read record)
+         partition outputs got buffers
+   E2    The top's worst setup fell from +0.820 to +0.589 ns at the   minor     Cause read in the layout; see the release 1.3 run   sign-off setup of
+         ``rd_ready`` budget into the readout's word count                      record                                              tacna_cie
+   E3    The frozen-RTL test accepted any failed run with differing   minor     The test requires the first differing point in the  test-equiv-frozen
+         points                                                                 planted change's cone
+   V1    A spare flip-flop on a gated or ``clk_reg`` leaf clocks      moderate  CLK only on ungated ``clk_core`` leaves; a          spare report (clock
+         only with its gate, or brings a crossing into a                        ``clk_reg`` fix moves it (section 12.2)             leaves)
+         ``clk_core`` fix
+   V2    An ECO that uses a spare flip-flop leaves an unscanned       moderate  The ECO splices it into a chain on metal and runs   scan checks (pass over
+         register that the checks still skip by its prefix                      the shift again; checks pass over unused spares     unused spares only)
+                                                                                only
+   V3    A fix that needs more cells than the spares has no ECO       moderate  Second class: an ECO on all layers of the same      specification, section
+         procedure, against the requirements' rule                              database, new cells in free sites (section 12.3)    12.3
+   V4    A partition ECO leaves REVISION unchanged at the top         moderate  Every shipped ECO edits the top's revision ties     specification, section
+                                                                                too, and the top takes the new views                12.3; revision dry run
+   V5    The 250 um rule left out the strip gaps and the channels     minor     Neither holds a row (checked on the release 1.2     spare report over every
+                                                                                DEFs); the rule runs over every row site            row site
+   V6    The cell budget left out the spares and the revision ties    minor     Table 12 counts them on top of the plan             README and specification
+                                                                                                                                    table 1
+   V7    The ECO stage both kept every cell and added and filled      minor     Metal-only ECOs keep every cell and the fill; the   ECO sign-off
+         cells, and listed no targets of its own                                targets are the REVISION value, the fix's bench     configurations ([frozen])
+                                                                                run and the cells and nets changed
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

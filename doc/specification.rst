@@ -649,7 +649,9 @@ Table 12 collects the budgets.
    cells                                 about 73,000 placed in all, planned as
                                          4 x 11,700 + 27,500 = 74,300
    spare cells                           2 to 3% of each level's placed cells, every
-                                         logic row site within 250 um of a cluster
+                                         row site within 250 um of a cluster; 4 x 300 +
+                                         860 = 2,060 spare cells and 48 revision ties
+                                         come on top of the cells above
    ====================================  ==================================================
 
 12. Revision and engineering changes
@@ -710,8 +712,8 @@ with ``spare_``. Table 14 gives the contents of one cluster.
    ===================  =====  ===============================================
    Cell                 Count  Pins
    ===================  =====  ===============================================
-   ``sg13g2_sdfrbp_1``  2      CLK to a clock leaf, RESET_B high, D, SCD and
-                                SCE low, Q and Q_N open
+   ``sg13g2_sdfrbp_1``  2      CLK to an ungated ``clk_core`` leaf, RESET_B
+                                high, D, SCD and SCE low, Q and Q_N open
    ``sg13g2_mux2_1``    1      inputs low, output open
    ``sg13g2_nand2_1``   2      inputs low, output open
    ``sg13g2_nor2_1``    2      inputs low, output open
@@ -730,12 +732,15 @@ ECO cuts a Metal1 or Metal2 wire and no rail. The two diodes serve a net
 that an ECO lengthens past the antenna rule, since a metal-only change
 cannot add a diode.
 
-The clusters stand on a grid over the rows that hold logic: the band
-between the strips' pin edges in the partition (1,392.96 x 630.20 um) and
-both side columns of the top (440.16 and 87.84 um wide, 4,430.16 um high).
-No row site of these areas lies more than 250 um, counted along x plus y,
-from the centre of a cluster, so that a spare gate joins a net with a wire
-of at most that length. Table 15 gives the grid of each level. The
+The clusters stand on a grid over every row of the level: the band
+between the strips' pin edges in the partition (157 rows of 1,392.96 um
+from y = 241.92 um), and both side columns of the top (430.08 um wide
+from y = 143.64 um, above the nav-bit SRAM, and 77.76 um wide over the
+whole core height). Neither level has rows anywhere else: the strips
+fill their rows' width but for a 21.98 um gap that holds no row, and the
+channels between the partitions hold none. No row site lies more than
+250 um, counted along x plus y, from the centre of a cluster, so that a
+spare gate joins a net with a wire of at most that length. Table 15 gives the grid of each level. The
 partition's clusters stand between the TopMetal1 straps, off the Metal2
 tracks that the straps' via stacks crowd (section 7.1).
 
@@ -749,8 +754,10 @@ tracks that the straps' via stacks crowd (section 7.1).
    tacna_cie       east column         11        1 column x 11 rows
    ==============  ==================  ========  ==============================
 
-At 20 cells a cluster this is 300 cells in each partition (2.5% of its
-placed cells) and 860 at the top (2.9%).
+At 20 cells a cluster this is 300 cells in each partition (2.5% of
+release 1.2's 11,809 placed cells) and 860 at the top (2.9% of 29,623),
+so the placed block grows by 2,060 spare cells and the 48 revision ties
+(table 12).
 
 The logic cells, diodes and ties of the clusters are placed after the
 first global placement and are set as not to be touched at once, so
@@ -758,43 +765,65 @@ repair, sizing and dead-logic removal leave them. The spare flip-flops
 enter after the clock tree and before timing repair: a flip-flop that may
 not be touched stops the tree builder, and a free flip-flop whose output
 is open is removed. Each one is set as not to be touched as it is placed.
-Its CLK joins the nearest leaf net of the local clock (``clk_core`` in the
-partition, the clock of the nearest leaf at the top) that drives fewer
-than 8 sinks and whose sinks' arrival lies near the clock's mean, so the
-flip-flop is a balanced sink of the tree. An ECO then uses it without a
-new leaf buffer, which the fanout limit of 8 and hold balance would
-otherwise need. RESET_B is held high, so the flip-flop is never reset
-until an ECO joins it to a reset net. SCE and SCD are held low, so D is
-the functional input, and the flip-flop is in no scan chain. The chains
-are stitched before the tree, so their lengths stay those of section 10,
-and the placed database holds no spare flip-flop.
+Its CLK joins the nearest leaf net of ``clk_core`` that no clock gate
+lies ahead of, that drives fewer than 8 sinks and whose sinks' arrival
+lies near the clock's mean, so the flip-flop is a balanced sink of the
+free-running tree. A leaf behind a clock gate would clock the spare only
+when that gate's registers load, and a ``clk_reg`` leaf would put a
+crossing into a ``clk_core`` fix. An ECO then uses it without a new leaf
+buffer, which the fanout limit of 8 and hold balance would otherwise
+need. A fix in the ``clk_reg`` domain moves a spare's CLK to a
+``clk_reg`` leaf with room, and its record gives the hold and skew.
+RESET_B is held high, so the flip-flop is never reset until an ECO joins
+it to a reset net. SCE and SCD are held low, so D is the functional
+input, and the flip-flop is in no scan chain. The chains are stitched
+before the tree, so their lengths stay those of section 10, and the
+placed database holds no spare flip-flop.
 
-The project's checks of scan flip-flops and clocked registers pass over
-the spare prefix. A spare report reads each level's final DEF, counts the
-spare cells by type and by cluster, and checks the 250 um rule and the
-counts of table 15.
+An ECO that uses a spare flip-flop joins its SCE to the local scan
+enable and splices it into the nearest chain of its clock on metal: one
+link is cut, the previous flip-flop's Q joins the spare's SCD and the
+spare's Q the next flip-flop's SCD, and the scan shift simulation is run
+again with the new length. The project's checks of scan flip-flops and
+clocked registers pass over a spare flip-flop only while its D, SCD and
+SCE are on spare ties, so a used spare is checked like any other
+register. A spare report reads each level's final DEF, counts the spare
+cells by type and by cluster, checks each spare flip-flop's clock leaf,
+and checks the 250 um rule and the counts of table 15.
 
 12.3 Engineering change orders
 ------------------------------
 
 An ECO is made on a released layout, whose RTL and scripts stay as they
-are, so that ``make`` rebuilds its database. Each ECO lives in a folder of
-its own under ``eco/`` and holds:
+are, so that ``make`` rebuilds its database. A metal-only ECO keeps every
+cell, fill cells too, in its place, and changes only wires and vias: it
+joins spare cells, moves tie connections and cuts and joins nets. A fix
+that needs more cells than the spares near it is an ECO on all layers of
+the same database: its new cells take free row sites, and no cell of the
+release moves. Each ECO lives in a folder of its own under ``eco/`` and
+holds:
 
-- a patch of the project's files for any RTL, model or test change, which
-  ``make`` applies to a copy of the project;
-- an edit script for the routed database: spare cells joined, ties moved,
-  nets cut and joined;
-- its own sign-off configuration, which takes the same locked limits, a
-  ``[frozen]`` table that names the base release's final layout and lets
-  only metal and via layers change, and its own figures (cells added and
-  moved, nets rerouted).
+- a patch of the project's files for the RTL, model and test change,
+  which ``make`` applies to a copy of the project;
+- for each level that it changes, an edit script for that level's routed
+  database, and a sign-off configuration with the same locked limits, a
+  ``[frozen]`` table that names the release's final layout of the level
+  (base layers held for a metal-only ECO, the placement of every cell of
+  the release for one on all layers), and the ECO's own targets: the
+  value REVISION reads, the bench run that shows the fix, and the spare
+  cells used, cells added and nets cut, joined and rerouted.
 
 The ECO stage reads the routed database, runs the edit script, takes the
-wires off each net whose pins changed, routes those nets again, fills the
-rows and writes the DEF, GDS and netlist. The router also moves
-neighbouring wires, and clock trunks among them, so an ECO build is signed
-off in full, and its record names the nets whose wires moved beyond the
-changed ones. A metal-only change keeps every cell in its place, so no
-spare cell may be resized and no cell may be added; a change that needs
-more than the spares is a release on all layers.
+wires off each net whose pins changed, routes those nets again and
+writes the DEF, GDS and netlist. The router also moves neighbouring
+wires, and clock trunks among them, so an ECO build is signed off in
+full, and its record names the nets whose wires moved beyond the changed
+ones.
+
+Every ECO that is shipped moves the metal revision, bits 7:0 of
+REVISION, on by one, whichever class it is and whichever level it
+changes. The revision word lives at the top, so an ECO inside a
+partition also edits the top's database for the revision ties, and the
+top takes the partition's new abstract and timing views. The patch sets
+the package's ``REVISION`` to the new value, and the registers case of
+the bench reads it.
