@@ -709,23 +709,23 @@ with ``spare_``. Table 14 gives the contents of one cluster.
 
 .. table:: Table 14. Spare cluster
 
-   ===================  =====  ===============================================
-   Cell                 Count  Pins
-   ===================  =====  ===============================================
-   ``sg13g2_sdfrbp_1``  2      CLK to an ungated ``clk_core`` leaf, RESET_B
+   ====================  =====  ===============================================
+   Cell                  Count  Pins
+   ====================  =====  ===============================================
+   ``sg13g2_sdfrbp_1``   2      CLK to an ungated ``clk_core`` leaf, RESET_B
                                 high, D, SCD and SCE low, Q and Q_N open
-   ``sg13g2_mux2_1``    1      inputs low, output open
-   ``sg13g2_nand2_1``   2      inputs low, output open
-   ``sg13g2_nor2_1``    2      inputs low, output open
-   ``sg13g2_xor2_1``    1      inputs low, output open
-   ``sg13g2_a21oi_1``   1      inputs low, output open
-   ``sg13g2_o21ai_1``   1      inputs low, output open
-   ``sg13g2_inv_1``     2      input low, output open
-   ``sg13g2_buf_4``     1      input low, output open
-   ``sg13g2_antennanp`` 2      diode pin low
-   ``sg13g2_tielo``     4      each drives at most 8 of the 30 low pins
-   ``sg13g2_tiehi``     1      drives the two RESET_B pins
-   ===================  =====  ===============================================
+   ``sg13g2_mux2_1``     1      inputs low, output open
+   ``sg13g2_nand2_1``    2      inputs low, output open
+   ``sg13g2_nor2_1``     2      inputs low, output open
+   ``sg13g2_xor2_1``     1      inputs low, output open
+   ``sg13g2_a21oi_1``    1      inputs low, output open
+   ``sg13g2_o21ai_1``    1      inputs low, output open
+   ``sg13g2_inv_1``      2      input low, output open
+   ``sg13g2_buf_4``      1      input low, output open
+   ``sg13g2_antennanp``  2      diode pin low
+   ``sg13g2_tielo``      4      each drives at most 8 of the 30 low pins
+   ``sg13g2_tiehi``      1      drives the two RESET_B pins
+   ====================  =====  ===============================================
 
 Every input is held through a tie cell and never joined to a rail, so an
 ECO cuts a Metal1 or Metal2 wire and no rail. The two diodes serve a net
