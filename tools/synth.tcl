@@ -97,6 +97,18 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Instantiated ties hold a value that a metal-only change can set. Both of a
+# pair stay, the open one too, and their nets get no buffers.
+set ties {}
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell liberty_cell]
+    if {$master ne "" && [string match sg13g2_tie* [get_name $master]]} { lappend ties $cell }
+}
+if {[llength $ties]} {
+    set_dont_touch $ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties]]
+}
+
 set sdc_mode func
 read_sdc -read_dir /opt/signoff [dict get $option sdc]
 
