@@ -57,7 +57,7 @@ $(INFRA)/tacna_cie/inputs.sha: FORCE $(KIT)/kit.key
 
 $(INFRA)/tacna_cie/netlist.v: $(INFRA)/tacna_cie/inputs.sha
 	$(call synthesize,tacna_cie,$(INFRA)/tacna_cie,constraints/tacna_cie.func.sdc,\
-	    resets "rst_core_n rst_reg_n" keep cie_channels \
+	    resets "rst_core_n rst_reg_n" keep "cie_channels cie_revision" \
 	    $(if $(PARTITION_LIB),macro_libs $(PARTITION_LIB),blackboxes cie_partition))
 	flow/kit/check_withdrawn.sh $@
 
@@ -151,8 +151,9 @@ BENCH_RUNS  := workload narrow contention saturation backpressure registers \
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
                2P_512x32_c2_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v \
                1P_256x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v)
-BENCH_FILES := $(RTL_FILES) $(SRAM_MODELS) tb/sg13g2_slgcp_1.v tb/tacna_cie_tb.sv
 BENCH_OUT   := $(BUILD)/verif/bench
+TIE_MODELS  := $(BENCH_OUT)/tie_cells.v
+BENCH_FILES := $(RTL_FILES) $(SRAM_MODELS) $(TIE_MODELS) tb/sg13g2_slgcp_1.v tb/tacna_cie_tb.sv
 
 .PHONY: cases check-cases bench
 
@@ -166,7 +167,14 @@ check: check-cases
 
 bench: $(foreach run,$(BENCH_RUNS),$(BENCH_OUT)/$(run).pass)
 
-$(BENCH_OUT)/%.pass: FORCE
+# The revision ties are kit cells. Their two models are cut from the kit's
+# cell library, whose clock gate the bench models itself.
+$(TIE_MODELS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	awk '/^module sg13g2_tie(hi|lo) /,/^endmodule/' $< > $@
+	test "$$(grep -c '^module sg13g2_tie' $@)" = 2
+
+$(BENCH_OUT)/%.pass: FORCE $(TIE_MODELS)
 	mkdir -p $(@D)
 	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=8.51,$(BENCH_OUT)/$*.log)
 	touch $@

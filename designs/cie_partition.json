@@ -34,6 +34,7 @@
       "rtl/cie_reset_sync.sv",
       "rtl/cie_regport_reg.sv",
       "rtl/cie_regport_core.sv",
+      "rtl/cie_revision.sv",
       "rtl/cie_registers.sv",
       "rtl/cie_sram_1p.sv",
       "rtl/cie_channels.sv",

@@ -22,6 +22,9 @@ package cie_pkg;
   localparam int SUM_BITS = 32;
   localparam int INCREMENT_BITS = 18;
 
+  // base release major and minor, metal revision
+  localparam logic [23:0] REVISION = 24'h01_03_00;
+
   // parameter load phases and nav-bit memory accesses
   typedef enum logic [1:0] {
     PHASE_FREQUENCY,

@@ -67,6 +67,7 @@ module cie_registers
   localparam logic [3:0] DROPS_ADDR      = 4'h6;
   localparam logic [3:0] LATENCY_ADDR    = 4'h7;
   localparam logic [3:0] EPOCH_TIME_ADDR = 4'h8;
+  localparam logic [3:0] REVISION_ADDR   = 4'h9;
 
   // ==========================================================================
   // Address decode
@@ -346,6 +347,12 @@ module cie_registers
   logic [31:0] register_read_data;
   logic [31:0] control_read_data;
   logic [31:0] parameter_read_data;
+  logic [23:0] revision;
+
+  // a separate module, so that synthesis folds no tie into the decode
+  cie_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     case (held_address[3:0])
@@ -357,6 +364,7 @@ module cie_registers
       DROPS_ADDR:      control_read_data = {16'b0, drops};
       LATENCY_ADDR:    control_read_data = {24'b0, latency};
       EPOCH_TIME_ADDR: control_read_data = {16'b0, epoch_time};
+      REVISION_ADDR:   control_read_data = {8'b0, revision};
       default:         control_read_data = '0;
     endcase
   end
