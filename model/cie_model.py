@@ -14,10 +14,12 @@ from collections import deque
 
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "cie_pkg.sv")
 PACKAGE_NAMES = ("CHANNELS", "PARTITIONS", "CELLS", "HYPOTHESES")
+REVISION_WIDTH = 24
 
 
 def package_sizes(path=PACKAGE):
-    """The plain integer localparams of the RTL's sizing package."""
+    """The plain integer localparams of the RTL's sizing package, and its
+    REVISION word under the key REVISION."""
     with open(path) as handle:
         text = handle.read()
     sizes = {}
@@ -26,13 +28,25 @@ def package_sizes(path=PACKAGE):
             continue
         match = re.fullmatch(r"\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);\s*(//.*)?", line)
         if match is None:
-            raise ValueError(f"{path} line {number}: localparam not understood: {line.strip()}")
+            revision = re.fullmatch(r"\s*localparam\s+logic\s*\[\s*(\d+)\s*:\s*0\s*\]\s*REVISION\s*=\s*"
+                                    r"(\d+)'h([0-9A-Fa-f_]+)\s*;\s*(//.*)?", line)
+            if revision is None:
+                raise ValueError(f"{path} line {number}: localparam not understood: {line.strip()}")
+            if "REVISION" in sizes:
+                raise ValueError(f"{path} line {number}: a second REVISION")
+            digits = revision[3].replace("_", "")
+            if int(revision[1]) + 1 != REVISION_WIDTH or int(revision[2]) != REVISION_WIDTH \
+                    or not digits or len(digits) > REVISION_WIDTH // 4:
+                raise ValueError(f"{path} line {number}: REVISION is not a {REVISION_WIDTH}-bit hex word: "
+                                 f"{line.strip()}")
+            sizes["REVISION"] = int(digits, 16)
+            continue
         name, value = match[1], match[2].strip()
         if name in PACKAGE_NAMES:
             if not re.fullmatch(r"\d+", value):
                 raise ValueError(f"{path} line {number}: {name} is not a plain number: {value}")
             sizes[name] = int(value)
-    missing = [name for name in PACKAGE_NAMES if name not in sizes]
+    missing = [name for name in PACKAGE_NAMES + ("REVISION",) if name not in sizes]
     if missing:
         raise ValueError(f"{path}: no localparam for {', '.join(missing)}")
     return sizes
@@ -73,6 +87,7 @@ DRIFT = 0x0005
 DROPS = 0x0006
 LATENCY = 0x0007
 EPOCH_TIME = 0x0008
+REVISION = 0x0009
 CHANNEL_BASE = 0x0100
 NAV_BASE = 0x1000
 
@@ -118,7 +133,10 @@ for _channel in range(ALL_CHANNELS):
     PARAMETERS[rate_address(_channel)] = (MASK32, 0)
     PARAMETERS[bitptr_address(_channel)] = (0x001F1FFF, 0)
 
-READ_ONLY = (STATUS, DROPS, LATENCY, EPOCH_TIME)
+READ_ONLY = (STATUS, DROPS, LATENCY, EPOCH_TIME, REVISION)
+
+# base release major and minor, then the metal revision, in bits 23:0
+REVISION_VALUE = _SIZES["REVISION"]
 
 
 class RegisterFile:
@@ -152,6 +170,8 @@ class RegisterFile:
             value = self.values[address]
         elif NAV_BASE <= address < NAV_BASE + NAV_WORDS:
             value = self.nav[address - NAV_BASE]
+        elif address == REVISION:
+            value = REVISION_VALUE
         elif address in READ_ONLY:
             value = self.status[address]
         else:

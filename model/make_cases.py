@@ -18,9 +18,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
                        DRAIN, DRIFT, DROPS, EPOCH_TIME, EPOCHS, FINISH, HYPOTHESES, IDLE, Integration,
                        LATENCY, LOAD_CYCLES, MASK32, NAV_WORDS, PARAMETERS, Partition, PARTITIONS, RUN,
-                       RegisterFile, SAMPLES_PER_EPOCH, SATURATION_BIT, SPACING, SPE, START, STATUS, TAP_BITS,
-                       TAPS, WORDS, accept_edges, bit_addresses, bitptr_address, doppler_address, nav_address,
-                       rate_address)
+                       REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH, SATURATION_BIT, SPACING, SPE,
+                       START, STATUS, TAP_BITS, TAPS, WORDS, accept_edges, bit_addresses, bitptr_address,
+                       doppler_address, nav_address, rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
                         RELATIVE, RUN_CASE, RUN_PROCEDURE, WRITE, encode_ready, encode_sample,
                         program_line, write_run)
@@ -724,16 +724,19 @@ def registers():
     # Reset values, every register written and read, unmapped addresses. The
     # unmapped ones include the gap word of the highest channels and the
     # channel words past the last channel, which the per-channel decode
-    # must not fold onto a channel that exists.
+    # must not fold onto a channel that exists. REVISION is written twice
+    # and must read its package value after both, with every other location
+    # as it was.
+    control = (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME, REVISION)
     program = [("read", address) for address in sorted(PARAMETERS)]
-    program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
+    program += [("read", address) for address in control]
     beyond = doppler_address(ALL_CHANNELS)
-    unmapped = [0x0009, 0x000F, 0x00FF, 0x0103, 0x0107]
+    unmapped = [0x000A, 0x000F, 0x00FF, 0x0103, 0x0107]
     unmapped += [doppler_address(channel) + 3 for channel in TOP_LOCAL]
     unmapped += [beyond, beyond + 1, beyond + 2, beyond + 3, beyond + 4, beyond + 0x10, beyond + 0x20,
                  0x017F, 0x0180, 0x01FC, 0x01FD, 0x01FE, 0x01FF, 0x0200, 0x0FFF, 0x1100, 0x2000, 0x8000, 0xFFFF]
     for address in unmapped:
-        if address in PARAMETERS or address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME):
+        if address in PARAMETERS or address in control:
             raise ValueError(f"0x{address:04x} is mapped")
     for pattern in (0xFFFFFFFF, 0xA5A55A5A, 0x00000000, 0x5A5AA5A5):
         for address in sorted(PARAMETERS):
@@ -742,12 +745,13 @@ def registers():
             program.append(("read", address))
     for word in range(NAV_WORDS):
         program.append(("write", nav_address(word), generator.getrandbits(32)))
-    for address in unmapped + [STATUS, DROPS, LATENCY, EPOCH_TIME]:
+    for address in unmapped + [STATUS, DROPS, LATENCY, EPOCH_TIME, REVISION]:
         program.append(("write", address, 0xFFFFFFFF))
     for address in unmapped:
         program.append(("write", address, 0x5A5A5A5A ^ address))
+    program += [("write", REVISION, ~REVISION_VALUE & MASK32), ("read", REVISION)]
     program += [("read", address) for address in unmapped]
-    program += [("read", address) for address in (CONTROL, STATUS, DROPS, LATENCY, EPOCH_TIME)]
+    program += [("read", address) for address in control]
     program += [("read", nav_address(word)) for word in range(NAV_WORDS)]
     program += [("read", address) for address in sorted(PARAMETERS)]
     # FINISH and ABORT in IDLE are ignored
@@ -947,10 +951,21 @@ def finish():
     return run
 
 
+def release_edge(cycle, offset, length):
+    """First edge whose falling edge follows the end of a reset line's pulse."""
+    return cycle + (offset + length) // CORE_PERIOD_PS + 1
+
+
+def revision_reads(resets):
+    """A REVISION read at the first edge after each reset pulse ends."""
+    return [(release_edge(*reset), ("read", REVISION)) for reset in resets]
+
+
 def reset_run(name, core, reg, seed):
     run = Run(name)
     generator = random.Random(seed)
     signal = Signal(seed + 1)
+    revision = [("read", REVISION)]
 
     def traffic(epochs, spe, count):
         setup = full_setup(generator, epochs, spe)
@@ -965,15 +980,17 @@ def reset_run(name, core, reg, seed):
     offset = generator.randrange(0, 8000)
     if core:
         resets = [(cycle + 40, generator.randrange(0, 8000), reg_length)] if reg else []
+        core_reset = (cycle, offset, core_length)
         run.case(f"rst_core_n{' and rst_reg_n' if reg else ''} in mid-RUN", setup, stream,
-                 core_reset=(cycle, offset, core_length), reg_resets=resets)
+                 core_reset=core_reset, reg_resets=resets, actions=revision_reads([core_reset] + resets),
+                 extra_status=revision)
     else:
         ready = random_ready(Pattern(), generator, 14000, 0.6)
         resets = [(cycle, offset, reg_length)]
         resets += [(2300 + 800 * index, generator.randrange(0, 8000), reg_length) for index in range(4)]
         actions = [(cycle - 100 + 60 * index, ("read", doppler_address(index % ALL_CHANNELS))) for index in range(60)]
         run.case("rst_reg_n in RUN and in DRAIN, with register traffic", setup, stream, ready,
-                 actions=actions, reg_resets=resets)
+                 actions=actions + revision_reads(resets), reg_resets=resets, extra_status=revision)
 
     # resets in every clk_reg cycle of a register transfer
     if core and not reg:
@@ -991,8 +1008,10 @@ def reset_run(name, core, reg, seed):
         ready = random_ready(Pattern(), generator, 3000, 0.5)
         cycle = 256 + 1500 + generator.randrange(0, 1000)
         resets = [(cycle + 3, generator.randrange(0, 8000), reg_length)] if reg else []
+        core_reset = (cycle, generator.randrange(0, 8000), core_length)
         run.case(f"rst_core_n{' and rst_reg_n' if reg else ''} in mid-DRAIN", setup, stream, ready,
-                 core_reset=(cycle, generator.randrange(0, 8000), core_length), reg_resets=resets)
+                 core_reset=core_reset, reg_resets=resets, actions=revision_reads([core_reset] + resets),
+                 extra_status=revision)
 
     # the nav-bit memory written again, then an integration from zero
     setup, stream = traffic(2, 128, 128)
