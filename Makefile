@@ -179,6 +179,19 @@ $(BENCH_OUT)/%.pass: FORCE $(TIE_MODELS)
 	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=8.51,$(BENCH_OUT)/$*.log)
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Revision register against a planted tie
+# ----------------------------------------------------------------------------
+# The registers run on rtl/ and on copies with one revision bit moved to its
+# other tie, the package left as it is. The copies must fail.
+.PHONY: test-revision-bit
+
+test-revision-bit: $(filter $(BUILD)/%,$(BENCH_FILES))
+	SIM_BENCH=$(SIM_BENCH) SIM_THREADS=$(SIM_THREADS) \
+	    tests/revision/test_revision_bit.sh $(BUILD)/verif/revision_bit $(BENCH_FILES)
+
+check: test-revision-bit
+
 # ============================================================================
 # Layout through global placement
 # ============================================================================
