@@ -22,7 +22,9 @@ The model and the bench take their sizes from the RTL's sizing package
 (``rtl/cie_pkg.sv``), so the three cannot drift apart. The model reads the
 channels per partition C, the partition count, the cell count and the
 hypothesis count from the package's localparams, and stops on any
-localparam line that it cannot parse. It derives the rest as table 1 shows.
+localparam line that it cannot parse. It takes the value of REVISION from
+the package's 24-bit hexadecimal REVISION localparam too, and stops when that
+line is missing or has another width or form. It derives the rest as table 1 shows.
 The bench imports the package for its port widths and the SPE reset value.
 
 .. table:: Table 1. Sizes derived in the model at C = 5
@@ -75,7 +77,7 @@ fifth local channel of each partition, carry samples in every run.
                  boundaries and before ``rd_last``
    registers     every register and NAV word written and read, those of channels
                  16 to 19 at 0x0140 to 0x014E included, unmapped and read-only
-                 addresses (section 2.5), NAV traffic against LOAD and refills,
+                 addresses, REVISION at reset and after writes to it (section 2.5), NAV traffic against LOAD and refills,
                  refilled words that only the right refill address gives, and
                  parameter writes during RUN
    abort         ABORT in RUN with a full queue, in ARMED, and during a stalled
@@ -87,11 +89,13 @@ fifth local channel of each partition, carry samples in every run.
                  partition, a closing sample that arrives after every partition
                  has gone idle, so that FLUSH waits for it alone
    reset_core    ``rst_core_n`` at its minimum length in each ``clk_reg`` cycle of a
-                 write, a read and a NAV write, and in mid-traffic
+                 write, a read and a NAV write, and in mid-traffic, with REVISION
+                 read after each pulse in mid-traffic (section 2.5)
    reset_reg     ``rst_reg_n`` likewise, and transfers abandoned at the reset in
                  every phase of ``clk_reg`` against ``clk_core`` (section 2.2)
    reset_both    both resets in three orders in each cycle of a write to
-                 channel 19's Doppler
+                 channel 19's Doppler, and both in mid-traffic, with REVISION
+                 read after each pulse
    ============  ===================================================================
 
 In every run the bench also checks the valid/ready rules, that ``reg_ack``
@@ -196,11 +200,22 @@ short-epoch flag, and every word and the drain start must match the model.
 The first registers case reads every register at its reset value, writes four
 patterns to every parameter and reads them back, those of channels 16 to 19
 at 0x0140 to 0x014E included. It then writes twice and reads back 0 at the
-unmapped addresses, among them 0x0143, 0x0147, 0x014B and 0x014F, 0x0150 to
+unmapped addresses, among them 0x000A beside REVISION, 0x0143, 0x0147, 0x014B and 0x014F, 0x0150 to
 0x0154 where a channel 20 would sit, 0x0160, 0x0170, 0x017F, 0x0180 and
 0x01FC to 0x01FF. Afterwards it reads every parameter and all 256 NAV words, which
 must hold what was last written to them. A decode that folds the channel
 number, or lets 0x0150 reach a channel, fails there.
+
+REVISION (0x0009) must read the package's value in bits 23:0 and 0 in bits
+31:24, 0x0001_0300 in release 1.3. The same case reads it at reset, writes
+0xFFFFFFFF and then the inverse of its value to it, and reads it after the
+second write and again with the other read-only registers. A write to
+REVISION that reaches any other location shows in the reads of every
+parameter and NAV word that follow. The reset_core, reset_reg and
+reset_both cases that pulse a reset during a stream also read REVISION, as
+an action at the first ``clk_core`` edge after each pulse ends and in the
+status program after the case. The bench raises such a read at its next
+``clk_reg`` edge, or once the access in progress has ended.
 
 In the second registers case every channel's first refill brings in the word
 whose bits 0 to 4 the channel uses from epoch 641 on. There the bits hold a
@@ -443,6 +458,13 @@ cases for the run concerned. Table 7 lists them.
    1 set (mutant 0)
    ===============================================  ============  ==========================
 
+``make test-revision-bit`` runs the registers run on ``rtl/`` and on two
+copies of it in which one bit of ``cie_revision`` takes its other tie, the
+package unchanged: bit 8 on the low tie (REVISION reads 0x0001_0200) and bit
+0 on the high tie (0x0001_0301). The true RTL must pass, and each copy must
+fail with a REVISION read of the planted word. The test fails when a copy
+passes.
+
 5. Equivalence with the frozen RTL
 ==================================
 
@@ -496,3 +518,26 @@ The length of LOAD is checked through DROPS (section 2.3), which counts its
 cycles, and not by the edge at which STATUS shows ARMED. The bench's reset
 procedures address channels 5 to 7 and the NAV memory, and only the sweep of
 both resets writes a register of channels 16 to 19.
+
+The testbench is locked, so REVISION is read only where its case format
+allows. Table 9 lists what it cannot express.
+
+.. table:: Table 9. REVISION reads that the bench cannot express
+
+   ===============================================  ==============================================
+   Not expressible                                  Reason, and what is run in its place
+   ===============================================  ==============================================
+   a reset inside the first registers case          reset lines stand among the actions, which the
+                                                    bench runs only during a stream, and that case
+                                                    is a register program alone; REVISION is read
+                                                    after the reset pulses of the reset runs
+   a reset in IDLE with a REVISION read after it    a case with a stream runs an integration, so
+                                                    each pulse lands in RUN or DRAIN
+   a read in a given ``clk_reg`` cycle after a      actions are placed on ``clk_core`` edges and
+   reset                                            wait for an access in progress; the access in
+                                                    the first ``clk_reg`` cycle after a reset is
+                                                    made by the reset procedures alone
+   REVISION in the reset procedures                 procedures 1 to 7 read fixed addresses (EPOCHS,
+                                                    SPE, a channel's Doppler and rate, NAV words)
+                                                    and take no lines from the cases
+   ===============================================  ==============================================
