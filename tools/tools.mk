@@ -44,6 +44,18 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence checking
 # ----------------------------------------------------------------------------
+# $(call forward_cone,OUT,FILES,SIGNALS,WORDS) writes OUT/cone.txt, the
+# register inputs, box pins and outputs that the nets SIGNALS of the top
+# reach within one cycle, from the design as read. A signal that matches no
+# net, or a cone with no endpoint, fails.
+define forward_cone
+	mkdir -p $(1)
+	$(SYNTH) tools/forward_cone.tcl level tacna_cie out $(1) kit $(KIT) rtl "$(2)" \
+	    include $(dir $(firstword $(2))) signals "$(3)" $(4) > $(1)/cone.log 2>&1 \
+	    || { tail -n 20 $(1)/cone.log; exit 1; }
+	grep -h "^forward_cone:" $(1)/cone.log
+endef
+
 # $(call equivalence,LEVEL,SYNTH_DIR,NETLIST,CLOCKS) proves NETLIST against
 # the RTL reference and stages that synthesis wrote into SYNTH_DIR.
 define equivalence
