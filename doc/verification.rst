@@ -468,40 +468,50 @@ passes.
 5. Equivalence with the frozen RTL
 ==================================
 
-The channel groups (Tacna-CIE specification, section 5.2) changed the top's
-RTL after the freeze of commit a26e81e, and must change no port, register,
-cycle or reset value. ``make equiv-frozen`` proves it in three steps, each
-of which must end in a proof; a difference, no answer or a missing golden
-fails the target. Table 8 gives them.
+The RTL freeze is commit af02784, the RTL of release 1.2, which has the
+channel groups (Tacna-CIE specification, section 5.2) and no REVISION
+register, so a read of 0x0009 gives 0 there. Release 1.3 changes the
+function by that register alone. ``make equiv-frozen`` proves it in two
+steps, each of which must end in a proof; a difference, no answer or a
+missing golden fails the target. Table 8 gives them.
 
 .. table:: Table 8. Steps of make equiv-frozen
 
    ==========================================  ======================  ==========================
-   Golden and candidate                        Registers               Verdict (release 1.2 run)
+   Golden and candidate                        Registers               Verdict (release 1.3 run)
    ==========================================  ======================  ==========================
-   RTL of a26e81e (from the repository's       free, as for every      EQUIVALENT
+   RTL of af02784 (from the repository's       free, as for every      EQUIVALENT
    history) against its synthesized netlist    synthesis
-   that netlist against a flat netlist of      paired one to one       EQUIVALENT
-   the current RTL                             (5,057 flip-flops)
-   the flat netlist against the top's          paired one to one,      EQUIVALENT
-   netlist, which keeps the groups apart       by name
+   that netlist against a copy of the top's    paired one to one, by   EQUIVALENT
+   netlist with every revision bit on its      name (5,057 flip-flops
+   low tie                                     and 100 clock gates)
    ==========================================  ======================  ==========================
 
-The netlists stand between the RTLs because a word-level golden cannot pair
-the 11 register bits that reset to 1: synthesis keeps each as the
-complement on a reset flip-flop, and the key that allows a complement asks
-for plain reset controls, which the reset synchronizers' scan bypass does
-not give. Every step holds ``scan_en`` and ``scan_mode`` at 0 (scan is
-covered by the shift simulation) and turns the pulse guard off, since the
-design has two asynchronous clocks. The partitions and SRAMs are compared
-at their pins.
+The candidate of the second step is the netlist that layout reads, edited
+as a metal-only change would be: ``scripts/equiv/zero_revision.py`` moves
+each of the 24 bit nets to the low tie of its pair and stops unless it
+finds exactly 24 bit nets and 48 ties. A netlist synthesized separately with
+a zero value would say nothing of the shipped one. The netlists stand
+between the RTLs because a word-level golden cannot pair the 11 register
+bits that reset to 1: synthesis keeps each as the complement on a reset
+flip-flop, and the key that allows a complement asks for plain reset
+controls, which the reset synchronizers' scan bypass does not give. Every
+step holds ``scan_en`` and ``scan_mode`` at 0 (scan is covered by the shift
+simulation) and turns the pulse guard off, since the design has two
+asynchronous clocks. The partitions and SRAMs are compared at their pins.
 
 ``make test-equiv-frozen`` plants the refill grant by group order into a
-copy of the RTL, synthesizes it flat and runs the second step. The checker
-then finds no partner for the refill registers and reports 16 compare
-points that differ, the nav-bit SRAM's address among them, and the target
-fails. The test passes on that failure with those differing points, and
-fails if the planted copy is proven equivalent.
+copy of the RTL, synthesizes it as the top is, moves its ties to zero and
+runs the second step. It also lists the endpoints in the forward cone of
+the changed selection (``u_navbits/refill_channel``) on the planted RTL as
+read. With registers paired, a change can only show at the register inputs,
+box pins and outputs that it reaches within one cycle, so the test passes
+only on a failed run whose differing points all lie in that cone. In the
+release 1.3 run the checker reported 16 such points, the nav-bit SRAM's
+address first (run record Equivalence with the frozen RTL, section 1.4).
+The test fails on a proof of the planted copy, on a failed run without
+differing points and on a point outside the cone, which was seen once with
+the cone of an unrelated signal.
 
 6. Not covered
 ==============
