@@ -5,11 +5,9 @@
 # ============================================================================
 """Usage: zero_revision.py NETLIST OUT
 
-Reads the top's flat netlist, finds the tie pair of each REVISION bit under
-u_registers/u_revision and writes a copy of the netlist in which every bit
-net is driven by the bit's low tie, as a metal-only change would leave it.
-Nothing else in the netlist changes. The script fails unless it finds
-exactly 24 bit nets and 48 ties."""
+Writes a copy of the top's flat netlist in which the low tie of each
+REVISION bit drives the bit's net, as a metal-only change would leave it.
+It fails unless it finds exactly 24 bit nets and 48 ties."""
 
 import re
 import sys
@@ -116,17 +114,6 @@ def read_revision(netlist):
     return ties, bit_nets, value
 
 
-if len(sys.argv) != 3:
-    sys.exit(__doc__)
-source, target = sys.argv[1], sys.argv[2]
-netlist = open(source).read()
-ties, bit_nets, value = read_revision(netlist)
-
-# ----------------------------------------------------------------------------
-# Move to the low ties
-# ----------------------------------------------------------------------------
-# A bit on its high tie swaps outputs with its low tie, so the low tie
-# drives the bit net and the high tie takes the open net.
 def escaped(net):
     return "\\" + net + " " if not re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", net) else net
 
@@ -139,6 +126,17 @@ def reconnect(tie, net):
     return tie["text"][:old.start(1)] + new_net + tie["text"][old.end(1):]
 
 
+if len(sys.argv) != 3:
+    sys.exit(__doc__)
+source, target = sys.argv[1], sys.argv[2]
+netlist = open(source).read()
+ties, bit_nets, value = read_revision(netlist)
+
+# ----------------------------------------------------------------------------
+# Move to the low ties
+# ----------------------------------------------------------------------------
+# A bit on its high tie swaps outputs with its low tie, so the low tie
+# drives the bit net and the high tie takes the open net.
 edits = []
 moved = []
 for bit in range(BITS):

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # expect_difference.sh
-# Passes when an equivalence run fails inside a planted cone
+# Passes when a proof fails inside the planted cone
 # ============================================================================
 
 set -uo pipefail
