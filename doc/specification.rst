@@ -701,6 +701,13 @@ and after routing finds the 48 ties, each bit net driven by its own tie
 and read by the read decode, and the second tie of each pair within 10 um
 of the first.
 
+The RTL freeze moved with this change from commit af02784 to commit
+a95e9bb, because the base layers of release 1.2 could not take a
+metal-only fix and the block reported no revision. ``make equiv-frozen``
+proves a copy of the shipped top netlist, with every revision bit moved
+to its low tie, equivalent to the netlist of the RTL frozen at af02784,
+with every register paired (Tacna-CIE verification, section 5).
+
 12.2 Spare cells
 ----------------
 
