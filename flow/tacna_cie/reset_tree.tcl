@@ -30,7 +30,9 @@ proc reset_output {inst} {
 # ----------------------------------------------------------------------------
 
 # The second stage's output passes one gate, the scan bypass, and that
-# gate's output is the reset net.
+# gate's output is the reset net. Where the stage also starts a scan
+# segment, placement repair can put a slew buffer before the gate, so the
+# search passes buffers.
 set stage ""
 foreach inst [$block getInsts] {
   if {[string match {u_core_reset/second_stage*} [plain_path $inst]]} {
@@ -41,9 +43,19 @@ if {$stage eq ""} {
   utl::error FLW 980 "No second stage of u_core_reset."
 }
 set bypass ""
-foreach iterm [[[reset_output $stage] getNet] getITerms] {
-  if {![$iterm isOutputSignal] && [regexp {^sg13g2_or2} [[[$iterm getInst] getMaster] getName]]} {
-    set bypass [$iterm getInst]
+set nets [list [[reset_output $stage] getNet]]
+while {$bypass eq "" && [llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_or2} $master_name]} {
+      set bypass [$iterm getInst]
+    } elseif {[regexp {^sg13g2_buf_} $master_name]} {
+      lappend nets [[reset_output [$iterm getInst]] getNet]
+    }
   }
 }
 if {$bypass eq ""} {
