@@ -37,3 +37,10 @@ set core_height [expr {ceil((4 * $partition_height + 3 * $channel) / $::row_heig
 
 set outline [set_outline $core_width $core_height]
 utl::info FLW 913 [format "Partition %.2f x %.2f um, %s." $partition_width $partition_height $outline]
+
+# ----------------------------------------------------------------------------
+# REVISION ties
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] revision.tcl]
+keep_revision_ties

@@ -135,3 +135,10 @@ drive_port "scan_out\[8\]" [stitch_segment [chain_source "scan_in\[8\]"] $order]
 report_chain 8 $order
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# REVISION ties
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] revision.tcl]
+pair_revision_ties
