@@ -1081,3 +1081,39 @@ SIGNOFF_STEPS := equiv-frozen test-equiv-frozen signoff-cie_partition views-cie_
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# REVISION ties
+# ----------------------------------------------------------------------------
+# The 48 ties of the REVISION register, their bit nets into the read mux and
+# the value that they give, in the top's synthesized netlist and in its
+# final netlist and DEF, where the two ties of a bit stand within
+# REVISION_DISTANCE um of each other. The test plants its faults in the
+# synthesized netlist and the placed DEF.
+REVISION_DISTANCE := 10
+REVISION_CHECK    := python3 scripts/check_revision.py --package rtl/cie_pkg.sv \
+                     --lef $(KIT)/platform/lef/sg13g2_stdcell.lef --distance $(REVISION_DISTANCE)
+REVISION_OUT      := $(call layout_home,tacna_cie)/revision
+
+.PHONY: check-revision check-revision-synth check-revision-final test-check-revision
+
+check-revision: check-revision-synth check-revision-final
+
+check-revision-synth: $(INFRA)/tacna_cie/netlist.v scripts/check_revision.py rtl/cie_pkg.sv
+	$(REVISION_CHECK) --netlist $< > $(INFRA)/tacna_cie/revision.txt 2>&1 \
+	    || { grep FAIL $(INFRA)/tacna_cie/revision.txt; exit 1; }
+	tail -n 1 $(INFRA)/tacna_cie/revision.txt
+
+check-revision-final: $(TOP_RESULTS)/6_final.def scripts/check_revision.py rtl/cie_pkg.sv
+	mkdir -p $(REVISION_OUT)
+	$(REVISION_CHECK) --netlist $(TOP_RESULTS)/6_final.v --def $< > $(REVISION_OUT)/final.txt 2>&1 \
+	    || { grep FAIL $(REVISION_OUT)/final.txt; exit 1; }
+	tail -n 1 $(REVISION_OUT)/final.txt
+
+test-check-revision: $(INFRA)/tacna_cie/netlist.v $(TOP_RESULTS)/3_place.def scripts/check_revision.py \
+                     tests/revision/plant_revision.py tests/revision/test_check_revision.sh
+	tests/revision/test_check_revision.sh "$(REVISION_CHECK)" $(INFRA)/tacna_cie/netlist.v \
+	    $(TOP_RESULTS)/3_place.def $(REVISION_OUT)/tests
+
+check: check-revision-synth
+SIGNOFF_STEPS += check-revision test-check-revision
