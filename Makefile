@@ -699,6 +699,81 @@ doc/images/tacna_cie_routed.png: $(TOP_RESULTS)/6_final.def scripts/layout_image
 	    $(VIEWER_TCL) scripts/layout_image.tcl > $(call layout_home,tacna_cie)/image_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Hand-off read-back bounds
+# ----------------------------------------------------------------------------
+# Each case's view slack less netlist slack is split into three terms at
+# every data port (Hand-off views read back, section 4). The view writer's
+# timer reads the comparison's netlist and parasitics with the wrapper's
+# driving cells, and again with ideal ramps of the wrapper's slews and its
+# driver delays in the input delays and the clock's source latency. A
+# wrapper session writes those delays and slews. The terms must add up to
+# the comparison's difference, and each bound is the sum of the largest
+# term of each kind on its side. The result is reported, and the
+# comparison's own bounds stay as READ_OPTIMISTIC_NS and READ_PESSIMISTIC_NS
+# give them.
+#
+# The sessions read the netlist and not the final database, because the
+# netlist leaves out the antenna diodes beside the top's partition pins,
+# whose load the database holds. Read from the database, the timer term
+# would take up what the view and the netlist differ in there.
+
+BOUNDS_OUT := $(READ_OUT)/bounds
+bound_env   = LIB_FILES="$(read_libs_$(read_level))" NETLIST_LEF_FILES="$(LAYOUT_LEFS_$(read_level))" \
+              NETLIST_FILES=$(read_views).v TOP=$(read_level) SPEF_FILE=$(read_views)_$(read_corner).spef \
+              SDC_FILE=$(read_views).$(read_mode).sdc
+
+.PHONY: derive-read-bounds test-derive-read-bounds
+.SECONDARY: $(foreach case,$(READ_CASES),$(BOUNDS_OUT)/$(case).terms \
+                $(foreach session,timer ideal,$(BOUNDS_OUT)/$(session).$(case).slacks) $(BOUNDS_OUT)/drive.$(case).txt)
+
+derive-read-bounds: $(READ_OUT)/read_bounds.txt
+	cat $<
+
+$(READ_OUT)/read_bounds.txt: $(foreach case,$(READ_CASES),$(BOUNDS_OUT)/$(case).terms) scripts/handoff/read_bounds.py
+	scripts/handoff/read_bounds.py derive --folder $(READ_OUT) --optimistic $(READ_OPTIMISTIC_NS) \
+	    --pessimistic $(READ_PESSIMISTIC_NS) $(READ_CASES) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(BOUNDS_OUT)/%.terms: $(READ_OUT)/netlist.%.slacks $(BOUNDS_OUT)/timer.%.slacks $(BOUNDS_OUT)/ideal.%.slacks \
+                       $(READ_OUT)/model.%.slacks scripts/handoff/read_bounds.py
+	scripts/handoff/read_bounds.py terms --label $* --constraints $(READ_OUT)/netlist.$*.sdc --out $@.tmp \
+	    $(filter %.slacks,$^) > $(BOUNDS_OUT)/$*.log 2>&1 || { cat $(BOUNDS_OUT)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(BOUNDS_OUT)/drive.%.txt: handoff scripts/handoff/read_timing.tcl
+	mkdir -p $(@D)
+	$(read_model_env) LIB_FILES="$(read_cell_lib) $(read_views)_$(read_corner).lib" \
+	    BOUNDARY_SDC=$(BOUNDS_OUT)/view.$*.sdc SLACKS_FILE=$(BOUNDS_OUT)/view.$*.slacks DRIVE_OUT=$@.tmp \
+	    $(EXTRACT_TCL) scripts/handoff/read_timing.tcl > $(BOUNDS_OUT)/drive.$*.log 2>&1 \
+	    || { tail -n 20 $(BOUNDS_OUT)/drive.$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(BOUNDS_OUT)/timer.%.slacks: handoff scripts/handoff/read_timing.tcl $(VIEW_SETTINGS)
+	mkdir -p $(@D)
+	$(bound_env) BOUNDARY_SDC=$(BOUNDS_OUT)/timer.$*.sdc SLACKS_FILE=$@.tmp \
+	    $(LAYOUT_TCL) scripts/handoff/read_timing.tcl > $(BOUNDS_OUT)/timer.$*.log 2>&1 \
+	    || { tail -n 20 $(BOUNDS_OUT)/timer.$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(BOUNDS_OUT)/ideal.%.slacks: $(BOUNDS_OUT)/drive.%.txt scripts/handoff/read_timing.tcl $(VIEW_SETTINGS)
+	$(bound_env) BOUNDARY_SDC=$(BOUNDS_OUT)/ideal.$*.sdc SLACKS_FILE=$@.tmp DRIVE_FILE=$< \
+	    $(LAYOUT_TCL) scripts/handoff/read_timing.tcl > $(BOUNDS_OUT)/ideal.$*.log 2>&1 \
+	    || { tail -n 20 $(BOUNDS_OUT)/ideal.$*.log; exit 1; }
+	mv $@.tmp $@
+
+# Faults planted in copies of one case's terms, sessions and driver file
+READ_BOUNDS_TEST := cie_partition.func.slow
+
+test-derive-read-bounds: $(BOUNDS_OUT)/tests/$(READ_BOUNDS_TEST).result
+	cat $<
+
+$(BOUNDS_OUT)/tests/%.result: $(BOUNDS_OUT)/%.terms tests/handoff/test_read_bounds.sh
+	mkdir -p $(@D)
+	$(bound_env) tests/handoff/test_read_bounds.sh "$(LAYOUT_TCL) scripts/handoff/read_timing.tcl" \
+	    $(READ_OUT) $* $(BOUNDS_OUT)/tests/$* > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
 # Floorplan check, placement report and pictures
 # ----------------------------------------------------------------------------
 # The check reads the placed database, so that it sees the core box; its
