@@ -189,7 +189,7 @@ def derive(options):
     print()
     print("Largest term of each kind in each case (ns)")
     print()
-    print(f"{'Case':<28} {'Optimistic':^23}   {'Pessimistic':^23}")
+    print(f"{'Case':<28} {'Optimistic':^23}   {'Pessimistic':^23}".rstrip())
     print(f"{'':<28} {'timer':>7} {'drive':>7} {'table':>7}   {'timer':>7} {'drive':>7} {'table':>7}")
     for place, extremes in cases:
         figures = [f"{extremes[(term, side)]:7.3f}" for side in SIDES for term in TERMS]
