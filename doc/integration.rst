@@ -247,7 +247,10 @@ records of releases 1.1 and 1.2). In release 1.2 the top's views read at
 most 0.020 ns optimistic (hold at ``scan_out[5]``) and 0.032 ns
 pessimistic (setup at ``scan_out[2]``, slow corner), and the partition's
 at most 0.016 and 0.019 ns. The bounds were derived on release 1.1's
-views and not measured again for release 1.2. Each partition output that
+views. ``make derive-read-bounds`` derives them again from their terms on
+a built tree, and on the release 1.2 views it gives 0.037 ns optimistic
+and 0.050 ns pessimistic. The comparison keeps 0.039 and 0.048 ns (run
+record of the hand-off read, section 7). Each partition output that
 runs through buffers to a scan output drives a buffer beside its pin:
 where the first load stood 200 um away, the view writer's timer read
 that arc 0.05 ns slower than sta, and ``scan_out[3]`` left the bounds

@@ -272,12 +272,133 @@ path, a short line, a slack that is no number and an empty file. A slack
 0.005 ns inside either bound passed. The GDS check caught its three LEF
 faults.
 
-7. Not checked
+7. Bounds on the release 1.2 views
+==================================
+
+``make derive-read-bounds`` derives the bounds of section 4 again from
+sessions that make runs. For every case it reads the comparison's two
+slack files and runs three sessions more: the wrapper, which writes each
+driven input's driver delays and slews at the view's pin, and two of the
+view writer's timer on the comparison's netlist and parasitics, first
+with the wrapper's driving cells and then with ideal ramps of those slews
+and the driver delays in the input delays and the clock's source latency.
+The terms of every data port and check must add up to the comparison's
+difference within 0.001 ns, or the target fails. It also fails on a
+missing session, a line that cannot be read and a port without terms.
+The result goes to ``build/handoff/read/read_bounds.txt``. It does not
+change the comparison's bounds.
+
+The target ran from commit ``eea5663`` on a copy of the build of the
+release 1.2 run repeated on the release commit (Release 1.2 run, section
+1). The checkout's flow files were newer than that build's results, so
+make laid out the top again on the way, and ``make test-read-handoff``,
+which asks for the partition's views, the partition and then the top
+once more. Every pass gave the same final DEF and database as the release
+build, and the Liberty views came out equal to the release's hand-off
+views (equal SHA-256 sums). The run that included a top layout took 9 min
+31 s. With both layouts current the target takes 2 min 2 s, most of it
+in the comparison's own sessions, and repeated runs gave the same result.
+All twelve comparisons of ``make read-handoff`` passed in this build,
+with the release figures of +0.020 and -0.032 ns at the top.
+
+Two details of the sessions decide their figures. The timer adds a
+clock's source latency to every input and output delay of that clock, so
+the ideal-ramp session marks both kinds of delay as already including it.
+Without the mark, the partition's inputs lost about 0.035 ns of setup
+slack to the clock's driver delay of 0.040 ns, which the driving cells do
+not add to them. The timer sessions also read the netlist that the
+comparison reads, not the final database. The hand-off netlist leaves out
+the 616 antenna diodes beside the top's partition pins and the
+partition's 10 antenna cells, which the database and the view hold. sta
+reports each of them as it reads the parasitics:
+
+::
+
+    Warning 1648: build/handoff/tacna_cie/tacna_cie_slow.spef line 196016, instance partition_diode_468:A not found.
+
+A first run that read the database put the diodes into the timer term.
+At ``scan_out[2]`` of the top, where ``u_partition_1/scan_out[0]`` drives
+a diode and a buffer, the view writer's timer then saw 8.7 fF on that pin
+against sta's 7.1 fF, and the timer term read 0.012 ns optimistic and
+0.014 ns pessimistic, for bounds of +0.045 and -0.053 ns. On the
+netlist, as section 4 has it, their load falls into the table term.
+
+Table 6 sets the terms derived on the release 1.2 views against those of
+section 4. Every figure lies at the slow corner, and the func and shift
+modes give the same terms.
+
+.. table:: Table 6. Terms of the bounds, release 1.1 and release 1.2 views
+
+   ==========  ===========  ================================  ============  ================================
+   Term        Optimistic,  Release 1.2: optimistic,          Pessimistic,  Release 1.2: pessimistic,
+               release 1.1  where                             release 1.1   where
+   ==========  ===========  ================================  ============  ================================
+   Timer       0.004 ns     0.004 ns, top,                    0.005 ns      0.005 ns, top,
+                            ``scan_out[2]`` hold                            ``scan_out[2]`` setup
+   Port drive  0.024 ns     0.017 ns, partition,              0.030 ns      0.033 ns, top,
+                            ``cfg_data[25]`` hold                           ``scan_in[7]`` setup
+   Table       0.011 ns     0.016 ns, top,                    0.013 ns      0.012 ns, top,
+                            ``scan_in[3]`` setup                            ``scan_out[0]`` setup
+   Bound       0.039 ns     0.037 ns                          0.048 ns      0.050 ns
+   ==========  ===========  ================================  ============  ================================
+
+The lines of the result:
+
+::
+
+    timer          0.004 ns  tacna_cie func slow scan_out[2] hold            0.005 ns  tacna_cie func slow scan_out[2] setup
+    port drive     0.017 ns  cie_partition func slow cfg_data[25] hold       0.033 ns  tacna_cie func slow scan_in[7] setup
+    table          0.016 ns  tacna_cie func slow scan_in[3] setup            0.012 ns  tacna_cie func slow scan_out[0] setup
+    bound          0.037 ns                                                  0.050 ns
+    comparison     0.020 ns  tacna_cie func slow scan_out[5] hold            0.032 ns  tacna_cie func slow scan_out[2] setup
+    read_bounds: PASS, 4272 port checks add up within 0.001 ns, bounds +0.037 and -0.050 ns
+
+The partition's views are those of release 1.1, and its terms repeat the
+measurement of section 4 (port drive 0.030 ns pessimistic at
+``drain_credit`` setup). The top's pessimistic port drive term grew at the
+moved scan inputs. ``scan_in[7]`` (0.1126 pF in the view) is reached by
+the wrapper's driver in 0.147 ns with a slew of 0.194 ns. From that ramp
+the data reaches its first buffer 0.017 ns later than from the driving
+cell in the netlist, with a slew of 0.241 ns against 0.201 ns. The top's
+largest optimistic port drive term fell from 0.024 to 0.014 ns
+(``scan_out[6]`` hold), so the partition's 0.017 ns now sets it.
+
+The derived pessimistic bound is 0.002 ns above the comparison's 0.048
+ns, and the optimistic bound 0.002 ns below its 0.039 ns. The largest
+differences that the comparison finds, +0.020 and -0.032 ns, lie inside
+both. Each bound adds the largest terms at three different ports, a sum
+that no single port reaches.
+
+``make test-derive-read-bounds`` copies the files of the partition's func
+mode at the slow corner and plants eleven faults in the copies. The
+untouched copies pass, and each fault fails with its own line: a data
+port without terms, terms 0.002 ns off the difference, a short line, a
+term that is no number, a missing terms file, a missing netlist slack
+file, a session without a port, a session with an untimed check, a
+missing session, and a driver file without the clock port or with a short
+line.
+
+::
+
+    test_read_bounds: not_adding fails, as it should: read_bounds: FAIL cie_partition.func.slow: busy hold terms add up to +0.006 ns, the comparison differs by +0.004 ns
+    test_read_bounds: PASS, 11 faults caught
+
+``scan_en`` and ``scan_mode`` are held by case analysis in every case. sta
+and the wrapper read their slack as 0 and the view writer's timer leaves
+them untimed, so they have no terms, and the result lists them.
+
+8. Not checked
 ==============
 
 The sessions that measured the terms of section 4 were run by hand on the
-release build and are not part of make. They must be run again when the
-port nets, the view writer or its tables change. Sign-off and the flat
+release 1.1 build. ``make derive-read-bounds`` now runs them (section 7)
+and must run again when the port nets, the view writer or its tables
+change. It is not a step of ``make signoff``. Sign-off and the flat
 checks were not run again, because the partition's views, which the top's
 sign-off reads, and both levels' databases are unchanged. The top's own
 Liberty views changed, and only this read back reads them here.
+
+The derivation has not run on release 1.3's views. The hand-off netlist
+still leaves out the antenna diodes (section 7), so the comparison's
+reference, and a chip timed from that netlist and its parasitics, miss
+their load on the nets at the top's partition pins.
