@@ -214,6 +214,36 @@ set height [expr {[cell_area $members] / 0.35 / $column_width}]
 fence register_port $members [$core xMin] $column_width [expr {[$core yMax] - [microns [expr {$height / 2}]]}] 0.35
 
 # ----------------------------------------------------------------------------
+# Readout port
+# ----------------------------------------------------------------------------
+
+# The readout's valid and last flags, word count and read pointer take
+# rd_ready through the pop decision. Left to spread along the east column,
+# the word count stood 1.5 mm north of the readout pins, and rd_ready
+# reached it through six repair buffers (release 1.2). These registers and
+# the gates that feed only them stand across the east column, centred on
+# the readout pins. The data register stays out: its read muxes would pull
+# the word buffer away from the partitions' drain pins.
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_readout/(rd_valid|rd_last|word_count|read_pointer)[\[$]} [plain_path $inst]]} {
+    dict set members $inst 1
+  }
+}
+set pin_sum 0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match rd_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    incr pin_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pin_count
+  }
+}
+set east_edge [expr {[[[find_instance cie_partition u_partition_0] getBBox] xMax] + [microns $partition_east_keepout]}]
+set east_width [expr {double([$core xMax] - $east_edge) / $dbu}]
+fence readout_port [grow_cones $members -1] $east_edge $east_width [expr {$pin_sum / $pin_count}] 0.35
+
+# ----------------------------------------------------------------------------
 # Partition slices
 # ----------------------------------------------------------------------------
 
