@@ -241,7 +241,7 @@ with the core's west and south edges, so that its pins face north into the
 column. It carries a placement blockage 17.5 um deep beyond its pin edge
 and 5 um wide round its other sides.
 
-Four kinds of region hold the top's logic where its data goes:
+Five kinds of region hold the top's logic where its data goes:
 
 - ``register_port``: the ``clk_reg`` side of the register port
   (``u_regport_reg``, ``u_reg_reset`` and the gates that feed only them),
@@ -254,6 +254,12 @@ Four kinds of region hold the top's logic where its data goes:
   the gates whose loads all lie in the group and those that read only the
   group, from the core's west edge to 10 um short of the slice, centred
   on its partition's middle.
+- ``readout_port``: the readout's valid and last flags, word count and
+  read pointer, which take ``rd_ready`` through the pop decision, with the
+  gates that feed only them, across the east column and centred on the
+  readout pins. The data register stays out of it, because its read
+  multiplexers would draw the word buffer away from the partitions'
+  drain pins.
 - Each region is sized to its cells at a density of 0.35 (0.25 for a
   slice, ``GROUP_DENSITY`` for a group, 0.35 in this release).
 
