@@ -113,11 +113,16 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
     lappend loads [list $iterm $x $y]
   }
 
-  # Leaf groups stay within 200 um; the trunk levels span the die.
+  # Leaf groups stay within 200 um and trunk groups within 1,000 um.
+  # Loads that no longer group within that span go to the spine below.
   set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
-  set span [expr {$level == 0 ? 200 * [$block getDbUnitsPerMicron] : 1 << 40}]
+  set span [expr {($level == 0 ? 200 : 1000) * [$block getDbUnitsPerMicron]}]
+  set groups [split_groups $loads $fanout $span]
+  if {[llength $groups] == [llength $loads]} {
+    break
+  }
   set index 0
-  foreach group [split_groups $loads $fanout $span] {
+  foreach group $groups {
     set name "${enable_port}_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set group_net [odb::dbNet_create $block $name]
@@ -138,7 +143,66 @@ for {set level 0} {[llength [$port_net getITerms]] > $fanout} {incr level} {
     incr index
   }
 }
-utl::info FLW 961 "$enable_port: [llength $chain] repair cells replaced by a tree of [llength $tree] buffers in $level levels."
+
+# ----------------------------------------------------------------------------
+# Spine from the port
+# ----------------------------------------------------------------------------
+
+# On the top the last trunk level stands along the whole die, and one net
+# from the port's corner to it, or a trunk net over the die, broke the
+# slew limit however strong the trunk (run back_top_51, and a move of the
+# readout after back_top_52). A chain of trunk cells leaves the port
+# instead. Each drives the loads within reach of it and the next link,
+# which stands on the nearest load beyond, in a row.
+set reach [expr {1000 * [$block getDbUnitsPerMicron]}]
+lassign [[$block findBTerm $enable_port] getFirstPinLocation] found driver_x driver_y
+set remaining {}
+foreach iterm [$port_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  lappend remaining [list $iterm $x $y]
+}
+set driver_net $port_net
+set spine 0
+while {[llength $remaining] > 0} {
+  set sorted [lsort -integer -index 3 [lmap load $remaining {
+    lassign $load iterm x y
+    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set near {}
+  set far {}
+  foreach load $sorted {
+    if {[lindex $load 3] <= $reach && [llength $near] < $fanout} {
+      lappend near $load
+    } else {
+      lappend far $load
+    }
+  }
+  if {[llength $far] > 0 && [llength $near] == $fanout} {
+    set far [linsert $far 0 [lindex $near end]]
+    set near [lrange $near 0 end-1]
+  }
+  foreach load $near {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  if {[llength $far] == 0} {
+    break
+  }
+  lassign [lindex $far 0] iterm driver_x driver_y
+  set name "${enable_port}_spine_$spine"
+  set buffer [odb::dbInst_create $block $trunk_master ${name}_buffer]
+  set spine_net [odb::dbNet_create $block $name]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $spine_net
+  lappend tree $buffer
+  set driver_net $spine_net
+  set remaining [lmap load $far { lrange $load 0 2 }]
+  incr spine
+}
+utl::info FLW 961 "$enable_port: [llength $chain] repair cells replaced by a tree of [llength $tree] buffers in $level levels and $spine spine links."
 
 # Later repairs would turn the tree back into a chain, or hang inverter
 # pairs on its nets.
