@@ -959,6 +959,30 @@ test-scan-shift: $(SCAN_NETLIST_cie_partition)
 	$(CHECK_ENV) tests/scan_shift/test_scan_shift.sh $< $(CHECKS)/tests/scan_shift
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Each level's spare clusters in its final DEF, as its layout left it
+# (make final-LEVEL comes first), by place and cell type against the
+# level's plan, with the reach of the clusters over every row site. The
+# test takes one cluster out of a copy of the partition's DEF.
+
+SPARE_LEF    := $(KIT)/platform/lef/sg13g2_stdcell.lef
+SPARE_REPORT  = scripts/report_spares.py --lef $(SPARE_LEF) --settings flow/common/settings.mk
+
+.PHONY: report-spares report-spares-cie_partition report-spares-tacna_cie test-report-spares
+
+report-spares: $(foreach level,$(LEVELS),report-spares-$(level))
+
+$(foreach level,$(LEVELS),report-spares-$(level)): report-spares-%: scripts/report_spares.py
+	python3 $(SPARE_REPORT) --level $* --def $(call layout_results,$*)/6_final.def --config flow/$*/config.mk \
+	    > $(call layout_home,$*)/spares.txt || { grep -E 'FAIL' $(call layout_home,$*)/spares.txt; exit 1; }
+	tail -n 3 $(call layout_home,$*)/spares.txt
+
+test-report-spares: scripts/report_spares.py tests/spares/test_report_spares.sh tests/spares/plant_missing_cluster.py
+	tests/spares/test_report_spares.sh "python3 $(SPARE_REPORT) --level cie_partition --config flow/cie_partition/config.mk" \
+	    $(PARTITION_RESULTS)/6_final.def spare_band_c2_r01 $(call layout_home,cie_partition)/tests/spares
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The function checks of both levels, the partition through global placement

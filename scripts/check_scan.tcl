@@ -5,11 +5,13 @@
 
 # Sourced by check_floorplan.tcl after the level rules.
 
+# Spare flops stand outside the chains with their inputs tied, so they are
+# left out here.
 set plain {}
 set scan_flops {}
 set loose_enables {}
 foreach inst [$block getInsts] {
-  if {![is_flop $inst]} {
+  if {![is_flop $inst] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {

@@ -91,3 +91,17 @@ export DETAILED_ROUTE_ARGS    = -bottom_routing_layer Metal1 -top_routing_layer 
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells alone.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters spread evenly over the box of the band's rows in um, 6 columns
+# by 3 rows, so that every site lies within 250 um of a cluster's centre
+# (layout document, section 10). A cluster stands 1 um clear of the
+# TopMetal1 straps, whose via stacks take about half of the Metal2 tracks
+# below them. Moved clear of them, 5 columns left a site 246.9 um from its
+# cluster once placed.
+export SPARE_GRID            = band 3.84 241.92 1396.80 835.38 6 3
+export SPARE_STRAP_LAYER     = TopMetal1
+export SPARE_STRAP_CLEARANCE = 1.0

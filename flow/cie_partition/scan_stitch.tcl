@@ -32,3 +32,10 @@ for {set chain 0} {$chain < 2} {incr chain} {
 }
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare logic
+# ----------------------------------------------------------------------------
+
+source [file join $::env(FLOW_COMMON) spares.tcl]
+place_spare_logic

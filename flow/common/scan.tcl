@@ -22,10 +22,11 @@ proc is_scan_flip_flop {master_name} {
   return [regexp {^sg13g2_sdf} $master_name]
 }
 
+# Spare flops stay out of the chains.
 proc scan_flops {} {
   set flops {}
   foreach inst [[scan_block] getInsts] {
-    if {[is_scan_flip_flop [[$inst getMaster] getName]]} {
+    if {[is_scan_flip_flop [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

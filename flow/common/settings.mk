@@ -52,3 +52,13 @@ export ANTENNA_MARGIN         = 30
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells alone.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cells of one spare cluster and their counts. Tie cells are added to hold
+# every input, with at most 8 pins on a tie.
+export SPARE_CELLS = sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+                     sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_inv_1 2 \
+                     sg13g2_buf_4 1 sg13g2_antennanp 2

@@ -15,6 +15,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\w+$")
+# Spare flops stand outside the chains with their inputs tied.
+SPARE = re.compile(r"^\\?spare_")
 CHAIN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 EXPECTED_LINE = re.compile(r"chain (\d+): (\d+) flops", re.IGNORECASE)
 
@@ -456,12 +458,14 @@ class Level:
         unchained = []
         plain = []
         for instance, (cell, _) in self.netlist.module.instances.items():
+            if SPARE.match(instance):
+                continue
             if SCAN_FLOP.match(cell) and instance not in self.reached:
                 unchained.append(instance)
             elif PLAIN_FLOP.match(cell):
                 plain.append(instance)
-        self.scan_flops = sum(1 for cell, _ in self.netlist.module.instances.values()
-                              if SCAN_FLOP.match(cell))
+        self.scan_flops = sum(1 for instance, (cell, _) in self.netlist.module.instances.items()
+                              if SCAN_FLOP.match(cell) and not SPARE.match(instance))
         self.plain_flops = len(plain)
         self.unchained = unchained
         if unchained:
