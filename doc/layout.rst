@@ -582,3 +582,139 @@ register clocked 2.69 ns after the port, through its fanout tree to the
 readout's word count in the east column. The cell limit of 39,000 applies
 to the synthesized netlist's logic cells (18,769 of 20,683 cells by
 sign-off's count, buffers and ties aside).
+
+10. Spare cells
+===============
+
+10.1 Cluster
+------------
+
+Both levels carry clusters of spare cells for metal-only changes. Every
+spare instance and net is named ``spare_AREA_cCOLUMN_rROW_...`` after its
+cluster's place in the grid (for example ``spare_band_c2_r01_nand2_0``).
+Table 14 gives the cells of one cluster (``SPARE_CELLS`` in
+``flow/common/settings.mk``).
+
+.. table:: Table 14. Cells of a spare cluster
+
+   ====================  =====  ========================================
+   Cell                  Count  Inputs
+   ====================  =====  ========================================
+   ``sg13g2_sdfrbp_1``   2      CLK on a clock leaf, RESET_B high, D, SCD
+                                and SCE low
+   ``sg13g2_mux2_1``     1      low
+   ``sg13g2_nand2_1``    2      low
+   ``sg13g2_nor2_1``     2      low
+   ``sg13g2_xor2_1``     1      low
+   ``sg13g2_a21oi_1``    1      low
+   ``sg13g2_o21ai_1``    1      low
+   ``sg13g2_inv_1``      2      low
+   ``sg13g2_buf_4``      1      low
+   ``sg13g2_antennanp``  2      low
+   ``sg13g2_tielo``      4      drives at most 8 pins
+   ``sg13g2_tiehi``      1      drives the two RESET_B pins
+   ====================  =====  ========================================
+
+Every input is held through a tie cell of its own cluster, never by a rail,
+and every output is left open, so that a change only moves a tie's net to
+a routed net. The 24 logic and diode pins take three ``sg13g2_tielo`` cells
+of 8 pins each. The flops' D, SCD and SCE take a fourth, and their RESET_B
+pins a ``sg13g2_tiehi``, which keeps the flops out of reset. A cluster
+holds 20 cells, in five rows of about 20 um: the logic in the middle three
+and a flop with its tie in each of the outer two.
+
+10.2 Grid
+---------
+
+The clusters of an area are spread evenly over the box of its rows, in C
+columns and R rows. A row site then lies at most W / 2C + H / 2R from the
+nearest cluster centre (|dx| + |dy|), for a box W wide and H high, and
+this reach may not exceed 250 um. Table 15 gives the boxes, which are
+those of the rows in the release 1.2 floorplans, and the grids. The
+partition's box is the band between the strips' pin edges less the
+17.5 um keep-outs, and the top's boxes are its two side columns, the west
+one above the nav-bit SRAM and its keep-out.
+
+.. table:: Table 15. Spare grids
+
+   ==============  ===================  ======================  =======  ========  =========
+   Area            Rows x (um)          Rows y (um)             Grid     Clusters  Reach
+   ==============  ===================  ======================  =======  ========  =========
+   Partition band  3.84 to 1,396.80     241.92 to 835.38        6 x 3    18        215.0 um
+   Top west        3.84 to 433.92       143.64 to 4,433.94      2 x 16   32        241.6 um
+   Top east        1,854.72 to 1,932.48 3.78 to 4,433.94        1 x 11   11        240.3 um
+   ==============  ===================  ======================  =======  ========  =========
+
+In the partition each cluster also stands 1 um clear of the TopMetal1
+strap pairs, since their via stacks down to the Metal1 rails take about
+half of the Metal2 tracks below them (section 2.4). The straps are found
+on the database, and a cluster centre moves to the nearest place at which
+the cluster's 20.16 um width clears them. The straps repeat every
+50.16 um and leave 36.96 um between pairs, so a centre moves by up to
+16 um. On 5 columns by 3 rows (15 clusters, reach 238.2 um on the even
+grid) the moves brought the reach to 245.9 um, and the placed clusters
+left a site 246.93 um from its nearest centre (run back_partition_16). On
+6 columns the moved grid reaches 223.2 um, and the placed clusters
+225.14 um (run back_partition_17). One spare cluster has 20 cells, so the
+partition holds 360 spare cells, 3.0% of its placed cells, and the top
+860, 2.8% of its own.
+
+10.3 Insertion
+--------------
+
+The logic cells, their ties and the diodes are added in the hook after
+global placement (``flow/common/spares.tcl``, after the scan chains are
+stitched) and set dont_touch as soon as their ties are connected, so that
+repair, resizing and buffer removal leave them. The detailed placement
+that follows legalizes them. The spare flops are added after the clock
+tree and before timing repair, in the hooks after the tree
+(``flow/cie_partition/strip_clocks.tcl``, ``flow/tacna_cie/post_cts.tcl``
+after the balance), because a dont_touch flop stops the tree builder and a
+free flop without a load would be removed. They are set dont_touch as soon
+as they are connected.
+
+Each spare flop's CLK joins a leaf of the local clock, the clock of the
+leaf nearest to the cluster. A leaf qualifies when only flop clock pins
+load it, it has fewer than 8 sinks, its driver is not dont_touch, and it
+is reached from the clock port through buffers, pairs of inverters and
+clock gates. Of the free-running leaves within 150 um of the cluster
+centre, or within 300 um where fewer than three lie that near, the flop
+takes the one whose sinks' mean arrival lies nearest to the mean arrival
+of the clock's registers, so it is a balanced sink.
+
+The tree builder fills most leaves to the fanout limit, and at the top
+few leaves with room lie near some clusters (none in the north of the
+east column). Such a cluster gets a leaf buffer of its own
+(``spare_..._clkbuf_0``, on the net ``spare_..._clock_0``) at its centre,
+of the master of its sibling leaves' buffers, on a branch within 300 um
+that has room for another leaf. The branches are tried in the order of
+their leaves' mean arrival, and the first whose new leaf arrives within
+0.1 ns of the clock's mean is kept. Failing that, a gated leaf with room
+within 300 um serves, and then the best leaf with room within 600 um.
+Later clusters may join such a leaf like any other. The flow's log gives
+each flop's leaf, its distance and its arrival against the mean
+(FLW-1037, FLW-1039). The spare flops are in no scan chain, so the placed
+database that CI checks holds none of them.
+
+10.4 Checks
+-----------
+
+The floorplan check's scan rules (``scripts/check_scan.tcl``), the chain
+trace of the scan shift simulation and the flow's own stitching leave out
+every instance named ``spare_``. The constraint check finds nothing to
+report on the spare flops (their D is a constant), and the four-state
+check watches ports alone, so neither needed a change. The clock tree
+checks count the spare flops as sinks, as the tree drives them.
+
+``make report-spares-LEVEL`` reads the level's final DEF and writes
+``build/LEVEL/spares.txt``: each cluster with its centre, the spread of its
+cells and its cells by type, the totals by type, and the farthest row site
+from its nearest cluster centre, over every row of the DEF. It fails on a
+missing or unplanned cluster, a cell count that differs from the plan, an
+input not held by a tie of its own cluster (the clock aside), a tie with
+more than 8 pins, a connected output, a cell more than 50 um from its
+cluster's centre, and a site more than 250 um from every centre. A
+cluster's own leaf buffer must take its input from a tree net and drive
+its cluster's clock leaf.
+``make test-report-spares`` takes one cluster out of a copy of the
+partition's final DEF, and the report must fail on it.

@@ -16,6 +16,7 @@ import numpy as np
 SPARE_NAME = re.compile(r"^spare_([a-z]+)_c(\d+)_r(\d+)_([a-z0-9]+)_(\d+)$")
 SPARE_NET = re.compile(r"^spare_([a-z]+)_c(\d+)_r(\d+)_(low|high)_(\d+)$")
 FLOP = re.compile(r"^sg13g2_s?df")
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
 
 # Limits: the specification's reach of a cluster over the logic rows, the
@@ -234,9 +235,13 @@ def report(args):
         cy = sum(y for x, y in points) / len(points)
         spread = max(abs(x - cx) + abs(y - cy) for x, y in points)
         centres[prefix] = (cx, cy)
-        counts = Counter(master for master, place in members.values())
+        leaf_buffers = {name for name, (master, place) in members.items()
+                        if SPARE_NAME.match(name).group(4) == "clkbuf" and BUFFER.match(master)}
+        counts = Counter(master for name, (master, place) in members.items() if name not in leaf_buffers)
         totals.update(counts)
+        totals.update("clock leaf " + members[name][0] for name in leaf_buffers)
         cells = " ".join(f"{master.removeprefix('sg13g2_')}:{count}" for master, count in sorted(counts.items()))
+        cells += "".join(f" leaf:{members[name][0].removeprefix('sg13g2_')}" for name in sorted(leaf_buffers))
         lines.append(f"{prefix:<22} {cx:9.2f} {cy:9.2f} {spread:9.2f}  {cells}")
         if spread > CLUSTER_SPREAD_UM:
             problems.append(f"{prefix}: a cell stands {spread:.1f} um from the centre, limit {CLUSTER_SPREAD_UM:.0f} um")
@@ -252,7 +257,7 @@ def report(args):
         ties = {name: master for name, (master, place) in members.items() if master in TIES}
         tie_loads = Counter()
         for name, (master, place) in members.items():
-            if master in TIES:
+            if master in TIES and name not in leaf_buffers:
                 output, kind = TIES[master]
                 net = net_of.get((name, output))
                 if net is None or not SPARE_NET.match(net) or not net.startswith(prefix + "_" + kind):
@@ -260,10 +265,18 @@ def report(args):
                     continue
                 tie_loads[name] = len(pins[net]) - 1
                 continue
+            if name in leaf_buffers:
+                branch = net_of.get((name, "A"))
+                leaf = net_of.get((name, "X"))
+                if branch is None or branch.startswith("spare_"):
+                    problems.append(f"{name}/A: on {branch}, not on a clock branch")
+                if leaf is None or not leaf.startswith(prefix + "_clock_"):
+                    problems.append(f"{name}/X: on {leaf}, not on its cluster's clock leaf")
+                continue
             for pin in sorted(macros[master]["inputs"]):
                 net = net_of.get((name, pin))
                 if pin == "CLK" and FLOP.match(master):
-                    if net is None or net.startswith("spare_"):
+                    if net is None or SPARE_NET.match(net):
                         problems.append(f"{name}/CLK: on {net}, not on a clock leaf")
                     continue
                 kind = "high" if pin == "RESET_B" else "low"
@@ -287,7 +300,7 @@ def report(args):
     lines.append(f"{'all':<22} {sum(totals.values()):>6}")
     lines.append("")
     planned_total = len(plan) * sum(contents.values())
-    counted = sum(count for master, count in totals.items() if master not in TIES)
+    counted = sum(count for master, count in totals.items() if master in contents)
     lines.append(f"clusters {len(clusters)} of {len(plan)} planned; cells other than ties {counted} of "
                  f"{planned_total} planned; ties {sum(totals[master] for master in TIES)}")
     if not centres:

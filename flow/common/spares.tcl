@@ -306,43 +306,52 @@ proc spare_driver {net} {
   return ""
 }
 
-# A leaf is a clock net that only clock pins of flops load, driven through
-# buffers and pairs of inverters from a clock port, so no gate is on the
-# way and the flop sees the port's rising edge.
-proc spare_is_open_leaf {net} {
+# A leaf is a clock net that only clock pins of flops load, reached from
+# a clock port through buffers, pairs of inverters and clock gates, so the
+# flop sees the port's rising edge. Returns "" for a net that is no leaf,
+# "gated" behind a clock gate, else "free".
+proc spare_leaf_kind {net} {
   set driver [spare_driver $net]
   if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
-    return 0
+    return ""
   }
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && !([spare_is_flop [[[$iterm getInst] getMaster] getName]] &&
                                [[$iterm getMTerm] getName] eq "CLK")} {
-      return 0
+      return ""
     }
   }
   set inverted 0
+  set kind free
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
-      return [expr {!$inverted}]
+      return [expr {$inverted ? "" : $kind}]
     }
     set driver [spare_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[[$driver getInst] getMaster] getName] -> kind]} {
-      return 0
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [[[$driver getInst] getMaster] getName] -> cell]} {
+      return ""
     }
-    set inverted [expr {$inverted ^ ($kind eq "inv")}]
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inverted [expr {$inverted ^ ($cell eq "inv")}]
+    if {$cell eq "slgcp"} {
+      set kind gated
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
     if {$net eq "NULL"} {
-      return 0
+      return ""
     }
   }
-  return 0
+  return ""
 }
 
 # Each spare flop joins a leaf of the local clock, the clock of the leaf
 # nearest the cluster. Of the leaves of that clock with a free place under
 # the fanout limit and within reach, the one whose sinks arrive nearest to
-# the clock's mean takes it, so the flop is a balanced sink. The reach
-# starts at 150 um and doubles until six leaves are in it.
+# the clock's mean takes it, so the flop is a balanced sink. The reach is
+# 150 um where three leaves lie in it, else 300 um. Where no leaf with room
+# lies within 300 um, the cluster gets a leaf of its own (spare_new_leaf),
+# and failing that takes the best leaf with room within 600 um.
 proc place_spare_flops {} {
   set block [ord::get_db_block]
   set dbu [spare_dbu]
@@ -372,16 +381,17 @@ proc place_spare_flops {} {
       continue
     }
     if {![dict exists $leaves $net]} {
-      if {![spare_is_open_leaf $net]} {
+      set kind [spare_leaf_kind $net]
+      if {$kind eq ""} {
         dict set closed $net 1
         continue
       }
-      dict set leaves $net [list $clock 0 0 0 0.0]
+      dict set leaves $net [list $clock 0 0 0 0.0 $kind]
     }
-    lassign [dict get $leaves $net] clock sinks sum_x sum_y sum_arrival
+    lassign [dict get $leaves $net] clock sinks sum_x sum_y sum_arrival kind
     lassign [$clock_pin getAvgXY] found x y
     dict set leaves $net [list $clock [expr {$sinks + 1}] [expr {$sum_x + $x}] [expr {$sum_y + $y}] \
-      [expr {$sum_arrival + $value}]]
+      [expr {$sum_arrival + $value}] $kind]
   }
   set means [dict create]
   dict for {clock sum} $sums {
@@ -389,12 +399,35 @@ proc place_spare_flops {} {
   }
   set places [dict create]
   dict for {net entry} $leaves {
-    lassign $entry clock sinks sum_x sum_y sum_arrival
+    lassign $entry clock sinks sum_x sum_y sum_arrival kind
     dict set places $net [list $clock $sinks [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] \
-      [expr {$sum_arrival / $sinks}]]
+      [expr {$sum_arrival / $sinks}] $kind]
   }
   if {[dict size $places] == 0} {
     utl::error FLW 1034 "No clock leaf takes a spare flop."
+  }
+
+  # Branches: the nets that drive free leaves' buffers, with room for one
+  # more leaf, the leaf buffer's master and the mean arrival of its leaves
+  set branches [dict create]
+  dict for {net entry} $places {
+    lassign $entry clock sinks leaf_x leaf_y arrival kind
+    set buffer [[spare_driver $net] getInst]
+    set branch [[$buffer findITerm [expr {[$buffer findITerm A] eq "NULL" ? "CLK" : "A"}]] getNet]
+    if {$kind ne "free" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    if {$branch eq "NULL" || [spare_driver $branch] eq ""} {
+      continue
+    }
+    if {![dict exists $branches $branch]} {
+      lassign [[spare_driver $branch] getAvgXY] found branch_x branch_y
+      dict set branches $branch [list $clock [expr {[llength [$branch getITerms]] - 1}] $branch_x $branch_y \
+        0.0 0 [[$buffer getMaster] getName]]
+    }
+    lassign [dict get $branches $branch] clock loads branch_x branch_y sum leaves master
+    dict set branches $branch [list $clock $loads $branch_x $branch_y [expr {$sum + $arrival}] \
+      [expr {$leaves + 1}] $master]
   }
 
   set row_pitch [expr {round(3.78 * $dbu)}]
@@ -449,29 +482,59 @@ proc place_spare_flops {} {
         }
       }
       set mean [dict get $means $nearest]
-      for {set reach [expr {150 * $dbu}]} {1} {set reach [expr {2 * $reach}]} {
+      set candidates {}
+      foreach {kinds reach least} {free 150 3 free 300 1} {
         set candidates {}
         dict for {net entry} $places {
-          lassign $entry clock sinks leaf_x leaf_y arrival
-          if {$clock eq $nearest && $sinks < $::spare_fanout &&
-              abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach} {
+          lassign $entry clock sinks leaf_x leaf_y arrival kind
+          if {$clock eq $nearest && $sinks < $::spare_fanout && $kind in $kinds &&
+              abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach * $dbu} {
             lappend candidates [list $net [expr {abs($arrival - $mean)}]]
           }
         }
-        if {[llength $candidates] >= 6 || $reach > 4000 * $dbu} {
+        if {[llength $candidates] >= $least} {
           break
         }
       }
       if {[llength $candidates] == 0} {
-        utl::error FLW 1036 "$prefix: no leaf of $nearest with room for a spare flop."
+        set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches $places]
+        if {$net eq ""} {
+          dict for {leaf entry} $places {
+            lassign $entry clock sinks leaf_x leaf_y arrival kind
+            if {$clock eq $nearest && $sinks < $::spare_fanout && abs($leaf_x - $x) + abs($leaf_y - $y) <= 600 * $dbu &&
+                ($net eq "" || abs($arrival - $mean) < $net_offset)} {
+              set net $leaf
+              set net_offset [expr {abs($arrival - $mean)}]
+            }
+          }
+        }
+        if {$net eq ""} {
+          utl::error FLW 1036 "$prefix: no leaf of $nearest with room for a spare flop within 600 um."
+        }
+        if {[dict exists $places $net]} {
+          set arrival [lindex [dict get $places $net] 4]
+        } else {
+          set buffer [[spare_driver $net] getInst]
+          set branch [[$buffer findITerm A] getNet]
+          lassign [dict get $branches $branch] clock loads branch_x branch_y sum leaves master
+          dict set branches $branch [list $clock [expr {$loads + 1}] $branch_x $branch_y $sum $leaves $master]
+          set arrival [expr {$sum / $leaves}]
+          dict set places $net [list $clock 0 $x $y $arrival free]
+          lappend insts $buffer
+        }
+        set candidates [list [list $net [expr {abs($arrival - $mean)}]]]
       }
       lassign [lindex [lsort -real -index 1 $candidates] 0] net offset_ns
       [$flop findITerm CLK] connect $net
-      lassign [dict get $places $net] clock sinks leaf_x leaf_y arrival
-      dict set places $net [list $clock [expr {$sinks + 1}] $leaf_x $leaf_y $arrival]
+      lassign [dict get $places $net] clock sinks leaf_x leaf_y arrival kind
+      dict set places $net [list $clock [expr {$sinks + 1}] $leaf_x $leaf_y $arrival $kind]
+      estimate_parasitics -placement
+      set arrival [lindex [spare_arrival [$flop findITerm CLK] $scene] 1]
+      set offset_ns [expr {abs($arrival - $mean)}]
       set worst [expr {max($worst, $offset_ns)}]
-      utl::info FLW 1037 [format "%s: CLK on %s (%s, %d sinks), %.3f ns from the mean of %.3f ns." \
-        [$flop getName] [$net getName] $clock [expr {$sinks + 1}] [expr {$arrival - $mean}] $mean]
+      utl::info FLW 1037 [format "%s: CLK on %s (%s %s, %d sinks, %.0f um away), %.3f ns from the mean of %.3f ns." \
+        [$flop getName] [$net getName] $kind $clock [expr {$sinks + 1}] \
+        [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}] [expr {$arrival - $mean}] $mean]
       incr flops
       incr index
     }
@@ -482,6 +545,56 @@ proc place_spare_flops {} {
   global_connect
   estimate_parasitics -placement
   utl::info FLW 1038 [format "Spare flops: %d, each at most %.3f ns from its clock's mean arrival." $flops $worst]
+}
+
+# A leaf buffer of its own for the cluster, at its centre, on a branch
+# within 300 um that has room for another leaf, with the master of the
+# branch's leaf buffers. The tree fills most of its leaves to the fanout
+# limit, and in parts of the top's columns none within reach has room.
+# Branches are tried in the order of their leaves' mean arrival, and the
+# first whose new leaf arrives within 0.1 ns of the clock's mean is kept,
+# since a branch far from its driver arrives late. A gated leaf with room
+# within 300 um stands in where no branch serves. Returns the leaf net, or "".
+proc spare_new_leaf {prefix x y clock mean scene branches places} {
+  set block [ord::get_db_block]
+  set dbu [spare_dbu]
+  set ranked {}
+  dict for {branch entry} $branches {
+    lassign $entry branch_clock loads branch_x branch_y sum leaves master
+    if {$branch_clock eq $clock && $loads < $::spare_fanout &&
+        abs($branch_x - $x) + abs($branch_y - $y) <= 300 * $dbu} {
+      lappend ranked [list $branch [expr {abs($sum / $leaves - $mean)}] $master]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 5] {
+    lassign $entry branch offset master
+    set buffer [spare_instance $master ${prefix}_clkbuf_0 $x $y]
+    set net [odb::dbNet_create $block ${prefix}_clock_0]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    estimate_parasitics -placement
+    set arrival [lindex [spare_arrival [$buffer findITerm X] $scene] 1]
+    if {$arrival ne "" && abs($arrival - $mean) <= 0.1} {
+      utl::info FLW 1039 [format "%s: leaf buffer %s (%s) on %s, %.3f ns from the mean." $prefix \
+        [$buffer getName] $master [$branch getName] [expr {$arrival - $mean}]]
+      return $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set gated {}
+  dict for {net entry} $places {
+    lassign $entry leaf_clock sinks leaf_x leaf_y arrival kind
+    if {$leaf_clock eq $clock && $kind eq "gated" && $sinks < $::spare_fanout &&
+        abs($leaf_x - $x) + abs($leaf_y - $y) <= 300 * $dbu} {
+      lappend gated [list $net [expr {abs($arrival - $mean)}]]
+    }
+  }
+  if {[llength $gated] == 0} {
+    return ""
+  }
+  return [lindex [lsort -real -index 1 $gated] 0 0]
 }
 
 proc inst_centre {inst} {
