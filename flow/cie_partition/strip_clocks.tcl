@@ -99,7 +99,7 @@ foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
 }
 
 # Spare flops join the built tree ahead of timing repair.
-source [file join $::env(FLOW_COMMON) spares.tcl]
+source [file join $::env(FLOW_COMMON) spare_flops.tcl]
 place_spare_flops
 
 global_connect

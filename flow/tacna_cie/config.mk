@@ -113,3 +113,14 @@ export ADDITIONAL_GDS        += $(wildcard $(PARTITION_VIEWS)/cie_partition.gds)
 ifeq ($(wildcard $(PARTITION_VIEWS)/cie_partition.gds),)
 override export GDS_ALLOW_EMPTY = RM_IHPSG13_.*BITKIT.*|cie_partition
 endif
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters spread evenly over the box of each side column's rows in um,
+# the west column above the nav-bit SRAM in 2 columns by 16 rows, the east
+# column in 1 by 11, so that every site lies within 250 um of a cluster's
+# centre (layout document, section 10).
+export SPARE_GRID = west 3.84 143.64 433.92 4433.94 2 16 \
+                    east 1854.72 3.78 1932.48 4433.94 1 11

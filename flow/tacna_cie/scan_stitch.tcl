@@ -134,6 +134,13 @@ set order [settle_end [serpentine $register_flops $column_width]]
 drive_port "scan_out\[8\]" [stitch_segment [chain_source "scan_in\[8\]"] $order]
 report_chain 8 $order
 
+# ----------------------------------------------------------------------------
+# Spare logic
+# ----------------------------------------------------------------------------
+
+source [file join $::env(FLOW_COMMON) spares.tcl]
+place_spare_logic
+
 global_connect
 
 # ----------------------------------------------------------------------------
