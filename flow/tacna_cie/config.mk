@@ -120,7 +120,9 @@ endif
 
 # Clusters spread evenly over the box of each side column's rows in um,
 # the west column above the nav-bit SRAM in 2 columns by 16 rows, the east
-# column in 1 by 11, so that every site lies within 250 um of a cluster's
-# centre (layout document, section 10).
+# column in 1 by 12, so that every site lies within 250 um of a cluster's
+# centre (layout document, section 10). With 11 in the east column the
+# placed clusters stood up to 10 um west of its middle, and a site on its
+# east edge lay 249.68 um from the nearest.
 export SPARE_GRID = west 3.84 143.64 433.92 4433.94 2 16 \
-                    east 1854.72 3.78 1932.48 4433.94 1 11
+                    east 1854.72 3.78 1932.48 4433.94 1 12
