@@ -642,7 +642,7 @@ one above the nav-bit SRAM and its keep-out.
    ==============  ===================  ======================  =======  ========  =========
    Partition band  3.84 to 1,396.80     241.92 to 835.38        6 x 3    18        215.0 um
    Top west        3.84 to 433.92       143.64 to 4,433.94      2 x 16   32        241.6 um
-   Top east        1,854.72 to 1,932.48 3.78 to 4,433.94        1 x 11   11        240.3 um
+   Top east        1,854.72 to 1,932.48 3.78 to 4,433.94        1 x 12   12        223.5 um
    ==============  ===================  ======================  =======  ========  =========
 
 In the partition each cluster also stands 1 um clear of the TopMetal1
@@ -655,9 +655,13 @@ the cluster's 20.16 um width clears them. The straps repeat every
 grid) the moves brought the reach to 245.9 um, and the placed clusters
 left a site 246.93 um from its nearest centre (run back_partition_16). On
 6 columns the moved grid reaches 223.2 um, and the placed clusters
-225.14 um (run back_partition_17). One spare cluster has 20 cells, so the
-partition holds 360 spare cells, 3.0% of its placed cells, and the top
-860, 2.8% of its own.
+225.14 um (run back_partition_17). The east column of the top first had
+11 clusters (reach 240.3 um on the grid), but legalization in the column's
+77.76 um of rows moved their centres up to 10 um west of its middle, and
+a site on its east edge lay 249.68 um from the nearest (run back_top_53).
+With 12 the grid reaches 223.5 um. One spare cluster has 20 cells, so the
+partition holds 360 spare cells, 3.0% of its 12,169 placed cells, and the
+top 880 and its clusters' leaf buffers.
 
 10.3 Insertion
 --------------

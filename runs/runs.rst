@@ -73,6 +73,9 @@ this folder, named after the run.
    back_partition_13     cie_partition  GDS           -         -          -          1         0    -
    back_partition_14     cie_partition  route         -         -          -          1         -    -
    back_partition_15     cie_partition  sign-off      1.14      0.00       0.033      0         0    203,640
+   back_partition_16     cie_partition  GDS           -         -          -          1         0    -
+   back_partition_17     cie_partition  sign-off      1.13      0.00       0.063      0         0    208,350
+   back_partition_18     cie_partition  sign-off      1.12      0.00       0.086      0         0    207,925
    back_top_29           tacna_cie      placement     -         -          -          -         -    -
    back_top_30           tacna_cie      placement     -         -          -          -         -    -
    back_top_31           tacna_cie      global route  -         -          -          2404      -    -

@@ -1,18 +1,18 @@
 name,figure,value
 cie_partition,bench_epoch_cycles,1020
 cie_partition,bench_latency_cycles,13
-cie_partition,cell_area_um2,203637
+cie_partition,cell_area_um2,207925
 cie_partition,core_area_um2,826666
 cie_partition,die_area_um2,1.50891e+06
 cie_partition,excepted_endpoints,0
 cie_partition,exceptions,2
-cie_partition,hold_slack_ns,0.032742
+cie_partition,hold_slack_ns,0.085838
 cie_partition,period_ns,8.51
-cie_partition,power_mw,14.5872
-cie_partition,setup_slack_ns,1.13533
+cie_partition,power_mw,14.7632
+cie_partition,setup_slack_ns,1.12448
 cie_partition,synth_cells,8827
 cie_partition,timed_endpoints,7110
-cie_partition,wire_length_um,681630
+cie_partition,wire_length_um,687904
 tacna_cie,bench_epoch_cycles,1020
 tacna_cie,bench_latency_cycles,13
 tacna_cie,cell_area_um2,571188
