@@ -682,21 +682,22 @@ leaf nearest to the cluster. A leaf qualifies when only flop clock pins
 load it, it has fewer than 8 sinks, its driver is not dont_touch, and it
 is reached from the clock port through buffers, pairs of inverters and
 clock gates. Of the free-running leaves within 150 um of the cluster
-centre, or within 300 um where fewer than three lie that near, the flop
-takes the one whose sinks' mean arrival lies nearest to the mean arrival
-of the clock's registers, so it is a balanced sink.
+centre, the flop takes the one whose sinks' mean arrival lies nearest to
+the mean arrival of the clock's registers, so it is a balanced sink.
 
-The tree builder fills most leaves to the fanout limit, and at the top
-few leaves with room lie near some clusters (none in the north of the
-east column). Such a cluster gets a leaf buffer of its own
-(``spare_..._clkbuf_0``, on the net ``spare_..._clock_0``) at its centre,
-of the master of its sibling leaves' buffers, on a branch within 300 um
-that has room for another leaf. The branches are tried in the order of
-their leaves' mean arrival, and the first whose new leaf arrives within
-0.1 ns of the clock's mean is kept. Failing that, a gated leaf with room
-within 300 um serves, and then the best leaf with room within 600 um.
-Later clusters may join such a leaf like any other. The flow's log gives
-each flop's leaf, its distance and its arrival against the mean
+The tree builder fills most leaves to the fanout limit, so many clusters
+find no leaf with room that near. Such a cluster gets a leaf buffer of its
+own (``spare_..._clkbuf_0``, driving the net ``spare_..._clock_0``) at its
+centre, of the master of its sibling leaves' buffers, on a branch within
+300 um that has room for another leaf. The branches are tried in the
+order of their leaves' mean arrival, and the first whose new leaf arrives
+within 0.1 ns of the clock's mean is kept (then within 600 um and 0.25 ns,
+and 1200 um and 0.4 ns). Only the cluster's own flops join that leaf. A
+gated leaf within 150 um is the last choice. In run back_top_54 spare
+flops also joined leaves up to 450 um away and the leaf buffers of
+clusters 270 um away, and seven of them saw clock edges of up to 173.5 ps
+at sign-off's typical corner, over its limit of 150 ps. The flow's log
+gives each flop's leaf, its distance and its arrival against the mean
 (FLW-1037, FLW-1039). The spare flops are in no scan chain, so the placed
 database that CI checks holds none of them.
 

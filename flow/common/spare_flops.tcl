@@ -64,16 +64,15 @@ proc spare_leaf_kind {net} {
 }
 
 # Each spare flop joins a leaf of the local clock, the clock of the leaf
-# nearest the cluster. Of the leaves of that clock with a free place under
-# the fanout limit and within reach, the one whose sinks arrive nearest to
-# the clock's mean takes it, so the flop is a balanced sink. The reach is
-# 150 um where three leaves lie in it, else 300 um. Where no leaf with room
-# lies within 300 um, the cluster gets a leaf buffer of its own on a branch
-# within 300 um, else a gated leaf within 300 um, else the best leaf with
-# room within 600 um, else a leaf buffer on a branch within 600 um (and
-# then 1200 um) whose new leaf arrives within 0.25 ns (0.4 ns). The
-# tree fills most leaves to the fanout limit, and at the top some clusters
-# have no leaf with room nearby.
+# nearest the cluster. Of the free-running leaves within 150 um with room
+# under the fanout limit, the one whose sinks arrive nearest to the
+# clock's mean takes it, so the flop is a balanced sink. Where none lies
+# that near, the cluster gets a leaf buffer of its own for its flops, on a
+# branch within 300 um (then 600 and 1200 um) whose new leaf arrives within
+# 0.1 ns (0.25 and 0.4 ns) of the mean, and no other cluster joins it. A
+# gated leaf within 150 um is the last choice. A longer stub on a leaf, or
+# a leaf shared by clusters 200 um apart, left clock edges of 174 ps at
+# sign-off's typical corner, over its 150 ps.
 proc place_spare_flops {} {
   set block [ord::get_db_block]
   set dbu [spare_dbu]
@@ -181,6 +180,7 @@ proc place_spare_flops {} {
     set high {}
     set tie_places {}
     set insts {}
+    set own_leaf ""
     set index 0
     foreach master_name $masters {
       set offset [expr {($index % 2 ? 1 : -1) * (2 + $index / 2)}]
@@ -204,54 +204,43 @@ proc place_spare_flops {} {
         }
       }
       set mean [dict get $means $nearest]
-      set candidates {}
-      foreach {kinds reach least} {free 150 3 free 300 1} {
-        set candidates {}
-        dict for {net entry} $places {
-          lassign $entry clock sinks leaf_x leaf_y arrival kind
-          if {$clock eq $nearest && $sinks < $::spare_fanout && $kind in $kinds &&
-              abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach * $dbu} {
-            lappend candidates [list $net [expr {abs($arrival - $mean)}]]
-          }
-        }
-        if {[llength $candidates] >= $least} {
+      set net [spare_best_leaf $x $y $nearest $mean $places free 150]
+      if {$net eq ""} {
+        set net $own_leaf
+      }
+      foreach {reach tolerance} {300 0.1 600 0.25 1200 0.4} {
+        if {$net ne ""} {
           break
         }
-      }
-      if {[llength $candidates] == 0} {
-        set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches 300 0.1]
-        if {$net eq ""} {
-          set net [spare_best_leaf $x $y $nearest $mean $places gated 300]
-        }
-        if {$net eq ""} {
-          set net [spare_best_leaf $x $y $nearest $mean $places {free gated} 600]
-        }
-        if {$net eq ""} {
-          set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches 600 0.25]
-        }
-        if {$net eq ""} {
-          set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches 1200 0.4]
-        }
-        if {$net eq ""} {
-          utl::error FLW 1036 "$prefix: no leaf or branch of $nearest for a spare flop within 1200 um."
-        }
-        if {[dict exists $places $net]} {
-          set arrival [lindex [dict get $places $net] 4]
-        } else {
+        set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches $reach $tolerance]
+        if {$net ne ""} {
           set buffer [[spare_driver $net] getInst]
           set branch [[$buffer findITerm A] getNet]
           lassign [dict get $branches $branch] clock loads branch_x branch_y sum leaves master
           dict set branches $branch [list $clock [expr {$loads + 1}] $branch_x $branch_y $sum $leaves $master]
-          set arrival [expr {$sum / $leaves}]
-          dict set places $net [list $clock 0 $x $y $arrival free]
+          set own_leaf $net
+          set own_sinks 0
           lappend insts $buffer
         }
-        set candidates [list [list $net [expr {abs($arrival - $mean)}]]]
       }
-      lassign [lindex [lsort -real -index 1 $candidates] 0] net offset_ns
+      if {$net eq ""} {
+        set net [spare_best_leaf $x $y $nearest $mean $places gated 150]
+      }
+      if {$net eq ""} {
+        utl::error FLW 1036 "$prefix: no leaf or branch of $nearest for a spare flop within 1200 um."
+      }
       [$flop findITerm CLK] connect $net
-      lassign [dict get $places $net] clock sinks leaf_x leaf_y arrival kind
-      dict set places $net [list $clock [expr {$sinks + 1}] $leaf_x $leaf_y $arrival $kind]
+      if {$net eq $own_leaf} {
+        incr own_sinks
+        set sinks [expr {$own_sinks - 1}]
+        set kind free
+        set clock $nearest
+        set leaf_x $x
+        set leaf_y $y
+      } else {
+        lassign [dict get $places $net] clock sinks leaf_x leaf_y arrival kind
+        dict set places $net [list $clock [expr {$sinks + 1}] $leaf_x $leaf_y $arrival $kind]
+      }
       estimate_parasitics -placement
       set arrival [lindex [spare_arrival [$flop findITerm CLK] $scene] 1]
       set offset_ns [expr {abs($arrival - $mean)}]
