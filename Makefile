@@ -1216,3 +1216,112 @@ test-check-revision: $(INFRA)/tacna_cie/netlist.v $(TOP_RESULTS)/3_place.def scr
 
 check: check-revision-synth
 SIGNOFF_STEPS += check-revision test-check-revision
+
+# ============================================================================
+# ECO stage
+# ============================================================================
+# An ECO changes the routed database of one level and leaves the release's
+# RTL and scripts as they are. eco/NAME holds its patch for the project's
+# files (RTL, cases), its edit of the database and its sign-off
+# configuration. make applies the patch to a clean copy of the committed
+# files, synthesizes the copy where the patch changed its RTL, edits a copy
+# of the level's final database, routes the changed nets, fills, writes
+# DEF, GDS and netlist, and signs the copy off in full.
+#
+# Sign-off compares the locked files from the folder beside the one that it
+# runs in, so the copy stands beside the project, and its build folder is
+# build/eco/NAME of the project.
+ECO_HOME      := $(BUILD)/eco
+ECO_COPY_HOME ?= $(abspath $(CURDIR)/..)
+ECO_SOURCE    ?= HEAD
+
+eco_copy  = $(ECO_COPY_HOME)/$(notdir $(CURDIR)).eco_$(1)
+eco_build = $(abspath $(ECO_HOME)/$(1))
+
+# Base files of each level that a copy takes: the final layout, the
+# synthesized netlist and, for the top, the partition's views.
+ECO_LEVELS_cie_partition := cie_partition
+ECO_LEVELS_tacna_cie     := cie_partition tacna_cie
+ECO_FINAL_FILES          := 6_final.odb 6_final.def 6_final.sdc 6_final.v 6_final.gds 6_final.spef
+ECO_BASE_cie_partition   := $(PARTITION_RESULTS)/6_final.def
+ECO_BASE_tacna_cie       := $(TOP_RESULTS)/6_final.def $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# The ECO's level is sign-off's NAME; the top's sign-off needs the
+# partition's own run on the copy's RTL.
+ECO_SIGNOFF_cie_partition :=
+ECO_SIGNOFF_tacna_cie     := cie_partition
+ECO_VIEWS_tacna_cie        = PARTITION_VIEWS=$(call eco_copy,$(1))/build/cie_partition/views
+
+# $(call eco_take,NAME,LEVEL) copies a level's netlist and final layout.
+eco_take = mkdir -p $(call eco_build,$(1))/infra $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base && \
+           cp -a $(INFRA)/$(2) $(call eco_build,$(1))/infra/ && \
+           cp -a $(addprefix $(call layout_results,$(2))/,$(ECO_FINAL_FILES)) \
+               $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/
+
+# $(call eco_flow,NAME,LEVEL,TARGETS) runs the ORFS flow on the copy.
+define eco_flow
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call eco_copy,$(1))/flow/$(2)/config.mk \
+	    WORK_HOME=$(call eco_build,$(1))/$(2) KIT_DIR=$(call eco_build,$(1))/kit NUM_CORES=$(LAYOUT_THREADS) \
+	    $(call ECO_VIEWS_$(2),$(1)) $(3)
+endef
+
+# $(call eco_signoff,NAME,CONFIG,RUN) signs off the copy with CONFIG.
+define eco_signoff
+	cd $(call eco_copy,$(1)) && $(SIGNOFF) run $(2) -j $(SIGNOFF_THREADS) --record \
+	    > $(call eco_build,$(1))/signoff_$(3).log 2>&1; status=$$$$?; tail -n 1 $(call eco_build,$(1))/signoff_$(3).log; \
+	    grep -q '^PASS  lock' $(call eco_build,$(1))/signoff_$(3).log || { echo "$(3): the lock was not compared"; exit 1; }; \
+	    exit $$$$status
+endef
+
+# $(call eco_rules,NAME,LEVEL)
+define eco_rules
+.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-layout-$(1) eco-signoff-$(1)
+
+eco-$(subst _,-,$(1)): $(ECO_BASE_$(2))
+	$(MAKE) eco-copy-$(1)
+	$(MAKE) eco-layout-$(1)
+	$(MAKE) eco-signoff-$(1)
+
+# The copy and its build folder, with the base files of its levels
+eco-copy-$(1):
+	test -f eco/$(1)/edit.tcl && test -f eco/$(1)/signoff.toml
+	rm -rf $(call eco_copy,$(1)) $(call eco_build,$(1))
+	mkdir -p $(call eco_copy,$(1)) $(call eco_build,$(1))/base/$(2)
+	git archive $(ECO_SOURCE) | tar -x -C $(call eco_copy,$(1))
+	if [ -s eco/$(1)/patch ]; then patch -p1 -d $(call eco_copy,$(1)) < eco/$(1)/patch; fi
+	ln -sfn $(call eco_build,$(1)) $(call eco_copy,$(1))/build
+	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
+	$(foreach level,$(ECO_LEVELS_$(2)),$(call eco_take,$(1),$(level)) &&) true
+	$(if $(filter tacna_cie,$(2)),cp -a $(HANDOFF) $(call eco_build,$(1))/cie_partition/)
+	cp -a $(addprefix $(call layout_results,$(2))/,$(ECO_FINAL_FILES)) $(call eco_build,$(1))/base/$(2)/
+	$(MAKE) -C $(call eco_copy,$(1)) $(foreach level,$(ECO_LEVELS_$(2)),build/infra/$(level)/netlist.v)
+
+# The edit, the route and the final files, then the nets that the router
+# moved beyond the edited ones
+eco-layout-$(1):
+	$(call eco_flow,$(1),$(2),run RUN_SCRIPT=$(call eco_copy,$(1))/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE=$(call eco_build,$(1))/base/$(2) ECO_EDIT=$(call eco_copy,$(1))/eco/$(1)/edit.tcl)
+	test -f $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_1_fill.odb
+	rm -f $(addprefix $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/,6_final.odb 6_final.def 6_final.v 6_final.gds)
+	$(call eco_flow,$(1),$(2),do-6_report do-gds)
+	flow/kit/check_withdrawn.sh $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def
+	python3 scripts/eco/routed_nets.py $(call eco_build,$(1))/base/$(2)/6_final.def \
+	    $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def > $(call eco_build,$(1))/routed_nets.txt
+	grep -v '^moved' $(call eco_build,$(1))/routed_nets.txt
+
+# Sign-off of the copy, from its own folder, where it must find the lock
+eco-signoff-$(1):
+	$(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level))
+	)$(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1))
+endef
+
+# ECOs of the release, which make signoff builds, and the dry runs, which
+# it leaves out
+ECOS      :=
+ECO_DRY   := dry_revision dry_spare_buffer
+ECO_LEVEL_dry_revision     := tacna_cie
+ECO_LEVEL_dry_spare_buffer := cie_partition
+
+$(foreach eco,$(ECOS) $(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
+
+SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco)))
