@@ -1234,6 +1234,7 @@ SIGNOFF_STEPS += check-revision test-check-revision
 ECO_HOME      := $(BUILD)/eco
 ECO_COPY_HOME ?= $(abspath $(CURDIR)/..)
 ECO_SOURCE    ?= HEAD
+ECO_SIGNOFF_ARGS ?=
 
 eco_copy  = $(ECO_COPY_HOME)/$(notdir $(CURDIR)).eco_$(1)
 eco_build = $(abspath $(ECO_HOME)/$(1))
@@ -1266,12 +1267,8 @@ define eco_flow
 endef
 
 # $(call eco_signoff,NAME,CONFIG,RUN) signs off the copy with CONFIG.
-define eco_signoff
-	cd $(call eco_copy,$(1)) && $(SIGNOFF) run $(2) -j $(SIGNOFF_THREADS) --record \
-	    > $(call eco_build,$(1))/signoff_$(3).log 2>&1; status=$$$$?; tail -n 1 $(call eco_build,$(1))/signoff_$(3).log; \
-	    grep -q '^PASS  lock' $(call eco_build,$(1))/signoff_$(3).log || { echo "$(3): the lock was not compared"; exit 1; }; \
-	    exit $$$$status
-endef
+eco_signoff = flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) $(2) $(call eco_build,$(1))/signoff_$(3).log \
+                  -j $(SIGNOFF_THREADS) --record $(ECO_SIGNOFF_ARGS)
 
 # $(call eco_rules,NAME,LEVEL)
 define eco_rules
@@ -1311,8 +1308,8 @@ eco-layout-$(1):
 
 # Sign-off of the copy, from its own folder, where it must find the lock
 eco-signoff-$(1):
-	$(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level))
-	)$(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1))
+	$(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level)) && ) \
+	    $(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1))
 endef
 
 # ECOs of the release, which make signoff builds, and the dry runs, which
@@ -1324,4 +1321,13 @@ ECO_LEVEL_dry_spare_buffer := cie_partition
 
 $(foreach eco,$(ECOS) $(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 
-SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco)))
+SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
+
+# The routed-nets report on planted faults in a copy of the partition's
+# DEF, and the lock guard on a copy inside the build folder, where sign-off
+# finds no lock.
+.PHONY: test-eco
+
+test-eco: $(PARTITION_RESULTS)/6_final.def
+	tests/eco/test_routed_nets.sh $< $(ECO_HOME)/tests/routed_nets
+	tests/eco/test_lock_guard.sh $(SIGNOFF) $(ECO_HOME)/tests/lock
