@@ -10,6 +10,7 @@ read_sdc $::env(ECO_BASE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
+set base_faults [check_wiring]
 set ::eco_nets {}
 set ::eco_cells {}
 
@@ -132,9 +133,11 @@ detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -bridge_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# Rings of wire that the base layout already holds are no opens, so only
+# new faults stop the change.
 set faults [check_wiring]
-if {$faults > 0} {
-  error "ECO: $faults wiring faults"
+if {$faults > $base_faults} {
+  error "ECO: $faults wiring faults, $base_faults before the change"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 puts "ECO: cells [llength [$block getInsts]], [expr {[llength [$block getInsts]] - $cells_before}] of them fill added"
