@@ -1274,10 +1274,16 @@ eco_signoff = flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) $(2) $(c
 define eco_rules
 .PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-layout-$(1) eco-signoff-$(1)
 
+# The cases and the ECO's own checks run even when sign-off failed, and
+# the target fails if any did.
 eco-$(subst _,-,$(1)): $(ECO_BASE_$(2))
 	$(MAKE) eco-copy-$(1)
-	$(MAKE) eco-layout-$(1)
-	$(MAKE) eco-signoff-$(1)
+	status=0; \
+	    $(MAKE) -C $(call eco_copy,$(1)) check-cases || status=1; \
+	    $(MAKE) eco-layout-$(1) && { $(MAKE) eco-signoff-$(1) || status=1; } || status=1; \
+	    $(if $(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) -o $(call layout_results,$(2))/6_final.def \
+	        $(ECO_CHECKS_$(1)) || status=1;) \
+	    exit $$$$status
 
 # The copy and its build folder, with the base files of its levels
 eco-copy-$(1):
@@ -1318,6 +1324,9 @@ ECOS      :=
 ECO_DRY   := dry_revision dry_spare_buffer
 ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
+
+# Checks of the copy's own Makefile on the ECO's final layout
+ECO_CHECKS_dry_revision    := check-revision-final
 
 $(foreach eco,$(ECOS) $(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 
