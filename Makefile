@@ -1312,10 +1312,14 @@ eco-layout-$(1):
 	    $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def > $(call eco_build,$(1))/routed_nets.txt
 	grep -v '^moved' $(call eco_build,$(1))/routed_nets.txt
 
-# Sign-off of the copy, from its own folder, where it must find the lock
+# Sign-off of the copy, from its own folder, where it must find the lock.
+# The ECO's run goes on after a failed partition run, whose verdict it
+# then fails in levels alone.
 eco-signoff-$(1):
-	$(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level)) && ) \
-	    $(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1))
+	status=0; \
+	    $(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level)) || status=1; ) \
+	    $(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1)) || status=1; \
+	    exit $$$$status
 endef
 
 # ECOs of the release, which make signoff builds, and the dry runs, which

@@ -322,3 +322,115 @@ antenna_strict). On the release 1.1 and 1.2 layouts no net is over 200.
 From release 1.2 the test removes every partition pin diode, since the
 net of the single pin it had used no longer passed the bar without its
 diode in the new layout.
+
+7. Engineering changes
+======================
+
+A change to a released layout is made as an ECO on that release's routed
+database, so that the release's RTL and scripts stay as they are and make
+still rebuilds its database. An ECO lives in ``eco/NAME``, with the files
+of table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that
+belong to a release are listed in ``ECOS`` in the Makefile, and ``make
+signoff`` builds them after both levels. Dry runs are listed in
+``ECO_DRY`` and run only by their own targets.
+
+.. table:: Table 8. Files of an ECO
+
+   ================  ============================================================
+   File              Contents
+   ================  ============================================================
+   ``patch``         change to the project's files for ``patch -p1`` (RTL,
+                     test cases), or empty
+   ``edit.tcl``      edit of the level's routed database in OpenROAD's Tcl and
+                     odb commands: spare cells connected, ties moved, nets cut
+                     and joined
+   ``signoff.toml``  sign-off configuration, which includes the level's own
+                     and adds a ``[frozen]`` table and the ECO's goals
+   ================  ============================================================
+
+7.1 Build
+---------
+
+``make eco-NAME`` runs these steps.
+
+1. The committed files (``git archive``) are copied to ``PROJECT.eco_NAME``
+   beside the project, and the patch is applied. The copy's build folder is
+   ``build/eco/NAME`` of the project. It takes the base level's synthesized
+   netlists and final files, and for a top ECO the partition's views, and
+   the copy is synthesized again where the patch changed its RTL.
+2. The copy's cases are compared with its reference model
+   (``make check-cases``).
+3. A copy of the level's ``6_final.odb`` is edited by ``edit.tcl`` within an
+   incremental global route (``flow/eco/eco.tcl``). The helpers
+   ``eco_connect`` and ``eco_create_net`` lift a cell's or net's
+   dont_touch for the one connection and collect the nets whose pins
+   changed. The wires of those nets are removed and routed again
+   (``global_route -end_incremental``, ``detailed_route``), with antennas
+   cured by metal bridges alone, so that no diode is added. Empty sites are
+   filled, and the flow's final stage writes the DEF, netlist, parasitics
+   and merged GDS.
+4. ``routed_nets.txt`` lists every net whose pins or wires differ from the
+   base's final DEF: rewired (pins changed), added, removed, and moved by
+   the router alone.
+5. The copy is signed off in full from its own folder, the partition first
+   where the ECO is at the top, since the top's sign-off needs the
+   partition's run on the same RTL. The router also moves neighbouring
+   wires, so no check is left out.
+6. Checks of the copy's own Makefile named in ``ECO_CHECKS_NAME`` run on
+   the ECO's final layout.
+
+Sign-off compares the locked limits and testbench with the lock folder that
+stands beside the folder it runs in, and it runs the testbench there, on
+that folder's test cases. The copy therefore stands beside the project,
+where it finds the same lock as the project and its testbench reads the
+patched cases. A copy inside the build folder finds no lock, and sign-off
+then reports the lock as not applicable. A run from the project's folder
+reads the project's RTL and cases, not the copy's. The target fails where
+the lock was not compared, and ``make test-eco`` shows that on a copy
+inside the build folder.
+
+7.2 Sign-off configuration
+--------------------------
+
+The ECO's configuration includes the level's configuration, and through
+it the same locked limits. Table 9 gives the ``[frozen]`` table of a
+metal-only ECO, whose start is the base release's final DEF, copied to
+``build/base/LEVEL/6_final.def`` of the copy.
+
+.. table:: Table 9. Frozen items of a metal-only ECO
+
+   ===============  =============================================================
+   Item             Held
+   ===============  =============================================================
+   ``base_layers``  the same cells in the same places, fill cells too
+   ``logic``        the logic but for buffers and sizes (where the function
+                    stays)
+   ``ports``,       ports, pin shapes and the die and core outlines
+   ``pins``,
+   ``outline``
+   ``layers``       the supply layers above the signal layers: TopMetal1 and
+                    TopVia1 in the partition, TopMetal2 and TopVia2 at the top
+   ===============  =============================================================
+
+Goals bound ``cells_added``, ``cells_removed`` and ``cells_moved`` to 0,
+since a metal-only ECO uses the spare cells and ties already placed, and
+record ``nets_rerouted``. An ECO that changes the function leaves out
+``logic``, and its copy is synthesized again from the patched RTL, which
+the equivalence check then takes as its reference.
+
+7.3 Spare cells and revision ties
+---------------------------------
+
+Every spare instance and net starts with ``spare_``. A spare's inputs are
+tied and its output is open, so an edit moves the spare's input pins from
+their tie nets to the nets it needs and joins its output to a new net.
+Spare flip-flops are on a leaf of the local clock already. The metal
+revision stands in the ties of ``u_registers/u_revision``. Each bit
+``b`` has a high tie ``g_bit[b].u_high`` and a low tie ``g_bit[b].u_low``
+beside it, and the bit's net ``u_registers/revision[b]`` is moved to the
+other tie. The patch sets ``REVISION`` in ``rtl/cie_pkg.sv`` to the new
+value, and ``make check-revision-final`` of the copy then holds the final
+layout's ties to it.
+
+Names in the database keep the escapes of the flattened netlist, as in
+``u_registers\/revision\[0\]``: write them in braces in ``edit.tcl``.
