@@ -434,3 +434,23 @@ layout's ties to it.
 
 Names in the database keep the escapes of the flattened netlist, as in
 ``u_registers\/revision\[0\]``: write them in braces in ``edit.tcl``.
+
+7.4 Dry runs
+------------
+
+Two dry runs, which ``make signoff`` leaves out, try the stage at both
+levels. Table 10 lists them. Their results are in the run record of the
+ECO dry runs.
+
+.. table:: Table 10. Dry runs of the ECO stage
+
+   =============================  =============  ================================================
+   Target                         Level          Change
+   =============================  =============  ================================================
+   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1: bit 0 of REVISION from
+                                                 its low tie to its high tie, REVISION
+                                                 24'h01_03_01 in the patch, so that the
+                                                 register reads 0x0001_0301
+   ``make eco-dry-spare-buffer``  cie_partition  spare ``spare_band_c3_r01_buf_0`` on the net
+                                                 into ``u_sincos/sine[9]``, function unchanged
+   =============================  =============  ================================================
