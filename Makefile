@@ -1247,8 +1247,8 @@ ECO_FINAL_FILES          := 6_final.odb 6_final.def 6_final.sdc 6_final.v 6_fina
 ECO_BASE_cie_partition   := $(PARTITION_RESULTS)/6_final.def
 ECO_BASE_tacna_cie       := $(TOP_RESULTS)/6_final.def $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-# The ECO's level is sign-off's NAME; the top's sign-off needs the
-# partition's own run on the copy's RTL.
+# Level runs ahead of the ECO's own sign-off: the top's needs the
+# partition's run on the copy's RTL.
 ECO_SIGNOFF_cie_partition :=
 ECO_SIGNOFF_tacna_cie     := cie_partition
 ECO_VIEWS_tacna_cie        = PARTITION_VIEWS=$(call eco_copy,$(1))/build/cie_partition/views

@@ -106,6 +106,9 @@ this folder, named after the run.
    release_1.1           tacna_cie      sign-off      0.82      0.00       0.048      0         0    555,767
    release_1.2           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.2           tacna_cie      sign-off      0.59      0.00       0.086      0         0    571,188
+   eco_proto             cie_partition  sign-off      1.14      0.00       0.033      -         0    203,652
+   eco_dry_spare_buffer  cie_partition  sign-off      1.13      0.00       0.063      -         0    208,348
+   eco_dry_revision      tacna_cie      sign-off      TOPWNS    TOPTNS     TOPHOLD    -         0    TOPAREA
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -135,3 +138,9 @@ were signed off (back_top_50 to back_top_52 in a scratch checkout, whose
 top read the partition's sign-off record of back_top_49; back_top_50's
 sign-off was stopped after its electrical check had failed, and its
 figures were not kept).
+
+The eco rows are ECO builds, each signed off in its patched copy (run
+record of the ECO dry runs). eco_proto changed the partition of release
+1.2, eco_dry_spare_buffer a partition with spare clusters, and
+eco_dry_revision a top with the REVISION ties. They route only the
+changed nets, so no overflow is given.
