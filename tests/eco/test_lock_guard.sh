@@ -25,4 +25,4 @@ flow/eco/signoff_copy.sh "$signoff" . signoff/cie_partition.toml "$work/project.
     --only lock --out "$work/project_out" > "$work/project.txt" \
     || { echo "test_lock_guard: FAIL, the project's folder failed"; cat "$work/project.txt"; exit 1; }
 
-echo "test_lock_guard: PASS, $(grep -h '  *lock ' "$work/copy.log" | tr -s ' ')"
+echo "test_lock_guard: PASS, the copy without a lock failed and the project's folder passed"
