@@ -107,8 +107,8 @@ this folder, named after the run.
    release_1.2           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.2           tacna_cie      sign-off      0.59      0.00       0.086      0         0    571,188
    eco_proto             cie_partition  sign-off      1.14      0.00       0.033      -         0    203,652
-   eco_dry_spare_buffer  cie_partition  sign-off      1.13      0.00       0.063      -         0    208,348
-   eco_dry_revision      tacna_cie      sign-off      TOPWNS    TOPTNS     TOPHOLD    -         0    TOPAREA
+   eco_dry_spare_buffer  cie_partition  sign-off      1.12      0.00       0.086      -         0    207,925
+   eco_dry_revision      tacna_cie      sign-off      0.33      0.00       0.074      -         0    566,735
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make

@@ -1,0 +1,224 @@
+==============================================================================
+ECO dry runs
+==============================================================================
+
+.. make eco-dry-spare-buffer and make eco-dry-revision, with the prototype on release 1.2
+
+1. Runs
+=======
+
+The ECO stage (Tacna-CIE integration notes, section 7) was first proven
+on the routed partition of release 1.2, with a buffer created for the
+prototype in place of a spare (eco_proto). The two dry runs then ran on
+layouts of release 1.3 in progress, each on a scratch branch that merged
+the ECO stage with the work it needs:
+
+* eco_dry_spare_buffer, on the partition with 6 x 3 spare clusters of
+  commit 57174d4 (back_partition_18, signed off there),
+* eco_dry_revision, on the top with the REVISION ties of commit 869359f,
+  which reads the routed partition of release 1.2.
+
+Each base layout's placement stamp equals the one that its commit's
+files give. Both dry runs ran with ``LAYOUT_THREADS=4`` and
+``SIGNOFF_THREADS=4``. Table 1 gives what each run changed and its
+verdicts. The prototype's configuration and edit were not kept.
+
+.. table:: Table 1. Runs and verdicts
+
+   ====================  =============  =========================================  ======================================
+   Run                   Level          Change                                     Sign-off of the copy
+   ====================  =============  =========================================  ======================================
+   eco_proto             cie_partition  new ``sg13g2_buf_4`` on ``_01595_``, in    SIGNOFF PASS (30 checks)
+                                        place of one fill cell
+   eco_dry_spare_buffer  cie_partition  ``spare_band_c3_r01_buf_0`` on the net     SIGNOFF PASS (30 checks)
+                                        into ``u_sincos/sine[9]``
+   eco_dry_revision      tacna_cie      bit 0 of REVISION from its low tie to its  SIGNOFF FAIL at both levels, in
+                                        high tie, REVISION 24'h01_03_01 in the     bench, coverage, mutants and gatesim
+                                        patch                                      (section 4), and at the top in levels
+   ====================  =============  =========================================  ======================================
+
+2. Figures
+==========
+
+Table 2 gives the ECO's own figures. Cells and rerouted nets are
+sign-off's ``[frozen]`` figures against the base's final DEF. Rewired,
+added and moved nets come from ``routed_nets.txt`` of the ECO's build
+(``scripts/eco/routed_nets.py``). The edit, route and write take the
+copy's final database from the base's to the ECO's, GDS included. Time is
+wall time on four threads.
+
+.. table:: Table 2. ECO figures
+
+   ====================  =====  =======  =====  ========  =======  =====  =====  ===========  =================
+   Run                   Cells  Cells    Cells  Nets      Nets     Nets   Nets   Edit, route  Sign-off
+                         added  removed  moved  rerouted  rewired  added  moved  and write    of the copy
+   ====================  =====  =======  =====  ========  =======  =====  =====  ===========  =================
+   eco_proto             1      0        0      3         1        1      1      10 s         12 min 6 s
+   eco_dry_spare_buffer  0      0        0      3         2        1      0      10 s         10 min 34 s
+   eco_dry_revision      0      0        0      4         2        0      3      19 s         11 min 29 s and
+                                                                                              12 min 31 s
+   ====================  =====  =======  =====  ========  =======  =====  =====  ===========  =================
+
+The revision run signs off the partition (first time) and the top
+(second). The fill cell under the prototype's buffer is no placement
+change to sign-off, which counts fill only in ``base_layers``. The
+prototype's configuration kept ``placement`` instead. Both dry runs keep
+``base_layers``: no cell and no fill cell moved, and the supply layers
+above the signal layers (TopMetal1 and TopVia1 in the partition, TopMetal2
+and TopVia2 at the top) have no change. The spare buffer's run also keeps
+``logic``, and its final netlist is proven equal to the base's
+synthesized netlist (1,612 registers, 70 outputs and 1,248 macro inputs).
+
+Table 3 sets sign-off's figures of each ECO against its base. The spare
+base's figures are those that commit 57174d4 recorded, the revision
+base's come from a sign-off of slack and electrical rules alone on the
+base top, and the prototype's base is release 1.2.
+
+.. table:: Table 3. Sign-off figures before and after
+
+   ====================  ===========================  ============  ============
+   Run                   Figure                       Base          ECO
+   ====================  ===========================  ============  ============
+   eco_proto             setup slack, slow corner     1.135 ns      1.135 ns
+                         hold slack, fast corner      0.033 ns      0.033 ns
+   eco_dry_spare_buffer  setup slack, slow corner     1.124 ns      1.124 ns
+                         hold slack, fast corner      0.086 ns      0.086 ns
+                         cell area                    207,925 um2   207,925 um2
+                         wire length                  687,904 um    687,915 um
+                         power, typical corner        14.763 mW     14.763 mW
+   eco_dry_revision      setup slack, slow corner     0.332 ns      0.332 ns
+                         hold slack, fast corner      0.074 ns      0.074 ns
+   ====================  ===========================  ============  ============
+
+The buffered path of the spare run, from the flow's extraction of each
+final layout at the slow corner, lost 0.136 ns of its setup slack (5.765
+to 5.629 ns at ``u_sincos/sine[9]/D``) and gained 0.106 ns of hold slack
+(0.632 to 0.739 ns).
+
+An earlier spare run, on a partition layout built from the working tree
+of commit 1033528 (18 clusters, 13 rings of wire in its base), gave the
+same changes, the same three nets and SIGNOFF PASS.
+
+3. Nets moved by the router
+===========================
+
+The prototype's buffer took the site of a fill cell that a Metal1 run of
+``_01454_`` crossed (355.68 to 364.80 um at y = 637.14 um). The router
+cut that run at 361.92 um and led the rest over Metal2 and Metal3.
+In the spare buffer's run the router moved no other net:
+
+::
+
+    rewired  _04447_
+    added    eco_sine_9
+    rewired  spare_band_c3_r01_low_2
+    # nets 12393: added 1, removed 0, rewired 2, moved by the router 0; supply wiring unchanged
+
+In the revision run the two nets of bit 0 were rewired, and three nets
+far from the ties lost a Metal1 patch of 5 nm at a pin of
+``u_partition_2`` (``drain_data[4]``, ``[16]`` and ``[37]``, about 1,855
+um east of the ties), which the router's clean-up of patches removed:
+
+::
+
+    moved    _00287_
+    moved    _00299_
+    moved    _00320_
+    rewired  u_registers\/revision\[0\]
+    rewired  u_registers\/u_revision\/_09_
+    # nets 30199: added 0, removed 0, rewired 2, moved by the router 3; supply wiring unchanged
+
+Sign-off counts 4 rerouted nets there, one fewer than the DEF comparison.
+Since the router reaches nets that the edit did not name, every ECO is
+signed off in full.
+
+4. Revision run
+===============
+
+The edit moved ``u_registers/revision[0]`` from ``g_bit[0].u_low`` to
+``g_bit[0].u_high`` and gave the low tie the high tie's open net. The
+REVISION check of the copy (``make check-revision-final``) read the final
+layout's ties as the patched package asks, and the same check failed on
+the base layout:
+
+::
+
+    check_revision: PASS, 55 checks, REVISION 010301                   (ECO final layout)
+    FAIL netlist value: ties give 010300, REVISION is 010301           (base layout)
+
+Equivalence of the final top with the patched RTL's synthesized netlist,
+the RTL comparison, frozen, timing, DRC and LVS passed. The copy's
+sign-off fails the function checks at both levels. The testbench's
+``registers`` run reads address 0x0009 and expects 0, because the cases
+were written before REVISION existed. The RTL, the synthesized netlist
+and the ECO's final netlist all read the new value:
+
+::
+
+    fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1 mismatches in +test=registers,
+        after: MISMATCH at 150254.736 ns: address 0009 reads 00010301 (mask ffffffff), expected 00000000 to 00000000
+
+The same run fails on the base of commit 869359f, where the register
+reads 00010300. The cases cannot be written again either. The reference
+model's package reader stops at the new line (``localparam not
+understood: localparam logic [23:0] REVISION = 24'h01_03_01``), so ``make
+check-cases`` fails in the copy and in the base. With that line skipped,
+the model writes the same 50 case files as before, since it models no
+register at 0x0009. The top's ``levels`` check then fails on the
+partition's verdict. The revision dry run can pass only once the model
+gives REVISION at 0x0009 and the cases are written again, in the base and
+in the patch.
+
+5. Sign-off of the copy
+=======================
+
+Sign-off runs the testbench from the folder it is started in, on that
+folder's cases, and compares the locked files with the lock folder beside
+it. Three places were tried, as table 4 gives.
+
+.. table:: Table 4. Where sign-off of the patched copy was run
+
+   ===============================================  ==========================================  =========
+   Folder and configuration                         Outcome                                     Used
+   ===============================================  ==========================================  =========
+   copy in ``build/eco/NAME``, run there            lock N/A ("nothing was compared"), so the   no
+                                                    copy's locked files go unchecked
+   project folder, the copy's configuration         the project's RTL and cases are read (the   no
+                                                    design check compiles ``rtl/`` of the
+                                                    project), not the copy's
+   copy beside the project, run there, build        lock PASS (4 locked files compared), the    yes
+   folder in ``build/eco/NAME``                     copy's RTL, cases and design files read
+   ===============================================  ==========================================  =========
+
+``flow/eco/signoff_copy.sh`` fails a run whose lock was not compared.
+``make test-eco`` plants that fault, a copy inside the build folder,
+together with a shifted wire, a lost pin and a cut DEF for the routed-nets
+report:
+
+::
+
+    test_routed_nets: PASS, shifted wire, lost pin and cut DEF caught (_00001_)
+    test_lock_guard: PASS, the copy without a lock failed and the project's folder passed
+
+6. Failures on the way
+======================
+
+The prototype's first sign-off failed ``frozen`` alone: its ``layers``
+named Metal1 to Metal5 and Via1 to Via4, which sign-off holds unchanged,
+not the layers that may change. The configurations now name the supply
+layers above the signal layers.
+
+The spare layouts' bases hold rings of wire (13 in the earlier one, 4 in
+back_partition_18), none on a net of the edit, which the router's checker
+does not count as violations. The ECO script stopped on them at first. It
+now fails only on wiring faults beyond those of the base.
+
+7. Not run
+==========
+
+The spare buffer's partition was not taken on to the top: its new views
+and the top's GDS merge with them were not built. The revision run's top
+reads the partition's release 1.2 views. The revision base was not signed
+off whole, so table 3 has its slack alone. The base prerequisites of the
+dry-run targets were held as built (``make -o``), since the bases came
+from other builds.
