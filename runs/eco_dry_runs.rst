@@ -16,7 +16,8 @@ the ECO stage with the work it needs:
 * eco_dry_spare_buffer, on the partition with 6 x 3 spare clusters of
   commit 57174d4 (back_partition_18, signed off there),
 * eco_dry_revision, on the top with the REVISION ties of commit 869359f,
-  which reads the routed partition of release 1.2.
+  which reads the routed partition of release 1.2, with the reference
+  model and cases of commit 39d2472, which give REVISION at 0x0009.
 
 Each base layout's placement stamp equals the one that its commit's
 files give. Both dry runs ran with ``LAYOUT_THREADS=4`` and
@@ -32,9 +33,9 @@ verdicts. The prototype's configuration and edit were not kept.
                                         place of one fill cell
    eco_dry_spare_buffer  cie_partition  ``spare_band_c3_r01_buf_0`` on the net     SIGNOFF PASS (30 checks)
                                         into ``u_sincos/sine[9]``
-   eco_dry_revision      tacna_cie      bit 0 of REVISION from its low tie to its  SIGNOFF FAIL at both levels, in
-                                        high tie, REVISION 24'h01_03_01 in the     bench, coverage, mutants and gatesim
-                                        patch                                      (section 4), and at the top in levels
+   eco_dry_revision      tacna_cie      bit 0 of REVISION from its low tie to its  SIGNOFF PASS, partition (29 checks)
+                                        high tie, REVISION 24'h01_03_01 and the    and top (31 checks)
+                                        cases that follow in the patch
    ====================  =============  =========================================  ======================================
 
 2. Figures
@@ -55,8 +56,8 @@ wall time on four threads.
    ====================  =====  =======  =====  ========  =======  =====  =====  ===========  =================
    eco_proto             1      0        0      3         1        1      1      10 s         12 min 6 s
    eco_dry_spare_buffer  0      0        0      3         2        1      0      10 s         10 min 34 s
-   eco_dry_revision      0      0        0      4         2        0      3      19 s         11 min 29 s and
-                                                                                              12 min 31 s
+   eco_dry_revision      0      0        0      4         2        0      3      19 s         11 min 10 s and
+                                                                                              15 min 44 s
    ====================  =====  =======  =====  ========  =======  =====  =====  ===========  =================
 
 The revision run signs off the partition (first time) and the top
@@ -135,39 +136,44 @@ signed off in full.
 4. Revision run
 ===============
 
-The edit moved ``u_registers/revision[0]`` from ``g_bit[0].u_low`` to
-``g_bit[0].u_high`` and gave the low tie the high tie's open net. The
-REVISION check of the copy (``make check-revision-final``) read the final
-layout's ties as the patched package asks, and the same check failed on
-the base layout:
+The patch sets REVISION to 24'h01_03_01 in ``rtl/cie_pkg.sv`` and
+carries the 11 case files that the reference model then writes anew
+(``registers_1`` and the reset cases, which read the register). It is
+written by ``eco/dry_revision/make_patch.sh``. In the copy, ``make
+check-cases`` passed, and the top and the partition were synthesized again
+from the patched RTL. The edit moved ``u_registers/revision[0]`` from
+``g_bit[0].u_low`` to ``g_bit[0].u_high`` and gave the low tie the high
+tie's open net. The REVISION check of the copy (``make
+check-revision-final``) read the final layout's ties as the patched
+package asks, and the same check failed on the base layout:
 
 ::
 
     check_revision: PASS, 55 checks, REVISION 010301                   (ECO final layout)
     FAIL netlist value: ties give 010300, REVISION is 010301           (base layout)
 
-Equivalence of the final top with the patched RTL's synthesized netlist,
-the RTL comparison, frozen, timing, DRC and LVS passed. The copy's
-sign-off fails the function checks at both levels. The testbench's
-``registers`` run reads address 0x0009 and expects 0, because the cases
-were written before REVISION existed. The RTL, the synthesized netlist
-and the ECO's final netlist all read the new value:
+The testbench passed on the patched RTL and, in gatesim, on the ECO's
+final netlist, so the register reads 0x0001_0301 there. The final top was
+proven equal to the netlist synthesized from the patched RTL, and the
+top's ``levels`` check took the partition's run in the same copy. The
+whole ``make eco-dry-revision`` took 27 min 43 s and ended with exit 0.
+
+The first run of the revision dry run, before the model gave REVISION,
+failed bench, coverage, mutants and gatesim at both levels, and levels at
+the top. The ``registers`` run reads address 0x0009, and the cases of
+that time expected 0:
 
 ::
 
     fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1 mismatches in +test=registers,
         after: MISMATCH at 150254.736 ns: address 0009 reads 00010301 (mask ffffffff), expected 00000000 to 00000000
 
-The same run fails on the base of commit 869359f, where the register
-reads 00010300. The cases cannot be written again either. The reference
-model's package reader stops at the new line (``localparam not
-understood: localparam logic [23:0] REVISION = 24'h01_03_01``), so ``make
-check-cases`` fails in the copy and in the base. With that line skipped,
-the model writes the same 50 case files as before, since it models no
-register at 0x0009. The top's ``levels`` check then fails on the
-partition's verdict. The revision dry run can pass only once the model
-gives REVISION at 0x0009 and the cases are written again, in the base and
-in the patch.
+The base of commit 869359f failed the same run (the register read
+00010300), and the model of that time stopped at the new package line
+(``localparam not understood``), so ``make check-cases`` failed in the
+copy and in the base. Every other check passed then, with the same
+figures as in table 3. With the model of commit 39d2472 the patch was
+written again, and the second run passed.
 
 5. Sign-off of the copy
 =======================
@@ -208,9 +214,10 @@ named Metal1 to Metal5 and Via1 to Via4, which sign-off holds unchanged,
 not the layers that may change. The configurations now name the supply
 layers above the signal layers.
 
-The spare layouts' bases hold rings of wire (13 in the earlier one, 4 in
-back_partition_18), none on a net of the edit, which the router's checker
-does not count as violations. The ECO script stopped on them at first. It
+The first revision run failed on cases that predated REVISION (section
+4). The spare layouts' bases hold rings of wire (13 in the earlier one,
+4 in back_partition_18), none on a net of the edit, which the router's
+checker does not count as violations. The ECO script stopped on them at first. It
 now fails only on wiring faults beyond those of the base.
 
 7. Not run
