@@ -429,8 +429,10 @@ revision stands in the ties of ``u_registers/u_revision``. Each bit
 ``b`` has a high tie ``g_bit[b].u_high`` and a low tie ``g_bit[b].u_low``
 beside it, and the bit's net ``u_registers/revision[b]`` is moved to the
 other tie. The patch sets ``REVISION`` in ``rtl/cie_pkg.sv`` to the new
-value, and ``make check-revision-final`` of the copy then holds the final
-layout's ties to it.
+value and carries the cases that the reference model writes for it
+(``eco/dry_revision/make_patch.sh`` writes such a patch), and ``make
+check-revision-final`` of the copy then holds the final layout's ties to
+it.
 
 Names in the database keep the escapes of the flattened netlist, as in
 ``u_registers\/revision\[0\]``: write them in braces in ``edit.tcl``.
