@@ -295,33 +295,8 @@ ECO's folder under ``eco/`` holds the patch of the RTL, model and tests,
 the edit of the routed database and the ECO's own sign-off configuration
 (Tacna-CIE specification, section 12.3). The ECO build is signed off in
 full against the same limits, with its base layers held to the release's
-final layout. An ECO that changes the function also sets the next metal
-revision.
-
-7. Not run
-==========
-
-The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
-deck without its density rules, which need the fill, and without its extra
-rules, which run on a single core for over an hour on the top's 8.6 mm2. The
-chip must add fill and run the density and extra rules on the assembled
-chip.
-
-Nets that cross a partition's edge get a diode beside each partition pin
-at the top, because the partition's placed abstract states no antenna
-areas. Sign-off's antenna check does not follow them into the partition,
-and the kit's deck counts a driver that only a higher metal joins. ``make
-antenna-strict`` therefore runs a stricter copy of the kit's deck on the
-merged hand-off GDS, which counts each layer's area only while no diffusion
-is joined through that layer or a lower one. A ratio up to 10% over the
-rule's limit may stand (220 against 200 for metal), and any ratio beyond
-fails, as does a deck that does not finish or a report that cannot be read.
-The check's own test removes the partition pin diodes from a copy
-of the whole top, whose nets then pass the bar (run record
-antenna_strict). On the release 1.1 and 1.2 layouts no net is over 200.
-From release 1.2 the test removes every partition pin diode, since the
-net of the single pin it had used no longer passed the bar without its
-diode in the new layout.
+final layout. Every shipped ECO also sets the next metal revision.
+Section 7 gives the procedure.
 
 7. Engineering changes
 ======================
@@ -456,3 +431,28 @@ ECO dry runs.
    ``make eco-dry-spare-buffer``  cie_partition  spare ``spare_band_c3_r01_buf_0`` on the net
                                                  into ``u_sincos/sine[9]``, function unchanged
    =============================  =============  ================================================
+
+8. Not run
+==========
+
+The GDS of either level holds no metal fill. Sign-off ran the kit's DRC
+deck without its density rules, which need the fill, and without its extra
+rules, which run on a single core for over an hour on the top's 8.6 mm2. The
+chip must add fill and run the density and extra rules on the assembled
+chip.
+
+Nets that cross a partition's edge get a diode beside each partition pin
+at the top, because the partition's placed abstract states no antenna
+areas. Sign-off's antenna check does not follow them into the partition,
+and the kit's deck counts a driver that only a higher metal joins. ``make
+antenna-strict`` therefore runs a stricter copy of the kit's deck on the
+merged hand-off GDS, which counts each layer's area only while no diffusion
+is joined through that layer or a lower one. A ratio up to 10% over the
+rule's limit may stand (220 against 200 for metal), and any ratio beyond
+fails, as does a deck that does not finish or a report that cannot be read.
+The check's own test removes the partition pin diodes from a copy
+of the whole top, whose nets then pass the bar (run record
+antenna_strict). On the release 1.1 and 1.2 layouts no net is over 200.
+From release 1.2 the test removes every partition pin diode, since the
+net of the single pin it had used no longer passed the bar without its
+diode in the new layout.

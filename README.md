@@ -142,7 +142,7 @@ Open items and limits of what was run:
   differ from that measurement; every case lies inside the bounds with
   0.019 and 0.016 ns to spare.
 - Not run, and stated in the integration notes (Tacna-CIE integration
-  notes, section 7): the kit's density rules and extra DRC rules, which a
+  notes, section 8): the kit's density rules and extra DRC rules, which a
   release over 10,000 cells leaves out, and the metal fill that the chip
   must add.
 
