@@ -69,8 +69,9 @@ proc spare_leaf_kind {net} {
 # clock's mean takes it, so the flop is a balanced sink. Where none lies
 # that near, the cluster gets a leaf buffer of its own for its flops, on a
 # branch within 300 um (then 600 and 1200 um) whose new leaf arrives within
-# 0.1 ns (0.25 and 0.4 ns) of the mean, and no other cluster joins it. A
-# gated leaf within 150 um is the last choice. A longer stub on a leaf, or
+# 0.1 ns (0.2 and 0.3 ns) of the mean, and no other cluster joins it. A
+# gated leaf within 150 um, any leaf with room within 300 um and a leaf
+# buffer on any branch within 1200 um follow. A longer stub on a leaf, or
 # a leaf shared by clusters 200 um apart, left clock edges of 174 ps at
 # sign-off's typical corner, over its 150 ps.
 proc place_spare_flops {} {
@@ -208,7 +209,7 @@ proc place_spare_flops {} {
       if {$net eq ""} {
         set net $own_leaf
       }
-      foreach {reach tolerance} {300 0.1 600 0.25 1200 0.4} {
+      foreach {reach tolerance} {300 0.1 600 0.2 1200 0.3} {
         if {$net ne ""} {
           break
         }
@@ -225,6 +226,21 @@ proc place_spare_flops {} {
       }
       if {$net eq ""} {
         set net [spare_best_leaf $x $y $nearest $mean $places gated 150]
+      }
+      if {$net eq ""} {
+        set net [spare_best_leaf $x $y $nearest $mean $places {free gated} 300]
+      }
+      if {$net eq ""} {
+        set net [spare_new_leaf $prefix $x $y $nearest $mean $scene $branches 1200 1.0]
+        if {$net ne ""} {
+          set buffer [[spare_driver $net] getInst]
+          set branch [[$buffer findITerm A] getNet]
+          lassign [dict get $branches $branch] clock loads branch_x branch_y sum leaves master
+          dict set branches $branch [list $clock [expr {$loads + 1}] $branch_x $branch_y $sum $leaves $master]
+          set own_leaf $net
+          set own_sinks 0
+          lappend insts $buffer
+        }
       }
       if {$net eq ""} {
         utl::error FLW 1036 "$prefix: no leaf or branch of $nearest for a spare flop within 1200 um."
@@ -262,10 +278,11 @@ proc place_spare_flops {} {
 
 # A leaf buffer of its own for the cluster, at its centre, on a branch
 # within the reach (um) that has room for another leaf, with the master of
-# the branch's leaf buffers. Branches are tried in the order of their
-# leaves' mean arrival, and the first whose new leaf arrives within the
-# tolerance (ns) of the clock's mean is kept, since a branch far from its
-# driver arrives late. Returns the leaf net, or "".
+# the branch's leaf buffers. Up to twelve branches, in the order of their
+# leaves' mean arrival, are each tried and measured, since a branch far
+# from its driver arrives late, and the one whose new leaf arrives nearest
+# to the clock's mean is kept if it lies within the tolerance (ns).
+# Returns the leaf net, or "".
 proc spare_new_leaf {prefix x y clock mean scene branches reach tolerance} {
   set block [ord::get_db_block]
   set dbu [spare_dbu]
@@ -277,24 +294,37 @@ proc spare_new_leaf {prefix x y clock mean scene branches reach tolerance} {
       lappend ranked [list $branch [expr {abs($sum / $leaves - $mean)}] $master]
     }
   }
-  foreach entry [lrange [lsort -real -index 1 $ranked] 0 5] {
+  set best ""
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 11] {
     lassign $entry branch offset master
-    set buffer [spare_instance $master ${prefix}_clkbuf_0 $x $y]
-    set net [odb::dbNet_create $block ${prefix}_clock_0]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm X] connect $net
-    estimate_parasitics -placement
-    set arrival [lindex [spare_arrival [$buffer findITerm X] $scene] 1]
-    if {$arrival ne "" && abs($arrival - $mean) <= $tolerance} {
-      utl::info FLW 1039 [format "%s: leaf buffer %s (%s) on %s, %.3f ns from the mean." $prefix \
-        [$buffer getName] $master [$branch getName] [expr {$arrival - $mean}]]
-      return $net
+    set net [spare_leaf_buffer $prefix $x $y $master $branch]
+    set arrival [lindex [spare_arrival [[[spare_driver $net] getInst] findITerm X] $scene] 1]
+    if {$arrival ne "" && ($best eq "" || abs($arrival - $mean) < $best_offset)} {
+      set best [list $branch $master]
+      set best_offset [expr {abs($arrival - $mean)}]
+      set best_arrival $arrival
     }
-    odb::dbInst_destroy $buffer
+    odb::dbInst_destroy [[spare_driver $net] getInst]
     odb::dbNet_destroy $net
   }
-  return ""
+  if {$best eq "" || $best_offset > $tolerance} {
+    return ""
+  }
+  lassign $best branch master
+  set net [spare_leaf_buffer $prefix $x $y $master $branch]
+  utl::info FLW 1039 [format "%s: leaf buffer %s_clkbuf_0 (%s) on %s, %.3f ns from the mean." $prefix \
+    $prefix $master [$branch getName] [expr {$best_arrival - $mean}]]
+  return $net
+}
+
+proc spare_leaf_buffer {prefix x y master branch} {
+  set buffer [spare_instance $master ${prefix}_clkbuf_0 $x $y]
+  set net [odb::dbNet_create [ord::get_db_block] ${prefix}_clock_0]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $net
+  estimate_parasitics -placement
+  return $net
 }
 
 # The leaf with room within the reach (um) of the given kinds whose sinks
