@@ -660,8 +660,10 @@ left a site 246.93 um from its nearest centre (run back_partition_16). On
 77.76 um of rows moved their centres up to 10 um west of its middle, and
 a site on its east edge lay 249.68 um from the nearest (run back_top_53).
 With 12 the grid reaches 223.5 um. One spare cluster has 20 cells, so the
-partition holds 360 spare cells, 3.0% of its 12,169 placed cells, and the
-top 880 and its clusters' leaf buffers.
+partition holds 360 spare cells, 3.0% of its 12,169 placed cells in run
+back_partition_18, and the top 880, 3.0% of the 29,344 of back_top_54. The clusters' own
+clock leaf buffers (section 10.3) come on top: 7 in the partition and 36
+at the top in runs back_partition_19 and back_top_56.
 
 10.3 Insertion
 --------------

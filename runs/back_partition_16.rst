@@ -2,7 +2,7 @@
 Spare cells in the partition
 ==============================================================================
 
-.. Runs back_partition_16, back_partition_17 and back_partition_18
+.. Runs back_partition_16 to back_partition_19
 
 1. Runs
 =======
@@ -79,15 +79,28 @@ the band (column 5) found no leaf with room within 300 um and no branch
 whose new leaf arrived within 0.1 ns, and took leaves 487 to 582 um away,
 0.12 to 0.16 ns late. Sign-off's clock checks pass with them.
 
+Run back_partition_19 has the final leaf rules of the layout document
+(section 10.3), set after sign-off of the top (run record back_top_53): a
+spare flop joins a leaf within 150 um, and otherwise its cluster takes a
+leaf buffer of its own. Seven clusters got one, the 36 spare flops stand
+at most 145 um from their leaf and arrive within 0.068 ns of the mean, and
+the global route ends without overflow at 94%, in the same gcell as
+before. The farthest row site lies 224.80 um from its cluster centre. The
+partition holds 367 spare cells with the leaf buffers.
+
 3. Checks run
 =============
 
-On the placed database of back_partition_17 the CI steps passed:
+On the placed databases of back_partition_17 and back_partition_19 the CI
+steps passed:
 ``make check-floorplan-cie_partition`` (51 items), ``test-check-floorplan``,
 ``check-constraints-cie_partition`` and its test, and
 ``equiv-place-cie_partition`` (EQUIVALENT, with the 36 spare diodes let
 off as cells that only load a net). Both early sign-offs passed (PARTIAL,
 4 checks each), run by hand with ``-j 4`` in place of ``make ci-early``.
 ``make report-spares-cie_partition`` and ``make test-report-spares``
-passed on back_partition_18. The scan shift and four-state simulations
-were not run.
+passed on back_partition_18 and back_partition_19, and ``make
+scan-shift-cie_partition`` and ``make test-scan-shift`` on
+back_partition_18's final netlist with its 36 spare flops. The four-state
+simulation was not run, since it reads the synthesized netlist, which has
+no spare cells.

@@ -76,6 +76,7 @@ this folder, named after the run.
    back_partition_16     cie_partition  GDS           -         -          -          1         0    -
    back_partition_17     cie_partition  sign-off      1.13      0.00       0.063      0         0    208,350
    back_partition_18     cie_partition  sign-off      1.12      0.00       0.086      0         0    207,925
+   back_partition_19     cie_partition  sign-off      -         -          -          0         0    -
    back_top_29           tacna_cie      placement     -         -          -          -         -    -
    back_top_30           tacna_cie      placement     -         -          -          -         -    -
    back_top_31           tacna_cie      global route  -         -          -          2404      -    -
@@ -100,6 +101,9 @@ this folder, named after the run.
    back_top_50           tacna_cie      sign-off      -         -          -          0         0    -
    back_top_51           tacna_cie      sign-off      0.82      0.00       0.066      0         0    574,030
    back_top_52           tacna_cie      sign-off      0.59      0.00       0.086      0         0    571,190
+   back_top_53           tacna_cie      GDS           -         -          -          1         0    -
+   back_top_54           tacna_cie      sign-off      0.32      0.00       0.092      1         0    564,122
+   back_top_55           tacna_cie      GDS           -         -          -          0         0    -
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    release_1.1           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
