@@ -86,7 +86,10 @@ leaf buffer of its own. Seven clusters got one, the 36 spare flops stand
 at most 145 um from their leaf and arrive within 0.068 ns of the mean, and
 the global route ends without overflow at 94%, in the same gcell as
 before. The farthest row site lies 224.80 um from its cluster centre. The
-partition holds 367 spare cells with the leaf buffers.
+partition holds 367 spare cells with the leaf buffers. Its whole sign-off,
+with ``--record``, gives SIGNOFF PASS with 29 checks: 12,174 placed cells,
+setup +1.130 ns, hold +0.091 ns, clock skew 0.329 ns and clock slew
+76.7 ps by sign-off's count, 14.82 mW, and 0.019% of static drop.
 
 3. Checks run
 =============

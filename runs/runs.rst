@@ -76,7 +76,7 @@ this folder, named after the run.
    back_partition_16     cie_partition  GDS           -         -          -          1         0    -
    back_partition_17     cie_partition  sign-off      1.13      0.00       0.063      0         0    208,350
    back_partition_18     cie_partition  sign-off      1.12      0.00       0.086      0         0    207,925
-   back_partition_19     cie_partition  sign-off      -         -          -          0         0    -
+   back_partition_19     cie_partition  sign-off      1.13      0.00       0.091      0         0    208,502
    back_top_29           tacna_cie      placement     -         -          -          -         -    -
    back_top_30           tacna_cie      placement     -         -          -          -         -    -
    back_top_31           tacna_cie      global route  -         -          -          2404      -    -

@@ -1,18 +1,18 @@
 name,figure,value
 cie_partition,bench_epoch_cycles,1020
 cie_partition,bench_latency_cycles,13
-cie_partition,cell_area_um2,208112
+cie_partition,cell_area_um2,208502
 cie_partition,core_area_um2,826666
 cie_partition,die_area_um2,1.50891e+06
 cie_partition,excepted_endpoints,0
 cie_partition,exceptions,2
-cie_partition,hold_slack_ns,0.066486
+cie_partition,hold_slack_ns,0.090579
 cie_partition,period_ns,8.51
-cie_partition,power_mw,14.8103
-cie_partition,setup_slack_ns,1.13024
+cie_partition,power_mw,14.8215
+cie_partition,setup_slack_ns,1.13005
 cie_partition,synth_cells,8827
 cie_partition,timed_endpoints,7110
-cie_partition,wire_length_um,688984
+cie_partition,wire_length_um,685600
 tacna_cie,bench_epoch_cycles,1020
 tacna_cie,bench_latency_cycles,13
 tacna_cie,cell_area_um2,564122
