@@ -218,7 +218,7 @@ LAYOUT_HOME_tacna_cie        := $(BUILD)/tacna_cie
 
 # Hooks of the stages after placement, by ORFS stage number. A change of
 # one reruns the flow from its stage, and never from the netlist.
-STAGE_FILES_cie_partition_4 := flow/common/scan_enable.tcl flow/cie_partition/strip_clocks.tcl \
+STAGE_FILES_cie_partition_4 := flow/cie_partition/pre_cts.tcl flow/common/scan_enable.tcl flow/cie_partition/strip_clocks.tcl \
                                flow/common/repair_after_tree.tcl flow/common/spare_flops.tcl
 STAGE_FILES_cie_partition_5 := flow/common/global_route.tcl flow/common/antennas.tcl
 

@@ -277,12 +277,12 @@ wiring (Tacna-CIE specification, section 12.1).
 6.2 Spare cells
 ---------------
 
-Each partition holds 15 spare clusters and the top 43, on a grid in
+Each partition holds 18 spare clusters and the top 44, on a grid in
 which every logic row site lies within 250 um (x plus y) of a cluster.
 A cluster holds two scan flip-flops with reset (``sg13g2_sdfrbp_1``),
 a mux, two NAND, two NOR, an XOR, an AOI, an OAI, two inverters, a
 buffer of drive 4 and two antenna diodes, with tie cells on every
-input. The spare flip-flops are clocked from a leaf of the local clock
+input. The spare flip-flops are sinks of the free-running ``clk_core``
 tree and are never reset, and they are in no scan chain. Every spare
 name begins with ``spare_`` (Tacna-CIE specification, section 12.2).
 
@@ -399,7 +399,7 @@ the equivalence check then takes as its reference.
 Every spare instance and net starts with ``spare_``. A spare's inputs are
 tied and its output is open, so an edit moves the spare's input pins from
 their tie nets to the nets it needs and joins its output to a new net.
-Spare flip-flops are on a leaf of the local clock already. The metal
+Spare flip-flops are clocked by the ``clk_core`` tree already. The metal
 revision stands in the ties of ``u_registers/u_revision``. Each bit
 ``b`` has a high tie ``g_bit[b].u_high`` and a low tie ``g_bit[b].u_low``
 beside it, and the bit's net ``u_registers/revision[b]`` is moved to the

@@ -637,13 +637,13 @@ one above the nav-bit SRAM and its keep-out.
 
 .. table:: Table 15. Spare grids
 
-   ==============  ===================  ======================  =======  ========  =========
-   Area            Rows x (um)          Rows y (um)             Grid     Clusters  Reach
-   ==============  ===================  ======================  =======  ========  =========
-   Partition band  3.84 to 1,396.80     241.92 to 835.38        6 x 3    18        215.0 um
-   Top west        3.84 to 433.92       143.64 to 4,433.94      2 x 16   32        241.6 um
-   Top east        1,854.72 to 1,932.48 3.78 to 4,433.94        1 x 12   12        223.5 um
-   ==============  ===================  ======================  =======  ========  =========
+   ==============  ====================  ======================  =======  ========  =========
+   Area            Rows x (um)           Rows y (um)             Grid     Clusters  Reach
+   ==============  ====================  ======================  =======  ========  =========
+   Partition band  3.84 to 1,396.80      241.92 to 835.38        6 x 3    18        215.0 um
+   Top west        3.84 to 433.92        143.64 to 4,433.94      2 x 16   32        241.6 um
+   Top east        1,854.72 to 1,932.48  3.78 to 4,433.94        1 x 12   12        223.5 um
+   ==============  ====================  ======================  =======  ========  =========
 
 In the partition each cluster also stands 1 um clear of the TopMetal1
 strap pairs, since their via stacks down to the Metal1 rails take about
@@ -661,9 +661,8 @@ left a site 246.93 um from its nearest centre (run back_partition_16). On
 a site on its east edge lay 249.68 um from the nearest (run back_top_53).
 With 12 the grid reaches 223.5 um. One spare cluster has 20 cells, so the
 partition holds 360 spare cells, 3.0% of its 12,169 placed cells in run
-back_partition_18, and the top 880, 3.0% of the 29,344 of back_top_54. The clusters' own
-clock leaf buffers (section 10.3) come on top: 7 in the partition and 36
-at the top in runs back_partition_19 and back_top_56.
+back_partition_18, and the top 880, 3.0% of the 29,344 of back_top_54. The spare flops
+take no clock buffers of their own (section 10.3).
 
 10.3 Insertion
 --------------
@@ -672,36 +671,32 @@ The logic cells, their ties and the diodes are added in the hook after
 global placement (``flow/common/spares.tcl``, after the scan chains are
 stitched) and set dont_touch as soon as their ties are connected, so that
 repair, resizing and buffer removal leave them. The detailed placement
-that follows legalizes them. The spare flops are added after the clock
-tree and before timing repair, in the hooks after the tree
-(``flow/cie_partition/strip_clocks.tcl``, ``flow/tacna_cie/post_cts.tcl``
-after the balance), because a dont_touch flop stops the tree builder and a
-free flop without a load would be removed. They are set dont_touch as soon
-as they are connected.
+that follows legalizes them.
 
-Each spare flop's CLK joins a leaf of the local clock, the clock of the
-leaf nearest to the cluster. A leaf qualifies when only flop clock pins
-load it, it has fewer than 8 sinks, its driver is not dont_touch, and it
-is reached from the clock port through buffers, pairs of inverters and
-clock gates. Of the free-running leaves within 150 um of the cluster
-centre, the flop takes the one whose sinks' mean arrival lies nearest to
-the mean arrival of the clock's registers, so it is a balanced sink.
+The spare flops are added in the hook before the clock tree
+(``flow/common/spare_flops.tcl``, from each level's ``pre_cts.tcl``),
+after the placed database that CI checks is written, so that database
+holds none. Each stands in the rows above or below its cluster's logic,
+with RESET_B held high and D, SCD and SCE low by ties of the cluster, and
+its CLK on the ``clk_core`` net at the port, ahead of every clock gate.
+The tree builder then takes the flops as sinks of the free-running tree:
+it puts them in leaves of at most 8 and balances them with the other
+registers. They stay free until the tree is built, since a dont_touch
+flop stops the tree builder, and the hook after the tree sets them
+dont_touch ahead of timing repair, which would otherwise remove a flop
+whose output is open. The flow's log gives the largest distance of a
+spare flop's clock arrival from the mean of the ``clk_core`` registers
+(FLW-1037).
 
-The tree builder fills most leaves to the fanout limit, so many clusters
-find no leaf with room that near. Such a cluster gets a leaf buffer of its
-own (``spare_..._clkbuf_0``, driving the net ``spare_..._clock_0``) at its
-centre, of the master of its sibling leaves' buffers, on a branch within
-300 um that has room for another leaf. The branches are tried in the
-order of their leaves' mean arrival, and the first whose new leaf arrives
-within 0.1 ns of the clock's mean is kept (then within 600 um and 0.25 ns,
-and 1200 um and 0.4 ns). Only the cluster's own flops join that leaf. A
-gated leaf within 150 um is the last choice. In run back_top_54 spare
-flops also joined leaves up to 450 um away and the leaf buffers of
-clusters 270 um away, and seven of them saw clock edges of up to 173.5 ps
-at sign-off's typical corner, over its limit of 150 ps. The flow's log
-gives each flop's leaf, its distance and its arrival against the mean
-(FLW-1037, FLW-1039). The spare flops are in no scan chain, so the placed
-database that CI checks holds none of them.
+Spare flops first joined leaves of the built tree, or a leaf buffer of
+their cluster's own on a nearby branch. At the top that left them up to
+0.62 ns after the clock's mean, took the flat skew to 0.697 ns against
+its limit of 0.7 ns, and seven of them saw clock edges of 173.5 ps at
+sign-off's typical corner, over its 150 ps (runs back_top_54 to
+back_top_56). As sinks of the tree they arrive within 0.125 ns of the
+mean at the top and 0.091 ns in the partition, and the global routes
+end without overflow at 89% (top) and 95% (partition) (run record of
+release 1.3).
 
 10.4 Checks
 -----------
@@ -720,8 +715,7 @@ from its nearest cluster centre, over every row of the DEF. It fails on a
 missing or unplanned cluster, a cell count that differs from the plan, an
 input not held by a tie of its own cluster (the clock aside), a tie with
 more than 8 pins, a connected output, a cell more than 50 um from its
-cluster's centre, and a site more than 250 um from every centre. A
-cluster's own leaf buffer must take its input from a tree net and drive
-its cluster's clock leaf.
+cluster's centre, a site more than 250 um from every centre, and a spare
+flop whose CLK is on no clock net of the tree.
 ``make test-report-spares`` takes one cluster out of a copy of the
 partition's final DEF, and the report must fail on it.

@@ -649,8 +649,8 @@ Table 12 collects the budgets.
    cells                                 about 73,000 placed in all, planned as
                                          4 x 11,700 + 27,500 = 74,300
    spare cells                           2 to 3% of each level's placed cells, every
-                                         row site within 250 um of a cluster; 4 x 300 +
-                                         860 = 2,060 spare cells and 48 revision ties
+                                         row site within 250 um of a cluster; 4 x 360 +
+                                         880 = 2,320 spare cells and 48 revision ties
                                          come on top of the cells above
    ====================================  ==================================================
 
@@ -756,36 +756,40 @@ tracks that the straps' via stacks crowd (section 7.1).
    ==============  ==================  ========  ==============================
    Level           Area                Clusters  Grid
    ==============  ==================  ========  ==============================
-   cie_partition   band                15        3 rows x 5 columns
+   cie_partition   band                18        3 rows x 6 columns
    tacna_cie       west column         32        2 columns x 16 rows
-   tacna_cie       east column         11        1 column x 11 rows
+   tacna_cie       east column         12        1 column x 12 rows
    ==============  ==================  ========  ==============================
 
-At 20 cells a cluster this is 300 cells in each partition (2.5% of
-release 1.2's 11,809 placed cells) and 860 at the top (2.9% of 29,623),
-so the placed block grows by 2,060 spare cells and the 48 revision ties
-(table 12).
+The partition takes six columns, since each cluster stands clear of the
+straps and moves by up to 16 um, and the top's east column twelve rows,
+since legalization in its 77.76 um of rows moves the centres. At 20
+cells a cluster this is 360 cells in each partition (3.0% of release
+1.2's 11,809 placed cells) and 880 at the top (3.0% of 29,623), so the
+placed block grows by 2,320 spare cells and the 48 revision ties (table
+12).
 
 The logic cells, diodes and ties of the clusters are placed after the
 first global placement and are set as not to be touched at once, so
 repair, sizing and dead-logic removal leave them. The spare flip-flops
-enter after the clock tree and before timing repair: a flip-flop that may
-not be touched stops the tree builder, and a free flip-flop whose output
-is open is removed. Each one is set as not to be touched as it is placed.
-Its CLK joins the nearest leaf net of ``clk_core`` that no clock gate
-lies ahead of, that drives fewer than 8 sinks and whose sinks' arrival
-lies near the clock's mean, so the flip-flop is a balanced sink of the
-free-running tree. A leaf behind a clock gate would clock the spare only
+enter after placement, just before the clock tree, with CLK on the
+``clk_core`` net at the port, ahead of every clock gate. The tree builder
+takes them as sinks of the free-running tree, in leaves of at most 8,
+and balances them with the other registers. A flip-flop that may not be
+touched stops the tree builder, so they are set so once the tree is
+built, before timing repair, which would remove a free flip-flop whose
+output is open. A leaf behind a clock gate would clock the spare only
 when that gate's registers load, and a ``clk_reg`` leaf would put a
-crossing into a ``clk_core`` fix. An ECO then uses it without a new leaf
-buffer, which the fanout limit of 8 and hold balance would otherwise
-need. A fix in the ``clk_reg`` domain moves a spare's CLK to a
+crossing into a ``clk_core`` fix. An ECO then uses a spare flip-flop
+without a new leaf buffer, which the fanout limit of 8 and hold balance
+would otherwise need. A fix in the ``clk_reg`` domain moves a spare's CLK to a
 ``clk_reg`` leaf with room, and its record gives the hold and skew.
 RESET_B is held high, so the flip-flop is never reset until an ECO joins
 it to a reset net. SCE and SCD are held low, so D is the functional
 input, and the flip-flop is in no scan chain. The chains are stitched
-before the tree, so their lengths stay those of section 10, and the
-placed database holds no spare flip-flop.
+after the first global placement, before the spare flip-flops enter, so
+their lengths stay those of section 10, and the placed database holds no
+spare flip-flop.
 
 An ECO that uses a spare flip-flop joins its SCE to the local scan
 enable and splices it into the nearest chain of its clock on metal: one
@@ -795,8 +799,9 @@ again with the new length. The project's checks of scan flip-flops and
 clocked registers pass over a spare flip-flop only while its D, SCD and
 SCE are on spare ties, so a used spare is checked like any other
 register. A spare report reads each level's final DEF, counts the spare
-cells by type and by cluster, checks each spare flip-flop's clock leaf,
-and checks the 250 um rule and the counts of table 15.
+cells by type and by cluster, checks that each spare flip-flop's CLK is
+on a net of the tree, and checks the 250 um rule and the counts of table
+15.
 
 12.3 Engineering change orders
 ------------------------------

@@ -16,7 +16,6 @@ import numpy as np
 SPARE_NAME = re.compile(r"^spare_([a-z]+)_c(\d+)_r(\d+)_([a-z0-9]+)_(\d+)$")
 SPARE_NET = re.compile(r"^spare_([a-z]+)_c(\d+)_r(\d+)_(low|high)_(\d+)$")
 FLOP = re.compile(r"^sg13g2_s?df")
-BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
 
 # Limits: the specification's reach of a cluster over the logic rows, the
@@ -235,13 +234,9 @@ def report(args):
         cy = sum(y for x, y in points) / len(points)
         spread = max(abs(x - cx) + abs(y - cy) for x, y in points)
         centres[prefix] = (cx, cy)
-        leaf_buffers = {name for name, (master, place) in members.items()
-                        if SPARE_NAME.match(name).group(4) == "clkbuf" and BUFFER.match(master)}
-        counts = Counter(master for name, (master, place) in members.items() if name not in leaf_buffers)
+        counts = Counter(master for name, (master, place) in members.items())
         totals.update(counts)
-        totals.update("clock leaf " + members[name][0] for name in leaf_buffers)
         cells = " ".join(f"{master.removeprefix('sg13g2_')}:{count}" for master, count in sorted(counts.items()))
-        cells += "".join(f" leaf:{members[name][0].removeprefix('sg13g2_')}" for name in sorted(leaf_buffers))
         lines.append(f"{prefix:<22} {cx:9.2f} {cy:9.2f} {spread:9.2f}  {cells}")
         if spread > CLUSTER_SPREAD_UM:
             problems.append(f"{prefix}: a cell stands {spread:.1f} um from the centre, limit {CLUSTER_SPREAD_UM:.0f} um")
@@ -257,21 +252,13 @@ def report(args):
         ties = {name: master for name, (master, place) in members.items() if master in TIES}
         tie_loads = Counter()
         for name, (master, place) in members.items():
-            if master in TIES and name not in leaf_buffers:
+            if master in TIES:
                 output, kind = TIES[master]
                 net = net_of.get((name, output))
                 if net is None or not SPARE_NET.match(net) or not net.startswith(prefix + "_" + kind):
                     problems.append(f"{name}: output on {net}, not a {kind} net of its cluster")
                     continue
                 tie_loads[name] = len(pins[net]) - 1
-                continue
-            if name in leaf_buffers:
-                branch = net_of.get((name, "A"))
-                leaf = net_of.get((name, "X"))
-                if branch is None or branch.startswith("spare_"):
-                    problems.append(f"{name}/A: on {branch}, not on a clock branch")
-                if leaf is None or not leaf.startswith(prefix + "_clock_"):
-                    problems.append(f"{name}/X: on {leaf}, not on its cluster's clock leaf")
                 continue
             for pin in sorted(macros[master]["inputs"]):
                 net = net_of.get((name, pin))

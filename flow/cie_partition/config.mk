@@ -58,7 +58,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # The scan enable gets a tree of its own ahead of the clock tree. Timing is
 # repaired in the hook after it, once the strip clocks are set and the
 # constraints are read again on the built tree.
-export PRE_CTS_TCL            = $(FLOW_COMMON)/scan_enable.tcl
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/strip_clocks.tcl
 export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIGN_NAME).func.sdc)

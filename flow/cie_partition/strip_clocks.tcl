@@ -98,9 +98,9 @@ foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
   utl::info FLW 950 "$name: A_CLK and [llength $flops] capture flops behind [$root getName], [llength $leaves] leaf buffers."
 }
 
-# Spare flops join the built tree ahead of timing repair.
+# Spare flops kept ahead of timing repair
 source [file join $::env(FLOW_COMMON) spare_flops.tcl]
-place_spare_flops
+keep_spare_flops
 
 global_connect
 detailed_placement

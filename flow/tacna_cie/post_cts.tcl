@@ -429,8 +429,8 @@ foreach name $::freed {
 }
 utl::info FLW 974 "Clock balance: $::added cells."
 
-# Spare flops join the balanced tree ahead of timing repair.
+# Spare flops kept ahead of timing repair
 source [file join $::env(FLOW_COMMON) spare_flops.tcl]
-place_spare_flops
+keep_spare_flops
 
 source [file join $::env(FLOW_COMMON) repair_after_tree.tcl]

@@ -15,8 +15,17 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\w+$")
-# Spare flops stand outside the chains with their inputs tied.
+# Spare flops stand outside the chains while D, SCD and SCE are on the
+# ties of their cluster; a spare that an ECO uses is checked like any flop.
 SPARE = re.compile(r"^\\?spare_")
+SPARE_INPUTS = ("D", "SCD", "SCE")
+
+
+def unused_spare(instance, connections):
+    if not SPARE.match(instance):
+        return False
+    return all(connections.get(pin) and all(SPARE.match(str(bit)) for bit in connections[pin])
+               for pin in SPARE_INPUTS)
 CHAIN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 EXPECTED_LINE = re.compile(r"chain (\d+): (\d+) flops", re.IGNORECASE)
 
@@ -457,15 +466,15 @@ class Level:
     def check_flops(self):
         unchained = []
         plain = []
-        for instance, (cell, _) in self.netlist.module.instances.items():
-            if SPARE.match(instance):
+        for instance, (cell, connections) in self.netlist.module.instances.items():
+            if unused_spare(instance, connections):
                 continue
             if SCAN_FLOP.match(cell) and instance not in self.reached:
                 unchained.append(instance)
             elif PLAIN_FLOP.match(cell):
                 plain.append(instance)
-        self.scan_flops = sum(1 for instance, (cell, _) in self.netlist.module.instances.items()
-                              if SCAN_FLOP.match(cell) and not SPARE.match(instance))
+        self.scan_flops = sum(1 for instance, (cell, connections) in self.netlist.module.instances.items()
+                              if SCAN_FLOP.match(cell) and not unused_spare(instance, connections))
         self.plain_flops = len(plain)
         self.unchained = unchained
         if unchained:
