@@ -628,7 +628,7 @@ and a flop with its tie in each of the outer two.
 
 The clusters of an area are spread evenly over the box of its rows, in C
 columns and R rows. A row site then lies at most W / 2C + H / 2R from the
-nearest cluster centre (|dx| + |dy|), for a box W wide and H high, and
+nearest cluster centre (along x plus y), for a box W wide and H high, and
 this reach may not exceed 250 um. Table 15 gives the boxes, which are
 those of the rows in the release 1.2 floorplans, and the grids. The
 partition's box is the band between the strips' pin edges less the
