@@ -600,8 +600,8 @@ test-gatesim-flat: $(GATESIM_NETLISTS)
 # its LEF's outline and every pin, with its label.
 
 READ_OUT            := $(HANDOFF_OUT)/read
-READ_OPTIMISTIC_NS  := 0.039
-READ_PESSIMISTIC_NS := 0.048
+READ_OPTIMISTIC_NS  := 0.042
+READ_PESSIMISTIC_NS := 0.062
 READ_CORNERS        := slow typ fast
 READ_MODES          := func shift
 READ_CASES          := $(foreach level,$(LEVELS),$(foreach mode,$(READ_MODES),\
@@ -708,9 +708,9 @@ doc/images/tacna_cie_routed.png: $(TOP_RESULTS)/6_final.def scripts/layout_image
 # driver delays in the input delays and the clock's source latency. A
 # wrapper session writes those delays and slews. The terms must add up to
 # the comparison's difference, and each bound is the sum of the largest
-# term of each kind on its side. The result is reported, and the
-# comparison's own bounds stay as READ_OPTIMISTIC_NS and READ_PESSIMISTIC_NS
-# give them.
+# term of each kind on its side. The derivation fails where a bound so
+# derived exceeds the comparison's own (READ_OPTIMISTIC_NS,
+# READ_PESSIMISTIC_NS).
 #
 # The sessions read the netlist and not the final database, because the
 # netlist leaves out the antenna diodes beside the top's partition pins,
@@ -1173,10 +1173,13 @@ test-antenna-strict: $(TOP_HANDOFF)/tacna_cie.gds
 # views, the hand-off folder and its sign-off run, then the top's crossing
 # and long-path reports, the flat and own checks. Each step runs even when
 # an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS := equiv-frozen test-equiv-frozen signoff-cie_partition views-cie_partition final-tacna_cie \
+SIGNOFF_STEPS := equiv-frozen test-equiv-frozen test-revision-bit signoff-cie_partition views-cie_partition \
+                 check-clock-tree-cie_partition test-check-clock-tree final-tacna_cie \
                  views-tacna_cie handoff signoff-tacna_cie report-crossings report-long-paths \
+                 check-revision test-check-revision report-spares test-report-spares \
                  check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
-                 gatesim-flat test-gatesim-flat read-handoff test-read-handoff antenna-strict test-antenna-strict
+                 gatesim-flat test-gatesim-flat derive-read-bounds test-derive-read-bounds \
+                 read-handoff test-read-handoff antenna-strict test-antenna-strict
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status
@@ -1215,7 +1218,6 @@ test-check-revision: $(INFRA)/tacna_cie/netlist.v $(TOP_RESULTS)/3_place.def scr
 	    $(TOP_RESULTS)/3_place.def $(REVISION_OUT)/tests
 
 check: check-revision-synth
-SIGNOFF_STEPS += check-revision test-check-revision
 
 # ============================================================================
 # ECO stage

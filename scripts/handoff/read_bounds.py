@@ -198,6 +198,12 @@ def derive(options):
     for port in sorted(held):
         print(f"held by case analysis, without terms: {port} in {len(held[port])} cases")
     print(f"read_bounds: the comparison's bounds are +{options.optimistic} and -{options.pessimistic} ns")
+    # The comparison may not take tighter bounds than its terms give.
+    narrow = [side for side in SIDES if round(bounds[side], 3) > float(getattr(options, side)) + 1e-9]
+    if narrow:
+        print(f"read_bounds: FAIL, the derived {' and '.join(narrow)} bound exceeds the comparison's:"
+              f" +{bounds['optimistic']:.3f} and -{bounds['pessimistic']:.3f} ns")
+        return 1
     print(f"read_bounds: PASS, {count} port checks add up within 0.001 ns,"
           f" bounds +{bounds['optimistic']:.3f} and -{bounds['pessimistic']:.3f} ns")
     return 0

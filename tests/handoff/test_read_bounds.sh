@@ -46,10 +46,11 @@ copy() {
     cp "$folder/bounds/$case.terms" "$out/$1/bounds/"
 }
 
-# derive WANT NAME TEXT: the bounds from the copy NAME
+# derive WANT NAME TEXT [OPTIMISTIC PESSIMISTIC]: the bounds from the copy NAME
 derive() {
     local got=0
-    $bounds derive --folder "$out/$2" --optimistic 0.039 --pessimistic 0.048 "$case" > "$out/$2.log" 2>&1 || got=$?
+    $bounds derive --folder "$out/$2" --optimistic "${4:-0.039}" --pessimistic "${5:-0.048}" "$case" \
+        > "$out/$2.log" 2>&1 || got=$?
     report "$1" "$2" $got "${3:-}"
 }
 
@@ -69,6 +70,9 @@ port=$(awk 'NR == 1 { print $1 }' "$folder/$terms_file")
 # Untouched copies
 copy control
 derive pass control
+
+# Comparison bounds tighter than the derived ones
+derive fail control "bound exceeds the comparison's" 0.001 0.001
 terms pass terms_control "" "$timer" "$ideal"
 
 # A data port without terms
