@@ -57,8 +57,27 @@ column (``spare_east_c0_r00`` and ``r11``) are the latest, at 0.40 and
    Flat setup, slow corner          +0.673 ns     -             +0.333 ns     -             +0.452 ns
    Flat hold, fast corner           +0.033 ns     -             +0.072 ns     -             +0.017 ns
    Flat skew, slow corner           0.436 ns      -             0.491 ns      -             0.697 ns
-   Sign-off                         PASS          not run       clocks failed not run       see below
+   Sign-off setup, hold             +0.589, +0.086 -            +0.316, +0.092 -            +0.462, +0.087
+   Sign-off                         PASS          not run       clocks failed not run       2 checks failed
    ===============================  ============  ============  ============  ============  ============
+
+The whole sign-off of back_top_56 (``--record``, with the partition's
+passing run of back_partition_19) passes 28 checks, clocks among them
+(skew 0.601 ns, slew 68 ps), and fails two::
+
+    fail synchroniser/rst_core_n: rst_core_n to u_regport_reg.u_core_reset_sync.first_stage: stage 1 of 2 (u_regport_reg.u_core_reset_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[8], u_regport_reg.u_core_reset_sync.second_stage
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer4760/A 1.021 ns (at most 1)
+
+Scan chain 8 ends on the reset synchronizer's first stage. Its D comes
+from rst_core_n through two inverters that the floorplan's repair put
+there, and the stitching's test of a first stage (``flow/common/scan.tcl``)
+looks for a tie or a flop of another clock alone, so it took the stage
+for an ordinary end. Release 1.2 escaped it only because another flop
+came last in the chain's order. The slew miss is a repair chain from the
+east column to the west column over the partitions (a ``sg13g2_buf_2``
+at x = 1,855.7 um driving 1.5 mm to ``rebuffer4760`` at x = 420.5 um). The
+recorded figures of the top in ``runs/signoff.csv`` stay those of
+release 1.2, since no top run with spare cells has passed.
 
 3. Open
 =======
@@ -75,5 +94,8 @@ flat skew at the slow corner, 0.697 ns, is 3 ps inside the limit of
 whose leaves share branches with spare leaf buffers of the east column.
 Both want a plan of the spare flops' clock at the top, such as leaf buffers
 on the tree's upper levels or room left in the leaves by the tree builder.
+The chain end wants the first-stage test to follow buffers and inverters
+back to a port or tie, which moves chain ends at both levels and so needs
+both levels run and signed off again.
 The hand-off read-back, the gate-level simulation and the stricter antenna
 check were not run on these layouts.

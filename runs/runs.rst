@@ -104,6 +104,7 @@ this folder, named after the run.
    back_top_53           tacna_cie      GDS           -         -          -          1         0    -
    back_top_54           tacna_cie      sign-off      0.32      0.00       0.092      1         0    564,122
    back_top_55           tacna_cie      GDS           -         -          -          0         0    -
+   back_top_56           tacna_cie      sign-off      0.46      0.00       0.087      1         0    570,591
    release_1.0           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
    release_1.0           tacna_cie      sign-off      0.89      0.00       0.075      0         0    526,904
    release_1.1           cie_partition  sign-off      1.14      0.00       0.033      0         0    203,637
