@@ -465,6 +465,17 @@ package unchanged: bit 8 on the low tie (REVISION reads 0x0001_0200) and bit
 fail with a REVISION read of the planted word. The test fails when a copy
 passes.
 
+The layout checks of release 1.3 have planted-fault tests of their own.
+``make test-check-revision`` removes a bit's driving tie, moves a bit's
+load to another bit's tie, joins a bit net to a constant or to its open
+tie, moves a tie pair 50 um apart and leaves out an input file, and the
+revision check must fail on each. ``make test-report-spares`` takes one
+cluster out of a copy of the partition's final DEF, and the spare report
+must fail. ``make test-derive-read-bounds`` plants twelve faults in
+copies of one case's terms, sessions and driver file, among them
+comparison bounds tighter than the derived ones, and the derivation must
+fail on each.
+
 5. Equivalence with the frozen RTL
 ==================================
 
