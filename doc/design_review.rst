@@ -31,18 +31,19 @@ result. Bench runs are named by their ``+test`` argument.
 
 Table 1 lists every finding with its fix and the test or run that covers it.
 The bench runs named there pass on the RTL and on the netlists of both
-levels in their whole sign-off runs of the release 1.2 run (the layouts of
-back_partition_15 and back_top_52), at five channels a partition, which also hold the sign-off
-checks named for R6 and R7 and the outline goal named for C5. The clock
-tree check and the flat timing named for R7 ran on the same layouts (the
-clock tree check on the release build after the run). Of the
-checks named for B1 to B5, G1 to G10 and F1 to F3, every one ran on the
-channel groups in the release 1.2 run (clean checkout of f9a8c0c, run
-record of release 1.2): ``make equiv-frozen`` with its planted-fault test,
-both sign-offs with ``--release``, the crossing count and the long-path
-report, the floorplan check with its test, the scan shift through all nine
-chains, and the README and layout document items of F2 and F3. B4's
-fallback verdicts were not needed, since the top met its area goal.
+levels in their whole sign-off runs of the release 1.3 run (clean
+checkout of 0c03ffb, run record of release 1.3), at five channels a
+partition, which also hold the sign-off checks named for R6 and R7 and the
+outline goal named for C5. The clock tree check and the flat timing named
+for R7 ran in the same run. Of the checks named for B1 to B5, G1 to G10
+and F1 to F3, every one ran on the channel groups in the release 1.2 run
+(clean checkout of f9a8c0c, run record of release 1.2) and again in the
+release 1.3 run. B4's fallback verdicts were not needed, since the top met
+its area goal. Of the checks named for H1 to H9, E1 to E3 and V1 to V7,
+every one ran in the release 1.3 run but the ECO dry runs, which ran on
+layouts equal to the release's (run record of the ECO dry runs, section
+7). V2's pass over unused spares only is in the chain trace of the scan
+shift, and no test plants a used spare.
 
 .. table:: Table 1. Findings
 
@@ -192,8 +193,9 @@ fallback verdicts were not needed, since the top met its area goal.
    E1    The read-back bounds were derived on release 1.1's views     moderate  Derived again on release 1.3's views with the view  derivation of the bounds
          and not measured again after the scan pins moved and eight             writer's settings                                   (hand-off read record)
          partition outputs got buffers
-   E2    The top's worst setup fell from +0.820 to +0.589 ns at the   minor     Cause read in the layout; see the release 1.3 run   sign-off setup of
-         ``rd_ready`` budget into the readout's word count                      record                                              tacna_cie
+   E2    The top's worst setup fell from +0.820 to +0.589 ns at the   minor     The word count stood 1.5 mm from the pins; a        sign-off setup of
+         ``rd_ready`` budget into the readout's word count                      region holds the readout's port registers beside    tacna_cie (+0.864 ns on
+                                                                                them                                                that path)
    E3    The frozen-RTL test accepted any failed run with differing   minor     The test requires the first differing point in the  test-equiv-frozen
          points                                                                 planted change's cone
    V1    A spare flip-flop on a gated or ``clk_reg`` leaf clocks      moderate  CLK only on ungated ``clk_core`` leaves; a          spare report (clock

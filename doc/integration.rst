@@ -236,8 +236,9 @@ constraints of the func and the shift mode, and times every port. The same
 constraints on the level's netlist and its parasitics give the reference.
 The budgets are taken against the clock at the block's pin in both
 sessions, because their reference registers lie inside the block. A view
-may give a data port at most 0.039 ns more slack than the netlist and at
-most 0.048 ns less, in setup and in hold. The run also checks each level's
+may give a data port at most 0.042 ns more slack than the netlist and at
+most 0.062 ns less, in setup and in hold, the bounds that ``make
+derive-read-bounds`` derives from their terms on the release 1.3 views. The run also checks each level's
 GDS against its LEF's outline and pins.
 
 On the release 1.0 build, with its Liberty views written again, every one
@@ -246,11 +247,15 @@ The release 1.1 and 1.2 runs repeat the read back on their own views (run
 records of releases 1.1 and 1.2). In release 1.2 the top's views read at
 most 0.020 ns optimistic (hold at ``scan_out[5]``) and 0.032 ns
 pessimistic (setup at ``scan_out[2]``, slow corner), and the partition's
-at most 0.016 and 0.019 ns. The bounds were derived on release 1.1's
-views. ``make derive-read-bounds`` derives them again from their terms on
-a built tree, and on the release 1.2 views it gives 0.037 ns optimistic
-and 0.050 ns pessimistic. The comparison keeps 0.039 and 0.048 ns (run
-record of the hand-off read, section 7). Each partition output that
+at most 0.016 and 0.019 ns. The bounds were first derived on release 1.1's
+views (0.039 and 0.048 ns). ``make derive-read-bounds`` derives them
+from their terms on a built tree: on the release 1.2 views it gives 0.037
+and 0.050 ns, and on the release 1.3 views 0.042 and 0.062 ns, whose
+pessimistic port drive term is largest at ``scan_in[7]`` (run record of
+the hand-off read, section 7, and run record of release 1.3). In release
+1.3 every case reads at most 0.025 ns optimistic and 0.038 ns
+pessimistic, and the derivation fails where a derived bound exceeds the
+comparison's. Each partition output that
 runs through buffers to a scan output drives a buffer beside its pin:
 where the first load stood 200 um away, the view writer's timer read
 that arc 0.05 ns slower than sta, and ``scan_out[3]`` left the bounds

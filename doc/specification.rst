@@ -33,16 +33,17 @@ plan and of synthesis at C = 5.
    ===============  ================================  ===========  ================  =============  ===========
    Level            Instances                         Cells, plan  Cells, synthesis  Cells, placed  SRAM macros
    ===============  ================================  ===========  ================  =============  ===========
-   tacna_cie        1                                 27,500       20,683            29,623         1
-   cie_partition    u_partition_0 to u_partition_3    11,700       8,827             11,809         4 each
+   tacna_cie        1                                 27,500       20,918            30,447         1
+   cie_partition    u_partition_0 to u_partition_3    11,700       8,827             12,119         4 each
    ===============  ================================  ===========  ================  =============  ===========
 
 Both counts are sign-off's: synthesized cells in the synthesized netlist,
-placed cells on the routed layout, fill and tap cells left out (release 1.2
-run, with the partition's layout of back_partition_15 and the top's of
-back_top_52). The placed design holds 4 x 11,809 + 29,623 = 76,859 cells.
-The top's synthesized count rose from 19,042 at release 1.1 with the
-channel groups (section 5.2), which synthesis keeps apart.
+placed cells on the routed layout, fill and tap cells left out (release 1.3
+run). The placed design holds 4 x 12,119 + 30,447 = 78,923 cells, of which
+2,320 are spare cells (section 12.2). The top's synthesized count rose
+from 19,042 at release 1.1 with the channel groups (section 5.2), which
+synthesis keeps apart, and to 20,918 at release 1.3 with the 48 revision
+ties and the read decode's new input (section 12.1).
 
 The sizing parameter C, channels per partition, is 5. It may take the values
 3 to 5, and 5 was chosen after both levels had been synthesized at each

@@ -220,12 +220,43 @@ The first revision run failed on cases that predated REVISION (section
 checker does not count as violations. The ECO script stopped on them at first. It
 now fails only on wiring faults beyond those of the base.
 
-7. Not run
+7. On the release 1.3 layouts
+=============================
+
+Both dry runs were repeated on the release 1.3 layouts, from a checkout of
+commit 629acb5 whose flow files equal the release commit's. Its final
+DEFs of both levels are byte for byte those of the release run (MD5
+1dbf4c25... for the partition, d9bc20da... for the top), so these runs
+stand on release 1.3 itself. Both ran with ``LAYOUT_THREADS=4`` and
+``SIGNOFF_THREADS=4``, with nothing held by ``make -o``. Table 5 gives
+the verdicts and figures.
+
+.. table:: Table 5. Dry runs on release 1.3
+
+   ====================  ========================  =====  =====  ========  =============================  ===========
+   Run                   Sign-off of the copy      Cells  Cells  Nets      Nets changed and moved         Whole
+                                                   added  moved  rerouted  (``routed_nets.txt``)          target
+   ====================  ========================  =====  =====  ========  =============================  ===========
+   eco_dry_spare_buffer  SIGNOFF PASS (30 checks)  0      0      4         ``_04447_`` and the spare's    11 min 35 s
+                                                                           low tie net rewired,
+                                                                           ``eco_sine_9`` added,
+                                                                           ``spare_band_c3_r01_low_0``
+                                                                           moved by the router
+   eco_dry_revision      SIGNOFF PASS, partition   0      0      1         ``u_registers/revision[0]``    28 min 54 s
+                         (29 checks) and top (31                           and the low tie's net
+                         checks)                                           rewired, none moved
+   ====================  ========================  =====  =====  ========  =============================  ===========
+
+In both the ``[frozen]`` check found no change of the base layers, ports,
+pins or outline. The spare buffer's copy keeps the base's setup and hold
+(+1.131 and +0.061 ns), and the revision copy the top's (+0.856 and
++0.066 ns). The revision check of the copy's final top reads 010301.
+
+8. Not run
 ==========
 
-The spare buffer's partition was not taken on to the top: its new views
-and the top's GDS merge with them were not built. The revision run's top
-reads the partition's release 1.2 views. The revision base was not signed
-off whole, so table 3 has its slack alone. The base prerequisites of the
-dry-run targets were held as built (``make -o``), since the bases came
-from other builds.
+The spare buffer's partition was not taken on to the top, in either
+round: its new views and the top's GDS merge with them were not built. In the first round the revision run's top
+read the partition's release 1.2 views, its base was not signed off
+whole, so table 3 has its slack alone, and the base prerequisites were
+held as built (``make -o``), since the bases came from other builds.

@@ -272,8 +272,8 @@ path, a short line, a slack that is no number and an empty file. A slack
 0.005 ns inside either bound passed. The GDS check caught its three LEF
 faults.
 
-7. Bounds on the release 1.2 views
-==================================
+7. Bounds on the release 1.2 and 1.3 views
+==========================================
 
 ``make derive-read-bounds`` derives the bounds of section 4 again from
 sessions that make runs. For every case it reads the comparison's two
@@ -369,8 +369,19 @@ differences that the comparison finds, +0.020 and -0.032 ns, lie inside
 both. Each bound adds the largest terms at three different ports, a sum
 that no single port reaches.
 
+On the release 1.3 views (release run of 0c03ffb) the same target gives
+a timer term of 0.003 / 0.004 ns, a port drive term of 0.020 / 0.044 ns
+(``rd_data[0]`` hold and ``scan_in[7]`` setup, slow corner) and a table
+term of 0.019 / 0.014 ns, so bounds of +0.042 and -0.062 ns. The
+comparison's bounds were set to those figures, and the derivation now
+fails where a derived bound exceeds the comparison's. The largest
+differences of the release 1.3 comparison are +0.025 ns (``scan_out[3]``
+hold) and -0.038 ns (``scan_out[7]`` setup, shift mode), inside the old
+bounds and the new.
+
 ``make test-derive-read-bounds`` copies the files of the partition's func
-mode at the slow corner and plants eleven faults in the copies. The
+mode at the slow corner and plants twelve faults in the copies, the
+last comparison bounds tighter than the derived ones. The
 untouched copies pass, and each fault fails with its own line: a data
 port without terms, terms 0.002 ns off the difference, a short line, a
 term that is no number, a missing terms file, a missing netlist slack

@@ -114,6 +114,10 @@ this folder, named after the run.
    eco_proto             cie_partition  sign-off      1.14      0.00       0.033      -         0    203,652
    eco_dry_spare_buffer  cie_partition  sign-off      1.12      0.00       0.086      -         0    207,925
    eco_dry_revision      tacna_cie      sign-off      0.33      0.00       0.074      -         0    566,735
+   release_1.3           cie_partition  sign-off      1.13      0.00       0.061      0         0    208,801
+   release_1.3           tacna_cie      sign-off      0.86      0.00       0.066      0         0    581,180
+   eco_dry_spare_buffer  cie_partition  sign-off      1.13      0.00       0.061      -         0    208,801
+   eco_dry_revision      tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -147,5 +151,8 @@ figures were not kept).
 The eco rows are ECO builds, each signed off in its patched copy (run
 record of the ECO dry runs). eco_proto changed the partition of release
 1.2, eco_dry_spare_buffer a partition with spare clusters, and
-eco_dry_revision a top with the REVISION ties. They route only the
+eco_dry_revision a top with the REVISION ties; their second rows are
+the same dry runs on the layouts of release_1.3 (run record of the ECO
+dry runs, section 7). release_1.3 is the release run from a clean
+checkout of 0c03ffb (run record of release 1.3). They route only the
 changed nets, so no overflow is given.
