@@ -1324,17 +1324,90 @@ eco-signoff-$(1):
 	    exit $$$$status
 endef
 
+# ----------------------------------------------------------------------------
+# ECO over both levels
+# ----------------------------------------------------------------------------
+# eco/NAME holds an edit and a sign-off configuration for each level
+# (LEVEL.tcl, LEVEL.toml). The partition is edited first, and its views
+# are written again from the edited layout, each Liberty corner in a
+# session of its own. The top is then edited and merged on those views,
+# and its levels check reads the edited partition's run. The copy's own
+# checks follow on the edited layouts of both levels.
+
+# $(call eco_level_layout,NAME,LEVEL) edits one level of the copy.
+define eco_level_layout
+	$(call eco_flow,$(1),$(2),run RUN_SCRIPT=$(call eco_copy,$(1))/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE=$(call eco_build,$(1))/base/$(2) ECO_EDIT=$(call eco_copy,$(1))/eco/$(1)/$(2).tcl)
+	test -f $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_1_fill.odb
+	rm -f $(addprefix $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef)
+	$(call eco_flow,$(1),$(2),do-6_report do-gds)
+	flow/kit/check_withdrawn.sh $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def
+	python3 scripts/eco/routed_nets.py $(call eco_build,$(1))/base/$(2)/6_final.def \
+	    $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def > $(call eco_build,$(1))/routed_nets_$(2).txt
+	grep -v '^moved' $(call eco_build,$(1))/routed_nets_$(2).txt
+endef
+
+# The copy's make must not rebuild a level's layout from its patched RTL.
+eco_keep_layouts = $(foreach level,$(LEVELS),-o $(call layout_results,$(level))/6_final.def)
+
+# $(call eco_chain_rules,NAME)
+define eco_chain_rules
+.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1)
+
+eco-$(subst _,-,$(1)): $(ECO_BASE_tacna_cie)
+	$(MAKE) eco-copy-$(1)
+	status=0; \
+	    $(MAKE) -C $(call eco_copy,$(1)) check-cases || status=1; \
+	    $(MAKE) eco-partition-$(1) || status=1; \
+	    $(MAKE) eco-top-$(1) || status=1; \
+	    $(MAKE) eco-checks-$(1) || status=1; \
+	    exit $$$$status
+
+eco-copy-$(1):
+	test -f eco/$(1)/cie_partition.tcl && test -f eco/$(1)/tacna_cie.tcl
+	rm -rf $(call eco_copy,$(1)) $(call eco_build,$(1))
+	mkdir -p $(call eco_copy,$(1)) $(call eco_build,$(1))/base/cie_partition $(call eco_build,$(1))/base/tacna_cie
+	git archive $(ECO_SOURCE) | tar -x -C $(call eco_copy,$(1))
+	patch -p1 -d $(call eco_copy,$(1)) < eco/$(1)/patch
+	ln -sfn $(call eco_build,$(1)) $(call eco_copy,$(1))/build
+	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
+	$(foreach level,$(LEVELS),$(call eco_take,$(1),$(level)) && \
+	    cp -a $(addprefix $(call layout_results,$(level))/,$(ECO_FINAL_FILES)) $(call eco_build,$(1))/base/$(level)/ &&) true
+	$(MAKE) -C $(call eco_copy,$(1)) $(foreach level,$(LEVELS),build/infra/$(level)/netlist.v)
+
+# The partition's edit, views and sign-off
+eco-partition-$(1):
+	$(call eco_level_layout,$(1),cie_partition)
+	$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) views-cie_partition
+	$(call eco_signoff,$(1),eco/$(1)/cie_partition.toml,cie_partition)
+
+# The top's edit on the partition's new views, its views and sign-off
+eco-top-$(1):
+	test -f $(call eco_build,$(1))/cie_partition/views/cie_partition.lef
+	$(call eco_level_layout,$(1),tacna_cie)
+	$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) handoff
+	$(call eco_signoff,$(1),eco/$(1)/tacna_cie.toml,tacna_cie)
+
+# The copy's own checks, each run even where one before it failed
+eco-checks-$(1):
+	status=0; \
+	    $(foreach check,$(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) $(check) || status=1; ) \
+	    exit $$$$status
+endef
+
 # ECOs of the release, which make signoff builds, and the dry runs, which
 # it leaves out
-ECOS      :=
+ECOS      := metal_1
 ECO_DRY   := dry_revision dry_spare_buffer
 ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Checks of the copy's own Makefile on the ECO's final layout
 ECO_CHECKS_dry_revision    := check-revision-final
+ECO_CHECKS_metal_1         := check-revision-final
 
-$(foreach eco,$(ECOS) $(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
+$(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
+$(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
 
 SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
 
