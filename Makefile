@@ -1395,6 +1395,40 @@ eco-checks-$(1):
 	    exit $$$$status
 endef
 
+# Setup and hold at the register pins that an ECO joined (eco/NAME/LEVEL.pins),
+# on each level's hand-off views, in both modes at the slow and fast
+# corners. The test asks for a pin that the netlist lacks.
+EDIT_PINS_DIR ?= eco/metal_1
+EDIT_OUT      := $(CHECKS)/edit_paths
+edit_libs_cie_partition = $(abstract_libs_$(1))
+edit_libs_tacna_cie     = $(top_libs_$(1))
+edit_views_cie_partition := $(HANDOFF)/cie_partition
+edit_views_tacna_cie     := $(TOP_HANDOFF)/tacna_cie
+edit_pins                = $(shell grep -v '^\#' $(EDIT_PINS_DIR)/$(1).pins)
+
+# $(call edit_paths,LEVEL,MODE,CORNER,PINS,REPORT)
+define edit_paths
+	LIB_FILES="$(call edit_libs_$(1),$(3))" NETLIST_FILE=$(edit_views_$(1)).v TOP=$(1) \
+	    SPEF_FILE=$(edit_views_$(1))_$(3).spef SDC_FILE=$(edit_views_$(1)).$(2).sdc REPORT_FILE=$(5) \
+	    PINS='$(4)' $(TIMING_TCL) scripts/eco/report_edit_paths.tcl > $(5).log 2>&1
+endef
+
+.PHONY: report-edit-paths test-report-edit-paths
+
+report-edit-paths: scripts/eco/report_edit_paths.tcl
+	mkdir -p $(EDIT_OUT)
+	status=0; \
+	    $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	    $(call edit_paths,$(level),$(mode),$(corner),$(call edit_pins,$(level)),$(EDIT_OUT)/$(level).$(mode).$(corner).txt) \
+	        || status=1; echo "$(level) $(mode) $(corner)"; cat $(EDIT_OUT)/$(level).$(mode).$(corner).txt; ))) \
+	    exit $$status
+
+test-report-edit-paths: scripts/eco/report_edit_paths.tcl
+	mkdir -p $(EDIT_OUT)/tests
+	! $(call edit_paths,cie_partition,shift,fast,u_slot\/no_such_register/D,$(EDIT_OUT)/tests/missing.txt)
+	grep -q 'FAIL: no such pin' $(EDIT_OUT)/tests/missing.txt
+	echo "test-report-edit-paths: PASS, a missing pin fails"
+
 # ECOs of the release, which make signoff builds, and the dry runs, which
 # it leaves out
 ECOS      := metal_1
@@ -1404,7 +1438,7 @@ ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Checks of the copy's own Makefile on the ECO's final layout
 ECO_CHECKS_dry_revision    := check-revision-final
-ECO_CHECKS_metal_1         := check-revision-final
+ECO_CHECKS_metal_1         := check-revision-final report-edit-paths test-report-edit-paths
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
