@@ -23,8 +23,12 @@ release 1.1 record. The revision word and spare cells of release 1.3
 (specification, section 12) carried nine findings (H1 to H9) into the
 specification, E1 to E3 are findings on the release 1.2 record, and one
 reviewer with only the specification and the requirements added seven
-(V1 to V7). The plan was corrected for each, and table 1 keeps the
-result. Bench runs are named by their ``+test`` argument.
+(V1 to V7). K1 to K4 are findings on the function of release 1.3, and the
+plan of metal revision 1 (specification, section 12.4) carried five
+findings (L1 to L5) into the specification. Findings of an independent
+review of that plan take the series M1 onward. The plan was corrected for
+each, and table 1 keeps the result. Bench runs are named by their
+``+test`` argument.
 
 2. Findings
 ===========
@@ -43,7 +47,9 @@ its area goal. Of the checks named for H1 to H9, E1 to E3 and V1 to V7,
 every one ran in the release 1.3 run but the ECO dry runs, which ran on
 layouts equal to the release's (run record of the ECO dry runs, section
 7). V2's pass over unused spares only is in the chain trace of the scan
-shift, and no test plants a used spare.
+shift, and no test plants a used spare. The tests and runs named for K1
+to K4 and L1 to L5 belong to the build of release 1.3.1 and are not part
+of the release 1.3 run.
 
 .. table:: Table 1. Findings
 
@@ -175,11 +181,14 @@ shift, and no test plants a used spare.
    H2    Synthesis folds constants into kept modules unless they are  serious   ``cie_revision`` is kept with its ports and its 48  revision check after
          kept with their ports, and removes unread cells; the layout            ties; the layout sets the ties and nets as not to   synthesis and after
          removes dead logic and rebuilds ties                                   be touched before the floorplan (section 12.1)      routing, with its test
-   H3    A spare flip-flop that may not be touched stops the clock    serious   Spare flip-flops enter after the tree, before       top and partition flows;
-         tree builder, and a free one is removed                                repair, and are set so at once (section 12.2)       spare report
+   H3    A spare flip-flop that may not be touched stops the clock    serious   Spare flip-flops enter after placement, just        top and partition flows;
+         tree builder, and a free one is removed                                before the clock tree, as sinks of the free-        spare report
+                                                                                running tree, and are set so once the tree is
+                                                                                built, before repair (section 12.2)
    H4    Spares with tied scan pins and in no chain fail the          moderate  The checks pass over unused spares; spare flip-     CI floorplan, constraint
-         project's scan and constraint checks, and the stitcher                 flops enter after the tree, so the placed database  and scan checks; scan
-         stops on an unclocked scan flip-flop                                   that CI checks holds none                           shift
+         project's scan and constraint checks, and the stitcher                 flops enter just before the clock tree, after the   and scan checks; scan
+         stops on an unclocked scan flip-flop                                   chains are stitched, so the placed database that    shift
+                                                                                CI checks holds none
    H5    A spare flip-flop with a tied clock cannot join a leaf in    moderate  CLK joins an ungated ``clk_core`` leaf with room,   spare report; flat skew
          an ECO within the fanout limit of 8 without unbalancing                as a balanced sink (section 12.2)                   and hold
          hold
@@ -215,6 +224,47 @@ shift, and no test plants a used spare.
    V7    The ECO stage both kept every cell and added and filled      minor     Metal-only ECOs keep every cell and the fill; the   ECO sign-off
          cells, and listed no targets of its own                                targets are the REVISION value, the fix's bench     configurations ([frozen])
                                                                                 run and the cells and nets changed
+   K1    DROPS counts every sample that the input stage refuses, in   moderate  The input stage's refusals count only in RUN;       contention, case with
+         every state: with N = 4 and a replay of ten epochs the host            queue drops count in every state; DROPS is          refusals in every state
+         reads about 6,120 after the drain, not the integration's               cleared at START and held to the next START         and a replay past the
+         loss                                                                   (interface, section 4.3)                            last epoch; ECO build's
+                                                                                                                                    bench runs
+   K2    A BITPTR write performed in LOAD is taken by the             moderate  Host rule: BITPTR in IDLE or once STATUS shows      the model's refusal of a
+         integration being loaded, since LOAD reads each pointer                ARMED (interface, section 10; integration notes,    BITPTR write in LOAD,
+         live, and one between a channel's two reads splits its                 section 2.1); the model refuses a BITPTR write in   shown on a case that
+         word pointer from its bit index; the model takes it at the             LOAD. No hardware fix in release 1.3.1 (see L1)     holds one
+         next LOAD
+   K3    A partition that gets no sample for eight epochs (only       moderate  One flip-flop in each partition holds the pending   contention, case with an
+         channels 0 to 2 in use, N = 20) sets the missed-step flag,             count's overflow, cleared at start and when a       idle partition (channels
+         though no NCO in use lost a step                                       sample takes the count; the flag is set when a      0 to 2, N = 20) and case
+                                                                                sample takes an overflowed count (specification,    with an overflowed count
+                                                                                section 12.4)                                       taken
+   K4    FINISH in LOAD is ignored by the interface, but the model    minor     The model handles FINISH and ABORT in LOAD as the   finish, case for FINISH
+         raised an error on commands before ARMED, so no case                   interface states                                    and ABORT in LOAD
+         covered it
+   L1    Holding a BITPTR write to the end of LOAD stretches a        serious   No hardware hold; K2 stays a host rule until the    the bench's transfer limit
+         chained transfer after START to about 15 ``clk_reg``                   next base release                                   of 8 ``clk_reg`` cycles
+         cycles, and the locked bench fails any non-NAV transfer                                                                    in every run
+         over 8
+   L2    The ECO stage signed off one level on the release's views:   serious   One chain over both levels: partition edit, its     ECO build of release
+         a top ECO copied release 1.3's partition and its views,                views rebuilt from the edited layout, its sign-     1.3.1: sign-off of both
+         and a partition ECO wrote no LEF or Liberty                            off, then the top's edit and GDS merge on those     levels, the top's levels
+                                                                                views, the top's sign-off and the flat checks;      check on the edited
+                                                                                a [frozen] table on release 1.3's final DEF of      partition's run
+                                                                                each level (specification, section 12.4)
+   L3    Gating every drop by RUN loses the queue drops of samples    serious   Only the input stage's drops are gated              contention, case with
+         accepted in RUN that reach a full queue a few edges after                                                                  queue drops after RUN
+         the state has left RUN                                                                                                     has ended
+   L4    The scan shift, flat timing and four-state checks read the   serious   Those checks run on the change's databases; the     scan shift through the
+         base databases, and the spare report fails on a used spare             spare report takes the edit's list of used spares   807-flop chain and four
+                                                                                                                                    chains of 1,428; flat
+                                                                                                                                    timing; four-state
+                                                                                                                                    check; spare report and
+                                                                                                                                    its test
+   L5    Counting input drops only in RUN removes the only test of    moderate  LOAD's length gets a test of its own                LOAD length test, seen to
+         LOAD's length (DROPS read LOAD's length plus one)                                                                          fail on a planted model
+                                                                                                                                    and RTL change that
+                                                                                                                                    shortens LOAD
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

@@ -28,6 +28,7 @@ A normal integration runs as follows.
    each of the 20 channels (0x0100 to 0x014F). SPE resets to one full epoch
    of 1020 samples and needs a write only for a narrowed window.
 5. Write START to CONTROL and poll STATUS until it reads ARMED (code 3).
+   Write no BITPTR before ARMED is read.
 6. Start the correlator replay. The first sample with ``corr_epoch`` = 1
    opens epoch 0.
 7. Take the 4096 words of the drain at the readout port.
@@ -59,6 +60,59 @@ the last epoch is complete, write FINISH: the sums are drained and the
 short-epoch flag is set. ABORT discards the sums and returns to IDLE through
 a clear. A register access that got no acknowledge because of ``rst_reg_n``
 is repeated. Every access is idempotent, so a repeated one is harmless.
+
+2.1 Host rules
+--------------
+
+Table 1a gives the rules that the block does not enforce. Releases 1.3
+and 1.3.1 both need them.
+
+.. table:: Table 1a. Host rules
+
+   =============================================  ==============================================
+   Rule                                           Reason
+   =============================================  ==============================================
+   Write BITPTR in IDLE, or after the START       LOAD reads each channel's bit pointer live, so
+   write once STATUS reads ARMED.                 a write in LOAD can reach the integration being
+                                                  loaded and split a channel's next word from its
+                                                  current word and bit index (interface section
+                                                  10).
+   Write the NAV words before START, and never    A refill can meet the write and return either
+   write NAV in RUN.                              word (interface section 12).
+   Keep each integration within the bits of the   The memory takes no bits during an
+   nav-bit memory.                                integration.
+   =============================================  ==============================================
+
+The nav-bit memory holds 8,192 bits, and a channel uses one bit every 20
+epochs. Channels with distinct bit streams need bits of their own, so 20
+such channels get 409 bits each, which last 8,180 epochs less the
+channel's start field E (interface section 11). Channels that carry the
+same stream may share its bits and last longer.
+
+2.2 Results
+-----------
+
+After the drain, DROPS gives the samples that the integration lost: those
+refused at the input while the state was RUN (beyond SPE, out-of-range
+channel or tap values, the strobe that ends the last epoch) and those
+dropped at a full partition queue, also when that happens after RUN. It is
+cleared at START and holds its value until the next START. Samples
+refused in ARMED before the first strobe, or after the integration has
+ended, are not counted (interface section 4.3).
+
+The missed-step flag (STATUS bit 10) shows that a sample was due more
+than seven epoch steps, so its NCO state lacked at least one step and the
+sums of its partition's later samples are in doubt. A partition that
+gets no sample for eight epochs and no sample afterwards leaves the flag
+clear.
+
+A release 1.3 block counts every refused sample in DROPS, in every state,
+so its count equals the integration's loss only when the correlator
+stream holds no sample outside RUN. With N = 4 and a replay of ten epochs
+it reads about 6,120 after the drain. Its missed-step flag is set as soon
+as a partition counts more than seven markers without a sample, also when
+no sample follows, for example in partition 3 with only channels 0 to 2
+in use and N = 20.
 
 3. Rebanked memory map
 ======================
@@ -275,9 +329,25 @@ bounds.
 REVISION (address 0x0009) tells the host which layout it talks to. Bits
 23:16 and 15:8 give the base release, which is built on all layers, and
 bits 7:0 the metal revision, which starts at 0 and goes up by one at each
-metal-only change. Release 1.3 reads 0x0001_0300. The bits are tie cells
-in the layout, so a metal-only change sets them with the rest of its
-wiring (Tacna-CIE specification, section 12.1).
+metal-only change. The bits are tie cells in the layout, so a metal-only
+change sets them with the rest of its wiring (Tacna-CIE specification,
+section 12.1). Table 7a gives the values of release 1.3 and its first
+metal revision.
+
+.. table:: Table 7a. REVISION by release
+
+   ============  ===========  ===================================================
+   Release       REVISION     DROPS and missed-step flag
+   ============  ===========  ===================================================
+   1.3           0x0001_0300  every input refusal counted; flag set by any count
+                              that passes 7 (section 2.2)
+   1.3.1         0x0001_0301  input refusals counted in RUN only; flag set when a
+                              sample takes a count that passed 7
+   ============  ===========  ===================================================
+
+A host reads REVISION once after reset and takes DROPS and the
+missed-step flag by the rules of that release (interface section 13).
+Release 1.3.1 keeps release 1.3's outlines, pins and supply pins.
 
 6.2 Spare cells
 ---------------
@@ -290,6 +360,9 @@ buffer of drive 4 and two antenna diodes, with tie cells on every
 input. The spare flip-flops are sinks of the free-running ``clk_core``
 tree and are never reset, and they are in no scan chain. Every spare
 name begins with ``spare_`` (Tacna-CIE specification, section 12.2).
+Release 1.3.1 uses a flip-flop of one partition cluster, which joins a
+scan chain, six gates of the same cluster and two gates at the top
+(specification, section 12.4).
 
 6.3 Engineering change orders
 -----------------------------
@@ -355,7 +428,10 @@ signoff`` builds them after both levels. Dry runs are listed in
 5. The copy is signed off in full from its own folder, the partition first
    where the ECO is at the top, since the top's sign-off needs the
    partition's run on the same RTL. The router also moves neighbouring
-   wires, so no check is left out.
+   wires, so no check is left out. An ECO that edits both levels, as
+   release 1.3.1 does, runs them as one chain: the partition's edit, views
+   and sign-off, then the top's edit on those views, its sign-off and the
+   flat checks (Tacna-CIE specification, section 12.4).
 6. Checks of the copy's own Makefile named in ``ECO_CHECKS_NAME`` run on
    the ECO's final layout.
 

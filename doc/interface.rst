@@ -21,6 +21,12 @@ channel ``4 x l + p``.
 Everything below is stated for C = 5, and a figure that follows C is given
 with its formula.
 
+This document describes release 1.3.1, the first metal revision of release
+1.3, which REVISION reads as 0x0001_0301 (section 10). Release 1.3 reads
+0x0001_0300 and differs in what DROPS counts and in what sets the
+missed-step flag. Each difference is marked where it is specified, and
+section 13 lists them.
+
 This document gives every number and rule that verification needs. Cycle
 numbers count ``clk_core`` rising edges. An input value that is stable before
 edge t is said to be sampled at edge t, and a register loaded at edge t shows
@@ -85,9 +91,10 @@ synchronizer on ``clk_core``. It clears every register of the core domain,
 all four partitions and the core side of the register port. While it is
 asserted, and during the two release cycles of its synchronizer:
 
-* samples on the correlator input are ignored and not counted (samples are
-  counted as drops again from the third ``clk_core`` edge after
-  ``rst_core_n`` rises, in CLEAR),
+* samples on the correlator input are ignored and not counted. Release
+  1.3.1 counts input drops in RUN only (section 4.3). Release 1.3 counted
+  them again from the third ``clk_core`` edge after ``rst_core_n`` rose, in
+  CLEAR,
 * ``rd_valid`` is 0,
 * a register request is not performed. It stays pending and is performed
   after the core has left reset (section 9.3).
@@ -168,8 +175,8 @@ sequencer state (section 7) and the epoch counts at that time.
 
 SPE is the samples-per-epoch register and N the epoch-count register, both
 copied when an integration is loaded. The sample that makes an epoch's count
-reach SPE is called the epoch's closing sample. Every dropped sample, an
-out-of-range one included, adds one to the drop counter (DROPS).
+reach SPE is called the epoch's closing sample. The state that decides a
+sample's acceptance also decides whether its drop is counted (section 4.3).
 
 4.2 Path to a partition
 -----------------------
@@ -179,6 +186,39 @@ of its partition at edge t+1, with its navigation bit (section 6.4), its
 epoch marker, its closing flag and its local channel, and into the partition
 port register at edge t+2. The epoch marker goes to all four partitions in
 that cycle, with or without a sample.
+
+4.3 Drop counter
+----------------
+
+DROPS (section 10) counts the samples that an integration loses. It is
+cleared at the edge that takes START and holds its value from the end of
+the integration to the next START, so the host reads it after the drain.
+It saturates at 65,535, and several drops in one cycle are each counted.
+Table 2a gives what is counted.
+
+.. table:: Table 2a. Drops counted in DROPS
+
+   =============================================  =================  =================
+   Drop                                           Release 1.3.1      Release 1.3
+   =============================================  =================  =================
+   refused at the input (section 4.1), out-of-    counted            counted
+   range values included, with the state RUN
+   refused at the input in CLEAR, IDLE, LOAD,     not counted        counted
+   ARMED, FLUSH or DRAIN
+   dropped at a full partition queue              counted in every   counted in every
+                                                  state              state
+   =============================================  =================  =================
+
+The state of a refusal is the one that decides the sample's acceptance in
+section 4.1, and queue drops are those of section 6.1. The strobe that ends the integration in epoch N-1 is refused
+in RUN and counted. A sample refused in ARMED before the first strobe, or
+after the integration has ended, is not counted in release 1.3.1. A sample
+accepted in RUN can reach a full partition queue a few edges after the
+state has left RUN, so queue drops are counted in every state.
+
+Release 1.3 counts every refusal at the input. With N = 4 and a replay of
+ten epochs, its DROPS reads about 6,120 after the drain (six epochs of
+1,020 samples) where release 1.3.1 reads what the integration lost.
 
 5. Processing
 =============
@@ -296,8 +336,17 @@ sample that moves into the slot or the queue takes the pending count, plus
 the marker that arrived with it, as its step count, and the pending count
 returns to 0. A marker that arrives without a sample adds one to the pending
 count. A dropped sample leaves its step count in the pending count. A
-pending or step count that would pass 7 stays at 7 and sets the missed-step
-flag.
+pending or step count that would pass 7 stays at 7.
+
+A count that has passed 7 is held as overflowed. The missed-step flag
+(STATUS bit 10) is set when a sample that moves into the slot or the queue
+takes an overflowed count, its own marker included. The overflow is cleared
+when a sample takes the count, and with the pending count at the start of
+each integration. A dropped sample leaves it with the count. A partition
+that gets no further sample therefore sets no flag, however many markers it
+counts. Release 1.3 sets the flag as soon as any count passes 7: with only
+channels 0 to 2 in use and N = 20, partition 3 sets it after eight epochs,
+though no NCO in use has lost a step.
 
 When the slot takes a sample at a free edge:
 
@@ -370,7 +419,7 @@ Table 4 lists the states as STATUS shows them.
 * RUN leads to FLUSH when the integration ends: the closing sample of epoch
   N-1 is accepted, or an epoch strobe arrives in epoch N-1.
 * FINISH in ARMED or RUN leads to FLUSH, keeping the sums, and sets the
-  short-epoch flag.
+  short-epoch flag. FINISH in LOAD is ignored, and LOAD ends in ARMED.
 * ABORT in LOAD, ARMED or RUN leads to FLUSH with the abort mark set. ABORT
   in FLUSH sets the mark. ABORT in DRAIN sets the mark, which takes effect
   after the word with ``rd_last`` has been accepted.
@@ -465,7 +514,19 @@ a write it holds no defined value. ``rst_reg_n`` clears it to 0.
 
 Registers are 32-bit words at 16-bit word addresses. An unmapped address is
 acknowledged, a write to it is ignored and a read returns 0. Parameter
-writes take effect at the next LOAD.
+writes take effect at the next LOAD, except a BITPTR write in LOAD.
+
+LOAD reads each channel's bit pointer live twice: at the read of the
+channel's current word, which takes all of B and E, and at the read of its
+next word, which takes the word address B[12:5] again. A BITPTR write
+performed in LOAD before the channel's first read is taken by the
+integration being loaded. One that falls between the two reads gives the
+channel its current word, bit index and E from the old value and its next
+word from the new one. The host cannot time a write against these reads, so
+the channel's navigation bits in that integration are not defined. The
+register holds the written value afterwards, and the next LOAD takes it.
+The host must write BITPTR in IDLE, or after the START write once STATUS
+shows ARMED. This holds for releases 1.3 and 1.3.1 alike.
 
 .. table:: Table 6. Register map
 
@@ -482,6 +543,7 @@ writes take effect at the next LOAD.
    0x0004           SPACING      RW      0       S, 2^-32 turn per epoch
    0x0005           DRIFT        RW      0       K, 2^-32 turn per epoch
    0x0006           DROPS        R       0       15:0 dropped samples, saturating
+                                                 (section 4.3)
    0x0007           LATENCY      R       0       7:0 largest latency of a closing sample
    0x0008           EPOCH_TIME   R       0       15:0 cycles between the last two epoch
                                                  write-backs
@@ -494,8 +556,9 @@ writes take effect at the next LOAD.
    ===============  ===========  ======  ======  ==========================================
 
 (1) REVISION is a constant of the layout and does not depend on reset.
-Release 1.3 reads 0x0001_0300, and a metal-only change moves bits 7:0 on
-(Tacna-CIE specification, section 12.1).
+Release 1.3 reads 0x0001_0300 and release 1.3.1 reads 0x0001_0301. Each
+metal-only change moves bits 7:0 on by one (Tacna-CIE specification,
+section 12.1).
 
 The reset value of SPE is one full epoch, 4 x C x taps = 1020 samples. The
 per-channel registers of channels 0 to 19 take the addresses 0x0100 to
@@ -526,6 +589,14 @@ priority: a register access to NAV waits for the first cycle without a
 refill request. A word lasts at least 640 epochs, so refills complete long
 before they are needed.
 
+The memory holds 8,192 bits, and a channel moves on by one bit every 20
+epochs (section 6.4). NAV must not be written in RUN, so the memory takes
+no further bits during an integration. Channels with distinct bit
+streams each need bits of their own: with 20 such channels each gets
+floor(8,192 / 20) = 409 bits, which serve N <= 409 x 20 - E = 8,180 - E
+epochs, where E is the channel's start field in BITPTR. Channels that
+carry the same stream may share its bits.
+
 12. Requests that meet
 ======================
 
@@ -539,18 +610,46 @@ resource.
    ==========================================  ==============================================
    register access and refill, same cycle      refill first; the access waits one cycle or more
    host writes NAV(w) while a refill reads w   the refill returns the old or the new word; the
-                                               order is free. Write NAV outside RUN.
+                                               order is free. NAV must not be written in RUN
+                                               (section 11).
    parameter write during an integration       takes effect at the next LOAD
+   BITPTR write in LOAD                        not allowed; that channel's navigation bits are
+                                               not defined in the integration being loaded
+                                               (section 10)
    START outside IDLE                          ignored
+   ABORT in LOAD                               flushes, then CLEAR
    ABORT in RUN                                stops acceptance, flushes, then CLEAR
    ABORT in DRAIN                              drain completes, then CLEAR
+   FINISH in LOAD                              ignored; LOAD ends in ARMED
    FINISH in RUN                               flushes and drains the sums, short-epoch flag
-   epoch strobe in epoch N-1                   integration ends; the sample is dropped
+   epoch strobe in epoch N-1                   integration ends; the sample is dropped and
+                                               counted
    sample beyond SPE in an epoch               dropped and counted
-   sample with an unused channel or tap        dropped and counted, its epoch strobe
-                                               ignored (section 4.1)
-   sample at a full partition queue            dropped and counted; its epoch steps are kept
+   sample with an unused channel or tap        dropped, its epoch strobe ignored (section
+                                               4.1); counted in RUN only (section 4.3)
+   sample outside RUN                          dropped; counted in release 1.3 only
+   sample at a full partition queue            dropped and counted in every state; its epoch
+                                               steps are kept
    rst_core_n during a register transfer       section 9.3
    rst_reg_n during a register transfer        section 9.3
    several drops in one cycle                  each is counted
    ==========================================  ==============================================
+
+13. Releases
+============
+
+REVISION tells the releases apart. Table 8 lists what a host sees
+differently. Every other rule of this document, the BITPTR and NAV rules
+among them, holds for both.
+
+.. table:: Table 8. Release 1.3 and release 1.3.1
+
+   ===========================  ==============================  ==============================
+   Behaviour                    Release 1.3                     Release 1.3.1
+   ===========================  ==============================  ==============================
+   REVISION                     0x0001_0300                     0x0001_0301
+   input refusals in DROPS      counted in every state          counted in RUN only
+   queue drops in DROPS         counted in every state          counted in every state
+   missed-step flag             set when any pending or step    set when a sample takes a
+                                count passes 7                  count that has passed 7
+   ===========================  ==============================  ==============================

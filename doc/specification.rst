@@ -617,8 +617,9 @@ Each partition has two scan chains on ``clk_core`` (``scan_in[1:0]`` to
 ``scan_out[1:0]``). The top builds eight ``clk_core`` chains, each a segment
 of top registers followed by one partition chain, and a ninth chain for the
 ``clk_reg`` domain. No chain ends on the first stage of a synchronizer. The
-chains are stitched by location after the first global placement. The
-spare flip-flops (section 12.2) are in no chain.
+chains are stitched by location after the first global placement. An unused
+spare flip-flop (section 12.2) is in no chain. Release 1.3.1 splices one
+into a partition chain (section 12.4).
 
 11. Budgets
 ===========
@@ -669,7 +670,8 @@ engineering change order (ECO) on the released layout.
 REVISION at address 0x0009 is read-only (Tacna-CIE interface, section 10).
 Table 13 gives its fields. A release that is built anew on all layers sets
 its major and minor number and a metal revision of 0. Release 1.3 reads
-0x0001_0300.
+0x0001_0300, and its first metal revision, release 1.3.1, reads
+0x0001_0301 (section 12.4).
 
 .. table:: Table 13. REVISION fields
 
@@ -840,3 +842,149 @@ partition also edits the top's database for the revision ties, and the
 top takes the partition's new abstract and timing views. The patch sets
 the package's ``REVISION`` to the new value, and the registers case of
 the bench reads it.
+
+12.4 Metal revision 1
+---------------------
+
+Release 1.3.1 is the first metal revision of release 1.3 and reads
+0x0001_0301 at REVISION. It changes what DROPS counts and what sets the
+missed-step flag (Tacna-CIE interface, sections 4.3, 6.2 and 13), with
+spare cells at both levels and no other cell. Table 16 gives the change
+in function.
+
+.. table:: Table 16. Function change of release 1.3.1
+
+   ==============  ===============  =================================  =================================
+   Level           Unit             Release 1.3                        Release 1.3.1
+   ==============  ===============  =================================  =================================
+   tacna_cie       ``cie_ingress``  every sample that the input stage  a refused sample is a drop event
+                                    refuses is a drop event            only while the state is RUN
+   cie_partition   ``cie_slot``     ``ev_missed`` follows the          flip-flop ``overflow`` holds an
+                                    overflow of the pending count      overflowed count until a sample
+                                    plus the port's marker             takes the count or ``start``;
+                                                                       ``ev_missed`` is set when a
+                                                                       sample takes an overflowed count
+   tacna_cie       ``cie_pkg``      ``REVISION`` 24'h01_03_00          ``REVISION`` 24'h01_03_01
+   ==============  ===============  =================================  =================================
+
+The partitions' queue drops stay counted in every state, because a
+sample accepted in RUN can reach a full queue a few edges after the state
+has left RUN. The drop counter is cleared at START as before.
+
+``rtl/`` holds release 1.3, and the RTL freeze stays at commit a95e9bb.
+The RTL change, with the reference model and the cases that follow from
+it, is a patch in the ECO's folder under ``eco/``, which ``make`` applies
+to a copy of the project (section 12.3).
+
+A BITPTR write in LOAD can still reach the integration being loaded
+(Tacna-CIE interface, section 10), as in release 1.3. Holding the write to the end of LOAD would stretch a chained
+transfer after START to about 15 ``clk_reg`` cycles, against the 8 that
+the interface gives a transfer. The host writes BITPTR in IDLE or once
+STATUS shows ARMED, and the reference model refuses a BITPTR write in
+LOAD. A fix in hardware is left to the next base release.
+
+The partition's change uses one cluster, the spare cluster nearest the
+slot's ``ev_missed`` register, and the top's change two spare gates
+beside the input stage's drop register and the revision ties. Table 17
+gives the cells used.
+
+.. table:: Table 17. Spare cells and ties used in release 1.3.1
+
+   ==============  ====================  =====  ==========================================
+   Level           Cell                  Count  Use
+   ==============  ====================  =====  ==========================================
+   cie_partition   ``sg13g2_sdfrbp_1``   1      ``overflow``
+   cie_partition   ``sg13g2_nor2_1``     2      next state of ``overflow`` and of
+                                                ``ev_missed``
+   cie_partition   ``sg13g2_inv_1``      2      same
+   cie_partition   ``sg13g2_nand2_1``    1      same
+   cie_partition   ``sg13g2_a21oi_1``    1      same
+   tacna_cie       ``sg13g2_inv_1``      1      drop register's D gated by RUN
+   tacna_cie       ``sg13g2_nor2_1``     1      same
+   tacna_cie       revision tie pair     1      bit 0 from ``g_bit[0].u_low`` to
+                                                ``g_bit[0].u_high``
+   ==============  ====================  =====  ==========================================
+
+A spare antenna diode of the nearest cluster is joined where a
+lengthened net fails the antenna rule. A small spare gate never drives a
+long existing net. Where such a net must change, the gate goes at the
+input of the net's existing driver. Table 18 gives the nets cut and
+joined.
+
+.. table:: Table 18. Nets cut and joined
+
+   ==============  ==================================  ==================================================
+   Level           Pin                                 Joined to
+   ==============  ==================================  ==================================================
+   cie_partition   ``overflow`` CLK                    its free-running ``clk_core`` leaf, unchanged
+   cie_partition   ``overflow`` RESET_B                the partition's core reset, cut from the spare tie
+   cie_partition   ``overflow`` SCE                    the local scan enable, cut from the spare tie
+   cie_partition   ``overflow`` D                      the new ``overflow`` gate, cut from the spare tie
+   cie_partition   inputs of the six gates             existing nets (the pending count's next-state
+                                                       net, the marker sum's overflow that fed
+                                                       ``ev_missed``, ``start``), the outputs of
+                                                       ``overflow`` and each other, cut from the ties
+   cie_partition   ``ev_missed`` register D            the new ``ev_missed`` gate, cut from the marker
+                                                       sum's overflow
+   cie_partition   ``overflow`` SCD and Q              one link of the nearest ``clk_core`` chain, cut
+                                                       and spliced through ``overflow``
+   tacna_cie       drop register D                     the new nor2, whose inputs are the inverted drop
+                                                       term and the inverse of the RUN decode, an
+                                                       existing net
+   tacna_cie       ``u_registers/revision[0]``         ``g_bit[0].u_high``, cut from ``g_bit[0].u_low``
+   ==============  ==================================  ==================================================
+
+The spare flip-flops enter before the clock tree (section 12.2), so
+``overflow`` keeps the ``clk_core`` leaf that the tree was built with.
+The spliced chain of the partition grows from 806 to 807 flip-flops, and
+the four top chains that run through it, one in each partition instance,
+from 1,427 to 1,428. Hold on the spliced link is checked in shift mode at
+the fast corner.
+
+Only metal and via layers change, and no cell is added, removed or
+moved. Table 19 gives the layers at each level. The base layers (FEOL and
+contacts) must be byte-equal to release 1.3's in the frozen comparison.
+
+.. table:: Table 19. Layers of release 1.3.1
+
+   ==============  =============================  ============================================
+   Level           May change                     Held
+   ==============  =============================  ============================================
+   cie_partition   Metal1 to Metal5, Via1 to      base layers, TopVia1, TopMetal1
+                   Via4
+   tacna_cie       Metal1 to Metal5, Via1 to      base layers, TopVia1, TopMetal1, TopVia2,
+                   Via4                           TopMetal2
+   ==============  =============================  ============================================
+
+The two levels are built and signed off as one chain, because the top's
+edit, sign-off and flat checks must read the edited partition. A top ECO
+that copies release 1.3's partition and its views, or a partition ECO
+that writes no LEF or Liberty, would sign off views that are not the ones
+shipped. The chain runs these steps:
+
+1. The partition's edit on release 1.3's routed partition, its route and
+   its final layout.
+2. The partition's hand-off views, rebuilt from the edited layout: LEF,
+   Liberty at the slow, typical and fast corners (each corner in a
+   session of its own), netlist, GDS and SPEF.
+3. The partition's sign-off.
+4. The top's edit on release 1.3's routed top, on the views of step 2,
+   and the GDS merge with the edited partition's GDS.
+5. The top's sign-off, whose levels check reads the partition's run of
+   step 3.
+6. The flat checks across both levels (timing, insertion, skew, strip
+   offsets, channels, IR split), the scan shift simulation and the
+   four-state check, all on the change's databases, and the spare report
+   of each level, which takes the edit's list of used spares.
+
+Each level's sign-off configuration includes the level's own, with the
+same locked limits. Its ``[frozen]`` table names release 1.3's final DEF
+of that level and holds the base layers, ports, pins, outline and the
+layers above Metal5 that table 19 gives. Its own targets bound the cells
+added, removed and moved to 0 and count the rerouted nets. The function
+changes at both levels, so neither table holds the logic. Each level is
+synthesized again from the patched RTL, which its equivalence check
+takes as the reference.
+
+Should a fix not close in metal, it becomes an ECO on all layers of the
+same database (section 12.3), and REVISION still moves to 0x0001_0301.

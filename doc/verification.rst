@@ -83,7 +83,7 @@ fifth local channel of each partition, carry samples in every run.
    abort         ABORT in RUN with a full queue, in ARMED, and during a stalled
                  drain; the next integrations from zero; ABORT written straight
                  after START, so that it lands in LOAD; the length of LOAD
-                 (section 2.3)
+                 through DROPS in release 1.3 (section 2.3)
    finish        FINISH in RUN and ARMED, the end by the strobe of epoch N,
                  EPOCHS 0 ended by FINISH with saturating counters; in each
                  partition, a closing sample that arrives after every partition
@@ -181,6 +181,13 @@ that follow independent of the START edge. The model takes that edge at each
 of the 24 edges that a command can reach the core in, and writes the case
 only if all of them give the same status and words.
 
+This count holds for release 1.3. From release 1.3.1 DROPS no longer
+counts the samples refused in LOAD, nor those refused in any state but RUN
+(Tacna-CIE interface, section 4.3), so the case no longer measures LOAD.
+LOAD's length then has a test of its own, the LOAD length test, which must
+fail on a copy of the model and on a copy of the RTL in which LOAD is
+shorter.
+
 2.4 Out-of-range channel and tap values
 ---------------------------------------
 
@@ -193,6 +200,8 @@ sample, between a closing sample and the next strobe, at random within the
 epochs, and after the integration has ended. Every epoch of the case holds
 exactly SPE samples in range. DROPS must read 52, STATUS must show no
 short-epoch flag, and every word and the drain start must match the model.
+In release 1.3.1 the samples placed in ARMED and after the end are refused
+but not counted, so DROPS must read the number placed in RUN.
 
 2.5 Register addresses
 ----------------------
@@ -207,9 +216,10 @@ must hold what was last written to them. A decode that folds the channel
 number, or lets 0x0150 reach a channel, fails there.
 
 REVISION (0x0009) must read the package's value in bits 23:0 and 0 in bits
-31:24, 0x0001_0300 in release 1.3. The same case reads it at reset, writes
-0xFFFFFFFF and then the inverse of its value to it, and reads it after the
-second write and again with the other read-only registers. A write to
+31:24, 0x0001_0300 in release 1.3 and 0x0001_0301 in release 1.3.1. The
+same case reads it at reset, writes 0xFFFFFFFF and then the inverse of its
+value to it, and reads it after the second write and again with the other
+read-only registers. A write to
 REVISION that reaches any other location shows in the reads of every
 parameter and NAV word that follow. The reset_core, reset_reg and
 reset_both cases that pulse a reset during a stream also read REVISION, as
@@ -535,10 +545,12 @@ steps hit once for a write to the same location and once for a neighbour in
 each of the three sweeps. The gate-level runs have no cell delays, so they
 show no glitch or hold behaviour, which static timing covers.
 
-The length of LOAD is checked through DROPS (section 2.3), which counts its
-cycles, and not by the edge at which STATUS shows ARMED. The bench's reset
-procedures address channels 5 to 7 and the NAV memory, and only the sweep of
-both resets writes a register of channels 16 to 19.
+In release 1.3 the length of LOAD is checked through DROPS (section 2.3),
+which counts its cycles, and not by the edge at which STATUS shows ARMED.
+From release 1.3.1 DROPS no longer counts refusals in LOAD, and the LOAD
+length test checks it. The bench's reset procedures address channels 5 to
+7 and the NAV memory, and only the sweep of both resets writes a register
+of channels 16 to 19.
 
 The testbench is locked, so REVISION is read only where its case format
 allows. Table 9 lists what it cannot express.
