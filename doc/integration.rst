@@ -360,9 +360,10 @@ buffer of drive 4 and two antenna diodes, with tie cells on every
 input. The spare flip-flops are sinks of the free-running ``clk_core``
 tree and are never reset, and they are in no scan chain. Every spare
 name begins with ``spare_`` (Tacna-CIE specification, section 12.2).
-Release 1.3.1 uses a flip-flop of one partition cluster, which joins a
-scan chain, six gates of the same cluster and two gates at the top
-(specification, section 12.4).
+Release 1.3.1 uses a flip-flop of partition cluster
+``spare_band_c0_r01``, which joins a scan chain, five gates and the
+buffer of the same cluster, and two gates of top cluster
+``spare_west_c1_r09`` (specification, section 12.4).
 
 6.3 Engineering change orders
 -----------------------------

@@ -883,56 +883,70 @@ the interface gives a transfer. The host writes BITPTR in IDLE or once
 STATUS shows ARMED, and the reference model refuses a BITPTR write in
 LOAD. A fix in hardware is left to the next base release.
 
-The partition's change uses one cluster, the spare cluster nearest the
-slot's ``ev_missed`` register, and the top's change two spare gates
-beside the input stage's drop register and the revision ties. Table 17
-gives the cells used.
+The partition's change uses cluster ``spare_band_c0_r01``, 30 um from
+the slot's ``ev_missed`` register, and the top's change two spare gates
+of cluster ``spare_west_c1_r09``, 28 um from the driver of the input
+stage's drop register, and the revision ties. Table 17 gives the cells
+used.
 
 .. table:: Table 17. Spare cells and ties used in release 1.3.1
 
-   ==============  ====================  =====  ==========================================
-   Level           Cell                  Count  Use
-   ==============  ====================  =====  ==========================================
-   cie_partition   ``sg13g2_sdfrbp_1``   1      ``overflow``
-   cie_partition   ``sg13g2_nor2_1``     2      next state of ``overflow`` and of
-                                                ``ev_missed``
-   cie_partition   ``sg13g2_inv_1``      2      same
-   cie_partition   ``sg13g2_nand2_1``    1      same
-   cie_partition   ``sg13g2_a21oi_1``    1      same
-   tacna_cie       ``sg13g2_inv_1``      1      drop register's D gated by RUN
-   tacna_cie       ``sg13g2_nor2_1``     1      same
-   tacna_cie       revision tie pair     1      bit 0 from ``g_bit[0].u_low`` to
-                                                ``g_bit[0].u_high``
-   ==============  ====================  =====  ==========================================
+   ==============  ====================  ==================  ==========================================
+   Level           Cell                  Instance            Use
+   ==============  ====================  ==================  ==========================================
+   cie_partition   ``sg13g2_sdfrbp_1``   ``sdfrbp_0``        ``overflow``
+   cie_partition   ``sg13g2_inv_1``      ``inv_0``           inverse of the marker sum's overflow
+   cie_partition   ``sg13g2_nand2_1``    ``nand2_0``         ``overflow`` or the marker sum's overflow
+   cie_partition   ``sg13g2_a21oi_1``    ``a21oi_0``         next state of ``overflow``
+   cie_partition   ``sg13g2_nand2_1``    ``nand2_1``         overflow seen as the count is cleared
+   cie_partition   ``sg13g2_nor2_1``     ``nor2_0``          next state of ``ev_missed``
+   cie_partition   ``sg13g2_buf_4``      ``buf_0``           scan enable of ``overflow`` and of one
+                                                             register of a full scan-enable leaf
+   tacna_cie       ``sg13g2_nor2_1``     ``nor2_0``          acceptance or not RUN, inverted
+   tacna_cie       ``sg13g2_inv_1``      ``inv_0``           acceptance or not RUN
+   tacna_cie       revision tie pair     ``g_bit[0]``        bit 0 from ``u_low`` to ``u_high``
+   ==============  ====================  ==================  ==========================================
 
 A spare antenna diode of the nearest cluster is joined where a
 lengthened net fails the antenna rule. A small spare gate never drives a
 long existing net. Where such a net must change, the gate goes at the
-input of the net's existing driver. Table 18 gives the nets cut and
-joined.
+input of the net's existing driver. The top's drop register stands
+204 um from the gate that drives its D, so the spare gates change that
+gate's acceptance input and leave the long D net to its driver. Every
+scan-enable leaf of the partition already holds 8 loads, the fanout
+limit, so the spare buffer takes one of them and the new register.
+Table 18 gives the nets cut and joined, with the names that synthesis
+gave release 1.3's nets.
 
 .. table:: Table 18. Nets cut and joined
 
-   ==============  ==================================  ==================================================
-   Level           Pin                                 Joined to
-   ==============  ==================================  ==================================================
-   cie_partition   ``overflow`` CLK                    its free-running ``clk_core`` leaf, unchanged
-   cie_partition   ``overflow`` RESET_B                the partition's core reset, cut from the spare tie
-   cie_partition   ``overflow`` SCE                    the local scan enable, cut from the spare tie
-   cie_partition   ``overflow`` D                      the new ``overflow`` gate, cut from the spare tie
-   cie_partition   inputs of the six gates             existing nets (the pending count's next-state
-                                                       net, the marker sum's overflow that fed
-                                                       ``ev_missed``, ``start``), the outputs of
-                                                       ``overflow`` and each other, cut from the ties
-   cie_partition   ``ev_missed`` register D            the new ``ev_missed`` gate, cut from the marker
-                                                       sum's overflow
-   cie_partition   ``overflow`` SCD and Q              one link of the nearest ``clk_core`` chain, cut
-                                                       and spliced through ``overflow``
-   tacna_cie       drop register D                     the new nor2, whose inputs are the inverted drop
-                                                       term and the inverse of the RUN decode, an
-                                                       existing net
-   tacna_cie       ``u_registers/revision[0]``         ``g_bit[0].u_high``, cut from ``g_bit[0].u_low``
-   ==============  ==================================  ==================================================
+   ==============  ========================================  ==================================================
+   Level           Pin                                       Joined to
+   ==============  ========================================  ==================================================
+   cie_partition   ``overflow`` CLK                          its free-running ``clk_core`` leaf, unchanged
+   cie_partition   ``overflow`` RESET_B                      the partition's core reset (``net3021``), cut
+                                                             from the spare tie
+   cie_partition   ``overflow`` SCE                          ``buf_0``, whose input joins
+                                                             ``scan_en_tree_0_17``
+   cie_partition   ``u_slot/port_marker`` SCE                ``buf_0``, cut from ``scan_en_tree_0_17``
+   cie_partition   ``overflow`` D                            ``a21oi_0``
+   cie_partition   inputs of the five gates                  the marker sum's overflow that fed
+                                                             ``ev_missed`` (``_01383_``), the pending
+                                                             count's clear, which is ``start`` or a sample
+                                                             taking the count (``_07407_``), ``start``
+                                                             (``start_request``), ``overflow``'s Q_N and
+                                                             each other, cut from the ties
+   cie_partition   ``u_slot/ev_missed`` D                    ``nor2_0``, cut from ``_01383_``
+   cie_partition   ``overflow`` SCD and                      one link of a ``clk_core`` chain, cut:
+                   ``parameter_address[0]`` SCD              ``ev_missed`` Q, then ``overflow``, then
+                                                             ``parameter_address[0]``
+   tacna_cie       A of the drop register's driver           ``inv_0``, cut from the acceptance
+                   (``_12657_``, D = !A and B_N)             (``net11792``); ``nor2_0`` takes the
+                                                             acceptance and the RUN decode's inverse
+                                                             (``_00514_``)
+   tacna_cie       ``u_registers/revision[0]``               ``g_bit[0].u_high``, cut from
+                                                             ``g_bit[0].u_low``
+   ==============  ========================================  ==================================================
 
 The spare flip-flops enter before the clock tree (section 12.2), so
 ``overflow`` keeps the ``clk_core`` leaf that the tree was built with.
@@ -952,8 +966,8 @@ contacts) must be byte-equal to release 1.3's in the frozen comparison.
    ==============  =============================  ============================================
    cie_partition   Metal1 to Metal5, Via1 to      base layers, TopVia1, TopMetal1
                    Via4
-   tacna_cie       Metal1 to Metal5, Via1 to      base layers, TopVia1, TopMetal1, TopVia2,
-                   Via4                           TopMetal2
+   tacna_cie       Metal1 to TopMetal1, Via1 to   base layers, TopVia2, TopMetal2
+                   TopVia1
    ==============  =============================  ============================================
 
 The two levels are built and signed off as one chain, because the top's
@@ -980,7 +994,7 @@ shipped. The chain runs these steps:
 Each level's sign-off configuration includes the level's own, with the
 same locked limits. Its ``[frozen]`` table names release 1.3's final DEF
 of that level and holds the base layers, ports, pins, outline and the
-layers above Metal5 that table 19 gives. Its own targets bound the cells
+supply layers above the signal layers that table 19 gives. Its own targets bound the cells
 added, removed and moved to 0 and count the rerouted nets. The function
 changes at both levels, so neither table holds the logic. Each level is
 synthesized again from the patched RTL, which its equivalence check
