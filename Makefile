@@ -1373,6 +1373,8 @@ eco-copy-$(1):
 	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
 	$(foreach level,$(LEVELS),$(call eco_take,$(1),$(level)) && \
 	    cp -a $(addprefix $(call layout_results,$(level))/,$(ECO_FINAL_FILES)) $(call eco_build,$(1))/base/$(level)/ &&) true
+	grep -v '^#' eco/$(1)/base.md5 | (cd $(call eco_build,$(1))/base && md5sum --check --strict) \
+	    || { echo "eco-copy-$(1): FAIL, the rebuilt base differs from the release"; exit 1; }
 	$(MAKE) -C $(call eco_copy,$(1)) $(foreach level,$(LEVELS),build/infra/$(level)/netlist.v)
 
 # The partition's edit, views and sign-off
