@@ -1431,6 +1431,22 @@ test-report-edit-paths: scripts/eco/report_edit_paths.tcl
 	grep -q 'FAIL: no such pin' $(EDIT_OUT)/tests/missing.txt
 	echo "test-report-edit-paths: PASS, a missing pin fails"
 
+# Pictures of metal revision 1's edits, the edited nets highlighted in a
+# box of each level's final layout
+ECO_IMAGE_AREA_cie_partition := 30 490 200 570
+ECO_IMAGE_AREA_tacna_cie     := 280 2640 420 3000
+ECO_IMAGE_NETS_cie_partition := eco_* _01383_ _07407_ start_request net2723 net3021 scan_en_tree_0_17
+ECO_IMAGE_NETS_tacna_cie     := eco_* net11792 _00514_
+
+.PHONY: eco-images-metal_1
+
+eco-images-metal_1: $(foreach level,$(LEVELS),doc/images/$(level)_metal_1.png)
+
+doc/images/%_metal_1.png: scripts/layout_image.tcl
+	LEF_FILES="$(LAYOUT_LEFS_$*)" DEF_FILE=$(call eco_build,metal_1)/$*/results/ihp-sg13g2/$*/base/6_final.def \
+	    IMAGE_FILE=$@ IMAGE_WIDTH=1000 IMAGE_HIDDEN="TopMetal1 TopMetal2" IMAGE_AREA="$(ECO_IMAGE_AREA_$*)" \
+	    IMAGE_NETS="$(ECO_IMAGE_NETS_$*)" $(VIEWER_TCL) scripts/layout_image.tcl > $(call eco_build,metal_1)/image_$*.log 2>&1
+
 # ECOs of the release, which make signoff builds, and the dry runs, which
 # it leaves out
 ECOS      := metal_1

@@ -6,7 +6,9 @@
 # Inputs from the environment: LEF_FILES (technology first), DEF_FILE,
 # IMAGE_FILE, IMAGE_WIDTH in pixels, IMAGE_HIDDEN (layers left out),
 # IMAGE_BIN, the side of a density bin in um, and IMAGE_ROUTES, set to 1
-# for the wires of a routed layout in place of the density.
+# for the wires of a routed layout in place of the density. IMAGE_AREA
+# (a box in um) with IMAGE_NETS (name patterns) draws the wires of a box
+# with those nets highlighted.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -30,6 +32,16 @@ proc draw_layout {} {
   }
   if {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)} {
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+    return
+  }
+
+  # Detail of an edit: its nets highlighted inside a box in um
+  if {[info exists ::env(IMAGE_AREA)]} {
+    gui::set_display_controls "Nets/*" visible false
+    foreach pattern $::env(IMAGE_NETS) {
+      select -type Net -name $pattern -highlight 0
+    }
+    save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
     return
   }
 
