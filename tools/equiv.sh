@@ -135,6 +135,9 @@ for lib in "${libs[@]+"${libs[@]}"}"; do liberty+=("$(readlink -f "$lib")"); don
     if [ -n "${GOLDEN_NETLIST:-}" ]; then echo "hints: []"; else echo "hints: ['in/stages']"; fi
     echo "threads: ${EQUIV_THREADS:-4}"
     echo "budget_wall_s: ${EQUIV_SECONDS:-1800}"
+    # A sweep of every point lists each one that differs or stays open,
+    # where the default search stops at the first difference that it shows.
+    if [ -n "${EQUIV_SEARCH:-}" ]; then echo "search: $EQUIV_SEARCH"; fi
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
 } > "$work/job.yaml"

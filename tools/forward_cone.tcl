@@ -10,13 +10,17 @@ set option [dict create \
     rtl        "" \
     include    rtl \
     blackboxes "" \
-    signals    ""]
+    signals    "" \
+    registers  ""]
 foreach {key value} $argv {
     if {![dict exists $option $key]} { error "forward_cone.tcl: unknown key $key" }
     dict set option $key $value
 }
-foreach key {level out rtl signals} {
+foreach key {level out rtl} {
     if {[dict get $option $key] eq ""} { error "forward_cone.tcl: $key is required" }
+}
+if {[dict get $option signals] eq "" && [dict get $option registers] eq ""} {
+    error "forward_cone.tcl: signals or registers are required"
 }
 set out [dict get $option out]
 set kit [dict get $option kit]
@@ -53,11 +57,27 @@ foreach pattern [dict get $option signals] {
     if {![llength $matched]} { error "forward_cone.tcl: no net matches $pattern" }
     lappend nets {*}$matched
 }
+
+# A register's next state has no net of its own in the RTL, so the net on
+# the data pin of each of its bits stands for it.
+foreach register [dict get $option registers] {
+    set bits 0
+    foreach cell [get_cells -hierarchical -quiet "$register*"] {
+        set name [get_full_name $cell]
+        if {[string first $register $name] != 0} { continue }
+        if {![regexp {^(\[\d+\])?\$} [string range $name [string length $register] end]]} { continue }
+        set data [get_pins -quiet -of_objects $cell -filter "name == D"]
+        if {![llength $data]} { error "forward_cone.tcl: register $name has no data pin" }
+        lappend nets {*}[get_nets -of_objects $data]
+        incr bits
+    }
+    if {!$bits} { error "forward_cone.tcl: no register matches $register" }
+}
 set endpoints [get_fanout -from $nets -endpoints_only]
 if {![llength $endpoints]} { error "forward_cone.tcl: the signals reach no endpoint" }
 
 set report [open $out/cone.txt w]
-puts $report "# endpoints in the forward cone of [dict get $option signals]"
+puts $report "# endpoints in the forward cone of [concat [dict get $option signals] [dict get $option registers]]"
 puts $report "# nets [llength $nets], endpoints [llength $endpoints]"
 foreach endpoint $endpoints { puts $report [get_full_name $endpoint] }
 close $report

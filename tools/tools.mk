@@ -46,12 +46,14 @@ endef
 # ----------------------------------------------------------------------------
 # $(call forward_cone,OUT,FILES,SIGNALS,WORDS) writes OUT/cone.txt, the
 # register inputs, box pins and outputs that the nets SIGNALS of the top
-# reach within one cycle, from the design as read. A signal that matches no
-# net, or a cone with no endpoint, fails.
+# reach within one cycle, from the design as read. WORDS may name another
+# level (level NAME) and add registers "NAMES", whose next states start the
+# cone too. A signal or register that matches nothing, or a cone with no
+# endpoint, fails.
 define forward_cone
 	mkdir -p $(1)
 	$(SYNTH) tools/forward_cone.tcl level tacna_cie out $(1) kit $(KIT) rtl "$(2)" \
-	    include $(dir $(firstword $(2))) signals "$(3)" $(4) > $(1)/cone.log 2>&1 \
+	    include $(dir $(firstword $(2))) $(if $(strip $(3)),signals "$(3)") $(4) > $(1)/cone.log 2>&1 \
 	    || { tail -n 20 $(1)/cone.log; exit 1; }
 	grep -h "^forward_cone:" $(1)/cone.log
 endef
@@ -75,6 +77,25 @@ define equivalence_netlists
 	    tools/equiv.sh $(1) $(2) $(3) $(KIT) $(4) > $(7) 2>&1 \
 	    || { cat $(7); exit 1; }
 	cat $(7)
+endef
+
+# $(call equivalence_cone,LEVEL,SYNTH_DIR,GOLDEN,NETLIST,CLOCKS,WORK,CONES,RENAMES)
+# compares NETLIST with the GOLDEN netlist point by point, with registers
+# paired as equivalence_netlists pairs them, and judges the report into
+# WORK.txt. The default search reports only the first differences that it
+# finds (one of two in metal revision 1's top), so the job sweeps every
+# point and ends in points-left (exit 2). It passes only where the two
+# differ, no point stays open and every differing point lies in one of the
+# CONES. RENAMES (RTL=NETLIST) name spare cells that stand for registers of
+# the RTL.
+define equivalence_cone
+	mkdir -p $(6)
+	rm -f $(6)/report.json
+	GOLDEN_NETLIST=$(3) GOLDEN_BOXES=$(2)/reference.v.boxes EQUIV_SEARCH=points \
+	EQUIV_WORK=$$(readlink -f $(6)) tools/equiv.sh $(1) $(2) $(4) $(KIT) $(5) > $(6).log 2>&1 || true
+	python3 tools/cone_verdict.py --strict --report $(6)/report.json $(addprefix --cone ,$(7)) \
+	    $(addprefix --rename ,$(8)) > $(6).txt 2>&1 || { cat $(6).log $(6).txt; exit 1; }
+	cat $(6).txt
 endef
 
 # ----------------------------------------------------------------------------
