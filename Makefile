@@ -1456,10 +1456,79 @@ ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Checks of the copy's own Makefile on the ECO's final layout
 ECO_CHECKS_dry_revision    := check-revision-final
-ECO_CHECKS_metal_1         := check-revision-final report-edit-paths test-report-edit-paths
+ECO_CHECKS_metal_1         := check-revision-final report-edit-paths test-report-edit-paths \
+                              check-eco-cone-metal-1 test-eco-cone-metal-1
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
+
+# ----------------------------------------------------------------------------
+# Cone check of an ECO
+# ----------------------------------------------------------------------------
+# Runs in the copy, on its build. Each level's final netlist is proven
+# against release's final netlist (build/base/LEVEL/6_final.v) with the
+# registers paired and scan held off, and every differing point must lie in
+# the forward cone of the ECO's fixed signals. The cone is read from the
+# copy's RTL: the registers whose next state the ECO changes and the nets
+# whose fan-out it changes. A spare flop that takes the place of a new RTL
+# register is named for it (RTL=NETLIST). A point left undecided, a proof
+# without a difference and a netlist that is missing all fail.
+#
+# The test holds the next state of one register outside the cones in a copy
+# of the final netlist, and the check must then fail at that register.
+ECO_CONE                      = $(BUILD)/cone
+ECO_CONE_CLOCKS_cie_partition := clk_core
+ECO_CONE_CLOCKS_tacna_cie     := clk_core clk_reg
+ECO_CONE_WORDS_tacna_cie      := blackboxes cie_partition
+
+ECO_CONE_REGISTERS_metal_1_cie_partition := u_slot/ev_missed u_slot/overflow
+ECO_CONE_SIGNALS_metal_1_cie_partition   := u_slot/overflow
+ECO_CONE_SPARES_metal_1_cie_partition    := u_slot/overflow=spare_band_c0_r01_sdfrbp_0
+ECO_CONE_PLANT_metal_1_cie_partition     := u_slot/ev_drop
+ECO_CONE_REGISTERS_metal_1_tacna_cie     := u_ingress/drop
+ECO_CONE_SIGNALS_metal_1_tacna_cie       := u_registers/revision[0]
+ECO_CONE_PLANT_metal_1_tacna_cie         := u_ingress/epoch_short
+
+# $(call eco_cone_equivalence,NAME,LEVEL,NETLIST,WORK)
+eco_cone_equivalence = $(call equivalence_cone,$(2),$(INFRA)/$(2),$(BUILD)/base/$(2)/6_final.v,$(3),\
+                           $(ECO_CONE_CLOCKS_$(2)),$(4),$(ECO_CONE)/$(1)/$(2)/cone/cone.txt,$(ECO_CONE_SPARES_$(1)_$(2)))
+
+.PHONY: eco-cone-run
+
+# One proof and its verdict, for the test's plant
+eco-cone-run:
+	$(call eco_cone_equivalence,$(ECO_CONE_RUN_NAME),$(ECO_CONE_RUN_LEVEL),$(ECO_CONE_RUN_NETLIST),$(ECO_CONE_RUN_WORK))
+
+# $(call eco_cone_rules,NAME)
+define eco_cone_rules
+.PHONY: check-eco-cone-$(subst _,-,$(1)) test-eco-cone-$(subst _,-,$(1))
+.SECONDARY: $(foreach level,$(LEVELS),$(ECO_CONE)/$(1)/$(level)/cone/cone.txt)
+
+check-eco-cone-$(subst _,-,$(1)): $(foreach level,$(LEVELS),$(ECO_CONE)/$(1)/$(level)/check.txt)
+
+test-eco-cone-$(subst _,-,$(1)): $(foreach level,$(LEVELS),$(ECO_CONE)/$(1)/$(level)/test.txt)
+
+$(ECO_CONE)/$(1)/%/cone/cone.txt: $(RTL_FILES) tools/forward_cone.tcl FORCE
+	$$(call forward_cone,$$(@D),$(RTL_FILES),$$(ECO_CONE_SIGNALS_$(1)_$$*),\
+	    level $$* registers "$$(ECO_CONE_REGISTERS_$(1)_$$*)" $$(ECO_CONE_WORDS_$$*))
+
+$(ECO_CONE)/$(1)/%/check.txt: $(ECO_CONE)/$(1)/%/cone/cone.txt tools/cone_verdict.py FORCE
+	$$(call eco_cone_equivalence,$(1),$$*,$$(call layout_results,$$*)/6_final.v,$$(@D)/equiv)
+	cp $$(@D)/equiv.txt $$@
+
+$(ECO_CONE)/$(1)/%/test.txt: $(ECO_CONE)/$(1)/%/cone/cone.txt tests/eco/plant_next_state.py tests/eco/test_eco_cone.sh FORCE
+	mkdir -p $$(@D)/plant
+	python3 tests/eco/plant_next_state.py $$(call layout_results,$$*)/6_final.v $$(ECO_CONE_PLANT_$(1)_$$*) \
+	    $$(@D)/plant/netlist.v
+	tests/eco/test_eco_cone.sh $$(ECO_CONE_PLANT_$(1)_$$*) $$(@D)/plant/verdict.txt \
+	    $$(MAKE) --no-print-directory eco-cone-run ECO_CONE_RUN_NAME=$(1) ECO_CONE_RUN_LEVEL=$$* \
+	    ECO_CONE_RUN_NETLIST=$$(@D)/plant/netlist.v ECO_CONE_RUN_WORK=$$(@D)/plant/equiv > $$@.tmp \
+	    || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+endef
+
+$(foreach eco,$(ECOS),$(eval $(call eco_cone_rules,$(eco))))
 
 SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
 
