@@ -330,7 +330,7 @@ $(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb FORCE
 # a session of its own, from constraints without the port driver.
 
 HANDOFF       := $(call layout_home,cie_partition)/views
-HANDOFF_FILES := cie_partition.lef cie_partition.v cie_partition.gds \
+HANDOFF_FILES := cie_partition.lef cie_partition.v cie_partition.phys.v cie_partition.gds \
                  $(foreach corner,slow typ fast,cie_partition_$(corner).lib cie_partition_$(corner).spef) \
                  $(foreach mode,func shift,cie_partition.$(mode).sdc)
 
@@ -358,6 +358,22 @@ $(HANDOFF)/cie_partition.v: $(PARTITION_RESULTS)/6_final.def
 
 $(HANDOFF)/cie_partition.gds: $(PARTITION_RESULTS)/6_final.def
 	cp $(PARTITION_RESULTS)/6_final.gds $@
+
+# The flow's netlist leaves out every physical-only cell, the antenna
+# diodes among them, and the timing, gate simulation and read-back steps
+# read it so. The physical netlist beside it holds every cell with a
+# signal pin, diodes included, as the layout does, and leaves out fill and
+# decap cells and the supply pins.
+# $(call physical_netlist,RESULTS)
+define physical_netlist
+	mkdir -p $(@D)
+	ODB_FILE=$(1)/6_final.odb NETLIST_FILE=$@.tmp $(LAYOUT_TCL) scripts/handoff/physical_netlist.tcl \
+	    > $(@D)/physical_netlist.log 2>&1 || { tail -n 20 $(@D)/physical_netlist.log; exit 1; }
+	mv $@.tmp $@
+endef
+
+$(HANDOFF)/cie_partition.phys.v: $(PARTITION_RESULTS)/6_final.def scripts/handoff/physical_netlist.tcl
+	$(call physical_netlist,$(PARTITION_RESULTS))
 
 # The level's constraints source the port-budget helper of the sign-off
 # installation, which chip integration does not have. Each mode's file is
@@ -504,7 +520,7 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb FORCE
 # read the partition's view of their corner.
 
 TOP_HANDOFF       := $(call layout_home,tacna_cie)/views
-TOP_HANDOFF_FILES := tacna_cie.lef tacna_cie.v tacna_cie.gds \
+TOP_HANDOFF_FILES := tacna_cie.lef tacna_cie.v tacna_cie.phys.v tacna_cie.gds \
                      $(foreach corner,slow typ fast,tacna_cie_$(corner).lib tacna_cie_$(corner).spef) \
                      $(foreach mode,func shift,tacna_cie.$(mode).sdc)
 
@@ -541,6 +557,9 @@ $(TOP_HANDOFF)/tacna_cie.gds: $(TOP_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+$(TOP_HANDOFF)/tacna_cie.phys.v: $(TOP_RESULTS)/6_final.def scripts/handoff/physical_netlist.tcl
+	$(call physical_netlist,$(TOP_RESULTS))
+
 $(TOP_HANDOFF)/tacna_cie.%.sdc: constraints/tacna_cie.%.sdc constraints/tacna_cie.sdc \
                                 $(addprefix $(TOP_HANDOFF)/,tacna_cie.v tacna_cie_slow.spef tacna_cie_fast.spef) \
                                 flow/common/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
@@ -570,6 +589,30 @@ handoff: views-tacna_cie
 	cp $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $(HANDOFF_OUT)/tacna_cie/
 	flow/kit/check_withdrawn.sh $(HANDOFF_OUT)
 	ls $(HANDOFF_OUT)/*
+
+# ----------------------------------------------------------------------------
+# Antenna diodes of the hand-off netlists
+# ----------------------------------------------------------------------------
+# Each level's physical netlist must hold every antenna diode of its final
+# DEF, by instance and net. The test runs the check on each level's flow
+# netlist, which has none, and on copies of each physical netlist with one
+# diode taken out and one moved to another net.
+DIODE_CHECK := python3 scripts/handoff/check_diodes.py
+
+.PHONY: check-diodes test-check-diodes $(foreach level,$(LEVELS),check-diodes-$(level))
+
+check-diodes: $(foreach level,$(LEVELS),check-diodes-$(level))
+
+$(foreach level,$(LEVELS),check-diodes-$(level)): check-diodes-%: scripts/handoff/check_diodes.py
+	$(DIODE_CHECK) --def $(call layout_results,$*)/6_final.def --netlist $(call layout_home,$*)/views/$*.phys.v \
+	    > $(call layout_home,$*)/views/diodes.txt 2>&1 || { cat $(call layout_home,$*)/views/diodes.txt; exit 1; }
+	cat $(call layout_home,$*)/views/diodes.txt
+
+test-check-diodes: scripts/handoff/check_diodes.py tests/handoff/test_check_diodes.sh
+	tests/handoff/test_check_diodes.sh "$(DIODE_CHECK)" $(PARTITION_RESULTS)/6_final.def $(HANDOFF)/cie_partition.phys.v \
+	    $(HANDOFF)/cie_partition.v $(call layout_home,cie_partition)/tests/diodes
+	tests/handoff/test_check_diodes.sh "$(DIODE_CHECK)" $(TOP_RESULTS)/6_final.def $(TOP_HANDOFF)/tacna_cie.phys.v \
+	    $(TOP_HANDOFF)/tacna_cie.v $(call layout_home,tacna_cie)/tests/diodes
 
 # ----------------------------------------------------------------------------
 # Flat gate simulation
@@ -1179,7 +1222,7 @@ SIGNOFF_STEPS := equiv-frozen test-equiv-frozen test-revision-bit signoff-cie_pa
                  check-revision test-check-revision report-spares test-report-spares \
                  check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
                  gatesim-flat test-gatesim-flat derive-read-bounds test-derive-read-bounds \
-                 read-handoff test-read-handoff antenna-strict test-antenna-strict
+                 read-handoff test-read-handoff antenna-strict test-antenna-strict check-diodes test-check-diodes
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) -k $$step || status=1; done; exit $$status
@@ -1457,7 +1500,7 @@ ECO_LEVEL_dry_spare_buffer := cie_partition
 # Checks of the copy's own Makefile on the ECO's final layout
 ECO_CHECKS_dry_revision    := check-revision-final
 ECO_CHECKS_metal_1         := check-revision-final report-edit-paths test-report-edit-paths \
-                              check-eco-cone-metal-1 test-eco-cone-metal-1
+                              check-eco-cone-metal-1 test-eco-cone-metal-1 check-diodes
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
