@@ -189,6 +189,9 @@ both in that order.
    ``LEVEL_typ.lib``,              1.32 V -40 C, each written in a session of its
    ``LEVEL_fast.lib``              own and without the port driver
    ``LEVEL.v``                     final netlist, physical cells left out
+   ``LEVEL.phys.v``                final netlist of every cell with a signal
+                                   pin, antenna diodes included, without
+                                   supply pins
    ``LEVEL_slow.spef``,            parasitics of the final layout, extracted at
    ``LEVEL_typ.spef``,             each corner with resistance and capacitance
    ``LEVEL_fast.spef``             scaled together by 1.12, 1.00 and 0.88
@@ -201,6 +204,17 @@ both in that order.
 The top's Liberty views model the top with its partitions, so the chip
 needs no partition view to time the block. ``make read-handoff`` reads
 both levels' views back as the chip would (section 5.5).
+
+The flow's netlist ``LEVEL.v`` leaves out the antenna diodes that the
+layout holds, and the timing, gate simulation and read-back steps read it
+that way. ``LEVEL.phys.v`` is written from the final database with every
+cell that has a signal pin, so it is the netlist to compare with the GDS
+(LVS). Fill and decap cells are left out. In release 1.3 the partition
+holds 43 diodes (sg13g2_antennanp): 36 in its spare clusters and 7 from
+the repair after global routing. The top holds 709: 620 beside the
+partitions' pins, 88 in its spare clusters and one from the repair. ``make
+check-diodes`` fails unless the physical netlist holds each diode of the
+final DEF on its net.
 
 5. Connection at the chip
 =========================

@@ -534,7 +534,42 @@ The test fails on a proof of the planted copy, on a failed run without
 differing points and on a point outside the cone, which was seen once with
 the cone of an unrelated signal.
 
-6. Not covered
+6. Cone check of an ECO
+=======================
+
+A metal-only ECO changes the function through spare cells and ties, so its
+final netlist is compared with the base release's final netlist, in the
+ECO's copy and on its build. The registers are paired one to one by name,
+``scan_en`` and ``scan_mode`` are held at 0, and the partitions and SRAMs
+are compared at their pins. The checker sweeps every compare point, because
+its default search stops at the first differences that it finds. Every
+differing point must lie in the forward cone of the ECO's fixed signals,
+which is read from the copy's patched RTL. A point that stays undecided, a
+proof without any difference and a missing netlist fail the check. Table 9
+gives the start points of metal revision 1 and the figures of its first
+ECO run.
+
+.. table:: Table 9. Cone check of metal revision 1 (first ECO run)
+
+   ==============  =====================================  =========  ======================================
+   Level           Start points                           Endpoints  Differing points
+   ==============  =====================================  =========  ======================================
+   cie_partition   next states of ``u_slot/ev_missed``    2          ``u_slot/ev_missed`` data, spare
+                   and ``u_slot/overflow``, net                      ``spare_band_c0_r01_sdfrbp_0`` data
+                   ``u_slot/overflow``                               and clear (3, all inside)
+   tacna_cie       next state of ``u_ingress/drop``,      2          ``u_ingress/drop`` data,
+                   net ``u_registers/revision[0]``                   ``u_regport_core/held_read_data[0]``
+                                                                     data (2, all inside)
+   ==============  =====================================  =========  ======================================
+
+The overflow register of the RTL is the spare flip-flop
+``spare_band_c0_r01_sdfrbp_0`` in the layout, and the check names it so.
+``make test-eco-cone-metal-1`` holds one register outside the cones in a
+copy of each final netlist (``u_slot/ev_drop`` and
+``u_ingress/epoch_short``), and the check must fail at that register.
+Both targets are among the ECO's own checks.
+
+7. Not covered
 ==============
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last
@@ -553,9 +588,9 @@ length test checks it. The bench's reset procedures address channels 5 to
 of channels 16 to 19.
 
 The testbench is locked, so REVISION is read only where its case format
-allows. Table 9 lists what it cannot express.
+allows. Table 10 lists what it cannot express.
 
-.. table:: Table 9. REVISION reads that the bench cannot express
+.. table:: Table 10. REVISION reads that the bench cannot express
 
    ===============================================  ==============================================
    Not expressible                                  Reason, and what is run in its place
