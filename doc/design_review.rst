@@ -25,10 +25,10 @@ specification, E1 to E3 are findings on the release 1.2 record, and one
 reviewer with only the specification and the requirements added seven
 (V1 to V7). K1 to K4 are findings on the function of release 1.3, and the
 plan of metal revision 1 (specification, section 12.4) carried five
-findings (L1 to L5) into the specification. Findings of an independent
-review of that plan take the series M1 onward. The plan was corrected for
-each, and table 1 keeps the result. Bench runs are named by their
-``+test`` argument.
+findings (L1 to L5) into the specification. An independent review of the
+documents of release 1.3.1 (interface, specification and integration
+notes) gave M1 to M19. The plan was corrected for each, and table 1 keeps
+the result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
 ===========
@@ -48,8 +48,10 @@ every one ran in the release 1.3 run but the ECO dry runs, which ran on
 layouts equal to the release's (run record of the ECO dry runs, section
 7). V2's pass over unused spares only is in the chain trace of the scan
 shift, and no test plants a used spare. The tests and runs named for K1
-to K4 and L1 to L5 belong to the build of release 1.3.1 and are not part
-of the release 1.3 run.
+to K4, L1 to L5 and M1 to M19 belong to the build of release 1.3.1 and are
+not part of the release 1.3 run. Figures named for M3 and M9 come from a
+trial of the ECO build, not from a release run, and a row that says open
+has no covering test or run yet.
 
 .. table:: Table 1. Findings
 
@@ -265,6 +267,115 @@ of the release 1.3 run.
          LOAD's length (DROPS read LOAD's length plus one)                                                                          fail on a planted model
                                                                                                                                     and RTL change that
                                                                                                                                     shortens LOAD
+   M1    The edit and its frozen check start from a database that     serious   The copy step compares the rebuilt final DEFs of    checksum compare of
+         make rebuilds, and nothing ties the rebuild to the shipped             both levels with checksums of the release 1.3       eco-copy-metal_1,
+         layout of release 1.3, whose base masks release 1.3.1                  build (eco/metal_1/base.md5) and fails on a         base_layers of both
+         reuses and whose generated net names the edit uses.                    difference; base_layers holds cells, places and     levels, DRC and LVS of the
+         "Byte-equal" names no test                                             fill; DRC and LVS run on the merged GDS             ECO build; GDS XOR open
+                                                                                (specification, section 12.4; integration notes,
+                                                                                sections 6.3, 7.1 and 7.2). No GDS XOR is run
+   M2    LOAD reads DOPPLER, RATE, DRIFT and SPACING live as well as  serious   Confirmed from the RTL: EPOCHS and SPE are copied   the reference model
+         BITPTR, so a write in LOAD reaches the integration being               at the START edge S, the others read at the edges   refuses a BITPTR write in
+         loaded, DRIFT for some channels only; the host rule covered            of interface table 6a (DOPPLER with DRIFT at        LOAD (K2); refusing the
+         BITPTR alone                                                           S+1+l, RATE at S+C+1+l, SPACING at S+2C+1, BITPTR   other parameter writes in
+                                                                                at S+2ch+1 and S+2ch+2). Host rule widened to no    LOAD is open (model: not
+                                                                                parameter write between the START write and ARMED   changed)
+                                                                                (interface, section 10 and table 7; integration
+                                                                                notes, table 1a). At the stated clocks a write
+                                                                                chained after START is taken at S+16 or later, so
+                                                                                only BITPTR is reached in practice
+   M3    No fanout, slack or antenna figure for the nets and pins     moderate  Specification, section 12.4, tables 18a and 18b:    report-edit-paths on the
+         that the ECO joined, and the spliced shift link's hold was             slack at every joined pin from make                 trial layout; recovery and
+         checked without a figure or a remedy                                   report-edit-paths and the loads of the joined       removal at overflow
+                                                                                nets, marked as the trial layout's; electrical      RESET_B, added wire length
+                                                                                check 19 of 19 and antenna check passed on the      and antenna ratio by net,
+                                                                                trial, no diode added; the cluster's free mux       and the release figures
+                                                                                named as a hold delay. The release run gives the    open
+                                                                                release figures
+   M4    "Pending steps are discarded at the end of an integration"   moderate  Interface, section 6.2: the exact rule, both reset  open (verification, table
+         is not what the RTL does: the count and its overflow are               to 0, the start at the second edge after ARMED,     3a)
+         cleared only by reset, by a sample and by the partition's              the flag settable in FLUSH; integration notes,
+         start, so samples in flight take them in FLUSH and can set             section 2.2, and specification table 16 follow
+         the flag after FINISH or ABORT
+   M5    The edge at which a state change acts on a sample or a       moderate  Rule in interface, sections 4.1 and 7.3: a sample   open: the bench cannot
+         command was left to inference, and FINISH at the end of                sampled at edge t is judged by the state held from  time a command to one edge
+         LOAD, and FINISH or ABORT with the epoch-0 strobe or with              t to t+1, a command taken at t+1 meets that state   (verification, section 6)
+         the sample that ends the integration, were not defined                 and its next state prevails; table 4a gives the
+                                                                                cases from the RTL, among them an ABORT at the
+                                                                                edge that leaves CLEAR, which sets the abort mark
+                                                                                in IDLE and needs a host rule (integration notes,
+                                                                                table 1a)
+   M6    DROPS leaves out the excess samples of epoch N-1 and the     moderate  Documented as the hardware does it: excess counted  open (verification, table
+         strobe after them, which arrive after RUN, while table 7               in epochs 0 to N-2 only, DROPS = (N-1) x (e-SPE)    3a)
+         and the integration notes counted every excess sample                  for e in-range samples an epoch (interface,
+                                                                                section 4.3 and table 7; integration notes,
+                                                                                sections 2 and 2.2)
+   M7    The BITPTR rule named states, not the window; a FINISH       moderate  The rule as a window: no parameter write until a    documentation only
+         chained after START lands in LOAD and is ignored; a write              STATUS read shows a state other than LOAD, and
+         in LOAD was defined in part but neither required nor                   FINISH only once STATUS has shown ARMED or RUN
+         tested; the reason took 8 clk_reg cycles as a limit for                (integration notes, table 1a); a write in LOAD is
+         every transfer                                                         given only by the read edges behind the rule; the
+                                                                                reason rests on the 5 to 8 cycles of a transfer
+                                                                                other than NAV (specification, section 12.4)
+   M8    The chain of release 1.3.1 left out antenna-strict, the      moderate  Specification, section 12.4, table 19a lists        checks of the ECO build
+         read-back of the new views with bounds derived again, and              ECO_CHECKS_metal_1: check-revision-final,           (table 19a); not yet run
+         check-revision-final, and integration step 1 gave a top ECO            report-edit-paths, scan-shift, flat-checks,
+         the base partition's views                                             xcheck, gatesim-flat, report-spares with the used
+                                                                                list, derive-read-bounds and read-handoff on the
+                                                                                change's views, antenna-strict, the
+                                                                                withdrawn-macro check on the hand-off and a cone
+                                                                                check of the netlist difference; integration
+                                                                                notes, sections 5.5 and 7.1
+   M9    The ECO's equivalence check stated no register map, no held  moderate  Specification, section 12.4: the check pairs        sign-off equivalence of
+         constants and no rule for the unused spares                            renamed registers itself, holds scan_en at 0 and    both levels of the trial
+                                                                                the top's scan_mode at 0 by the [[inserted]]        (spare flip-flop paired as
+                                                                                entries, and unused spares go to sign-off's         overflow); release run
+                                                                                structure check; no map file                        open
+   M10   No test case was named for the function change               moderate  Verification, section 2.8, table 3a: the cases      open: the patch holds the
+                                                                                with their STATUS bit 10 and DROPS; bench run       RTL change only
+                                                                                contention (specification, section 12.4)
+   M11   The cut chain, the full instance names and the chain         moderate  Specification, section 12.4 and table 17: full      scan-shift of the ECO
+         lengths by scan_out index were not given to chip                       instance names, chain j that holds                  build; chain index and a
+         integration                                                            u_slot/ev_missed; integration notes, section 6.2,   chain description in the
+                                                                                table 7b: the nine chain lengths by scan_out for    hand-off open
+                                                                                both releases. The stitcher splits the flip-flops
+                                                                                by height, so j comes from the partition's scan
+                                                                                report
+   M12   Integration table 4 made 0x0009 read as 0                    moderate  The first row covers 0x0000 to 0x0009 and names     documentation only
+                                                                                REVISION
+   M13   DROPS does not hold from the end of the integration (queue   moderate  Release 1.3.1 final no later than the edge that     open (verification, table
+         drops in FLUSH in release 1.3.1, refusals after the end in             enters DRAIN, or CLEAR after ABORT; release 1.3     3a)
+         1.3), the example of 6,120 holds only once the replay                  final once the stream stops; example about 4,100
+         stops, and the largest increment at one edge was missing               at the end of the drain and 6,120 after the
+                                                                                replay; five increments at most at one edge
+                                                                                (interface, section 4.3 and table 8; integration
+                                                                                notes, section 2.2)
+   M14   The NAV rules of the interface (not in RUN) and of the       minor     One rule in both: never in RUN; a write in LOAD     documentation only
+         integration notes (before START, never in RUN) differed,               waits for LOAD's reads, and one in LOAD or ARMED
+         and a write after START was not described                              reaches only later refills (interface, sections 11
+                                                                                and 12; integration notes, table 1a)
+   M15   A fix that falls back to an ECO on all layers still moves    minor     Bits 7:0 count every ECO shipped on a base          documentation only
+         the metal revision, against its definition                             release, of either class (specification, section
+                                                                                12.1 and table 13; interface, table 6; integration
+                                                                                notes, section 6.1)
+   M16   A host could not map REVISION = 0 to a rule set              minor     Releases 1.2 and earlier read 0 and count DROPS     documentation only
+                                                                                and set the flag as release 1.3 (their RTL there
+                                                                                is unchanged); an unlisted value is read by its
+                                                                                own release's interface (interface, section 13;
+                                                                                integration notes, table 7a)
+   M17   The nav-bit capacity held only for E of 0 to 19 and was not  minor     With b = floor(8,192 / (4 x C)): 20b - E for E of   documentation only
+         written in C                                                           0 to 19 and 20b + 32 - E for E of 20 to 31
+                                                                                (interface, section 11; integration notes, section
+                                                                                2.1)
+   M18   Hand-off insertion, power and IR figures were those of       minor     Release 1.3's flat insertion, skew, power and IR    open: release 1.3.1
+         release 1.2                                                            added (integration notes, sections 5.2 and 5.4);    figures
+                                                                                release 1.3.1 measures them again in its chain and
+                                                                                its release run gives them, within the budgets of
+                                                                                5.1 ns and 0.7 ns
+   M19   Table 7 called every sample outside RUN dropped, though the  minor     Table 7 rewritten: refusals outside RUN, every      abort and finish runs
+         epoch-0 strobe is accepted in ARMED, and left out FINISH in            command in every state, ABORT with FINISH, the      (ABORT and FINISH in
+         ARMED, FLUSH and DRAIN, ABORT in ARMED and FLUSH, and ABORT            excess of the last epoch (interface, section 12)    ARMED); the rest
+         at FLUSH exit                                                                                                              documentation only
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

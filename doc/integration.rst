@@ -28,7 +28,7 @@ A normal integration runs as follows.
    each of the 20 channels (0x0100 to 0x014F). SPE resets to one full epoch
    of 1020 samples and needs a write only for a narrowed window.
 5. Write START to CONTROL and poll STATUS until it reads ARMED (code 3).
-   Write no BITPTR before ARMED is read.
+   Write no parameter and no FINISH before then (section 2.1).
 6. Start the correlator replay. The first sample with ``corr_epoch`` = 1
    opens epoch 0.
 7. Take the 4096 words of the drain at the readout port.
@@ -53,10 +53,11 @@ Table 1 gives the time that each step takes in the block.
    drain                           4096 words, one a cycle while ``rd_ready`` is 1
    ==============================  ============================================================
 
-A stream whose epochs hold more samples than SPE loses the excess samples as
-drops. One whose epochs hold fewer sets the short-epoch flag, and its last
-epoch ends only at FINISH or at a further strobe. If the replay ends before
-the last epoch is complete, write FINISH: the sums are drained and the
+A stream whose epochs hold more samples than SPE loses the excess samples,
+and DROPS counts them in every epoch but the last (section 2.2). One whose
+epochs hold fewer sets the short-epoch flag, and its last epoch ends only
+at FINISH or at a further strobe. If the replay ends before the last
+epoch is complete, write FINISH: the sums are drained and the
 short-epoch flag is set. ABORT discards the sums and returns to IDLE through
 a clear. A register access that got no acknowledge because of ``rst_reg_n``
 is repeated. Every access is idempotent, so a repeated one is harmless.
@@ -72,47 +73,64 @@ and 1.3.1 both need them.
    =============================================  ==============================================
    Rule                                           Reason
    =============================================  ==============================================
-   Write BITPTR in IDLE, or after the START       LOAD reads each channel's bit pointer live, so
-   write once STATUS reads ARMED.                 a write in LOAD can reach the integration being
-                                                  loaded and split a channel's next word from its
-                                                  current word and bit index (interface section
-                                                  10).
-   Write the NAV words before START, and never    A refill can meet the write and return either
-   write NAV in RUN.                              word (interface section 12).
+   After the START write, write no parameter      LOAD reads SPACING, DRIFT and each channel's
+   register (EPOCHS, SPE, SPACING, DRIFT,         DOPPLER, RATE and BITPTR live over its 43
+   DOPPLER, RATE, BITPTR) until a STATUS read     cycles, so a write in LOAD can reach part of
+   shows a state other than LOAD.                 the integration being loaded (interface
+                                                  section 10).
+   After the START write, write FINISH only once  A FINISH taken in LOAD is ignored, and LOAD
+   a STATUS read has shown ARMED or RUN.          ends in ARMED. One written straight after
+                                                  START is taken in LOAD.
+   Write ABORT only after a START write, and at   An ABORT taken at the edge that leaves CLEAR
+   most once for each START.                      sets the abort mark in IDLE, and the next
+                                                  integration then ends in CLEAR without a drain
+                                                  (interface section 7.3).
+   Write the NAV words before START, and never    A refill can meet a write in RUN and return
+   write NAV in RUN. A write in LOAD or ARMED     either word (interface section 12). A write
+   reaches only words that a later refill reads.  in LOAD waits for the end of LOAD's reads
+                                                  (interface section 11).
    Keep each integration within the bits of the   The memory takes no bits during an
    nav-bit memory.                                integration.
    =============================================  ==============================================
 
 The nav-bit memory holds 8,192 bits, and a channel uses one bit every 20
-epochs. Channels with distinct bit streams need bits of their own, so 20
-such channels get 409 bits each, which last 8,180 epochs less the
-channel's start field E (interface section 11). Channels that carry the
-same stream may share its bits and last longer.
+epochs. Channels with distinct bit streams need bits of their own, so 4 x
+C = 20 such channels get b = floor(8,192 / (4 x C)) = 409 bits each. These
+last 20 x b - E = 8,180 - E epochs for a start field E of 0 to 19, and
+20 x b + 32 - E = 8,212 - E epochs for E of 20 to 31 (interface section
+11). Channels that carry the same stream may share its bits and last
+longer.
 
 2.2 Results
 -----------
 
 After the drain, DROPS gives the samples that the integration lost: those
 refused at the input while the state was RUN (beyond SPE, out-of-range
-channel or tap values, the strobe that ends the last epoch) and those
+channel or tap values, the strobe that ends a short last epoch) and those
 dropped at a full partition queue, also when that happens after RUN. It is
-cleared at START and holds its value until the next START. Samples
-refused in ARMED before the first strobe, or after the integration has
-ended, are not counted (interface section 4.3).
+cleared at START, is final when DRAIN is entered, and holds its value until
+the next START. Samples refused in ARMED before the first strobe, or after
+the integration has ended, are not counted (interface section 4.3). The
+closing sample of the last epoch ends the integration, so that epoch's
+excess samples are not counted: with e in-range samples in every epoch, e
+above SPE and no queue drop, DROPS reads (N - 1) x (e - SPE).
 
 The missed-step flag (STATUS bit 10) shows that a sample was due more
 than seven epoch steps, so its NCO state lacked at least one step and the
 sums of its partition's later samples are in doubt. A partition that
 gets no sample for eight epochs and no sample afterwards leaves the flag
-clear.
+clear. A sample still on its way to its partition when the integration
+ends can set the flag in FLUSH, also after FINISH or ABORT (interface
+section 6.2).
 
 A release 1.3 block counts every refused sample in DROPS, in every state,
 so its count equals the integration's loss only when the correlator
-stream holds no sample outside RUN. With N = 4 and a replay of ten epochs
-it reads about 6,120 after the drain. Its missed-step flag is set as soon
-as a partition counts more than seven markers without a sample, also when
-no sample follows, for example in partition 3 with only channels 0 to 2
-in use and N = 20.
+stream holds no sample outside RUN, and it is final only once the stream
+has stopped. With N = 4 and a replay of ten full epochs it reads about
+4,100 as the drain ends and 6,120 once the replay has stopped. Its
+missed-step flag is set as soon as a partition counts more than seven
+markers without a sample, also when no sample follows, for example in
+partition 3 with only channels 0 to 2 in use and N = 20.
 
 3. Rebanked memory map
 ======================
@@ -161,7 +179,8 @@ read returns 0.
    ================  ===============================================================
    Addresses         Contents
    ================  ===============================================================
-   0x0000 to 0x0008  control, status, integration parameters and monitors
+   0x0000 to 0x0009  control, status, integration parameters, monitors and
+                     REVISION
    0x0100 to 0x014F  DOPPLER, RATE and BITPTR of channel ch (0 to 19) at 0x0100 + 4ch
                      to 0x0102 + 4ch
    0x1000 to 0x10FF  nav-bit memory ``u_navbits/u_memory/u_macro``, a single-port
@@ -274,6 +293,15 @@ block's insertion.
 block's pin at the slow corner, 0.978 ns at the typical corner and 0.651 ns
 at the fast corner.
 
+The flat timing of release 1.3 gives a latest ``clk_core`` insertion of
+2.785 ns at the slow corner, 1.465 ns of it to a partition pin, and a skew
+of 0.568 ns at that corner (run record of release 1.3). Release 1.3.1
+routes the nets of its edit again, and the router may move clock wires
+beside them, so its flat checks measure insertion and skew again on its
+databases. Its figures are given from its release run. Until then the chip
+balances against table 7, and every release holds the budgets of 5.1 ns of
+insertion and 0.7 ns of skew.
+
 5.3 Resets
 ----------
 
@@ -293,7 +321,9 @@ them from above, and no supply pin lies on a lower layer. The block draws
 80.8 mW at the typical corner in the sustained workload (sign-off of the
 top in the release 1.2 run), and its static drop is 0.056% at the top and
 0.019% inside a partition, with every TopMetal2 strap taken as a supply point.
-The drop at the chip's bumps comes on top of these figures.
+Release 1.3 draws 81.9 mW, with drops of 0.045% and 0.020% (run record of
+release 1.3), and release 1.3.1's sign-off measures both again. The drop at
+the chip's bumps comes on top of these figures.
 
 5.5 Views read back
 -------------------
@@ -306,8 +336,10 @@ The budgets are taken against the clock at the block's pin in both
 sessions, because their reference registers lie inside the block. A view
 may give a data port at most 0.042 ns more slack than the netlist and at
 most 0.062 ns less, in setup and in hold, the bounds that ``make
-derive-read-bounds`` derives from their terms on the release 1.3 views. The run also checks each level's
-GDS against its LEF's outline and pins.
+derive-read-bounds`` derives from their terms on the release 1.3 views.
+Release 1.3.1 derives the bounds again on its own views and reads those
+views back with them. The run also checks each level's GDS against its
+LEF's outline and pins.
 
 On the release 1.0 build, with its Liberty views written again, every one
 of the twelve comparisons passes, and both GDS files match their LEF.
@@ -342,17 +374,19 @@ bounds.
 
 REVISION (address 0x0009) tells the host which layout it talks to. Bits
 23:16 and 15:8 give the base release, which is built on all layers, and
-bits 7:0 the metal revision, which starts at 0 and goes up by one at each
-metal-only change. The bits are tie cells in the layout, so a metal-only
-change sets them with the rest of its wiring (Tacna-CIE specification,
-section 12.1). Table 7a gives the values of release 1.3 and its first
-metal revision.
+bits 7:0 the metal revision, which starts at 0 and goes up by one with
+each ECO shipped on that base release, on the metal layers alone or on all
+layers. The bits are tie cells in the layout, so an ECO sets them with the
+rest of its wiring (Tacna-CIE specification, section 12.1). Table 7a gives
+the values of the releases that a host can meet.
 
 .. table:: Table 7a. REVISION by release
 
    ============  ===========  ===================================================
    Release       REVISION     DROPS and missed-step flag
    ============  ===========  ===================================================
+   1.2, earlier  0 (address   as release 1.3
+                 unmapped)
    1.3           0x0001_0300  every input refusal counted; flag set by any count
                               that passes 7 (section 2.2)
    1.3.1         0x0001_0301  input refusals counted in RUN only; flag set when a
@@ -360,7 +394,9 @@ metal revision.
    ============  ===========  ===================================================
 
 A host reads REVISION once after reset and takes DROPS and the
-missed-step flag by the rules of that release (interface section 13).
+missed-step flag by the rules of that release (interface section 13). A
+value that table 7a does not list is read by the interface document of
+that release, and by the rules of no other.
 Release 1.3.1 keeps release 1.3's outlines, pins and supply pins.
 
 6.2 Spare cells
@@ -379,14 +415,35 @@ Release 1.3.1 uses a flip-flop of partition cluster
 buffer of the same cluster, and two gates of top cluster
 ``spare_west_c1_r09`` (specification, section 12.4).
 
+The flip-flop joins partition chain j, the one of the partition's two
+chains that holds ``u_slot/ev_missed``, whose index the partition's scan
+report gives. Top chain 2p + j runs through chain j of ``u_partition_p``,
+so four top chains grow by one flip-flop. Table 7b gives the chain lengths
+by ``scan_out`` index, and each level's scan report gives the order.
+
+.. table:: Table 7b. Scan chain lengths
+
+   ====================  ================================================  ===========  =============
+   ``scan_out``          Chain                                             Release 1.3  Release 1.3.1
+   ====================  ================================================  ===========  =============
+   2p + j, p = 0 to 3    top segment, then chain j of ``u_partition_p``    1,427        1,428
+   2p + 1 - j,           top segment, then the other chain of              1,427        1,427
+   p = 0 to 3            ``u_partition_p``
+   8                     ``clk_reg`` registers                             89           89
+   ====================  ================================================  ===========  =============
+
+The partition's chain j holds 807 flip-flops in release 1.3.1 and its
+other chain 806, against 806 each in release 1.3.
+
 6.3 Engineering change orders
 -----------------------------
 
 A fix on the metal and via masks alone is made as an ECO on a released
 layout. The release is rebuilt from its commit with ``make``, and the
-ECO's folder under ``eco/`` holds the patch of the RTL, model and tests,
-the edit of the routed database and the ECO's own sign-off configuration
-(Tacna-CIE specification, section 12.3). The ECO build is signed off in
+rebuilt final DEFs must match the checksums of the release's own build
+before the edit starts. The ECO's folder under ``eco/`` holds the patch of
+the RTL, model and tests, the edit of the routed database and the ECO's
+own sign-off configuration (Tacna-CIE specification, section 12.3). The ECO build is signed off in
 full against the same limits, with its base layers held to the release's
 final layout. Every shipped ECO also sets the next metal revision.
 Section 7 gives the procedure.
@@ -414,7 +471,14 @@ signoff`` builds them after both levels. Dry runs are listed in
                      and joined
    ``signoff.toml``  sign-off configuration, which includes the level's own
                      and adds a ``[frozen]`` table and the ECO's goals
+   ``base.md5``      checksums of the final DEF of each level of the release's
+                     own build, for an ECO of a shipped release
    ================  ============================================================
+
+An ECO that edits both levels, as release 1.3.1 does, holds ``LEVEL.tcl``
+and ``LEVEL.toml`` for each level in place of ``edit.tcl`` and
+``signoff.toml``, and ``LEVEL.pins``, the register pins that its edit
+joined.
 
 7.1 Build
 ---------
@@ -423,9 +487,13 @@ signoff`` builds them after both levels. Dry runs are listed in
 
 1. The committed files (``git archive``) are copied to ``PROJECT.eco_NAME``
    beside the project, and the patch is applied. The copy's build folder is
-   ``build/eco/NAME`` of the project. It takes the base level's synthesized
-   netlists and final files, and for a top ECO the partition's views, and
-   the copy is synthesized again where the patch changed its RTL.
+   ``build/eco/NAME`` of the project. It takes the base levels' synthesized
+   netlists and final files, and the copy is synthesized again where the
+   patch changed its RTL. Where the ECO holds ``base.md5``, the base final
+   DEFs of both levels are compared with it, and the step fails on a
+   difference. A top-only ECO takes the release's partition views. An ECO
+   that edits both levels rebuilds them from the edited partition, and the
+   top's edit takes those (step 5).
 2. The copy's cases are compared with its reference model
    (``make check-cases``).
 3. A copy of the level's ``6_final.odb`` is edited by ``edit.tcl`` within an
@@ -448,7 +516,9 @@ signoff`` builds them after both levels. Dry runs are listed in
    and sign-off, then the top's edit on those views, its sign-off and the
    flat checks (Tacna-CIE specification, section 12.4).
 6. Checks of the copy's own Makefile named in ``ECO_CHECKS_NAME`` run on
-   the ECO's final layout.
+   the ECO's final layouts and views, each one even where one before it
+   failed. Those of release 1.3.1 are listed in the specification, section
+   12.4.
 
 Sign-off compares the locked limits and testbench with the lock folder that
 stands beside the folder it runs in, and it runs the testbench there, on
@@ -466,14 +536,15 @@ inside the build folder.
 The ECO's configuration includes the level's configuration, and through
 it the same locked limits. Table 9 gives the ``[frozen]`` table of a
 metal-only ECO, whose start is the base release's final DEF, copied to
-``build/base/LEVEL/6_final.def`` of the copy.
+``build/base/LEVEL/6_final.def`` of the copy after its checksum check.
 
 .. table:: Table 9. Frozen items of a metal-only ECO
 
    ===============  =============================================================
    Item             Held
    ===============  =============================================================
-   ``base_layers``  the same cells in the same places, fill cells too
+   ``base_layers``  the same cells in the same places, fill cells too, compared
+                    in the DEF
    ``logic``        the logic but for buffers and sizes (where the function
                     stays)
    ``ports``,       ports, pin shapes and the die and core outlines

@@ -151,8 +151,10 @@ inactive.
 ---------------------------
 
 The input register samples ``corr_*`` at edge t when ``corr_valid`` is 1.
-There is no backpressure. A sample is accepted or dropped according to the
-sequencer state (section 7) and the epoch counts at that time.
+There is no backpressure. A sample sampled at edge t is accepted or dropped
+according to the sequencer state held from edge t to edge t+1 (section 7)
+and the epoch counts at that time. Section 7.3 gives the cases in which a
+state change meets a sample or a command.
 
 * ARMED: a sample with ``corr_epoch`` = 1 is accepted as the first sample of
   epoch 0, and the state becomes RUN. Any other sample is dropped.
@@ -191,10 +193,9 @@ that cycle, with or without a sample.
 ----------------
 
 DROPS (section 10) counts the samples that an integration loses. It is
-cleared at the edge that takes START and holds its value from the end of
-the integration to the next START, so the host reads it after the drain.
-It saturates at 65,535, and several drops in one cycle are each counted.
-Table 2a gives what is counted.
+cleared at the edge that takes START and saturates at 65,535. Several drops
+at one edge are each counted, at most five: one refusal at the input and
+one queue drop in each partition. Table 2a gives what is counted.
 
 .. table:: Table 2a. Drops counted in DROPS
 
@@ -210,15 +211,27 @@ Table 2a gives what is counted.
    =============================================  =================  =================
 
 The state of a refusal is the one that decides the sample's acceptance in
-section 4.1, and queue drops are those of section 6.1. The strobe that ends the integration in epoch N-1 is refused
-in RUN and counted. A sample refused in ARMED before the first strobe, or
-after the integration has ended, is not counted in release 1.3.1. A sample
-accepted in RUN can reach a full partition queue a few edges after the
-state has left RUN, so queue drops are counted in every state.
+section 4.1, and queue drops are those of section 6.1. A sample refused in
+ARMED before the first strobe, or after the integration has ended, is not
+counted in release 1.3.1. A sample accepted in RUN can reach a full
+partition queue a few edges after the state has left RUN, so queue drops
+are counted in every state.
 
-Release 1.3 counts every refusal at the input. With N = 4 and a replay of
-ten epochs, its DROPS reads about 6,120 after the drain (six epochs of
-1,020 samples) where release 1.3.1 reads what the integration lost.
+The closing sample of epoch N-1 ends the integration, so the samples that
+follow it in that epoch, and the strobe after them, arrive after RUN and
+are not counted in release 1.3.1. Excess samples are counted in epochs 0 to
+N-2 only: a stream of e in-range samples per epoch, with e above SPE and no
+queue drop, gives DROPS = (N - 1) x (e - SPE). When epoch N-1 holds fewer
+than SPE samples, the strobe that ends it is refused in RUN and counted.
+
+In release 1.3.1 the last drop of an integration is counted no later than
+the edge that enters DRAIN, or CLEAR after an ABORT, and DROPS holds its
+value from there to the next START. Release 1.3 counts every refusal at
+the input, so its DROPS keeps rising while the correlator stream runs and
+is final only once the stream has stopped. With N = 4 and a replay of ten
+full epochs, one sample a cycle, release 1.3 reads about 4,100 as the drain
+ends and 6,120 once the replay has stopped (six epochs of 1,020 samples),
+where release 1.3.1 reads 0.
 
 5. Processing
 =============
@@ -340,13 +353,23 @@ pending or step count that would pass 7 stays at 7.
 
 A count that has passed 7 is held as overflowed. The missed-step flag
 (STATUS bit 10) is set when a sample that moves into the slot or the queue
-takes an overflowed count, its own marker included. The overflow is cleared
-when a sample takes the count, and with the pending count at the start of
-each integration. A dropped sample leaves it with the count. A partition
-that gets no further sample therefore sets no flag, however many markers it
-counts. Release 1.3 sets the flag as soon as any count passes 7: with only
-channels 0 to 2 in use and N = 20, partition 3 sets it after eight epochs,
-though no NCO in use has lost a step.
+takes an overflowed count, its own marker included. A dropped sample leaves
+the overflow with the count. A partition that gets no further sample
+therefore sets no flag, however many markers it counts. Release 1.3 sets
+the flag as soon as any count passes 7: with only channels 0 to 2 in use
+and N = 20, partition 3 sets it after eight epochs, though no NCO in use
+has lost a step.
+
+The pending count and its overflow are 0 after reset. They are cleared when
+a sample takes the count, and by the partition's start, at the second edge
+after ARMED is entered (section 7.2), before the first sample of the
+integration can reach the partition. The end of an integration does not
+clear them. Samples accepted in RUN that are still on their way to a
+partition when the integration ends, by its last sample, by the strobe of
+epoch N-1, by FINISH or by ABORT, take the count in FLUSH by the rules
+above, and one that takes an overflowed count sets the missed-step flag
+there. Steps that no sample takes stay in the count until the next start
+clears them, and no NCO takes them.
 
 When the slot takes a sample at a free edge:
 
@@ -359,7 +382,6 @@ When the slot takes a sample at a free edge:
   does not move meanwhile, so a sample arriving then may find it full.
 
 A step taken at edge e is seen by every hypothesis issued at edge e or later.
-Pending steps left at the end of an integration are discarded.
 
 6.3 Write-back and hazards
 --------------------------
@@ -408,12 +430,14 @@ Table 4 lists the states as STATUS shows them.
 
 * Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
 * START in IDLE leads to LOAD, and clears the flags, the drop counter and
-  the timing monitors at the edge that takes the START write. LOAD copies N,
-  SPE, S, K, D, R and the bit pointers and reads two navigation words for
-  each of the 4 x C channels, one a cycle. With three more cycles for the
-  last word to land and the state to change, LOAD lasts 8 x C + 3 = 43
-  cycles: ARMED is entered at the 43rd edge after the edge that takes the
-  START write. A register access to NAV waits while LOAD reads the memory.
+  the timing monitors at the edge that takes the START write. LOAD copies N
+  and SPE at that edge, reads S, K, D, R and the bit pointers at the edges
+  of table 6a, and reads two navigation words for each of the 4 x C
+  channels, one a cycle. With three more cycles for the last word to land
+  and the state to change, LOAD lasts 8 x C + 3 = 43 cycles: ARMED is
+  entered at the 43rd edge after the edge that takes the START write. The
+  partitions clear their pending counts two edges later. A register access
+  to NAV waits while LOAD reads the memory.
 * ARMED leads to RUN on the first epoch strobe (section 4.1), or straight to
   FLUSH when that sample already ends the integration (SPE = 1, N = 1).
 * RUN leads to FLUSH when the integration ends: the closing sample of epoch
@@ -429,9 +453,50 @@ Table 4 lists the states as STATUS shows them.
   the word with ``rd_last`` is accepted.
 
 START in any state but IDLE, and FINISH or ABORT where not listed, are
-ignored. An ABORT taken at the edge that leaves FLUSH or transfers the word
-with ``rd_last`` leads to CLEAR. The flags, the drop counter and the monitors keep their values
+ignored. The flags, the drop counter and the monitors keep their values
 until the next START, so that the host reads them after the drain.
+
+7.3 Boundary cases
+------------------
+
+A CONTROL write is taken at the edge at which the sequencer acts on it, and
+it acts on the state held up to that edge. A command taken at edge t+1
+therefore meets the same state as a sample sampled at edge t. Both act: the
+sample is accepted or refused by section 4.1, and the command selects the
+next state, which takes the place of the state that the sample alone
+would lead to. Every sample sampled at edge t+1 or later is judged in the
+command's new state. Table 4a gives the cases at the state changes, with S
+the edge that takes the START write.
+
+.. table:: Table 4a. Samples and commands at a state change
+
+   ==========================================  ==============================================
+   Case                                        Outcome
+   ==========================================  ==============================================
+   strobe sampled at edges S to S + 42         refused in LOAD, not counted
+   strobe sampled at edge S + 43               opens epoch 0; RUN from edge S + 44
+   FINISH taken at edge S + 43, which enters   ignored; ARMED, no short-epoch flag
+   ARMED
+   ABORT taken at edge S + 43                  FLUSH with the abort mark, then CLEAR
+   FINISH or ABORT taken at edge t + 1, with   the strobe is accepted as the first sample
+   the epoch-0 strobe sampled at edge t        of epoch 0 and integrated, and the state
+                                               goes to FLUSH, not RUN
+   FINISH or ABORT taken at edge t + 1, with   the sample is accepted, or refused and
+   the sample that ends the integration        counted, by section 4.1, and the state goes
+   sampled at edge t                           to FLUSH; FINISH sets the short-epoch flag
+   sample sampled at or after the edge that    refused in FLUSH, not counted
+   takes FINISH or ABORT
+   ABORT taken at the edge that leaves FLUSH   CLEAR
+   ABORT taken at the edge that transfers the  CLEAR
+   word with ``rd_last``
+   ABORT taken at the edge that leaves CLEAR   IDLE with the abort mark set; the next
+                                               integration ends in CLEAR after its flush,
+                                               without a drain
+   ==========================================  ==============================================
+
+Release 1.3 counts each refusal in table 4a. The host avoids the last case
+by writing ABORT only after a START write, and once for each START
+(Tacna-CIE integration notes, section 2.1).
 
 8. Readout
 ==========
@@ -456,7 +521,7 @@ The first word is valid in the cycle after edge T_first, with
 where W is the edge of the last accumulator write of the integration, F the
 edge at which FLUSH was entered, and D_wb and D_flush the constants of table
 5. When a sample sampled at edge t ends the integration, F is t+1. After
-FINISH or ABORT, F is the edge after the core performs the CONTROL write.
+FINISH or ABORT, F is the edge that takes the CONTROL write (section 7.3).
 
 .. table:: Table 5. Drain start
 
@@ -513,20 +578,7 @@ a write it holds no defined value. ``rst_reg_n`` clears it to 0.
 ================
 
 Registers are 32-bit words at 16-bit word addresses. An unmapped address is
-acknowledged, a write to it is ignored and a read returns 0. Parameter
-writes take effect at the next LOAD, except a BITPTR write in LOAD.
-
-LOAD reads each channel's bit pointer live twice: at the read of the
-channel's current word, which takes all of B and E, and at the read of its
-next word, which takes the word address B[12:5] again. A BITPTR write
-performed in LOAD before the channel's first read is taken by the
-integration being loaded. One that falls between the two reads gives the
-channel its current word, bit index and E from the old value and its next
-word from the new one. The host cannot time a write against these reads, so
-the channel's navigation bits in that integration are not defined. The
-register holds the written value afterwards, and the next LOAD takes it.
-The host must write BITPTR in IDLE, or after the START write once STATUS
-shows ARMED. This holds for releases 1.3 and 1.3.1 alike.
+acknowledged, a write to it is ignored and a read returns 0.
 
 .. table:: Table 6. Register map
 
@@ -556,17 +608,49 @@ shows ARMED. This holds for releases 1.3 and 1.3.1 alike.
    ===============  ===========  ======  ======  ==========================================
 
 (1) REVISION is a constant of the layout and does not depend on reset.
-Release 1.3 reads 0x0001_0300 and release 1.3.1 reads 0x0001_0301. Each
-metal-only change moves bits 7:0 on by one (Tacna-CIE specification,
-section 12.1).
+Release 1.3 reads 0x0001_0300 and release 1.3.1 reads 0x0001_0301. Bits 7:0,
+the metal revision, are 0 in a base release and move on by one with each
+ECO shipped on it, whether the ECO changes the metal layers alone or all
+layers (Tacna-CIE specification, sections 12.1 and 12.3).
 
 The reset value of SPE is one full epoch, 4 x C x taps = 1020 samples. The
 per-channel registers of channels 0 to 19 take the addresses 0x0100 to
 0x0100 + 16 x C - 1 = 0x014F. Address 0x0103 + 4ch is unmapped, and so are
 0x0150 to 0x01FF. Unused bits read 0. Writes to the read-only registers are
 ignored. With several command bits in one CONTROL write, ABORT takes
-precedence over FINISH, and START acts only in IDLE, where ABORT and FINISH
-are ignored.
+precedence over FINISH, though a FINISH in ARMED or RUN still sets the
+short-epoch flag. START acts only in IDLE, where ABORT and FINISH are
+ignored.
+
+The parameter registers are EPOCHS, SPE, SPACING, DRIFT and each channel's
+DOPPLER, RATE and BITPTR. A parameter write takes effect at the next LOAD.
+LOAD copies EPOCHS and SPE at the edge S that takes the START write, and
+reads the others live at the edges of table 6a, where l = ch div 4 is the
+channel's local index. A read at edge r takes a write taken at edge r - 1
+or earlier.
+
+.. table:: Table 6a. Edges at which LOAD reads the parameters
+
+   ===================================  ======================  ================
+   Register                             Edge                    At C = 5
+   ===================================  ======================  ================
+   EPOCHS, SPE                          S                       S
+   DOPPLER(ch), with DRIFT              S + 1 + l               S + 1 to S + 5
+   RATE(ch)                             S + C + 1 + l           S + 6 to S + 10
+   SPACING                              S + 2 x C + 1           S + 11
+   BITPTR(ch), all of B and E           S + 2 x ch + 1          S + 1 to S + 39
+   BITPTR(ch), B[12:5] again            S + 2 x ch + 2          S + 2 to S + 40
+   ===================================  ======================  ================
+
+DRIFT is read once for each local index, so a DRIFT write in LOAD can reach
+some channels' frequencies and not others. A BITPTR write between a
+channel's two reads gives it its current word, bit index and E from the
+old value and its next word from the new one. The host cannot time a write
+against these edges through the asynchronous register port, so no
+parameter may be written between the START write and the entry to ARMED.
+After START the host writes no parameter until a STATUS read returns a
+state other than LOAD. A write that breaks this rule is stored, and the next
+LOAD takes it. This holds for releases 1.3 and 1.3.1 alike.
 
 LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
@@ -589,19 +673,30 @@ priority: a register access to NAV waits for the first cycle without a
 refill request. A word lasts at least 640 epochs, so refills complete long
 before they are needed.
 
+NAV must not be written in RUN. A NAV access in LOAD waits until LOAD has
+read every channel's words, so a write in LOAD or ARMED reaches only the
+words that a later refill reads, and never the current and next words
+that LOAD has taken. The memory therefore takes no further bits during an
+integration.
+
 The memory holds 8,192 bits, and a channel moves on by one bit every 20
-epochs (section 6.4). NAV must not be written in RUN, so the memory takes
-no further bits during an integration. Channels with distinct bit
-streams each need bits of their own: with 20 such channels each gets
-floor(8,192 / 20) = 409 bits, which serve N <= 409 x 20 - E = 8,180 - E
-epochs, where E is the channel's start field in BITPTR. Channels that
-carry the same stream may share its bits.
+epochs (section 6.4). Channels with distinct bit streams each need bits of
+their own, b = floor(8,192 / (4 x C)) = 409 each when all 4 x C channels
+differ. With E the channel's start field in BITPTR, its first bit lasts
+20 - E epochs for E of 0 to 19 and 52 - E epochs for E of 20 to 31, so b
+bits serve
+
+    N <= 20 x b - E         = 8,180 - E,   E = 0 to 19
+    N <= 20 x b + 32 - E    = 8,212 - E,   E = 20 to 31
+
+epochs. Channels that carry the same stream may share its bits.
 
 12. Requests that meet
 ======================
 
 Table 7 gives the outcome wherever two requests meet on one address or
-resource.
+resource, and of every command in every state. Section 7.3 gives the
+cases at the edge of a state change.
 
 .. table:: Table 7. Collisions and their outcome
 
@@ -609,38 +704,49 @@ resource.
    Case                                        Outcome
    ==========================================  ==============================================
    register access and refill, same cycle      refill first; the access waits one cycle or more
+   NAV access in LOAD                          waits for the end of LOAD's reads; a write
+                                               reaches only later refills (section 11)
    host writes NAV(w) while a refill reads w   the refill returns the old or the new word; the
                                                order is free. NAV must not be written in RUN
                                                (section 11).
-   parameter write during an integration       takes effect at the next LOAD
-   BITPTR write in LOAD                        not allowed; that channel's navigation bits are
-                                               not defined in the integration being loaded
-                                               (section 10)
+   parameter write from the START write to     not allowed (section 10); the write is stored,
+   the entry to ARMED                          and the integration being loaded takes the old
+                                               or the new value by the edges of table 6a
+   parameter write in any other state          takes effect at the next LOAD
    START outside IDLE                          ignored
-   ABORT in LOAD                               flushes, then CLEAR
-   ABORT in RUN                                stops acceptance, flushes, then CLEAR
-   ABORT in DRAIN                              drain completes, then CLEAR
+   START with ABORT or FINISH in IDLE          START acts, ABORT and FINISH are ignored
    FINISH in LOAD                              ignored; LOAD ends in ARMED
-   FINISH in RUN                               flushes and drains the sums, short-epoch flag
-   epoch strobe in epoch N-1                   integration ends; the sample is dropped and
+   FINISH in ARMED or RUN                      flushes and drains the sums, short-epoch flag
+   FINISH in CLEAR, IDLE, FLUSH or DRAIN       ignored
+   ABORT in LOAD or ARMED                      flushes, then CLEAR
+   ABORT in RUN                                stops acceptance, flushes, then CLEAR
+   ABORT in FLUSH                              sets the abort mark; CLEAR after the flush
+   ABORT in DRAIN                              drain completes, then CLEAR
+   ABORT in IDLE                               ignored
+   ABORT in CLEAR                              ignored, except at the edge that leaves CLEAR,
+                                               where it sets the abort mark (section 7.3)
+   ABORT with FINISH in ARMED or RUN           ABORT acts; FINISH sets the short-epoch flag
+   epoch strobe in epoch N-1                   integration ends; the sample is refused and
                                                counted
-   sample beyond SPE in an epoch               dropped and counted
-   sample with an unused channel or tap        dropped, its epoch strobe ignored (section
+   sample beyond SPE in epochs 0 to N-2        refused and counted
+   sample after the closing sample of epoch    refused after RUN; counted in release 1.3 only
+   N-1                                         (section 4.3)
+   sample with an unused channel or tap        refused, its epoch strobe ignored (section
                                                4.1); counted in RUN only (section 4.3)
-   sample outside RUN                          dropped; counted in release 1.3 only
+   sample refused in any state but RUN         counted in release 1.3 only
    sample at a full partition queue            dropped and counted in every state; its epoch
                                                steps are kept
    rst_core_n during a register transfer       section 9.3
    rst_reg_n during a register transfer        section 9.3
-   several drops in one cycle                  each is counted
+   several drops at one edge                   each is counted, five at most (section 4.3)
    ==========================================  ==============================================
 
 13. Releases
 ============
 
 REVISION tells the releases apart. Table 8 lists what a host sees
-differently. Every other rule of this document, the BITPTR and NAV rules
-among them, holds for both.
+differently. Every other rule of this document, the parameter, command and
+NAV rules among them, holds for both.
 
 .. table:: Table 8. Release 1.3 and release 1.3.1
 
@@ -650,6 +756,14 @@ among them, holds for both.
    REVISION                     0x0001_0300                     0x0001_0301
    input refusals in DROPS      counted in every state          counted in RUN only
    queue drops in DROPS         counted in every state          counted in every state
+   DROPS final                  once the correlator stream has  from the edge that enters
+                                stopped                         DRAIN, or CLEAR after ABORT
    missed-step flag             set when any pending or step    set when a sample takes a
                                 count passes 7                  count that has passed 7
    ===========================  ==============================  ==============================
+
+Releases 1.2 and earlier leave address 0x0009 unmapped, so REVISION reads 0,
+and they count DROPS and set the missed-step flag as release 1.3 does. A
+host that reads a value this document does not list takes DROPS and the
+missed-step flag by the interface document of that release, and by the
+rules of no other.

@@ -669,9 +669,12 @@ engineering change order (ECO) on the released layout.
 
 REVISION at address 0x0009 is read-only (Tacna-CIE interface, section 10).
 Table 13 gives its fields. A release that is built anew on all layers sets
-its major and minor number and a metal revision of 0. Release 1.3 reads
-0x0001_0300, and its first metal revision, release 1.3.1, reads
-0x0001_0301 (section 12.4).
+its major and minor number and a metal revision of 0. Each ECO shipped on
+that release's database moves the metal revision on by one, whichever
+class it is (section 12.3), so the field counts ECOs and not mask sets.
+Release 1.3 reads 0x0001_0300, and its first metal revision, release
+1.3.1, reads 0x0001_0301 (section 12.4). Releases 1.2 and earlier have no
+REVISION and read 0 at its address.
 
 .. table:: Table 13. REVISION fields
 
@@ -681,7 +684,7 @@ its major and minor number and a metal revision of 0. Release 1.3 reads
    31:24    zero                 the read decode
    23:16    base release, major  tie cells, at a release on all layers
    15:8     base release, minor  tie cells, at a release on all layers
-   7:0      metal revision       tie cells, one more at each metal-only change
+   7:0      metal revision       tie cells, one more at each ECO shipped
    =======  ===================  =============================================
 
 The 24 programmable bits come from unit ``cie_revision`` (instance
@@ -861,9 +864,11 @@ in function.
                                     refuses is a drop event            only while the state is RUN
    cie_partition   ``cie_slot``     ``ev_missed`` follows the          flip-flop ``overflow`` holds an
                                     overflow of the pending count      overflowed count until a sample
-                                    plus the port's marker             takes the count or ``start``;
-                                                                       ``ev_missed`` is set when a
-                                                                       sample takes an overflowed count
+                                    plus the port's marker             takes the count or the
+                                                                       partition's ``start``, and is 0
+                                                                       after reset; ``ev_missed`` is
+                                                                       set when a sample takes an
+                                                                       overflowed count
    tacna_cie       ``cie_pkg``      ``REVISION`` 24'h01_03_00          ``REVISION`` 24'h01_03_01
    ==============  ===============  =================================  =================================
 
@@ -874,14 +879,20 @@ has left RUN. The drop counter is cleared at START as before.
 ``rtl/`` holds release 1.3, and the RTL freeze stays at commit a95e9bb.
 The RTL change, with the reference model and the cases that follow from
 it, is a patch in the ECO's folder under ``eco/``, which ``make`` applies
-to a copy of the project (section 12.3).
+to a copy of the project (section 12.3). The bench run that shows the fix
+is contention, and the cases that the change needs are listed in the
+Tacna-CIE verification document, section 2.8.
 
-A BITPTR write in LOAD can still reach the integration being loaded
-(Tacna-CIE interface, section 10), as in release 1.3. Holding the write to the end of LOAD would stretch a chained
-transfer after START to about 15 ``clk_reg`` cycles, against the 8 that
-the interface gives a transfer. The host writes BITPTR in IDLE or once
-STATUS shows ARMED, and the reference model refuses a BITPTR write in
-LOAD. A fix in hardware is left to the next base release.
+LOAD still reads SPACING, DRIFT and each channel's DOPPLER, RATE and
+BITPTR live, at the edges that the interface document gives (Tacna-CIE
+interface, section 10), so a parameter write in LOAD can reach the
+integration being loaded, as in release 1.3. Holding the write to the end
+of LOAD would stretch a register transfer chained after START to about 15
+``clk_reg`` cycles, where the interface gives every transfer but a NAV
+access 5 to 8, and the bench holds them to that. The host writes no
+parameter between the START write and ARMED. The reference model refuses
+a BITPTR write in LOAD. A fix in hardware is left to the next base
+release.
 
 The partition's change uses cluster ``spare_band_c0_r01``, 30 um from
 the slot's ``ev_missed`` register, and the top's change two spare gates
@@ -891,21 +902,25 @@ used.
 
 .. table:: Table 17. Spare cells and ties used in release 1.3.1
 
-   ==============  ====================  ==================  ==========================================
-   Level           Cell                  Instance            Use
-   ==============  ====================  ==================  ==========================================
-   cie_partition   ``sg13g2_sdfrbp_1``   ``sdfrbp_0``        ``overflow``
-   cie_partition   ``sg13g2_inv_1``      ``inv_0``           inverse of the marker sum's overflow
-   cie_partition   ``sg13g2_nand2_1``    ``nand2_0``         ``overflow`` or the marker sum's overflow
-   cie_partition   ``sg13g2_a21oi_1``    ``a21oi_0``         next state of ``overflow``
-   cie_partition   ``sg13g2_nand2_1``    ``nand2_1``         overflow seen as the count is cleared
-   cie_partition   ``sg13g2_nor2_1``     ``nor2_0``          next state of ``ev_missed``
-   cie_partition   ``sg13g2_buf_4``      ``buf_0``           scan enable of ``overflow`` and of one
-                                                             register of a full scan-enable leaf
-   tacna_cie       ``sg13g2_nor2_1``     ``nor2_0``          acceptance or not RUN, inverted
-   tacna_cie       ``sg13g2_inv_1``      ``inv_0``           acceptance or not RUN
-   tacna_cie       revision tie pair     ``g_bit[0]``        bit 0 from ``u_low`` to ``u_high``
-   ==============  ====================  ==================  ==========================================
+   ==============  ====================  ======================================  ==========================================
+   Level           Cell                  Instance                                Use
+   ==============  ====================  ======================================  ==========================================
+   cie_partition   ``sg13g2_sdfrbp_1``   ``spare_band_c0_r01_sdfrbp_0``          ``overflow``
+   cie_partition   ``sg13g2_inv_1``      ``spare_band_c0_r01_inv_0``             inverse of the marker sum's overflow
+   cie_partition   ``sg13g2_nand2_1``    ``spare_band_c0_r01_nand2_0``           ``overflow`` or the marker sum's overflow
+   cie_partition   ``sg13g2_a21oi_1``    ``spare_band_c0_r01_a21oi_0``           next state of ``overflow``
+   cie_partition   ``sg13g2_nand2_1``    ``spare_band_c0_r01_nand2_1``           overflow seen as the count is cleared
+   cie_partition   ``sg13g2_nor2_1``     ``spare_band_c0_r01_nor2_0``            next state of ``ev_missed``
+   cie_partition   ``sg13g2_buf_4``      ``spare_band_c0_r01_buf_0``             scan enable of ``overflow`` and of one
+                                                                                 register of a full scan-enable leaf
+   tacna_cie       ``sg13g2_nor2_1``     ``spare_west_c1_r09_nor2_0``            acceptance or not RUN, inverted
+   tacna_cie       ``sg13g2_inv_1``      ``spare_west_c1_r09_inv_0``             acceptance or not RUN
+   tacna_cie       revision tie pair     ``u_registers/u_revision/g_bit[0]``     bit 0 from ``u_low`` to ``u_high``
+   ==============  ====================  ======================================  ==========================================
+
+At the top, each partition instance of table 17 stands under every one of
+``u_partition_0`` to ``u_partition_3``, as in
+``u_partition_2/spare_band_c0_r01_sdfrbp_0``.
 
 A spare antenna diode of the nearest cluster is joined where a
 lengthened net fails the antenna rule. A small spare gate never drives a
@@ -916,7 +931,10 @@ gate's acceptance input and leave the long D net to its driver. Every
 scan-enable leaf of the partition already holds 8 loads, the fanout
 limit, so the spare buffer takes one of them and the new register.
 Table 18 gives the nets cut and joined, with the names that synthesis
-gave release 1.3's nets.
+gave release 1.3's nets. In it ``overflow`` is
+``spare_band_c0_r01_sdfrbp_0``, a gate is named without its cluster's
+prefix, and ``parameter_address[0]`` is bit 0 of the partition's own
+register of ``cfg_addr``.
 
 .. table:: Table 18. Nets cut and joined
 
@@ -950,14 +968,71 @@ gave release 1.3's nets.
 
 The spare flip-flops enter before the clock tree (section 12.2), so
 ``overflow`` keeps the ``clk_core`` leaf that the tree was built with.
-The spliced chain of the partition grows from 806 to 807 flip-flops, and
-the four top chains that run through it, one in each partition instance,
-from 1,427 to 1,428. Hold on the spliced link is checked in shift mode at
-the fast corner.
+The spliced link lies in the partition chain that holds
+``u_slot/ev_missed``, chain j of the two, whose index the partition's scan
+report gives. That chain grows from 806 to 807 flip-flops, and the four top
+chains 2p + j that run through it, one in each partition instance, from
+1,427 to 1,428 (Tacna-CIE integration notes, table 7b).
+
+``make report-edit-paths`` reports the worst setup and hold slack at the
+register pins that the edit joined (``eco/metal_1/LEVEL.pins``), on each
+level's hand-off views, in the func and shift modes at the slow and fast
+corners. Table 18a gives its figures on the first ECO layout, a trial run
+in the ECO build and not the release run, whose own figures replace them.
+A dash marks a figure that was not taken from the trial.
+
+.. table:: Table 18a. Slack at the joined pins, trial layout
+
+   ==============  ==================================  ======================  ======================
+   Level           Pin                                 Worst setup             Worst hold
+   ==============  ==================================  ======================  ======================
+   cie_partition   ``overflow`` D                      +5.314 ns, func slow    +0.191 ns, fast
+   cie_partition   ``overflow`` SCD                    --                      +0.178 ns, shift fast
+   cie_partition   ``u_slot/ev_missed`` D              +5.133 ns               +0.225 ns
+   cie_partition   ``parameter_address[0]`` SCD        +39.0 ns, shift slow    +0.164 ns, shift fast
+   tacna_cie       ``u_ingress/drop`` D                +4.531 ns, func slow    +0.314 ns, fast
+   ==============  ==================================  ======================  ======================
+
+Should the release layout miss hold on the spliced link, the cluster's
+free mux, its select left on the low tie, can be put into the link as a
+delay. Table 18b gives the loads of the existing nets that the edit
+joined, on the same trial layout, all within the fanout limit of 8.
+
+.. table:: Table 18b. Loads of the joined nets, trial layout
+
+   ==============  =======================  ========================================  =====
+   Level           Net                      Carries                                   Loads
+   ==============  =======================  ========================================  =====
+   cie_partition   ``net3021``              core reset                                7
+   cie_partition   ``scan_en_tree_0_17``    scan-enable leaf                          8
+   cie_partition   ``_01383_``              marker sum's overflow                     2
+   cie_partition   ``_07407_``              pending count's clear                     5
+   cie_partition   ``start_request``        ``start``                                 4
+   tacna_cie       ``net11792``             acceptance                                7
+   tacna_cie       ``_00514_``              RUN decode's inverse                      3
+   ==============  =======================  ========================================  =====
+
+On the same trial, sign-off's electrical check (fanout, slew and
+capacitance) passed at both levels, 19 items of 19, and so did its antenna
+check. The router cured every antenna with metal bridges and added no
+diode, so no spare diode was joined.
 
 Only metal and via layers change, and no cell is added, removed or
 moved. Table 19 gives the layers at each level. The base layers (FEOL and
-contacts) must be byte-equal to release 1.3's in the frozen comparison.
+contacts) come from the cells alone, and three checks hold them:
+
+- The copy step compares the final DEFs of both levels that ``make``
+  rebuilt from release 1.3 with the checksums of the release 1.3 build in
+  ``eco/metal_1/base.md5``, and ``make eco-copy-metal_1`` fails on a
+  difference. The edit therefore starts from the layout that was shipped,
+  and the net names of table 18 are those of release 1.3.
+- Sign-off's frozen check (``base_layers``) holds every cell, fill cells
+  included, in its release 1.3 place.
+- DRC and LVS run on the change's merged GDS.
+
+With the kit's cell and macro layouts unchanged, the same cells in the
+same places give the same base masks. No XOR of the merged GDS against
+release 1.3's masks is run.
 
 .. table:: Table 19. Layers of release 1.3.1
 
@@ -986,10 +1061,33 @@ shipped. The chain runs these steps:
    and the GDS merge with the edited partition's GDS.
 5. The top's sign-off, whose levels check reads the partition's run of
    step 3.
-6. The flat checks across both levels (timing, insertion, skew, strip
-   offsets, channels, IR split), the scan shift simulation and the
-   four-state check, all on the change's databases, and the spare report
-   of each level, which takes the edit's list of used spares.
+6. The copy's own checks (``ECO_CHECKS_metal_1``) on the change's
+   databases and views, which table 19a lists.
+
+.. table:: Table 19a. Checks of the copy in release 1.3.1
+
+   ========================================  ================================================
+   Check                                     Holds
+   ========================================  ================================================
+   ``check-revision-final``                  the final top's revision ties to 0x0001_0301
+   ``report-edit-paths``                     setup and hold at the joined pins (table 18a)
+   ``scan-shift``                            shift through every chain, 807 and 1,428
+                                             flip-flops long where spliced
+   ``flat-checks``                           flat timing, insertion, skew, strip offsets,
+                                             channels and IR split across both levels
+   ``xcheck``                                no control output unknown after reset, RTL and
+                                             netlists
+   ``gatesim-flat``                          the bench runs on the flat netlists
+   ``report-spares``                         the spare cells of each level, with the edit's
+                                             list of used spares
+   ``derive-read-bounds``, ``read-handoff``  bounds derived again on the change's views, and
+                                             those views read back within them
+   ``antenna-strict``                        antennas of the merged hand-off GDS, followed
+                                             across the partition pins
+   withdrawn-macro check                     the withdrawn macro absent from the hand-off
+   cone check                                the netlist difference from release 1.3 within
+                                             the cones of the edited logic
+   ========================================  ================================================
 
 Each level's sign-off configuration includes the level's own, with the
 same locked limits. Its ``[frozen]`` table names release 1.3's final DEF
@@ -998,7 +1096,15 @@ supply layers above the signal layers that table 19 gives. Its own targets bound
 added, removed and moved to 0 and count the rerouted nets. The function
 changes at both levels, so neither table holds the logic. Each level is
 synthesized again from the patched RTL, which its equivalence check
-takes as the reference.
+takes as the reference. The check pairs the registers itself, renamed
+ones included, so no map is written. On both levels of the trial it
+passed with ``spare_band_c0_r01_sdfrbp_0`` paired with ``overflow`` of
+``u_slot``. It holds ``scan_en`` at 0, and at the top ``scan_mode`` at 0
+as well, as the ``[[inserted]]`` entries of the levels' sign-off
+configurations give. The unused spares have their inputs tied and their
+outputs open, and sign-off's structure check takes them as each level's
+configuration allows.
 
 Should a fix not close in metal, it becomes an ECO on all layers of the
-same database (section 12.3), and REVISION still moves to 0x0001_0301.
+same database (section 12.3), and REVISION still moves to 0x0001_0301,
+since the metal revision counts the ECOs of either class (section 12.1).

@@ -273,6 +273,42 @@ gives the same figures as on the RTL (latency 13, epoch 1020).
 register in a copy of the partition's netlist, and the workload run then
 fails on 20 readout words.
 
+2.8 Cases of release 1.3.1
+--------------------------
+
+Release 1.3.1 needs, besides the model's change, the cases of table 3a and
+the LOAD length test of section 2.3, all carried by its patch. Each case
+gives the missed-step flag (STATUS bit 10) and DROPS that the interface
+document fixes, and every drained word and the drain start come from the
+model as in every case. The bench run that shows the fix is contention.
+None of these cases has run in a release run yet.
+
+.. table:: Table 3a. Cases of release 1.3.1
+
+   ==============================================  ============  ==========  ================================
+   Case                                            Run           Bit 10      DROPS
+   ==============================================  ============  ==========  ================================
+   channels 0 to 2 only, N = 20, SPE samples in    contention    0 (1 in     0
+   every epoch: partition 3 gets no sample                       1.3)
+   one partition without a sample for eight        contention    1           0
+   epoch markers, then a sample
+   as above, the first sample after the gap        contention    1           the queue drops
+   dropped at a full queue and a later one taken
+   an integration that ends with partition 3's     contention    0, then 0   0
+   count overflowed, then one with samples for
+   partition 3 from epoch 0
+   the closing sample of epoch N-1 takes an        contention    1           0
+   overflowed count, in FLUSH
+   refusals in IDLE, LOAD, ARMED, RUN, FLUSH and   contention    as the      the refusals in RUN only
+   DRAIN, the replay running past the last epoch                 model
+   a burst into one partition at the end of RUN,   contention    as the      its queue drops, counted after
+   so that its queue drops fall in FLUSH                         model       RUN
+   more than 65,535 drops, up to five at one edge  finish        as the      65,535
+                                                                 model
+   REVISION reads 0x0001_0301 at reset and after   registers     --          --
+   writes to it
+   ==============================================  ============  ==========  ================================
+
 3. Coverage and mutants
 =======================
 
@@ -574,7 +610,12 @@ Both targets are among the ECO's own checks.
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last
 word, cannot be timed from the bench through the asynchronous register port
-and are not tested. The abandoned transfers of section 2.2 reach the core
+and are not tested. The same holds for the other cases of table 4a of the
+interface document that a command meets at a given edge, among them an
+ABORT at the edge that leaves CLEAR. The model takes a command at each edge
+that it can reach the core in and writes a case only where all of them
+drain the same words, so none of those edges is singled out. The abandoned
+transfers of section 2.2 reach the core
 after the next ``clk_reg`` edge only in a narrow phase band, which the 32
 steps hit once for a write to the same location and once for a neighbour in
 each of the three sweeps. The gate-level runs have no cell delays, so they
