@@ -198,6 +198,19 @@ test-revision-bit: $(filter $(BUILD)/%,$(BENCH_FILES))
 
 check: test-revision-bit
 
+# ----------------------------------------------------------------------------
+# LOAD length against the reference model
+# ----------------------------------------------------------------------------
+# Every LOAD of the finish run, on rtl/ and on copies with the model or the
+# RTL planted one cycle short. The copies must fail.
+.PHONY: test-load-length
+
+test-load-length: $(filter $(BUILD)/%,$(BENCH_FILES))
+	SIM_BENCH=$(SIM_BENCH) SIM_THREADS=$(SIM_THREADS) \
+	    tests/load/test_load_length.sh $(BUILD)/verif/load_length $(BENCH_FILES)
+
+check: test-load-length
+
 # ============================================================================
 # Layout through global placement
 # ============================================================================
@@ -1574,6 +1587,42 @@ endef
 $(foreach eco,$(ECOS),$(eval $(call eco_cone_rules,$(eco))))
 
 SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
+
+# ----------------------------------------------------------------------------
+# Metal revision 1
+# ----------------------------------------------------------------------------
+# Its patch changes rtl/, model/ and tests/cases, which stay at release 1.3
+# here. make_patch.sh writes the patch again from the branch that holds the
+# edited tree. check-eco-patch applies it to a copy of the committed files
+# and checks there that the patched model writes the patched cases, that
+# the patched RTL and model agree on the length of LOAD, and that the model
+# refuses a BITPTR write during LOAD. eco-base-fails-metal-1 runs the cases
+# that show a fix on the release RTL and on the release's final netlists of
+# both levels, where each must fail.
+ECO_TREE_metal_1      ?= m1-tree
+ECO_PATCH_metal_1     ?= eco/metal_1/patch
+ECO_PATCH_CHECK       := $(ECO_HOME)/check_patch
+ECO_BASE_REF          ?= HEAD
+ECO_BASE_NETLISTS     ?= $(GATESIM_NETLISTS)
+ECO_BASE_FAILS        := $(ECO_HOME)/metal_1/base_fails
+
+.PHONY: eco-patch-metal-1 check-eco-patch eco-base-fails-metal-1
+
+eco-patch-metal-1:
+	eco/metal_1/make_patch.sh $(ECO_TREE_metal_1) $(ECO_HOME)/metal_1/make_patch
+
+check-eco-patch:
+	rm -rf $(ECO_PATCH_CHECK) && mkdir -p $(ECO_PATCH_CHECK)
+	git archive HEAD | tar -x -C $(ECO_PATCH_CHECK)
+	patch -p1 -s --fuzz=0 -d $(ECO_PATCH_CHECK) < $(ECO_PATCH_metal_1)
+	$(MAKE) -C $(ECO_PATCH_CHECK) --no-print-directory check-cases test-load-length
+	python3 tests/model/test_bitptr_in_load.py $(ECO_PATCH_CHECK)
+
+eco-base-fails-metal-1: $(TIE_MODELS)
+	rm -rf $(ECO_BASE_FAILS)_rtl && mkdir -p $(ECO_BASE_FAILS)_rtl
+	git archive $(ECO_BASE_REF) rtl | tar -x -C $(ECO_BASE_FAILS)_rtl
+	$(CHECK_ENV) SIM_THREADS=4 scripts/eco/base_fails.sh $(ECO_BASE_FAILS) $(ECO_PATCH_metal_1) \
+	    eco/metal_1/fixed_cases.txt $(ECO_BASE_FAILS)_rtl/rtl $(ECO_BASE_NETLISTS)
 
 # The routed-nets report on planted faults in a copy of the partition's
 # DEF, and the lock guard on a copy inside the build folder, where sign-off

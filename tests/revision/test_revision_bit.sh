@@ -18,6 +18,7 @@ fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/revision
 source "$root/tests/common/verdicts.sh"
+source "$root/tests/common/bench_list.sh"
 if [ -z "${SIM_BENCH:-}" ]; then
     echo "test_revision_bit: FAIL, SIM_BENCH is not set (run it through make)"
     exit 1
@@ -29,32 +30,11 @@ scratch=$(cd "$1" && pwd)
 shift
 files=("$@")
 
-# ----------------------------------------------------------------------------
-# File lists
-# ----------------------------------------------------------------------------
-# $1 stands in for rtl/ in every RTL file and in the include folder.
-write_list() {
-    local rtl=$1 list=$2 file
-    {
-        echo "+define+FUNCTIONAL"
-        echo "+define+UNIT_DELAY="
-        echo "+incdir+$rtl"
-        for file in "${files[@]}"; do
-            case "$file" in
-                rtl/*)          echo "$rtl/${file#rtl/}" ;;
-                "$root"/rtl/*)  echo "$rtl/${file#"$root"/rtl/}" ;;
-                /*)             echo "$file" ;;
-                *)              echo "$root/$file" ;;
-            esac
-        done
-    } > "$list"
-}
-
 # registers run on one RTL folder
 run_registers() {
     local name=$1 rtl=$2
     mkdir -p "$scratch/$name"
-    write_list "$rtl" "$scratch/$name/files.f"
+    bench_list "$rtl" "${files[@]}" > "$scratch/$name/files.f"
     echo "+test=registers +period_ns=8.51" > "$scratch/$name/runs.txt"
     (cd "$root" && "$sim_bench" tacna_cie_tb "$scratch/$name/files.f" "$scratch/$name/runs.txt" \
         "$scratch/$name/run")
