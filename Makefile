@@ -1052,7 +1052,7 @@ SIGNOFF  := signoff
 
 .PHONY: ci ci-function ci-early check-constraints-cie_partition test-check-constraints equiv-place-cie_partition
 
-ci: ci-function check-kit check-cases check-floorplan-cie_partition test-check-floorplan \
+ci: ci-function check-kit check-cases check-eco-patch check-floorplan-cie_partition test-check-floorplan \
     check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
 
 ci-function:
@@ -1586,20 +1586,20 @@ endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_cone_rules,$(eco))))
 
-SIGNOFF_STEPS += $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
+SIGNOFF_STEPS += check-eco-patch eco-base-fails-metal-1 $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
 
 # ----------------------------------------------------------------------------
 # Metal revision 1
 # ----------------------------------------------------------------------------
 # Its patch changes rtl/, model/ and tests/cases, which stay at release 1.3
-# here. make_patch.sh writes the patch again from the branch that holds the
-# edited tree. check-eco-patch applies it to a copy of the committed files
+# here. make_patch.sh writes the patch again from a commit that holds the
+# edited tree (ECO_TREE_metal_1=COMMIT). check-eco-patch applies it to a copy of the committed files
 # and checks there that the patched model writes the patched cases, that
 # the patched RTL and model agree on the length of LOAD, and that the model
 # refuses a BITPTR write during LOAD. eco-base-fails-metal-1 runs the cases
 # that show a fix on the release RTL and on the release's final netlists of
 # both levels, where each must fail.
-ECO_TREE_metal_1      ?= m1-tree
+ECO_TREE_metal_1      ?=
 ECO_PATCH_metal_1     ?= eco/metal_1/patch
 ECO_PATCH_CHECK       := $(ECO_HOME)/check_patch
 ECO_BASE_REF          ?= HEAD
@@ -1609,6 +1609,7 @@ ECO_BASE_FAILS        := $(ECO_HOME)/metal_1/base_fails
 .PHONY: eco-patch-metal-1 check-eco-patch eco-base-fails-metal-1
 
 eco-patch-metal-1:
+	test -n "$(ECO_TREE_metal_1)" || { echo "eco-patch-metal-1: FAIL, no ECO_TREE_metal_1 given"; exit 1; }
 	eco/metal_1/make_patch.sh $(ECO_TREE_metal_1) $(ECO_HOME)/metal_1/make_patch
 
 check-eco-patch:

@@ -5,7 +5,7 @@
 # ============================================================================
 # usage: eco/metal_1/make_patch.sh TREE WORK
 # TREE is a commit or branch that holds the edited RTL, reference model and
-# cases (m1-tree). The release files come from RELEASE, by default HEAD.
+# cases. The release files come from RELEASE, by default HEAD.
 # The edited model must write the edited cases exactly, and the difference
 # of the three folders is kept as eco/metal_1/patch.
 
@@ -36,7 +36,7 @@ git archive "$tree" "${folders[@]}" | tar -x -C "$work/b"
     echo "refused outside RUN are not counted in DROPS, and the missed-step flag"
     echo "is set only when a sample takes an overflowed step count. The reference"
     echo "model and its cases follow. Written by eco/metal_1/make_patch.sh from"
-    echo "$tree ($(git rev-parse --short "$tree"))."
+    echo "an edited tree of release 1.3."
     echo
     (cd "$work" && diff -ruN a b | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/') || true
 } > eco/metal_1/patch
