@@ -1019,24 +1019,32 @@ test-scan-shift: $(SCAN_NETLIST_cie_partition)
 # ============================================================================
 # Each level's spare clusters in its final DEF, as its layout left it
 # (make final-LEVEL comes first), by place and cell type against the
-# level's plan, with the reach of the clusters over every row site. The
-# test takes one cluster out of a copy of the partition's DEF.
+# level's plan, with the reach of the clusters over every row site. An
+# ECO's copy names the spares that it put to use in SPARES_USED, which are
+# then checked as used and left out of the reach. The test takes one
+# cluster out of a copy of the partition's DEF, and puts one spare buffer
+# to use in another copy.
 
 SPARE_LEF    := $(KIT)/platform/lef/sg13g2_stdcell.lef
 SPARE_REPORT  = scripts/report_spares.py --lef $(SPARE_LEF) --settings flow/common/settings.mk
+SPARES_USED  ?=
 
 .PHONY: report-spares report-spares-cie_partition report-spares-tacna_cie test-report-spares
 
 report-spares: $(foreach level,$(LEVELS),report-spares-$(level))
 
-$(foreach level,$(LEVELS),report-spares-$(level)): report-spares-%: scripts/report_spares.py
+$(foreach level,$(LEVELS),report-spares-$(level)): report-spares-%: scripts/report_spares.py $(SPARES_USED)
 	python3 $(SPARE_REPORT) --level $* --def $(call layout_results,$*)/6_final.def --config flow/$*/config.mk \
-	    > $(call layout_home,$*)/spares.txt || { grep -E 'FAIL' $(call layout_home,$*)/spares.txt; exit 1; }
-	tail -n 3 $(call layout_home,$*)/spares.txt
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(call layout_home,$*)/spares.txt \
+	    || { grep -E 'FAIL' $(call layout_home,$*)/spares.txt; exit 1; }
+	grep -E '^(used|reach|sg13g2_\w+ +[0-9]+ +[0-9.]+  \()' $(call layout_home,$*)/spares.txt || true
+	tail -n 1 $(call layout_home,$*)/spares.txt
 
-test-report-spares: scripts/report_spares.py tests/spares/test_report_spares.sh tests/spares/plant_missing_cluster.py
+test-report-spares: scripts/report_spares.py tests/spares/test_report_spares.sh tests/spares/plant_missing_cluster.py \
+                    tests/spares/plant_spare_use.py tests/cases/spares/used_buffer.txt
 	tests/spares/test_report_spares.sh "python3 $(SPARE_REPORT) --level cie_partition --config flow/cie_partition/config.mk" \
-	    $(PARTITION_RESULTS)/6_final.def spare_band_c2_r01 $(call layout_home,cie_partition)/tests/spares
+	    $(PARTITION_RESULTS)/6_final.def spare_band_c2_r01 spare_band_c2_r01_buf_0 tests/cases/spares/used_buffer.txt \
+	    $(call layout_home,cie_partition)/tests/spares
 
 # ============================================================================
 # Continuous integration

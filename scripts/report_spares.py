@@ -62,6 +62,28 @@ def planned_cells(cells):
     return {cells[index]: int(cells[index + 1]) for index in range(0, len(cells), 2)}
 
 
+def used_spares(path, level):
+    """Instances that an ECO put to use at LEVEL, each with what it now does."""
+    used = {}
+    entries = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split(None, 2)
+        if len(words) < 3 or not SPARE_NAME.match(words[1]):
+            raise ReportError(f"{path}:{number}: not 'LEVEL SPARE FUNCTION': {line}")
+        entries += 1
+        if words[0] != level:
+            continue
+        if words[1] in used:
+            raise ReportError(f"{path}:{number}: {words[1]} listed twice")
+        used[words[1]] = words[2]
+    if entries == 0:
+        raise ReportError(f"{path} lists no spare")
+    return used
+
+
 # ----------------------------------------------------------------------------
 # LEF and DEF
 # ----------------------------------------------------------------------------
@@ -179,10 +201,36 @@ def worst_site(rows, sites, centres):
     return worst
 
 
+def check_used(name, master, macros, ties, net_of, pins, problems):
+    """Pins of a spare that an ECO put to use: inputs off the ties, an output driving a net."""
+    inputs = []
+    for pin in sorted(macros[master]["inputs"]):
+        net = net_of.get((name, pin))
+        inputs.append(f"{pin}={net}")
+        if pin == "CLK" and FLOP.match(master):
+            if net is None or SPARE_NET.match(net):
+                problems.append(f"{name}/CLK: on {net}, not on a clock leaf")
+            continue
+        drivers = [inst for inst, other in pins.get(net, []) if inst in ties]
+        if net is None:
+            problems.append(f"{name}/{pin}: open, though the spare is listed as used")
+        elif drivers or SPARE_NET.match(net):
+            problems.append(f"{name}/{pin}: still on the tie net {net}, though the spare is listed as used")
+    outputs = []
+    for pin in sorted(macros[master]["outputs"]):
+        net = net_of.get((name, pin))
+        if net is not None and len(pins[net]) > 1:
+            outputs.append(f"{pin}={net}")
+    if macros[master]["outputs"] and not outputs:
+        problems.append(f"{name}: listed as used, but no output drives a net")
+    return inputs, outputs
+
+
 def report(args):
     macros, sites = read_lef(args.lef)
     plan = planned_clusters(make_setting(args.config, "SPARE_GRID"))
     contents = planned_cells(make_setting(args.settings, "SPARE_CELLS"))
+    used = used_spares(args.used, args.level) if args.used else {}
     rows, components, pins = read_def(args.def_file)
     for row in rows:
         if row[0] not in sites:
@@ -212,6 +260,12 @@ def report(args):
         problems.append(f"{len(missing)} planned clusters missing: {', '.join(missing[:5])}")
     if unplanned:
         problems.append(f"{len(unplanned)} clusters not in the plan: {', '.join(unplanned[:5])}")
+    for name in sorted(used):
+        master = components.get(name, (None, None))[0]
+        if not name.startswith("spare_") or master is None:
+            problems.append(f"{name}: listed as used, but the DEF has no such spare")
+        elif master in TIES:
+            problems.append(f"{name}: listed as used, but a tie is no spare gate")
 
     # Connections of every spare pin
     net_of = {}
@@ -221,6 +275,8 @@ def report(args):
                 net_of[(inst, pin)] = net
 
     centres = {}
+    free = defaultdict(set)
+    used_lines = []
     totals = Counter()
     lines.append(f"{'Cluster':<22} {'x um':>9} {'y um':>9} {'spread um':>9}  cells")
     for prefix in sorted(clusters):
@@ -233,7 +289,6 @@ def report(args):
         cx = sum(x for x, y in points) / len(points)
         cy = sum(y for x, y in points) / len(points)
         spread = max(abs(x - cx) + abs(y - cy) for x, y in points)
-        centres[prefix] = (cx, cy)
         counts = Counter(master for name, (master, place) in members.items())
         totals.update(counts)
         cells = " ".join(f"{master.removeprefix('sg13g2_')}:{count}" for master, count in sorted(counts.items()))
@@ -247,18 +302,36 @@ def report(args):
         if others:
             problems.append(f"{prefix}: unplanned cells {', '.join(sorted(others))}")
 
+        # Reach counts from the cells that no ECO has used.
+        unused = {name: component for name, component in members.items() if name not in used}
+        for name, (master, place) in unused.items():
+            if master in contents:
+                free[master].add(prefix)
+        if any(master in contents for master, place in unused.values()):
+            points = [centre(component, macros) for component in unused.values()]
+            centres[prefix] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
         # Ties: every input held through a tie of the cluster, the clock
-        # excepted, and every output open
+        # excepted, and every output open, but for the cells in use
+        cluster_used = any(name in used for name in members)
         ties = {name: master for name, (master, place) in members.items() if master in TIES}
         tie_loads = Counter()
         for name, (master, place) in members.items():
             if master in TIES:
                 output, kind = TIES[master]
                 net = net_of.get((name, output))
+                if net is None and cluster_used:
+                    used_lines.append(f"{name:<28} {master:<16} open, its loads all in use")
+                    continue
                 if net is None or not SPARE_NET.match(net) or not net.startswith(prefix + "_" + kind):
                     problems.append(f"{name}: output on {net}, not a {kind} net of its cluster")
                     continue
                 tie_loads[name] = len(pins[net]) - 1
+                continue
+            if name in used:
+                inputs, outputs = check_used(name, master, macros, ties, net_of, pins, problems)
+                used_lines.append(f"{name:<28} {master:<16} {used[name]}")
+                used_lines.append(f"{'':<28} {'':<16} in {' '.join(inputs)}; out {' '.join(outputs) or 'none'}")
                 continue
             for pin in sorted(macros[master]["inputs"]):
                 net = net_of.get((name, pin))
@@ -276,10 +349,10 @@ def report(args):
         for name, loads in tie_loads.items():
             if loads > TIE_FANOUT:
                 problems.append(f"{name}: drives {loads} pins, limit {TIE_FANOUT}")
-            if loads == 0:
+            if loads == 0 and not cluster_used:
                 problems.append(f"{name}: drives nothing")
 
-    # Reach over every row site
+    # Counts
     lines.append("")
     lines.append(f"{'Cell':<22} {'count':>6}")
     for master, count in sorted(totals.items()):
@@ -290,17 +363,42 @@ def report(args):
     counted = sum(count for master, count in totals.items() if master in contents)
     lines.append(f"clusters {len(clusters)} of {len(plan)} planned; cells other than ties {counted} of "
                  f"{planned_total} planned; ties {sum(totals[master] for master in TIES)}")
+
+    # Spares in use
+    if args.used:
+        lines.append("")
+        lines.append(f"used {len(used)} spares of {args.level} listed in {args.used}")
+        lines += used_lines
+
+    # Reach over every row site
     if not centres:
         problems.append("no spare cluster placed")
-    else:
-        names = sorted(centres)
-        distance, site, index = worst_site(rows, sites, [centres[name] for name in names])
-        count = sum(row[3] * row[4] for row in rows)
-        lines.append(f"reach: {count} row sites in {len(rows)} rows, farthest {distance:.2f} um from a cluster "
-                     f"centre, at ({site[0]:.2f}, {site[1]:.2f}) um beside {names[index]}, limit {REACH_UM:.0f} um")
-        if distance > REACH_UM:
-            problems.append(f"row site at ({site[0]:.2f}, {site[1]:.2f}) um is {distance:.2f} um from the nearest "
-                            f"cluster centre, limit {REACH_UM:.0f} um")
+        return lines, problems
+    names = sorted(centres)
+    distance, site, index = worst_site(rows, sites, [centres[name] for name in names])
+    count = sum(row[3] * row[4] for row in rows)
+    lines.append(f"reach: {count} row sites in {len(rows)} rows, farthest {distance:.2f} um from a cluster "
+                 f"centre, at ({site[0]:.2f}, {site[1]:.2f}) um beside {names[index]}, limit {REACH_UM:.0f} um")
+    if distance > REACH_UM:
+        problems.append(f"row site at ({site[0]:.2f}, {site[1]:.2f}) um is {distance:.2f} um from the nearest "
+                        f"cluster centre, limit {REACH_UM:.0f} um")
+
+    # The reach of each cell type is a figure for the next change, and
+    # only the clusters' reach is held to the limit.
+    if used:
+        lines.append("")
+        lines.append(f"{'Reach of unused':<22} {'clusters':>8} {'farthest um':>11}  site")
+        for master in sorted(contents):
+            holders = sorted(free[master])
+            if holders == names:
+                lines.append(f"{master:<22} {len(holders):>8} {distance:>11.2f}  as every cluster")
+                continue
+            if not holders:
+                lines.append(f"{master:<22} {0:>8} {'none':>11}  no unused {master} left")
+                continue
+            far, far_site, far_index = worst_site(rows, sites, [centres[name] for name in holders])
+            lines.append(f"{master:<22} {len(holders):>8} {far:>11.2f}  ({far_site[0]:.2f}, {far_site[1]:.2f}) "
+                         f"beside {holders[far_index]}{', over ' + format(REACH_UM, '.0f') + ' um' if far > REACH_UM else ''}")
     return lines, problems
 
 
@@ -311,6 +409,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the cell library's LEF")
     parser.add_argument("--config", required=True, help="the level's config.mk, for SPARE_GRID")
     parser.add_argument("--settings", required=True, help="the shared settings.mk, for SPARE_CELLS")
+    parser.add_argument("--used", help="an ECO's list of spares in use: LEVEL INSTANCE FUNCTION")
     args = parser.parse_args()
     try:
         lines, problems = report(args)
