@@ -21,13 +21,15 @@ SPARE = re.compile(r"^\\?spare_")
 SPARE_INPUTS = ("D", "SCD", "SCE")
 
 
+CHAIN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+EXPECTED_LINE = re.compile(r"chain (\d+): (\d+) flops", re.IGNORECASE)
+
+
 def unused_spare(instance, connections):
     if not SPARE.match(instance):
         return False
     return all(connections.get(pin) and all(SPARE.match(str(bit)) for bit in connections[pin])
                for pin in SPARE_INPUTS)
-CHAIN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
-EXPECTED_LINE = re.compile(r"chain (\d+): (\d+) flops", re.IGNORECASE)
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
@@ -466,8 +468,10 @@ class Level:
     def check_flops(self):
         unchained = []
         plain = []
+        self.spares = 0
         for instance, (cell, connections) in self.netlist.module.instances.items():
             if unused_spare(instance, connections):
+                self.spares += 1
                 continue
             if SCAN_FLOP.match(cell) and instance not in self.reached:
                 unchained.append(instance)
@@ -562,7 +566,8 @@ def main():
     levels = [level] + list(dict.fromkeys(level.blocks.values()))
     for traced in levels:
         report.append(f"module {traced.name}: {traced.scan_flops} scan flops, "
-                      f"{len(traced.unchained)} on no chain, {traced.plain_flops} without scan")
+                      f"{len(traced.unchained)} on no chain, {traced.plain_flops} without scan, "
+                      f"{traced.spares} unused spare flops passed over")
         problems += traced.problems
     report += [f"FAIL {problem}" for problem in problems]
     report.append("TRACE PASS" if not problems else f"TRACE FAIL ({len(problems)} faults)")

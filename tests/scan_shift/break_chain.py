@@ -24,15 +24,15 @@ def flop_names(order_path, chain):
     return names
 
 
-def scan_input(text, flop):
-    """Span of the connection inside .SCD( ) of one instance."""
+def scan_input(text, flop, pin="SCD"):
+    """Span of the connection inside .PIN( ) of one instance."""
     start = re.search(r"\s" + re.escape(flop) + r"\s+\(", text)
     if start is None:
         raise SystemExit(f"break_chain: no instance {flop}")
     end = text.index(";", start.end())
-    match = re.compile(r"\.SCD\(([^()]*)\)").search(text, start.end(), end)
+    match = re.compile(r"\." + pin + r"\(([^()]*)\)").search(text, start.end(), end)
     if match is None:
-        raise SystemExit(f"break_chain: {flop} has no SCD connection")
+        raise SystemExit(f"break_chain: {flop} has no {pin} connection")
     return match.start(1), match.end(1)
 
 
