@@ -963,12 +963,15 @@ CHECK_ENV     := SIM_CHECK=$(SIM_CHECK) SIM_BENCH=$(SIM_BENCH) SIM_THREADS=$(CHE
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
-# Each level on its RTL and on its synthesized netlist. The top's netlist
-# takes the partition's netlist beside it.
+# Each level on its RTL, on its synthesized netlist and on its final
+# netlist, which an ECO's copy writes from its edited layout. The top's
+# netlist takes the partition's netlist beside it.
 xcheck_rtl_cie_partition     = $(RTL_FILES) $(RTL_HEADERS)
 xcheck_rtl_tacna_cie         = $(RTL_FILES) $(RTL_HEADERS)
 xcheck_netlist_cie_partition = $(INFRA)/cie_partition/netlist.v
 xcheck_netlist_tacna_cie     = $(INFRA)/tacna_cie/netlist.v $(INFRA)/cie_partition/netlist.v
+xcheck_final_cie_partition   = $(PARTITION_RESULTS)/6_final.v
+xcheck_final_tacna_cie       = $(TOP_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.v
 
 # $(call xcheck_run,LEVEL,VIEW)
 define xcheck_run
@@ -977,9 +980,13 @@ xcheck-$(1)-$(2): $$(filter %.v,$$(xcheck_$(2)_$(1)))
 	$$(CHECK_ENV) scripts/xcheck/xcheck.sh $(1) $$(CHECKS)/xcheck/$(1)/$(2) $$(xcheck_$(2)_$(1))
 endef
 
-$(foreach level,$(LEVELS),$(foreach view,rtl netlist,$(eval $(call xcheck_run,$(level),$(view)))))
+$(foreach level,$(LEVELS),$(foreach view,rtl netlist final,$(eval $(call xcheck_run,$(level),$(view)))))
+
+.PHONY: xcheck-final
 
 xcheck: $(foreach level,$(LEVELS),xcheck-$(level)-rtl xcheck-$(level)-netlist)
+
+xcheck-final: $(foreach level,$(LEVELS),xcheck-$(level)-final)
 
 test-xcheck:
 	$(CHECK_ENV) tests/xcheck/test_xcheck.sh $(CHECKS)/tests/xcheck $(RTL_FILES) $(RTL_HEADERS)
@@ -1241,7 +1248,7 @@ SIGNOFF_STEPS := equiv-frozen test-equiv-frozen test-revision-bit signoff-cie_pa
                  check-clock-tree-cie_partition test-check-clock-tree final-tacna_cie \
                  views-tacna_cie handoff signoff-tacna_cie report-crossings report-long-paths \
                  check-revision test-check-revision report-spares test-report-spares \
-                 check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck scan-shift \
+                 check-floorplan-tacna_cie test-check-floorplan-top flat-checks test-flat xcheck xcheck-final scan-shift \
                  gatesim-flat test-gatesim-flat derive-read-bounds test-derive-read-bounds \
                  read-handoff test-read-handoff antenna-strict test-antenna-strict check-diodes test-check-diodes
 
