@@ -603,6 +603,13 @@ handoff: views-tacna_cie
 	flow/kit/check_withdrawn.sh $(HANDOFF_OUT)
 	ls $(HANDOFF_OUT)/*
 
+# The hand-off folder as it stands, without writing it again; a missing
+# folder fails.
+.PHONY: check-withdrawn-handoff
+
+check-withdrawn-handoff:
+	flow/kit/check_withdrawn.sh $(HANDOFF_OUT)
+
 # ----------------------------------------------------------------------------
 # Antenna diodes of the hand-off netlists
 # ----------------------------------------------------------------------------
@@ -1282,6 +1289,24 @@ check-revision-final: $(TOP_RESULTS)/6_final.def scripts/check_revision.py rtl/c
 	$(REVISION_CHECK) --netlist $(TOP_RESULTS)/6_final.v --def $< > $(REVISION_OUT)/final.txt 2>&1 \
 	    || { grep FAIL $(REVISION_OUT)/final.txt; exit 1; }
 	tail -n 1 $(REVISION_OUT)/final.txt
+
+# An ECO's copy holds the release's final top in build/base. Its ties give
+# the revision before the change, so against the copy's package it must
+# fail on the value of the netlist and of the DEF, and on nothing else.
+REVISION_BASE := $(BUILD)/base/tacna_cie
+
+.PHONY: check-revision-base-fails
+
+check-revision-base-fails: scripts/check_revision.py rtl/cie_pkg.sv
+	mkdir -p $(REVISION_OUT)
+	test -f $(REVISION_BASE)/6_final.v && test -f $(REVISION_BASE)/6_final.def \
+	    || { echo "check-revision-base-fails: FAIL, no release top in $(REVISION_BASE)"; exit 1; }
+	! $(REVISION_CHECK) --netlist $(REVISION_BASE)/6_final.v --def $(REVISION_BASE)/6_final.def \
+	    > $(REVISION_OUT)/base.txt 2>&1 || { echo "check-revision-base-fails: FAIL, the release top passes"; exit 1; }
+	grep -qx 'check_revision: FAIL, 2 of [0-9]* checks: netlist value, def value' $(REVISION_OUT)/base.txt \
+	    || { grep FAIL $(REVISION_OUT)/base.txt; echo "check-revision-base-fails: FAIL, not on the value alone"; exit 1; }
+	grep '^FAIL' $(REVISION_OUT)/base.txt
+	echo "check-revision-base-fails: PASS, the release top fails on its value alone"
 
 test-check-revision: $(INFRA)/tacna_cie/netlist.v $(TOP_RESULTS)/3_place.def scripts/check_revision.py \
                      tests/revision/plant_revision.py tests/revision/test_check_revision.sh
