@@ -1446,6 +1446,20 @@ endef
 # The copy's make must not rebuild a level's layout from its patched RTL.
 eco_keep_layouts = $(foreach level,$(LEVELS),-o $(call layout_results,$(level))/6_final.def)
 
+# The copy's checks read the ECO's list of spares in use, and the top's
+# sign-off report under the name of the ECO's run.
+eco_check_settings = $(if $(wildcard eco/$(1)/spares_used.txt),SPARES_USED=eco/$(1)/spares_used.txt) \
+                     SIGNOFF_OUT_tacna_cie=build/signoff/eco_$(1)
+
+# A level whose edit did not run still holds the release's layout, which
+# the eco-copy step put there. The checks would then judge the release, so
+# they do not start, nor where a final DEF is missing.
+define eco_edited
+	$(foreach level,$(LEVELS),{ cmp -s $(call eco_build,$(1))/base/$(level)/6_final.def \
+	    $(call eco_build,$(1))/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def; test $$$$? -eq 1; } \
+	    || { echo "eco-checks-$(1): FAIL, $(level) holds the release's layout or none"; exit 1; };)
+endef
+
 # $(call eco_chain_rules,NAME)
 define eco_chain_rules
 .PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1)
@@ -1488,8 +1502,10 @@ eco-top-$(1):
 
 # The copy's own checks, each run even where one before it failed
 eco-checks-$(1):
+	$(call eco_edited,$(1))
 	status=0; \
-	    $(foreach check,$(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) $(check) || status=1; ) \
+	    $(foreach check,$(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) \
+	        $(call eco_check_settings,$(1)) $(check) || status=1; ) \
 	    exit $$$$status
 endef
 
@@ -1552,8 +1568,10 @@ ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Checks of the copy's own Makefile on the ECO's final layout
 ECO_CHECKS_dry_revision    := check-revision-final
-ECO_CHECKS_metal_1         := check-revision-final report-edit-paths test-report-edit-paths \
-                              check-eco-cone-metal-1 test-eco-cone-metal-1 check-diodes
+ECO_CHECKS_metal_1         := check-revision-final check-revision-base-fails report-edit-paths test-report-edit-paths \
+                              check-eco-cone-metal-1 test-eco-cone-metal-1 check-diodes report-spares \
+                              scan-shift test-scan-shift xcheck xcheck-final flat-checks gatesim-flat \
+                              read-handoff derive-read-bounds antenna-strict check-withdrawn-handoff
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))

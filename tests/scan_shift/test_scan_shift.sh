@@ -47,9 +47,10 @@ done
 # ----------------------------------------------------------------------------
 # Spare flop in use
 # ----------------------------------------------------------------------------
-# The spare and the link of metal revision 1: after u_slot/ev_missed, flop
-# 800 of chain 0.
-spare=spare_band_c0_r01_sdfrbp_0
+# The link of metal revision 1, after u_slot/ev_missed (flop 800 of chain
+# 0), with the other spare flop of its cluster, which is still unused on the
+# ECO's netlist, so that the test runs there too.
+spare=spare_band_c0_r01_sdfrbp_1
 chain=0
 position=800
 clean_length=$(sed -n "s/^chain $chain: \([0-9]*\) flops.*/\1/p" "$scratch/clean/chains.txt")
