@@ -592,11 +592,13 @@ signoff-tacna_cie: $(TOP_RESULTS)/6_final.def
 
 # Both levels' views in one folder for chip integration. The partition's
 # are taken as its layout left them, since their rules rerun its flow:
-# make views-cie_partition comes first.
+# make views-cie_partition comes first. The read-back records in
+# $(HANDOFF_OUT)/read stay, so that read-handoff and derive-read-bounds,
+# which each write the folder again, keep each other's records.
 HANDOFF_OUT := $(BUILD)/handoff
 
 handoff: views-tacna_cie
-	rm -rf $(HANDOFF_OUT)
+	rm -rf $(HANDOFF_OUT)/cie_partition $(HANDOFF_OUT)/tacna_cie
 	mkdir -p $(HANDOFF_OUT)/cie_partition $(HANDOFF_OUT)/tacna_cie
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_OUT)/cie_partition/
 	cp $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $(HANDOFF_OUT)/tacna_cie/
