@@ -1464,7 +1464,7 @@ endef
 
 # $(call eco_chain_rules,NAME)
 define eco_chain_rules
-.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1)
+.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1) eco-release-$(1)
 
 eco-$(subst _,-,$(1)): $(ECO_BASE_tacna_cie)
 	$(MAKE) eco-copy-$(1)
@@ -1501,6 +1501,14 @@ eco-top-$(1):
 	$(call eco_level_layout,$(1),tacna_cie)
 	$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) handoff
 	$(call eco_signoff,$(1),eco/$(1)/tacna_cie.toml,tacna_cie)
+
+# The release bars on both levels of the copy, the partition first, since
+# the top's levels check reads its run
+eco-release-$(1):
+	flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/cie_partition.toml \
+	    $(call eco_build,$(1))/release_cie_partition.log -j $(SIGNOFF_THREADS) --release
+	flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/tacna_cie.toml \
+	    $(call eco_build,$(1))/release_tacna_cie.log -j $(SIGNOFF_THREADS) --release
 
 # The copy's own checks, each run even where one before it failed
 eco-checks-$(1):
