@@ -47,11 +47,14 @@ its area goal. Of the checks named for H1 to H9, E1 to E3 and V1 to V7,
 every one ran in the release 1.3 run but the ECO dry runs, which ran on
 layouts equal to the release's (run record of the ECO dry runs, section
 7). V2's pass over unused spares only is in the chain trace of the scan
-shift, and no test plants a used spare. The tests and runs named for K1
-to K4, L1 to L5 and M1 to M19 belong to the build of release 1.3.1 and are
-not part of the release 1.3 run. Figures named for M3 and M9 come from a
-trial of the ECO build, not from a release run, and a row that says open
-has no covering test or run yet.
+shift. The tests that plant a used spare (test-scan-shift and
+test-report-spares) came later and were not part of the release 1.3 run.
+The cases, tests and targets named for K1 to K4, L1 to L5 and M1 to M19
+belong to release 1.3.1. CI runs check-eco-patch, and make signoff runs
+all of them, the ECO chain and its checks through eco-metal-1
+(verification, section 7). Figures named for them come from the trial
+eco_metal_1_trial2, the ECO chain on the release 1.3 build, and not from a
+release run. A row that says open has no covering test or run.
 
 .. table:: Table 1. Findings
 
@@ -226,90 +229,97 @@ has no covering test or run yet.
    V7    The ECO stage both kept every cell and added and filled      minor     Metal-only ECOs keep every cell and the fill; the   ECO sign-off
          cells, and listed no targets of its own                                targets are the REVISION value, the fix's bench     configurations ([frozen])
                                                                                 run and the cells and nets changed
-   K1    DROPS counts every sample that the input stage refuses, in   moderate  The input stage's refusals count only in RUN;       contention, case with
-         every state: with N = 4 and a replay of ten epochs the host            queue drops count in every state; DROPS is          refusals in every state
-         reads about 6,120 after the drain, not the integration's               cleared at START and held to the next START         and a replay past the
-         loss                                                                   (interface, section 4.3)                            last epoch; ECO build's
-                                                                                                                                    bench runs
-   K2    A BITPTR write performed in LOAD is taken by the             moderate  Host rule: BITPTR in IDLE or once STATUS shows      the model's refusal of a
-         integration being loaded, since LOAD reads each pointer                ARMED (interface, section 10; integration notes,    BITPTR write in LOAD,
-         live, and one between a channel's two reads splits its                 section 2.1); the model refuses a BITPTR write in   shown on a case that
-         word pointer from its bit index; the model takes it at the             LOAD. No hardware fix in release 1.3.1 (see L1)     holds one
+   K1    DROPS counts every sample that the input stage refuses, in   moderate  The input stage's refusals count only in RUN;       contention_3,
+         every state: with N = 4 and a replay of ten epochs the host            queue drops count in every state; DROPS is          contention_4, abort_1,
+         reads about 6,120 after the drain, not the integration's               cleared at START and held to the next START         abort_6, abort_7, finish_3
+         loss                                                                   (interface, section 4.3)                            and finish_9, each failing
+                                                                                                                                    on release 1.3
+                                                                                                                                    (eco-base-fails-metal-1)
+   K2    A BITPTR write performed in LOAD is taken by the             moderate  Host rule: BITPTR in IDLE or once STATUS shows      test_bitptr_in_load.py in
+         integration being loaded, since LOAD reads each pointer                ARMED (interface, section 10; integration notes,    check-eco-patch: 6 of 6
+         live, and one between a channel's two reads splits its                 section 2.1); the model refuses a BITPTR write in   pass, 3 fail on the
+         word pointer from its bit index; the model takes it at the             LOAD. No hardware fix in release 1.3.1 (see L1)     release 1.3 model
          next LOAD
-   K3    A partition that gets no sample for eight epochs (only       moderate  One flip-flop in each partition holds the pending   contention, case with an
-         channels 0 to 2 in use, N = 20) sets the missed-step flag,             count's overflow, cleared at start and when a       idle partition (channels
-         though no NCO in use lost a step                                       sample takes the count; the flag is set when a      0 to 2, N = 20) and case
-                                                                                sample takes an overflowed count (specification,    with an overflowed count
-                                                                                section 12.4)                                       taken
-   K4    FINISH in LOAD is ignored by the interface, but the model    minor     The model handles FINISH and ABORT in LOAD as the   finish, case for FINISH
-         raised an error on commands before ARMED, so no case                   interface states                                    and ABORT in LOAD
-         covered it
+   K3    A partition that gets no sample for eight epochs (only       moderate  One flip-flop in each partition holds the pending   contention_5 (idle
+         channels 0 to 2 in use, N = 20) sets the missed-step flag,             count's overflow, cleared at start and when a       partition, flag clear) and
+         though no NCO in use lost a step                                       sample takes the count; the flag is set when a      contention_6 (overflowed
+                                                                                sample takes an overflowed count (specification,    count taken, flag set)
+                                                                                section 12.4)
+   K4    FINISH in LOAD is ignored by the interface, but the model    minor     The model handles FINISH and ABORT in LOAD as the   finish_9 (FINISH in LOAD),
+         raised an error on commands before ARMED, so no case                   interface states                                    abort_5 and abort_7 (ABORT
+         covered it                                                                                                                 in LOAD)
    L1    Holding a BITPTR write to the end of LOAD stretches a        serious   No hardware hold; K2 stays a host rule until the    the bench's transfer limit
          chained transfer after START to about 15 ``clk_reg``                   next base release                                   of 8 ``clk_reg`` cycles
          cycles, and the locked bench fails any non-NAV transfer                                                                    in every run
          over 8
-   L2    The ECO stage signed off one level on the release's views:   serious   One chain over both levels: partition edit, its     ECO build of release
-         a top ECO copied release 1.3's partition and its views,                views rebuilt from the edited layout, its sign-     1.3.1: sign-off of both
-         and a partition ECO wrote no LEF or Liberty                            off, then the top's edit and GDS merge on those     levels, the top's levels
-                                                                                views, the top's sign-off and the flat checks;      check on the edited
-                                                                                a [frozen] table on release 1.3's final DEF of      partition's run
-                                                                                each level (specification, section 12.4)
-   L3    Gating every drop by RUN loses the queue drops of samples    serious   Only the input stage's drops are gated              contention, case with
-         accepted in RUN that reach a full queue a few edges after                                                                  queue drops after RUN
-         the state has left RUN                                                                                                     has ended
-   L4    The scan shift, flat timing and four-state checks read the   serious   Those checks run on the change's databases; the     scan shift through the
-         base databases, and the spare report fails on a used spare             spare report takes the edit's list of used spares   807-flop chain and four
-                                                                                                                                    chains of 1,428; flat
-                                                                                                                                    timing; four-state
-                                                                                                                                    check; spare report and
-                                                                                                                                    its test
-   L5    Counting input drops only in RUN removes the only test of    moderate  LOAD's length gets a test of its own                LOAD length test, seen to
-         LOAD's length (DROPS read LOAD's length plus one)                                                                          fail on a planted model
-                                                                                                                                    and RTL change that
-                                                                                                                                    shortens LOAD
+   L2    The ECO stage signed off one level on the release's views:   serious   One chain over both levels: partition edit, its     eco-metal-1: the
+         a top ECO copied release 1.3's partition and its views,                views rebuilt from the edited layout, its sign-     partition's edit, views
+         and a partition ECO wrote no LEF or Liberty                            off, then the top's edit and GDS merge on those     and sign-off, then the
+                                                                                views, the top's sign-off and the flat checks;      top's; SIGNOFF PASS at
+                                                                                a [frozen] table on release 1.3's final DEF of      both levels in the trial
+                                                                                each level (specification, section 12.4)            eco_metal_1_trial2
+   L3    Gating every drop by RUN loses the queue drops of samples    serious   Only the input stage's drops are gated              contention_4 (closing
+         accepted in RUN that reach a full queue a few edges after                                                                  sample dropped at a full
+         the state has left RUN                                                                                                     queue after RUN, counted)
+                                                                                                                                    and abort_1
+   L4    The scan shift, flat timing and four-state checks read the   serious   Those checks run on the change's databases; the     ECO_CHECKS_metal_1:
+         base databases, and the spare report fails on a used spare             spare report takes the edit's list of used spares   scan-shift,
+                                                                                                                                    test-scan-shift,
+                                                                                                                                    flat-checks, xcheck,
+                                                                                                                                    xcheck-final and
+                                                                                                                                    report-spares with the
+                                                                                                                                    used list;
+                                                                                                                                    test-report-spares
+   L5    Counting input drops only in RUN removes the only test of    moderate  LOAD's length gets a test of its own                test-load-length in
+         LOAD's length (DROPS read LOAD's length plus one)                                                                          check-eco-patch (CI): 9
+                                                                                                                                    LOADs agree, and the model
+                                                                                                                                    and the RTL planted one
+                                                                                                                                    cycle short fail on all 9
    M1    The edit and its frozen check start from a database that     serious   The copy step compares the rebuilt final DEFs of    checksum compare of
-         make rebuilds, and nothing ties the rebuild to the shipped             both levels with checksums of the release 1.3       eco-copy-metal_1,
-         layout of release 1.3, whose base masks release 1.3.1                  build (eco/metal_1/base.md5) and fails on a         base_layers of both
-         reuses and whose generated net names the edit uses.                    difference; base_layers holds cells, places and     levels, DRC and LVS of the
-         "Byte-equal" names no test                                             fill; DRC and LVS run on the merged GDS             ECO build; GDS XOR open
-                                                                                (specification, section 12.4; integration notes,
+         make rebuilds, and nothing ties the rebuild to the shipped             both levels with checksums of the release 1.3       eco-copy-metal_1 (final
+         layout of release 1.3, whose base masks release 1.3.1                  build (eco/metal_1/base.md5) and fails on a         DEFs and netlists),
+         reuses and whose generated net names the edit uses.                    difference; base_layers holds cells, places and     base_layers of both
+         "Byte-equal" names no test                                             fill; DRC and LVS run on the merged GDS             levels, DRC and LVS of the
+                                                                                (specification, section 12.4; integration notes,    ECO build; GDS XOR open
                                                                                 sections 6.3, 7.1 and 7.2). No GDS XOR is run
-   M2    LOAD reads DOPPLER, RATE, DRIFT and SPACING live as well as  serious   Confirmed from the RTL: EPOCHS and SPE are copied   the reference model
-         BITPTR, so a write in LOAD reaches the integration being               at the START edge S, the others read at the edges   refuses a BITPTR write in
-         loaded, DRIFT for some channels only; the host rule covered            of interface table 6a (DOPPLER with DRIFT at        LOAD (K2); refusing the
-         BITPTR alone                                                           S+1+l, RATE at S+C+1+l, SPACING at S+2C+1, BITPTR   other parameter writes in
-                                                                                at S+2ch+1 and S+2ch+2). Host rule widened to no    LOAD is open (model: not
-                                                                                parameter write between the START write and ARMED   changed)
+   M2    LOAD reads DOPPLER, RATE, DRIFT and SPACING live as well as  serious   Confirmed from the RTL: EPOCHS and SPE are copied   test_bitptr_in_load.py
+         BITPTR, so a write in LOAD reaches the integration being               at the START edge S, the others read at the edges   (K2); refusing the other
+         loaded, DRIFT for some channels only; the host rule covered            of interface table 6a (DOPPLER with DRIFT at        parameter writes in LOAD
+         BITPTR alone                                                           S+1+l, RATE at S+C+1+l, SPACING at S+2C+1, BITPTR   is open (model not
+                                                                                at S+2ch+1 and S+2ch+2). Host rule widened to no    changed)
+                                                                                parameter write between the START write and ARMED
                                                                                 (interface, section 10 and table 7; integration
                                                                                 notes, table 1a). At the stated clocks a write
                                                                                 chained after START is taken at S+16 or later, so
                                                                                 only BITPTR is reached in practice
-   M3    No fanout, slack or antenna figure for the nets and pins     moderate  Specification, section 12.4, tables 18a and 18b:    report-edit-paths on the
-         that the ECO joined, and the spliced shift link's hold was             slack at every joined pin from make                 trial layout; recovery and
-         checked without a figure or a remedy                                   report-edit-paths and the loads of the joined       removal at overflow
-                                                                                nets, marked as the trial layout's; electrical      RESET_B, added wire length
-                                                                                check 19 of 19 and antenna check passed on the      and antenna ratio by net,
-                                                                                trial, no diode added; the cluster's free mux       and the release figures
-                                                                                named as a hold delay. The release run gives the    open
-                                                                                release figures
-   M4    "Pending steps are discarded at the end of an integration"   moderate  Interface, section 6.2: the exact rule, both reset  open (verification, table
-         is not what the RTL does: the count and its overflow are               to 0, the start at the second edge after ARMED,     3a)
-         cleared only by reset, by a sample and by the partition's              the flag settable in FLUSH; integration notes,
-         start, so samples in flight take them in FLUSH and can set             section 2.2, and specification table 16 follow
-         the flag after FINISH or ABORT
+   M3    No fanout, slack or antenna figure for the nets and pins     moderate  Specification, section 12.4, tables 18a and 18b:    report-edit-paths (trial:
+         that the ECO joined, and the spliced shift link's hold was             slack at every joined pin from make                 spliced link hold +0.164
+         checked without a figure or a remedy                                   report-edit-paths and the loads of the joined       ns) and antenna-strict
+                                                                                nets, marked as the trial layout's; electrical      (trial: none over the
+                                                                                check 19 of 19 and antenna check passed on the      limit); recovery and
+                                                                                trial, no diode added; the cluster's free mux       removal at overflow
+                                                                                named as a hold delay. The release run gives the    RESET_B, added wire length
+                                                                                release figures                                     and antenna ratio by net,
+                                                                                                                                    and the release figures
+                                                                                                                                    open
+   M4    "Pending steps are discarded at the end of an integration"   moderate  Interface, section 6.2: the exact rule, both reset  contention_5 and
+         is not what the RTL does: the count and its overflow are               to 0, the start at the second edge after ARMED,     contention_6 (START clears
+         cleared only by reset, by a sample and by the partition's              the flag settable in FLUSH; integration notes,      the overflow); the flag
+         start, so samples in flight take them in FLUSH and can set             section 2.2, and specification table 16 follow      set in FLUSH open
+         the flag after FINISH or ABORT                                                                                             (verification, section 8)
    M5    The edge at which a state change acts on a sample or a       moderate  Rule in interface, sections 4.1 and 7.3: a sample   open: the bench cannot
          command was left to inference, and FINISH at the end of                sampled at edge t is judged by the state held from  time a command to one edge
-         LOAD, and FINISH or ABORT with the epoch-0 strobe or with              t to t+1, a command taken at t+1 meets that state   (verification, section 6)
-         the sample that ends the integration, were not defined                 and its next state prevails; table 4a gives the
-                                                                                cases from the RTL, among them an ABORT at the
-                                                                                edge that leaves CLEAR, which sets the abort mark
+         LOAD, and FINISH or ABORT with the epoch-0 strobe or with              t to t+1, a command taken at t+1 meets that state   (verification, sections
+         the sample that ends the integration, were not defined                 and its next state prevails; table 4a gives the     7.2 and 8); finish_9,
+                                                                                cases from the RTL, among them an ABORT at the      abort_5 and abort_7 give
+                                                                                edge that leaves CLEAR, which sets the abort mark   FINISH and ABORT in LOAD
                                                                                 in IDLE and needs a host rule (integration notes,
                                                                                 table 1a)
-   M6    DROPS leaves out the excess samples of epoch N-1 and the     moderate  Documented as the hardware does it: excess counted  open (verification, table
-         strobe after them, which arrive after RUN, while table 7               in epochs 0 to N-2 only, DROPS = (N-1) x (e-SPE)    3a)
-         and the integration notes counted every excess sample                  for e in-range samples an epoch (interface,
-                                                                                section 4.3 and table 7; integration notes,
-                                                                                sections 2 and 2.2)
+   M6    DROPS leaves out the excess samples of epoch N-1 and the     moderate  Documented as the hardware does it: excess counted  contention_4 (the replay
+         strobe after them, which arrive after RUN, while table 7               in epochs 0 to N-2 only, DROPS = (N-1) x (e-SPE)    after a full last epoch
+         and the integration notes counted every excess sample                  for e in-range samples an epoch (interface,         not counted) and finish_3
+                                                                                section 4.3 and table 7; integration notes,         (the strobe that ends a
+                                                                                sections 2 and 2.2)                                 short last epoch counted)
    M7    The BITPTR rule named states, not the window; a FINISH       moderate  The rule as a window: no parameter write until a    documentation only
          chained after START lands in LOAD and is ignored; a write              STATUS read shows a state other than LOAD, and
          in LOAD was defined in part but neither required nor                   FINISH only once STATUS has shown ARMED or RUN
@@ -317,38 +327,44 @@ has no covering test or run yet.
          every transfer                                                         given only by the read edges behind the rule; the
                                                                                 reason rests on the 5 to 8 cycles of a transfer
                                                                                 other than NAV (specification, section 12.4)
-   M8    The chain of release 1.3.1 left out antenna-strict, the      moderate  Specification, section 12.4, table 19a lists        checks of the ECO build
-         read-back of the new views with bounds derived again, and              ECO_CHECKS_metal_1: check-revision-final,           (table 19a); not yet run
-         check-revision-final, and integration step 1 gave a top ECO            report-edit-paths, scan-shift, flat-checks,
-         the base partition's views                                             xcheck, gatesim-flat, report-spares with the used
-                                                                                list, derive-read-bounds and read-handoff on the
-                                                                                change's views, antenna-strict, the
-                                                                                withdrawn-macro check on the hand-off and a cone
+   M8    The chain of release 1.3.1 left out antenna-strict, the      moderate  Specification, section 12.4, table 19a lists        ECO_CHECKS_metal_1
+         read-back of the new views with bounds derived again, and              ECO_CHECKS_metal_1: check-revision-final,           (specification, table 19a)
+         check-revision-final, and integration step 1 gave a top ECO            report-edit-paths, scan-shift, flat-checks,         through eco-metal-1 in
+         the base partition's views                                             xcheck, gatesim-flat, report-spares with the used   make signoff; figures of
+                                                                                list, derive-read-bounds and read-handoff on the    the trial
+                                                                                change's views, antenna-strict, the                 eco_metal_1_trial2;
+                                                                                withdrawn-macro check on the hand-off and a cone    release run open
                                                                                 check of the netlist difference; integration
                                                                                 notes, sections 5.5 and 7.1
    M9    The ECO's equivalence check stated no register map, no held  moderate  Specification, section 12.4: the check pairs        sign-off equivalence of
-         constants and no rule for the unused spares                            renamed registers itself, holds scan_en at 0 and    both levels of the trial
-                                                                                the top's scan_mode at 0 by the [[inserted]]        (spare flip-flop paired as
-                                                                                entries, and unused spares go to sign-off's         overflow); release run
-                                                                                structure check; no map file                        open
-   M10   No test case was named for the function change               moderate  Verification, section 2.8, table 3a: the cases      open: the patch holds the
-                                                                                with their STATUS bit 10 and DROPS; bench run       RTL change only
-                                                                                contention (specification, section 12.4)
-   M11   The cut chain, the full instance names and the chain         moderate  Specification, section 12.4 and table 17: full      scan-shift of the ECO
-         lengths by scan_out index were not given to chip                       instance names, chain j that holds                  build; chain index and a
-         integration                                                            u_slot/ev_missed; integration notes, section 6.2,   chain description in the
-                                                                                table 7b: the nine chain lengths by scan_out for    hand-off open
-                                                                                both releases. The stitcher splits the flip-flops
-                                                                                by height, so j comes from the partition's scan
-                                                                                report
+         constants and no rule for the unused spares                            renamed registers itself, holds scan_en at 0 and    both levels in the trial
+                                                                                the top's scan_mode at 0 by the [[inserted]]        eco_metal_1_trial2 (spare
+                                                                                entries, and unused spares go to sign-off's         flip-flop paired as
+                                                                                structure check; no map file                        overflow);
+                                                                                                                                    check-eco-cone-metal-1;
+                                                                                                                                    release run open
+   M10   No test case was named for the function change               moderate  Verification, section 7.1, table 9b: the cases      contention_4 to
+                                                                                with their STATUS bit 10 and DROPS; bench run       contention_6, finish_9,
+                                                                                contention (specification, section 12.4)            abort_7 and the rewritten
+                                                                                                                                    cases (verification,
+                                                                                                                                    section 7.1);
+                                                                                                                                    eco-base-fails-metal-1
+   M11   The cut chain, the full instance names and the chain         moderate  Specification, section 12.4 and table 17: full      scan-shift and
+         lengths by scan_out index were not given to chip                       instance names, chain 0, which holds                test-scan-shift of the ECO
+         integration                                                            u_slot/ev_missed; integration notes, section 6.2,   build (trial: partition
+                                                                                table 7b: the nine chain lengths by scan_out for    chain 0 of 807 flops, top
+                                                                                both releases. The stitcher splits the flip-flops   chains 0, 2, 4 and 6 of
+                                                                                by height, so the index comes from the scan         1,428); a chain
+                                                                                report                                              description in the
+                                                                                                                                    hand-off open
    M12   Integration table 4 made 0x0009 read as 0                    moderate  The first row covers 0x0000 to 0x0009 and names     documentation only
                                                                                 REVISION
-   M13   DROPS does not hold from the end of the integration (queue   moderate  Release 1.3.1 final no later than the edge that     open (verification, table
-         drops in FLUSH in release 1.3.1, refusals after the end in             enters DRAIN, or CLEAR after ABORT; release 1.3     3a)
-         1.3), the example of 6,120 holds only once the replay                  final once the stream stops; example about 4,100
-         stops, and the largest increment at one edge was missing               at the end of the drain and 6,120 after the
-                                                                                replay; five increments at most at one edge
-                                                                                (interface, section 4.3 and table 8; integration
+   M13   DROPS does not hold from the end of the integration (queue   moderate  Release 1.3.1 final no later than the edge that     contention_4 (queue drop
+         drops in FLUSH in release 1.3.1, refusals after the end in             enters DRAIN, or CLEAR after ABORT; release 1.3     in FLUSH counted, replay
+         1.3), the example of 6,120 holds only once the replay                  final once the stream stops; example about 4,100    after the end not),
+         stops, and the largest increment at one edge was missing               at the end of the drain and 6,120 after the         abort_1 and abort_7 (after
+                                                                                replay; five increments at most at one edge         ABORT); five drops at one
+                                                                                (interface, section 4.3 and table 8; integration    edge open
                                                                                 notes, section 2.2)
    M14   The NAV rules of the interface (not in RUN) and of the       minor     One rule in both: never in RUN; a write in LOAD     documentation only
          integration notes (before START, never in RUN) differed,               waits for LOAD's reads, and one in LOAD or ARMED
@@ -367,15 +383,21 @@ has no covering test or run yet.
          written in C                                                           0 to 19 and 20b + 32 - E for E of 20 to 31
                                                                                 (interface, section 11; integration notes, section
                                                                                 2.1)
-   M18   Hand-off insertion, power and IR figures were those of       minor     Release 1.3's flat insertion, skew, power and IR    open: release 1.3.1
-         release 1.2                                                            added (integration notes, sections 5.2 and 5.4);    figures
-                                                                                release 1.3.1 measures them again in its chain and
-                                                                                its release run gives them, within the budgets of
-                                                                                5.1 ns and 0.7 ns
-   M19   Table 7 called every sample outside RUN dropped, though the  minor     Table 7 rewritten: refusals outside RUN, every      abort and finish runs
-         epoch-0 strobe is accepted in ARMED, and left out FINISH in            command in every state, ABORT with FINISH, the      (ABORT and FINISH in
-         ARMED, FLUSH and DRAIN, ABORT in ARMED and FLUSH, and ABORT            excess of the last epoch (interface, section 12)    ARMED); the rest
-         at FLUSH exit                                                                                                              documentation only
+   M18   Hand-off insertion, power and IR figures were those of       minor     Release 1.3's flat insertion, skew, power and IR    flat-checks of the trial
+         release 1.2                                                            added (integration notes, sections 5.2 and 5.4);    eco_metal_1_trial2
+                                                                                release 1.3.1 measures them again in its chain and  (insertion 2.785 ns, skew
+                                                                                its release run gives them, within the budgets of   0.568 and 0.246 ns, as
+                                                                                5.1 ns and 0.7 ns                                   release 1.3); power and IR
+                                                                                                                                    of release 1.3.1 open
+   M19   Table 7 called every sample outside RUN dropped, though the  minor     Table 7 rewritten: refusals outside RUN, every      abort_2 and finish_2 (in
+         epoch-0 strobe is accepted in ARMED, and left out FINISH in            command in every state, ABORT with FINISH, the      ARMED), abort_5, abort_7
+         ARMED, FLUSH and DRAIN, ABORT in ARMED and FLUSH, and ABORT            excess of the last epoch (interface, section 12)    and finish_9 (in LOAD),
+         at FLUSH exit                                                                                                              abort_3 (ABORT and FINISH
+                                                                                                                                    in DRAIN), contention_3,
+                                                                                                                                    contention_4 and abort_6
+                                                                                                                                    (refusals outside RUN);
+                                                                                                                                    the rest documentation
+                                                                                                                                    only
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

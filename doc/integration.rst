@@ -235,6 +235,11 @@ partitions' pins, 88 in its spare clusters and one from the repair. ``make
 check-diodes`` fails unless the physical netlist holds each diode of the
 final DEF on its net.
 
+Release 1.3.1 hands off the same files, written in its ECO copy from the
+edited layouts of both levels, and ``check-diodes`` is among the copy's
+checks. Its edit adds no diode, so on the trial eco_metal_1_trial2 the
+physical netlists hold the same 43 and 709 diodes as release 1.3.
+
 5. Connection at the chip
 =========================
 
@@ -298,9 +303,10 @@ The flat timing of release 1.3 gives a latest ``clk_core`` insertion of
 of 0.568 ns at that corner (run record of release 1.3). Release 1.3.1
 routes the nets of its edit again, and the router may move clock wires
 beside them, so its flat checks measure insertion and skew again on its
-databases. Its figures are given from its release run. Until then the chip
-balances against table 7, and every release holds the budgets of 5.1 ns of
-insertion and 0.7 ns of skew.
+databases. On the trial eco_metal_1_trial2 they were unchanged from release
+1.3, and the release run gives the figures of release 1.3.1. Until then the
+chip balances against table 7, and every release holds the budgets of 5.1 ns
+of insertion and 0.7 ns of skew.
 
 5.3 Resets
 ----------
@@ -415,38 +421,44 @@ Release 1.3.1 uses a flip-flop of partition cluster
 buffer of the same cluster, and two gates of top cluster
 ``spare_west_c1_r09`` (specification, section 12.4).
 
-The flip-flop joins partition chain j, the one of the partition's two
-chains that holds ``u_slot/ev_missed``, whose index the partition's scan
-report gives. Top chain 2p + j runs through chain j of ``u_partition_p``,
-so four top chains grow by one flip-flop. Table 7b gives the chain lengths
-by ``scan_out`` index, and each level's scan report gives the order.
+The flip-flop joins partition chain 0, which holds ``u_slot/ev_missed``.
+``scan_out`` 2p and 2p + 1 each run through a top segment and then chains 0
+and 1 of ``u_partition_p``, so ``scan_out`` 0, 2, 4 and 6 grow by one
+flip-flop. Table 7b gives the chain lengths by ``scan_out`` index, those of
+release 1.3.1 from the trial eco_metal_1_trial2, and each level's scan
+report gives the order.
 
 .. table:: Table 7b. Scan chain lengths
 
-   ====================  ================================================  ===========  =============
-   ``scan_out``          Chain                                             Release 1.3  Release 1.3.1
-   ====================  ================================================  ===========  =============
-   2p + j, p = 0 to 3    top segment, then chain j of ``u_partition_p``    1,427        1,428
-   2p + 1 - j,           top segment, then the other chain of              1,427        1,427
-   p = 0 to 3            ``u_partition_p``
-   8                     ``clk_reg`` registers                             89           89
-   ====================  ================================================  ===========  =============
+   ============  ==============================================  ===========  =============
+   ``scan_out``  Chain                                           Release 1.3  Release 1.3.1
+   ============  ==============================================  ===========  =============
+   0             top segment, then chain 0 of ``u_partition_0``  1,427        1,428
+   1             top segment, then chain 1 of ``u_partition_0``  1,427        1,427
+   2             top segment, then chain 0 of ``u_partition_1``  1,427        1,428
+   3             top segment, then chain 1 of ``u_partition_1``  1,427        1,427
+   4             top segment, then chain 0 of ``u_partition_2``  1,427        1,428
+   5             top segment, then chain 1 of ``u_partition_2``  1,427        1,427
+   6             top segment, then chain 0 of ``u_partition_3``  1,427        1,428
+   7             top segment, then chain 1 of ``u_partition_3``  1,427        1,427
+   8             ``clk_reg`` registers                           89           89
+   ============  ==============================================  ===========  =============
 
-The partition's chain j holds 807 flip-flops in release 1.3.1 and its
-other chain 806, against 806 each in release 1.3.
+The partition's chain 0 holds 807 flip-flops in release 1.3.1 and its
+chain 1 holds 806, against 806 each in release 1.3.
 
 6.3 Engineering change orders
 -----------------------------
 
 A fix on the metal and via masks alone is made as an ECO on a released
 layout. The release is rebuilt from its commit with ``make``, and the
-rebuilt final DEFs must match the checksums of the release's own build
-before the edit starts. The ECO's folder under ``eco/`` holds the patch of
-the RTL, model and tests, the edit of the routed database and the ECO's
-own sign-off configuration (Tacna-CIE specification, section 12.3). The ECO build is signed off in
-full against the same limits, with its base layers held to the release's
-final layout. Every shipped ECO also sets the next metal revision.
-Section 7 gives the procedure.
+rebuilt final DEFs and netlists must match the checksums of the release's
+own build before the edit starts. The ECO's folder under ``eco/`` holds
+the patch of the RTL, model and tests, the edit of the routed database and
+the ECO's own sign-off configuration (Tacna-CIE specification, section
+12.3). The ECO build is signed off in full against the same limits, with
+its base layers held to the release's final layout. Every shipped ECO also
+sets the next metal revision. Section 7 gives the procedure.
 
 7. Engineering changes
 ======================
@@ -471,8 +483,8 @@ signoff`` builds them after both levels. Dry runs are listed in
                      and joined
    ``signoff.toml``  sign-off configuration, which includes the level's own
                      and adds a ``[frozen]`` table and the ECO's goals
-   ``base.md5``      checksums of the final DEF of each level of the release's
-                     own build, for an ECO of a shipped release
+   ``base.md5``      checksums of the final DEF and netlist of each level of
+                     the release's own build, for an ECO of a shipped release
    ================  ============================================================
 
 An ECO that edits both levels, as release 1.3.1 does, holds ``LEVEL.tcl``
@@ -490,10 +502,10 @@ joined.
    ``build/eco/NAME`` of the project. It takes the base levels' synthesized
    netlists and final files, and the copy is synthesized again where the
    patch changed its RTL. Where the ECO holds ``base.md5``, the base final
-   DEFs of both levels are compared with it, and the step fails on a
-   difference. A top-only ECO takes the release's partition views. An ECO
-   that edits both levels rebuilds them from the edited partition, and the
-   top's edit takes those (step 5).
+   DEFs and netlists of both levels are compared with it, and the step
+   fails on a difference. A top-only ECO takes the release's partition
+   views. An ECO that edits both levels rebuilds them from the edited
+   partition, and the top's edit takes those (step 5).
 2. The copy's cases are compared with its reference model
    (``make check-cases``).
 3. A copy of the level's ``6_final.odb`` is edited by ``edit.tcl`` within an

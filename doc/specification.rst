@@ -809,6 +809,17 @@ cells by type and by cluster, checks that each spare flip-flop's CLK is
 on a net of the tree, and checks the 250 um rule and the counts of table
 15.
 
+An ECO lists the spares that it uses in ``eco/NAME/spares_used.txt``, one
+line for each with the level, the instance and its new function, and
+``make report-spares`` passes the list to the report (``SPARES_USED``). A
+listed spare must have every input off its cluster's ties, a flip-flop's
+CLK still on a clock leaf, and an output that drives a net. Every spare
+that is not listed is checked as before, tied and open. A tie whose loads
+are all in use may stand open. The 250 um rule is then counted from each
+cluster's unused cells. With a list, the report also gives the reach of
+each cell type from the clusters that still hold one unused, which is
+recorded for the next change and not held to the rule.
+
 12.3 Engineering change orders
 ------------------------------
 
@@ -881,7 +892,7 @@ The RTL change, with the reference model and the cases that follow from
 it, is a patch in the ECO's folder under ``eco/``, which ``make`` applies
 to a copy of the project (section 12.3). The bench run that shows the fix
 is contention, and the cases that the change needs are listed in the
-Tacna-CIE verification document, section 2.8.
+Tacna-CIE verification document, section 7.1.
 
 LOAD still reads SPACING, DRIFT and each channel's DOPPLER, RATE and
 BITPTR live, at the edges that the interface document gives (Tacna-CIE
@@ -920,7 +931,9 @@ used.
 
 At the top, each partition instance of table 17 stands under every one of
 ``u_partition_0`` to ``u_partition_3``, as in
-``u_partition_2/spare_band_c0_r01_sdfrbp_0``.
+``u_partition_2/spare_band_c0_r01_sdfrbp_0``. The nine spare cells of
+table 17 are listed in ``eco/metal_1/spares_used.txt``, from which the
+spare report checks them as used (section 12.2).
 
 A spare antenna diode of the nearest cluster is joined where a
 lengthened net fails the antenna rule. A small spare gate never drives a
@@ -968,11 +981,13 @@ register of ``cfg_addr``.
 
 The spare flip-flops enter before the clock tree (section 12.2), so
 ``overflow`` keeps the ``clk_core`` leaf that the tree was built with.
-The spliced link lies in the partition chain that holds
-``u_slot/ev_missed``, chain j of the two, whose index the partition's scan
-report gives. That chain grows from 806 to 807 flip-flops, and the four top
-chains 2p + j that run through it, one in each partition instance, from
-1,427 to 1,428 (Tacna-CIE integration notes, table 7b).
+The spliced link lies in partition chain 0, which holds
+``u_slot/ev_missed``, between it and ``parameter_address[0]``. Top chain
+2p + j runs through chain j of ``u_partition_p``, so partition chain 0
+grows from 806 to 807 flip-flops and top chains 0, 2, 4 and 6 from 1,427
+to 1,428, as the trial eco_metal_1_trial2 measured. Partition chain 1 and
+top chains 1, 3, 5, 7 and 8 keep their lengths (Tacna-CIE integration
+notes, table 7b).
 
 ``make report-edit-paths`` reports the worst setup and hold slack at the
 register pins that the edit joined (``eco/metal_1/LEVEL.pins``), on each
@@ -1021,11 +1036,11 @@ Only metal and via layers change, and no cell is added, removed or
 moved. Table 19 gives the layers at each level. The base layers (FEOL and
 contacts) come from the cells alone, and three checks hold them:
 
-- The copy step compares the final DEFs of both levels that ``make``
-  rebuilt from release 1.3 with the checksums of the release 1.3 build in
-  ``eco/metal_1/base.md5``, and ``make eco-copy-metal_1`` fails on a
-  difference. The edit therefore starts from the layout that was shipped,
-  and the net names of table 18 are those of release 1.3.
+- The copy step compares the final DEFs and netlists of both levels that
+  ``make`` rebuilt from release 1.3 with the checksums of the release 1.3
+  build in ``eco/metal_1/base.md5``, and ``make eco-copy-metal_1`` fails
+  on a difference. The edit therefore starts from the layout that was
+  shipped, and the net names of table 18 are those of release 1.3.
 - Sign-off's frozen check (``base_layers``) holds every cell, fill cells
   included, in its release 1.3 place.
 - DRC and LVS run on the change's merged GDS.
@@ -1064,30 +1079,67 @@ shipped. The chain runs these steps:
 6. The copy's own checks (``ECO_CHECKS_metal_1``) on the change's
    databases and views, which table 19a lists.
 
+Step 6 starts only where the final DEF of each level differs from
+release 1.3's, and each check runs even where one before it failed. Table
+19a gives the checks in the order of ``ECO_CHECKS_metal_1``, with their
+figures on the trial eco_metal_1_trial2, the ECO chain on the release 1.3
+build before the release run. A dash marks a check of which the trial
+recorded no figure.
+
 .. table:: Table 19a. Checks of the copy in release 1.3.1
 
-   ========================================  ================================================
-   Check                                     Holds
-   ========================================  ================================================
-   ``check-revision-final``                  the final top's revision ties to 0x0001_0301
-   ``report-edit-paths``                     setup and hold at the joined pins (table 18a)
-   ``scan-shift``                            shift through every chain, 807 and 1,428
-                                             flip-flops long where spliced
-   ``flat-checks``                           flat timing, insertion, skew, strip offsets,
-                                             channels and IR split across both levels
-   ``xcheck``                                no control output unknown after reset, RTL and
-                                             netlists
-   ``gatesim-flat``                          the bench runs on the flat netlists
-   ``report-spares``                         the spare cells of each level, with the edit's
-                                             list of used spares
-   ``derive-read-bounds``, ``read-handoff``  bounds derived again on the change's views, and
-                                             those views read back within them
-   ``antenna-strict``                        antennas of the merged hand-off GDS, followed
-                                             across the partition pins
-   withdrawn-macro check                     the withdrawn macro absent from the hand-off
-   cone check                                the netlist difference from release 1.3 within
-                                             the cones of the edited logic
-   ========================================  ================================================
+   ===============================  =======================================  ========================================
+   Check                            Holds                                    Trial eco_metal_1_trial2
+   ===============================  =======================================  ========================================
+   ``check-revision-final``         the final top's revision ties to the     010301
+                                    package, 0x0001_0301
+   ``check-revision-base-fails``    release 1.3's final top fails against    --
+                                    the patched package, on its value alone
+   ``report-edit-paths``,           setup and hold at the joined pins        spliced link hold +0.164 ns, shift fast
+   ``test-report-edit-paths``       (table 18a); a missing pin fails
+   ``check-eco-cone-metal-1``,      every point where the final netlists     partition 3 of 9,611 points, top 2 of
+   ``test-eco-cone-metal-1``        differ from release 1.3's in the fixes'  26,619, all inside
+                                    cones; a planted register fails
+   ``check-diodes``                 every diode of the final DEF in the      partition 43, top 709 (620
+                                    physical netlist                         ``partition_diode_*``, 88 spare, 1 from
+                                                                             repair)
+   ``report-spares``                the spares of each level, those of       reach partition 224.88 um, top
+                                    ``eco/metal_1/spares_used.txt`` as used  245.68 um
+   ``scan-shift``,                  shift through every chain; an unused     the lengths given above; the test's
+   ``test-scan-shift``              spare spliced into chain 0 taken in      chain 0 from 807 to 808
+   ``xcheck``, ``xcheck-final``     no control output unknown after reset,   --
+                                    RTL, synthesized and final netlists
+   ``flat-checks``                  flat timing, insertion, skew, strip      as release 1.3: setup +0.711 ns slow,
+                                    offsets, channels and IR split across    hold +0.057 ns fast, insertion
+                                    both levels                              2.785 ns, skew 0.568 and 0.246 ns
+   ``gatesim-flat``                 the bench runs on the final netlists of  --
+                                    both levels
+   ``read-handoff``,                bounds derived again on the change's     views against netlists at most +0.019
+   ``derive-read-bounds``           views, and those views read back within  and -0.038 ns (top), bounds +0.042 and
+                                    them                                     -0.061 ns
+   ``antenna-strict``               antennas of the merged hand-off GDS,     none over the limit
+                                    followed across the partition pins
+   ``check-withdrawn-handoff``      the withdrawn macro absent from the      --
+                                    hand-off folder
+   ===============================  =======================================  ========================================
+
+Cluster ``spare_band_c0_r01`` has no unused NAND2, AOI or buffer left, so
+a row site of the partition can lie up to 289.65 um from the nearest unused
+cell of those types. The spare report records that figure. The 250 um rule
+is counted from each cluster's unused cells and still holds.
+
+Table 19b gives the sign-off of both levels in the same trial. Their
+``equiv``, ``rtl`` and ``frozen`` checks passed.
+
+.. table:: Table 19b. Sign-off of the trial eco_metal_1_trial2
+
+   ==============  ============  ======  ===============================================
+   Level           Verdict       Checks  Rerouted nets (``nets_rerouted``)
+   ==============  ============  ======  ===============================================
+   cie_partition   SIGNOFF PASS  30      19 edited (8 added, 11 rewired)
+   tacna_cie       SIGNOFF PASS  31      8 edited (2 added, 6 rewired), 5 moved by the
+                                         router
+   ==============  ============  ======  ===============================================
 
 Each level's sign-off configuration includes the level's own, with the
 same locked limits. Its ``[frozen]`` table names release 1.3's final DEF

@@ -183,10 +183,9 @@ only if all of them give the same status and words.
 
 This count holds for release 1.3. From release 1.3.1 DROPS no longer
 counts the samples refused in LOAD, nor those refused in any state but RUN
-(Tacna-CIE interface, section 4.3), so the case no longer measures LOAD.
-LOAD's length then has a test of its own, the LOAD length test, which must
-fail on a copy of the model and on a copy of the RTL in which LOAD is
-shorter.
+(Tacna-CIE interface, section 4.3), so the case reads DROPS 0 there and no
+longer measures LOAD. ``make test-load-length`` measures it instead
+(section 7.4).
 
 2.4 Out-of-range channel and tap values
 ---------------------------------------
@@ -201,7 +200,7 @@ epochs, and after the integration has ended. Every epoch of the case holds
 exactly SPE samples in range. DROPS must read 52, STATUS must show no
 short-epoch flag, and every word and the drain start must match the model.
 In release 1.3.1 the samples placed in ARMED and after the end are refused
-but not counted, so DROPS must read the number placed in RUN.
+but not counted, so DROPS must read the 44 placed in RUN.
 
 2.5 Register addresses
 ----------------------
@@ -272,42 +271,6 @@ gives the same figures as on the RTL (latency 13, epoch 1020).
 ``make test-gatesim-flat`` swaps the data and scan inputs of one drain
 register in a copy of the partition's netlist, and the workload run then
 fails on 20 readout words.
-
-2.8 Cases of release 1.3.1
---------------------------
-
-Release 1.3.1 needs, besides the model's change, the cases of table 3a and
-the LOAD length test of section 2.3, all carried by its patch. Each case
-gives the missed-step flag (STATUS bit 10) and DROPS that the interface
-document fixes, and every drained word and the drain start come from the
-model as in every case. The bench run that shows the fix is contention.
-None of these cases has run in a release run yet.
-
-.. table:: Table 3a. Cases of release 1.3.1
-
-   ==============================================  ============  ==========  ================================
-   Case                                            Run           Bit 10      DROPS
-   ==============================================  ============  ==========  ================================
-   channels 0 to 2 only, N = 20, SPE samples in    contention    0 (1 in     0
-   every epoch: partition 3 gets no sample                       1.3)
-   one partition without a sample for eight        contention    1           0
-   epoch markers, then a sample
-   as above, the first sample after the gap        contention    1           the queue drops
-   dropped at a full queue and a later one taken
-   an integration that ends with partition 3's     contention    0, then 0   0
-   count overflowed, then one with samples for
-   partition 3 from epoch 0
-   the closing sample of epoch N-1 takes an        contention    1           0
-   overflowed count, in FLUSH
-   refusals in IDLE, LOAD, ARMED, RUN, FLUSH and   contention    as the      the refusals in RUN only
-   DRAIN, the replay running past the last epoch                 model
-   a burst into one partition at the end of RUN,   contention    as the      its queue drops, counted after
-   so that its queue drops fall in FLUSH                         model       RUN
-   more than 65,535 drops, up to five at one edge  finish        as the      65,535
-                                                                 model
-   REVISION reads 0x0001_0301 at reset and after   registers     --          --
-   writes to it
-   ==============================================  ============  ==========  ================================
 
 3. Coverage and mutants
 =======================
@@ -603,9 +566,270 @@ The overflow register of the RTL is the spare flip-flop
 ``make test-eco-cone-metal-1`` holds one register outside the cones in a
 copy of each final netlist (``u_slot/ev_drop`` and
 ``u_ingress/epoch_short``), and the check must fail at that register.
-Both targets are among the ECO's own checks.
+Both targets are among the ECO's own checks. The trial eco_metal_1_trial2
+gave the same differing points, 3 of 9,611 compare points in the partition
+and 2 of 26,619 at the top, all inside the cones.
 
-7. Not covered
+7. Release 1.3.1
+================
+
+Release 1.3.1, the first metal revision of release 1.3, counts input
+refusals in DROPS only in RUN and sets the missed-step flag only when a
+sample takes an overflowed pending count (Tacna-CIE specification, section
+12.4). Its RTL change, the reference model that follows it and the cases
+that the model writes are one patch, ``eco/metal_1/patch``, so ``rtl/``,
+``model/`` and ``tests/cases/`` stay at release 1.3. Every check of this
+section applies the patch to a copy of the committed files. Table 9a gives
+the targets and what runs them. CI runs ``check-eco-patch`` alone, because
+the others need the layouts of release 1.3. ``make signoff`` runs all of
+them, and the ECO chain with its checks through ``eco-metal-1``.
+
+.. table:: Table 9a. Targets of release 1.3.1
+
+   ==========================  ==================================================  ==================
+   Target                      Contents                                            Run by
+   ==========================  ==================================================  ==================
+   ``check-eco-patch``         the patch applied without fuzz, then in the copy    ``make ci`` and
+                               ``check-cases`` (the patched model writes the       ``make signoff``
+                               patched cases), ``test-load-length`` (section
+                               7.4) and the BITPTR model test (section 7.5)
+   ``eco-base-fails-metal-1``  the cases that show the fix, on release 1.3         ``make signoff``
+                               (section 7.3)
+   ``eco-metal-1``             ``check-cases`` in the ECO copy, the edit and       ``make signoff``
+                               sign-off of both levels, then the copy's own
+                               checks (section 7.7)
+   ==========================  ==================================================  ==================
+
+7.1 Cases
+---------
+
+The patch adds five cases (contention_4 to contention_6, finish_9 and
+abort_7). abort_5 now takes its STATUS from the model and reads DROPS,
+LATENCY and EPOCH_TIME after the case, and every other case that reads
+DROPS, STATUS or REVISION is written again. The bench run that shows the
+fix is contention. Table 9b gives the cases whose expected values change,
+with DROPS and the missed-step flag (STATUS bit 10) that each reads in
+release 1.3.1.
+
+.. table:: Table 9b. Cases of release 1.3.1
+
+   ============  ===================================================  ==========  =====
+   Case          Shows                                                DROPS       Flag
+   ============  ===================================================  ==========  =====
+   contention_3  out-of-range values (section 2.4): the 8 ahead of    0x2c        0
+                 the first strobe and after the end are not counted,
+                 the 44 in RUN are
+   contention_4  ten epochs replayed into N = 4: two excess samples   0x04        0
+                 of epoch 1 are counted, and so is the closing
+                 sample of epoch 3, dropped at partition 1's full
+                 queue after the input has ended the integration.
+                 The 96 samples of the replay after the end are not
+   contention_5  channels 0 to 2 alone for 20 epochs: partition 3     0           0
+                 collects more than seven markers without a sample,
+                 and the flag stays clear
+   contention_6  as contention_5, but a sample of channel 3 in        0           1
+                 epoch 15 takes the overflowed count and sets the
+                 flag, and a STATUS read in RUN before it reads the
+                 flag clear. A channel 3 sample in epoch 0 takes a
+                 count that START has cleared of contention_5's
+                 overflow
+   finish_9      FINISH right after START lands in LOAD and is        0           0
+                 ignored; samples before START, in LOAD and in ARMED
+                 are not counted
+   abort_5       ABORT right after START, in LOAD, in a register      0           0
+                 program alone; CLEAR follows, and LATENCY and
+                 EPOCH_TIME read 0
+   abort_6       START during an epoch strobe in every cycle          0           0
+                 (section 2.3): refusals in IDLE and LOAD are not
+                 counted
+   abort_7       ABORT in LOAD during a stream: no drain and no       0           0
+                 drop counted
+   abort_1       ABORT in RUN with a full queue: the queue drops      0x13 to     0
+                 after ABORT are counted, later refusals are not      0x24
+   finish_3      the strobe of epoch N ends a short last epoch and    0x01        0
+                 is counted, the sample after it is not
+   registers_1   REVISION reads 0x0001_0301 at reset and after        0           0
+                 writes to it (section 2.5)
+   reset_core_1  REVISION after each reset pulse, and samples after   0           0
+                 the release not counted
+   reset_core_2  REVISION after each reset pulse                      0           0
+   reset_reg_1   REVISION after each ``rst_reg_n`` pulse              0           0
+   reset_both_1  as reset_core_1, with both resets                    0           0
+   reset_both_2  as reset_core_2, with both resets                    0           0
+   ============  ===================================================  ==========  =====
+
+The model places the STATUS read of contention_6 between the overflow of
+partition 3's count and the sample that takes it, with the command window
+of the register port and eight edges of margin on each side, and stops
+where it cannot.
+
+7.2 Commands at an edge
+-----------------------
+
+The bench places a command on a ``clk_core`` edge only within the window
+of the asynchronous register port, and the model writes a case only where
+every edge in that window gives the same outcome. FINISH and ABORT in LOAD
+are therefore tested away from the end of LOAD (finish_9, abort_5 and
+abort_7), and no case singles out an edge of table 4a of the interface
+document.
+
+7.3 Cases on release 1.3
+------------------------
+
+``make eco-base-fails-metal-1`` runs the cases of
+``eco/metal_1/fixed_cases.txt`` on release 1.3 and requires each of them to
+fail, on the RTL and on the final netlists of both levels together (flat
+gate simulation, as in ``make gatesim-flat``). It runs every bench run
+that holds a listed case, with the patched cases, and fails where a listed
+case passes in either view. It was seen to fail with abort_5 listed, which
+passes on release 1.3. Table 9c gives the first mismatch of each case,
+which is the same on the RTL and on the netlists.
+
+.. table:: Table 9c. First mismatch on release 1.3
+
+   ==========================  =======  ========  =========================
+   Case                        Address  Read      Expected
+   ==========================  =======  ========  =========================
+   contention_3                0006     00000034  0000002c
+   contention_4                0006     00000064  00000004
+   contention_5                0001     00000401  00000001
+   contention_6                0001     00000404  00000004 (mask 00000407)
+   registers_1                 0009     00010300  00010301
+   abort_1                     0006     0000006a  00000013 to 00000024
+   abort_6                     0006     0000002c  00000000
+   abort_7                     0006     00000107  00000000
+   finish_3                    0006     00000002  00000001
+   finish_9                    0006     00000040  00000000
+   reset_core_1, reset_core_2  0009     00010300  00010301
+   reset_reg_1                 0009     00010300  00010301
+   reset_both_1, reset_both_2  0009     00010300  00010301
+   ==========================  =======  ========  =========================
+
+contention_6 fails at its STATUS read in RUN, since release 1.3 sets the
+flag as soon as the idle partition's count passes 7.
+
+7.4 Length of LOAD
+------------------
+
+``make test-load-length`` binds a checker into the sequencer on the finish
+run, which passes through LOAD nine times, and compares every LOAD that
+reaches ARMED with the model's ``LOAD_CYCLES`` (8 x C + 3 = 43). It then
+runs a copy of the model with LOAD one cycle shorter, and a copy of the
+RTL whose load counter stops one edge earlier with every nav-word read
+still issued. Table 9d gives the results.
+
+.. table:: Table 9d. LOAD length test
+
+   ======================  =====  ==================================
+   RTL and model           LOADs  Result
+   ======================  =====  ==================================
+   as patched              9      9 of 43 cycles, agree
+   model at 42 cycles      9      all 9 differ, fails as it must
+   RTL one cycle short     9      all 9 differ, fails as it must
+   ======================  =====  ==================================
+
+The bench alone still passes with the short RTL, since DROPS no longer
+counts the samples refused in LOAD.
+
+7.5 BITPTR written in LOAD
+--------------------------
+
+The host writes no parameter between START and ARMED, and the model
+refuses a BITPTR write that LOAD may meet (Tacna-CIE specification,
+section 12.4). ``tests/model/test_bitptr_in_load.py`` builds six cases
+with the model. A write right after START, one between START and ABORT,
+and one among the actions while START may be in LOAD must be refused. A
+write ahead of START, one in ARMED and one before START can be taken must
+be accepted. The patched model passes all six. The release 1.3 model fails
+the three that must be refused, because it refuses nothing.
+
+7.6 Mutants
+-----------
+
+Sign-off's mutant check on the patched copy gave the figures of table 9e.
+
+.. table:: Table 9e. Mutants of release 1.3.1
+
+   ================================  ========  =========  ========
+   Figure                            Top       Partition  Limit
+   ================================  ========  =========  ========
+   Mutants caught, all modules       29 of 30  30 of 30   26 of 30
+   Mutants caught, control logic     20 of 20  15 of 20   14 of 20
+   ================================  ========  =========  ========
+
+The five control mutants that survive in the partition are those of table
+5, and none lies on a changed line. The top's survivor is the first stage
+of ``u_core_reset`` without reset. Release 1.3 caught it in reset_core,
+because DROPS counted the samples refused just after the reset was
+released. With input drops counted only in RUN, the one-cycle shift of the
+core reset's release no longer reaches a register that the bench reads,
+and the locked bench reads registers only through the asynchronous
+register port. The mutant stays a miss.
+
+Copies of the patched RTL with one fault planted by hand on a changed line
+were run on the patched cases. Table 9f lists them.
+
+.. table:: Table 9f. Faults planted on the changed lines
+
+   =================================================  ==================================
+   Fault                                              Result
+   =================================================  ==================================
+   ``running`` stuck at 1, or at 0, in ``drop``       caught
+   ``count_taken`` stuck at 1                         caught
+   either term of ``overflow_seen`` removed           caught
+   START not clearing ``overflow``                    caught, once contention_6 had its
+                                                      epoch-0 sample
+   ``!start`` removed from ``ev_missed``'s next       not caught
+   state
+   ``overflow`` not cleared when a sample takes the   not caught
+   count
+   ``overflow`` reset to 1                            not caught
+   =================================================  ==================================
+
+Each of the three that pass is masked by the sticky missed-step flag or by
+the clear at START.
+
+7.7 Checks of the ECO copy
+--------------------------
+
+``make eco-metal-1`` first checks the rebuilt final DEFs and netlists of
+release 1.3 against ``eco/metal_1/base.md5``. After the edit and sign-off
+of both levels, the copy's own checks (``ECO_CHECKS_metal_1``) start only
+where the final DEF of each level differs from release 1.3's, and each
+runs even where one before it failed. Table 9g gives what each shows. The
+figures of the trial are in the specification, section 12.4.
+
+.. table:: Table 9g. Checks of the ECO copy
+
+   ==============================  ========================================================
+   Check                           Shows
+   ==============================  ========================================================
+   ``check-revision-final``        the final top's revision ties give 0x0001_0301
+   ``check-revision-base-fails``   release 1.3's final top fails against the patched
+                                   package, on the value of its netlist and DEF alone
+   ``report-edit-paths``,          setup and hold at the joined register pins; a missing
+   ``test-report-edit-paths``      pin fails
+   ``check-eco-cone-metal-1``,     every point at which the final netlists differ from
+   ``test-eco-cone-metal-1``       release 1.3's lies in the fixes' cones (section 6); a
+                                   planted register outside them fails
+   ``check-diodes``                the physical netlists hold every diode of the final DEFs
+   ``report-spares``               the spares of ``eco/metal_1/spares_used.txt`` are used
+                                   as listed, and every other spare is as placed
+   ``scan-shift``,                 shift through every chain of the edited netlists; a
+   ``test-scan-shift``             spare flop spliced into chain 0 is taken in (807 to 808
+                                   flops)
+   ``xcheck``, ``xcheck-final``    no control output unknown after reset, on RTL,
+                                   synthesized and final netlists
+   ``flat-checks``                 flat timing, insertion, skew and IR split across both
+                                   edited levels
+   ``gatesim-flat``                every bench run on the final netlists of both levels
+   ``read-handoff``,               the new views read back within bounds derived again on
+   ``derive-read-bounds``          them
+   ``antenna-strict``              no antenna ratio over the limit in the merged GDS
+   ``check-withdrawn-handoff``     the withdrawn macro absent from the hand-off folder
+   ==============================  ========================================================
+
+8. Not covered
 ==============
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last
@@ -623,10 +847,21 @@ show no glitch or hold behaviour, which static timing covers.
 
 In release 1.3 the length of LOAD is checked through DROPS (section 2.3),
 which counts its cycles, and not by the edge at which STATUS shows ARMED.
-From release 1.3.1 DROPS no longer counts refusals in LOAD, and the LOAD
-length test checks it. The bench's reset procedures address channels 5 to
-7 and the NAV memory, and only the sweep of both resets writes a register
-of channels 16 to 19.
+From release 1.3.1 DROPS no longer counts refusals in LOAD, and ``make
+test-load-length`` checks it (section 7.4). The bench's reset procedures
+address channels 5 to 7 and the NAV memory, and only the sweep of both
+resets writes a register of channels 16 to 19.
+
+Release 1.3.1 has no case in which an overflowed count is taken in FLUSH,
+which sets the flag after the integration has ended, and none in which the
+first sample after a partition's gap is dropped at a full queue and a later
+one takes the count. No case reaches the five drops at one edge that the
+interface allows (Tacna-CIE interface, section 4.3). The model refuses a
+BITPTR write in LOAD but not the other parameter writes that the host rule
+forbids there. The top's first reset synchronizer stage without reset
+(section 7.6) and three faults on the changed lines (table 9f) are not
+caught. The figures of release 1.3.1 come from the trial eco_metal_1_trial2,
+the ECO chain on the release 1.3 build, and not from a release run.
 
 The testbench is locked, so REVISION is read only where its case format
 allows. Table 10 lists what it cannot express.
