@@ -31,13 +31,4 @@ eco_connect $drop_driver A eco_accept_or_idle
 # ----------------------------------------------------------------------------
 # REVISION bit 0 to its high tie
 # ----------------------------------------------------------------------------
-# The low tie takes over the high tie's open net, so that each tie keeps a
-# net of its own as synthesis leaves them.
-set bit_net  {u_registers\/revision\[0\]}
-set high     {u_registers\/u_revision\/g_bit\[0\].u_high}
-set low      {u_registers\/u_revision\/g_bit\[0\].u_low}
-set open_net [[[eco_find_instance $high] findITerm L_HI] getNet]
-
-eco_connect $low  L_LO ""
-eco_connect $high L_HI $bit_net
-eco_connect $low  L_LO [$open_net getName]
+eco_revision_bit_high 0

@@ -94,6 +94,19 @@ proc eco_create_net {name} {
   return $net
 }
 
+# Moves REVISION bit BIT from its low tie to its high tie. The low tie takes
+# over the high tie's open net, so that each tie keeps a net of its own as
+# synthesis leaves them.
+proc eco_revision_bit_high {bit} {
+  set bit_net  "u_registers\\/revision\\\[$bit\\\]"
+  set high     "u_registers\\/u_revision\\/g_bit\\\[$bit\\\].u_high"
+  set low      "u_registers\\/u_revision\\/g_bit\\\[$bit\\\].u_low"
+  set open_net [[[eco_find_instance $high] findITerm L_HI] getNet]
+  eco_connect $low  L_LO ""
+  eco_connect $high L_HI $bit_net
+  eco_connect $low  L_LO [$open_net getName]
+}
+
 # ----------------------------------------------------------------------------
 # Routing set-up
 # ----------------------------------------------------------------------------
