@@ -1560,7 +1560,15 @@ ECO_IMAGE_AREA_tacna_cie     := 280 2640 420 3000
 ECO_IMAGE_NETS_cie_partition := eco_* _01383_ _07407_ start_request net2723 net3021 scan_en_tree_0_17
 ECO_IMAGE_NETS_tacna_cie     := eco_* net11792 _00514_
 
-.PHONY: eco-images-metal_1
+.PHONY: eco-images-metal_1 eco-layers-metal_1
+
+# The layers and vias on which metal revision 1's wires differ from
+# release 1.3's, at each level
+eco-layers-metal_1:
+	$(foreach level,$(LEVELS),echo "$(level)" && python3 scripts/eco/changed_layers.py \
+	    $(call eco_build,metal_1)/base/$(level)/6_final.def \
+	    $(call eco_build,metal_1)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def \
+	    | tee $(call eco_build,metal_1)/layers_$(level).txt &&) true
 
 eco-images-metal_1: $(foreach level,$(LEVELS),doc/images/$(level)_metal_1.png)
 
