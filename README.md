@@ -12,12 +12,82 @@ partition), sixteen two-port 512 x 32 accumulator strips and one single-port
 
 <img src="doc/images/tacna_cie_routed.png" width="160" alt="Routed top level of release 1.3: four partitions in one column between the 440.16 um west column and the east column, the nav-bit SRAM in the south-west corner">
 
+## Release 1.3.1
+
+Release 1.3.1 is the first metal revision of release 1.3. It is the
+commit that names it in this README; its design, constraint, layout and
+ECO files are those of commit `f90a841`, from which the release run was
+made. It changes the metal and via masks of both levels and leaves every
+base layer, cell and placement of release 1.3 as it was. `rtl/`, the
+scripts and the cases of this repository stay at release 1.3, so that
+`make` rebuilds release 1.3's databases; the change is the ECO
+`eco/metal_1/`: a patch of the RTL, reference model and cases, an edit
+script and a sign-off configuration for each level, and the lists of the
+spare cells and register pins that the edit uses (Tacna-CIE
+specification, section 12.4).
+
+What a host sees change is given in table 1 (Tacna-CIE interface,
+sections 4.3, 6.2, 10 and 13).
+
+| Item | Release 1.3 | Release 1.3.1 |
+|---|---|---|
+| REVISION (0x0009) | 0x0001_0300 | 0x0001_0301 |
+| DROPS | every sample that the input stage refuses, in any state, and every drop at a partition queue | samples that the input stage refuses in RUN, and every drop at a partition queue in any state; cleared at START, held to the next START |
+| Missed-step flag (STATUS bit 10) | set when a partition's pending step count passes 7, so a partition with no sample for eight epochs sets it | set when a sample takes a step count that passed 7; an idle partition sets nothing |
+| BITPTR written in LOAD | taken by the integration being loaded, live | the same; host rule: write BITPTR (and every other parameter) in IDLE, or once STATUS shows ARMED. The reference model refuses such a write. The hardware fix waits for the next base release |
+| FINISH and ABORT in LOAD | as the interface states (FINISH ignored) | the same, now covered by cases `finish_9`, `abort_5` and `abort_7` |
+
+The edit uses spare cells of one cluster at each level and no other cell
+(table 2). Nothing is added, removed or moved: sign-off's frozen check
+holds the base layers, ports, pins and outline of each level to release
+1.3's final DEF, and the supply layers above the signal layers (TopMetal1
+in the partition, TopMetal2 at the top).
+
+| Level | Cluster | Spare cells used | Nets cut and joined |
+|---|---|---|---|
+| `cie_partition` | `spare_band_c0_r01`, 30 um from `u_slot/ev_missed` | `sdfrbp_0` as the new register `overflow`, `inv_0`, `nand2_0`, `nand2_1`, `a21oi_0`, `nor2_0`, and `buf_0` for a scan enable | `ev_missed` D from the marker overflow to the new gate; `overflow` on the core reset, a scan enable leaf and its clk_core leaf; chain 0 cut once, `ev_missed` to `overflow` to `parameter_address[0]` |
+| `tacna_cie` | `spare_west_c1_r09`, 28 um from the drop register's driver | `nor2_0`, `inv_0` | A input of the drop register's driver from the acceptance to acceptance or not RUN; REVISION bit 0 from its low tie to its high tie |
+
+Table 3 gives the wiring that changed, from the release run.
+
+| Level | Nets added / rewired | Moved by the router | Layers whose wires changed | Held |
+|---|---|---|---|---|
+| `cie_partition` | 8 / 11 | 0 | Metal1 to Metal5, Via1 to Via4 | base layers, TopVia1, TopMetal1 |
+| `tacna_cie` | 2 / 6 | 5 | Metal1 to Metal5, Via1 to Via4 | base layers, TopVia2, TopMetal2 |
+
+Table 4 sets each level of release 1.3.1 against release 1.3, both from
+their release runs.
+
+| Figure | Partition 1.3 | Partition 1.3.1 | Top 1.3 | Top 1.3.1 |
+|---|---|---|---|---|
+| Setup, slow corner (sign-off) | +1.131 ns | +1.131 ns | +0.856 ns | +0.856 ns |
+| Hold, fast corner (sign-off) | +0.061 ns | +0.061 ns | +0.066 ns | +0.066 ns |
+| Power, typical corner, workload | 15.28 mW | 15.28 mW | 81.9 mW | 81.9 mW |
+| Wire length (sign-off) | 0.6858 m | 0.6861 m | 3.2427 m | 3.2431 m |
+| Static IR drop, worst rail | 0.020% | 0.020% | 0.045% | 0.045% |
+| Timed endpoints (sign-off) | 7,110 | 7,115 | 24,061 | 24,061 |
+| Synthesized cells (sign-off's count) | 8,827 | 8,890 | 20,918 | 20,845 |
+| Scan chains | 806, 806 | 807, 806 | 8 x 1,427 and 89 | 1,428 (chains 0, 2, 4, 6), 1,427 (1, 3, 5, 7), 89 |
+
+Flat timing across both levels gives, for release 1.3.1, setup and hold of +0.711 / +0.057 ns, an insertion of 2.785 ns and a skew of 0.568 / 0.246
+ns, the same as release 1.3, since the worst paths and clock pins
+lie away from the edits. The synthesized counts are those of each
+release's own RTL; the placed cells are unchanged. At the joined register
+pins (`make report-edit-paths`), the least setup slack is +4.531 ns (the
+top's drop register, slow corner) and the least hold slack +0.164 ns
+(the spliced scan link into `parameter_address[0]`, shift mode, fast
+corner).
+
+`cie_partition` and the ECO's top configuration both give **SIGNOFF
+PASS** with `signoff run --release`, in the patched copy that `make
+eco-metal-1` builds. RELEASE_PARAGRAPH
+
 ## Release 1.3
 
-Release 1.3 is the commit that names it in this README. Its design,
-constraint and layout files are those of commit `0c03ffb`, from which the
-release run was made; the commits after it change documents and run
-records. Release 1.3 is a new base on all layers that can take a late fix
+Release 1.3 is commit `557faf8`. Its design, constraint and layout files
+are those of commit `0c03ffb`, from which its release run was made. The
+RTL, scripts and cases of this repository are still release 1.3's, and
+`make signoff` rebuilds its databases before it builds release 1.3.1. Release 1.3 is a new base on all layers that can take a late fix
 on the metal and via masks alone:
 
 - A read-only register REVISION at 0x0009 reads 0x0001_0300: base release
@@ -139,37 +209,64 @@ its sign-off on the area goal alone, as its README says.
 
 ## Closed and open
 
-Closed at both levels: every sign-off check, with nothing pending, flat
-timing of both netlists in both modes at the slow, typical and fast
-corners, clock insertion, skew and strip offsets, channels, the IR split,
-the scan shift through all nine chains (eight of 1,427 flops and one of
-89), the four-state reset check, the flat gate simulation with REVISION
-read, the floorplan checks, the equivalence with the frozen RTL, the
-revision check, the spare report, the hand-off read back at every corner
-and mode of both levels within bounds derived on the release's own views,
-and the stricter antenna check on the merged top. Both global routes end
-without overflow, and the detailed router reports no violation. The ECO
-stage's two dry runs, a metal revision at the top and a spare buffer in
-the partition, pass sign-off in full (`runs/eco_dry_runs.rst`).
+Closed for release 1.3.1: every sign-off check of both levels of the
+change, and the project's own checks on the change's databases in the
+patched copy (`ECO_CHECKS_metal_1`): the revision check (010301, and a
+failure on release 1.3's top), setup and hold at the joined pins, the
+cone check of the netlist difference against release 1.3 with its
+planted fault, the diodes of the physical hand-off netlists, the spare
+report with the list of used spares, the scan shift through the new chain
+lengths with a planted spare taken into a chain, the four-state check on
+RTL and on the final netlists, flat timing with insertion, skew, strips,
+channels and the IR split, the flat gate simulation of the patched cases,
+the hand-off read back within bounds derived on the change's views, the
+stricter antenna check and the withdrawn macro. Each fixed case fails on
+release 1.3's RTL and final netlists (`make eco-base-fails-metal-1`), the
+rebuilt base equals release 1.3's layouts and netlists by checksum, and
+CI applies the patch and checks that the patched model writes the patched
+cases and agrees with the RTL on LOAD's length (`make check-eco-patch`).
+Release 1.3 stays closed as its run record says.
 
 Open items and limits of what was run:
 
-- Not run, and stated in the integration notes (Tacna-CIE integration
-  notes, section 8): the kit's density rules and extra DRC rules, which a
-  release over 10,000 cells leaves out, and the metal fill that the chip
-  must add.
-- The placed block holds 78,923 cells, 8.1% over the specification's size
-  of about 73,000; 2,320 of them are spare cells and 48 revision ties.
-- The hand-off netlists leave out the antenna diodes that the layouts
-  hold (616 beside the top's partition pins), so timing from the netlist
-  alone misses their pin load.
+- K2: a BITPTR (or other parameter) write performed in LOAD still reaches
+  the integration being loaded. Release 1.3.1 states the host rule and
+  the model refuses such a BITPTR write; the hardware fix waits for the
+  next base release. The model does not refuse the other parameter
+  writes in LOAD (design review, M2).
 - The scan stitcher's test of a synchronizer's first stage finds a tie or
   a flip-flop of another clock, but not a reset reached through repair
-  inverters. In an earlier trial layout a chain ended on such a stage and
-  sign-off's crossings check failed (run record back_top_53); the release
-  layouts pass it.
-- No test plants a spare flip-flop that an ECO has put to use, to show
-  that the scan checks then take it in.
+  inverters (run record back_top_53); the release layouts pass sign-off's
+  crossings check.
+- `signoff/pending` lists two own items, which sign-off's release bars do
+  not read: LOAD's length has no bench case, since the locked bench
+  cannot time a read to the edge at which LOAD ends (`make
+  test-load-length` checks it against the model instead), and the top
+  mutant that leaves the core reset synchronizer's first stage without
+  reset survives the patched cases (caught at release 1.3 through DROPS;
+  the mutant bars still pass, 29 of 30).
+- Three hand-planted mutants on the changed lines are not caught, each
+  masked by the sticky flag or by START's clear (Tacna-CIE verification,
+  section 7), and a few corner cases of the review have no case: an
+  overflowed count taken in FLUSH, five drops at one edge, a command at
+  the edge of a state change (design review, M4, M5, M13).
+- The ECO's base layers are held by sign-off's frozen check (cells,
+  places, fill) and by DRC and LVS of the merged GDS; no XOR of the base
+  layers against release 1.3's GDS was run.
+- The cone check sweeps every compare point, but the sweep's decisions do
+  not pass the equivalence tool's certificate check, and `make
+  equiv-frozen` still reports only the first differing points it finds
+  (run record of the cone check).
+- The partition cluster `spare_band_c0_r01` has used its NAND2, AOI and
+  buffer, so the nearest unused cell of those types is up to 289.65 um
+  from a row site; the 250 um rule holds per cluster (224.88 um).
+- Not run: the kit's density rules and extra DRC rules, which a release
+  over 10,000 cells leaves out, and the metal fill that the chip must add.
+- The placed block holds 78,923 cells, 8.1% over the specification's size
+  of about 73,000; 2,320 of them are spare cells and 48 revision ties.
+- Duplicates left in the change: the argument handling of the LOAD length
+  and revision bit tests, and one planting loop of the spare report's
+  tests.
 
 ## Layout of the repository
 
@@ -199,8 +296,9 @@ Test command (run by `.ci/run`):
 
 It runs the function checks of both levels in sign-off (bench, coverage and
 mutants), places the partition, checks its constraints, floorplan and scan
-chains, proves its placed netlist equal to the RTL, and runs the early
-sign-off of both levels. `make signoff` proves the top equivalent to the
+chains, proves its placed netlist equal to the RTL, runs the early
+sign-off of both levels, and applies the metal revision's patch to a copy,
+where the patched model must write the patched cases. `make signoff` proves the top equivalent to the
 frozen RTL (`make equiv-frozen`, with its planted-fault test), rebuilds
 both levels to GDS and their hand-off folder, runs both sign-offs, the
 partition's clock tree check, the top's crossing and long-path reports,
@@ -209,16 +307,28 @@ flat checks across the hierarchy (timing, insertion, skew, strip offsets,
 channels, IR split), the four-state reset check, the scan shift
 simulation, the flat gate simulation, the derivation of the read-back
 bounds, the hand-off read back and the stricter antenna check, each with
-its test on planted faults, and the ECO stage's own tests. It took 68
-minutes from a clean checkout in the release 1.3 run. `make eco-dry-revision` and
+its test on planted faults, and the ECO stage's own tests. It then
+builds release 1.3.1: it checks the patch in a copy (`make
+check-eco-patch`), runs the fixed cases on release 1.3
+(`make eco-base-fails-metal-1`), and runs `make eco-metal-1`, which
+applies `eco/metal_1/patch` to a copy of the committed files beside the
+project folder, synthesizes the patched RTL, edits the partition, writes
+its views again, signs it off, edits the top on those views, signs it
+off and runs the copy's own checks on the edited layouts of both levels. `make eco-dry-revision` and
 `make eco-dry-spare-buffer` run the ECO stage's dry runs outside `make
 signoff`; each builds a patched copy beside the project folder, since
 sign-off compares the locked files from the folder beside the one that it
 runs in (Tacna-CIE integration notes, section 7). `make handoff` collects the GDS, LEF, Liberty at
-the slow, typical and fast corners, netlist, SPEF of each corner and the
+the slow, typical and fast corners, netlist, physical netlist with the
+antenna diodes, SPEF of each corner and the
 self-contained SDC of each mode of both levels into `build/handoff/`, and
 fails if the withdrawn macro appears in any of them.
 
-A release is `make signoff` followed by `signoff run signoff/NAME.toml
---release` for `cie_partition` and then `tacna_cie`, since the top's
-sign-off reads the partition's report.
+Release 1.3 is `make signoff` followed by `signoff run
+signoff/NAME.toml --release` for `cie_partition` and then `tacna_cie`,
+since the top's sign-off reads the partition's report. Release 1.3.1 is
+the same `make signoff` followed by `make eco-release-metal_1`, which runs
+`signoff run --release` on both levels of the change in its copy.
+`make eco-layers-metal_1` gives the layers on which the change's wires
+differ from release 1.3's, and `make eco-images-metal_1` draws the edits
+(`doc/images/*_metal_1.png`).
