@@ -1680,7 +1680,7 @@ ECO_PATCH_metal_1     ?= eco/metal_1/patch
 ECO_PATCH_CHECK       := $(ECO_HOME)/check_patch
 ECO_BASE_REF          ?= HEAD
 ECO_BASE_NETLISTS     ?= $(GATESIM_NETLISTS)
-ECO_BASE_FAILS        := $(ECO_HOME)/metal_1/base_fails
+ECO_BASE_FAILS        := $(ECO_HOME)/base_fails_metal_1
 
 .PHONY: eco-patch-metal-1 check-eco-patch eco-base-fails-metal-1
 

@@ -118,6 +118,12 @@ this folder, named after the run.
    release_1.3           tacna_cie      sign-off      0.86      0.00       0.066      0         0    581,180
    eco_dry_spare_buffer  cie_partition  sign-off      1.13      0.00       0.061      -         0    208,801
    eco_dry_revision      tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
+   eco_metal_1_trial1    cie_partition  sign-off      1.13      0.00       0.061      -         0    208,800
+   eco_metal_1_trial1    tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
+   eco_metal_1_trial2    cie_partition  sign-off      1.13      0.00       0.061      -         0    208,800
+   eco_metal_1_trial2    tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
+   release_1.3.1         cie_partition  sign-off      1.13      0.00       0.061      -         0    208,800
+   release_1.3.1         tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -155,4 +161,12 @@ eco_dry_revision a top with the REVISION ties; their second rows are
 the same dry runs on the layouts of release_1.3 (run record of the ECO
 dry runs, section 7). release_1.3 is the release run from a clean
 checkout of 0c03ffb (run record of release 1.3). They route only the
-changed nets, so no overflow is given.
+changed nets, so no overflow is given. eco_metal_1_trial1 ran metal
+revision 1's edits on the release 1.3 build with a patch of the RTL
+alone, so its bench, gate simulation, coverage and mutants failed on the
+old cases and the top's levels check on the partition's verdict; every
+other check passed at both levels. eco_metal_1_trial2 ran the whole
+patch and gave SIGNOFF PASS at both levels; the full list of its own
+checks, run on its layouts once the list was complete, passed.
+release_1.3.1 is the release run from a clean checkout of f90a841 (run
+record of release 1.3.1), whose final DEFs equal trial2's.
