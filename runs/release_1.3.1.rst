@@ -10,18 +10,18 @@ Release 1.3.1 run
 Commit ``f90a841`` was cloned into a fresh folder whose ``build/`` was a
 link to an empty folder. ``tb/`` equals the locked testbench, and the
 locked limits of both levels equal the lock. ``make signoff`` ran there
-end to end at the committed thread counts and took MAKE_TIME, with a
-peak of MAKE_PEAK. It ended with exit 0: every step passed. It rebuilt
+end to end at the committed thread counts and took 1 h 46 min 19 s, with a
+peak of 6.5 GB (largest process). It ended with exit 0: every step passed. It rebuilt
 release 1.3 first, whose final DEFs and netlists of both levels equal
 release 1.3's by the checksums in ``eco/metal_1/base.md5``, and then built
 the change in the patched copy beside the project folder. ``make
 eco-release-metal_1`` then ran ``signoff run --release`` on both levels
-of the change in that copy, the partition first:
+of the change in that copy, the partition first, in 14 min 30 s:
 
 ::
 
     SIGNOFF PASS cie_partition: 31 passed; not applicable: rebuilt, levels, faults
-    TOP_RELEASE_LINE
+    SIGNOFF PASS eco_metal_1: 32 passed; not applicable: rebuilt, faults
 
 The excerpts are ``runs/signoff_metal_1_cie_partition.txt`` and
 ``runs/signoff_metal_1_tacna_cie.txt``. Table 1 gives the steps of
@@ -94,8 +94,11 @@ the first mismatch, the same on RTL and netlists.
    abort_7       0006 reads 00000107, expected 00000000
    finish_3      0006 reads 00000002, expected 00000001
    finish_9      0006 reads 00000040, expected 00000000
-   reset_core_1, reset_core_2, reset_reg_1,  0009 reads 00010300,
-   reset_both_1, reset_both_2                expected 00010301
+   reset_core_1  0009 reads 00010300, expected 00010301
+   reset_core_2  0009 reads 00010300, expected 00010301
+   reset_reg_1   0009 reads 00010300, expected 00010301
+   reset_both_1  0009 reads 00010300, expected 00010301
+   reset_both_2  0009 reads 00010300, expected 00010301
    ============  =====================================================
 
 The run's commit wrote these lines into the ECO's build folder, which the

@@ -78,9 +78,22 @@ top's drop register, slow corner) and the least hold slack +0.164 ns
 (the spliced scan link into `parameter_address[0]`, shift mode, fast
 corner).
 
-`cie_partition` and the ECO's top configuration both give **SIGNOFF
-PASS** with `signoff run --release`, in the patched copy that `make
-eco-metal-1` builds. RELEASE_PARAGRAPH
+Both levels of the change give **SIGNOFF PASS** with `signoff run
+--release` (`eco/metal_1/cie_partition.toml`, 31 checks;
+`eco/metal_1/tacna_cie.toml`, 32 checks, whose levels check reads the
+edited partition's run), in the patched copy that `make eco-metal-1`
+builds. The release run started from a clean checkout of `f90a841` with
+an empty build folder: one `make signoff` rebuilt release 1.3, whose
+final layouts and netlists equal release 1.3's by checksum, built and
+signed off the change at both levels, ran every own check on it and
+ended with exit 0 in 1 h 46 min; `make eco-release-metal_1` then gave
+both verdicts. The record is `runs/release_1.3.1.rst`, with excerpts of
+both reports in `runs/signoff_metal_1_*.txt`. The figures of this README
+come from that run. Release 1.3 is rebuilt by the same `make signoff`,
+or from its own commit `557faf8`, and earlier releases from theirs, as
+the next section says.
+
+<img src="doc/images/cie_partition_metal_1.png" width="400" alt="Partition edit of release 1.3.1: the nets of the overflow register and its gates in cluster spare_band_c0_r01, highlighted">
 
 ## Release 1.3
 
