@@ -53,8 +53,10 @@ The cases, tests and targets named for K1 to K4, L1 to L5 and M1 to M19
 belong to release 1.3.1. CI runs check-eco-patch, and make signoff runs
 all of them, the ECO chain and its checks through eco-metal-1
 (verification, section 7). Figures named for them come from the trial
-eco_metal_1_trial2, the ECO chain on the release 1.3 build, and not from a
-release run. A row that says open has no covering test or run.
+eco_metal_1_trial2, the ECO chain on the release 1.3 build. The release
+run of release 1.3.1 passed every one of them, and its final DEFs of both
+levels equal the trial's byte for byte (run record of release 1.3.1). A
+row that says open has no covering test or run.
 
 .. table:: Table 1. Findings
 

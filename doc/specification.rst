@@ -1083,8 +1083,9 @@ Step 6 starts only where the final DEF of each level differs from
 release 1.3's, and each check runs even where one before it failed. Table
 19a gives the checks in the order of ``ECO_CHECKS_metal_1``, with their
 figures on the trial eco_metal_1_trial2, the ECO chain on the release 1.3
-build before the release run. A dash marks a check of which the trial
-recorded no figure.
+build before the release run. The release run passed every check, on
+final DEFs equal to the trial's byte for byte (run record of release
+1.3.1). A dash marks a check of which the trial recorded no figure.
 
 .. table:: Table 19a. Checks of the copy in release 1.3.1
 

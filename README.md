@@ -21,7 +21,8 @@ made. The commits after it change documents and run records, add a report
 of the layers that the change's wires use (`make eco-layers-metal_1`),
 move the base-failure lines out of the ECO's build folder and list two
 own open items in `signoff/pending`; none changes a design, constraint,
-layout, edit or sign-off file. It changes the metal and via masks of both levels and leaves every
+layout, edit or sign-off file. Release 1.3.1 changes the metal and via
+masks of both levels and leaves every
 base layer, cell and placement of release 1.3 as it was. `rtl/`, the
 scripts and the cases of this repository stay at release 1.3, so that
 `make` rebuilds release 1.3's databases; the change is the ECO
