@@ -140,7 +140,7 @@ passed on `cie_partition` and on `tacna_cie`. The record is
 `runs/release_1.3.rst`, with excerpts of both sign-off reports in
 `runs/signoff_*.txt`.
 
-Table 1 gives each target against the release run's figure.
+Table 5 gives each target against the release run's figure.
 
 | Target | Limit | Release 1.3 | Check |
 |---|---|---|---|
@@ -170,7 +170,7 @@ Table 1 gives each target against the release run's figure.
 | Hand-off views read back | within the bounds derived on the release's views, +0.042 and -0.062 ns | 12 of 12 cases; largest +0.025 / -0.038 ns (top); both GDS match their LEF | `make derive-read-bounds`, `make read-handoff` |
 | Sign-off | SIGNOFF PASS with `--release` | PASS at both levels | `signoff run --release` |
 
-Table 2 sets the top of release 1.3 against releases 1.0 to 1.2. The
+Table 6 sets the top of release 1.3 against releases 1.0 to 1.2. The
 figures are those of each release run.
 
 | Top figure | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
@@ -188,7 +188,7 @@ figures are those of each release run.
 | Placed cells, top / block | 26,914 / 74,150 | 29,469 / 76,705 | 29,623 / 76,859 | 30,447 / 78,923 |
 | Synthesized cells, top (sign-off's count) | 19,042 | 19,042 | 20,683 | 20,918 |
 
-Table 3 sets each level of release 1.3 against release 1.2.
+Table 7 sets each level of release 1.3 against release 1.2.
 
 | Figure | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 |
 |---|---|---|---|---|
