@@ -133,6 +133,8 @@ for _channel in range(ALL_CHANNELS):
     PARAMETERS[rate_address(_channel)] = (MASK32, 0)
     PARAMETERS[bitptr_address(_channel)] = (0x001F1FFF, 0)
 
+BITPTRS = {bitptr_address(channel): channel for channel in range(ALL_CHANNELS)}
+
 READ_ONLY = (STATUS, DROPS, LATENCY, EPOCH_TIME, REVISION)
 
 # base release major and minor, then the metal revision, in bits 23:0
@@ -158,7 +160,12 @@ class RegisterFile:
         self.values = {address: None for address in PARAMETERS}
         self.nav = [None] * NAV_WORDS
 
-    def write(self, address, data):
+    def write(self, address, data, in_load=False):
+        # LOAD reads the bit pointers while it reads the nav words, so a
+        # write then may or may not reach the integration
+        if in_load and address in BITPTRS:
+            raise ValueError(f"BITPTR({BITPTRS[address]}) written during LOAD: the host writes it in IDLE "
+                             "or once STATUS shows ARMED")
         if address in PARAMETERS:
             mask, _ = PARAMETERS[address]
             self.values[address] = data & mask
@@ -323,10 +330,12 @@ class Partition:
         self.current = None
         self.next_hypothesis = 0
         self.pending = 0
+        self.overflow = False
         self.drops = 0
         self.saturated = False
         self.first_clamp = None
         self.missed_step = False
+        self.first_missed = None
         self.last_write = None
         self.closings = []
 
@@ -334,6 +343,7 @@ class Partition:
         self.deepest_queue = 0
         self.step_only_edges = 0
         self.dropped_markers = 0
+        self.dropped_closings = 0
 
     def busy(self):
         return (self.port is not None or self.port_marker or self.queue
@@ -345,12 +355,24 @@ class Partition:
             self.frequency[local] = (self.frequency[local] + self.rate[local]) & MASK32
         self.offset = (self.offset + self.spacing) % (1 << 33)
 
-    def add_pending(self, count):
-        total = self.pending + count
-        if total > PENDING_MAX:
+    def count_markers(self, marker):
+        """The pending count with the port's marker added, held at 7, and
+        whether any count since the last take has passed 7."""
+        total = self.pending + int(marker)
+        return min(total, PENDING_MAX), self.overflow or total > PENDING_MAX
+
+    def take_count(self, marker, edge):
+        # A count that passed 7 is a missed step only once a sample takes it
+        steps, overflow = self.count_markers(marker)
+        if overflow and not self.missed_step:
             self.missed_step = True
-            total = PENDING_MAX
-        return total
+            self.first_missed = edge
+        self.pending = 0
+        self.overflow = False
+        return steps
+
+    def keep_count(self, marker):
+        self.pending, self.overflow = self.count_markers(marker)
 
     def issue(self, sample, hypothesis, edge):
         index = table_index(self.phase[sample.local], self.offset, hypothesis)
@@ -385,8 +407,7 @@ class Partition:
                 candidate = self.queue.popleft()
             elif self.port is not None:
                 candidate = self.port
-                candidate.steps = self.add_pending(int(self.port_marker))
-                self.pending = 0
+                candidate.steps = self.take_count(self.port_marker, edge)
                 taken = True
             if candidate is not None:
                 if candidate.steps == 0:
@@ -403,16 +424,16 @@ class Partition:
         # port register leaves
         if self.port is not None and not taken:
             if len(self.queue) < QUEUE_DEPTH:
-                self.port.steps = self.add_pending(int(self.port_marker))
-                self.pending = 0
+                self.port.steps = self.take_count(self.port_marker, edge)
                 self.queue.append(self.port)
                 self.deepest_queue = max(self.deepest_queue, len(self.queue))
             else:
-                self.pending = self.add_pending(int(self.port_marker))
+                self.keep_count(self.port_marker)
                 self.drops += 1
                 self.dropped_markers += int(self.port_marker)
+                self.dropped_closings += int(self.port.closing)
         elif self.port is None and self.port_marker:
-            self.pending = self.add_pending(1)
+            self.keep_count(True)
 
         # port register loads
         self.port = arrival
@@ -458,9 +479,14 @@ class Integration:
             armed_edge = 0
         else:
             armed_edge = start_edge + LOAD_CYCLES
-            if command_edge is not None and command_edge < armed_edge:
-                raise ValueError("a command before ARMED is not modelled with a stream")
-        state = ARMED
+
+        # FINISH in LOAD and any command in IDLE are ignored; ABORT in LOAD
+        # leads to FLUSH and CLEAR before any sample is accepted
+        load_abort = False
+        if command_edge is not None and command_edge < armed_edge:
+            load_abort = command == ABORT and start_edge is not None and command_edge >= start_edge
+            command_edge = None
+        state = FLUSH if load_abort else ARMED
         epoch = 0
         count = 0
         short = False
@@ -470,26 +496,21 @@ class Integration:
         arrivals = {}
         markers = set()
 
-        # acceptance at the input register
+        # acceptance at the input register; only samples refused in RUN count
         for edge, sample in enumerate(stream):
-            if sample is None:
+            if sample is None or edge < armed_edge:
                 continue
             strobe, channel, tap, sample_i, sample_q = sample
-
-            # START clears the drop counter; the sample before it is counted in IDLE
-            if edge < armed_edge:
-                if edge >= start_edge - 1:
-                    ingress_drops += 1
-                continue
 
             if command_edge is not None and edge >= command_edge and state in (ARMED, RUN):
                 state = FLUSH
                 end_edge = command_edge
                 command_taken = True
+            running = state == RUN
 
             # the range check comes ahead of every acceptance rule, strobe included
             if channel >= ALL_CHANNELS or tap >= TAPS:
-                ingress_drops += 1
+                ingress_drops += int(running)
                 continue
 
             accepted = False
@@ -516,7 +537,7 @@ class Integration:
                     count += 1
                     accepted = True
             if not accepted:
-                ingress_drops += 1
+                ingress_drops += int(running)
                 continue
             closing = bool(self.spe) and count == self.spe
             if closing and epoch == self.epochs - 1:
@@ -534,6 +555,9 @@ class Integration:
             command_taken = True
         if command == FINISH and command_taken:
             short = True
+        if load_abort:
+            command_taken = True
+            end_edge = start_edge
         self.command_taken = command_taken
         self.ended = end_edge is not None
         self.flush_edge = end_edge

@@ -17,10 +17,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
                        DRAIN, DRIFT, DROPS, EPOCH_TIME, EPOCHS, FINISH, HYPOTHESES, IDLE, Integration,
-                       LATENCY, LOAD_CYCLES, MASK32, NAV_WORDS, PARAMETERS, Partition, PARTITIONS, RUN,
-                       REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH, SATURATION_BIT, SPACING, SPE,
-                       START, STATUS, TAP_BITS, TAPS, WORDS, accept_edges, bit_addresses, bitptr_address,
-                       doppler_address, nav_address, rate_address)
+                       LATENCY, LOAD, LOAD_CYCLES, MASK32, MISSED_STEP_BIT, NAV_BASE, NAV_WORDS, PARAMETERS,
+                       Partition, PARTITIONS, RUN, REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH,
+                       SATURATION_BIT, SPACING, SPE, START, STATUS, TAP_BITS, TAPS, WORDS, accept_edges,
+                       bit_addresses, bitptr_address, doppler_address, nav_address, rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
                         RELATIVE, RUN_CASE, RUN_PROCEDURE, WRITE, encode_ready, encode_sample,
                         program_line, write_run)
@@ -36,6 +36,19 @@ CORE_PERIOD_PS = 8510
 # raise the request level, two or three clk_core cycles to synchronize it
 # and a few to reach the sequencer.
 COMMAND_WINDOW = (1, 24)
+
+# Edges from the edge at which the core performs one register access to the
+# one at which it performs the access written right after it: the
+# acknowledge takes two or three clk_reg cycles back, the host lowers and
+# raises its request within two more, the acknowledge level must have
+# fallen, and the request takes up to three clk_core cycles to cross.
+FOLLOW_WINDOW = (6, 34)
+
+# CLEAR writes zero to every cell, so it lasts at least that many cycles
+CLEAR_CYCLES = CELLS // 2
+
+# host's view of the sequencer while a register program runs
+HOST_IDLE, HOST_LOAD, HOST_CLEAR = range(3)
 
 # bench procedures, numbered as in the bench
 PROCEDURES = {
@@ -80,19 +93,24 @@ class Run:
         self.registers = RegisterFile()
         self.cases = []
         self.steps = []
+        self.host_begin()
 
     # register programs
     def program(self, operations):
         lines = []
         for operation in operations:
             kind = operation[0]
+            self.host_step(NAV_BASE <= operation[1] < NAV_BASE + NAV_WORDS)
             if kind == "write":
                 _, address, data = operation
-                self.registers.write(address, data)
+                if address == CONTROL:
+                    self.host_command(data)
+                else:
+                    self.registers.write(address, data, in_load=self.host_in_load())
                 lines.append(program_line(WRITE, 0, address, data))
             elif kind == "read":
                 address = operation[1]
-                value = self.registers.read(address)
+                value = self.host_read(address)
                 lines.append(program_line(READ, 0, address, value, value))
             elif kind == "expect":
                 _, address, low, high, mask = operation
@@ -100,6 +118,62 @@ class Run:
             else:
                 raise ValueError(kind)
         return lines
+
+    # The sequencer as far as a register program can time it. Each access
+    # after START is placed within FOLLOW_WINDOW of the one before, and a
+    # NAV access in LOAD waits until the end of LOAD's reads.
+    def host_begin(self):
+        self.host = HOST_IDLE
+        self.host_edges = None
+
+    def host_step(self, nav):
+        if self.host_edges is None:
+            return
+        earliest, latest = self.host_edges
+        earliest += FOLLOW_WINDOW[0]
+        latest += FOLLOW_WINDOW[1]
+        if nav and self.host == HOST_LOAD and earliest < LOAD_CYCLES:
+            earliest = max(earliest, LOAD_CYCLES)
+            latest += LOAD_CYCLES
+        self.host_edges = (earliest, latest)
+
+    def host_in_load(self):
+        return self.host == HOST_LOAD and self.host_edges[0] < LOAD_CYCLES
+
+    def host_certain(self, limit):
+        return self.host_edges[1] < limit
+
+    def host_command(self, data):
+        if self.host == HOST_IDLE:
+            if data & START:
+                self.host = HOST_LOAD
+                self.host_edges = (0, 0)
+                self.registers.status = {STATUS: LOAD, DROPS: 0, LATENCY: 0, EPOCH_TIME: 0}
+            return
+        if self.host == HOST_LOAD and data & (ABORT | FINISH):
+            if not self.host_certain(LOAD_CYCLES):
+                raise ValueError("a command after START that may meet ARMED")
+            # FINISH in LOAD is ignored, ABORT leads through FLUSH to CLEAR
+            if data & ABORT:
+                self.host = HOST_CLEAR
+                self.host_edges = (0, 0)
+                self.registers.status[STATUS] = CLEAR
+
+    def host_read(self, address):
+        if address == STATUS and self.host == HOST_LOAD and not self.host_certain(LOAD_CYCLES):
+            raise ValueError("a STATUS read after START that may meet ARMED")
+        if address == STATUS and self.host == HOST_CLEAR and not self.host_certain(CLEAR_CYCLES):
+            raise ValueError("a STATUS read after ABORT that may meet IDLE")
+        return self.registers.read(address)
+
+    def host_end(self, stream):
+        if self.host == HOST_LOAD and not stream:
+            raise ValueError("START with no stream and no ABORT leaves the bench waiting for IDLE")
+        if self.host == HOST_CLEAR:
+            if stream:
+                raise ValueError("ABORT in LOAD ahead of a stream that waits for ARMED")
+            self.registers.status[STATUS] = IDLE
+        self.host_begin()
 
     def procedure(self, name):
         self.steps.append((RUN_PROCEDURE, PROCEDURES[name], name))
@@ -109,7 +183,7 @@ class Run:
 
     def case(self, description, setup=(), stream=None, ready=None, relative=False,
              actions=(), command=None, core_reset=None, reg_resets=(), extra_status=(),
-             figures=False, after_start=(), start=None):
+             figures=False, after_start=(), start=None, follows_start=False):
         """Adds one case and runs the model over it.
 
         actions: (cycle, operation) register accesses during the stream.
@@ -120,6 +194,8 @@ class Run:
         core_reset: (cycle, offset_ps, length_ps) of rst_core_n during the stream.
         reg_resets: list of the same for rst_reg_n.
         after_start: accesses right after START, while LOAD reads the nav words.
+        follows_start: the command is written right after the START among
+        the actions, so that it acts within FOLLOW_WINDOW of it.
         """
         case = Case(description)
         number = len(self.cases) + 1
@@ -128,14 +204,17 @@ class Run:
         case.setup = self.program(setup)
         if stream is None:
             case.status = self.program(extra_status)
+            self.host_end(False)
             case.watchdog = 20000
             return case
 
         if start is None:
-            case.setup.append(program_line(WRITE, 0, CONTROL, START))
+            case.setup += self.program([("write", CONTROL, START)] + list(after_start))
+            self.host_end(True)
         else:
             case.free_start = True
-        case.setup += self.program(after_start)
+            if after_start:
+                raise ValueError("accesses after a START among the actions go into the actions")
         case.stream = stream
         samples = [None if sample and sample[0] == "idle" else sample for sample in stream.expand()]
         case.stream_lines = stream.lines(encode_sample)
@@ -147,17 +226,23 @@ class Run:
         snapshot = RegisterFile()
         snapshot.values = dict(self.registers.values)
         snapshot.nav = list(self.registers.nav)
-        if command is None:
-            effects = [None]
-        else:
-            effects = list(range(command[1] + COMMAND_WINDOW[0], command[1] + COMMAND_WINDOW[1] + 1))
         if start is None:
             starts = [None]
         else:
             starts = list(range(start + COMMAND_WINDOW[0], start + COMMAND_WINDOW[1] + 1))
+        if follows_start and (start is None or command is None or command[1] != start):
+            raise ValueError("a command that follows START needs START and itself at one cycle")
+
+        def effects(start_edge):
+            if command is None:
+                return [None]
+            if follows_start:
+                return range(start_edge + FOLLOW_WINDOW[0], start_edge + FOLLOW_WINDOW[1] + 1)
+            return range(command[1] + COMMAND_WINDOW[0], command[1] + COMMAND_WINDOW[1] + 1)
+
         outcomes = []
         for start_edge in starts:
-            for effect in effects:
+            for effect in effects(start_edge):
                 integration = Integration(snapshot)
                 integration.run(samples, command[0] if command else None, effect, start_edge)
                 outcomes.append(integration)
@@ -170,7 +255,7 @@ class Run:
                 _, address, data = operation
                 if address != CONTROL:
                     self.check_nav_write(outcomes, snapshot, address, data)
-                    self.registers.write(address, data)
+                    self.registers.write(address, data, in_load=self.may_meet_load(cycle, starts))
                 line = program_line(WRITE, cycle, address, data)
             elif kind == "read":
                 value = self.registers.read(operation[1])
@@ -221,18 +306,11 @@ class Run:
 
         # status after the drain, or after the clear that a reset or an abort leads to
         if core_reset is not None:
+            # samples after the release meet CLEAR and IDLE and are not counted
             self.registers.reset_core()
-            cycle, offset, length = core_reset
-            low, high = self.drops_after_reset(samples, cycle, offset, length)
-            status = [
-                ("expect", STATUS, IDLE, IDLE, MASK32),
-                ("expect", DROPS, low, high, MASK32),
-                ("expect", LATENCY, 0, 0, MASK32),
-                ("expect", EPOCH_TIME, 0, 0, MASK32),
-            ]
+            status = [("read", address) for address in (STATUS, DROPS, LATENCY, EPOCH_TIME)]
             status += [("read", address) for address in sorted(PARAMETERS)]
             case.status = self.program(status + list(extra_status))
-            self.registers.status = {STATUS: IDLE, DROPS: None, LATENCY: 0, EPOCH_TIME: 0}
             return case
         ranges = {}
         for name, values in (("status", [IDLE | outcome.flags for outcome in outcomes]),
@@ -258,6 +336,14 @@ class Run:
         case.model = first
         return case
 
+    @staticmethod
+    def may_meet_load(cycle, starts):
+        """Whether an action written at `cycle` may be performed in LOAD
+        after a START that the core takes at one of `starts`."""
+        first, last = cycle + COMMAND_WINDOW[0], cycle + COMMAND_WINDOW[1]
+        return any(start_edge is not None and first < start_edge + LOAD_CYCLES and last >= start_edge
+                   for start_edge in starts)
+
     def check_nav_write(self, outcomes, snapshot, address, data):
         if not 0x1000 <= address < 0x1000 + NAV_WORDS:
             return
@@ -265,17 +351,6 @@ class Run:
         for outcome in outcomes:
             if word in outcome.nav.words_read() and snapshot.nav[word] != data:
                 raise ValueError(f"NAV({word}) changed while the integration may read it")
-
-    @staticmethod
-    def drops_after_reset(samples, cycle, offset, length):
-        # The bench asserts the reset offset ps after the falling clk_core edge
-        # that follows edge `cycle`. Samples at the two synchronizer edges
-        # after the release are not counted.
-        release = cycle + (CORE_PERIOD_PS / 2 + offset + length) / CORE_PERIOD_PS
-        first = math.floor(release) + 1
-        counted = sum(1 for edge in range(first + 2, len(samples)) if samples[edge] is not None)
-        return counted, counted
-
 
 # ----------------------------------------------------------------------------
 # Stimulus helpers
@@ -340,9 +415,10 @@ def stalled_ready(anchor, generator, toggled, stalls):
     return ready
 
 
-def grid_stream(signal, epochs, counts=None, **options):
-    """Epochs 0 to epochs-1 of grid_epoch, with counts[epoch] samples where given."""
-    stream = Pattern()
+def grid_stream(signal, epochs, counts=None, stream=None, **options):
+    """Epochs 0 to epochs-1 of grid_epoch, with counts[epoch] samples where
+    given, on a new stream or after the cycles of `stream`."""
+    stream = stream if stream is not None else Pattern()
     for epoch in range(epochs):
         grid_epoch(stream, signal, epoch, count=(counts or {}).get(epoch, options.get("count")),
                    **{key: value for key, value in options.items() if key != "count"})
@@ -597,14 +673,93 @@ def contention():
     run.case("two closing samples written back at one edge", setup, stream)
 
     out_of_range(run, generator, signal)
+    replay_past_end(run, generator, signal)
+    idle_partition(run, generator, signal)
     return run
+
+
+def replay_past_end(run, generator, signal):
+    """A snapshot of ten epochs replayed into an integration of four. Two
+    samples beyond SPE are dropped in RUN, and the closing sample of the
+    last epoch arrives in a burst to partition 1 and is dropped at its full
+    queue, after the input has already ended the integration. DROPS counts
+    those, and none of the replay that the input refuses after the end."""
+    epochs = 4
+    spe = 16
+    setup = full_setup(generator, epochs, spe)
+    stream = Pattern()
+    grid_epoch(stream, signal, 0, taps=[2], count=spe)
+    grid_epoch(stream, signal, 1, channels=[*range(4, ALL_CHANNELS), *range(4)], taps=[3], count=spe + 2)
+    idle_noise(stream, generator, 6)
+    grid_epoch(stream, signal, 2, taps=[4], count=spe)
+    idle_noise(stream, generator, 6)
+    spread = [0, 2, 3, 4, 6, 7, 8, 10]
+    burst = [1, 5, 9, 13, 17, 1, 5, 9]
+    order = [(channel, 5) for channel in spread] + [(channel, 6 + index) for index, channel in enumerate(burst)]
+    for index, (channel, tap) in enumerate(order):
+        stream.drive(signal.sample(channel, tap, 3, strobe=index == 0))
+    for epoch in range(4, 10):
+        grid_epoch(stream, signal, epoch, taps=[epoch], count=spe)
+    ready = random_ready(Pattern(), generator, 5000, 0.6)
+    case = run.case(f"10 epochs replayed into an integration of {epochs}, the closing sample dropped at a "
+                    "full queue", setup, stream, ready)
+    lost = case.model.partitions[1].drops
+    if case.model.partitions[1].dropped_closings != 1 or case.model.drops != lost + 2:
+        raise ValueError("the replay case does not drop its closing sample, or DROPS counts the replay")
+
+
+def idle_partition(run, generator, signal):
+    """Channels 0 to 2 alone for 20 epochs, so that partition 3 collects
+    more than seven epoch markers with no sample. That alone sets no flag.
+    In the second case a sample of channel 3 then takes the overflowed
+    count and sets the missed-step flag, which a read in RUN before it
+    must not show. Its epoch 0 also holds a sample of channel 3, which
+    must take a count that START has cleared of the first case's
+    overflow."""
+    epochs = 20
+    spe = 12
+    gap = 24
+    length = spe + gap
+
+    def snapshot(late=None):
+        stream = Pattern()
+        for epoch in range(epochs):
+            if late is not None and epoch in (0, late):
+                grid_epoch(stream, signal, epoch, channels=[0, 1, 2], taps=range(10, 14), count=spe - 1)
+                stream.drive(signal.sample(3, 20, epoch))
+            else:
+                grid_epoch(stream, signal, epoch, channels=[0, 1, 2], taps=range(10, 14))
+            idle_noise(stream, generator, gap)
+        return stream
+
+    setup = full_setup(generator, epochs, spe)
+    case = run.case(f"partition 3 idle for {epochs} epochs: no missed step", setup, snapshot())
+    if case.model.flags != 0:
+        raise ValueError("an idle partition sets a flag")
+
+    # the eighth marker after epoch 0 overflows partition 3's count at the
+    # start of epoch 8
+    late = 15
+    overflow = 8 * length + 2
+    read = 12 * length
+    setup = full_setup(generator, epochs, spe)
+    actions = [(read, ("expect", STATUS, RUN, RUN, 0x7 | MISSED_STEP_BIT))]
+    case = run.case(f"partition 3 idle, then one sample in epoch {late} takes its overflowed count",
+                    setup, snapshot(late), actions=actions)
+    taken = case.model.partitions[3].first_missed
+    if case.model.flags != MISSED_STEP_BIT or taken is None:
+        raise ValueError("the sample after the overflow sets no missed step")
+    if not (overflow + 8 < read + COMMAND_WINDOW[0] and read + COMMAND_WINDOW[1] + 8 < taken):
+        raise ValueError("the read in RUN does not fall between the overflow and the sample")
 
 
 def out_of_range(run, generator, signal):
     """Every channel value above the last channel and every tap value above
-    the last tap, each with and without a strobe. They are dropped and
-    counted in any state, ahead of the acceptance rules, so none of them
-    opens, ends, shortens or steps an epoch, and every epoch here is full."""
+    the last tap, each with and without a strobe. They are dropped in any
+    state, ahead of the acceptance rules, so none of them opens, ends,
+    shortens or steps an epoch, and every epoch here is full. Those in RUN
+    are counted, those ahead of the first strobe and behind the last
+    closing sample are not."""
     epochs = 3
     spe = 2 * ALL_CHANNELS
     setup = full_setup(generator, epochs, spe)
@@ -641,7 +796,7 @@ def out_of_range(run, generator, signal):
         stream.drive(signal.sample(channel, tap, epoch, strobe=index == 0))
     for strobe, stray_channel, stray_tap in tail:
         stream.drive((strobe, stray_channel, stray_tap, 0x7FF, -0x800))
-    stray_count = 2 * len(pairs)
+    stray_count = 2 * len(pairs) - len(ahead[0]) - len(tail)
     case = run.case(f"channel values {ALL_CHANNELS} to {(1 << CHANNEL_BITS) - 1} and tap values {TAPS} to "
                     f"{(1 << TAP_BITS) - 1}, with and without a strobe, in ARMED and RUN, around "
                     "opening and closing samples", setup, stream)
@@ -859,23 +1014,31 @@ def abort():
     run.case("from zero after the abort in drain", setup, stream)
 
     # START and ABORT back to back: the chained ABORT is performed well within
-    # the cycles of LOAD, and the sequencer goes on to CLEAR
-    run.case("ABORT in LOAD", [("write", CONTROL, START), ("write", CONTROL, ABORT),
-                               ("expect", STATUS, CLEAR, CLEAR, 0xF07)])
+    # the cycles of LOAD, and the sequencer goes on to CLEAR, whose entry
+    # clears the abort mark
+    run.case("ABORT in LOAD", [("write", CONTROL, START), ("write", CONTROL, ABORT), ("read", STATUS)],
+             extra_status=[("read", DROPS), ("read", LATENCY), ("read", EPOCH_TIME)])
 
     load_time(run, generator, signal)
+
+    # the same during a stream, which is refused throughout and not counted
+    stream = Pattern().drive(None, 10)
+    grid_epoch(stream, signal, 0, count=300)
+    start = 40
+    run.case("ABORT in LOAD during a stream: no drain and no drop counted", [], stream,
+             start=start, command=(ABORT, start), follows_start=True)
     return run
 
 
 def load_time(run, generator, signal):
     """START written while the stream already carries an epoch strobe in
-    every cycle. Every sample from the one before the START edge to the last
-    cycle of LOAD is dropped and counted, and the first one in ARMED opens
-    the integration, so DROPS gives the length of LOAD wherever START lands.
-    The strobes stop once ARMED is certain, and the partitions work off the
-    epoch steps of the strobes that were accepted before the samples with
-    data arrive. Zero strobe samples, and zero NCO values and nav bits,
-    leave the sums independent of the START edge too."""
+    every cycle. Every sample from before START to the last cycle of LOAD
+    is refused outside RUN and not counted, and the first one in ARMED opens
+    the integration, wherever START lands. The strobes stop once ARMED is
+    certain, and the partitions work off the epoch steps of the strobes that
+    were accepted before the samples with data arrive. Zero strobe samples,
+    and zero NCO values and nav bits, leave the sums independent of the
+    START edge too."""
     start = 40
     setup = [("write", nav_address(0), 0), ("write", nav_address(1), 0),
              ("write", EPOCHS, 0), ("write", SPE, 0), ("write", SPACING, 0), ("write", DRIFT, 0)]
@@ -891,11 +1054,11 @@ def load_time(run, generator, signal):
             stream.drive(signal.sample(channel, tap, 0))
     stream.drive(None, 30)
     ready = random_ready(Pattern(), generator, 3000, 0.8)
-    case = run.case(f"START during an epoch strobe in every cycle: DROPS counts the {LOAD_CYCLES} cycles "
-                    "of LOAD and the cycle before", setup, stream, ready, relative=True, start=start,
+    case = run.case("START during an epoch strobe in every cycle: the samples refused in IDLE and LOAD "
+                    "are not counted", setup, stream, ready, relative=True, start=start,
                     command=(FINISH, len(stream.expand()) + 10))
-    if case.status[1] != program_line(READ, 0, DROPS, LOAD_CYCLES + 1, LOAD_CYCLES + 1):
-        raise ValueError("DROPS after the LOAD case is not the length of LOAD")
+    if case.status[1] != program_line(READ, 0, DROPS, 0, 0):
+        raise ValueError("DROPS after the LOAD case counts samples refused outside RUN")
 
 
 def finish():
@@ -948,6 +1111,21 @@ def finish():
         stream.drive(signal.sample(channel, 40, 0))
         run.case(f"closing sample alone in partition {channel % PARTITIONS}",
                  [("write", EPOCHS, 1), ("write", SPE, 2)], stream)
+
+    # FINISH right after START is performed in LOAD and ignored. The samples
+    # before START, in LOAD and in ARMED are refused and not counted, and
+    # the epoch strobes among them stop where ARMED may begin.
+    start = 40
+    armed = (start + COMMAND_WINDOW[0] + LOAD_CYCLES, start + COMMAND_WINDOW[1] + LOAD_CYCLES)
+    spe = 2 * ALL_CHANNELS
+    setup = full_setup(generator, 2, spe)
+    stream = Pattern()
+    for cycle in range(armed[1] + 4):
+        stream.drive(signal.sample(cycle % ALL_CHANNELS, 30, 0, strobe=cycle % 5 == 0 and cycle < armed[0]))
+    grid_stream(signal, 2, taps=[31, 32], count=spe, stream=stream)
+    ready = random_ready(Pattern(), generator, 3000, 0.7)
+    run.case("FINISH in LOAD is ignored, samples outside RUN are not counted", setup, stream, ready,
+             start=start, command=(FINISH, start), follows_start=True)
     return run
 
 

@@ -174,13 +174,15 @@ module cie_ingress
 
   // An epoch that ends before SPE samples is short. The count can never pass
   // SPE, so a full epoch is the only one that is not short.
+  // Only samples refused in RUN count as input drops, since every sample
+  // outside an integration is refused by design.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_short <= 1'b0;
       drop        <= 1'b0;
     end else begin
       epoch_short <= (open_next | end_strobe) & spe_limited & ~epoch_full;
-      drop        <= input_valid & ~accept;
+      drop        <= input_valid & ~accept & running;
     end
   end
 
