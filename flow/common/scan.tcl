@@ -75,42 +75,122 @@ proc clock_root {inst} {
   return ""
 }
 
-# A first synchronizer stage samples a flop of another clock or a constant
-# (reset synchronizer) through no logic.
-proc is_first_sync_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+# Repair puts buffers, inverters and delay cells on any net, so the stage
+# tests look through them to the cell or port behind.
+proc is_repeater {master_name} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} $master_name]
+}
+
+proc is_sequential {master_name} {
+  return [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} $master_name]
+}
+
+# Returns {cell INST}, {port NAME} or nothing for an undriven net.
+proc net_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      return {}
+    }
+    if {![is_repeater [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set own_clock [clock_root $inst]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+  utl::error FLW 908 "More than 64 buffers and inverters in a row end on [$net getName]."
+}
+
+# Ports in the fan-in of an asynchronous reset pin, through any logic, such
+# as the scan bypass of a reset synchronizer. They belong to no clock.
+proc reset_ports {} {
+  set block [scan_block]
+  if {[info exists ::scan_reset_ports($block)]} {
+    return $::scan_reset_ports($block)
+  }
+  set pending {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend pending [$pin getNet]
+    }
+  }
+  set seen [dict create]
+  set ports {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {[dict exists $seen $net]} {
       continue
     }
-    set driver [$iterm getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^sg13g2_tie} $master_name]} {
-      return 1
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
     }
-    if {[is_flip_flop $master_name] && [clock_root $driver] ne $own_clock} {
-      return 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master_name [[$driver getMaster] getName]
+      if {![string match sg13g2_* $master_name] || [is_sequential $master_name]} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
     }
   }
-  return 0
+  set ::scan_reset_ports($block) [lsort -unique $ports]
+  return $::scan_reset_ports($block)
+}
+
+# A first synchronizer stage samples, through no logic, a flop of another
+# clock, a reset port or a constant (reset synchronizer).
+proc is_first_sync_stage {inst} {
+  set source [net_source [[$inst findITerm D] getNet]]
+  if {[llength $source] == 0} {
+    return 0
+  }
+  lassign $source kind item
+  if {$kind eq "port"} {
+    return [expr {$item in [reset_ports]}]
+  }
+  set master_name [[$item getMaster] getName]
+  if {[regexp {^sg13g2_tie} $master_name]} {
+    return 1
+  }
+  return [expr {[is_flip_flop $master_name] && [clock_root $item] ne [clock_root $inst]}]
 }
 
 # A flop without a reset has its RESET_B on a tie cell.
 proc has_reset {inst} {
   set pin [$inst findITerm RESET_B]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+  if {$pin eq "NULL"} {
     return 0
   }
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [expr {![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]}]
-    }
+  set source [net_source [$pin getNet]]
+  if {[llength $source] == 0} {
+    return 0
   }
-  return [expr {[llength [[$pin getNet] getBTerms]] > 0}]
+  lassign $source kind item
+  return [expr {$kind eq "port" || ![regexp {^sg13g2_tie} [[$item getMaster] getName]]}]
 }
 
 proc inst_center {inst} {
