@@ -1030,6 +1030,21 @@ scan-shift-tacna_cie: $(SCAN_NETLIST_tacna_cie) $(SCAN_NETLIST_cie_partition)
 test-scan-shift: $(SCAN_NETLIST_cie_partition)
 	$(CHECK_ENV) tests/scan_shift/test_scan_shift.sh $< $(CHECKS)/tests/scan_shift
 
+# ----------------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------------
+# The stitcher's first-stage and reset tests on a small block that the test
+# builds in the layout tool, with repair cells before every planted stage.
+# It needs no layout of the design, so CI runs it.
+.PHONY: test-scan-stitch
+
+ci: test-scan-stitch
+
+test-scan-stitch: $(KIT)/kit.key flow/common/scan.tcl tests/scan_stitch/first_stages.tcl \
+                  tests/scan_stitch/test_first_stage.sh
+	tests/scan_stitch/test_first_stage.sh "$(LAYOUT_TCL) -threads 1" flow/common/scan.tcl $(KIT)/platform/lef \
+	    $(CI)/tests/scan_stitch
+
 # ============================================================================
 # Spare cells
 # ============================================================================
