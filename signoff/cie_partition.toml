@@ -17,6 +17,23 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Power on the workload at the typical corner, about 5% under release
+# 1.3.1's 15.276 mW (specification, power section).
+[[goal]]
+figure = "power_mw"
+max = 14.5
+
+# Power averages the whole workload run, so its length must stay that of
+# release 1.3.1 for the figures to compare.
+[[goal]]
+figure = "workload_ns"
+min = 108798.1
+max = 108798.11
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -31,6 +31,20 @@ extra_rules = false
 figure = "die_area_um2"
 max = 8600000
 
+# Power on the workload at the typical corner, about 5% under release
+# 1.3.1's 81.893 mW. Four partitions at their goal of 14.5 mW leave the
+# top's own logic at most 19.8 mW (specification, power section).
+[[goal]]
+figure = "power_mw"
+max = 77.8
+
+# Power averages the whole workload run, so its length must stay that of
+# release 1.3.1 for the figures to compare.
+[[goal]]
+figure = "workload_ns"
+min = 108798.1
+max = 108798.11
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
