@@ -571,6 +571,9 @@ Table 9 gives the pin edges.
 8. Power
 ========
 
+8.1 Grid
+--------
+
 Table 10 gives the grid of each level.
 
 .. table:: Table 10. Power grid
@@ -589,6 +592,258 @@ Table 10 gives the grid of each level.
 
 The static drop limit of 3% a rail is shared out as 2.0% inside a partition
 and 1.0% at the top, since the drops of the two levels add.
+
+8.2 Workload and measurement
+----------------------------
+
+The power of a level is the figure of sign-off's power check at the
+typical corner in mode ``func``, on the level's final netlist with its
+extracted parasitics. The activity comes from the testbench's workload
+case (``+test=workload``) run on that netlist with ``clk_core`` at
+8.51 ns, so gated clocks and idle cycles count as they occur. The case
+integrates four full-rate epochs of the 20 channels and 51 taps and then
+drains the 4,096 words under a random ``rd_ready``. The partition's
+figure is that of ``u_partition_0`` in the top's bench. The top's figure
+holds its four partitions, each counted at the partition's own figure.
+
+``power_mw`` is the average over the whole run. The drain, and with it the
+run, lasts as long as the case's ``rd_ready`` pattern makes it, so two
+figures compare only on the same stimulus. For release 1.4 the stimulus
+files of the workload case (``tests/cases/workload.hex`` and
+``tests/cases/workload_1/``) are held equal to release 1.3.1's by a
+committed checksum, and each level's sign-off must report
+``workload_ns`` equal to release 1.3.1's 108,798.104 ns (about 12,785
+``clk_core`` cycles), at the same period, corner and limits. Neither the
+clock gates of section 8.4 nor the refusal of parameter writes in LOAD
+(section 12.5) moves a cycle of that case.
+
+8.3 Breakdown of release 1.3.1
+------------------------------
+
+Table 10a gives the power of release 1.3.1 by sign-off's groups (sign-off
+of release 1.3.1 (runs/power_1.3.1.rst)). Leakage is part of the other
+groups and is also given alone. The top's macro group holds the four
+partitions at 15.276 mW each and the nav-bit SRAM, whose 0.058 mW is the
+remainder. The top's own share is its figure less the four partitions,
+81.893 - 4 x 15.276 = 20.79 mW.
+
+.. table:: Table 10a. Power of release 1.3.1 by group (mW)
+
+   ========================  ==============  =========================  ===================
+   Group                     cie_partition   tacna_cie with partitions  tacna_cie own share
+   ========================  ==============  =========================  ===================
+   clock                     2.440           9.188                      9.188
+   sequential                3.529           10.344                     10.344
+   combinational             0.727           1.202                      1.202
+   macro                     8.580           61.160                     0.058
+   total (``power_mw``)      15.276          81.893                     20.79
+   leakage, included above   0.004           0.008                      0.008
+   ``workload_ns``           108,798.104     108,798.104                --
+   ========================  ==============  =========================  ===================
+
+Table 10b gives the same run's instance power summed by unit. The row of
+cells in no unit holds registers and buffers that stand directly in the
+level's own module, among them the partition's track and parameter
+registers. The strips are part of ``u_accumulator``, and the nav-bit SRAM
+part of ``u_navbits``.
+
+.. table:: Table 10b. Power of release 1.3.1 by unit (mW)
+
+   ============================  =========  ==============================  =========
+   cie_partition                 Power      tacna_cie own share             Power
+   ============================  =========  ==============================  =========
+   ``u_accumulator``             9.677      clock tree cells                6.286
+   clock tree cells              2.111      cells in no unit                4.365
+   cells in no unit              1.916      ``u_readout``                   2.806
+   ``u_rotator``                 0.665      ``u_registers``                 2.589
+   ``u_slot``                    0.456      ``u_channels_0`` to ``_3``      2.609
+   ``u_sincos``                  0.250      ``u_ingress``                   1.217
+   ``u_drain``                   0.122      ``u_navbits``                   0.358
+   ``u_nco``                     0.078      ``u_sequencer``                 0.226
+                                            ``u_regport_core``              0.175
+                                            ``u_regport_reg``               0.146
+                                            reset synchronizers             0.013
+   total                         15.275     total                           20.790
+   ============================  =========  ==============================  =========
+
+Table 10c gives the cells that draw the most at each level, from the same
+run.
+
+.. table:: Table 10c. Power of release 1.3.1 by cell (mW)
+
+   ====================================  =============  ===================
+   Cell                                  cie_partition  tacna_cie own share
+   ====================================  =============  ===================
+   ``RM_IHPSG13_2P_512x32_c2_bm_bist``   8.580          --
+   ``sg13g2_sdfrbpq_1``                  3.051          9.243
+   ``sg13g2_buf_8``                      1.558          5.344
+   ``sg13g2_buf_16``                     0.586          1.082
+   ``sg13g2_buf_2``                      --             1.346
+   ``sg13g2_sdfrbpq_2``                  0.295          0.655
+   ``sg13g2_dlygate4sd1_1``              --             0.675
+   ``sg13g2_dlygate4sd3_1``              --             0.497
+   ``sg13g2_sdfrbp_1``                   0.183          0.446
+   ``sg13g2_buf_4``                      0.251          0.308
+   ``sg13g2_slgcp_1``                    --             0.176
+   ====================================  =============  ===================
+
+Beside the strips, the power of both levels lies mostly in flip-flops and
+in the clock tree that drives them. Most flip-flops are clocked in every
+cycle, whether they load or not. In the same run a free-running
+``sg13g2_sdfrbpq_1`` draws about 4.9 uW and one behind a clock gate that
+is mostly closed about 0.9 uW.
+
+8.4 Measures of release 1.4
+---------------------------
+
+Release 1.4 recovers power by clock gates in the RTL and by three
+measures of the flow. Each measure gets its estimated saving from the
+breakdown of section 8.3 before it is built, and its measured saving from
+the release run.
+
+Clock gates are placed on register groups that load rarely but are
+clocked in every cycle. Each gate is a ``cie_clock_gate`` with its test
+enable on ``scan_en`` (section 3), so the gated flip-flops shift in mode
+``shift``, and its enable is the group's load condition. A group of n
+flip-flops that loads in a share d of the workload's cycles (its duty)
+then draws about n x (0.9 + 4.0 d) uW, and each gate about 1.8 to
+2.2 uW, taken as 2.0 uW. The estimated saving is the group's present
+power less these. For flip-flops at 4.9 uW it comes to n x (4.0 - 4.0 d)
+uW less the gates. The duties follow from the workload case: of its
+about 12,785 cycles, RUN takes 4,080, in which each partition updates one cell
+a cycle and receives a sample every fourth cycle, each partition drains
+1,024 words, the readout passes 4,096, and LOAD takes 43.
+
+Table 10d gives the candidate groups with their estimates. The RTL takes
+the final set, which must reach an estimated saving of at least 1.2 mW in
+the partition and 1.8 mW in the top's own logic. That is about 1.5 and
+1.8 times what the goals of section 8.6 need (0.78 and 0.99 mW), to leave
+room for the estimates' error. The measured column is filled from the
+release run.
+
+.. table:: Table 10d. Clock-gated register groups
+
+   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
+   Level           Group                                       Flip-flops  Gates  Duty    Power,      Saving,     Saving,
+                                                                                          1.3.1 (mW)  estimated   measured
+                                                                                                      (mW)
+   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
+   cie_partition   held read data of ``u_accumulator``, one    128         2      0.20    0.63        0.41        to be measured
+                   gate a bank
+   cie_partition   rotator, sine and cosine, and increment     210         5      0.32    1.0         0.53        to be measured
+                   pipeline registers
+   cie_partition   track registers (``track_i``, ``track_q``,  105         3      0.32    0.50        0.24        to be measured
+                   ``track_cell``, ``track_bit``)
+   cie_partition   slot's sample registers (``port_sample``,   70          2      0.08    0.32        0.23        to be measured
+                   ``slot_sample``)
+   cie_partition   parameter bus (``parameter_data``,          36          1      0.003   0.17        0.14        to be measured
+                   ``parameter_address``)
+   cie_partition   total                                       549         13     --      2.62        1.55        to be measured
+   tacna_cie       readout word buffer, one gate an entry      512         8      0.04    2.24        1.68        to be measured
+   tacna_cie       readout data register (``rd_data``)         64          1      0.32    0.34        0.20        to be measured
+   tacna_cie       ingress distribution registers              132         4      0.08    0.60        0.43        to be measured
+   tacna_cie       parameter and monitor registers of          163         8      0.01    0.9         0.62        to be measured
+                   ``u_registers``
+   tacna_cie       configuration data of the channel groups    4 x 32      4      0.003   0.61        0.49        to be measured
+                   (``cfg_data``)
+   tacna_cie       total                                       999         25     --      4.69        3.42        to be measured
+   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
+
+The held read data load one cycle after each read of their bank, half of
+the updates in RUN and half of the partition's drain reads. The track
+registers' ``track_valid`` and ``track_done`` stay free-running. Of the
+parameter and monitor group's 187 flip-flops, the cycle counters
+``cycle_count`` and ``since_done`` count in every cycle and stay
+free-running, and their 0.11 mW stays in the group's power after the
+change. The gate counts other than one a bank, an entry, a partition or a
+group are estimates and change the savings by a few microwatts.
+
+Two hazards follow from the gates. A gated register may hold a value
+that the free-running one would have replaced, such as the held read
+data in a cycle without a read. No port changes, but the register no
+longer pairs with the release 1.3.1 register in an equivalence proof, and
+the testbench shows the function. The held read data are also the strips'
+capture flip-flops, whose clock must arrive 0 to 0.2 ns after the strip's
+``A_CLK`` (section 6.1). Their gate adds its delay to the flip-flops'
+clock alone, so the layout must keep that window at every corner, and the
+group's saving is kept only where it does.
+
+The flow's measures are judged at the clock tree or at global route by
+the flow's power report and kept only where that report shows a saving
+and every limit still holds. No saving of theirs is counted toward the
+goals. Table 10e gives them with the share of release 1.3.1 that each
+works on.
+
+.. table:: Table 10e. Measures of the flow
+
+   =======================  ==========================================  ====================================
+   Measure                  Release 1.3.1 (mW)                          Judged
+   =======================  ==========================================  ====================================
+   clock tree: buffers,     partition 291 tree cells, 2.11              at the clock tree, against insertion
+   levels and wire          (``sg13g2_buf_8`` 1.56, ``sg13g2_buf_16``   and skew budgets
+                            0.59); top 1,323 tree cells, 6.29
+   cells sized down on      combinational group: partition 0.73,        at global route, against setup at
+   paths whose slack        top 1.20                                    the slow corner
+   exceeds a kept margin
+   hold buffers             top 352 delay cells, 1.17                   at the clock tree, against hold at
+                                                                        the fast corner
+   =======================  ==========================================  ====================================
+
+The gates take their groups off the free-running leaves, so the tree
+needs fewer leaf buffers and less wire where the groups stood. Of the
+partition's tree, about 0.46 mW is its reach to the 18 spare clusters and
+about 0.2 mW is the 36 spare flip-flops as sinks (runs back_partition_16
+to back_partition_19). Both stay while the spare flip-flops stay balanced
+sinks (section 8.5), and only the wire to them can be shortened. A cell is
+sized down only on a path whose setup slack exceeds a margin that is kept
+as a parameter of the flow and given in the layout document (Tacna-CIE
+layout), so that release 1.3.1's setup slack (+1.131 ns in the partition,
++0.856 ns at the top and +0.711 ns flat, release run of 1.3.1) is not
+spent. Hold buffers are set by the hold repair's margin, and the hold
+slack of +0.061 ns in the partition and +0.066 ns at the top (release run
+of 1.3.1) leaves little room.
+
+8.5 Not measures
+----------------
+
+The strips draw 8.58 mW of the partition's 15.28 mW, four macros at
+2.14 mW each. Their power follows the accesses, since every SRAM enable
+is already asserted only in cycles that access the macro. The clear
+after reset and the drain's writes of zero behind each read are part of
+the function (Tacna-CIE interface, sections 7 and 8), so no strip access
+can be removed.
+
+The spare flip-flops stay balanced sinks of the free-running ``clk_core``
+tree. A clock gate for each pair would save about 0.06 mW in a
+partition. A spare behind a gate whose enable is tied, as every spare
+input is, fails the spare report, cannot shift once an ECO splices it
+into a chain, and is a late sink against the partition's hold slack of
++0.061 ns (section 12.2).
+
+8.6 Goals
+---------
+
+Table 10f gives the goals of release 1.4. They are about 5% below release
+1.3.1 and hold on the workload of section 8.2 at the same period, corner
+and limits. They stand as goals in each level's own sign-off
+configuration (``signoff/cie_partition.toml`` and
+``signoff/tacna_cie.toml``), and the locked limits stay as they are. The
+top's own share is the top's ``power_mw`` less four times the
+partition's, both from the same release run.
+
+.. table:: Table 10f. Power goals of release 1.4
+
+   =================================  ===============  ============================  ===========
+   Figure                             Release 1.3.1    Release 1.4 goal              Below 1.3.1
+   =================================  ===============  ============================  ===========
+   ``cie_partition`` ``power_mw``     15.276 mW        at most 14.5 mW               5.1%
+   ``tacna_cie`` ``power_mw``         81.893 mW        at most 77.8 mW               5.0%
+   top's own share                    20.79 mW         at most 19.8 mW               4.8%
+   ``workload_ns``, both levels       108,798.104 ns   equal to release 1.3.1's      --
+   =================================  ===============  ============================  ===========
+
+Four partitions at 14.5 mW and the top's own 19.8 mW give the top's
+77.8 mW.
 
 9. Clock distribution
 =====================
@@ -673,7 +928,9 @@ its major and minor number and a metal revision of 0. Each ECO shipped on
 that release's database moves the metal revision on by one, whichever
 class it is (section 12.3), so the field counts ECOs and not mask sets.
 Release 1.3 reads 0x0001_0300, and its first metal revision, release
-1.3.1, reads 0x0001_0301 (section 12.4). Releases 1.2 and earlier have no
+1.3.1, reads 0x0001_0301 (section 12.4). Release 1.4 is the next base on
+all layers and reads 0x0001_0400 (section 12.5), and its first metal
+revision would read 0x0001_0401. Releases 1.2 and earlier have no
 REVISION and read 0 at its address.
 
 .. table:: Table 13. REVISION fields
@@ -712,7 +969,9 @@ a95e9bb, because the base layers of release 1.2 could not take a
 metal-only fix and the block reported no revision. ``make equiv-frozen``
 proves a copy of the shipped top netlist, with every revision bit moved
 to its low tie, equivalent to the netlist of the RTL frozen at af02784,
-with every register paired (Tacna-CIE verification, section 5).
+with every register paired (Tacna-CIE verification, section 5). Release
+1.4 moves the freeze again, to the release 1.4 RTL freeze, given in the
+README (section 12.5).
 
 12.2 Spare cells
 ----------------
@@ -820,6 +1079,17 @@ cluster's unused cells. With a list, the report also gives the reach of
 each cell type from the clusters that still hold one unused, which is
 recorded for the next change and not held to the rule.
 
+In release 1.4 the spare flip-flops stay balanced sinks of the
+free-running ``clk_core`` tree, as in release 1.3, although the clock
+gates of that release take many registers off the free-running leaves
+(section 8.4). A clock gate for each pair of spare flip-flops would save
+about 0.06 mW in a partition, and it would bring three faults. A spare
+flip-flop behind a gate whose enable is tied, as every spare input is,
+is on no net of the tree, so the spare report fails it. Once an ECO
+splices it into a chain it cannot shift, since its gate passes no clock.
+When used, it is a sink one gate later than its neighbours, against a
+partition hold slack of +0.061 ns (release run of 1.3.1).
+
 12.3 Engineering change orders
 ------------------------------
 
@@ -887,15 +1157,17 @@ The partitions' queue drops stay counted in every state, because a
 sample accepted in RUN can reach a full queue a few edges after the state
 has left RUN. The drop counter is cleared at START as before.
 
-``rtl/`` holds release 1.3, and the RTL freeze stays at commit a95e9bb.
-The RTL change, with the reference model and the cases that follow from
-it, is a patch in the ECO's folder under ``eco/``, which ``make`` applies
-to a copy of the project (section 12.3). The bench run that shows the fix
+In release 1.3.1 ``rtl/`` held release 1.3, and the RTL freeze stayed at
+commit a95e9bb. The RTL change, with the reference model and the cases
+that follow from it, was a patch in the ECO's folder under ``eco/``,
+which ``make`` applied to a copy of the project (section 12.3). From
+release 1.4 on that change is part of ``rtl/``, the model and the cases
+(section 12.5). The bench run that shows the fix
 is contention, and the cases that the change needs are listed in the
 Tacna-CIE verification document, section 7.1.
 
-LOAD still reads SPACING, DRIFT and each channel's DOPPLER, RATE and
-BITPTR live, at the edges that the interface document gives (Tacna-CIE
+In release 1.3.1 LOAD still reads SPACING, DRIFT and each channel's
+DOPPLER, RATE and BITPTR live, at the edges that the interface document gives (Tacna-CIE
 interface, section 10), so a parameter write in LOAD can reach the
 integration being loaded, as in release 1.3. Holding the write to the end
 of LOAD would stretch a register transfer chained after START to about 15
@@ -903,7 +1175,7 @@ of LOAD would stretch a register transfer chained after START to about 15
 access 5 to 8, and the bench holds them to that. The host writes no
 parameter between the START write and ARMED. The reference model refuses
 a BITPTR write in LOAD. A fix in hardware is left to the next base
-release.
+release, and release 1.4 makes it (section 12.5).
 
 The partition's change uses cluster ``spare_band_c0_r01``, 30 um from
 the slot's ``ev_missed`` register, and the top's change two spare gates
@@ -1161,3 +1433,37 @@ configuration allows.
 Should a fix not close in metal, it becomes an ECO on all layers of the
 same database (section 12.3), and REVISION still moves to 0x0001_0301,
 since the metal revision counts the ECOs of either class (section 12.1).
+
+12.5 Release 1.4
+----------------
+
+Release 1.4 is the next base, built on all layers, and recovers power
+(section 8). It starts from release 1.3's RTL with metal revision 1
+folded in, so DROPS and the missed-step flag behave as in release 1.3.1,
+and the slot's ``overflow`` register is an ordinary register of the RTL,
+scanned and stitched as every other. REVISION reads 0x0001_0400, from
+``REVISION`` 24'h01_04_00 in ``cie_pkg`` and the tie pairs of section
+12.1.
+
+Release 1.4 fixes in hardware the parameter write in LOAD that release
+1.3.1 left to a host rule (section 12.4). A write to EPOCHS, SPE,
+SPACING, DRIFT or a channel's DOPPLER, RATE or BITPTR that the core side
+takes while the state is LOAD is not stored. The register port completes
+it in its usual transfer time, and STATUS bit 12, the refused-write flag,
+is set at the edge that takes it. The flag is sticky and is cleared at
+the edge that takes START and by the core reset. The integration being
+loaded therefore takes every parameter as it stood when START was taken,
+and the host checks the flag once STATUS shows ARMED (Tacna-CIE
+interface, section 10, and Tacna-CIE integration notes, section 2). The
+write's transfer time is unchanged, so the bench's limit of 8 ``clk_reg``
+cycles still holds.
+
+Outlines, pins, grids, budgets, the spare grid and the ECO stage stay as
+in release 1.3. The ECO stage's dry runs move REVISION from 0x0001_0400
+to 0x0001_0401 on the release 1.4 layouts, pass sign-off on them and add
+an XOR of the base layers of the edited GDS against the base GDS. The
+patch of metal revision 1 is now part of ``rtl/``, so its ECO leaves
+``make ci`` and ``make signoff``, and release 1.3.1 is built from its
+own commit, which the README gives. The RTL freeze moves to the commit
+that ends the release 1.4 RTL changes, the release 1.4 RTL freeze, given
+in the README.
