@@ -21,11 +21,13 @@ channel ``4 x l + p``.
 Everything below is stated for C = 5, and a figure that follows C is given
 with its formula.
 
-This document describes release 1.3.1, the first metal revision of release
-1.3, which REVISION reads as 0x0001_0301 (section 10). Release 1.3 reads
-0x0001_0300 and differs in what DROPS counts and in what sets the
-missed-step flag. Each difference is marked where it is specified, and
-section 13 lists them.
+This document describes release 1.4, a base release on all layers, which
+REVISION reads as 0x0001_0400 (section 10). Release 1.4 refuses a
+parameter write taken in LOAD and reports it in STATUS bit 12. Release
+1.3.1, the first metal revision of release 1.3, reads 0x0001_0301 and
+stores such a write. Release 1.3 reads 0x0001_0300 and differs from both
+also in what DROPS counts and in what sets the missed-step flag. Each
+difference is marked where it is specified, and section 13 lists them.
 
 This document gives every number and rule that verification needs. Cycle
 numbers count ``clk_core`` rising edges. An input value that is stable before
@@ -91,10 +93,10 @@ synchronizer on ``clk_core``. It clears every register of the core domain,
 all four partitions and the core side of the register port. While it is
 asserted, and during the two release cycles of its synchronizer:
 
-* samples on the correlator input are ignored and not counted. Release
-  1.3.1 counts input drops in RUN only (section 4.3). Release 1.3 counted
-  them again from the third ``clk_core`` edge after ``rst_core_n`` rose, in
-  CLEAR,
+* samples on the correlator input are ignored and not counted. From
+  release 1.3.1 on, input drops are counted in RUN only (section 4.3).
+  Release 1.3 counted them again from the third ``clk_core`` edge after
+  ``rst_core_n`` rose, in CLEAR,
 * ``rd_valid`` is 0,
 * a register request is not performed. It stays pending and is performed
   after the core has left reset (section 9.3).
@@ -200,7 +202,8 @@ one queue drop in each partition. Table 2a gives what is counted.
 .. table:: Table 2a. Drops counted in DROPS
 
    =============================================  =================  =================
-   Drop                                           Release 1.3.1      Release 1.3
+   Drop                                           Releases 1.3.1     Release 1.3
+                                                  and 1.4
    =============================================  =================  =================
    refused at the input (section 4.1), out-of-    counted            counted
    range values included, with the state RUN
@@ -213,25 +216,25 @@ one queue drop in each partition. Table 2a gives what is counted.
 The state of a refusal is the one that decides the sample's acceptance in
 section 4.1, and queue drops are those of section 6.1. A sample refused in
 ARMED before the first strobe, or after the integration has ended, is not
-counted in release 1.3.1. A sample accepted in RUN can reach a full
+counted from release 1.3.1 on. A sample accepted in RUN can reach a full
 partition queue a few edges after the state has left RUN, so queue drops
 are counted in every state.
 
 The closing sample of epoch N-1 ends the integration, so the samples that
 follow it in that epoch, and the strobe after them, arrive after RUN and
-are not counted in release 1.3.1. Excess samples are counted in epochs 0 to
-N-2 only: a stream of e in-range samples per epoch, with e above SPE and no
+are not counted from release 1.3.1 on. Excess samples are counted in
+epochs 0 to N-2 only: a stream of e in-range samples per epoch, with e above SPE and no
 queue drop, gives DROPS = (N - 1) x (e - SPE). When epoch N-1 holds fewer
 than SPE samples, the strobe that ends it is refused in RUN and counted.
 
-In release 1.3.1 the last drop of an integration is counted no later than
-the edge that enters DRAIN, or CLEAR after an ABORT, and DROPS holds its
-value from there to the next START. Release 1.3 counts every refusal at
+From release 1.3.1 on, the last drop of an integration is counted no
+later than the edge that enters DRAIN, or CLEAR after an ABORT, and DROPS
+holds its value from there to the next START. Release 1.3 counts every refusal at
 the input, so its DROPS keeps rising while the correlator stream runs and
 is final only once the stream has stopped. With N = 4 and a replay of ten
 full epochs, one sample a cycle, release 1.3 reads about 4,100 as the drain
 ends and 6,120 once the replay has stopped (six epochs of 1,020 samples),
-where release 1.3.1 reads 0.
+where releases 1.3.1 and 1.4 read 0.
 
 5. Processing
 =============
@@ -429,8 +432,9 @@ Table 4 lists the states as STATUS shows them.
 ---------------
 
 * Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
-* START in IDLE leads to LOAD, and clears the flags, the drop counter and
-  the timing monitors at the edge that takes the START write. LOAD copies N
+* START in IDLE leads to LOAD, and clears the flags (STATUS bits 8 to 10
+  and 12), the drop counter and the timing monitors at the edge that takes
+  the START write. LOAD copies N
   and SPE at that edge, reads S, K, D, R and the bit pointers at the edges
   of table 6a, and reads two navigation words for each of the 4 x C
   channels, one a cycle. With three more cycles for the last word to land
@@ -465,8 +469,9 @@ therefore meets the same state as a sample sampled at edge t. Both act: the
 sample is accepted or refused by section 4.1, and the command selects the
 next state, which takes the place of the state that the sample alone
 would lead to. Every sample sampled at edge t+1 or later is judged in the
-command's new state. Table 4a gives the cases at the state changes, with S
-the edge that takes the START write.
+command's new state. A parameter write is judged in the same way, by the
+state held up to the edge that takes it. Table 4a gives the cases at the
+state changes, with S the edge that takes the START write.
 
 .. table:: Table 4a. Samples and commands at a state change
 
@@ -478,6 +483,10 @@ the edge that takes the START write.
    FINISH taken at edge S + 43, which enters   ignored; ARMED, no short-epoch flag
    ARMED
    ABORT taken at edge S + 43                  FLUSH with the abort mark, then CLEAR
+   parameter write taken at edges S + 1 to     refused in LOAD, not stored, STATUS bit 12
+   S + 43                                      set at that edge (section 10)
+   parameter write taken at edge S + 44 or     stored in ARMED, taken at the next LOAD
+   later
    FINISH or ABORT taken at edge t + 1, with   the strobe is accepted as the first sample
    the epoch-0 strobe sampled at edge t        of epoch 0 and integrated, and the state
                                                goes to FLUSH, not RUN
@@ -589,7 +598,7 @@ acknowledged, a write to it is ignored and a read returns 0.
                                                  reads 0
    0x0001           STATUS       R       0       2:0 state, 8 short epoch, 9 saturation,
                                                  10 missed step, 11 abort mark (cleared
-                                                 on entering CLEAR)
+                                                 on entering CLEAR), 12 refused write
    0x0002           EPOCHS       RW      1       15:0 N (0 counts as 65536)
    0x0003           SPE          RW      1020    10:0 samples per epoch (0: no limit)
    0x0004           SPACING      RW      0       S, 2^-32 turn per epoch
@@ -608,7 +617,8 @@ acknowledged, a write to it is ignored and a read returns 0.
    ===============  ===========  ======  ======  ==========================================
 
 (1) REVISION is a constant of the layout and does not depend on reset.
-Release 1.3 reads 0x0001_0300 and release 1.3.1 reads 0x0001_0301. Bits 7:0,
+Release 1.4 reads 0x0001_0400, release 1.3.1 reads 0x0001_0301 and
+release 1.3 reads 0x0001_0300. Bits 7:0,
 the metal revision, are 0 in a base release and move on by one with each
 ECO shipped on it, whether the ECO changes the metal layers alone or all
 layers (Tacna-CIE specification, sections 12.1 and 12.3).
@@ -623,8 +633,8 @@ short-epoch flag. START acts only in IDLE, where ABORT and FINISH are
 ignored.
 
 The parameter registers are EPOCHS, SPE, SPACING, DRIFT and each channel's
-DOPPLER, RATE and BITPTR. A parameter write takes effect at the next LOAD.
-LOAD copies EPOCHS and SPE at the edge S that takes the START write, and
+DOPPLER, RATE and BITPTR. A parameter write that is stored takes effect
+at the next LOAD. LOAD copies EPOCHS and SPE at the edge S that takes the START write, and
 reads the others live at the edges of table 6a, where l = ch div 4 is the
 channel's local index. A read at edge r takes a write taken at edge r - 1
 or earlier.
@@ -642,15 +652,29 @@ or earlier.
    BITPTR(ch), B[12:5] again            S + 2 x ch + 2          S + 2 to S + 40
    ===================================  ======================  ================
 
-DRIFT is read once for each local index, so a DRIFT write in LOAD can reach
-some channels' frequencies and not others. A BITPTR write between a
-channel's two reads gives it its current word, bit index and E from the
-old value and its next word from the new one. The host cannot time a write
-against these edges through the asynchronous register port, so no
-parameter may be written between the START write and the entry to ARMED.
-After START the host writes no parameter until a STATUS read returns a
-state other than LOAD. A write that breaks this rule is stored, and the next
-LOAD takes it. This holds for releases 1.3 and 1.3.1 alike.
+A parameter write that the core side takes while the state is LOAD is
+refused. A write taken at edge t meets the state held up to edge t
+(section 7.3), so a write taken at edges S + 1 to S + 43 is refused, and
+one taken at edge S + 44 or later, in ARMED, is stored. A refused write:
+
+* is not stored, so the register keeps its value and a read returns it,
+* completes in the register port's usual transfer time (section 9.2),
+  with ``reg_ack`` as for any other write,
+* sets STATUS bit 12, the refused-write flag, at the edge that takes it.
+
+The flag is sticky. It is cleared at the edge that takes START and by
+``rst_core_n``, and is 0 after reset. A write in LOAD to any other
+address, CONTROL, NAV, the read-only registers and the unmapped
+addresses among them, sets no flag. START and a refused write cannot be
+taken at one edge, since the port performs one access at a time.
+
+The integration being loaded therefore takes every parameter as it stood
+when START was taken, and the reads of table 6a see no later write. Every
+write refused in a LOAD is taken no later than the edge that enters
+ARMED, so the first STATUS read after START that shows a state other than
+LOAD also shows the flag for that LOAD. A host that finds it set knows that some parameter write was not
+stored (Tacna-CIE integration notes, section 2). Releases 1.3 and 1.3.1
+store such a write (section 13).
 
 LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
@@ -709,10 +733,18 @@ cases at the edge of a state change.
    host writes NAV(w) while a refill reads w   the refill returns the old or the new word; the
                                                order is free. NAV must not be written in RUN
                                                (section 11).
-   parameter write from the START write to     not allowed (section 10); the write is stored,
-   the entry to ARMED                          and the integration being loaded takes the old
-                                               or the new value by the edges of table 6a
-   parameter write in any other state          takes effect at the next LOAD
+   parameter write while LOAD reads the        refused: not stored, the transfer completes as
+   parameters (taken at edges S + 1 to         usual and STATUS bit 12 is set; the integration
+   S + 43)                                     takes the values as of START (section 10).
+                                               Releases 1.3 and 1.3.1 store it (section 13)
+   parameter write in ARMED                    stored, taken at the next LOAD; the integration
+                                               already loaded keeps its values
+   parameter write in CLEAR, IDLE, RUN, FLUSH  stored, taken at the next LOAD
+   or DRAIN
+   parameter read in LOAD                      returns the stored value, which a refused write
+                                               leaves unchanged
+   refused write and START                     never at one edge; START clears STATUS bit 12
+                                               at its edge, a later refusal sets it again
    START outside IDLE                          ignored
    START with ABORT or FINISH in IDLE          START acts, ABORT and FINISH are ignored
    FINISH in LOAD                              ignored; LOAD ends in ARMED
@@ -745,25 +777,51 @@ cases at the edge of a state change.
 ============
 
 REVISION tells the releases apart. Table 8 lists what a host sees
-differently. Every other rule of this document, the parameter, command and
-NAV rules among them, holds for both.
+differently. Every other rule of this document, the command and NAV rules
+among them, holds for all three.
 
-.. table:: Table 8. Release 1.3 and release 1.3.1
+.. table:: Table 8. Releases 1.3, 1.3.1 and 1.4
 
-   ===========================  ==============================  ==============================
-   Behaviour                    Release 1.3                     Release 1.3.1
-   ===========================  ==============================  ==============================
-   REVISION                     0x0001_0300                     0x0001_0301
-   input refusals in DROPS      counted in every state          counted in RUN only
-   queue drops in DROPS         counted in every state          counted in every state
-   DROPS final                  once the correlator stream has  from the edge that enters
-                                stopped                         DRAIN, or CLEAR after ABORT
-   missed-step flag             set when any pending or step    set when a sample takes a
-                                count passes 7                  count that has passed 7
-   ===========================  ==============================  ==============================
+   ========================  ========================  ========================  ========================
+   Behaviour                 Release 1.3               Release 1.3.1             Release 1.4
+   ========================  ========================  ========================  ========================
+   REVISION                  0x0001_0300               0x0001_0301               0x0001_0400
+   input refusals in DROPS   counted in every state    counted in RUN only       counted in RUN only
+   queue drops in DROPS      counted in every state    counted in every state    counted in every state
+   DROPS final               once the correlator       from the edge that        as release 1.3.1
+                             stream has stopped        enters DRAIN, or CLEAR
+                                                       after ABORT
+   missed-step flag          set when any pending or   set when a sample takes   as release 1.3.1
+                             step count passes 7       an overflowed count
+   parameter write taken     stored, and the           as release 1.3            refused and not stored,
+   in LOAD                   integration being                                   STATUS bit 12 set
+                             loaded takes the old or
+                             the new value by the
+                             edges of table 6a
+   STATUS bit 12             reads 0                   reads 0                   refused-write flag
+   power on the workload,    81.9 mW                   81.893 mW                 goal at most 77.8 mW
+   typical corner
+   ========================  ========================  ========================  ========================
+
+In releases 1.3 and 1.3.1 LOAD reads DRIFT once for each local index, so a
+DRIFT write in LOAD can reach some channels' frequencies and not others,
+and a BITPTR write between a channel's two reads gives it its current
+word, bit index and E from the old value and its next word from the new
+one. A write in LOAD is stored in those releases, and the next LOAD takes
+it. Their host therefore writes no parameter between the START write and
+a STATUS read that shows a state other than LOAD.
+
+Release 1.4 is a new base on all layers whose job is to recover power,
+and its function differs from release 1.3.1 only in the refusal of
+parameter writes in LOAD. The power figures are sign-off's at the typical
+corner on the workload case, with the four partitions: release 1.3 from
+its release run and release 1.3.1 from sign-off of release 1.3.1
+(runs/power_1.3.1.rst). The goal of release 1.4 and how it is measured
+are given in the specification (Tacna-CIE specification, section 8).
 
 Releases 1.2 and earlier leave address 0x0009 unmapped, so REVISION reads 0,
-and they count DROPS and set the missed-step flag as release 1.3 does. A
+and they count DROPS, set the missed-step flag and store a parameter write
+in LOAD as release 1.3 does. A
 host that reads a value this document does not list takes DROPS and the
 missed-step flag by the interface document of that release, and by the
 rules of no other.
