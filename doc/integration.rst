@@ -28,7 +28,8 @@ A normal integration runs as follows.
    each of the 20 channels (0x0100 to 0x014F). SPE resets to one full epoch
    of 1020 samples and needs a write only for a narrowed window.
 5. Write START to CONTROL and poll STATUS until it reads ARMED (code 3).
-   Write no parameter and no FINISH before then (section 2.1).
+   Write no FINISH before then. In the STATUS word that shows ARMED, check
+   bit 12, the refused-write flag (section 2.1).
 6. Start the correlator replay. The first sample with ``corr_epoch`` = 1
    opens epoch 0.
 7. Take the 4096 words of the drain at the readout port.
@@ -65,19 +66,14 @@ is repeated. Every access is idempotent, so a repeated one is harmless.
 2.1 Host rules
 --------------
 
-Table 1a gives the rules that the block does not enforce. Releases 1.3
-and 1.3.1 both need them.
+Table 1a gives the rules that the block does not enforce. Releases 1.3,
+1.3.1 and 1.4 all need them.
 
 .. table:: Table 1a. Host rules
 
    =============================================  ==============================================
    Rule                                           Reason
    =============================================  ==============================================
-   After the START write, write no parameter      LOAD reads SPACING, DRIFT and each channel's
-   register (EPOCHS, SPE, SPACING, DRIFT,         DOPPLER, RATE and BITPTR live over its 43
-   DOPPLER, RATE, BITPTR) until a STATUS read     cycles, so a write in LOAD can reach part of
-   shows a state other than LOAD.                 the integration being loaded (interface
-                                                  section 10).
    After the START write, write FINISH only once  A FINISH taken in LOAD is ignored, and LOAD
    a STATUS read has shown ARMED or RUN.          ends in ARMED. One written straight after
                                                   START is taken in LOAD.
@@ -92,6 +88,27 @@ and 1.3.1 both need them.
    Keep each integration within the bits of the   The memory takes no bits during an
    nav-bit memory.                                integration.
    =============================================  ==============================================
+
+Release 1.4 refuses a parameter write (EPOCHS, SPE, SPACING, DRIFT,
+DOPPLER, RATE, BITPTR) that it takes in LOAD. The write completes as
+usual but is not stored, and it sets STATUS bit 12, which stays set until
+the next START. The integration being loaded then runs with every
+parameter as it stood when START was taken (interface section 10). The
+host checks for this after each START:
+
+1. Write START to CONTROL.
+2. Poll STATUS until the state reads ARMED (code 3).
+3. Read bit 12 of that STATUS word. If it is 0, no write was refused,
+   and the integration runs with the values written before START.
+4. If it is 1, a write taken in LOAD was refused. Either write ABORT, wait
+   for IDLE, write the refused parameters again and go back to step 1, or
+   accept the values as of START and go on.
+
+A release 1.3 or 1.3.1 block (REVISION 0x0001_0300 or 0x0001_0301)
+stores such a write, and LOAD can take part of it, since it reads
+SPACING, DRIFT and each channel's DOPPLER, RATE and BITPTR live over its
+43 cycles. Its host writes no parameter after the START write until a
+STATUS read shows a state other than LOAD, and its bit 12 reads 0.
 
 The nav-bit memory holds 8,192 bits, and a channel uses one bit every 20
 epochs. Channels with distinct bit streams need bits of their own, so 4 x
@@ -328,8 +345,12 @@ them from above, and no supply pin lies on a lower layer. The block draws
 top in the release 1.2 run), and its static drop is 0.056% at the top and
 0.019% inside a partition, with every TopMetal2 strap taken as a supply point.
 Release 1.3 draws 81.9 mW, with drops of 0.045% and 0.020% (run record of
-release 1.3), and release 1.3.1's sign-off measures both again. The drop at
-the chip's bumps comes on top of these figures.
+release 1.3). Release 1.3.1 draws 81.893 mW on the same workload (sign-off
+of release 1.3.1 (runs/power_1.3.1.rst)), with the same drops (run record
+of release 1.3.1). Release 1.4 is to draw at most 77.8 mW on that workload
+(Tacna-CIE specification, section 8.6), and its release run measures the
+power and the drops again. The drop at the chip's bumps comes on top of
+these figures.
 
 5.5 Views read back
 -------------------
@@ -389,7 +410,7 @@ the values of the releases that a host can meet.
 .. table:: Table 7a. REVISION by release
 
    ============  ===========  ===================================================
-   Release       REVISION     DROPS and missed-step flag
+   Release       REVISION     DROPS, missed-step flag and parameter writes
    ============  ===========  ===================================================
    1.2, earlier  0 (address   as release 1.3
                  unmapped)
@@ -397,13 +418,18 @@ the values of the releases that a host can meet.
                               that passes 7 (section 2.2)
    1.3.1         0x0001_0301  input refusals counted in RUN only; flag set when a
                               sample takes a count that passed 7
+   1.4           0x0001_0400  DROPS and flag as release 1.3.1; a parameter write
+                              in LOAD refused and reported in STATUS bit 12
+                              (section 2.1)
    ============  ===========  ===================================================
 
-A host reads REVISION once after reset and takes DROPS and the
-missed-step flag by the rules of that release (interface section 13). A
+A host reads REVISION once after reset and takes DROPS, the
+missed-step flag and parameter writes in LOAD by the rules of that
+release (interface section 13). Releases before 1.4 store a parameter
+write in LOAD. A
 value that table 7a does not list is read by the interface document of
 that release, and by the rules of no other.
-Release 1.3.1 keeps release 1.3's outlines, pins and supply pins.
+Releases 1.3.1 and 1.4 keep release 1.3's outlines, pins and supply pins.
 
 6.2 Spare cells
 ---------------
