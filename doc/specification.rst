@@ -615,7 +615,7 @@ committed checksum, and each level's sign-off must report
 ``workload_ns`` equal to release 1.3.1's 108,798.104 ns (about 12,785
 ``clk_core`` cycles), at the same period, corner and limits. Neither the
 clock gates of section 8.4 nor the refusal of parameter writes in LOAD
-(section 12.5) moves a cycle of that case.
+(section 12.5) may move a cycle of that case.
 
 8.3 Breakdown of release 1.3.1
 ------------------------------
