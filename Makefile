@@ -1724,3 +1724,34 @@ eco-base-fails-metal-1: $(TIE_MODELS)
 test-eco: $(PARTITION_RESULTS)/6_final.def
 	tests/eco/test_routed_nets.sh $< $(ECO_HOME)/tests/routed_nets
 	tests/eco/test_lock_guard.sh $(SIGNOFF) $(ECO_HOME)/tests/lock
+
+# ============================================================================
+# Power breakdown and the workload's stimulus
+# ============================================================================
+# Sign-off's instance power of a level summed by unit and by cell class and
+# held to the run's power_mw, with its flip-flops by register group and
+# those clocked in every cycle. The top adds each partition's own run, as
+# sign-off does. POWER_RUN_LEVEL names the sign-off folder that is read.
+POWER        := $(BUILD)/power
+POWER_SCRIPT := scripts/power/power_by_unit.py
+
+POWER_RUN_cie_partition    ?= $(SIGNOFF_OUT_cie_partition)
+POWER_RUN_tacna_cie        ?= $(SIGNOFF_OUT_tacna_cie)
+POWER_CLOCKS_cie_partition := clk_core
+POWER_CLOCKS_tacna_cie     := clk_core clk_reg
+POWER_BLOCKS_tacna_cie      = cie_partition=$(POWER_RUN_cie_partition)/report.json
+
+.PHONY: power-breakdown-cie_partition power-breakdown-tacna_cie test-power-breakdown
+
+$(foreach level,$(LEVELS),power-breakdown-$(level)): power-breakdown-%: $(POWER_SCRIPT)
+	mkdir -p $(POWER)
+	python3 $(POWER_SCRIPT) $(POWER_RUN_$*)/power/instances.tsv $(POWER_RUN_$*)/report.json \
+	    $(foreach block,$(POWER_BLOCKS_$*),--block $(block)) --activity $(POWER_RUN_$*)/activity/activity.tcl \
+	    $(foreach clock,$(POWER_CLOCKS_$*),--clock $(clock)) --spare-prefix spare_ > $(POWER)/$*.txt \
+	    || { tail -n 1 $(POWER)/$*.txt; exit 1; }
+	tail -n 2 $(POWER)/$*.txt
+
+test-power-breakdown: $(POWER_SCRIPT) tests/power/test_power_by_unit.sh
+	tests/power/test_power_by_unit.sh "python3 $(POWER_SCRIPT)" $(POWER)/tests
+
+ci: test-power-breakdown
