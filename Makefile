@@ -1755,3 +1755,21 @@ test-power-breakdown: $(POWER_SCRIPT) tests/power/test_power_by_unit.sh
 	tests/power/test_power_by_unit.sh "python3 $(POWER_SCRIPT)" $(POWER)/tests
 
 ci: test-power-breakdown
+
+# The workload's stimulus must stay byte-equal to release 1.3.1's, which the
+# power figures of later releases are compared with.
+WORKLOAD_SUMS  := tests/workload/workload.sha256
+WORKLOAD_FILES := $(foreach file,stream setup actions ready,tests/cases/workload_1/$(file).hex)
+
+.PHONY: check-workload test-check-workload
+
+check-workload: scripts/power/check_workload.sh $(WORKLOAD_SUMS)
+	scripts/power/check_workload.sh $(WORKLOAD_SUMS) . $(WORKLOAD_FILES)
+
+test-check-workload: scripts/power/check_workload.sh tests/workload/test_check_workload.sh $(WORKLOAD_SUMS)
+	tests/workload/test_check_workload.sh scripts/power/check_workload.sh $(WORKLOAD_SUMS) $(POWER)/tests/workload \
+	    $(WORKLOAD_FILES)
+
+ci: check-workload test-check-workload
+
+SIGNOFF_STEPS += check-workload test-check-workload
