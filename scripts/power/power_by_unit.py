@@ -29,9 +29,9 @@ TOTAL_TOLERANCE = 0.001
 # Clock-tree cells by instance name: the tree builder's buffers and loads,
 # and the cells that the layout's own clock steps add (strip clocks and
 # capture leaves in the partition, balance delays and partition trunks at
-# the top).
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_balance\d)|_(strip_clock_buffer|capture_clock_\d+_buffer"
-                        r"|clock_trunk_\d+_buffer)$")
+# the top, and a spare cluster's own leaf buffer where one was added).
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_balance\d)|_(clkbuf_\d+|strip_clock_buffer"
+                        r"|capture_clock_\d+_buffer|clock_trunk_\d+_buffer)$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 
 # Cell classes by library cell. Latches count as registers.

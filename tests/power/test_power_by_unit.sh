@@ -6,7 +6,8 @@
 # usage: test_power_by_unit.sh "COMMAND" OUT
 # COMMAND runs scripts/power/power_by_unit.py. The test writes a small level
 # of its own into OUT: a hardened block, an SRAM, free-running and gated
-# flops, a clock gate, clock-tree and hold cells, a spare flop and fill.
+# flops, a clock gate, clock-tree and hold cells, a spare flop, a spare
+# cluster's leaf buffer and fill.
 
 set -uo pipefail
 if [ $# -ne 2 ]; then
@@ -22,7 +23,7 @@ rm -rf "$out" && mkdir -p "$out"
 # ----------------------------------------------------------------------------
 # Level of the test
 # ----------------------------------------------------------------------------
-# Own cells sum to 0.576 mW and the block adds 1.000 mW.
+# Own cells sum to 0.586 mW and the block adds 1.000 mW.
 tab=$'\t'
 cat > "$out/instances.tsv" <<EOF
 instance${tab}cell${tab}internal_w${tab}switching_w${tab}leakage_w${tab}total_w
@@ -40,6 +41,7 @@ _123_${tab}sg13g2_nand2_1${tab}3e-6${tab}1e-6${tab}0.0${tab}4e-6
 spare_c0_r0_sdfrbp_0${tab}sg13g2_sdfrbp_1${tab}5e-6${tab}0.0${tab}0.0${tab}5e-6
 FILLER_0_1${tab}sg13g2_fill_8${tab}0.0${tab}0.0${tab}0.0${tab}0.0
 ANTENNA_1${tab}sg13g2_antennanp${tab}-1e-12${tab}0.0${tab}1e-12${tab}0.0
+spare_c0_r0_clkbuf_0${tab}sg13g2_buf_8${tab}5e-6${tab}5e-6${tab}0.0${tab}1e-5
 EOF
 
 # $(report FILE POWER_MW)
@@ -51,7 +53,7 @@ report() {
  "workload_ns": 1000.0, "workload_energy_nj": 1.5}}
 EOF
 }
-report "$out/report.json" 1.576
+report "$out/report.json" 1.586
 report "$out/block.json" 1.0
 
 cat > "$out/activity.tcl" <<'EOF'
@@ -83,16 +85,16 @@ run() {
 # Clean level
 # ----------------------------------------------------------------------------
 run clean "$out/instances.tsv" "$out/report.json" "$out/activity.tcl" $options
-for line in '^u_block +1 +0 +1\.0000' '^\(clock tree\) +2 +0 +0\.0500' '^\(spare cells\) +1 +1 +0\.0050' \
+for line in '^u_block +1 +0 +1\.0000' '^\(clock tree\) +3 +0 +0\.0600' '^\(spare cells\) +1 +1 +0\.0050' \
             '^flip-flop +5 +5 +0\.0170' '^clock gate +1 +0 +0\.0030' '^hold/delay cell +1 +0 +0\.0020' \
-            '^macro +2 +0 +1\.5000' '^own share \(total less the blocks\): 0\.5760 mW' \
+            '^macro +2 +0 +1\.5000' '^own share \(total less the blocks\): 0\.5860 mW' \
             '^flip-flops: 5, free-running 3,' '^u_unit/g_lane\[\*\]\.value +2 +0 +0\.0020 +0\.0000' \
             '^u_unit/count +2 +2 +0\.0100 +0\.0100'; do
     grep -qE "$line" "$out/clean.log" || status=1
 done
 expect_pass "clean level" "power_by_unit: PASS" "$out/clean.log" $status
 
-report "$out/within.json" 1.5768
+report "$out/within.json" 1.5868
 run within "$out/instances.tsv" "$out/within.json" "$out/activity.tcl" $options
 expect_pass "total 0.05% off" "power_by_unit: PASS" "$out/within.log" $status
 
@@ -109,7 +111,7 @@ expect() {
 
 { cat "$out/instances.tsv"; printf 'u_unit/extra%ssg13g2_inv_1%s1e-6%s0.0\n' "$tab" "$tab" "$tab"; } > "$out/short_line.tsv"
 run short_line "$out/short_line.tsv" "$out/report.json" "$out/activity.tcl" $options
-expect short_line 'power_by_unit: FAIL, .*short_line\.tsv:16: 4 fields, header has 6'
+expect short_line 'power_by_unit: FAIL, .*short_line\.tsv:17: 4 fields, header has 6'
 
 sed '5s/\t0\.0\t5e-6$/\tn\/a\t5e-6/' "$out/instances.tsv" > "$out/not_number.tsv"
 run not_number "$out/not_number.tsv" "$out/report.json" "$out/activity.tcl" $options
@@ -125,17 +127,17 @@ expect bad_total 'power_by_unit: FAIL, .*bad_total\.tsv:4: total_w 6e-06 is not 
 
 { cat "$out/instances.tsv"; sed -n 4p "$out/instances.tsv"; } > "$out/twice.tsv"
 run twice "$out/twice.tsv" "$out/report.json" "$out/activity.tcl" $options
-expect twice 'power_by_unit: FAIL, .*twice\.tsv:16: instance u_unit/count\[0\]\$_DFF_P_ listed twice'
+expect twice 'power_by_unit: FAIL, .*twice\.tsv:17: instance u_unit/count\[0\]\$_DFF_P_ listed twice'
 
 # ----------------------------------------------------------------------------
 # Totals
 # ----------------------------------------------------------------------------
 report "$out/wrong.json" 1.5918
 run wrong_total "$out/instances.tsv" "$out/wrong.json" "$out/activity.tcl" $options
-expect wrong_total 'power_by_unit: FAIL, .*sum 1\.5760 mW differs from .*wrong\.json power_mw 1\.5918 mW by 0\.993%'
+expect wrong_total 'power_by_unit: FAIL, .*sum 1\.5860 mW differs from .*wrong\.json power_mw 1\.5918 mW by 0\.364%'
 
 run no_block "$out/instances.tsv" "$out/report.json" "$out/activity.tcl" --clock clk_core
-expect no_block 'power_by_unit: FAIL, .*sum 0\.5760 mW differs from .* power_mw 1\.5760 mW'
+expect no_block 'power_by_unit: FAIL, .*sum 0\.5860 mW differs from .* power_mw 1\.5860 mW'
 
 sed 's/"power_mw": 1.0,//' "$out/block.json" > "$out/block_bare.json"
 run block_bare "$out/instances.tsv" "$out/report.json" "$out/activity.tcl" \
