@@ -124,6 +124,8 @@ this folder, named after the run.
    eco_metal_1_trial2    tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
    release_1.3.1         cie_partition  sign-off      1.13      0.00       0.061      -         0    208,800
    release_1.3.1         tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
+   power_1.3.1           cie_partition  sign-off      1.13      0.00       0.061      -         0    208,800
+   power_1.3.1           tacna_cie      sign-off      0.86      0.00       0.066      -         0    581,180
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -169,4 +171,7 @@ other check passed at both levels. eco_metal_1_trial2 ran the whole
 patch and gave SIGNOFF PASS at both levels; the full list of its own
 checks, run on its layouts once the list was complete, passed.
 release_1.3.1 is the release run from a clean checkout of f90a841 (run
-record of release 1.3.1), whose final DEFs equal trial2's.
+record of release 1.3.1), whose final DEFs equal trial2's. power_1.3.1 builds
+nothing: it breaks down the power of release_1.3.1's sign-off by unit,
+cell class and register group, so its other figures are that run's (run
+record of the power baseline of release 1.3.1).
