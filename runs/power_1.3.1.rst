@@ -7,10 +7,11 @@ Power baseline of release 1.3.1
 1. Runs
 =======
 
-The breakdown reads the sign-off of release 1.3.1, made by ``make
-eco-release-metal_1`` in the release run (run record of release 1.3.1).
-Nothing was built or simulated again. Paths below are relative to that
-run's build folder. Table 1 lists the files that were read.
+The breakdown reads the sign-off of release 1.3.1, make
+eco-release-metal_1, in the release run (run record of release 1.3.1).
+Every figure of tables 2 to 7 comes from that sign-off. Nothing was built
+or simulated again. Paths below are relative to that run's build folder.
+Table 1 lists the files that were read.
 
 .. table:: Table 1. Inputs
 
@@ -243,12 +244,13 @@ Its tree then has 309 cells against 357, but more strong leaf buffers
 (26 of drive 16 against 18 at release 1.2), and its internal power rose
 from 0.98 to 1.36 mW.
 
-The plan's split is therefore borne out in size, 0.46 mW for the tree
-built out to the cluster places (0.44 mW of clock measured) and 0.2 mW
-for the flops (0.18 mW measured). Its reading of the runs is not. The
-range of 14.76 to 14.82 mW belongs to back_partition_18 and
-back_partition_19, and back_partition_16 has no power figure. The saving
-of about 0.06 mW for a clock gate a pair is found in no record or run.
+The split that release 1.4's power work starts from, 0.46 mW for the
+tree built out to the 18 cluster places and 0.2 mW for the 36 spare
+flops, is borne out in size (0.44 mW of clock and 0.18 mW of spare flops
+read here). The runs that it is read from are not. The range of 14.76 to
+14.82 mW belongs to back_partition_18 and back_partition_19, and
+back_partition_16 has no power figure. A saving of about 0.06 mW for a
+clock gate a pair of spare flops is found in no record or run.
 From the breakdown of release 1.3.1, a spare flop takes 5.1 uW and a
 clock gate of the partition 1.8 uW on average, so gating each pair would
 remove at most about 0.18 − 18 × 0.0018 = 0.15 mW of cell power, before
