@@ -1091,7 +1091,7 @@ SIGNOFF  := signoff
 
 .PHONY: ci ci-function ci-early check-constraints-cie_partition test-check-constraints equiv-place-cie_partition
 
-ci: ci-function check-kit check-cases check-eco-patch check-floorplan-cie_partition test-check-floorplan \
+ci: ci-function check-kit check-cases check-floorplan-cie_partition test-check-floorplan \
     check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
 
 ci-function:
@@ -1385,72 +1385,12 @@ endef
 eco_signoff = flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) $(2) $(call eco_build,$(1))/signoff_$(3).log \
                   -j $(SIGNOFF_THREADS) --record $(ECO_SIGNOFF_ARGS)
 
-# $(call eco_rules,NAME,LEVEL)
-define eco_rules
-.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-layout-$(1) eco-signoff-$(1)
-
-# The cases and the ECO's own checks run even when sign-off failed, and
-# the target fails if any did.
-eco-$(subst _,-,$(1)): $(ECO_BASE_$(2))
-	$(MAKE) eco-copy-$(1)
-	status=0; \
-	    $(MAKE) -C $(call eco_copy,$(1)) check-cases || status=1; \
-	    $(MAKE) eco-layout-$(1) && { $(MAKE) eco-signoff-$(1) || status=1; } || status=1; \
-	    $(if $(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) -o $(call layout_results,$(2))/6_final.def \
-	        $(ECO_CHECKS_$(1)) || status=1;) \
-	    exit $$$$status
-
-# The copy and its build folder, with the base files of its levels
-eco-copy-$(1):
-	test -f eco/$(1)/edit.tcl && test -f eco/$(1)/signoff.toml
-	rm -rf $(call eco_copy,$(1)) $(call eco_build,$(1))
-	mkdir -p $(call eco_copy,$(1)) $(call eco_build,$(1))/base/$(2)
-	git archive $(ECO_SOURCE) | tar -x -C $(call eco_copy,$(1))
-	if [ -s eco/$(1)/patch ]; then patch -p1 -d $(call eco_copy,$(1)) < eco/$(1)/patch; fi
-	ln -sfn $(call eco_build,$(1)) $(call eco_copy,$(1))/build
-	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
-	$(foreach level,$(ECO_LEVELS_$(2)),$(call eco_take,$(1),$(level)) &&) true
-	$(if $(filter tacna_cie,$(2)),cp -a $(HANDOFF) $(call eco_build,$(1))/cie_partition/)
-	cp -a $(addprefix $(call layout_results,$(2))/,$(ECO_FINAL_FILES)) $(call eco_build,$(1))/base/$(2)/
-	$(MAKE) -C $(call eco_copy,$(1)) $(foreach level,$(ECO_LEVELS_$(2)),build/infra/$(level)/netlist.v)
-
-# The edit, the route and the final files, then the nets that the router
-# moved beyond the edited ones
-eco-layout-$(1):
-	$(call eco_flow,$(1),$(2),run RUN_SCRIPT=$(call eco_copy,$(1))/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_BASE=$(call eco_build,$(1))/base/$(2) ECO_EDIT=$(call eco_copy,$(1))/eco/$(1)/edit.tcl)
-	test -f $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_1_fill.odb
-	rm -f $(addprefix $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/,6_final.odb 6_final.def 6_final.v 6_final.gds)
-	$(call eco_flow,$(1),$(2),do-6_report do-gds)
-	flow/kit/check_withdrawn.sh $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def
-	python3 scripts/eco/routed_nets.py $(call eco_build,$(1))/base/$(2)/6_final.def \
-	    $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_final.def > $(call eco_build,$(1))/routed_nets.txt
-	grep -v '^moved' $(call eco_build,$(1))/routed_nets.txt
-
-# Sign-off of the copy, from its own folder, where it must find the lock.
-# The ECO's run goes on after a failed partition run, whose verdict it
-# then fails in levels alone.
-eco-signoff-$(1):
-	status=0; \
-	    $(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level)) || status=1; ) \
-	    $(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1)) || status=1; \
-	    exit $$$$status
-endef
-
-# ----------------------------------------------------------------------------
-# ECO over both levels
-# ----------------------------------------------------------------------------
-# eco/NAME holds an edit and a sign-off configuration for each level
-# (LEVEL.tcl, LEVEL.toml). The partition is edited first, and its views
-# are written again from the edited layout, each Liberty corner in a
-# session of its own. The top is then edited and merged on those views,
-# and its levels check reads the edited partition's run. The copy's own
-# checks follow on the edited layouts of both levels.
-
-# $(call eco_level_layout,NAME,LEVEL) edits one level of the copy.
+# $(call eco_level_layout,NAME,LEVEL,EDIT) edits one level of the copy with
+# the script EDIT, routes and writes its final files, then lists the nets
+# that the router moved beyond the edited ones.
 define eco_level_layout
 	$(call eco_flow,$(1),$(2),run RUN_SCRIPT=$(call eco_copy,$(1))/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_BASE=$(call eco_build,$(1))/base/$(2) ECO_EDIT=$(call eco_copy,$(1))/eco/$(1)/$(2).tcl)
+	    ECO_BASE=$(call eco_build,$(1))/base/$(2) ECO_EDIT=$(call eco_copy,$(1))/$(3))
 	test -f $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/6_1_fill.odb
 	rm -f $(addprefix $(call eco_build,$(1))/$(2)/results/ihp-sg13g2/$(2)/base/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef)
 	$(call eco_flow,$(1),$(2),do-6_report do-gds)
@@ -1463,23 +1403,128 @@ endef
 # The copy's make must not rebuild a level's layout from its patched RTL.
 eco_keep_layouts = $(foreach level,$(LEVELS),-o $(call layout_results,$(level))/6_final.def)
 
-# The copy's checks read the ECO's list of spares in use, and the top's
-# sign-off report under the name of the ECO's run.
-eco_check_settings = $(if $(wildcard eco/$(1)/spares_used.txt),SPARES_USED=eco/$(1)/spares_used.txt) \
-                     SIGNOFF_OUT_tacna_cie=build/signoff/eco_$(1)
+# $(call eco_check_settings,NAME,LEVELS): the copy's checks read the ECO's
+# name, the levels that it edits, its list of spares in use, the revision
+# that it sets, and the top's sign-off report under the name of its run.
+eco_check_settings = ECO_NAME=$(1) ECO_EDITED="$(2)" SIGNOFF_OUT_tacna_cie=build/signoff/eco_$(1) \
+                     $(if $(wildcard eco/$(1)/spares_used.txt),SPARES_USED=eco/$(1)/spares_used.txt) \
+                     $(if $(ECO_REVISION_$(1)),REVISION_EXPECTED=$(ECO_REVISION_$(1)))
 
 # A level whose edit did not run still holds the release's layout, which
-# the eco-copy step put there. The checks would then judge the release, so
+# the copy step put there. The checks would then judge the release, so
 # they do not start, nor where a final DEF is missing.
+# $(call eco_edited,NAME,LEVELS)
 define eco_edited
-	$(foreach level,$(LEVELS),{ cmp -s $(call eco_build,$(1))/base/$(level)/6_final.def \
+	$(foreach level,$(2),{ cmp -s $(call eco_build,$(1))/base/$(level)/6_final.def \
 	    $(call eco_build,$(1))/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def; test $$$$? -eq 1; } \
 	    || { echo "eco-checks-$(1): FAIL, $(level) holds the release's layout or none"; exit 1; };)
 endef
 
+# $(call eco_checks,NAME,LEVELS) runs the copy's own checks on the edited
+# layouts, each even where one before it failed.
+define eco_checks
+	$(call eco_edited,$(1),$(2))
+	status=0; \
+	    $(foreach check,$(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) \
+	        $(call eco_check_settings,$(1),$(2)) $(check) || status=1; ) \
+	    exit $$$$status
+endef
+
+# $(call eco_patch_check,NAME) applies the ECO's patch without fuzz to a
+# clean copy of the committed files, where the model must write the
+# patched cases.
+define eco_patch_check
+	test -s eco/$(1)/patch || { echo "eco-patch-$(1): FAIL, no patch in eco/$(1)"; exit 1; }
+	rm -rf $(ECO_HOME)/patch_$(1) && mkdir -p $(ECO_HOME)/patch_$(1)
+	git archive $(ECO_SOURCE) | tar -x -C $(ECO_HOME)/patch_$(1)
+	patch -p1 -s --fuzz=0 -d $(ECO_HOME)/patch_$(1) < eco/$(1)/patch
+	$(MAKE) -C $(ECO_HOME)/patch_$(1) --no-print-directory check-cases
+endef
+
+# $(call eco_layers,NAME,LEVELS) lists the layers and vias on which the
+# ECO's wires differ from the release's, at each level.
+define eco_layers
+	$(foreach level,$(2),python3 scripts/eco/changed_layers.py $(call eco_build,$(1))/base/$(level)/6_final.def \
+	    $(call eco_build,$(1))/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def \
+	    > $(call eco_build,$(1))/layers_$(level).txt && echo "$(level)" && cat $(call eco_build,$(1))/layers_$(level).txt &&) true
+endef
+
+# ----------------------------------------------------------------------------
+# ECO of one level
+# ----------------------------------------------------------------------------
+# eco/NAME holds edit.tcl and signoff.toml, and a patch where the ECO
+# changes the project's files.
+
+# $(call eco_rules,NAME,LEVEL)
+define eco_rules
+.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-layout-$(1) eco-signoff-$(1) eco-checks-$(1) eco-patch-$(1) \
+        eco-layers-$(1)
+
+# The cases and the ECO's own checks run even when sign-off failed, and
+# the target fails if any did.
+eco-$(subst _,-,$(1)): $(ECO_BASE_$(2))
+	$(MAKE) eco-copy-$(1)
+	status=0; \
+	    $(MAKE) -C $(call eco_copy,$(1)) check-cases || status=1; \
+	    $(MAKE) eco-layout-$(1) && { $(MAKE) eco-signoff-$(1) || status=1; } || status=1; \
+	    $(MAKE) eco-checks-$(1) || status=1; \
+	    exit $$$$status
+
+# The copy and its build folder, with the base files of its levels
+eco-copy-$(1):
+	test -f eco/$(1)/edit.tcl && test -f eco/$(1)/signoff.toml
+	rm -rf $(call eco_copy,$(1)) $(call eco_build,$(1))
+	mkdir -p $(call eco_copy,$(1)) $(call eco_build,$(1))/base/$(2)
+	git archive $(ECO_SOURCE) | tar -x -C $(call eco_copy,$(1))
+	if [ -s eco/$(1)/patch ]; then patch -p1 --fuzz=0 -d $(call eco_copy,$(1)) < eco/$(1)/patch; fi
+	ln -sfn $(call eco_build,$(1)) $(call eco_copy,$(1))/build
+	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
+	$(foreach level,$(ECO_LEVELS_$(2)),$(call eco_take,$(1),$(level)) &&) true
+	$(if $(filter tacna_cie,$(2)),cp -a $(HANDOFF) $(call eco_build,$(1))/cie_partition/)
+	cp -a $(addprefix $(call layout_results,$(2))/,$(ECO_FINAL_FILES)) $(call eco_build,$(1))/base/$(2)/
+	$(MAKE) -C $(call eco_copy,$(1)) $(foreach level,$(ECO_LEVELS_$(2)),build/infra/$(level)/netlist.v)
+
+eco-layout-$(1):
+	$(call eco_level_layout,$(1),$(2),eco/$(1)/edit.tcl)
+
+# Sign-off of the copy, from its own folder, where it must find the lock.
+# The ECO's run goes on after a failed partition run, whose verdict it
+# then fails in levels alone.
+eco-signoff-$(1):
+	status=0; \
+	    $(foreach level,$(ECO_SIGNOFF_$(2)),$(call eco_signoff,$(1),signoff/$(level).toml,$(level)) || status=1; ) \
+	    $(call eco_signoff,$(1),eco/$(1)/signoff.toml,eco_$(1)) || status=1; \
+	    exit $$$$status
+
+eco-checks-$(1):
+	$(call eco_checks,$(1),$(2))
+
+eco-patch-$(1):
+	$(call eco_patch_check,$(1))
+
+eco-layers-$(1):
+	$(call eco_layers,$(1),$(2))
+endef
+
+# ----------------------------------------------------------------------------
+# ECO over both levels
+# ----------------------------------------------------------------------------
+# eco/NAME holds a patch, an edit and a sign-off configuration for each
+# level (LEVEL.tcl, LEVEL.toml) and the checksums of the release's final
+# files (base.md5). The partition is edited first, and its views are
+# written again from the edited layout, each Liberty corner in a session of
+# its own. The top is then edited and merged on those views, and its levels
+# check reads the edited partition's run. The copy's own checks follow on
+# the edited layouts of both levels. Where eco/NAME/fixed_cases.txt lists
+# the cases that show a fix, eco-base-fails-NAME runs them on the release,
+# where each must fail.
+ECO_BASE_REF      ?= HEAD
+ECO_BASE_NETLISTS ?= $(GATESIM_NETLISTS)
+
 # $(call eco_chain_rules,NAME)
 define eco_chain_rules
-.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1) eco-release-$(1)
+.PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1) eco-release-$(1) \
+        eco-patch-$(1) eco-layers-$(1) eco-base-fails-$(1)
 
 eco-$(subst _,-,$(1)): $(ECO_BASE_tacna_cie)
 	$(MAKE) eco-copy-$(1)
@@ -1495,7 +1540,7 @@ eco-copy-$(1):
 	rm -rf $(call eco_copy,$(1)) $(call eco_build,$(1))
 	mkdir -p $(call eco_copy,$(1)) $(call eco_build,$(1))/base/cie_partition $(call eco_build,$(1))/base/tacna_cie
 	git archive $(ECO_SOURCE) | tar -x -C $(call eco_copy,$(1))
-	patch -p1 -d $(call eco_copy,$(1)) < eco/$(1)/patch
+	patch -p1 --fuzz=0 -d $(call eco_copy,$(1)) < eco/$(1)/patch
 	ln -sfn $(call eco_build,$(1)) $(call eco_copy,$(1))/build
 	ln -sfn $(abspath $(KIT)) $(call eco_build,$(1))/kit
 	$(foreach level,$(LEVELS),$(call eco_take,$(1),$(level)) && \
@@ -1506,14 +1551,14 @@ eco-copy-$(1):
 
 # The partition's edit, views and sign-off
 eco-partition-$(1):
-	$(call eco_level_layout,$(1),cie_partition)
+	$(call eco_level_layout,$(1),cie_partition,eco/$(1)/cie_partition.tcl)
 	$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) views-cie_partition
 	$(call eco_signoff,$(1),eco/$(1)/cie_partition.toml,cie_partition)
 
 # The top's edit on the partition's new views, its views and sign-off
 eco-top-$(1):
 	test -f $(call eco_build,$(1))/cie_partition/views/cie_partition.lef
-	$(call eco_level_layout,$(1),tacna_cie)
+	$(call eco_level_layout,$(1),tacna_cie,eco/$(1)/tacna_cie.tcl)
 	$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) handoff
 	$(call eco_signoff,$(1),eco/$(1)/tacna_cie.toml,tacna_cie)
 
@@ -1525,19 +1570,48 @@ eco-release-$(1):
 	flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/tacna_cie.toml \
 	    $(call eco_build,$(1))/release_tacna_cie.log -j $(SIGNOFF_THREADS) --release
 
-# The copy's own checks, each run even where one before it failed
 eco-checks-$(1):
-	$(call eco_edited,$(1))
-	status=0; \
-	    $(foreach check,$(ECO_CHECKS_$(1)),$(MAKE) -C $(call eco_copy,$(1)) $(eco_keep_layouts) \
-	        $(call eco_check_settings,$(1)) $(check) || status=1; ) \
-	    exit $$$$status
+	$(call eco_checks,$(1),$(LEVELS))
+
+eco-patch-$(1):
+	$(call eco_patch_check,$(1))
+
+eco-layers-$(1):
+	$(call eco_layers,$(1),$(LEVELS))
+
+eco-base-fails-$(1): $(TIE_MODELS)
+	test -f eco/$(1)/fixed_cases.txt || { echo "eco-base-fails-$(1): FAIL, no eco/$(1)/fixed_cases.txt"; exit 1; }
+	rm -rf $(ECO_HOME)/base_fails_$(1)_rtl && mkdir -p $(ECO_HOME)/base_fails_$(1)_rtl
+	git archive $(ECO_BASE_REF) rtl | tar -x -C $(ECO_HOME)/base_fails_$(1)_rtl
+	$(CHECK_ENV) SIM_THREADS=4 scripts/eco/base_fails.sh $(ECO_HOME)/base_fails_$(1) eco/$(1)/patch \
+	    eco/$(1)/fixed_cases.txt $(ECO_HOME)/base_fails_$(1)_rtl/rtl $(ECO_BASE_NETLISTS)
 endef
 
+# ----------------------------------------------------------------------------
+# ECO list
+# ----------------------------------------------------------------------------
+# ECOs of the release, which make signoff builds over both levels, and the
+# dry runs of one level each, which it leaves out. The release ships no
+# ECO.
+ECOS      :=
+ECO_DRY   := dry_revision dry_spare_buffer
+ECO_LEVEL_dry_revision     := tacna_cie
+ECO_LEVEL_dry_spare_buffer := cie_partition
+
+# Checks of the copy's own Makefile on the ECO's final layouts
+ECO_CHECKS_dry_revision     := check-revision-final
+ECO_CHECKS_dry_spare_buffer :=
+
+$(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
+$(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
+
+# ----------------------------------------------------------------------------
+# Edited register pins
+# ----------------------------------------------------------------------------
 # Setup and hold at the register pins that an ECO joined (eco/NAME/LEVEL.pins),
 # on each level's hand-off views, in both modes at the slow and fast
 # corners. The test asks for a pin that the netlist lacks.
-EDIT_PINS_DIR ?= eco/metal_1
+EDIT_PINS_DIR ?= eco/$(ECO_NAME)
 EDIT_OUT      := $(CHECKS)/edit_paths
 edit_libs_cie_partition = $(abstract_libs_$(1))
 edit_libs_tacna_cie     = $(top_libs_$(1))
@@ -1568,47 +1642,6 @@ test-report-edit-paths: scripts/eco/report_edit_paths.tcl
 	grep -q 'FAIL: no such pin' $(EDIT_OUT)/tests/missing.txt
 	echo "test-report-edit-paths: PASS, a missing pin fails"
 
-# Pictures of metal revision 1's edits, the edited nets highlighted in a
-# box of each level's final layout
-ECO_IMAGE_AREA_cie_partition := 30 490 200 570
-ECO_IMAGE_AREA_tacna_cie     := 280 2640 420 3000
-ECO_IMAGE_NETS_cie_partition := eco_* _01383_ _07407_ start_request net2723 net3021 scan_en_tree_0_17
-ECO_IMAGE_NETS_tacna_cie     := eco_* net11792 _00514_
-
-.PHONY: eco-images-metal_1 eco-layers-metal_1
-
-# The layers and vias on which metal revision 1's wires differ from
-# release 1.3's, at each level
-eco-layers-metal_1:
-	$(foreach level,$(LEVELS),echo "$(level)" && python3 scripts/eco/changed_layers.py \
-	    $(call eco_build,metal_1)/base/$(level)/6_final.def \
-	    $(call eco_build,metal_1)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.def \
-	    | tee $(call eco_build,metal_1)/layers_$(level).txt &&) true
-
-eco-images-metal_1: $(foreach level,$(LEVELS),doc/images/$(level)_metal_1.png)
-
-doc/images/%_metal_1.png: scripts/layout_image.tcl
-	LEF_FILES="$(LAYOUT_LEFS_$*)" DEF_FILE=$(call eco_build,metal_1)/$*/results/ihp-sg13g2/$*/base/6_final.def \
-	    IMAGE_FILE=$@ IMAGE_WIDTH=1000 IMAGE_HIDDEN="TopMetal1 TopMetal2" IMAGE_AREA="$(ECO_IMAGE_AREA_$*)" \
-	    IMAGE_NETS="$(ECO_IMAGE_NETS_$*)" $(VIEWER_TCL) scripts/layout_image.tcl > $(call eco_build,metal_1)/image_$*.log 2>&1
-
-# ECOs of the release, which make signoff builds, and the dry runs, which
-# it leaves out
-ECOS      := metal_1
-ECO_DRY   := dry_revision dry_spare_buffer
-ECO_LEVEL_dry_revision     := tacna_cie
-ECO_LEVEL_dry_spare_buffer := cie_partition
-
-# Checks of the copy's own Makefile on the ECO's final layout
-ECO_CHECKS_dry_revision    := check-revision-final
-ECO_CHECKS_metal_1         := check-revision-final check-revision-base-fails report-edit-paths test-report-edit-paths \
-                              check-eco-cone-metal-1 test-eco-cone-metal-1 check-diodes report-spares \
-                              scan-shift test-scan-shift xcheck xcheck-final flat-checks gatesim-flat \
-                              read-handoff derive-read-bounds antenna-strict check-withdrawn-handoff
-
-$(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
-$(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
-
 # ----------------------------------------------------------------------------
 # Cone check of an ECO
 # ----------------------------------------------------------------------------
@@ -1627,14 +1660,6 @@ ECO_CONE                      = $(BUILD)/cone
 ECO_CONE_CLOCKS_cie_partition := clk_core
 ECO_CONE_CLOCKS_tacna_cie     := clk_core clk_reg
 ECO_CONE_WORDS_tacna_cie      := blackboxes cie_partition
-
-ECO_CONE_REGISTERS_metal_1_cie_partition := u_slot/ev_missed u_slot/overflow
-ECO_CONE_SIGNALS_metal_1_cie_partition   := u_slot/overflow
-ECO_CONE_SPARES_metal_1_cie_partition    := u_slot/overflow=spare_band_c0_r01_sdfrbp_0
-ECO_CONE_PLANT_metal_1_cie_partition     := u_slot/ev_drop
-ECO_CONE_REGISTERS_metal_1_tacna_cie     := u_ingress/drop
-ECO_CONE_SIGNALS_metal_1_tacna_cie       := u_registers/revision[0]
-ECO_CONE_PLANT_metal_1_tacna_cie         := u_ingress/epoch_short
 
 # $(call eco_cone_equivalence,NAME,LEVEL,NETLIST,WORK)
 eco_cone_equivalence = $(call equivalence_cone,$(2),$(INFRA)/$(2),$(BUILD)/base/$(2)/6_final.v,$(3),\
@@ -1677,51 +1702,18 @@ endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_cone_rules,$(eco))))
 
-SIGNOFF_STEPS += check-eco-patch eco-base-fails-metal-1 $(foreach eco,$(ECOS),eco-$(subst _,-,$(eco))) test-eco
-
 # ----------------------------------------------------------------------------
-# Metal revision 1
+# Tests of the ECO stage
 # ----------------------------------------------------------------------------
-# Its patch changes rtl/, model/ and tests/cases, which stay at release 1.3
-# here. make_patch.sh writes the patch again from a commit that holds the
-# edited tree (ECO_TREE_metal_1=COMMIT). check-eco-patch applies it to a copy of the committed files
-# and checks there that the patched model writes the patched cases, that
-# the patched RTL and model agree on the length of LOAD, and that the model
-# refuses a BITPTR write during LOAD. eco-base-fails-metal-1 runs the cases
-# that show a fix on the release RTL and on the release's final netlists of
-# both levels, where each must fail.
-ECO_TREE_metal_1      ?=
-ECO_PATCH_metal_1     ?= eco/metal_1/patch
-ECO_PATCH_CHECK       := $(ECO_HOME)/check_patch
-ECO_BASE_REF          ?= HEAD
-ECO_BASE_NETLISTS     ?= $(GATESIM_NETLISTS)
-ECO_BASE_FAILS        := $(ECO_HOME)/base_fails_metal_1
-
-.PHONY: eco-patch-metal-1 check-eco-patch eco-base-fails-metal-1
-
-eco-patch-metal-1:
-	test -n "$(ECO_TREE_metal_1)" || { echo "eco-patch-metal-1: FAIL, no ECO_TREE_metal_1 given"; exit 1; }
-	eco/metal_1/make_patch.sh $(ECO_TREE_metal_1) $(ECO_HOME)/metal_1/make_patch
-
-check-eco-patch:
-	rm -rf $(ECO_PATCH_CHECK) && mkdir -p $(ECO_PATCH_CHECK)
-	git archive HEAD | tar -x -C $(ECO_PATCH_CHECK)
-	patch -p1 -s --fuzz=0 -d $(ECO_PATCH_CHECK) < $(ECO_PATCH_metal_1)
-	$(MAKE) -C $(ECO_PATCH_CHECK) --no-print-directory check-cases test-load-length
-	python3 tests/model/test_bitptr_in_load.py $(ECO_PATCH_CHECK)
-
-eco-base-fails-metal-1: $(TIE_MODELS)
-	rm -rf $(ECO_BASE_FAILS)_rtl && mkdir -p $(ECO_BASE_FAILS)_rtl
-	git archive $(ECO_BASE_REF) rtl | tar -x -C $(ECO_BASE_FAILS)_rtl
-	$(CHECK_ENV) SIM_THREADS=4 scripts/eco/base_fails.sh $(ECO_BASE_FAILS) $(ECO_PATCH_metal_1) \
-	    eco/metal_1/fixed_cases.txt $(ECO_BASE_FAILS)_rtl/rtl $(ECO_BASE_NETLISTS)
-
 # The routed-nets report on planted faults in a copy of the partition's
-# DEF, and the lock guard on a copy inside the build folder, where sign-off
-# finds no lock.
-.PHONY: test-eco
+# DEF, the lock guard on a copy inside the build folder, where sign-off
+# finds no lock, and the chain's rules made for a name that no ECO has,
+# since the release lists no ECO over both levels.
+ECO_CHAIN_PROBE := chain_probe
 
-test-eco: $(PARTITION_RESULTS)/6_final.def
+.PHONY: test-eco test-eco-chain
+
+test-eco: $(PARTITION_RESULTS)/6_final.def test-eco-chain
 	tests/eco/test_routed_nets.sh $< $(ECO_HOME)/tests/routed_nets
 	tests/eco/test_lock_guard.sh $(SIGNOFF) $(ECO_HOME)/tests/lock
 
@@ -1773,3 +1765,19 @@ test-check-workload: scripts/power/check_workload.sh tests/workload/test_check_w
 ci: check-workload test-check-workload
 
 SIGNOFF_STEPS += check-workload test-check-workload
+
+test-eco-chain:
+	mkdir -p $(ECO_HOME)/tests
+	$(MAKE) --no-print-directory -pq ECOS=$(ECO_CHAIN_PROBE) FORCE > $(ECO_HOME)/tests/chain_rules.txt 2>&1 || true
+	for target in eco-copy eco-partition eco-top eco-checks eco-release eco-patch eco-layers eco-base-fails; do \
+	    grep -q "^$$target-$(ECO_CHAIN_PROBE):" $(ECO_HOME)/tests/chain_rules.txt \
+	        || { echo "test-eco-chain: FAIL, no rule $$target-$(ECO_CHAIN_PROBE)"; exit 1; }; \
+	done
+	grep -q '^eco-chain-probe: ' $(ECO_HOME)/tests/chain_rules.txt || { echo "test-eco-chain: FAIL, no rule eco-chain-probe"; exit 1; }
+	grep -q '^check-eco-cone-chain-probe: ' $(ECO_HOME)/tests/chain_rules.txt \
+	    || { echo "test-eco-chain: FAIL, no cone rule for $(ECO_CHAIN_PROBE)"; exit 1; }
+	echo "test-eco-chain: PASS, the chain's rules are made for $(ECO_CHAIN_PROBE)"
+
+SIGNOFF_STEPS += $(foreach eco,$(ECOS),$(if $(wildcard eco/$(eco)/fixed_cases.txt),eco-base-fails-$(eco)) \
+                     eco-$(subst _,-,$(eco))) \
+                 test-eco
