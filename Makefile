@@ -1091,7 +1091,7 @@ SIGNOFF  := signoff
 
 .PHONY: ci ci-function ci-early check-constraints-cie_partition test-check-constraints equiv-place-cie_partition
 
-ci: ci-function check-kit check-cases check-floorplan-cie_partition test-check-floorplan \
+ci: ci-function check-kit check-cases test-check-base-layers check-floorplan-cie_partition test-check-floorplan \
     check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
 
 ci-function:
@@ -1599,11 +1599,40 @@ ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Checks of the copy's own Makefile on the ECO's final layouts
-ECO_CHECKS_dry_revision     := check-revision-final
-ECO_CHECKS_dry_spare_buffer :=
+ECO_CHECKS_dry_revision     := check-revision-final check-base-layers
+ECO_CHECKS_dry_spare_buffer := check-base-layers
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
+
+# ----------------------------------------------------------------------------
+# Base layers of an ECO
+# ----------------------------------------------------------------------------
+# In an ECO's copy, each edited level's final GDS against the release's
+# (build/base/LEVEL) by XOR on every layer but the signal metals and vias
+# that the level's ECO configuration lets change. The test plants faults
+# in a small GDS of kit cells.
+BASE_LAYERS_OUT     := $(BUILD)/base_layers
+BASE_LAYERS_THREADS ?= 4
+ECO_NAME            ?=
+ECO_EDITED          ?=
+eco_config           = $(firstword $(wildcard eco/$(ECO_NAME)/$(1).toml) eco/$(ECO_NAME)/signoff.toml)
+
+.PHONY: check-base-layers test-check-base-layers
+
+check-base-layers: scripts/eco/xor_base_layers.py
+	test -n "$(ECO_NAME)" && test -n "$(ECO_EDITED)" \
+	    || { echo "check-base-layers: FAIL, no ECO_NAME or ECO_EDITED given"; exit 1; }
+	mkdir -p $(BASE_LAYERS_OUT)
+	status=0; \
+	    $(foreach level,$(ECO_EDITED),$(PYTHON_EXE) scripts/eco/xor_base_layers.py --config $(call eco_config,$(level)) \
+	        --base $(BUILD)/base/$(level)/6_final.gds --edited $(call layout_results,$(level))/6_final.gds \
+	        --threads $(BASE_LAYERS_THREADS) > $(BASE_LAYERS_OUT)/$(level).txt 2>&1 || status=1; \
+	        cat $(BASE_LAYERS_OUT)/$(level).txt; ) \
+	    exit $$status
+
+test-check-base-layers: scripts/eco/xor_base_layers.py tests/eco/plant_gds.py tests/eco/test_xor_base_layers.sh
+	tests/eco/test_xor_base_layers.sh $(PYTHON_EXE) eco/dry_spare_buffer/signoff.toml $(ECO_HOME)/tests/base_layers
 
 # ----------------------------------------------------------------------------
 # Edited register pins
@@ -1780,4 +1809,4 @@ test-eco-chain:
 
 SIGNOFF_STEPS += $(foreach eco,$(ECOS),$(if $(wildcard eco/$(eco)/fixed_cases.txt),eco-base-fails-$(eco)) \
                      eco-$(subst _,-,$(eco))) \
-                 test-eco
+                 test-eco test-check-base-layers
