@@ -1598,12 +1598,31 @@ ECO_DRY   := dry_revision dry_spare_buffer
 ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
 
+# Revision that an ECO sets, as the revision check prints it
+ECO_REVISION_dry_revision := 010401
+
 # Checks of the copy's own Makefile on the ECO's final layouts
-ECO_CHECKS_dry_revision     := check-revision-final check-base-layers
+ECO_CHECKS_dry_revision     := check-revision-value check-revision-base-fails check-base-layers
 ECO_CHECKS_dry_spare_buffer := check-base-layers
 
 $(foreach eco,$(ECO_DRY),$(eval $(call eco_rules,$(eco),$(ECO_LEVEL_$(eco)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_chain_rules,$(eco))))
+
+# ----------------------------------------------------------------------------
+# Revision that an ECO sets
+# ----------------------------------------------------------------------------
+# The revision check on the copy's final top passes against the copy's
+# package whether or not the patch moved it, so the printed value must also
+# equal the ECO's own (REVISION_EXPECTED, six hex digits).
+REVISION_EXPECTED ?=
+
+.PHONY: check-revision-value
+
+check-revision-value: check-revision-final
+	test -n "$(REVISION_EXPECTED)" || { echo "check-revision-value: FAIL, no REVISION_EXPECTED given"; exit 1; }
+	grep -qx 'check_revision: PASS, [0-9]* checks, REVISION $(REVISION_EXPECTED)' $(REVISION_OUT)/final.txt \
+	    || { tail -n 1 $(REVISION_OUT)/final.txt; echo "check-revision-value: FAIL, not REVISION $(REVISION_EXPECTED)"; exit 1; }
+	echo "check-revision-value: PASS, REVISION $(REVISION_EXPECTED)"
 
 # ----------------------------------------------------------------------------
 # Base layers of an ECO

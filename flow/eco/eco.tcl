@@ -102,9 +102,46 @@ proc eco_revision_bit_high {bit} {
   set high     "u_registers\\/u_revision\\/g_bit\\\[$bit\\\].u_high"
   set low      "u_registers\\/u_revision\\/g_bit\\\[$bit\\\].u_low"
   set open_net [[[eco_find_instance $high] findITerm L_HI] getNet]
+  set driven   [[[eco_find_instance $low] findITerm L_LO] getNet]
+  if {$driven eq "NULL" || [$driven getName] ne [[eco_find_net $bit_net] getName]} {
+    error "ECO: REVISION bit $bit is not on its low tie"
+  }
   eco_connect $low  L_LO ""
   eco_connect $high L_HI $bit_net
   eco_connect $low  L_LO [$open_net getName]
+}
+
+# Returns the spare cell of MASTER nearest to instance NEAR, measured along x
+# plus y between origins, whose outputs are all open, and its distance in um.
+proc eco_nearest_spare {near master} {
+  set block [ord::get_db_block]
+  set origin [[eco_find_instance $near] getLocation]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$inst getName]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no unused spare $master"
+  }
+  return [list $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # ----------------------------------------------------------------------------
