@@ -1521,6 +1521,11 @@ endef
 ECO_BASE_REF      ?= HEAD
 ECO_BASE_NETLISTS ?= $(GATESIM_NETLISTS)
 
+# $(call signoff_excerpt,LOG,EXCERPT,RUN) writes a sign-off excerpt with
+# its paths under the build folder given as build/.
+signoff_excerpt = python3 scripts/signoff_excerpt.py $(1) $(abspath $(BUILD)) "$(strip $(3))" > $(2).tmp && mv $(2).tmp $(2)
+ECO_COMMIT      = $(shell git rev-parse --short $(ECO_SOURCE))
+
 # $(call eco_chain_rules,NAME)
 define eco_chain_rules
 .PHONY: eco-$(subst _,-,$(1)) eco-copy-$(1) eco-partition-$(1) eco-top-$(1) eco-checks-$(1) eco-release-$(1) \
@@ -1563,12 +1568,13 @@ eco-top-$(1):
 	$(call eco_signoff,$(1),eco/$(1)/tacna_cie.toml,tacna_cie)
 
 # The release bars on both levels of the copy, the partition first, since
-# the top's levels check reads its run
+# the top's levels check reads its run, and an excerpt of each run for
+# runs/signoff_NAME_LEVEL.txt
 eco-release-$(1):
-	flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/cie_partition.toml \
-	    $(call eco_build,$(1))/release_cie_partition.log -j $(SIGNOFF_THREADS) --release
-	flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/tacna_cie.toml \
-	    $(call eco_build,$(1))/release_tacna_cie.log -j $(SIGNOFF_THREADS) --release
+	$(foreach level,$(LEVELS),flow/eco/signoff_copy.sh $(SIGNOFF) $(call eco_copy,$(1)) eco/$(1)/$(level).toml \
+	    $(call eco_build,$(1))/release_$(level).log -j $(SIGNOFF_THREADS) --release && \
+	    $(call signoff_excerpt,$(call eco_build,$(1))/release_$(level).log,$(call eco_build,$(1))/excerpt_$(level).txt,\
+	        signoff run eco/$(1)/$(level).toml --release in the $(1) copy (make eco-release-$(1) at commit $(ECO_COMMIT))) &&) true
 
 eco-checks-$(1):
 	$(call eco_checks,$(1),$(LEVELS))
