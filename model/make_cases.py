@@ -675,6 +675,8 @@ def contention():
     out_of_range(run, generator, signal)
     replay_past_end(run, generator, signal)
     idle_partition(run, generator, signal)
+    missed_step_in_flush(run)
+    drops_at_one_edge(run)
     return run
 
 
@@ -751,6 +753,85 @@ def idle_partition(run, generator, signal):
         raise ValueError("the sample after the overflow sets no missed step")
     if not (overflow + 8 < read + COMMAND_WINDOW[0] and read + COMMAND_WINDOW[1] + 8 < taken):
         raise ValueError("the read in RUN does not fall between the overflow and the sample")
+
+
+def missed_step_in_flush(run):
+    """Channels 0 to 2 alone, so that partition 3's count overflows, and
+    the closing sample of the last epoch on channel 3. That sample ends the
+    integration at the input and takes the overflowed count two edges into
+    FLUSH, which sets the missed-step flag after RUN."""
+    generator = random.Random(37)
+    signal = Signal(38)
+    epochs = 10
+    spe = 12
+    stream = Pattern()
+    for epoch in range(epochs):
+        if epoch == epochs - 1:
+            grid_epoch(stream, signal, epoch, channels=[0, 1, 2], taps=range(20, 24), count=spe - 1)
+            stream.drive(signal.sample(3, 40, epoch))
+        else:
+            grid_epoch(stream, signal, epoch, channels=[0, 1, 2], taps=range(20, 24))
+        idle_noise(stream, generator, 20)
+    setup = full_setup(generator, epochs, spe)
+    case = run.case(f"partition 3 idle for {epochs - 1} epochs, then the closing sample of the last epoch "
+                    "takes its overflowed count in FLUSH", setup, stream)
+    taken = case.model.partitions[3].first_missed
+    if case.model.flags != MISSED_STEP_BIT or taken is None or taken <= case.model.flush_edge:
+        raise ValueError("the overflowed count is not taken in FLUSH")
+
+
+def drops_at_one_edge(run):
+    """Partition 0 fed every other cycle, with an out-of-range sample in
+    each cycle between. Its queue fills, and each of its drops is counted
+    at the same edge as the refusal of the sample sampled three edges after
+    it, since the refusal reaches DROPS two edges after its sampling and the
+    queue drop two edges after the edge that drops it. No stream counts
+    more than two drops at one edge: the input passes one sample a cycle,
+    so only one partition port register can hold a sample at an edge."""
+    generator = random.Random(47)
+    signal = Signal(48)
+    spe = 64
+    pairs = 24
+    stream = Pattern()
+    refused = []
+    for index in range(pairs):
+        local = index % CHANNELS
+        stream.drive(signal.sample(PARTITIONS * local, index % TAPS, 0, strobe=index == 0))
+        refused.append(len(stream.expand()))
+        stream.drive((0, ALL_CHANNELS + index % ((1 << CHANNEL_BITS) - ALL_CHANNELS), index % TAPS,
+                      generator.randrange(-2048, 2048), generator.randrange(-2048, 2048)))
+    others = [channel for channel in range(ALL_CHANNELS) if channel % PARTITIONS]
+    for index in range(spe - pairs):
+        stream.drive(signal.sample(others[index % len(others)], 30 + index % 8, 0))
+        if index % 3 == 2:
+            idle_noise(stream, generator, 1)
+    setup = full_setup(generator, 1, spe)
+
+    # queue drops by edge, from partition 0 of a second model run
+    registers = RegisterFile()
+    registers.values = dict(run.registers.values)
+    registers.values.update({address: data for _, address, data in setup if address in PARAMETERS})
+    registers.nav = [0] * NAV_WORDS
+    integration = Integration(registers)
+    unit = integration.partitions[0]
+    drop_edges = []
+    clock = unit.clock
+
+    def watched(edge, arrival, marker):
+        before = unit.drops
+        clock(edge, arrival, marker)
+        if unit.drops > before:
+            drop_edges.append(edge)
+
+    unit.clock = watched
+    integration.run([None if sample and sample[0] == "idle" else sample for sample in stream.expand()])
+
+    case = run.case(f"partition 0 every other cycle with an out-of-range sample between: {pairs} refusals, "
+                    "each queue drop counted at one edge with a refusal", setup, stream)
+    together = sorted(set(drop_edges) & set(refused))
+    if case.model.drops != pairs + case.model.partitions[0].drops or len(together) < 4 \
+            or case.model.partitions[0].drops != len(drop_edges):
+        raise ValueError("the queue drops do not meet the refusals at one edge")
 
 
 def out_of_range(run, generator, signal):
