@@ -677,6 +677,7 @@ def contention():
     idle_partition(run, generator, signal)
     missed_step_in_flush(run)
     drops_at_one_edge(run)
+    overflow_kept_by_drop(run)
     return run
 
 
@@ -832,6 +833,47 @@ def drops_at_one_edge(run):
     if case.model.drops != pairs + case.model.partitions[0].drops or len(together) < 4 \
             or case.model.partitions[0].drops != len(drop_edges):
         raise ValueError("the queue drops do not meet the refusals at one edge")
+
+
+def overflow_kept_by_drop(run):
+    """One-sample epochs in bursts, mostly to partition 3. The markers of
+    its dropped samples stay in its count until the count overflows, the
+    first sample to meet the overflowed count is dropped at the full queue
+    and keeps it, and the sample after it takes it and sets the flag."""
+    generator = random.Random(57)
+    signal = Signal(58)
+    channels = [8, 11, 15, 19, 19, 19, 7, 8, 4, 2, 4, 4, 1, 19, 7, 7, 5, 11, 1, 11,
+                6, 19, 15, 3, 6, 19, 3, 11, 15, 19, 4, 11, 0, 7, 15, 8, 7, 8, 6, 6]
+    stream = Pattern()
+    for index, channel in enumerate(channels):
+        stream.drive(signal.sample(channel, (7 * index) % TAPS, index, strobe=True))
+    setup = full_setup(generator, len(channels), 1)
+
+    # what partition 3 does with each sample in its port register
+    registers = RegisterFile()
+    registers.values = dict(run.registers.values)
+    registers.values.update({address: data for _, address, data in setup if address in PARAMETERS})
+    registers.nav = [0] * NAV_WORDS
+    integration = Integration(registers)
+    unit = integration.partitions[PARTITIONS - 1]
+    events = []
+    clock = unit.clock
+
+    def watched(edge, arrival, marker):
+        held, overflow, drops, missed = unit.port, unit.overflow, unit.drops, unit.missed_step
+        clock(edge, arrival, marker)
+        if held is not None:
+            events.append((unit.drops > drops, overflow, unit.missed_step and not missed))
+
+    unit.clock = watched
+    integration.run(stream.expand())
+
+    case = run.case("one-sample epochs in bursts: partition 3's drops overflow its count, a drop keeps the "
+                    "overflow and the next sample takes it", setup, stream)
+    seen = [index for index, (_, overflow, _) in enumerate(events) if overflow]
+    if not seen or not events[seen[0]][0] or not events[seen[0] + 1][2] \
+            or case.model.flags != MISSED_STEP_BIT:
+        raise ValueError("the overflowed count is not first met by a dropped sample")
 
 
 def out_of_range(run, generator, signal):
