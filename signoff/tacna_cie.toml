@@ -46,6 +46,16 @@ min = 108798.1
 max = 108798.11
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The core reset's release edge, which the locked bench cannot time through
+# the asynchronous register port (tests/reset/README.rst).
+[[extra_bench]]
+top = "core_reset_tb"
+files = ["tests/reset/core_reset_tb.sv"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
