@@ -69,6 +69,8 @@ module cie_registers
   localparam logic [3:0] EPOCH_TIME_ADDR = 4'h8;
   localparam logic [3:0] REVISION_ADDR   = 4'h9;
 
+  localparam logic [2:0] LOAD_STATE = 3'd2;
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -77,19 +79,34 @@ module cie_registers
   logic       parameter_select;
   logic       nav_select;
   logic [5:0] parameter_channel;
+  logic       common_select;
   logic       write_strobe;
   logic       control_write;
+  logic       parameter_strobe;
+  logic       loading;
+  logic       store_write;
+  logic       common_write;
+  logic       refused_write;
 
   assign parameter_channel = held_address[7:2];
 
   assign control_select   = held_address[15:4] == '0;
+  assign common_select    = control_select && held_address[3:0] >= EPOCHS_ADDR && held_address[3:0] <= DRIFT_ADDR;
   assign parameter_select = held_address[15:8] == 8'h01 && parameter_channel < 6'(TOTAL_CHANNELS);
   assign nav_select       = held_address[15:8] == 8'h10;
 
   // every access but NAV is done in the cycle it is requested
-  assign write_strobe    = access_request & held_write & ~nav_select;
-  assign control_write   = write_strobe & control_select;
-  assign parameter_write = write_strobe & parameter_select;
+  assign write_strobe     = access_request & held_write & ~nav_select;
+  assign control_write    = write_strobe & control_select;
+  assign parameter_strobe = write_strobe & (common_select | parameter_select);
+
+  // A parameter write taken in LOAD is acknowledged and dropped, so the
+  // integration being loaded keeps the values that stood at START.
+  assign loading         = state == LOAD_STATE;
+  assign store_write     = parameter_strobe & ~loading;
+  assign refused_write   = parameter_strobe & loading;
+  assign common_write    = store_write & common_select;
+  assign parameter_write = store_write & parameter_select;
 
   // ==========================================================================
   // Commands
@@ -112,7 +129,7 @@ module cie_registers
       samples_per_epoch <= 11'(SAMPLES_PER_EPOCH);
       spacing           <= '0;
       drift             <= '0;
-    end else if (control_write) begin
+    end else if (common_write) begin
       case (held_address[3:0])
         EPOCHS_ADDR:  epochs            <= held_write_data[15:0];
         SPE_ADDR:     samples_per_epoch <= held_write_data[10:0];
@@ -177,6 +194,7 @@ module cie_registers
   logic        short_flag;
   logic        saturation_flag;
   logic        missed_flag;
+  logic        refused_flag;
   logic [15:0] drops;
   logic [2:0]  drop_increment;
   logic [16:0] drop_sum;
@@ -194,16 +212,19 @@ module cie_registers
       short_flag      <= 1'b0;
       saturation_flag <= 1'b0;
       missed_flag     <= 1'b0;
+      refused_flag    <= 1'b0;
       drops           <= '0;
     end else if (load_enter) begin
       short_flag      <= 1'b0;
       saturation_flag <= 1'b0;
       missed_flag     <= 1'b0;
+      refused_flag    <= 1'b0;
       drops           <= '0;
     end else begin
       short_flag      <= short_flag | epoch_short | finish_short;
       saturation_flag <= saturation_flag | (|saturate_event);
       missed_flag     <= missed_flag | (|missed_event);
+      refused_flag    <= refused_flag | refused_write;
       drops           <= drop_sum[16] ? '1 : drop_sum[15:0];
     end
   end
@@ -356,7 +377,7 @@ module cie_registers
 
   always_comb begin
     case (held_address[3:0])
-      STATUS_ADDR:     control_read_data = {20'b0, abort_mark, missed_flag, saturation_flag, short_flag, 5'b0, state};
+      STATUS_ADDR:     control_read_data = {19'b0, refused_flag, abort_mark, missed_flag, saturation_flag, short_flag, 5'b0, state};
       EPOCHS_ADDR:     control_read_data = {16'b0, epochs};
       SPE_ADDR:        control_read_data = {21'b0, samples_per_epoch};
       SPACING_ADDR:    control_read_data = spacing;
@@ -383,5 +404,9 @@ module cie_registers
 
   assign access_done      = nav_select ? nav_returned : access_request;
   assign access_read_data = nav_select ? nav_read_data : register_read_data;
+
+  // START is taken in IDLE only, so a refusal never meets the clear
+  refusal_apart_from_start : assert property (@(posedge clk) disable iff (!rst_n)
+    !(refused_write && load_enter));
 
 endmodule
