@@ -10,6 +10,7 @@ module cie_accumulator
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // update, cell after edge s+3 and increment after edge s+5
   input  logic                      update_valid,
@@ -45,6 +46,7 @@ module cie_accumulator
   logic                 read_drain;
   logic                 read_done;
   logic [WORD_BITS-1:0] read_word;
+  logic                 read_clk;
 
   assign request_valid = update_valid | drain_read;
   assign request_cell  = update_valid ? update_cell : drain_cell;
@@ -62,7 +64,14 @@ module cie_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  cie_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= request_cell[CELL_BITS-1:1];
   end
 
@@ -74,6 +83,7 @@ module cie_accumulator
   logic                 middle_drain;
   logic                 middle_done;
   logic [WORD_BITS-1:0] middle_word;
+  logic                 middle_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +97,14 @@ module cie_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  cie_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (|read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
     middle_word <= read_word;
   end
 
@@ -97,18 +114,29 @@ module cie_accumulator
 
   logic                 clear_active;
   logic [WORD_BITS-1:0] clear_word;
+  logic                 clear_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       clear_active <= 1'b0;
-      clear_word   <= '0;
-    end else if (clear_start) begin
+    else if (clear_start)
       clear_active <= 1'b1;
-      clear_word   <= '0;
-    end else if (clear_active) begin
+    else if (clear_active)
       clear_active <= ~&clear_word;
-      clear_word   <= clear_word + 1'b1;
-    end
+  end
+
+  cie_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_start | clear_active),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n)
+      clear_word <= '0;
+    else
+      clear_word <= clear_start ? '0 : clear_word + 1'b1;
   end
 
   // ==========================================================================
@@ -123,6 +151,7 @@ module cie_accumulator
   logic [WORD_BITS-1:0]      write_word;
   logic [INCREMENT_BITS-1:0] write_increment_i;
   logic [INCREMENT_BITS-1:0] write_increment_q;
+  logic                      write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,7 +167,15 @@ module cie_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every write stage that uses these follows a read or a clear
+  cie_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (clear_active | (|middle_enable)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_bank        <= middle_enable[1];
     write_word        <= clear_active ? clear_word : middle_word;
     write_increment_i <= increment_i;
@@ -197,7 +234,9 @@ module cie_accumulator
   );
 
   // The read path leaves no time for logic, so these registers load every
-  // cycle straight from the macro outputs, without an enable.
+  // cycle straight from the macro outputs, without an enable. They stay
+  // ungated, since the layout clocks them from leaves behind the buffer
+  // that drives each strip's A_CLK.
   always_ff @(posedge clk) begin
     held_i <= strip_i;
     held_q <= strip_q;

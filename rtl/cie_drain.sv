@@ -34,6 +34,7 @@ module cie_drain
   // ==========================================================================
 
   logic credit;
+  logic cell_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,14 +46,18 @@ module cie_drain
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  cie_clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (start | credit),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk or negedge rst_n) begin
+    if (!rst_n)
       drain_cell <= '0;
-    end else if (start) begin
-      drain_cell <= '0;
-    end else if (credit) begin
-      drain_cell <= drain_cell + 1'b1;
-    end
+    else
+      drain_cell <= start ? '0 : drain_cell + 1'b1;
   end
 
   assign drain_read = credit;

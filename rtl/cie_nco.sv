@@ -18,6 +18,7 @@ module cie_nco
   input  logic                  step,
 
   // hypothesis issued at edge s, phase index after edge s+1
+  input  logic                  issue_valid,
   input  logic [LOCAL_BITS-1:0] issue_channel,
   input  logic [1:0]            issue_hypothesis,
   output logic [9:0]            phase_index
@@ -126,7 +127,16 @@ module cie_nco
 
   assign theta = {phase[issue_channel], 1'b0} + offset_term + 33'(!issue_hypothesis[1]);
 
-  always_ff @(posedge clk) begin
+  logic index_clk;
+
+  cie_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     phase_index <= 10'(theta >> 23);
   end
 

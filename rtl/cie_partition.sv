@@ -91,7 +91,16 @@ module cie_partition
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic parameter_clk;
+
+  cie_clock_gate u_parameter_gate (
+    .clk         (clk_core),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
     parameter_address <= cfg_addr;
     parameter_data    <= cfg_data;
   end
@@ -142,6 +151,14 @@ module cie_partition
   // Phase, sine and cosine, derotation
   // ==========================================================================
 
+  logic                   track_valid [TRACK_STAGES];
+  logic                   track_done  [TRACK_STAGES];
+  logic [CELL_BITS-1:0]   track_cell  [TRACK_STAGES];
+  logic [SAMPLE_BITS-1:0] track_i     [TRACK_STAGES];
+  logic [SAMPLE_BITS-1:0] track_q     [TRACK_STAGES];
+  logic                   track_bit   [TRACK_STAGES];
+  logic                   track_load  [TRACK_STAGES];
+
   logic [9:0]                phase_index;
   logic [SAMPLE_BITS-1:0]    sine;
   logic [SAMPLE_BITS-1:0]    cosine;
@@ -156,6 +173,7 @@ module cie_partition
     .cfg_data         (parameter_data),
     .start            (start_request),
     .step             (step),
+    .issue_valid      (issue_valid),
     .issue_channel    (issue_channel),
     .issue_hypothesis (issue_hypothesis),
     .phase_index      (phase_index)
@@ -163,6 +181,9 @@ module cie_partition
 
   cie_sincos u_sincos (
     .clk         (clk_core),
+    .scan_en     (scan_en),
+    .index_valid (track_valid[0]),
+    .table_valid (track_valid[1]),
     .phase_index (phase_index),
     .sine        (sine),
     .cosine      (cosine)
@@ -171,13 +192,6 @@ module cie_partition
   // ==========================================================================
   // Sample and cell beside the phase pipeline
   // ==========================================================================
-
-  logic                   track_valid [TRACK_STAGES];
-  logic                   track_done  [TRACK_STAGES];
-  logic [CELL_BITS-1:0]   track_cell  [TRACK_STAGES];
-  logic [SAMPLE_BITS-1:0] track_i     [TRACK_STAGES];
-  logic [SAMPLE_BITS-1:0] track_q     [TRACK_STAGES];
-  logic                   track_bit   [TRACK_STAGES];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,28 +207,52 @@ module cie_partition
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    track_cell[0] <= cell_of(issue_channel, issue_tap, issue_hypothesis);
-    track_i[0]    <= issue_i;
-    track_q[0]    <= issue_q;
-    track_bit[0]  <= issue_bit;
-    for (int stage = 1; stage < TRACK_STAGES; stage++) begin
-      track_cell[stage] <= track_cell[stage-1];
-      track_i[stage]    <= track_i[stage-1];
-      track_q[stage]    <= track_q[stage-1];
-      track_bit[stage]  <= track_bit[stage-1];
+  // each stage loads only behind a valid hypothesis
+  always_comb begin
+    track_load[0] = issue_valid;
+    for (int stage = 1; stage < TRACK_STAGES; stage++)
+      track_load[stage] = track_valid[stage-1];
+  end
+
+  for (genvar stage = 0; stage < TRACK_STAGES; stage++) begin : g_track
+    logic track_clk;
+
+    cie_clock_gate u_track_gate (
+      .clk         (clk_core),
+      .enable      (track_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (track_clk)
+    );
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge track_clk) begin
+        track_cell[0] <= cell_of(issue_channel, issue_tap, issue_hypothesis);
+        track_i[0]    <= issue_i;
+        track_q[0]    <= issue_q;
+        track_bit[0]  <= issue_bit;
+      end
+    end else begin : g_next
+      always_ff @(posedge track_clk) begin
+        track_cell[stage] <= track_cell[stage-1];
+        track_i[stage]    <= track_i[stage-1];
+        track_q[stage]    <= track_q[stage-1];
+        track_bit[stage]  <= track_bit[stage-1];
+      end
     end
   end
 
   cie_rotator u_rotator (
-    .clk         (clk_core),
-    .sine        (sine),
-    .cosine      (cosine),
-    .sample_i    (track_i[TRACK_STAGES-1]),
-    .sample_q    (track_q[TRACK_STAGES-1]),
-    .sample_bit  (track_bit[TRACK_STAGES-1]),
-    .increment_i (increment_i),
-    .increment_q (increment_q)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .sample_valid (track_valid[TRACK_STAGES-1]),
+    .sine         (sine),
+    .cosine       (cosine),
+    .sample_i     (track_i[TRACK_STAGES-1]),
+    .sample_q     (track_q[TRACK_STAGES-1]),
+    .sample_bit   (track_bit[TRACK_STAGES-1]),
+    .increment_i  (increment_i),
+    .increment_q  (increment_q)
   );
 
   // ==========================================================================
@@ -232,6 +270,7 @@ module cie_partition
   cie_accumulator u_accumulator (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .update_valid     (track_valid[TRACK_STAGES-1]),
     .update_cell      (track_cell[TRACK_STAGES-1]),
     .update_done      (track_done[TRACK_STAGES-1]),

@@ -7,8 +7,11 @@ module cie_rotator
   import cie_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // sample and phase after edge s+3, increments after edge s+5
+  input  logic                      sample_valid,
   input  logic [SAMPLE_BITS-1:0]    sine,
   input  logic [SAMPLE_BITS-1:0]    cosine,
   input  logic [SAMPLE_BITS-1:0]    sample_i,
@@ -31,8 +34,24 @@ module cie_rotator
   logic signed [PRODUCT_BITS-1:0] q_cos;
   logic signed [PRODUCT_BITS-1:0] i_sin;
   logic                           strip;
+  logic                           product_valid;
+  logic                           product_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      product_valid <= 1'b0;
+    else
+      product_valid <= sample_valid;
+  end
+
+  cie_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     i_cos <= PRODUCT_BITS'($signed(sample_i) * $signed(cosine));
     q_sin <= PRODUCT_BITS'($signed(sample_q) * $signed(sine));
     q_cos <= PRODUCT_BITS'($signed(sample_q) * $signed(cosine));
@@ -61,7 +80,16 @@ module cie_rotator
                + (SUM_WIDTH'(i_sin) ^ ~negate)
                + SUM_WIDTH'(64 + !strip);
 
-  always_ff @(posedge clk) begin
+  logic increment_clk;
+
+  cie_clock_gate u_increment_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
     increment_i <= INCREMENT_BITS'(sum_x >> 7);
     increment_q <= INCREMENT_BITS'(sum_y >> 7);
   end

@@ -70,7 +70,16 @@ module cie_slot
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic port_clk;
+
+  cie_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_sample.channel <= in_channel;
     port_sample.tap     <= in_tap;
     port_sample.i       <= in_i;
@@ -213,6 +222,7 @@ module cie_slot
   // ==========================================================================
 
   sample_t slot_sample;
+  logic    slot_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,11 +239,15 @@ module cie_slot
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_queue)
-      slot_sample <= queue_sample[queue_head];
-    else if (take_port)
-      slot_sample <= port_sample;
+  cie_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (take_queue | take_port),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_sample <= take_queue ? queue_sample[queue_head] : port_sample;
   end
 
   assign issue_channel = slot_sample.channel;
