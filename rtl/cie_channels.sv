@@ -269,7 +269,17 @@ module cie_channels
     end
   end
 
-  always_ff @(posedge clk) begin
+  // cfg_data is taken only in LOAD's emitting cycles, when the phase is not done
+  logic cfg_clk;
+
+  cie_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (load_phase != PHASE_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     case (load_phase)
       PHASE_FREQUENCY: cfg_data <= selected_doppler + drift;
       PHASE_RATE:      cfg_data <= selected_rate;

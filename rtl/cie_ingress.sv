@@ -8,6 +8,7 @@ module cie_ingress
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // correlator input
   input  logic                                   corr_valid,
@@ -60,6 +61,7 @@ module cie_ingress
   logic [SAMPLE_BITS-1:0]  input_q;
   logic [CHANNEL_BITS-1:0] input_channel;
   logic [TAP_BITS-1:0]     input_tap;
+  logic                    input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,13 +73,18 @@ module cie_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (corr_valid) begin
-      input_i       <= corr_i;
-      input_q       <= corr_q;
-      input_channel <= corr_channel;
-      input_tap     <= corr_tap;
-    end
+  cie_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (corr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_i       <= corr_i;
+    input_q       <= corr_q;
+    input_channel <= corr_channel;
+    input_tap     <= corr_tap;
   end
 
   // ==========================================================================
@@ -211,26 +218,39 @@ module cie_ingress
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dist_valid   <= '0;
-      dist_marker  <= '0;
-      dist_last    <= '0;
-      dist_bit     <= '0;
-      dist_channel <= '0;
-      dist_tap     <= '0;
-      dist_i       <= '0;
-      dist_q       <= '0;
+      dist_valid  <= '0;
+      dist_marker <= '0;
+      dist_last   <= '0;
     end else begin
       dist_valid  <= selected;
       dist_marker <= {PARTITIONS{open_next}};
       dist_last   <= selected & {PARTITIONS{closing}};
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        if (selected[partition]) begin
-          dist_bit[partition]     <= lookup_bit[partition];
-          dist_channel[partition] <= local_channel;
-          dist_tap[partition]     <= input_tap;
-          dist_i[partition]       <= input_i;
-          dist_q[partition]       <= input_q;
-        end
+    end
+  end
+
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_dist
+    logic dist_clk;
+
+    cie_clock_gate u_dist_gate (
+      .clk         (clk),
+      .enable      (selected[partition]),
+      .test_enable (scan_en),
+      .gated_clk   (dist_clk)
+    );
+
+    always_ff @(posedge dist_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dist_bit[partition]     <= 1'b0;
+        dist_channel[partition] <= '0;
+        dist_tap[partition]     <= '0;
+        dist_i[partition]       <= '0;
+        dist_q[partition]       <= '0;
+      end else begin
+        dist_bit[partition]     <= lookup_bit[partition];
+        dist_channel[partition] <= local_channel;
+        dist_tap[partition]     <= input_tap;
+        dist_i[partition]       <= input_i;
+        dist_q[partition]       <= input_q;
       end
     end
   end

@@ -8,6 +8,7 @@ module cie_readout
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   input  logic                                 draining,
   output logic                                 last_taken,
@@ -116,9 +117,19 @@ module cie_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arriving)
-      buffer[write_pointer] <= arriving_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    cie_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (arriving && write_pointer == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[entry] <= arriving_data;
+    end
   end
 
   // ==========================================================================
@@ -126,23 +137,36 @@ module cie_readout
   // ==========================================================================
 
   logic [WORD_BITS-1:0] word_count;
+  logic                 pop_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid   <= 1'b0;
-      rd_last    <= 1'b0;
+      rd_valid <= 1'b0;
+      rd_last  <= 1'b0;
+    end else if (pop) begin
+      rd_valid <= 1'b1;
+      rd_last  <= &word_count;
+    end else if (rd_ready) begin
+      rd_valid <= 1'b0;
+      rd_last  <= 1'b0;
+    end
+  end
+
+  // rd_data changes only at a pop, so the gate leaves the port as it was
+  cie_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_data    <= '0;
       word_count <= '0;
     end else begin
-      if (pop) begin
-        rd_valid   <= 1'b1;
-        rd_data    <= buffer[read_pointer];
-        rd_last    <= &word_count;
-        word_count <= word_count + 1'b1;
-      end else if (rd_ready) begin
-        rd_valid <= 1'b0;
-        rd_last  <= 1'b0;
-      end
+      rd_data    <= buffer[read_pointer];
+      word_count <= word_count + 1'b1;
     end
   end
 

@@ -8,6 +8,7 @@ module cie_registers
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // register port
   input  logic                                    access_request,
@@ -123,21 +124,65 @@ module cie_registers
   // Common parameters
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epochs            <= 16'd1;
+  logic epochs_clk;
+  logic spe_clk;
+  logic spacing_clk;
+  logic drift_clk;
+
+  cie_clock_gate u_epochs_gate (
+    .clk         (clk),
+    .enable      (common_write && held_address[3:0] == EPOCHS_ADDR),
+    .test_enable (scan_en),
+    .gated_clk   (epochs_clk)
+  );
+
+  cie_clock_gate u_spe_gate (
+    .clk         (clk),
+    .enable      (common_write && held_address[3:0] == SPE_ADDR),
+    .test_enable (scan_en),
+    .gated_clk   (spe_clk)
+  );
+
+  cie_clock_gate u_spacing_gate (
+    .clk         (clk),
+    .enable      (common_write && held_address[3:0] == SPACING_ADDR),
+    .test_enable (scan_en),
+    .gated_clk   (spacing_clk)
+  );
+
+  cie_clock_gate u_drift_gate (
+    .clk         (clk),
+    .enable      (common_write && held_address[3:0] == DRIFT_ADDR),
+    .test_enable (scan_en),
+    .gated_clk   (drift_clk)
+  );
+
+  always_ff @(posedge epochs_clk or negedge rst_n) begin
+    if (!rst_n)
+      epochs <= 16'd1;
+    else
+      epochs <= held_write_data[15:0];
+  end
+
+  always_ff @(posedge spe_clk or negedge rst_n) begin
+    if (!rst_n)
       samples_per_epoch <= 11'(SAMPLES_PER_EPOCH);
-      spacing           <= '0;
-      drift             <= '0;
-    end else if (common_write) begin
-      case (held_address[3:0])
-        EPOCHS_ADDR:  epochs            <= held_write_data[15:0];
-        SPE_ADDR:     samples_per_epoch <= held_write_data[10:0];
-        SPACING_ADDR: spacing           <= held_write_data;
-        DRIFT_ADDR:   drift             <= held_write_data;
-        default:      ;
-      endcase
-    end
+    else
+      samples_per_epoch <= held_write_data[10:0];
+  end
+
+  always_ff @(posedge spacing_clk or negedge rst_n) begin
+    if (!rst_n)
+      spacing <= '0;
+    else
+      spacing <= held_write_data;
+  end
+
+  always_ff @(posedge drift_clk or negedge rst_n) begin
+    if (!rst_n)
+      drift <= '0;
+    else
+      drift <= held_write_data;
   end
 
   // ==========================================================================

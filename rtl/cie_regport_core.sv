@@ -6,6 +6,7 @@
 module cie_regport_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // crossing from the clk_reg side
   input  logic        request_level,
@@ -20,6 +21,7 @@ module cie_regport_core (
 
   logic request_seen;
   logic finish;
+  logic read_clk;
 
   cie_sync u_request_sync (
     .clk      (clk),
@@ -47,9 +49,15 @@ module cie_regport_core (
 
   // Held read data has no reset and is loaded only while the acknowledge
   // level is low, so rst_n never changes a word the clk_reg side may take.
-  always_ff @(posedge clk) begin
-    if (finish)
-      held_read_data <= access_read_data;
+  cie_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    held_read_data <= access_read_data;
   end
 
   ack_after_access : assert property (@(posedge clk) disable iff (!rst_n)

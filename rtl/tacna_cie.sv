@@ -97,6 +97,7 @@ module tacna_cie
   cie_regport_core u_regport_core (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .request_level    (request_level),
     .ack_level        (ack_level),
     .held_read_data   (held_read_data),
@@ -157,6 +158,7 @@ module tacna_cie
   cie_registers u_registers (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .access_request    (access_request),
     .held_write        (held_write),
     .held_address      (held_address),
@@ -209,6 +211,7 @@ module tacna_cie
   cie_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .command_start   (command_start),
     .command_abort   (command_abort),
     .command_finish  (command_finish),
@@ -244,6 +247,7 @@ module tacna_cie
   cie_ingress u_ingress (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .corr_valid        (corr_valid),
     .corr_epoch        (corr_epoch),
     .corr_i            (corr_i),
@@ -449,6 +453,7 @@ module tacna_cie
   cie_readout u_readout (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .draining     (draining),
     .last_taken   (last_taken),
     .drain_valid  (drain_valid),
