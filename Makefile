@@ -211,6 +211,19 @@ test-load-length: $(filter $(BUILD)/%,$(BENCH_FILES))
 
 check: test-load-length
 
+# ----------------------------------------------------------------------------
+# Parameter writes around LOAD in the reference model
+# ----------------------------------------------------------------------------
+# Every parameter written right after START and between START and ABORT
+# must be refused and flagged, and written in IDLE, in ARMED or after ABORT
+# stored. A write that may land on either side of LOAD's end gets no outcome.
+.PHONY: test-model
+
+test-model:
+	python3 tests/model/test_parameter_in_load.py
+
+check: test-model
+
 # ============================================================================
 # Layout through global placement
 # ============================================================================
@@ -1080,10 +1093,11 @@ test-report-spares: scripts/report_spares.py tests/spares/test_report_spares.sh 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The function checks of both levels, the partition through global placement
-# with its constraint, floorplan and equivalence checks, and the early
-# sign-off of both levels (the partition on its placed DEF, the top on its
-# synthesized netlist). Each sign-off run has a folder of its own.
+# The function checks of both levels, the reference model's own tests, the
+# partition through global placement with its constraint, floorplan and
+# equivalence checks, and the early sign-off of both levels (the partition
+# on its placed DEF, the top on its synthesized netlist). Each sign-off run
+# has a folder of its own.
 
 CI       := $(BUILD)/ci
 PLACED   := $(call layout_results,cie_partition)
@@ -1091,8 +1105,8 @@ SIGNOFF  := signoff
 
 .PHONY: ci ci-function ci-early check-constraints-cie_partition test-check-constraints equiv-place-cie_partition
 
-ci: ci-function check-kit check-cases test-check-base-layers check-floorplan-cie_partition test-check-floorplan \
-    check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
+ci: ci-function check-kit check-cases test-model test-load-length test-check-base-layers check-floorplan-cie_partition \
+    test-check-floorplan check-constraints-cie_partition test-check-constraints equiv-place-cie_partition ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tacna_cie.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_tacna_cie

@@ -101,6 +101,7 @@ SHORT_EPOCH_BIT = 1 << 8
 SATURATION_BIT = 1 << 9
 MISSED_STEP_BIT = 1 << 10
 ABORT_MARK_BIT = 1 << 11
+REFUSED_WRITE_BIT = 1 << 12
 
 MASK32 = 0xFFFFFFFF
 
@@ -133,8 +134,6 @@ for _channel in range(ALL_CHANNELS):
     PARAMETERS[rate_address(_channel)] = (MASK32, 0)
     PARAMETERS[bitptr_address(_channel)] = (0x001F1FFF, 0)
 
-BITPTRS = {bitptr_address(channel): channel for channel in range(ALL_CHANNELS)}
-
 READ_ONLY = (STATUS, DROPS, LATENCY, EPOCH_TIME, REVISION)
 
 # base release major and minor, then the metal revision, in bits 23:0
@@ -154,19 +153,23 @@ class RegisterFile:
         self.values = {address: reset for address, (_, reset) in PARAMETERS.items()}
         self.nav = [None] * NAV_WORDS
         self.status = {STATUS: IDLE, DROPS: 0, LATENCY: 0, EPOCH_TIME: 0}
+        self.refused = False
 
     def forget(self):
         # after bench-driven register traffic that the model does not follow
         self.values = {address: None for address in PARAMETERS}
         self.nav = [None] * NAV_WORDS
 
+    def start(self):
+        self.refused = False
+
     def write(self, address, data, in_load=False):
-        # LOAD reads the bit pointers while it reads the nav words, so a
-        # write then may or may not reach the integration
-        if in_load and address in BITPTRS:
-            raise ValueError(f"BITPTR({BITPTRS[address]}) written during LOAD: the host writes it in IDLE "
-                             "or once STATUS shows ARMED")
+        # A parameter write taken in LOAD is refused and only sets the
+        # sticky flag, so the integration keeps what START saw
         if address in PARAMETERS:
+            if in_load:
+                self.refused = True
+                return
             mask, _ = PARAMETERS[address]
             self.values[address] = data & mask
         elif NAV_BASE <= address < NAV_BASE + NAV_WORDS:
@@ -179,6 +182,10 @@ class RegisterFile:
             value = self.nav[address - NAV_BASE]
         elif address == REVISION:
             value = REVISION_VALUE
+        elif address == STATUS:
+            value = self.status[STATUS]
+            if value is not None and self.refused:
+                value |= REFUSED_WRITE_BIT
         elif address in READ_ONLY:
             value = self.status[address]
         else:

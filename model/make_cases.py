@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
                        DRAIN, DRIFT, DROPS, EPOCH_TIME, EPOCHS, FINISH, HYPOTHESES, IDLE, Integration,
                        LATENCY, LOAD, LOAD_CYCLES, MASK32, MISSED_STEP_BIT, NAV_BASE, NAV_WORDS, PARAMETERS,
-                       Partition, PARTITIONS, RUN, REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH,
+                       Partition, PARTITIONS, REFUSED_WRITE_BIT, RUN, REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH,
                        SATURATION_BIT, SPACING, SPE, START, STATUS, TAP_BITS, TAPS, WORDS, accept_edges,
                        bit_addresses, bitptr_address, doppler_address, nav_address, rate_address)
 from case_files import (ABSOLUTE, CORE_RESET, CUT, FIGURE, NO_DRAIN, Pattern, READ, REG_RESET,
@@ -106,7 +106,7 @@ class Run:
                 if address == CONTROL:
                     self.host_command(data)
                 else:
-                    self.registers.write(address, data, in_load=self.host_in_load())
+                    self.registers.write(address, data, in_load=self.host_in_load(address))
                 lines.append(program_line(WRITE, 0, address, data))
             elif kind == "read":
                 address = operation[1]
@@ -137,8 +137,18 @@ class Run:
             latest += LOAD_CYCLES
         self.host_edges = (earliest, latest)
 
-    def host_in_load(self):
-        return self.host == HOST_LOAD and self.host_edges[0] < LOAD_CYCLES
+    def host_in_load(self, address):
+        """Whether the core takes a write to `address` in LOAD. A parameter
+        write that may land on either side of LOAD's end has no outcome that
+        the model can give."""
+        if self.host != HOST_LOAD or address not in PARAMETERS:
+            return False
+        earliest, latest = self.host_edges
+        if latest < LOAD_CYCLES:
+            return True
+        if earliest > LOAD_CYCLES:
+            return False
+        raise ValueError(f"a write to 0x{address:04x} after START that may meet either side of ARMED")
 
     def host_certain(self, limit):
         return self.host_edges[1] < limit
@@ -149,9 +159,11 @@ class Run:
                 self.host = HOST_LOAD
                 self.host_edges = (0, 0)
                 self.registers.status = {STATUS: LOAD, DROPS: 0, LATENCY: 0, EPOCH_TIME: 0}
+                self.registers.start()
             return
         if self.host == HOST_LOAD and data & (ABORT | FINISH):
-            if not self.host_certain(LOAD_CYCLES):
+            # ABORT alone leads through FLUSH to CLEAR from LOAD and from ARMED alike
+            if not self.host_certain(LOAD_CYCLES) and (data & (ABORT | FINISH)) != ABORT:
                 raise ValueError("a command after START that may meet ARMED")
             # FINISH in LOAD is ignored, ABORT leads through FLUSH to CLEAR
             if data & ABORT:
@@ -215,6 +227,7 @@ class Run:
             case.free_start = True
             if after_start:
                 raise ValueError("accesses after a START among the actions go into the actions")
+            self.registers.start()
         case.stream = stream
         samples = [None if sample and sample[0] == "idle" else sample for sample in stream.expand()]
         case.stream_lines = stream.lines(encode_sample)
@@ -255,7 +268,7 @@ class Run:
                 _, address, data = operation
                 if address != CONTROL:
                     self.check_nav_write(outcomes, snapshot, address, data)
-                    self.registers.write(address, data, in_load=self.may_meet_load(cycle, starts))
+                    self.registers.write(address, data, in_load=self.action_in_load(cycle, starts, address))
                 line = program_line(WRITE, cycle, address, data)
             elif kind == "read":
                 value = self.registers.read(operation[1])
@@ -320,7 +333,8 @@ class Run:
             ranges[name] = (min(values), max(values))
         if ranges["status"][0] != ranges["status"][1]:
             raise ValueError(f"{description}: STATUS depends on when a command acts")
-        status = [("expect", STATUS, *ranges["status"], MASK32),
+        refused = REFUSED_WRITE_BIT if self.registers.refused else 0
+        status = [("expect", STATUS, *(value | refused for value in ranges["status"]), MASK32),
                   ("expect", DROPS, *ranges["drops"], MASK32)]
         case.status = self.program(status)
         kind = FIGURE if figures else READ
@@ -337,12 +351,23 @@ class Run:
         return case
 
     @staticmethod
-    def may_meet_load(cycle, starts):
-        """Whether an action written at `cycle` may be performed in LOAD
-        after a START that the core takes at one of `starts`."""
+    def action_in_load(cycle, starts, address):
+        """Whether a write to `address` written at `cycle` is performed in
+        LOAD after a START that the core takes at one of `starts`. No
+        outcome is given for a parameter write that may land either inside
+        LOAD or outside it."""
+        if address not in PARAMETERS:
+            return False
         first, last = cycle + COMMAND_WINDOW[0], cycle + COMMAND_WINDOW[1]
-        return any(start_edge is not None and first < start_edge + LOAD_CYCLES and last >= start_edge
-                   for start_edge in starts)
+        inside = [start_edge is not None and first > start_edge and last < start_edge + LOAD_CYCLES
+                  for start_edge in starts]
+        outside = [start_edge is None or last < start_edge or first > start_edge + LOAD_CYCLES
+                   for start_edge in starts]
+        if all(inside):
+            return True
+        if all(outside):
+            return False
+        raise ValueError(f"a write to 0x{address:04x} among the actions that may or may not meet LOAD")
 
     def check_nav_write(self, outcomes, snapshot, address, data):
         if not 0x1000 <= address < 0x1000 + NAV_WORDS:
