@@ -15,7 +15,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
+from cie_model import (ABORT, ABORT_MARK_BIT, ALL_CHANNELS, ARMED, CELLS, CHANNEL_BITS, CHANNELS, CLEAR, CONTROL,
                        DRAIN, DRIFT, DROPS, EPOCH_TIME, EPOCHS, FINISH, HYPOTHESES, IDLE, Integration,
                        LATENCY, LOAD, LOAD_CYCLES, MASK32, MISSED_STEP_BIT, NAV_BASE, NAV_WORDS, PARAMETERS,
                        Partition, PARTITIONS, REFUSED_WRITE_BIT, RUN, REVISION, REVISION_VALUE, RegisterFile, SAMPLES_PER_EPOCH,
@@ -1121,7 +1121,156 @@ def registers():
     # the next integration takes the values written during the last one
     stream = grid_stream(signal, 2, taps=range(4))
     run.case("parameters written during the previous integration", [], stream)
+
+    refused_writes(run, generator, signal)
     return run
+
+
+def integration_outcome(run, values, stream):
+    """Drained words, DROPS, drain start and flags of an integration loaded
+    with `values` and the model's nav-bit memory."""
+    registers = RegisterFile()
+    registers.values = dict(values)
+    registers.nav = list(run.registers.nav)
+    integration = Integration(registers).run(stream.expand())
+    return integration.words(), integration.drops, integration.first_edge, integration.flags
+
+
+def refused_writes(run, generator, signal):
+    """Parameter writes that LOAD refuses, one kind after each START, and
+    writes in ARMED and after ABORT that are stored. Each integration also
+    shows whether the write refused in the LOAD before it was stored. Every
+    nav word is known from the cases before."""
+    if None in run.registers.nav:
+        raise ValueError("the refused-write cases need every nav word written")
+    spe = 2 * ALL_CHANNELS
+    epochs = 3
+    setup = parameters(generator, epochs, spe)
+
+    def stream_of(epochs, spe, lead=0):
+        return grid_stream(signal, epochs, taps=range(spe // ALL_CHANNELS), count=spe,
+                           stream=Pattern().drive(None, lead))
+
+    def differs(values, address, data, stream, outcome):
+        changed = dict(values)
+        changed[address] = data & PARAMETERS[address][0]
+        return integration_outcome(run, changed, stream) != outcome
+
+    # A rate moves by 2^27, since a change within the usual 2^20 moves no
+    # table index in a few epochs, and a new bit pointer starts on the
+    # complement of the old one's first bit.
+    def moved_rate(values, channel):
+        return (values[rate_address(channel)] + (1 << 27)) & MASK32
+
+    def nav_bit(address):
+        return (run.registers.nav[address >> 5] >> (address & 31)) & 1
+
+    def flipped_pointer(values, channel, passed):
+        first = nav_bit(values[bitptr_address(channel)] & 0x1FFF)
+        address = generator.randrange(8192)
+        while nav_bit(address) == first:
+            address = generator.randrange(8192)
+        return (passed << 16) | address
+
+    # One kind refused in each LOAD. BITPTR(19) comes first, since release
+    # 1.3.1 reads it last in LOAD and would take the write into the sums.
+    # EPOCHS and SPE are copied at START, so the integration after the one
+    # that refused them tells them apart.
+    values = dict(run.registers.values)
+    values.update({address: data for _, address, data in setup})
+    writes = [("BITPTR(19)", bitptr_address(19), flipped_pointer(values, 19, 17)),
+              ("EPOCHS", EPOCHS, epochs - 1),
+              ("SPE", SPE, spe // 2),
+              ("SPACING", SPACING, generator.randrange(1 << 22, 1 << 26)),
+              ("DRIFT", DRIFT, generator.randrange(-(1 << 25), 1 << 25) & MASK32),
+              ("DOPPLER(13)", doppler_address(13), generator.randrange(-(1 << 27), 1 << 27) & MASK32),
+              ("RATE(6)", rate_address(6), moved_rate(values, 6))]
+    previous = None
+    for index, (name, address, data) in enumerate(writes):
+        stream = stream_of(epochs, spe)
+        before = dict(run.registers.values)
+        if index == 0:
+            before.update({target: value for _, target, value in setup})
+        actions = [(spe + 10, ("expect", STATUS, RUN | REFUSED_WRITE_BIT, RUN | REFUSED_WRITE_BIT,
+                               0x7 | REFUSED_WRITE_BIT))]
+        case = run.case(f"{name} written right after START is refused in LOAD and flagged; "
+                        "the integration keeps the values at START",
+                        setup if index == 0 else [], stream, actions=actions,
+                        after_start=[("write", address, data)], extra_status=[("read", address)])
+        if run.registers.values != before or not run.registers.refused:
+            raise ValueError(f"{name} written in LOAD was not refused")
+        outcome = (case.model.words(), case.model.drops, case.model.first_edge, case.model.flags)
+        if address not in (EPOCHS, SPE) and not differs(before, address, data, stream, outcome):
+            raise ValueError(f"the integration does not tell a refused {name} from a stored one")
+        if previous is not None and previous[1] in (EPOCHS, SPE) \
+                and not differs(before, previous[1], previous[2], stream, outcome):
+            raise ValueError(f"the next integration does not tell a refused {previous[0]} from a stored one")
+        previous = (name, address, data)
+
+    # Writes in ARMED, one of each kind, stored for the next LOAD. The first
+    # access after START reads the flag that START cleared.
+    lead = 400
+    armed = [("write", EPOCHS, epochs + 1), ("write", SPE, 3 * ALL_CHANNELS),
+             ("write", SPACING, generator.randrange(1 << 22, 1 << 26)),
+             ("write", DRIFT, generator.randrange(-(1 << 25), 1 << 25) & MASK32),
+             ("write", doppler_address(2), generator.randrange(-(1 << 27), 1 << 27) & MASK32),
+             ("write", rate_address(17), moved_rate(run.registers.values, 17)),
+             ("write", bitptr_address(9), flipped_pointer(run.registers.values, 9, 3))]
+    stream = stream_of(epochs, spe, lead)
+    actions = [(2, operation) for operation in armed]
+    actions.append((lead - 100, ("expect", STATUS, ARMED, ARMED, 0x7 | REFUSED_WRITE_BIT)))
+    loaded = dict(run.registers.values)
+    run.case("the next START clears the flag; one write of each kind in ARMED is stored",
+             [], stream, actions=actions,
+             after_start=[("expect", STATUS, 0, 0, REFUSED_WRITE_BIT)])
+    if run.registers.refused:
+        raise ValueError("writes in ARMED set the refused-write flag")
+    stream = stream_of(epochs + 1, 3 * ALL_CHANNELS)
+    case = run.case("the writes in ARMED are taken at the next LOAD", [], stream,
+                    extra_status=[("read", address) for _, address, _ in armed])
+    outcome = (case.model.words(), case.model.drops, case.model.first_edge, case.model.flags)
+    for _, address, data in armed[2:]:
+        if not differs(run.registers.values, address, loaded[address], stream, outcome):
+            raise ValueError(f"the integration does not show the write to 0x{address:04x} in ARMED")
+
+    # ABORT in LOAD or ARMED after a refused write: the flag stays set
+    # through FLUSH and CLEAR, and the writes after ABORT are stored
+    flags = ("expect", STATUS, REFUSED_WRITE_BIT, REFUSED_WRITE_BIT, REFUSED_WRITE_BIT)
+    after_abort = [("write", EPOCHS, 1), ("write", SPE, ALL_CHANNELS),
+                   ("write", doppler_address(5), generator.randrange(-(1 << 27), 1 << 27) & MASK32),
+                   ("write", rate_address(14), moved_rate(run.registers.values, 14)),
+                   ("write", bitptr_address(11), flipped_pointer(run.registers.values, 11, 6))]
+    program = [("write", CONTROL, START), ("write", SPACING, generator.randrange(1 << 22, 1 << 26)),
+               ("write", CONTROL, ABORT), flags] + after_abort + [flags]
+    program += [("read", address) for _, address, _ in after_abort]
+    first_abort = after_abort
+    before_abort = dict(run.registers.values)
+    run.case("a write refused in LOAD, then ABORT: the flag stays set through CLEAR, "
+             "the writes after ABORT are stored", program)
+    if not run.registers.refused:
+        raise ValueError("the refused-write flag did not survive ABORT")
+
+    # ABORT in LOAD, then one write of each kind, stored in FLUSH, CLEAR or IDLE
+    clear = ("expect", STATUS, 0, 0, REFUSED_WRITE_BIT)
+    spe = ALL_CHANNELS
+    after_abort = [("write", EPOCHS, epochs), ("write", SPE, spe),
+                   ("write", SPACING, generator.randrange(1 << 22, 1 << 26)),
+                   ("write", DRIFT, generator.randrange(-(1 << 25), 1 << 25) & MASK32),
+                   ("write", doppler_address(18), generator.randrange(-(1 << 27), 1 << 27) & MASK32),
+                   ("write", rate_address(3), moved_rate(run.registers.values, 3)),
+                   ("write", bitptr_address(0), flipped_pointer(run.registers.values, 0, 12))]
+    before = dict(run.registers.values)
+    program = [("write", CONTROL, START), ("write", CONTROL, ABORT), clear] + after_abort + [clear]
+    run.case("ABORT in LOAD, then one write of each kind: stored, no flag", program)
+    stream = stream_of(epochs, spe)
+    case = run.case("the writes after ABORT are taken at the next LOAD", [], stream,
+                    extra_status=[("read", address) for _, address, _ in after_abort])
+    outcome = (case.model.words(), case.model.drops, case.model.first_edge, case.model.flags)
+    shown = [(address, before[address]) for _, address, _ in after_abort[2:]]
+    shown += [(address, before_abort[address]) for _, address, _ in first_abort[2:]]
+    for address, old in shown:
+        if not differs(run.registers.values, address, old, stream, outcome):
+            raise ValueError(f"the integration does not show the write to 0x{address:04x} after ABORT")
 
 
 def abort():
