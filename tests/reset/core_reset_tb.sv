@@ -23,7 +23,7 @@ module core_reset_tb;
   // ==========================================================================
 
   logic                    clk_core = 1'b0;
-  logic                    rst_core_n = 1'b0;
+  logic                    rst_core_n = 1'b1;
   logic                    corr_valid = 1'b0;
   logic                    corr_epoch = 1'b0;
   logic [SAMPLE_BITS-1:0]  corr_i = '0;
@@ -35,7 +35,7 @@ module core_reset_tb;
   logic [63:0]             rd_data;
   logic                    rd_ready = 1'b1;
   logic                    clk_reg = 1'b0;
-  logic                    rst_reg_n = 1'b0;
+  logic                    rst_reg_n = 1'b1;
   logic                    reg_req = 1'b0;
   logic                    reg_write = 1'b0;
   logic [15:0]             reg_addr = '0;
@@ -239,9 +239,15 @@ module core_reset_tb;
   // Sequence
   // ==========================================================================
 
+  // Both resets fall only once the reset synchronizers have released, since
+  // in simulation a register behind a clock gate takes its asynchronous
+  // reset only at a falling edge of the synchronized reset.
   initial begin
     logic [31:0] read_data;
 
+    repeat (2) reg_cycle();
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
     repeat (4) reg_cycle();
     rst_reg_n = 1'b1;
     repeat (2) reg_cycle();
