@@ -78,14 +78,12 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 # ----------------------------------------------------------------------------
 # Equivalence with the frozen RTL
 # ----------------------------------------------------------------------------
-# The RTL of FROZEN_COMMIT, taken from the repository's history, is
-# synthesized and proven against its own netlist. The frozen RTL has no
-# REVISION register and reads 0 at its address, so a copy of the top's
-# netlist with every revision bit moved to its low tie is proven against the
-# frozen netlist, with every register paired one to one.
-FROZEN_COMMIT := af02784
+# The RTL of FROZEN_COMMIT, the release 1.4 RTL freeze taken from the
+# repository's history, is synthesized and proven against its own netlist.
+# The top's netlist is then proven against the frozen netlist, with every
+# register paired one to one.
+FROZEN_COMMIT := 7587d2e
 FROZEN        := $(INFRA)/frozen_$(FROZEN_COMMIT)
-REVISION_ZERO := $(INFRA)/tacna_cie/revision_zero
 FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
                  $(filter-out %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv))
 FROZEN_WORDS  := resets "rst_core_n rst_reg_n" blackboxes cie_partition
@@ -103,21 +101,15 @@ $(FROZEN)/synth/netlist.v: $(FROZEN)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.
 $(FROZEN)/synth/equiv.txt: $(FROZEN)/synth/netlist.v tools/equiv.sh
 	$(call equivalence,tacna_cie,$(FROZEN)/synth,$<,clk_core clk_reg)
 
-$(REVISION_ZERO)/netlist.v: $(INFRA)/tacna_cie/netlist.v scripts/equiv/zero_revision.py
-	mkdir -p $(REVISION_ZERO)
-	python3 scripts/equiv/zero_revision.py $< $@ > $(REVISION_ZERO)/ties.txt || { cat $(REVISION_ZERO)/ties.txt; exit 1; }
-	cat $(REVISION_ZERO)/ties.txt
-
 equiv-frozen: $(INFRA)/tacna_cie/equiv_frozen.txt
 
-$(INFRA)/tacna_cie/equiv_frozen.txt: $(REVISION_ZERO)/netlist.v $(FROZEN)/synth/equiv.txt tools/equiv.sh
+$(INFRA)/tacna_cie/equiv_frozen.txt: $(INFRA)/tacna_cie/netlist.v $(FROZEN)/synth/equiv.txt tools/equiv.sh
 	$(call equivalence_netlists,tacna_cie,$(INFRA)/tacna_cie,$<,clk_core clk_reg,$(FROZEN)/synth,\
 	    $(INFRA)/tacna_cie/equiv_frozen,$@.tmp)
 	mv $@.tmp $@
 
-# A top whose refill grant follows group order, synthesized as the top is
-# and with its revision moved to zero, must fail the proof against the
-# frozen netlist, with every differing point in the forward cone of the
+# A top whose refill grant follows group order, synthesized as the top is,
+# must fail the proof against the frozen netlist, with every differing point in the forward cone of the
 # changed selection. refill_channel carries the selection's group and local
 # index, the two values that the plant changes.
 PLANT         := $(INFRA)/tests/equiv_frozen
@@ -125,19 +117,18 @@ PLANT_WORDS   := resets "rst_core_n rst_reg_n" keep "cie_channels cie_revision" 
 PLANT_SIGNALS := u_navbits/refill_channel*
 
 test-equiv-frozen: $(FROZEN)/synth/equiv.txt tests/equiv/plant_group_order.py tests/equiv/expect_difference.sh \
-                   scripts/equiv/zero_revision.py tools/forward_cone.tcl
+                   tools/forward_cone.tcl
 	rm -rf $(PLANT) && mkdir -p $(PLANT)/rtl
 	cp rtl/* $(PLANT)/rtl/
 	python3 tests/equiv/plant_group_order.py $(PLANT)/rtl/cie_navbits.sv
 	$(call synthesize_files,tacna_cie,$(PLANT)/synth,constraints/tacna_cie.func.sdc,\
 	    $(patsubst rtl/%,$(PLANT)/rtl/%,$(RTL_FILES)),$(PLANT_WORDS))
 	$(call forward_cone,$(PLANT)/cone,$(patsubst rtl/%,$(PLANT)/rtl/%,$(RTL_FILES)),$(PLANT_SIGNALS),blackboxes cie_partition)
-	python3 scripts/equiv/zero_revision.py $(PLANT)/synth/netlist.v $(PLANT)/netlist.v
 	tests/equiv/expect_difference.sh $(PLANT)/verdict.txt $(PLANT)/equiv/report.json $(PLANT)/cone/cone.txt \
 	    $(MAKE) --no-print-directory equiv-frozen-plant
 
 equiv-frozen-plant:
-	$(call equivalence_netlists,tacna_cie,$(PLANT)/synth,$(PLANT)/netlist.v,clk_core clk_reg,\
+	$(call equivalence_netlists,tacna_cie,$(PLANT)/synth,$(PLANT)/synth/netlist.v,clk_core clk_reg,\
 	    $(FROZEN)/synth,$(PLANT)/equiv,$(PLANT)/equiv.txt)
 
 # ----------------------------------------------------------------------------
