@@ -27,7 +27,14 @@ reviewer with only the specification and the requirements added seven
 plan of metal revision 1 (specification, section 12.4) carried five
 findings (L1 to L5) into the specification. An independent review of the
 documents of release 1.3.1 (interface, specification and integration
-notes) gave M1 to M19. The plan was corrected for each, and table 1 keeps
+notes) gave M1 to M19. N1 to N5 and O1 to O5 come from the review of
+release 1.3.1 that preceded the plan of release 1.4.
+
+The documents of release 1.4 (specification, interface and integration
+notes) were reviewed before its RTL changes by one reviewer who had only
+those documents and the requirements. That review gave P1 to P15, with the
+severities that the reviewer gave, read in this table's terms (medium as
+moderate, low as minor). The plan was corrected for each, and table 1 keeps
 the result. Bench runs are named by their ``+test`` argument.
 
 2. Findings
@@ -50,13 +57,20 @@ layouts equal to the release's (run record of the ECO dry runs, section
 shift. The tests that plant a used spare (test-scan-shift and
 test-report-spares) came later and were not part of the release 1.3 run.
 The cases, tests and targets named for K1 to K4, L1 to L5 and M1 to M19
-belong to release 1.3.1. CI runs check-eco-patch, and make signoff runs
-all of them, the ECO chain and its checks through eco-metal-1
-(verification, section 7). Figures named for them come from the trial
+belong to release 1.3.1. At that release CI ran check-eco-patch, and make
+signoff ran all of them, the ECO chain and its checks through eco-metal-1
+(verification, section 7). Release 1.4 holds the change in its RTL, so
+those targets have left both, and release 1.3.1 is rebuilt from its own
+commit. Figures named for them come from the trial
 eco_metal_1_trial2, the ECO chain on the release 1.3 build. The release
 run of release 1.3.1 passed every one of them, and its final DEFs of both
-levels equal the trial's byte for byte (run record of release 1.3.1). A
-row that says open has no covering test or run.
+levels equal the trial's byte for byte (run record of release 1.3.1).
+The tests, cases and checks named for P1 to P15, N1 to N5 and O1 to O5
+belong to release 1.4. Those marked as in the release run are recorded in
+runs/release_1.4.rst once that run has been made, and have not run on the
+release 1.4 layouts before it. The figures of N3 and N4 come from release
+1.3.1's layouts and sign-off. A row that says open has no covering test or
+run.
 
 .. table:: Table 1. Findings
 
@@ -400,6 +414,124 @@ row that says open has no covering test or run.
                                                                                                                                     (refusals outside RUN);
                                                                                                                                     the rest documentation
                                                                                                                                     only
+   P1    A parameter write refused in LOAD and cut by rst_reg_n sets  moderate  Interface, sections 3.3 and 9.3: a parameter write  documentation only
+         STATUS bit 12, an address other than its own, against                  taken in LOAD may also set STATUS bit 12;
+         interface sections 3.3 and 9.3; its repeat, taken in ARMED             integration notes, section 2.1: after a write
+         and stored, leaves bit 12 set and the host believes the old            repeated because of rst_reg_n, bit 12 does not
+         value stands                                                           tell whether the repeat was stored, and the host
+                                                                                reads the register back
+   P2    Integration notes table 10 gave the revision dry run as      moderate  Table 10 at 24'h01_04_01 and 0x0001_0401 with       eco-dry-revision and
+         24'h01_03_01 and 0x0001_0301, which check-revision-final               check-revision-value, check-base-layers in both     eco-dry-spare-buffer on
+         fails on a release 1.4 layout, named no XOR of the base                dry runs, and REVISION moved by eco-dry-revision    the release 1.4 layouts
+         layers and left open which dry run moves REVISION                      alone, since the spare buffer run is never shipped  (run record of the ECO dry
+                                                                                (integration notes, section 7.4)                    runs); open until they run
+   P3    The track registers' saving of 0.24 mW follows from no       moderate  Table 10d gives the built set, every row by one     documentation only;
+         stated rule: the rule of section 8.4 gives 0.27 mW and the             rule, n x 4.0 x (1 - d) uW: track stages 0.29 mW,   measured savings in the
+         partition total 1.58 mW                                                partition 1.41 mW, top 3.83 mW (specification,      release run
+                                                                                section 8.4)                                        (runs/release_1.4.rst)
+   P4    The 0.9 uW of a gated flip-flop contradicts the units:       moderate  Figures derived again from the breakdown's          documentation only
+         u_nco draws 0.078 mW in all, u_channels less than its gated            free-running registers: 694 of 1,648 partition
+         registers at 0.9 uW, and the partition's other 1,064                   flip-flops at 4.96 uW, the other 954 at 0.09 uW;
+         flip-flops 0.85 uW each; 'most' flip-flops free-running                the sentence on most flip-flops corrected; each
+         against about a third; the rotator group's unit not named              group's unit named in table 10d (specification,
+                                                                                sections 8.3 and 8.4)
+   P5    Table 10a: 61.160 less 4 x 15.276 leaves 0.056 mW for the    minor     Table 10a at sign-off's four decimals (61.1596      documentation only
+         nav-bit SRAM, not 0.058, and the leakage with partitions               less 4 x 15.2755 leaves 0.0575 mW); leakage with
+         leaves the partitions out                                              the partitions 0.0240 mW, and the top's own report
+                                                                                of 0.0080 mW stated as without them
+   P6    Table 10e's sg13g2_buf_8 and sg13g2_buf_16 (1.56 + 0.59 mW)  minor     Table 10e gives the tree as the breakdown counts    documentation only
+         exceed the partition tree's 2.11 mW, and the top's exceed              it (partition 309 cells, 2.409 mW; top 2,325
+         its tree, so the measure's base is unclear                             cells, 9.012 mW with its balance delays and
+                                                                                trunks); table 10c counts every cell of a type;
+                                                                                hold cells outside the tree 0.040 and 0.004 mW
+   P7    Without the held-read-data gate the set gives 1.14 mW,       minor     The held read data are not gated, since the layout  measured saving in the
+         below its own floor of 1.2 mW, and the documents did not               clocks them from leaves behind each strip's A_CLK   release run
+         say what the floor applies to                                          buffer; the floor applies to the built set, 1.41    (runs/release_1.4.rst)
+                                                                                mW estimated (specification, section 8.4)
+   P8    The section's own model gives about 0.11 mW for a clock      minor     About 0.11 mW by the rule of section 8.4 (36 x 4.0  documentation only
+         gate a pair of spare flip-flops, not the 0.06 mW stated                uW less 18 gates), at most 0.15 mW from the
+                                                                                breakdown's cell power; the gate stays out on its
+                                                                                other grounds (specification, sections 8.5 and
+                                                                                12.2)
+   P9    The sizing estimate's top count is not table 1's: 20,918     minor     Stated that the estimate scales the first           documentation only
+         scaled by 1.446 gives 30,246 cells and a block 5.4% over               synthesis at C = 5 (8,831 and 19,047 cells, trial
+         73,000, not within 2%                                                  synthesis record), and that table 1 holds release
+                                                                                1.3's counts (specification, section 2)
+   P10   The model's refusal is given for BITPTR alone, so a model    minor     Specification, section 12.5: the model refuses a    parameter-refusal cases
+         written from the specification stores a DOPPLER write in               write to any of the seven parameter registers in    (verification, section
+         LOAD that the RTL refuses, and bit 12 differs                          LOAD and sets STATUS bit 12; the release 1.3.1      8.1)
+                                                                                sentence kept as that release's rule
+   P11   Whether a START ignored in LOAD clears the refused-write     minor     'Cleared at the edge that takes a START in IDLE,    documentation only
+         flag: interface section 10 and specification 12.5 said the             and by rst_core_n' in interface, section 10,
+         edge that takes START, interface 7.2 START in IDLE                     specification, section 12.5 and integration notes,
+                                                                                section 2.1
+   P12   The host procedure cannot be followed: the flag names no     minor     Integration notes, section 2.1: poll until the      documentation only
+         refused address, a core reset in LOAD never reaches ARMED,             state is not LOAD, check bit 12 in that word, go
+         and a first read that shows RUN or FLUSH was not covered               back to the start on CLEAR or IDLE, and write
+                                                                                every parameter again or read each back
+   P13   ABORT in LOAD left open whether LOAD's reads stop, a NAV     minor     From the RTL: the parameter transfers to the        abort_5 and abort_7 (ABORT
+         access in the FLUSH that follows had no outcome, and                   partitions end at the ABORT edge, the 40 nav-word   in LOAD); the NAV wait in
+         refusals were bounded by the edge that enters ARMED, which             reads with their BITPTR reads run on into FLUSH     FLUSH documentation only
+         that LOAD never reaches                                                and a NAV access waits for them; 'the edge that
+                                                                                leaves LOAD' (interface, sections 7.2, 10 and 12)
+   P14   The hand-off notes give no release 1.4 chain lengths,        minor     Integration notes, section 6.2: the release 1.4     scan-shift in the release
+         though the refused-write flag and the stitched overflow                lengths are those of its scan reports, given by     run (runs/release_1.4.rst)
+         register change them                                                   the release run
+   P15   The chip is told to balance against release 1.2's            minor     Integration notes, section 5.2: the flat checks of  flat-checks in the release
+         insertion, while release 1.4 puts about 2,950 flip-flops               release 1.4 measure insertion and skew again, and   run (runs/release_1.4.rst)
+         behind new gates and builds its trees again                            the chip balances against those figures
+   N1    The top mutant that leaves u_core_reset.first_stage without  moderate  Extra bench tests/reset/core_reset_tb.sv, an        core_reset_tb in
+         reset survived: with input drops counted in RUN alone, the             [[extra_bench]] of the top's configuration:         sign-off's bench and
+         locked bench no longer sees the release's one-cycle shift              rst_core_n for 75 ns with a request raised in       mutant checks; not at a
+                                                                                reset, and over 32 release phases reg_ack rises     release, where an extra
+                                                                                exactly at the third clk_reg edge after the core    bench does not count
+                                                                                performs the access. It fails on a planted copy of
+                                                                                the mutant (28 of 64 acknowledges a clk_reg cycle
+                                                                                early) and passes on the RTL in both simulators
+   N2    Three hand-planted mutants on metal revision 1's lines were  moderate  contention_7 (M4: partition 3's overflowed count    contention_7 to
+         masked, and corners M4, M5 and M13 had no case                         taken two edges into FLUSH, flag 1 after the        contention_9; open: the
+                                                                                drain; fails on a flag set only in RUN),            masked mutants change no
+                                                                                contention_8 (M13 as far as it goes: 7 of 8 queue   port value, M5 needs a
+                                                                                drops counted at the edge of a refusal; fails on    bench action on a stated
+                                                                                one drop counted an edge, as contention_1 does),    edge, and five drops at
+                                                                                contention_9 (a dropped sample keeps the overflow,  one edge cannot occur
+                                                                                the next takes it)                                  (verification, section 9)
+   N3    No XOR of a metal change's base layers                       moderate  make check-base-layers                              release 1.3.1 against 1.3:
+                                                                                (scripts/eco/xor_base_layers.py) in every ECO's     17 base layers, 0 XOR
+                                                                                checks; test-check-base-layers plants boxes on      shapes, 20.6 s partition,
+                                                                                Activ and GatPoly                                   109.6 s merged top; the
+                                                                                                                                    test in CI
+   N4    No power breakdown existed, and the spare flip-flops' cost   moderate  scripts/power/power_by_unit.py (make                breakdown of release 1.3.1
+         was never measured                                                     power-breakdown-LEVEL) and its record: spare        (runs/power_1.3.1.rst);
+                                                                                flip-flops 0.18 mW a partition as sinks, the        test-power-breakdown in CI
+                                                                                tree's rise 0.44 mW from back_partition_19 to
+                                                                                release 1.3
+   N5    Committed sign-off excerpts named the build cache folder     minor     scripts/signoff_excerpt.py writes excerpts with     the excerpts as written
+                                                                                paths under build/ and fails on an absolute path    again; eco-release-NAME
+                                                                                outside it; runs/signoff_*.txt written again from   writes them
+                                                                                their logs
+   O1    The plan's split of the partition's 0.69 mW rise cited       minor     Record: the rise is 0.49 mW clock and 0.19 mW       power record of release
+         back_partition_16, which was never signed off                          sequential; 14.76 and 14.82 mW are                  1.3.1
+                                                                                back_partition_18 and 19; the saving of a gate a    (runs/power_1.3.1.rst)
+                                                                                pair is in no record (about 0.11 mW by the
+                                                                                estimate rule, see P8)
+   O2    Every SRAM enable is already asserted only in cycles that    minor     SRAM power is not a measure (specification,         top's own share in the
+         access the macro, and the top's own share needed 8.6%                  section 8.5); the top's gates are sized to its own  release run
+         against the partition's 5%                                             share                                               (runs/release_1.4.rst)
+   O3    power_mw averages the whole workload run, whose drain        moderate  make check-workload                                 check-workload and its
+         follows the case's ready pattern, so a changed stimulus                (tests/workload/workload.sha256 on the four         test in CI; workload_ns
+         moves the figure                                                       stimulus files) in make ci and make signoff, with   goal in sign-off
+                                                                                test-check-workload planting a change; a
+                                                                                workload_ns goal of 108,798.1 to 108,798.11 ns at
+                                                                                each level
+   O4    A spare flip-flop behind a tie-enabled gate fails the spare  moderate  The spare flip-flops stay balanced sinks of the     make report-spares
+         report, cannot shift when spliced, and is a late sink                  free-running tree (specification, section 12.2)
+         against 0.061 ns of partition hold slack
+   O5    make ci applied eco/metal_1/patch, which the release 1.4     serious   Metal revision 1 left make ci and make signoff      make ci;
+         RTL already holds, and the dry revision patch expected                 (eco/metal_1 removed, release 1.3.1 rebuilt from    check-revision-value in
+         0x0001_0300                                                            its own commit); the dry runs written again for     eco-dry-revision (open
+                                                                                the 1.4 base, eco-dry-revision moving 0x0001_0400   until it runs)
+                                                                                to 0x0001_0401 with make check-revision-value
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held
