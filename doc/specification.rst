@@ -49,10 +49,14 @@ The sizing parameter C, channels per partition, is 5. It may take the values
 3 to 5, and 5 was chosen after both levels had been synthesized at each
 value, because it comes nearest the block's size of about 73,000 placed
 cells. At C = 4 the placed design held 4 x 10,907 + 24,173 = 67,801 cells,
-7% under that size. Scaled by each level's growth from synthesis to
-placement at C = 4 (10,907 / 8,242 for the partition and 24,173 / 16,718 for
-the top), the counts at C = 5 give about 4 x 11,690 + 27,540 = 74,300 cells,
-within 2%. The planned counts of table 1 are these estimates, rounded. The
+7% under that size. The first synthesis at C = 5 gave 8,831 cells in the
+partition and 19,047 at the top (trial synthesis record). Scaled by each
+level's growth from synthesis to placement at C = 4 (10,907 / 8,242 for
+the partition and 24,173 / 16,718 for the top), these give about
+4 x 11,690 + 27,540 = 74,300 cells, within 2%. The planned counts of
+table 1 are these estimates, rounded. The synthesized counts of table 1
+are those of release 1.3 and came later, so they are not the estimate's
+inputs. The
 partition's logic came out smaller and the top's register file larger than
 first estimated, and neither level is padded or cut to restore the split.
 
@@ -609,65 +613,79 @@ holds its four partitions, each counted at the partition's own figure.
 ``power_mw`` is the average over the whole run. The drain, and with it the
 run, lasts as long as the case's ``rd_ready`` pattern makes it, so two
 figures compare only on the same stimulus. For release 1.4 the stimulus
-files of the workload case (``tests/cases/workload.hex`` and
-``tests/cases/workload_1/``) are held equal to release 1.3.1's by a
-committed checksum, and each level's sign-off must report
-``workload_ns`` equal to release 1.3.1's 108,798.104 ns (about 12,785
-``clk_core`` cycles), at the same period, corner and limits. Neither the
+files of the workload case (``tests/cases/workload_1/``) are held equal
+to release 1.3.1's by a committed checksum (``make check-workload``), and
+each level's sign-off must report ``workload_ns`` within a goal of
+108,798.1 to 108,798.11 ns, which holds release 1.3.1's 108,798.104 ns
+(about 12,785 ``clk_core`` cycles), at the same period, corner and
+limits. Neither the
 clock gates of section 8.4 nor the refusal of parameter writes in LOAD
 (section 12.5) may move a cycle of that case.
 
 8.3 Breakdown of release 1.3.1
 ------------------------------
 
-Table 10a gives the power of release 1.3.1 by sign-off's groups (sign-off
-of release 1.3.1 (runs/power_1.3.1.rst)). Leakage is part of the other
-groups and is also given alone. The top's macro group holds the four
-partitions at 15.276 mW each and the nav-bit SRAM, whose 0.058 mW is the
-remainder. The top's own share is its figure less the four partitions,
-81.893 - 4 x 15.276 = 20.79 mW.
+Table 10a gives the power of release 1.3.1 by sign-off's groups, at the
+four decimals that sign-off reports (sign-off of release 1.3.1, power
+record of release 1.3.1 (runs/power_1.3.1.rst)). Leakage is part of the
+other groups and is also given alone. The top's macro group holds the four
+partitions at 15.2755 mW each (61.1021 mW) and the nav-bit SRAM, whose
+0.0575 mW is the remainder. Sign-off's leakage, internal and switching
+figures of the top cover its own cells and the nav-bit SRAM alone, so the
+leakage with the partitions adds their four 0.0040 mW. The top's own share
+is its figure less the four partitions, 81.8932 - 61.1021 = 20.7911 mW,
+or 20.79 mW.
 
 .. table:: Table 10a. Power of release 1.3.1 by group (mW)
 
    ========================  ==============  =========================  ===================
    Group                     cie_partition   tacna_cie with partitions  tacna_cie own share
    ========================  ==============  =========================  ===================
-   clock                     2.440           9.188                      9.188
-   sequential                3.529           10.344                     10.344
-   combinational             0.727           1.202                      1.202
-   macro                     8.580           61.160                     0.058
-   total (``power_mw``)      15.276          81.893                     20.79
-   leakage, included above   0.004           0.008                      0.008
+   clock                     2.4398          9.1881                     9.1881
+   sequential                3.5291          10.3436                    10.3436
+   combinational             0.7269          1.2019                     1.2019
+   macro                     8.5798          61.1596                    0.0575
+   total (``power_mw``)      15.2755         81.8932                    20.7911
+   leakage, included above   0.0040          0.0240                     0.0080
    ``workload_ns``           108,798.104     108,798.104                --
    ========================  ==============  =========================  ===================
 
-Table 10b gives the same run's instance power summed by unit. The row of
-cells in no unit holds registers and buffers that stand directly in the
-level's own module, among them the partition's track and parameter
-registers. The strips are part of ``u_accumulator``, and the nav-bit SRAM
-part of ``u_navbits``.
+Table 10b gives the same run's instance power summed by unit, with the
+flip-flops of each unit, as ``make power-breakdown-LEVEL`` reads it. The
+clock tree holds the tree builder's buffers and the cells of the layout's
+own clock steps: the strip clock and capture leaf buffers in the
+partition (Tacna-CIE layout, section 7.3), and at the top its 978 balance
+delays (2.38 mW) and 24 partition trunk buffers (0.34 mW). Cells in no
+unit stand directly in the level's own module, among them the partition's
+track and parameter registers, and the spare cells are the clusters of
+section 12.2. The strips are part of ``u_accumulator``, and the nav-bit
+SRAM part of ``u_navbits``. The units add up to the level's figure within
+0.0002 mW.
 
 .. table:: Table 10b. Power of release 1.3.1 by unit (mW)
 
-   ============================  =========  ==============================  =========
-   cie_partition                 Power      tacna_cie own share             Power
-   ============================  =========  ==============================  =========
-   ``u_accumulator``             9.677      clock tree cells                6.286
-   clock tree cells              2.111      cells in no unit                4.365
-   cells in no unit              1.916      ``u_readout``                   2.806
-   ``u_rotator``                 0.665      ``u_registers``                 2.589
-   ``u_slot``                    0.456      ``u_channels_0`` to ``_3``      2.609
-   ``u_sincos``                  0.250      ``u_ingress``                   1.217
-   ``u_drain``                   0.122      ``u_navbits``                   0.358
-   ``u_nco``                     0.078      ``u_sequencer``                 0.226
-                                            ``u_regport_core``              0.175
-                                            ``u_regport_reg``               0.146
-                                            reset synchronizers             0.013
-   total                         15.275     total                           20.790
-   ============================  =========  ==============================  =========
+   =================  =====  =======  ==============================  =====  =======
+   cie_partition      Flops  Power    tacna_cie own share             Flops  Power
+   =================  =====  =======  ==============================  =====  =======
+   ``u_accumulator``  217    9.6771   clock tree                      0      9.0122
+   clock tree         0      2.4092   ``u_readout``                   621    2.8062
+   no unit            151    1.4358   ``u_channels_0`` to ``_3``      3,428  2.6089
+   ``u_rotator``      129    0.6647   ``u_registers``                 517    2.5888
+   ``u_slot``         243    0.4561   ``u_ingress``                   255    1.2168
+   ``u_sincos``       48     0.2497   no unit                         0      1.1929
+   spare cells        36     0.1828   spare cells                     88     0.4461
+   ``u_drain``        76     0.1215   ``u_navbits``                   64     0.3585
+   ``u_nco``          748    0.0784   ``u_sequencer``                 46     0.2258
+                                      ``u_regport_core``              35     0.1748
+                                      ``u_regport_reg``               87     0.1464
+                                      reset synchronizers             4      0.0138
+   total              1,648  15.2753  total                           5,145  20.7912
+   =================  =====  =======  ==============================  =====  =======
 
 Table 10c gives the cells that draw the most at each level, from the same
-run.
+run. Each row counts every instance of its cell, so the buffer rows hold
+repair and port buffers as well as the clock tree, and the delay cells at
+the top are mostly the tree's balance delays.
 
 .. table:: Table 10c. Power of release 1.3.1 by cell (mW)
 
@@ -687,11 +705,18 @@ run.
    ``sg13g2_slgcp_1``                    --             0.176
    ====================================  =============  ===================
 
-Beside the strips, the power of both levels lies mostly in flip-flops and
-in the clock tree that drives them. Most flip-flops are clocked in every
-cycle, whether they load or not. In the same run a free-running
-``sg13g2_sdfrbpq_1`` draws about 4.9 uW and one behind a clock gate that
-is mostly closed about 0.9 uW.
+Beside the strips, the power of both levels lies mostly in the flip-flops
+that are clocked in every cycle and in the clock tree that drives them. A
+flip-flop counts as free-running where its clock pin toggles at its
+clock's rate (power record of release 1.3.1, section 5). In the partition
+694 of the 1,648 flip-flops are free-running and draw 3.440 mW, about
+4.96 uW each, and the other 954, behind gates that are mostly closed,
+draw 0.089 mW, about 0.09 uW each. ``u_nco`` shows the same, since its
+748 gated flip-flops and its logic draw 0.078 mW in all. At the top 2,225
+of 5,145 flip-flops are free-running and draw 10.302 mW, and the other
+2,920 draw 0.042 mW. About 42% of the flip-flops at each level therefore
+take over 97% of the sequential group. A gate cell draws about 1.8 uW
+(17 in the partition at 0.031 mW, 100 at the top at 0.176 mW).
 
 8.4 Measures of release 1.4
 ---------------------------
@@ -699,104 +724,138 @@ is mostly closed about 0.9 uW.
 Release 1.4 recovers power by clock gates in the RTL and by three
 measures of the flow. Each measure gets its estimated saving from the
 breakdown of section 8.3 before it is built, and its measured saving from
-the release run.
+the release run (runs/release_1.4.rst).
 
 Clock gates are placed on register groups that load rarely but are
 clocked in every cycle. Each gate is a ``cie_clock_gate`` with its test
 enable on ``scan_en`` (section 3), so the gated flip-flops shift in mode
-``shift``, and its enable is the group's load condition. A group of n
-flip-flops that loads in a share d of the workload's cycles (its duty)
-then draws about n x (0.9 + 4.0 d) uW, and each gate about 1.8 to
-2.2 uW, taken as 2.0 uW. The estimated saving is the group's present
-power less these. For flip-flops at 4.9 uW it comes to n x (4.0 - 4.0 d)
-uW less the gates. The duties follow from the workload case: of its
-about 12,785 cycles, RUN takes 4,080, in which each partition updates one cell
-a cycle and receives a sample every fourth cycle, each partition drains
-1,024 words, the readout passes 4,096, and LOAD takes 43.
+``shift``, and its enable is the group's load condition or its stage's
+valid. A group of n flip-flops that loads in a share d of the workload's
+cycles (its duty) draws about n x 5.0 uW when free-running and about
+n x (0.1 + 4.9 d) uW behind a gate, by the figures of section 8.3, so a
+gate saves about n x 4.9 x (1 - d) uW less its own 1.8 uW. The estimates
+take the saving as n x 4.0 x (1 - d) uW and subtract no gate. That is
+about four fifths of the figure above, and the difference exceeds the
+power of the new gates (0.03 mW in the partition, 0.04 mW at the top),
+so the rule leaves room for the error of the duties and of the linear
+model. The duties follow from the workload case: of its 12,785 cycles,
+RUN takes 4,080 (0.32), in which each partition updates one cell a cycle
+and receives a sample every fourth cycle (0.08), each partition drains
+1,024 words (0.08), the readout passes 4,096 (0.32, or 0.04 for each of
+its eight entries), and LOAD takes 43. The duties of table 10d are the
+shares of edges at which each gate's enable is high in an RTL simulation
+of that case, and they agree with these counts.
 
-Table 10d gives the candidate groups with their estimates. The RTL takes
-the final set, which must reach an estimated saving of at least 1.2 mW in
-the partition and 1.8 mW in the top's own logic. That is about 1.5 and
-1.8 times what the goals of section 8.6 need (0.78 and 0.99 mW), to leave
-room for the estimates' error. The measured column is filled from the
-release run.
+Table 10d gives the groups that the RTL of release 1.4 gates, with the
+unit that holds each. The load condition is changed where the gated
+register loads in fewer cycles than before, so that it may hold a value
+that the free-running register would have replaced, and the same where
+the register already loaded only on its enable. The set must reach an
+estimated saving of at least 1.2 mW in the partition and 1.8 mW in the
+top's own logic. That is about 1.5 and 1.8 times what the goals of
+section 8.6 need (0.78 and 0.99 mW), to leave room for the estimates'
+error. The floor applies to the set as built, which the partition meets
+at 1.41 mW and the top at 3.83 mW. The measured savings are given by the
+release run (runs/release_1.4.rst), unit by unit against table 10b.
 
-.. table:: Table 10d. Clock-gated register groups
+.. table:: Table 10d. Clock-gated register groups of release 1.4
 
-   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
-   Level           Group                                       Flip-flops  Gates  Duty    Power,      Saving,     Saving,
-                                                                                          1.3.1 (mW)  estimated   measured
-                                                                                                      (mW)
-   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
-   cie_partition   held read data of ``u_accumulator``, one    128         2      0.20    0.63        0.41        to be measured
-                   gate a bank
-   cie_partition   rotator, sine and cosine, and increment     210         5      0.32    1.0         0.53        to be measured
-                   pipeline registers
-   cie_partition   track registers (``track_i``, ``track_q``,  105         3      0.32    0.50        0.24        to be measured
-                   ``track_cell``, ``track_bit``)
-   cie_partition   slot's sample registers (``port_sample``,   70          2      0.08    0.32        0.23        to be measured
-                   ``slot_sample``)
-   cie_partition   parameter bus (``parameter_data``,          36          1      0.003   0.17        0.14        to be measured
-                   ``parameter_address``)
-   cie_partition   total                                       549         13     --      2.62        1.55        to be measured
-   tacna_cie       readout word buffer, one gate an entry      512         8      0.04    2.24        1.68        to be measured
-   tacna_cie       readout data register (``rd_data``)         64          1      0.32    0.34        0.20        to be measured
-   tacna_cie       ingress distribution registers              132         4      0.08    0.60        0.43        to be measured
-   tacna_cie       parameter and monitor registers of          163         8      0.01    0.9         0.62        to be measured
-                   ``u_registers``
-   tacna_cie       configuration data of the channel groups    4 x 32      4      0.003   0.61        0.49        to be measured
-                   (``cfg_data``)
-   tacna_cie       total                                       999         25     --      4.69        3.42        to be measured
-   ==============  ==========================================  ==========  =====  ======  ==========  ==========  ===============
+   ==============  ========================================  ==========  =====  ==================================  ======  =======  ==========
+   Level           Group (unit)                              Flip-flops  Gates  Enable                              Duty    Load     Saving,
+                                                                                                                                     estimated
+                                                                                                                                     (mW)
+   ==============  ========================================  ==========  =====  ==================================  ======  =======  ==========
+   cie_partition   products and bit strip (``u_rotator``)    93          1      ``track_valid[2]``                  0.319   changed  0.253
+   cie_partition   increments (``u_rotator``)                36          1      ``product_valid``, a new flip-flop  0.319   changed  0.098
+   cie_partition   ``parameter_data``,                       36          1      ``cfg_valid``                       0.001   changed  0.144
+                   ``parameter_address`` (no unit)
+   cie_partition   ``port_sample`` (``u_slot``)              35          1      ``in_valid``                        0.080   changed  0.129
+   cie_partition   ``slot_sample`` (``u_slot``)              35          1      ``take_queue`` or ``take_port``     0.080   same     0.129
+   cie_partition   track stages 0, 1 and 2 (no unit)         105         3      ``issue_valid``,                    0.319   changed  0.286
+                                                                                ``track_valid[0]``,
+                                                                                ``track_valid[1]``
+   cie_partition   ``write_word``, ``write_bank``, write     46          1      ``clear_active`` or any             0.439   changed  0.103
+                   increments (``u_accumulator``)                               ``middle_enable``
+   cie_partition   magnitudes and signs (``u_sincos``)       24          1      ``track_valid[0]``                  0.319   changed  0.065
+   cie_partition   sine and cosine (``u_sincos``)            24          1      ``track_valid[1]``                  0.319   changed  0.065
+   cie_partition   ``drain_cell`` (``u_drain``)              10          1      ``start`` or ``credit``             0.080   same     0.037
+   cie_partition   ``clear_word`` (``u_accumulator``)        9           1      ``clear_start`` or                  0.040   same     0.035
+                                                                                ``clear_active``
+   cie_partition   ``phase_index`` (``u_nco``)               10          1      ``issue_valid``                     0.319   changed  0.027
+   cie_partition   ``read_word`` (``u_accumulator``)         9           1      ``request_valid``                   0.399   changed  0.022
+   cie_partition   ``middle_word`` (``u_accumulator``)       9           1      any ``read_enable``                 0.399   changed  0.022
+   cie_partition   total                                     481         16     --                                  --      --       1.415
+   tacna_cie       readout word buffer, one gate an entry    512         8      ``arriving`` with the entry's       0.040   same     1.966
+                   (``u_readout``)                                              ``write_pointer``
+   tacna_cie       ``rd_data``, ``word_count``               76          1      ``pop``                             0.320   same     0.207
+                   (``u_readout``)
+   tacna_cie       distribution registers, one gate a        136         4      ``selected`` of the partition       0.080   same     0.500
+                   partition (``u_ingress``)
+   tacna_cie       input register (``u_ingress``)            35          1      ``corr_valid``                      0.319   same     0.095
+   tacna_cie       ``cfg_data``, one gate a group            128         4      ``load_phase`` not                  0.001   changed  0.511
+                   (``u_channels_0`` to ``_3``)                                 ``PHASE_DONE``
+   tacna_cie       ``spacing``, ``drift``, ``epochs``,       91          4      ``common_write`` at the register's  0.0001  same     0.364
+                   ``samples_per_epoch`` (``u_registers``)                      address
+   tacna_cie       ``held_read_data`` (``u_regport_core``)   32          1      ``finish``                          0.011   same     0.127
+   tacna_cie       ``cfg_addr`` (``u_sequencer``)            16          1      ``load_emit``                       0.001   changed  0.064
+   tacna_cie       total                                     1,026       24     --                                  --      --       3.834
+   ==============  ========================================  ==========  =====  ==================================  ======  =======  ==========
 
-The held read data load one cycle after each read of their bank, half of
-the updates in RUN and half of the partition's drain reads. The track
-registers' ``track_valid`` and ``track_done`` stay free-running. Of the
-parameter and monitor group's 187 flip-flops, the cycle counters
-``cycle_count`` and ``since_done`` count in every cycle and stay
-free-running, and their 0.11 mW stays in the group's power after the
-change. The gate counts other than one a bank, an entry, a partition or a
-group are estimates and change the savings by a few microwatts.
+The accumulator's held read data (``held_i``, ``held_q``, 128 flip-flops,
+0.634 mW in release 1.3.1, about 0.41 mW by the rule at a duty of 0.20)
+are not gated. They are the strips' capture flip-flops, whose clock must
+arrive 0 to 0.2 ns after the strip's ``A_CLK`` (section 6.1). To hold that
+window, the layout moves their clock pins onto leaf buffers behind the
+buffer that drives each strip's ``A_CLK`` (Tacna-CIE layout, section 7.3).
+A gate would stand between that buffer and its capture flip-flops, and
+the layout's move would take the flip-flops off the gate. The track
+registers' ``track_valid`` and ``track_done`` stay free-running, and so
+do the cycle counters ``cycle_count`` and ``since_done`` and the latency
+stamps of ``u_registers``.
 
-Two hazards follow from the gates. A gated register may hold a value
-that the free-running one would have replaced, such as the held read
-data in a cycle without a read. No port changes, but the register no
-longer pairs with the release 1.3.1 register in an equivalence proof, and
-the testbench shows the function. The held read data are also the strips'
-capture flip-flops, whose clock must arrive 0 to 0.2 ns after the strip's
-``A_CLK`` (section 6.1). Their gate adds its delay to the flip-flops'
-clock alone, so the layout must keep that window at every corner, and the
-group's saving is kept only where it does.
+A gated register whose load condition changed may hold a value that the
+free-running one would have replaced, in a cycle in which nothing reads
+it. No port changes, but such a register no longer pairs with its release
+1.3.1 register in an equivalence proof, and the proof of the gates
+(Tacna-CIE verification, section 8.7) lists these groups as its
+exceptions.
 
 The flow's measures are judged at the clock tree or at global route by
 the flow's power report and kept only where that report shows a saving
 and every limit still holds. No saving of theirs is counted toward the
 goals. Table 10e gives them with the share of release 1.3.1 that each
-works on.
+works on, by the classes of the breakdown.
 
 .. table:: Table 10e. Measures of the flow
 
    =======================  ==========================================  ====================================
    Measure                  Release 1.3.1 (mW)                          Judged
    =======================  ==========================================  ====================================
-   clock tree: buffers,     partition 291 tree cells, 2.11              at the clock tree, against insertion
-   levels and wire          (``sg13g2_buf_8`` 1.56, ``sg13g2_buf_16``   and skew budgets
-                            0.59); top 1,323 tree cells, 6.29
-   cells sized down on      combinational group: partition 0.73,        at global route, against setup at
-   paths whose slack        top 1.20                                    the slow corner
+   clock tree: buffers,     partition 309 tree cells, 2.409; top        at the clock tree, against insertion
+   levels and wire          2,325 tree cells, 9.012, of which 978       and skew budgets
+                            balance delays 2.38 and 24 trunk
+                            buffers 0.34
+   cells sized down on      combinational group: partition 0.727,       at global route, against setup at
+   paths whose slack        top 1.202                                   the slow corner
    exceeds a kept margin
-   hold buffers             top 352 delay cells, 1.17                   at the clock tree, against hold at
-                                                                        the fast corner
+   hold buffers             hold and delay cells outside the tree:      at the clock tree, against hold at
+                            partition 354 cells, 0.040; top 210         the fast corner
+                            cells, 0.004
    =======================  ==========================================  ====================================
 
 The gates take their groups off the free-running leaves, so the tree
-needs fewer leaf buffers and less wire where the groups stood. Of the
-partition's tree, about 0.46 mW is its reach to the 18 spare clusters and
-about 0.2 mW is the 36 spare flip-flops as sinks (runs back_partition_16
-to back_partition_19). Both stay while the spare flip-flops stay balanced
-sinks (section 8.5), and only the wire to them can be shortened. A cell is
-sized down only on a path whose setup slack exceeds a margin that is kept
-as a parameter of the flow and given in the layout document (Tacna-CIE
+needs fewer leaf buffers and less wire where the groups stood. From
+release 1.2 to release 1.3 the partition rose by 0.69 mW, 0.49 mW of it
+clock and 0.19 mW sequential, of which 0.18 mW is the 36 spare
+flip-flops as sinks. Of the clock's rise, 0.44 mW came between
+back_partition_19 and release 1.3, where the spare flip-flops became
+sinks of the tree before it was built (power record of release 1.3.1,
+section 6). Both stay while the spare flip-flops stay balanced sinks
+(section 8.5), and only the wire to them can be shortened. The hold
+cells outside the tree draw little at either level, so that measure is
+kept only should the new tree need fewer of them. A cell is sized down
+only on a path whose setup slack exceeds a margin that is kept as a
+parameter of the flow and given in the layout document (Tacna-CIE
 layout), so that release 1.3.1's setup slack (+1.131 ns in the partition,
 +0.856 ns at the top and +0.711 ns flat, release run of 1.3.1) is not
 spent. Hold buffers are set by the hold repair's margin, and the hold
@@ -814,8 +873,10 @@ the function (Tacna-CIE interface, sections 7 and 8), so no strip access
 can be removed.
 
 The spare flip-flops stay balanced sinks of the free-running ``clk_core``
-tree. A clock gate for each pair would save about 0.06 mW in a
-partition. A spare behind a gate whose enable is tied, as every spare
+tree. A clock gate for each pair would save about 0.11 mW in a partition
+by the rule of section 8.4 (36 x 4.0 uW less 18 gates at 1.8 uW), and at
+most 0.15 mW of cell power by the breakdown's figures, before any change
+of the tree. A spare behind a gate whose enable is tied, as every spare
 input is, fails the spare report, cannot shift once an ECO splices it
 into a chain, and is a late sink against the partition's hold slack of
 +0.061 ns (section 12.2).
@@ -874,7 +935,11 @@ of top registers followed by one partition chain, and a ninth chain for the
 ``clk_reg`` domain. No chain ends on the first stage of a synchronizer. The
 chains are stitched by location after the first global placement. An unused
 spare flip-flop (section 12.2) is in no chain. Release 1.3.1 splices one
-into a partition chain (section 12.4).
+into a partition chain (section 12.4). Release 1.4 stitches the slot's
+``overflow`` register and the top's refused-write flag as ordinary
+registers, so its chain lengths differ from both earlier releases. They
+are given by the release run (runs/release_1.4.rst), from each level's
+scan report.
 
 11. Budgets
 ===========
@@ -1083,7 +1148,8 @@ In release 1.4 the spare flip-flops stay balanced sinks of the
 free-running ``clk_core`` tree, as in release 1.3, although the clock
 gates of that release take many registers off the free-running leaves
 (section 8.4). A clock gate for each pair of spare flip-flops would save
-about 0.06 mW in a partition, and it would bring three faults. A spare
+about 0.11 mW in a partition by the estimate of section 8.5, and it would
+bring three faults. A spare
 flip-flop behind a gate whose enable is tied, as every spare input is,
 is on no net of the tree, so the spare report fails it. Once an ECO
 splices it into a chain it cannot shift, since its gate passes no clock.
@@ -1173,9 +1239,10 @@ integration being loaded, as in release 1.3. Holding the write to the end
 of LOAD would stretch a register transfer chained after START to about 15
 ``clk_reg`` cycles, where the interface gives every transfer but a NAV
 access 5 to 8, and the bench holds them to that. The host writes no
-parameter between the START write and ARMED. The reference model refuses
-a BITPTR write in LOAD. A fix in hardware is left to the next base
-release, and release 1.4 makes it (section 12.5).
+parameter between the START write and ARMED. The reference model of
+release 1.3.1 refused a BITPTR write in LOAD and stored the other
+parameter writes. A fix in hardware is left to the next base release,
+and release 1.4 makes it (section 12.5).
 
 The partition's change uses cluster ``spare_band_c0_r01``, 30 um from
 the slot's ``ev_missed`` register, and the top's change two spare gates
@@ -1451,17 +1518,31 @@ SPACING, DRIFT or a channel's DOPPLER, RATE or BITPTR that the core side
 takes while the state is LOAD is not stored. The register port completes
 it in its usual transfer time, and STATUS bit 12, the refused-write flag,
 is set at the edge that takes it. The flag is sticky and is cleared at
-the edge that takes START and by the core reset. The integration being
-loaded therefore takes every parameter as it stood when START was taken,
-and the host checks the flag once STATUS shows ARMED (Tacna-CIE
-interface, section 10, and Tacna-CIE integration notes, section 2). The
-write's transfer time is unchanged, so the bench's limit of 8 ``clk_reg``
-cycles still holds.
+the edge that takes a START in IDLE, and by ``rst_core_n``. A START taken
+outside IDLE is ignored and leaves the flag as it is. The integration
+being loaded therefore takes every parameter as it stood when START was
+taken, and the host checks the flag in the first STATUS word after START
+that shows a state other than LOAD (Tacna-CIE interface, section 10, and
+Tacna-CIE integration notes, section 2.1). The write's transfer time is
+unchanged, so the bench's limit of 8 ``clk_reg`` cycles still holds.
+
+The reference model of release 1.4 follows the same rule. It refuses a
+write to any of the seven parameter registers that the core side takes
+in LOAD, keeps the register's value and sets STATUS bit 12, and it
+clears the flag at a START in IDLE and at the core reset. Its cases
+therefore expect a refused write's old value in the readout, in the
+register's read-back and in bit 12 (Tacna-CIE verification, section
+8.1).
 
 Outlines, pins, grids, budgets, the spare grid and the ECO stage stay as
-in release 1.3. The ECO stage's dry runs move REVISION from 0x0001_0400
-to 0x0001_0401 on the release 1.4 layouts, pass sign-off on them and add
-an XOR of the base layers of the edited GDS against the base GDS. The
+in release 1.3. The ECO stage's two dry runs are written again for the
+release 1.4 layouts and pass sign-off on them. The revision dry run
+moves REVISION from 0x0001_0400 to 0x0001_0401, and ``make
+check-revision-value`` holds the final top's ties to that value. The
+spare buffer dry run changes the partition alone and leaves REVISION at
+0x0001_0400, since it is never shipped and section 12.3's rule for a
+shipped ECO does not apply. Both run ``make check-base-layers``, an XOR
+of the base layers of each edited level's GDS against the base GDS. The
 patch of metal revision 1 is now part of ``rtl/``, so its ECO leaves
 ``make ci`` and ``make signoff``, and release 1.3.1 is built from its
 own commit, which the README gives. The RTL freeze moves to the commit
