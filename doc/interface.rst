@@ -121,7 +121,11 @@ write flag on the ``clk_reg`` side, and the held read data on the core side,
 have no reset and are loaded only while their side is idle. A transfer that
 was raised before ``rst_reg_n`` may therefore still be performed by the core,
 without an acknowledge, and the host repeats it. Because of this every
-register access is idempotent: no register has a read side effect.
+read and every stored write is idempotent, and no register has a read
+side effect. The exception is a parameter write that the core takes in
+LOAD. It is refused and sets STATUS bit 12 (section 10), so a cut write
+taken in LOAD can leave bit 12 set while its repeat, taken later, is
+stored.
 
 3.4 Minimum reset lengths
 -------------------------
@@ -449,7 +453,14 @@ Table 4 lists the states as STATUS shows them.
 * FINISH in ARMED or RUN leads to FLUSH, keeping the sums, and sets the
   short-epoch flag. FINISH in LOAD is ignored, and LOAD ends in ARMED.
 * ABORT in LOAD, ARMED or RUN leads to FLUSH with the abort mark set. ABORT
-  in FLUSH sets the mark. ABORT in DRAIN sets the mark, which takes effect
+  in FLUSH sets the mark.
+* ABORT taken at edge A in LOAD ends the parameter transfers to the
+  partitions (DOPPLER with DRIFT, RATE and SPACING): the last is made at
+  edge A, and no partition is started. The nav-bit load runs on in FLUSH
+  with its 40 memory reads and the BITPTR reads that go with them, which
+  end at edge S + 40 as in a full LOAD. A NAV access waits for them as it
+  does in LOAD (section 11). A parameter write taken at edge A or before
+  is refused, and one taken at edge A + 1 or later, in FLUSH, is stored. ABORT in DRAIN sets the mark, which takes effect
   after the word with ``rd_last`` has been accepted.
 * FLUSH ends when the top's input and distribution registers and every
   partition are empty. It leads to CLEAR with the abort mark, else to DRAIN.
@@ -487,6 +498,10 @@ state changes, with S the edge that takes the START write.
    S + 43                                      set at that edge (section 10)
    parameter write taken at edge S + 44 or     stored in ARMED, taken at the next LOAD
    later
+   ABORT taken at edge A, S + 1 to S + 43      parameter transfers end at edge A; nav-word
+                                               reads run on to edge S + 40 in FLUSH;
+                                               parameter writes refused to edge A, stored
+                                               from edge A + 1
    FINISH or ABORT taken at edge t + 1, with   the strobe is accepted as the first sample
    the epoch-0 strobe sampled at edge t        of epoch 0 and integrated, and the state
                                                goes to FLUSH, not RUN
@@ -581,7 +596,10 @@ a write it holds no defined value. ``rst_reg_n`` clears it to 0.
   ``reg_ack`` is raised while the core-reset flag is set.
 * ``rst_reg_n`` during a transfer: ``reg_ack`` is not raised for it. The
   access may or may not have been performed, and only the addressed
-  location may have changed, to its old or its new value.
+  location may have changed, to its old or its new value. A parameter
+  write that the core takes in LOAD is refused instead, so it leaves the
+  addressed location unchanged and may have set STATUS bit 12
+  (section 10).
 
 10. Register map
 ================
@@ -655,24 +673,29 @@ or earlier.
 A parameter write that the core side takes while the state is LOAD is
 refused. A write taken at edge t meets the state held up to edge t
 (section 7.3), so a write taken at edges S + 1 to S + 43 is refused, and
-one taken at edge S + 44 or later, in ARMED, is stored. A refused write:
+one taken at edge S + 44 or later, in ARMED, is stored. After an ABORT
+taken at edge A in LOAD the window ends at edge A (section 7.2). A
+refused write:
 
 * is not stored, so the register keeps its value and a read returns it,
 * completes in the register port's usual transfer time (section 9.2),
   with ``reg_ack`` as for any other write,
 * sets STATUS bit 12, the refused-write flag, at the edge that takes it.
 
-The flag is sticky. It is cleared at the edge that takes START and by
-``rst_core_n``, and is 0 after reset. A write in LOAD to any other
+The flag is sticky. It is cleared at the edge that takes a START in
+IDLE, and by ``rst_core_n``, and is 0 after reset. A START taken in any
+other state is ignored and leaves the flag as it is. A write in LOAD to any other
 address, CONTROL, NAV, the read-only registers and the unmapped
 addresses among them, sets no flag. START and a refused write cannot be
 taken at one edge, since the port performs one access at a time.
 
 The integration being loaded therefore takes every parameter as it stood
 when START was taken, and the reads of table 6a see no later write. Every
-write refused in a LOAD is taken no later than the edge that enters
-ARMED, so the first STATUS read after START that shows a state other than
-LOAD also shows the flag for that LOAD. A host that finds it set knows that some parameter write was not
+write refused in a LOAD is taken no later than the edge that leaves LOAD,
+which enters ARMED, or FLUSH after an ABORT, so the first STATUS read
+after START that shows a state other than LOAD also shows the flag for
+that LOAD. A ``rst_core_n`` in LOAD clears the flag, and that read then
+shows CLEAR or IDLE. A host that finds it set knows that some parameter write was not
 stored (Tacna-CIE integration notes, section 2). Releases 1.3 and 1.3.1
 store such a write (section 13).
 
@@ -700,7 +723,9 @@ before they are needed.
 NAV must not be written in RUN. A NAV access in LOAD waits until LOAD has
 read every channel's words, so a write in LOAD or ARMED reaches only the
 words that a later refill reads, and never the current and next words
-that LOAD has taken. The memory therefore takes no further bits during an
+that LOAD has taken. The memory takes it at edge S + 41 or later. After
+an ABORT in LOAD the reads run on in FLUSH (section 7.2), and a NAV
+access taken there waits for them in the same way. The memory therefore takes no further bits during an
 integration.
 
 The memory holds 8,192 bits, and a channel moves on by one bit every 20
@@ -730,6 +755,8 @@ cases at the edge of a state change.
    register access and refill, same cycle      refill first; the access waits one cycle or more
    NAV access in LOAD                          waits for the end of LOAD's reads; a write
                                                reaches only later refills (section 11)
+   NAV access in FLUSH after ABORT in LOAD     waits for the end of LOAD's reads, which run
+                                               on to edge S + 40 (section 7.2)
    host writes NAV(w) while a refill reads w   the refill returns the old or the new word; the
                                                order is free. NAV must not be written in RUN
                                                (section 11).
@@ -750,7 +777,10 @@ cases at the edge of a state change.
    FINISH in LOAD                              ignored; LOAD ends in ARMED
    FINISH in ARMED or RUN                      flushes and drains the sums, short-epoch flag
    FINISH in CLEAR, IDLE, FLUSH or DRAIN       ignored
-   ABORT in LOAD or ARMED                      flushes, then CLEAR
+   ABORT in LOAD                               ends LOAD's parameter transfers at its edge,
+                                               flushes, then CLEAR; the nav-word reads run to
+                                               their end (section 7.2)
+   ABORT in ARMED                              flushes, then CLEAR
    ABORT in RUN                                stops acceptance, flushes, then CLEAR
    ABORT in FLUSH                              sets the abort mark; CLEAR after the flush
    ABORT in DRAIN                              drain completes, then CLEAR
