@@ -27,9 +27,9 @@ A normal integration runs as follows.
 4. Write EPOCHS, SPE, SPACING and DRIFT, and DOPPLER, RATE and BITPTR of
    each of the 20 channels (0x0100 to 0x014F). SPE resets to one full epoch
    of 1020 samples and needs a write only for a narrowed window.
-5. Write START to CONTROL and poll STATUS until it reads ARMED (code 3).
-   Write no FINISH before then. In the STATUS word that shows ARMED, check
-   bit 12, the refused-write flag (section 2.1).
+5. Write START to CONTROL, poll STATUS until the state is not LOAD and
+   check bit 12, the refused-write flag, in that word (section 2.1).
+   Write no FINISH before a STATUS read has shown ARMED or RUN.
 6. Start the correlator replay. The first sample with ``corr_epoch`` = 1
    opens epoch 0.
 7. Take the 4096 words of the drain at the readout port.
@@ -61,7 +61,9 @@ at FINISH or at a further strobe. If the replay ends before the last
 epoch is complete, write FINISH: the sums are drained and the
 short-epoch flag is set. ABORT discards the sums and returns to IDLE through
 a clear. A register access that got no acknowledge because of ``rst_reg_n``
-is repeated. Every access is idempotent, so a repeated one is harmless.
+is repeated. Every read and every stored write is idempotent, so a
+repeated one is harmless. A parameter write that the block takes in LOAD
+is the exception (section 2.1).
 
 2.1 Host rules
 --------------
@@ -91,18 +93,29 @@ Table 1a gives the rules that the block does not enforce. Releases 1.3,
 
 Release 1.4 refuses a parameter write (EPOCHS, SPE, SPACING, DRIFT,
 DOPPLER, RATE, BITPTR) that it takes in LOAD. The write completes as
-usual but is not stored, and it sets STATUS bit 12, which stays set until
-the next START. The integration being loaded then runs with every
-parameter as it stood when START was taken (interface section 10). The
-host checks for this after each START:
+usual but is not stored, and it sets STATUS bit 12. The flag is cleared
+at the edge that takes a START in IDLE, and by ``rst_core_n``, so a START
+that is ignored outside IDLE leaves it set. The integration being loaded
+then runs with every parameter as it stood when START was taken
+(interface section 10). The host checks for this after each START:
 
 1. Write START to CONTROL.
-2. Poll STATUS until the state reads ARMED (code 3).
-3. Read bit 12 of that STATUS word. If it is 0, no write was refused,
+2. Poll STATUS until the state is not LOAD (code 2).
+3. If that word shows CLEAR or IDLE (code 0 or 1), a core reset has ended
+   the LOAD and cleared the flag. Go back to step 1 of section 2.
+4. Otherwise read bit 12 of that word. If it is 0, no write was refused,
    and the integration runs with the values written before START.
-4. If it is 1, a write taken in LOAD was refused. Either write ABORT, wait
-   for IDLE, write the refused parameters again and go back to step 1, or
-   accept the values as of START and go on.
+5. If it is 1, some parameter write taken in LOAD was refused, and the
+   flag does not tell which. Either write ABORT, wait for IDLE, write
+   every parameter again (or read each back and write those that differ
+   from the values meant) and go back to step 1, or accept the values as
+   of START and go on.
+
+A refused write that ``rst_reg_n`` cuts before its acknowledge has still
+set bit 12, and its repeat, taken after LOAD, is stored (interface
+section 9.3). After a write repeated because of ``rst_reg_n``, bit 12
+therefore does not tell whether the repeat was stored, and the host reads
+that register back.
 
 A release 1.3 or 1.3.1 block (REVISION 0x0001_0300 or 0x0001_0301)
 stores such a write, and LOAD can take part of it, since it reads
@@ -321,9 +334,16 @@ of 0.568 ns at that corner (run record of release 1.3). Release 1.3.1
 routes the nets of its edit again, and the router may move clock wires
 beside them, so its flat checks measure insertion and skew again on its
 databases. On the trial eco_metal_1_trial2 they were unchanged from release
-1.3, and the release run gives the figures of release 1.3.1. Until then the
-chip balances against table 7, and every release holds the budgets of 5.1 ns
-of insertion and 0.7 ns of skew.
+1.3, and the release run of 1.3.1 gives the figures of that release.
+
+Release 1.4 is built again on all layers, puts about 2,950 flip-flops of
+the block behind new clock gates (Tacna-CIE specification, table 10d) and
+builds both clock trees again, so neither table 7 nor the figures of
+release 1.3 hold for it. Its flat checks measure insertion and skew again
+on its own databases at each corner, and the chip balances its shared
+root against those figures, given by the release run
+(runs/release_1.4.rst). Every release holds the budgets of 5.1 ns of
+insertion and 0.7 ns of skew.
 
 5.3 Resets
 ----------
@@ -473,6 +493,12 @@ report gives the order.
 The partition's chain 0 holds 807 flip-flops in release 1.3.1 and its
 chain 1 holds 806, against 806 each in release 1.3.
 
+Release 1.4 stitches its chains again after placement, with the slot's
+``overflow`` register as an ordinary register and the refused-write flag
+among the top's registers, so neither column of table 7b holds for it. Its
+lengths by ``scan_out`` index are those of each level's scan report, given
+by the release run (runs/release_1.4.rst).
+
 6.3 Engineering change orders
 -----------------------------
 
@@ -494,8 +520,10 @@ database, so that the release's RTL and scripts stay as they are and make
 still rebuilds its database. An ECO lives in ``eco/NAME``, with the files
 of table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that
 belong to a release are listed in ``ECOS`` in the Makefile, and ``make
-signoff`` builds them after both levels. Dry runs are listed in
-``ECO_DRY`` and run only by their own targets.
+signoff`` builds them after both levels. Release 1.4 ships no ECO, and
+metal revision 1 of release 1.3 is built from the commit of release 1.3.1,
+which the README gives. Dry runs are listed in ``ECO_DRY`` and run only by
+their own targets.
 
 .. table:: Table 8. Files of an ECO
 
@@ -610,9 +638,11 @@ revision stands in the ties of ``u_registers/u_revision``. Each bit
 beside it, and the bit's net ``u_registers/revision[b]`` is moved to the
 other tie. The patch sets ``REVISION`` in ``rtl/cie_pkg.sv`` to the new
 value and carries the cases that the reference model writes for it
-(``eco/dry_revision/make_patch.sh`` writes such a patch), and ``make
+(``eco/dry_revision/make_patch.sh`` writes such a patch). ``make
 check-revision-final`` of the copy then holds the final layout's ties to
-it.
+the patched package, and ``make check-revision-value`` holds them to the
+ECO's own value as well, since the first check would also pass on a patch
+that left the package unchanged.
 
 Names in the database keep the escapes of the flattened netlist, as in
 ``u_registers\/revision\[0\]``: write them in braces in ``edit.tcl``.
@@ -621,21 +651,30 @@ Names in the database keep the escapes of the flattened netlist, as in
 ------------
 
 Two dry runs, which ``make signoff`` leaves out, try the stage at both
-levels. Table 10 lists them. Their results are in the run record of the
-ECO dry runs.
+levels on the release 1.4 layouts. Table 10 lists them with the checks of
+the copy that each runs. Only the revision dry run moves REVISION. The
+spare buffer dry run is never shipped, so the rule that a shipped ECO
+moves the metal revision does not apply to it, and it leaves the top as
+it is. Both run ``make check-base-layers``, an XOR of each edited level's
+GDS against the release's on every layer but the signal metals and vias
+that the ECO's configuration lets change, and fail on any shape that the
+XOR leaves. Their results on release 1.3's layouts are in the run record
+of the ECO dry runs, and they have not yet run on release 1.4's.
 
 .. table:: Table 10. Dry runs of the ECO stage
 
-   =============================  =============  ================================================
-   Target                         Level          Change
-   =============================  =============  ================================================
-   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1: bit 0 of REVISION from
-                                                 its low tie to its high tie, REVISION
-                                                 24'h01_03_01 in the patch, so that the
-                                                 register reads 0x0001_0301
-   ``make eco-dry-spare-buffer``  cie_partition  spare ``spare_band_c3_r01_buf_0`` on the net
-                                                 into ``u_sincos/sine[9]``, function unchanged
-   =============================  =============  ================================================
+   =============================  =============  ================================================  ==============================
+   Target                         Level          Change                                            Checks of the copy
+   =============================  =============  ================================================  ==============================
+   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1 on release 1.4: bit 0 of    ``check-revision-value``
+                                                 REVISION from its low tie to its high tie,        (REVISION 010401),
+                                                 REVISION 24'h01_04_01 in the patch, so that the   ``check-revision-base-fails``,
+                                                 register reads 0x0001_0401                        ``check-base-layers``
+   ``make eco-dry-spare-buffer``  cie_partition  the free spare buffer nearest to                  ``check-base-layers``
+                                                 ``u_sincos/sine[9]``, within 250 um, on the net
+                                                 into its D; function and REVISION unchanged
+                                                 (0x0001_0400)
+   =============================  =============  ================================================  ==============================
 
 8. Not run
 ==========
