@@ -215,7 +215,8 @@ must hold what was last written to them. A decode that folds the channel
 number, or lets 0x0150 reach a channel, fails there.
 
 REVISION (0x0009) must read the package's value in bits 23:0 and 0 in bits
-31:24, 0x0001_0300 in release 1.3 and 0x0001_0301 in release 1.3.1. The
+31:24, 0x0001_0300 in release 1.3, 0x0001_0301 in release 1.3.1 and
+0x0001_0400 in release 1.4. The
 same case reads it at reset, writes 0xFFFFFFFF and then the inverse of its
 value to it, and reads it after the second write and again with the other
 read-only registers. A write to
@@ -488,7 +489,10 @@ fail on each.
 5. Equivalence with the frozen RTL
 ==================================
 
-The RTL freeze is commit af02784, the RTL of release 1.2, which has the
+This section gives the check as the release 1.3 run made it. Release 1.4
+moves the freeze to its own RTL freeze, which the README gives
+(specification, section 12.1). At release 1.3 the RTL freeze was commit
+af02784, the RTL of release 1.2, which has the
 channel groups (Tacna-CIE specification, section 5.2) and no REVISION
 register, so a read of 0x0009 gives 0 there. Release 1.3 changes the
 function by that register alone. ``make equiv-frozen`` proves it in two
@@ -563,10 +567,11 @@ ECO run.
 
 The overflow register of the RTL is the spare flip-flop
 ``spare_band_c0_r01_sdfrbp_0`` in the layout, and the check names it so.
-``make test-eco-cone-metal-1`` holds one register outside the cones in a
-copy of each final netlist (``u_slot/ev_drop`` and
-``u_ingress/epoch_short``), and the check must fail at that register.
-Both targets are among the ECO's own checks. The trial eco_metal_1_trial2
+Its test holds one register outside the cones in a copy of each final
+netlist (``u_slot/ev_drop`` and ``u_ingress/epoch_short``), and the check
+must fail at that register. Both were among the ECO's own checks of
+release 1.3.1, and an ECO listed in ``ECOS`` gets both targets (``make
+check-eco-cone-NAME`` and ``make test-eco-cone-NAME``). The trial eco_metal_1_trial2
 gave the same differing points, 3 of 9,611 compare points in the partition
 and 2 of 26,619 at the top, all inside the cones.
 
@@ -576,42 +581,27 @@ and 2 of 26,619 at the top, all inside the cones.
 Release 1.3.1, the first metal revision of release 1.3, counts input
 refusals in DROPS only in RUN and sets the missed-step flag only when a
 sample takes an overflowed pending count (Tacna-CIE specification, section
-12.4). Its RTL change, the reference model that follows it and the cases
-that the model writes are one patch, ``eco/metal_1/patch``, so ``rtl/``,
-``model/`` and ``tests/cases/`` stay at release 1.3. Every check of this
-section applies the patch to a copy of the committed files. Table 9a gives
-the targets and what runs them. CI runs ``check-eco-patch`` alone, because
-the others need the layouts of release 1.3. ``make signoff`` runs all of
-them, and the ECO chain with its checks through ``eco-metal-1``.
-
-.. table:: Table 9a. Targets of release 1.3.1
-
-   ==========================  ==================================================  ==================
-   Target                      Contents                                            Run by
-   ==========================  ==================================================  ==================
-   ``check-eco-patch``         the patch applied without fuzz, then in the copy    ``make ci`` and
-                               ``check-cases`` (the patched model writes the       ``make signoff``
-                               patched cases), ``test-load-length`` (section
-                               7.4) and the BITPTR model test (section 7.5)
-   ``eco-base-fails-metal-1``  the cases that show the fix, on release 1.3         ``make signoff``
-                               (section 7.3)
-   ``eco-metal-1``             ``check-cases`` in the ECO copy, the edit and       ``make signoff``
-                               sign-off of both levels, then the copy's own
-                               checks (section 7.7)
-   ==========================  ==================================================  ==================
+12.4). At that release its RTL change, the reference model that follows it
+and the cases that the model writes were one patch in the ECO's folder,
+checked on a patched copy of the committed files. Release 1.4 holds the
+change in ``rtl/``, ``model/`` and ``tests/cases/``, so its cases and
+``make test-load-length`` run on the committed files, and the ECO of
+release 1.3.1 with its own targets is built from the commit of that
+release, which the README gives. The figures of this section are those
+of release 1.3.1.
 
 7.1 Cases
 ---------
 
-The patch adds five cases (contention_4 to contention_6, finish_9 and
-abort_7). abort_5 now takes its STATUS from the model and reads DROPS,
+Release 1.3.1 added five cases (contention_4 to contention_6, finish_9
+and abort_7). abort_5 now takes its STATUS from the model and reads DROPS,
 LATENCY and EPOCH_TIME after the case, and every other case that reads
 DROPS, STATUS or REVISION is written again. The bench run that shows the
-fix is contention. Table 9b gives the cases whose expected values change,
+fix is contention. Table 9a gives the cases whose expected values change,
 with DROPS and the missed-step flag (STATUS bit 10) that each reads in
 release 1.3.1.
 
-.. table:: Table 9b. Cases of release 1.3.1
+.. table:: Table 9a. Cases of release 1.3.1
 
    ============  ===================================================  ==========  =====
    Case          Shows                                                DROPS       Flag
@@ -676,16 +666,13 @@ document.
 7.3 Cases on release 1.3
 ------------------------
 
-``make eco-base-fails-metal-1`` runs the cases of
-``eco/metal_1/fixed_cases.txt`` on release 1.3 and requires each of them to
-fail, on the RTL and on the final netlists of both levels together (flat
-gate simulation, as in ``make gatesim-flat``). It runs every bench run
-that holds a listed case, with the patched cases, and fails where a listed
-case passes in either view. It was seen to fail with abort_5 listed, which
-passes on release 1.3. Table 9c gives the first mismatch of each case,
-which is the same on the RTL and on the netlists.
+At release 1.3.1 every case that shows the fix was run on release 1.3 and
+had to fail there, on the RTL and on the final netlists of both levels
+together (flat gate simulation, as in ``make gatesim-flat``). Table 9b
+gives the first mismatch of each case, which was the same on the RTL and
+on the netlists.
 
-.. table:: Table 9c. First mismatch on release 1.3
+.. table:: Table 9b. First mismatch on release 1.3
 
    ==========================  =======  ========  =========================
    Case                        Address  Read      Expected
@@ -716,14 +703,14 @@ run, which passes through LOAD nine times, and compares every LOAD that
 reaches ARMED with the model's ``LOAD_CYCLES`` (8 x C + 3 = 43). It then
 runs a copy of the model with LOAD one cycle shorter, and a copy of the
 RTL whose load counter stops one edge earlier with every nav-word read
-still issued. Table 9d gives the results.
+still issued. Table 9c gives the results.
 
-.. table:: Table 9d. LOAD length test
+.. table:: Table 9c. LOAD length test
 
    ======================  =====  ==================================
    RTL and model           LOADs  Result
    ======================  =====  ==================================
-   as patched              9      9 of 43 cycles, agree
+   as committed            9      9 of 43 cycles, agree
    model at 42 cycles      9      all 9 differ, fails as it must
    RTL one cycle short     9      all 9 differ, fails as it must
    ======================  =====  ==================================
@@ -734,21 +721,23 @@ counts the samples refused in LOAD.
 7.5 BITPTR written in LOAD
 --------------------------
 
-The host writes no parameter between START and ARMED, and the model
-refuses a BITPTR write that LOAD may meet (Tacna-CIE specification,
-section 12.4). ``tests/model/test_bitptr_in_load.py`` builds six cases
-with the model. A write right after START, one between START and ABORT,
-and one among the actions while START may be in LOAD must be refused. A
-write ahead of START, one in ARMED and one before START can be taken must
-be accepted. The patched model passes all six. The release 1.3 model fails
-the three that must be refused, because it refuses nothing.
+The host of release 1.3.1 writes no parameter between START and ARMED, and
+its model refuses a BITPTR write that LOAD may meet (Tacna-CIE
+specification, section 12.4). ``tests/model/test_bitptr_in_load.py`` builds
+six cases with the model. A write right after START, one between START and
+ABORT, and one among the actions while START may be in LOAD must be
+refused. A write ahead of START, one in ARMED and one before START can be
+taken must be accepted. The model of release 1.3.1 passed all six and the
+release 1.3 model failed the three that must be refused. No target of
+release 1.4 runs the test, and the parameter-refusal cases of section 8.1
+check the refusal of release 1.4.
 
 7.6 Mutants
 -----------
 
-Sign-off's mutant check on the patched copy gave the figures of table 9e.
+Sign-off's mutant check on the patched copy gave the figures of table 9d.
 
-.. table:: Table 9e. Mutants of release 1.3.1
+.. table:: Table 9d. Mutants of release 1.3.1
 
    ================================  ========  =========  ========
    Figure                            Top       Partition  Limit
@@ -764,12 +753,13 @@ because DROPS counted the samples refused just after the reset was
 released. With input drops counted only in RUN, the one-cycle shift of the
 core reset's release no longer reaches a register that the bench reads,
 and the locked bench reads registers only through the asynchronous
-register port. The mutant stays a miss.
+register port. The mutant stayed a miss at release 1.3.1, and the core
+reset bench of release 1.4 catches it (section 8.2).
 
 Copies of the patched RTL with one fault planted by hand on a changed line
-were run on the patched cases. Table 9f lists them.
+were run on the patched cases. Table 9e lists them.
 
-.. table:: Table 9f. Faults planted on the changed lines
+.. table:: Table 9e. Faults planted on the changed lines
 
    =================================================  ==================================
    Fault                                              Result
@@ -789,47 +779,139 @@ were run on the patched cases. Table 9f lists them.
 Each of the three that pass is masked by the sticky missed-step flag or by
 the clear at START.
 
-7.7 Checks of the ECO copy
---------------------------
+8. Release 1.4
+==============
 
-``make eco-metal-1`` first checks the rebuilt final DEFs and netlists of
-release 1.3 against ``eco/metal_1/base.md5``. After the edit and sign-off
-of both levels, the copy's own checks (``ECO_CHECKS_metal_1``) start only
-where the final DEF of each level differs from release 1.3's, and each
-runs even where one before it failed. Table 9g gives what each shows. The
-figures of the trial are in the specification, section 12.4.
+Release 1.4 is a new base on all layers. Its function differs from
+release 1.3.1 only in the refusal of parameter writes in LOAD and in
+REVISION, which reads 0x0001_0400, and it adds clock gates (Tacna-CIE
+specification, sections 8.4 and 12.5). This section gives the cases,
+benches and checks that come with it. Their results on the release 1.4
+layouts are given by the release run (runs/release_1.4.rst). A figure
+given here names the run that made it.
 
-.. table:: Table 9g. Checks of the ECO copy
+8.1 Parameter refusal cases
+---------------------------
 
-   ==============================  ========================================================
-   Check                           Shows
-   ==============================  ========================================================
-   ``check-revision-final``        the final top's revision ties give 0x0001_0301
-   ``check-revision-base-fails``   release 1.3's final top fails against the patched
-                                   package, on the value of its netlist and DEF alone
-   ``report-edit-paths``,          setup and hold at the joined register pins; a missing
-   ``test-report-edit-paths``      pin fails
-   ``check-eco-cone-metal-1``,     every point at which the final netlists differ from
-   ``test-eco-cone-metal-1``       release 1.3's lies in the fixes' cones (section 6); a
-                                   planted register outside them fails
-   ``check-diodes``                the physical netlists hold every diode of the final DEFs
-   ``report-spares``               the spares of ``eco/metal_1/spares_used.txt`` are used
-                                   as listed, and every other spare is as placed
-   ``scan-shift``,                 shift through every chain of the edited netlists; a
-   ``test-scan-shift``             spare flop spliced into chain 0 is taken in (807 to 808
-                                   flops)
-   ``xcheck``, ``xcheck-final``    no control output unknown after reset, on RTL,
-                                   synthesized and final netlists
-   ``flat-checks``                 flat timing, insertion, skew and IR split across both
-                                   edited levels
-   ``gatesim-flat``                every bench run on the final netlists of both levels
-   ``read-handoff``,               the new views read back within bounds derived again on
-   ``derive-read-bounds``          them
-   ``antenna-strict``              no antenna ratio over the limit in the merged GDS
-   ``check-withdrawn-handoff``     the withdrawn macro absent from the hand-off folder
-   ==============================  ========================================================
+The reference model refuses a write to EPOCHS, SPE, SPACING, DRIFT or a
+channel's DOPPLER, RATE or BITPTR that the core side takes in LOAD, keeps
+the register's value and sets STATUS bit 12. It clears the flag at a START
+in IDLE and at the core reset. The parameter-refusal cases, which
+``model/make_cases.py`` writes, place parameter writes where the core
+takes them in LOAD and expect the old values in the readout and in the
+read-back, and bit 12 in STATUS. As for every command (section 7.2), the
+model writes such a case only where every edge in the register port's
+window gives the same outcome, so no case singles out the first or last
+edge of the refusal window. The RTL asserts
+(``refusal_apart_from_start``) that a refusal and a START in IDLE never
+meet at one edge. The registers cases read REVISION as 0x0001_0400.
 
-8. Not covered
+8.2 Core reset bench
+--------------------
+
+The top's mutant that leaves ``u_core_reset``'s first stage without reset
+survived the locked bench at release 1.3.1 (section 7.6).
+``tests/reset/core_reset_tb.sv`` is an extra bench, listed as
+``[[extra_bench]]`` in the top's sign-off configuration. It asserts
+``rst_core_n`` for 75 ns with a register request raised during the reset,
+and checks over 32 phases of the release against ``clk_reg`` that
+``reg_ack`` rises at exactly the third ``clk_reg`` edge after the core
+performs the access. A copy of the RTL with the mutant planted by hand
+fails it, with 28 of 64 acknowledges one ``clk_reg`` cycle early, and the
+RTL passes, in both simulators. Sign-off counts an extra bench in its
+bench and mutant checks except in a release run.
+
+8.3 Contention cases 7 to 9
+---------------------------
+
+Three contention cases cover corners that release 1.3.1 left without a
+case. Table 10 gives them.
+
+.. table:: Table 10. Contention cases of release 1.4
+
+   ============  ==================================================================
+   Case          Shows
+   ============  ==================================================================
+   contention_7  the closing sample takes partition 3's overflowed count two edges
+                 into FLUSH, and the missed-step flag reads 1 after the drain; a
+                 copy that sets the flag only in RUN fails it
+   contention_8  7 of 8 queue drops counted at the same edge as a refusal at the
+                 input; a copy that counts one drop an edge fails it, as it fails
+                 contention_1
+   contention_9  a sample dropped at a full queue keeps the overflow, and the next
+                 sample takes it and sets the flag
+   ============  ==================================================================
+
+8.4 ECO stage on the release 1.4 base
+-------------------------------------
+
+The dry runs of the ECO stage are written again for the release 1.4
+layouts (Tacna-CIE integration notes, section 7.4). Two checks of the
+copy are new.
+
+``make check-base-layers`` runs ``scripts/eco/xor_base_layers.py`` on
+each edited level. It compares the level's final GDS with the release's
+by XOR on every layer but the signal metals and vias that the level's ECO
+configuration lets change, and fails on a layer that holds an XOR shape,
+a layer found in one GDS alone, or a missing input. Run on the final GDS
+of release 1.3.1 against release 1.3's, it compared 17 base layers and
+found 0 XOR shapes, in 20.6 s for the partition and 109.6 s for the
+merged top. ``make test-check-base-layers`` plants boxes on Activ and
+GatPoly in a small GDS of kit cells, and the check must fail on them. CI
+runs the test.
+
+``make check-revision-value`` takes the final top's REVISION from the
+revision check and compares it with the ECO's own value
+(``ECO_REVISION_NAME``, 010401 for the revision dry run). The revision
+check alone compares the ties with the copy's package, so it would also
+pass on a patch that left the package unchanged. The check fails where no
+value is given.
+
+8.5 Workload and power
+----------------------
+
+The power goals compare with release 1.3.1 only on the same stimulus
+(specification, section 8.2). ``make check-workload`` compares the four
+stimulus files of the workload case (``stream``, ``setup``, ``actions``
+and ``ready`` of ``tests/cases/workload_1/``) with release 1.3.1's
+checksums in ``tests/workload/workload.sha256``, and ``make
+test-check-workload`` changes a copy of a file or of the checksums, where
+only the unchanged copy may pass. Both run in ``make ci`` and ``make
+signoff``. Each level's sign-off holds ``workload_ns`` to 108,798.1 to
+108,798.11 ns.
+
+``make power-breakdown-LEVEL`` sums the instance power of a level's
+sign-off run by unit and by cell class, lists the flip-flops by register
+group with the number that are free-running, and fails unless the sum
+equals the report's ``power_mw`` within 0.1%. The power record of
+release 1.3.1 (runs/power_1.3.1.rst) was made with it. ``make
+test-power-breakdown`` runs it on a small level of its own with planted
+faults in the instance and activity files, each of which must fail. CI
+runs the test.
+
+8.6 Scan chain ends
+-------------------
+
+``make test-scan-stitch`` builds a small block of two clocks in the
+layout tool, with repair buffers and inverters between every
+synchronizer's first stage and its source, and asks the stitcher's scan
+procedures for each stage and for the chain end. All 16 cases must pass
+and the count must be complete. It needs no layout of the design, so CI
+runs it.
+
+8.7 Equivalence of the clock gates
+----------------------------------
+
+``make equiv-gates``, which is being written, is to prove the gated
+netlist of each level equal to the netlist of the RTL before the gates,
+with the registers paired, except at the groups whose load condition
+changed (specification, table 10d). Those groups may hold another value
+in cycles in which nothing reads them, so they are listed as the
+exceptions of the proof, and the testbench shows their function. Until
+the check is committed and run, the gates rest on the bench runs and the
+mutant check alone.
+
+9. Not covered
 ==============
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last
@@ -852,21 +934,23 @@ test-load-length`` checks it (section 7.4). The bench's reset procedures
 address channels 5 to 7 and the NAV memory, and only the sweep of both
 resets writes a register of channels 16 to 19.
 
-Release 1.3.1 has no case in which an overflowed count is taken in FLUSH,
-which sets the flag after the integration has ended, and none in which the
-first sample after a partition's gap is dropped at a full queue and a later
-one takes the count. No case reaches the five drops at one edge that the
-interface allows (Tacna-CIE interface, section 4.3). The model refuses a
-BITPTR write in LOAD but not the other parameter writes that the host rule
-forbids there. The top's first reset synchronizer stage without reset
-(section 7.6) and three faults on the changed lines (table 9f) are not
-caught. The figures of release 1.3.1 come from the trial eco_metal_1_trial2,
-the ECO chain on the release 1.3 build, and not from a release run.
+The three faults of table 9e are not caught, and no port test can catch
+them. The first never acts, since no sample reaches the slot at the edge
+of the partition's start. The other two differ only inside the
+partition, because the missed-step flag is sticky and the partition's
+start clears the overflow before any sample. A command on a stated edge
+(M5 of the design review) needs a bench action that places a CONTROL
+write on that edge, which the locked bench lacks. No case counts more
+than one queue drop and one refusal at an edge, because one sample a
+cycle reaches one partition, so no more can occur (Tacna-CIE interface,
+section 4.3). The core reset bench of section 8.2 does not count in a
+release run, where the mutant of the first reset stage stays a miss of
+the locked bench.
 
 The testbench is locked, so REVISION is read only where its case format
-allows. Table 10 lists what it cannot express.
+allows. Table 11 lists what it cannot express.
 
-.. table:: Table 10. REVISION reads that the bench cannot express
+.. table:: Table 11. REVISION reads that the bench cannot express
 
    ===============================================  ==============================================
    Not expressible                                  Reason, and what is run in its place
