@@ -359,7 +359,7 @@ run.
                                                                                 structure check; no map file                        overflow);
                                                                                                                                     check-eco-cone-metal-1;
                                                                                                                                     release run open
-   M10   No test case was named for the function change               moderate  Verification, section 7.1, table 9b: the cases      contention_4 to
+   M10   No test case was named for the function change               moderate  Verification, section 7.1, table 9a: the cases      contention_4 to
                                                                                 with their STATUS bit 10 and DROPS; bench run       contention_6, finish_9,
                                                                                 contention (specification, section 12.4)            abort_7 and the rewritten
                                                                                                                                     cases (verification,

@@ -200,8 +200,10 @@ that cycle, with or without a sample.
 
 DROPS (section 10) counts the samples that an integration loses. It is
 cleared at the edge that takes START and saturates at 65,535. Several drops
-at one edge are each counted, at most five: one refusal at the input and
-one queue drop in each partition. Table 2a gives what is counted.
+at one edge are each counted. One sample a cycle reaches one partition,
+and a sample leaves the port register at the edge after it arrives, so at
+most one queue drop and one refusal at the input fall on one edge. Table
+2a gives what is counted.
 
 .. table:: Table 2a. Drops counted in DROPS
 
@@ -800,7 +802,7 @@ cases at the edge of a state change.
                                                steps are kept
    rst_core_n during a register transfer       section 9.3
    rst_reg_n during a register transfer        section 9.3
-   several drops at one edge                   each is counted, five at most (section 4.3)
+   several drops at one edge                   each is counted, two at most (section 4.3)
    ==========================================  ==============================================
 
 13. Releases

@@ -712,7 +712,8 @@ clock's rate (power record of release 1.3.1, section 5). In the partition
 694 of the 1,648 flip-flops are free-running and draw 3.440 mW, about
 4.96 uW each, and the other 954, behind gates that are mostly closed,
 draw 0.089 mW, about 0.09 uW each. ``u_nco`` shows the same, since its
-748 gated flip-flops and its logic draw 0.078 mW in all. At the top 2,225
+748 flip-flops, whose loads wait for a parameter or an epoch step, and its
+logic draw 0.078 mW in all. At the top 2,225
 of 5,145 flip-flops are free-running and draw 10.302 mW, and the other
 2,920 draw 0.042 mW. About 42% of the flip-flops at each level therefore
 take over 97% of the sequential group. A gate cell draws about 1.8 uW
@@ -742,9 +743,10 @@ model. The duties follow from the workload case: of its 12,785 cycles,
 RUN takes 4,080 (0.32), in which each partition updates one cell a cycle
 and receives a sample every fourth cycle (0.08), each partition drains
 1,024 words (0.08), the readout passes 4,096 (0.32, or 0.04 for each of
-its eight entries), and LOAD takes 43. The duties of table 10d are the
-shares of edges at which each gate's enable is high in an RTL simulation
-of that case, and they agree with these counts.
+its eight entries), and LOAD takes 43. The duties of table 10d were
+counted as the share of edges at which each gate's enable is high, in a
+simulation of the release 1.4 RTL on that case of which no run record is
+kept, and they agree with these counts.
 
 Table 10d gives the groups that the RTL of release 1.4 gates, with the
 unit that holds each. The load condition is changed where the gated
