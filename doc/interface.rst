@@ -471,7 +471,7 @@ Table 4 lists the states as STATUS shows them.
 
 START in any state but IDLE, and FINISH or ABORT where not listed, are
 ignored. The flags, the drop counter and the monitors keep their values
-until the next START, so that the host reads them after the drain.
+until the next START in IDLE, so that the host reads them after the drain.
 
 7.3 Boundary cases
 ------------------
