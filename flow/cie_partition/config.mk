@@ -68,6 +68,11 @@ export LEVEL_SDC              = $(abspath $(LEVEL_DIR)/../../constraints/$(DESIG
 # leaves 63 ps for 120 more hold buffers.
 export HOLD_SLACK_MARGIN      = 0.15
 
+# Repair leaves slew a margin under the 1.0 ns limit: with none, a gate
+# enable net of the nav parameter writes ended at 1.053 ns once extracted
+# (run back_partition_22).
+export SLEW_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
