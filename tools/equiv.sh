@@ -127,6 +127,10 @@ for lib in "${libs[@]+"${libs[@]}"}"; do liberty+=("$(readlink -f "$lib")"); don
         echo "golden_x: $golden_x"
         echo "coarse_cells: true"
     fi
+    # A gate that one design adds has no partner in the other, so with
+    # GATES_AS_ENABLES set each library clock gate is read as the enable of
+    # the flip-flops that it clocks.
+    if [ -n "${GATES_AS_ENABLES:-}" ]; then echo "clock_gates: as_enables"; fi
     echo "clock: $(quote_list "${clocks[@]}")"
     # Functional mode only: scan is compared by the shift simulation
     echo "constants: {scan_en: 0, scan_mode: 0}"
@@ -138,6 +142,7 @@ for lib in "${libs[@]+"${libs[@]}"}"; do liberty+=("$(readlink -f "$lib")"); don
     # A sweep of every point lists each one that differs or stays open,
     # where the default search stops at the first difference that it shows.
     if [ -n "${EQUIV_SEARCH:-}" ]; then echo "search: $EQUIV_SEARCH"; fi
+    if [ -n "${EQUIV_REPORTED:-}" ]; then echo "max_reported_differences: $EQUIV_REPORTED"; fi
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
@@ -150,5 +155,37 @@ cd "$work"
 status=0
 "${EQUIV:-eqcheck}" --config job.yaml > run.log 2>&1 || status=$?
 grep -h "Verdict" run.log || tail -n 20 run.log
+
+# ----------------------------------------------------------------------------
+# Differing points
+# ----------------------------------------------------------------------------
+# points.txt names, for the project's own judges, each point that the
+# diagnosis found to differ with registers paired: a register of the golden
+# with its pin, an output, or a box pin as INSTANCE/PIN. Its first line
+# gives the verdict, how many points were found, listed and undecided, and
+# whether registers without a partner were the only reason given.
+if [ -f report.json ]; then
+    python3 - report.json points.txt <<'PYTHON' || echo "equiv.sh: points.txt not written"
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+diagnosis = report.get("diagnosis") or {}
+failing = diagnosis.get("failing") or []
+found = diagnosis.get("failing_found")
+codes = {reason.get("code") for reason in report.get("reasons") or []}
+lines = ["verdict %s exit %s found %s listed %d undecided %s unpaired %s"
+         % (report.get("verdict"), report.get("exit_code"), "none" if found is None else found,
+            len(failing), diagnosis.get("undecided", "none"),
+            "only" if codes == {"unmatched-registers"} else "no")]
+for item in failing:
+    point = item.get("golden") or ""
+    if ":" in point:
+        name, pin = point.rsplit(":", 1)
+        lines.append("differs %s %s" % (name.split("$")[0], pin))
+    else:
+        box_pin = re.fullmatch(r"(.*)\.([A-Za-z_]\w*(?:\[\d+\])?)", point)
+        lines.append("differs %s -" % (box_pin.group(1) + "/" + box_pin.group(2) if box_pin else point))
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PYTHON
+fi
 echo "equiv.sh: $level exit $status"
 exit "$status"
