@@ -132,6 +132,59 @@ equiv-frozen-plant:
 	    $(FROZEN)/synth,$(PLANT)/equiv,$(PLANT)/equiv.txt)
 
 # ----------------------------------------------------------------------------
+# Equivalence across the clock gates
+# ----------------------------------------------------------------------------
+# The RTL of GATES_BASE_COMMIT, the last before the clock gates, is taken from
+# the repository's history, synthesized at both levels and proven against its
+# own netlists. Each level's netlist is then proven against it with every
+# clock gate read as the enable of its flip-flops. The groups named in
+# tests/equiv/gates_changed_LEVEL.txt load in fewer cycles than before and
+# must differ, and no other register may (scripts/equiv/check_gates.py).
+# Run it without -j, since each proof takes four threads.
+GATES_BASE_COMMIT := a3e8088
+GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)
+GATES_BASE_RTL     = $(filter %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv)) \
+                     $(filter-out %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv))
+
+GATES_WORDS_cie_partition  := resets rst_core_n
+GATES_WORDS_tacna_cie      := resets "rst_core_n rst_reg_n" keep "cie_channels cie_revision" blackboxes cie_partition
+GATES_CLOCKS_cie_partition := clk_core
+GATES_CLOCKS_tacna_cie     := clk_core clk_reg
+
+# The rotator's product_valid is new with its increment gate. Like the RTL,
+# its copy in the golden loads the last track stage's valid.
+GATES_NEW_cie_partition    := u_rotator/product_valid=track_valid[2]
+GATES_NEW_tacna_cie        :=
+
+.PHONY: equiv-gates
+.PRECIOUS: $(GATES_BASE)/%/netlist.v $(GATES_BASE)/%/equiv.txt
+
+$(GATES_BASE)/rtl/cie_pkg.sv:
+	rm -rf $(GATES_BASE) && mkdir -p $(GATES_BASE)
+	git archive $(GATES_BASE_COMMIT) rtl | tar -x -C $(GATES_BASE)
+	test -f $@
+
+$(GATES_BASE)/%/netlist.v: $(GATES_BASE)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/kit.key
+	$(call synthesize_files,$*,$(@D),constraints/$*.func.sdc,$(GATES_BASE_RTL),$(GATES_WORDS_$*))
+
+$(GATES_BASE)/%/equiv.txt: $(GATES_BASE)/%/netlist.v tools/equiv.sh
+	$(call equivalence,$*,$(@D),$<,$(GATES_CLOCKS_$*))
+
+# $(call check_gates,LEVEL,NETLIST,SYNTH_DIR,WORK)
+check_gates = python3 scripts/equiv/check_gates.py --level $(1) --netlist $(2) --synth $(3) \
+    --golden $(GATES_BASE)/$(1) --changed tests/equiv/gates_changed_$(1).txt --work $(4) --kit $(KIT) \
+    --clock $(GATES_CLOCKS_$(1)) $(foreach pair,$(GATES_NEW_$(1)),--new '$(pair)')
+
+equiv-gates: $(foreach level,$(LEVELS),$(INFRA)/$(level)/equiv_gates.txt)
+
+$(INFRA)/%/equiv_gates.txt: $(INFRA)/%/netlist.v $(GATES_BASE)/%/equiv.txt tests/equiv/gates_changed_%.txt \
+                            scripts/equiv/check_gates.py tools/equiv.sh
+	rm -rf $(INFRA)/$*/equiv_gates && mkdir -p $(INFRA)/$*/equiv_gates
+	$(call check_gates,$*,$<,$(INFRA)/$*,$(INFRA)/$*/equiv_gates) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check: check-kit
