@@ -156,7 +156,7 @@ GATES_CLOCKS_tacna_cie     := clk_core clk_reg
 GATES_NEW_cie_partition    := u_rotator/product_valid=track_valid[2]
 GATES_NEW_tacna_cie        :=
 
-.PHONY: equiv-gates
+.PHONY: equiv-gates test-equiv-gates
 .PRECIOUS: $(GATES_BASE)/%/netlist.v $(GATES_BASE)/%/equiv.txt
 
 $(GATES_BASE)/rtl/cie_pkg.sv:
@@ -177,12 +177,27 @@ check_gates = python3 scripts/equiv/check_gates.py --level $(1) --netlist $(2) -
 
 equiv-gates: $(foreach level,$(LEVELS),$(INFRA)/$(level)/equiv_gates.txt)
 
-$(INFRA)/%/equiv_gates.txt: $(INFRA)/%/netlist.v $(GATES_BASE)/%/equiv.txt tests/equiv/gates_changed_%.txt \
-                            scripts/equiv/check_gates.py tools/equiv.sh
+$(INFRA)/%/equiv_gates.txt: $(INFRA)/%/netlist.v $(GATES_BASE)/%/netlist.v $(GATES_BASE)/%/equiv.txt \
+                            tests/equiv/gates_changed_%.txt scripts/equiv/check_gates.py tools/equiv.sh
 	rm -rf $(INFRA)/$*/equiv_gates && mkdir -p $(INFRA)/$*/equiv_gates
 	$(call check_gates,$*,$<,$(INFRA)/$*,$(INFRA)/$*/equiv_gates) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# A top whose first readout buffer entry is written at every arrival, where
+# the gate kept the RTL's condition, must fail the check with every
+# difference in that entry.
+GATES_PLANT := $(INFRA)/tests/equiv_gates
+
+test-equiv-gates: $(GATES_BASE)/tacna_cie/netlist.v $(GATES_BASE)/tacna_cie/equiv.txt tests/equiv/plant_entry_enable.py \
+                  tests/equiv/expect_gates_failure.sh scripts/equiv/check_gates.py tools/equiv.sh
+	rm -rf $(GATES_PLANT) && mkdir -p $(GATES_PLANT)/rtl $(GATES_PLANT)/equiv_gates
+	cp rtl/* $(GATES_PLANT)/rtl/
+	python3 tests/equiv/plant_entry_enable.py $(GATES_PLANT)/rtl/cie_readout.sv
+	$(call synthesize_files,tacna_cie,$(GATES_PLANT)/synth,constraints/tacna_cie.func.sdc,\
+	    $(patsubst rtl/%,$(GATES_PLANT)/rtl/%,$(RTL_FILES)),$(GATES_WORDS_tacna_cie))
+	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_readout/buffer[0][*]' \
+	    $(call check_gates,tacna_cie,$(GATES_PLANT)/synth/netlist.v,$(GATES_PLANT)/synth,$(GATES_PLANT)/equiv_gates)
 
 # ----------------------------------------------------------------------------
 # Checks
