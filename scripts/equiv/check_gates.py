@@ -3,30 +3,15 @@
 # check_gates.py
 # Clock gates proven against the ungated netlist
 # ============================================================================
-"""Usage: check_gates.py --level LEVEL --netlist NETLIST --synth DIR
-          --golden DIR --changed LIST --work DIR --kit DIR --clock NAME...
-          [--new REGISTER=SOURCE]...
+"""The registers of a changed group load in fewer cycles than before, so a
+paired proof finds them different. Their gates are removed in a copy of the
+netlist, which must then be proven equivalent, and each group is built back
+alone, which must differ at the registers behind its gates and nowhere else.
 
-Proves a gated netlist against the netlist of the RTL before its gates,
-with every clock gate read as the enable of its flip-flops. LIST names the
-register groups whose load condition the gates changed. The registers of
-those groups load in fewer cycles than before, so no proof can pair them,
-and their gates are held open in a copy of the netlist:
-
-  open     every listed gate held open, which must be proven equivalent
-  GROUP    every listed gate held open but those of one group, which must
-           differ, and only at registers that those gates clock
-
-A register that the gates added (REGISTER, such as a valid flip-flop for a
-gated stage) has no partner, and the proof would leave every point that
-rests on it open. The golden copy gains the same cell, loading the output of
-its SOURCE register in every cycle as the RTL says, and both copies gain an
-output port that reads it, so that the two pair and are compared.
-
-A register of a group without a clock gate of its own, a gate that clocks a
-register outside the list, a group that matches nothing or shows no
-difference, a difference elsewhere, and an undecided or refused proof all
-fail."""
+A register that the gates brought in (--new REGISTER=SOURCE) would have no
+partner and leave every point behind it open. The golden copy gains the same
+cell loading its SOURCE in every cycle, as the RTL says, and both copies
+gain a port that reads it."""
 
 import argparse
 import os
@@ -54,8 +39,8 @@ def plain(name):
 # Netlist
 # ----------------------------------------------------------------------------
 def read_netlist(text):
-    """Instances of a flat netlist: name to cell, pins and the span of the
-    text of the pin connection."""
+    """Instances of a flat netlist: name to cell, pins (net and the span of
+    its text) and the span of the whole statement."""
     instances = {}
     start = 0
     for end in (match.start() for match in re.finditer(";", text)):
