@@ -141,7 +141,7 @@ equiv-frozen-plant:
 # tests/equiv/gates_changed_LEVEL.txt load in fewer cycles than before and
 # must differ, and no other register may (scripts/equiv/check_gates.py).
 # Run it without -j, since each proof takes four threads.
-GATES_BASE_COMMIT := a3e8088
+GATES_BASE_COMMIT := 28174a0
 GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)
 GATES_BASE_RTL     = $(filter %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv)) \
                      $(filter-out %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv))
@@ -1892,6 +1892,7 @@ test-check-workload: scripts/power/check_workload.sh tests/workload/test_check_w
 ci: check-workload test-check-workload
 
 SIGNOFF_STEPS += check-workload test-check-workload
+SIGNOFF_STEPS += equiv-gates test-equiv-gates
 
 test-eco-chain:
 	mkdir -p $(ECO_HOME)/tests
