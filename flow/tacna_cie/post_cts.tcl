@@ -150,6 +150,24 @@ proc walk {iterm} {
   return [list $drivers $partitions]
 }
 
+# Names of the leaf pins below a tree pin, the pin itself included where
+# its cell drives registers directly.
+proc leaves_below {iterm} {
+  set below {}
+  set drives 0
+  foreach load [loads_of [output_of [$iterm getInst]]] {
+    if {[is_tree_cell $load]} {
+      lappend below {*}[leaves_below $load]
+    } elseif {![is_partition $load]} {
+      set drives 1
+    }
+  }
+  if {$drives} {
+    lappend below [pin_name $iterm]
+  }
+  return $below
+}
+
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
@@ -277,6 +295,44 @@ proc delay_to {handle target} {
   }
 }
 
+# Shared lifts, from the branch's pin down. Where every leaf below a tree
+# pin is more than the threshold short of the level, the smallest of their
+# gaps goes in front of that pin once, and the pins below are visited
+# with what is left. A pin with a single leaf below is left to the leaf
+# pass. Leaves are measured again at every pin, since each cell above
+# moves them.
+proc share {iterm level threshold leaf_at} {
+  set below [leaves_below $iterm]
+  set gaps {}
+  foreach name $below {
+    if {![dict exists $leaf_at $name]} {
+      set gaps {}
+      break
+    }
+    lappend gaps [expr {$level - [centre [dict get $leaf_at $name]]}]
+  }
+  if {[llength $gaps] > 1 && [tcl::mathfunc::min {*}$gaps] > $threshold} {
+    set gap [tcl::mathfunc::min {*}$gaps]
+    set node [list $iterm node 0.0 0.0]
+    if {$::delays eq {}} {
+      set ::delays [cell_delays $node]
+    }
+    set before $::added
+    delay_by $node [expr {[centre $node] + $gap}] [plan $gap $::delays]
+    if {$::added > $before} {
+      incr ::shared
+      foreach name $below {
+        dict set ::shared_leaves $name 1
+      }
+    }
+  }
+  foreach load [loads_of [output_of [$iterm getInst]]] {
+    if {[is_tree_cell $load]} {
+      share $load $level $threshold $leaf_at
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Partition trunks
 # ----------------------------------------------------------------------------
@@ -352,6 +408,8 @@ estimate_parasitics -placement
 
 set branches {}
 set ::freed {}
+set shared_total 0
+set leaf_total 0
 set pending [loads_of [[$block findBTerm clk_core] getNet]]
 while {[llength $pending] > 0} {
   set pending [lassign $pending iterm]
@@ -384,28 +442,51 @@ while {[llength $pending] > 0} {
   }
 
   # Leaves more than 0.08 ns ahead of the branch's 90th percentile rise
-  # to it. Their drivers are alike, so the delays measured at the first
-  # leaf serve them all, and a second pass takes up what the first left.
+  # to it, first by the lifts that they share and then each alone. Every
+  # cell drives one tree cell's input, so the delays measured at the first
+  # pin serve the branch, and a second leaf pass takes up what the first
+  # left.
   set leaves [lsort -real -index 0 $leaves]
   set level [lindex $leaves [expr {[llength $leaves] * 9 / 10}] 0]
+  set threshold 0.08
+  set leaf_at {}
+  foreach entry $leaves {
+    set leaf [lindex $entry 1]
+    dict set leaf_at [pin_name [lindex $leaf 0]] $leaf
+  }
+  set ::delays {}
+  set ::shared 0
+  set ::shared_leaves {}
+  set first_cell $::added
+  share $iterm $level $threshold $leaf_at
+  set shared_cells [expr {$::added - $first_cell}]
+
   set lifted {}
-  set delays {}
+  set first_cell $::added
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach entry $leaves {
       set leaf [lindex $entry 1]
       set value [centre $leaf]
-      if {$value >= $level - 0.08} {
+      if {$value >= $level - $threshold} {
         continue
       }
-      if {$delays eq {}} {
-        set delays [cell_delays $leaf]
+      if {$::delays eq {}} {
+        set ::delays [cell_delays $leaf]
       }
-      delay_by $leaf $level [plan [expr {$level - $value}] $delays]
-      dict set lifted [lindex $leaf 0] 1
+      set before $::added
+      delay_by $leaf $level [plan [expr {$level - $value}] $::delays]
+      if {$::added > $before} {
+        dict set lifted [lindex $leaf 0] 1
+      }
     }
   }
-  utl::info FLW 975 [format "Branch %s: %d leaves, %d lifted towards %.3f ns." [pin_name $iterm] \
-    [llength $leaves] [dict size $lifted] $level]
+  set leaf_cells [expr {$::added - $first_cell}]
+  incr shared_total $shared_cells
+  incr leaf_total $leaf_cells
+  utl::info FLW 977 [format "Branch %s: %d shared lifts of %d cells over %d leaves." [pin_name $iterm] \
+    $::shared $shared_cells [dict size $::shared_leaves]]
+  utl::info FLW 975 [format "Branch %s: %d leaves, %d lifted alone by %d cells towards %.3f ns." [pin_name $iterm] \
+    [llength $leaves] [dict size $lifted] $leaf_cells $level]
   set branch [handle $iterm "[llength $sinks] sinks" $sinks]
   if {$branch ne {}} {
     lappend branches $branch
@@ -427,7 +508,8 @@ foreach branch $branches {
 foreach name $::freed {
   set_dont_touch [get_cells $name]
 }
-utl::info FLW 974 "Clock balance: $::added cells."
+utl::info FLW 974 [format "Clock balance: %d cells, %d in shared lifts, %d at single leaves, %d at branches." \
+  $::added $shared_total $leaf_total [expr {$::added - $shared_total - $leaf_total}]]
 
 # Spare flops kept ahead of timing repair
 source [file join $::env(FLOW_COMMON) spare_flops.tcl]
