@@ -219,15 +219,14 @@ proc location {handle} {
 }
 
 # Cells whose delays, from the given table, bring a gap nearest to zero:
-# every mix of up to 12 cells is tried, and of two mixes equally near the
-# one with fewer cells wins. Taking the nearest cell first, and then the
-# nearest to what was left, put two partitions' branches 0.14 ns past
-# their target (back_top_9).
-proc plan {gap delays} {
+# every mix of up to 12 cells is tried, and of the mixes that come within
+# the tolerance of the nearest the one with fewest cells wins. Taking the
+# nearest cell first, and then the nearest to what was left, put two
+# partitions' branches 0.14 ns past their target (back_top_9).
+proc plan {gap delays {tolerance 0.001}} {
   set names [dict keys $delays]
-  set best {}
-  set best_gap [expr {abs($gap) - 0.005}]
-  set best_count 0
+  set mixes {}
+  set nearest [expr {abs($gap) - 0.005}]
   set counts [lrepeat [llength $names] 0]
   while {1} {
     set sum 0.0
@@ -237,13 +236,9 @@ proc plan {gap delays} {
       incr total $count
     }
     set left [expr {abs($gap - $sum)}]
-    if {$total > 0 && ($left < $best_gap - 0.001 || (abs($left - $best_gap) <= 0.001 && $total < $best_count))} {
-      set best {}
-      foreach name $names count $counts {
-        lappend best {*}[lrepeat $count $name]
-      }
-      set best_gap $left
-      set best_count $total
+    if {$total > 0 && $left < abs($gap) - 0.005} {
+      lappend mixes [list $left $total $counts]
+      set nearest [expr {min($nearest, $left)}]
     }
     # next mix, counting up with at most 12 cells in all
     set index 0
@@ -257,6 +252,24 @@ proc plan {gap delays} {
     }
     if {$index == [llength $names]} {
       break
+    }
+  }
+
+  set best {}
+  set best_left 0.0
+  set best_count 0
+  foreach mix $mixes {
+    lassign $mix left total counts
+    if {$left > $nearest + $tolerance} {
+      continue
+    }
+    if {$best eq {} || $total < $best_count || ($total == $best_count && $left < $best_left)} {
+      set best {}
+      foreach name $names count $counts {
+        lappend best {*}[lrepeat $count $name]
+      }
+      set best_left $left
+      set best_count $total
     }
   }
   return $best
@@ -318,7 +331,7 @@ proc share {iterm level threshold leaf_at} {
       set ::delays [cell_delays $node]
     }
     set before $::added
-    delay_by $node [expr {[centre $node] + $gap}] [plan $gap $::delays]
+    delay_by $node [expr {[centre $node] + $gap}] [plan $gap $::delays $::lift_tolerance]
     if {$::added > $before} {
       incr ::shared
       foreach name $below {
@@ -449,6 +462,12 @@ while {[llength $pending] > 0} {
   set leaves [lsort -real -index 0 $leaves]
   set level [lindex $leaves [expr {[llength $leaves] * 9 / 10}] 0]
   set threshold 0.08
+
+  # A lift takes the fewest cells that come within 0.02 ns of the nearest
+  # mix, well inside the threshold. At the slow corner six sg13g2_buf_2
+  # and one sg13g2_dlygate4sd3_1 both add about 0.6 ns, and the first mix
+  # draws about twice the power.
+  set ::lift_tolerance 0.02
   set leaf_at {}
   foreach entry $leaves {
     set leaf [lindex $entry 1]
@@ -474,7 +493,7 @@ while {[llength $pending] > 0} {
         set ::delays [cell_delays $leaf]
       }
       set before $::added
-      delay_by $leaf $level [plan [expr {$level - $value}] $::delays]
+      delay_by $leaf $level [plan [expr {$level - $value}] $::delays $::lift_tolerance]
       if {$::added > $before} {
         dict set lifted [lindex $leaf 0] 1
       }
