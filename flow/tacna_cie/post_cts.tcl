@@ -8,10 +8,10 @@
 # both levels, and the top's own leaves spread by about 0.3 ns. The
 # partitions' pins first get trunks of their own from the port. Delay
 # cells then lift the early leaves of the top's registers towards the late
-# ones, and move each branch of the tree until the centres of their
-# arrival windows meet: a top branch that holds no partition pin, or a
-# partition pin with its window from the view's min and max clock tree
-# path.
+# ones, once in front of a tree cell where every leaf below it lags, and
+# move each branch of the tree until the centres of their arrival windows
+# meet: a top branch that holds no partition pin, or a partition pin with
+# its window from the view's min and max clock tree path.
 set block [ord::get_db_block]
 set ::scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
 set_propagated_clock [all_clocks]
@@ -458,7 +458,8 @@ while {[llength $pending] > 0} {
   # to it, first by the lifts that they share and then each alone. Every
   # cell drives one tree cell's input, so the delays measured at the first
   # pin serve the branch, and a second leaf pass takes up what the first
-  # left.
+  # left. A higher threshold does not save cells, because one leaf near
+  # the level then keeps its whole subtree from a shared lift.
   set leaves [lsort -real -index 0 $leaves]
   set level [lindex $leaves [expr {[llength $leaves] * 9 / 10}] 0]
   set threshold 0.08
