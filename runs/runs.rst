@@ -133,7 +133,7 @@ this folder, named after the run.
    back_partition_24     cie_partition  sign-off      1.00      0.00       0.103      2         0    -
    back_top_57           tacna_cie      sign-off      0.72      0.00       0.074      2         0    -
    back_top_58           tacna_cie      clock tree    -         -          -          -         -    -
-   back_top_59           tacna_cie      sign-off      0.76      0.00       0.077      -         0    -
+   back_top_59           tacna_cie      sign-off      0.76      0.00       0.077      2         0    -
    back_top_60           tacna_cie      sign-off      0.73      0.00       0.069      5         0    -
    back_top_61           tacna_cie      sign-off      0.82      0.00       0.083      1         0    -
    back_top_62           tacna_cie      GDS           -         -          -          -         -    -
@@ -194,12 +194,12 @@ back_partition_20 to back_partition_24 and back_top_57 to back_top_65 are
 working runs of the release 1.4 power work on this machine (run record of
 the power trials of release 1.4). Each sign-off row is a partial sign-off
 with ``--only``, so its figures are sign-off's on that layout but the
-layout is not signed off. back_partition_24 and back_top_62 to back_top_65
-ran power, slack, clocks and electrical, and back_partition_22 and
-back_partition_23 the same. back_top_57 and back_top_59 to back_top_61 ran
+layout is not signed off. back_partition_22 to back_partition_24 and
+back_top_63 to back_top_65 ran power, slack, clocks and electrical.
+back_top_57 and back_top_59 to back_top_61 ran
 power, slack and clocks without electrical, and back_partition_20 and
 back_partition_21 ran power alone. back_top_58 was judged at the clock tree
 and back_top_62, built on the wrong partition views, has no figures that
-were kept. Overflow and DRC come from the flow's log of each run where
-that log was found beside its sign-off, and back_top_59's log holds no
-global route, since that run restarted after it.
+were kept. Overflow and DRC are the last global route and detailed route
+counts in the flow's log of each run, where that log was found beside
+its sign-off. back_partition_20's layout log was not identified.
