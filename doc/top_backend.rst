@@ -116,40 +116,66 @@ the middle two.
 
 Balancing follows in the same hook, at the slow corner on placement
 parasitics. A branch of the tree is a partition pin, with the view's
-window behind it, or the highest tree pin with no partition below. Within
-each top branch, a leaf that arrives more than 0.08 ns ahead of the
-branch's 90th percentile gets delay cells in front of its driver. Each
-branch then gets delay cells in front of its pin until the centre of its
-window comes nearest to the latest centre. A partition's cells go in
+window behind it, or the highest tree pin with no partition below. Each
+top branch first brings its early leaves up to a level, the 90th
+percentile of its leaves' arrivals, and the branches are then delayed
+until the centres of their windows meet.
+
+A leaf is lifted when it arrives more than 0.08 ns ahead of the level.
+The lifts are shared where they can be. From the branch's pin down,
+wherever every leaf below a tree cell is more than 0.08 ns short of the
+level, the smallest of their gaps is put in once in front of that cell,
+and the cells below it are visited with what is left. A tree cell with a
+single leaf below is left to the leaf pass. Each leaf that is still more
+than 0.08 ns short then gets delay cells in front of its own driver, and
+a second leaf pass takes up what the first left. A higher threshold does
+not save cells, because one leaf near the level keeps its whole subtree
+from a shared lift. At 0.12 ns the top took 676 cells against 669 and the
+skew widened (run record of the power trials of release 1.4).
+
+Each branch then gets delay cells in front of its pin until the centre of
+its window comes nearest to the latest centre. A partition's cells go in
 front of the last buffer of its trunk, so that its pin keeps that
-buffer's edge. The cells are ``sg13g2_dlygate4sd3_1``,
-``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``. Each branch measures the
-delay that each adds in front of its pin, the mix of up to 12 cells that
-comes nearest to the gap is put in, and the cells are kept from later
-repairs. Table 2 gives the branches of run back_top_10, which was measured
-at four channels on the partition of run back_partition_12.
+buffer's edge. With one delay cell driving a partition's pin, the flat
+skew had been 0.818 ns at the slow corner (run back_top_9).
 
-.. table:: Table 2. Clock branches of run back_top_10 at four channels, slow corner, placement parasitics
+The cells are ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_2``, and they are kept from later repairs. The delay that
+each adds is measured in front of the first pin that a branch lifts, and
+again in front of the branch's pin in each round of its own delay. Every
+mix of up to 12 cells is tried against the gap. A branch delay takes the
+fewest cells within 1 ps of the nearest mix, and a lift the fewest within
+0.02 ns, because six ``sg13g2_buf_2`` and one
+``sg13g2_dlygate4sd3_1`` both add about 0.6 ns at the slow corner and the
+first draws about twice the power. Release 1.3.1 drew 2.38 mW of the
+top's own 20.79 mW in its 978 balance cells (Tacna-CIE specification,
+section 8.3). Rebuilt on the same RTL, the balance lifted 634 of 749
+leaves one by one with 2,110 cells (run back_top_57), and the shared
+lifts took that to 669 cells (run back_top_59).
 
-   ==========================  =========  ================  ================
-   Branch                      Sinks      Centre before     Centre after
-                                          (ns)              (ns)
-   ==========================  =========  ================  ================
-   ``clkbuf_0`` (top)          4,301      1.933             2.301
-   ``u_partition_0``           1,486      2.326             2.326
-   ``u_partition_1``           1,486      1.701             2.279
-   ``u_partition_2``           1,486      1.700             2.279
-   ``u_partition_3``           1,486      2.325             2.325
-   ==========================  =========  ================  ================
+Table 2 gives the branches of run back_top_65, the release 1.4 RTL as
+frozen on the routed partition's views. Its balance took 631 cells: 148
+in 101 shared lifts, 463 at single leaves and 20 at the branches.
 
-In back_top_10 the balance took 1,290 cells (146 ``sg13g2_dlygate4sd3_1``,
-315 ``sg13g2_dlygate4sd1_1`` and 829 ``sg13g2_buf_2``), and lifted 485 of
-the top's 686 leaves. With one delay cell driving a partition's pin, and the
-cells taken nearest first, the flat skew had been 0.818 ns at the slow
-corner (run back_top_9). The constraints are then read again over
-the built tree, so that the port budgets count from the registers' mean
-arrival, and setup and hold are repaired at the slow and fast corners with
-a hold margin of 0.1 ns.
+.. table:: Table 2. Clock branches of run back_top_65, slow corner, placement parasitics
+
+   ===============================  ===========  ================  ================  ================
+   Branch                           Sinks        Window (ns)       Centre before     Centre after
+                                                                   (ns)              (ns)
+   ===============================  ===========  ================  ================  ================
+   ``clkbuf_1_0_0_clk_core`` (top)  2,933        2.798 to 3.081    3.453             3.453
+   ``clkbuf_1_1_0_clk_core`` (top)  2,125        1.773 to 2.265    2.541             3.429
+   ``u_partition_0``                partition    1.185 to 1.431    3.118             3.414
+   ``u_partition_1``                partition    1.185 to 1.431    2.492             3.455
+   ``u_partition_2``                partition    1.185 to 1.431    2.492             3.456
+   ``u_partition_3``                partition    1.185 to 1.431    3.117             3.414
+   ===============================  ===========  ================  ================  ================
+
+A top branch's window is the spread of its leaves after the lifts, as
+offsets from its pin, and a partition's is the view's clock tree path.
+The constraints are then read again over the built tree, so that the
+port budgets count from the registers' mean arrival, and setup and hold
+are repaired at the slow and fast corners with a hold margin of 0.1 ns.
 
 4. Routing
 ==========
