@@ -303,8 +303,8 @@ LAYOUT_HOME_tacna_cie        := $(BUILD)/tacna_cie
 
 # Hooks of the stages after placement, by ORFS stage number. A change of
 # one reruns the flow from its stage, and never from the netlist.
-STAGE_FILES_cie_partition_4 := flow/cie_partition/pre_cts.tcl flow/common/scan_enable.tcl flow/cie_partition/strip_clocks.tcl \
-                               flow/common/repair_after_tree.tcl flow/common/spare_flops.tcl
+STAGE_FILES_cie_partition_4 := flow/cie_partition/pre_cts.tcl flow/common/clock_gates.tcl flow/common/scan_enable.tcl \
+                               flow/cie_partition/strip_clocks.tcl flow/common/repair_after_tree.tcl flow/common/spare_flops.tcl
 STAGE_FILES_cie_partition_5 := flow/common/global_route.tcl flow/common/antennas.tcl
 
 # Scripts that only read a level's databases, such as its views.
@@ -576,9 +576,10 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
 # As for the partition, each stage restarts when its own hooks change. The
 # final stage merges the partition's GDS where one exists.
 
-STAGE_FILES_tacna_cie_4 := flow/common/scan_enable.tcl flow/tacna_cie/post_cts.tcl \
+STAGE_FILES_tacna_cie_4 := flow/common/clock_gates.tcl flow/common/scan_enable.tcl flow/tacna_cie/post_cts.tcl \
                            flow/common/repair_after_tree.tcl flow/common/spare_flops.tcl
-STAGE_FILES_tacna_cie_5 := flow/tacna_cie/global_route.tcl flow/common/global_route.tcl flow/common/antennas.tcl
+STAGE_FILES_tacna_cie_5 := flow/tacna_cie/global_route.tcl flow/tacna_cie/post_global_route.tcl flow/common/global_route.tcl \
+                           flow/common/antennas.tcl
 
 .PHONY: cts-tacna_cie route-tacna_cie final-tacna_cie
 

@@ -1,7 +1,12 @@
 # ============================================================================
 # pre_cts.tcl
-# Scan enable tree and spare flops before the clock tree
+# Clock gates, scan enable tree and spare flops before the clock tree
 # ============================================================================
+
+# Clock gates beside their registers, ahead of the scan enable tree that
+# reaches their test enables
+source [file join $::env(FLOW_COMMON) clock_gates.tcl]
+place_clock_gates
 
 source [file join $::env(FLOW_COMMON) scan_enable.tcl]
 
