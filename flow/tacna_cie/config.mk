@@ -97,6 +97,7 @@ export SLEW_MARGIN            = 20
 # overflow, in a different place from run to run, and lower reserves left
 # one or two (back_top_19 to back_top_24).
 export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/post_global_route.tcl
 export LAYER_ADJUSTMENTS      = Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 # Signals use Metal1 to TopMetal1, and TopMetal2 carries the supply alone.
