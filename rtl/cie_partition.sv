@@ -157,7 +157,6 @@ module cie_partition
   logic [SAMPLE_BITS-1:0] track_i     [TRACK_STAGES];
   logic [SAMPLE_BITS-1:0] track_q     [TRACK_STAGES];
   logic                   track_bit   [TRACK_STAGES];
-  logic                   track_load  [TRACK_STAGES];
 
   logic [9:0]                phase_index;
   logic [SAMPLE_BITS-1:0]    sine;
@@ -207,37 +206,19 @@ module cie_partition
     end
   end
 
-  // each stage loads only behind a valid hypothesis
-  always_comb begin
-    track_load[0] = issue_valid;
-    for (int stage = 1; stage < TRACK_STAGES; stage++)
-      track_load[stage] = track_valid[stage-1];
-  end
-
-  for (genvar stage = 0; stage < TRACK_STAGES; stage++) begin : g_track
-    logic track_clk;
-
-    cie_clock_gate u_track_gate (
-      .clk         (clk_core),
-      .enable      (track_load[stage]),
-      .test_enable (scan_en),
-      .gated_clk   (track_clk)
-    );
-
-    if (stage == 0) begin : g_first
-      always_ff @(posedge track_clk) begin
-        track_cell[0] <= cell_of(issue_channel, issue_tap, issue_hypothesis);
-        track_i[0]    <= issue_i;
-        track_q[0]    <= issue_q;
-        track_bit[0]  <= issue_bit;
-      end
-    end else begin : g_next
-      always_ff @(posedge track_clk) begin
-        track_cell[stage] <= track_cell[stage-1];
-        track_i[stage]    <= track_i[stage-1];
-        track_q[stage]    <= track_q[stage-1];
-        track_bit[stage]  <= track_bit[stage-1];
-      end
+  // The sample and cell registers load in every cycle. A gate for each
+  // stage would write the arrays from three clocks, and RTL readers then
+  // take them for a memory with one write port for each clock.
+  always_ff @(posedge clk_core) begin
+    track_cell[0] <= cell_of(issue_channel, issue_tap, issue_hypothesis);
+    track_i[0]    <= issue_i;
+    track_q[0]    <= issue_q;
+    track_bit[0]  <= issue_bit;
+    for (int stage = 1; stage < TRACK_STAGES; stage++) begin
+      track_cell[stage] <= track_cell[stage-1];
+      track_i[stage]    <= track_i[stage-1];
+      track_q[stage]    <= track_q[stage-1];
+      track_bit[stage]  <= track_bit[stage-1];
     end
   end
 

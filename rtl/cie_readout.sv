@@ -117,19 +117,12 @@ module cie_readout
     end
   end
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
-
-    cie_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (arriving && write_pointer == POINTER_BITS'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      buffer[entry] <= arriving_data;
-    end
+  // The buffer is written from one clock. A gate for each entry would give
+  // RTL readers a memory with one write port for each clock, which they
+  // cannot map to registers.
+  always_ff @(posedge clk) begin
+    if (arriving)
+      buffer[write_pointer] <= arriving_data;
   end
 
   // ==========================================================================
