@@ -184,19 +184,19 @@ $(INFRA)/%/equiv_gates.txt: $(INFRA)/%/netlist.v $(GATES_BASE)/%/netlist.v $(GAT
 	mv $@.tmp $@
 	cat $@
 
-# A top whose held read data load at every request as well, where the gate
-# kept the RTL's condition, must fail the check with every difference in
-# those registers.
+# A top whose readout data register and word count load at every ready as
+# well, where the gate kept the RTL's condition, must fail the check with
+# every difference in the readout.
 GATES_PLANT := $(INFRA)/tests/equiv_gates
 
 test-equiv-gates: $(GATES_BASE)/tacna_cie/netlist.v $(GATES_BASE)/tacna_cie/equiv.txt tests/equiv/plant_read_enable.py \
                   tests/equiv/expect_gates_failure.sh scripts/equiv/check_gates.py tools/equiv.sh
 	rm -rf $(GATES_PLANT) && mkdir -p $(GATES_PLANT)/rtl $(GATES_PLANT)/equiv_gates
 	cp rtl/* $(GATES_PLANT)/rtl/
-	python3 tests/equiv/plant_read_enable.py $(GATES_PLANT)/rtl/cie_regport_core.sv
+	python3 tests/equiv/plant_read_enable.py $(GATES_PLANT)/rtl/cie_readout.sv
 	$(call synthesize_files,tacna_cie,$(GATES_PLANT)/synth,constraints/tacna_cie.func.sdc,\
 	    $(patsubst rtl/%,$(GATES_PLANT)/rtl/%,$(RTL_FILES)),$(GATES_WORDS_tacna_cie))
-	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_regport_core/held_read_data[*]' \
+	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_readout/*' \
 	    $(call check_gates,tacna_cie,$(GATES_PLANT)/synth/netlist.v,$(GATES_PLANT)/synth,$(GATES_PLANT)/equiv_gates)
 
 # ----------------------------------------------------------------------------

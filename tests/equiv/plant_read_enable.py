@@ -1,20 +1,20 @@
 #!/usr/bin/env python3
 # ============================================================================
 # plant_read_enable.py
-# Held read data loaded at every request
+# Readout data register loaded at every ready
 # ============================================================================
-"""Rewrite the read data gate of cie_regport_core.sv in place so that the
-held read data load at every access request as well as at the end of an
-access. The gate kept the RTL's own condition there, so the gate check
-must find the change."""
+"""Rewrite the output gate of cie_readout.sv in place so that rd_data and
+the word count load at every cycle with rd_ready high as well as at a pop.
+The gate kept the RTL's own condition there, so the gate check must find
+the change."""
 
 import sys
 
 path = sys.argv[1]
 text = open(path).read()
-rule = ".enable      (finish),"
+rule = ".enable      (pop),"
 if text.count(rule) != 1:
-    sys.exit("plant_read_enable: the read data gate's enable was not found in " + path)
-planted = ".enable      (finish || request_seen),"
+    sys.exit("plant_read_enable: the output gate's enable was not found in " + path)
+planted = ".enable      (pop || rd_ready),"
 open(path, "w").write(text.replace(rule, planted))
-print("plant_read_enable: held read data loaded at every request in " + path)
+print("plant_read_enable: rd_data and the word count loaded at every ready in " + path)
