@@ -734,12 +734,13 @@ test-gatesim-flat: $(GATESIM_NETLISTS)
 # compared with the level's netlist on its parasitics at the same boundary.
 # The view may read at most READ_OPTIMISTIC_NS above the netlist and
 # READ_PESSIMISTIC_NS below it, the sums of its timer, port drive and table
-# terms (Hand-off views read back, section 4). Each level's GDS must hold
+# terms (Hand-off views read back, section 4), as make derive-read-bounds
+# gives them on release 1.4's views. Each level's GDS must hold
 # its LEF's outline and every pin, with its label.
 
 READ_OUT            := $(HANDOFF_OUT)/read
-READ_OPTIMISTIC_NS  := 0.042
-READ_PESSIMISTIC_NS := 0.062
+READ_OPTIMISTIC_NS  := 0.044
+READ_PESSIMISTIC_NS := 0.060
 READ_CORNERS        := slow typ fast
 READ_MODES          := func shift
 READ_CASES          := $(foreach level,$(LEVELS),$(foreach mode,$(READ_MODES),\
