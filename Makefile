@@ -305,7 +305,7 @@ LAYOUT_HOME_tacna_cie        := $(BUILD)/tacna_cie
 # one reruns the flow from its stage, and never from the netlist.
 STAGE_FILES_cie_partition_4 := flow/cie_partition/pre_cts.tcl flow/common/clock_gates.tcl flow/common/scan_enable.tcl \
                                flow/cie_partition/strip_clocks.tcl flow/common/repair_after_tree.tcl flow/common/spare_flops.tcl
-STAGE_FILES_cie_partition_5 := flow/common/global_route.tcl flow/common/antennas.tcl
+STAGE_FILES_cie_partition_5 := flow/cie_partition/global_route.tcl flow/common/global_route.tcl flow/common/antennas.tcl
 
 # Scripts that only read a level's databases, such as its views.
 READ_FILES_cie_partition    := flow/cie_partition/abstract.tcl

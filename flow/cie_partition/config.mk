@@ -80,7 +80,7 @@ export SLEW_MARGIN            = 10
 # Capacity left on each layer for the global router; the placer keeps the
 # flat adjustment of fastroute.tcl. With 0.65 on Metal2 and 0.5 on Metal3
 # one Metal3 edge kept a track over its capacity.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
 export LAYER_ADJUSTMENTS      = Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
 
 # Antennas are repaired once after global routing, with a margin, in place
