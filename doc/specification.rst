@@ -737,7 +737,7 @@ n x (0.1 + 4.9 d) uW behind a gate, by the figures of section 8.3, so a
 gate saves about n x 4.9 x (1 - d) uW less its own 1.8 uW. The estimates
 take the saving as n x 4.0 x (1 - d) uW and subtract no gate. That is
 about four fifths of the figure above, and the difference exceeds the
-power of the new gates (0.03 mW in the partition, 0.04 mW at the top),
+power of the new gates (0.02 mW in the partition, 0.03 mW at the top),
 so the rule leaves room for the error of the duties and of the linear
 model. The duties follow from the workload case: of its 12,785 cycles,
 RUN takes 4,080 (0.32), in which each partition updates one cell a cycle
@@ -756,9 +756,12 @@ the register already loaded only on its enable. The set must reach an
 estimated saving of at least 1.2 mW in the partition and 1.8 mW in the
 top's own logic. That is about 1.5 and 1.8 times what the goals of
 section 8.6 need (0.78 and 0.99 mW), to leave room for the estimates'
-error. The floor applies to the set as built, which the partition meets
-at 1.41 mW and the top at 3.83 mW. The measured savings are given by the
-release run (runs/release_1.4.rst), unit by unit against table 10b.
+error. The floor applies to the set as built. The top's set meets it at
+1.87 mW. The partition's set gives 1.13 mW and misses the floor by
+0.07 mW, because its track stages are not gated (see below). That is
+still 1.45 times what the partition's goal needs. The measured savings
+are given by the release run (runs/release_1.4.rst), unit by unit against
+table 10b.
 
 .. table:: Table 10d. Clock-gated register groups of release 1.4
 
@@ -773,9 +776,6 @@ release run (runs/release_1.4.rst), unit by unit against table 10b.
                    ``parameter_address`` (no unit)
    cie_partition   ``port_sample`` (``u_slot``)              35          1      ``in_valid``                        0.080   changed  0.129
    cie_partition   ``slot_sample`` (``u_slot``)              35          1      ``take_queue`` or ``take_port``     0.080   same     0.129
-   cie_partition   track stages 0, 1 and 2 (no unit)         105         3      ``issue_valid``,                    0.319   changed  0.286
-                                                                                ``track_valid[0]``,
-                                                                                ``track_valid[1]``
    cie_partition   ``write_word``, ``write_bank``, write     46          1      ``clear_active`` or any             0.439   changed  0.103
                    increments (``u_accumulator``)                               ``middle_enable``
    cie_partition   magnitudes and signs (``u_sincos``)       24          1      ``track_valid[0]``                  0.319   changed  0.065
@@ -786,9 +786,7 @@ release run (runs/release_1.4.rst), unit by unit against table 10b.
    cie_partition   ``phase_index`` (``u_nco``)               10          1      ``issue_valid``                     0.319   changed  0.027
    cie_partition   ``read_word`` (``u_accumulator``)         9           1      ``request_valid``                   0.399   changed  0.022
    cie_partition   ``middle_word`` (``u_accumulator``)       9           1      any ``read_enable``                 0.399   changed  0.022
-   cie_partition   total                                     481         16     --                                  --      --       1.415
-   tacna_cie       readout word buffer, one gate an entry    512         8      ``arriving`` with the entry's       0.040   same     1.966
-                   (``u_readout``)                                              ``write_pointer``
+   cie_partition   total                                     376         13     --                                  --      --       1.129
    tacna_cie       ``rd_data``, ``word_count``               76          1      ``pop``                             0.320   same     0.207
                    (``u_readout``)
    tacna_cie       distribution registers, one gate a        136         4      ``selected`` of the partition       0.080   same     0.500
@@ -800,20 +798,42 @@ release run (runs/release_1.4.rst), unit by unit against table 10b.
                    ``samples_per_epoch`` (``u_registers``)                      address
    tacna_cie       ``held_read_data`` (``u_regport_core``)   32          1      ``finish``                          0.011   same     0.127
    tacna_cie       ``cfg_addr`` (``u_sequencer``)            16          1      ``load_emit``                       0.001   changed  0.064
-   tacna_cie       total                                     1,026       24     --                                  --      --       3.834
+   tacna_cie       total                                     514         16     --                                  --      --       1.868
    ==============  ========================================  ==========  =====  ==================================  ======  =======  ==========
+
+Three groups that load rarely are not gated. The readout word buffer
+(``buffer`` of ``u_readout``, 512 flip-flops, 1.966 mW by the rule at a
+duty of 0.04 an entry) and the partition's three track stages
+(``track_cell``, ``track_i``, ``track_q`` and ``track_bit``, 105
+flip-flops, 0.286 mW at a duty of 0.319) are arrays. With a gate for each
+entry or stage, each array was written from several clocks, and
+sign-off's RTL readers took ``u_readout.buffer`` and the track arrays for
+memories with one write port for each clock. They cannot map such a
+memory to registers, so the rtl check stopped at both levels. Both arrays
+are therefore written from one ``clk_core`` process, as in release 1.3.1:
+the buffer at its write pointer when a word arrives, and the track stages
+in every cycle.
 
 The accumulator's held read data (``held_i``, ``held_q``, 128 flip-flops,
 0.634 mW in release 1.3.1, about 0.41 mW by the rule at a duty of 0.20)
-are not gated. They are the strips' capture flip-flops, whose clock must
-arrive 0 to 0.2 ns after the strip's ``A_CLK`` (section 6.1). To hold that
-window, the layout moves their clock pins onto leaf buffers behind the
-buffer that drives each strip's ``A_CLK`` (Tacna-CIE layout, section 7.3).
-A gate would stand between that buffer and its capture flip-flops, and
-the layout's move would take the flip-flops off the gate. The track
-registers' ``track_valid`` and ``track_done`` stay free-running, and so
-do the cycle counters ``cycle_count`` and ``since_done`` and the latency
-stamps of ``u_registers``.
+are the strips' capture flip-flops, whose clock must arrive 0 to 0.2 ns
+after the strip's ``A_CLK`` (section 6.1). To hold that window, the
+layout moves their clock pins onto leaf buffers behind the buffer that
+drives each strip's ``A_CLK`` (Tacna-CIE layout, section 7.3). A gate
+would stand between that buffer and its capture flip-flops, and the
+layout's move would take the flip-flops off the gate. The track stages'
+``track_valid`` and ``track_done`` stay free-running, and so do the cycle
+counters ``cycle_count`` and ``since_done`` and the latency stamps of
+``u_registers``.
+
+Partial sign-offs on this machine show what the two arrays cost. With
+every clock gate placed at its registers, the partition gave 13.008 mW
+with its track stages gated (run back_partition_25) and 13.327 mW without
+(back_partition_26), 0.32 mW against the 0.29 mW of the rule. The top's
+own share rose from 13.325 mW (back_top_68) to 16.542 mW (back_top_69),
+3.22 mW against the rule's 1.97 mW for the readout buffer. Both pairs are
+working runs with ``--only`` (Tacna-CIE runs), not the release figures,
+and the release run's breakdown by unit gives the split.
 
 A gated register whose load condition changed may hold a value that the
 free-running one would have replaced, in a cycle in which nothing reads
@@ -846,7 +866,10 @@ works on, by the classes of the breakdown.
    =======================  ==========================================  ====================================
 
 The gates take their groups off the free-running leaves, so the tree
-needs fewer leaf buffers and less wire where the groups stood. From
+needs fewer leaf buffers and less wire where the groups stood. To keep
+each gated clock net short, the layout moves every clock gate to the
+centre of the registers that it clocks before the tree is built
+(Tacna-CIE layout, section 7.2). From
 release 1.2 to release 1.3 the partition rose by 0.69 mW, 0.49 mW of it
 clock and 0.19 mW sequential, of which 0.18 mW is the 36 spare
 flip-flops as sinks. Of the clock's rise, 0.44 mW came between
@@ -1037,8 +1060,7 @@ metal-only fix and the block reported no revision. ``make equiv-frozen``
 proves a copy of the shipped top netlist, with every revision bit moved
 to its low tie, equivalent to the netlist of the RTL frozen at af02784,
 with every register paired (Tacna-CIE verification, section 5). Release
-1.4 moves the freeze again, to the release 1.4 RTL freeze, given in the
-README (section 12.5).
+1.4 moves the freeze again, to commit 4e69b25 (section 12.5).
 
 12.2 Spare cells
 ----------------
@@ -1547,6 +1569,8 @@ shipped ECO does not apply. Both run ``make check-base-layers``, an XOR
 of the base layers of each edited level's GDS against the base GDS. The
 patch of metal revision 1 is now part of ``rtl/``, so its ECO leaves
 ``make ci`` and ``make signoff``, and release 1.3.1 is built from its
-own commit, which the README gives. The RTL freeze moves to the commit
-that ends the release 1.4 RTL changes, the release 1.4 RTL freeze, given
-in the README.
+own commit, which the README gives. The release 1.4 RTL freeze is commit
+4e69b25 (``FROZEN_COMMIT`` in the Makefile), which writes the readout
+word buffer and the track stages from one clock again (section 8.4). Its
+RTL holds REVISION at 0x0001_0400, so ``make equiv-frozen`` proves the
+top's netlist against it as it is (Tacna-CIE verification, section 5).
