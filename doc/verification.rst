@@ -489,53 +489,56 @@ fail on each.
 5. Equivalence with the frozen RTL
 ==================================
 
-This section gives the check as the release 1.3 run made it. Release 1.4
-moves the freeze to its own RTL freeze, which the README gives
-(specification, section 12.1). At release 1.3 the RTL freeze was commit
-af02784, the RTL of release 1.2, which has the
-channel groups (Tacna-CIE specification, section 5.2) and no REVISION
-register, so a read of 0x0009 gives 0 there. Release 1.3 changes the
-function by that register alone. ``make equiv-frozen`` proves it in two
-steps, each of which must end in a proof; a difference, no answer or a
-missing golden fails the target. Table 8 gives them.
+The RTL freeze of release 1.4 is commit 4e69b25 (Tacna-CIE specification,
+section 12.5). ``make equiv-frozen`` takes its RTL from the repository's
+history and proves the top in two steps, each of which must end in a
+proof. A difference, no answer or a missing golden fails the target.
+Table 8 gives the steps.
 
 .. table:: Table 8. Steps of make equiv-frozen
 
    ==========================================  ======================  ==========================
    Golden and candidate                        Registers               Verdict (release 1.3 run)
    ==========================================  ======================  ==========================
-   RTL of af02784 (from the repository's       free, as for every      EQUIVALENT
-   history) against its synthesized netlist    synthesis
-   that netlist against a copy of the top's    paired one to one, by   EQUIVALENT
-   netlist with every revision bit on its      name (5,057 flip-flops
-   low tie                                     and 100 clock gates)
+   RTL of the freeze against its synthesized   free, as for every      EQUIVALENT
+   netlist                                     synthesis
+   that netlist against the top's netlist      paired one to one, by   EQUIVALENT
+                                               name                    (5,057 flip-flops and 100
+                                                                       clock gates paired)
    ==========================================  ======================  ==========================
 
-The candidate of the second step is the netlist that layout reads, edited
-as a metal-only change would be: ``scripts/equiv/zero_revision.py`` moves
-each of the 24 bit nets to the low tie of its pair and stops unless it
-finds exactly 24 bit nets and 48 ties. A netlist synthesized separately with
-a zero value would say nothing of the shipped one. The netlists stand
-between the RTLs because a word-level golden cannot pair the 11 register
-bits that reset to 1: synthesis keeps each as the complement on a reset
-flip-flop, and the key that allows a complement asks for plain reset
-controls, which the reset synchronizers' scan bypass does not give. Every
-step holds ``scan_en`` and ``scan_mode`` at 0 (scan is covered by the shift
+The candidate of the second step is the netlist that layout reads. The
+frozen RTL holds REVISION at 0x0001_0400, the value of the current RTL,
+so the netlist is proven as it is. The netlists stand between the RTLs
+because a word-level golden cannot pair the 11 register bits that reset
+to 1: synthesis keeps each as the complement on a reset flip-flop, and
+the key that allows a complement asks for plain reset controls, which the
+reset synchronizers' scan bypass does not give. Every step holds
+``scan_en`` and ``scan_mode`` at 0 (scan is covered by the shift
 simulation) and turns the pulse guard off, since the design has two
 asynchronous clocks. The partitions and SRAMs are compared at their pins.
+The results of release 1.4 are given by the release run
+(runs/release_1.4.rst).
+
+The verdicts of table 8 are those of the release 1.3 run. Its freeze was
+commit af02784, the RTL of release 1.2, which has no REVISION register,
+and its second step took a copy of the top's netlist with each of the 24
+revision bit nets moved to the low tie of its pair, as a metal-only
+change would make it. The script that made that copy left the repository
+when the freeze moved to an RTL with REVISION.
 
 ``make test-equiv-frozen`` plants the refill grant by group order into a
-copy of the RTL, synthesizes it as the top is, moves its ties to zero and
-runs the second step. It also lists the endpoints in the forward cone of
-the changed selection (``u_navbits/refill_channel``) on the planted RTL as
-read. With registers paired, a change can only show at the register inputs,
-box pins and outputs that it reaches within one cycle, so the test passes
-only on a failed run whose differing points all lie in that cone. In the
-release 1.3 run the checker reported 16 such points, the nav-bit SRAM's
-address first (run record Equivalence with the frozen RTL, section 1.4).
-The test fails on a proof of the planted copy, on a failed run without
-differing points and on a point outside the cone, which was seen once with
-the cone of an unrelated signal.
+copy of the RTL, synthesizes it as the top is and runs the second step on
+its netlist. It also lists the endpoints in the forward cone of the
+changed selection (``u_navbits/refill_channel``) on the planted RTL as
+read. With registers paired, a change can only show at the register
+inputs, box pins and outputs that it reaches within one cycle, so the
+test passes only on a failed run whose differing points all lie in that
+cone. In the release 1.3 run the checker reported 16 such points, the
+nav-bit SRAM's address first (run record Equivalence with the frozen RTL,
+section 1.4). The test fails on a proof of the planted copy, on a failed
+run without differing points and on a point outside the cone, which was
+seen once with the cone of an unrelated signal.
 
 6. Cone check of an ECO
 =======================
@@ -902,14 +905,67 @@ runs it.
 8.7 Equivalence of the clock gates
 ----------------------------------
 
-``make equiv-gates``, which is being written, is to prove the gated
-netlist of each level equal to the netlist of the RTL before the gates,
-with the registers paired, except at the groups whose load condition
-changed (specification, table 10d). Those groups may hold another value
-in cycles in which nothing reads them, so they are listed as the
-exceptions of the proof, and the testbench shows their function. Until
-the check is committed and run, the gates rest on the bench runs and the
-mutant check alone.
+``make equiv-gates`` proves each level's synthesized netlist against the
+netlist of the RTL before the clock gates, commit 28174a0, which already
+holds the refusal in LOAD and REVISION 0x0001_0400. That RTL is taken
+from the repository's history, synthesized at both levels and first
+proven against its own netlists. The proof of the gates
+(``scripts/equiv/check_gates.py``) then reads every clock gate as the
+enable of its flip-flops and pairs the registers by name. The groups
+whose load condition changed (Tacna-CIE specification, table 10d) may
+hold another value in a cycle in which nothing reads them, so they are
+listed in ``tests/equiv/gates_changed_LEVEL.txt`` and the testbench shows
+their function. Table 10a gives the runs that the check makes.
+
+.. table:: Table 10a. Runs of the gate proof
+
+   ==============================  ==============================================  ===============================
+   Run                             Candidate                                       Must give
+   ==============================  ==============================================  ===============================
+   open                            every listed group's gates removed, their       equivalent
+                                   registers on the ungated clock
+   one run for each listed group   that group's gates kept, every other listed     a difference at registers
+                                   group open                                      behind that group's own gates
+                                                                                   alone, every point decided
+   ==============================  ==============================================  ===============================
+
+The check fails where a listed group matches no register, a register of
+a group has no gate, or a gate that it holds open also clocks a register
+that the list does not name. A group that shows no difference fails as a
+stale entry. Where nothing reads the values that a group no longer
+takes, no port shows the difference, and the proof of that group ends
+without an answer because its own gate has no partner. Such a run counts
+only where that is its sole reason and the diagnosis decided every
+point. The rotator's ``product_valid`` is a register that came with the
+increments' gate. The golden gains a copy of it that loads
+``track_valid[2]`` in every cycle, as the RTL does, and both netlists
+gain a port that reads it, so that it pairs.
+
+The partition lists the parameter port, the phase index, the sine and
+cosine stages, the products and increments, the port sample, and the
+accumulator's read word, middle word and write stage. The top lists
+``cfg_addr`` and each group's ``cfg_data``. The track stages left the
+partition's list with their gates, and the accumulator's held read data
+were never gated.
+
+``make test-equiv-gates`` plants a change in a group whose gate kept the
+RTL's load condition, so the check must find it. A copy of
+``cie_readout.sv`` (``tests/equiv/plant_read_enable.py``) takes the output
+gate's enable from ``pop`` to ``pop`` or ``rd_ready``, so that ``rd_data``
+and the word count (76 flip-flops) load at every cycle with ``rd_ready``
+high. The copy is synthesized as the top is, and
+``tests/equiv/expect_gates_failure.sh`` passes only where the check fails
+on a difference of its open run and every differing point lies in
+``u_readout``. A check that passes, fails elsewhere or names no point
+fails the test. The first plant wrote readout entry 0 at every arrival
+and left with the entry gates. A second, on the held read data of the
+register port, left the open run without an answer instead of a
+difference, so the test could not judge it. On the frozen RTL the open
+run of the readout plant differed at the readout's 76 registers alone,
+in a run of which no run record is kept.
+
+Both targets run in ``make signoff``. Their results on the release 1.4
+netlists are given by the release run (runs/release_1.4.rst).
 
 9. Not covered
 ==============
