@@ -815,14 +815,27 @@ meet at one edge. The registers cases read REVISION as 0x0001_0400.
 The top's mutant that leaves ``u_core_reset``'s first stage without reset
 survived the locked bench at release 1.3.1 (section 7.6).
 ``tests/reset/core_reset_tb.sv`` is an extra bench, listed as
-``[[extra_bench]]`` in the top's sign-off configuration. It asserts
-``rst_core_n`` for 75 ns with a register request raised during the reset,
-and checks over 32 phases of the release against ``clk_reg`` that
-``reg_ack`` rises at exactly the third ``clk_reg`` edge after the core
-performs the access. A copy of the RTL with the mutant planted by hand
-fails it, with 28 of 64 acknowledges one ``clk_reg`` cycle early, and the
-RTL passes, in both simulators. Sign-off counts an extra bench in its
-bench and mutant checks except in a release run.
+``[[extra_bench]]`` in the top's sign-off configuration. It starts with
+both resets high for two ``clk_reg`` cycles and then asserts both. In
+simulation a register behind a clock gate takes its asynchronous reset
+only at a falling edge of the synchronized reset, and a reset held low
+from time 0 over random initial values gives none, so such registers
+would leave the first reset unknown. ``rst_reg_n`` is released after
+four ``clk_reg`` cycles and ``rst_core_n`` two cycles later, and SPE must
+then read its reset value. The bench then asserts ``rst_core_n`` for
+75 ns with a register request raised during the reset, and checks over
+32 phases of the release against ``clk_reg`` that ``reg_ack`` rises at
+exactly the third ``clk_reg`` edge after the core performs the access.
+
+A copy of the RTL with the mutant planted by hand fails it, with 28 of 64
+acknowledges one ``clk_reg`` cycle early. With the start above, the
+bench passed on the release 1.4 RTL under sign-off's coverage build and
+still failed on the planted copy with the same count, on the RTL before
+the readout buffer and track stages lost their gates. No run record
+keeps those runs. The runs in the project's simulator were made with the
+earlier start, in which both resets were low from time 0. Sign-off
+counts an extra bench in its bench and mutant checks except in a release
+run.
 
 8.3 Contention cases 7 to 9
 ---------------------------
