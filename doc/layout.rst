@@ -392,11 +392,26 @@ and the tree must keep the slew limit by itself.
 7.2 Clock tree
 --------------
 
-Table 8 lists the tree's settings. The skew bound and the timing repair
-follow the tree, after the constraints are read again on it, so that the
-port budgets count from the registers' mean clock arrival.
+Before the tree is built, every clock gate is moved to the centre of the
+cells that its gated clock reaches and the design is placed again in
+detail (``flow/common/clock_gates.tcl``, which the top runs too). The
+placer sets a gate beside the logic of its enable, because it weighs the
+gated clock net like any other net, and the tree builder then has to
+carry the gated clock from there to every register behind the gate. The
+move lengthens only the enable net, which has the whole period. The move
+runs ahead of the scan enable tree, which reaches the gates' test
+enables. In the partition it lowered the power from 13.130 mW (run
+back_partition_24) to 13.008 mW (back_partition_25), with setup at
++0.993 ns against +0.996 ns and hold at +0.077 ns against +0.103 ns.
+Both runs are partial sign-offs of power, slack, clocks and electrical,
+and all four passed in both.
 
-.. table:: Table 8. Clock tree settings
+Table 8 lists the tree's settings and the repair's. The skew bound and
+the timing repair follow the tree, after the constraints are read again
+on it, so that the port budgets count from the registers' mean clock
+arrival.
+
+.. table:: Table 8. Clock tree and repair settings
 
    ===========================  ============  ===================================
    Setting                      Value         Reason
@@ -410,6 +425,10 @@ port budgets count from the registers' mean clock arrival.
                                               the constraints on the tree
    ``HOLD_SLACK_MARGIN``        0.15 ns       0.1 ns left 24 ps at sign-off on
                                               a write address pin
+   ``SLEW_MARGIN``              10%           with none, a gate enable net of the
+                                              nav parameter writes ended at
+                                              1.053 ns against 1.0 ns once
+                                              extracted (back_partition_22)
    ===========================  ============  ===================================
 
 7.3 Strip clocks
