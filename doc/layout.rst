@@ -400,11 +400,12 @@ gated clock net like any other net, and the tree builder then has to
 carry the gated clock from there to every register behind the gate. The
 move lengthens only the enable net, which has the whole period. The move
 runs ahead of the scan enable tree, which reaches the gates' test
-enables. In the partition it lowered the power from 13.130 mW (run
-back_partition_24) to 13.008 mW (back_partition_25), with setup at
-+0.993 ns against +0.996 ns and hold at +0.077 ns against +0.103 ns.
-Both runs are partial sign-offs of power, slack, clocks and electrical,
-and all four passed in both.
+enables. On the partition's release 1.4 RTL of commit 7587d2e, the move
+lowered the power from 13.130 mW (run back_partition_24) to 13.008 mW
+(back_partition_25), with setup at +0.993 ns against +0.996 ns and hold
+at +0.077 ns against +0.103 ns. Both runs are partial sign-offs of
+power, slack, clocks and electrical, and back_partition_25 passed all
+four.
 
 Table 8 lists the tree's settings and the repair's. The skew bound and
 the timing repair follow the tree, after the constraints are read again
