@@ -18,23 +18,26 @@ restart the flow from their own stage when they change.
 
 .. table:: Table 1. Hooks after global placement
 
-   ===================  =====================================  ===================================
-   Stage                Hook                                   Work
-   ===================  =====================================  ===================================
-   detailed placement,  ``flow/tacna_cie/regions.tcl``         regions take in the cells placed
-   before                                                      inside them
-   clock tree, before   ``flow/tacna_cie/pre_cts.tcl``         channel group regions given up,
-                                                               partition output buffers, scan
-                                                               enable tree, core reset tree
-   clock tree, after    ``flow/tacna_cie/post_cts.tcl``        partition clock trunks, balancing,
-                                                               constraints on the tree, repair
-   global route,        ``flow/tacna_cie/global_route.tcl``    diodes at the partitions' pins,
-   before                                                      capacity by layer
-   global route, after  ``flow/common/antennas.tcl``           antenna repair with a 30% margin
-   detailed route       ``DETAILED_ROUTE_ARGS``                Metal1 to TopMetal1
-   fill                 ``FILL_CELLS``                         plain fill cells, no decaps
-   final                ``flow/tacna_cie/abstract.tcl``        LEF and Liberty of each corner
-   ===================  =====================================  ===================================
+   ===================  ========================================  ===================================
+   Stage                Hook                                      Work
+   ===================  ========================================  ===================================
+   detailed placement,  ``flow/tacna_cie/regions.tcl``            regions take in the cells placed
+   before                                                         inside them
+   clock tree, before   ``flow/tacna_cie/pre_cts.tcl``            channel group regions given up,
+                                                                  partition output buffers, clock
+                                                                  gates at their registers, scan
+                                                                  enable tree, core reset tree
+   clock tree, after    ``flow/tacna_cie/post_cts.tcl``           partition clock trunks, balancing,
+                                                                  constraints on the tree, repair
+   global route,        ``flow/tacna_cie/global_route.tcl``       diodes at the partitions' pins,
+   before                                                         capacity by layer
+   global route, after  ``flow/tacna_cie/post_global_route.tcl``  slew repair of the ``scan_mode``
+                                                                  net, antenna repair with a 30%
+                                                                  margin
+   detailed route       ``DETAILED_ROUTE_ARGS``                   Metal1 to TopMetal1
+   fill                 ``FILL_CELLS``                            plain fill cells, no decaps
+   final                ``flow/tacna_cie/abstract.tcl``           LEF and Liberty of each corner
+   ===================  ========================================  ===================================
 
 The top reads the partition through its hand-off views. Once the routed
 partition has written them, they replace the placed partition's abstract,
@@ -97,8 +100,24 @@ partition at four channels (run back_partition_12). The view gives that path
 at the sharpest clock edge, so every partition pin is driven by a strong
 buffer.
 
-3.2 Tree and trunks
--------------------
+3.2 Clock gates, tree and trunks
+--------------------------------
+
+Before the tree, every clock gate is moved to the centre of the cells
+that its gated clock reaches, as in the partition (Tacna-CIE layout,
+section 7.2). The placer had set the gates beside their enable logic. In
+run back_top_65 one readout entry gate stood 2.3 mm from its 64
+registers, and the tree ran 22 inverters down to them, 0.4 ns later than
+any other leaf. The balance then lifted every other branch towards a
+target centre of 3.453 ns, which put the partitions' clock pins past the
+top's 2.0 ns share of the insertion (run record of the power trials of
+release 1.4, section 4). With the gates at their registers, run
+back_top_66 on the views of back_partition_25 balanced towards 2.836 ns
+with 505 cells in place of 631, and the top's own share of the power fell
+from 13.537 to 13.318 mW, with setup at +0.925 ns and hold at +0.076 ns.
+The readout's entry gates have since left the RTL (Tacna-CIE
+specification, section 8.4), and the move applies to every gate that
+remains.
 
 The tree builder, given the partitions' inner latency, hung their clock
 pins as deep as the top's registers and put both up to 3.7 ns from the pin
@@ -153,9 +172,14 @@ section 8.3). Rebuilt on the same RTL, the balance lifted 634 of 749
 leaves one by one with 2,110 cells (run back_top_57), and the shared
 lifts took that to 669 cells (run back_top_59).
 
-Table 2 gives the branches of run back_top_65, the release 1.4 RTL as
-frozen on the routed partition's views. Its balance took 631 cells: 148
-in 101 shared lifts, 463 at single leaves and 20 at the branches.
+Table 2 gives the branches of run back_top_65, on the routed partition's
+views, whose RTL (commit 7587d2e) still gated each readout entry and
+whose clock gates stood where the placer left them. Its balance took 631
+cells: 148 in 101 shared lifts, 463 at single leaves and 20 at the
+branches. Run back_top_69, on the frozen RTL and the views of
+back_partition_26, with the gates at their registers, took 541 cells (83
+in shared lifts, 443 at single leaves and 15 at the branches) towards a
+target centre of 2.559 ns. Its branches are not tabled here.
 
 .. table:: Table 2. Clock branches of run back_top_65, slow corner, placement parasitics
 
@@ -209,6 +233,20 @@ Signals route on Metal1 to TopMetal1. TopMetal2 carries the supply alone,
 and its straps join the partitions' TopMetal1 supply pins where they cross
 (Tacna-CIE layout, section 4). Antennas are repaired once after the global
 route with a 30% margin, and the detailed router leaves none.
+
+The functional constraints hold ``scan_mode`` at 0, so its net to the
+four partitions carries no transition and no repair looks at its slew.
+Unlike ``scan_en`` it has no tree of its own. Timing repair after the
+global route sized the net's 2 mm driver down to ``sg13g2_inv_1``, and
+sign-off's electrical check read 1.351 ns at ``load_slew14163/A`` on that
+net against the limit of 1.0 ns (run back_top_66). One more slew repair
+after the global route, with the case kept, left 1.362 ns on the same net
+(back_top_67). The hook after the global route
+(``flow/tacna_cie/post_global_route.tcl``) therefore lifts the case on
+``scan_mode``, repairs slew with the level's 20% margin between an
+incremental global route's start and end, sets the case again and then
+repairs antennas. The electrical check then passed (back_top_68), and it
+passed again in back_top_69.
 
 Each partition output that runs through buffers alone to a top output
 port, the eight scan chain ends, drives one ``sg13g2_buf_4`` placed beside
