@@ -336,10 +336,11 @@ beside them, so its flat checks measure insertion and skew again on its
 databases. On the trial eco_metal_1_trial2 they were unchanged from release
 1.3, and the release run of 1.3.1 gives the figures of that release.
 
-Release 1.4 is built again on all layers, puts about 2,950 flip-flops of
-the block behind new clock gates (Tacna-CIE specification, table 10d) and
-builds both clock trees again, so neither table 7 nor the figures of
-release 1.3 hold for it. Its flat checks measure insertion and skew again
+Release 1.4 is built again on all layers, puts about 2,020 flip-flops of
+the block behind new clock gates (376 in each partition and 514 at the
+top, Tacna-CIE specification, table 10d), places every clock gate at its
+registers and builds both clock trees again, so neither table 7 nor the
+figures of release 1.3 hold for it. Its flat checks measure insertion and skew again
 on its own databases at each corner, and the chip balances its shared
 root against those figures, given by the release run
 (runs/release_1.4.rst). Every release holds the budgets of 5.1 ns of
