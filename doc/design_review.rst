@@ -218,8 +218,11 @@ run.
    H7    The router moves neighbouring wires and clock trunks in an   moderate  An ECO build is signed off in full and its record   dry runs (runs record of
          ECO, not only the changed nets                                         names the moved nets (section 12.3)                 the ECO dry runs)
    H8    A metal-only ECO cannot add an antenna diode                 minor     Two diodes in each cluster                          spare report
-   H9    A separately synthesized zero-revision variant proves        serious   ``make equiv-frozen`` edits a copy of the shipped   equiv-frozen with its
-         nothing of the shipped netlist                                         netlist, every revision bit moved to its 0 tie      test
+   H9    A separately synthesized zero-revision variant proves        serious   At release 1.3 ``make equiv-frozen`` edited a copy  equiv-frozen with its test
+         nothing of the shipped netlist                                         of the shipped netlist, every revision bit moved
+                                                                                to its 0 tie; the release 1.4 freeze (4e69b25)
+                                                                                holds REVISION, so the shipped netlist is proven
+                                                                                as it is (verification, section 5)
    E1    The read-back bounds were derived on release 1.1's views     moderate  Derived again on release 1.3's views with the view  derivation of the bounds
          and not measured again after the scan pins moved and eight             writer's settings                                   (hand-off read record)
          partition outputs got buffers
@@ -426,9 +429,11 @@ run.
          layers and left open which dry run moves REVISION                      alone, since the spare buffer run is never shipped  (run record of the ECO dry
                                                                                 (integration notes, section 7.4)                    runs); open until they run
    P3    The track registers' saving of 0.24 mW follows from no       moderate  Table 10d gives the built set, every row by one     documentation only;
-         stated rule: the rule of section 8.4 gives 0.27 mW and the             rule, n x 4.0 x (1 - d) uW: track stages 0.29 mW,   measured savings in the
-         partition total 1.58 mW                                                partition 1.41 mW, top 3.83 mW (specification,      release run
-                                                                                section 8.4)                                        (runs/release_1.4.rst)
+         stated rule: the rule of section 8.4 gives 0.27 mW and the             rule, n x 4.0 x (1 - d) uW: partition 1.13 mW, top  measured savings in the
+         partition total 1.58 mW                                                1.87 mW; the track stages (0.29 mW) and the         release run
+                                                                                readout buffer (1.97 mW) are not gated, since       (runs/release_1.4.rst)
+                                                                                sign-off's RTL readers cannot map arrays written
+                                                                                from several clocks (specification, section 8.4)
    P4    The 0.9 uW of a gated flip-flop contradicts the units:       moderate  Figures derived again from the breakdown's          documentation only
          u_nco draws 0.078 mW in all, u_channels less than its gated            free-running registers: 694 of 1,648 partition
          registers at 0.9 uW, and the partition's other 1,064                   flip-flops at 4.96 uW, the other 954 at 0.09 uW;
@@ -446,8 +451,10 @@ run.
                                                                                 hold cells outside the tree 0.040 and 0.004 mW
    P7    Without the held-read-data gate the set gives 1.14 mW,       minor     The held read data are not gated, since the layout  measured saving in the
          below its own floor of 1.2 mW, and the documents did not               clocks them from leaves behind each strip's A_CLK   release run
-         say what the floor applies to                                          buffer; the floor applies to the built set, 1.41    (runs/release_1.4.rst)
-                                                                                mW estimated (specification, section 8.4)
+         say what the floor applies to                                          buffer; the floor applies to the built set, 1.13    (runs/release_1.4.rst);
+                                                                                mW estimated without the track stages' gates,       open: the floor is missed
+                                                                                which misses it by 0.07 mW and still gives 1.45
+                                                                                times the goal's need (specification, section 8.4)
    P8    The section's own model gives about 0.11 mW for a clock      minor     About 0.11 mW by the rule of section 8.4 (36 x 4.0  documentation only
          gate a pair of spare flip-flops, not the 0.06 mW stated                uW less 18 gates), at most 0.15 mW from the
                                                                                 breakdown's cell power; the gate stays out on its
@@ -479,15 +486,21 @@ run.
          register change them                                                   the release run
    P15   The chip is told to balance against release 1.2's            minor     Integration notes, section 5.2: the flat checks of  flat-checks in the release
          insertion, while release 1.4 puts about 2,950 flip-flops               release 1.4 measure insertion and skew again, and   run (runs/release_1.4.rst)
-         behind new gates and builds its trees again                            the chip balances against those figures
+         behind new gates and builds its trees again                            the chip balances against those figures; about
+                                                                                2,020 flip-flops are behind the new gates once the
+                                                                                readout buffer and track stages lost theirs
    N1    The top mutant that leaves u_core_reset.first_stage without  moderate  Extra bench tests/reset/core_reset_tb.sv, an        core_reset_tb in
-         reset survived: with input drops counted in RUN alone, the             [[extra_bench]] of the top's configuration:         sign-off's bench and
-         locked bench no longer sees the release's one-cycle shift              rst_core_n for 75 ns with a request raised in       mutant checks; not at a
-                                                                                reset, and over 32 release phases reg_ack rises     release, where an extra
-                                                                                exactly at the third clk_reg edge after the core    bench does not count
-                                                                                performs the access. It fails on a planted copy of
-                                                                                the mutant (28 of 64 acknowledges a clk_reg cycle
-                                                                                early) and passes on the RTL in both simulators
+         reset survived: with input drops counted in RUN alone, the             [[extra_bench]] of the top's configuration: after   sign-off's bench and
+         locked bench no longer sees the release's one-cycle shift              two clk_reg cycles with both resets high and a      mutant checks; not at a
+                                                                                first reset of both, rst_core_n for 75 ns with a    release, where an extra
+                                                                                request raised in reset, and over 32 release        bench does not count
+                                                                                phases reg_ack rises exactly at the third clk_reg
+                                                                                edge after the core performs the access. It fails
+                                                                                on a planted copy of the mutant (28 of 64
+                                                                                acknowledges a clk_reg cycle early) and passes on
+                                                                                the RTL, in both simulators with the bench's
+                                                                                earlier start and in sign-off's coverage build
+                                                                                with the current one
    N2    Three hand-planted mutants on metal revision 1's lines were  moderate  contention_7 (M4: partition 3's overflowed count    contention_7 to
          masked, and corners M4, M5 and M13 had no case                         taken two edges into FLUSH, flag 1 after the        contention_9; open: the
                                                                                 drain; fails on a flag set only in RUN),            masked mutants change no
