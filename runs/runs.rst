@@ -140,6 +140,12 @@ this folder, named after the run.
    back_top_63           tacna_cie      sign-off      0.94      0.00       0.025      2         0    -
    back_top_64           tacna_cie      sign-off      0.74      0.00       0.063      1         0    -
    back_top_65           tacna_cie      sign-off      0.81      0.00       0.059      4         0    -
+   back_partition_25     cie_partition  sign-off      0.99      0.00       0.077      -         -    -
+   back_top_66           tacna_cie      sign-off      0.93      0.00       0.076      -         -    -
+   back_top_67           tacna_cie      sign-off      0.95      0.00       0.080      -         -    -
+   back_top_68           tacna_cie      sign-off      0.94      0.00       0.079      -         -    -
+   back_partition_26     cie_partition  sign-off      1.10      0.00       0.101      -         -    -
+   back_top_69           tacna_cie      sign-off      0.88      0.00       0.081      -         -    -
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -203,3 +209,42 @@ and back_top_62, built on the wrong partition views, has no figures that
 were kept. Overflow and DRC are the last global route and detailed route
 counts in the flow's log of each run, where that log was found beside
 its sign-off. back_partition_20's layout log was not identified.
+
+back_partition_25, back_partition_26 and back_top_66 to back_top_69 are
+working runs after back_top_65, each judged by a partial sign-off with
+``--only``. The record of the power trials of release 1.4 ends at
+back_top_65 and does not hold them, so table 2 gives their design, the
+checks that they ran and their power. Power is sign-off's at the typical
+corner on the workload case, and a top figure is the top's own share,
+since ``--only`` counts each partition at 0 mW. Their overflow and DRC
+counts were not read from the flow logs.
+
+.. table:: Table 2. Working runs after back_top_65
+
+   =================  =============================================  ==========  ================================  ===================================
+   Run                Design                                         Power (mW)  Checks run                        Result
+   =================  =============================================  ==========  ================================  ===================================
+   back_partition_25  RTL of 7587d2e, clock gates moved to their     13.008      power, slack, clocks, electrical  all passed
+                      registers' centre before the tree
+   back_top_66        RTL of 7587d2e on back_partition_25's views,   13.318      power, slack, clocks, electrical  electrical failed, slew 1.351 ns at
+                      clock gates moved; balance target 2.836 ns,                                                  ``load_slew14163/A`` on the
+                      505 balance cells                                                                            ``scan_mode`` net
+   back_top_67        back_top_66 with a slew repair after the       13.323      power, slack, clocks, electrical  electrical failed, 1.362 ns on the
+                      global route, case on ``scan_mode`` kept                                                     same net
+   back_top_68        back_top_67 with the case on ``scan_mode``     13.325      power, slack, clocks, electrical  electrical passed
+                      lifted for that repair
+   back_partition_26  frozen RTL 4e69b25 (readout buffer and track   13.327      power, slack, clocks,             all passed
+                      stages not gated)                                          electrical, rtl, equiv
+   back_top_69        frozen RTL on back_partition_26's views;       16.542      power, slack, clocks,             all passed
+                      balance target 2.559 ns, 541 balance cells                 electrical, rtl, equiv
+                      (83 in shared lifts, 443 at single leaves, 15
+                      at branches)
+   =================  =============================================  ==========  ================================  ===================================
+
+The result column gives only the verdicts that were kept. For
+back_top_66 to back_top_68 that is the electrical check's, which decided
+the step from one run to the next.
+
+None of these layouts had a whole sign-off, so DRC, LVS, IR drop, the
+bench and netlist checks, the levels check and the flat checks were not
+run on them, and they are not signed off.
