@@ -829,13 +829,13 @@ exactly the third ``clk_reg`` edge after the core performs the access.
 
 A copy of the RTL with the mutant planted by hand fails it, with 28 of 64
 acknowledges one ``clk_reg`` cycle early. With the start above, the
-bench passed on the release 1.4 RTL under sign-off's coverage build and
-still failed on the planted copy with the same count, on the RTL before
-the readout buffer and track stages lost their gates. No run record
-keeps those runs. The runs in the project's simulator were made with the
-earlier start, in which both resets were low from time 0. Sign-off
-counts an extra bench in its bench and mutant checks except in a release
-run.
+bench passed under sign-off's coverage build and still failed on the
+planted copy with the same count. Both runs were made on the release 1.4
+RTL before the readout buffer and track stages lost their gates, and no
+run record keeps them. The runs in the project's simulator were made
+with the earlier start, in which both resets were low from time 0.
+Sign-off counts an extra bench in its bench and mutant checks except in
+a release run.
 
 8.3 Contention cases 7 to 9
 ---------------------------
