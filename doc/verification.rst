@@ -924,7 +924,7 @@ holds the refusal in LOAD and REVISION 0x0001_0400. That RTL is taken
 from the repository's history, synthesized at both levels and first
 proven against its own netlists. The proof of the gates
 (``scripts/equiv/check_gates.py``) then reads every clock gate as the
-enable of its flip-flops and pairs the registers by name. The groups
+enable of its flip-flops and pairs the registers one to one. The groups
 whose load condition changed (Tacna-CIE specification, table 10d) may
 hold another value in a cycle in which nothing reads them, so they are
 listed in ``tests/equiv/gates_changed_LEVEL.txt`` and the testbench shows
