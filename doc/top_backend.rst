@@ -108,10 +108,10 @@ that its gated clock reaches, as in the partition (Tacna-CIE layout,
 section 7.2). The placer had set the gates beside their enable logic. In
 run back_top_65 one readout entry gate stood 2.3 mm from its 64
 registers, and the tree ran 22 inverters down to them, 0.4 ns later than
-any other leaf. The balance then lifted every other branch towards a
-target centre of 3.453 ns, which put the partitions' clock pins past the
-top's 2.0 ns share of the insertion (run record of the power trials of
-release 1.4, section 4). With the gates at their registers, run
+any other leaf. The balance target, the latest branch centre, rose to
+3.453 ns, which put the partitions' clock pins past the top's 2.0 ns
+share of the insertion (run record of the power trials of release 1.4,
+section 4). With the gates at their registers, run
 back_top_66 on the views of back_partition_25 balanced towards 2.836 ns
 with 505 cells in place of 631, and the top's own share of the power fell
 from 13.537 to 13.318 mW, with setup at +0.925 ns and hold at +0.076 ns.
