@@ -8,7 +8,6 @@ module cie_readout
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   input  logic                                 draining,
   output logic                                 last_taken,
@@ -117,9 +116,6 @@ module cie_readout
     end
   end
 
-  // The buffer is written from one clock. A gate for each entry would give
-  // RTL readers a memory with one write port for each clock, which they
-  // cannot map to registers.
   always_ff @(posedge clk) begin
     if (arriving)
       buffer[write_pointer] <= arriving_data;
@@ -130,36 +126,23 @@ module cie_readout
   // ==========================================================================
 
   logic [WORD_BITS-1:0] word_count;
-  logic                 pop_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
-      rd_last  <= 1'b0;
-    end else if (pop) begin
-      rd_valid <= 1'b1;
-      rd_last  <= &word_count;
-    end else if (rd_ready) begin
-      rd_valid <= 1'b0;
-      rd_last  <= 1'b0;
-    end
-  end
-
-  // rd_data changes only at a pop, so the gate leaves the port as it was
-  cie_clock_gate u_pop_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_en),
-    .gated_clk   (pop_clk)
-  );
-
-  always_ff @(posedge pop_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      rd_valid   <= 1'b0;
+      rd_last    <= 1'b0;
       rd_data    <= '0;
       word_count <= '0;
     end else begin
-      rd_data    <= buffer[read_pointer];
-      word_count <= word_count + 1'b1;
+      if (pop) begin
+        rd_valid   <= 1'b1;
+        rd_data    <= buffer[read_pointer];
+        rd_last    <= &word_count;
+        word_count <= word_count + 1'b1;
+      end else if (rd_ready) begin
+        rd_valid <= 1'b0;
+        rd_last  <= 1'b0;
+      end
     end
   end
 

@@ -8,7 +8,6 @@ module cie_sequencer
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   // commands from the register map
   input  logic                                 command_start,
@@ -147,16 +146,7 @@ module cie_sequencer
       cfg_valid <= {PARTITIONS{load_emit}};
   end
 
-  logic address_clk;
-
-  cie_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (load_emit),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       case (phase)
         PHASE_FREQUENCY: cfg_addr[partition] <= 4'(load_local);

@@ -211,7 +211,6 @@ module tacna_cie
   cie_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .command_start   (command_start),
     .command_abort   (command_abort),
     .command_finish  (command_finish),
@@ -453,7 +452,6 @@ module tacna_cie
   cie_readout u_readout (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .draining     (draining),
     .last_taken   (last_taken),
     .drain_valid  (drain_valid),
