@@ -82,7 +82,7 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 # repository's history, is synthesized and proven against its own netlist.
 # The top's netlist is then proven against the frozen netlist, with every
 # register paired one to one.
-FROZEN_COMMIT := 4e69b25
+FROZEN_COMMIT := 447c9b1
 FROZEN        := $(INFRA)/frozen_$(FROZEN_COMMIT)
 FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
                  $(filter-out %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv))
@@ -184,19 +184,19 @@ $(INFRA)/%/equiv_gates.txt: $(INFRA)/%/netlist.v $(GATES_BASE)/%/netlist.v $(GAT
 	mv $@.tmp $@
 	cat $@
 
-# A top whose readout data register and word count load at every ready as
-# well, where the gate kept the RTL's condition, must fail the check with
-# every difference in the readout.
+# A top whose input register loads at every epoch strobe as well, where the
+# gate kept the RTL's condition, must fail the check with every difference
+# in the input register.
 GATES_PLANT := $(INFRA)/tests/equiv_gates
 
-test-equiv-gates: $(GATES_BASE)/tacna_cie/netlist.v $(GATES_BASE)/tacna_cie/equiv.txt tests/equiv/plant_read_enable.py \
+test-equiv-gates: $(GATES_BASE)/tacna_cie/netlist.v $(GATES_BASE)/tacna_cie/equiv.txt tests/equiv/plant_input_enable.py \
                   tests/equiv/expect_gates_failure.sh scripts/equiv/check_gates.py tools/equiv.sh
 	rm -rf $(GATES_PLANT) && mkdir -p $(GATES_PLANT)/rtl $(GATES_PLANT)/equiv_gates
 	cp rtl/* $(GATES_PLANT)/rtl/
-	python3 tests/equiv/plant_read_enable.py $(GATES_PLANT)/rtl/cie_readout.sv
+	python3 tests/equiv/plant_input_enable.py $(GATES_PLANT)/rtl/cie_ingress.sv
 	$(call synthesize_files,tacna_cie,$(GATES_PLANT)/synth,constraints/tacna_cie.func.sdc,\
 	    $(patsubst rtl/%,$(GATES_PLANT)/rtl/%,$(RTL_FILES)),$(GATES_WORDS_tacna_cie))
-	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_readout/*' \
+	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_ingress/input_*' \
 	    $(call check_gates,tacna_cie,$(GATES_PLANT)/synth/netlist.v,$(GATES_PLANT)/synth,$(GATES_PLANT)/equiv_gates)
 
 # ----------------------------------------------------------------------------

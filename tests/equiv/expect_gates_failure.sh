@@ -25,7 +25,9 @@ if [ $status -eq 0 ]; then
     echo "FAIL: the gate check passed the planted change"
     exit 1
 fi
-grep -q "^FAIL: with every listed group held open the proof gave differs" "$verdict" \
+# An open proof that differs or ends without an answer both fail the check;
+# either way the differing points it names must lie in the planted group.
+grep -Eq "^FAIL: with every listed group held open the proof gave (differs|no answer)" "$verdict" \
     || { echo "FAIL: the check did not fail on a difference of its open proof"; exit 1; }
 python3 - "$verdict" "$pattern" <<'PYTHON' || exit 1
 import re, sys
