@@ -739,7 +739,7 @@ test-gatesim-flat: $(GATESIM_NETLISTS)
 # its LEF's outline and every pin, with its label.
 
 READ_OUT            := $(HANDOFF_OUT)/read
-READ_OPTIMISTIC_NS  := 0.044
+READ_OPTIMISTIC_NS  := 0.055
 READ_PESSIMISTIC_NS := 0.060
 READ_CORNERS        := slow typ fast
 READ_MODES          := func shift
