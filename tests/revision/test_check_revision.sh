@@ -32,17 +32,24 @@ expect() {
 }
 
 # Planted copies
-$plant folded 8 "$netlist" "$out/folded.v" || exit 1
+# The folded bit is the lowest high bit of the base release's minor
+# number, and the value fault moves bit 0, so both follow the package.
+revision=$(sed -n "s/.*REVISION = 24'h\([0-9a-fA-F_]*\);.*/\1/p" rtl/cie_pkg.sv | tr -d _)
+[ -n "$revision" ] || { echo "test_check_revision: FAIL, no REVISION in rtl/cie_pkg.sv"; exit 1; }
+folded_bit=$(python3 -c "v = 0x$revision; print(next(b for b in range(8, 16) if v >> b & 1))") || exit 1
+moved_value=$(python3 -c "print('%06x' % (0x$revision ^ 1))")
+
+$plant folded "$folded_bit" "$netlist" "$out/folded.v" || exit 1
 $plant shared 3 "$netlist" "$out/shared.v" || exit 1
 $plant rail 16 "$netlist" "$out/rail.v" || exit 1
 $plant value 0 "$netlist" "$out/value.v" || exit 1
 $plant apart 9 "$def" "$out/apart.def" || exit 1
 
 expect pass clean "" --netlist "$netlist" --def "$def"
-expect fail folded "^FAIL netlist bit 8: no high tie" --netlist "$out/folded.v"
+expect fail folded "^FAIL netlist bit $folded_bit: no high tie" --netlist "$out/folded.v"
 expect fail shared "^FAIL netlist bit 3: 0 of its ties drive a load" --netlist "$out/shared.v"
 expect fail rail "^FAIL netlist bit 16: .*joined" --netlist "$out/rail.v"
-expect fail value "^FAIL netlist value: ties give 010301" --netlist "$out/value.v"
+expect fail value "^FAIL netlist value: ties give $moved_value" --netlist "$out/value.v"
 expect fail apart "^FAIL def pairs: bit 9 ties 5[0-9.]+ um apart" --def "$out/apart.def"
 expect fail missing "^check_revision: FAIL, cannot read" --netlist "$out/none.v"
 exit $status
