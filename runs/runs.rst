@@ -146,6 +146,15 @@ this folder, named after the run.
    back_top_68           tacna_cie      sign-off      0.94      0.00       0.079      -         -    -
    back_partition_26     cie_partition  sign-off      1.10      0.00       0.101      -         -    -
    back_top_69           tacna_cie      sign-off      0.88      0.00       0.081      -         -    -
+   release_1.4_trial0    cie_partition  sign-off      -         -          -          -         -    -
+   back_partition_28     cie_partition  sign-off      1.09      0.00       0.088      -         -    -
+   release_1.4_trial1    cie_partition  sign-off      -         -          -          -         -    -
+   release_1.4_trial1    tacna_cie      sign-off      -         -          -          -         -    -
+   back_top_70           tacna_cie      sign-off      0.81      0.00       0.100      -         -    -
+   release_1.4_trial2    cie_partition  sign-off      1.09      0.00       0.088      -         0    209,351
+   release_1.4_trial2    tacna_cie      sign-off      0.81      0.00       0.100      -         0    562,811
+   release_1.4           cie_partition  sign-off      1.09      0.00       0.088      -         0    209,351
+   release_1.4           tacna_cie      sign-off      0.81      0.00       0.100      -         0    562,811
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -233,9 +242,9 @@ counts were not read from the flow logs.
                       global route, case on ``scan_mode`` kept                                                     same net
    back_top_68        back_top_67 with the case on ``scan_mode``     13.325      power, slack, clocks, electrical  electrical passed
                       lifted for that repair
-   back_partition_26  frozen RTL 4e69b25 (readout buffer and track   13.327      power, slack, clocks,             all passed
+   back_partition_26  RTL of 4e69b25 (readout buffer and track       13.327      power, slack, clocks,             all passed
                       stages not gated)                                          electrical, rtl, equiv
-   back_top_69        frozen RTL on back_partition_26's views;       16.542      power, slack, clocks,             all passed
+   back_top_69        RTL of 4e69b25 on back_partition_26's views;   16.542      power, slack, clocks,             all passed
                       balance target 2.559 ns, 541 balance cells                 electrical, rtl, equiv
                       (83 in shared lifts, 443 at single leaves, 15
                       at branches)
@@ -248,3 +257,25 @@ the step from one run to the next.
 None of these layouts had a whole sign-off, so DRC, LVS, IR drop, the
 bench and netlist checks, the levels check and the flat checks were not
 run on them, and they are not signed off.
+
+release_1.4_trial0 to release_1.4_trial2 are whole ``make signoff`` runs
+from a clean clone with an empty build folder, which led to the release
+run (run record of release 1.4, section 2). release_1.4_trial0, at
+f236868, was stopped after its partition, run back_partition_27, failed
+sign-off's antenna check at ``B_ADDR[3]`` of ``u_bank1_i`` (206.34
+against 200 on Metal4); its figures were not read, and the top was not
+built. back_partition_28 is that partition with 208 diodes beside the
+strips' driven inputs, judged by a partial sign-off (antenna, routing,
+slack, electrical, clocks and power passed, 13.335 mW). back_top_70 is a
+working top on the RTL freeze 447c9b1 (commit 397ee9c), judged by a
+partial sign-off (antenna, equiv, rtl, slack, electrical, clocks and
+power passed, own share 16.457 mW) and by ``make flat-timing`` (skew
+0.579 ns). release_1.4_trial1, at 929d766, passed sign-off at both levels
+and failed flat timing on a skew of 0.869 ns; its figures were not read
+into this table. release_1.4_trial2, at 474f344, passed sign-off at both
+levels and the flat checks, and failed ``test-check-revision``. release_1.4
+is the release run from a clean checkout of c54af4e. Its rows give
+release_1.4_trial2's figures, which the run record of release 1.4 gives
+as the release's, until the release run's final DEFs are compared with
+the trial's by checksum. Overflow was not read for these rows, and DRC
+is the router's count where sign-off reports it.
