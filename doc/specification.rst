@@ -756,12 +756,14 @@ the register already loaded only on its enable. The set must reach an
 estimated saving of at least 1.2 mW in the partition and 1.8 mW in the
 top's own logic. That is about 1.5 and 1.8 times what the goals of
 section 8.6 need (0.78 and 0.99 mW), to leave room for the estimates'
-error. The floor applies to the set as built. The top's set meets it at
-1.87 mW. The partition's set gives 1.13 mW and misses the floor by
-0.07 mW, because its track stages are not gated (see below). That is
-still 1.45 times what the partition's goal needs. The measured savings
-are given by the release run (runs/release_1.4.rst), unit by unit against
-table 10b.
+error. The floor applies to the set as built, and neither level's set
+reaches it. The partition's set gives 1.13 mW and misses the floor by
+0.07 mW, because its track stages are not gated. The top's set gives
+1.60 mW and misses it by 0.20 mW, because the readout buffer, the
+readout's output register (``rd_data``, ``word_count``) and the load
+addresses (``cfg_addr``) are not gated (see below). The sets still give
+1.45 and 1.61 times what the goals need. The measured savings follow the
+table.
 
 .. table:: Table 10d. Clock-gated register groups of release 1.4
 
@@ -787,8 +789,6 @@ table 10b.
    cie_partition   ``read_word`` (``u_accumulator``)         9           1      ``request_valid``                   0.399   changed  0.022
    cie_partition   ``middle_word`` (``u_accumulator``)       9           1      any ``read_enable``                 0.399   changed  0.022
    cie_partition   total                                     376         13     --                                  --      --       1.129
-   tacna_cie       ``rd_data``, ``word_count``               76          1      ``pop``                             0.320   same     0.207
-                   (``u_readout``)
    tacna_cie       distribution registers, one gate a        136         4      ``selected`` of the partition       0.080   same     0.500
                    partition (``u_ingress``)
    tacna_cie       input register (``u_ingress``)            35          1      ``corr_valid``                      0.319   same     0.095
@@ -797,8 +797,7 @@ table 10b.
    tacna_cie       ``spacing``, ``drift``, ``epochs``,       91          4      ``common_write`` at the register's  0.0001  same     0.364
                    ``samples_per_epoch`` (``u_registers``)                      address
    tacna_cie       ``held_read_data`` (``u_regport_core``)   32          1      ``finish``                          0.011   same     0.127
-   tacna_cie       ``cfg_addr`` (``u_sequencer``)            16          1      ``load_emit``                       0.001   changed  0.064
-   tacna_cie       total                                     514         16     --                                  --      --       1.868
+   tacna_cie       total                                     422         14     --                                  --      --       1.597
    ==============  ========================================  ==========  =====  ==================================  ======  =======  ==========
 
 Three groups that load rarely are not gated. The readout word buffer
@@ -813,6 +812,16 @@ memory to registers, so the rtl check stopped at both levels. Both arrays
 are therefore written from one ``clk_core`` process, as in release 1.3.1:
 the buffer at its write pointer when a word arrives, and the track stages
 in every cycle.
+
+The readout's output register (76 flip-flops, 0.207 mW by the rule) and
+the sequencer's load addresses (16, 0.064 mW) had gates in the RTL up to
+the freeze. Their gated subtrees were the latest sinks of the top's
+``clk_core`` tree (3.00 to 3.24 ns at the slow corner against a median of
+2.54 ns), and since the balance centres the top's window between its
+extremes, they also drew the partitions later. The flat skew then reached
+0.869 ns against 0.7 ns (run release_1.4_trial1). Both registers are
+therefore clocked from the free-running tree, as in release 1.3.1, and
+the freeze is the RTL without their gates (section 12.5).
 
 The accumulator's held read data (``held_i``, ``held_q``, 128 flip-flops,
 0.634 mW in release 1.3.1, about 0.41 mW by the rule at a duty of 0.20)
@@ -832,8 +841,7 @@ with its track stages gated (run back_partition_25) and 13.327 mW without
 (back_partition_26), 0.32 mW against the 0.29 mW of the rule. The top's
 own share rose from 13.325 mW (back_top_68) to 16.542 mW (back_top_69),
 3.22 mW against the rule's 1.97 mW for the readout buffer. Both pairs are
-working runs with ``--only`` (Tacna-CIE runs), not the release figures,
-and the release run's breakdown by unit gives the split.
+working runs with ``--only`` (Tacna-CIE runs), not the release figures.
 
 A gated register whose load condition changed may hold a value that the
 free-running one would have replaced, in a cycle in which nothing reads
@@ -887,6 +895,59 @@ spent. Hold buffers are set by the hold repair's margin, and the hold
 slack of +0.061 ns in the partition and +0.066 ns at the top (release run
 of 1.3.1) leaves little room.
 
+Table 10f gives the measured change from release 1.3.1 to release 1.4
+by sign-off's groups, from the release figures (run record of release
+1.4, table 4). The top's columns are its own share. The measured change
+holds the clock gates and every measure of the flow, and so exceeds the
+estimates of table 10d (1.13 and 1.60 mW).
+
+.. table:: Table 10f. Measured saving of release 1.4 against release 1.3.1 (mW)
+
+   ===============  ===============  =============  =======  =============  ===========  ======
+   Group            Partition 1.3.1  Partition 1.4  Saving   Top own 1.3.1  Top own 1.4  Saving
+   ===============  ===============  =============  =======  =============  ===========  ======
+   clock            2.4398           1.7201         0.7197   9.1881         6.7319       2.4562
+   sequential       3.5291           2.3219         1.2072   10.3436        8.5262       1.8174
+   combinational    0.7269           0.7126         0.0143   1.2019         1.1414       0.0605
+   macro            8.5798           8.5802         -0.0004  0.0575         0.0575       0.0000
+   total            15.2755          13.3348        1.9407   20.7911        16.4571      4.3340
+   ===============  ===============  =============  =======  =============  ===========  ======
+
+Unit by unit, the partition's gated units fell by about their estimates
+(``u_rotator`` 0.354 mW against 0.351, ``u_slot`` 0.260 against 0.258,
+``u_sincos`` 0.130 against 0.130, ``u_accumulator`` 0.186 against
+0.182), and so did the top's (``u_ingress`` 0.555 mW against 0.595, the
+channel groups 0.605 against 0.511, ``u_registers`` 0.444 against
+0.364, ``u_regport_core`` 0.156 against 0.127). The rest of the saving
+lies in the clock tree, 0.756 mW in the partition and 2.487 mW at the top
+(run record of release 1.4, tables 8 and 9).
+
+The working runs separate some of the measures, each by a partial
+sign-off (Tacna-CIE runs, and the run record of the power trials of
+release 1.4):
+
+* the partition's tree rebuilt on release 1.3.1's RTL, 0.30 mW, all of
+  it clock (release 1.3.1 against back_partition_20),
+* the tree builder limited to a buffer list, 0.07 mW more, not kept
+  (back_partition_21),
+* the slew margin in the partition's repair, 0.04 mW (back_partition_22
+  to back_partition_23),
+* clock gates placed at their registers, 0.12 mW in the partition
+  (back_partition_24 to back_partition_25) and 0.22 mW at the top
+  (back_top_65 to back_top_66),
+* the top's shared balance lifts, 3.46 mW on release 1.3.1's RTL
+  (back_top_57 to back_top_59) and 2.75 mW on the release 1.4 RTL
+  (back_top_64 to back_top_65),
+* the track stages left ungated, 0.32 mW more in the partition
+  (back_partition_25 to back_partition_26), and the readout buffer left
+  ungated, 3.22 mW more at the top (back_top_68 to back_top_69).
+
+The readout's output register and the load addresses, taken off their
+gates, show no separate cost. back_top_70 on the freeze gave an own
+share of 16.457 mW against back_top_69's 16.542 mW, 0.085 mW less
+without the two gates, but the two runs were not compared cell by cell,
+so the difference is not assigned to the gates.
+
 8.5 Not measures
 ----------------
 
@@ -909,7 +970,7 @@ into a chain, and is a late sink against the partition's hold slack of
 8.6 Goals
 ---------
 
-Table 10f gives the goals of release 1.4. They are about 5% below release
+Table 10g gives the goals of release 1.4. They are about 5% below release
 1.3.1 and hold on the workload of section 8.2 at the same period, corner
 and limits. They stand as goals in each level's own sign-off
 configuration (``signoff/cie_partition.toml`` and
@@ -917,7 +978,7 @@ configuration (``signoff/cie_partition.toml`` and
 top's own share is the top's ``power_mw`` less four times the
 partition's, both from the same release run.
 
-.. table:: Table 10f. Power goals of release 1.4
+.. table:: Table 10g. Power goals of release 1.4
 
    =================================  ===============  ============================  ===========
    Figure                             Release 1.3.1    Release 1.4 goal              Below 1.3.1
@@ -930,6 +991,13 @@ partition's, both from the same release run.
 
 Four partitions at 14.5 mW and the top's own 19.8 mW give the top's
 77.8 mW.
+
+Every goal holds in the release figures (run record of release 1.4,
+table 4). The partition draws 13.335 mW, 12.7% under release 1.3.1 and
+1.165 mW under its goal. The top draws 69.796 mW, 14.8% under and
+8.004 mW under its goal, and its own share is 16.457 mW, 20.8% under and
+3.343 mW under its goal. Both levels report ``workload_ns`` as
+108,798.104 ns.
 
 9. Clock distribution
 =====================
@@ -1060,7 +1128,7 @@ metal-only fix and the block reported no revision. ``make equiv-frozen``
 proves a copy of the shipped top netlist, with every revision bit moved
 to its low tie, equivalent to the netlist of the RTL frozen at af02784,
 with every register paired (Tacna-CIE verification, section 5). Release
-1.4 moves the freeze again, to commit 4e69b25 (section 12.5).
+1.4 moves the freeze again, to commit 447c9b1 (section 12.5).
 
 12.2 Spare cells
 ----------------
@@ -1570,7 +1638,9 @@ of the base layers of each edited level's GDS against the base GDS. The
 patch of metal revision 1 is now part of ``rtl/``, so its ECO leaves
 ``make ci`` and ``make signoff``, and release 1.3.1 is built from its
 own commit, which the README gives. The release 1.4 RTL freeze is commit
-4e69b25 (``FROZEN_COMMIT`` in the Makefile), which writes the readout
-word buffer and the track stages from one clock again (section 8.4). Its
+447c9b1 (``FROZEN_COMMIT`` in the Makefile). It writes the readout word
+buffer and the track stages from one clock, and clocks the readout's
+output register and the load addresses from the free-running tree, as
+release 1.3.1 does (section 8.4). Its
 RTL holds REVISION at 0x0001_0400, so ``make equiv-frozen`` proves the
 top's netlist against it as it is (Tacna-CIE verification, section 5).
