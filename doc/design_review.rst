@@ -28,7 +28,8 @@ plan of metal revision 1 (specification, section 12.4) carried five
 findings (L1 to L5) into the specification. An independent review of the
 documents of release 1.3.1 (interface, specification and integration
 notes) gave M1 to M19. N1 to N5 and O1 to O5 come from the review of
-release 1.3.1 that preceded the plan of release 1.4.
+release 1.3.1 that preceded the plan of release 1.4, and W1 to W4 from
+the trial runs of release 1.4 (run record of release 1.4, section 2).
 
 The documents of release 1.4 (specification, interface and integration
 notes) were reviewed before its RTL changes by one reviewer who had only
@@ -65,10 +66,11 @@ commit. Figures named for them come from the trial
 eco_metal_1_trial2, the ECO chain on the release 1.3 build. The release
 run of release 1.3.1 passed every one of them, and its final DEFs of both
 levels equal the trial's byte for byte (run record of release 1.3.1).
-The tests, cases and checks named for P1 to P15, N1 to N5 and O1 to O5
-belong to release 1.4. Those marked as in the release run are recorded in
-runs/release_1.4.rst once that run has been made, and have not run on the
-release 1.4 layouts before it. The figures of N3 and N4 come from release
+The tests, cases and checks named for P1 to P15, N1 to N5, O1 to O5 and
+W1 to W4 belong to release 1.4. Those marked as in the release run are
+recorded in runs/release_1.4.rst, which gives the figures of the trial
+release_1.4_trial2 whose layouts the release run builds again, and the
+release run's verdicts once it has ended. The figures of N3 and N4 come from release
 1.3.1's layouts and sign-off. A row that says open has no covering test or
 run.
 
@@ -220,7 +222,7 @@ run.
    H8    A metal-only ECO cannot add an antenna diode                 minor     Two diodes in each cluster                          spare report
    H9    A separately synthesized zero-revision variant proves        serious   At release 1.3 ``make equiv-frozen`` edited a copy  equiv-frozen with its test
          nothing of the shipped netlist                                         of the shipped netlist, every revision bit moved
-                                                                                to its 0 tie; the release 1.4 freeze (4e69b25)
+                                                                                to its 0 tie; the release 1.4 freeze (447c9b1)
                                                                                 holds REVISION, so the shipped netlist is proven
                                                                                 as it is (verification, section 5)
    E1    The read-back bounds were derived on release 1.1's views     moderate  Derived again on release 1.3's views with the view  derivation of the bounds
@@ -430,10 +432,12 @@ run.
                                                                                 (integration notes, section 7.4)                    runs); open until they run
    P3    The track registers' saving of 0.24 mW follows from no       moderate  Table 10d gives the built set, every row by one     documentation only;
          stated rule: the rule of section 8.4 gives 0.27 mW and the             rule, n x 4.0 x (1 - d) uW: partition 1.13 mW, top  measured savings in the
-         partition total 1.58 mW                                                1.87 mW; the track stages (0.29 mW) and the         release run
-                                                                                readout buffer (1.97 mW) are not gated, since       (runs/release_1.4.rst)
-                                                                                sign-off's RTL readers cannot map arrays written
-                                                                                from several clocks (specification, section 8.4)
+         partition total 1.58 mW                                                1.60 mW; the track stages (0.29 mW) and the         release run
+                                                                                readout buffer (1.97 mW) are not gated, since       (runs/release_1.4.rst,
+                                                                                sign-off's RTL readers cannot map arrays written    specification table 10f)
+                                                                                from several clocks, nor the readout's output
+                                                                                register and the load addresses (0.27 mW), for the
+                                                                                flat skew (specification, section 8.4)
    P4    The 0.9 uW of a gated flip-flop contradicts the units:       moderate  Figures derived again from the breakdown's          documentation only
          u_nco draws 0.078 mW in all, u_channels less than its gated            free-running registers: 694 of 1,648 partition
          registers at 0.9 uW, and the partition's other 1,064                   flip-flops at 4.96 uW, the other 954 at 0.09 uW;
@@ -451,10 +455,13 @@ run.
                                                                                 hold cells outside the tree 0.040 and 0.004 mW
    P7    Without the held-read-data gate the set gives 1.14 mW,       minor     The held read data are not gated, since the layout  measured saving in the
          below its own floor of 1.2 mW, and the documents did not               clocks them from leaves behind each strip's A_CLK   release run
-         say what the floor applies to                                          buffer; the floor applies to the built set, 1.13    (runs/release_1.4.rst);
-                                                                                mW estimated without the track stages' gates,       open: the floor is missed
-                                                                                which misses it by 0.07 mW and still gives 1.45
-                                                                                times the goal's need (specification, section 8.4)
+         say what the floor applies to                                          buffer; the floor applies to the built set at both  (runs/release_1.4.rst):
+                                                                                levels, and both miss it: the partition's 1.13 mW   1.94 mW in the partition,
+                                                                                by 0.07 mW without the track stages' gates, the     4.33 mW in the top's own
+                                                                                top's 1.60 mW against 1.8 mW by 0.20 mW without     share; open: both floors
+                                                                                the readout buffer's, output register's and load    are missed
+                                                                                addresses' gates; they give 1.45 and 1.61 times
+                                                                                the goals' need (specification, section 8.4)
    P8    The section's own model gives about 0.11 mW for a clock      minor     About 0.11 mW by the rule of section 8.4 (36 x 4.0  documentation only
          gate a pair of spare flip-flops, not the 0.06 mW stated                uW less 18 gates), at most 0.15 mW from the
                                                                                 breakdown's cell power; the gate stays out on its
@@ -485,10 +492,12 @@ run.
          though the refused-write flag and the stitched overflow                lengths are those of its scan reports, given by     run (runs/release_1.4.rst)
          register change them                                                   the release run
    P15   The chip is told to balance against release 1.2's            minor     Integration notes, section 5.2: the flat checks of  flat-checks in the release
-         insertion, while release 1.4 puts about 2,950 flip-flops               release 1.4 measure insertion and skew again, and   run (runs/release_1.4.rst)
-         behind new gates and builds its trees again                            the chip balances against those figures; about
-                                                                                2,020 flip-flops are behind the new gates once the
-                                                                                readout buffer and track stages lost theirs
+         insertion, while release 1.4 puts about 2,950 flip-flops               release 1.4 measure insertion and skew again, and   run
+         behind new gates and builds its trees again                            the chip balances against those figures; about      (runs/release_1.4.rst):
+                                                                                1,930 flip-flops are behind the new gates (376 a    insertion 3.110 ns, skew
+                                                                                partition, 422 at the top) once the readout         0.579 ns at the slow
+                                                                                buffer, output register, load addresses and track   corner
+                                                                                stages lost theirs
    N1    The top mutant that leaves u_core_reset.first_stage without  moderate  Extra bench tests/reset/core_reset_tb.sv, an        core_reset_tb in
          reset survived: with input drops counted in RUN alone, the             [[extra_bench]] of the top's configuration: after   sign-off's bench and
          locked bench no longer sees the release's one-cycle shift              two clk_reg cycles with both resets high and a      mutant checks; not at a
@@ -545,6 +554,23 @@ run.
          0x0001_0300                                                            its own commit); the dry runs written again for     eco-dry-revision (open
                                                                                 the 1.4 base, eco-dry-revision moving 0x0001_0400   until it runs)
                                                                                 to 0x0001_0401 with make check-revision-value
+   W1    Sign-off's antenna check fails the write address at          serious   A diode beside every strip input that logic         sign-off antenna of
+         B_ADDR[3] of u_bank1_i at 206.34 against 200 on Metal4,                drives, 208 in all, placed before the global route  cie_partition
+         where the router's own check found none                                (layout, section 7.4)                               (back_partition_28 and
+         (release_1.4_trial0, back_partition_27)                                                                                    release_1.4_trial2)
+   W2    The gated subtrees of the readout's output register and the  serious   Both registers clocked from the free-running tree   flat-timing: skew 0.579 ns
+         load addresses arrive latest (up to 3.242 ns against a                 as in release 1.3.1, RTL freeze 447c9b1; the gate   in back_top_70 and
+         median of 2.54 ns), and the balance draws the partitions               proof's plant moves to the input register           release_1.4_trial2
+         later with them: flat skew 0.869 ns against 0.7 ns                     (specification, section 8.4; verification, section
+         (release_1.4_trial1)                                                   8.7)
+   W3    The revision check's test folds bit 8 and expects 010301,    minor     The test reads REVISION from the package and folds  test-check-revision in the
+         values of release 1.3, so it fails on a correct check of               the lowest set bit of the minor number and moves    release run
+         REVISION 0x0001_0400 (release_1.4_trial2)                              bit 0 (bit 10 and 010401 on release 1.4)            (runs/release_1.4.rst)
+                                                                                (verification, section 4)
+   W4    The read-back bounds derived on the release 1.4 layouts      minor     Derived again on the layouts of the freeze: +0.055  derive-read-bounds and
+         exceed the committed +0.044 / -0.060 ns (+0.045 / -0.064               / -0.060 ns (verification, section 4)               read-handoff in
+         ns, release_1.4_trial1)                                                                                                    release_1.4_trial2 and the
+                                                                                                                                    release run
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held
