@@ -458,6 +458,14 @@ margin. The detailed router uses Metal1 to Metal5. Rows are filled with
 ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone, since decap cells break rule
 M1.b of the kit's deck.
 
+Before the global route, a diode (``sg13g2_antennanp``) is placed beside
+every strip input that logic drives, 208 in all
+(``flow/cie_partition/global_route.tcl``). The router's antenna check
+passed every strip input, but sign-off's check found the write address at ``B_ADDR[3]`` of
+``u_bank1_i`` at a ratio of 206.34 on Metal4 against 200 (run
+back_partition_27). With the diodes in place, sign-off's antenna check
+passed (back_partition_28 and the layouts of release 1.4).
+
 .. table:: Table 9. Global routing adjustment by layer
 
    ==========  ==========
@@ -568,6 +576,28 @@ counts only the rows, which are cut under the strips and their keep-outs,
 so it is not the figure of table 12. Its drop is taken with ideal supplies
 on the partition's TopMetal1 pins, so the top's share of the drop comes on
 top.
+
+Release 1.4 builds the partition again with its clock gates and strip
+diodes. Table 12a gives its figures from sign-off's report in the trial
+release_1.4_trial2, whose layouts the release run builds again (run
+record of release 1.4, table 4), beside release 1.3.1's.
+
+.. table:: Table 12a. Routed partition of release 1.4
+
+   ========================================  ==================  ==================  ==============
+   Figure                                    Release 1.4         Release 1.3.1       Limit
+   ========================================  ==================  ==================  ==============
+   Placed cells                              12,250              12,119              -
+   Standard-cell area                        209,351 um2         208,801 um2         -
+   Setup slack, slow corner                  +1.089 ns           +1.131 ns           0
+   Hold slack, fast corner                   +0.088 ns           +0.061 ns           0
+   Clock latency, slow corner                1.322 ns            1.155 ns            2.6 ns
+   Register skew, slow corner                0.205 ns            0.272 ns            0.7 ns, flat
+   Static drop, VDD and VSS                  0.020% and 0.020%   0.020%              2.0%
+   Power of the workload                     13.335 mW           15.276 mW           14.5 mW goal
+   Wire length                               685,076 um          686,079 um          -
+   Router violations                         0                   0                   0
+   ========================================  ==================  ==================  ==============
 
 The top's sign-off at five channels follows. Its routing is described in
 Tacna-CIE top clock tree, routing and hand-off, section 7.
