@@ -119,6 +119,18 @@ The readout's entry gates have since left the RTL (Tacna-CIE
 specification, section 8.4), and the move applies to every gate that
 remains.
 
+Two more gates left the RTL at the freeze (commit 447c9b1) for the flat
+skew: the readout's output gate (``rd_data``, ``word_count``) and the
+sequencer's load-address gate (``cfg_addr``). Even at their registers,
+their gated subtrees were the latest sinks of the top's tree at the slow
+corner, 3.00 to 3.07 ns and up to 3.242 ns (``cfg_addr[5]``), against a
+median of 2.54 ns for the top's registers. The balance centres the top's
+window between its extremes, so it drew the partitions later as well
+(2.95 to 3.22 ns), and the flat skew reached 0.869 ns against 0.7 ns
+(run release_1.4_trial1). On the freeze, with both registers on the
+free-running tree, the flat skew is 0.579 ns (back_top_70 and
+release_1.4_trial2).
+
 The tree builder, given the partitions' inner latency, hung their clock
 pins as deep as the top's registers and put both up to 3.7 ns from the pin
 (run back_top_5), beyond the top's 2.0 ns share. The tree is therefore
@@ -305,6 +317,28 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 
 7. Results
 ==========
+
+Table 4a gives the flat figures of release 1.4 from the trial
+release_1.4_trial2, whose layouts the release run builds again (run
+record of release 1.4, section 5). Every check passed.
+
+.. table:: Table 4a. Flat checks of release 1.4
+
+   ==============================  ============  ============  ============  ============  ==========
+   Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
+   ==============================  ============  ============  ============  ============  ==========
+   Setup slack                     +0.770 ns     +2.770 ns     +16.766 ns    +18.538 ns    0
+   Hold slack                      +0.200 ns     +0.070 ns     +0.199 ns     +0.070 ns     0
+   clk_core insertion              3.110 ns      1.250 ns      3.110 ns      1.250 ns      5.1 ns
+   Insertion at a partition pin    1.691 ns      0.676 ns      1.691 ns      0.676 ns      2.0 ns
+   Skew over 11,690 clock pins     0.579 ns      0.268 ns      0.579 ns      0.268 ns      0.7 ns
+   Strips outside 0 to 0.2 ns      0 of 16       0 of 16       0 of 16       0 of 16       0
+   ==============================  ============  ============  ============  ============  ==========
+
+In the same run the top's sign-off gave +0.811 ns of setup at the slow
+corner and +0.100 ns of hold at the fast corner, 28,484 placed cells,
+a static drop of 0.034% (VDD) and 0.031% (VSS), and 69.796 mW with the
+partitions, of which 16.457 mW is the top's own share.
 
 Table 5 gives the flat figures at five channels, from the release 1.2 run
 (``make flat-timing``), whose layout is that of back_top_52. The clock
