@@ -336,14 +336,16 @@ beside them, so its flat checks measure insertion and skew again on its
 databases. On the trial eco_metal_1_trial2 they were unchanged from release
 1.3, and the release run of 1.3.1 gives the figures of that release.
 
-Release 1.4 is built again on all layers, puts about 2,020 flip-flops of
-the block behind new clock gates (376 in each partition and 514 at the
+Release 1.4 is built again on all layers, puts about 1,930 flip-flops of
+the block behind new clock gates (376 in each partition and 422 at the
 top, Tacna-CIE specification, table 10d), places every clock gate at its
 registers and builds both clock trees again, so neither table 7 nor the
-figures of release 1.3 hold for it. Its flat checks measure insertion and skew again
-on its own databases at each corner, and the chip balances its shared
-root against those figures, given by the release run
-(runs/release_1.4.rst). Every release holds the budgets of 5.1 ns of
+figures of release 1.3 hold for it. Its flat timing gives a latest
+``clk_core`` insertion of 3.110 ns at the slow corner, 1.691 ns of it to
+a partition pin, and a skew of 0.579 ns (1.919, 1.034 and 0.376 ns at
+the typical corner, 1.250, 0.676 and 0.268 ns at the fast corner, run
+record of release 1.4, section 5), and the chip balances its shared root
+against those figures. Every release holds the budgets of 5.1 ns of
 insertion and 0.7 ns of skew.
 
 5.3 Resets
@@ -368,9 +370,9 @@ top in the release 1.2 run), and its static drop is 0.056% at the top and
 Release 1.3 draws 81.9 mW, with drops of 0.045% and 0.020% (run record of
 release 1.3). Release 1.3.1 draws 81.893 mW on the same workload (sign-off
 of release 1.3.1 (runs/power_1.3.1.rst)), with the same drops (run record
-of release 1.3.1). Release 1.4 is to draw at most 77.8 mW on that workload
-(Tacna-CIE specification, section 8.6), and its release run measures the
-power and the drops again. The drop at the chip's bumps comes on top of
+of release 1.3.1). Release 1.4 draws 69.796 mW on that workload, against a goal of at most
+77.8 mW (Tacna-CIE specification, section 8.6), with drops of 0.034% at
+the top and 0.020% inside a partition (run record of release 1.4). The drop at the chip's bumps comes on top of
 these figures.
 
 5.5 Views read back
@@ -496,9 +498,10 @@ chain 1 holds 806, against 806 each in release 1.3.
 
 Release 1.4 stitches its chains again after placement, with the slot's
 ``overflow`` register as an ordinary register and the refused-write flag
-among the top's registers, so neither column of table 7b holds for it. Its
-lengths by ``scan_out`` index are those of each level's scan report, given
-by the release run (runs/release_1.4.rst).
+among the top's registers, so neither column of table 7b holds for it.
+Chains 0 to 6 hold 1,428 flip-flops each, chain 7 holds 1,429 and chain 8
+holds 89. The top holds 5,058 scan flip-flops and each partition 1,614
+(run record of release 1.4, section 6.1).
 
 6.3 Engineering change orders
 -----------------------------
@@ -660,7 +663,10 @@ it is. Both run ``make check-base-layers``, an XOR of each edited level's
 GDS against the release's on every layer but the signal metals and vias
 that the ECO's configuration lets change, and fail on any shape that the
 XOR leaves. Their results on release 1.3's layouts are in the run record
-of the ECO dry runs, and they have not yet run on release 1.4's.
+of the ECO dry runs. On release 1.4's layouts the spare buffer dry run
+passed sign-off with 30 checks and its base-layer XOR with 0 shapes on
+17 layers (run record of release 1.4, section 8), and the revision dry
+run has no result yet.
 
 .. table:: Table 10. Dry runs of the ECO stage
 
