@@ -2,7 +2,7 @@
 Power trials of release 1.4
 ==============================================================================
 
-.. Runs back_partition_20 to back_partition_24 and back_top_57 to back_top_65
+.. Runs back_partition_20 to back_partition_28 and back_top_57 to back_top_70
 
 1. Runs
 =======
@@ -26,7 +26,7 @@ states), so every top figure below is the top's own share.
    back_partition_21  cie_partition  back_partition_20, tree buffer list          power
    back_partition_22  cie_partition  first release 1.4 RTL                        power, slack, clocks, electrical
    back_partition_23  cie_partition  back_partition_22, ``SLEW_MARGIN`` = 10      power, slack, clocks, electrical
-   back_partition_24  cie_partition  release 1.4 RTL as frozen                    power, slack, clocks, electrical
+   back_partition_24  cie_partition  release 1.4 RTL of 7587d2e                   power, slack, clocks, electrical
    back_top_57        tacna_cie      release 1.3.1 RTL, balance at the head       power, slack, clocks
    back_top_58        tacna_cie      shared lifts                                 none, judged at the clock tree
    back_top_59        tacna_cie      shared lifts, fewest cells within 0.02 ns    power, slack, clocks
@@ -34,7 +34,7 @@ states), so every top figure below is the top's own share.
    back_top_61        tacna_cie      back_top_59, shared lifts over 0.04 ns       power, slack, clocks
    back_top_62        tacna_cie      first release 1.4 RTL, placed abstract       none
    back_top_63        tacna_cie      first release 1.4 RTL, balance at the head   power, slack, clocks, electrical
-   back_top_64        tacna_cie      release 1.4 RTL as frozen, no shared lifts   power, slack, clocks, electrical
+   back_top_64        tacna_cie      RTL of 7587d2e, no shared lifts              power, slack, clocks, electrical
    back_top_65        tacna_cie      back_top_64 with the shared lifts            power, slack, clocks, electrical
    =================  =============  ===========================================  =================================
 
@@ -82,8 +82,7 @@ in the partition's repair (``flow/cie_partition/config.mk``), so repair
 stops 10% under the limit. Its electrical check passed, at 12.857 mW,
 setup +1.128 ns and hold +0.060 ns, and the margin is kept.
 
-back_partition_24 is the release 1.4 RTL as frozen (commit 7587d2e and
-later), whose held read data stay ungated (Tacna-CIE specification,
+back_partition_24 is the release 1.4 RTL of commit 7587d2e, whose held read data stay ungated (Tacna-CIE specification,
 section 8.4), with the slew margin. It gave 13.130 mW, setup +0.996 ns
 and hold +0.103 ns, and slack, clocks and electrical passed. It draws
 0.27 mW more than back_partition_23, of which 0.26 mW is clock, and
@@ -172,7 +171,8 @@ electrical check failed on two pins of one net::
 
     fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew15670/A 1.371 ns (at most 1), rebuffer4651/Y 1.348 ns (at most 1)
 
-back_top_64 is the frozen release 1.4 RTL with the same balance. It took
+back_top_64 is the release 1.4 RTL of commit 7587d2e with the same
+balance. It took
 3,755 cells over two top branches of 480 and 360 leaves, and passed
 slack, clocks and electrical. back_top_65 adds the shared lifts and took
 631 cells, 2.75 mW less than back_top_64::
@@ -200,12 +200,54 @@ slack, clocks and electrical. back_top_65 adds the shared lifts and took
    Electrical                failed       passed       passed
    ========================  ===========  ===========  ===========
 
-4. Not run
+4. Runs after back_top_65
+=========================
+
+Table 5 gives the working runs that followed, up to the RTL freeze of
+release 1.4 (commit 447c9b1). None of the RTL commits before it
+(7587d2e, 4e69b25) is the freeze. back_partition_25 to back_partition_28,
+back_top_66 to back_top_69 and back_top_70 were judged by partial
+sign-offs, back_partition_27 by the whole sign-off of the trial
+release_1.4_trial0. Power is sign-off's at the typical corner, and a top
+figure is the top's own share. The runs table (Tacna-CIE runs, table 2)
+gives their checks in full.
+
+.. table:: Table 5. Working runs after back_top_65
+
+   =================  ===============================================  ==========  ==========  =========  ================================
+   Run                Design                                           Power (mW)  Setup (ns)  Hold (ns)  Result
+   =================  ===============================================  ==========  ==========  =========  ================================
+   back_partition_25  RTL of 7587d2e, gates at their registers         13.008      +0.99       +0.077     passed
+   back_partition_26  RTL of 4e69b25, readout buffer and track stages  13.327      +1.10       +0.101     passed
+                      not gated
+   back_partition_27  partition of release_1.4_trial0                  --          --          --         antenna failed, 206.34 at
+                                                                                                          ``B_ADDR[3]`` of ``u_bank1_i``
+   back_partition_28  208 diodes beside the strips' driven inputs      13.335      +1.089      +0.088     passed
+   back_top_66        RTL of 7587d2e, gates at their registers         13.318      +0.93       +0.076     electrical failed, ``scan_mode``
+                                                                                                          slew 1.351 ns
+   back_top_67        slew repair after the global route               13.323      +0.95       +0.080     electrical failed, 1.362 ns
+   back_top_68        case on ``scan_mode`` lifted for that repair     13.325      +0.94       +0.079     passed
+   back_top_69        RTL of 4e69b25 on back_partition_26's views      16.542      +0.88       +0.081     passed
+   back_top_70        RTL freeze 447c9b1                               16.457      +0.811      +0.100     passed, flat skew 0.579 ns
+   =================  ===============================================  ==========  ==========  =========  ================================
+
+From back_partition_25 to back_partition_26 the partition rose by
+0.32 mW with its track stages ungated, and from back_top_68 to back_top_69
+the top's own share rose by 3.22 mW with the readout buffer ungated
+(Tacna-CIE specification, section 8.4). back_top_69 kept the readout's
+output gate and the load-address gate. With both, and with the strip
+diodes, the trial release_1.4_trial1 failed flat timing on a skew of 0.869 ns, and the freeze takes both gates out.
+back_top_70 on the freeze gave 0.085 mW less than back_top_69, which was
+not split further. The release figures are those of the run record of
+release 1.4.
+
+5. Not run
 ==========
 
-None of these layouts had a whole sign-off, so DRC, LVS, IR drop, the
-bench and netlist checks, equivalence and the levels check were not run
-on them. back_top_57 and back_top_59 to back_top_61 ran no electrical
+None of these layouts but back_partition_27 had a whole sign-off, so
+DRC, LVS, IR drop, the bench and netlist checks, equivalence and the
+levels check were not run on them, and back_partition_27's figures were
+not read. back_top_57 and back_top_59 to back_top_61 ran no electrical
 check, and back_partition_20 and back_partition_21 no timing. The final
 figures of release 1.4 are those of its release run (run record of
 release 1.4). The top's power with the partitions was not measured. Four
@@ -213,10 +255,12 @@ partitions at back_partition_24's 13.130 mW and back_top_65's own
 13.537 mW add up to 66.06 mW, which is a sum of two partial runs and not
 a sign-off figure.
 
-Neither ``make flat-timing`` nor the other flat checks were run. Sign-off's
+Up to back_top_69 neither ``make flat-timing`` nor the other flat checks
+were run, and on back_top_70 only ``make flat-timing`` was. Sign-off's
 clock check times the top's own registers and bounds the port skew
 (0.5 ns), and it passed with a clock_skew of 0.801 ns in back_top_63,
-so the specification's flat skew of 0.7 ns is unchecked on these runs.
+so the specification's flat skew of 0.7 ns is unchecked on the runs
+before back_top_70.
 By the balance hook's own log on placement parasitics, the partitions'
 pins in back_top_65 arrive at about 2.11 to 2.15 ns at the slow corner
 (branch centre less the middle of the 1.185 to 1.431 ns window), above the
