@@ -1004,7 +1004,9 @@ gives the checks whose results were read.
    Check                         Result
    ============================  ==========================================================
    sign-off, both levels         SIGNOFF PASS with ``--record``; mutants 100% and 75%
-                                 (control) in the partition, 96.7% and 100% at the top;
+                                 (control) in the partition, 96.7% and 100% at the top
+                                 (28 of 30 and 20 of 20 at the release, without the
+                                 extra core reset bench);
                                  lines 100% and 99.80%, branches 100% and 99.83%
    ``check-revision``            PASS, 27 checks synthesized and 55 final, REVISION 010400
    ``test-check-revision``       FAIL on the values of release 1.3, since corrected

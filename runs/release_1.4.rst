@@ -7,19 +7,22 @@ Release 1.4 run
 1. Run
 ======
 
-The release run, release_1.4, clones commit ``c54af4e`` into a fresh
-folder whose ``build/`` is a link to an empty folder, runs ``make
-signoff`` there end to end at the committed thread counts, and then runs
+The release run, release_1.4, cloned commit ``c54af4e`` into a fresh
+folder whose ``build/`` was a link to an empty folder, ran ``make
+signoff`` there end to end at the committed thread counts, and then ran
 ``signoff run --release`` on ``cie_partition`` and on ``tacna_cie``, in
-that order. That run was still in progress when this record was written.
-Its verdicts go into section 9, and its final DEFs of both levels are
-compared there by checksum with those of the trial release_1.4_trial2.
+that order. ``make signoff`` ended with exit 0 in 1 h 10 min 37 s, with a
+largest process of 5.7 GB. Section 9 gives the verdicts.
 
-The figures of sections 3 to 7 are those of release_1.4_trial2, a whole
-``make signoff`` from a clean clone of ``474f344`` with an empty build
-folder. ``474f344`` and ``c54af4e`` build the same RTL, constraints and
-flow, and differ only in ``tests/revision/test_check_revision.sh``. Paths
-below are relative to the trial's build folder.
+The release run's final DEFs equal those of release_1.4_trial2 by MD5
+(partition ``a25296552257155ed4ce09366dafd9f9``, top
+``9f905b1600f4e9d7ef6b101ae03276c0``), and its sign-off figures equal the
+trial's, so the figures of sections 4 to 7 are those of both runs.
+release_1.4_trial2 was a whole ``make signoff`` from a clean clone of
+``474f344`` with an empty build folder; ``474f344`` and ``c54af4e`` build
+the same RTL, constraints and flow, and differ only in
+``tests/revision/test_check_revision.sh``. Paths below are relative to
+the run's build folder.
 
 2. Trials
 =========
@@ -98,38 +101,42 @@ The trial was stopped during ``antenna-strict``.
 3. Steps of make signoff
 ========================
 
-Table 2 gives the steps of ``make signoff`` with the result of
-release_1.4_trial2 where the trial reached the step and its result was
-read. The release run's results of every step are read from its log with
-the verdicts of section 9.
+Table 2 gives the steps of ``make signoff`` in the release run, read from
+its log. Every step passed, and every test of an own check failed on its
+planted fault as it must.
 
-.. table:: Table 2. Steps of make signoff in release_1.4_trial2
+.. table:: Table 2. Steps of make signoff in release_1.4
 
    =================================================  ==========================================
    Step                                               Result
    =================================================  ==========================================
-   equivalence with the frozen RTL and its test,      ran, result not read
-   planted revision bit
-   partition layout and sign-off (``--record``)       SIGNOFF PASS
-   partition views, clock tree check and its test     ran, result not read
+   equivalence with the frozen RTL 447c9b1 and its    EQUIVALENT, registers paired; planted
+   test                                               grant order found in its cone
+   planted revision bits in the bench                 bit 8 reads 00010500, bit 0 00010401,
+                                                      both caught
+   partition layout and sign-off (``--record``)       SIGNOFF PASS, 29 passed
+   partition views, clock tree check and its test     PASS; test 2 passed
    top layout, views, hand-off folder                 done
-   top sign-off (``--record``)                        SIGNOFF PASS
-   crossing and long-path reports                     ran, not read
-   revision check, synthesized and final              PASS, 27 and 55 checks, REVISION 010400
-   revision check's test                              FAIL, faults of release 1.3 (section 2.3)
-   spare report of both levels                        PASS (section 6.2); test not read
-   floorplan check of the top and its test            ran, result not read
-   flat timing, channels, IR split                    PASS (section 4); test not read
+   top sign-off (``--record``)                        SIGNOFF PASS, 30 passed
+   crossing and long-path reports                     written
+   revision check, synthesized and final, and test    PASS, 27 and 55 checks, REVISION 010400;
+                                                      test 7 cases as expected (bit 10, 010401)
+   spare report of both levels and its test           PASS (section 6.2)
+   floorplan check of the top and its test            PASS
+   flat timing, channels, IR split, and their test    PASS (section 5); test 13 passed
    four-state check, RTL, netlist and final           PASS at both levels
    scan shift                                         PASS at both levels (section 6.1)
-   flat gate simulation                               11 runs PASS; test not read
-   read-back bounds derived, and their test           PASS, +0.055 / -0.060 ns; test 12 faults
+   flat gate simulation and its test                  11 runs PASS; test 1 passed
+   read-back bounds derived, and their test           PASS, +0.055 / -0.060 ns; 12 faults
                                                       caught
-   hand-off read back                                 PASS; test not read
-   stricter antenna check                             stopped before a verdict
-   its test, diodes of the physical netlists and      not reached
-   their test, workload checksum and its test,
-   gate proof and its test
+   hand-off read back and its test                    PASS, 12 cases; 7 faults caught
+   stricter antenna check and its test                PASS, 0 nets over the limit; planted
+                                                      layout without its 622 diodes caught
+   diodes of the physical netlists and their test     PASS at both levels
+   workload checksum and its test                     PASS, 4 files; 8 passed
+   gate proof and its test                            PASS at both levels (23 and 1 listed
+                                                      groups); planted input register caught
+   ECO stage's tests, base-layer XOR's test           PASS
    =================================================  ==========================================
 
 4. Levels
@@ -186,7 +193,7 @@ partitions.
    cell area (um2)               208,801        209,351        581,180       562,811
    clock skew, own (ns)          0.272          0.205          0.453         0.348
    clock latency, slow (ns)      1.155          1.322          2.332         2.578
-   mutants caught                100%           100%           96.7%         96.7%
+   mutants caught (1)            100%           100%           96.7%         96.7%
    control mutants caught        75%            75%            100%          100%
    lines covered                 100%           100%           99.80%        99.80%
    branches covered              100%           100%           99.83%        99.83%
@@ -400,29 +407,50 @@ release_1.4_trial2's by MD5 (partition
 Its ``make check-base-layers`` passed: 17 base layers compared, 0 XOR
 shapes and 17 allowed layers not compared, in 23.8 s on 4 threads.
 
-``make eco-dry-revision`` was still running when this record was written.
+``make eco-dry-revision`` ended with exit 0 (44 min 15 s for both dry
+runs together). It signed off the partition in its copy and then the
+edited top::
 
-.. Result of make eco-dry-revision: to be added from its log.
+    SIGNOFF PASS cie_partition: 29 passed
+    SIGNOFF PASS eco_dry_revision: 31 passed
+
+Its own checks passed: the revision check on the edited top read 010401
+(``check-revision-value``), the release top failed it on its value alone
+(010400, ``check-revision-base-fails``), and the base-layer XOR of the
+merged top compared 17 base layers with 0 XOR shapes and 21 allowed layers
+not compared, in 139.8 s on 4 threads.
 
 9. Release verdicts
 ===================
 
-This section holds the release run's verdicts, read from its log once it
-has ended. No result is given yet.
+Both commands ran in the release run's folder after ``make signoff``.
+The excerpts are ``runs/signoff_cie_partition.txt`` and
+``runs/signoff_tacna_cie.txt``, written by ``scripts/signoff_excerpt.py``
+from the logs.
 
 ::
 
-    signoff run signoff/cie_partition.toml --release
-    signoff run signoff/tacna_cie.toml --release
+    signoff run signoff/cie_partition.toml --release     (5 min 52 s)
+    SIGNOFF PASS cie_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-.. Verdict lines of both commands: to be added.
+    signoff run signoff/tacna_cie.toml --release         (11 min 20 s)
+    SIGNOFF PASS tacna_cie: 31 passed; not applicable: frozen, rebuilt, faults
 
-.. Checksums of the release run's final DEFs against release_1.4_trial2's: to be added.
+The goals check passed at both levels (5 of 5 items in the partition, 6
+of 6 at the top), power_mw included, and the top's levels check passed on
+the partition's run.
 
 10. Not run
 ===========
 
 The kit's density and extra DRC rules and the metal fill were not run,
-as for release 1.3. The top's surviving mutant (96.7% caught) was not
-read from the trial's report, and the steps of table 2 marked as not read
-or not reached have no result from the trial.
+as for release 1.3.
+
+(1) The figures of table 4 are those of the runs with ``--record``,
+which count the extra core reset bench. At the release the top caught 28
+of 30 mutants (93.3%, bar 85%) and 20 of 20 in control logic. The two
+survivors are ``u_core_reset.first_stage`` never reset, which only the
+extra bench catches, and ``u_partition_1.u_accumulator.write_enable``
+never reset: a strip write that a random start of that register makes at
+reset lands in a strip that CLEAR then writes with zeros in full, so no
+port shows it.

@@ -1,30 +1,30 @@
 name,figure,value
 cie_partition,bench_epoch_cycles,1020
 cie_partition,bench_latency_cycles,13
-cie_partition,cell_area_um2,208801
+cie_partition,cell_area_um2,209351
 cie_partition,core_area_um2,826666
 cie_partition,die_area_um2,1.50891e+06
 cie_partition,excepted_endpoints,0
 cie_partition,exceptions,2
-cie_partition,hold_slack_ns,0.06123
+cie_partition,hold_slack_ns,0.087684
 cie_partition,period_ns,8.51
-cie_partition,power_mw,15.2753
-cie_partition,setup_slack_ns,1.13062
-cie_partition,synth_cells,8827
-cie_partition,timed_endpoints,7110
-cie_partition,wire_length_um,685772
+cie_partition,power_mw,13.3348
+cie_partition,setup_slack_ns,1.08914
+cie_partition,synth_cells,8795
+cie_partition,timed_endpoints,7146
+cie_partition,wire_length_um,685076
 tacna_cie,bench_epoch_cycles,1020
 tacna_cie,bench_latency_cycles,13
-tacna_cie,cell_area_um2,581180
+tacna_cie,cell_area_um2,562811
 tacna_cie,core_area_um2,8.54418e+06
 tacna_cie,die_area_um2,8.59285e+06
-tacna_cie,excepted_endpoints,8508
+tacna_cie,excepted_endpoints,8532
 tacna_cie,exceptions,8
-tacna_cie,hold_slack_ns,0.065574
+tacna_cie,hold_slack_ns,0.099519
 tacna_cie,max_delays_ns,48.51
 tacna_cie,period_ns,8.51
-tacna_cie,power_mw,81.8919
-tacna_cie,setup_slack_ns,0.856418
-tacna_cie,synth_cells,20918
-tacna_cie,timed_endpoints,24061
-tacna_cie,wire_length_um,3.24272e+06
+tacna_cie,power_mw,69.7961
+tacna_cie,setup_slack_ns,0.810847
+tacna_cie,synth_cells,20155
+tacna_cie,timed_endpoints,24094
+tacna_cie,wire_length_um,3.20789e+06
