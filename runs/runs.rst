@@ -274,8 +274,8 @@ power passed, own share 16.457 mW) and by ``make flat-timing`` (skew
 and failed flat timing on a skew of 0.869 ns; its figures were not read
 into this table. release_1.4_trial2, at 474f344, passed sign-off at both
 levels and the flat checks, and failed ``test-check-revision``. release_1.4
-is the release run from a clean checkout of c54af4e. Its rows give
-release_1.4_trial2's figures, which the run record of release 1.4 gives
-as the release's, until the release run's final DEFs are compared with
-the trial's by checksum. Overflow was not read for these rows, and DRC
+is the release run from a clean checkout of c54af4e. Its final DEFs equal
+release_1.4_trial2's by MD5, and its sign-off figures equal the trial's
+(Release 1.4 run, section 1), so its rows give the figures of both runs.
+Overflow was not read for these rows, and DRC
 is the router's count where sign-off reports it.

@@ -136,7 +136,7 @@ eco-dry-revision` (REVISION 0x0001_0401) pass sign-off on layouts equal
 to the release's by DEF checksum, and the XOR of each edited GDS's base
 layers against the release's GDS finds no shape (17 base layers).
 
-<img src="doc/images/cie_partition_routed.png" width="400" alt="Routed partition of release 1.4: the four accumulator strips along the south edge, logic in the band above them">
+<img src="doc/images/cie_partition_routed.png" width="400" alt="Routed partition of release 1.4: two accumulator strips along the north edge, two along the south edge, logic in the band between them">
 
 ### Rebuilding earlier releases
 
