@@ -241,7 +241,7 @@ $(TIE_MODELS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 
 $(BENCH_OUT)/%.pass: FORCE $(TIE_MODELS)
 	mkdir -p $(@D)
-	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=8.51,$(BENCH_OUT)/$*.log)
+	$(call simulate,tacna_cie_tb,$(BENCH_FILES),rtl,+test=$* +period_ns=7.69,$(BENCH_OUT)/$*.log)
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.69,
+      "target_ns": 7.69
     },
     {
       "port": "clk_reg",

@@ -11,7 +11,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # clk_core
 # ----------------------------------------------------------------------------
-set core_period [dict get {func 8.51 shift 40.0} $sdc_mode]
+set core_period [dict get {func 7.69 shift 40.0} $sdc_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]

@@ -10,7 +10,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period [dict get {func 8.51 shift 40.0} $sdc_mode]
+set core_period [dict get {func 7.69 shift 40.0} $sdc_mode]
 set reg_period  [dict get {func 25.0 shift 40.0} $sdc_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]

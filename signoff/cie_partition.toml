@@ -63,8 +63,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 4.255]
-output_ns = [0.0, 4.255]
+input_ns = [0.0, 3.845]
+output_ns = [0.0, 3.845]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

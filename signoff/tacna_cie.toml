@@ -99,12 +99,12 @@ name = "scan_out[8]"
 modes = ["func"]
 output_ns = [0.0, 12.5]
 
-# chains 0 to 7 on clk_core, half of 8.51 ns on each side of the pin
+# chains 0 to 7 on clk_core, half of 7.69 ns on each side of the pin
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.255]
-output_ns = [0.0, 4.255]
+input_ns = [0.0, 3.845]
+output_ns = [0.0, 3.845]
 
 # every chain at 40 ns in shift, half the period on each side of the pin
 [[timing.port]]

@@ -64,7 +64,7 @@ patch -p1 -s --fuzz=0 -d "$copy" < "$patch_file" > "$out/patch.log" 2>&1 \
 for name in "${cases[@]}"; do
     [ -f "$copy/tests/cases/$name/case.hex" ] || { echo "$label: FAIL, the patched cases have no $name"; exit 1; }
 done
-printf '+test=%s +period_ns=8.51\n' "${runs[@]}" > "$out/runs.txt"
+printf '+test=%s +period_ns=7.69\n' "${runs[@]}" > "$out/runs.txt"
 
 # ----------------------------------------------------------------------------
 # Release RTL and release netlists

@@ -57,7 +57,7 @@ list=$out/files.f
 
 # Sign-off appends the first clock's period to every run, so it is done
 # here too.
-printf '%s +period_ns=8.51\n' "${runs[@]}" > "$out/runs.txt"
+printf '%s +period_ns=7.69\n' "${runs[@]}" > "$out/runs.txt"
 
 # ----------------------------------------------------------------------------
 # Simulation

@@ -11,7 +11,7 @@ module xcheck_cie_partition_tb;
   // Timing
   // ==========================================================================
 
-  localparam real CORE_HALF_NS   = 4.255;
+  localparam real CORE_HALF_NS   = 3.845;
   localparam real RESET_START_NS = 20.0;
   localparam real CORE_RESET_NS  = 75.0;
   localparam real CLOCK_TO_Q_NS  = 1.0;

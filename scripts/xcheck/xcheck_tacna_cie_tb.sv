@@ -11,7 +11,7 @@ module xcheck_tacna_cie_tb;
   // Timing
   // ==========================================================================
 
-  localparam real CORE_HALF_NS   = 4.255;
+  localparam real CORE_HALF_NS   = 3.845;
   localparam real REG_HALF_NS    = 12.5;
   localparam real REG_PHASE_NS   = 3.7;
   localparam real RESET_START_NS = 20.0;

@@ -48,7 +48,7 @@ run_finish() {
         bench_list "$rtl" "${files[@]}"
         echo "$here/load_length_check.sv"
     } > "$scratch/$name/files.f"
-    echo "+test=finish +period_ns=8.51" > "$scratch/$name/runs.txt"
+    echo "+test=finish +period_ns=7.69" > "$scratch/$name/runs.txt"
     (cd "$root" && "$sim_bench" tacna_cie_tb "$scratch/$name/files.f" "$scratch/$name/runs.txt" \
         "$scratch/$name/run")
 }

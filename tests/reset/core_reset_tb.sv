@@ -89,13 +89,13 @@ module core_reset_tb;
   // Clocks
   // ==========================================================================
 
-  real core_period_ns = 8.51;
+  real core_period_ns = 7.69;
   real core_rise_time = 0.0;
   real reg_rise_time = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 8.51;
+      core_period_ns = 7.69;
     forever begin
       #(core_period_ns / 2.0);
       core_rise_time = $realtime;

@@ -35,7 +35,7 @@ run_registers() {
     local name=$1 rtl=$2
     mkdir -p "$scratch/$name"
     bench_list "$rtl" "${files[@]}" > "$scratch/$name/files.f"
-    echo "+test=registers +period_ns=8.51" > "$scratch/$name/runs.txt"
+    echo "+test=registers +period_ns=7.69" > "$scratch/$name/runs.txt"
     (cd "$root" && "$sim_bench" tacna_cie_tb "$scratch/$name/files.f" "$scratch/$name/runs.txt" \
         "$scratch/$name/run")
 }
