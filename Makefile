@@ -1250,7 +1250,7 @@ flat_libs_typ  = $(KIT)/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner))) func_typ
 
 FLAT_JUDGE    := scripts/flat/judge_flat.py --insertion $(FLAT_INSERTION_NS) --pin $(PARTITION_PIN_NS) --skew $(FLAT_SKEW_NS) \
-                 --offset $(STRIP_OFFSET_NS)
+                 --offset $(STRIP_OFFSET_NS) --offset-slow $(STRIP_OFFSET_SLOW_NS)
 FLAT_CHANNELS := scripts/flat/check_channels.py --limit $(CHANNEL_UM)
 FLAT_IR       := scripts/flat/check_ir.py --total $(IR_TOTAL_PCT)
 

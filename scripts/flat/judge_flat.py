@@ -3,12 +3,13 @@
 # judge_flat.py
 # Flat timing and clock figures against their limits
 # ============================================================================
-"""usage: judge_flat.py --insertion NS --pin NS --skew NS --offset LOW HIGH FIGURES...
+"""usage: judge_flat.py --insertion NS --pin NS --skew NS --offset LOW HIGH [--offset-slow LOW HIGH] FIGURES...
 
 Each FIGURES file is one mode and corner of flat_timing.tcl. Setup and hold
 slack must not be negative, the clk_core insertion at the registers and at
 the partitions' clock pins and the skew stay within their limits, and each
-strip's capture flops are clocked between LOW and HIGH after the strip. A
+strip's capture flops are clocked between LOW and HIGH after the strip, at
+the slow corner between the --offset-slow bounds where they are given. A
 file or figure that is missing fails."""
 
 import argparse
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("--pin", type=float, required=True)
     parser.add_argument("--skew", type=float, required=True)
     parser.add_argument("--offset", type=float, nargs=2, required=True)
+    parser.add_argument("--offset-slow", type=float, nargs=2)
     parser.add_argument("figures", nargs="+")
     options = parser.parse_args()
 
@@ -66,7 +68,7 @@ def main():
         judge(skew <= options.skew, f"skew {label}",
               f"{skew:.3f} ns (at most {options.skew}) over {figures.get('clock_sinks')} clock pins, "
               f"{figures.get('clock_earliest')} to {figures.get('clock_latest')}")
-        low, high = options.offset
+        low, high = options.offset_slow if options.offset_slow and figures["corner"] == "slow" else options.offset
         outside = {strip: span for strip, span in strips.items() if span[0] < low or span[1] > high}
         judge(len(strips) == 16 and not outside, f"strip offset {label}",
               f"{len(strips)} strips, {len(outside)} outside {low} to {high} ns"

@@ -46,7 +46,7 @@ for suffix in figures def; do
         name=$(basename "$case_file")
         $check "$case_file" > "$scratch/$name.log" 2>&1
         status=$?
-        if [ "$name" = "clean.$suffix" ]; then
+        if [[ "$name" == clean*.$suffix ]]; then
             expect_pass "$name" "$result" "$scratch/$name.log" $status
         else
             expect_failure "$name" "$case_file" "$scratch/$name.log" $status
