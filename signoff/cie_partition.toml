@@ -20,18 +20,27 @@ gds = "$layout/6_final.gds"
 # Goals
 # ----------------------------------------------------------------------------
 
-# Power on the workload at the typical corner, about 5% under release
-# 1.3.1's 15.276 mW (specification, power section).
+# The 130 MHz grade (specification, clocks). The SDC sets the period, and
+# this holds it there.
 [[goal]]
-figure = "power_mw"
-max = 14.5
+figure = "period_ns"
+max = 7.69
 
-# Power averages the whole workload run, so its length must stay that of
-# release 1.3.1 for the figures to compare.
+# Energy of the whole workload run at the typical corner, at most 5% above
+# release 1.4's 1,450.8 nJ (13.335 mW over 108,798.104 ns). Release 1.4's
+# power goal of 14.5 mW was set at 8.51 ns; at 7.69 ns the same work takes
+# fewer ns, so power rises with the clock while the energy stays
+# (specification, power section).
+[[goal]]
+figure = "workload_energy_nj"
+max = 1523.3
+
+# The energy compares only while the run stays the same length, which the
+# last RTL change fixed at 7.69 ns.
 [[goal]]
 figure = "workload_ns"
-min = 108798.1
-max = 108798.11
+min = 99621.63
+max = 99621.64
 
 # ----------------------------------------------------------------------------
 # Modes
