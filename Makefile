@@ -81,9 +81,12 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 # The RTL of FROZEN_COMMIT, the release 1.4 RTL freeze taken from the
 # repository's history, is synthesized and proven against its own netlist.
 # The top's netlist is then proven against the frozen netlist, with every
-# register paired one to one.
-FROZEN_COMMIT := 447c9b1
-FROZEN        := $(INFRA)/frozen_$(FROZEN_COMMIT)
+# register paired one to one. A release keeps the frozen function and moves
+# REVISION alone, so the frozen package gets the current REVISION before
+# synthesis and the proof covers everything else.
+FROZEN_COMMIT   := 447c9b1
+FROZEN_REVISION := $(shell sed -n -E "s/.*localparam logic \[23:0\] REVISION = 24'h([0-9a-fA-F_]+);.*/\1/p" rtl/cie_pkg.sv | tr -d _)
+FROZEN          := $(INFRA)/frozen_$(FROZEN_COMMIT)_$(FROZEN_REVISION)
 FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
                  $(filter-out %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv))
 FROZEN_WORDS  := resets "rst_core_n rst_reg_n" blackboxes cie_partition
@@ -93,7 +96,7 @@ FROZEN_WORDS  := resets "rst_core_n rst_reg_n" blackboxes cie_partition
 $(FROZEN)/rtl/cie_pkg.sv:
 	rm -rf $(FROZEN) && mkdir -p $(FROZEN)
 	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN)
-	test -f $@
+	python3 scripts/equiv/set_revision.py $@ $(FROZEN_REVISION)
 
 $(FROZEN)/synth/netlist.v: $(FROZEN)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/kit.key
 	$(call synthesize_files,tacna_cie,$(FROZEN)/synth,constraints/tacna_cie.func.sdc,$(FROZEN_RTL),$(FROZEN_WORDS))
@@ -1229,6 +1232,8 @@ FLAT_INSERTION_NS := 5.1
 PARTITION_PIN_NS  := 2.0
 FLAT_SKEW_NS      := 0.7
 STRIP_OFFSET_NS   := 0 0.2
+# The lead that the strip read needs, at the corner where the read binds
+STRIP_OFFSET_SLOW_NS := 0.1 0.2
 CHANNEL_UM        := 50
 IR_TOTAL_PCT      := 3.0
 IR_PCT_tacna_cie     := 1.0
