@@ -1685,7 +1685,7 @@ ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Revision that an ECO sets, as the revision check prints it
-ECO_REVISION_dry_revision := 010401
+ECO_REVISION_dry_revision := 010501
 
 # Checks of the copy's own Makefile on the ECO's final layouts
 ECO_CHECKS_dry_revision     := check-revision-value check-revision-base-fails check-base-layers
