@@ -155,6 +155,8 @@ this folder, named after the run.
    release_1.4_trial2    tacna_cie      sign-off      0.81      0.00       0.100      -         0    562,811
    release_1.4           cie_partition  sign-off      1.09      0.00       0.088      -         0    209,351
    release_1.4           tacna_cie      sign-off      0.81      0.00       0.100      -         0    562,811
+   grade_trial_1         cie_partition  sign-off      0.26      0.00       0.095      1         -    -
+   grade_trial_1         tacna_cie      sign-off      0.49      0.00       0.080      1         -    -
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -279,3 +281,7 @@ release_1.4_trial2's by MD5, and its sign-off figures equal the trial's
 (Release 1.4 run, section 1), so its rows give the figures of both runs.
 Overflow was not read for these rows, and DRC
 is the router's count where sign-off reports it.
+
+grade_trial_1 is release 1.4's RTL and flow with clk_core at 7.69 ns,
+judged by sign-off's timing group alone and by ``make flat-timing``
+(record grade_trial_1). Its figures are the first of the 130 MHz grade.
