@@ -15,12 +15,14 @@ against four Doppler hypotheses of its channel, strips the predicted
 navigation bit and adds the result into 32-bit saturating I and Q cells held
 in SRAM. After N epochs the cells are drained to the peak-search neighbour.
 
-The block is built on IHP SG13G2 at 117.5 MHz. The top level ``tacna_cie``
-holds four copies of one hardened partition, ``cie_partition``, and 17 SRAM
-macros. Each partition serves five of the block's 20 channels, with 51 taps
-a channel (section 2). The behaviour at the ports and registers is given in
-the interface document (Tacna-CIE interface). This document gives the
-structure and the physical plan that the implementation follows.
+The block is built on IHP SG13G2 in two speed grades: release 1.5 runs at
+130 MHz and release 1.4 at 117.5 MHz, with the same function, outlines and
+pins (section 3). The top level ``tacna_cie`` holds four copies of one
+hardened partition, ``cie_partition``, and 17 SRAM macros. Each partition
+serves five of the block's 20 channels, with 51 taps a channel (section 2).
+The behaviour at the ports and registers is given in the interface document
+(Tacna-CIE interface). This document gives the structure and the physical
+plan that the implementation follows.
 
 2. Levels and sizing
 ====================
@@ -89,19 +91,31 @@ Table 3 gives the clocks in each mode.
    =========  =========  ===========  ======================================
    Clock      func       shift        Domain
    =========  =========  ===========  ======================================
-   clk_core   8.51 ns    40 ns        datapath, partitions, nav-bit SRAM
+   clk_core   7.69 ns    40 ns        datapath, partitions, nav-bit SRAM
    clk_reg    25 ns      40 ns        host side of the register port
    =========  =========  ===========  ======================================
+
+These are the clocks of release 1.5, the 130 MHz grade. Release 1.4, the
+117.5 MHz grade, runs ``clk_core`` at 8.51 ns in mode ``func`` and has the
+same shift and ``clk_reg`` periods. The strips' read sets the grade
+(section 6.1).
 
 The clocks are asynchronous. The only crossings are the register port's
 request and acknowledge levels, its held fields, and the core-reset flag on
 the ``clk_reg`` side. Each crossing level passes a two-stage synchronizer
 (``cie_sync``), and the held fields are sampled only while the level that
-qualifies them is stable. Paths from the held fields into ``clk_core``, and
-from the held read data back into ``clk_reg``, are bounded to one core
-period (8.51 ns) by a maximum delay and carry no hold check, because each
-held word is stable for two synchronizer stages before it is read. Uncertainty is 255 ps for setup and 50 ps for hold,
-with 5% on-chip variation early and late.
+qualifies them is stable. Paths from the request level and the held fields
+into ``clk_core``, and from the acknowledge level and the held read data
+back into ``clk_reg``, are bounded to one core period (7.69 ns) by a maximum
+delay that ignores clock latency, and carry no hold check. A held word is
+loaded no later than the edge that changes its level, and it is read only
+after that level has passed two synchronizer stages of the receiving clock.
+It is therefore stable for at least 2 x 7.69 = 15.38 ns before a
+``clk_core`` register reads it, and for two ``clk_reg`` periods (50 ns)
+before ``reg_rdata`` takes it. A bound of up to two periods of the receiving
+clock could be argued from this, but one core period is kept in both
+directions. Uncertainty is 255 ps for setup and 50 ps for hold, with 5%
+on-chip variation early and late.
 
 Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
 both at 1 and runs both clocks at 40 ns. Every flip-flop is a scan flip-flop.
@@ -348,19 +362,58 @@ appears.
 6.1 Read margin
 ---------------
 
-At the slow corner the 512 x 32 read takes at most 6.67 ns from clock to
-data. With 5% derate that is 7.00 ns. With a 0.31 ns scan flip-flop setup and
-255 ps uncertainty, 8.51 - 7.00 - 0.31 - 0.255 = 0.945 ns is left for wire
-and clock skew. The read data are therefore captured by flip-flops within
-about 100 um of the output pins, and each strip's ``A_CLK`` arrives no later
-than the clock of its 32 capture flip-flops and no more than 0.2 ns earlier.
-The data and address hold of 1.03 ns (0.40 ns at the fast corner) is met
-with hold buffers, for which the -0.92 ns setup of the data pins leaves room.
+Table 7a gives the read path from a strip's ``A_CLK`` to a capture flip-flop
+(``sg13g2_sdfrbpq_1``) at 7.69 ns and the slow corner, at the two ends of
+the range of a routed output. The read is the rising output of ``A_DOUT``,
+which is about 0.11 ns slower than the falling one, from the ``A_DOUT``
+table of the macro's slow Liberty (1.08 V, 125 C), indexed by the ``A_CLK``
+slew and the ``A_DOUT`` load. The 5% late derate applies to the read. The
+setup is the flip-flop's for a rising D at the slew that the read gives it
+and a clock slew of 0.05 ns, that of a leaf ``sg13g2_buf_8`` with eight
+flip-flops. The figures come from static timing on the slow Liberty of the
+macro and the cells alone, with ``A_CLK`` and the flip-flop's clock at the
+same arrival.
+
+.. table:: Table 7a. Strip read path at 7.69 ns, slow corner
+
+   ================================  ==========  ==========
+   Figure                            Fast end    Slow end
+   ================================  ==========  ==========
+   ``A_CLK`` slew                    0.11 ns     0.20 ns
+   ``A_DOUT`` load                   0.005 pF    0.034 pF
+   read, clock to data               6.607 ns    6.689 ns
+   read with 5% derate               6.938 ns    7.024 ns
+   flip-flop setup                   0.323 ns    0.345 ns
+   setup uncertainty                 0.255 ns    0.255 ns
+   left with the clocks together     0.174 ns    0.066 ns
+   ================================  ==========  ==========
+
+With ``A_CLK`` and its capture flip-flops clocked together, the path
+therefore keeps 0.07 to 0.17 ns. Each strip's ``A_CLK`` leads the clock of
+its 32 capture flip-flops by 0.1 to 0.2 ns at the slow corner, which raises
+that to at least 0.17 ns at the slow end. At the typical and fast corners
+the read takes about 3.9 and 2.4 ns, and the lead may lie anywhere from 0 to
+0.2 ns, as in release 1.4. The capture flip-flops stand within about 100 um
+of the output pins, and no buffer stands on an ``A_DOUT`` net. A repair
+buffer on one bit adds 0.10 to 0.14 ns over the range as an ``sg13g2_buf_4``
+or ``sg13g2_buf_2``, and 0.22 ns at the slow end as an ``sg13g2_buf_1``, so
+at a lead of 0 that bit misses by 0.03 ns or more at the slow end. The data
+and address hold of 1.03 ns (0.40 ns at the fast corner) is met with hold
+buffers, for which the -0.92 ns setup of the data pins leaves room.
+
+A faster grade needs faster strips. At the slow end the path needs
+7.69 - 0.066 = 7.624 ns with its clocks together. Even at the lead's upper
+limit of 0.2 ns the strips allow no period below 7.42 ns (134.7 MHz), and
+that period leaves nothing for a lead under its limit or a longer wire. At
+7.69 ns the lead's lower limit of 0.1 ns still leaves 0.166 ns at the slow
+end.
 
 The nav-bit SRAM's read takes at most 5.44 ns from clock to data at the
-slow corner (5.71 ns with 5% derate), which leaves about 2.2 ns for wire
-and skew. Its read data are captured in ``landing_word`` beside its pins,
-and every path onward to the channel groups starts at that register.
+slow corner, the largest entry of its table (5.71 ns with 5% derate),
+which leaves about 1.4 ns of the 7.69 ns period for wire and skew after
+the flip-flop's setup and the uncertainty. Its read data are captured in
+``landing_word`` beside its pins, and every path onward to the channel
+groups starts at that register.
 
 7. Floorplan
 ============
@@ -508,7 +561,7 @@ Four paths of the groups span the column:
   there and back, bounded to one core period by the crossing's maximum
   delay (section 3);
 - the refill offers from the groups to the nav-bit SRAM's address at the
-  south end, in one ``clk_core`` cycle of 8.51 ns;
+  south end, in one ``clk_core`` cycle;
 - the refill grant round trip, from a group's requests through the
   selection beside the SRAM and back to that group's request and pointer
   registers (about 7.5 mm for group 3), in one cycle;
@@ -525,7 +578,11 @@ corner, ideal clocks, placement parasitics). In run back_top_49 their
 worst slacks were +0.200 ns for the read-back (against the crossing's
 bound of one core period), +0.597 ns for the offers to the SRAM address,
 +1.163 ns for the grant round trip of group 3 and +0.649 ns for the
-landing word to group 3, so none needed a fix.
+landing word to group 3, so none needed a fix at 8.51 ns. Each of the four
+bounds is 0.82 ns shorter at 7.69 ns, and by those figures only the grant
+round trip would pass (+0.34 ns). The report is therefore read again on
+the placed top of release 1.5, and a shortfall is mended at its cause as
+above, with the crossing bound kept at one core period.
 
 .. table:: Table 8. Side columns of the top
 
@@ -603,16 +660,19 @@ and 1.0% at the top, since the drops of the two levels add.
 The power of a level is the figure of sign-off's power check at the
 typical corner in mode ``func``, on the level's final netlist with its
 extracted parasitics. The activity comes from the testbench's workload
-case (``+test=workload``) run on that netlist with ``clk_core`` at
-8.51 ns, so gated clocks and idle cycles count as they occur. The case
-integrates four full-rate epochs of the 20 channels and 51 taps and then
-drains the 4,096 words under a random ``rd_ready``. The partition's
+case (``+test=workload``) run on that netlist with ``clk_core`` at the
+grade's period, 7.69 ns in release 1.5 and 8.51 ns in release 1.4, so
+gated clocks and idle cycles count as they occur. The case integrates
+four full-rate epochs of the 20 channels and 51 taps and then drains the
+4,096 words under a random ``rd_ready``. The partition's
 figure is that of ``u_partition_0`` in the top's bench. The top's figure
 holds its four partitions, each counted at the partition's own figure.
 
-``power_mw`` is the average over the whole run. The drain, and with it the
-run, lasts as long as the case's ``rd_ready`` pattern makes it, so two
-figures compare only on the same stimulus. For release 1.4 the stimulus
+``power_mw`` is the average over the whole run, and
+``workload_energy_nj`` the energy of the whole run, since no power window
+is set. The drain, and with it the run, lasts as long as the case's
+``rd_ready`` pattern makes it, so two figures compare only on the same
+stimulus. For release 1.4 the stimulus
 files of the workload case (``tests/cases/workload_1/``) are held equal
 to release 1.3.1's by a committed checksum (``make check-workload``), and
 each level's sign-off must report ``workload_ns`` within a goal of
@@ -621,6 +681,27 @@ each level's sign-off must report ``workload_ns`` within a goal of
 limits. Neither the
 clock gates of section 8.4 nor the refusal of parameter writes in LOAD
 (section 12.5) may move a cycle of that case.
+
+Release 1.5 holds the stimulus files equal to release 1.4's by the same
+checksum. Its ``workload_ns`` changes with the period, but not in
+proportion to it. The stream and the drain are counted in ``clk_core``
+cycles, while the register set-up and the polls of STATUS are timed by
+``clk_reg`` at 25 ns and keep about their length in ns, so at 7.69 ns
+they hold more ``clk_core`` edges. The simulator ran the workload case on
+the release 1.4 RTL at both periods. At 8.51 ns the case ends after
+12,785 ``clk_core`` edges and 108,798.104 ns, and at 7.69 ns after 12,955
+edges and 99,621.636 ns. Of the 170 more edges, 162 fall in the register
+traffic before the stream and 8 in the register reads after the drain.
+With the datapath idle, such an edge costs no more than an average edge
+of release 1.4's run without the strips: 4.755 mW x 8.51 ns = 40 pJ in
+the partition, and 35.42 mW x 8.51 ns = 301 pJ at the top with its
+partitions. The 170 edges therefore add at most about 7 nJ in the
+partition and 51 nJ at the top.
+
+An RTL change that moves a readout cycle can move the closing register
+reads by a ``clk_reg`` cycle, and with them the end of the run. The goal
+on ``workload_ns`` of release 1.5 is therefore set only after the last
+RTL change of the release, to the figure of that RTL.
 
 8.3 Breakdown of release 1.3.1
 ------------------------------
@@ -967,16 +1048,16 @@ input is, fails the spare report, cannot shift once an ECO splices it
 into a chain, and is a late sink against the partition's hold slack of
 +0.061 ns (section 12.2).
 
-8.6 Goals
----------
+8.6 Goals of release 1.4
+------------------------
 
-Table 10g gives the goals of release 1.4. They are about 5% below release
-1.3.1 and hold on the workload of section 8.2 at the same period, corner
-and limits. They stand as goals in each level's own sign-off
-configuration (``signoff/cie_partition.toml`` and
+Table 10g gives the goals of release 1.4, set at the 117.5 MHz grade. They
+are about 5% below release 1.3.1 and hold on the workload of section 8.2 at
+the same period, corner and limits. They stand as goals in each level's own
+sign-off configuration (``signoff/cie_partition.toml`` and
 ``signoff/tacna_cie.toml``), and the locked limits stay as they are. The
-top's own share is the top's ``power_mw`` less four times the
-partition's, both from the same release run.
+top's own share is the top's ``power_mw`` less four times the partition's,
+both from the same release run.
 
 .. table:: Table 10g. Power goals of release 1.4
 
@@ -999,6 +1080,38 @@ table 4). The partition draws 13.335 mW, 12.7% under release 1.3.1 and
 3.343 mW under its goal. Both levels report ``workload_ns`` as
 108,798.104 ns.
 
+8.7 Goals of release 1.5
+------------------------
+
+The goals of release 1.4 are powers at 8.51 ns. At 7.69 ns the workload
+makes the same switching in fewer ns, so ``power_mw`` rises about with the
+clock frequency while the energy of the run stays. Release 1.5 therefore
+bounds ``workload_energy_nj``, at most 5% above the energy of release
+1.4, which is the product of ``power_mw`` and ``workload_ns`` in release
+1.4's release run. The goals stand in each level's own sign-off
+configuration, and the locked limits stay as they are. Table 10h gives
+them.
+
+.. table:: Table 10h. Energy goals of release 1.5
+
+   ===================================  =====================================  ============================
+   Figure                               Release 1.4                            Release 1.5 goal
+   ===================================  =====================================  ============================
+   ``cie_partition``                    13.3348 mW x 108,798.104 ns            at most 1,523.3 nJ
+   ``workload_energy_nj``               = 1,450.80 nJ
+   ``tacna_cie``                        69.7961 mW x 108,798.104 ns            at most 7,973.4 nJ
+   ``workload_energy_nj``               = 7,593.68 nJ
+   ``workload_ns``, both levels         108,798.104 ns                         its figure after the last
+                                                                               RTL change (section 8.2)
+   stimulus of the workload case        equal to release 1.3.1's               equal to release 1.4's
+   ===================================  =====================================  ============================
+
+Each energy goal is 1.05 times release 1.4's energy, rounded to 0.1 nJ
+(1.05 x 1,450.80 = 1,523.34 nJ and 1.05 x 7,593.68 = 7,973.36 nJ). The
+edges that the register traffic adds at 7.69 ns (section 8.2) take at
+most about 7 of the 72.5 nJ between release 1.4's energy and the
+partition's goal, and 51 of the 379.7 nJ at the top.
+
 9. Clock distribution
 =====================
 
@@ -1018,6 +1131,12 @@ pin, measured flat, stays within 0.7 ns.
    reserve                              0.5 ns
    total                                5.1 ns
    ===================================  ========
+
+The insertion budget and the skew limit are set in ns and are the same at
+both grades. The release run of each grade measures insertion and skew by
+flat timing of both levels at every corner, and the integration notes
+give the figures of each release (Tacna-CIE integration notes, section
+5.2).
 
 10. Test
 ========
@@ -1047,17 +1166,20 @@ Table 12 collects the budgets.
    latency, input to fourth write-back   at most 14 cycles, planned 13
    epoch at full rate                    at most 1,024 cycles between epoch completions
    partition boundary                    every port registered on the partition side, half
-                                         a period (4.255 ns) each side of the pin
+                                         a period (3.845 ns) each side of the pin
    port delays                           taken against the mean clock arrival at the
                                          level's registers, which the neighbours share
    correlator input                      input delay 3.4 ns
    readout                               output delay and rd_ready input delay 4.25 ns
    register port                         11.25 ns both ways
    scan ports                            half a period of the chain's clock each side of
-                                         the pin, chains 0 to 7 on clk_core and chain 8
-                                         on clk_reg
-   SRAM read to capture flip-flop        0.945 ns for wire and skew; strip clock 0 to
-                                         0.2 ns ahead of its capture flip-flops
+                                         the pin: chains 0 to 7 on clk_core (3.845 ns in
+                                         func), chain 8 on clk_reg (12.5 ns), 20 ns in
+                                         shift
+   SRAM read to capture flip-flop        0.07 to 0.17 ns left with the clocks together
+                                         (table 7a); strip clock 0.1 to 0.2 ns ahead of
+                                         its capture flip-flops at the slow corner, 0 to
+                                         0.2 ns at the others; no buffer on ``A_DOUT``
    static IR drop                        2.0% partition, 1.0% top
    clock insertion                       2.0 ns top, 2.6 ns partition, 0.5 ns reserve
    clock skew                            0.7 ns, flat
@@ -1088,8 +1210,9 @@ class it is (section 12.3), so the field counts ECOs and not mask sets.
 Release 1.3 reads 0x0001_0300, and its first metal revision, release
 1.3.1, reads 0x0001_0301 (section 12.4). Release 1.4 is the next base on
 all layers and reads 0x0001_0400 (section 12.5), and its first metal
-revision would read 0x0001_0401. Releases 1.2 and earlier have no
-REVISION and read 0 at its address.
+revision would read 0x0001_0401. Release 1.5, the 130 MHz grade, is the
+next base on all layers and reads 0x0001_0500 (section 12.6). Releases
+1.2 and earlier have no REVISION and read 0 at its address.
 
 .. table:: Table 13. REVISION fields
 
@@ -1597,12 +1720,12 @@ since the metal revision counts the ECOs of either class (section 12.1).
 ----------------
 
 Release 1.4 is the next base, built on all layers, and recovers power
-(section 8). It starts from release 1.3's RTL with metal revision 1
-folded in, so DROPS and the missed-step flag behave as in release 1.3.1,
-and the slot's ``overflow`` register is an ordinary register of the RTL,
-scanned and stitched as every other. REVISION reads 0x0001_0400, from
-``REVISION`` 24'h01_04_00 in ``cie_pkg`` and the tie pairs of section
-12.1.
+(section 8). It is the 117.5 MHz grade, with ``clk_core`` at 8.51 ns. It
+starts from release 1.3's RTL with metal revision 1 folded in, so DROPS and
+the missed-step flag behave as in release 1.3.1, and the slot's ``overflow``
+register is an ordinary register of the RTL, scanned and stitched as every
+other. REVISION reads 0x0001_0400, from ``REVISION`` 24'h01_04_00 in
+``cie_pkg`` and the tie pairs of section 12.1.
 
 Release 1.4 fixes in hardware the parameter write in LOAD that release
 1.3.1 left to a host rule (section 12.4). A write to EPOCHS, SPE,
@@ -1644,3 +1767,16 @@ output register and the load addresses from the free-running tree, as
 release 1.3.1 does (section 8.4). Its
 RTL holds REVISION at 0x0001_0400, so ``make equiv-frozen`` proves the
 top's netlist against it as it is (Tacna-CIE verification, section 5).
+
+12.6 Release 1.5
+----------------
+
+Release 1.5 is the next base on all layers and closes the function of
+release 1.4 at 130 MHz, with ``clk_core`` at 7.69 ns in mode ``func``.
+Shift stays at 40 ns and ``clk_reg`` at 25 ns. Outlines, pins, grids, the
+spare grid, the latency and the cycle behaviour of every port stay as in
+release 1.4. REVISION reads 0x0001_0500, from ``REVISION`` 24'h01_05_00
+in ``cie_pkg`` and the tie pairs of section 12.1. The clocks, read
+margins and budgets at 7.69 ns are those of sections 3, 6.1, 9 and 11,
+and the energy goals those of section 8.7. Release 1.4 stays the
+117.5 MHz grade and is rebuilt from its own commit, ``c54af4e``.
