@@ -21,8 +21,12 @@ channel ``4 x l + p``.
 Everything below is stated for C = 5, and a figure that follows C is given
 with its formula.
 
-This document describes release 1.4, a base release on all layers, which
-REVISION reads as 0x0001_0400 (section 10). Release 1.4 refuses a
+This document describes release 1.5, the 130 MHz grade, a base release
+on all layers, which REVISION reads as 0x0001_0500 (section 10). Release
+1.5 has the function of release 1.4, the 117.5 MHz grade (0x0001_0400),
+and no port's cycle behaviour changes in it. The two differ only in the
+``clk_core`` period and in REVISION, and wherever this document names
+release 1.4, release 1.5 behaves the same. Release 1.4 refuses a
 parameter write taken in LOAD and reports it in STATUS bit 12. Release
 1.3.1, the first metal revision of release 1.3, reads 0x0001_0301 and
 stores such a write. Release 1.3 reads 0x0001_0300 and differs from both
@@ -44,7 +48,7 @@ Table 1 lists the ports of ``tacna_cie``.
    ================  =====  =====  ==========  =========================================
    Port              Dir    Width  Clock       Function
    ================  =====  =====  ==========  =========================================
-   clk_core          in     1      --          core clock, 117.5 MHz
+   clk_core          in     1      --          core clock, 130 MHz (section 3.1)
    rst_core_n        in     1      async       core reset, active low
    corr_valid        in     1      clk_core    sample valid
    corr_i            in     12     clk_core    in-phase correlator output, two's complement
@@ -81,9 +85,42 @@ tap value of 51 to 63 is dropped (section 4.1).
 3.1 Clocks
 ----------
 
-``clk_core`` (8.51 ns) and ``clk_reg`` (25 ns) are asynchronous. The only
-logic on ``clk_reg`` is the host side of the register port. Both clocks run
-at 40 ns in scan shift.
+``clk_core`` and ``clk_reg`` (25 ns) are asynchronous. The only logic on
+``clk_reg`` is the host side of the register port. Both clocks run at
+40 ns in scan shift. Table 1a gives the ``clk_core`` period of each grade
+in function.
+
+.. table:: Table 1a. Grades
+
+   ========  =========  ===============  ===========
+   Release   clk_core   Frequency        REVISION
+   ========  =========  ===============  ===========
+   1.5       7.69 ns    130 MHz          0x0001_0500
+   1.4       8.51 ns    117.5 MHz        0x0001_0400
+   ========  =========  ===============  ===========
+
+The port timing is given in ns and is the same at both grades. Table 1b
+gives the share of each period that the block leaves outside its pins,
+taken against the mean clock arrival at the block's registers (Tacna-CIE
+specification, section 11).
+
+.. table:: Table 1b. Port timing outside the block
+
+   ===================================  ==========  ====================================
+   Ports                                Clock       Outside the pin
+   ===================================  ==========  ====================================
+   ``corr_*``                           clk_core    input delay 3.4 ns
+   ``rd_valid``, ``rd_last``,           clk_core    output delay 4.25 ns
+   ``rd_data``
+   ``rd_ready``                         clk_core    input delay 4.25 ns
+   ``reg_req``, ``reg_write``,          clk_reg     input delay 11.25 ns
+   ``reg_addr``, ``reg_wdata``
+   ``reg_ack``, ``reg_rdata``           clk_reg     output delay 11.25 ns
+   ``scan_in``, ``scan_out`` 0 to 7     clk_core    half a period (3.845 ns at 7.69 ns,
+                                                    20 ns in shift)
+   ``scan_in``, ``scan_out`` 8          clk_reg     half a period (12.5 ns, 20 ns in
+                                                    shift)
+   ===================================  ==========  ====================================
 
 3.2 Reset of the core
 ---------------------
@@ -209,7 +246,7 @@ most one queue drop and one refusal at the input fall on one edge. Table
 
    =============================================  =================  =================
    Drop                                           Releases 1.3.1     Release 1.3
-                                                  and 1.4
+                                                  to 1.5
    =============================================  =================  =================
    refused at the input (section 4.1), out-of-    counted            counted
    range values included, with the state RUN
@@ -240,7 +277,7 @@ the input, so its DROPS keeps rising while the correlator stream runs and
 is final only once the stream has stopped. With N = 4 and a replay of ten
 full epochs, one sample a cycle, release 1.3 reads about 4,100 as the drain
 ends and 6,120 once the replay has stopped (six epochs of 1,020 samples),
-where releases 1.3.1 and 1.4 read 0.
+where the later releases read 0.
 
 5. Processing
 =============
@@ -637,8 +674,8 @@ acknowledged, a write to it is ignored and a read returns 0.
    ===============  ===========  ======  ======  ==========================================
 
 (1) REVISION is a constant of the layout and does not depend on reset.
-Release 1.4 reads 0x0001_0400, release 1.3.1 reads 0x0001_0301 and
-release 1.3 reads 0x0001_0300. Bits 7:0,
+Release 1.5 reads 0x0001_0500, release 1.4 reads 0x0001_0400, release
+1.3.1 reads 0x0001_0301 and release 1.3 reads 0x0001_0300. Bits 7:0,
 the metal revision, are 0 in a base release and move on by one with each
 ECO shipped on it, whether the ECO changes the metal layers alone or all
 layers (Tacna-CIE specification, sections 12.1 and 12.3).
@@ -810,30 +847,36 @@ cases at the edge of a state change.
 
 REVISION tells the releases apart. Table 8 lists what a host sees
 differently. Every other rule of this document, the command and NAV rules
-among them, holds for all three.
+among them, holds for all four.
 
-.. table:: Table 8. Releases 1.3, 1.3.1 and 1.4
+.. table:: Table 8. Releases 1.3 to 1.5
 
-   ========================  ========================  ========================  ========================
-   Behaviour                 Release 1.3               Release 1.3.1             Release 1.4
-   ========================  ========================  ========================  ========================
-   REVISION                  0x0001_0300               0x0001_0301               0x0001_0400
-   input refusals in DROPS   counted in every state    counted in RUN only       counted in RUN only
-   queue drops in DROPS      counted in every state    counted in every state    counted in every state
-   DROPS final               once the correlator       from the edge that        as release 1.3.1
-                             stream has stopped        enters DRAIN, or CLEAR
-                                                       after ABORT
-   missed-step flag          set when any pending or   set when a sample takes   as release 1.3.1
-                             step count passes 7       an overflowed count
-   parameter write taken     stored, and the           as release 1.3            refused and not stored,
-   in LOAD                   integration being                                   STATUS bit 12 set
-                             loaded takes the old or
-                             the new value by the
-                             edges of table 6a
-   STATUS bit 12             reads 0                   reads 0                   refused-write flag
-   power on the workload,    81.9 mW                   81.893 mW                 goal at most 77.8 mW
-   typical corner
-   ========================  ========================  ========================  ========================
+   =====================  ===================  ===================  ===================  ===================
+   Behaviour              Release 1.3          Release 1.3.1        Release 1.4          Release 1.5
+   =====================  ===================  ===================  ===================  ===================
+   REVISION               0x0001_0300          0x0001_0301          0x0001_0400          0x0001_0500
+   ``clk_core``           8.51 ns              8.51 ns              8.51 ns              7.69 ns
+   input refusals in      counted in every     counted in RUN only  counted in RUN only  counted in RUN only
+   DROPS                  state
+   queue drops in DROPS   counted in every     counted in every     counted in every     counted in every
+                          state                state                state                state
+   DROPS final            once the correlator  from the edge that   as release 1.3.1     as release 1.3.1
+                          stream has stopped   enters DRAIN, or
+                                               CLEAR after ABORT
+   missed-step flag       set when any         set when a sample    as release 1.3.1     as release 1.3.1
+                          pending or step      takes an overflowed
+                          count passes 7       count
+   parameter write taken  stored, and the      as release 1.3       refused and not      as release 1.4
+   in LOAD                integration being                         stored, STATUS bit
+                          loaded takes the                          12 set
+                          old or the new
+                          value by the edges
+                          of table 6a
+   STATUS bit 12          reads 0              reads 0              refused-write flag   refused-write flag
+   power on the           81.9 mW              81.893 mW            goal at most         goal: energy at
+   workload, typical                                                77.8 mW              most 7,973.4 nJ
+   corner
+   =====================  ===================  ===================  ===================  ===================
 
 In releases 1.3 and 1.3.1 LOAD reads DRIFT once for each local index, so a
 DRIFT write in LOAD can reach some channels' frequencies and not others,
@@ -843,13 +886,20 @@ one. A write in LOAD is stored in those releases, and the next LOAD takes
 it. Their host therefore writes no parameter between the START write and
 a STATUS read that shows a state other than LOAD.
 
+Release 1.5 is a new base on all layers that runs the function of
+release 1.4 at 130 MHz. Its registers, commands and the cycle behaviour
+of every port are those of release 1.4, and the port timing of table 1b
+holds for both. Release 1.4 stays the 117.5 MHz grade.
+
 Release 1.4 is a new base on all layers whose job is to recover power,
 and its function differs from release 1.3.1 only in the refusal of
 parameter writes in LOAD. The power figures are sign-off's at the typical
 corner on the workload case, with the four partitions: release 1.3 from
 its release run and release 1.3.1 from sign-off of release 1.3.1
-(runs/power_1.3.1.rst). The goal of release 1.4 and how it is measured
-are given in the specification (Tacna-CIE specification, section 8).
+(runs/power_1.3.1.rst). The goals of releases 1.4 and 1.5 and how they
+are measured are given in the specification (Tacna-CIE specification,
+section 8). Release 1.5 bounds the energy of the workload rather than its
+power, since the same workload draws more power at a faster clock.
 
 Releases 1.2 and earlier leave address 0x0009 unmapped, so REVISION reads 0,
 and they count DROPS, set the missed-step flag and store a parameter write
