@@ -9,10 +9,12 @@ Tacna-CIE integration notes
 
 Tacna-CIE sits between the correlator bank, which feeds its west edge, and
 the peak search, which takes the drained cells from its east edge. The host
-reaches it through the register port on the north edge. These notes give the
-host's sequence, the rebanked memory map and the views handed to chip
-integration. Port and register behaviour is in the interface document
-(Tacna-CIE interface).
+reaches it through the register port on the north edge. The block comes in
+two grades with the same function, outline and pins, which differ only in
+the ``clk_core`` period and in REVISION: release 1.5 at 130 MHz and release
+1.4 at 117.5 MHz (section 5.2). These notes give the host's sequence, the
+rebanked memory map and the views handed to chip integration. Port and
+register behaviour is in the interface document (Tacna-CIE interface).
 
 2. Host sequence
 ================
@@ -68,8 +70,8 @@ is the exception (section 2.1).
 2.1 Host rules
 --------------
 
-Table 1a gives the rules that the block does not enforce. Releases 1.3,
-1.3.1 and 1.4 all need them.
+Table 1a gives the rules that the block does not enforce. Releases 1.3 to
+1.5 all need them.
 
 .. table:: Table 1a. Host rules
 
@@ -91,13 +93,13 @@ Table 1a gives the rules that the block does not enforce. Releases 1.3,
    nav-bit memory.                                integration.
    =============================================  ==============================================
 
-Release 1.4 refuses a parameter write (EPOCHS, SPE, SPACING, DRIFT,
-DOPPLER, RATE, BITPTR) that it takes in LOAD. The write completes as
-usual but is not stored, and it sets STATUS bit 12. The flag is cleared
-at the edge that takes a START in IDLE, and by ``rst_core_n``, so a START
-that is ignored outside IDLE leaves it set. The integration being loaded
-then runs with every parameter as it stood when START was taken
-(interface section 10). The host checks for this after each START:
+Releases 1.4 and 1.5 refuse a parameter write (EPOCHS, SPE, SPACING, DRIFT,
+DOPPLER, RATE, BITPTR) that they take in LOAD. The write completes as usual
+but is not stored, and it sets STATUS bit 12. The flag is cleared at the
+edge that takes a START in IDLE, and by ``rst_core_n``, so a START that is
+ignored outside IDLE leaves it set. The integration being loaded then runs
+with every parameter as it stood when START was taken (interface section
+10). The host checks for this after each START:
 
 1. Write START to CONTROL.
 2. Poll STATUS until the state is not LOAD (code 2).
@@ -303,6 +305,25 @@ where the sample bus enters between the second and third partition.
 5.2 Clocks
 ----------
 
+Table 6a gives the ``clk_core`` period that the chip supplies to each
+grade in function. Both grades take ``clk_reg`` at 25 ns, and both clocks
+at 40 ns in scan shift.
+
+.. table:: Table 6a. Clock to supply
+
+   ========  ===================  ===========  ===========
+   Release   ``clk_core``         Frequency    REVISION
+   ========  ===================  ===========  ===========
+   1.5       7.69 ns              130 MHz      0x0001_0500
+   1.4       8.51 ns              117.5 MHz    0x0001_0400
+   ========  ===================  ===========  ===========
+
+The port budgets are set in ns and are the same at both grades (interface
+section 3.1, table 1b). At 7.69 ns the chip side therefore keeps its share
+of each ``clk_core`` port, and the block's own share is 0.82 ns shorter
+than at 8.51 ns. The register port and the scan ports in shift keep their
+timing.
+
 Both clocks enter at the pins of table 6, without a clock gate at the top.
 The chip balances its shared ``clk_core`` root, which also clocks the
 correlator bank and the peak search, against the block's insertion delay.
@@ -348,6 +369,11 @@ record of release 1.4, section 5), and the chip balances its shared root
 against those figures. Every release holds the budgets of 5.1 ns of
 insertion and 0.7 ns of skew.
 
+Release 1.5 builds both clock trees again for 7.69 ns, so the figures of
+release 1.4 do not carry over to it. Its release run measures insertion
+and skew by the same flat timing and against the same budgets, and the
+chip balances its root against that run's figures.
+
 5.3 Resets
 ----------
 
@@ -360,20 +386,26 @@ block, so the chip may drive them from any reset tree and in either order
 5.4 Supply
 ----------
 
-The block's supply pins are its TopMetal2 straps, east-west across the
-whole die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0
-um apart. Each net has 222 pin shapes in the LEF. The chip's grid joins
-them from above, and no supply pin lies on a lower layer. The block draws
-80.8 mW at the typical corner in the sustained workload (sign-off of the
-top in the release 1.2 run), and its static drop is 0.056% at the top and
-0.019% inside a partition, with every TopMetal2 strap taken as a supply point.
-Release 1.3 draws 81.9 mW, with drops of 0.045% and 0.020% (run record of
-release 1.3). Release 1.3.1 draws 81.893 mW on the same workload (sign-off
-of release 1.3.1 (runs/power_1.3.1.rst)), with the same drops (run record
-of release 1.3.1). Release 1.4 draws 69.796 mW on that workload, against a goal of at most
-77.8 mW (Tacna-CIE specification, section 8.6), with drops of 0.034% at
-the top and 0.020% inside a partition (run record of release 1.4). The drop at the chip's bumps comes on top of
-these figures.
+The block's supply pins are its TopMetal2 straps, east-west across the whole
+die, 5.0 um wide on a 60.0 um pitch with VDD and VSS alternating 5.0 um
+apart. Each net has 222 pin shapes in the LEF. The chip's grid joins them
+from above, and no supply pin lies on a lower layer. The block draws 80.8 mW
+at the typical corner in the sustained workload (sign-off of the top in the
+release 1.2 run), and its static drop is 0.056% at the top and 0.019% inside
+a partition, with every TopMetal2 strap taken as a supply point. Release 1.3
+draws 81.9 mW, with drops of 0.045% and 0.020% (run record of release 1.3).
+Release 1.3.1 draws 81.893 mW on the same workload (sign-off of release
+1.3.1 (runs/power_1.3.1.rst)), with the same drops (run record of release
+1.3.1). Release 1.4 draws 69.796 mW on that workload, against a goal of at
+most 77.8 mW (Tacna-CIE specification, section 8.6), with drops of 0.034% at
+the top and 0.020% inside a partition (run record of release 1.4). The drop
+at the chip's bumps comes on top of these figures.
+
+Release 1.5 runs the same workload in fewer ns, so its power in mW rises
+with the clock while the energy of the run stays about the same. Its goal
+is therefore the workload's energy, at most 7,973.4 nJ for the block
+against 7,593.68 nJ in release 1.4 (Tacna-CIE specification, section
+8.7), and its release run measures the power and the drops at 7.69 ns.
 
 5.5 Views read back
 -------------------
@@ -444,6 +476,7 @@ the values of the releases that a host can meet.
    1.4           0x0001_0400  DROPS and flag as release 1.3.1; a parameter write
                               in LOAD refused and reported in STATUS bit 12
                               (section 2.1)
+   1.5           0x0001_0500  as release 1.4, at 130 MHz
    ============  ===========  ===================================================
 
 A host reads REVISION once after reset and takes DROPS, the
@@ -452,7 +485,7 @@ release (interface section 13). Releases before 1.4 store a parameter
 write in LOAD. A
 value that table 7a does not list is read by the interface document of
 that release, and by the rules of no other.
-Releases 1.3.1 and 1.4 keep release 1.3's outlines, pins and supply pins.
+Releases 1.3.1 to 1.5 keep release 1.3's outlines, pins and supply pins.
 
 6.2 Spare cells
 ---------------
@@ -521,13 +554,14 @@ sets the next metal revision. Section 7 gives the procedure.
 
 A change to a released layout is made as an ECO on that release's routed
 database, so that the release's RTL and scripts stay as they are and make
-still rebuilds its database. An ECO lives in ``eco/NAME``, with the files
-of table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that
-belong to a release are listed in ``ECOS`` in the Makefile, and ``make
-signoff`` builds them after both levels. Release 1.4 ships no ECO, and
-metal revision 1 of release 1.3 is built from the commit of release 1.3.1,
-which the README gives. Dry runs are listed in ``ECO_DRY`` and run only by
-their own targets.
+still rebuilds its database. An ECO lives in ``eco/NAME``, with the files of
+table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that belong
+to a release are listed in ``ECOS`` in the Makefile, and ``make signoff``
+builds them after both levels. Release 1.4 ships no ECO. Each release is
+built from its own commit: release 1.4, the 117.5 MHz grade, is rebuilt from
+commit ``c54af4e``, and metal revision 1 of release 1.3 from the commit of
+release 1.3.1, which the README gives. Dry runs are listed in ``ECO_DRY``
+and run only by their own targets.
 
 .. table:: Table 8. Files of an ECO
 
