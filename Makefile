@@ -159,7 +159,7 @@ GATES_CLOCKS_tacna_cie     := clk_core clk_reg
 GATES_NEW_cie_partition    := u_rotator/product_valid=track_valid[2]
 GATES_NEW_tacna_cie        :=
 
-.PHONY: equiv-gates test-equiv-gates
+.PHONY: equiv-gates test-equiv-gates test-equiv-gates-undecided
 .PRECIOUS: $(GATES_BASE)/%/netlist.v $(GATES_BASE)/%/equiv.txt
 
 $(GATES_BASE)/rtl/cie_pkg.sv:
@@ -201,6 +201,17 @@ test-equiv-gates: $(GATES_BASE)/tacna_cie/netlist.v $(GATES_BASE)/tacna_cie/equi
 	    $(patsubst rtl/%,$(GATES_PLANT)/rtl/%,$(RTL_FILES)),$(GATES_WORDS_tacna_cie))
 	tests/equiv/expect_gates_failure.sh $(GATES_PLANT)/verdict.txt 'u_ingress/input_*' \
 	    $(call check_gates,tacna_cie,$(GATES_PLANT)/synth/netlist.v,$(GATES_PLANT)/synth,$(GATES_PLANT)/equiv_gates)
+
+# A group run that ends without an answer must fail the check. The test
+# gives the check a netlist of two gated registers and, in place of the
+# proof, the result of a group whose difference no port shows.
+GATES_UNDECIDED := $(INFRA)/tests/equiv_gates_undecided
+
+test-equiv-gates-undecided: scripts/equiv/check_gates.py tests/equiv/test_gates_undecided.py
+	rm -rf $(GATES_UNDECIDED) && mkdir -p $(GATES_UNDECIDED)
+	python3 tests/equiv/test_gates_undecided.py scripts/equiv/check_gates.py $(GATES_UNDECIDED)
+
+ci: test-equiv-gates-undecided
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -1899,7 +1910,7 @@ test-check-workload: scripts/power/check_workload.sh tests/workload/test_check_w
 ci: check-workload test-check-workload
 
 SIGNOFF_STEPS += check-workload test-check-workload
-SIGNOFF_STEPS += equiv-gates test-equiv-gates
+SIGNOFF_STEPS += equiv-gates test-equiv-gates test-equiv-gates-undecided
 
 test-eco-chain:
 	mkdir -p $(ECO_HOME)/tests

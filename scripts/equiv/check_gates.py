@@ -7,6 +7,7 @@
 paired proof finds them different. Their gates are removed in a copy of the
 netlist, which must then be proven equivalent, and each group is built back
 alone, which must differ at the registers behind its gates and nowhere else.
+A run that ends without an answer fails.
 
 A register that the gates brought in (--new REGISTER=SOURCE) would have no
 partner and leave every point behind it open. The golden copy gains the same
@@ -303,16 +304,14 @@ def main():
             verdict = "differs, no port"
         print("%-6s %-40s %9d %5d  %-15s %6d %9.1f"
               % (name, pattern, len(group["registers"]), len(group["gates"]), verdict, len(points), seconds))
-        # A difference that no port shows, as where nothing reads the values
-        # that the group no longer takes, leaves the proof without an answer
-        # (exit 2) because the group's own gate has no partner. Such a run
-        # counts only where that is its sole reason and the diagnosis
-        # decided every point.
         fields = summary(header)
         if status == 0:
             failures.append("group %s shows no difference, so the list is stale" % pattern)
             continue
-        if status not in (1, 2) or (status == 2 and fields.get("unpaired") != "only"):
+        if status == 2:
+            failures.append("group %s: the proof ended without an answer (%s)" % (pattern, verdict))
+            continue
+        if status != 1:
             failures.append("group %s: the proof gave %s" % (pattern, verdict))
             continue
         if fields.get("found") in (None, "none", "0") or fields.get("found") != fields.get("listed") \
