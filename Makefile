@@ -143,6 +143,8 @@ equiv-frozen-plant:
 # clock gate read as the enable of its flip-flops. The groups named in
 # tests/equiv/gates_changed_LEVEL.txt load in fewer cycles than before and
 # must differ, and no other register may (scripts/equiv/check_gates.py).
+# Both netlists gain a port on every listed register, because the checker
+# confirms a difference only where a port shows it.
 # Run it without -j, since each proof takes four threads.
 GATES_BASE_COMMIT := 28174a0
 GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)

@@ -7,7 +7,11 @@
 paired proof finds them different. Their gates are removed in a copy of the
 netlist, which must then be proven equivalent, and each group is built back
 alone, which must differ at the registers behind its gates and nowhere else.
-A run that ends without an answer fails.
+
+Nothing reads the values that a group no longer takes, and the checker
+confirms a difference only at a port while a gate has no partner. Both
+copies therefore gain a port for the output of every listed register, and a
+run that ends without an answer fails.
 
 A register that the gates brought in (--new REGISTER=SOURCE) would have no
 partner and leave every point behind it open. The golden copy gains the same
@@ -150,13 +154,27 @@ def add_probes(text, top, probes):
     return text[:last] + assigns + text[last:]
 
 
-def golden_copy(arguments, instances, top, new_registers, path):
+def observed_nets(instances, golden, registers):
+    """The output nets of REGISTERS in the netlist and in the golden."""
+    nets = []
+    for register in registers:
+        base = register.split("$")[0]
+        found = [name for name in golden if "$" in name and name.split("$")[0] == base]
+        if len(found) != 1:
+            fail("listed register %s matches %d cells of the golden" % (base, len(found)))
+        ours = instances[register][1].get("Q", ("", None))[0]
+        theirs = golden[found[0]][1].get("Q", ("", None))[0]
+        if not ours or not theirs:
+            fail("listed register %s has no Q net in both netlists" % base)
+        nets.append((ours, theirs))
+    return nets
+
+
+def golden_copy(text, golden, instances, top, new_registers, observed, path):
     """The golden netlist with each added register copied in and read by a
-    port. The cell is the netlist's, its data pin takes the output of the
-    golden's SOURCE and its other pins SOURCE's nets."""
-    source_path = os.path.join(arguments.golden, "netlist.v")
-    text = open(source_path).read()
-    golden = read_netlist(text)
+    port, followed by ports on the nets OBSERVED. The cell is the netlist's,
+    its data pin takes the output of the golden's SOURCE and its other pins
+    SOURCE's nets."""
     cells = []
     probes = []
     for register, source in new_registers:
@@ -184,7 +202,7 @@ def golden_copy(arguments, instances, top, new_registers, path):
     last = text.rindex("endmodule")
     text = text[:last] + "".join(cells) + text[last:]
     os.makedirs(os.path.dirname(path), exist_ok=True)
-    open(path, "w").write(add_probes(text, top, probes))
+    open(path, "w").write(add_probes(text, top, probes + observed))
 
 
 def open_copy(text, instances, groups, gates, path, top, probes):
@@ -268,15 +286,28 @@ def main():
     listed_gates = sorted({gate for group in groups.values() for gate in group["gates"]})
     all_gates = sorted(name for name, (cell, _, _) in instances.items() if cell == GATE_CELL)
     os.makedirs(arguments.work, exist_ok=True)
-    golden_copy(arguments, instances, arguments.level, new_registers, os.path.join(arguments.work, "golden", "netlist.v"))
+
+    # Ports on the listed registers
+    golden_path = os.path.join(arguments.golden, "netlist.v")
+    try:
+        golden_text = open(golden_path).read()
+    except OSError as error:
+        fail("no golden netlist (%s)" % error)
+    golden = read_netlist(golden_text)
+    listed = sorted({register for group in groups.values() for register in group["registers"]})
+    observed = observed_nets(instances, golden, listed)
+    golden_copy(golden_text, golden, instances, arguments.level, new_registers, [net for _, net in observed],
+                os.path.join(arguments.work, "golden", "netlist.v"))
     probes = []
     for register, _ in new_registers:
         probes += [pins["Q"][0] for name, (_, pins, _) in instances.items() if name.split("$")[0] == register and "$" in name]
+    probes += [net for net, _ in observed]
 
     print("level %s, %d clock gates, %d held open for %d changed groups"
           % (arguments.level, len(all_gates), len(listed_gates), len(groups)))
     for register, source in new_registers:
         print("added register %s, in the golden loading %s" % (register, source))
+    print("%d listed registers read by ports of both copies" % len(observed))
     print()
     print("%-6s %-40s %9s %5s  %-15s %6s %9s" % ("run", "group as built", "registers", "gates", "verdict", "points", "seconds"))
     failures = []
