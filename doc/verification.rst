@@ -945,19 +945,32 @@ their function. Table 10a gives the runs that the check makes.
    ==============================  ==============================================  ===============================
    open                            every listed group's gates removed, their       equivalent
                                    registers on the ungated clock
-   one run for each listed group   that group's gates kept, every other listed     a difference at registers
-                                   group open                                      behind that group's own gates
-                                                                                   alone, every point decided
+   one run for each listed group   that group's gates kept, every other listed     a difference (exit 1) at
+                                   group open                                      registers behind that group's
+                                                                                   own gates alone, every point
+                                                                                   decided
    ==============================  ==============================================  ===============================
 
 The check fails where a listed group matches no register, a register of
 a group has no gate, or a gate that it holds open also clocks a register
 that the list does not name. A group that shows no difference fails as a
-stale entry. Where nothing reads the values that a group no longer
-takes, no port shows the difference, and the proof of that group ends
-without an answer because its own gate has no partner. Such a run counts
-only where that is its sole reason and the diagnosis decided every
-point. The rotator's ``product_valid`` is a register that came with the
+stale entry. Every run that ends without an answer fails, whatever reason
+the equivalence checker gives.
+
+Nothing reads the values that a listed group no longer takes, so no
+output of the design shows its difference. While a gate has no partner in
+the golden, the equivalence checker confirms a difference only where an
+output shows it, and without help the run of such a group ends without
+an answer. The check therefore gives both copies that it proves, the
+golden and the gated netlist, one extra output for each listed register,
+driven by that register's Q net. With the registers paired these outputs
+are equal wherever the registers are, so they add nothing to the claim.
+They let the checker show the group's difference in the cycle after
+the register loads. The outputs exist only in the copies that the check
+writes, and the design and its netlists are unchanged. The partition has
+322 listed registers and the top 128.
+
+The rotator's ``product_valid`` is a register that came with the
 increments' gate. The golden gains a copy of it that loads
 ``track_valid[2]`` in every cycle, as the RTL does, and both netlists
 gain a port that reads it, so that it pairs.
@@ -987,18 +1000,56 @@ readout's entry gates, on the held read data of the register port and on
 the readout's output gate left with their gates or gave no verdict that
 the test could judge.
 
-Both targets run in ``make signoff``. Their results on the release 1.4
-netlists are given by the release run (runs/release_1.4.rst).
+``make test-equiv-gates-undecided`` (``tests/equiv/test_gates_undecided.py``)
+gives the check a netlist of two registers behind one gate, its golden
+without the gate, and a list that names both registers as one group. The
+proof is replaced by the result that the check reads for a group whose
+difference no output shows: exit 2, both registers found and listed,
+none undecided, and a gate without a partner as the only reason. The test
+passes only where the check fails on that group's run and on nothing
+else. It needs no tool, so CI runs it too.
+
+The three targets run in ``make signoff``. The release 1.4 run passed
+``equiv-gates`` while the check still counted a group run without an
+answer whose only reason was its own gate (run record of release 1.4).
+Table 10b gives the runs made on the change, on the synthesized netlists
+of the release 1.4 RTL, which the change leaves as they are.
+
+.. table:: Table 10b. Runs of the gate proof and its tests on the release 1.4 RTL
+
+   ====================================  ==========  =========================================================
+   Run                                   Commit      Result
+   ====================================  ==========  =========================================================
+   ``make test-equiv-gates-undecided``   945dd6d     PASS, the check fails on the planted group's run alone
+   the same test on the check of         059c853     FAIL, that check passes the planted group's run
+   the release 1.4 head
+   ``make -k equiv-gates``, no extra     945dd6d     partition FAIL, 17 of 23 group runs end without an
+   outputs                                           answer (parameter port, phase index, sine and cosine
+                                                     stages, products, increments and port sample), the
+                                                     accumulator's 6 differ; top PASS, 1 of 1 differs
+   ``make equiv-gates``                  32adcd6     PASS at both levels, open runs equivalent, 23 and 1
+                                                     group runs differ with every point decided and behind
+                                                     the group's own gates
+   ``make test-equiv-gates``             32adcd6     PASS, open run without an answer, 35 of 35 points in
+                                                     the input register
+   ``make test-equiv-gates-undecided``   32adcd6     PASS
+   ====================================  ==========  =========================================================
+
+With the extra outputs every group run of the partition ended with
+exit 1 in under 2 s. The checker showed each difference at the extra
+output of a register behind the group's own gate, 2 to 15 cycles into its
+trace. No group had to be left undecided, so none is listed in
+``signoff/pending``.
 
 8.8 Results of release 1.4
 --------------------------
 
 The figures below are those of release_1.4_trial2, a whole ``make
 signoff`` from a clean clone of commit 474f344 on the RTL freeze, whose
-layouts the release run builds again (run record of release 1.4). Table 10b
+layouts the release run builds again (run record of release 1.4). Table 10c
 gives the checks whose results were read.
 
-.. table:: Table 10b. Own checks on the release 1.4 layouts
+.. table:: Table 10c. Own checks on the release 1.4 layouts
 
    ============================  ==========================================================
    Check                         Result
