@@ -124,9 +124,11 @@ close $output
 # Strip clocks against their capture flops
 # ----------------------------------------------------------------------------
 
-# A strip's capture flops take A_DOUT on their D pins, through buffers.
+# A strip's capture flops take A_DOUT on their D pins. Buffers on the way
+# are followed and counted, since the read has no room for one.
 proc capture_flops {strip} {
   set flops {}
+  set ::read_buffers 0
   foreach out [get_pins [get_full_name $strip]/A_DOUT*] {
     set pending [list [get_nets -of_objects $out]]
     while {[llength $pending] > 0} {
@@ -135,6 +137,7 @@ proc capture_flops {strip} {
         set cell [get_cells -of_objects $load]
         set master [get_property $cell ref_name]
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          incr ::read_buffers
           lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         } elseif {[regexp {^sg13g2_s?df} $master] && [get_property $load lib_pin_name] eq "D"} {
           lappend flops $cell
@@ -158,6 +161,7 @@ foreach strip [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32
   set low [tcl::mathfunc::min {*}$offsets]
   set high [tcl::mathfunc::max {*}$offsets]
   figure "strip_offset [get_full_name $strip]" [format "%.3f %.3f %d" $low $high [llength $offsets]]
+  figure "strip_buffers [get_full_name $strip]" $::read_buffers
 }
 
 close $figures

@@ -9,7 +9,8 @@ Each FIGURES file is one mode and corner of flat_timing.tcl. Setup and hold
 slack must not be negative, the clk_core insertion at the registers and at
 the partitions' clock pins and the skew stay within their limits, and each
 strip's capture flops are clocked between LOW and HIGH after the strip, at
-the slow corner between the --offset-slow bounds where they are given. A
+the slow corner between the --offset-slow bounds where they are given. No
+buffer may stand between a strip's A_DOUT pins and its capture flops. A
 file or figure that is missing fails."""
 
 import argparse
@@ -27,6 +28,9 @@ def read_figures(path):
             if line.startswith("strip_offset "):
                 _, strip, low, high, count = line.split()
                 figures.setdefault("strips", {})[strip] = (float(low), float(high), int(count))
+            elif line.startswith("strip_buffers "):
+                _, strip, count = line.split()
+                figures.setdefault("buffers", {})[strip] = int(count)
             else:
                 name, value = line.split(None, 1)
                 figures[name] = value.strip()
@@ -56,6 +60,7 @@ def main():
             pin = float(figures["partition_pin_ns"])
             skew = float(figures["clock_skew_ns"])
             strips = figures["strips"]
+            buffers = figures["buffers"]
         except (OSError, KeyError, ValueError) as error:
             judge(False, path, f"no figures ({error!r})")
             continue
@@ -73,6 +78,10 @@ def main():
         judge(len(strips) == 16 and not outside, f"strip offset {label}",
               f"{len(strips)} strips, {len(outside)} outside {low} to {high} ns"
               + "".join(f"; {strip} {span[0]:.3f} to {span[1]:.3f}" for strip, span in sorted(outside.items())))
+        buffered = {strip: count for strip, count in buffers.items() if count}
+        judge(len(buffers) == 16 and not buffered, f"strip read buffers {label}",
+              f"{len(buffers)} strips, {sum(buffered.values())} buffers on A_DOUT nets"
+              + "".join(f"; {strip} {count}" for strip, count in sorted(buffered.items())))
 
     return verdicts.close("flat-timing")
 
