@@ -498,10 +498,15 @@ exceeds them.
 ==================================
 
 The RTL freeze of release 1.4 is commit 447c9b1 (Tacna-CIE specification,
-section 12.5). ``make equiv-frozen`` takes its RTL from the repository's
-history and proves the top in two steps, each of which must end in a
-proof. A difference, no answer or a missing golden fails the target.
-Table 8 gives the steps.
+section 12.5). Release 1.5 keeps that function and changes only REVISION
+(0x0001_0500). ``make equiv-frozen`` takes the frozen RTL from the
+repository's history, sets its package's REVISION to the current
+package's value (``scripts/equiv/set_revision.py``, which fails on a
+package without exactly one REVISION line and on a value that is not six
+hex digits, both seen once), and proves the top in two steps, each of
+which must end in a proof. A difference, no answer or a missing golden
+fails the target. The proof therefore shows the shipped top equal to
+release 1.4's RTL everywhere but REVISION. Table 8 gives the steps.
 
 .. table:: Table 8. Steps of make equiv-frozen
 
@@ -515,9 +520,9 @@ Table 8 gives the steps.
                                                                        clock gates paired)
    ==========================================  ======================  ==========================
 
-The candidate of the second step is the netlist that layout reads. The
-frozen RTL holds REVISION at 0x0001_0400, the value of the current RTL,
-so the netlist is proven as it is. The netlists stand between the RTLs
+The candidate of the second step is the netlist that layout reads. With
+the frozen RTL's REVISION set to the current value, the netlist is proven
+as it is. The netlists stand between the RTLs
 because a word-level golden cannot pair the 11 register bits that reset
 to 1: synthesis keeps each as the complement on a reset flip-flop, and
 the key that allows a complement asks for plain reset controls, which the
@@ -525,8 +530,9 @@ reset synchronizers' scan bypass does not give. Every step holds
 ``scan_en`` and ``scan_mode`` at 0 (scan is covered by the shift
 simulation) and turns the pulse guard off, since the design has two
 asynchronous clocks. The partitions and SRAMs are compared at their pins.
-The results of release 1.4 are given by the release run
-(runs/release_1.4.rst).
+The results of release 1.4 are given by its release run
+(runs/release_1.4.rst), and those of release 1.5 by its own
+(runs/release_1.5.rst).
 
 The verdicts of table 8 are those of the release 1.3 run. Its freeze was
 commit af02784, the RTL of release 1.2, which has no REVISION register,
