@@ -300,9 +300,12 @@ to the checks.
    =================  ============================================  =========================
    ``flat-timing``    setup and hold slack not negative; clk_core   both levels' netlists and
                       insertion at every register and SRAM clock    SPEF, func and shift, slow
-                      pin, insertion at the partition pins, skew    and fast corners
+                      pin, insertion at the partition pins, skew    and fast corners, func at
+                                                                    typical
                       over all those pins, each strip's capture
-                      flops 0 to 0.2 ns after its ``A_CLK``
+                      flops 0.1 to 0.2 ns after its ``A_CLK`` at
+                      the slow corner and 0 to 0.2 ns at typical
+                      and fast, no buffer on an ``A_DOUT`` net
    ``flat-channels``  each channel between neighbouring             top DEF, partition LEF
                       partitions open and no wider than the limit
    ``flat-ir``        each rail's static drop within its level's    both levels' sign-off
