@@ -123,6 +123,16 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind ``cie_clock_gate``, with the
 test enable on ``scan_en``. ``scan_mode`` bypasses the reset synchronizers and
 holds both resets inactive.
 
+No accumulator strip is written while the core reset is asserted, nor in
+the first ``clk_core`` cycle after its synchronizer releases it. Port B of
+a strip writes at a rising edge at which ``B_MEN`` and ``B_WEN`` are both 1.
+``B_WEN`` is tied to 1 and ``B_MEN`` is the bank's ``write_enable`` in
+``cie_accumulator``, which the core reset clears asynchronously. At the
+first edge after the release that register loads ``clear_active`` and
+``middle_enable``, which the reset has cleared as well, so ``B_MEN`` is 0
+at that edge and at the next. The first write after a reset is the clear's,
+at the fifth ``clk_core`` edge after the release.
+
 4. Data flow and pipeline
 =========================
 
