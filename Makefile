@@ -299,6 +299,25 @@ test-model:
 
 check: test-model
 
+# ----------------------------------------------------------------------------
+# Core reset bench
+# ----------------------------------------------------------------------------
+# Sign-off runs it as an extra bench. CORE_RESET_RTL points the run at
+# another copy of the RTL, such as one with a fault planted by hand.
+CORE_RESET_RTL    ?= rtl
+CORE_RESET_PERIOD ?= 8.51
+CORE_RESET_LOG    ?= $(BUILD)/verif/core_reset/rtl_$(CORE_RESET_PERIOD).log
+CORE_RESET_FILES  := $(CORE_RESET_RTL)/cie_pkg.sv \
+                     $(filter-out %/cie_pkg.sv,$(sort $(wildcard $(CORE_RESET_RTL)/*.sv))) \
+                     $(SRAM_MODELS) $(TIE_MODELS) tb/sg13g2_slgcp_1.v \
+                     tests/reset/strip_write_watch.sv tests/reset/core_reset_tb.sv
+
+.PHONY: core-reset-bench
+
+core-reset-bench: FORCE $(TIE_MODELS)
+	mkdir -p $(dir $(CORE_RESET_LOG))
+	$(call simulate,core_reset_tb,$(CORE_RESET_FILES),$(CORE_RESET_RTL),+period_ns=$(CORE_RESET_PERIOD),$(CORE_RESET_LOG))
+
 # ============================================================================
 # Layout through global placement
 # ============================================================================

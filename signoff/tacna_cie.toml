@@ -58,10 +58,11 @@ max = 99621.64
 # ----------------------------------------------------------------------------
 
 # The core reset's release edge, which the locked bench cannot time through
-# the asynchronous register port (tests/reset/README.rst).
+# the asynchronous register port, and the strips' write enables around the
+# reset, which no port shows (tests/reset/README.rst).
 [[extra_bench]]
 top = "core_reset_tb"
-files = ["tests/reset/core_reset_tb.sv"]
+files = ["tests/reset/strip_write_watch.sv", "tests/reset/core_reset_tb.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes

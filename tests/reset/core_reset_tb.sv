@@ -15,8 +15,20 @@ module core_reset_tb;
   localparam int  ROUNDS         = 2;
   localparam int  ACK_LIMIT      = 16;
   localparam real SLOT_NS        = 800.0;
+  localparam int  RUN_PULSES     = 3;
+  localparam int  RUN_CYCLES     = 240;
+  localparam int  COUNTED_CYCLES = 64;
+  localparam int  POLL_LIMIT     = 64;
+  localparam int  STRIPS         = 4 * PARTITIONS;
+  localparam int  TOTAL_CHANNELS = PARTITIONS * CHANNELS;
+  localparam logic [15:0] CONTROL_ADDRESS = 16'h0000;
+  localparam logic [15:0] STATUS_ADDRESS  = 16'h0001;
   localparam logic [15:0] SPE_ADDRESS     = 16'h0003;
-  localparam logic [15:0] DOPPLER_ADDRESS = 16'h0100 + 16'(4 * (PARTITIONS * CHANNELS - 1));
+  localparam logic [15:0] DOPPLER_ADDRESS = 16'h0100 + 16'(4 * (TOTAL_CHANNELS - 1));
+  localparam logic [15:0] NAV_ADDRESS     = 16'h1000;
+  localparam logic [2:0]  IDLE            = 3'd1;
+  localparam logic [2:0]  ARMED           = 3'd3;
+  localparam logic [2:0]  RUN             = 3'd4;
 
   // ==========================================================================
   // Design
@@ -236,19 +248,154 @@ module core_reset_tb;
   endtask
 
   // ==========================================================================
+  // Strip writes around the core reset
+  // ==========================================================================
+
+  // Sign-off builds its mutants from a flattened copy of the design, in
+  // which only the SRAM macros keep their instance names. The watch is
+  // therefore bound into every two-port macro, and the reset that the
+  // partitions see is rebuilt here from rst_core_n by the rule of the top's
+  // two-stage synchronizer.
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist strip_write_watch u_write_watch (
+    .clock         (B_CLK),
+    .memory_enable (B_MEN),
+    .write_enable  (B_WEN)
+  );
+
+  int strips_watched = 0;
+  int writes_in_reset = 0;
+  int writes_after_release = 0;
+  int strips_writing = 0;
+  int strips_enabled = 0;
+  bit count_writes = 1'b0;
+
+  // partitions' reset, and the same one edge later
+  logic sync_first = 1'b1;
+  logic partition_reset_n = 1'b1;
+  logic partition_reset_late_n = 1'b1;
+  logic write_quiet;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sync_first             <= 1'b0;
+      partition_reset_n      <= 1'b0;
+      partition_reset_late_n <= 1'b0;
+    end else begin
+      sync_first             <= 1'b1;
+      partition_reset_n      <= sync_first;
+      partition_reset_late_n <= partition_reset_n;
+    end
+  end
+
+  // no write at an edge in reset, nor at the first edge after the release
+  assign write_quiet = ~partition_reset_n | ~partition_reset_late_n;
+
+  // ==========================================================================
+  // Correlator stream
+  // ==========================================================================
+
+  // Channels sweep 0 to 19 and the tap moves on after each sweep, so every
+  // partition takes a sample every fourth cycle and updates a cell in every
+  // cycle. The first sample carries the epoch strobe.
+  bit streaming = 1'b0;
+  int streamed = 0;
+
+  always @(posedge clk_core) begin
+    #1.0;
+    corr_valid   = streaming;
+    corr_epoch   = streaming && streamed == 0;
+    corr_channel = CHANNEL_BITS'(streamed % TOTAL_CHANNELS);
+    corr_tap     = TAP_BITS'((streamed / TOTAL_CHANNELS) % TAPS);
+    corr_i       = SAMPLE_BITS'(streamed * 37 + 5);
+    corr_q       = SAMPLE_BITS'(streamed * 91 + 11);
+    if (streaming)
+      streamed++;
+    else
+      streamed = 0;
+  end
+
+  // ==========================================================================
+  // Core reset in a running integration
+  // ==========================================================================
+
+  task automatic wait_state(input logic [2:0] state, input string name);
+    logic [31:0] read_data;
+    int polls = 0;
+    do begin
+      access(1'b0, STATUS_ADDRESS, '0, read_data);
+      polls++;
+    end while (read_data[2:0] !== state && polls < POLL_LIMIT);
+    if (read_data[2:0] !== state)
+      fail($sformatf("STATUS %08h after %0d reads, waiting for %s", read_data, polls, name));
+  endtask
+
+  task automatic running_reset(input int pulse);
+    logic [31:0] read_data;
+    real assert_delay;
+    int  writes_before;
+
+    // START once the clear after the last reset has ended. NAV is undefined
+    // after a core reset, and with BITPTR at 0 every channel loads words 0
+    // and 1, so those two are written first.
+    wait_state(IDLE, "IDLE");
+    access(1'b1, NAV_ADDRESS, 32'h6C3A_95E1 ^ 32'(pulse), read_data);
+    access(1'b1, NAV_ADDRESS + 16'h1, 32'h0F5A_C396 ^ 32'(pulse), read_data);
+    access(1'b1, CONTROL_ADDRESS, 32'h1, read_data);
+    wait_state(ARMED, "ARMED");
+
+    @(posedge clk_core);
+    streaming = 1'b1;
+    access(1'b0, STATUS_ADDRESS, '0, read_data);
+    if (read_data[2:0] !== RUN)
+      fail($sformatf("pulse %0d: STATUS %08h in the stream, not RUN", pulse, read_data));
+
+    // writes counted over the cycles before the reset, which falls after
+    // the clk_core fall at a phase that moves with the pulse
+    while (streamed < RUN_CYCLES - COUNTED_CYCLES)
+      @(posedge clk_core);
+    strips_writing = 0;
+    strips_enabled = 0;
+    count_writes = 1'b1;
+    repeat (COUNTED_CYCLES) @(posedge clk_core);
+    assert_delay = core_period_ns * (0.55 + 0.4 * pulse / RUN_PULSES);
+    #(assert_delay);
+    writes_before = writes_in_reset + writes_after_release;
+    rst_core_n = 1'b0;
+    #1.0;
+    count_writes = 1'b0;
+    if (strips_writing != strips_watched)
+      fail($sformatf("pulse %0d: %0d of %0d strips written in the %0d cycles before the reset",
+                     pulse, strips_writing, strips_watched, COUNTED_CYCLES));
+    if (strips_enabled == 0)
+      fail($sformatf("pulse %0d: no strip write enabled when the reset was asserted", pulse));
+
+    #(RESET_LOW_NS - 1.0);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    streaming = 1'b0;
+    $display("running reset %0d: asserted %0.2f ns after a clk_core edge, %0d of %0d strips written before it, %0d enabled at it, %0d writes enabled through its release",
+             pulse, assert_delay, strips_writing, strips_watched, strips_enabled,
+             writes_in_reset + writes_after_release - writes_before);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   // Both resets fall only once the reset synchronizers have released, since
   // in simulation a register behind a clock gate takes its asynchronous
-  // reset only at a falling edge of the synchronized reset.
+  // reset only at a falling edge of the synchronized reset. The design's
+  // assertions stay off until then, because it runs from its unknown
+  // initial state for those two clk_reg cycles.
   initial begin
     logic [31:0] read_data;
 
+    $assertoff;
     repeat (2) reg_cycle();
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
     repeat (4) reg_cycle();
+    $asserton;
     rst_reg_n = 1'b1;
     repeat (2) reg_cycle();
     rst_core_n = 1'b1;
@@ -261,8 +408,16 @@ module core_reset_tb;
       for (int step = 0; step < PHASE_STEPS; step++)
         pending_access(round * PHASE_STEPS + step, step, 1'(round), 32'h5A00_0000 | 32'(round * PHASE_STEPS + step));
 
+    for (int pulse = 0; pulse < RUN_PULSES; pulse++)
+      running_reset(pulse);
+
+    if (strips_watched != STRIPS)
+      fail($sformatf("%0d strips watched, %0d expected", strips_watched, STRIPS));
+
     $display("core reset release: %0d phases, %0d early and %0d late acknowledges",
              ROUNDS * PHASE_STEPS, early, late);
+    $display("strip writes: %0d strips watched through %0d resets, %0d of them in a running integration; %0d writes enabled in reset and %0d at the first edge after",
+             strips_watched, 1 + ROUNDS * PHASE_STEPS + RUN_PULSES, RUN_PULSES, writes_in_reset, writes_after_release);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
