@@ -834,7 +834,9 @@ both resets high for two ``clk_reg`` cycles and then asserts both. In
 simulation a register behind a clock gate takes its asynchronous reset
 only at a falling edge of the synchronized reset, and a reset held low
 from time 0 over random initial values gives none, so such registers
-would leave the first reset unknown. ``rst_reg_n`` is released after
+would leave the first reset unknown. The design runs from its unknown
+initial state for those two cycles, so the bench turns the design's
+assertions off until both resets are low. ``rst_reg_n`` is released after
 four ``clk_reg`` cycles and ``rst_core_n`` two cycles later, and SPE must
 then read its reset value. The bench then asserts ``rst_core_n`` for
 75 ns with a register request raised during the reset, and checks over
@@ -847,9 +849,79 @@ bench passed under sign-off's coverage build and still failed on the
 planted copy with the same count. Both runs were made on the release 1.4
 RTL before the readout buffer and track stages lost their gates, and no
 run record keeps them. The runs in the project's simulator were made
-with the earlier start, in which both resets were low from time 0.
-Sign-off counts an extra bench in its bench and mutant checks except in
-a release run.
+with the earlier start, in which both resets were low from time 0, and
+with that start the design's assertions failed before the first reset.
+
+The top's mutant that leaves ``u_partition_1.u_accumulator.write_enable``
+without reset survived every bench. A write enable that is 1 when the
+core reset falls stays 1 up to the next ``clk_core`` edge, so the strip
+takes one more write in reset. The clear after the reset overwrites that
+word, so no port shows it. The bench therefore also watches the 16
+strips at their SRAM pins. At every ``clk_core`` edge from the assertion of
+the core reset up to the first edge after its release, ``B_MEN`` and
+``B_WEN`` must not both be 1, and neither may be unknown (Tacna-CIE
+specification, section 3). A watch module is bound into the two-port
+macro, because sign-off builds its mutants from a flattened copy of the
+design in which only the macros keep their instance names. For the same
+reason the bench derives the partitions' reset from ``rst_core_n`` by the
+synchronizer's rule. Every reset of the bench is watched. The 64 release
+pulses each fall into the clear that the previous reset started, while
+every strip is written, and three more pulses fall in a running
+integration, 240 samples after the epoch strobe of a stream that updates
+a cell of every partition in every cycle. Each of those three must find
+all 16 strips written in the 64 cycles before it and a write enable at 1
+when the reset falls (Core reset bench, section 1.2).
+
+The bench of commit da33ba6 was run on the frozen RTL of release 1.4
+(447c9b1) and on copies of it with one fault planted by hand outside the
+repository. In the project's simulator the command was ``make
+core-reset-bench``, with ``CORE_RESET_RTL`` set to the copy and
+``CORE_RESET_PERIOD`` at 8.51 or 7.69. Verilator 5.046 ran the same files
+with the options of sign-off's bench build, from an all-zero start as in
+sign-off's coverage runs, and from all ones and random values. Table 9f
+gives the results. The write counts add up over the 16 strips and 68
+resets the edges with a write enabled in reset and at the first edge after
+the release.
+
+.. table:: Table 9f. Core reset bench on release 1.4 and planted copies
+
+   ==============================================  ==================================  ==================================
+   RTL                                             Project's simulator                 Verilator
+   ==============================================  ==================================  ==================================
+   ``rtl/``, 8.51 and 7.69 ns                      pass, no write enabled; in each     pass from every start, the same
+                                                   running pulse 16 of 16 strips       counts
+                                                   written and 8 enabled at it
+   ``write_enable`` without reset, all             fail, 1,064 writes in reset         fail, 1,048 from zero or random
+   partitions                                                                          values, 1,064 from all ones
+   ``write_enable`` reset to X                     fail, 11,936 in reset and 1,088     fail, 7,460 and 680
+                                                   after the release
+   ``write_enable`` reset to 1                     fail, 11,936 and 1,088              fail, 11,936 and 1,088
+   ``B_MEN`` raised in the first cycle after the   fail, 1,088 after the release       fail, 1,088 after the release
+   release only
+   ``u_core_reset.first_stage`` without reset      fail, 28 of 64 acknowledges early,  fail, the same
+                                                   no write
+   ==============================================  ==================================  ==================================
+
+The 1,064 writes of the first copy are 16 at the first reset, where its
+enables are still unknown or 1, 16 at each release pulse and 8 at each
+running pulse, the two strips of each partition's current bank. Verilator
+gives an X a value of its own, which is 0 at some strips, so it counts
+fewer writes for the copy reset to X. Before this change the bench passed
+the copy without reset from an all-zero start.
+
+Sign-off's bench, coverage and mutant checks were then run on commit
+da33ba6 (``signoff run signoff/tacna_cie.toml --only
+bench,coverage,mutants``, SIGNOFF PARTIAL). All three passed, with lines
+and branches covered at 99.804% and 99.831% and mutants caught at 30 of 30
+and 20 of 20. Mutant 30, ``write_enable`` of partition 1 without reset,
+failed the core reset bench with 266 writes in reset, all at partition 1's
+strips: 4 at the first reset, from sign-off's all-ones start, 4 at each
+release pulse and 2 at each running pulse. Mutant 10,
+``u_core_reset.first_stage`` without reset, is still caught by it. The
+bench check runs the locked bench alone. Sign-off counts an extra bench in
+its coverage and mutant checks, except in a release run, where both
+mutants remain survivors of the locked bench and the top's mutant bars
+pass with 28 of 30 and 20 of 20.
 
 8.3 Contention cases 7 to 9
 ---------------------------
@@ -1122,8 +1194,8 @@ write on that edge, which the locked bench lacks. No case counts more
 than one queue drop and one refusal at an edge, because one sample a
 cycle reaches one partition, so no more can occur (Tacna-CIE interface,
 section 4.3). The core reset bench of section 8.2 does not count in a
-release run, where the mutant of the first reset stage stays a miss of
-the locked bench.
+release run, where the mutants of the first reset stage and of partition
+1's strip write enable stay misses of the locked bench.
 
 The testbench is locked, so REVISION is read only where its case format
 allows. Table 11 lists what it cannot express.
