@@ -10,11 +10,14 @@ Tacna-CIE integration notes
 Tacna-CIE sits between the correlator bank, which feeds its west edge, and
 the peak search, which takes the drained cells from its east edge. The host
 reaches it through the register port on the north edge. The block comes in
-two grades with the same function, outline and pins, which differ only in
-the ``clk_core`` period and in REVISION: release 1.5 at 130 MHz and release
-1.4 at 117.5 MHz (section 5.2). These notes give the host's sequence, the
-rebanked memory map and the views handed to chip integration. Port and
-register behaviour is in the interface document (Tacna-CIE interface).
+two grades with the same function, outline and pins: release 1.5 at
+130 MHz and release 1.4 at 117.5 MHz (section 5.2). They differ in the
+``clk_core`` period, in REVISION and in the layout built for each period,
+so each grade's clock insertion, power, scan chain lengths and hand-off
+views come from its own build and release run. These notes give the
+host's sequence, the rebanked memory map and the views handed to chip
+integration. Port and register behaviour is in the interface document
+(Tacna-CIE interface).
 
 2. Host sequence
 ================
@@ -318,11 +321,26 @@ at 40 ns in scan shift.
    1.4       8.51 ns              117.5 MHz    0x0001_0400
    ========  ===================  ===========  ===========
 
-The port budgets are set in ns and are the same at both grades (interface
-section 3.1, table 1b). At 7.69 ns the chip side therefore keeps its share
-of each ``clk_core`` port, and the block's own share is 0.82 ns shorter
-than at 8.51 ns. The register port and the scan ports in shift keep their
-timing.
+The budgets of the correlator and readout ports are set in ns, as the
+block's requirements give them, and are the same at both grades
+(interface section 3.1, table 1b). At 7.69 ns the chip side therefore
+keeps its ns at each of these ports, and the block's own share is
+0.82 ns shorter than at 8.51 ns, which the sign-off of release 1.5 covers.
+No requirement gives the neighbours' budgets at 130 MHz, so chip
+integration must confirm that the correlator bank delivers its outputs
+within the 3.4 ns of input delay and that the peak search needs no more
+than the 4.25 ns of output delay and ``rd_ready`` input delay at 7.69 ns.
+The scan ports of chains 0 to 7 take half a ``clk_core`` period on each
+side of the pin, 3.845 ns in function at 7.69 ns. The register port and
+every scan port in shift keep their timing.
+
+A release 1.5 block is signed off at 7.69 ns. Setup slack only grows at a
+longer period and hold does not depend on the period, so its timing
+holds with ``clk_core`` at any period of 7.69 ns or longer, 8.51 ns
+included. The bench has run this function at 7.69 ns (release 1.5) and
+8.51 ns (release 1.4). A register transfer counts its core side in
+``clk_core`` cycles, so at a longer period it may take more ``clk_reg``
+cycles than table 1 gives.
 
 Both clocks enter at the pins of table 6, without a clock gate at the top.
 The chip balances its shared ``clk_core`` root, which also clocks the
@@ -369,10 +387,11 @@ record of release 1.4, section 5), and the chip balances its shared root
 against those figures. Every release holds the budgets of 5.1 ns of
 insertion and 0.7 ns of skew.
 
-Release 1.5 builds both clock trees again for 7.69 ns, so the figures of
-release 1.4 do not carry over to it. Its release run measures insertion
-and skew by the same flat timing and against the same budgets, and the
-chip balances its root against that run's figures.
+Release 1.5 builds both clock trees again for 7.69 ns, so neither table 7
+nor the figures of releases 1.3 and 1.4 above hold for it. Its release
+run measures insertion and skew by the same flat timing and against the
+same budgets (run record of release 1.5), and the chip balances its root
+against that run's figures.
 
 5.3 Resets
 ----------
@@ -381,7 +400,11 @@ chip balances its root against that run's figures.
 periods), and ``rst_reg_n`` for at least 50 ns (two periods). Both are
 asserted asynchronously and released through synchronizers inside the
 block, so the chip may drive them from any reset tree and in either order
-(interface section 3.4).
+(interface section 3.4). Both clocks must run at their function periods
+while either reset is asserted and until it is released, because the
+core-reset flag on the ``clk_reg`` side samples ``rst_core_n`` on
+``clk_reg`` edges and each synchronizer releases its reset on edges of
+its own clock. The 75 ns of ``rst_core_n`` assume ``clk_reg`` at 25 ns.
 
 5.4 Supply
 ----------
@@ -405,7 +428,11 @@ Release 1.5 runs the same workload in fewer ns, so its power in mW rises
 with the clock while the energy of the run stays about the same. Its goal
 is therefore the workload's energy, at most 7,973.4 nJ for the block
 against 7,593.68 nJ in release 1.4 (Tacna-CIE specification, section
-8.7), and its release run measures the power and the drops at 7.69 ns.
+8.7). Over the workload's 99,621.636 ns at 7.69 ns that goal allows an
+average of at most 7,973.4 / 99,621.636 = 80.0 mW, more than release
+1.4's goal of 77.8 mW, and the chip plans its supply for that bound. The
+release run measures the power in mW and the drops at 7.69 ns (run record
+of release 1.5).
 
 5.5 Views read back
 -------------------
@@ -416,10 +443,14 @@ constraints of the func and the shift mode, and times every port. The same
 constraints on the level's netlist and its parasitics give the reference.
 The budgets are taken against the clock at the block's pin in both
 sessions, because their reference registers lie inside the block. A view
-may give a data port at most 0.042 ns more slack than the netlist and at
-most 0.062 ns less, in setup and in hold, the bounds that ``make
-derive-read-bounds`` derives from their terms on the release 1.3 views.
-Release 1.3.1 derives the bounds again on its own views and reads those
+may give a data port at most 0.055 ns more slack than the netlist and at
+most 0.060 ns less, in setup and in hold, the bounds that ``make
+derive-read-bounds`` derived from their terms on the release 1.4 views
+(run record of release 1.4, section 6.3). The derivation fails where a
+bound that it derives exceeds these, and the release run of release 1.5
+derives them again on its own views and reads those views back with
+them. Release 1.3 had derived 0.042 and 0.062 ns on its views, and
+release 1.3.1 derived the bounds again on its own views and read those
 views back with them. The run also checks each level's GDS against its
 LEF's outline and pins.
 
@@ -536,6 +567,11 @@ Chains 0 to 6 hold 1,428 flip-flops each, chain 7 holds 1,429 and chain 8
 holds 89. The top holds 5,058 scan flip-flops and each partition 1,614
 (run record of release 1.4, section 6.1).
 
+Release 1.5 has the registers of release 1.4 but stitches its chains
+again by location on its own layouts, so its chain order and lengths are
+those of its own scan reports, which the run record of release 1.5
+gives.
+
 6.3 Engineering change orders
 -----------------------------
 
@@ -557,11 +593,14 @@ database, so that the release's RTL and scripts stay as they are and make
 still rebuilds its database. An ECO lives in ``eco/NAME``, with the files of
 table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that belong
 to a release are listed in ``ECOS`` in the Makefile, and ``make signoff``
-builds them after both levels. Release 1.4 ships no ECO. Each release is
-built from its own commit: release 1.4, the 117.5 MHz grade, is rebuilt from
-commit ``c54af4e``, and metal revision 1 of release 1.3 from the commit of
-release 1.3.1, which the README gives. Dry runs are listed in ``ECO_DRY``
-and run only by their own targets.
+builds them after both levels. Releases 1.4 and 1.5 ship no ECO. Each
+release is built from its own commit: release 1.4, the 117.5 MHz grade, is
+rebuilt from commit ``c54af4e``, and metal revision 1 of release 1.3 from
+the commit of release 1.3.1, which the README gives. Release 1.5 changes no RTL but
+REVISION, and ``make equiv-frozen`` proves it equal to release 1.4's RTL
+freeze with that value written in (Tacna-CIE specification, section
+12.6). Dry runs are listed in ``ECO_DRY`` and run only by their own
+targets.
 
 .. table:: Table 8. Files of an ECO
 
@@ -689,7 +728,7 @@ Names in the database keep the escapes of the flattened netlist, as in
 ------------
 
 Two dry runs, which ``make signoff`` leaves out, try the stage at both
-levels on the release 1.4 layouts. Table 10 lists them with the checks of
+levels on the release 1.5 layouts. Table 10 lists them with the checks of
 the copy that each runs. Only the revision dry run moves REVISION. The
 spare buffer dry run is never shipped, so the rule that a shipped ECO
 moves the metal revision does not apply to it, and it leaves the top as
@@ -697,24 +736,25 @@ it is. Both run ``make check-base-layers``, an XOR of each edited level's
 GDS against the release's on every layer but the signal metals and vias
 that the ECO's configuration lets change, and fail on any shape that the
 XOR leaves. Their results on release 1.3's layouts are in the run record
-of the ECO dry runs. On release 1.4's layouts the spare buffer dry run
-passed sign-off with 30 checks and its base-layer XOR with 0 shapes on
-17 layers (run record of release 1.4, section 8), and the revision dry
-run has no result yet.
+of the ECO dry runs. On release 1.4's layouts both passed, the spare
+buffer dry run with 30 sign-off checks and the revision dry run with 31,
+each with 0 XOR shapes on 17 base layers (run record of release 1.4,
+section 8). The release run of release 1.5 runs both again on its own
+layouts (run record of release 1.5).
 
 .. table:: Table 10. Dry runs of the ECO stage
 
    =============================  =============  ================================================  ==============================
    Target                         Level          Change                                            Checks of the copy
    =============================  =============  ================================================  ==============================
-   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1 on release 1.4: bit 0 of    ``check-revision-value``
-                                                 REVISION from its low tie to its high tie,        (REVISION 010401),
-                                                 REVISION 24'h01_04_01 in the patch, so that the   ``check-revision-base-fails``,
-                                                 register reads 0x0001_0401                        ``check-base-layers``
+   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1 on release 1.5: bit 0 of    ``check-revision-value``
+                                                 REVISION from its low tie to its high tie,        (REVISION 010501),
+                                                 REVISION 24'h01_05_01 in the patch, so that the   ``check-revision-base-fails``,
+                                                 register reads 0x0001_0501                        ``check-base-layers``
    ``make eco-dry-spare-buffer``  cie_partition  the free spare buffer nearest to                  ``check-base-layers``
                                                  ``u_sincos/sine[9]``, within 250 um, on the net
                                                  into its D; function and REVISION unchanged
-                                                 (0x0001_0400)
+                                                 (0x0001_0500)
    =============================  =============  ================================================  ==============================
 
 8. Not run

@@ -24,9 +24,10 @@ with its formula.
 This document describes release 1.5, the 130 MHz grade, a base release
 on all layers, which REVISION reads as 0x0001_0500 (section 10). Release
 1.5 has the function of release 1.4, the 117.5 MHz grade (0x0001_0400),
-and no port's cycle behaviour changes in it. The two differ only in the
-``clk_core`` period and in REVISION, and wherever this document names
-release 1.4, release 1.5 behaves the same. Release 1.4 refuses a
+and no port's cycle behaviour changes in it. At the ports and registers
+the two differ only in the ``clk_core`` period, the port timing that
+follows it and REVISION, and wherever this document names release 1.4,
+release 1.5 behaves the same. Release 1.4 refuses a
 parameter write taken in LOAD and reports it in STATUS bit 12. Release
 1.3.1, the first metal revision of release 1.3, reads 0x0001_0301 and
 stores such a write. Release 1.3 reads 0x0001_0300 and differs from both
@@ -99,10 +100,18 @@ in function.
    1.4       8.51 ns    117.5 MHz        0x0001_0400
    ========  =========  ===============  ===========
 
-The port timing is given in ns and is the same at both grades. Table 1b
-gives the share of each period that the block leaves outside its pins,
-taken against the mean clock arrival at the block's registers (Tacna-CIE
-specification, section 11).
+A release 1.5 block is signed off at 7.69 ns. Setup slack only grows at
+a longer period and hold does not depend on the period, so its timing
+also holds with ``clk_core`` at any longer period, 8.51 ns included
+(Tacna-CIE integration notes, section 5.2).
+
+Table 1b gives the share of each period that the block leaves outside its
+pins, taken against the mean clock arrival at the block's registers
+(Tacna-CIE specification, section 11). The budgets of the correlator,
+readout and register ports are given in ns and are the same at both
+grades. The scan ports take half a period of their chain's clock, so
+chains 0 to 7 get 3.845 ns in function at 7.69 ns and 4.255 ns at
+8.51 ns.
 
 .. table:: Table 1b. Port timing outside the block
 
@@ -186,6 +195,13 @@ length covers the synchronizers and the handshake that the reset clears.
 Both resets may be asserted together, in any order and overlap. In scan mode
 (``scan_mode`` = 1) both synchronizers are bypassed and both resets are held
 inactive.
+
+Both clocks must run at their function periods while either reset is
+asserted and until its release has passed the synchronizers. The
+core-reset flag samples ``rst_core_n`` on ``clk_reg`` edges, the core side
+returns its acknowledge level on ``clk_core`` edges, and each reset
+synchronizer releases its reset on edges of its own clock. The lengths
+of table 2 assume ``clk_reg`` at 25 ns.
 
 4. Correlator input
 ===================
@@ -888,8 +904,9 @@ a STATUS read that shows a state other than LOAD.
 
 Release 1.5 is a new base on all layers that runs the function of
 release 1.4 at 130 MHz. Its registers, commands and the cycle behaviour
-of every port are those of release 1.4, and the port timing of table 1b
-holds for both. Release 1.4 stays the 117.5 MHz grade.
+of every port are those of release 1.4. The port budgets of table 1b in
+ns hold for both, and the ``clk_core`` scan ports take half of each
+grade's period. Release 1.4 stays the 117.5 MHz grade.
 
 Release 1.4 is a new base on all layers whose job is to recover power,
 and its function differs from release 1.3.1 only in the refusal of

@@ -97,7 +97,7 @@ Table 3 gives the clocks in each mode.
 
 These are the clocks of release 1.5, the 130 MHz grade. Release 1.4, the
 117.5 MHz grade, runs ``clk_core`` at 8.51 ns in mode ``func`` and has the
-same shift and ``clk_reg`` periods. The strips' read sets the grade
+same shift and ``clk_reg`` periods. The strips' read bounds the grade
 (section 6.1).
 
 The clocks are asynchronous. The only crossings are the register port's
@@ -123,6 +123,11 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind ``cie_clock_gate``, with the
 test enable on ``scan_en``. ``scan_mode`` bypasses the reset synchronizers and
 holds both resets inactive.
 
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock (``cie_reset_sync``). What a reset of one
+domain alone does at the ports, and the minimum lengths, are given in the
+interface document (Tacna-CIE interface, sections 3.2 to 3.4).
+
 No accumulator strip is written while the core reset is asserted, nor in
 the first ``clk_core`` cycle after its synchronizer releases it. Port B of
 a strip writes at a rising edge at which ``B_MEN`` and ``B_WEN`` are both 1.
@@ -130,8 +135,11 @@ a strip writes at a rising edge at which ``B_MEN`` and ``B_WEN`` are both 1.
 ``cie_accumulator``, which the core reset clears asynchronously. At the
 first edge after the release that register loads ``clear_active`` and
 ``middle_enable``, which the reset has cleared as well, so ``B_MEN`` is 0
-at that edge and at the next. The first write after a reset is the clear's,
-at the fifth ``clk_core`` edge after the release.
+at that edge and at the next. The first write after a reset is the clear's
+write of word 0, at the fifth ``clk_core`` edge after the release. The
+clear then writes every word, so a stray write would not show at a port,
+and the core reset bench checks the rule at every strip (Tacna-CIE
+verification, section 8.2).
 
 4. Data flow and pipeline
 =========================
@@ -157,8 +165,13 @@ Table 4 gives the pipeline, counted from the edge that samples the input.
    ========  =========  ========================================================
 
 Hypothesis 0 is written at edge 10 and hypothesis 3 at edge 13, within the
-limit of 14 cycles. The spare cycle is kept for the distribution wire, should
-the placed top show that it does not fit in one cycle.
+limit of 14 cycles. The spare cycle was kept for the distribution wire,
+should the placed top show that it does not fit in one cycle. Using it
+would move LATENCY and the cycle behaviour that the interface document
+specifies, so release 1.5 keeps release 1.4's cycles and leaves it unused.
+At 7.69 ns the input register's paths keep +1.404 ns to the channel
+groups' clock gates and +2.062 ns to the distribution registers (sign-off
+at the slow corner in run grade_trial_1).
 
 The accumulate loop (read at edge r, read data registered at r+1, write at
 r+2) spans two cycles. A cell is updated again no sooner than four updates
@@ -401,7 +414,7 @@ same arrival.
 With ``A_CLK`` and its capture flip-flops clocked together, the path
 therefore keeps 0.07 to 0.17 ns. Each strip's ``A_CLK`` leads the clock of
 its 32 capture flip-flops by 0.1 to 0.2 ns at the slow corner, which raises
-that to at least 0.17 ns at the slow end. At the typical and fast corners
+that to at least 0.166 ns at the slow end. At the typical and fast corners
 the read takes about 3.9 and 2.4 ns, and the lead may lie anywhere from 0 to
 0.2 ns, as in release 1.4. The capture flip-flops stand within about 100 um
 of the output pins, and no buffer stands on an ``A_DOUT`` net. A repair
@@ -411,12 +424,36 @@ at a lead of 0 that bit misses by 0.03 ns or more at the slow end. The data
 and address hold of 1.03 ns (0.40 ns at the fast corner) is met with hold
 buffers, for which the -0.92 ns setup of the data pins leaves room.
 
+Flat timing measures the lead of each strip on both levels' netlists and
+parasitics at every corner. It finds the capture flip-flops by following
+the strip's ``A_DOUT`` nets to D pins, counting every buffer on the way,
+and takes the late rising arrival at each flip-flop's CLK pin less that
+at the strip's ``A_CLK`` pin, both with the 5% late derate. The lead is
+one leaf buffer (Tacna-CIE layout, section 7.3), built in release 1.5 as
+in release 1.4. Run grade_trial_1, release 1.4's RTL and flow at
+7.69 ns, measured 0.162 to 0.167 ns at the slow corner and 0.065 to
+0.068 ns at the fast corner over the 16 strips, with no buffer on an
+``A_DOUT`` net, and the strip read kept +0.316 ns.
+
+The lead clocks the capture flip-flops later, so the paths that they
+launch lose it. They feed the bank select and saturating add into port B
+(``B_DIN``), the saturation event and the drain word. At 7.69 ns with the
+lead in place, their worst paths keep +1.199 ns to ``ev_saturate`` and
++1.313 ns to ``B_DIN``, and every path into ``B_DIN`` keeps at least
++0.858 ns, from ``write_bank`` (static timing of the routed partition of
+run grade_trial_1 at the slow corner). A lead at its upper limit would
+take at most 0.04 ns more from them.
+
 A faster grade needs faster strips. At the slow end the path needs
 7.69 - 0.066 = 7.624 ns with its clocks together. Even at the lead's upper
 limit of 0.2 ns the strips allow no period below 7.42 ns (134.7 MHz), and
 that period leaves nothing for a lead under its limit or a longer wire. At
 7.69 ns the lead's lower limit of 0.1 ns still leaves 0.166 ns at the slow
-end.
+end. The strips therefore bound the grade. In run grade_trial_1 the
+partition's NCO drift add kept less than the strip read, +0.258 ns
+against +0.316 ns, but it runs between flip-flops, where placement and
+sizing still act, whereas the strip read is fixed by the macro's clock to
+data and the lead's window.
 
 The nav-bit SRAM's read takes at most 5.44 ns from clock to data at the
 slow corner, the largest entry of its table (5.71 ns with 5% derate),
@@ -588,11 +625,30 @@ corner, ideal clocks, placement parasitics). In run back_top_49 their
 worst slacks were +0.200 ns for the read-back (against the crossing's
 bound of one core period), +0.597 ns for the offers to the SRAM address,
 +1.163 ns for the grant round trip of group 3 and +0.649 ns for the
-landing word to group 3, so none needed a fix at 8.51 ns. Each of the four
-bounds is 0.82 ns shorter at 7.69 ns, and by those figures only the grant
-round trip would pass (+0.34 ns). The report is therefore read again on
-the placed top of release 1.5, and a shortfall is mended at its cause as
-above, with the crossing bound kept at one core period.
+landing word to group 3, so none needed a fix at 8.51 ns. Less the
+0.82 ns of the shorter period, those placement figures would fail all but
+the grant round trip at 7.69 ns. They rest on ideal clocks and placement
+parasitics, and sign-off's routed timing supersedes them. Table 8b gives
+the worst slack of each path in sign-off at the slow corner in mode
+``func``, in the release run of release 1.4 and in run grade_trial_1,
+which built release 1.4's RTL and flow at 7.69 ns.
+
+.. table:: Table 8b. Long paths of the west column in sign-off (ns)
+
+   ===============================================  =============  ==============
+   Path                                             Release 1.4,   grade_trial_1,
+                                                    8.51 ns        7.69 ns
+   ===============================================  =============  ==============
+   read-back into ``held_read_data`` (one period)   +1.764         +1.352
+   refill offers to the SRAM address                +1.758         +0.726
+   refill grant round trip                          +1.408         +0.676
+   landing word to a group's ``current_word``       +1.452         +1.804
+   ===============================================  =============  ==============
+
+None fails at 7.69 ns, and the read-back keeps +1.352 ns under its bound
+of one core period, so no path needed a fix and the crossing bound stays
+at one core period. The release run reads the four again in ``make
+report-long-paths`` and in sign-off's timing.
 
 .. table:: Table 8. Side columns of the top
 
@@ -709,9 +765,12 @@ partitions. The 170 edges therefore add at most about 7 nJ in the
 partition and 51 nJ at the top.
 
 An RTL change that moves a readout cycle can move the closing register
-reads by a ``clk_reg`` cycle, and with them the end of the run. The goal
-on ``workload_ns`` of release 1.5 is therefore set only after the last
-RTL change of the release, to the figure of that RTL.
+reads by a ``clk_reg`` cycle, and with them the end of the run. Release
+1.5 changes no RTL but REVISION, which moves no cycle of the case, so its
+goal on ``workload_ns`` is set now, at 99,621.63 to 99,621.64 ns at each
+level, around the 99,621.636 ns of the release 1.4 RTL at 7.69 ns. A
+change that moved a cycle of the case would fail that goal and is
+therefore no part of release 1.5.
 
 8.3 Breakdown of release 1.3.1
 ------------------------------
@@ -916,10 +975,11 @@ the freeze is the RTL without their gates (section 12.5).
 
 The accumulator's held read data (``held_i``, ``held_q``, 128 flip-flops,
 0.634 mW in release 1.3.1, about 0.41 mW by the rule at a duty of 0.20)
-are the strips' capture flip-flops, whose clock must arrive 0 to 0.2 ns
-after the strip's ``A_CLK`` (section 6.1). To hold that window, the
-layout moves their clock pins onto leaf buffers behind the buffer that
-drives each strip's ``A_CLK`` (Tacna-CIE layout, section 7.3). A gate
+are the strips' capture flip-flops, whose clock must arrive 0.1 to 0.2 ns
+after the strip's ``A_CLK`` at the slow corner and 0 to 0.2 ns at the
+others (section 6.1). To hold that window, the layout moves their clock
+pins onto leaf buffers behind the buffer that drives each strip's
+``A_CLK`` (Tacna-CIE layout, section 7.3). A gate
 would stand between that buffer and its capture flip-flops, and the
 layout's move would take the flip-flops off the gate. The track stages'
 ``track_valid`` and ``track_done`` stay free-running, and so do the cycle
@@ -1111,8 +1171,8 @@ them.
    ``workload_energy_nj``               = 1,450.80 nJ
    ``tacna_cie``                        69.7961 mW x 108,798.104 ns            at most 7,973.4 nJ
    ``workload_energy_nj``               = 7,593.68 nJ
-   ``workload_ns``, both levels         108,798.104 ns                         its figure after the last
-                                                                               RTL change (section 8.2)
+   ``workload_ns``, both levels         108,798.104 ns                         99,621.63 to 99,621.64 ns
+                                                                               (section 8.2)
    stimulus of the workload case        equal to release 1.3.1's               equal to release 1.4's
    ===================================  =====================================  ============================
 
@@ -1121,6 +1181,19 @@ Each energy goal is 1.05 times release 1.4's energy, rounded to 0.1 nJ
 edges that the register traffic adds at 7.69 ns (section 8.2) take at
 most about 7 of the 72.5 nJ between release 1.4's energy and the
 partition's goal, and 51 of the 379.7 nJ at the top.
+
+Run grade_trial_1 measured the energy on layouts built at 7.69 ns from
+release 1.4's RTL and flow, by sign-off's power check on the same
+workload (99,621.636 ns at both levels). The partition used 1,450.1 nJ
+(14.556 mW), within 1 nJ of release 1.4's 1,450.8 nJ, as the estimate
+expects. The top's own logic used 1,870.1 nJ (18.772 mW) against the
+1,790.5 nJ of release 1.4 (16.4571 mW over 108,798.104 ns), 79.6 nJ or
+4.4% more. That is more than the 51 nJ that the estimate allows the
+extra edges of the whole top, so they are not the only cause. The
+trial's layouts differ from release 1.4's in their repair and clock
+trees, and the trial did not separate the two. Four partitions and the
+top's own logic come to 7,670.5 nJ, 302.9 nJ under the top's goal. These
+are trial figures, and the release run gives those of release 1.5.
 
 9. Clock distribution
 =====================
@@ -1142,11 +1215,26 @@ pin, measured flat, stays within 0.7 ns.
    total                                5.1 ns
    ===================================  ========
 
-The insertion budget and the skew limit are set in ns and are the same at
-both grades. The release run of each grade measures insertion and skew by
-flat timing of both levels at every corner, and the integration notes
-give the figures of each release (Tacna-CIE integration notes, section
-5.2).
+The insertion budget and the skew limit are set in ns, as the requirements
+give them, and are the same at both grades. The release run of each grade
+measures insertion and skew by flat timing of both levels at every
+corner, and the integration notes give the figures of each release
+(Tacna-CIE integration notes, section 5.2).
+
+The skew is taken over every register and SRAM clock pin of both levels,
+the strips' ``A_CLK`` pins and their capture flip-flops included, so each
+strip's lead (section 6.1) lies inside the skew window and uses part of
+the 0.7 ns. No pin is left out for it. Run grade_trial_1 measured a flat
+skew of 0.559 ns at the slow corner with the leads in place, against
+0.579 ns in release 1.4 (run record of release 1.4, section 5).
+
+Each level times its own paths against its own clock arrivals, and the
+partition boundary splits the period into two halves (section 11), so
+the skew between a partition's registers and the top's is seen only in
+flat timing. It times every path across the boundary on both levels'
+parasitics. Its worst setup slack at 7.69 ns was +0.255 ns in run
+grade_trial_1, so every path across the boundary kept at least that, and
+the release run reports it again.
 
 10. Test
 ========
@@ -1161,12 +1249,17 @@ into a partition chain (section 12.4). Release 1.4 stitches the slot's
 ``overflow`` register and the top's refused-write flag as ordinary
 registers, so its chain lengths differ from both earlier releases. They
 are given by the release run (runs/release_1.4.rst), from each level's
-scan report.
+scan report. Release 1.5 stitches its chains again on its own layouts,
+and its release run gives their lengths.
 
 11. Budgets
 ===========
 
-Table 12 collects the budgets.
+Table 12 collects the budgets. The port budgets are the requirements'
+figures in ns and stay so at 7.69 ns, where the block's share of each
+``clk_core`` port is 0.82 ns shorter than at 8.51 ns. The partition
+boundary and the ``clk_core`` scan ports take half a period instead, so
+they change with the grade (4.255 ns at 8.51 ns).
 
 .. table:: Table 12. Budgets
 
@@ -1775,8 +1868,9 @@ own commit, which the README gives. The release 1.4 RTL freeze is commit
 buffer and the track stages from one clock, and clocks the readout's
 output register and the load addresses from the free-running tree, as
 release 1.3.1 does (section 8.4). Its
-RTL holds REVISION at 0x0001_0400, so ``make equiv-frozen`` proves the
-top's netlist against it as it is (Tacna-CIE verification, section 5).
+RTL holds REVISION at 0x0001_0400, so in release 1.4 ``make
+equiv-frozen`` proved the top's netlist against it as it was (Tacna-CIE
+verification, section 5).
 
 12.6 Release 1.5
 ----------------
@@ -1790,3 +1884,49 @@ in ``cie_pkg`` and the tie pairs of section 12.1. The clocks, read
 margins and budgets at 7.69 ns are those of sections 3, 6.1, 9 and 11,
 and the energy goals those of section 8.7. Release 1.4 stays the
 117.5 MHz grade and is rebuilt from its own commit, ``c54af4e``.
+
+The only RTL change of release 1.5 is the value of ``REVISION``, with the
+cases that the reference model writes for it. The RTL freeze of release
+1.5 is the commit that sets REVISION 0x0001_0500. ``make equiv-frozen``
+keeps release 1.4's freeze, commit 447c9b1, as its golden. It writes the
+current ``REVISION`` into the package of a copy of that RTL, synthesizes
+the copy and proves the top's netlist equal to it with every register
+paired, so the proof shows that nothing but REVISION has changed. The
+testbench and the workload run for power take ``clk_core`` at 7.69 ns.
+
+The locked limits keep ``period_ns`` at 8.51 ns, which is the longest
+period that they allow. Each level's own sign-off configuration adds a
+goal of ``period_ns`` at most 7.69 ns, and both levels' constraints set
+``clk_core`` to 7.69 ns in mode ``func``. Sign-off's timing takes the
+period from the constraints, so it times every path at 7.69 ns, and the
+crossing bounds of section 3 follow the same period. Table 20 gives what
+the release run must show at each level.
+
+.. table:: Table 20. Release run of release 1.5
+
+   ==================================  ===============================================  ===============================
+   Item                                Requirement                                      Shown by
+   ==================================  ===============================================  ===============================
+   period                              ``clk_core`` 7.69 ns in ``func``, 40 ns in       goals and locked limits, both
+                                       ``shift``                                        levels
+   setup and hold                      positive in ``func`` and ``shift`` at the slow,  sign-off timing of each level;
+                                       typical and fast corners                         ``make flat-timing``
+   register port crossings             within one core period, 7.69 ns                  sign-off timing of the top
+   long paths of the west column       positive, the read-back within one core period   sign-off timing of the top;
+                                                                                        ``make report-long-paths``
+   strip read and capture paths        lead and buffers as table 12; read and capture   ``make flat-timing``; sign-off
+                                       paths positive                                   timing of the partition
+   insertion and skew                  table 11, skew 0.7 ns flat                       ``make flat-timing``
+   port budgets                        table 12                                         sign-off timing of the top
+   bench and reference model           every case with ``clk_core`` at 7.69 ns and      sign-off bench, both levels
+                                       ``clk_reg`` at 25 ns
+   function                            equal to the freeze 447c9b1 with REVISION        ``make equiv-frozen``
+                                       0x0001_0500
+   REVISION                            0x0001_0500 in the final top's ties              ``make check-revision``
+   energy and run length               table 10h                                        goals, both levels
+   static IR drop                      2.0% partition, 1.0% top, 3.0% together          sign-off; ``make flat-ir``
+   ECO dry runs                        pass on the release 1.5 layouts, REVISION        ``make eco-dry-revision``,
+                                       0x0001_0500 to 0x0001_0501                       ``make eco-dry-spare-buffer``
+   read-back bounds                    derived again on the release 1.5 views, within   ``make derive-read-bounds``,
+                                       +0.055 / -0.060 ns                               ``make read-handoff``
+   ==================================  ===============================================  ===============================
