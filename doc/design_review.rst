@@ -38,6 +38,14 @@ severities that the reviewer gave, read in this table's terms (medium as
 moderate, low as minor). The plan was corrected for each, and table 1 keeps
 the result. Bench runs are named by their ``+test`` argument.
 
+The documents of release 1.5 (specification, interface and integration
+notes), which close release 1.4's function at 130 MHz, were reviewed by
+one reviewer who had only those documents and the requirements. That
+review gave X1 to X12, with the reviewer's severities read in this
+table's terms (must fix as serious, should fix as moderate, note as
+minor). Q1 to Q4 are findings on release 1.4's checks, README and run
+table, and U1 to U3 findings on the plan of release 1.5.
+
 2. Findings
 ===========
 
@@ -71,8 +79,12 @@ W1 to W4 belong to release 1.4. Those marked as in the release run are
 recorded in runs/release_1.4.rst, which gives the figures of the trial
 release_1.4_trial2 whose layouts the release run builds again, and the
 release run's verdicts once it has ended. The figures of N3 and N4 come from release
-1.3.1's layouts and sign-off. A row that says open has no covering test or
-run.
+1.3.1's layouts and sign-off. The tests and checks named for Q1 to Q4, U1
+to U3 and X1 to X12 belong to release 1.5, and those marked as in the
+release run are recorded by the run record of release 1.5. Figures named
+as grade_trial_1's come from that trial, which built release 1.4's RTL and
+flow at 7.69 ns. They are trial figures, not those of the release. A row
+that says open has no covering test or run.
 
 .. table:: Table 1. Findings
 
@@ -571,6 +583,109 @@ run.
          exceed the committed +0.044 / -0.060 ns (+0.045 / -0.064               / -0.060 ns (verification, section 4)               read-handoff in
          ns, release_1.4_trial1)                                                                                                    release_1.4_trial2 and the
                                                                                                                                     release run
+   Q1    make equiv-gates passed a group run that ended without an    serious   check_gates.py fails on every run without an        test-equiv-gates-undecided
+         answer where every differing point lay behind the group's              answer; both proof copies get an output on each     (a planted undecided run,
+         own gate                                                               listed register, so every group run decides         in make ci); equiv-gates
+                                                                                (verification, section 8.7)                         in the release run
+   Q2    The top mutant that leaves                                   moderate  Specification, section 3: no strip write from the   core reset extra bench in
+         u_partition_1.u_accumulator.write_enable without reset                 assertion of rst_core_n until the clear that        sign-off's bench and
+         survived: no test showed that no strip is written during or            follows its release; the core reset extra bench     mutant checks; not at a
+         right after the core reset, since the clear overwrites such            (tests/reset/core_reset_tb.sv) checks it at every   release, where an extra
+         a write                                                                strip and kills the mutant                          bench does not count
+   Q3    The alternative text of the README's partition picture put   minor     Text corrected: two strips on the north edge, two   reading the picture
+         all four strips on the south edge                                      on the south, the logic between
+   Q4    The run table said that the release 1.4 rows wait for a DEF  minor     The text cites the MD5 comparison of the run        documentation only
+         checksum comparison that the release record says was made              record of release 1.4
+   U1    The partition's port entries and the top's scan_* entries    serious   Own port entries at 3.845 ns in both                sign-off sdc check in
+         in the sign-off configurations held the 4.255 ns split,                configurations (specification, table 12)            grade_trial_1, passed at
+         while at 7.69 ns the constraints' half period is 3.845 ns,                                                                 both levels (20 and 21
+         so the sdc check would fail at every partition port and at                                                                 items)
+         chains 0 to 7
+   U2    At a lead of 0 the strip read keeps only 0.07 to 0.17 ns at  serious   A_CLK leads its capture flip-flops by 0.1 to 0.2    flat-timing in
+         7.69 ns (the plan said 0.12 to 0.17 ns, the Liberty                    ns at the slow corner (the one-buffer lead of       grade_trial_1 (lead 0.162
+         derivation of specification table 7a gives 0.07 to 0.17                strip_clocks.tcl, unchanged); flat timing judges    to 0.167 ns slow, 0
+         ns), and one buffer on an A_DOUT bit fails it                          the lead by corner and fails on any buffer on       buffers, strip read +0.316
+                                                                                A_DOUT (specification, section 6.1)                 ns); test-flat with a
+                                                                                                                                    planted short lead and a
+                                                                                                                                    planted buffer
+   U3    At 7.69 ns the workload holds more clk_core edges in its     moderate  Energy goals 5% above release 1.4 (specification,   goals in the release run;
+         register traffic timed by clk_reg (170 measured, 162 before            section 8.7); workload_ns goal of 99,621.63 to      check-workload
+         the stream and 8 after the drain, against about 233 in the             99,621.64 ns at both levels; the only RTL change,
+         plan), up to about 7 nJ in the partition and 51 nJ at the              REVISION, moves no cycle
+         top, and an RTL change that moves a readout cycle can move
+         the closing reads
+   X1    The placement figures of run back_top_49 less 0.82 ns fail   serious   Specification, section 7.2, table 8b: sign-off      grade_trial_1 (run record,
+         three of the four west-column paths at 7.69 ns (read-back              slacks of grade_trial_1 replace them, all positive  table 2); sign-off timing
+         -0.620 ns, refill offers -0.223 ns, landing word -0.171                (read-back +1.352 ns under one period, offers       and report-long-paths of
+         ns), release 1.4's routed slacks were not given, and the               +0.726, grant +0.676, landing word +1.804 ns);      tacna_cie in the release
+         claim that the strips' read sets the grade rested on none              section 6.1: the strips bound the grade at 7.42     run
+         of them                                                                ns, and the NCO drift add (+0.258 ns) is a path
+                                                                                between flip-flops
+   X2    The A_CLK lead clocks the capture flip-flops later, which    serious   Specification, section 6.1: the lead as flat        flat-timing and sign-off
+         launch the bank select and saturating add into B_DIN, and              timing measures it (late arrivals with derate at    timing of cie_partition in
+         that path was not derived; section 8.4 still said 0 to 0.2             A_CLK and at each capture CLK), 0.162 to 0.167 ns   the release run; test-flat
+         ns, section 6.1 'at least 0.17 ns' where 0.066 + 0.1 =                 in grade_trial_1; the capture paths with the lead   (short lead at the slow
+         0.166 ns, no lead was measured and the flat check had no               keep +1.313 ns to B_DIN and +1.199 ns to            corner)
+         0.1 ns floor                                                           ev_saturate; at least 0.166 ns; section 8.4 and
+                                                                                table 12 agree; 0.1 ns floor at the slow corner in
+                                                                                flat timing; layout document, section 7.3, open
+   X3    Flat skew covers every register and SRAM clock pin, so the   moderate  Specification, section 9: the lead lies inside the  flat-timing skew in the
+         lead counts as skew (release 1.4 0.579 ns,                             skew window and no pin is left out; grade_trial_1   release run
+         release_1.4_trial1 0.869 ns), and the plan did not say                 measured 0.559 ns at the slow corner with the
+         where the capture sinks sit in the window                              leads in place
+   X4    The documents did not say how sign-off checks 7.69 ns while  serious   Specification, section 12.6: 8.51 ns is the         goals check of both levels
+         the locked limits keep period_ns at 8.51 ns, nor what the              longest period the limits allow; each level's own   in the release run
+         release run must show                                                  configuration adds a period_ns goal of at most
+                                                                                7.69 ns and the constraints set 7.69 ns, so
+                                                                                sign-off times every path at 7.69 ns; table 20
+                                                                                lists the goals and what the release run must show
+   X5    The port budgets in ns look like fractions of 8.5 ns, kept   moderate  Budgets stay in ns, as the requirements and the     sign-off timing and port
+         in ns they cut the block's share at 7.69 ns, no requirement            locked limits give them (specification, section     budgets of tacna_cie in
+         covers the neighbours at 130 MHz, and 'the same at both                11); integration notes, section 5.2: chip           the release run
+         grades' is wrong for the scan ports in func (4.255 to 3.845            integration confirms the neighbours' sides at 130
+         ns)                                                                    MHz; scan ports at half a period, 3.845 ns
+                                                                                (interface, section 3.1); rd_ready into the
+                                                                                readout +0.491 ns in grade_trial_1
+   X6    A workload_ns goal equal to its own later measurement        moderate  Goal set now at 99,621.63 to 99,621.64 ns in both   goals check in the release
+         cannot fail and leaves the energy goal on an unchecked run             configurations (specification, section 8.2 and      run; check-workload
+         length                                                                 table 10h); a change that moves a cycle of the
+                                                                                case fails it
+   X7    No freeze of release 1.5 was named, the freeze 447c9b1       moderate  Specification, section 12.6: REVISION is the only   equiv-frozen and
+         holds REVISION 0x0001_0400, and nothing stated what proves             RTL change, and the release 1.5 freeze is the       test-equiv-frozen in the
+         that release 1.5 keeps the function                                    commit that sets REVISION 0x0001_0500;              release run; sign-off
+                                                                                equiv-frozen writes the current REVISION into a     bench at 7.69 ns
+                                                                                copy of 447c9b1's package, synthesizes it and
+                                                                                proves the top equal with every register paired;
+                                                                                the bench runs at 7.69 ns
+   X8    Using the spare pipeline cycle for the distribution wire     moderate  Specification, section 4: the spare cycle stays     sign-off timing of
+         changes LATENCY and port timing, and the path from the                 unused in release 1.5, whose cycles are release     tacna_cie in the release
+         input register to the distribution registers was not                   1.4's; in grade_trial_1 the input register keeps    run
+         derived at 7.69 ns                                                     +1.404 ns to the channel groups' clock gates and
+                                                                                +2.062 ns to the distribution registers
+   X9    The integration notes gave no release 1.5 insertion, power   moderate  Integration notes, sections 1 and 5.2 to 6.2:       flat-checks, power and
+         in mW or chain lengths, no supported clk_core range and no             release 1.5 figures come from its release run,      scan-shift in the release
+         rule that the clocks run during reset, and said that the               table 7 and earlier figures do not hold for it, at  run (run record of release
+         grades differ only in period and REVISION                              most 80.0 mW by the energy goal; timing holds at    1.5)
+                                                                                any clk_core period of 7.69 ns or longer; both
+                                                                                clocks run while a reset is asserted and released
+                                                                                (interface, section 3.4); the grades differ also
+                                                                                in layout, views, insertion, power and chain
+                                                                                lengths
+   X10   The energy of the 170 extra edges is an estimate             minor     Specification, section 8.7: grade_trial_1 measured  sign-off power in
+                                                                                the partition at 1,450.1 nJ against release 1.4's   grade_trial_1; energy
+                                                                                1,450.8 nJ, and the top's own logic at 1,870.1 nJ   goals in the release run
+                                                                                against 1,790.5 nJ, 79.6 nJ more, above the 51 nJ
+                                                                                that the estimate allows the whole top; trial
+                                                                                figures, not the release's
+   X11   The ECO dry runs were stated on the release 1.4 layouts and  minor     Both dry runs (REVISION 0x0001_0500 to              eco-dry-revision,
+         the read-back bounds as last derived on release 1.3's views            0x0001_0501) and the bounds' derivation run on the  eco-dry-spare-buffer,
+                                                                                release 1.5 layouts in its release run              derive-read-bounds and
+                                                                                (integration notes, sections 5.5 and 7.4;           read-handoff in the
+                                                                                specification, table 20)                            release run
+   X12   The two 3.845 ns halves of a partition port add to the       minor     Specification, section 9: flat timing times every   flat-timing in the release
+         period against each level's own clock arrivals, so skew                path across the boundary on both levels'            run
+         between the levels is covered only by flat timing, with                parasitics; its worst, +0.255 ns in grade_trial_1,
+         0.82 ns less to absorb it                                              bounds them, and the release run reports it
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held
@@ -592,3 +707,11 @@ nav-bit SRAM's fit in MX, the nav-bit lookup from the input register to
 the farthest slice and back within one cycle, the rd_ready path to the
 output register and the credit registers, and the drain from the far
 partitions within its half period.
+
+The review of the release 1.5 documents also found sound: 7.69 ns as
+130.04 MHz and its half period of 3.845 ns, the arithmetic of the strip
+read path (specification, table 7a) and the 7.42 ns limit that follows
+from it, the nav-bit read of 5.712 ns with derate and the 1.4 ns left,
+release 1.4's energies and the goals 5% above them, the estimate of the
+idle edges' energy, and the crossing argument, by which a held field is
+stable for at least 15.38 ns before a ``clk_core`` register reads it.
