@@ -628,7 +628,7 @@ that says open has no covering test or run.
          0.166 ns, no lead was measured and the flat check had no               keep +1.313 ns to B_DIN and +1.199 ns to            corner)
          0.1 ns floor                                                           ev_saturate; at least 0.166 ns; section 8.4 and
                                                                                 table 12 agree; 0.1 ns floor at the slow corner in
-                                                                                flat timing; layout document, section 7.3, open
+                                                                                flat timing; layout document, section 7.3
    X3    Flat skew covers every register and SRAM clock pin, so the   moderate  Specification, section 9: the lead lies inside the  flat-timing skew in the
          lead counts as skew (release 1.4 0.579 ns,                             skew window and no pin is left out; grade_trial_1   release run
          release_1.4_trial1 0.869 ns), and the plan did not say                 measured 0.559 ns at the slow corner with the

@@ -435,8 +435,9 @@ arrival.
 7.3 Strip clocks
 ----------------
 
-Each strip's ``A_CLK`` must arrive 0 to 0.2 ns ahead of its 32 read-data
-capture flops (Tacna-CIE specification, section 6.1). The tree balances
+Each strip's ``A_CLK`` must arrive 0.1 to 0.2 ns ahead of its 32 read-data
+capture flops at the slow corner, and 0 to 0.2 ns ahead at typical and
+fast (Tacna-CIE specification, section 6.1). The tree balances
 the strip clock pins against the registers, so after it each strip's
 capture flops move behind the buffer that drives its ``A_CLK``. That
 buffer, an ``sg13g2_buf_8``, drives ``A_CLK`` and four ``sg13g2_buf_8``
