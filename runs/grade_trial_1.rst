@@ -66,7 +66,14 @@ their one-period maximum delay, which now is 7.69 ns.
 Every class loses about the 0.82 ns of the period and stays positive. The
 strip read keeps 0.316 ns on a lead of 0.162 to 0.167 ns (flat timing, slow
 corner), against the 0.07 to 0.17 ns that the specification derives with
-no lead. No class needed a fix in placement, the clock or the RTL.
+no lead. The lead clocks the capture flops later, and the paths that they
+launch keep +1.313 ns into ``B_DIN`` through the bank select and the
+saturating add, and +1.199 ns to ``ev_saturate``; the input register
+keeps +2.062 ns to the distribution registers. These three figures come
+from static timing of the same routed partition and top at the slow
+corner, with every path of each startpoint reported, since sign-off's
+table keeps only each endpoint's worst. No class needed a fix in
+placement, the clock or the RTL.
 
 4. Flat timing
 ==============
