@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Partition outline from cell and strip area
+# Partition outline of both grades
 # ============================================================================
 
 source [file join $::env(FLOW_COMMON) scan_cells.tcl]
@@ -36,23 +36,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-set utilization 0.52
-set aspect      1.3
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($aspect * $core_area) / $::site_width) * $::site_width}]
-set core_height [expr {round($core_area / $core_width / $::row_height) * $::row_height}]
-
-# Each row holds an I and a Q strip side by side. A netlist too small for
-# them at 52% gets a core just wide enough, at the same ratio, and the
-# floorplan check then reports the lower utilization.
-set strip [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set row_length [expr {ceil(2.0 * [$strip getWidth] / $dbu / $::site_width) * $::site_width}]
-if {$core_width < $row_length} {
-  utl::warn FLW 911 [format "Core widened from %.2f um to two strips, %.2f um." $core_width $row_length]
-  set core_width $row_length
-  set core_height [expr {ceil($core_width / $aspect / $::row_height) * $::row_height}]
-}
+# Release 1.4's outline, which both grades share, so that the top's
+# column, pins and spare grid stay as they are. Its core was sized for the
+# 8.51 ns netlist at 52%; the 7.69 ns netlist takes slightly more area, and
+# the floorplan check holds the utilization that results.
+set core_width  1392.96
+set core_height 1069.74
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set outline [set_outline $core_width $core_height]
-utl::info FLW 910 [format "Cells %.0f um2 with scan, macros %.0f um2, %s." $cell_area $macro_area $outline]
+utl::info FLW 910 [format "Cells %.0f um2 with scan, macros %.0f um2, %s, utilization %.1f%%." \
+  $cell_area $macro_area $outline [expr {100.0 * $utilization}]]
