@@ -12,8 +12,9 @@ source [file join [file dirname [info script]] strips.tcl]
 # and a leaf buffer for each group of eight flops along the strip, so
 # A_CLK leads them by about one leaf buffer at every corner. Where A_CLK
 # shares its leaf with other sinks, a buffer beside that leaf takes its
-# place. The new cells join the strip's capture band and are kept from
-# later repairs.
+# place, fed from the leaf's own input or, where that net is full, from a
+# net of the same depth. The new cells join the strip's capture band and
+# are kept from later repairs.
 set root_master [[ord::get_db] findMaster sg13g2_buf_8]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set group_size  8
@@ -29,6 +30,46 @@ proc driver_iterm {net} {
   return ""
 }
 
+# Liberty's fanout limit holds on clock nets too
+set ::fanout_limit 8
+
+proc load_count {net} {
+  expr {[llength [$net getITerms]] - 1}
+}
+
+# The net at the same depth of the tree nearest to the pin that still takes
+# a load: the given net, else another output of the buffers fed from the
+# same net above it.
+proc net_with_room {net pin} {
+  if {[load_count $net] < $::fanout_limit} {
+    return $net
+  }
+  set above [[[driver_iterm $net] getInst] findITerm A]
+  set best ""
+  set best_distance 0
+  lassign [$pin getAvgXY] - pin_x pin_y
+  foreach iterm [[$above getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sibling [[$inst findITerm X] getNet]
+    if {[load_count $sibling] >= $::fanout_limit} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $sibling
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 952 "No clock net beside [$net getName] takes another load."
+  }
+  return $best
+}
+
 foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
   set strip [strip_instance $name]
   set band [$block findGroup capture_$name]
@@ -39,7 +80,7 @@ foreach name {u_bank0_i u_bank0_q u_bank1_i u_bank1_q} {
     utl::error FLW 951 "$name: A_CLK is driven by [[$root getMaster] getName], not a buffer."
   }
   if {[llength [$root_net getITerms]] > 2} {
-    set parent_net [[$root findITerm A] getNet]
+    set parent_net [net_with_room [[$root findITerm A] getNet] $strip_clock]
     set root [odb::dbInst_create $block $root_master ${name}_strip_clock_buffer]
     $root setLocation {*}[[[driver_iterm $root_net] getInst] getLocation]
     $root setPlacementStatus PLACED

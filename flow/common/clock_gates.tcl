@@ -45,6 +45,12 @@ proc place_clock_gates {} {
     incr moved
   }
   detailed_placement
+
+  # The enable nets are longer now, and one from a nor3_1 beside its
+  # logic reached 1.147 ns of slew at a gate 390 um away (grade_trial_3).
+  estimate_parasitics -placement
+  repair_design_helper
+  detailed_placement
   set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 1040 [format "Clock gates: %d moved to their registers' centre, %.0f um in all." \
     $moved [expr {double($distance) / $dbu}]]
