@@ -1887,7 +1887,7 @@ and the energy goals those of section 8.7. Release 1.4 stays the
 
 The only RTL change of release 1.5 is the value of ``REVISION``, with the
 cases that the reference model writes for it. The RTL freeze of release
-1.5 is the commit that sets REVISION 0x0001_0500. ``make equiv-frozen``
+1.5 is commit 8ffb391, which sets REVISION 0x0001_0500. ``make equiv-frozen``
 keeps release 1.4's freeze, commit 447c9b1, as its golden. It writes the
 current ``REVISION`` into the package of a copy of that RTL, synthesizes
 the copy and proves the top's netlist equal to it with every register
