@@ -651,8 +651,8 @@ that says open has no covering test or run.
          length                                                                 table 10h); a change that moves a cycle of the
                                                                                 case fails it
    X7    No freeze of release 1.5 was named, the freeze 447c9b1       moderate  Specification, section 12.6: REVISION is the only   equiv-frozen and
-         holds REVISION 0x0001_0400, and nothing stated what proves             RTL change, and the release 1.5 freeze is the       test-equiv-frozen in the
-         that release 1.5 keeps the function                                    commit that sets REVISION 0x0001_0500;              release run; sign-off
+         holds REVISION 0x0001_0400, and nothing stated what proves             RTL change, and the release 1.5 freeze is commit    test-equiv-frozen in the
+         that release 1.5 keeps the function                                    8ffb391, which sets REVISION 0x0001_0500;           release run; sign-off
                                                                                 equiv-frozen writes the current REVISION into a     bench at 7.69 ns
                                                                                 copy of 447c9b1's package, synthesizes it and
                                                                                 proves the top equal with every register paired;
