@@ -157,6 +157,11 @@ this folder, named after the run.
    release_1.4           tacna_cie      sign-off      0.81      0.00       0.100      -         0    562,811
    grade_trial_1         cie_partition  sign-off      0.26      0.00       0.095      1         -    -
    grade_trial_1         tacna_cie      sign-off      0.49      0.00       0.080      1         -    -
+   grade_trial_2         cie_partition  sign-off      0.26      0.00       0.095      -         -    207,650
+   grade_trial_2         tacna_cie      sign-off      0.55      0.00       0.093      -         -    568,280
+   grade_trial_3         cie_partition  sign-off      0.25      0.00       0.083      -         -    -
+   grade_trial_4         cie_partition  sign-off      0.22      0.00       0.088      -         -    -
+   grade_trial_4         tacna_cie      sign-off      0.46      0.00       0.069      -         -    -
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -284,4 +289,9 @@ is the router's count where sign-off reports it.
 
 grade_trial_1 is release 1.4's RTL and flow with clk_core at 7.69 ns,
 judged by sign-off's timing group alone and by ``make flat-timing``
-(record grade_trial_1). Its figures are the first of the 130 MHz grade.
+(record grade_trial_1). Its figures are the first of the 130 MHz grade. grade_trial_2 is the
+first whole ``make signoff`` at 7.69 ns; its top failed the die goal, a
+slew and the spare reach, since the partition's outline followed the
+larger netlist. grade_trial_3 and grade_trial_4 are both levels on release
+1.4's outline, judged by sign-off's timing group (the top's only in
+grade_trial_4), before and after the two layout fixes of their record.
