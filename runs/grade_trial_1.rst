@@ -118,4 +118,7 @@ and 1,450.1 nJ over 99,621.636 ns, and the top's own logic 18.772 mW and
 ==========
 
 The trial ran no bench, equivalence, placement, routing, antenna, drop or
-deck check, nor the read-back bounds, which the release run derives.
+deck check, nor the read-back bounds, which the release run derives. Its
+partition's outline followed the 7.69 ns netlist's area and came out one
+site column and one row larger than release 1.4's, with the top's die
+over its goal; no check of this run judged that (run grade_trial_2).
