@@ -147,7 +147,7 @@ equiv-frozen-plant:
 # confirms a difference only where a port shows it.
 # Run it without -j, since each proof takes four threads.
 GATES_BASE_COMMIT := 28174a0
-GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)
+GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)_$(FROZEN_REVISION)
 GATES_BASE_RTL     = $(filter %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv)) \
                      $(filter-out %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv))
 
@@ -167,7 +167,7 @@ GATES_NEW_tacna_cie        :=
 $(GATES_BASE)/rtl/cie_pkg.sv:
 	rm -rf $(GATES_BASE) && mkdir -p $(GATES_BASE)
 	git archive $(GATES_BASE_COMMIT) rtl | tar -x -C $(GATES_BASE)
-	test -f $@
+	python3 scripts/equiv/set_revision.py $@ $(FROZEN_REVISION)
 
 $(GATES_BASE)/%/netlist.v: $(GATES_BASE)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/kit.key
 	$(call synthesize_files,$*,$(@D),constraints/$*.func.sdc,$(GATES_BASE_RTL),$(GATES_WORDS_$*))
