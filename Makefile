@@ -310,7 +310,8 @@ CORE_RESET_LOG    ?= $(BUILD)/verif/core_reset/rtl_$(CORE_RESET_PERIOD).log
 CORE_RESET_FILES  := $(CORE_RESET_RTL)/cie_pkg.sv \
                      $(filter-out %/cie_pkg.sv,$(sort $(wildcard $(CORE_RESET_RTL)/*.sv))) \
                      $(SRAM_MODELS) $(TIE_MODELS) tb/sg13g2_slgcp_1.v \
-                     tests/reset/strip_write_watch.sv tests/reset/core_reset_tb.sv
+                     tests/reset/strip_write_watch.sv tests/reset/nav_write_watch.sv \
+                     tests/reset/core_reset_tb.sv
 
 .PHONY: core-reset-bench
 

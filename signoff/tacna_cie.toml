@@ -62,7 +62,7 @@ max = 99621.64
 # reset, which no port shows (tests/reset/README.rst).
 [[extra_bench]]
 top = "core_reset_tb"
-files = ["tests/reset/strip_write_watch.sv", "tests/reset/core_reset_tb.sv"]
+files = ["tests/reset/strip_write_watch.sv", "tests/reset/nav_write_watch.sv", "tests/reset/core_reset_tb.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes

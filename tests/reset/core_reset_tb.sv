@@ -379,6 +379,154 @@ module core_reset_tb;
   endtask
 
   // ==========================================================================
+  // NAV write cut by the register-port reset
+  // ==========================================================================
+
+  // A NAV write raised in LOAD waits for LOAD's 40 reads and reaches the
+  // memory at edge S + 41. rst_reg_n is asserted after edge S + 39, so the
+  // core still sees the request and performs the write, and the host then
+  // changes reg_wdata and reg_addr. Where a clk_reg edge falls between the
+  // assertion and S + 41, held write data that load without a transfer
+  // reach the memory pins in place of the data the write was raised with.
+  localparam int  LOAD_READS       = 2 * TOTAL_CHANNELS;
+  localparam real REG_RESET_LOW_NS = 50.0;
+  localparam int  CUT_TRIALS       = 6;
+  localparam int  SEARCH_LIMIT     = 40;
+  localparam real EDGE_MARGIN_NS   = 0.3;
+  localparam logic [15:0] CUT_ADDRESS     = NAV_ADDRESS + 16'h40;
+  localparam logic [15:0] CHANGED_ADDRESS = NAV_ADDRESS + 16'h41;
+
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist nav_write_watch u_nav_watch (
+    .clock         (A_CLK),
+    .memory_enable (A_MEN),
+    .write_enable  (A_WEN),
+    .address       (A_ADDR),
+    .write_data    (A_DIN)
+  );
+
+  int          navs_watched = 0;
+  int          nav_reads = 0;
+  real         nav_read_time = 0.0;
+  bit          nav_watch = 1'b0;
+  int          nav_writes = 0;
+  logic [7:0]  nav_expected_address;
+  logic [31:0] nav_expected_data;
+  int          cut_exercised = 0;
+
+  function automatic void nav_write_seen(input logic [7:0] address, input logic [31:0] data);
+    if (nav_watch) begin
+      nav_writes++;
+      if (address !== nav_expected_address || data !== nav_expected_data)
+        fail($sformatf("NAV write of %08h to word %0d, raised with %08h to word %0d",
+                       data, address, nav_expected_data, nav_expected_address));
+    end
+  endfunction
+
+  // Time from the last clk_reg edge before S + 41 to S + 41, for a START
+  // whose request level rises at clk_reg edge request_edge. S is the third
+  // clk_core edge after it. Returns 0 where a clk_core edge is too close to
+  // the request edge to tell which one samples it.
+  function automatic real edge_before_write(input real request_edge);
+    real first_core;
+    real write_edge;
+    first_core = core_rise_time + core_period_ns * $ceil((request_edge - core_rise_time) / core_period_ns);
+    if (first_core - request_edge < 0.05 || first_core - request_edge > core_period_ns - 0.05)
+      return 0.0;
+    write_edge = first_core + (2 + LOAD_READS + 1) * core_period_ns;
+    return write_edge - (request_edge + REG_PERIOD_NS * $floor((write_edge - request_edge) / REG_PERIOD_NS));
+  endfunction
+
+  task automatic cut_nav_write(input int trial);
+    logic [31:0] read_data;
+    logic [31:0] prior;
+    logic [31:0] raised;
+    real         lead;
+    real         load_edge;
+    real         write_edge;
+    real         reg_edge;
+    real         assert_time;
+    bit          exercised;
+    int          searched = 0;
+    int          waited = 0;
+
+    prior  = 32'hC3E1_0000 | 32'(trial);
+    raised = 32'h5E2D_7700 ^ 32'(trial);
+
+    wait_state(IDLE, "IDLE");
+    access(1'b1, CUT_ADDRESS, prior, read_data);
+
+    // START raised at a clk_reg edge that puts a later clk_reg edge within
+    // the two clk_core cycles before S + 41. At 8.51 ns only about one phase
+    // in twelve does, so the bench searches for it.
+    repeat (trial) reg_cycle();
+    do begin
+      reg_cycle();
+      lead = edge_before_write(reg_rise_time + REG_PERIOD_NS);
+      searched++;
+    end while ((lead < EDGE_MARGIN_NS || lead > 2.0 * core_period_ns - EDGE_MARGIN_NS) && searched < SEARCH_LIMIT);
+
+    // START, and the NAV write raised at once after its reg_ack
+    nav_reads = 0;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = CONTROL_ADDRESS;
+    reg_wdata = 32'h1;
+    do begin
+      reg_cycle();
+      waited++;
+    end while (!reg_ack && waited < ACK_LIMIT);
+    if (!reg_ack)
+      fail($sformatf("trial %0d: no reg_ack for START", trial));
+    reg_addr  = CUT_ADDRESS;
+    reg_wdata = raised;
+    nav_expected_address = CUT_ADDRESS[7:0];
+    nav_expected_data    = raised;
+    nav_writes = 0;
+    nav_watch  = 1'b1;
+
+    // register-port reset after edge S + 39 and before the next clk_reg edge
+    wait (nav_reads >= LOAD_READS - 1);
+    load_edge  = nav_read_time;
+    write_edge = load_edge + 2.0 * core_period_ns;
+    reg_edge   = reg_rise_time;
+    while (reg_edge <= $realtime)
+      reg_edge += REG_PERIOD_NS;
+    exercised = reg_edge < write_edge - EDGE_MARGIN_NS + 0.001;
+    if (!exercised)
+      assert_time = $realtime + core_period_ns;
+    else if (reg_edge - $realtime > 2.0)
+      assert_time = reg_edge - 1.0;
+    else
+      assert_time = ($realtime + reg_edge) / 2.0;
+    #(assert_time - $realtime);
+    rst_reg_n = 1'b0;
+    reg_req   = 1'b0;
+    reg_addr  = CHANGED_ADDRESS;
+    reg_wdata = ~raised;
+    #(REG_RESET_LOW_NS);
+    rst_reg_n = 1'b1;
+    repeat (4) reg_cycle();
+    nav_watch = 1'b0;
+
+    // performed once, with the fields it was raised with
+    if (nav_writes != 1)
+      fail($sformatf("trial %0d: %0d NAV writes after the cut, 1 expected", trial, nav_writes));
+    access(1'b0, CUT_ADDRESS, '0, read_data);
+    if (read_data !== raised)
+      fail($sformatf("trial %0d: NAV word %0d read %08h after the cut write, raised with %08h (before it %08h)",
+                     trial, CUT_ADDRESS[7:0], read_data, raised, prior));
+    if (exercised)
+      cut_exercised++;
+    else
+      fail($sformatf("trial %0d: the clk_reg edge after the cut falls %0.2f ns after the NAV write",
+                     trial, reg_edge - write_edge));
+    $display("cut NAV write %0d: rst_reg_n %0.2f ns after edge S + 39, the next clk_reg edge %0.2f ns before S + 41 (predicted %0.2f ns)",
+             trial, assert_time - load_edge, write_edge - reg_edge, lead);
+
+    access(1'b1, CONTROL_ADDRESS, 32'h2, read_data);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -411,13 +559,23 @@ module core_reset_tb;
     for (int pulse = 0; pulse < RUN_PULSES; pulse++)
       running_reset(pulse);
 
+    wait_state(IDLE, "IDLE");
+    access(1'b1, NAV_ADDRESS, 32'h6C3A_95E1, read_data);
+    access(1'b1, NAV_ADDRESS + 16'h1, 32'h0F5A_C396, read_data);
+    for (int trial = 0; trial < CUT_TRIALS; trial++)
+      cut_nav_write(trial);
+
     if (strips_watched != STRIPS)
       fail($sformatf("%0d strips watched, %0d expected", strips_watched, STRIPS));
+    if (navs_watched != 1)
+      fail($sformatf("%0d nav-bit memories watched, 1 expected", navs_watched));
 
     $display("core reset release: %0d phases, %0d early and %0d late acknowledges",
              ROUNDS * PHASE_STEPS, early, late);
     $display("strip writes: %0d strips watched through %0d resets, %0d of them in a running integration; %0d writes enabled in reset and %0d at the first edge after",
              strips_watched, 1 + ROUNDS * PHASE_STEPS + RUN_PULSES, RUN_PULSES, writes_in_reset, writes_after_release);
+    $display("cut NAV writes: %0d trials, %0d with a clk_reg edge between the cut and the write",
+             CUT_TRIALS, cut_exercised);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
