@@ -923,6 +923,72 @@ its coverage and mutant checks, except in a release run, where both
 mutants remain survivors of the locked bench and the top's mutant bars
 pass with 28 of 30 and 20 of 20.
 
+At 7.69 ns the top's mutant check left mutant 99 alive, the condition
+``start`` of ``u_regport_reg.held_write_data`` stuck at 1, so that the held
+write data load ``reg_wdata`` at every ``clk_reg`` edge. Release 1.4 caught
+it with the abandoned transfers of section 2.2. There the core performs a
+cut write two to three ``clk_core`` cycles after the request level rose,
+which is past the next ``clk_reg`` edge in a narrow band of phases at
+8.51 ns (25.53 ns). At 7.69 ns three cycles take 23.07 ns, so the write
+always comes before the edge at which the mutant takes the changed data.
+
+A NAV write waits longer. Raised in LOAD, it waits for LOAD's reads and
+reaches the nav-bit memory at edge S + 41 (Tacna-CIE interface,
+section 11). Cut by ``rst_reg_n`` after edge S + 39, it is still performed
+at S + 41, up to two ``clk_core`` cycles after the assertion, and a
+``clk_reg`` edge can fall in between. Section 9.3 of the interface then
+allows only the old value or the value that the write was raised with.
+The core reset bench now makes that cut in six trials, with the host
+lowering ``reg_req`` and driving another NAV word and the complement of
+the data in the step that asserts the reset. It chooses the phase of the
+START so that a ``clk_reg`` edge falls between the assertion and S + 41,
+which at 8.51 ns holds for a band of about 0.6 ns only (Core reset bench,
+section 1.3). A watch bound into the single-port macro checks the write at
+``A_ADDR`` and ``A_DIN``, and a read of the word checks it at the port.
+
+The bench of commit e222ffe was run with ``make core-reset-bench`` on
+``rtl/`` and on a copy outside the repository in which
+``held_write_data`` loads outside ``if (start)``, with
+``CORE_RESET_PERIOD`` at 7.69 and 8.51. Table 9g gives the results.
+
+.. table:: Table 9g. Cut NAV write on release 1.5 and the planted copy
+
+   ============================  ==========================================  ====================================
+   RTL                           7.69 ns                                     8.51 ns
+   ============================  ==========================================  ====================================
+   ``rtl/``                      pass, the ``clk_reg`` edge 5.79 to          pass, the edge 16.00 to 16.40 ns
+                                 11.22 ns before S + 41 in the six trials    before S + 41
+   held write data loaded at     fail, 12 mismatches: six writes of the      fail, the same 12 mismatches
+   every ``clk_reg`` edge        complemented data at the pins and six
+                                 reads that return it
+   ============================  ==========================================  ====================================
+
+The first mismatches of the planted copy at 7.69 ns read::
+
+   MISMATCH at 78395.705 ns: NAV write of a1d288ff to word 64, raised with 5e2d7700 to word 64
+   MISMATCH at 78739.500 ns: trial 0: NAV word 64 read a1d288ff after the cut write, raised with 5e2d7700 (before it c3e10000)
+
+Sign-off's bench, coverage and mutant checks were then run on commit
+e222ffe (``signoff run signoff/tacna_cie.toml --only
+bench,coverage,mutants``, SIGNOFF PARTIAL). All three passed. Mutant 99
+failed the core reset bench with the same 12 mismatches, and the mutants
+were caught at 30 of 30 and 20 of 20, with lines and branches at 99.804%
+and 99.831%. The same run on commit 5c7bd9d, before the change, gave
+the same figures and verdicts except that mutant 99 survived and the
+control mutants stood at 19 of 20. At a release, where the core reset bench
+does not count, mutant 99 remains a survivor of the locked bench at
+7.69 ns.
+
+The bench lowers ``reg_req`` with the reset on purpose. The start term of
+``u_regport_reg`` does not look at the reset, so a request left at 1 with
+new fields through ``rst_reg_n`` loads them in reset, and the core then
+performs the cut NAV write with the later write's address and data. A copy
+of the bench that keeps ``reg_req`` at 1 saw word 65 written in place of
+word 64 in every trial on ``rtl/``. Section 9.2 of the interface loads the
+held fields only once the reset has been released, and section 9.3 allows
+a change at the addressed location only. This case is not tested and
+remains open.
+
 8.3 Contention cases 7 to 9
 ---------------------------
 
@@ -1195,7 +1261,8 @@ than one queue drop and one refusal at an edge, because one sample a
 cycle reaches one partition, so no more can occur (Tacna-CIE interface,
 section 4.3). The core reset bench of section 8.2 does not count in a
 release run, where the mutants of the first reset stage and of partition
-1's strip write enable stay misses of the locked bench.
+1's strip write enable, and at 7.69 ns the mutant of the held write data,
+stay misses of the locked bench.
 
 The testbench is locked, so REVISION is read only where its case format
 allows. Table 11 lists what it cannot express.
