@@ -44,7 +44,9 @@ one reviewer who had only those documents and the requirements. That
 review gave X1 to X12, with the reviewer's severities read in this
 table's terms (must fix as serious, should fix as moderate, note as
 minor). Q1 to Q4 are findings on release 1.4's checks, README and run
-table, and U1 to U3 findings on the plan of release 1.5.
+table, U1 to U3 findings on the plan of release 1.5, and Z1 to Z6 come
+from the trial and release runs of release 1.5 (run records grade_trial_2
+and release 1.5).
 
 2. Findings
 ===========
@@ -80,7 +82,7 @@ recorded in runs/release_1.4.rst, which gives the figures of the trial
 release_1.4_trial2 whose layouts the release run builds again, and the
 release run's verdicts once it has ended. The figures of N3 and N4 come from release
 1.3.1's layouts and sign-off. The tests and checks named for Q1 to Q4, U1
-to U3 and X1 to X12 belong to release 1.5, and those marked as in the
+to U3, X1 to X12 and Z1 to Z6 belong to release 1.5, and those marked as in the
 release run are recorded by the run record of release 1.5. Figures named
 as grade_trial_1's come from that trial, which built release 1.4's RTL and
 flow at 7.69 ns. They are trial figures, not those of the release. A row
@@ -686,6 +688,28 @@ that says open has no covering test or run.
          period against each level's own clock arrivals, so skew                path across the boundary on both levels'            run
          between the levels is covered only by flat timing, with                parasitics; its worst, +0.255 ns in grade_trial_1,
          0.82 ns less to absorb it                                              bounds them, and the release run reports it
+   Z1    The partition's outline followed the 7.69 ns netlist's area  serious   Release 1.4's partition core, 1392.96 x 1069.74     die goal and report-spares
+         and grew a site column and a row, so the top's die reached             um, fixed in the floorplan (layout, partition       in the release run
+         8.6243 mm2 against its 8.6 mm2 goal and a top row site                 floorplan)
+         stood 257.83 um from a spare cluster (grade_trial_2)
+   Z2    A clock gate's enable, long once the gate moved to its       serious   repair_design after the gates move, before the      sign-off electrical check
+         registers, reached 1.147 ns of slew against 1.0 ns                     tree                                                of both levels in the
+         (grade_trial_3)                                                                                                            release run
+   Z3    Two strips' A_CLK buffers joined one clock net that already  serious   A strip's A_CLK buffer takes a net of the same      sign-off electrical check
+         had eight loads, fanout 9 against 8 (grade_trial_3)                    depth with room                                     and flat strip leads in
+                                                                                                                                    the release run
+   Z4    The gate proof's ungated base read REVISION 0x0001_0400, so  moderate  The base's package takes the current REVISION, as   equiv-gates in the release
+         the top's open run ended without an answer at                          the frozen proof's golden does                      run
+         held_read_data[8] (release_1.5_trial0)
+   Z5    Control mutant 99, held_write_data loaded at every clk_reg   moderate  The core reset bench cuts a NAV write that waits    mutants with the extra
+         edge, survived at 7.69 ns, since a cut transfer reaches the            in LOAD with rst_reg_n, so that a clk_reg edge      bench, 20 of 20 control;
+         core before the next clk_reg edge                                      falls before the write, and checks the nav-bit      at a release the locked
+                                                                                memory's pins and a read back (verification,        bench alone counts
+                                                                                section 8.2)                                        (pending row)
+   Z6    A host that holds reg_req at 1 with new fields while         moderate  Open: the RTL is that of release 1.4, and no RTL    open (pending row
+         rst_reg_n is asserted gets them loaded into the held                   change was made in release 1.5; the bench lowers    regport_fields_in_reset)
+         fields, and a NAV write cut by the reset is performed with             reg_req with the reset
+         them, against interface sections 9.2 and 9.3
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

@@ -388,10 +388,12 @@ against those figures. Every release holds the budgets of 5.1 ns of
 insertion and 0.7 ns of skew.
 
 Release 1.5 builds both clock trees again for 7.69 ns, so neither table 7
-nor the figures of releases 1.3 and 1.4 above hold for it. Its release
-run measures insertion and skew by the same flat timing and against the
-same budgets (run record of release 1.5), and the chip balances its root
-against that run's figures.
+nor the figures of releases 1.3 and 1.4 above hold for it. Its flat
+timing gives a latest ``clk_core`` insertion of 3.033 ns at the slow
+corner, 1.465 ns of it to a partition pin, and a skew of 0.513 ns (1.875,
+0.908 and 0.320 ns at the typical corner, 1.224, 0.605 and 0.219 ns at
+the fast corner, run record of release 1.5), and the chip balances its
+root against those figures.
 
 5.3 Resets
 ----------
@@ -430,9 +432,10 @@ is therefore the workload's energy, at most 7,973.4 nJ for the block
 against 7,593.68 nJ in release 1.4 (Tacna-CIE specification, section
 8.7). Over the workload's 99,621.636 ns at 7.69 ns that goal allows an
 average of at most 7,973.4 / 99,621.636 = 80.0 mW, more than release
-1.4's goal of 77.8 mW, and the chip plans its supply for that bound. The
-release run measures the power in mW and the drops at 7.69 ns (run record
-of release 1.5).
+1.4's goal of 77.8 mW, and the chip plans its supply for that bound.
+Release 1.5 draws 76.990 mW on the workload (7,669.9 nJ), with drops of
+0.053% at the top and 0.022% inside a partition (run record of release
+1.5).
 
 5.5 Views read back
 -------------------
@@ -447,9 +450,9 @@ may give a data port at most 0.055 ns more slack than the netlist and at
 most 0.060 ns less, in setup and in hold, the bounds that ``make
 derive-read-bounds`` derived from their terms on the release 1.4 views
 (run record of release 1.4, section 6.3). The derivation fails where a
-bound that it derives exceeds these, and the release run of release 1.5
-derives them again on its own views and reads those views back with
-them. Release 1.3 had derived 0.042 and 0.062 ns on its views, and
+bound that it derives exceeds these. On release 1.5's views it derived
++0.032 and -0.052 ns, inside them, and the views read back within them
+(run record of release 1.5). Release 1.3 had derived 0.042 and 0.062 ns on its views, and
 release 1.3.1 derived the bounds again on its own views and read those
 views back with them. The run also checks each level's GDS against its
 LEF's outline and pins.
@@ -567,10 +570,11 @@ Chains 0 to 6 hold 1,428 flip-flops each, chain 7 holds 1,429 and chain 8
 holds 89. The top holds 5,058 scan flip-flops and each partition 1,614
 (run record of release 1.4, section 6.1).
 
-Release 1.5 has the registers of release 1.4 but stitches its chains
-again by location on its own layouts, so its chain order and lengths are
-those of its own scan reports, which the run record of release 1.5
-gives.
+Release 1.5 has the registers of release 1.4 and stitches its chains
+again by location on its own layouts. Its chains have release 1.4's
+lengths, 1,428 flip-flops in chains 0 to 6, 1,429 in chain 7 and 89 in
+chain 8, and 807 in each partition chain, but their order is its own
+(run record of release 1.5).
 
 6.3 Engineering change orders
 -----------------------------

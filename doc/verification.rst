@@ -1227,6 +1227,52 @@ the test benches of the flat checks, the gate simulation and the read
 back were not read from the trial's log. All of them come from the
 release run.
 
+8.9 Release 1.5
+---------------
+
+Release 1.5 runs every case, the workload for power and the own benches
+with ``clk_core`` at 7.69 ns: the bench takes the period from design.json,
+and the own scripts pass ``+period_ns=7.69``. The function is release
+1.4's, which ``make equiv-frozen`` proves (section 5), so no case changed
+but those that read REVISION, which the reference model wrote again. Two
+checks changed with the grade. Flat timing judges each strip's lead at
+0.1 to 0.2 ns at the slow corner and 0 to 0.2 ns at typical and fast,
+and fails on any buffer between a strip's ``A_DOUT`` pins and its capture
+flops; ``make test-flat`` plants a 0.066 ns lead at the slow corner and a
+buffer on one strip, and both fail. The gate proof's ungated base and the
+frozen proof's golden both take the current REVISION
+(``scripts/equiv/set_revision.py``). The first release run of release 1.5
+(release_1.5_trial0, run record of release 1.5) failed the gate proof at
+the top because the base still read 0x0001_0400, with the one differing
+point at ``u_regport_core/held_read_data[8]``.
+
+Table 10d gives the own checks of the release run of release 1.5.
+
+.. table:: Table 10d. Own checks on the release 1.5 layouts
+
+   ============================  ==========================================================
+   Check                         Result
+   ============================  ==========================================================
+   ``equiv-frozen`` and test     EQUIVALENT against 447c9b1 with REVISION 010500,
+                                 registers paired; planted grant order found in its cone
+   ``equiv-gates`` and tests     PASS, 23 and 1 groups differ behind their own gates;
+                                 planted input register and planted undecided run caught
+   ``check-revision``            PASS, 27 checks synthesized and 55 final, REVISION 010500
+   ``flat-timing``               PASS, setup +0.214 ns and hold +0.069 ns worst, skew
+                                 0.513 ns at the slow corner over 11,690 pins, strip leads
+                                 0.159 to 0.168 ns (slow), no ``A_DOUT`` buffer
+   ``flat-channels``,            PASS, three channels of 40 um; drops 0.053% (top) and
+   ``flat-ir``                   0.022% (partition), sums 0.073% and 0.075%
+   ``xcheck``, ``xcheck-final``  PASS at both levels on RTL, netlist and final netlist
+   ``scan-shift``                PASS, 9 chains without a mismatch or unknown bit
+   ``gatesim-flat``              PASS, 11 of 11 runs
+   ``derive-read-bounds``        PASS, 4,272 port checks, bounds +0.032 / -0.052 ns
+   ``read-handoff``              PASS
+   ``report-spares``             PASS, reach 224.05 um (partition) and 245.18 um (top)
+   ``antenna-strict``            PASS, 0 nets over the limit
+   ``check-workload``            PASS, 4 files
+   ============================  ==========================================================
+
 9. Not covered
 ==============
 
