@@ -872,7 +872,7 @@ a cell of every partition in every cycle. Each of those three must find
 all 16 strips written in the 64 cycles before it and a write enable at 1
 when the reset falls (Core reset bench, section 1.2).
 
-The bench of commit da33ba6 was run on the frozen RTL of release 1.4
+The bench of commit 5046789 was run on the frozen RTL of release 1.4
 (447c9b1) and on copies of it with one fault planted by hand outside the
 repository. In the project's simulator the command was ``make
 core-reset-bench``, with ``CORE_RESET_RTL`` set to the copy and
@@ -910,7 +910,7 @@ fewer writes for the copy reset to X. Before this change the bench passed
 the copy without reset from an all-zero start.
 
 Sign-off's bench, coverage and mutant checks were then run on commit
-da33ba6 (``signoff run signoff/tacna_cie.toml --only
+5046789 (``signoff run signoff/tacna_cie.toml --only
 bench,coverage,mutants``, SIGNOFF PARTIAL). All three passed, with lines
 and branches covered at 99.804% and 99.831% and mutants caught at 30 of 30
 and 20 of 20. Mutant 30, ``write_enable`` of partition 1 without reset,
@@ -946,7 +946,7 @@ which at 8.51 ns holds for a band of about 0.6 ns only (Core reset bench,
 section 1.3). A watch bound into the single-port macro checks the write at
 ``A_ADDR`` and ``A_DIN``, and a read of the word checks it at the port.
 
-The bench of commit e222ffe was run with ``make core-reset-bench`` on
+The bench of commit e4e7b8b was run with ``make core-reset-bench`` on
 ``rtl/`` and on a copy outside the repository in which
 ``held_write_data`` loads outside ``if (start)``, with
 ``CORE_RESET_PERIOD`` at 7.69 and 8.51. Table 9g gives the results.
@@ -969,7 +969,7 @@ The first mismatches of the planted copy at 7.69 ns read::
    MISMATCH at 78739.500 ns: trial 0: NAV word 64 read a1d288ff after the cut write, raised with 5e2d7700 (before it c3e10000)
 
 Sign-off's bench, coverage and mutant checks were then run on commit
-e222ffe (``signoff run signoff/tacna_cie.toml --only
+e4e7b8b (``signoff run signoff/tacna_cie.toml --only
 bench,coverage,mutants``, SIGNOFF PARTIAL). All three passed. Mutant 99
 failed the core reset bench with the same 12 mismatches, and the mutants
 were caught at 30 of 30 and 20 of 20, with lines and branches at 99.804%
@@ -1164,19 +1164,19 @@ of the release 1.4 RTL, which the change leaves as they are.
    ====================================  ==========  =========================================================
    Run                                   Commit      Result
    ====================================  ==========  =========================================================
-   ``make test-equiv-gates-undecided``   945dd6d     PASS, the check fails on the planted group's run alone
+   ``make test-equiv-gates-undecided``   9b4792c     PASS, the check fails on the planted group's run alone
    the same test on the check of         059c853     FAIL, that check passes the planted group's run
    the release 1.4 head
-   ``make -k equiv-gates``, no extra     945dd6d     partition FAIL, 17 of 23 group runs end without an
+   ``make -k equiv-gates``, no extra     9b4792c     partition FAIL, 17 of 23 group runs end without an
    outputs                                           answer (parameter port, phase index, sine and cosine
                                                      stages, products, increments and port sample), the
                                                      accumulator's 6 differ; top PASS, 1 of 1 differs
-   ``make equiv-gates``                  32adcd6     PASS at both levels, open runs equivalent, 23 and 1
+   ``make equiv-gates``                  c8c4b5f     PASS at both levels, open runs equivalent, 23 and 1
                                                      group runs differ with every point decided and behind
                                                      the group's own gates
-   ``make test-equiv-gates``             32adcd6     PASS, open run without an answer, 35 of 35 points in
+   ``make test-equiv-gates``             c8c4b5f     PASS, open run without an answer, 35 of 35 points in
                                                      the input register
-   ``make test-equiv-gates-undecided``   32adcd6     PASS
+   ``make test-equiv-gates-undecided``   c8c4b5f     PASS
    ====================================  ==========  =========================================================
 
 With the extra outputs every group run of the partition ended with

@@ -7,10 +7,12 @@ Runs grade_trial_2 to grade_trial_4
 1. grade_trial_2
 ================
 
-grade_trial_2 was a whole ``make signoff`` from a clean clone of commit
-66ed089 (constraints at 7.69 ns, goals, REVISION 0x0001_0500, the frozen
-proof with the current REVISION, the ECO dry run patch) with an empty
-build folder. The partition passed sign-off (29 checks; setup +0.258 ns,
+grade_trial_2 was a whole ``make signoff`` from a clean clone with an
+empty build folder, of the files of commit 9e4a39e (constraints at
+7.69 ns, goals, REVISION 0x0001_0500, the frozen proof with the current
+REVISION, the ECO dry run patch). The clone was made before that commit's
+patch header was written again, which names the commit that it was made
+on, and differed from it in that line alone. The partition passed sign-off (29 checks; setup +0.258 ns,
 hold +0.095 ns, 14.556 mW). The top failed two checks, and the spare
 report of the top failed::
 
