@@ -321,6 +321,30 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
+Table 4b gives the flat figures of release 1.5 at 7.69 ns from its release
+run (run record of release 1.5, section 5). Every check passed. The top's
+sign-off gave +0.460 ns of setup at the slow corner and +0.069 ns of hold
+at the fast corner, 28,623 placed cells, a static drop of 0.052% (VDD) and
+0.053% (VSS), and 76.990 mW with the partitions, 7,669.9 nJ over the
+workload.
+
+.. table:: Table 4b. Flat checks of release 1.5
+
+   ==============================  ============  ============  ============  ============  ==========
+   Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
+   ==============================  ============  ============  ============  ============  ==========
+   Setup slack                     +0.214 ns     +2.039 ns     +16.450 ns    +18.508 ns    0
+   Hold slack                      +0.197 ns     +0.069 ns     +0.197 ns     +0.069 ns     0
+   clk_core insertion              3.033 ns      1.224 ns      3.033 ns      1.224 ns      5.1 ns
+   Insertion at a partition pin    1.465 ns      0.605 ns      1.465 ns      0.605 ns      2.0 ns
+   Skew over 11,690 clock pins     0.513 ns      0.219 ns      0.513 ns      0.219 ns      0.7 ns
+   Strip lead over capture flops   0.159 to      0.063 to      0.159 to      0.063 to      0.1 to 0.2
+                                   0.168 ns      0.069 ns      0.168 ns      0.069 ns      ns slow, 0
+                                                                                           to 0.2 ns
+                                                                                           fast
+   Buffers on A_DOUT nets          0             0             0             0             0
+   ==============================  ============  ============  ============  ============  ==========
+
 Table 4a gives the flat figures of release 1.4 from the trial
 release_1.4_trial2, whose layouts the release run builds again (run
 record of release 1.4, section 5). Every check passed.
