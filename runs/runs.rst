@@ -162,6 +162,12 @@ this folder, named after the run.
    grade_trial_3         cie_partition  sign-off      0.25      0.00       0.083      -         -    -
    grade_trial_4         cie_partition  sign-off      0.22      0.00       0.088      -         -    -
    grade_trial_4         tacna_cie      sign-off      0.46      0.00       0.069      -         -    -
+   release_1.5_trial0    cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
+   release_1.5_trial0    tacna_cie      sign-off      0.46      0.00       0.069      -         0    566,354
+   release_1.5_trial1    cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
+   release_1.5_trial1    tacna_cie      sign-off      0.46      0.00       0.069      -         0    566,354
+   release_1.5           cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
+   release_1.5           tacna_cie      sign-off      0.46      0.00       0.069      -         0    566,354
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -294,4 +300,8 @@ first whole ``make signoff`` at 7.69 ns; its top failed the die goal, a
 slew and the spare reach, since the partition's outline followed the
 larger netlist. grade_trial_3 and grade_trial_4 are both levels on release
 1.4's outline, judged by sign-off's timing group (the top's only in
-grade_trial_4), before and after the two layout fixes of their record.
+grade_trial_4), before and after the two layout fixes of their record. release_1.5_trial0
+(df7e028) and release_1.5_trial1 (5c7bd9d) are whole ``make signoff``
+runs from clean clones, and release_1.5 is the release run from a clean
+checkout of 3056813; all three built final DEFs equal to grade_trial_4's
+by MD5 (Release 1.5 run, sections 1 and 2).
