@@ -23,7 +23,7 @@ package cie_pkg;
   localparam int INCREMENT_BITS = 18;
 
   // base release major and minor, metal revision
-  localparam logic [23:0] REVISION = 24'h01_05_00;
+  localparam logic [23:0] REVISION = 24'h01_06_00;
 
   // parameter load phases and nav-bit memory accesses
   typedef enum logic [1:0] {

@@ -75,8 +75,12 @@ module cie_regport_reg (
 
   // The held fields have no reset. A request cleared by rst_n may still be
   // performed by the core, which must see the fields it was raised with.
+  // The reset clears every term that holds start low, so the fields load
+  // only while rst_n is released. rst_core_n plays no part: a request
+  // raised while only the core is in reset is performed with its own fields
+  // after the core leaves reset.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && rst_n) begin
       held_write      <= reg_write;
       held_address    <= reg_addr;
       held_write_data <= reg_wdata;

@@ -213,9 +213,10 @@ module cie_sequencer
       abort_mark <= 1'b0;
     end else begin
       state <= state_next;
+      // IDLE and CLEAR ignore ABORT, and so does the mark.
       if (state_next == CLEAR)
         abort_mark <= 1'b0;
-      else if (command_abort && state != IDLE)
+      else if (command_abort && state != IDLE && state != CLEAR)
         abort_mark <= 1'b1;
     end
   end
@@ -240,5 +241,8 @@ module cie_sequencer
   assign draining     = state == DRAIN;
   assign load_enter   = state == IDLE && command_start;
   assign finish_short = command_finish && (state == ARMED || state == RUN);
+
+  abort_mark_set_by_abort : assert property (@(posedge clk) disable iff (!rst_n)
+    $rose(abort_mark) |-> $past(command_abort) && !($past(state) inside {IDLE, CLEAR}));
 
 endmodule
