@@ -78,13 +78,13 @@ $(INFRA)/tacna_cie/equiv.txt: $(INFRA)/tacna_cie/netlist.v
 # ----------------------------------------------------------------------------
 # Equivalence with the frozen RTL
 # ----------------------------------------------------------------------------
-# The RTL of FROZEN_COMMIT, the release 1.4 RTL freeze taken from the
+# The RTL of FROZEN_COMMIT, the release 1.6 RTL freeze taken from the
 # repository's history, is synthesized and proven against its own netlist.
 # The top's netlist is then proven against the frozen netlist, with every
 # register paired one to one. A release keeps the frozen function and moves
 # REVISION alone, so the frozen package gets the current REVISION before
 # synthesis and the proof covers everything else.
-FROZEN_COMMIT   := 447c9b1
+FROZEN_COMMIT   := 2ee25a6
 FROZEN_REVISION := $(shell sed -n -E "s/.*localparam logic \[23:0\] REVISION = 24'h([0-9a-fA-F_]+);.*/\1/p" rtl/cie_pkg.sv | tr -d _)
 FROZEN          := $(INFRA)/frozen_$(FROZEN_COMMIT)_$(FROZEN_REVISION)
 FROZEN_RTL     = $(filter %_pkg.sv,$(wildcard $(FROZEN)/rtl/*.sv)) \
@@ -148,6 +148,13 @@ equiv-frozen-plant:
 # Run it without -j, since each proof takes four threads.
 GATES_BASE_COMMIT := 28174a0
 GATES_BASE        := $(INFRA)/gates_base_$(GATES_BASE_COMMIT)_$(FROZEN_REVISION)
+
+# Files that the RTL freeze changed after the clock gates, outside the gated
+# registers: the held fields' load in the register-port reset and the abort
+# mark in CLEAR. The base takes the freeze's change of them, applied without
+# fuzz, so the proof compares the gates alone.
+GATES_BASE_FIXED  := rtl/cie_regport_reg.sv rtl/cie_sequencer.sv
+GATES_FIX_FROM    := 447c9b1
 GATES_BASE_RTL     = $(filter %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv)) \
                      $(filter-out %_pkg.sv,$(wildcard $(GATES_BASE)/rtl/*.sv))
 
@@ -167,6 +174,9 @@ GATES_NEW_tacna_cie        :=
 $(GATES_BASE)/rtl/cie_pkg.sv:
 	rm -rf $(GATES_BASE) && mkdir -p $(GATES_BASE)
 	git archive $(GATES_BASE_COMMIT) rtl | tar -x -C $(GATES_BASE)
+	git diff $(GATES_FIX_FROM) $(FROZEN_COMMIT) -- $(GATES_BASE_FIXED) > $(GATES_BASE)/fixes.patch
+	test -s $(GATES_BASE)/fixes.patch
+	patch -p1 -s --fuzz=0 -d $(GATES_BASE) < $(GATES_BASE)/fixes.patch
 	python3 scripts/equiv/set_revision.py $@ $(FROZEN_REVISION)
 
 $(GATES_BASE)/%/netlist.v: $(GATES_BASE)/rtl/cie_pkg.sv $(SYNTH_SCRIPT) tools/tools.mk $(KIT)/kit.key
@@ -1718,7 +1728,7 @@ ECO_LEVEL_dry_revision     := tacna_cie
 ECO_LEVEL_dry_spare_buffer := cie_partition
 
 # Revision that an ECO sets, as the revision check prints it
-ECO_REVISION_dry_revision := 010501
+ECO_REVISION_dry_revision := 010601
 
 # Checks of the copy's own Makefile on the ECO's final layouts
 ECO_CHECKS_dry_revision     := check-revision-value check-revision-base-fails check-base-layers
