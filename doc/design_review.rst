@@ -46,7 +46,10 @@ table's terms (must fix as serious, should fix as moderate, note as
 minor). Q1 to Q4 are findings on release 1.4's checks, README and run
 table, U1 to U3 findings on the plan of release 1.5, and Z1 to Z6 come
 from the trial and release runs of release 1.5 (run records grade_trial_2
-and release 1.5).
+and release 1.5). Y1 to Y8 are findings on release 1.5 from cases worked
+at its ports: a fault of the abort mark at the edge that leaves CLEAR,
+and seven statements of the interface documents that those cases
+contradicted. Z6 and Y1 are fixed in the RTL of release 1.6.
 
 2. Findings
 ===========
@@ -83,7 +86,8 @@ release_1.4_trial2 whose layouts the release run builds again, and the
 release run's verdicts once it has ended. The figures of N3 and N4 come from release
 1.3.1's layouts and sign-off. The tests and checks named for Q1 to Q4, U1
 to U3, X1 to X12 and Z1 to Z6 belong to release 1.5, and those marked as in the
-release run are recorded by the run record of release 1.5. Figures named
+release run are recorded by the run record of release 1.5. The fixes of
+Z6 and Y1 belong to release 1.6 and its run record. Figures named
 as grade_trial_1's come from that trial, which built release 1.4's RTL and
 flow at 7.69 ns. They are trial figures, not those of the release. A row
 that says open has no covering test or run.
@@ -706,10 +710,37 @@ that says open has no covering test or run.
          core before the next clk_reg edge                                      falls before the write, and checks the nav-bit      at a release the locked
                                                                                 memory's pins and a read back (verification,        bench alone counts
                                                                                 section 8.2)                                        (pending row)
-   Z6    A host that holds reg_req at 1 with new fields while         moderate  Open: the RTL is that of release 1.4, and no RTL    open (pending row
-         rst_reg_n is asserted gets them loaded into the held                   change was made in release 1.5; the bench lowers    regport_fields_in_reset)
-         fields, and a NAV write cut by the reset is performed with             reg_req with the reset
-         them, against interface sections 9.2 and 9.3
+   Z6    A host that holds reg_req at 1 with new fields while         moderate  Release 1.6: the held fields load on start only     core reset bench, request
+         rst_reg_n is asserted gets them loaded into the held                   while the clk_reg side's synchronized reset is      held through rst_reg_n
+         fields, and a NAV write cut by the reset is performed with             released (specification, section 12.7;              (verification, section
+         them, against interface sections 9.2 and 9.3                           interface, section 3.3)                             8.2); fails on release
+                                                                                                                                    1.5's RTL
+   Y1    An ABORT taken at the edge that leaves CLEAR set the abort   serious   Release 1.6 sets the mark only in LOAD, ARMED,      core reset bench, ABORT at
+         mark in IDLE, so the next integration ended in CLEAR                   RUN, FLUSH and DRAIN, with an assertion on it       the CLEAR exit after a
+         without a drain, and a core reset between START and its                (specification, section 12.7; interface, tables     core reset (verification,
+         one ABORT brings that edge about under the host rule                   4a, 7 and 8a; integration notes, table 1a)          section 8.2); fails on
+                                                                                                                                    release 1.5's RTL
+   Y2    rst_reg_n held for 50 ns with clk_core slower than about     moderate  Table 2: 50 ns or 4 clk_core periods, whichever     documentation only
+         35 ns let reg_ack answer the next request with the last                is longer; rst_core_n's derivation holds at every
+         access's data, and the clocks' rule during a reset was                 period; clk_reg at 25 ns and clk_core at any
+         ambiguous                                                              period allowed in function (interface, section
+                                                                                3.4; integration notes, table 1 and section 5.3)
+   Y3    A transfer was given as 5 to 8 clk_reg cycles; it takes 3,   minor     3 cycles, NAV 4, at 7.69 ns; 3 or 4, NAV 4, at      documentation only
+         NAV 4, at 7.69 ns                                                      8.51 ns; more at a longer period (interface,
+                                                                                section 9.2; integration notes, table 1;
+                                                                                specification, section 12.4)
+   Y4    The slot was called free while a sample in it takes its      minor     Free also needs no sample taking epoch steps        documentation only
+         epoch steps                                                            (interface, section 6.1)
+   Y5    CLEAR's length (512, about 520 cycles) did not fix the edge  minor     IDLE at the 518th edge after the edge that enters   documentation only
+         that leaves it, which decides whether a START there acts               CLEAR and the 520th after rst_core_n rises
+                                                                                (interface, table 4 and section 7.2; integration
+                                                                                notes, table 1)
+   Y6    The edge that leaves FLUSH was not given, though an ABORT    minor     T_first - 8 = max(W + 2, F + 1) (interface,         documentation only
+         there and one an edge later differ                                     section 7.2)
+   Y7    EPOCH_TIME's last two closing samples had no order when      minor     In the order of their writes (interface, section    documentation only
+         partitions write out of sample order                                   10)
+   Y8    Only DROPS at DRAIN and the refused-write flag had edges;    minor     A read may not yet show the events of the 8 edges   documentation only
+         other flags and monitors showed events up to 5 edges late              before it (interface, section 10)
    ====  ===========================================================  ========  ==================================================  ==========================
 
 3. Checked and held

@@ -10,8 +10,11 @@ Tacna-CIE integration notes
 Tacna-CIE sits between the correlator bank, which feeds its west edge, and
 the peak search, which takes the drained cells from its east edge. The host
 reaches it through the register port on the north edge. The block comes in
-two grades with the same function, outline and pins: release 1.5 at
-130 MHz and release 1.4 at 117.5 MHz (section 5.2). They differ in the
+two grades with the same outline and pins: release 1.6 at 130 MHz and
+release 1.4 at 117.5 MHz (section 5.2). Release 1.6 also runs at
+117.5 MHz, and it keeps the held fields of the register port through
+``rst_reg_n`` and ignores an ABORT at the edge that leaves CLEAR, where
+release 1.4 does not (interface section 13). The grades differ in the
 ``clk_core`` period, in REVISION and in the layout built for each period,
 so each grade's clock insertion, power, scan chain lengths and hand-off
 views come from its own build and release run. These notes give the
@@ -48,10 +51,15 @@ Table 1 gives the time that each step takes in the block.
    ==============================  ============================================================
    Step                            Time
    ==============================  ============================================================
-   reset assertion                 at least 75 ns for ``rst_core_n``, 50 ns for ``rst_reg_n``
-   clear after reset or ABORT      about 520 ``clk_core`` cycles
-   register transfer               5 to 8 ``clk_reg`` cycles, NAV longer while LOAD or a
-                                   refill holds the memory (interface section 9.2)
+   reset assertion                 at least 75 ns for ``rst_core_n``; for ``rst_reg_n`` 50 ns
+                                   or 4 ``clk_core`` periods, whichever is longer
+   clear after reset or ABORT      IDLE at the 520th ``clk_core`` edge after ``rst_core_n``
+                                   rises, and at the 518th after the edge that enters CLEAR
+                                   (interface table 4)
+   register transfer               3 ``clk_reg`` cycles, NAV 4, with ``clk_core`` at 7.69 ns;
+                                   3 or 4, NAV 4, at 8.51 ns; more at a longer period, and
+                                   NAV longer while LOAD or a refill holds the memory
+                                   (interface section 9.2)
    parameter writes                up to 64 transfers (four common, three a channel)
    navigation words                256 transfers
    LOAD                            43 ``clk_core`` cycles from the START write
@@ -74,7 +82,7 @@ is the exception (section 2.1).
 --------------
 
 Table 1a gives the rules that the block does not enforce. Releases 1.3 to
-1.5 all need them.
+1.6 all need them, except where a rule names its releases.
 
 .. table:: Table 1a. Host rules
 
@@ -84,10 +92,13 @@ Table 1a gives the rules that the block does not enforce. Releases 1.3 to
    After the START write, write FINISH only once  A FINISH taken in LOAD is ignored, and LOAD
    a STATUS read has shown ARMED or RUN.          ends in ARMED. One written straight after
                                                   START is taken in LOAD.
-   Write ABORT only after a START write, and at   An ABORT taken at the edge that leaves CLEAR
-   most once for each START.                      sets the abort mark in IDLE, and the next
-                                                  integration then ends in CLEAR without a drain
-                                                  (interface section 7.3).
+   Releases 1.5 and earlier: write ABORT only     There an ABORT taken at the edge that leaves
+   after a START write, and at most once for      CLEAR sets the abort mark in IDLE, and the
+   each START. After an ABORT that reads IDLE     next integration ends in CLEAR without a
+   with STATUS bit 11 set, write START and then   drain. A core reset between a START and its
+   ABORT, whose clear removes the mark, before    ABORT can move the ABORT to that edge. Release
+   the next integration.                          1.6 ignores every ABORT in CLEAR (interface
+                                                  sections 7.3 and 13).
    Write the NAV words before START, and never    A refill can meet a write in RUN and return
    write NAV in RUN. A write in LOAD or ARMED     either word (interface section 12). A write
    reaches only words that a later refill reads.  in LOAD waits for the end of LOAD's reads
@@ -96,7 +107,7 @@ Table 1a gives the rules that the block does not enforce. Releases 1.3 to
    nav-bit memory.                                integration.
    =============================================  ==============================================
 
-Releases 1.4 and 1.5 refuse a parameter write (EPOCHS, SPE, SPACING, DRIFT,
+Releases 1.4 to 1.6 refuse a parameter write (EPOCHS, SPE, SPACING, DRIFT,
 DOPPLER, RATE, BITPTR) that they take in LOAD. The write completes as usual
 but is not stored, and it sets STATUS bit 12. The flag is cleared at the
 edge that takes a START in IDLE, and by ``rst_core_n``, so a START that is
@@ -317,6 +328,7 @@ at 40 ns in scan shift.
    ========  ===================  ===========  ===========
    Release   ``clk_core``         Frequency    REVISION
    ========  ===================  ===========  ===========
+   1.6       7.69 ns              130 MHz      0x0001_0600
    1.5       7.69 ns              130 MHz      0x0001_0500
    1.4       8.51 ns              117.5 MHz    0x0001_0400
    ========  ===================  ===========  ===========
@@ -325,7 +337,8 @@ The budgets of the correlator and readout ports are set in ns, as the
 block's requirements give them, and are the same at both grades
 (interface section 3.1, table 1b). At 7.69 ns the chip side therefore
 keeps its ns at each of these ports, and the block's own share is
-0.82 ns shorter than at 8.51 ns, which the sign-off of release 1.5 covers.
+0.82 ns shorter than at 8.51 ns, which the sign-off of releases 1.5 and
+1.6 covers.
 No requirement gives the neighbours' budgets at 130 MHz, so chip
 integration must confirm that the correlator bank delivers its outputs
 within the 3.4 ns of input delay and that the peak search needs no more
@@ -334,7 +347,7 @@ The scan ports of chains 0 to 7 take half a ``clk_core`` period on each
 side of the pin, 3.845 ns in function at 7.69 ns. The register port and
 every scan port in shift keep their timing.
 
-A release 1.5 block is signed off at 7.69 ns. Setup slack only grows at a
+A release 1.6 block is signed off at 7.69 ns. Setup slack only grows at a
 longer period and hold does not depend on the period, so its timing
 holds with ``clk_core`` at any period of 7.69 ns or longer, 8.51 ns
 included. The bench has run this function at 7.69 ns (release 1.5) and
@@ -399,11 +412,13 @@ root against those figures.
 ----------
 
 ``rst_core_n`` must stay low for at least 75 ns (three ``clk_reg``
-periods), and ``rst_reg_n`` for at least 50 ns (two periods). Both are
-asserted asynchronously and released through synchronizers inside the
-block, so the chip may drive them from any reset tree and in either order
-(interface section 3.4). Both clocks must run at their function periods
-while either reset is asserted and until it is released, because the
+periods), and ``rst_reg_n`` for at least 50 ns (two periods) or four
+``clk_core`` periods, whichever is longer. Both are asserted
+asynchronously and released through synchronizers inside the block, so
+the chip may drive them from any reset tree and in either order
+(interface section 3.4). ``clk_reg`` must run at 25 ns, and ``clk_core``
+at a period allowed in function (section 5.2), while either reset is
+asserted and until it is released, because the
 core-reset flag on the ``clk_reg`` side samples ``rst_core_n`` on
 ``clk_reg`` edges and each synchronizer releases its reset on edges of
 its own clock. The 75 ns of ``rst_core_n`` assume ``clk_reg`` at 25 ns.
@@ -511,6 +526,9 @@ the values of the releases that a host can meet.
                               in LOAD refused and reported in STATUS bit 12
                               (section 2.1)
    1.5           0x0001_0500  as release 1.4, at 130 MHz
+   1.6           0x0001_0600  as release 1.5; held fields kept through
+                              ``rst_reg_n``, ABORT at the edge that leaves
+                              CLEAR ignored (interface section 13)
    ============  ===========  ===================================================
 
 A host reads REVISION once after reset and takes DROPS, the
@@ -519,7 +537,7 @@ release (interface section 13). Releases before 1.4 store a parameter
 write in LOAD. A
 value that table 7a does not list is read by the interface document of
 that release, and by the rules of no other.
-Releases 1.3.1 to 1.5 keep release 1.3's outlines, pins and supply pins.
+Releases 1.3.1 to 1.6 keep release 1.3's outlines, pins and supply pins.
 
 6.2 Spare cells
 ---------------

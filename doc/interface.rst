@@ -21,13 +21,16 @@ channel ``4 x l + p``.
 Everything below is stated for C = 5, and a figure that follows C is given
 with its formula.
 
-This document describes release 1.5, the 130 MHz grade, a base release
-on all layers, which REVISION reads as 0x0001_0500 (section 10). Release
-1.5 has the function of release 1.4, the 117.5 MHz grade (0x0001_0400),
-and no port's cycle behaviour changes in it. At the ports and registers
-the two differ only in the ``clk_core`` period, the port timing that
+This document describes release 1.6, the 130 MHz grade, a base release
+on all layers, which REVISION reads as 0x0001_0600 (section 10). Release
+1.6 keeps the held fields of the register port while ``rst_reg_n`` is
+asserted (section 3.3) and ignores an ABORT at the edge that leaves CLEAR
+(section 7.3). In all else its ports and registers behave as those of
+release 1.5, the first 130 MHz grade (0x0001_0500), which has the
+function of release 1.4, the 117.5 MHz grade (0x0001_0400). Releases 1.4
+and 1.5 differ only in the ``clk_core`` period, the port timing that
 follows it and REVISION, and wherever this document names release 1.4,
-release 1.5 behaves the same. Release 1.4 refuses a
+releases 1.5 and 1.6 behave the same. Release 1.4 refuses a
 parameter write taken in LOAD and reports it in STATUS bit 12. Release
 1.3.1, the first metal revision of release 1.3, reads 0x0001_0301 and
 stores such a write. Release 1.3 reads 0x0001_0300 and differs from both
@@ -96,11 +99,12 @@ in function.
    ========  =========  ===============  ===========
    Release   clk_core   Frequency        REVISION
    ========  =========  ===============  ===========
+   1.6       7.69 ns    130 MHz          0x0001_0600
    1.5       7.69 ns    130 MHz          0x0001_0500
    1.4       8.51 ns    117.5 MHz        0x0001_0400
    ========  =========  ===============  ===========
 
-A release 1.5 block is signed off at 7.69 ns. Setup slack only grows at
+A release 1.6 block is signed off at 7.69 ns. Setup slack only grows at
 a longer period and hold does not depend on the period, so its timing
 also holds with ``clk_core`` at any longer period, 8.51 ns included
 (Tacna-CIE integration notes, section 5.2).
@@ -164,7 +168,9 @@ synchronizer on ``clk_reg``. It clears the ``clk_reg`` side of the register
 port, including ``reg_ack`` and the request level that crosses to the core.
 The core keeps integrating and draining. The held address, write data and
 write flag on the ``clk_reg`` side, and the held read data on the core side,
-have no reset and are loaded only while their side is idle. A transfer that
+have no reset and are loaded only while their side is idle and out of
+reset, so the held fields keep their values while ``rst_reg_n`` is
+asserted and during its two release cycles, whatever ``reg_req`` does. A transfer that
 was raised before ``rst_reg_n`` may therefore still be performed by the core,
 without an acknowledge, and the host repeats it. Because of this every
 read and every stored write is idempotent, and no register has a read
@@ -185,23 +191,29 @@ length covers the synchronizers and the handshake that the reset clears.
    Reset         Minimum low time     Derivation
    ============  ===================  ==============================================
    rst_core_n    3 clk_reg periods    the core-reset flag on clk_reg must see it at
-                 (75 ns)              two edges; far more than the 2 clk_core cycles
-                                      of the core synchronizer
-   rst_reg_n     2 clk_reg periods    the clk_reg reset synchronizer; the core side
-                 (50 ns)              returns its acknowledge level to 0 within 3
-                                      clk_core cycles of the request level falling
+                 (75 ns)              two edges; the core's registers clear at once
+                                      and its synchronizer counts its two cycles
+                                      after the release, so no clk_core period
+                                      bounds the length
+   rst_reg_n     2 clk_reg periods    the clk_reg reset synchronizer, and the 3
+                 (50 ns) or 4         clk_core cycles in which the core side returns
+                 clk_core periods,    its acknowledge level to 0 after the request
+                 whichever is longer  level falls, plus one, so that the acknowledge
+                                      synchronizer sees 0 before the next request
    ============  ===================  ==============================================
 
 Both resets may be asserted together, in any order and overlap. In scan mode
 (``scan_mode`` = 1) both synchronizers are bypassed and both resets are held
 inactive.
 
-Both clocks must run at their function periods while either reset is
-asserted and until its release has passed the synchronizers. The
+``clk_reg`` must run at 25 ns, and ``clk_core`` at a period allowed in
+function (section 3.1), while either reset is asserted and until its
+release has passed the synchronizers. The
 core-reset flag samples ``rst_core_n`` on ``clk_reg`` edges, the core side
 returns its acknowledge level on ``clk_core`` edges, and each reset
 synchronizer releases its reset on edges of its own clock. The lengths
-of table 2 assume ``clk_reg`` at 25 ns.
+of table 2 assume ``clk_reg`` at 25 ns. With ``clk_core`` at 12.5 ns or
+less, 50 ns is the longer length of ``rst_reg_n``.
 
 4. Correlator input
 ===================
@@ -262,7 +274,7 @@ most one queue drop and one refusal at the input fall on one edge. Table
 
    =============================================  =================  =================
    Drop                                           Releases 1.3.1     Release 1.3
-                                                  to 1.5
+                                                  to 1.6
    =============================================  =================  =================
    refused at the input (section 4.1), out-of-    counted            counted
    range values included, with the state RUN
@@ -398,7 +410,8 @@ a leaves it at edge a+1:
 * else it is dropped and counted.
 
 The slot is free at edge e when it issued no hypothesis at edge e-1 or issued
-hypothesis 3 there. At a free edge the slot takes the oldest waiting sample,
+hypothesis 3 there, and holds no sample that is taking epoch steps
+(section 6.2). At a free edge the slot takes the oldest waiting sample,
 from the queue before the port register. A sample therefore issues its
 hypotheses at four consecutive edges, and a conforming stream (one sample
 every fourth cycle at most, per partition) never waits.
@@ -478,7 +491,9 @@ Table 4 lists the states as STATUS shows them.
    =====  =======  ==============================================================
    Code   State    Meaning
    =====  =======  ==============================================================
-   0      CLEAR    partitions write zero to every cell (512 cycles)
+   0      CLEAR    partitions write zero to every cell; IDLE is entered at the
+                   518th edge after the edge that enters CLEAR, and at the
+                   520th edge after ``rst_core_n`` rises
    1      IDLE     waiting for START
    2      LOAD     parameters and navigation words copied into the partitions
    3      ARMED    waiting for the first epoch strobe
@@ -490,7 +505,10 @@ Table 4 lists the states as STATUS shows them.
 7.2 Transitions
 ---------------
 
-* Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished.
+* Reset leads to CLEAR, and CLEAR to IDLE when every partition has finished
+  (table 4). After an ABORT taken at edge A in ARMED with nothing in
+  flight, a START taken at edge A + 519 is ignored and one taken at
+  A + 520 acts.
 * START in IDLE leads to LOAD, and clears the flags (STATUS bits 8 to 10
   and 12), the drop counter and the timing monitors at the edge that takes
   the START write. LOAD copies N
@@ -519,6 +537,8 @@ Table 4 lists the states as STATUS shows them.
   after the word with ``rd_last`` has been accepted.
 * FLUSH ends when the top's input and distribution registers and every
   partition are empty. It leads to CLEAR with the abort mark, else to DRAIN.
+  The edge that leaves FLUSH is T_first - 8 = max(W + 2, F + 1), with
+  T_first, W and F as in section 8.
 * DRAIN leads to IDLE, or to CLEAR with the abort mark, in the cycle after
   the word with ``rd_last`` is accepted.
 
@@ -568,14 +588,14 @@ state changes, with S the edge that takes the START write.
    ABORT taken at the edge that leaves FLUSH   CLEAR
    ABORT taken at the edge that transfers the  CLEAR
    word with ``rd_last``
-   ABORT taken at the edge that leaves CLEAR   IDLE with the abort mark set; the next
-                                               integration ends in CLEAR after its flush,
-                                               without a drain
+   ABORT taken at the edge that leaves CLEAR   ignored, as everywhere in CLEAR; IDLE, no
+                                               abort mark (release 1.5 and earlier: section
+                                               13)
    ==========================================  ==============================================
 
-Release 1.3 counts each refusal in table 4a. The host avoids the last case
-by writing ABORT only after a START write, and once for each START
-(Tacna-CIE integration notes, section 2.1).
+Release 1.3 counts each refusal in table 4a. An ABORT in CLEAR or IDLE
+never sets the abort mark, so a core reset between a START and its ABORT
+cannot carry the mark into the next integration.
 
 8. Readout
 ==========
@@ -635,10 +655,12 @@ acknowledge level it sees from the core is 0. The core side performs the
 access two to three ``clk_core`` cycles after the request level rises,
 loads the held read data and raises its acknowledge level. The ``clk_reg``
 side raises ``reg_ack`` two to three ``clk_reg`` cycles later, drops its
-request level, and the core drops its acknowledge level in turn. A transfer
-takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the
-nav-bit memory is free, counted from the ``clk_reg`` edge that first
-samples ``reg_req`` at 1 to the edge that raises ``reg_ack``. ``reg_rdata``
+request level, and the core drops its acknowledge level in turn. Counted
+from the ``clk_reg`` edge that first samples ``reg_req`` at 1 to the edge
+that raises ``reg_ack``, with the nav-bit memory free, a transfer takes 3
+``clk_reg`` cycles, and a NAV transfer 4, with ``clk_core`` at 7.69 ns.
+At 8.51 ns it takes 3 or 4, and a NAV transfer 4. A longer ``clk_core``
+period adds cycles. ``reg_rdata``
 changes only with ``reg_ack`` and holds its value between acknowledges. After
 a write it holds no defined value. ``rst_reg_n`` clears it to 0.
 
@@ -690,7 +712,8 @@ acknowledged, a write to it is ignored and a read returns 0.
    ===============  ===========  ======  ======  ==========================================
 
 (1) REVISION is a constant of the layout and does not depend on reset.
-Release 1.5 reads 0x0001_0500, release 1.4 reads 0x0001_0400, release
+Release 1.6 reads 0x0001_0600, release 1.5 reads 0x0001_0500, release
+1.4 reads 0x0001_0400, release
 1.3.1 reads 0x0001_0301 and release 1.3 reads 0x0001_0300. Bits 7:0,
 the metal revision, are 0 in a base release and move on by one with each
 ECO shipped on it, whether the ECO changes the metal layers alone or all
@@ -757,11 +780,15 @@ store such a write (section 13).
 LATENCY is the largest number of edges, over the closing samples of the
 integration, from the edge that sampled the sample to the edge that wrote
 its hypothesis 3. EPOCH_TIME is the number of edges between the writes of
-hypothesis 3 of the last two closing samples. Both are measured by the
+hypothesis 3 of the last two closing samples, in the order of their
+writes. Both are measured by the
 design and cleared when START is taken. A closing sample that is dropped at
 a full queue is not measured. A latency above 255 reads modulo 256.
 EPOCH_TIME reads 0 when two closing samples
 are written at one edge, and stays at 65535 when the interval is longer.
+A read may not yet show the drops, flags and monitor values of events in
+the 8 edges before it. DROPS is final at the edge that enters DRAIN
+(section 4.3).
 
 11. Nav-bit memory
 ==================
@@ -840,8 +867,8 @@ cases at the edge of a state change.
    ABORT in FLUSH                              sets the abort mark; CLEAR after the flush
    ABORT in DRAIN                              drain completes, then CLEAR
    ABORT in IDLE                               ignored
-   ABORT in CLEAR                              ignored, except at the edge that leaves CLEAR,
-                                               where it sets the abort mark (section 7.3)
+   ABORT in CLEAR                              ignored, the edge that leaves CLEAR included
+                                               (section 7.3)
    ABORT with FINISH in ARMED or RUN           ABORT acts; FINISH sets the short-epoch flag
    epoch strobe in epoch N-1                   integration ends; the sample is refused and
                                                counted
@@ -862,8 +889,9 @@ cases at the edge of a state change.
 ============
 
 REVISION tells the releases apart. Table 8 lists what a host sees
-differently. Every other rule of this document, the command and NAV rules
-among them, holds for all four.
+differently in releases 1.3 to 1.5, and table 8a what release 1.6 changes.
+Every other rule of this document, the command and NAV rules among them,
+holds for all five.
 
 .. table:: Table 8. Releases 1.3 to 1.5
 
@@ -893,6 +921,25 @@ among them, holds for all four.
    workload, typical                                                77.8 mW              most 7,973.4 nJ
    corner
    =====================  ===================  ===================  ===================  ===================
+
+Release 1.6 is a new base on all layers with the ``clk_core`` period,
+port timing, registers and commands of release 1.5.
+
+.. table:: Table 8a. Release 1.6 against releases 1.5 and earlier
+
+   ===========================  ===================================  ===================
+   Behaviour                    Releases 1.5 and earlier             Release 1.6
+   ===========================  ===================================  ===================
+   REVISION                     0x0001_0500 and earlier (table 8)    0x0001_0600
+   held fields while            loaded at every ``clk_reg`` edge     kept (section 3.3)
+   ``rst_reg_n`` is asserted    with ``reg_req`` at 1, so a NAV
+   and in its two release       write cut by the reset can be
+   cycles                       performed with the next request's
+                                fields
+   ABORT taken at the edge      sets the abort mark in IDLE, and     ignored (section
+   that leaves CLEAR            the next integration ends in CLEAR   7.3)
+                                without a drain
+   ===========================  ===================================  ===================
 
 In releases 1.3 and 1.3.1 LOAD reads DRIFT once for each local index, so a
 DRIFT write in LOAD can reach some channels' frequencies and not others,

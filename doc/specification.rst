@@ -95,7 +95,7 @@ Table 3 gives the clocks in each mode.
    clk_reg    25 ns      40 ns        host side of the register port
    =========  =========  ===========  ======================================
 
-These are the clocks of release 1.5, the 130 MHz grade. Release 1.4, the
+These are the clocks of releases 1.5 and 1.6, the 130 MHz grade. Release 1.4, the
 117.5 MHz grade, runs ``clk_core`` at 8.51 ns in mode ``func`` and has the
 same shift and ``clk_reg`` periods. The strips' read bounds the grade
 (section 6.1).
@@ -1314,7 +1314,8 @@ Release 1.3 reads 0x0001_0300, and its first metal revision, release
 1.3.1, reads 0x0001_0301 (section 12.4). Release 1.4 is the next base on
 all layers and reads 0x0001_0400 (section 12.5), and its first metal
 revision would read 0x0001_0401. Release 1.5, the 130 MHz grade, is the
-next base on all layers and reads 0x0001_0500 (section 12.6). Releases
+next base on all layers and reads 0x0001_0500 (section 12.6), and release
+1.6, at the same grade, reads 0x0001_0600 (section 12.7). Releases
 1.2 and earlier have no REVISION and read 0 at its address.
 
 .. table:: Table 13. REVISION fields
@@ -1354,7 +1355,8 @@ metal-only fix and the block reported no revision. ``make equiv-frozen``
 proves a copy of the shipped top netlist, with every revision bit moved
 to its low tie, equivalent to the netlist of the RTL frozen at af02784,
 with every register paired (Tacna-CIE verification, section 5). Release
-1.4 moves the freeze again, to commit 447c9b1 (section 12.5).
+1.4 moves the freeze again, to commit 447c9b1 (section 12.5), and release
+1.6 to commit 2ee25a6 (section 12.7).
 
 12.2 Spare cells
 ----------------
@@ -1556,7 +1558,8 @@ interface, section 10), so a parameter write in LOAD can reach the
 integration being loaded, as in release 1.3. Holding the write to the end
 of LOAD would stretch a register transfer chained after START to about 15
 ``clk_reg`` cycles, where the interface gives every transfer but a NAV
-access 5 to 8, and the bench holds them to that. The host writes no
+access 3 or 4 (Tacna-CIE interface, section 9.2), and the bench holds
+them to 8. The host writes no
 parameter between the START write and ARMED. The reference model of
 release 1.3.1 refused a BITPTR write in LOAD and stored the other
 parameter writes. A fix in hardware is left to the next base release,
@@ -1930,3 +1933,50 @@ the release run must show at each level.
    read-back bounds                    derived again on the release 1.5 views, within   ``make derive-read-bounds``,
                                        +0.055 / -0.060 ns                               ``make read-handoff``
    ==================================  ===============================================  ===============================
+
+12.7 Release 1.6
+----------------
+
+Release 1.6 is the next base on all layers, at 130 MHz with ``clk_core``
+at 7.69 ns in mode ``func``. Outlines, pins, grids, the spare grid, the
+clocks, budgets, read margins and energy goals stay as in release 1.5.
+REVISION reads 0x0001_0600, from ``REVISION`` 24'h01_06_00 in
+``cie_pkg`` and the tie pairs of section 12.1. Two units of the top
+change, and table 21 gives them.
+
+.. table:: Table 21. RTL changes of release 1.6
+
+   ====================  ==================================================  ==================================
+   Unit                  Change                                              Interface
+   ====================  ==================================================  ==================================
+   ``cie_regport_reg``   the held fields load on ``start`` only while the    section 3.3: the fields keep their
+                         ``clk_reg`` side's synchronized reset is released;  values through ``rst_reg_n`` and
+                         ``rst_core_n`` plays no part                        its two release cycles
+   ``cie_sequencer``     the abort mark is set by ABORT in LOAD, ARMED,      sections 7.3 and 12: ABORT in
+                         RUN, FLUSH and DRAIN only                           CLEAR or IDLE is ignored
+   ====================  ==================================================  ==================================
+
+The reset of the ``clk_reg`` side clears the request level, ``reg_ack``
+and the acknowledge synchronizer, the three terms that hold ``start`` low.
+Without the reset term the held fields would load at every ``clk_reg``
+edge of the reset at which ``reg_req`` is 1, while the core may still
+perform the access that the reset cut. The term must not include the core
+reset, since a request raised while only the core is in reset is
+performed with its own fields after the core leaves it. A reading of the
+enables of every register without reset in the RTL found no other whose
+enable its reset makes true, and of the flags no other that a command
+sets in a state that ignores the command. Neither change moves a cycle of
+the workload case, so its ``workload_ns`` goal stays (section 8.2).
+
+The RTL freeze of release 1.6 is commit 2ee25a6. ``make equiv-frozen``
+proves the top's netlist equal to it, with the current REVISION written
+into the golden's package, every register paired. The gate proof's base
+takes the freeze's change of both units, so it still compares the clock
+gates alone (Tacna-CIE verification, section 5). The release run must
+show the items of table 20, with the function equal to the freeze 2ee25a6
+with REVISION 0x0001_0600, REVISION 0x0001_0600 in the final top's ties,
+the ECO dry runs passing on the release 1.6 layouts from 0x0001_0600 to
+0x0001_0601, and the read-back bounds derived again on the release 1.6
+views. The core reset bench's trials of both changes run with the
+bench's other runs in sign-off, outside a release (Tacna-CIE
+verification, section 8.2).
