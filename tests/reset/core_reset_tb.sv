@@ -318,6 +318,8 @@ module core_reset_tb;
   // Core reset in a running integration
   // ==========================================================================
 
+  logic [31:0] status_word;
+
   task automatic wait_state(input logic [2:0] state, input string name);
     logic [31:0] read_data;
     int polls = 0;
@@ -325,6 +327,7 @@ module core_reset_tb;
       access(1'b0, STATUS_ADDRESS, '0, read_data);
       polls++;
     end while (read_data[2:0] !== state && polls < POLL_LIMIT);
+    status_word = read_data;
     if (read_data[2:0] !== state)
       fail($sformatf("STATUS %08h after %0d reads, waiting for %s", read_data, polls, name));
   endtask
@@ -527,6 +530,140 @@ module core_reset_tb;
   endtask
 
   // ==========================================================================
+  // Request held through the register-port reset
+  // ==========================================================================
+
+  // The NAV write is cut as in cut_nav_write, but the host keeps reg_req at
+  // 1 through the reset with the fields of a SPACING write. The clk_reg side
+  // may load those fields only after the release. A load at a clk_reg edge
+  // of the reset before S + 41 would turn the waiting NAV write into a
+  // SPACING write in LOAD, which is refused and sets STATUS bit 12.
+  localparam int  HELD_TRIALS      = 8;
+  localparam int  LATE_CUTS        = 2;
+  localparam real HELD_LOW_SPAN_NS = 40.0;
+  localparam logic [31:0] ARMED_CLEAN     = 32'h0000_0003;
+  localparam logic [15:0] SPACING_ADDRESS = 16'h0004;
+  localparam logic [15:0] HELD_ADDRESS    = NAV_ADDRESS + 16'h60;
+
+  int held_exercised = 0;
+
+  task automatic held_request(input int trial);
+    logic [31:0] read_data;
+    logic [31:0] prior;
+    logic [31:0] raised;
+    logic [31:0] spacing_before;
+    logic [31:0] spacing_after;
+    real         reset_low;
+    real         lead;
+    real         load_edge;
+    real         write_edge;
+    real         reg_edge;
+    real         reset_edge;
+    real         assert_time;
+    bit          exercised;
+    int          searched = 0;
+    int          waited = 0;
+
+    prior          = 32'h93C5_0000 | 32'(trial);
+    raised         = 32'h2B71_E400 ^ 32'(trial);
+    spacing_before = 32'h0001_2F00 + 32'(trial);
+    spacing_after  = 32'h7F30_0C55 ^ (32'(trial) << 8);
+    reset_low      = REG_RESET_LOW_NS + HELD_LOW_SPAN_NS * trial / (HELD_TRIALS - 1);
+
+    wait_state(IDLE, "IDLE");
+    access(1'b1, HELD_ADDRESS, prior, read_data);
+    access(1'b1, SPACING_ADDRESS, spacing_before, read_data);
+
+    // START phase as for the cut NAV write
+    repeat (trial + 1) reg_cycle();
+    do begin
+      reg_cycle();
+      lead = edge_before_write(reg_rise_time + REG_PERIOD_NS);
+      searched++;
+    end while ((lead < EDGE_MARGIN_NS || lead > 2.0 * core_period_ns - EDGE_MARGIN_NS) && searched < SEARCH_LIMIT);
+
+    // START, then the NAV write
+    nav_reads = 0;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = CONTROL_ADDRESS;
+    reg_wdata = 32'h1;
+    do begin
+      reg_cycle();
+      waited++;
+    end while (!reg_ack && waited < ACK_LIMIT);
+    if (!reg_ack)
+      fail($sformatf("held request trial %0d: no reg_ack for START", trial));
+    reg_addr  = HELD_ADDRESS;
+    reg_wdata = raised;
+    nav_expected_address = HELD_ADDRESS[7:0];
+    nav_expected_data    = raised;
+    nav_writes = 0;
+    nav_watch  = 1'b1;
+
+    // The cut moves over the gap between S + 39 and the next clk_reg edge,
+    // and in the last trials over the gap from that edge to S + 41, where
+    // the reset has no clk_reg edge before the write. The reset lasts 50 to
+    // 90 ns, and reg_req stays at 1 throughout.
+    wait (nav_reads >= LOAD_READS - 1);
+    load_edge  = nav_read_time;
+    write_edge = load_edge + 2.0 * core_period_ns;
+    reg_edge   = reg_rise_time;
+    while (reg_edge <= $realtime)
+      reg_edge += REG_PERIOD_NS;
+    if (trial < HELD_TRIALS - LATE_CUTS)
+      assert_time = load_edge + 0.1 + (reg_edge - load_edge - 0.3) * (trial + 0.5) / (HELD_TRIALS - LATE_CUTS);
+    else
+      assert_time = reg_edge + 0.1 + (write_edge - reg_edge - 0.4) * (trial - HELD_TRIALS + LATE_CUTS + 0.5) / LATE_CUTS;
+    if (assert_time > load_edge + core_period_ns - 0.1 && assert_time < load_edge + core_period_ns + 0.1)
+      assert_time = load_edge + core_period_ns + 0.1;
+    reset_edge = reg_edge;
+    while (reset_edge <= assert_time)
+      reset_edge += REG_PERIOD_NS;
+    exercised = reset_edge < write_edge - EDGE_MARGIN_NS + 0.001;
+    #(assert_time - $realtime);
+    rst_reg_n = 1'b0;
+    reg_addr  = SPACING_ADDRESS;
+    reg_wdata = spacing_after;
+    #(reset_low);
+    rst_reg_n = 1'b1;
+
+    // the SPACING write completes as usual after the release
+    waited = 0;
+    do begin
+      reg_cycle();
+      waited++;
+    end while (!reg_ack && waited < ACK_LIMIT);
+    if (!reg_ack)
+      fail($sformatf("held request trial %0d: no reg_ack for the SPACING write held through the reset", trial));
+    reg_req = 1'b0;
+    repeat (4) reg_cycle();
+    nav_watch = 1'b0;
+
+    // no flag, NAV old or new, SPACING new
+    wait_state(ARMED, "ARMED");
+    if (status_word !== ARMED_CLEAN)
+      fail($sformatf("held request trial %0d: STATUS %08h in ARMED, %08h expected", trial, status_word, ARMED_CLEAN));
+    if (nav_writes > 1)
+      fail($sformatf("held request trial %0d: %0d NAV writes after the cut, at most 1 expected", trial, nav_writes));
+    access(1'b0, HELD_ADDRESS, '0, read_data);
+    if (read_data !== (nav_writes == 0 ? prior : raised))
+      fail($sformatf("held request trial %0d: NAV word %0d read %08h after %0d writes at the pins (before the cut %08h, raised with %08h)",
+                     trial, HELD_ADDRESS[7:0], read_data, nav_writes, prior, raised));
+    access(1'b0, SPACING_ADDRESS, '0, read_data);
+    if (read_data !== spacing_after)
+      fail($sformatf("held request trial %0d: SPACING read %08h, written %08h after the reset (before it %08h)",
+                     trial, read_data, spacing_after, spacing_before));
+    if (exercised)
+      held_exercised++;
+    $display("held request %0d: rst_reg_n %0.2f ns after edge S + 39 for %0.1f ns, its first clk_reg edge %0.2f ns %s S + 41, %0d NAV write, STATUS %08h",
+             trial, assert_time - load_edge, reset_low, exercised ? write_edge - reset_edge : reset_edge - write_edge,
+             exercised ? "before" : "after", nav_writes, status_word);
+
+    access(1'b1, CONTROL_ADDRESS, 32'h2, read_data);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -564,6 +701,8 @@ module core_reset_tb;
     access(1'b1, NAV_ADDRESS + 16'h1, 32'h0F5A_C396, read_data);
     for (int trial = 0; trial < CUT_TRIALS; trial++)
       cut_nav_write(trial);
+    for (int trial = 0; trial < HELD_TRIALS; trial++)
+      held_request(trial);
 
     if (strips_watched != STRIPS)
       fail($sformatf("%0d strips watched, %0d expected", strips_watched, STRIPS));
@@ -576,6 +715,10 @@ module core_reset_tb;
              strips_watched, 1 + ROUNDS * PHASE_STEPS + RUN_PULSES, RUN_PULSES, writes_in_reset, writes_after_release);
     $display("cut NAV writes: %0d trials, %0d with a clk_reg edge between the cut and the write",
              CUT_TRIALS, cut_exercised);
+    $display("held requests: %0d trials, %0d with a clk_reg edge of the reset between the cut and S + 41",
+             HELD_TRIALS, held_exercised);
+    if (held_exercised == 0)
+      fail("no held request trial had a clk_reg edge of the reset before S + 41");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
