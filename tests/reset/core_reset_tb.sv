@@ -664,6 +664,171 @@ module core_reset_tb;
   endtask
 
   // ==========================================================================
+  // ABORT at the edge that leaves CLEAR
+  // ==========================================================================
+
+  // The port is asynchronous, so the ABORT is timed backwards. Its request
+  // level rises at a chosen clk_reg edge and the core takes it at the third
+  // clk_core edge after that, and rst_core_n is released so that this edge
+  // is R519, R520 or R521.
+  localparam int  ABORT_TRIALS       = 3;
+  localparam int  CLEAR_EXIT_EDGE    = 520;
+  localparam real ABORT_RESET_LOW_NS = 80.0;
+  localparam real RELEASE_LEAD       = 0.3;
+  localparam int  PLAN_LIMIT         = 400;
+  localparam int  LOAD_ASSERT_LIMIT  = 37;
+  localparam int  NAV_WORDS          = 256;
+  localparam int  DRAIN_WORDS        = PARTITIONS * CELLS;
+  localparam int  DRAIN_START_LIMIT  = 100;
+  localparam logic [15:0] EPOCHS_ADDRESS = 16'h0002;
+  localparam logic [15:0] DRIFT_ADDRESS  = 16'h0005;
+  localparam logic [15:0] CHANNEL_BASE   = 16'h0100;
+  localparam logic [2:0]  LOAD           = 3'd2;
+
+  int  abort_marks = 0;
+  bit  drain_watch = 1'b0;
+  int  drain_words = 0;
+
+  // readout words, with rd_last on the last one only
+  always @(posedge clk_core) begin
+    if (drain_watch && rd_valid === 1'b1 && rd_ready === 1'b1) begin
+      if ((rd_last === 1'b1) != (drain_words == DRAIN_WORDS - 1))
+        fail($sformatf("rd_last %b with readout word %0d", rd_last, drain_words));
+      drain_words++;
+    end
+  end
+
+  task automatic late_abort(input int trial);
+    logic [31:0] read_data;
+    logic [31:0] abort_status;
+    logic [31:0] armed_status;
+    int          exit_offset;
+    real         load_edge;
+    real         raise_edge;
+    real         first_core;
+    real         abort_edge;
+    real         release_time;
+    real         assert_time;
+    real         ack_expected;
+    real         ack_phase;
+    bit          planned = 1'b0;
+    int          waited = 0;
+    int          polls = 0;
+    int          cycles = 0;
+
+    exit_offset = trial - ABORT_TRIALS / 2;
+    wait_state(IDLE, "IDLE");
+
+    // START in IDLE, with edge S found from LOAD's reads
+    nav_reads = 0;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = CONTROL_ADDRESS;
+    reg_wdata = 32'h1;
+    do begin
+      reg_cycle();
+      waited++;
+    end while (!reg_ack && waited < ACK_LIMIT);
+    reg_req = 1'b0;
+    if (!reg_ack || nav_reads == 0) begin
+      fail($sformatf("late ABORT trial %0d: START not acknowledged or no LOAD read seen", trial));
+      return;
+    end
+    load_edge = nav_read_time - nav_reads * core_period_ns;
+
+    // Plan back from the ABORT. The clk_reg edge that raises its request
+    // level must stay 0.1 ns from every clk_core edge, and so must the
+    // clk_reg edges that take the acknowledge level back.
+    for (int step = 1; step <= PLAN_LIMIT && !planned; step++) begin
+      raise_edge = reg_rise_time + step * REG_PERIOD_NS;
+      first_core = core_rise_time + core_period_ns * $ceil((raise_edge - core_rise_time) / core_period_ns);
+      abort_edge = first_core + 2.0 * core_period_ns;
+      ack_phase  = abort_edge - raise_edge - REG_PERIOD_NS * $floor((abort_edge - raise_edge) / REG_PERIOD_NS);
+      if (first_core - raise_edge >= 0.1 && first_core - raise_edge <= core_period_ns - 0.1 &&
+          ack_phase >= 0.1 && ack_phase <= REG_PERIOD_NS - 0.1) begin
+        release_time = abort_edge - (CLEAR_EXIT_EDGE + exit_offset - 1 + RELEASE_LEAD) * core_period_ns;
+        assert_time  = release_time - ABORT_RESET_LOW_NS;
+        planned      = assert_time >= $realtime + 1.0;
+      end
+    end
+    if (!planned || assert_time > load_edge + LOAD_ASSERT_LIMIT * core_period_ns) begin
+      fail($sformatf("late ABORT trial %0d: no clk_reg edge for the ABORT with the reset inside LOAD", trial));
+      return;
+    end
+
+    // core reset in LOAD
+    #(assert_time - $realtime);
+    rst_core_n = 1'b0;
+    #(ABORT_RESET_LOW_NS);
+    rst_core_n = 1'b1;
+
+    // the host's one ABORT for that START
+    #(raise_edge - REG_PERIOD_NS + 2.0 - $realtime);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = CONTROL_ADDRESS;
+    reg_wdata = 32'h2;
+    waited = 0;
+    do begin
+      reg_cycle();
+      waited++;
+    end while (!reg_ack && waited < ACK_LIMIT);
+    reg_req = 1'b0;
+    ack_expected = raise_edge + REG_PERIOD_NS * ($floor((abort_edge - raise_edge) / REG_PERIOD_NS) + 3.0);
+    if (!reg_ack)
+      fail($sformatf("late ABORT trial %0d: no reg_ack for ABORT", trial));
+    else if (reg_rise_time < ack_expected - 0.001 || reg_rise_time > ack_expected + 0.001)
+      fail($sformatf("late ABORT trial %0d: reg_ack at %0.3f ns, expected at %0.3f ns for an ABORT taken at R%0d",
+                     trial, reg_rise_time, ack_expected, CLEAR_EXIT_EDGE + exit_offset));
+    repeat (4) reg_cycle();
+    access(1'b0, STATUS_ADDRESS, '0, abort_status);
+    if (abort_status[11] === 1'b1)
+      abort_marks++;
+
+    // host sequence after a core reset
+    wait_state(IDLE, "IDLE");
+    for (int word = 0; word < NAV_WORDS; word++)
+      access(1'b1, NAV_ADDRESS + 16'(word), 32'hB4E1_7A2C ^ (32'(word) * 32'h0001_0203), read_data);
+    access(1'b1, EPOCHS_ADDRESS, 32'h1, read_data);
+    access(1'b1, SPE_ADDRESS, 32'(SAMPLES_PER_EPOCH), read_data);
+    access(1'b1, SPACING_ADDRESS, 32'h0004_2C1D, read_data);
+    access(1'b1, DRIFT_ADDRESS, 32'hFFFF_F3A0, read_data);
+    for (int channel = 0; channel < TOTAL_CHANNELS; channel++) begin
+      access(1'b1, CHANNEL_BASE + 16'(4 * channel), 32'h0123_4567 * 32'(channel + 1), read_data);
+      access(1'b1, CHANNEL_BASE + 16'(4 * channel + 1), 32'h0000_1F3B * 32'(channel + 1), read_data);
+      access(1'b1, CHANNEL_BASE + 16'(4 * channel + 2), (32'(channel) << 16) | 32'(409 * channel), read_data);
+    end
+    access(1'b1, CONTROL_ADDRESS, 32'h1, read_data);
+    do begin
+      access(1'b0, STATUS_ADDRESS, '0, armed_status);
+      polls++;
+    end while (armed_status[2:0] === LOAD && polls < POLL_LIMIT);
+    if (armed_status[2:0] !== ARMED || armed_status[12] !== 1'b0)
+      fail($sformatf("late ABORT trial %0d: STATUS %08h after LOAD, ARMED with bit 12 clear expected", trial, armed_status));
+
+    // one full epoch, then the drain
+    drain_words = 0;
+    drain_watch = 1'b1;
+    @(posedge clk_core);
+    streaming = 1'b1;
+    while (streamed < SAMPLES_PER_EPOCH)
+      @(posedge clk_core);
+    streaming = 1'b0;
+    while (drain_words < DRAIN_WORDS && cycles < DRAIN_WORDS + DRAIN_START_LIMIT) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    wait_state(IDLE, "IDLE");
+    drain_watch = 1'b0;
+    if (drain_words != DRAIN_WORDS)
+      fail($sformatf("late ABORT trial %0d: %0d readout words after the integration, %0d expected (ABORT taken at R%0d, STATUS %08h after it)",
+                     trial, drain_words, DRAIN_WORDS, CLEAR_EXIT_EDGE + exit_offset, abort_status));
+    $display("late ABORT %0d: rst_core_n at edge S + %0.2f, ABORT raised %0.2f ns before a clk_core edge and taken at R%0d, STATUS %08h after it and %08h after LOAD, %0d readout words",
+             trial, (assert_time - load_edge) / core_period_ns, first_core - raise_edge, CLEAR_EXIT_EDGE + exit_offset,
+             abort_status, armed_status, drain_words);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -703,6 +868,8 @@ module core_reset_tb;
       cut_nav_write(trial);
     for (int trial = 0; trial < HELD_TRIALS; trial++)
       held_request(trial);
+    for (int trial = 0; trial < ABORT_TRIALS; trial++)
+      late_abort(trial);
 
     if (strips_watched != STRIPS)
       fail($sformatf("%0d strips watched, %0d expected", strips_watched, STRIPS));
@@ -712,13 +879,15 @@ module core_reset_tb;
     $display("core reset release: %0d phases, %0d early and %0d late acknowledges",
              ROUNDS * PHASE_STEPS, early, late);
     $display("strip writes: %0d strips watched through %0d resets, %0d of them in a running integration; %0d writes enabled in reset and %0d at the first edge after",
-             strips_watched, 1 + ROUNDS * PHASE_STEPS + RUN_PULSES, RUN_PULSES, writes_in_reset, writes_after_release);
+             strips_watched, 1 + ROUNDS * PHASE_STEPS + RUN_PULSES + ABORT_TRIALS, RUN_PULSES, writes_in_reset, writes_after_release);
     $display("cut NAV writes: %0d trials, %0d with a clk_reg edge between the cut and the write",
              CUT_TRIALS, cut_exercised);
     $display("held requests: %0d trials, %0d with a clk_reg edge of the reset between the cut and S + 41",
              HELD_TRIALS, held_exercised);
     if (held_exercised == 0)
       fail("no held request trial had a clk_reg edge of the reset before S + 41");
+    $display("late ABORTs: %0d trials taken at R%0d to R%0d, %0d of them with the abort mark set after the ABORT",
+             ABORT_TRIALS, CLEAR_EXIT_EDGE - ABORT_TRIALS / 2, CLEAR_EXIT_EDGE - ABORT_TRIALS / 2 + ABORT_TRIALS - 1, abort_marks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -730,7 +899,7 @@ module core_reset_tb;
 
   // watchdog
   initial begin
-    #200us;
+    #1ms;
     $display("BENCH FAIL: watchdog");
     $error("watchdog");
     $finish;
