@@ -497,16 +497,17 @@ exceeds them.
 5. Equivalence with the frozen RTL
 ==================================
 
-The RTL freeze of release 1.4 is commit 447c9b1 (Tacna-CIE specification,
-section 12.5). Release 1.5 keeps that function and changes only REVISION
-(0x0001_0500). ``make equiv-frozen`` takes the frozen RTL from the
+The RTL freeze of release 1.6 is commit 2ee25a6 (Tacna-CIE specification,
+section 12.7), which sets REVISION 0x0001_0600. ``make equiv-frozen``
+takes the frozen RTL from the
 repository's history, sets its package's REVISION to the current
 package's value (``scripts/equiv/set_revision.py``, which fails on a
 package without exactly one REVISION line and on a value that is not six
 hex digits, both seen once), and proves the top in two steps, each of
 which must end in a proof. A difference, no answer or a missing golden
 fails the target. The proof therefore shows the shipped top equal to
-release 1.4's RTL everywhere but REVISION. Table 8 gives the steps.
+the frozen RTL everywhere but REVISION, which a metal revision moves.
+Table 8 gives the steps.
 
 .. table:: Table 8. Steps of make equiv-frozen
 
@@ -530,9 +531,9 @@ reset synchronizers' scan bypass does not give. Every step holds
 ``scan_en`` and ``scan_mode`` at 0 (scan is covered by the shift
 simulation) and turns the pulse guard off, since the design has two
 asynchronous clocks. The partitions and SRAMs are compared at their pins.
-The results of release 1.4 are given by its release run
-(runs/release_1.4.rst), and those of release 1.5 by its own
-(runs/release_1.5.rst).
+The results of releases 1.4, 1.5 and 1.6 are given by their release runs
+(runs/release_1.4.rst, runs/release_1.5.rst and runs/release_1.6.rst).
+Releases 1.4 and 1.5 proved against release 1.4's freeze, commit 447c9b1.
 
 The verdicts of table 8 are those of the release 1.3 run. Its freeze was
 commit af02784, the RTL of release 1.2, which has no REVISION register,
@@ -979,15 +980,11 @@ control mutants stood at 19 of 20. At a release, where the core reset bench
 does not count, mutant 99 remains a survivor of the locked bench at
 7.69 ns.
 
-The bench lowers ``reg_req`` with the reset on purpose. The start term of
-``u_regport_reg`` does not look at the reset, so a request left at 1 with
-new fields through ``rst_reg_n`` loads them in reset, and the core then
-performs the cut NAV write with the later write's address and data. A copy
-of the bench that keeps ``reg_req`` at 1 saw word 65 written in place of
-word 64 in every trial on ``rtl/``. Section 9.2 of the interface loads the
-held fields only once the reset has been released, and section 9.3 allows
-a change at the addressed location only. This case is not tested and
-remains open.
+The trials of section 1.3 lower ``reg_req`` with the reset. Those of
+section 1.4 of the core reset bench keep it at 1 with the fields of a
+SPACING write through the reset, and those of its section 1.5 time an
+ABORT to the edge that leaves CLEAR after a core reset. Section 8.10 gives
+their results on release 1.5's RTL and on release 1.6's.
 
 8.3 Contention cases 7 to 9
 ---------------------------
@@ -1072,8 +1069,12 @@ runs it.
 
 ``make equiv-gates`` proves each level's synthesized netlist against the
 netlist of the RTL before the clock gates, commit 28174a0, which already
-holds the refusal in LOAD and REVISION 0x0001_0400. That RTL is taken
-from the repository's history, synthesized at both levels and first
+holds the refusal in LOAD. That RTL is taken from the repository's
+history, its package takes the current REVISION, and it takes the RTL
+freeze's change of ``cie_regport_reg`` and ``cie_sequencer`` (the
+difference of those two files from commit 447c9b1 to the freeze, applied
+without fuzz), so that it differs from the shipped RTL in the clock gates
+alone. It is synthesized at both levels and first
 proven against its own netlists. The proof of the gates
 (``scripts/equiv/check_gates.py``) then reads every clock gate as the
 enable of its flip-flops and pairs the registers one to one. The groups
@@ -1273,14 +1274,61 @@ Table 10d gives the own checks of the release run of release 1.5.
    ``check-workload``            PASS, 4 files
    ============================  ==========================================================
 
+8.10 Release 1.6
+----------------
+
+Release 1.6 changes two units of the top (Tacna-CIE specification,
+section 12.7), and the core reset bench has a trial for each (Core reset
+bench, sections 1.4 and 1.5). The first holds ``reg_req`` at 1 with the
+fields of a SPACING write through ``rst_reg_n`` while a cut NAV write waits
+for LOAD's reads, in eight trials of which six put a ``clk_reg`` edge of the
+reset before S + 41. It must read STATUS 0x0000_0003 in ARMED, see at most
+one write at the nav-bit memory's pins, to the raised word with the raised
+data, and read SPACING's new value. The second asserts ``rst_core_n`` for
+80 ns in LOAD and times the host's ABORT to edges R519, R520 and R521,
+one a trial, R520 being the edge that leaves CLEAR. After it the host runs
+one integration by the integration notes' sequence and must take a drain
+of 4096 words.
+
+``make core-reset-bench`` ran on ``rtl/`` of commit e99d14c and on release
+1.5's RTL (``git archive 9695565 rtl``), with ``CORE_RESET_PERIOD`` at 7.69
+and 8.51. Table 10e gives the results.
+
+.. table:: Table 10e. New core reset trials on releases 1.5 and 1.6
+
+   ===========  ============================================  ============================================
+   RTL          7.69 ns                                       8.51 ns
+   ===========  ============================================  ============================================
+   release 1.6  BENCH PASS; 6 of 8 held requests with a       BENCH PASS; the same counts
+                ``clk_reg`` edge of the reset before S + 41;
+                3 ABORTs at R519 to R521, none leaving the
+                abort mark
+   release 1.5  BENCH FAIL, 7 mismatches: STATUS 0x0000_1003  BENCH FAIL, the same 7 mismatches
+                in the six held requests that hit the
+                window; no drain after the ABORT at R520
+   ===========  ============================================  ============================================
+
+The release 1.5 run at 7.69 ns reads::
+
+   MISMATCH at 110364.500 ns: held request trial 0: STATUS 00001003 in ARMED, 00000003 expected
+   MISMATCH at 389139.500 ns: late ABORT trial 1: 0 readout words after the integration, 4096 expected (ABORT taken at R520, STATUS 00000801 after it)
+
+On release 1.5 the six failing held requests show no write at the
+pins and the old NAV word, which section 9.3 of the interface allows, so
+STATUS alone shows the fault there. The ABORTs at R519 and R521 drain
+4096 words on both releases. The trials raise the bench's simulated time
+from 105 to 504 us at 7.69 ns, most of it in the second trial's register
+writes and drain.
+
 9. Not covered
 ==============
 
 ABORT in FLUSH, and ABORT at the edge that leaves FLUSH or transfers the last
 word, cannot be timed from the bench through the asynchronous register port
 and are not tested. The same holds for the other cases of table 4a of the
-interface document that a command meets at a given edge, among them an
-ABORT at the edge that leaves CLEAR. The model takes a command at each edge
+interface document that a command meets at a given edge, but for an ABORT
+at the edge that leaves CLEAR after a core reset, which the core reset
+bench times (section 8.10). The model takes a command at each edge
 that it can reach the core in and writes a case only where all of them
 drain the same words, so none of those edges is singled out. The abandoned
 transfers of section 2.2 reach the core
