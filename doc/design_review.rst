@@ -351,9 +351,8 @@ that says open has no covering test or run.
          LOAD, and FINISH or ABORT with the epoch-0 strobe or with              t to t+1, a command taken at t+1 meets that state   (verification, sections
          the sample that ends the integration, were not defined                 and its next state prevails; table 4a gives the     7.2 and 8); finish_9,
                                                                                 cases from the RTL, among them an ABORT at the      abort_5 and abort_7 give
-                                                                                edge that leaves CLEAR, which sets the abort mark   FINISH and ABORT in LOAD
-                                                                                in IDLE and needs a host rule (integration notes,
-                                                                                table 1a)
+                                                                                edge that leaves CLEAR, which release 1.6 ignores   FINISH and ABORT in LOAD
+                                                                                (Y1)
    M6    DROPS leaves out the excess samples of epoch N-1 and the     moderate  Documented as the hardware does it: excess counted  contention_4 (the replay
          strobe after them, which arrive after RUN, while table 7               in epochs 0 to N-2 only, DROPS = (N-1) x (e-SPE)    after a full last epoch
          and the integration notes counted every excess sample                  for e in-range samples an epoch (interface,         not counted) and finish_3
