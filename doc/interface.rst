@@ -787,8 +787,7 @@ a full queue is not measured. A latency above 255 reads modulo 256.
 EPOCH_TIME reads 0 when two closing samples
 are written at one edge, and stays at 65535 when the interval is longer.
 A read may not yet show the drops, flags and monitor values of events in
-the 8 edges before it. DROPS is final at the edge that enters DRAIN
-(section 4.3).
+the 8 edges before it.
 
 11. Nav-bit memory
 ==================
