@@ -350,8 +350,8 @@ every scan port in shift keep their timing.
 A release 1.6 block is signed off at 7.69 ns. Setup slack only grows at a
 longer period and hold does not depend on the period, so its timing
 holds with ``clk_core`` at any period of 7.69 ns or longer, 8.51 ns
-included. The bench has run this function at 7.69 ns (release 1.5) and
-8.51 ns (release 1.4). A register transfer counts its core side in
+included. The bench has run release 1.6 at 7.69 ns and release 1.4 at
+8.51 ns, and the core reset bench runs release 1.6 at both periods. A register transfer counts its core side in
 ``clk_core`` cycles, so at a longer period it may take more ``clk_reg``
 cycles than table 1 gives.
 
@@ -408,6 +408,13 @@ corner, 1.465 ns of it to a partition pin, and a skew of 0.513 ns (1.875,
 the fast corner, run record of release 1.5), and the chip balances its
 root against those figures.
 
+Release 1.6 keeps release 1.5's partition layout and builds the top's
+clock tree again on its own netlist. Its flat timing gives a latest
+``clk_core`` insertion of 3.022 ns at the slow corner, 1.454 ns of it to a
+partition pin, and a skew of 0.588 ns (1.869, 0.902 and 0.362 ns at the
+typical corner, 1.220, 0.600 and 0.243 ns at the fast corner, run record
+of release 1.6). A release 1.6 block is balanced against these figures.
+
 5.3 Resets
 ----------
 
@@ -450,7 +457,8 @@ average of at most 7,973.4 / 99,621.636 = 80.0 mW, more than release
 1.4's goal of 77.8 mW, and the chip plans its supply for that bound.
 Release 1.5 draws 76.990 mW on the workload (7,669.9 nJ), with drops of
 0.053% at the top and 0.022% inside a partition (run record of release
-1.5).
+1.5). Release 1.6 draws 77.157 mW (7,686.5 nJ), with drops of 0.037% at
+the top and 0.022% inside a partition (run record of release 1.6).
 
 5.5 Views read back
 -------------------
@@ -466,8 +474,9 @@ most 0.060 ns less, in setup and in hold, the bounds that ``make
 derive-read-bounds`` derived from their terms on the release 1.4 views
 (run record of release 1.4, section 6.3). The derivation fails where a
 bound that it derives exceeds these. On release 1.5's views it derived
-+0.032 and -0.052 ns, inside them, and the views read back within them
-(run record of release 1.5). Release 1.3 had derived 0.042 and 0.062 ns on its views, and
++0.032 and -0.052 ns, and on release 1.6's +0.037 and -0.056 ns, inside
+them, and the views read back within them (run records of releases 1.5
+and 1.6). Release 1.3 had derived 0.042 and 0.062 ns on its views, and
 release 1.3.1 derived the bounds again on its own views and read those
 views back with them. The run also checks each level's GDS against its
 LEF's outline and pins.
@@ -592,7 +601,9 @@ Release 1.5 has the registers of release 1.4 and stitches its chains
 again by location on its own layouts. Its chains have release 1.4's
 lengths, 1,428 flip-flops in chains 0 to 6, 1,429 in chain 7 and 89 in
 chain 8, and 807 in each partition chain, but their order is its own
-(run record of release 1.5).
+(run record of release 1.5). Release 1.6 has the same registers and
+lengths, its partition chains are release 1.5's, and the top's chains are
+stitched again on its own layout (run record of release 1.6).
 
 6.3 Engineering change orders
 -----------------------------
@@ -615,14 +626,16 @@ database, so that the release's RTL and scripts stay as they are and make
 still rebuilds its database. An ECO lives in ``eco/NAME``, with the files of
 table 8, and ``make eco-NAME`` builds it and signs it off. ECOs that belong
 to a release are listed in ``ECOS`` in the Makefile, and ``make signoff``
-builds them after both levels. Releases 1.4 and 1.5 ship no ECO. Each
+builds them after both levels. Releases 1.4 to 1.6 ship no ECO. Each
 release is built from its own commit: release 1.4, the 117.5 MHz grade, is
 rebuilt from commit ``c54af4e``, and metal revision 1 of release 1.3 from
-the commit of release 1.3.1, which the README gives. Release 1.5 changes no RTL but
-REVISION, and ``make equiv-frozen`` proves it equal to release 1.4's RTL
-freeze with that value written in (Tacna-CIE specification, section
-12.6). Dry runs are listed in ``ECO_DRY`` and run only by their own
-targets.
+the commit of release 1.3.1, which the README gives. Release 1.6 changes
+two units of the top, and ``make equiv-frozen`` proves the top equal to
+its RTL freeze, commit 2ee25a6, with the current REVISION written in
+(Tacna-CIE specification, section 12.7). Dry runs are listed in
+``ECO_DRY`` and run only by their own targets. The edits and patches of
+earlier ECOs stay in ``eco/earlier/``, outside the build, with the commit
+from which each runs.
 
 .. table:: Table 8. Files of an ECO
 
@@ -750,7 +763,7 @@ Names in the database keep the escapes of the flattened netlist, as in
 ------------
 
 Two dry runs, which ``make signoff`` leaves out, try the stage at both
-levels on the release 1.5 layouts. Table 10 lists them with the checks of
+levels on the release 1.6 layouts. Table 10 lists them with the checks of
 the copy that each runs. Only the revision dry run moves REVISION. The
 spare buffer dry run is never shipped, so the rule that a shipped ECO
 moves the metal revision does not apply to it, and it leaves the top as
@@ -761,22 +774,23 @@ XOR leaves. Their results on release 1.3's layouts are in the run record
 of the ECO dry runs. On release 1.4's layouts both passed, the spare
 buffer dry run with 30 sign-off checks and the revision dry run with 31,
 each with 0 XOR shapes on 17 base layers (run record of release 1.4,
-section 8). The release run of release 1.5 runs both again on its own
-layouts (run record of release 1.5).
+section 8), and so did they on release 1.5's and on release 1.6's
+layouts (run records of releases 1.5 and 1.6, section 8). On release 1.6
+the revision dry run reads 0x0001_0601.
 
 .. table:: Table 10. Dry runs of the ECO stage
 
    =============================  =============  ================================================  ==============================
    Target                         Level          Change                                            Checks of the copy
    =============================  =============  ================================================  ==============================
-   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1 on release 1.5: bit 0 of    ``check-revision-value``
-                                                 REVISION from its low tie to its high tie,        (REVISION 010501),
-                                                 REVISION 24'h01_05_01 in the patch, so that the   ``check-revision-base-fails``,
-                                                 register reads 0x0001_0501                        ``check-base-layers``
+   ``make eco-dry-revision``      tacna_cie      metal revision 0 to 1 on release 1.6: bit 0 of    ``check-revision-value``
+                                                 REVISION from its low tie to its high tie,        (REVISION 010601),
+                                                 REVISION 24'h01_06_01 in the patch, so that the   ``check-revision-base-fails``,
+                                                 register reads 0x0001_0601                        ``check-base-layers``
    ``make eco-dry-spare-buffer``  cie_partition  the free spare buffer nearest to                  ``check-base-layers``
                                                  ``u_sincos/sine[9]``, within 250 um, on the net
                                                  into its D; function and REVISION unchanged
-                                                 (0x0001_0500)
+                                                 (0x0001_0600)
    =============================  =============  ================================================  ==============================
 
 8. Not run

@@ -321,29 +321,44 @@ then these checks, ``make xcheck`` and ``make scan-shift``.
 7. Results
 ==========
 
-Table 4b gives the flat figures of release 1.5 at 7.69 ns from its release
-run (run record of release 1.5, section 5). Every check passed. The top's
-sign-off gave +0.460 ns of setup at the slow corner and +0.069 ns of hold
-at the fast corner, 28,623 placed cells, a static drop of 0.052% (VDD) and
-0.053% (VSS), and 76.990 mW with the partitions, 7,669.9 nJ over the
-workload.
+Table 4b gives the flat figures of release 1.6 at 7.69 ns from its release
+run (run record of release 1.6, section 5), with those of release 1.5 from
+its own. Every check passed. The top's sign-off gave +0.445 ns of setup at
+the slow corner and +0.079 ns of hold at the fast corner, 28,882 placed
+cells, a static drop of 0.037% (VDD) and 0.031% (VSS), and 77.157 mW with
+the partitions, 7,686.5 nJ over the workload. The partition is release
+1.5's, so the changes come from the top's new netlist and clock tree.
 
-.. table:: Table 4b. Flat checks of release 1.5
+.. table:: Table 4b. Flat checks of releases 1.6 and 1.5
 
    ==============================  ============  ============  ============  ============  ==========
    Figure                          func, slow    func, fast    shift, slow   shift, fast   Limit
    ==============================  ============  ============  ============  ============  ==========
-   Setup slack                     +0.214 ns     +2.039 ns     +16.450 ns    +18.508 ns    0
-   Hold slack                      +0.197 ns     +0.069 ns     +0.197 ns     +0.069 ns     0
-   clk_core insertion              3.033 ns      1.224 ns      3.033 ns      1.224 ns      5.1 ns
-   Insertion at a partition pin    1.465 ns      0.605 ns      1.465 ns      0.605 ns      2.0 ns
-   Skew over 11,690 clock pins     0.513 ns      0.219 ns      0.513 ns      0.219 ns      0.7 ns
-   Strip lead over capture flops   0.159 to      0.063 to      0.159 to      0.063 to      0.1 to 0.2
-                                   0.168 ns      0.069 ns      0.168 ns      0.069 ns      ns slow, 0
+   Setup slack, 1.6                +0.214 ns     +2.068 ns     +15.701 ns    +18.301 ns    0
+   Setup slack, 1.5                +0.214 ns     +2.039 ns     +16.450 ns    +18.508 ns    0
+   Hold slack, 1.6                 +0.275 ns     +0.080 ns     +0.275 ns     +0.080 ns     0
+   Hold slack, 1.5                 +0.197 ns     +0.069 ns     +0.197 ns     +0.069 ns     0
+   clk_core insertion, 1.6         3.022 ns      1.220 ns      3.022 ns      1.220 ns      5.1 ns
+   clk_core insertion, 1.5         3.033 ns      1.224 ns      3.033 ns      1.224 ns      5.1 ns
+   Insertion at a partition pin,   1.454 ns      0.600 ns      1.454 ns      0.600 ns      2.0 ns
+   1.6
+   Insertion at a partition pin,   1.465 ns      0.605 ns      1.465 ns      0.605 ns      2.0 ns
+   1.5
+   Skew over 11,690 clock pins,    0.588 ns      0.243 ns      0.588 ns      0.243 ns      0.7 ns
+   1.6
+   Skew over 11,690 clock pins,    0.513 ns      0.219 ns      0.513 ns      0.219 ns      0.7 ns
+   1.5
+   Strip lead over capture flops,  0.159 to      0.063 to      0.159 to      0.063 to      0.1 to 0.2
+   both                            0.168 ns      0.069 ns      0.168 ns      0.069 ns      ns slow, 0
                                                                                            to 0.2 ns
                                                                                            fast
-   Buffers on A_DOUT nets          0             0             0             0             0
+   Buffers on A_DOUT nets, both    0             0             0             0             0
    ==============================  ============  ============  ============  ============  ==========
+
+Release 1.6's earliest clock pin is a top channel register
+(``u_channels_0/g_channel[1].next_word[8]``), where release 1.5's was a
+strip's clock pin, and the latest is
+``u_partition_2/u_slot/port_sample[31]`` in both.
 
 Table 4a gives the flat figures of release 1.4 from the trial
 release_1.4_trial2, whose layouts the release run builds again (run

@@ -1318,7 +1318,8 @@ pins and the old NAV word, which section 9.3 of the interface allows, so
 STATUS alone shows the fault there. The ABORTs at R519 and R521 drain
 4096 words on both releases. The trials raise the bench's simulated time
 from 105 to 504 us at 7.69 ns, most of it in the second trial's register
-writes and drain.
+writes and drain. The own checks of release 1.6's release run are in its
+run record (Release 1.6 run, sections 3 and 6).
 
 9. Not covered
 ==============

@@ -168,6 +168,10 @@ this folder, named after the run.
    release_1.5_trial1    tacna_cie      sign-off      0.46      0.00       0.069      -         0    566,354
    release_1.5           cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
    release_1.5           tacna_cie      sign-off      0.46      0.00       0.069      -         0    566,354
+   release_1.6_trial1    cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
+   release_1.6_trial1    tacna_cie      sign-off      0.45      0.00       0.079      -         0    568,172
+   release_1.6           cie_partition  sign-off      0.22      0.00       0.088      -         0    208,344
+   release_1.6           tacna_cie      sign-off      0.45      0.00       0.079      -         0    568,172
    ====================  =============  ============  ========  =========  =========  ========  ===  ==========
 
 The back_top rows give the flat figures of both levels (``make
@@ -305,3 +309,8 @@ grade_trial_4), before and after the two layout fixes of their record. release_1
 runs from clean clones, and release_1.5 is the release run from a clean
 checkout of 3056813; all three built final DEFs equal to grade_trial_4's
 by MD5 (Release 1.5 run, sections 1 and 2).
+
+release_1.6_trial1 (9a7cb55) is the first whole ``make signoff`` on the
+release 1.6 RTL freeze, and release_1.6 the release run from a clean
+checkout of 59be9be. Both built the same final DEFs, the partition's
+equal to release 1.5's by MD5 (Release 1.6 run, sections 1 and 2).
