@@ -244,8 +244,10 @@ Open items and limits of what was run:
   over 10,000 cells leaves out, and the metal fill that the chip must add.
 - The placed block is 7.1% over the specification's size.
 - The duplicate-code report lists shell argument handling of the test
-  scripts, the clock-gate instance pattern of the RTL and the reset
-  bench's copy of the bench's clock and DUT set-up.
+  scripts, the clock-gate instance pattern of the RTL, the reset bench's
+  copy of the bench's clock and DUT set-up, and in the reset bench the
+  held-request trial's copy of the cut NAV write trial's phase search and
+  START, which the release's sign-off ran as they are.
 
 ## Layout of the repository
 
